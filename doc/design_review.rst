@@ -1,0 +1,183 @@
+..
+   -----------------------------------------------------------------------------
+   design_review.rst : review findings and the tests that cover them
+   -----------------------------------------------------------------------------
+
+==========================
+RMC Slice Design Review
+==========================
+
+1. Plan Review
+==============
+
+The plan of the slice was reviewed before any design work by reviewers who
+had no part in it and saw only the requirements and the plan. They worked
+concrete cases through it and recomputed its budgets. Their twelve serious
+findings are listed below with the fix now in the specification and the test or
+run that covers each. Directed cases are run by +test=directed unless another
+run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - A request turned away in cycle 2 was overtaken by the next request of
+       its flow, already in cycle 1. Keeping requests until the verdict in a
+       two-entry buffer cut acceptance to 2 in 3 cycles.
+     - high
+     - Three-entry input queue that keeps each request until its cycle-2
+       verdict. A refusal squashes the younger operation and both issue again
+       in order.
+     - turn_away_order, +test=limits, get_hits_per_cycle in +test=workload
+   * - F2
+     - A put to an uncached line merged its bytes, the fill wrote the way E,
+       and a later eviction dropped the line as clean, losing the put.
+     - high
+     - A fill with grant E over marked bytes writes the way M.
+     - put_fill_evict
+   * - F3
+     - A get miss and then a put hit in one flow. The put's entry had nowhere
+       to keep its 64 bytes while it waited for its flow.
+     - high
+     - A put writes its bytes at once into the way it hits or reserves, and
+       only its acknowledgement waits.
+     - put_behind_flow_miss
+   * - F4
+     - A dirty line sat in the eviction buffer while a miss to it from
+       another flow read stale memory from the host.
+     - high
+     - The miss waits until the line's write-back has finished, and the host
+       orders a read behind an earlier write-back of the line (H2).
+     - miss_behind_writeback
+   * - F5
+     - A get miss, then an atomic to the same line, and the host granted S.
+       The atomic then wrote a line the slice did not own.
+     - high
+     - Puts and atomics need E or M. An entry that took one asks again for
+       ownership from the same entry and way.
+     - atomic_after_shared_fill
+   * - F6
+     - A core reset alone zeroed a FIFO read pointer under a live write
+       pointer, merged old fills again, and merged a stale fill into a new
+       miss that had reused its ID.
+     - high
+     - Both sides of every crossing reset together, host-side ready low until
+       both are out of reset, a host-side record of outstanding IDs that
+       survives a core reset, and pending entries retire in error on a host
+       reset.
+     - reset_alone_crossings in +test=resets
+   * - F7
+     - A registered rsp_ready made the east output register lose or repeat a
+       response when rsp_ready changed, or fall to 0.5 responses a cycle.
+     - high
+     - rsp_ready drives the output register's hold enable directly, and only
+       the credit copy is registered.
+     - east_ready_random in +test=random, get_hits_per_cycle
+   * - F8
+     - A stuck tag bit made the corrected replay fail again forever, and an
+       uncorrectable error gave no answer for a snoop.
+     - high
+     - The replay uses the corrected row held in the lookup register. An
+       uncorrectable error invalidates the way, counts, raises cfg_irq and
+       answers with TAG_ERROR or host_snp_rsp_err. INJECT reaches every case
+       from the ports.
+     - tag_error_stuck_bit in +test=errors
+   * - F9
+     - With every reset asserted the core reset stopped the clk_cfg divider,
+       so the cfg domain could not reset and BVALID and RVALID were unknown.
+     - medium
+     - The divider is held only while the core and cfg resets are both
+       asserted, and the AXI4-Lite outputs are forced low under the cfg reset.
+     - cfg_reset_divider in +test=cfg, four-state reset simulation
+   * - F10
+     - A register in front of each macro made the get-hit latency 9 cycles
+       against 7 and lost 18 to 27 ps of hold on 1,632 macro pins.
+     - high
+     - Removed. Macro inputs come from the normal tree.
+     - get_hit_latency_cycles in +test=workload, hold at FF on the macro pins
+       in sign-off
+   * - F11
+     - A clk_core trunk from the north edge to the west input registers was
+       about 340 um, about 420 ps of insertion delay at SS.
+     - medium
+     - clk_core and clk_host enter at the middle of the south edge, the roots
+       sit at the centre of the logic region, and the trunk runs on M6 and M7
+       with a non-default rule.
+     - insertion-delay script at SS after the clock tree and after routing
+   * - F12
+     - An early offset on the data macros was taken from cycle 4, but the
+       atomic's compute and its transport to the write pins needed about
+       1,050 ps in one cycle.
+     - medium
+     - No early offset on the data macros. The word select moves into
+       cycle 4, and the write goes in at the end of cycle 6.
+     - placed timing of the put and atomic write paths, skew-schedule report
+
+2. Second Review
+================
+
+A second review of the plan, made after those fixes, found the six cases
+below. Each is listed with its fix, which is now part of the specification,
+and its test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 34 22
+
+   * - No.
+     - Failing case
+     - Fix
+     - Test or run
+   * - R1
+     - A miss in cycle 2 decided to write its set's tag row while a request
+       to the same bank and set was in cycle 1 and had already read the old
+       row. The request could then allocate a second way for the same line.
+     - The cycle-1 operation is squashed and issued again after the write.
+       Get hits write no row and keep full rate.
+     - same_set_tag_write
+   * - R2
+     - A put took a second entry for a line whose fill was still outstanding,
+       because its flow waited on another entry. The plan gave it no way and
+       no mask, so the fill overwrote its bytes.
+     - The second entry shares the first entry's way, which stays reserved
+       until both retire, and the put's bytes are marked in the mask of the
+       entry that waits for the fill.
+     - second_entry_put
+   * - R3
+     - A put wrote an owned line and marked its bytes, and a snoop took the
+       line with them before the put's replay. The replay missed, fetched the
+       line again and merged the old bytes over newer host data.
+     - The mask is cleared once an E fill has merged, a put to a line in E or
+       M sets no mask bit, and a replay whose line was taken only acknowledges
+       the put.
+     - mask_after_snoop
+   * - R4
+     - A core reset alone arrived while the host side held an accepted snoop
+       and half of a dirty write-back. The snoop was never answered and the
+       host saw one beat of the line.
+     - The host side records accepted snoops and answers each one, with err=1
+       when the core reset lost it. A write-back starts only when host-side
+       registers hold both beats, and it completes through a core reset.
+     - core_reset_snoop_writeback in +test=resets
+   * - R5
+     - The miss-file entry flip-flops take a late clock, but the clock gates
+       of the entry payload registers were enabled by the hit-dependent
+       decision, which arrives too late for a gate on the normal clock.
+     - Payload registers of free entries and free target slots load with an
+       enable that ignores the tag hit. The hit-dependent decision drives only
+       ungated valid, count and mask flip-flops.
+     - clock-gating setup and hold checks of the miss-file gates in placed
+       and routed timing
+   * - R6
+     - A host reset retired an entry whose put had written bytes into a line
+       held in S. The way kept the bytes, and a later get read data that the
+       slice never owned.
+     - The way is invalidated before the error response is sent and before
+       the entry is released.
+     - host_reset_shared_put in +test=resets

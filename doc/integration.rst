@@ -1,0 +1,165 @@
+..
+   -----------------------------------------------------------------------------
+   integration.rst : notes for placing the slice in the NIC top
+   -----------------------------------------------------------------------------
+
+===============================
+RMC Slice Integration Notes
+===============================
+
+1. The Block
+============
+
+rmc_slice is a flat hard block of about 66,000 cells and ten SRAM macros in
+ASAP7. Its core is planned at 297.6 by 186.0 um, long side east-west, and the
+outline is fixed at RTL freeze. The NIC top places four slices, which
+it interleaves on address bits 7:6. The request port faces the NIC's receive
+pipeline on the west edge, the response port its transmit pipeline on the
+east edge, the host link the host-link controller on the south edge, and the
+control and test ports the north edge. Pin counts, layers and the macro row
+are given in the RMC Slice Specification, section 10.
+
+The views handed over with each release are listed below.
+
+===================== =========================================================
+View                  Content
+===================== =========================================================
+GDS                   merged layout of the routed block
+LEF                   abstract with pins, M1 to M7 obstructed, M8 and M9 supply
+                      pins
+Liberty               timing model at SS (0.63 V, 100 C) and FF (0.77 V, 0 C),
+                      with the clock insertion delays
+Verilog netlist       routed netlist with the scan chains
+SPEF                  parasitics of the routed block
+SDC                   constraints for func and for shift
+ODB and DEF           routed design database
+skew schedule         each scheduled offset with its reason and achieved value
+===================== =========================================================
+
+2. Clocks
+=========
+
+The clocks at the block boundary are listed below.
+
+=========== ========== ========== ============================================
+Clock       Pin        Frequency  Source in the NIC
+=========== ========== ========== ============================================
+clk_core    clk_core   937.5 MHz  NIC core clock, six times the 156.25 MHz
+                                  reference
+clk_host    clk_host   1.0 GHz    host-link controller, asynchronous to
+                                  clk_core
+clk_scan    clk_scan   100 MHz    tester, shift mode only
+cfg_aclk    cfg_aclk   468.75 MHz output, clk_core divided by two in the block
+=========== ========== ========== ============================================
+
+clk_core and clk_host enter at the middle of the south edge, next to the clock
+roots. The clk_core insertion delay inside the block is at most 350 ps at SS,
+and the Liberty model carries its value. Because the port budgets are counted
+from the mean clock arrival at the port registers, the NIC top balances the
+clock of its own port registers against that insertion delay. Paths between
+clk_core and clk_host cross only inside the block, and the top declares the
+two clocks asynchronous.
+
+3. Divided Clock at the AXI Boundary
+====================================
+
+clk_cfg is made inside the block, at the clk_core root, and leaves on the
+cfg_aclk pin after the clk_cfg root mux and a buffer. The AXI4-Lite master in
+the NIC top must be clocked from cfg_aclk, not from a divider of its own,
+because the 1.07 ns input and output budgets of the cfg\_ ports are counted
+from cfg_aclk at the pin. The top's SDC defines cfg_aclk as a clock generated
+from clk_core, divided by two, on the block's cfg_aclk pin.
+
+cfg_aclk runs through a reset of either the core or the cfg domain alone. It
+stops while rst_core_n and rst_cfg_n are both asserted and starts again when
+either is released. In shift it carries clk_scan, and the master's flip-flops
+shift at the tester's clock like the block's.
+
+4. Resets
+=========
+
+The three reset pins are active low. Each may be asserted at any time, without
+regard to the clocks, and released at any time. The block synchronizes the
+release. Each pin must be held asserted for at least 32 ns with clk_core and
+clk_host running. clk_core must also run while rst_cfg_n alone is asserted,
+because it drives the divider. The pins may be asserted and released in any
+order, and each domain can be reset alone without stopping the others. What a
+reset of each domain does to traffic in flight is given in the RMC Slice
+Specification, section 7, and the port behaviour in the RMC Slice Interface
+Specification, section 8.11.
+
+The NIC must treat a core reset as the end of all requests that the slice had
+accepted and not answered. After a core reset req_ready stays low for the tag
+walk, 64 clk_core cycles after the synchronized release, and until the host
+side has seen the core out of reset. After a host reset each miss in progress
+is answered HOST_ERROR, and the host-link controller must treat the link as
+idle. In scan mode each synchronized reset follows its pin, so the tester
+controls the resets directly.
+
+5. Port Budgets
+===============
+
+The external delays that the NIC top must meet are listed below. Each is the
+part of the clock period that the top uses outside the block, for input ports
+from its launching edge to the block pin and for output ports from the block
+pin to its capturing edge, counted from the mean clock arrival at the block's
+port registers.
+
+=================== ========== ========== ====================================
+Ports               Input      Output     Note
+=================== ========== ========== ====================================
+req\_               480 ps     480 ps     req_ready comes from a flip-flop
+rsp\_               530 ps     530 ps     rsp_ready drives the hold enable of
+                                          the output register
+host\_              400 ps     400 ps     clk_host
+cfg\_               1,070 ps   1,070 ps   from cfg_aclk at the pin
+scan\_              4.0 ns     4.0 ns     clk_scan, 40% of the shift period
+=================== ========== ========== ====================================
+
+The block is timed with a BUFx4_ASAP7_75t_R driving each input and a 5 fF load
+on each output. Setup uncertainty is 3% of each period and hold uncertainty
+8 ps. The top must keep its wire to each pin within these figures. The order of
+pins along each edge is set in the block's pin placement, and the receive and
+transmit pipelines of the NIC follow it.
+
+6. Power
+========
+
+The block's supply pins are the VDD and VSS stripes of its M8 and M9 mesh. The
+NIC top connects its own grid to these stripes and routes no signal over the
+block on M8 or M9. Inside the block, signals use M1 to M7.
+
+Static IR drop inside the block is held to 3% of the supply on each rail, from
+its M8 and M9 pins to the cells. The drop of the top's grid up to those pins
+adds to it, so the NIC's total IR-drop limit must be shared between the two
+levels, with 3% taken by the block. The macro power assumed for the analysis is
+listed below. It sits in the macro row along the north edge.
+
+====================== ===== =========== =========
+Macro                  Count Power each  Total
+====================== ===== =========== =========
+fakeram_256x128 (data) 8     5 mW        40 mW
+fakeram7_64x256 (tag)  2     3 mW        6 mW
+Total                  10                46 mW
+====================== ===== =========== =========
+
+The standard-cell power is taken from the activity of the workload run, with
+get hits every cycle, and is reported with the sign-off run.
+
+7. Scan
+=======
+
+The block is fully scanned, except its three reset synchronizers. Its flip-flops
+are stitched by location into 16 chains, from scan_in[i] to scan_out[i] on the
+north edge, with lockup latches where a chain changes clock tree. At the
+planned count of about 25,300 flip-flops a chain holds about 1,580 flip-flops,
+so one load takes about 16 us at 100 MHz. The NIC's test controller connects
+the 16 chains, drives scan_mode and scan_en from the tester, and supplies
+clk_scan on the north edge.
+
+The block has the modes func (scan_mode 0, scan_en 0) and shift (scan_mode 1,
+scan_en 1). In shift clk_scan reaches all three domain roots and cfg_aclk, and
+the clock gates are enabled by scan_en. Shift leaves the macros' contents
+undefined, and a core reset, with its tag walk, must follow before functional
+use. The chain order is fixed only after placement and is read from the routed
+netlist.

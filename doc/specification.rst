@@ -1,0 +1,875 @@
+..
+   -----------------------------------------------------------------------------
+   specification.rst : design specification of the cache slice
+   -----------------------------------------------------------------------------
+
+==========================
+RMC Slice Specification
+==========================
+
+1. Design
+=========
+
+The remote memory access cache slice (rmc_slice) caches host memory lines for
+the remote nodes that read and write host memory through the NIC. It is a
+32 KB, four-way, write-back cache with 64-byte lines, built as one flat hard
+block in ASAP7 with ten SRAM macros. The NIC carries four slices, interleaved on
+address bits 7:6, for 128 KB in total.
+
+Requests enter on the west edge and responses leave on the east edge, both on
+clk_core at 937.5 MHz. The host link on the south edge runs on clk_host at
+1.0 GHz, asynchronous to clk_core, and the AXI4-Lite control port on the north
+edge runs on clk_cfg, which is clk_core divided by two. The port-level behaviour
+is given in the RMC Slice Interface Specification, and the hook-up in the NIC
+top in the RMC Slice Integration Notes.
+
+The main figures are listed below.
+
+===================================== =========================================
+Item                                  Value
+===================================== =========================================
+Capacity, line size, ways             32 KB, 64 B, 4
+Banks                                 2, selected by address bit 8
+Sets per bank                         64, indexed by address bits 14:9
+Stored tag                            address bits 45:15 and 7:6 (33 bits)
+Way state                             I, S, E, M (2 bits)
+Tag protection                        SEC-DED, 7 check bits per way
+Replacement                           pseudo-LRU, 3 bits per set in flip-flops
+Miss-file entries (MISS_ENTRIES)      16, correct for any value from 8 to 24
+Targets per miss-file entry           4
+Input queue                           3 entries
+Response buffer                       8 responses, 8 credits
+Eviction buffer                       2 lines
+Get-hit latency                       7 core cycles, west pins to east pins
+Get-hit throughput                    1 a core cycle
+Put and atomic hit                    2 data-macro cycles of their bank
+Size                                  about 66,000 cells (estimate)
+===================================== =========================================
+
+Each bank pairs one fakeram7_64x256 tag macro with four fakeram_256x128 data
+macros. A tag row holds one set of four ways, each in a 64-bit field. A data row
+is addressed by {set, way}, and the four data macros of a bank together hold the
+512 bits of one line, data macro 0 holding bytes 0 to 15. Neither macro has a
+write mask. A macro write is a whole row, and a partial update is a
+read-modify-write.
+
+2. Units
+========
+
+Each unit is one module in its own file. SRAMs, clock gates, clock muxes and
+synchronizers sit behind the wrappers rmc_sram_tag, rmc_sram_data, rmc_icg,
+rmc_clock_mux and rmc_sync. The units and their instance names in rmc_slice are
+listed below.
+
+============== ============== ==================================================
+Instance       Module         Function
+============== ============== ==================================================
+u_clock_root   rmc_clock_root scan clock muxes, clk_cfg divider, cfg_aclk buffer
+u_reset_core   rmc_reset_sync clk_core reset synchronizer
+u_reset_host   rmc_reset_sync clk_host reset synchronizer
+u_reset_cfg    rmc_reset_sync clk_cfg reset synchronizer
+u_req_in       rmc_req_in     three-entry input queue, request decode
+u_pipe_arb     rmc_pipe_arb   one operation a cycle from request, fill, replay
+                              and snoop, same-set hold, response credits
+u_lookup       rmc_lookup     tag macros, tag compare, SEC-DED, LRU, tag write,
+                              error counters, tag walk
+u_miss_file    rmc_miss_file  address and flow match, merge or allocate,
+                              targets, replay and retirement
+u_data_path    rmc_data_path  data macros, put and fill merge, bank mux, read
+                              and write registers, and u_atomic (rmc_atomic,
+                              64-bit add, swap and compare-swap)
+u_rsp_out      rmc_rsp_out    response register, response buffer, east output
+                              register, credit return
+u_host_link    rmc_host_link  host channels, crossing FIFOs, host-side records,
+                              and u_evict_buffer (rmc_evict_buffer)
+u_cfg_regs     rmc_cfg_regs   AXI4-Lite slave, registers, injection, interrupt
+============== ============== ==================================================
+
+The tag macros are u_lookup/u_tag_bank0 and u_lookup/u_tag_bank1. The data
+macros are u_data_path/u_data_bank0_0 to u_data_bank1_3, where the last index
+is the 16-byte quarter of the line. Each wrapper holds its macro as u_macro.
+
+3. Pipeline
+===========
+
+3.1 Get hit
+-----------
+
+A get that hits passes through the stages below. Cycles are counted from the
+cycle in which the request is on the west pins.
+
+===== ========================================================= ================
+Cycle Work                                                      Ends in
+===== ========================================================= ================
+0     west pins to the input queue                              input queue
+1     arbitration, bank and set decode, same-set hold, credit   tag macro read
+2     tag access, raw tag compare, SEC-DED check in parallel,   lookup register
+      LRU update, miss-file decision
+3     data row address {set, way}                               data macro read
+4     data access, bank mux, atomic word select                 read register
+5     transfer east                                             response
+                                                                register
+6     response select                                           east output
+                                                                register
+7     response on the east pins
+===== ========================================================= ================
+
+Back-to-back get hits do not wait for each other, because a get hit writes
+neither the tag row nor a data row (the replacement bits are flip-flops). The
+slice therefore accepts and answers one get hit a core cycle.
+
+3.2 Puts, atomics, fills and snoops
+-----------------------------------
+
+An operation that changes a line reads its data row at the end of cycle 3 and
+writes the whole row at the end of cycle 6. Cycle 5 computes the put merge, the
+fill merge or the atomic result from the read register into the write register,
+and cycle 6 carries it to the macro write pins. The arbiter keeps the bank's
+data slot in cycle 6 free for that write. A put or atomic thus uses two
+data-macro cycles of its bank. Requests to the other bank are not affected.
+
+A tag row write (allocation, fill, state change, snoop, error repair) is made
+from the lookup register in cycle 3 and takes the tag macro of its bank for
+that cycle. The row written is the corrected row with the changed way, and a tag
+write thereby repairs a correctable error in any other way of the row.
+
+A fill enters the pipeline as a whole line from the host link. It writes the
+tag of its reserved way and merges into the way's data row. A snoop reads the
+tag row, and when it must send dirty data it reads the data row into the read
+register and on into its eviction slot.
+
+3.3 Admission and holds
+-----------------------
+
+The input queue keeps each request until its verdict in cycle 2, which lets
+req_ready come from a flip-flop and still take one request a cycle. The verdict
+either accepts the request, which then leaves the queue, or turns it away. A
+turned-away request stays at the head of the queue, the request behind it, then
+in cycle 1, is squashed, and both are issued again in order once the condition
+that held the first has changed. Snoops and replays keep their order in the
+same way. Because the queue is in order, a held request also holds every flow
+behind it.
+
+The arbiter holds an operation whose bank and set match an older operation that
+has still to write that set's tag row or one of its data rows, until the write
+is done. There is no bypass of tag or data rows. When cycle 2 decides that its
+operation will write the tag row, an operation of the same bank and set that is
+then in cycle 1 has already read the old row. It is squashed and issued again
+after the write.
+
+The arbiter admits an operation that will respond only while it holds a
+response credit. The credit is taken in cycle 1 and returned when the response
+is accepted on the east pins. The pipeline thus cannot stall between the macros
+and the response buffer.
+
+A source that is held does not block the others. Fills, snoops and replays
+keep moving while a request waits at the head of the queue, which keeps a held
+request from blocking its release.
+
+3.4 Tag errors in the pipeline
+------------------------------
+
+The tag compare uses the raw tag bits, and the SEC-DED check runs beside it in
+cycle 2. When the check finds a correctable error in any way of the row, the
+operation is cancelled, the corrected row is written in cycle 3, and the
+operation is replayed with the corrected row that the lookup register still
+holds. The replay does not read the macro again, and a stuck bit cannot make it
+loop. The counting and reporting of errors are given in section 9.
+
+4. Miss File
+============
+
+4.1 Entries
+-----------
+
+The miss file holds MISS_ENTRIES entries (16). The host request ID of an entry
+is its index. The contents of an entry are listed below.
+
+=================== ===========================================================
+Field               Content
+=================== ===========================================================
+line address        req_addr[45:6] of the line, 40 bits
+bank, set, way      the way that the entry reserves or pins
+host state          not sent, shared or ownership requested, fill received,
+                    marked for error
+written-byte mask   64 bits, bytes written into the way while it is not owned
+waits for           the youngest entry of its flow at allocation, and the entry
+                    whose way it shares
+targets             up to 4, in arrival order
+=================== ===========================================================
+
+A target holds the flow, the opcode, the word offset (address bits 5:3) and,
+for an atomic, both 64-bit operands. The data of a put is not held in the
+miss file.
+
+4.2 Decision in cycle 2
+-----------------------
+
+In cycle 2 the operation is compared with all live entries, by line address and
+by the flow of each target, and the entries are updated in the same cycle.
+The compares start from the cycle-1 register at the start of the cycle, and
+only the final choice waits for the tag hit. The hit-dependent choice drives
+only the ungated valid, count and mask flip-flops. Entry payload registers of
+free entries and free target slots load with an enable that ignores the tag
+hit, and the clock gates of those registers do not see a late enable.
+
+4.3 Rules
+---------
+
+A line is pending when a live entry holds its address. A flow is waiting when a
+live entry holds one of its targets, and the flow's youngest entry is the
+youngest such entry. The rules are as follows.
+
+1. A get, put or atomic that misses a line that is not pending allocates an
+   entry and reserves a way. The victim is an invalid way that no live entry
+   reserves or pins, or else the pseudo-LRU choice among the ways that none
+   reserves or pins. A get sends READ_SHARED and a put or atomic sends
+   READ_OWN. A dirty victim is first read into a slot of the eviction buffer,
+   and a clean victim is dropped.
+2. A put or atomic that hits a line in S allocates an entry that sends
+   READ_OWN and reserves the way that already holds the line. The line cannot
+   sit in two ways.
+3. A put is never held for its data. It writes its bytes at once into the way
+   that it hits, reserves or shares, by read-modify-write. Its acknowledgement
+   is a target. The bytes are marked in the written-byte mask only while the
+   line is not owned. A put to a line in E or M writes at once and sets no mask
+   bit.
+4. A get or atomic to a pending line is added as a target. A put to a pending
+   line is added as a target when the entry holds only put targets. A put that
+   meets an entry already holding a get or atomic target is turned away,
+   because the earlier get or atomic must not see its data. It waits in the
+   input queue until that entry retires.
+5. A request of a waiting flow is never answered ahead of its flow's youngest
+   entry. It merges into the entry of its line when that entry is its flow's
+   youngest. Otherwise it takes a new entry that waits for its flow's youngest.
+   If the request hits, the new entry pins the way that it hits. If it misses a
+   line that is not pending, the new entry is a miss under rule 1 and sends its
+   request at once. If its line is pending, the new entry shares the way of the
+   line's entry and also waits for that entry, the way stays reserved until
+   both have retired, and the bytes of a put are marked in the mask of the
+   entry whose fill is outstanding, so that the fill keeps them.
+6. The fill is merged into the reserved way by read-modify-write, keeping the
+   bytes that the mask marks. A fill with grant E writes the way M when the
+   mask is set and E otherwise, and then clears the mask. A fill with grant S
+   writes the way S and keeps the mask. An entry that received S and holds a
+   target that needs ownership sends READ_OWN again, from the same entry and
+   way.
+7. The entry then replays its targets through the pipeline in arrival order,
+   and they respond. Targets after the first one that needs ownership wait for
+   an E grant. A replay that misses, because a snoop took the line, turns its
+   entry back into a miss, which sends its request again. If a snoop took the
+   line of a put acknowledgement before its replay, the replay only
+   acknowledges the put, because its bytes already left with the snoop's
+   write-back.
+8. A miss to a line held in the eviction buffer waits until the last beat of
+   that line's write-back has been accepted on host_wb.
+9. An entry that retires in error (grant ERROR, or a host reset) answers all of
+   its targets with HOST_ERROR. When it has marked bytes and no ownership, its
+   way is invalidated before the first error response is sent and before the
+   entry is released. A put whose bytes were marked in that entry's mask under
+   rule 5 is answered with HOST_ERROR too.
+
+A request is also turned away while the miss file is full, while the target
+list it needs is full, while it needs an eviction slot and both are taken, and
+while all ways of its set are reserved or pinned.
+
+4.4 Retirement
+--------------
+
+An entry retires after its last target has been replayed and its response has
+been admitted, and after the entry it waits for has retired. It frees its way
+and its ID in the cycle it retires. Entries of different flows retire in any
+order. The number of live entries is readable in the STATUS register.
+
+5. Host Link and Coherence
+==========================
+
+5.1 Messages
+------------
+
+The host grants S or E to a READ_SHARED request and E to a READ_OWN request,
+or ERROR to either when it cannot serve it. Each request is answered by one
+fill of two beats. Dirty lines leave on the write-back channel, both on
+eviction (kind EVICT) and in answer to a snoop (kind SNOOP). Clean lines are
+dropped without a message. A snoop invalidates a line or downgrades it to S,
+and it searches the tag row, the eviction buffer and the miss file. One snoop
+answer is sent for each snoop, in snoop order. The encodings and beat
+order are given in the RMC Slice Interface Specification, section 4, and the
+answer for each case in section 8.
+
+Each channel crosses between clk_host and clk_core through an asynchronous FIFO
+with Gray-coded pointers and two-flop synchronizers. Fills reach the core as
+whole lines. The eviction buffer holds two lines on the core side of the
+write-back FIFO. A slot is reserved in cycle 2, filled with the data read in
+cycle 4, and freed only when the last beat of its line has been accepted on
+host_wb. A write-back starts on host_wb only when host-side registers hold both
+of its beats.
+
+5.2 Host obligations
+--------------------
+
+The slice relies on the host to keep the rules below. The testbench host model
+keeps them, and a host that breaks them can lose data or deadlock the link.
+
+H1. The host accepts write-backs without waiting for any snoop answer.
+
+H2. The host orders a read after a write-back of the same line that it
+accepted earlier.
+
+H3. The host sends a snoop for a line that it granted to this slice only after
+the last beat of that grant's fill has been accepted on host_fill.
+
+5.3 Slice guarantees
+--------------------
+
+The slice keeps the rules below.
+
+* At most one live entry requests a given line from the host at a time.
+* A read for a line in the eviction buffer is sent only after that line's
+  write-back has finished (rule 8).
+* Fills and snoops reach the core in the order in which their last beats were
+  accepted, so a snoop sent under H3 meets the filled line.
+* A dirty snoop answer is sent only after the last beat of the write-back that
+  carries its data has been accepted on host_wb.
+* A snoop that needs an eviction slot waits for one, while fills and
+  write-backs keep moving. With H1 this cannot deadlock, because the slots
+  drain without any help from the snoop channel.
+* An ID is reused only after the fill of its previous request has arrived.
+
+6. Clocks
+=========
+
+The clocks are listed below. The SDC clock names are these.
+
+========== ============================= =========== ===================================
+Clock      Source                        Period      Relation
+========== ============================= =========== ===================================
+clk_core   port clk_core                 1.06667 ns  master
+clk_host   port clk_host                 1.0 ns      asynchronous to clk_core
+clk_cfg    divide-by-2 of clk_core       2.13333 ns  synchronous to clk_core, timed both
+           (u_clock_root/u_divider)                  ways
+cfg_aclk   output port cfg_aclk          2.13333 ns  generated from clk_cfg, forwarded
+clk_scan   port clk_scan                 10.0 ns     shift mode only
+========== ============================= =========== ===================================
+
+Setup uncertainty is 3% of each period (32 ps on clk_core, 30 ps on clk_host,
+64 ps on clk_cfg and cfg_aclk, 300 ps on clk_scan) and hold uncertainty is
+8 ps. The root of each domain is a clock mux (u_core_mux, u_host_mux,
+u_cfg_mux) that selects clk_scan in scan mode. The divider is clocked by the
+clk_core root, and cfg_aclk is driven from the clk_cfg root through u_aclk_buf,
+so the AXI4-Lite master receives the divided clock, or clk_scan in shift,
+at the boundary.
+
+The divider runs through a reset of either domain alone. It is held only while
+rst_core_n and rst_cfg_n are both asserted, and then clk_cfg and cfg_aclk
+stop low.
+
+7. Resets
+=========
+
+7.1 Structure
+-------------
+
+Each domain has its own active-low reset pin (rst_core_n, rst_host_n,
+rst_cfg_n). The pin asserts the domain's synchronizer asynchronously, and the
+release passes through two flip-flops of the domain's clock. The synchronizers
+are not scanned, and in scan mode the synchronized reset follows the pin so that
+the tester controls it. Control flip-flops reset synchronously from the
+synchronized reset, because ASAP7 scan flip-flops have no asynchronous reset.
+Datapath flip-flops have no reset.
+
+Each crossing FIFO is cleared on both sides when either domain is reset. The
+side that was reset asks the other side, through a request and acknowledge
+handshake across the FIFO's synchronizers, to stop and clear, and clears its
+own pointer only after the acknowledgement. Neither side sees a pointer jump
+while it is running. The handshake starts at the release and is held by a
+reset flip-flop, so even the shortest reset runs it to the end. The ports
+behind a FIFO stay not ready until it completes. In particular the host-side
+ready outputs (host_fill_ready, host_snp_ready) and the host-side valids stay
+low until both sides are out of reset. No port accepts a transfer while the
+logic behind it is in reset.
+
+7.2 Core reset alone
+--------------------
+
+A core reset clears the core state, the cache contents (dirty lines too) and
+the crossing FIFOs on both sides. After the release the core writes all 64
+rows of both tag macros invalid, one row a cycle, with req_ready low.
+req_ready rises only after this tag walk and after the host side has seen the
+core out of reset. Traffic in flight meets the core reset as listed below.
+
+=================================== ===========================================
+In flight at the core reset         Outcome
+=================================== ===========================================
+requests accepted, not answered     lost, no response is sent
+responses in the response buffer    lost, rsp_valid falls
+dirty lines in the cache            lost
+host reads not yet on host_req      discarded, never sent
+host read presented on host_req     stays until accepted, its ID is recorded
+fills of requests made before       accepted and dropped by the host side, and
+                                    their IDs are not reused until they arrive
+write-back in host-side registers   completes on host_wb
+write-back not yet in host-side     lost
+registers
+snoops accepted and not answered    answered hit=0, dirty=0, err=1
+error counters                      cleared
+registers of the cfg domain         kept, an armed injection applies after
+                                    the tag walk
+=================================== ===========================================
+
+7.3 Host reset alone
+--------------------
+
+A host reset clears the host-side logic, its records and the crossing FIFOs on
+both sides. While the host side or its crossings are in reset, the link reports
+host_down to the core (STATUS bit 9). Traffic in flight meets the host reset as
+listed below.
+
+=================================== ===========================================
+In flight at the host reset         Outcome
+=================================== ===========================================
+entries waiting for a fill          retire with HOST_ERROR (rule 9), each
+                                    before host_down falls
+entries allocated while host_down   retire with HOST_ERROR
+eviction-buffer lines not fully     dropped
+sent, and victims while host_down
+dirty lines in the cache            kept dirty
+get, put and atomic hits            served as usual
+=================================== ===========================================
+
+An entry that waits only for its flow (rule 5) is not affected. If its replay
+then needs the host while host_down is asserted, it retires with HOST_ERROR
+too. An entry that retires in error takes no new targets, and a request that
+would merge into it is turned away until it has retired. A request accepted
+after host_down has fallen is served as usual.
+
+7.4 cfg reset alone
+-------------------
+
+A cfg reset returns the AXI4-Lite slave and the cfg registers to their reset
+values. The AXI4-Lite outputs are forced low while it is asserted, and a
+transfer in progress on the control port is lost. Core traffic continues, the
+error counters in the core domain are kept, and an armed injection is
+disarmed. Neither a cfg reset nor a core reset is taken by the other domain as
+a counter clear or as an injection request.
+
+7.5 Minimum length
+------------------
+
+A reset pin clears its synchronizer asynchronously, and the synchronizer then
+holds the domain reset for two clock edges after the release. In func all
+control flip-flops and pipeline valids are reset whatever the length of the
+pulse. The crossing handshakes run after the release. The needs that remain are
+listed below.
+
+============================================ ========= ========= =========
+Need                                         core      host      cfg
+============================================ ========= ========= =========
+asynchronous clear of the synchronizer       0.1 ns    0.1 ns    0.1 ns
+handshake flip-flops without reset known,    3.0 ns    3.2 ns
+three edges of the other clock
+control flip-flops in shift, where the       10 ns     10 ns     10 ns
+reset follows the pin, one clk_scan edge
+============================================ ========= ========= =========
+
+The minimum length is 32 ns for each reset pin, alone or together. It covers
+three clk_scan edges, the longest need, and is 30 clk_core cycles, 32 clk_host
+cycles or 15 clk_cfg cycles in func. After the release the crossing handshakes
+take up to about 20 ns, and the tag walk 64 clk_core cycles, before the ports
+are ready again. Neither is part of the reset length. When rst_core_n and
+rst_cfg_n are asserted together the divider stops, and the cfg synchronizer
+holds its reset for two clk_cfg edges once the divider runs again. The pins may
+be released in any order.
+
+8. Modes
+========
+
+The slice has two modes, listed below.
+
+====== ========= ======= ======================================================
+Mode   scan_mode scan_en Clocks
+====== ========= ======= ======================================================
+func   0         0       clk_core, clk_host, clk_cfg from the divider
+shift  1         1       clk_scan at all three domain roots and on cfg_aclk
+====== ========= ======= ======================================================
+
+Scan is full, except the reset synchronizers. Flip-flops are swapped to scan
+cells after the floorplan and stitched by location into 16 chains
+(scan_in[15:0] to scan_out[15:0]), with lockup latches where a chain changes
+clock tree. In the RTL scan_out is driven 0. Wide registers are clock gated by
+their load enables through rmc_icg, whose test enable is scan_en, and gated
+registers shift with the others. Shift leaves the contents of the macros
+undefined, and a core reset with its tag walk must follow before functional use.
+
+9. Error Handling
+=================
+
+9.1 Tag code
+------------
+
+Each way of a tag row is the 64-bit field {22'b0, check[6:0], state[1:0],
+tag[32:0]}, with way w in bits 64w+63 to 64w. The 7 check bits are an extended
+Hamming code over the 35 bits {tag, state}, which corrects one error and
+detects two. The upper 22 bits are written as zero and not checked. Data rows
+are not protected.
+
+9.2 Detection and repair
+------------------------
+
+A correctable error is repaired as described in section 3.4, and the operation
+then proceeds as if the error had not occurred. A lookup that finds one or more
+correctable errors in its row adds one to CORRECTED_COUNT and sets IRQ_STATUS
+bit 1, and one that finds an uncorrectable error adds one to
+UNCORRECTED_COUNT and sets bit 0.
+
+An uncorrectable error rewrites the row with the failing way invalid, and its
+status bit drives cfg_irq with the reset value of IRQ_ENABLE. Data in the
+invalidated way is lost, dirty or not. The operation that found the error is
+completed as listed below.
+
+=================== ===========================================================
+Operation           Outcome of an uncorrectable error in its row
+=================== ===========================================================
+get, put, atomic    answered TAG_ERROR with zero data and leaves the queue,
+                    without writing data, allocating or changing a state
+replay of a target  goes on with the corrected row, so a get or atomic whose
+                    line was in the failing way misses and its entry requests
+                    the line again, and a put is acknowledged as usual
+fill                the fill is merged into its reserved way as usual, the
+                    failing way (if another) is invalidated
+snoop               answered with err=1, and hit and dirty report a matching
+                    way without error, whose dirty data is sent as usual
+=================== ===========================================================
+
+A failing way that a live entry reserves keeps its reservation. When it held
+the line in S for an ownership request, the entry waits for its E fill as after
+an invalidating snoop.
+
+9.3 Injection
+-------------
+
+The INJECT register lets the testbench reach each error case from the ports.
+Writing 1 to bit 31 arms it. The next tag write of a way, other than the writes
+of the tag walk, flips the check bits that the mask in bits 6:0 selects in the
+way that it writes, and then disarms the register. The mask held at that tag
+write is the one applied. One mask bit gives a correctable error, two give an
+uncorrectable error, and more than two give an undefined class.
+The register map is given in the RMC Slice Interface Specification, section 6.
+
+10. Floorplan and Clocking
+==========================
+
+10.1 Outline
+------------
+
+The outline is a rectangle of 1.6 to 1 with the long side east-west, sized for
+53% utilization at the floorplan, with macros counted. The core is planned at
+297.6 by 186.0 um, which is 5,512 placement sites by 689 rows. The derivation
+is given in section 11.2. The outline is fixed at RTL freeze from the area of
+the first full synthesis.
+
+10.2 Macro row
+--------------
+
+The ten macros stand in one row against the north edge. The data macros are
+16.72 by 84.0 um and the tag macros 33.25 by 46.8 um. Both have all signal pins
+on one long edge in M4 and block M1 to M4 only, so M5 to M7 route over them.
+The row is built as the pairs below, west to east. Each pair faces a shared pin
+channel that opens south.
+
+=========================== ============== ==================================
+Group                       Width          Orientation (west, east macro)
+=========================== ============== ==================================
+tag bank 0, tag bank 1      2 x 33.25 um   R180, MX
+bank 0, quarters 0 and 1    2 x 16.72 um   R180, MX
+bank 0, quarters 2 and 3    2 x 16.72 um   R180, MX
+gap for the north pins      10 um
+bank 1, quarters 0 and 1    2 x 16.72 um   R180, MX
+bank 1, quarters 2 and 3    2 x 16.72 um   R180, MX
+=========================== ============== ==================================
+
+R180 and MX put the pins of a pair on its channel and the clock pins at the
+south end of the pin edge, nearest the clock root. A channel is 8 um wide,
+which holds the M4 pin access and the M3 and M5 tracks that fan the pins out.
+The row is 256.3 um wide with five channels, the gap and 2 um between groups,
+which leaves 41 um of the core width for the request input at the west end and
+the response buffer at the east end. The gap carries the north pins down to
+rmc_cfg_regs. The 512-bit paths cross the pin channels and the logic region,
+never a macro on M4.
+
+10.3 Logic region and pin edges
+-------------------------------
+
+The logic region below the row is about 100 um high and runs west to east in
+data-flow order: request input, lookup and miss file, data path, response
+buffer. The host link sits along the south edge under the miss file. The pin
+edges are listed below.
+
+=========== ========================================================= =====
+Edge        Ports                                                     Pins
+=========== ========================================================= =====
+west        req\_*                                                    635
+east        rsp\_*                                                    527
+south       host\_*, clk_core and clk_host (middle), rst_host_n       666
+north       cfg\_*, clk_scan, scan_mode, scan_en, scan_in, scan_out,  145
+            rst_core_n, rst_cfg_n
+=========== ========================================================= =====
+
+West and east pins use M4 and M6, and south and north pins use M5 and M7. The
+west edge at a 0.29 um average pitch and the east edge at 0.35 um are well above
+the track pitch of the two layers together.
+
+10.4 Power grid
+---------------
+
+Signals route on M1 to M7. The grid uses M1 and M2 rails, straps on M5 to M7
+where the macro pins and rails need them, and a mesh on M8 and M9 that also
+carries the block's supply pins. The 46 mW of macro power (eight data macros at
+5 mW, two tag macros at 3 mW) sits in the north row, so the mesh is denser
+there. The M4 supply pins of each macro are strapped from M5. The static IR drop
+limit is 3% of the supply on each rail.
+
+10.5 Clock roots and tree
+-------------------------
+
+clk_core and clk_host enter at the middle of the south edge. The clock roots
+sit at the centre of the logic region, about 45 um from the south edge. The
+clk_core tree runs its trunk on M6 and M7 with a non-default rule. The farthest
+sinks, the corner flip-flops of the logic region and the clock pins of the
+outer macros, are within about 200 um of the root, which keeps the insertion
+delay within 350 ps at SS (section 11.6). Skew outside the scheduled groups is
+held to 80 ps.
+
+10.6 Skew schedule
+------------------
+
+The planned offsets are listed below.
+
+============================ ============== ===================================
+Group                        Offset         Reason
+============================ ============== ===================================
+tag macro clock pins         early, 40 to   more time after the tag access in
+                             80 ps          cycle 2, paid from cycle 1
+miss-file entry flip-flops   late, at most  more time for the hit-dependent
+                             50 ps          decision in cycle 2
+data macro clock pins        none, or late  cycle 4 has slack
+                             if cycle 6
+                             needs it
+============================ ============== ===================================
+
+Offsets are sized from placed timing, and each is held within 15 ps of its
+sized value at SS. The schedule handed over lists each offset with its reason
+and achieved value. Macro inputs are driven from the normal tree. The 50 ps
+hold requirement of the macros and the late miss-file offset cost hold at FF,
+which is paid from the hold-buffer budget. Hold on the miss-file entries is
+repaired on the source nets of the cycle-1 register, not at each of the 11,000
+entry flip-flops.
+
+11. Derived Sizes and Margins
+=============================
+
+The figures in this section are estimates. They rest on the register widths of
+the RTL, a trial synthesis of the units for area, and the typical-only model of
+the SRAM macros, whose access time is derated by 10%. The run records replace
+them with the figures of the placed and routed design.
+
+11.1 Flip-flops by unit
+-----------------------
+
+The flip-flop counts below are the register bits of the RTL at elaboration.
+
+============== ======= ========================================================
+Unit           Flops   Registers
+============== ======= ========================================================
+rmc_req_in     1,913   3 entries of 633 bits, pointers, req_ready
+rmc_pipe_arb   669     cycle-1 register with source and entry, credits, holds
+rmc_lookup     584     LRU 384, held row fields 140, error counters 32, walk
+rmc_miss_file  11,236  16 entries and 64 targets, with 8,192 atomic operand
+                       bits
+rmc_data_path  2,923   cycle-3, cycle-4, read and write registers, with
+                       rmc_atomic
+rmc_rsp_out    4,218   response register, 6 buffer entries and east output
+                       register of 525 bits each
+rmc_host_link  3,639   three crossing FIFOs, eviction buffer of two lines,
+                       host-side write-back registers and records
+rmc_cfg_regs   108     AXI4-Lite registers, IRQ, INJECT
+Total          25,290
+============== ======= ========================================================
+
+11.2 Cell area and outline
+--------------------------
+
+The cell area is built up below. The first line is a trial synthesis of the
+units for area at SS with RVT cells, untimed and without scan cells. The scan
+flip-flop (SDFHx1, 0.3645 um2) is 0.073 um2 larger than the plain one.
+
+=============================================== ======= =========
+Item                                            Cells   Area um2
+=============================================== ======= =========
+units other than the clock and reset units      65,651  10,640
+scan flip-flops for the 25,290 plain ones               1,840
+timing-driven sizing, buffers and clock tree,           2,500
+20%
+Standard cells                                  66,000  14,980
+Macros (8 x 1,404.5 and 2 x 1,556.1)            10      14,348
+=============================================== ======= =========
+
+At 53% utilization the core needs (14,980 + 14,348) / 0.53 = 55,340 um2. At
+1.6 to 1 that gives a width of (55,340 x 1.6) ^ 0.5 = 297.6 um and a height of
+186.0 um. The core is rounded to 689 rows of 0.27 um and 5,512 sites of
+0.054 um, 297.6 by 186.0 um (55,372 um2, 53.0%). The miss file takes over 40%
+of the standard-cell area. MISS_ENTRIES therefore moves the outline most, by
+about 1.4% of the core area per entry. The hold-buffer limit of 8% of
+standard-cell area is 1,200 um2, and the SLVT limit of 25% of cells is about
+16,500 cells.
+
+11.3 Response credit loop
+-------------------------
+
+A credit is taken at admission in cycle 1. The response is accepted on the
+east pins at the end of cycle 7 at the earliest, and the registered credit
+return is counted for admission in cycle 8. A credit is therefore out for 7
+cycles, so 7 credits would just sustain one responding operation a cycle. The
+eighth credit keeps that rate through one cycle of rsp_ready low. rmc_rsp_out
+holds 8 responses (the response register, 6 buffer entries and the east output
+register), one for each credit, and can take all admitted responses while
+rsp_ready is low. The workload run confirms the loop with get_hits_per_cycle
+at 1.0.
+
+11.4 Cycle-2 budget at SS
+-------------------------
+
+Cycle 2 is the binding path at SS. The budget below follows the tag-hit branch
+from the tag macro clock pin to the entry flip-flops of the miss file. The
+SEC-DED branch runs beside it and joins at the entry write enable.
+
+=============================================================== ======
+Step                                                            ps
+=============================================================== ======
+tag macro access, 218 ps typical with the 10% derate            240
+macro pins to the lookup, about 50 um                           40
+raw tag compare, 33 bits, four ways                             110
+way hit and state qualify                                       30
+final merge or allocate choice from the precomputed compares    90
+wire across the miss-file region, about 90 um                   80
+hit-dependent enable to the valid, count and mask flip-flops    120
+flip-flop setup                                                 30
+5% OCV on the cell and net delays                               25
+Total                                                           765
+Period less 32 ps setup uncertainty                             1,035
+Margin before the scheduled offsets                             270
+=============================================================== ======
+
+The SEC-DED branch takes 240 ps for the access, 40 ps of wire, 250 ps for the
+syndrome over 42 bits and 40 ps for the error flag, and it meets the enable
+tree at 570 ps. The early tag clock and the late entry clock add up to 130 ps
+to the margin.
+
+11.5 Port budgets
+-----------------
+
+The external delays are counted from the mean clock arrival at the port
+registers. The time left inside the block is listed below.
+
+=============== ========== ======== =========== ========= =====================
+Interface       Clock      Period   External    Inside    First or last flop
+=============== ========== ======== =========== ========= =====================
+req_* in        clk_core   1,067 ps 480 ps      555 ps    input queue
+req_ready out   clk_core   1,067 ps 480 ps      555 ps    req_ready flip-flop
+rsp_* out       clk_core   1,067 ps 530 ps      505 ps    east output register
+rsp_ready in    clk_core   1,067 ps 530 ps      505 ps    output register hold
+                                                          enable
+host_* in, out  clk_host   1,000 ps 400 ps      570 ps    host-side registers
+cfg_* in, out   cfg_aclk   2,133 ps 1,070 ps    999 ps    AXI4-Lite registers
+scan_* in, out  clk_scan   10 ns    4.0 ns      5.7 ns    chain ends
+=============== ========== ======== =========== ========= =====================
+
+The inside figure is the period less the external delay and the setup
+uncertainty. rsp_ready is the tightest, because it drives the hold enable of
+the 525 flip-flops of the east output register directly. Only its copy for the
+credit return is registered.
+
+11.6 Insertion delay budget
+---------------------------
+
+The clk_core insertion delay at SS is budgeted below.
+
+============================================================= ======
+Stage                                                         ps
+============================================================= ======
+south pin to the root, 45 um                                  40
+root clock mux                                                35
+trunk on M6 and M7, about 150 um, three buffers               120
+clock gate                                                    50
+leaf buffer and leaf wire                                     55
+Total                                                         300
+Limit                                                         350
+============================================================= ======
+
+The 50 ps left over covers the farthest macro clock pins. An early offset on the
+tag macro clock pins shortens their branch and does not add to the total.
+
+11.7 Hold at FF
+---------------
+
+The late miss-file offset of up to 50 ps, with 8 ps hold uncertainty, must be
+paid on paths from the cycle-1 register to the entry flip-flops. Repaired on
+the roughly 650 source nets with about five hold buffers (HB1xp67, 0.058 um2)
+each, it costs about 190 um2, 16% of the hold-buffer limit.
+
+12. Protocol Model Findings
+===========================
+
+The message protocol and the pipeline's use of the tag state, the miss file and
+the eviction buffer are model-checked in Murphi at the smallest size at which
+requests collide: one set, two lines, two flows, two miss-file entries and one
+eviction slot. The message model lets the fill, snoop and write-back channels
+reorder against each other as far as their separate FIFOs allow. The models
+check ownership, data, order and deadlock.
+
+The rules of section 4 settle the cases below, and each is a property for the
+models to check.
+
+* A fill with grant S for an entry with marked bytes writes the way S, not M,
+  keeps the mask and sends READ_OWN again (rule 6). Writing M would claim
+  ownership that the host did not give.
+* An INVALIDATE that meets an ownership upgrade with marked bytes answers
+  dirty=0, because the marked bytes were never owned. The bytes stay in the
+  data row of the reserved way and are merged over the E fill.
+* A put whose bytes ride in another entry's mask (rule 5) is answered with
+  HOST_ERROR when that entry retires in error, because the way that held its
+  bytes is invalidated (rule 9).
+* A put to a line in E or M whose acknowledgement waits for its flow sets no
+  mask bit. If a snoop takes the line first, the data has left with the
+  write-back, and the later replay only acknowledges the put (rule 7).
+* Each entry that waits for a fill when the host link goes down retires
+  before host_down falls. An entry left waiting would wait for ever, because
+  the reset host has forgotten its request. An entry that retires in error
+  takes no new targets, and a request accepted after the link is up again is
+  not answered with an older error.
+
+The message model has two lines, two flows and two miss-file entries of two
+targets, one eviction slot, up to four requests, two writes by other agents and
+one core reset in a run, with atomics. It checks that a line has a single
+writer, that no shared copy sits beside an owner, that each line has at most
+one live entry, that owned data is current, and that every request and snoop is
+answered. Switches restore the design as it stood before fixes 3, 4 and 6 and
+rule 8, so that the need for each can be shown. The model leaves out tag
+errors, host resets and the cycle timing of the pipeline. It holds a request
+that would need a second entry for its line, so the shared way of rule 5 is not
+covered by it. Its host sends no fill for a line while a snoop of that line
+awaits its answer, which the host obligations of section 5.2 do not require.
+
+The counterexamples of the models and the further choices of their writer are
+recorded in this section, each counterexample with the directed case that
+covers it.
+
+13. Verification
+================
+
+The self-checking testbench (rmc_slice_tb) is written from this specification
+and the interface specification, against a reference model, by an engineer
+other than the author of the RTL. Its runs are workload, random, directed,
+errors, limits, resets and cfg. The workload run holds get_hits_per_cycle to at
+least 1.0 and get_hit_latency_cycles to at most 7, and the cases that cover the
+design review are named in the RMC Slice Design Review.
