@@ -1,0 +1,18 @@
+// -----------------------------------------------------------------------------
+// rmc_icg.sv : clock gate wrapper around the kit cell
+// -----------------------------------------------------------------------------
+module rmc_icg (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_R u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
