@@ -93,7 +93,9 @@ module rmc_cfg_regs
   end
 
   always_ff @(posedge clk) begin
-    if (cfg_awvalid && !address_held) write_word <= cfg_awaddr[11:2];
+    // An offset that is not a multiple of four is held as an unmapped word, so
+    // it answers SLVERR and writes nothing.
+    if (cfg_awvalid && !address_held) write_word <= (cfg_awaddr[1:0] == 2'b00) ? cfg_awaddr[11:2] : 10'h3FF;
     if (cfg_wvalid && !data_held) begin
       write_low   <= cfg_wdata[6:0];
       write_arm   <= cfg_wdata[31];
@@ -197,6 +199,10 @@ module rmc_cfg_regs
       WORD_STATUS:      read_value = {22'b0, host_down, tag_walk_busy, 3'b0, live_entries};
       default:          read_mapped = 1'b0;
     endcase
+    if (cfg_araddr[1:0] != 2'b00) begin
+      read_mapped = 1'b0;
+      read_value  = 32'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
