@@ -52,15 +52,17 @@ run is named.
      - A dirty line sat in the eviction buffer while a miss to it from
        another flow read stale memory from the host.
      - high
-     - The miss waits until the line's write-back has finished, and the host
-       orders a read behind an earlier write-back of the line (H2).
-     - miss_behind_writeback
+     - The miss's host read waits until the line's write-back has finished,
+       and the host orders a read behind an earlier write-back of the line
+       (H2).
+     - miss_behind_writeback, make model-faults (HOLD_MISS_ON_WB)
    * - F5
      - A get miss, then an atomic to the same line, and the host granted S.
        The atomic then wrote a line the slice did not own.
      - high
-     - Puts and atomics need E or M. An entry that took one asks again for
-       ownership from the same entry and way.
+     - Puts and atomics need E or M. An S grant writes the way S, keeps any
+       marked bytes, and the entry asks again for ownership from the same
+       entry and way.
      - atomic_after_shared_fill
    * - F6
      - A core reset alone zeroed a FIFO read pointer under a live write
@@ -124,7 +126,8 @@ run is named.
 
 A second review of the plan, made after those fixes, found the six cases
 below. Each is listed with its fix, which is now part of the specification,
-and its test.
+and its test. The protocol models carry a switch for most of these fixes, and
+``make model-faults`` clears each switch in turn and must then find a fault.
 
 .. list-table::
    :header-rows: 1
@@ -140,15 +143,22 @@ and its test.
        row. The request could then allocate a second way for the same line.
      - The cycle-1 operation is squashed and issued again after the write.
        Get hits write no row and keep full rate.
-     - same_set_tag_write
+     - same_set_tag_write, make model-faults (FIX_SAME_SET)
    * - R2
      - A put took a second entry for a line whose fill was still outstanding,
        because its flow waited on another entry. The plan gave it no way and
        no mask, so the fill overwrote its bytes.
-     - The second entry shares the first entry's way, which stays reserved
-       until both retire, and the put's bytes are marked in the mask of the
-       entry that waits for the fill.
-     - second_entry_put
+     - The review proposed that the second entry share the first entry's way.
+       Instead, a line has at most one live entry. The put is turned away in
+       cycle 2 and waits in the input queue until it may join that entry (the
+       entry has become its flow's youngest, its flow has no older entry, or
+       the entry has retired). It then writes into that entry's way and marks
+       its bytes in that entry's mask. The fill therefore keeps them and the
+       put is answered in its flow's order, the outcome that the proposal
+       aimed at. No second way is ever reserved for one line, and the cost is
+       a stall of the input queue.
+     - second_entry_put (not reached by the protocol models, which have two
+       entries)
    * - R3
      - A put wrote an owned line and marked its bytes, and a snoop took the
        line with them before the put's replay. The replay missed, fetched the
@@ -156,7 +166,7 @@ and its test.
      - The mask is cleared once an E fill has merged, a put to a line in E or
        M sets no mask bit, and a replay whose line was taken only acknowledges
        the put.
-     - mask_after_snoop
+     - mask_after_snoop, make model-faults (FIX_MASK_CLEAR)
    * - R4
      - A core reset alone arrived while the host side held an accepted snoop
        and half of a dirty write-back. The snoop was never answered and the
@@ -164,7 +174,8 @@ and its test.
      - The host side records accepted snoops and answers each one, with err=1
        when the core reset lost it. A write-back starts only when host-side
        registers hold both beats, and it completes through a core reset.
-     - core_reset_snoop_writeback in +test=resets
+     - core_reset_snoop_writeback in +test=resets, make model-faults
+       (FIX_RESET_ANSWER, FIX_RESET_WB)
    * - R5
      - The miss-file entry flip-flops take a late clock, but the clock gates
        of the entry payload registers were enabled by the hit-dependent
@@ -180,4 +191,5 @@ and its test.
        slice never owned.
      - The way is invalidated before the error response is sent and before
        the entry is released.
-     - host_reset_shared_put in +test=resets
+     - host_reset_shared_put in +test=resets, make model-faults
+       (FIX_SHARED_PUT_ERR)

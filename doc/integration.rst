@@ -57,18 +57,21 @@ roots. The clk_core insertion delay inside the block is at most 350 ps at SS,
 and the Liberty model carries its value. Because the port budgets are counted
 from the mean clock arrival at the port registers, the NIC top balances the
 clock of its own port registers against that insertion delay. Paths between
-clk_core and clk_host cross only inside the block, and the top declares the
-two clocks asynchronous.
+clk_core and clk_host cross only inside the block, through FIFOs four words
+deep that carry about 60% of the link's fill bandwidth, and the top declares
+the two clocks asynchronous. The host-link controller must keep the host
+obligations H1 to H5 of the RMC Slice Specification, section 5.2.
 
 3. Divided Clock at the AXI Boundary
 ====================================
 
-clk_cfg is made inside the block, at the clk_core root, and leaves on the
-cfg_aclk pin after the clk_cfg root mux and a buffer. The AXI4-Lite master in
-the NIC top must be clocked from cfg_aclk, not from a divider of its own,
-because the 1.07 ns input and output budgets of the cfg\_ ports are counted
-from cfg_aclk at the pin. The top's SDC defines cfg_aclk as a clock generated
-from clk_core, divided by two, on the block's cfg_aclk pin.
+clk_cfg is made inside the block by a divide-by-2 flip-flop on the clk_core
+root, and leaves on the cfg_aclk pin after the clk_cfg root mux and a BUFx4
+buffer (u_clock_root/u_aclk_buf). The AXI4-Lite master in the NIC top must be
+clocked from cfg_aclk, not from a divider of its own, because the 1.07 ns input
+and output budgets of the cfg\_ ports are counted from cfg_aclk at the pin. The
+top's SDC defines cfg_aclk as a clock generated from clk_core, divided by two,
+on the block's cfg_aclk pin.
 
 cfg_aclk runs through a reset of either the core or the cfg domain alone. It
 stops while rst_core_n and rst_cfg_n are both asserted and starts again when
@@ -88,11 +91,28 @@ reset of each domain does to traffic in flight is given in the RMC Slice
 Specification, section 7, and the port behaviour in the RMC Slice Interface
 Specification, section 8.11.
 
+At power-up all three pins must be asserted together, because a core reset
+alone does not clear the host-side records from an unknown start state. The
+synchronizers clear on the falling edge of their pin, so a simulation must
+start each reset pin with an edge from 1 or X to 0. Without it the
+synchronizers, and with them the divider hold and clk_cfg, stay unknown.
+
+The times from the release to a working host link are listed below.
+
+===================== ======================= ===============================
+Reset released        link up in the block    host_fill_ready high
+===================== ======================= ===============================
+all resets together   14.1 ns                 15.8 ns
+core alone            11.2 ns                 11.2 ns
+host alone            9.7 ns                  12.8 ns
+===================== ======================= ===============================
+
 The NIC must treat a core reset as the end of all requests that the slice had
 accepted and not answered. After a core reset req_ready stays low for the tag
-walk, 64 clk_core cycles after the synchronized release, and until the host
-side has seen the core out of reset. After a host reset each miss in progress
-is answered HOST_ERROR, and the host-link controller must treat the link as
+walk, 64 clk_core cycles (about 68 ns) after the synchronized release, and
+until the host side has seen the core out of reset. A host reset also holds
+req_ready low, until the link is up again and each miss in progress has been
+answered HOST_ERROR. The host-link controller must then treat the link as
 idle. In scan mode each synchronized reset follows its pin, so the tester
 controls the resets directly.
 
@@ -149,9 +169,9 @@ get hits every cycle, and is reported with the sign-off run.
 7. Scan
 =======
 
-The block is fully scanned, except its three reset synchronizers. Its flip-flops
-are stitched by location into 16 chains, from scan_in[i] to scan_out[i] on the
-north edge, with lockup latches where a chain changes clock tree. At the
+The block is fully scanned, except its three reset synchronizers. Its flip-
+flops are stitched by location into 16 chains, from scan_in[i] to scan_out[i]
+on the north edge, with lockup latches where a chain changes clock tree. At the
 planned count of about 25,300 flip-flops a chain holds about 1,580 flip-flops,
 so one load takes about 16 us at 100 MHz. The NIC's test controller connects
 the 16 chains, drives scan_mode and scan_en from the tester, and supplies

@@ -53,9 +53,10 @@ req_mask        64    in  put byte mask, bit i enables byte i
 req_data        512   in  put data, byte i in bits 8i+7:8i, atomic operands
 =============== ===== === ======================================================
 
-req_ready is low during a core reset, during the tag walk that follows it and
-whenever the input queue is full. The queue holds three requests, and with
-req_ready high the slice takes one request a cycle.
+req_ready is low during a core reset, during the tag walk that follows it,
+during a host reset until the link is up again and every entry that it retires
+has been answered, and whenever the input queue is full. The queue holds three
+requests, and with req_ready high the slice takes one request a cycle.
 
 2.2 Opcodes
 -----------
@@ -206,10 +207,10 @@ fill of its previous request has arrived.
 A fill is two transfers on host_fill, with no beat of another fill between
 them. Beat 0 carries line bytes 0 to 31 and beat 1 bytes 32 to 63, with
 host_fill_last high on beat 1 only. host_fill_id and host_fill_grant are equal
-on both beats. The host answers each read request with one fill, an ERROR
-fill included, whose data the slice ignores, and sends a fill only for an ID
-that has a request outstanding. Fills of different IDs may come in any order. A READ_SHARED request may be granted S or E, and a READ_OWN request
-only E.
+on both beats. The host answers each read request with one fill, an ERROR fill
+included, whose data the slice ignores, and sends a fill only for an ID that
+has a request outstanding. Fills of different IDs may come in any order. A
+READ_SHARED request may be granted S or E, and a READ_OWN request only E.
 
 A write-back is two transfers on host_wb, beat 0 first, with host_wb_last high
 on beat 1 only and host_wb_kind and host_wb_addr equal on both beats.
@@ -219,18 +220,30 @@ a dirty victim and kind SNOOP carries dirty data that a snoop asked for.
 A snoop is one transfer. INVALIDATE takes the line away and DOWNGRADE leaves
 it in S. The slice sends one answer for each snoop, in snoop order. It holds
 up to 31 snoops that await their answers and takes no further snoop until one
-of them is answered. A dirty
-answer is sent only after the last beat of the write-back that carries its data
-has been taken on host_wb. The answer for each state of the line is given in
-section 8.7.
+of them is answered. A dirty answer is sent only after the last beat of the
+write-back that carries its data has been taken on host_wb, and at once when
+that beat has already been taken. The answer for each state of the line is
+given in section 8.7.
 
 4.3 Host obligations
 --------------------
 
-The host must keep the three rules H1 to H3 of the RMC Slice Specification,
-section 5.2. In short, it takes write-backs without waiting for snoop answers,
-orders a read behind an earlier write-back of the same line, and snoops a line
-that it granted to the slice only after that fill's last beat was taken.
+The slice relies on the host to keep the rules below. A host that breaks them
+can lose data or deadlock the link.
+
+H1. The host accepts write-backs without waiting for any snoop answer. This
+includes an EVICT of a line whose snoop it has just seen answered with err=1.
+
+H2. The host orders a read after a write-back of the same line that it
+accepted earlier.
+
+H3. The host sends a snoop for a line that it granted to this slice only after
+the last beat of that grant's fill has been taken on host_fill.
+
+H4. The host sends no fill for a line while a snoop of that line to this slice
+awaits its answer.
+
+H5. The host has at most one snoop per line outstanding to this slice.
 
 5. Control Port
 ===============
@@ -265,8 +278,8 @@ cfg_irq         1     out interrupt, level
 
 The slave takes AW and W in either order or together and answers on B after
 both. It holds one write and one read at a time, and reads and writes are
-independent. A byte whose strobe is low is not written. All AXI4-Lite outputs are
-low while the cfg reset is asserted.
+independent. A byte whose strobe is low is not written. All AXI4-Lite outputs
+are low while the cfg reset is asserted.
 
 6. Registers
 ============
@@ -302,22 +315,24 @@ read zero and ignore writes.
 
 cfg_irq is high while any bit of IRQ_STATUS and IRQ_ENABLE is set in both. A
 tag error event adds one to its counter and sets its IRQ_STATUS bit. The
-counters saturate at 0xFFFF, and an event that finds its counter saturated
-sets no status bit. Writing 1 to a bit of IRQ_STATUS clears it, and an event
+counters saturate at 0xFFFF, and every event sets its status bit, also when its
+counter is saturated. Writing 1 to a bit of IRQ_STATUS clears it, and an event
 in the same cycle wins. Writing 1 to a bit of COUNT_CLEAR sets that counter to
 zero and sets no status bit.
 
 The counters are kept in the core domain and read synchronously. A core reset
 clears them, a cfg reset does not, and neither reset sets a status bit.
 
-Writing 1 to INJECT bit 31 arms the injection, and ARMED then reads 1 until
-the next tag write of a way, other than a write of the tag walk, has applied
-the mask to the way it writes. Writing bit 31 while ARMED reads 1, or writing
-it as 0, has no effect. The mask in bits 6:0 may be written at any time, and
-the mask held at the tag write is applied. The injection is armed in the core
-by the time the B response of the arming write is sent. A cfg reset disarms
-it. A core reset does not, and the injection then applies to the first tag
-write after the tag walk.
+Writing 1 to INJECT bit 31 arms the injection, and ARMED then reads 1 until the
+core has applied the mask. The mask is applied by the next tag write that
+changes a way, other than a write of the tag walk or of an error repair, to the
+way it writes. Writing bit 31 while ARMED reads 1, or writing it as 0, has no
+effect. The mask in bits 6:0 may be written at any time, and the mask held at
+the tag write is applied. The injection is armed in the core by the time the B
+response of the arming write is sent. A cfg reset disarms it. A core reset does
+not, and the injection then applies to the first tag write after the tag walk.
+An arm written while the core still holds the applied flag of the previous
+injection takes effect once that flag has fallen, and ARMED reads 1 meanwhile.
 
 7. Clock, Reset and Test Pins
 =============================
@@ -341,9 +356,11 @@ scan_out        16    out north chain outputs
 =============== ===== === ===== ================================================
 
 Each reset pin must be asserted for at least 32 ns, and the pins may be
-asserted and released in any order. The derivation is in the RMC Slice
-Specification, section 7.5. In func, scan_mode and scan_en are both 0. In
-shift they are both 1, and cfg_aclk then carries clk_scan.
+asserted and released in any order. At power-up all three must be asserted
+together, and a simulation starts each with an edge from 1 or X to 0. The
+derivation is in the RMC Slice Specification, section 7.5. In func, scan_mode
+and scan_en are both 0. In shift they are both 1, and cfg_aclk then carries
+clk_scan.
 
 8. Where Requests Meet
 ======================
@@ -383,9 +400,12 @@ put
 any, B in another flow    effects in the order above, response order free
 ========================= =====================================================
 
-A put that meets a pending entry already holding a get or atomic target is held
-at the head of the input queue until that entry retires. The outcome is as
-above, and the stall holds all flows behind it.
+At most one miss-file entry holds a line. A request to a pending line joins
+the line's entry when that entry is its flow's youngest or its flow has no
+entry. Otherwise it is held at the head of the input queue until it may join
+or the entry has retired. A put is also held while the entry holds a get or
+atomic target. The outcome is as above, and the stall holds all flows behind
+it.
 
 8.3 Same bank and set
 ---------------------
@@ -393,11 +413,12 @@ above, and the stall holds all flows behind it.
 Requests to different lines of one set do not change each other's result. An
 operation that meets an older pending row write of its bank and set is held
 until the write is done, and one that has read the row in cycle 1 when cycle 2
-decides on a write of that row is squashed and issued again. These holds add
-latency only. A miss may choose as victim a line that a later request was about
-to hit, which then misses, and the order of such a pair is free. While all
-ways of a set are reserved or pinned, a request that needs a new way in it is
-held.
+decides on a write of that row is squashed and issued again. An operation is
+also held while its bank's tag macro or cycle-6 data slot is taken. These holds
+add latency only. A miss may choose as victim a line that a later request was
+about to hit, which then misses, and the order of such a pair is free. While
+all ways of a set are reserved or pinned, a request that needs a new way in it
+is held.
 
 8.4 Same flow
 -------------
@@ -413,21 +434,25 @@ queue.
 
 Targets of one entry replay in arrival order and respond in that order. An
 entry holds four targets, and a request that needs a fifth is held until the
-entry retires. A get or atomic merges into a pending entry. A put merges only
-into an entry that holds no get or atomic target. Targets after the first one
-that needs ownership wait for an E grant. When a READ_SHARED entry with such a
-target is granted S, the targets before it respond and the entry sends
-READ_OWN with the same ID and way.
+entry retires. A get or atomic merges into the entry of its line under the
+rule of section 8.2, and a put merges only into an entry that holds no get or
+atomic target. Targets after the first one that needs ownership wait for an E
+grant. When an entry with such a target or with marked put bytes is granted S,
+the way is written S with the marked bytes kept, the targets before it
+respond, and the entry sends READ_OWN with the same ID and way. A put's replay
+is acknowledged when the way is in E or M or no byte is marked. A request that
+meets an entry retiring in error is held until the entry has retired.
 
 8.6 Eviction slots
 ------------------
 
 Two lines can wait in the eviction buffer. A miss whose victim is dirty needs a
 slot and is held while both are taken. A snoop that must send data waits for a
-slot without blocking fills or write-backs. When a request and a snoop both
-wait for a slot, the order in which they get one is free. A read for a line
-that is in the eviction buffer is sent only after that line's write-back has
-finished on host_wb.
+slot in a held-snoop register, without blocking fills or write-backs. When a
+request and a snoop both wait for a slot, the order in which they get one is
+free. A read for a line that is in the eviction buffer is sent only after that
+line's write-back has finished on host_wb. The request that needs it is
+accepted, and only its read waits.
 
 8.7 Snoop against the line
 --------------------------
@@ -445,7 +470,7 @@ S                                 to I               no change          1
 E                                 to I               to S               1
 M                                 SNOOP write-back,  SNOOP write-back,  1
                                   to I, dirty=1      to S, dirty=1
-in the eviction buffer            dirty=1 after its  dirty=1 after its  1
+victim in the eviction buffer     dirty=1 after its  dirty=1 after its  1
                                   write-back         write-back
 requested, not yet filled         no change          no change          0
 S, ownership requested            to I, entry waits  no change          1
@@ -455,8 +480,10 @@ S, ownership requested            to I, entry waits  no change          1
 
 dirty is 0 in the rows where it is not given. A line that is both in S in a
 way and in the eviction buffer, after a DOWNGRADE that sent its dirty data, is
-answered as for S. err is 0 except after an
-uncorrectable tag error (section 8.10) and across a core reset (section 8.11).
+answered as for S. A line whose SNOOP write-back is still in the eviction
+buffer is answered as not held, because the earlier answer has claimed its
+data. err is 0 except after an uncorrectable tag error (section 8.10) and
+across a core reset (section 8.11).
 A snoop to a line whose put or atomic is still in the pipeline is held until
 the row write is done, so a write-back carries the put's bytes. A snoop to a
 line pinned by an entry that waits for its flow acts on the line as listed,
@@ -470,7 +497,9 @@ Fills and snoops reach the core in the order in which their last beats were
 taken. A snoop taken after the last beat of a fill meets the filled line, which
 is in M when the fill granted E over marked bytes. A snoop taken before it
 meets a pending line. A snoop and a fill's last beat taken in the same clk_host
-cycle may meet in either order. H3 keeps them from concerning the same grant.
+cycle reach the core snoop first, and H3 keeps them from concerning the same
+grant. A fill may pass a snoop that waits for an eviction slot. Under H4 that
+fill never concerns the snoop's line.
 
 The slice does not wait for a snoop answer to be taken before sending
 write-backs, and the host must not wait for an answer before taking them (H1).
@@ -480,11 +509,11 @@ behind it in snoop order.
 8.9 Put behind get
 ------------------
 
-A put is not held for its data while it can write. It writes its bytes into
-the way that it hits, reserves or shares as soon as it is accepted, and only
-its acknowledgement waits for its flow. It is held at the head of the input
-queue only when its line's entry holds a get or atomic target (section 8.2) or
-when it needs a resource that is full.
+A put is not held for its data while it can write. It writes its bytes into the
+way that it hits or reserves as soon as it is accepted, and only its
+acknowledgement waits for its flow. It is held at the head of the input queue
+only when its line's entry holds a get or atomic target (section 8.2) or when
+it needs a resource that is full.
 
 8.10 Errors
 -----------
@@ -492,14 +521,14 @@ when it needs a resource that is full.
 A correctable tag error is repaired and counted, and the operation completes
 as if it had not occurred. An uncorrectable tag error in the row of a request
 answers that request TAG_ERROR and invalidates the failing way, whose data is
-lost. A replay that meets one goes on with the corrected row, in which the
-failing way is invalid, so its target may miss and be fetched again. An
-uncorrectable tag error met by a snoop gives err=1, and hit and dirty
-then report a matching way without error. A fill with grant ERROR, or grant 3,
-answers all targets of its entry HOST_ERROR, and a put whose bytes were marked
-in that entry is answered HOST_ERROR too. When the entry held marked bytes
-without ownership, the way is invalid before the first error response leaves.
-Two error events in one cycle are both counted.
+lost. The request is answered in its flow's order. A replay that meets one is
+not answered TAG_ERROR. It goes on with the corrected row, in which the failing
+way is invalid, so its target may miss and be fetched again. An uncorrectable
+tag error met by a snoop gives err=1, and hit and dirty then report a matching
+way without error. A fill with grant ERROR, or grant 3, answers all targets of
+its entry HOST_ERROR. When the entry held marked bytes without ownership, the
+way is invalid before the first error response leaves. Two error events in one
+cycle are both counted, and each sets its IRQ_STATUS bit.
 
 8.11 Resets
 -----------
@@ -513,14 +542,19 @@ Reset               Ports
 =================== ===========================================================
 core                req_ready and rsp_valid low. host_fill_ready and
                     host_snp_ready low until both domains are out of reset.
-                    Unanswered requests get no response. req_ready rises after
-                    the tag walk of 64 cycles, and the request taken in that
-                    first cycle is served as usual.
+                    Unanswered requests get no response. A read already on
+                    host_req stays until taken, and its fill is dropped. Each
+                    snoop taken and not answered is answered hit=0, dirty=0,
+                    err=1, after a write-back already in host-side registers
+                    has been taken. req_ready rises after the tag walk of 64
+                    cycles, and the request taken in that first cycle is
+                    served as usual.
 host                all host\_ outputs low. host_fill_ready and host_snp_ready
                     rise only when both domains are out of reset, and the first
-                    transfer then taken is served. Requests on the west port
-                    go on, and those that need the host are answered
-                    HOST_ERROR while STATUS bit 9 is set.
+                    transfer then taken is served. req_ready is low from the
+                    moment STATUS bit 9 rises. Requests already accepted that
+                    need the host, and every miss waiting for a fill, are
+                    answered HOST_ERROR before req_ready rises again.
 cfg                 all cfg\_ outputs except cfg_aclk low, cfg_aclk running.
                     The first transfer after the release is served. Core
                     traffic goes on.

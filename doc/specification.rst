@@ -11,17 +11,17 @@ RMC Slice Specification
 =========
 
 The remote memory access cache slice (rmc_slice) caches host memory lines for
-the remote nodes that read and write host memory through the NIC. It is a
-32 KB, four-way, write-back cache with 64-byte lines, built as one flat hard
-block in ASAP7 with ten SRAM macros. The NIC carries four slices, interleaved on
+the remote nodes that read and write host memory through the NIC. It is a 32
+KB, four-way, write-back cache with 64-byte lines, built as one flat hard block
+in ASAP7 with ten SRAM macros. The NIC carries four slices, interleaved on
 address bits 7:6, for 128 KB in total.
 
 Requests enter on the west edge and responses leave on the east edge, both on
-clk_core at 937.5 MHz. The host link on the south edge runs on clk_host at
-1.0 GHz, asynchronous to clk_core, and the AXI4-Lite control port on the north
-edge runs on clk_cfg, which is clk_core divided by two. The port-level behaviour
-is given in the RMC Slice Interface Specification, and the hook-up in the NIC
-top in the RMC Slice Integration Notes.
+clk_core at 937.5 MHz. The host link on the south edge runs on clk_host at 1.0
+GHz, asynchronous to clk_core, and the AXI4-Lite control port on the north edge
+runs on clk_cfg, which is clk_core divided by two. The port-level behaviour is
+given in the RMC Slice Interface Specification, and the hook-up in the NIC top
+in the RMC Slice Integration Notes.
 
 The main figures are listed below.
 
@@ -47,10 +47,10 @@ Size                                  about 66,000 cells (estimate)
 ===================================== =========================================
 
 Each bank pairs one fakeram7_64x256 tag macro with four fakeram_256x128 data
-macros. A tag row holds one set of four ways, each in a 64-bit field. A data row
-is addressed by {set, way}, and the four data macros of a bank together hold the
-512 bits of one line, data macro 0 holding bytes 0 to 15. Neither macro has a
-write mask. A macro write is a whole row, and a partial update is a
+macros. A tag row holds one set of four ways, each in a 64-bit field. A data
+row is addressed by {set, way}, and the four data macros of a bank together
+hold the 512 bits of one line, data macro 0 holding bytes 0 to 15. Neither
+macro has a write mask. A macro write is a whole row, and a partial update is a
 read-modify-write.
 
 2. Units
@@ -130,8 +130,8 @@ data-macro cycles of its bank. Requests to the other bank are not affected.
 
 A tag row write (allocation, fill, state change, snoop, error repair) is made
 from the lookup register in cycle 3 and takes the tag macro of its bank for
-that cycle. The row written is the corrected row with the changed way, and a tag
-write thereby repairs a correctable error in any other way of the row.
+that cycle. The row written is the corrected row with the changed way, and a
+tag write thereby repairs a correctable error in any other way of the row.
 
 A fill enters the pipeline as a whole line from the host link. It writes the
 tag of its reserved way and merges into the way's data row. A snoop reads the
@@ -150,12 +150,21 @@ that held the first has changed. Snoops and replays keep their order in the
 same way. Because the queue is in order, a held request also holds every flow
 behind it.
 
-The arbiter holds an operation whose bank and set match an older operation that
-has still to write that set's tag row or one of its data rows, until the write
-is done. There is no bypass of tag or data rows. When cycle 2 decides that its
-operation will write the tag row, an operation of the same bank and set that is
-then in cycle 1 has already read the old row. It is squashed and issued again
-after the write.
+There is no bypass of tag or data rows, so the arbiter keeps an operation in
+cycle 1 away from rows that an older operation has still to write. The cases
+are listed below, by the cycle of the older operation. The squash covers every
+tag write decided in cycle 2, because the operation in cycle 1 has already read
+the old row.
+
+====== ====================================== =================================
+Older  Older operation                        Operation in cycle 1
+====== ====================================== =================================
+2      decides a tag or data row write of     squashed, issued again after the
+       the same bank and set                  write
+3      writes a tag row of the same bank      held (the tag macro is busy)
+3      has a data row write of the same set   held
+4      has a data row write of the same bank  held (cycle 6 data slot)
+====== ====================================== =================================
 
 The arbiter admits an operation that will respond only while it holds a
 response credit. The credit is taken in cycle 1 and returned when the response
@@ -164,7 +173,10 @@ and the response buffer.
 
 A source that is held does not block the others. Fills, snoops and replays
 keep moving while a request waits at the head of the queue, which keeps a held
-request from blocking its release.
+request from blocking its release. A snoop that must wait for an eviction slot
+is taken into a one-entry held-snoop register, and fills behind it pass it.
+Among the sources that are free in a cycle, a fill goes first, then a snoop,
+then a replay, then a request.
 
 3.4 Tag errors in the pipeline
 ------------------------------
@@ -193,8 +205,7 @@ bank, set, way      the way that the entry reserves or pins
 host state          not sent, shared or ownership requested, fill received,
                     marked for error
 written-byte mask   64 bits, bytes written into the way while it is not owned
-waits for           the youngest entry of its flow at allocation, and the entry
-                    whose way it shares
+waits for           the youngest entry of its flow at allocation
 targets             up to 4, in arrival order
 =================== ===========================================================
 
@@ -216,62 +227,66 @@ hit, and the clock gates of those registers do not see a late enable.
 4.3 Rules
 ---------
 
-A line is pending when a live entry holds its address. A flow is waiting when a
-live entry holds one of its targets, and the flow's youngest entry is the
-youngest such entry. The rules are as follows.
+A line is pending when a live entry holds its address, and at most one live
+entry holds a given line. A flow is waiting when a live entry holds one of its
+targets. The flow's youngest entry is the most recently allocated live entry
+that holds one of its targets. A request that matches a live entry by address
+is decided by that entry, even when it also hits in the tag row. The rules are
+as follows.
 
 1. A get, put or atomic that misses a line that is not pending allocates an
    entry and reserves a way. The victim is an invalid way that no live entry
    reserves or pins, or else the pseudo-LRU choice among the ways that none
    reserves or pins. A get sends READ_SHARED and a put or atomic sends
    READ_OWN. A dirty victim is first read into a slot of the eviction buffer,
-   and a clean victim is dropped.
+   so a miss with a dirty victim is turned away while both slots are taken. A
+   clean victim is dropped.
 2. A put or atomic that hits a line in S allocates an entry that sends
-   READ_OWN and reserves the way that already holds the line. The line cannot
-   sit in two ways.
+   READ_OWN and reserves the way that already holds the line. The read goes
+   out at once, also when the entry must wait for its flow under rule 5.
 3. A put is never held for its data. It writes its bytes at once into the way
-   that it hits, reserves or shares, by read-modify-write. Its acknowledgement
-   is a target. The bytes are marked in the written-byte mask only while the
-   line is not owned. A put to a line in E or M writes at once and sets no mask
-   bit.
-4. A get or atomic to a pending line is added as a target. A put to a pending
-   line is added as a target when the entry holds only put targets. A put that
-   meets an entry already holding a get or atomic target is turned away,
-   because the earlier get or atomic must not see its data. It waits in the
-   input queue until that entry retires.
+   that it hits or reserves, by read-modify-write. Its acknowledgement is a
+   target. The bytes are marked in the written-byte mask only while the line
+   is not owned. A put to a line in E or M writes at once and sets no mask bit.
+4. A request to a pending line joins the line's entry as a target when that
+   entry is its flow's youngest or its flow has no live entry. Otherwise it
+   would need a second entry for the line. It is turned away in cycle 2 and
+   waits in the input queue until it may join, or until the entry has retired.
+   A put joins only an entry that holds no get or atomic target, because the
+   earlier get or atomic must not see its data. Otherwise it waits until the
+   entry retires.
 5. A request of a waiting flow is never answered ahead of its flow's youngest
-   entry. It merges into the entry of its line when that entry is its flow's
-   youngest. Otherwise it takes a new entry that waits for its flow's youngest.
-   If the request hits, the new entry pins the way that it hits. If it misses a
-   line that is not pending, the new entry is a miss under rule 1 and sends its
-   request at once. If its line is pending, the new entry shares the way of the
-   line's entry and also waits for that entry, the way stays reserved until
-   both have retired, and the bytes of a put are marked in the mask of the
-   entry whose fill is outstanding, so that the fill keeps them.
+   entry. When it hits a line that is not pending, it takes a new entry that
+   pins the way it hits and waits until that youngest entry has retired. When
+   it misses a line that is not pending, the new entry is a miss under rule 1,
+   sends its request at once and replays after the youngest entry has
+   retired.
 6. The fill is merged into the reserved way by read-modify-write, keeping the
    bytes that the mask marks. A fill with grant E writes the way M when the
    mask is set and E otherwise, and then clears the mask. A fill with grant S
-   writes the way S and keeps the mask. An entry that received S and holds a
-   target that needs ownership sends READ_OWN again, from the same entry and
-   way.
+   writes the way S and keeps the mask, and M is written only under an E grant.
+   An entry that received S and has marked bytes or a target that needs
+   ownership sends READ_OWN again, from the same entry and way.
 7. The entry then replays its targets through the pipeline in arrival order,
    and they respond. Targets after the first one that needs ownership wait for
-   an E grant. A replay that misses, because a snoop took the line, turns its
-   entry back into a miss, which sends its request again. If a snoop took the
-   line of a put acknowledgement before its replay, the replay only
-   acknowledges the put, because its bytes already left with the snoop's
-   write-back.
-8. A miss to a line held in the eviction buffer waits until the last beat of
-   that line's write-back has been accepted on host_wb.
+   an E grant. A put's replay is acknowledged when the way is in E or M or the
+   entry's mask is clear, and otherwise misses. A replay that misses, because a
+   snoop took the line, turns its entry back into a miss that sends its
+   request again. A put whose owned line a snoop took before its replay is only
+   acknowledged, because its bytes left with the snoop's write-back.
+8. An entry whose line is held in the eviction buffer keeps its host read back
+   until the last beat of that line's write-back has been accepted on host_wb.
+   The request itself is accepted as usual.
 9. An entry that retires in error (grant ERROR, or a host reset) answers all of
    its targets with HOST_ERROR. When it has marked bytes and no ownership, its
    way is invalidated before the first error response is sent and before the
-   entry is released. A put whose bytes were marked in that entry's mask under
-   rule 5 is answered with HOST_ERROR too.
+   entry is released. A request that meets such an entry is turned away until
+   the entry has retired.
 
 A request is also turned away while the miss file is full, while the target
 list it needs is full, while it needs an eviction slot and both are taken, and
-while all ways of its set are reserved or pinned.
+while all ways of its set are reserved or pinned. No way is ever reserved for a
+line twice, so the line cannot sit in two ways.
 
 4.4 Retirement
 --------------
@@ -293,17 +308,22 @@ fill of two beats. Dirty lines leave on the write-back channel, both on
 eviction (kind EVICT) and in answer to a snoop (kind SNOOP). Clean lines are
 dropped without a message. A snoop invalidates a line or downgrades it to S,
 and it searches the tag row, the eviction buffer and the miss file. One snoop
-answer is sent for each snoop, in snoop order. The encodings and beat
-order are given in the RMC Slice Interface Specification, section 4, and the
-answer for each case in section 8.
+answer is sent for each snoop, in snoop order. The encodings and beat order are
+given in the RMC Slice Interface Specification, section 4, and the answer for
+each case in section 8.
 
-Each channel crosses between clk_host and clk_core through an asynchronous FIFO
-with Gray-coded pointers and two-flop synchronizers. Fills reach the core as
-whole lines. The eviction buffer holds two lines on the core side of the
-write-back FIFO. A slot is reserved in cycle 2, filled with the data read in
-cycle 4, and freed only when the last beat of its line has been accepted on
-host_wb. A write-back starts on host_wb only when host-side registers hold both
-of its beats.
+Three asynchronous FIFOs with Gray-coded pointers and two-flop synchronizers
+cross between clk_host and clk_core, each four words deep. One carries read
+requests, one carries fill beats and snoops together in the order in which the
+host side accepted them, and one carries snoop answers. A snoop accepted in the
+same cycle as a fill's last beat is delivered first. Fills reach the core as
+whole lines, and four words carry about 60% of the link's fill bandwidth.
+
+The eviction buffer holds two lines on the core side. A slot is reserved in
+cycle 2, filled with the data read in cycle 4, and freed only when the last
+beat of its line has been accepted on host_wb. The host side copies a full
+slot into its own registers in one step, so a write-back starts on host_wb
+only when host-side registers hold both of its beats.
 
 5.2 Host obligations
 --------------------
@@ -311,13 +331,20 @@ of its beats.
 The slice relies on the host to keep the rules below. The testbench host model
 keeps them, and a host that breaks them can lose data or deadlock the link.
 
-H1. The host accepts write-backs without waiting for any snoop answer.
+H1. The host accepts write-backs without waiting for any snoop answer. This
+includes an EVICT of a line whose snoop it has just seen answered with
+err=1.
 
 H2. The host orders a read after a write-back of the same line that it
 accepted earlier.
 
 H3. The host sends a snoop for a line that it granted to this slice only after
 the last beat of that grant's fill has been accepted on host_fill.
+
+H4. The host sends no fill for a line while a snoop of that line to this slice
+awaits its answer.
+
+H5. The host has at most one snoop per line outstanding to this slice.
 
 5.3 Slice guarantees
 --------------------
@@ -327,13 +354,19 @@ The slice keeps the rules below.
 * At most one live entry requests a given line from the host at a time.
 * A read for a line in the eviction buffer is sent only after that line's
   write-back has finished (rule 8).
-* Fills and snoops reach the core in the order in which their last beats were
-  accepted, so a snoop sent under H3 meets the filled line.
+* Fills and snoops reach the core in the order in which they were accepted, so
+  a snoop sent under H3 meets the filled line. Only a fill that passes a snoop
+  held for an eviction slot leaves this order.
 * A dirty snoop answer is sent only after the last beat of the write-back that
-  carries its data has been accepted on host_wb.
-* A snoop that needs an eviction slot waits for one, while fills and
-  write-backs keep moving. With H1 this cannot deadlock, because the slots
-  drain without any help from the snoop channel.
+  carries its data has been accepted on host_wb. It waits only while the slot
+  that it names still holds that write-back, and when the last beat has already
+  been accepted it is sent at once.
+* A snoop that needs an eviction slot waits for one in the held-snoop
+  register, while fills and write-backs keep moving. With H1 this cannot
+  deadlock, because the slots drain without any help from the snoop channel,
+  and with H4 no fill that passes it concerns its line.
+* A DOWNGRADE that meets a line in S answers hit=1, dirty=0 and leaves the
+  line in S.
 * An ID is reused only after the fill of its previous request has arrived.
 
 6. Clocks
@@ -354,15 +387,22 @@ clk_scan   port clk_scan                 10.0 ns     shift mode only
 
 Setup uncertainty is 3% of each period (32 ps on clk_core, 30 ps on clk_host,
 64 ps on clk_cfg and cfg_aclk, 300 ps on clk_scan) and hold uncertainty is
-8 ps. The root of each domain is a clock mux (u_core_mux, u_host_mux,
-u_cfg_mux) that selects clk_scan in scan mode. The divider is clocked by the
-clk_core root, and cfg_aclk is driven from the clk_cfg root through u_aclk_buf,
-so the AXI4-Lite master receives the divided clock, or clk_scan in shift,
-at the boundary.
+8 ps. The cells of u_clock_root are listed below. Each clock mux holds an
+AO22x2 as u_cell, with a static select, and picks clk_scan in scan mode.
 
-The divider runs through a reset of either domain alone. It is held only while
-rst_core_n and rst_cfg_n are both asserted, and then clk_cfg and cfg_aclk
-stop low.
+=========== ========== ========================================================
+Instance    Cell       Function
+=========== ========== ========================================================
+u_core_mux  AO22x2     clk_core root
+u_host_mux  AO22x2     clk_host root
+u_divider   DFFHQNx2   divide-by-2, QN rises on a rising edge of clk_core root
+u_cfg_mux   AO22x2     clk_cfg root, defined at u_cfg_mux/u_cell/Y
+u_aclk_buf  BUFx4      drives cfg_aclk from the clk_cfg root
+=========== ========== ========================================================
+
+The divider runs through a reset of either domain alone. It is held by
+u_hold_sync only while rst_core_n and rst_cfg_n are both asserted, and clk_cfg
+and cfg_aclk then stop low. The hold is released on the clk_core root.
 
 7. Resets
 =========
@@ -373,8 +413,8 @@ stop low.
 Each domain has its own active-low reset pin (rst_core_n, rst_host_n,
 rst_cfg_n). The pin asserts the domain's synchronizer asynchronously, and the
 release passes through two flip-flops of the domain's clock. The synchronizers
-are not scanned, and in scan mode the synchronized reset follows the pin so that
-the tester controls it. Control flip-flops reset synchronously from the
+are not scanned, and in scan mode the synchronized reset follows the pin so
+that the tester controls it. Control flip-flops reset synchronously from the
 synchronized reset, because ASAP7 scan flip-flops have no asynchronous reset.
 Datapath flip-flops have no reset.
 
@@ -382,12 +422,20 @@ Each crossing FIFO is cleared on both sides when either domain is reset. The
 side that was reset asks the other side, through a request and acknowledge
 handshake across the FIFO's synchronizers, to stop and clear, and clears its
 own pointer only after the acknowledgement. Neither side sees a pointer jump
-while it is running. The handshake starts at the release and is held by a
-reset flip-flop, so even the shortest reset runs it to the end. The ports
-behind a FIFO stay not ready until it completes. In particular the host-side
-ready outputs (host_fill_ready, host_snp_ready) and the host-side valids stay
-low until both sides are out of reset. No port accepts a transfer while the
-logic behind it is in reset.
+while it is running. The handshake is self-timed in four phases. It starts at
+the release from a state that the reset sets, so a reset of any length runs it
+to the end.
+The link is up only when all three FIFOs have finished. Until then the link
+reports host_down to the core, the host-side ready outputs (host_fill_ready,
+host_snp_ready) and the host-side valids stay low, and answers that the core
+gives are discarded. No port accepts a transfer while the logic behind it is
+in reset. A transfer accepted in the very cycle in which a link goes down is
+dropped with the FIFO contents, and for a snoop this ends in an err=1 answer.
+
+At power-up all three resets must be asserted together, because a core reset
+alone does not clear the host-side records from a random start state. The
+synchronizers clear on the falling edge of their pin, so a simulation starts
+each reset pin with an edge from 1 or X to 0.
 
 7.2 Core reset alone
 --------------------
@@ -405,13 +453,18 @@ requests accepted, not answered     lost, no response is sent
 responses in the response buffer    lost, rsp_valid falls
 dirty lines in the cache            lost
 host reads not yet on host_req      discarded, never sent
-host read presented on host_req     stays until accepted, its ID is recorded
+host read presented on host_req     stays until accepted, and is recorded as
+                                    outstanding and stale
 fills of requests made before       accepted and dropped by the host side, and
                                     their IDs are not reused until they arrive
 write-back in host-side registers   completes on host_wb
 write-back not yet in host-side     lost
 registers
-snoops accepted and not answered    answered hit=0, dirty=0, err=1
+snoops accepted and not answered    answered hit=0, dirty=0, err=1, after a
+                                    write-back in host-side registers has been
+                                    accepted
+snoops accepted just after the pin  may be answered err=1
+asserts
 error counters                      cleared
 registers of the cfg domain         kept, an armed injection applies after
                                     the tag walk
@@ -422,26 +475,28 @@ registers of the cfg domain         kept, an armed injection applies after
 
 A host reset clears the host-side logic, its records and the crossing FIFOs on
 both sides. While the host side or its crossings are in reset, the link reports
-host_down to the core (STATUS bit 9). Traffic in flight meets the host reset as
-listed below.
+host_down to the core (STATUS bit 9). The west port is held (req_ready low)
+from then until the link is up again and every entry marked below has retired.
+Traffic in flight meets the host reset as listed below.
 
 =================================== ===========================================
 In flight at the host reset         Outcome
 =================================== ===========================================
-entries waiting for a fill          retire with HOST_ERROR (rule 9), each
-                                    before host_down falls
-entries allocated while host_down   retire with HOST_ERROR
+entries waiting for a fill          marked for retirement when host_down
+                                    rises, all retire with HOST_ERROR (rule 9)
+                                    before the west port reopens
+requests in the input queue         hits served as usual, entries they
+                                    allocate retire with HOST_ERROR
 eviction-buffer lines not fully     dropped
 sent, and victims while host_down
 dirty lines in the cache            kept dirty
-get, put and atomic hits            served as usual
 =================================== ===========================================
 
-An entry that waits only for its flow (rule 5) is not affected. If its replay
-then needs the host while host_down is asserted, it retires with HOST_ERROR
-too. An entry that retires in error takes no new targets, and a request that
-would merge into it is turned away until it has retired. A request accepted
-after host_down has fallen is served as usual.
+An entry that waits only for its flow (rule 5) is not marked. If its replay
+needs the host while host_down is high, it retires with HOST_ERROR too. A
+request that would join a marked entry is turned away until the entry has
+retired, so a request accepted after the port reopens is never answered with an
+older error.
 
 7.4 cfg reset alone
 -------------------
@@ -457,29 +512,30 @@ a counter clear or as an injection request.
 ------------------
 
 A reset pin clears its synchronizer asynchronously, and the synchronizer then
-holds the domain reset for two clock edges after the release. In func all
-control flip-flops and pipeline valids are reset whatever the length of the
-pulse. The crossing handshakes run after the release. The needs that remain are
-listed below.
-
-============================================ ========= ========= =========
-Need                                         core      host      cfg
-============================================ ========= ========= =========
-asynchronous clear of the synchronizer       0.1 ns    0.1 ns    0.1 ns
-handshake flip-flops without reset known,    3.0 ns    3.2 ns
-three edges of the other clock
-control flip-flops in shift, where the       10 ns     10 ns     10 ns
-reset follows the pin, one clk_scan edge
-============================================ ========= ========= =========
+holds the domain reset for two clock edges after the release. Every unit needs
+only this one asynchronous assertion. In func all control flip-flops and
+pipeline valids are reset whatever the length of the pulse, and the self-timed
+FIFO handshake completes a full clear after a pulse of any length. The one
+need that remains is shift, where the synchronized reset follows the pin and
+the control flip-flops reset on a clk_scan edge.
 
 The minimum length is 32 ns for each reset pin, alone or together. It covers
-three clk_scan edges, the longest need, and is 30 clk_core cycles, 32 clk_host
-cycles or 15 clk_cfg cycles in func. After the release the crossing handshakes
-take up to about 20 ns, and the tag walk 64 clk_core cycles, before the ports
-are ready again. Neither is part of the reset length. When rst_core_n and
-rst_cfg_n are asserted together the divider stops, and the cfg synchronizer
-holds its reset for two clk_cfg edges once the divider runs again. The pins may
-be released in any order.
+three clk_scan edges and is 30 clk_core cycles, 32 clk_host cycles or 15
+clk_cfg cycles in func. The pins may be released in any order. The times from
+the release to a working link, measured in simulation, are listed below.
+
+===================== ======================= ===============================
+Reset released        host_down low           host_fill_ready high
+===================== ======================= ===============================
+all resets together   14.1 ns                 15.8 ns
+core alone            11.2 ns                 11.2 ns
+host alone            9.7 ns                  12.8 ns
+===================== ======================= ===============================
+
+After a core reset the tag walk of 64 clk_core cycles (about 68 ns) decides
+when req_ready rises. Neither time is part of the reset length. When rst_core_n
+and rst_cfg_n are asserted together the divider stops, and the cfg
+synchronizer holds its reset for two clk_cfg edges once the divider runs again.
 
 8. Modes
 ========
@@ -499,7 +555,8 @@ cells after the floorplan and stitched by location into 16 chains
 clock tree. In the RTL scan_out is driven 0. Wide registers are clock gated by
 their load enables through rmc_icg, whose test enable is scan_en, and gated
 registers shift with the others. Shift leaves the contents of the macros
-undefined, and a core reset with its tag walk must follow before functional use.
+undefined, and a core reset with its tag walk must follow before functional
+use.
 
 9. Error Handling
 =================
@@ -520,7 +577,10 @@ A correctable error is repaired as described in section 3.4, and the operation
 then proceeds as if the error had not occurred. A lookup that finds one or more
 correctable errors in its row adds one to CORRECTED_COUNT and sets IRQ_STATUS
 bit 1, and one that finds an uncorrectable error adds one to
-UNCORRECTED_COUNT and sets bit 0.
+UNCORRECTED_COUNT and sets bit 0. The status bit is set on every event, also
+when the counter is saturated. Beside each saturating counter the core keeps a
+small wrapping count of events, and the cfg side compares it with its own
+snapshot.
 
 An uncorrectable error rewrites the row with the failing way invalid, and its
 status bit drives cfg_irq with the reset value of IRQ_ENABLE. Data in the
@@ -530,11 +590,12 @@ completed as listed below.
 =================== ===========================================================
 Operation           Outcome of an uncorrectable error in its row
 =================== ===========================================================
-get, put, atomic    answered TAG_ERROR with zero data and leaves the queue,
-                    without writing data, allocating or changing a state
-replay of a target  goes on with the corrected row, so a get or atomic whose
-                    line was in the failing way misses and its entry requests
-                    the line again, and a put is acknowledged as usual
+get, put, atomic    answered TAG_ERROR with zero data in flow order, without
+                    writing data, allocating or changing a state
+replay of a target  not answered TAG_ERROR, goes on with the corrected row,
+                    so a get or atomic whose line was in the failing way misses
+                    and its entry requests the line again, and a put is
+                    acknowledged as usual
 fill                the fill is merged into its reserved way as usual, the
                     failing way (if another) is invalidated
 snoop               answered with err=1, and hit and dirty report a matching
@@ -549,12 +610,20 @@ an invalidating snoop.
 -------------
 
 The INJECT register lets the testbench reach each error case from the ports.
-Writing 1 to bit 31 arms it. The next tag write of a way, other than the writes
-of the tag walk, flips the check bits that the mask in bits 6:0 selects in the
-way that it writes, and then disarms the register. The mask held at that tag
+Writing 1 to bit 31 arms it. The next tag write that changes a way, other than
+the writes of the tag walk and of an error repair, flips the check bits that
+the mask in bits 6:0 selects in the way that it writes, and then disarms the
+register. The mask may be written at any time, and the mask held at that tag
 write is the one applied. One mask bit gives a correctable error, two give an
 uncorrectable error, and more than two give an undefined class.
-The register map is given in the RMC Slice Interface Specification, section 6.
+
+The arm crosses to the core as levels, because a toggle would be lost under a
+reset of one side. inject_armed stays high until the core raises
+inject_applied, which the core holds until armed falls, and a new arm waits
+until applied has fallen. Writing ARMED=1 while armed is ignored. A cfg reset
+disarms the injection, and an injection armed across a core reset applies to
+the first tag write after the tag walk. The register map is given in the RMC
+Slice Interface Specification, section 6.
 
 10. Floorplan and Clocking
 ==========================
@@ -616,8 +685,8 @@ north       cfg\_*, clk_scan, scan_mode, scan_en, scan_in, scan_out,  145
 =========== ========================================================= =====
 
 West and east pins use M4 and M6, and south and north pins use M5 and M7. The
-west edge at a 0.29 um average pitch and the east edge at 0.35 um are well above
-the track pitch of the two layers together.
+west edge at a 0.29 um average pitch and the east edge at 0.35 um are well
+above the track pitch of the two layers together.
 
 10.4 Power grid
 ---------------
@@ -626,8 +695,8 @@ Signals route on M1 to M7. The grid uses M1 and M2 rails, straps on M5 to M7
 where the macro pins and rails need them, and a mesh on M8 and M9 that also
 carries the block's supply pins. The 46 mW of macro power (eight data macros at
 5 mW, two tag macros at 3 mW) sits in the north row, so the mesh is denser
-there. The M4 supply pins of each macro are strapped from M5. The static IR drop
-limit is 3% of the supply on each rail.
+there. The M4 supply pins of each macro are strapped from M5. The static IR
+drop limit is 3% of the supply on each rail.
 
 10.5 Clock roots and tree
 -------------------------
@@ -658,12 +727,11 @@ data macro clock pins        none, or late  cycle 4 has slack
 ============================ ============== ===================================
 
 Offsets are sized from placed timing, and each is held within 15 ps of its
-sized value at SS. The schedule handed over lists each offset with its reason
-and achieved value. Macro inputs are driven from the normal tree. The 50 ps
-hold requirement of the macros and the late miss-file offset cost hold at FF,
-which is paid from the hold-buffer budget. Hold on the miss-file entries is
-repaired on the source nets of the cycle-1 register, not at each of the 11,000
-entry flip-flops.
+sized value at SS. Macro inputs are driven from the normal tree. The 50 ps hold
+requirement of the macros and the late miss-file offset cost hold at FF. Hold
+on the miss-file entries is repaired on the roughly 650 source nets of the
+cycle-1 register, not at the 11,000 entry flip-flops. At about five HB1xp67
+(0.058 um2) a net this costs about 190 um2, 16% of the hold-buffer limit.
 
 11. Derived Sizes and Margins
 =============================
@@ -806,63 +874,104 @@ Total                                                         300
 Limit                                                         350
 ============================================================= ======
 
-The 50 ps left over covers the farthest macro clock pins. An early offset on the
-tag macro clock pins shortens their branch and does not add to the total.
-
-11.7 Hold at FF
----------------
-
-The late miss-file offset of up to 50 ps, with 8 ps hold uncertainty, must be
-paid on paths from the cycle-1 register to the entry flip-flops. Repaired on
-the roughly 650 source nets with about five hold buffers (HB1xp67, 0.058 um2)
-each, it costs about 190 um2, 16% of the hold-buffer limit.
+The 50 ps left over covers the farthest macro clock pins. An early offset on
+the tag macro clock pins shortens their branch and does not add to the total.
 
 12. Protocol Model Findings
 ===========================
 
+12.1 Models and runs
+--------------------
+
 The message protocol and the pipeline's use of the tag state, the miss file and
-the eviction buffer are model-checked in Murphi at the smallest size at which
-requests collide: one set, two lines, two flows, two miss-file entries and one
-eviction slot. The message model lets the fill, snoop and write-back channels
-reorder against each other as far as their separate FIFOs allow. The models
-check ownership, data, order and deadlock.
+the eviction buffer are model-checked in Murphi with Rumur. Both models have
+two line addresses, two flows, two miss-file entries of two targets, one
+eviction slot, two data values per line, three requests and one write by
+another agent in a run. The host-link model adds one core reset. The pipeline
+model puts both lines in one set and steps the input queue, the holds and the
+squash cycle by cycle. ``make model`` runs the checks below on four threads,
+each within 300 s.
 
-The rules of section 4 settle the cases below, and each is a property for the
-models to check.
+================= ============ ============ ===================================
+Run               States       Time         Setting
+================= ============ ============ ===================================
+host_link         8,433,380    74 to 80 s   atomics, one core reset
+lookup_pipe       4,523,287    34 to 41 s   one way, idle cycles, atomics
+lookup_pipe_ways  10,980,565   82 s         two ways, reaches the entry of
+                                            rule 5 that pins a hit
+================= ============ ============ ===================================
 
-* A fill with grant S for an entry with marked bytes writes the way S, not M,
-  keeps the mask and sends READ_OWN again (rule 6). Writing M would claim
-  ownership that the host did not give.
-* An INVALIDATE that meets an ownership upgrade with marked bytes answers
-  dirty=0, because the marked bytes were never owned. The bytes stay in the
-  data row of the reserved way and are merged over the E fill.
-* A put whose bytes ride in another entry's mask (rule 5) is answered with
-  HOST_ERROR when that entry retires in error, because the way that held its
-  bytes is invalidated (rule 9).
-* A put to a line in E or M whose acknowledgement waits for its flow sets no
-  mask bit. If a snoop takes the line first, the data has left with the
-  write-back, and the later replay only acknowledges the put (rule 7).
-* Each entry that waits for a fill when the host link goes down retires
-  before host_down falls. An entry left waiting would wait for ever, because
-  the reset host has forgotten its request. An entry that retires in error
-  takes no new targets, and a request accepted after the link is up again is
-  not answered with an older error.
+Each run checks ownership (one writer, no shared copy beside an owner), data
+(owned data and host memory current, no stale fill or write-back), per-flow
+order, one live entry per line, one line in one way, deadlock and unexpected
+messages (a fill for no request, an S grant to READ_OWN, a snoop write-back
+without a snoop, an ID reused before its fill, a dirty answer ahead of its
+data).
 
-The message model has two lines, two flows and two miss-file entries of two
-targets, one eviction slot, up to four requests, two writes by other agents and
-one core reset in a run, with atomics. It checks that a line has a single
-writer, that no shared copy sits beside an owner, that each line has at most
-one live entry, that owned data is current, and that every request and snoop is
-answered. Switches restore the design as it stood before fixes 3, 4 and 6 and
-rule 8, so that the need for each can be shown. The model leaves out tag
-errors, host resets and the cycle timing of the pipeline. It holds a request
-that would need a second entry for its line, so the shared way of rule 5 is not
-covered by it. Its host sends no fill for a line while a snoop of that line
-awaits its answer, which the host obligations of section 5.2 do not require.
+Runs with four requests (above 37 million states) and the two-way run with
+idle cycles and atomics passed the time limit and were cut. The models leave
+out tag errors, BAD_OPCODE, response credits, byte merging (a put writes the
+whole line), livelock and host resets (an ERROR grant stands in). Their host
+keeps H4 and H5. The host-link model has no ways, moves the slice in whole
+steps and sends a fill as one message. The pipeline model has no crossing
+FIFOs or resets, and its snoop waiting for a slot blocks the fills behind it.
+Case R2 of the RMC Slice Design Review needs three entries and is not covered,
+and R5 is a timing matter.
 
-The counterexamples of the models and the further choices of their writer are
-recorded in this section, each counterexample with the directed case that
-covers it.
+12.2 Faults and counterexample
+------------------------------
+
+Each model carries switches that each remove one rule. ``make model-faults``
+clears them one at a time, and a run passes only when the checker then fails.
+The switches, the review cases of the RMC Slice Design Review that they cover,
+and the faults found are listed below.
+
+==================== ================ ========================================
+Switch               Case covered     Fault found with the rule removed
+==================== ================ ========================================
+FIX_SAME_SET         R1, section 3.3  atomic replay writes M after a snoop
+                                      invalidated the line (pipeline)
+FIX_MASK_CLEAR       R3, rules 3, 6   mask applied again after a snoop (both)
+FIX_RESET_ANSWER     R4, section 7.2  snoop never answered (host link)
+FIX_RESET_WB         R4, section 5.1  write-back beat 1 lost (host link)
+FIX_SHARED_PUT_ERR   R6, rule 9       failed put's bytes readable in S (both)
+HOLD_MISS_ON_WB      F4, rule 8       stale fill (both)
+DELIVER_IN_ORDER     H3, section 5.1  snoop delivered before the fill (host
+                                      link)
+==================== ================ ========================================
+
+With every rule in, the host-link model found one counterexample. A snoop met a
+dirty line in the eviction buffer and decided hit=1, dirty=1 in cycle 2, but
+the host took the write-back's last beat before the answer was queued. The
+answer then waited for a write-back that had left and was never sent, which
+the rule on dirty answers in section 5.3 (D5 below) prevents.
+
+12.3 Rules settled by the models
+--------------------------------
+
+The rules below were settled while the models were built, and each is stated
+in the section named.
+
+=== ================================================================ =========
+No. Rule                                                             Section
+=== ================================================================ =========
+D1  S grant over marked bytes writes S, ownership asked again        rule 6
+D2  put replay acknowledged only with the way in E or M or no mask   rule 7
+D3  a request meeting an entry that retires in error waits for it    rule 9
+D4  eviction-buffer wait holds the entry's host read, not the        rule 8
+    request
+D5  dirty answer waits only while its slot holds the line            5.3
+D6  error answers after a core reset follow the host-side            7.2, H1
+    write-back
+D7  no fill for a line with an unanswered snoop, one snoop per line  H4, H5
+D8  a match against a live entry wins over a tag hit                 4.3
+D9  flow's youngest is the latest allocated entry with its target    4.3
+D10 holds of cycle 1 behind cycles 2, 3 and 4                        3.3
+D11 held-snoop register, fills pass a snoop waiting for a slot       3.3
+D12 miss with a dirty victim turned away while both slots are taken  rule 1
+D13 DOWNGRADE of a line in S answers hit=1, dirty=0                  5.3
+D14 put or atomic hitting S sends READ_OWN at once                   rule 2
+=== ================================================================ =========
 
 13. Verification
 ================
