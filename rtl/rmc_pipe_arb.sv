@@ -1,0 +1,337 @@
+// -----------------------------------------------------------------------------
+// rmc_pipe_arb.sv : cycle-1 arbitration, holds, squash and credits
+// -----------------------------------------------------------------------------
+module rmc_pipe_arb
+  import rmc_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+  input  logic                      walk_busy,
+  output logic                      queue_enable,
+
+  // request queue
+  input  logic                      issue_valid,
+  input  logic [2:0]                issue_opcode,
+  input  logic [FLOW_BITS-1:0]      issue_flow,
+  input  logic [ADDR_BITS-1:0]      issue_addr,
+  input  logic [LINE_BYTES-1:0]     issue_mask,
+  input  logic [LINE_BITS-1:0]      issue_data,
+  output logic                      issue_take,
+  output logic                      retire,
+  output logic                      rewind,
+
+  // fills and host-loss retirement
+  input  logic                      fill_valid,
+  input  logic [HOST_ID_BITS-1:0]   fill_id,
+  input  logic [1:0]                fill_grant,
+  input  logic [LINE_BITS-1:0]      fill_data,
+  input  logic [LINE_ADDR_BITS-1:0] fill_line,
+  output logic                      fill_ready,
+  input  logic                      host_down,
+  input  logic                      abort_valid,
+  input  logic [HOST_ID_BITS-1:0]   abort_id,
+  input  logic [LINE_ADDR_BITS-1:0] abort_line,
+
+  // snoops
+  input  logic                      snoop_valid,
+  input  logic                      snoop_type,
+  input  logic [LINE_ADDR_BITS-1:0] snoop_addr,
+  output logic                      snoop_ready,
+  input  logic                      snoop_busy,
+
+  // replays
+  input  logic                      replay_valid,
+  input  logic [HOST_ID_BITS-1:0]   replay_entry,
+  input  logic [LINE_ADDR_BITS-1:0] replay_line,
+  input  logic [FLOW_BITS-1:0]      replay_flow,
+  input  logic [2:0]                replay_opcode,
+  input  logic [2:0]                replay_word,
+  input  logic [127:0]              replay_operands,
+  input  logic [1:0]                replay_status,
+
+  // response credits
+  input  logic                      credit_return,
+
+  // cycle 1 tag read
+  output logic                      read_valid,
+  output logic                      read_bank,
+  output logic [SET_BITS-1:0]       read_set,
+
+  // cycle 2 operation
+  output logic                      op_valid,
+  output logic                      op_req,
+  output logic                      op_replay,
+  output logic                      op_fill,
+  output logic                      op_snoop,
+  output logic                      op_abort,
+  output logic [2:0]                op_opcode,
+  output logic [FLOW_BITS-1:0]      op_flow,
+  output logic [LINE_ADDR_BITS-1:0] op_line,
+  output logic [2:0]                op_word,
+  output logic [LINE_BYTES-1:0]     op_mask,
+  output logic [LINE_BITS-1:0]      op_data,
+  output logic [HOST_ID_BITS-1:0]   op_entry,
+  output logic [1:0]                op_status,
+  output logic [1:0]                op_grant,
+  output logic                      op_snoop_type,
+  output logic                      op_held,
+  output logic                      op_err_seen,
+
+  // cycle 2 verdict
+  input  logic                      row_fix,
+  input  logic                      row_uncorrectable,
+  input  logic                      verdict_accept,
+  input  logic                      verdict_tag_write,
+  input  logic                      verdict_data_write,
+  input  logic                      verdict_respond
+);
+
+  // ---------------------------------------------------------------------------
+  // Row-write holds
+  // ---------------------------------------------------------------------------
+  // A tag row is written in cycle 3 and a data row at the end of cycle 6, so an
+  // operation waits while its bank's tag port or data write slot is taken, or
+  // while its set still has a data write on the way.
+  logic                s3_tag;
+  logic                s3_data;
+  logic                s3_bank;
+  logic [SET_BITS-1:0] s3_set;
+  logic                s4_data;
+  logic                s4_bank;
+
+  function automatic logic blocked(input logic [LINE_ADDR_BITS-1:0] line, input logic held);
+    logic bank;
+    logic tag_busy;
+    logic slot_busy;
+    logic set_busy;
+    bank      = line[2];
+    tag_busy  = !held & s3_tag & (s3_bank == bank);
+    slot_busy = s4_data & (s4_bank == bank);
+    set_busy  = s3_data & (s3_bank == bank) & (s3_set == line[8:3]);
+    return tag_busy | slot_busy | set_busy;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Request port enable
+  // ---------------------------------------------------------------------------
+  // After a core reset the queue opens once the walk is done and the host side
+  // has come up. A later host reset alone leaves the west port open.
+  logic link_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_seen <= 1'b0;
+    end else if (!host_down) begin
+      link_seen <= 1'b1;
+    end
+  end
+
+  assign queue_enable = !walk_busy & link_seen;
+
+  // ---------------------------------------------------------------------------
+  // Source selection
+  // ---------------------------------------------------------------------------
+  logic [3:0] credits;
+  logic       credit_ok;
+  logic       recirculate;
+  logic       recirculate_err;
+  logic [3:0] recirculate_kind;
+
+  logic                      fill_source;
+  logic                      fill_is_abort;
+  logic [LINE_ADDR_BITS-1:0] fill_source_line;
+  logic [LINE_ADDR_BITS-1:0] request_line;
+
+  logic pick_fill;
+  logic pick_snoop;
+  logic pick_replay;
+  logic pick_req;
+  logic take_fill;
+  logic take_snoop;
+  logic take_replay;
+  logic take_req;
+  logic issue;
+  logic squash;
+
+  logic [LINE_ADDR_BITS-1:0] issue_line;
+
+  assign credit_ok        = (credits != '0) | credit_return;
+  assign fill_is_abort    = !fill_valid & abort_valid;
+  assign fill_source      = fill_valid | fill_is_abort;
+  assign fill_source_line = fill_is_abort ? abort_line : fill_line;
+  assign request_line     = issue_addr[ADDR_BITS-1:6];
+
+  assign pick_fill   = !walk_busy & fill_source & !(op_valid & op_fill)
+                       & !blocked(fill_source_line, recirculate);
+  assign pick_snoop  = !walk_busy & snoop_valid & !(op_valid & op_snoop) & !snoop_busy
+                       & !blocked(snoop_addr, recirculate);
+  assign pick_replay = !walk_busy & replay_valid & !(op_valid & op_replay) & credit_ok
+                       & !blocked(replay_line, recirculate);
+  assign pick_req    = !walk_busy & issue_valid & credit_ok & !blocked(request_line, recirculate);
+
+  // after a tag error the same source issues again, alone, with the held row
+  always_comb begin
+    take_fill   = 1'b0;
+    take_snoop  = 1'b0;
+    take_replay = 1'b0;
+    take_req    = 1'b0;
+    if (recirculate) begin
+      take_req    = recirculate_kind[3] & pick_req;
+      take_replay = recirculate_kind[2] & pick_replay;
+      take_fill   = recirculate_kind[1] & pick_fill;
+      take_snoop  = recirculate_kind[0] & pick_snoop;
+    end else if (pick_fill) begin
+      take_fill = 1'b1;
+    end else if (pick_snoop) begin
+      take_snoop = 1'b1;
+    end else if (pick_replay) begin
+      take_replay = 1'b1;
+    end else begin
+      take_req = pick_req;
+    end
+  end
+
+  assign issue      = take_fill | take_snoop | take_replay | take_req;
+  assign issue_take = take_req;
+
+  always_comb begin
+    issue_line = request_line;
+    if (take_fill) begin
+      issue_line = fill_source_line;
+    end else if (take_snoop) begin
+      issue_line = snoop_addr;
+    end else if (take_replay) begin
+      issue_line = replay_line;
+    end
+  end
+
+  assign read_valid = issue & !recirculate;
+  assign read_bank  = issue_line[2];
+  assign read_set   = issue_line[8:3];
+
+  // ---------------------------------------------------------------------------
+  // Squash and verdict
+  // ---------------------------------------------------------------------------
+  logic row_write_same_set;
+  logic request_refused;
+
+  assign row_write_same_set = op_valid & (verdict_tag_write | verdict_data_write)
+                              & (op_line[8:2] == issue_line[8:2]);
+  assign request_refused    = op_valid & op_req & !verdict_accept;
+  assign squash             = row_fix | row_write_same_set | (take_req & request_refused);
+
+  assign retire      = op_valid & op_req & verdict_accept;
+  assign rewind      = request_refused | (take_req & squash);
+  assign fill_ready  = op_valid & op_fill & !op_abort & verdict_accept;
+  assign snoop_ready = op_valid & op_snoop & verdict_accept;
+
+  // ---------------------------------------------------------------------------
+  // Response credits
+  // ---------------------------------------------------------------------------
+  logic credit_take;
+  logic credit_squashed;
+  logic credit_unused;
+
+  assign credit_take     = take_req | take_replay;
+  assign credit_squashed = credit_take & squash;
+  assign credit_unused   = op_valid & (op_req | op_replay) & !verdict_respond;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits <= 4'(RSP_ENTRIES);
+    end else begin
+      credits <= credits - 4'(credit_take) + 4'(credit_return) + 4'(credit_squashed)
+                 + 4'(credit_unused);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Cycle-1 register
+  // ---------------------------------------------------------------------------
+  logic s2_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_valid        <= 1'b0;
+      op_req          <= 1'b0;
+      op_replay       <= 1'b0;
+      op_fill         <= 1'b0;
+      op_snoop        <= 1'b0;
+      recirculate      <= 1'b0;
+      recirculate_err  <= 1'b0;
+      recirculate_kind <= '0;
+      s3_tag           <= 1'b0;
+      s3_data          <= 1'b0;
+      s4_data          <= 1'b0;
+    end else begin
+      op_valid  <= issue & !squash;
+      op_req    <= take_req;
+      op_replay <= take_replay;
+      op_fill   <= take_fill;
+      op_snoop  <= take_snoop;
+
+      if (row_fix) begin
+        recirculate      <= 1'b1;
+        recirculate_err  <= row_uncorrectable;
+        recirculate_kind <= {op_req, op_replay, op_fill, op_snoop};
+      end else if (issue) begin
+        recirculate <= 1'b0;
+      end
+
+      s3_tag  <= op_valid & (verdict_tag_write | row_fix);
+      s3_data <= op_valid & verdict_data_write;
+      s4_data <= s3_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s3_bank <= op_line[2];
+    s3_set  <= op_line[8:3];
+    s4_bank <= s3_bank;
+  end
+
+  rmc_icg u_s2_icg (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
+    op_line       <= issue_line;
+    op_held       <= recirculate;
+    op_err_seen   <= recirculate & recirculate_err;
+    op_abort      <= take_fill & fill_is_abort;
+    op_snoop_type <= snoop_type;
+    op_grant      <= fill_is_abort ? GRANT_ERROR : fill_grant;
+    op_entry      <= take_fill ? (fill_is_abort ? abort_id : fill_id) : replay_entry;
+    op_status     <= take_replay ? replay_status : STATUS_OKAY;
+    if (take_replay) begin
+      op_opcode <= replay_opcode;
+      op_flow   <= replay_flow;
+      op_word   <= replay_word;
+      op_mask   <= '0;
+      op_data   <= {{(LINE_BITS - 128){1'b0}}, replay_operands};
+    end else if (take_fill) begin
+      op_opcode <= OP_GET;
+      op_flow   <= '0;
+      op_word   <= '0;
+      op_mask   <= '0;
+      op_data   <= fill_data;
+    end else if (take_snoop) begin
+      op_opcode <= OP_GET;
+      op_flow   <= '0;
+      op_word   <= '0;
+      op_mask   <= '0;
+      op_data   <= '0;
+    end else begin
+      op_opcode <= issue_opcode;
+      op_flow   <= issue_flow;
+      op_word   <= issue_addr[5:3];
+      op_mask   <= issue_mask;
+      op_data   <= issue_data;
+    end
+  end
+
+endmodule
