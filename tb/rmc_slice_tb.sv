@@ -1,0 +1,1605 @@
+// -----------------------------------------------------------------------------
+// rmc_slice_tb.sv : self-checking testbench of the cache slice
+// -----------------------------------------------------------------------------
+`timescale 1ns / 1ps
+
+`include "model/rmc_ref_pkg.sv"
+
+module rmc_slice_tb;
+
+  import rmc_pkg::*;
+  import rmc_ref_pkg::*;
+
+  // ===========================================================================
+  // Clocks and run settings
+  // ===========================================================================
+  real    core_period_ns;
+  real    host_period_ns;
+  string  test_name;
+  int     seed;
+  longint core_cycle;
+  longint host_cycle;
+  longint cfg_cycle;
+  longint core_edge_ps;
+  longint host_edge_ps;
+  int     core_ps;
+  int     host_ps;
+
+  logic clk_core;
+  logic clk_host;
+  logic clk_scan;
+  logic rst_core_n;
+  logic rst_host_n;
+  logic rst_cfg_n;
+  logic scan_mode;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  initial begin
+    core_period_ns = 1.06667;
+    host_period_ns = 1.0;
+    test_name      = "random";
+    seed           = 1;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    core_ps = int'(core_period_ns * 1000.0);
+    host_ps = int'(host_period_ns * 1000.0);
+  end
+
+  // clk_core from +period_ns; clk_host starts at an odd phase to stay asynchronous
+  initial begin
+    clk_core     = 1'b0;
+    core_cycle   = 0;
+    core_edge_ps = 0;
+    #(0.001);
+    forever begin
+      #(core_period_ns / 2.0);
+      clk_core = 1'b1;
+      #(core_period_ns - core_period_ns / 2.0);
+      clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    clk_host     = 1'b0;
+    host_cycle   = 0;
+    host_edge_ps = 0;
+    #(0.377);
+    forever begin
+      #(host_period_ns / 2.0);
+      clk_host = 1'b1;
+      #(host_period_ns / 2.0);
+      clk_host = 1'b0;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    core_cycle   <= core_cycle + 1;
+    core_edge_ps <= longint'($realtime * 1000.0);
+  end
+
+  always @(posedge clk_host) begin
+    host_cycle   <= host_cycle + 1;
+    host_edge_ps <= longint'($realtime * 1000.0);
+  end
+
+  // scan is idle in every run
+  initial begin
+    clk_scan  = 1'b0;
+    scan_mode = 1'b0;
+    scan_en   = 1'b0;
+    scan_in   = '0;
+  end
+
+  // ===========================================================================
+  // Ports
+  // ===========================================================================
+  logic                  req_valid;
+  logic                  req_ready;
+  logic [2:0]            req_opcode;
+  logic [FLOW_BITS-1:0]  req_flow;
+  logic [ADDR_BITS-1:0]  req_addr;
+  logic [LINE_BYTES-1:0] req_mask;
+  logic [LINE_BITS-1:0]  req_data;
+
+  logic                  rsp_valid;
+  logic                  rsp_ready;
+  logic [2:0]            rsp_opcode;
+  logic [FLOW_BITS-1:0]  rsp_flow;
+  logic [1:0]            rsp_status;
+  logic [LINE_BITS-1:0]  rsp_data;
+
+  logic                      host_req_valid;
+  logic                      host_req_ready;
+  logic [1:0]                host_req_type;
+  logic [4:0]                host_req_id;
+  logic [LINE_ADDR_BITS-1:0] host_req_addr;
+  logic                      host_fill_valid;
+  logic                      host_fill_ready;
+  logic [4:0]                host_fill_id;
+  logic [1:0]                host_fill_grant;
+  logic                      host_fill_last;
+  logic [BEAT_BITS-1:0]      host_fill_data;
+  logic                      host_wb_valid;
+  logic                      host_wb_ready;
+  logic                      host_wb_kind;
+  logic [LINE_ADDR_BITS-1:0] host_wb_addr;
+  logic                      host_wb_last;
+  logic [BEAT_BITS-1:0]      host_wb_data;
+  logic                      host_snp_valid;
+  logic                      host_snp_ready;
+  logic                      host_snp_type;
+  logic [LINE_ADDR_BITS-1:0] host_snp_addr;
+  logic                      host_snp_rsp_valid;
+  logic                      host_snp_rsp_ready;
+  logic                      host_snp_rsp_hit;
+  logic                      host_snp_rsp_dirty;
+  logic                      host_snp_rsp_err;
+
+  logic        cfg_aclk;
+  logic        cfg_awvalid;
+  logic        cfg_awready;
+  logic [11:0] cfg_awaddr;
+  logic        cfg_wvalid;
+  logic        cfg_wready;
+  logic [31:0] cfg_wdata;
+  logic [3:0]  cfg_wstrb;
+  logic        cfg_bvalid;
+  logic        cfg_bready;
+  logic [1:0]  cfg_bresp;
+  logic        cfg_arvalid;
+  logic        cfg_arready;
+  logic [11:0] cfg_araddr;
+  logic        cfg_rvalid;
+  logic        cfg_rready;
+  logic [31:0] cfg_rdata;
+  logic [1:0]  cfg_rresp;
+  logic        cfg_irq;
+
+  rmc_slice dut (
+    .clk_core           (clk_core),
+    .clk_host           (clk_host),
+    .clk_scan           (clk_scan),
+    .rst_core_n         (rst_core_n),
+    .rst_host_n         (rst_host_n),
+    .rst_cfg_n          (rst_cfg_n),
+    .scan_mode          (scan_mode),
+    .scan_en            (scan_en),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out),
+    .req_valid          (req_valid),
+    .req_ready          (req_ready),
+    .req_opcode         (req_opcode),
+    .req_flow           (req_flow),
+    .req_addr           (req_addr),
+    .req_mask           (req_mask),
+    .req_data           (req_data),
+    .rsp_valid          (rsp_valid),
+    .rsp_ready          (rsp_ready),
+    .rsp_opcode         (rsp_opcode),
+    .rsp_flow           (rsp_flow),
+    .rsp_status         (rsp_status),
+    .rsp_data           (rsp_data),
+    .host_req_valid     (host_req_valid),
+    .host_req_ready     (host_req_ready),
+    .host_req_type      (host_req_type),
+    .host_req_id        (host_req_id),
+    .host_req_addr      (host_req_addr),
+    .host_fill_valid    (host_fill_valid),
+    .host_fill_ready    (host_fill_ready),
+    .host_fill_id       (host_fill_id),
+    .host_fill_grant    (host_fill_grant),
+    .host_fill_last     (host_fill_last),
+    .host_fill_data     (host_fill_data),
+    .host_wb_valid      (host_wb_valid),
+    .host_wb_ready      (host_wb_ready),
+    .host_wb_kind       (host_wb_kind),
+    .host_wb_addr       (host_wb_addr),
+    .host_wb_last       (host_wb_last),
+    .host_wb_data       (host_wb_data),
+    .host_snp_valid     (host_snp_valid),
+    .host_snp_ready     (host_snp_ready),
+    .host_snp_type      (host_snp_type),
+    .host_snp_addr      (host_snp_addr),
+    .host_snp_rsp_valid (host_snp_rsp_valid),
+    .host_snp_rsp_ready (host_snp_rsp_ready),
+    .host_snp_rsp_hit   (host_snp_rsp_hit),
+    .host_snp_rsp_dirty (host_snp_rsp_dirty),
+    .host_snp_rsp_err   (host_snp_rsp_err),
+    .cfg_aclk           (cfg_aclk),
+    .cfg_awvalid        (cfg_awvalid),
+    .cfg_awready        (cfg_awready),
+    .cfg_awaddr         (cfg_awaddr),
+    .cfg_wvalid         (cfg_wvalid),
+    .cfg_wready         (cfg_wready),
+    .cfg_wdata          (cfg_wdata),
+    .cfg_wstrb          (cfg_wstrb),
+    .cfg_bvalid         (cfg_bvalid),
+    .cfg_bready         (cfg_bready),
+    .cfg_bresp          (cfg_bresp),
+    .cfg_arvalid        (cfg_arvalid),
+    .cfg_arready        (cfg_arready),
+    .cfg_araddr         (cfg_araddr),
+    .cfg_rvalid         (cfg_rvalid),
+    .cfg_rready         (cfg_rready),
+    .cfg_rdata          (cfg_rdata),
+    .cfg_rresp          (cfg_rresp),
+    .cfg_irq            (cfg_irq)
+  );
+
+  always @(posedge cfg_aclk) begin
+    cfg_cycle <= cfg_cycle + 1;
+  end
+
+  // ===========================================================================
+  // Random numbers, errors and verdict
+  // ===========================================================================
+  longint unsigned rng_state;
+  rmc_scoreboard   board;
+  rmc_reg_model    regs;
+  int unsigned     bench_errors;
+  int              core_reset_age;
+  int              host_reset_age;
+  int              core_reset_age_host;
+  int              cfg_reset_age;
+  longint          core_release_cycle;
+  longint          watchdog_limit_cycles;
+  int unsigned     reads_seen;
+  int unsigned     writebacks_seen;
+  int unsigned     snoops_answered;
+  int unsigned     cases_failed;
+  bit              finished;
+
+  function automatic longint unsigned rand64();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 7);
+    rng_state = rng_state ^ (rng_state << 17);
+    return rng_state;
+  endfunction
+
+  function automatic int unsigned below(int unsigned limit);
+    if (limit == 0) begin
+      return 0;
+    end
+    return int'(rand64() % longint'(limit));
+  endfunction
+
+  function automatic bit chance(int unsigned percent);
+    return below(100) < percent;
+  endfunction
+
+  function automatic logic [LINE_BITS-1:0] random_line();
+    logic [LINE_BITS-1:0] value;
+    for (int w = 0; w < LINE_BITS / 64; w++) begin
+      value[64*w +: 64] = rand64();
+    end
+    return value;
+  endfunction
+
+  function automatic void error(string text);
+    bench_errors++;
+    if (bench_errors <= 30) begin
+      $display("BENCH ERROR at %0.3f ns (core cycle %0d): %s", $realtime, core_cycle, text);
+    end
+  endfunction
+
+  function automatic int unsigned total_errors();
+    return bench_errors + board.errors;
+  endfunction
+
+  task automatic finish_bench();
+    board.settle_all();
+    if (total_errors() == 0 && cases_failed == 0) begin
+      $display("requests %0d, responses %0d, host reads %0d, write-backs %0d, snoops %0d",
+               board.accepted, board.answered, reads_seen, writebacks_seen, snoops_answered);
+      $display("BENCH PASS");
+    end else begin
+      $display("errors %0d (bench %0d, scoreboard %0d), cases failed %0d",
+               total_errors(), bench_errors, board.errors, cases_failed);
+      $display("BENCH FAIL");
+    end
+    finished = 1;
+    $finish;
+  endtask
+
+  task automatic abort_bench(string text);
+    error(text);
+    $display("BENCH FAIL");
+    finished = 1;
+    $finish;
+  endtask
+
+  // event trace of one line (+trace_line=HEX) or of all lines (+trace_all)
+  bit                        trace_all;
+  bit                        trace_one;
+  logic [LINE_ADDR_BITS-1:0] trace_line;
+
+  initial begin
+    trace_all = $test$plusargs("trace_all");
+    trace_one = $value$plusargs("trace_line=%h", trace_line);
+  end
+
+  function automatic void trace(logic [LINE_ADDR_BITS-1:0] line, string text);
+    if (trace_all || (trace_one && line == trace_line)) begin
+      $display("trace %0.3f ns core %0d host %0d line %h: %s", $realtime, core_cycle, host_cycle, line, text);
+    end
+  endfunction
+
+  function automatic void trace_event(string text);
+    if (trace_all || trace_one) begin
+      $display("trace %0.3f ns core %0d host %0d: %s", $realtime, core_cycle, host_cycle, text);
+    end
+  endfunction
+
+  // directed case verdict, from the errors seen while it ran
+  int unsigned case_start_errors;
+
+  function automatic void case_begin();
+    case_start_errors = total_errors();
+  endfunction
+
+  function automatic void case_end(string name);
+    if (total_errors() == case_start_errors) begin
+      $display("CASE %s PASS", name);
+    end else begin
+      $display("CASE %s FAIL", name);
+      cases_failed++;
+    end
+  endfunction
+
+  // ===========================================================================
+  // Address pool
+  // ===========================================================================
+  // Lines are built from {tag high, set, bank, tag low}, so lines of one pool
+  // set differ only in tag bits and meet in the same row and ways.
+  function automatic logic [LINE_ADDR_BITS-1:0] make_line(int unsigned tag_high, int unsigned set,
+                                                          int unsigned bank, int unsigned tag_low);
+    logic [ADDR_BITS-1:0] addr;
+    addr        = '0;
+    addr[45:15] = 31'(tag_high);
+    addr[14:9]  = 6'(set);
+    addr[8]     = 1'(bank);
+    addr[7:6]   = 2'(tag_low);
+    return addr[ADDR_BITS-1:6];
+  endfunction
+
+  logic [LINE_ADDR_BITS-1:0] pool[$];
+  logic [FLOW_BITS-1:0]      flows[$];
+
+  function automatic void build_pool(int sets, int lines_per_set);
+    pool.delete();
+    for (int s = 0; s < sets; s++) begin
+      int unsigned set;
+      int unsigned bank;
+      set  = (s * 23 + 5 + below(3)) % SETS;
+      bank = s % 2;
+      for (int l = 0; l < lines_per_set; l++) begin
+        pool.push_back(make_line(below(32'h7FFF_FFFF) | 1, set, bank, l % 4));
+      end
+    end
+  endfunction
+
+  function automatic void build_flows(int count);
+    logic [FLOW_BITS-1:0] fixed[4];
+    fixed = '{8'h00, 8'hFF, 8'h5A, 8'hA3};
+    flows.delete();
+    for (int i = 0; i < count; i++) begin
+      flows.push_back(i < 4 ? fixed[i] : FLOW_BITS'(below(256)));
+    end
+  endfunction
+
+  // ===========================================================================
+  // Host memory
+  // ===========================================================================
+  logic [LINE_BITS-1:0] memory[logic [LINE_ADDR_BITS-1:0]];
+
+  function automatic logic [LINE_BITS-1:0] memory_of(logic [LINE_ADDR_BITS-1:0] line);
+    logic [LINE_BITS-1:0] value;
+    if (!memory.exists(line)) begin
+      for (int w = 0; w < LINE_BITS / 64; w++) begin
+        value[64*w +: 64] = {24'h0, line} * 64'h9E37_79B9_7F4A_7C15 + 64'(w) * 64'h0101_0101_0101_0101;
+      end
+      memory[line] = value;
+    end
+    return memory[line];
+  endfunction
+
+  // ===========================================================================
+  // West driver
+  // ===========================================================================
+  typedef struct {
+    int unsigned           tag;
+    logic [2:0]            opcode;
+    logic [FLOW_BITS-1:0]  flow;
+    logic [ADDR_BITS-1:0]  addr;
+    logic [LINE_BYTES-1:0] mask;
+    logic [LINE_BITS-1:0]  data;
+  } request_t;
+
+  request_t     west_queue[$];
+  rmc_op        op_by_tag[int unsigned];
+  int unsigned  next_tag;
+  int unsigned  west_idle_percent;
+  bit           west_presenting;
+  longint       last_progress_cycle;
+
+  function automatic int unsigned send(logic [2:0] opcode, logic [FLOW_BITS-1:0] flow,
+                                       logic [ADDR_BITS-1:0] addr, logic [LINE_BYTES-1:0] mask,
+                                       logic [LINE_BITS-1:0] data);
+    request_t request;
+    next_tag++;
+    request.tag    = next_tag;
+    request.opcode = opcode;
+    request.flow   = flow;
+    request.addr   = addr;
+    request.mask   = mask;
+    request.data   = data;
+    west_queue.push_back(request);
+    return next_tag;
+  endfunction
+
+  function automatic logic [ADDR_BITS-1:0] line_addr(logic [LINE_ADDR_BITS-1:0] line, int unsigned offset);
+    return {line, 6'(offset)};
+  endfunction
+
+  initial begin
+    req_valid         = 1'b0;
+    req_opcode        = '0;
+    req_flow          = '0;
+    req_addr          = '0;
+    req_mask          = '0;
+    req_data          = '0;
+    next_tag          = 0;
+    west_idle_percent = 0;
+    west_presenting   = 0;
+  end
+
+  always @(negedge clk_core) begin
+    if (!finished) begin
+      if (!west_presenting && west_queue.size() > 0 && !chance(west_idle_percent)) begin
+        west_presenting = 1;
+      end
+      if (west_presenting) begin
+        req_valid  = 1'b1;
+        req_opcode = west_queue[0].opcode;
+        req_flow   = west_queue[0].flow;
+        req_addr   = west_queue[0].addr;
+        req_mask   = west_queue[0].mask;
+        req_data   = west_queue[0].data;
+        if (req_ready === 1'b1) begin
+          rmc_op op;
+          op = board.accept(req_opcode, req_flow, req_addr, req_mask, req_data,
+                            core_edge_ps + longint'(core_ps), core_cycle, memory_of(req_addr[ADDR_BITS-1:6]));
+          op_by_tag[west_queue[0].tag] = op;
+          trace(op.line(), $sformatf("west accepts %s", op.describe()));
+          void'(west_queue.pop_front());
+          west_presenting     = 0;
+          last_progress_cycle = core_cycle;
+        end
+      end else begin
+        req_valid  = 1'b0;
+        req_opcode = 3'(below(8));
+        req_flow   = FLOW_BITS'(below(256));
+        req_addr   = {rand64(), rand64()};
+        req_mask   = rand64();
+        req_data   = random_line();
+      end
+    end
+  end
+
+  // ===========================================================================
+  // East monitor
+  // ===========================================================================
+  typedef enum int { READY_ALWAYS, READY_RANDOM, READY_NEVER } ready_mode_t;
+
+  ready_mode_t          east_mode;
+  int unsigned          east_ready_percent;
+  bit                   east_holding;
+  logic [2:0]           east_held_opcode;
+  logic [FLOW_BITS-1:0] east_held_flow;
+  logic [1:0]           east_held_status;
+  logic [LINE_BITS-1:0] east_held_data;
+  int                   max_latency;
+  bit                   latency_enable;
+  longint               east_count;
+  longint               east_seen_cycle[$];
+
+  initial begin
+    rsp_ready          = 1'b0;
+    east_mode          = READY_ALWAYS;
+    east_ready_percent = 70;
+    east_holding       = 0;
+    max_latency        = 0;
+    latency_enable     = 0;
+    east_count         = 0;
+  end
+
+  always @(negedge clk_core) begin
+    if (!finished) begin
+      case (east_mode)
+        READY_ALWAYS: rsp_ready = 1'b1;
+        READY_NEVER:  rsp_ready = 1'b0;
+        default:      rsp_ready = chance(east_ready_percent);
+      endcase
+
+      if (rst_core_n !== 1'b1) begin
+        east_holding = 0;
+      end else if (rsp_valid === 1'b1) begin
+        if (!east_holding) begin
+          rmc_op op;
+          op = board.respond(rsp_opcode, rsp_flow, rsp_status, rsp_data, core_edge_ps, core_cycle);
+          east_count++;
+          east_seen_cycle.push_back(core_cycle);
+          if (east_seen_cycle.size() > 8192) begin
+            void'(east_seen_cycle.pop_front());
+          end
+          last_progress_cycle = core_cycle;
+          if (op != null) begin
+            trace(op.line(), $sformatf("east answers %s data %h", op.describe(), op.rsp_data[63:0]));
+            check_status_source(op);
+            if (latency_enable && op.opcode == OP_GET && int'(core_cycle - op.accept_cycle) > max_latency) begin
+              max_latency = int'(core_cycle - op.accept_cycle);
+            end
+          end
+          east_holding     = 1;
+          east_held_opcode = rsp_opcode;
+          east_held_flow   = rsp_flow;
+          east_held_status = rsp_status;
+          east_held_data   = rsp_data;
+        end else if (rsp_opcode !== east_held_opcode || rsp_flow !== east_held_flow ||
+                     rsp_status !== east_held_status || rsp_data !== east_held_data) begin
+          error("east response changed while rsp_ready was low");
+        end
+        if (rsp_ready) begin
+          east_holding = 0;
+        end
+      end else begin
+        if (east_holding) begin
+          error("east response withdrawn before it was taken");
+        end
+        east_holding = 0;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Host model
+  // ===========================================================================
+  typedef struct {
+    int unsigned               id;
+    logic [1:0]                kind;
+    logic [LINE_ADDR_BITS-1:0] line;
+    longint                    due_cycle;
+    bit                        stale;
+    logic [1:0]                grant;
+  } host_read_t;
+
+  typedef struct {
+    bit                        invalidate;
+    logic [LINE_ADDR_BITS-1:0] line;
+    logic [1:0]                state_at_send;
+    int unsigned               writebacks_at_send;
+    int unsigned               fills_at_send;
+    bit                        caused_writeback;
+    longint                    caused_cycle;
+    bit                        reset_lost;
+    int unsigned               number;
+  } host_snoop_t;
+
+  // channel settings
+  ready_mode_t host_req_mode;
+  ready_mode_t host_wb_mode;
+  ready_mode_t host_snp_rsp_mode;
+  int unsigned host_ready_percent;
+  int unsigned fill_delay_min;
+  int unsigned fill_delay_max;
+  int unsigned grant_e_percent;
+  int unsigned grant_error_percent;
+  int unsigned snoop_percent;
+  int unsigned host_write_percent;
+  bit          hold_all_fills;
+  bit          hold_line[logic [LINE_ADDR_BITS-1:0]];
+  logic [1:0]  grant_for_line[logic [LINE_ADDR_BITS-1:0]];
+
+  // host records
+  host_read_t  reads[$];
+  bit          id_busy[int unsigned];
+  logic [1:0]  slice_state[logic [LINE_ADDR_BITS-1:0]];
+  int unsigned fill_in_flight[logic [LINE_ADDR_BITS-1:0]];
+  int unsigned writebacks_of[logic [LINE_ADDR_BITS-1:0]];
+  int unsigned fills_done_of[logic [LINE_ADDR_BITS-1:0]];
+  longint      last_fill_cycle[logic [LINE_ADDR_BITS-1:0]];
+  bit          error_granted[logic [LINE_ADDR_BITS-1:0]];
+  host_snoop_t snoop_queue[$];
+  host_snoop_t snoops_out[$];
+  int unsigned snoop_number;
+  logic [2:0]  snoop_answer[int unsigned];
+  logic [1:0]  read_kind_of[logic [LINE_ADDR_BITS-1:0]][$];
+  int unsigned fills_sent;
+  bit          snoop_error_allowed;
+  bit          host_error_window;
+  bit          core_reset_grace;
+  longint      last_host_progress;
+
+  // fill in progress
+  bit                   fill_active;
+  int                   fill_beat;
+  host_read_t           fill_current;
+  logic [LINE_BITS-1:0] fill_line_data;
+
+  // write-back in progress
+  bit                        wb_beat0_seen;
+  logic                      wb_kind_seen;
+  logic [LINE_ADDR_BITS-1:0] wb_addr_seen;
+  logic [BEAT_BITS-1:0]      wb_data_seen;
+
+  initial begin
+    host_req_ready      = 1'b0;
+    host_fill_valid     = 1'b0;
+    host_fill_id        = '0;
+    host_fill_grant     = '0;
+    host_fill_last      = 1'b0;
+    host_fill_data      = '0;
+    host_wb_ready       = 1'b0;
+    host_snp_valid      = 1'b0;
+    host_snp_type       = 1'b0;
+    host_snp_addr       = '0;
+    host_snp_rsp_ready  = 1'b0;
+    host_req_mode       = READY_RANDOM;
+    host_wb_mode        = READY_RANDOM;
+    host_snp_rsp_mode   = READY_RANDOM;
+    host_ready_percent  = 75;
+    fill_delay_min      = 4;
+    fill_delay_max      = 60;
+    grant_e_percent     = 50;
+    grant_error_percent = 0;
+    snoop_percent       = 0;
+    host_write_percent  = 0;
+    hold_all_fills      = 0;
+    snoop_number        = 0;
+    reads_seen          = 0;
+    writebacks_seen     = 0;
+    snoops_answered     = 0;
+    fills_sent          = 0;
+    snoop_error_allowed = 0;
+    host_error_window   = 0;
+    core_reset_grace    = 0;
+    fill_active         = 0;
+    fill_beat           = 0;
+    wb_beat0_seen       = 0;
+  end
+
+  function automatic logic [1:0] state_of(logic [LINE_ADDR_BITS-1:0] line);
+    return slice_state.exists(line) ? slice_state[line] : STATE_I;
+  endfunction
+
+  function automatic bit ready_value(ready_mode_t mode);
+    case (mode)
+      READY_ALWAYS: return 1'b1;
+      READY_NEVER:  return 1'b0;
+      default:      return chance(host_ready_percent);
+    endcase
+  endfunction
+
+  // a fill whose last beat goes at the coming edge still counts, so that no
+  // snoop of its line is taken at that same edge
+  function automatic bit line_filling(logic [LINE_ADDR_BITS-1:0] line);
+    if (last_fill_cycle.exists(line) && last_fill_cycle[line] == host_cycle) begin
+      return 1;
+    end
+    return fill_in_flight.exists(line) && fill_in_flight[line] != 0;
+  endfunction
+
+  function automatic bit read_pending(logic [LINE_ADDR_BITS-1:0] line);
+    foreach (reads[i]) begin
+      if (reads[i].line == line && !reads[i].stale) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit snoop_pending(logic [LINE_ADDR_BITS-1:0] line);
+    foreach (snoop_queue[i]) begin
+      if (snoop_queue[i].line == line) return 1;
+    end
+    foreach (snoops_out[i]) begin
+      if (snoops_out[i].line == line) return 1;
+    end
+    return 0;
+  endfunction
+
+  // a snoop for a line with a fill under way would break H3
+  function automatic bit queue_snoop(bit invalidate, logic [LINE_ADDR_BITS-1:0] line);
+    host_snoop_t snoop;
+    if (line_filling(line)) begin
+      return 0;
+    end
+    snoop.invalidate         = invalidate;
+    snoop.line               = line;
+    snoop.state_at_send      = STATE_I;
+    snoop.writebacks_at_send = 0;
+    snoop.fills_at_send      = 0;
+    snoop.caused_writeback   = 0;
+    snoop.caused_cycle       = 0;
+    snoop.reset_lost         = 0;
+    snoop.number             = ++snoop_number;
+    snoop_queue.push_back(snoop);
+    return 1;
+  endfunction
+
+  // host write of a line that the slice does not hold
+  function automatic void host_write_line(logic [LINE_ADDR_BITS-1:0] line);
+    logic [LINE_BYTES-1:0] mask;
+    logic [LINE_BITS-1:0]  data;
+    logic [LINE_BITS-1:0]  old;
+    logic [LINE_BITS-1:0]  bits;
+    mask = rand64();
+    data = random_line();
+    old  = memory_of(line);
+    bits = expand_mask(mask);
+    board.host_write(line, old, mask, data, host_edge_ps + longint'(host_ps));
+    trace(line, "host writes the line");
+    memory[line] = (old & ~bits) | (data & bits);
+  endfunction
+
+  // read requests
+  always @(negedge clk_host) begin
+    if (!finished) begin
+      host_req_ready = (rst_host_n === 1'b1) ? ready_value(host_req_mode) : chance(50);
+      if (rst_host_n === 1'b1 && host_req_valid === 1'b1 && host_req_ready) begin
+        host_read_t read;
+        int unsigned delay;
+        reads_seen++;
+        last_host_progress = host_cycle;
+        read.id    = int'(host_req_id);
+        read.kind  = host_req_type;
+        read.line  = host_req_addr;
+        read.stale = 0;
+        read.grant = GRANT_ERROR;
+        delay      = fill_delay_min + below(fill_delay_max - fill_delay_min + 1);
+        read.due_cycle = host_cycle + longint'(delay);
+        if (host_req_type > HREQ_READ_OWN) begin
+          error($sformatf("host read type %0d for line %h", host_req_type, host_req_addr));
+        end
+        if (read.id >= MISS_ENTRIES) begin
+          error($sformatf("host read id %0d outside the miss file", read.id));
+        end
+        if (id_busy.exists(read.id) && id_busy[read.id]) begin
+          error($sformatf("host read id %0d reused before its fill arrived (line %h)", read.id, read.line));
+        end
+        if (read_pending(read.line)) begin
+          error($sformatf("second host read for line %h while one is outstanding", read.line));
+        end
+        if (wb_beat0_seen && wb_addr_seen == read.line) begin
+          error($sformatf("host read for line %h in the middle of its write-back", read.line));
+        end
+        id_busy[read.id] = 1;
+        reads.push_back(read);
+        trace(read.line, $sformatf("host read type %0d id %0d", read.kind, read.id));
+        read_kind_of[read.line].push_back(read.kind);
+      end
+    end
+  end
+
+  // fills
+  always @(negedge clk_host) begin
+    if (!finished) begin
+      if (rst_host_n !== 1'b1) begin
+        host_fill_valid = (host_cycle % 3) == 0;
+        host_fill_id    = 5'(below(32));
+        host_fill_last  = 1'(below(2));
+        host_fill_data  = random_line();
+        if (host_reset_age > 2 && host_fill_ready === 1'b1) begin
+          error("host_fill_ready high while rst_host_n is asserted");
+        end
+      end else begin
+        // start the next due fill, in any order
+        if (!fill_active) begin
+          int pick;
+          pick = -1;
+          foreach (reads[i]) begin
+            if (reads[i].due_cycle <= host_cycle && !hold_all_fills &&
+                !(hold_line.exists(reads[i].line) && hold_line[reads[i].line]) &&
+                !(host_snp_valid === 1'b1 && host_snp_addr == reads[i].line)) begin
+              if (pick < 0 || chance(30)) begin
+                pick = i;
+              end
+            end
+          end
+          if (pick >= 0) begin
+            fill_current = reads[pick];
+            reads.delete(pick);
+            if (grant_for_line.exists(fill_current.line) &&
+                (fill_current.kind == HREQ_READ_SHARED || grant_for_line[fill_current.line] == GRANT_ERROR)) begin
+              fill_current.grant = grant_for_line[fill_current.line];
+            end else if (chance(grant_error_percent)) begin
+              fill_current.grant = chance(50) ? GRANT_ERROR : 2'd3;
+            end else if (fill_current.kind == HREQ_READ_OWN || chance(grant_e_percent)) begin
+              fill_current.grant = GRANT_E;
+            end else begin
+              fill_current.grant = GRANT_S;
+            end
+            if (fill_current.grant == GRANT_ERROR || fill_current.grant == 2'd3) begin
+              error_granted[fill_current.line] = 1;
+            end
+            fill_line_data = memory_of(fill_current.line);
+            trace(fill_current.line, $sformatf("fill starts id %0d grant %0d%s", fill_current.id,
+                                               fill_current.grant, fill_current.stale ? " (stale)" : ""));
+            fill_active    = 1;
+            fill_beat      = 0;
+            if (!fill_in_flight.exists(fill_current.line)) begin
+              fill_in_flight[fill_current.line] = 0;
+            end
+            fill_in_flight[fill_current.line]++;
+          end
+        end
+
+        if (fill_active) begin
+          host_fill_valid = 1'b1;
+          host_fill_id    = 5'(fill_current.id);
+          host_fill_grant = fill_current.grant;
+          host_fill_last  = 1'(fill_beat);
+          host_fill_data  = fill_line_data[BEAT_BITS*fill_beat +: BEAT_BITS];
+        end else begin
+          host_fill_valid = 1'b0;
+          host_fill_id    = 5'(below(32));
+          host_fill_grant = 2'(below(4));
+          host_fill_last  = 1'(below(2));
+          host_fill_data  = random_line();
+        end
+
+        // the beat is taken at the next rising edge
+        if (fill_active && host_fill_ready === 1'b1) begin
+          last_host_progress = host_cycle;
+          if (fill_beat == 1) begin
+            finish_fill();
+          end else begin
+            fill_beat = 1;
+          end
+        end
+      end
+    end
+  end
+
+  function automatic void finish_fill();
+    logic [LINE_ADDR_BITS-1:0] line;
+    line        = fill_current.line;
+    fill_active = 0;
+    last_fill_cycle[line] = host_cycle;
+    trace(line, $sformatf("fill last beat taken id %0d", fill_current.id));
+    fills_sent++;
+    id_busy[fill_current.id] = 0;
+    if (fill_in_flight.exists(line) && fill_in_flight[line] > 0) begin
+      fill_in_flight[line]--;
+    end
+    if (!fill_current.stale && (fill_current.grant == GRANT_S || fill_current.grant == GRANT_E)) begin
+      fills_done_of[line] = fills_done_of.exists(line) ? fills_done_of[line] + 1 : 1;
+      slice_state[line]   = fill_current.grant == GRANT_E ? STATE_E : STATE_S;
+      writebacks_of[line] = 0;
+    end
+  endfunction
+
+  // write-backs
+  always @(negedge clk_host) begin
+    if (!finished) begin
+      if (rst_host_n !== 1'b1) begin
+        host_wb_ready = 1'b0;
+        wb_beat0_seen = 0;
+        if (host_reset_age > 2 && host_wb_valid === 1'b1) begin
+          error("host_wb_valid high while rst_host_n is asserted");
+        end
+      end else begin
+        if (wb_beat0_seen && host_wb_valid !== 1'b1) begin
+          error("write-back beats not back to back");
+        end
+        host_wb_ready = ready_value(host_wb_mode);
+        if (host_wb_valid === 1'b1 && host_wb_ready) begin
+          last_host_progress = host_cycle;
+          if (!wb_beat0_seen) begin
+            if (host_wb_last !== 1'b0) begin
+              error($sformatf("write-back of line %h starts with last set", host_wb_addr));
+            end
+            wb_beat0_seen = 1;
+            wb_kind_seen  = host_wb_kind;
+            wb_addr_seen  = host_wb_addr;
+            wb_data_seen  = host_wb_data;
+          end else begin
+            if (host_wb_last !== 1'b1 || host_wb_kind !== wb_kind_seen || host_wb_addr !== wb_addr_seen) begin
+              error($sformatf("write-back beat 1 of line %h: last %b kind %b addr %h", wb_addr_seen,
+                              host_wb_last, host_wb_kind, host_wb_addr));
+            end
+            wb_beat0_seen = 0;
+            complete_writeback(wb_addr_seen, wb_kind_seen, {host_wb_data, wb_data_seen});
+          end
+        end
+      end
+    end
+  end
+
+  function automatic void complete_writeback(logic [LINE_ADDR_BITS-1:0] line, logic kind,
+                                             logic [LINE_BITS-1:0] data);
+    bit snooped;
+    writebacks_seen++;
+    trace(line, $sformatf("write-back kind %0d done, host state %0d", kind, state_of(line)));
+    if (!core_reset_grace) begin
+      if (state_of(line) != STATE_E) begin
+        error($sformatf("write-back (kind %0d) of line %h that the host never granted E (state %0d)",
+                        kind, line, state_of(line)));
+      end
+      if (read_pending(line)) begin
+        error($sformatf("write-back of line %h while the slice has a read outstanding for it", line));
+      end
+    end
+    snooped = 0;
+    foreach (snoops_out[i]) begin
+      if (snoops_out[i].line == line && !snooped) begin
+        snooped = 1;
+        if (kind == WB_SNOOP) begin
+          snoops_out[i].caused_writeback = 1;
+          snoops_out[i].caused_cycle     = host_cycle;
+        end
+      end
+    end
+    if (kind == WB_SNOOP && !snooped && !core_reset_grace) begin
+      error($sformatf("snoop write-back of line %h with no snoop outstanding", line));
+    end
+    memory[line] = data;
+    if (!writebacks_of.exists(line)) begin
+      writebacks_of[line] = 0;
+    end
+    writebacks_of[line]++;
+    if (kind == WB_EVICT && !snooped) begin
+      slice_state[line] = STATE_I;
+    end
+  endfunction
+
+  // snoops
+  always @(negedge clk_host) begin
+    if (!finished) begin
+      if (rst_host_n !== 1'b1) begin
+        host_snp_valid = 1'b0;
+        if (host_reset_age > 2 && host_snp_ready === 1'b1) begin
+          error("host_snp_ready high while rst_host_n is asserted");
+        end
+      end else begin
+        if (snoop_percent != 0 && chance(snoop_percent) && snoop_queue.size() < 2 && pool.size() > 0) begin
+          void'(queue_snoop(chance(60), pool[below(pool.size())]));
+        end
+        // a fill may have started since the snoop was queued, and H3 then holds the snoop back
+        if (snoop_queue.size() > 0 && !line_filling(snoop_queue[0].line)) begin
+          host_snp_valid = 1'b1;
+          host_snp_type  = snoop_queue[0].invalidate ? SNOOP_INVALIDATE : SNOOP_DOWNGRADE;
+          host_snp_addr  = snoop_queue[0].line;
+        end else begin
+          host_snp_valid = 1'b0;
+          host_snp_type  = 1'(below(2));
+          host_snp_addr  = {rand64()};
+        end
+
+        // the snoop is taken at the next rising edge
+        if (host_snp_valid && host_snp_ready === 1'b1) begin
+          host_snoop_t sent;
+          sent = snoop_queue.pop_front();
+          sent.state_at_send      = state_of(sent.line);
+          sent.writebacks_at_send = writebacks_of.exists(sent.line) ? writebacks_of[sent.line] : 0;
+          sent.fills_at_send      = fills_done_of.exists(sent.line) ? fills_done_of[sent.line] : 0;
+          if (rst_core_n !== 1'b1) begin
+            sent.reset_lost = 1;
+          end
+          snoops_out.push_back(sent);
+          last_host_progress = host_cycle;
+          trace(sent.line, $sformatf("snoop %0d %s taken, host state %0d", sent.number,
+                                     sent.invalidate ? "INVALIDATE" : "DOWNGRADE", sent.state_at_send));
+        end
+      end
+    end
+  end
+
+  // snoop answers
+  always @(negedge clk_host) begin
+    if (!finished) begin
+      host_snp_rsp_ready = (rst_host_n === 1'b1) ? ready_value(host_snp_rsp_mode) : 1'b0;
+      if (rst_host_n === 1'b1 && host_snp_rsp_valid === 1'b1 && host_snp_rsp_ready) begin
+        last_host_progress = host_cycle;
+        if (snoops_out.size() == 0) begin
+          error("snoop answer with no snoop outstanding");
+        end else begin
+          host_snoop_t snoop;
+          snoop = snoops_out.pop_front();
+          snoops_answered++;
+          snoop_answer[snoop.number] = {host_snp_rsp_hit, host_snp_rsp_dirty, host_snp_rsp_err};
+          check_snoop_answer(snoop, host_snp_rsp_hit, host_snp_rsp_dirty, host_snp_rsp_err);
+        end
+      end
+    end
+  end
+
+  function automatic void check_snoop_answer(host_snoop_t snoop, logic hit, logic dirty, logic err);
+    logic [LINE_ADDR_BITS-1:0] line;
+    line = snoop.line;
+    trace(line, $sformatf("snoop %0d answered hit %b dirty %b err %b", snoop.number, hit, dirty, err));
+    if ($isunknown({hit, dirty, err})) begin
+      error($sformatf("snoop answer for line %h has unknown bits", line));
+      return;
+    end
+    if (err && !(snoop_error_allowed || snoop.reset_lost)) begin
+      error($sformatf("snoop answer err=1 for line %h without an injected error or core reset", line));
+    end
+    if (dirty && !hit) begin
+      error($sformatf("snoop answer for line %h: dirty without hit", line));
+    end
+    // a line still in the eviction buffer answers dirty after the same write-back again
+    if (dirty) begin
+      if (!writebacks_of.exists(line) || writebacks_of[line] == 0) begin
+        error($sformatf("dirty snoop answer for line %h before any write-back of its data", line));
+      end
+    end else if (!err && snoop.caused_writeback) begin
+      // a write-back taken at the same edge as this answer belongs to the next snoop of the line
+      bit passed;
+      passed = 0;
+      if (snoop.caused_cycle == host_cycle) begin
+        foreach (snoops_out[i]) begin
+          if (!passed && snoops_out[i].line == line) begin
+            snoops_out[i].caused_writeback = 1;
+            snoops_out[i].caused_cycle     = host_cycle;
+            passed = 1;
+          end
+        end
+      end
+      if (!passed) begin
+        error($sformatf("snoop answer for line %h is clean after the snoop write-back it caused", line));
+      end
+    end
+    if (hit && !err && snoop.state_at_send == STATE_I && !snoop.reset_lost) begin
+      error($sformatf("snoop answer hit=1 for line %h that the slice does not hold", line));
+    end
+    if (dirty && snoop.state_at_send != STATE_E && !snoop.reset_lost) begin
+      error($sformatf("snoop answer dirty=1 for line %h never granted E", line));
+    end
+
+    // a grant that completed after the snoop was sent is not touched by it
+    if (fills_done_of.exists(line) && fills_done_of[line] > snoop.fills_at_send) begin
+      return;
+    end
+    if (snoop.invalidate) begin
+      slice_state[line] = STATE_I;
+      if (!err && !snoop.reset_lost && host_write_percent != 0 && !line_filling(line) && chance(host_write_percent)) begin
+        host_write_line(line);
+      end
+    end else if (state_of(line) == STATE_E) begin
+      slice_state[line] = STATE_S;
+    end
+  endfunction
+
+  // status sources seen at the host
+  function automatic void check_status_source(rmc_op op);
+    if (op.status == STATUS_HOST_ERROR && !host_error_window &&
+        !(error_granted.exists(op.line()) && error_granted[op.line()])) begin
+      error($sformatf("HOST_ERROR for line %h that never had an error grant: %s", op.line(), op.describe()));
+    end
+  endfunction
+
+  // ===========================================================================
+  // AXI4-Lite master on cfg_aclk
+  // ===========================================================================
+  initial begin
+    cfg_cycle   = 0;
+    cfg_awvalid = 1'b0;
+    cfg_awaddr  = '0;
+    cfg_wvalid  = 1'b0;
+    cfg_wdata   = '0;
+    cfg_wstrb   = '0;
+    cfg_bready  = 1'b0;
+    cfg_arvalid = 1'b0;
+    cfg_araddr  = '0;
+    cfg_rready  = 1'b0;
+  end
+
+  task automatic axi_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                           output logic [1:0] resp);
+    bit address_done;
+    bit data_done;
+    int order;
+    int guard;
+    order        = below(3);
+    address_done = 0;
+    data_done    = 0;
+    guard        = 0;
+    @(negedge cfg_aclk);
+    while (!(address_done && data_done)) begin
+      cfg_awvalid = !address_done && (order != 2 || data_done);
+      cfg_awaddr  = addr;
+      cfg_wvalid  = !data_done && (order != 1 || address_done);
+      cfg_wdata   = data;
+      cfg_wstrb   = strb;
+      cfg_bready  = chance(50);
+      if (cfg_awvalid && cfg_awready === 1'b1) address_done = 1;
+      if (cfg_wvalid && cfg_wready === 1'b1) data_done = 1;
+      @(negedge cfg_aclk);
+      if (++guard > 2000) begin
+        abort_bench($sformatf("AXI write to %h never accepted", addr));
+      end
+    end
+    cfg_awvalid = 1'b0;
+    cfg_wvalid  = 1'b0;
+    cfg_awaddr  = 12'(below(4096));
+    cfg_wdata   = 32'(rand64());
+    forever begin
+      cfg_bready = chance(70);
+      if (cfg_bvalid === 1'b1 && cfg_bready) begin
+        resp = cfg_bresp;
+        @(negedge cfg_aclk);
+        cfg_bready = 1'b0;
+        break;
+      end
+      @(negedge cfg_aclk);
+      if (++guard > 4000) begin
+        abort_bench($sformatf("AXI write to %h never answered", addr));
+      end
+    end
+    regs.write(addr, data, strb);
+  endtask
+
+  task automatic axi_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp);
+    int guard;
+    guard = 0;
+    @(negedge cfg_aclk);
+    forever begin
+      cfg_arvalid = 1'b1;
+      cfg_araddr  = addr;
+      cfg_rready  = chance(50);
+      if (cfg_arready === 1'b1) begin
+        break;
+      end
+      @(negedge cfg_aclk);
+      if (++guard > 2000) begin
+        abort_bench($sformatf("AXI read of %h never accepted", addr));
+      end
+    end
+    @(negedge cfg_aclk);
+    cfg_arvalid = 1'b0;
+    cfg_araddr  = 12'(below(4096));
+    forever begin
+      cfg_rready = chance(70);
+      if (cfg_rvalid === 1'b1 && cfg_rready) begin
+        data = cfg_rdata;
+        resp = cfg_rresp;
+        @(negedge cfg_aclk);
+        cfg_rready = 1'b0;
+        break;
+      end
+      @(negedge cfg_aclk);
+      if (++guard > 4000) begin
+        abort_bench($sformatf("AXI read of %h never answered", addr));
+      end
+    end
+  endtask
+
+  // read a register and compare with the model (STATUS is compared by its caller)
+  task automatic check_reg(input logic [11:0] addr, output logic [31:0] data);
+    logic [1:0]  resp;
+    logic [31:0] expect_value;
+    axi_read(addr, data, resp);
+    if (rmc_reg_model::mapped(addr)) begin
+      if (resp !== RESP_OKAY) begin
+        error($sformatf("register %h read answered %b", addr, resp));
+      end
+      expect_value = regs.read(addr);
+      if (addr != REG_STATUS && data !== expect_value) begin
+        error($sformatf("register %h read %h, expected %h", addr, data, expect_value));
+      end
+    end else begin
+      if (resp !== RESP_SLVERR || data !== 32'h0) begin
+        error($sformatf("unmapped offset %h read %h with response %b", addr, data, resp));
+      end
+    end
+  endtask
+
+  task automatic write_reg(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb);
+    logic [1:0] resp;
+    axi_write(addr, data, strb, resp);
+    if (rmc_reg_model::mapped(addr) && resp !== RESP_OKAY) begin
+      error($sformatf("register %h write answered %b", addr, resp));
+    end
+    if (!rmc_reg_model::mapped(addr) && resp !== RESP_SLVERR) begin
+      error($sformatf("unmapped offset %h write answered %b", addr, resp));
+    end
+  endtask
+
+  task automatic check_irq();
+    repeat (4) @(negedge cfg_aclk);
+    if (cfg_irq !== regs.irq()) begin
+      error($sformatf("cfg_irq is %b, expected %b (status %b enable %b)", cfg_irq, regs.irq(),
+                      regs.irq_status, regs.irq_enable));
+    end
+  endtask
+
+  // ===========================================================================
+  // Port rules under reset and the watchdog
+  // ===========================================================================
+
+  initial begin
+    core_reset_age        = 0;
+    host_reset_age        = 0;
+    core_reset_age_host   = 0;
+    cfg_reset_age         = 0;
+    core_release_cycle    = 0;
+    last_progress_cycle   = 0;
+    last_host_progress    = 0;
+    watchdog_limit_cycles = 30000;
+    finished              = 0;
+    bench_errors          = 0;
+    cases_failed          = 0;
+  end
+
+  always @(negedge clk_core) begin
+    if (!finished) begin
+      core_reset_age = (rst_core_n === 1'b1) ? 0 : core_reset_age + 1;
+      if (core_reset_age > 2 && req_ready !== 1'b0) begin
+        error("req_ready high while rst_core_n is asserted");
+      end
+      if (core_reset_age > 2 && rsp_valid !== 1'b0) begin
+        error("rsp_valid high while rst_core_n is asserted");
+      end
+      if (rst_core_n === 1'b1 && core_cycle - core_release_cycle < 64 && req_ready === 1'b1 && core_release_cycle != 0) begin
+        error($sformatf("req_ready rose %0d cycles after reset release, before the tag walk could end",
+                        core_cycle - core_release_cycle));
+      end
+      if (board.outstanding() > 0 && core_cycle - last_progress_cycle > watchdog_limit_cycles) begin
+        report_state();
+        abort_bench($sformatf("watchdog: no response for %0d cycles with %0d requests outstanding",
+                              watchdog_limit_cycles, board.outstanding()));
+      end
+    end
+  end
+
+  always @(negedge clk_host) begin
+    host_reset_age      = (rst_host_n === 1'b1) ? 0 : host_reset_age + 1;
+    core_reset_age_host = (rst_core_n === 1'b1) ? 0 : core_reset_age_host + 1;
+    if (!finished && host_reset_age > 2 &&
+        {host_req_valid, host_fill_ready, host_wb_valid, host_snp_ready, host_snp_rsp_valid} !== 5'b0) begin
+      error("host_ outputs not low while rst_host_n is asserted");
+    end
+    if (!finished && core_reset_age_host > 4 && {host_fill_ready, host_snp_ready} !== 2'b0) begin
+      error("host_fill_ready or host_snp_ready high while rst_core_n is asserted");
+    end
+  end
+
+  always @(negedge cfg_aclk) begin
+    if (!finished) begin
+      cfg_reset_age = (rst_cfg_n === 1'b1) ? 0 : cfg_reset_age + 1;
+      if (cfg_reset_age > 2 && {cfg_awready, cfg_wready, cfg_arready, cfg_bvalid, cfg_rvalid, cfg_bresp,
+                                cfg_rresp, cfg_rdata, cfg_irq} !== 38'b0) begin
+        error("cfg_ outputs not low while rst_cfg_n is asserted");
+      end
+    end
+  end
+
+  // overall time limit of a run
+  initial begin
+    #(400us);
+    abort_bench("watchdog: run time limit reached");
+  end
+
+  function automatic void report_state();
+    $display("state: west queue %0d, requests outstanding %0d, host reads waiting %0d, fill active %0d, snoops queued %0d, snoops out %0d",
+             west_queue.size(), board.outstanding(), reads.size(), fill_active, snoop_queue.size(), snoops_out.size());
+    $display("state: req_ready %b rsp_valid %b host_req_valid %b host_fill_ready %b host_wb_valid %b host_snp_ready %b host_snp_rsp_valid %b",
+             req_ready, rsp_valid, host_req_valid, host_fill_ready, host_wb_valid, host_snp_ready, host_snp_rsp_valid);
+    foreach (board.pending[f]) begin
+      if (board.pending[f].size() > 0) begin
+        $display("state: oldest of flow %02h: %s", f, board.pending[f][0].describe());
+      end
+    end
+  endfunction
+
+  // ===========================================================================
+  // Sequencing helpers
+  // ===========================================================================
+  task automatic core_cycles(int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  task automatic host_cycles(int count);
+    repeat (count) @(negedge clk_host);
+  endtask
+
+  function automatic bit host_idle();
+    return reads.size() == 0 && !fill_active && snoop_queue.size() == 0 && snoops_out.size() == 0 &&
+           !wb_beat0_seen && host_wb_valid !== 1'b1 && host_req_valid !== 1'b1;
+  endfunction
+
+  // all requests answered and the host link quiet
+  task automatic wait_quiet(int limit = 60000);
+    int guard;
+    int calm;
+    guard = 0;
+    calm  = 0;
+    while (calm < 40) begin
+      @(negedge clk_core);
+      if (west_queue.size() == 0 && !west_presenting && board.outstanding() == 0 && host_idle() &&
+          rsp_valid !== 1'b1) begin
+        calm++;
+      end else begin
+        calm = 0;
+      end
+      if (++guard > limit) begin
+        report_state();
+        abort_bench($sformatf("wait_quiet: still busy after %0d cycles (queue %0d, outstanding %0d, reads %0d, snoops %0d)",
+                              limit, west_queue.size(), board.outstanding(), reads.size(),
+                              snoop_queue.size() + snoops_out.size()));
+      end
+    end
+  endtask
+
+  function automatic bit tag_done(int unsigned tag);
+    if (!op_by_tag.exists(tag)) begin
+      return 0;
+    end
+    return op_by_tag[tag].responded;
+  endfunction
+
+  task automatic wait_done(int unsigned tag, int limit = 40000);
+    int guard;
+    guard = 0;
+    while (!tag_done(tag)) begin
+      @(negedge clk_core);
+      if (++guard > limit) begin
+        abort_bench($sformatf("request %0d never answered", tag));
+      end
+    end
+  endtask
+
+  task automatic wait_reads(int count, int limit = 20000);
+    int guard;
+    guard = 0;
+    while (reads_seen < count) begin
+      @(negedge clk_host);
+      if (++guard > limit) begin
+        abort_bench($sformatf("expected %0d host reads, saw %0d", count, reads_seen));
+      end
+    end
+  endtask
+
+  function automatic void expect_status(int unsigned tag, logic [1:0] status, string what);
+    if (!tag_done(tag)) begin
+      error($sformatf("%s: no response", what));
+    end else if (op_by_tag[tag].status !== status) begin
+      error($sformatf("%s: status %0d, expected %0d", what, op_by_tag[tag].status, status));
+    end
+  endfunction
+
+  function automatic void expect_data(int unsigned tag, logic [LINE_BITS-1:0] data, string what);
+    if (!tag_done(tag)) begin
+      error($sformatf("%s: no response", what));
+    end else if (op_by_tag[tag].rsp_data !== data) begin
+      error($sformatf("%s: data %h, expected %h", what, op_by_tag[tag].rsp_data, data));
+    end
+  endfunction
+
+  function automatic void expect_before(int unsigned first, int unsigned second, string what);
+    if (!tag_done(first) || !tag_done(second)) begin
+      error($sformatf("%s: no response", what));
+    end else if (op_by_tag[first].response_ps > op_by_tag[second].response_ps) begin
+      error($sformatf("%s: responses out of order", what));
+    end
+  endfunction
+
+  // random request on the pool
+  function automatic void random_request(int unsigned put_percent, int unsigned atomic_percent);
+    logic [LINE_ADDR_BITS-1:0] line;
+    logic [2:0]                opcode;
+    logic [LINE_BYTES-1:0]     mask;
+    logic [LINE_BITS-1:0]      data;
+    int unsigned               roll;
+    line = pool[below(pool.size())];
+    roll = below(100);
+    if (roll < put_percent) begin
+      opcode = OP_PUT;
+    end else if (roll < put_percent + atomic_percent) begin
+      opcode = 3'(OP_ADD + below(3));
+    end else if (roll < put_percent + atomic_percent + 2) begin
+      opcode = 3'(5 + below(3));
+    end else begin
+      opcode = OP_GET;
+    end
+    case (below(4))
+      0:       mask = '1;
+      1:       mask = 64'hFF << (8 * below(8));
+      2:       mask = chance(10) ? '0 : rand64() & rand64();
+      default: mask = rand64();
+    endcase
+    data = random_line();
+    if (opcode == OP_CAS && chance(50)) begin
+      data[127:64] = memory_of(line)[64*below(8) +: 64];
+    end
+    void'(send(opcode, flows[below(flows.size())], line_addr(line, below(64)), mask, data));
+  endfunction
+
+  // offers traffic for a time, whatever the slice takes
+  task automatic random_traffic_cycles(int cycles, int unsigned put_percent = 30, int unsigned atomic_percent = 20);
+    repeat (cycles) begin
+      if (west_queue.size() < 3) begin
+        random_request(put_percent, atomic_percent);
+      end
+      @(negedge clk_core);
+    end
+  endtask
+
+  task automatic random_traffic(int count, int unsigned put_percent = 30, int unsigned atomic_percent = 20);
+    for (int i = 0; i < count; i++) begin
+      while (west_queue.size() > 4) begin
+        @(negedge clk_core);
+      end
+      random_request(put_percent, atomic_percent);
+    end
+  endtask
+
+  // ===========================================================================
+  // Resets
+  // ===========================================================================
+  // 32 ns is the specification's minimum length of every reset
+  localparam real RESET_NS = 32.0;
+
+  initial begin
+    rst_core_n = 1'b0;
+    rst_host_n = 1'b0;
+    rst_cfg_n  = 1'b0;
+  end
+
+  task automatic wait_ready(int limit = 2000);
+    int guard;
+    guard = 0;
+    while (req_ready !== 1'b1) begin
+      @(negedge clk_core);
+      if (++guard > limit) begin
+        abort_bench("req_ready never rose after reset");
+      end
+    end
+  endtask
+
+  task automatic power_on();
+    rst_core_n = 1'b0;
+    rst_host_n = 1'b0;
+    rst_cfg_n  = 1'b0;
+    #(RESET_NS * 2.0);
+    #(0.213);
+    rst_host_n = 1'b1;
+    rst_cfg_n  = 1'b1;
+    rst_core_n = 1'b1;
+    core_release_cycle = core_cycle;
+    wait_ready();
+  endtask
+
+  // host records after the host side has been reset
+  function automatic void host_model_reset();
+    reads.delete();
+    snoop_queue.delete();
+    snoops_out.delete();
+    id_busy.delete();
+    fill_in_flight.delete();
+    fill_active   = 0;
+    wb_beat0_seen = 0;
+  endfunction
+
+  // core reset: the requests in flight are lost and the cache is empty after it
+  longint               core_release_ps;
+  logic [LINE_BITS-1:0] base_at_release[logic [LINE_ADDR_BITS-1:0]];
+  ready_mode_t          saved_wb_mode;
+
+  task automatic core_reset_pulse(real length_ns, bit settle = 1);
+    #(0.05 + 0.001 * real'(below(900)));
+    rst_core_n = 1'b0;
+    trace_event("core reset asserted");
+    board.drop_outstanding();
+    core_reset_grace = 1;
+    saved_wb_mode    = host_wb_mode;
+    host_wb_mode     = READY_ALWAYS;
+    foreach (snoops_out[i]) begin
+      snoops_out[i].reset_lost = 1;
+    end
+    foreach (snoop_queue[i]) begin
+      snoop_queue[i].reset_lost = 1;
+    end
+    foreach (reads[i]) begin
+      reads[i].stale = 1;
+    end
+    if (fill_active) begin
+      fill_current.stale = 1;
+    end
+    #(length_ns);
+    if (wb_beat0_seen || host_wb_valid === 1'b1) begin
+      error("write-back still under way at the end of a core reset with host_wb_ready high");
+    end
+    if (west_queue.size() == 0 && pool.size() > 0) begin
+      random_request(30, 20);
+    end
+    rst_core_n         = 1'b1;
+    core_release_cycle = core_cycle;
+    core_release_ps    = longint'($realtime * 1000.0);
+    core_reset_grace   = 0;
+    host_wb_mode       = saved_wb_mode;
+    slice_state.delete();
+    writebacks_of.delete();
+    base_at_release.delete();
+    foreach (board.lines[l]) begin
+      base_at_release[l] = memory_of(l);
+    end
+    if (settle) begin
+      foreach (base_at_release[l]) begin
+        void'(board.settle_line(l, 1, base_at_release[l], '1, core_release_ps));
+      end
+    end
+  endtask
+
+  task automatic host_reset_pulse(real length_ns);
+    #(0.05 + 0.001 * real'(below(900)));
+    rst_host_n = 1'b0;
+    trace_event("host reset asserted");
+    host_error_window = 1;
+    begin
+      longint from_ps;
+      from_ps = longint'($realtime * 1000.0);
+      foreach (slice_state[l]) begin
+        if (slice_state[l] == STATE_E) begin
+          board.maybe_revert(l, memory_of(l), from_ps, from_ps + longint'((length_ns + 300.0) * 1000.0));
+        end
+      end
+    end
+    board.allow_host_error = 1;
+    host_model_reset();
+    #(length_ns);
+    rst_host_n = 1'b1;
+  endtask
+
+  // after a host reset, the error window closes once all is quiet
+  task automatic host_reset_settle();
+    wait_quiet();
+    host_error_window = 0;
+  endtask
+
+  task automatic cfg_reset_pulse(real length_ns);
+    #(0.05 + 0.001 * real'(below(900)));
+    rst_cfg_n = 1'b0;
+    trace_event("cfg reset asserted");
+    regs.reset_cfg();
+    #(length_ns);
+    rst_cfg_n = 1'b1;
+  endtask
+
+  // ===========================================================================
+  // Tests
+  // ===========================================================================
+  `include "tb/rmc_slice_tests.svh"
+
+  initial begin
+    rng_state = 64'h2545_F491_4F6C_DD1D;
+    board     = new();
+    regs      = new();
+    #(0.01);
+    rng_state = rng_state ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
+    void'(rand64());
+    build_flows(4);
+    build_pool(3, 6);
+    power_on();
+    case (test_name)
+      "workload": test_workload();
+      "random":   test_random();
+      "directed": test_directed();
+      "errors":   test_errors();
+      "limits":   test_limits();
+      "resets":   test_resets();
+      "cfg":      test_cfg();
+      default:    abort_bench($sformatf("unknown test %s", test_name));
+    endcase
+    wait_quiet();
+    if (board.outstanding() != 0) begin
+      board.missing_responses("end of run");
+    end
+    finish_bench();
+  end
+
+endmodule

@@ -1,0 +1,1278 @@
+// -----------------------------------------------------------------------------
+// rmc_slice_tests.svh : runs and directed cases of the slice testbench
+// -----------------------------------------------------------------------------
+
+  // ===========================================================================
+  // Shared steps
+  // ===========================================================================
+  int unsigned fresh_count;
+
+  initial begin
+    fresh_count = 0;
+  end
+
+  // a line that no earlier case touched, in the given set and bank
+  function automatic logic [LINE_ADDR_BITS-1:0] fresh_line(int unsigned set, int unsigned bank);
+    fresh_count++;
+    return make_line(32'h0010_0000 + fresh_count * 32'h0000_1F31, set, bank, fresh_count % 4);
+  endfunction
+
+  function automatic logic [ADDR_BITS-1:0] word_addr(logic [LINE_ADDR_BITS-1:0] line, int unsigned word);
+    return {line, 3'(word), 3'(below(8))};
+  endfunction
+
+  function automatic logic [LINE_BITS-1:0] merge(logic [LINE_BITS-1:0] old, logic [LINE_BYTES-1:0] mask,
+                                                 logic [LINE_BITS-1:0] data);
+    logic [LINE_BITS-1:0] bits;
+    bits = expand_mask(mask);
+    return (old & ~bits) | (data & bits);
+  endfunction
+
+  // bring a line in with the given grant and wait until all is quiet
+  task automatic load_line(logic [LINE_ADDR_BITS-1:0] line, logic [1:0] grant, logic [FLOW_BITS-1:0] flow);
+    int unsigned tag;
+    grant_for_line[line] = grant;
+    tag = send(OP_GET, flow, line_addr(line, 0), '0, '0);
+    wait_done(tag);
+    wait_quiet();
+    grant_for_line.delete(line);
+  endtask
+
+  // a put that leaves the line dirty
+  task automatic dirty_line(logic [LINE_ADDR_BITS-1:0] line, logic [FLOW_BITS-1:0] flow);
+    int unsigned tag;
+    tag = send(OP_PUT, flow, line_addr(line, 0), rand64(), random_line());
+    wait_done(tag);
+    wait_quiet();
+  endtask
+
+  task automatic snoop_and_wait(bit invalidate, logic [LINE_ADDR_BITS-1:0] line, output logic [2:0] answer);
+    int unsigned number;
+    int          guard;
+    while (!queue_snoop(invalidate, line)) begin
+      @(negedge clk_host);
+    end
+    number = snoop_number;
+    guard  = 0;
+    while (!snoop_answer.exists(number)) begin
+      @(negedge clk_host);
+      if (++guard > 20000) begin
+        abort_bench($sformatf("snoop of line %h never answered", line));
+      end
+    end
+    answer = snoop_answer[number];
+  endtask
+
+  function automatic int unsigned reads_of(logic [LINE_ADDR_BITS-1:0] line);
+    return read_kind_of.exists(line) ? read_kind_of[line].size() : 0;
+  endfunction
+
+  task automatic wait_read_of(logic [LINE_ADDR_BITS-1:0] line, int unsigned count, int limit = 20000);
+    int guard;
+    guard = 0;
+    while (reads_of(line) < count) begin
+      @(negedge clk_host);
+      if (++guard > limit) begin
+        abort_bench($sformatf("no host read for line %h", line));
+      end
+    end
+  endtask
+
+  function automatic void calm_host();
+    host_req_mode      = READY_ALWAYS;
+    host_wb_mode       = READY_ALWAYS;
+    host_snp_rsp_mode  = READY_ALWAYS;
+    fill_delay_min     = 4;
+    fill_delay_max     = 12;
+    snoop_percent      = 0;
+    host_write_percent = 0;
+    grant_error_percent = 0;
+  endfunction
+
+  function automatic void busy_host();
+    host_req_mode       = READY_RANDOM;
+    host_wb_mode        = READY_RANDOM;
+    host_snp_rsp_mode   = READY_RANDOM;
+    host_ready_percent  = 70;
+    fill_delay_min      = 4;
+    fill_delay_max      = 80;
+    snoop_percent       = 4;
+    host_write_percent  = 40;
+    grant_error_percent = 2;
+    board.allow_host_error = 1;
+  endfunction
+
+  // ===========================================================================
+  // workload: back-to-back get hits
+  // ===========================================================================
+  task automatic test_workload();
+    logic [LINE_ADDR_BITS-1:0] hot[$];
+    int unsigned               reads_before;
+    int unsigned               tag;
+    int                        first;
+    int                        last;
+    int                        total;
+    real                       rate;
+
+    calm_host();
+    east_mode = READY_ALWAYS;
+    for (int set = 0; set < SETS; set += 2) begin
+      hot.push_back(fresh_line(set, 0));
+      hot.push_back(fresh_line(set + 1, 1));
+    end
+    foreach (hot[i]) begin
+      void'(send(OP_GET, flows[i % 4], line_addr(hot[i], 0), '0, '0));
+    end
+    wait_quiet();
+    reads_before = reads_seen;
+
+    // isolated hits
+    latency_enable = 1;
+    for (int i = 0; i < 24; i++) begin
+      tag = send(OP_GET, flows[i % 4], line_addr(hot[below(hot.size())], below(64)), '0, '0);
+      wait_done(tag);
+      core_cycles(3);
+    end
+
+    // sustained hits
+    for (int i = 0; i < 4000; i++) begin
+      void'(send(OP_GET, flows[below(4)], line_addr(hot[below(hot.size())], below(64)), random_line()[63:0], '0));
+    end
+    wait_quiet();
+    latency_enable = 0;
+    if (reads_seen != reads_before) begin
+      error($sformatf("%0d host reads during the hit workload", reads_seen - reads_before));
+    end
+
+    total = east_seen_cycle.size();
+    first = total - 4000 + 200;
+    last  = total - 200;
+    rate  = real'(last - first) / real'(east_seen_cycle[last] - east_seen_cycle[first]);
+    $display("FIGURE get_hits_per_cycle %0.4f", rate);
+    $display("FIGURE get_hit_latency_cycles %0d", max_latency);
+    if (rate < 1.0) begin
+      error($sformatf("get hits per cycle %0.4f below 1", rate));
+    end
+    if (max_latency > 7) begin
+      error($sformatf("get hit latency %0d cycles above 7", max_latency));
+    end
+
+    // mixed traffic on the same lines for a realistic activity
+    pool = hot;
+    random_traffic(1500, 25, 15);
+  endtask
+
+  // ===========================================================================
+  // random: traffic with random east ready, host backpressure and snoops
+  // ===========================================================================
+  task automatic test_random();
+    busy_host();
+    east_mode          = READY_RANDOM;
+    east_ready_percent = 60;
+    west_idle_percent  = 10;
+
+    // each seed meets the lines differently: few hot lines, evictions, many flows
+    case (seed % 3)
+      0: begin
+        build_pool(2, 4);
+      end
+      1: begin
+        build_pool(3, 6);
+        for (int i = 0; i < 3; i++) begin
+          pool.push_back(fresh_line(40 + i, i % 2));
+        end
+      end
+      default: begin
+        build_pool(4, 7);
+        build_flows(8);
+      end
+    endcase
+    case_begin();
+    random_traffic(3000);
+
+    // response buffer full for a while, then drained
+    east_mode = READY_NEVER;
+    random_traffic_cycles(300);
+    east_mode = READY_RANDOM;
+    random_traffic(1500);
+
+    // write-backs stalled
+    host_wb_mode = READY_NEVER;
+    random_traffic_cycles(400);
+    host_wb_mode = READY_RANDOM;
+
+    // bursts without idle cycles, mostly writes
+    east_ready_percent = 90;
+    west_idle_percent  = 0;
+    random_traffic(2000, 40, 25);
+    wait_quiet();
+    board.settle_all();
+    case_end("east_ready_random");
+  endtask
+
+  // ===========================================================================
+  // directed: review findings and second-review fixes
+  // ===========================================================================
+  task automatic case_turn_away_order();
+    logic [LINE_ADDR_BITS-1:0] lines[$];
+    logic [LINE_ADDR_BITS-1:0] x;
+    logic [LINE_ADDR_BITS-1:0] y;
+    int unsigned               get_x;
+    int unsigned               put_x;
+    int unsigned               get_y;
+    int unsigned               base;
+    logic [LINE_BITS-1:0]      original;
+    logic [31:0]               status_value;
+
+    case_begin();
+
+    // full miss file: the next miss and every flow behind it wait
+    y = fresh_line(50, 1);
+    load_line(y, GRANT_E, flows[1]);
+    base = reads_seen;
+    hold_all_fills = 1;
+    for (int i = 0; i < MISS_ENTRIES; i++) begin
+      lines.push_back(fresh_line(i * 2, 0));
+      void'(send(OP_GET, flows[i % 4], line_addr(lines[i], below(64)), '0, '0));
+    end
+    lines.push_back(fresh_line(61, 0));
+    void'(send(OP_GET, flows[0], line_addr(lines[MISS_ENTRIES], 0), '0, '0));
+    get_y = send(OP_GET, flows[2], line_addr(y, 0), '0, '0);
+    void'(send(OP_PUT, flows[0], line_addr(lines[0], 0), 64'hFF, random_line()));
+    wait_reads(base + MISS_ENTRIES);
+    core_cycles(300);
+    if (reads_seen != base + MISS_ENTRIES) begin
+      error($sformatf("%0d host reads with a full miss file of %0d", reads_seen - base, MISS_ENTRIES));
+    end
+    check_reg(REG_STATUS, status_value);
+    if (status_value[4:0] != 5'(MISS_ENTRIES)) begin
+      error($sformatf("STATUS live entries %0d with a full miss file", status_value[4:0]));
+    end
+    if (tag_done(get_y)) begin
+      error("a hit behind a turned-away request was answered first");
+    end
+    hold_all_fills = 0;
+    wait_quiet();
+
+    // a put behind a get target of the same line waits, and the get misses its data
+    x = fresh_line(52, 0);
+    original = memory_of(x);
+    hold_line[x] = 1;
+    get_x = send(OP_GET, flows[0], line_addr(x, 0), '0, '0);
+    put_x = send(OP_PUT, flows[1], line_addr(x, 0), '1, random_line());
+    get_y = send(OP_GET, flows[2], line_addr(y, 0), '0, '0);
+    wait_read_of(x, 1);
+    core_cycles(100);
+    hold_line[x] = 0;
+    wait_quiet();
+    expect_status(get_x, STATUS_OKAY, "get ahead of a put");
+    expect_data(get_x, original, "get ahead of a put");
+    expect_status(put_x, STATUS_OKAY, "put behind a get target");
+    expect_before(get_x, put_x, "get ahead of a put");
+
+    // a put behind an atomic target of a pending put entry waits as well
+    for (int round = 0; round < 2; round++) begin
+      logic [LINE_BITS-1:0] first_data;
+      logic [LINE_BITS-1:0] expected;
+      int unsigned          put_first;
+      int unsigned          add_x;
+      int unsigned          put_late;
+      x = fresh_line(54 + round, 0);
+      first_data = random_line();
+      expected   = merge(memory_of(x), 64'h0000_0000_00FF_00FF, first_data);
+      hold_line[x] = 1;
+      put_first = send(OP_PUT, flows[3], line_addr(x, 0), 64'h0000_0000_00FF_00FF, first_data);
+      add_x     = send(round == 0 ? OP_ADD : OP_CAS, flows[1], {x, 3'd2, 3'd0}, '0, random_line());
+      put_late  = send(OP_PUT, flows[2], line_addr(x, 0), '1, random_line());
+      wait_read_of(x, 1);
+      core_cycles(80);
+      hold_line[x] = 0;
+      wait_quiet();
+      expect_data(add_x, {448'b0, expected[191:128]}, "atomic between two puts of a pending line");
+      expect_before(add_x, put_late, "put behind an atomic target");
+    end
+    case_end("turn_away_order");
+  endtask
+
+  task automatic case_put_fill_evict();
+    logic [LINE_ADDR_BITS-1:0] set_lines[$];
+    logic [LINE_ADDR_BITS-1:0] z;
+    logic [LINE_BITS-1:0]      data;
+    logic [LINE_BYTES-1:0]     mask;
+    logic [LINE_BITS-1:0]      expected;
+    logic [2:0]                answer;
+    int unsigned               tag;
+    int unsigned               wb_before;
+
+    case_begin();
+    for (int i = 0; i < 2 * WAYS + 1; i++) begin
+      set_lines.push_back(fresh_line(33, 1));
+    end
+
+    // put to an uncached line, then push it out of its set
+    mask     = 64'h00FF_0000_F0F0_00FF;
+    data     = random_line();
+    expected = merge(memory_of(set_lines[0]), mask, data);
+    tag = send(OP_PUT, flows[0], line_addr(set_lines[0], 0), mask, data);
+    wait_done(tag);
+    wait_quiet();
+    wb_before = writebacks_seen;
+    for (int i = 1; i < set_lines.size(); i++) begin
+      tag = send(OP_GET, flows[1], line_addr(set_lines[i], 0), '0, '0);
+      wait_done(tag);
+    end
+    wait_quiet();
+    if (writebacks_seen == wb_before) begin
+      error("the dirty line was not written back when it was evicted");
+    end
+    if (memory_of(set_lines[0]) !== expected) begin
+      error("host memory lacks the put bytes after the eviction");
+    end
+    tag = send(OP_GET, flows[2], line_addr(set_lines[0], 0), '0, '0);
+    wait_done(tag);
+    expect_data(tag, expected, "get after the put's eviction");
+
+    // a snoop updated the fill returns the dirty data
+    z        = fresh_line(34, 0);
+    data     = random_line();
+    expected = merge(memory_of(z), '1, data);
+    tag = send(OP_PUT, flows[3], line_addr(z, 0), '1, data);
+    wait_done(tag);
+    wait_quiet();
+    snoop_and_wait(1, z, answer);
+    if (answer[2:1] != 2'b11) begin
+      error($sformatf("snoop of a line filled under a put answered hit %b dirty %b", answer[2], answer[1]));
+    end
+    if (memory_of(z) !== expected) begin
+      error("snoop write-back lacks the put bytes");
+    end
+    wait_quiet();
+    case_end("put_fill_evict");
+  endtask
+
+  task automatic case_put_behind_flow_miss();
+    logic [LINE_ADDR_BITS-1:0] x;
+    logic [LINE_ADDR_BITS-1:0] y;
+    logic [LINE_BITS-1:0]      data;
+    int unsigned               get_x;
+    int unsigned               put_y;
+    int unsigned               get_y;
+
+    case_begin();
+    x = fresh_line(36, 0);
+    y = fresh_line(37, 1);
+    load_line(y, GRANT_E, flows[1]);
+    hold_line[x] = 1;
+    data  = random_line();
+    get_x = send(OP_GET, flows[1], line_addr(x, 0), '0, '0);
+    put_y = send(OP_PUT, flows[1], line_addr(y, 0), 64'hFFFF_0000_0000_FFFF, data);
+    get_y = send(OP_GET, flows[1], line_addr(y, 0), '0, '0);
+    wait_read_of(x, 1);
+    core_cycles(150);
+    if (tag_done(put_y)) begin
+      error("put answered ahead of the miss of its flow");
+    end
+    hold_line[x] = 0;
+    wait_quiet();
+    expect_before(get_x, put_y, "put behind a miss of its flow");
+    expect_data(get_y, merge(memory_of(y), 64'hFFFF_0000_0000_FFFF, data), "get after the put in its flow");
+    case_end("put_behind_flow_miss");
+  endtask
+
+  task automatic case_miss_behind_writeback();
+    logic [LINE_ADDR_BITS-1:0] set_lines[$];
+    logic [LINE_BITS-1:0]      data;
+    logic [LINE_BITS-1:0]      expected;
+    int unsigned               tag;
+    int unsigned               reads_before;
+
+    case_begin();
+    for (int i = 0; i < WAYS + 1; i++) begin
+      set_lines.push_back(fresh_line(38, 0));
+    end
+    data     = random_line();
+    expected = merge(memory_of(set_lines[0]), '1, data);
+    tag = send(OP_PUT, flows[0], line_addr(set_lines[0], 0), '1, data);
+    wait_done(tag);
+    wait_quiet();
+
+    // the set's other lines push the dirty line out while write-backs are stalled
+    host_wb_mode = READY_NEVER;
+    for (int i = 1; i < set_lines.size(); i++) begin
+      tag = send(OP_GET, flows[1], line_addr(set_lines[i], 0), '0, '0);
+      wait_done(tag);
+    end
+    core_cycles(60);
+    if (host_wb_valid !== 1'b1) begin
+      error("no write-back of the dirty victim is offered");
+    end
+    reads_before = reads_of(set_lines[0]);
+    tag = send(OP_GET, flows[2], line_addr(set_lines[0], 0), '0, '0);
+    core_cycles(300);
+    if (reads_of(set_lines[0]) != reads_before) begin
+      error("a miss read its line while the line's write-back was still held");
+    end
+    if (tag_done(tag)) begin
+      error("a get was answered while its line's write-back was still held");
+    end
+    host_wb_mode = READY_RANDOM;
+    wait_quiet();
+    expect_data(tag, expected, "get behind the write-back");
+    case_end("miss_behind_writeback");
+  endtask
+
+  task automatic case_atomic_after_shared_fill();
+    logic [LINE_ADDR_BITS-1:0] a;
+    logic [LINE_BITS-1:0]      operand;
+    logic [LINE_BITS-1:0]      original;
+    logic [LINE_BITS-1:0]      updated;
+    int unsigned               get_a;
+    int unsigned               add_a;
+    int unsigned               check_a;
+
+    case_begin();
+    a       = fresh_line(39, 1);
+    original  = memory_of(a);
+    operand = random_line();
+    grant_for_line[a] = GRANT_S;
+    hold_line[a]      = 1;
+    get_a = send(OP_GET, flows[0], line_addr(a, 0), '0, '0);
+    add_a = send(OP_ADD, flows[1], {a, 3'd5, 3'd0}, '0, operand);
+    wait_read_of(a, 1);
+    core_cycles(60);
+    hold_line[a] = 0;
+    wait_quiet();
+    grant_for_line.delete(a);
+    check_a = send(OP_GET, flows[2], line_addr(a, 0), '0, '0);
+    wait_quiet();
+    updated = original;
+    updated[64*5 +: 64] = original[64*5 +: 64] + operand[63:0];
+    expect_data(get_a, original, "get with a shared fill");
+    expect_data(add_a, {448'b0, original[64*5 +: 64]}, "atomic after a shared fill");
+    expect_data(check_a, updated, "get after the atomic");
+    if (reads_of(a) != 2 || read_kind_of[a][0] != HREQ_READ_SHARED || read_kind_of[a][1] != HREQ_READ_OWN) begin
+      error($sformatf("expected a shared read then an ownership read of the line, saw %0d reads", reads_of(a)));
+    end
+    case_end("atomic_after_shared_fill");
+  endtask
+
+  task automatic case_same_set_tag_write();
+    logic [LINE_ADDR_BITS-1:0] p;
+    logic [LINE_ADDR_BITS-1:0] q;
+    logic [LINE_ADDR_BITS-1:0] r;
+    int unsigned               tag;
+
+    case_begin();
+    p = fresh_line(41, 0);
+    q = fresh_line(41, 0);
+    r = fresh_line(41, 0);
+    load_line(p, GRANT_E, flows[0]);
+    load_line(q, GRANT_S, flows[0]);
+
+    // state change of one way, then reads of the row right behind it
+    for (int round = 0; round < 4; round++) begin
+      void'(send(OP_PUT, flows[0], line_addr(p, 0), rand64(), random_line()));
+      void'(send(OP_GET, flows[0], line_addr(q, 0), '0, '0));
+      void'(send(OP_GET, flows[0], line_addr(p, 0), '0, '0));
+      void'(send(OP_SWAP, flows[0], word_addr(p, round), '0, random_line()));
+      void'(send(OP_GET, flows[1], line_addr(p, 0), '0, '0));
+    end
+    wait_quiet();
+
+    // allocation in the row, then a hit in the same row
+    void'(send(OP_GET, flows[2], line_addr(r, 0), '0, '0));
+    void'(send(OP_GET, flows[2], line_addr(q, 0), '0, '0));
+    void'(send(OP_PUT, flows[2], line_addr(r, 0), rand64(), random_line()));
+    void'(send(OP_GET, flows[2], line_addr(r, 0), '0, '0));
+    tag = send(OP_GET, flows[2], line_addr(p, 0), '0, '0);
+    wait_quiet();
+    case_end("same_set_tag_write");
+  endtask
+
+  task automatic case_second_entry_put();
+    logic [LINE_ADDR_BITS-1:0] x;
+    logic [LINE_ADDR_BITS-1:0] y;
+    logic [LINE_BITS-1:0]      first_data;
+    logic [LINE_BITS-1:0]      second_data;
+    logic [LINE_BITS-1:0]      expected;
+    int unsigned               put_first;
+    int unsigned               get_y;
+    int unsigned               put_second;
+    int unsigned               tag;
+
+    case_begin();
+    x = fresh_line(43, 1);
+    y = fresh_line(44, 0);
+    hold_line[x] = 1;
+    hold_line[y] = 1;
+    first_data  = random_line();
+    second_data = random_line();
+    expected    = merge(merge(memory_of(x), 64'h0000_0000_FFFF_FFFF, first_data), 64'hFFFF_0000_0000_0000, second_data);
+    put_first  = send(OP_PUT, flows[2], line_addr(x, 0), 64'h0000_0000_FFFF_FFFF, first_data);
+    get_y      = send(OP_GET, flows[1], line_addr(y, 0), '0, '0);
+    put_second = send(OP_PUT, flows[1], line_addr(x, 0), 64'hFFFF_0000_0000_0000, second_data);
+    wait_read_of(x, 1);
+    wait_read_of(y, 1);
+    core_cycles(100);
+    hold_line[x] = 0;
+    wait_done(put_first);
+    core_cycles(100);
+    hold_line[y] = 0;
+    wait_quiet();
+    expect_before(get_y, put_second, "second put behind its flow");
+    tag = send(OP_GET, flows[3], line_addr(x, 0), '0, '0);
+    wait_quiet();
+    expect_data(tag, expected, "line with puts of two entries");
+    case_end("second_entry_put");
+  endtask
+
+  task automatic case_mask_after_snoop();
+    logic [LINE_ADDR_BITS-1:0] x;
+    logic [LINE_ADDR_BITS-1:0] y;
+    logic [LINE_BITS-1:0]      data;
+    logic [2:0]                answer;
+    int unsigned               put_x;
+    int unsigned               tag;
+
+    case_begin();
+
+    // put on an E line waits for its flow, and a snoop takes the line first
+    x = fresh_line(45, 0);
+    y = fresh_line(46, 1);
+    load_line(x, GRANT_E, flows[0]);
+    hold_line[y] = 1;
+    data  = random_line();
+    void'(send(OP_GET, flows[1], line_addr(y, 0), '0, '0));
+    put_x = send(OP_PUT, flows[1], line_addr(x, 0), '1, data);
+    wait_read_of(y, 1);
+    core_cycles(40);
+    snoop_and_wait(1, x, answer);
+    if (answer != 3'b110) begin
+      error($sformatf("snoop of a line with a put pending answered %b, expected hit and dirty", answer));
+    end
+    if (memory_of(x) !== data) begin
+      error("snoop write-back lacks the bytes of the waiting put");
+    end
+    host_write_line(x);
+    hold_line[y] = 0;
+    wait_quiet();
+    tag = send(OP_GET, flows[2], line_addr(x, 0), '0, '0);
+    wait_quiet();
+    expect_data(tag, memory_of(x), "get after the snoop took the line");
+
+    // the mask of an ownership fill is cleared, so a later fill keeps host data
+    x = fresh_line(47, 0);
+    tag = send(OP_PUT, flows[3], line_addr(x, 0), 64'h0F0F, random_line());
+    wait_quiet();
+    snoop_and_wait(1, x, answer);
+    host_write_line(x);
+    grant_for_line[x] = GRANT_E;
+    tag = send(OP_GET, flows[3], line_addr(x, 0), '0, '0);
+    wait_quiet();
+    grant_for_line.delete(x);
+    expect_data(tag, memory_of(x), "refill after a snoop");
+    case_end("mask_after_snoop");
+  endtask
+
+  task automatic test_directed();
+    calm_host();
+    east_mode = READY_ALWAYS;
+    case_turn_away_order();
+    case_put_fill_evict();
+    case_put_behind_flow_miss();
+    case_miss_behind_writeback();
+    case_atomic_after_shared_fill();
+    case_same_set_tag_write();
+    case_second_entry_put();
+    case_mask_after_snoop();
+  endtask
+
+  // ===========================================================================
+  // errors: tag error injection
+  // ===========================================================================
+  task automatic arm_injection(logic [6:0] flips);
+    write_reg(REG_INJECT, {1'b1, 24'b0, flips}, 4'hF);
+  endtask
+
+  // the armed mask has been applied once the tag write is done
+  task automatic injection_applied();
+    logic [31:0] value;
+    regs.inject[31] = 1'b0;
+    check_reg(REG_INJECT, value);
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] value;
+    check_reg(REG_CORRECTED_COUNT, value);
+    check_reg(REG_UNCORRECTED_COUNT, value);
+    check_reg(REG_IRQ_STATUS, value);
+    check_irq();
+  endtask
+
+  // a line lost to an uncorrectable error starts again from host memory
+  function automatic void line_lost(logic [LINE_ADDR_BITS-1:0] line);
+    void'(board.settle_line(line, 1, memory_of(line), '1));
+    slice_state[line] = STATE_I;
+  endfunction
+
+  task automatic test_errors();
+    logic [LINE_ADDR_BITS-1:0] x;
+    logic [LINE_BITS-1:0]      data;
+    logic [2:0]                answer;
+    int unsigned               tag;
+    int unsigned               get_tag;
+
+    calm_host();
+    east_mode              = READY_ALWAYS;
+    board.allow_tag_error  = 1;
+    snoop_error_allowed    = 1;
+
+    // get path, single error: corrected and replayed from the corrected row
+    case_begin();
+    x = fresh_line(10, 0);
+    load_line(x, GRANT_E, flows[0]);
+    arm_injection(7'h01);
+    data = random_line();
+    tag = send(OP_PUT, flows[0], line_addr(x, 0), '1, data);
+    wait_quiet();
+    injection_applied();
+    get_tag = send(OP_GET, flows[1], line_addr(x, 0), '0, '0);
+    wait_quiet();
+    expect_status(get_tag, STATUS_OKAY, "get over a corrected tag error");
+    expect_data(get_tag, data, "get over a corrected tag error");
+    regs.count(0);
+    check_counters();
+    write_reg(REG_IRQ_ENABLE, 32'h3, 4'h1);
+    check_irq();
+    write_reg(REG_IRQ_STATUS, 32'h2, 4'h1);
+    check_counters();
+    case_end("tag_error_stuck_bit");
+
+    // get path, double error: the dirty way is lost and the get reports it
+    x = fresh_line(11, 1);
+    load_line(x, GRANT_E, flows[0]);
+    arm_injection(7'h06);
+    tag = send(OP_PUT, flows[0], line_addr(x, 0), '1, random_line());
+    wait_quiet();
+    injection_applied();
+    get_tag = send(OP_GET, flows[1], line_addr(x, 0), '0, '0);
+    wait_quiet();
+    expect_status(get_tag, STATUS_TAG_ERROR, "get over an uncorrectable tag error");
+    regs.count(1);
+    check_counters();
+    line_lost(x);
+    get_tag = send(OP_GET, flows[1], line_addr(x, 0), '0, '0);
+    wait_quiet();
+    expect_status(get_tag, STATUS_OKAY, "get after an uncorrectable tag error");
+    expect_data(get_tag, memory_of(x), "get after an uncorrectable tag error");
+
+    // put path, single and double
+    x = fresh_line(12, 0);
+    load_line(x, GRANT_E, flows[2]);
+    arm_injection(7'h40);
+    void'(send(OP_PUT, flows[2], line_addr(x, 0), rand64(), random_line()));
+    wait_quiet();
+    injection_applied();
+    tag = send(OP_PUT, flows[3], line_addr(x, 0), rand64(), random_line());
+    wait_quiet();
+    expect_status(tag, STATUS_OKAY, "put over a corrected tag error");
+    regs.count(0);
+    check_counters();
+
+    x = fresh_line(13, 1);
+    load_line(x, GRANT_E, flows[2]);
+    arm_injection(7'h11);
+    void'(send(OP_PUT, flows[2], line_addr(x, 0), rand64(), random_line()));
+    wait_quiet();
+    injection_applied();
+    tag = send(OP_PUT, flows[3], line_addr(x, 0), rand64(), random_line());
+    wait_quiet();
+    expect_status(tag, STATUS_TAG_ERROR, "put over an uncorrectable tag error");
+    regs.count(1);
+    check_counters();
+    line_lost(x);
+    tag = send(OP_GET, flows[1], line_addr(x, 0), '0, '0);
+    wait_quiet();
+
+    // fill path: the armed mask lands on the fill's tag write, and the
+    // entry's own replay is the first lookup to meet it
+    for (int flips = 1; flips <= 2; flips++) begin
+      x = fresh_line(14 + flips, 0);
+      hold_line[x] = 1;
+      get_tag = send(OP_GET, flows[0], line_addr(x, 0), '0, '0);
+      wait_read_of(x, 1);
+      core_cycles(30);
+      arm_injection(flips == 1 ? 7'h08 : 7'h24);
+      hold_line[x] = 0;
+      wait_quiet();
+      injection_applied();
+      expect_status(get_tag, STATUS_OKAY, "get whose fill met a tag error");
+      expect_data(get_tag, memory_of(x), "get whose fill met a tag error");
+      if (reads_of(x) != flips) begin
+        error($sformatf("%0d host reads for a fill with %0d flipped check bits", reads_of(x), flips));
+      end
+      regs.count(flips == 2);
+      check_counters();
+      tag = send(OP_GET, flows[1], line_addr(x, 0), '0, '0);
+      wait_quiet();
+      expect_status(tag, STATUS_OKAY, "get after a fill with a tag error");
+    end
+
+    // snoop path, single and double
+    for (int flips = 1; flips <= 2; flips++) begin
+      x = fresh_line(20 + flips, 1);
+      load_line(x, GRANT_E, flows[0]);
+      arm_injection(flips == 1 ? 7'h02 : 7'h50);
+      data = random_line();
+      void'(send(OP_PUT, flows[0], line_addr(x, 0), '1, data));
+      wait_quiet();
+      injection_applied();
+      snoop_and_wait(1, x, answer);
+      if (flips == 1 && answer != 3'b110) begin
+        error($sformatf("snoop over a corrected tag error answered %b, expected hit and dirty", answer));
+      end
+      if (flips == 2 && answer[0] != 1'b1) begin
+        error($sformatf("snoop over an uncorrectable tag error answered %b, expected err", answer));
+      end
+      regs.count(flips == 2);
+      check_counters();
+      if (flips == 2) begin
+        line_lost(x);
+      end
+      wait_quiet();
+    end
+
+    // counter clear and interrupt acknowledge
+    write_reg(REG_COUNT_CLEAR, 32'h1, 4'h1);
+    check_counters();
+    write_reg(REG_COUNT_CLEAR, 32'h2, 4'h1);
+    write_reg(REG_IRQ_STATUS, 32'h3, 4'h1);
+    check_counters();
+  endtask
+
+  // ===========================================================================
+  // limits: full structures
+  // ===========================================================================
+  task automatic test_limits();
+    logic [LINE_ADDR_BITS-1:0] lines[$];
+    logic [LINE_ADDR_BITS-1:0] x;
+    logic [31:0]               status_value;
+    int unsigned               base;
+    int unsigned               tags[$];
+
+    calm_host();
+    east_mode = READY_ALWAYS;
+
+    // full miss file, then release in random order
+    base = reads_seen;
+    hold_all_fills = 1;
+    for (int i = 0; i < MISS_ENTRIES + 4; i++) begin
+      lines.push_back(fresh_line(i * 5 % SETS, i % 2));
+      void'(send(i % 3 == 0 ? OP_PUT : OP_GET, flows[i % 4], line_addr(lines[i], 0), rand64(), random_line()));
+    end
+    wait_reads(base + MISS_ENTRIES);
+    core_cycles(200);
+    if (reads_seen != base + MISS_ENTRIES) begin
+      error($sformatf("%0d host reads with a miss file of %0d entries", reads_seen - base, MISS_ENTRIES));
+    end
+    check_reg(REG_STATUS, status_value);
+    if (status_value[4:0] != 5'(MISS_ENTRIES)) begin
+      error($sformatf("STATUS live entries %0d, expected %0d", status_value[4:0], MISS_ENTRIES));
+    end
+    fill_delay_min = 1;
+    fill_delay_max = 200;
+    hold_all_fills = 0;
+    wait_quiet();
+    check_reg(REG_STATUS, status_value);
+    if (status_value[9:0] != 10'h0) begin
+      error($sformatf("STATUS %h when idle", status_value));
+    end
+
+    // full target list of one entry
+    x = fresh_line(60, 1);
+    hold_line[x] = 1;
+    for (int i = 0; i < MISS_TARGETS + 3; i++) begin
+      void'(send(i % 4 == 3 ? OP_ADD : OP_GET, flows[0], word_addr(x, i % 8), '0, random_line()));
+    end
+    void'(send(OP_GET, flows[1], line_addr(lines[0], 0), '0, '0));
+    wait_read_of(x, 1);
+    core_cycles(200);
+    hold_line[x] = 0;
+    wait_quiet();
+
+    // all ways of a set reserved
+    lines.delete();
+    for (int i = 0; i < WAYS + 2; i++) begin
+      lines.push_back(fresh_line(62, 0));
+    end
+    hold_all_fills = 1;
+    base = reads_seen;
+    foreach (lines[i]) begin
+      void'(send(OP_GET, flows[i % 4], line_addr(lines[i], 0), '0, '0));
+    end
+    wait_reads(base + WAYS);
+    core_cycles(200);
+    if (reads_seen != base + WAYS) begin
+      error($sformatf("%0d reads into one set of %0d ways", reads_seen - base, WAYS));
+    end
+    hold_all_fills = 0;
+    wait_quiet();
+
+    // full eviction buffer: dirty victims with write-backs stalled
+    lines.delete();
+    for (int i = 0; i < WAYS + EVICT_SLOTS + 2; i++) begin
+      lines.push_back(fresh_line(63, 1));
+    end
+    for (int i = 0; i < WAYS; i++) begin
+      void'(send(OP_PUT, flows[i % 4], line_addr(lines[i], 0), '1, random_line()));
+    end
+    wait_quiet();
+    host_wb_mode = READY_NEVER;
+    for (int i = WAYS; i < lines.size(); i++) begin
+      void'(send(OP_PUT, flows[i % 4], line_addr(lines[i], 0), rand64(), random_line()));
+    end
+    void'(send(OP_GET, flows[0], line_addr(lines[0], 0), '0, '0));
+    core_cycles(400);
+    host_wb_mode = READY_RANDOM;
+    wait_quiet();
+    foreach (lines[i]) begin
+      void'(send(OP_GET, flows[i % 4], line_addr(lines[i], 0), '0, '0));
+    end
+    wait_quiet();
+
+    // response buffer full: nothing is lost while rsp_ready is low
+    east_mode = READY_NEVER;
+    for (int i = 0; i < 40; i++) begin
+      void'(send(OP_GET, flows[i % 4], line_addr(lines[i % lines.size()], 0), '0, '0));
+    end
+    core_cycles(200);
+    if (board.outstanding() > RSP_ENTRIES + QUEUE_ENTRIES + 8) begin
+      error($sformatf("%0d requests taken with rsp_ready low", board.outstanding()));
+    end
+    east_mode = READY_RANDOM;
+    wait_quiet();
+  endtask
+
+  // ===========================================================================
+  // resets
+  // ===========================================================================
+  // AXI read that is presented while the cfg reset is asserted
+  task automatic axi_read_across_reset(real length_ns);
+    logic [31:0] data;
+    int          guard;
+    @(negedge cfg_aclk);
+    cfg_arvalid = 1'b1;
+    cfg_araddr  = REG_IRQ_ENABLE;
+    cfg_rready  = 1'b1;
+    fork
+      cfg_reset_pulse(length_ns);
+    join_none
+    #(1.0);
+    guard = 0;
+    while (!(rst_cfg_n === 1'b1 && cfg_arready === 1'b1)) begin
+      @(negedge cfg_aclk);
+      if (++guard > 200) begin
+        abort_bench("AXI read never accepted after the cfg reset");
+      end
+    end
+    @(negedge cfg_aclk);
+    cfg_arvalid = 1'b0;
+    while (cfg_rvalid !== 1'b1) begin
+      @(negedge cfg_aclk);
+      if (++guard > 400) begin
+        abort_bench("AXI read never answered after the cfg reset");
+      end
+    end
+    data = cfg_rdata;
+    @(negedge cfg_aclk);
+    cfg_rready = 1'b0;
+    if (data !== 32'h1 || cfg_rresp !== RESP_OKAY) begin
+      error($sformatf("IRQ_ENABLE read %h right after the cfg reset, expected reset value 1", data));
+    end
+  endtask
+
+  // snoop offered from the first host cycle updated a host reset
+  task automatic snoop_across_reset(real length_ns);
+    logic [LINE_ADDR_BITS-1:0] line;
+    logic [2:0]                answer;
+    line = pool[below(pool.size())];
+    fork
+      host_reset_pulse(length_ns);
+    join_none
+    #(2.0);
+    snoop_and_wait(chance(50), line, answer);
+  endtask
+
+  // reset at each host cycle updated a fill's last beat
+  task automatic sweep_fill(bit core_side, int offset);
+    logic [LINE_ADDR_BITS-1:0] x;
+    int unsigned               filled;
+    int unsigned               tag;
+    x = fresh_line(below(SETS), below(2));
+    hold_line[x] = 1;
+    tag = send(chance(50) ? OP_GET : OP_PUT, flows[below(4)], line_addr(x, 0), rand64(), random_line());
+    void'(send(OP_GET, flows[below(4)], line_addr(pool[below(pool.size())], 0), '0, '0));
+    wait_read_of(x, 1);
+    filled = fills_sent;
+    hold_line[x] = 0;
+    while (fills_sent == filled) begin
+      @(negedge clk_host);
+    end
+    host_cycles(offset);
+    if (core_side) begin
+      core_reset_pulse(RESET_NS);
+    end else begin
+      host_reset_pulse(RESET_NS);
+    end
+    wait_ready();
+    wait_quiet();
+    if (!core_side) begin
+      host_reset_settle();
+    end
+    tag = send(OP_GET, flows[below(4)], line_addr(x, 0), '0, '0);
+    wait_quiet();
+  endtask
+
+  // reset at each host cycle updated a snoop was taken
+  task automatic sweep_snoop(bit core_side, int offset);
+    logic [LINE_ADDR_BITS-1:0] x;
+    int unsigned               answered;
+    x = fresh_line(below(SETS), below(2));
+    dirty_line(x, flows[below(4)]);
+    answered = snoops_answered;
+    void'(queue_snoop(chance(50), x));
+    while (snoops_out.size() == 0) begin
+      @(negedge clk_host);
+    end
+    host_cycles(offset);
+    if (core_side) begin
+      core_reset_pulse(RESET_NS);
+    end else begin
+      host_reset_pulse(RESET_NS);
+    end
+    wait_ready();
+    wait_quiet();
+    if (core_side && snoops_answered != answered + 1) begin
+      error("snoop under way at a core reset was not answered exactly once");
+    end
+    if (!core_side) begin
+      host_reset_settle();
+    end
+    void'(send(OP_GET, flows[below(4)], line_addr(x, 0), '0, '0));
+    wait_quiet();
+  endtask
+
+  // reset at each core cycle updated a miss was taken on the west port
+  task automatic sweep_request(bit core_side, int offset);
+    logic [LINE_ADDR_BITS-1:0] x;
+    int unsigned               tag;
+    x = fresh_line(below(SETS), below(2));
+    tag = send(chance(50) ? OP_GET : OP_SWAP, flows[below(4)], line_addr(x, 0), rand64(), random_line());
+    while (!op_by_tag.exists(tag)) begin
+      @(negedge clk_core);
+    end
+    core_cycles(offset);
+    if (core_side) begin
+      core_reset_pulse(RESET_NS);
+    end else begin
+      host_reset_pulse(RESET_NS);
+    end
+    wait_ready();
+    wait_quiet();
+    if (!core_side) begin
+      host_reset_settle();
+    end
+    void'(send(OP_GET, flows[below(4)], line_addr(x, 0), '0, '0));
+    wait_quiet();
+  endtask
+
+  task automatic case_core_reset_snoop_writeback();
+    logic [LINE_ADDR_BITS-1:0] x;
+    logic [LINE_BITS-1:0]      data;
+    int unsigned               tag;
+    int unsigned               answered;
+    int                        guard;
+    case_begin();
+    x = fresh_line(27, 0);
+    data = random_line();
+    tag = send(OP_PUT, flows[0], line_addr(x, 0), '1, data);
+    wait_quiet();
+    host_wb_mode = READY_NEVER;
+    answered = snoops_answered;
+    void'(queue_snoop(1, x));
+    guard = 0;
+    while (host_wb_valid !== 1'b1) begin
+      @(negedge clk_host);
+      if (++guard > 2000) begin
+        abort_bench("snoop of a dirty line sent no write-back");
+      end
+    end
+    host_cycles(3);
+    fork
+      core_reset_pulse(RESET_NS);
+    join_none
+    #(5.0);
+    host_wb_mode = READY_RANDOM;
+    #(RESET_NS);
+    wait_ready();
+    wait_quiet();
+    if (snoops_answered != answered + 1) begin
+      error("snoop pending at a core reset was not answered exactly once");
+    end
+    if (memory_of(x) !== data) begin
+      error("write-back held in host registers did not complete through the core reset");
+    end
+    board.settle_all();
+    void'(board.settle_line(x, 1, memory_of(x), '1));
+    tag = send(OP_GET, flows[1], line_addr(x, 0), '0, '0);
+    wait_quiet();
+    expect_data(tag, data, "get after the core reset");
+    case_end("core_reset_snoop_writeback");
+  endtask
+
+  task automatic case_host_reset_shared_put();
+    logic [LINE_ADDR_BITS-1:0] x;
+    logic [LINE_BITS-1:0]      original;
+    int unsigned               put_tag;
+    int unsigned               get_tag;
+    case_begin();
+    x = fresh_line(28, 1);
+    load_line(x, GRANT_S, flows[0]);
+    original = memory_of(x);
+    hold_line[x] = 1;
+    put_tag = send(OP_PUT, flows[1], line_addr(x, 0), '1, random_line());
+    wait_read_of(x, 2);
+    core_cycles(20);
+    host_reset_pulse(RESET_NS);
+    hold_line[x] = 0;
+    wait_quiet();
+    expect_status(put_tag, STATUS_HOST_ERROR, "put waiting for ownership at a host reset");
+    get_tag = send(OP_GET, flows[2], line_addr(x, 0), '0, '0);
+    wait_quiet();
+    expect_status(get_tag, STATUS_OKAY, "get after the failed put");
+    expect_data(get_tag, original, "get after the failed put");
+    host_reset_settle();
+    case_end("host_reset_shared_put");
+  endtask
+
+  // with rst_core_n and rst_cfg_n both asserted the divider stops
+  task automatic count_stopped_divider();
+    int edges;
+    #(6.0);
+    edges = 0;
+    fork
+      begin
+        while (rst_core_n !== 1'b1 || rst_cfg_n !== 1'b1) begin
+          @(posedge cfg_aclk);
+          if (rst_core_n !== 1'b1 && rst_cfg_n !== 1'b1) edges++;
+        end
+      end
+      begin
+        #(RESET_NS);
+      end
+    join_any
+    disable fork;
+    if (edges > 0) begin
+      error($sformatf("cfg_aclk gave %0d edges while rst_core_n and rst_cfg_n were both asserted", edges));
+    end
+  endtask
+
+  task automatic test_resets();
+    busy_host();
+    grant_error_percent = 0;
+    east_mode           = READY_RANDOM;
+    east_ready_percent  = 80;
+    build_pool(2, 6);
+
+    // random start state
+    random_traffic(400);
+
+    // each reset alone in mid-traffic, with an access in its first cycle updated
+    fork
+      random_traffic(300);
+    join_none
+    core_cycles(150);
+    core_reset_pulse(RESET_NS);
+    wait_ready();
+    wait_quiet();
+
+    fork
+      random_traffic(300);
+    join_none
+    core_cycles(150);
+    snoop_across_reset(RESET_NS);
+    wait_quiet();
+    host_reset_settle();
+
+    fork
+      random_traffic(300);
+    join_none
+    core_cycles(100);
+    axi_read_across_reset(RESET_NS);
+    wait_quiet();
+    regs.reset_cfg();
+
+    // all together at the minimum length from a random start state
+    fork
+      random_traffic(200);
+    join_none
+    core_cycles(120);
+    fork
+      core_reset_pulse(RESET_NS);
+      host_reset_pulse(RESET_NS);
+      cfg_reset_pulse(RESET_NS);
+      count_stopped_divider();
+    join
+    wait_ready();
+    wait_quiet();
+    host_reset_settle();
+
+    // resets in each cycle of a transfer between clocks
+    calm_host();
+    host_req_mode = READY_RANDOM;
+    case_begin();
+    for (int offset = 0; offset < 8; offset++) begin
+      sweep_fill(1, offset);
+      sweep_fill(0, offset);
+      sweep_snoop(1, offset);
+      sweep_snoop(0, offset);
+      sweep_request(1, 2 * offset + seed % 2);
+      sweep_request(0, 2 * offset + seed % 2);
+    end
+    case_end("reset_alone_crossings");
+
+    case_core_reset_snoop_writeback();
+    case_host_reset_shared_put();
+  endtask
+
+  // ===========================================================================
+  // cfg: registers and the cfg reset alone
+  // ===========================================================================
+  task automatic test_cfg();
+    logic [31:0] value;
+    logic [LINE_ADDR_BITS-1:0] x;
+    realtime     edge_time;
+    realtime     last_edge;
+    int          edges;
+
+    calm_host();
+    east_mode = READY_RANDOM;
+    board.allow_tag_error = 1;
+
+    // reset values and access rules
+    check_reg(REG_ID, value);
+    check_reg(REG_CONFIG, value);
+    check_reg(REG_IRQ_STATUS, value);
+    check_reg(REG_IRQ_ENABLE, value);
+    check_reg(REG_CORRECTED_COUNT, value);
+    check_reg(REG_UNCORRECTED_COUNT, value);
+    check_reg(REG_COUNT_CLEAR, value);
+    check_reg(REG_INJECT, value);
+    check_reg(REG_STATUS, value);
+    if (value[9:0] != 10'h0) begin
+      error($sformatf("STATUS %h after reset", value));
+    end
+    check_reg(12'h024, value);
+    check_reg(12'hFFC, value);
+    check_reg(12'h002, value);
+    write_reg(12'h100, 32'hFFFF_FFFF, 4'hF);
+    write_reg(12'h00D, 32'h0000_0000, 4'hF);
+    check_reg(REG_IRQ_ENABLE, value);
+    write_reg(REG_ID, 32'h0, 4'hF);
+    check_reg(REG_ID, value);
+    write_reg(REG_IRQ_ENABLE, 32'hFFFF_FFFE, 4'hE);
+    check_reg(REG_IRQ_ENABLE, value);
+    write_reg(REG_IRQ_ENABLE, 32'h0000_0002, 4'h1);
+    check_reg(REG_IRQ_ENABLE, value);
+    write_reg(REG_INJECT, 32'h0000_007F, 4'h1);
+    check_reg(REG_INJECT, value);
+    write_reg(REG_INJECT, 32'h0000_0000, 4'hF);
+    check_reg(REG_INJECT, value);
+    write_reg(REG_IRQ_ENABLE, 32'h1, 4'hF);
+    check_irq();
+
+    // a counted error, so that the cfg reset can be seen to keep the counters
+    x = fresh_line(7, 0);
+    load_line(x, GRANT_E, flows[0]);
+    write_reg(REG_INJECT, 32'h8000_0004, 4'hF);
+    void'(send(OP_PUT, flows[0], line_addr(x, 0), '1, random_line()));
+    wait_quiet();
+    regs.inject[31] = 1'b0;
+    void'(send(OP_GET, flows[0], line_addr(x, 0), '0, '0));
+    wait_quiet();
+    regs.count(0);
+    check_reg(REG_CORRECTED_COUNT, value);
+    check_reg(REG_IRQ_STATUS, value);
+
+    // cfg reset alone with traffic running; the divided clock keeps running
+    case_begin();
+    build_pool(2, 5);
+    fork
+      random_traffic(600);
+    join_none
+    core_cycles(100);
+    fork
+      cfg_reset_pulse(RESET_NS);
+    join_none
+    #(2.0);
+    edges     = 0;
+    last_edge = 0;
+    while (rst_cfg_n !== 1'b1) begin
+      @(posedge cfg_aclk);
+      edge_time = $realtime;
+      if (edges > 0 && (edge_time - last_edge < 2.0 * core_period_ns - 0.01 ||
+                        edge_time - last_edge > 2.0 * core_period_ns + 0.01)) begin
+        error($sformatf("cfg_aclk period %0.4f ns during the cfg reset", edge_time - last_edge));
+      end
+      last_edge = edge_time;
+      edges++;
+    end
+    if (edges < 10) begin
+      error($sformatf("cfg_aclk gave %0d edges during a 32 ns cfg reset", edges));
+    end
+    check_reg(REG_IRQ_ENABLE, value);
+    check_reg(REG_IRQ_STATUS, value);
+    check_reg(REG_CORRECTED_COUNT, value);
+    check_reg(REG_INJECT, value);
+    check_reg(REG_ID, value);
+    wait_quiet();
+
+    // the core reset alone also leaves the divider running, and clears the counters
+    fork
+      core_reset_pulse(RESET_NS);
+    join_none
+    #(3.0);
+    edges = 0;
+    while (rst_core_n !== 1'b1) begin
+      @(posedge cfg_aclk);
+      edges++;
+    end
+    if (edges < 10) begin
+      error($sformatf("cfg_aclk gave %0d edges during a 32 ns core reset", edges));
+    end
+    regs.reset_core();
+    check_reg(REG_STATUS, value);
+    if (value[8] !== 1'b1) begin
+      error("STATUS does not show the tag walk right after a core reset");
+    end
+    wait_ready();
+    check_reg(REG_CORRECTED_COUNT, value);
+    check_reg(REG_STATUS, value);
+    if (value[8] !== 1'b0) begin
+      error("STATUS shows the tag walk after req_ready rose");
+    end
+
+    // host link reset shows in STATUS
+    fork
+      host_reset_pulse(RESET_NS);
+    join_none
+    #(4.0);
+    check_reg(REG_STATUS, value);
+    if (value[9] !== 1'b1) begin
+      error("STATUS does not show the host link in reset");
+    end
+    wait_quiet();
+    host_reset_settle();
+    check_reg(REG_STATUS, value);
+    case_end("cfg_reset_divider");
+  endtask
