@@ -52,17 +52,18 @@ run is named.
      - A dirty line sat in the eviction buffer while a miss to it from
        another flow read stale memory from the host.
      - high
-     - The miss's host read waits until the line's write-back has finished,
-       and the host orders a read behind an earlier write-back of the line
-       (H2).
+     - A request whose line is in the eviction buffer is turned away until
+       the line's write-back has finished, so no read for the line goes out
+       before it, and the host orders a read behind an earlier write-back of
+       the line (H2).
      - miss_behind_writeback, make model-faults (HOLD_MISS_ON_WB)
    * - F5
      - A get miss, then an atomic to the same line, and the host granted S.
        The atomic then wrote a line the slice did not own.
      - high
-     - Puts and atomics need E or M. An S grant writes the way S, keeps any
-       marked bytes, and the entry asks again for ownership from the same
-       entry and way.
+     - Puts and atomics need E or M. An S grant writes the way S, and the
+       atomic's replay, finding the line in S, asks again for ownership from
+       the same entry and way.
      - atomic_after_shared_fill
    * - F6
      - A core reset alone zeroed a FIFO read pointer under a live write
@@ -70,9 +71,11 @@ run is named.
        miss that had reused its ID.
      - high
      - Both sides of every crossing reset together, host-side ready low until
-       both are out of reset, a host-side record of outstanding IDs that
-       survives a core reset, and pending entries retire in error on a host
-       reset.
+       both are out of reset, and a host-side record of outstanding IDs that
+       survives a core reset. Entries that wait for a fill while the link is
+       down, misses allocated then included, retire in error, also after the
+       link is up again, and a miss with a dirty victim waits until the link
+       is up.
      - reset_alone_crossings in +test=resets
    * - F7
      - A registered rsp_ready made the east output register lose or repeat a
@@ -164,8 +167,8 @@ and its test. The protocol models carry a switch for most of these fixes, and
        line with them before the put's replay. The replay missed, fetched the
        line again and merged the old bytes over newer host data.
      - The mask is cleared once an E fill has merged, a put to a line in E or
-       M sets no mask bit, and a replay whose line was taken only acknowledges
-       the put.
+       M sets no mask bit, and a put's replay only acknowledges the put,
+       whatever has become of its line.
      - mask_after_snoop, make model-faults (FIX_MASK_CLEAR)
    * - R4
      - A core reset alone arrived while the host side held an accepted snoop
@@ -173,7 +176,8 @@ and its test. The protocol models carry a switch for most of these fixes, and
        host saw one beat of the line.
      - The host side records accepted snoops and answers each one, with err=1
        when the core reset lost it. A write-back starts only when host-side
-       registers hold both beats, and it completes through a core reset.
+       registers hold both beats, and it completes through a core reset. The
+       err=1 answers do not wait for it.
      - core_reset_snoop_writeback in +test=resets, make model-faults
        (FIX_RESET_ANSWER, FIX_RESET_WB)
    * - R5

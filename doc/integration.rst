@@ -10,14 +10,15 @@ RMC Slice Integration Notes
 1. The Block
 ============
 
-rmc_slice is a flat hard block of about 66,000 cells and ten SRAM macros in
-ASAP7. Its core is planned at 297.6 by 186.0 um, long side east-west, and the
-outline is fixed at RTL freeze. The NIC top places four slices, which
-it interleaves on address bits 7:6. The request port faces the NIC's receive
-pipeline on the west edge, the response port its transmit pipeline on the
-east edge, the host link the host-link controller on the south edge, and the
-control and test ports the north edge. Pin counts, layers and the macro row
-are given in the RMC Slice Specification, section 10.
+rmc_slice is a flat hard block in ASAP7 of ten SRAM macros and about 58,630
+standard cells at synthesis, before scan insertion and layout repair. Its core
+is planned at 297.6 by 186.0 um, long side east-west, and the outline is fixed
+at RTL freeze. The NIC top places four slices, which it interleaves on address
+bits 7:6. The request port faces the NIC's receive pipeline on the west edge,
+the response port its transmit pipeline on the east edge, the host link the
+host-link controller on the south edge, and the control and test ports the
+north edge. Pin counts, layers and the macro row are given in the RMC Slice
+Specification, section 10.
 
 The views handed over with each release are listed below.
 
@@ -110,11 +111,15 @@ host alone            9.7 ns                  12.8 ns
 The NIC must treat a core reset as the end of all requests that the slice had
 accepted and not answered. After a core reset req_ready stays low for the tag
 walk, 64 clk_core cycles (about 68 ns) after the synchronized release, and
-until the host side has seen the core out of reset. A host reset also holds
-req_ready low, until the link is up again and each miss in progress has been
-answered HOST_ERROR. The host-link controller must then treat the link as
-idle. In scan mode each synchronized reset follows its pin, so the tester
-controls the resets directly.
+until the host link has been up at some time since that reset. A host reset
+alone leaves req_ready as it is, and requests that hit are still served. Every
+miss that was waiting for a fill, and every request that needs the host while
+the link is down, is answered HOST_ERROR, also when its turn comes after the
+link is up again. A miss whose victim is dirty waits until the link is up.
+Dirty lines that were in the eviction buffer and not fully sent are lost with
+the host reset. The host-link controller must then treat the link as idle.
+In scan mode each synchronized reset follows its pin, so the tester controls
+the resets directly.
 
 5. Port Budgets
 ===============
@@ -169,13 +174,13 @@ get hits every cycle, and is reported with the sign-off run.
 7. Scan
 =======
 
-The block is fully scanned, except its three reset synchronizers. Its flip-
-flops are stitched by location into 16 chains, from scan_in[i] to scan_out[i]
-on the north edge, with lockup latches where a chain changes clock tree. At the
-planned count of about 25,300 flip-flops a chain holds about 1,580 flip-flops,
-so one load takes about 16 us at 100 MHz. The NIC's test controller connects
-the 16 chains, drives scan_mode and scan_en from the tester, and supplies
-clk_scan on the north edge.
+The block is fully scanned, except its three reset synchronizers. Its
+flip-flops are stitched by location into 16 chains, from scan_in[i] to
+scan_out[i] on the north edge, with lockup latches where a chain changes clock
+tree. The 25,279 scanned flip-flops of the synthesized netlist give about 1,580
+a chain, so one load takes about 16 us at 100 MHz. The NIC's test controller
+connects the 16 chains, drives scan_mode and scan_en from the tester, and
+supplies clk_scan on the north edge.
 
 The block has the modes func (scan_mode 0, scan_en 0) and shift (scan_mode 1,
 scan_en 1). In shift clk_scan reaches all three domain roots and cfg_aclk, and

@@ -53,10 +53,11 @@ req_mask        64    in  put byte mask, bit i enables byte i
 req_data        512   in  put data, byte i in bits 8i+7:8i, atomic operands
 =============== ===== === ======================================================
 
-req_ready is low during a core reset, during the tag walk that follows it,
-during a host reset until the link is up again and every entry that it retires
-has been answered, and whenever the input queue is full. The queue holds three
-requests, and with req_ready high the slice takes one request a cycle.
+req_ready is low during a core reset, after it until the tag walk has ended
+and the host link has been up (STATUS bit 9 low) at some time since that
+reset, and whenever the input queue is full. A host reset alone does not lower
+it. The queue holds three requests, and with req_ready high the slice takes
+one request a cycle.
 
 2.2 Opcodes
 -----------
@@ -132,8 +133,9 @@ Code Name        Meaning
 0    OKAY        the request took effect
 1    TAG_ERROR   the request's lookup met an uncorrectable tag error, and the
                  request took no effect
-2    HOST_ERROR  the host answered the line's request with grant ERROR, or a
-                 host reset retired it, and the request took no effect
+2    HOST_ERROR  the host answered the line's request with grant ERROR, or
+                 the request needed the host while the link was down (section
+                 8.11), and the request took no effect
 3    BAD_OPCODE  reserved opcode, no effect
 ==== =========== ==============================================================
 
@@ -314,11 +316,12 @@ The reset value of CONFIG is given for 16 miss-file entries. Bits not listed
 read zero and ignore writes.
 
 cfg_irq is high while any bit of IRQ_STATUS and IRQ_ENABLE is set in both. A
-tag error event adds one to its counter and sets its IRQ_STATUS bit. The
-counters saturate at 0xFFFF, and every event sets its status bit, also when its
-counter is saturated. Writing 1 to a bit of IRQ_STATUS clears it, and an event
-in the same cycle wins. Writing 1 to a bit of COUNT_CLEAR sets that counter to
-zero and sets no status bit.
+tag error event adds one to its counter, and the counters saturate at 0xFFFF.
+An IRQ_STATUS bit is set on a clk_cfg edge at which its counter differs from
+its value at the previous edge and is not zero. A saturated counter therefore
+sets no further status bit. Writing 1 to a bit of IRQ_STATUS clears it, and an
+event in the same cycle wins. Writing 1 to a bit of COUNT_CLEAR sets that
+counter to zero and sets no status bit.
 
 The counters are kept in the core domain and read synchronously. A core reset
 clears them, a cfg reset does not, and neither reset sets a status bit.
@@ -404,7 +407,8 @@ At most one miss-file entry holds a line. A request to a pending line joins
 the line's entry when that entry is its flow's youngest or its flow has no
 entry. Otherwise it is held at the head of the input queue until it may join
 or the entry has retired. A put is also held while the entry holds a get or
-atomic target. The outcome is as above, and the stall holds all flows behind
+atomic target, and while the entry pins the line in S for a request that waits
+for its flow. The outcome is as above, and the stall holds all flows behind
 it.
 
 8.3 Same bank and set
@@ -437,30 +441,33 @@ entry holds four targets, and a request that needs a fifth is held until the
 entry retires. A get or atomic merges into the entry of its line under the
 rule of section 8.2, and a put merges only into an entry that holds no get or
 atomic target. Targets after the first one that needs ownership wait for an E
-grant. When an entry with such a target or with marked put bytes is granted S,
-the way is written S with the marked bytes kept, the targets before it
-respond, and the entry sends READ_OWN with the same ID and way. A put's replay
-is acknowledged when the way is in E or M or no byte is marked. A request that
-meets an entry retiring in error is held until the entry has retired.
+grant. When an entry with an atomic target is granted S, the way is written S,
+the targets before the atomic respond, and the entry sends READ_OWN with the
+same ID and way. Put bytes are marked only in entries that sent READ_OWN, so
+they never meet an S grant from a host that keeps section 4.2. A put's replay
+is always acknowledged. A request that meets an entry retiring in error is
+held until the entry has retired.
 
 8.6 Eviction slots
 ------------------
 
 Two lines can wait in the eviction buffer. A miss whose victim is dirty needs a
-slot and is held while both are taken. A snoop that must send data waits for a
-slot in a held-snoop register, without blocking fills or write-backs. When a
+slot and is held while both are taken, and also while the host link is down
+(STATUS bit 9). A snoop that must send data and finds no free slot waits at
+the head of the queue that carries fills and snoops to the core, and the fills
+behind it wait too. Write-backs keep moving, so a slot frees under H1. When a
 request and a snoop both wait for a slot, the order in which they get one is
-free. A read for a line that is in the eviction buffer is sent only after that
-line's write-back has finished on host_wb. The request that needs it is
-accepted, and only its read waits.
+free. A request whose line is in the eviction buffer is held until that line's
+write-back has finished on host_wb, unless it hits the line in a way or joins
+the line's entry, so no read for the line is sent before then.
 
 8.7 Snoop against the line
 --------------------------
 
 The answer to a snoop depends on what the slice holds for its line when the
 snoop reaches the core. The answers are listed below. A write-back of kind
-SNOOP precedes each answer with dirty=1 except those for a line in the
-eviction buffer.
+SNOOP precedes each answer with dirty=1 except the one for a victim in the
+eviction buffer, whose EVICT write-back carries the data.
 
 ================================= ================== ================== ===
 Line at the slice                 INVALIDATE         DOWNGRADE          hit
@@ -470,25 +477,28 @@ S                                 to I               no change          1
 E                                 to I               to S               1
 M                                 SNOOP write-back,  SNOOP write-back,  1
                                   to I, dirty=1      to S, dirty=1
-victim in the eviction buffer     dirty=1 after its  dirty=1 after its  1
-                                  write-back         write-back
+only in an eviction slot, as a    dirty=1 after its  dirty=1 after its  1
+victim (EVICT)                    write-back         write-back
+only in an eviction slot, for an  no change          no change          0
+earlier snoop (SNOOP)
 requested, not yet filled         no change          no change          0
 S, ownership requested            to I, entry waits  no change          1
                                   for E, marked
                                   bytes kept
 ================================= ================== ================== ===
 
-dirty is 0 in the rows where it is not given. A line that is both in S in a
-way and in the eviction buffer, after a DOWNGRADE that sent its dirty data, is
-answered as for S. A line whose SNOOP write-back is still in the eviction
-buffer is answered as not held, because the earlier answer has claimed its
-data. err is 0 except after an uncorrectable tag error (section 8.10) and
-across a core reset (section 8.11).
+dirty is 0 in the rows where it is not given. A line whose slot was filled for
+an earlier snoop is answered as not held, because the earlier answer has
+claimed its data. A line that is both in S in a way and in such a slot, after
+a DOWNGRADE that sent its dirty data, is answered as for S. err is 0 except
+after an uncorrectable tag error (section 8.10) and across a core reset
+(section 8.11).
 A snoop to a line whose put or atomic is still in the pipeline is held until
 the row write is done, so a write-back carries the put's bytes. A snoop to a
 line pinned by an entry that waits for its flow acts on the line as listed,
-and the entry's replay then misses and sends a request. A put acknowledgement
-whose line was taken in this way only acknowledges the put.
+and the entry's replay of a get or atomic then misses and, once any
+write-back of the line has finished, sends a request. A put replay whose line
+was taken in this way only acknowledges the put.
 
 8.8 Snoop against fill and write-back
 -------------------------------------
@@ -498,8 +508,8 @@ taken. A snoop taken after the last beat of a fill meets the filled line, which
 is in M when the fill granted E over marked bytes. A snoop taken before it
 meets a pending line. A snoop and a fill's last beat taken in the same clk_host
 cycle reach the core snoop first, and H3 keeps them from concerning the same
-grant. A fill may pass a snoop that waits for an eviction slot. Under H4 that
-fill never concerns the snoop's line.
+grant. A fill never passes a snoop, also while the snoop waits for an
+eviction slot.
 
 The slice does not wait for a snoop answer to be taken before sending
 write-backs, and the host must not wait for an answer before taking them (H1).
@@ -512,7 +522,8 @@ behind it in snoop order.
 A put is not held for its data while it can write. It writes its bytes into the
 way that it hits or reserves as soon as it is accepted, and only its
 acknowledgement waits for its flow. It is held at the head of the input queue
-only when its line's entry holds a get or atomic target (section 8.2) or when
+only when its line's entry holds a get or atomic target or pins the line in S
+(section 8.2), when its line is in the eviction buffer (section 8.6), or when
 it needs a resource that is full.
 
 8.10 Errors
@@ -527,8 +538,14 @@ way is invalid, so its target may miss and be fetched again. An uncorrectable
 tag error met by a snoop gives err=1, and hit and dirty then report a matching
 way without error. A fill with grant ERROR, or grant 3, answers all targets of
 its entry HOST_ERROR. When the entry held marked bytes without ownership, the
-way is invalid before the first error response leaves. Two error events in one
-cycle are both counted, and each sets its IRQ_STATUS bit.
+way is invalid before the first error response leaves. A row with both a
+correctable and an uncorrectable error is counted in both counters.
+
+Two cases lose the error mark (RMC Slice Specification, section 9.4). A request
+that meets an uncorrectable error and is then held at the head of the input
+queue is later answered as a normal request, not TAG_ERROR. A snoop that meets
+an uncorrectable error and then waits for an eviction slot is answered with
+err=0.
 
 8.11 Resets
 -----------
@@ -545,16 +562,19 @@ core                req_ready and rsp_valid low. host_fill_ready and
                     Unanswered requests get no response. A read already on
                     host_req stays until taken, and its fill is dropped. Each
                     snoop taken and not answered is answered hit=0, dirty=0,
-                    err=1, after a write-back already in host-side registers
-                    has been taken. req_ready rises after the tag walk of 64
-                    cycles, and the request taken in that first cycle is
-                    served as usual.
+                    err=1 at once, also while a write-back already in
+                    host-side registers is still to be taken. req_ready rises
+                    after the tag walk of 64 cycles, once STATUS bit 9 has
+                    been low since the reset, and the request taken in that
+                    first cycle is served as usual.
 host                all host\_ outputs low. host_fill_ready and host_snp_ready
                     rise only when both domains are out of reset, and the first
-                    transfer then taken is served. req_ready is low from the
-                    moment STATUS bit 9 rises. Requests already accepted that
-                    need the host, and every miss waiting for a fill, are
-                    answered HOST_ERROR before req_ready rises again.
+                    transfer then taken is served. req_ready stays as it is
+                    and hits are served. Every miss waiting for a fill, and
+                    every request that needs the host while STATUS bit 9 is
+                    high, is answered HOST_ERROR, also after the bit falls. A
+                    miss with a dirty victim is held while the bit is high.
+                    Lines in the eviction buffer not fully sent are lost.
 cfg                 all cfg\_ outputs except cfg_aclk low, cfg_aclk running.
                     The first transfer after the release is served. Core
                     traffic goes on.
@@ -565,7 +585,7 @@ core and cfg        cfg_aclk stops until rst_core_n or rst_cfg_n is released.
 -----------------
 
 A read and a write of one register in the same cycle may meet in either order,
-so the read returns the old or the new value. A clear of a counter and a tag
-error event in the same cycle may meet in either order, so the counter reads
-zero or one. A write that clears an IRQ_STATUS bit loses to an event of that
-bit in the same cycle.
+so the read returns the old or the new value. A clear of a counter wins over a
+tag error event in the same clk_cfg cycle, so the counter reads zero and the
+event sets no status bit. A write that clears an IRQ_STATUS bit loses to an
+event of that bit in the same cycle.

@@ -43,7 +43,7 @@ Eviction buffer                       2 lines
 Get-hit latency                       7 core cycles, west pins to east pins
 Get-hit throughput                    1 a core cycle
 Put and atomic hit                    2 data-macro cycles of their bank
-Size                                  about 66,000 cells (estimate)
+Size at synthesis                     58,640 cells, 25,285 flip-flops
 ===================================== =========================================
 
 Each bank pairs one fakeram7_64x256 tag macro with four fakeram_256x128 data
@@ -171,12 +171,14 @@ response credit. The credit is taken in cycle 1 and returned when the response
 is accepted on the east pins. The pipeline thus cannot stall between the macros
 and the response buffer.
 
-A source that is held does not block the others. Fills, snoops and replays
-keep moving while a request waits at the head of the queue, which keeps a held
-request from blocking its release. A snoop that must wait for an eviction slot
-is taken into a one-entry held-snoop register, and fills behind it pass it.
-Among the sources that are free in a cycle, a fill goes first, then a snoop,
-then a replay, then a request.
+A request that is held does not block the other sources. Fills, snoops and
+replays keep moving while a request waits at the head of the queue, which
+keeps a held request from blocking its release. Fills and snoops share one
+FIFO from the host link, and a snoop that must wait for an eviction slot stays
+at its head. The fills behind it wait with it until a slot frees, and a slot
+always frees because the host accepts write-backs without waiting (H1). Among
+the sources that are free in a cycle, a fill goes first, then a snoop, then a
+replay, then a request.
 
 3.4 Tag errors in the pipeline
 ------------------------------
@@ -239,8 +241,9 @@ as follows.
    reserves or pins, or else the pseudo-LRU choice among the ways that none
    reserves or pins. A get sends READ_SHARED and a put or atomic sends
    READ_OWN. A dirty victim is first read into a slot of the eviction buffer,
-   so a miss with a dirty victim is turned away while both slots are taken. A
-   clean victim is dropped.
+   so a miss with a dirty victim is turned away while both slots are taken,
+   and also while the host link is down (section 7.3). A clean victim is
+   dropped.
 2. A put or atomic that hits a line in S allocates an entry that sends
    READ_OWN and reserves the way that already holds the line. The read goes
    out at once, also when the entry must wait for its flow under rule 5.
@@ -254,7 +257,8 @@ as follows.
    waits in the input queue until it may join, or until the entry has retired.
    A put joins only an entry that holds no get or atomic target, because the
    earlier get or atomic must not see its data. Otherwise it waits until the
-   entry retires.
+   entry retires. A put to a line that a waiting entry pins in S (rule 5) is
+   turned away in the same way until that entry retires.
 5. A request of a waiting flow is never answered ahead of its flow's youngest
    entry. When it hits a line that is not pending, it takes a new entry that
    pins the way it hits and waits until that youngest entry has retired. When
@@ -265,23 +269,27 @@ as follows.
    bytes that the mask marks. A fill with grant E writes the way M when the
    mask is set and E otherwise, and then clears the mask. A fill with grant S
    writes the way S and keeps the mask, and M is written only under an E grant.
-   An entry that received S and has marked bytes or a target that needs
-   ownership sends READ_OWN again, from the same entry and way.
+   An atomic target that replays on the line in S sends READ_OWN again, from
+   the same entry and way. Marked bytes alone do not ask again. Bytes are
+   marked only in entries that sent READ_OWN, which the host grants only E,
+   so an S grant never meets marked bytes from a host that keeps the rules.
 7. The entry then replays its targets through the pipeline in arrival order,
    and they respond. Targets after the first one that needs ownership wait for
-   an E grant. A put's replay is acknowledged when the way is in E or M or the
-   entry's mask is clear, and otherwise misses. A replay that misses, because a
-   snoop took the line, turns its entry back into a miss that sends its
-   request again. A put whose owned line a snoop took before its replay is only
-   acknowledged, because its bytes left with the snoop's write-back.
-8. An entry whose line is held in the eviction buffer keeps its host read back
-   until the last beat of that line's write-back has been accepted on host_wb.
-   The request itself is accepted as usual.
-9. An entry that retires in error (grant ERROR, or a host reset) answers all of
-   its targets with HOST_ERROR. When it has marked bytes and no ownership, its
-   way is invalidated before the first error response is sent and before the
-   entry is released. A request that meets such an entry is turned away until
-   the entry has retired.
+   an E grant. A put's replay is always acknowledged, because its bytes were
+   written when it was accepted, and a put whose owned line a snoop took
+   before its replay is thus only acknowledged. A get or atomic replay that
+   misses, because a snoop took the line, turns its entry back into a miss
+   that sends its request again.
+8. A request whose line is in the eviction buffer is turned away until the
+   last beat of that line's write-back has been accepted on host_wb, unless it
+   hits the line in a way or joins the line's entry. A get or atomic replay
+   that would miss on such a line is not accepted and replays again later. No
+   read for the line is thus sent before its write-back has finished.
+9. An entry that retires in error (grant ERROR, or a lost host link) answers
+   all of its targets with HOST_ERROR. When it has marked bytes and no
+   ownership, its way is invalidated before the first error response is sent
+   and before the entry is released. A request that meets such an entry is
+   turned away until the entry has retired.
 
 A request is also turned away while the miss file is full, while the target
 list it needs is full, while it needs an eviction slot and both are taken, and
@@ -355,16 +363,18 @@ The slice keeps the rules below.
 * A read for a line in the eviction buffer is sent only after that line's
   write-back has finished (rule 8).
 * Fills and snoops reach the core in the order in which they were accepted, so
-  a snoop sent under H3 meets the filled line. Only a fill that passes a snoop
-  held for an eviction slot leaves this order.
+  a snoop sent under H3 meets the filled line.
 * A dirty snoop answer is sent only after the last beat of the write-back that
   carries its data has been accepted on host_wb. It waits only while the slot
   that it names still holds that write-back, and when the last beat has already
   been accepted it is sent at once.
-* A snoop that needs an eviction slot waits for one in the held-snoop
-  register, while fills and write-backs keep moving. With H1 this cannot
-  deadlock, because the slots drain without any help from the snoop channel,
-  and with H4 no fill that passes it concerns its line.
+* A snoop that needs an eviction slot waits for one at the head of the
+  shared FIFO, and the fills behind it wait too. A snoop also waits while the
+  answer before it is held for its write-back. With H1 neither can deadlock,
+  because write-backs drain without any help from the fill or snoop channel.
+* A snoop that finds its line only in a slot filled for an earlier snoop
+  answers hit=0, dirty=0, because the earlier answer has claimed that data.
+  One that finds it in a slot holding an eviction answers hit=1, dirty=1.
 * A DOWNGRADE that meets a line in S answers hit=1, dirty=0 and leaves the
   line in S.
 * An ID is reused only after the fill of its previous request has arrived.
@@ -443,8 +453,9 @@ each reset pin with an edge from 1 or X to 0.
 A core reset clears the core state, the cache contents (dirty lines too) and
 the crossing FIFOs on both sides. After the release the core writes all 64
 rows of both tag macros invalid, one row a cycle, with req_ready low.
-req_ready rises only after this tag walk and after the host side has seen the
-core out of reset. Traffic in flight meets the core reset as listed below.
+req_ready rises only after this tag walk, and only once the host link has been
+up (host_down low) at some time since the core reset. Traffic in flight meets
+the core reset as listed below.
 
 =================================== ===========================================
 In flight at the core reset         Outcome
@@ -460,9 +471,9 @@ fills of requests made before       accepted and dropped by the host side, and
 write-back in host-side registers   completes on host_wb
 write-back not yet in host-side     lost
 registers
-snoops accepted and not answered    answered hit=0, dirty=0, err=1, after a
-                                    write-back in host-side registers has been
-                                    accepted
+snoops accepted and not answered    answered hit=0, dirty=0, err=1 by the
+                                    host side, without waiting for a write-back
+                                    in host-side registers
 snoops accepted just after the pin  may be answered err=1
 asserts
 error counters                      cleared
@@ -475,28 +486,33 @@ registers of the cfg domain         kept, an armed injection applies after
 
 A host reset clears the host-side logic, its records and the crossing FIFOs on
 both sides. While the host side or its crossings are in reset, the link reports
-host_down to the core (STATUS bit 9). The west port is held (req_ready low)
-from then until the link is up again and every entry marked below has retired.
-Traffic in flight meets the host reset as listed below.
+host_down to the core (STATUS bit 9). A host reset alone leaves the west port
+open, and req_ready does not fall for it. An entry that waits for a fill while
+host_down is high, including a miss allocated then, is marked and sends no
+read. A marked entry retires with HOST_ERROR (rule 9), also when host_down has
+fallen before its turn. Traffic meets the host reset as listed below.
 
 =================================== ===========================================
-In flight at the host reset         Outcome
+Traffic                             Outcome
 =================================== ===========================================
-entries waiting for a fill          marked for retirement when host_down
-                                    rises, all retire with HOST_ERROR (rule 9)
-                                    before the west port reopens
-requests in the input queue         hits served as usual, entries they
-                                    allocate retire with HOST_ERROR
+entries waiting for a fill          marked, retire with HOST_ERROR
+requests that hit                   served as usual
+requests that need the host while   allocate a marked entry and are answered
+host_down is high                   HOST_ERROR
+misses with a dirty victim while    turned away until host_down falls, the
+host_down is high                   victim stays dirty in the cache
+requests that would join a marked   turned away until the entry has retired
+entry
 eviction-buffer lines not fully     dropped
-sent, and victims while host_down
+sent
 dirty lines in the cache            kept dirty
 =================================== ===========================================
 
 An entry that waits only for its flow (rule 5) is not marked. If its replay
-needs the host while host_down is high, it retires with HOST_ERROR too. A
-request that would join a marked entry is turned away until the entry has
-retired, so a request accepted after the port reopens is never answered with an
-older error.
+misses while host_down is high, its entry is marked and it retires with
+HOST_ERROR too. Because a dirty victim waits, no line leaves the cache for the
+eviction buffer while the link is down, and only the lines already in the
+buffer at the host reset are lost.
 
 7.4 cfg reset alone
 -------------------
@@ -575,12 +591,15 @@ are not protected.
 
 A correctable error is repaired as described in section 3.4, and the operation
 then proceeds as if the error had not occurred. A lookup that finds one or more
-correctable errors in its row adds one to CORRECTED_COUNT and sets IRQ_STATUS
-bit 1, and one that finds an uncorrectable error adds one to
-UNCORRECTED_COUNT and sets bit 0. The status bit is set on every event, also
-when the counter is saturated. Beside each saturating counter the core keeps a
-small wrapping count of events, and the cfg side compares it with its own
-snapshot.
+correctable errors in its row adds one to CORRECTED_COUNT, and one that finds
+an uncorrectable error adds one to UNCORRECTED_COUNT. The counters saturate at
+0xFFFF. The cfg side samples each counter on every clk_cfg edge and sets the
+IRQ_STATUS bit of the counter (bit 1 for corrected, bit 0 for uncorrectable)
+when the count differs from the previous sample and is not zero. A counter that
+is saturated therefore no longer sets its bit, events within one clk_cfg cycle
+set it once, and a clear or a core reset sets nothing. A clear is held for a
+whole clk_cfg cycle, and an event in that cycle is neither counted nor
+reported.
 
 An uncorrectable error rewrites the row with the failing way invalid, and its
 status bit drives cfg_irq with the reset value of IRQ_ENABLE. Data in the
@@ -624,6 +643,22 @@ until applied has fallen. Writing ARMED=1 while armed is ignored. A cfg reset
 disarms the injection, and an injection armed across a core reset applies to
 the first tag write after the tag walk. The register map is given in the RMC
 Slice Interface Specification, section 6.
+
+9.4 Known limitations
+---------------------
+
+An operation that meets a tag error is issued again alone, with the repaired
+row and the error flag, in place of its next read of the tag macro (section
+3.4). The flag lives only in that one issue, which leaves the two limitations
+below.
+
+* A request that meets an uncorrectable error and is then turned away (its
+  flow's youngest entry is full or retiring in error) loses its TAG_ERROR
+  status. It is issued again from the queue and answered as a normal request,
+  usually a miss on the invalidated way.
+* A snoop that meets an uncorrectable error and is then refused for lack of an
+  eviction slot loses err=1. It is issued again once a slot frees and answered
+  with err=0.
 
 10. Floorplan and Clocking
 ==========================
@@ -731,65 +766,72 @@ sized value at SS. Macro inputs are driven from the normal tree. The 50 ps hold
 requirement of the macros and the late miss-file offset cost hold at FF. Hold
 on the miss-file entries is repaired on the roughly 650 source nets of the
 cycle-1 register, not at the 11,000 entry flip-flops. At about five HB1xp67
-(0.058 um2) a net this costs about 190 um2, 16% of the hold-buffer limit.
+(0.058 um2) a net this costs about 190 um2, 15% of the hold-buffer limit.
 
 11. Derived Sizes and Margins
 =============================
 
-The figures in this section are estimates. They rest on the register widths of
-the RTL, a trial synthesis of the units for area, and the typical-only model of
-the SRAM macros, whose access time is derated by 10%. The run records replace
-them with the figures of the placed and routed design.
+The flip-flop counts and the synthesized area below come from the synthesis of
+the whole block at 16 miss-file entries, before scan insertion and layout
+repair. The other figures are estimates. They rest on that synthesis, on
+placement estimates and on the typical-only model of the SRAM macros, whose
+access time is derated by 10%. The run records replace them with the figures
+of the placed and routed design.
 
 11.1 Flip-flops by unit
 -----------------------
 
-The flip-flop counts below are the register bits of the RTL at elaboration.
+The synthesized netlist holds 25,285 flip-flops, listed below by unit.
 
 ============== ======= ========================================================
 Unit           Flops   Registers
 ============== ======= ========================================================
-rmc_req_in     1,913   3 entries of 633 bits, pointers, req_ready
-rmc_pipe_arb   669     cycle-1 register with source and entry, credits, holds
-rmc_lookup     584     LRU 384, held row fields 140, error counters 32, walk
-rmc_miss_file  11,236  16 entries and 64 targets, with 8,192 atomic operand
+rmc_req_in     1,904   3 entries of 633 bits, pointers, req_ready
+rmc_pipe_arb   668     cycle-1 register with source and entry, credits, holds
+rmc_lookup     582     LRU 384, held row fields 140, error counters 32, walk
+rmc_miss_file  11,239  16 entries and 64 targets, with 8,192 atomic operand
                        bits
 rmc_data_path  2,923   cycle-3, cycle-4, read and write registers, with
                        rmc_atomic
 rmc_rsp_out    4,218   response register, 6 buffer entries and east output
                        register of 525 bits each
-rmc_host_link  3,639   three crossing FIFOs, eviction buffer of two lines,
+rmc_host_link  3,634   three crossing FIFOs, eviction buffer of two lines,
                        host-side write-back registers and records
 rmc_cfg_regs   108     AXI4-Lite registers, IRQ, INJECT
-Total          25,290
+clock, resets  9       clk_cfg divider and its hold, three reset synchronizers
+Total          25,285
 ============== ======= ========================================================
 
 11.2 Cell area and outline
 --------------------------
 
-The cell area is built up below. The first line is a trial synthesis of the
-units for area at SS with RVT cells, untimed and without scan cells. The scan
-flip-flop (SDFHx1, 0.3645 um2) is 0.073 um2 larger than the plain one.
+The cell area is built up below. The first line is the synthesis of the whole
+block, without scan cells and before layout repair, whose 58,640 cells include
+the ten macros. The scan flip-flop (SDFHx1, 0.3645 um2) is 0.073 um2 larger
+than the plain one, and the 6 flip-flops of the reset synchronizers stay
+plain. The last two lines of standard cells are estimates.
 
 =============================================== ======= =========
 Item                                            Cells   Area um2
 =============================================== ======= =========
-units other than the clock and reset units      65,651  10,640
-scan flip-flops for the 25,290 plain ones               1,840
-timing-driven sizing, buffers and clock tree,           2,500
-20%
-Standard cells                                  66,000  14,980
+standard cells at synthesis                     58,630  11,045
+scan flip-flops for 25,279 plain ones                   1,840
+timing-driven sizing, buffers and clock tree,           2,580
+20% (estimate)
+Standard cells (estimate)                               15,470
 Macros (8 x 1,404.5 and 2 x 1,556.1)            10      14,348
 =============================================== ======= =========
 
-At 53% utilization the core needs (14,980 + 14,348) / 0.53 = 55,340 um2. At
-1.6 to 1 that gives a width of (55,340 x 1.6) ^ 0.5 = 297.6 um and a height of
-186.0 um. The core is rounded to 689 rows of 0.27 um and 5,512 sites of
-0.054 um, 297.6 by 186.0 um (55,372 um2, 53.0%). The miss file takes over 40%
-of the standard-cell area. MISS_ENTRIES therefore moves the outline most, by
-about 1.4% of the core area per entry. The hold-buffer limit of 8% of
-standard-cell area is 1,200 um2, and the SLVT limit of 25% of cells is about
-16,500 cells.
+The outline was planned before the first full synthesis, from a trial figure
+of 14,980 um2 of standard cells. At 53% utilization the core then needed
+(14,980 + 14,348) / 0.53 = 55,340 um2. At 1.6 to 1 that gives a width of
+(55,340 x 1.6) ^ 0.5 = 297.6 um and a height of 186.0 um. The core is rounded
+to 689 rows of 0.27 um and 5,512 sites of 0.054 um, 297.6 by 186.0 um
+(55,372 um2). The estimate above fills it to (15,470 + 14,348) / 55,372 =
+53.9%. The miss file takes over 40% of the standard-cell area. MISS_ENTRIES
+therefore moves the outline most, by about 1.4% of the core area per entry.
+The hold-buffer limit of 8% of standard-cell area is about 1,240 um2, and the
+SLVT limit of 25% of cells is about 14,700 cells at the synthesized count.
 
 11.3 Response credit loop
 -------------------------
@@ -914,7 +956,8 @@ out tag errors, BAD_OPCODE, response credits, byte merging (a put writes the
 whole line), livelock and host resets (an ERROR grant stands in). Their host
 keeps H4 and H5. The host-link model has no ways, moves the slice in whole
 steps and sends a fill as one message. The pipeline model has no crossing
-FIFOs or resets, and its snoop waiting for a slot blocks the fills behind it.
+FIFOs or resets, and its snoop waiting for a slot blocks the fills behind it,
+as the design's does.
 Case R2 of the RMC Slice Design Review needs three entries and is not covered,
 and R5 is a timing matter.
 
@@ -950,25 +993,42 @@ the rule on dirty answers in section 5.3 (D5 below) prevents.
 --------------------------------
 
 The rules below were settled while the models were built, and each is stated
-in the section named.
+in the section named as the design now keeps it. Five differ from the rule
+that the models were built with, and the findings behind them still hold.
+
+* D1 and D2. The models ask again for ownership after an S grant over marked
+  bytes, and acknowledge a put replay only with the way owned or no mask. The
+  design asks again only for an atomic target and always acknowledges a put
+  replay. Bytes are marked only under READ_OWN, which the host grants only E,
+  so an S grant never meets them.
+* D4. The models hold a new request's host read back behind the eviction
+  buffer. The design turns the request away instead, which keeps the same
+  order of write-back and read.
+* D6. The host-link model sends the err=1 answers of a core reset after a
+  write-back in host-side registers. The design sends them at once, so the
+  host can see such an answer before that write-back has arrived.
+* D11. The host-link model lets fills pass a snoop that waits for a slot. The
+  design holds them, as the pipeline model does, and H1 keeps this free of
+  deadlock.
 
 === ================================================================ =========
 No. Rule                                                             Section
 === ================================================================ =========
-D1  S grant over marked bytes writes S, ownership asked again        rule 6
-D2  put replay acknowledged only with the way in E or M or no mask   rule 7
+D1  S grant over marked bytes writes S and keeps the mask,           rule 6
+    ownership asked again by an atomic target only
+D2  put replay always acknowledged                                   rule 7
 D3  a request meeting an entry that retires in error waits for it    rule 9
-D4  eviction-buffer wait holds the entry's host read, not the        rule 8
-    request
+D4  a request whose line is in the eviction buffer is turned away    rule 8
 D5  dirty answer waits only while its slot holds the line            5.3
-D6  error answers after a core reset follow the host-side            7.2, H1
+D6  error answers after a core reset do not wait for the host-side   7.2, H1
     write-back
 D7  no fill for a line with an unanswered snoop, one snoop per line  H4, H5
 D8  a match against a live entry wins over a tag hit                 4.3
 D9  flow's youngest is the latest allocated entry with its target    4.3
 D10 holds of cycle 1 behind cycles 2, 3 and 4                        3.3
-D11 held-snoop register, fills pass a snoop waiting for a slot       3.3
+D11 a snoop waiting for a slot holds the fills behind it             3.3
 D12 miss with a dirty victim turned away while both slots are taken  rule 1
+    or the host link is down
 D13 DOWNGRADE of a line in S answers hit=1, dirty=0                  5.3
 D14 put or atomic hitting S sends READ_OWN at once                   rule 2
 === ================================================================ =========
