@@ -609,6 +609,7 @@ module rmc_slice_tb;
   logic [1:0]  slice_state[logic [LINE_ADDR_BITS-1:0]];
   int unsigned fill_in_flight[logic [LINE_ADDR_BITS-1:0]];
   int unsigned writebacks_of[logic [LINE_ADDR_BITS-1:0]];
+  int unsigned writebacks_at_fill[logic [LINE_ADDR_BITS-1:0]];
   int unsigned fills_done_of[logic [LINE_ADDR_BITS-1:0]];
   longint      last_fill_cycle[logic [LINE_ADDR_BITS-1:0]];
   bit          error_granted[logic [LINE_ADDR_BITS-1:0]];
@@ -878,7 +879,7 @@ module rmc_slice_tb;
     if (!fill_current.stale && (fill_current.grant == GRANT_S || fill_current.grant == GRANT_E)) begin
       fills_done_of[line] = fills_done_of.exists(line) ? fills_done_of[line] + 1 : 1;
       slice_state[line]   = fill_current.grant == GRANT_E ? STATE_E : STATE_S;
-      writebacks_of[line] = 0;
+      writebacks_at_fill[line] = writebacks_of.exists(line) ? writebacks_of[line] : 0;
     end
   endfunction
 
@@ -984,7 +985,7 @@ module rmc_slice_tb;
           host_snoop_t sent;
           sent = snoop_queue.pop_front();
           sent.state_at_send      = state_of(sent.line);
-          sent.writebacks_at_send = writebacks_of.exists(sent.line) ? writebacks_of[sent.line] : 0;
+          sent.writebacks_at_send = writebacks_at_fill.exists(sent.line) ? writebacks_at_fill[sent.line] : 0;
           sent.fills_at_send      = fills_done_of.exists(sent.line) ? fills_done_of[sent.line] : 0;
           if (rst_core_n !== 1'b1) begin
             sent.reset_lost = 1;
@@ -1031,9 +1032,10 @@ module rmc_slice_tb;
     if (dirty && !hit) begin
       error($sformatf("snoop answer for line %h: dirty without hit", line));
     end
-    // a line still in the eviction buffer answers dirty after the same write-back again
+    // the write-back of a dirty answer leaves after the grant that the snoop met; a line
+    // still in the eviction buffer answers dirty after the same write-back again
     if (dirty) begin
-      if (!writebacks_of.exists(line) || writebacks_of[line] == 0) begin
+      if (!writebacks_of.exists(line) || writebacks_of[line] <= snoop.writebacks_at_send) begin
         error($sformatf("dirty snoop answer for line %h before any write-back of its data", line));
       end
     end else if (!err && snoop.caused_writeback) begin
@@ -1524,6 +1526,7 @@ module rmc_slice_tb;
     host_wb_mode       = saved_wb_mode;
     slice_state.delete();
     writebacks_of.delete();
+    writebacks_at_fill.delete();
     base_at_release.delete();
     foreach (board.lines[l]) begin
       base_at_release[l] = memory_of(l);
