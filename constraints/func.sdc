@@ -1,0 +1,164 @@
+# -----------------------------------------------------------------------------
+# func.sdc : functional mode constraints of the cache slice
+# -----------------------------------------------------------------------------
+# Times in ps, loads in fF.
+
+source /opt/signoff/sdc.tcl
+
+# =============================================================================
+# Mode
+# =============================================================================
+
+# Functional mode: the root muxes pass clk_core, clk_host and the divided
+# clock, the reset synchronizers drive the domain resets and every scan cell
+# loads its functional input.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Outside test the tester clock and the scan inputs are held low.
+set_case_analysis 0 [get_ports clk_scan]
+set_case_analysis 0 [get_ports scan_in*]
+
+# =============================================================================
+# Clocks
+# =============================================================================
+
+set core_period 1066.67
+set host_period 1000.0
+
+# clk_core
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup 32.0 [get_clocks clk_core]
+set_clock_uncertainty -hold   8.0 [get_clocks clk_core]
+
+# clk_host
+create_clock -name clk_host -period $host_period [get_ports clk_host]
+set_clock_uncertainty -setup 30.0 [get_clocks clk_host]
+set_clock_uncertainty -hold   8.0 [get_clocks clk_host]
+
+# clk_cfg is the divider output after the cfg root mux. It is created on the
+# mux cell rather than on the divider register, because the clock tree builder
+# fails on a generated clock at a register output.
+set cfg_root [get_pins -of_objects [get_cells u_clock_root.u_cfg_mux.u_cell] -filter "direction == output"]
+create_generated_clock -name clk_cfg -source [get_ports clk_core] -divide_by 2 $cfg_root
+set_clock_uncertainty -setup 64.0 [get_clocks clk_cfg]
+set_clock_uncertainty -hold   8.0 [get_clocks clk_cfg]
+
+# cfg_aclk is clk_cfg forwarded to the AXI4-Lite master. It is a generated
+# clock on the output port, so the AXI4-Lite port delays count from that pin.
+create_generated_clock -name cfg_aclk -source $cfg_root -divide_by 1 [get_ports cfg_aclk]
+set_clock_uncertainty -setup 64.0 [get_clocks cfg_aclk]
+set_clock_uncertainty -hold   8.0 [get_clocks cfg_aclk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# =============================================================================
+# Variation
+# =============================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM macros have a typical view only, so they take a 10% derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128}]
+
+# =============================================================================
+# Drivers and loads
+# =============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5.0 [all_outputs]
+
+# =============================================================================
+# clk_core interfaces
+# =============================================================================
+
+# request port, west
+set outside [at_mean_arrival clk_core]
+set request_in  [get_ports -filter "direction == input" req_*]
+set request_out [get_ports -filter "direction == output" req_*]
+set_input_delay  {*}$outside -max 480.0 $request_in
+set_input_delay  {*}$outside -min   0.0 $request_in
+set_output_delay {*}$outside -max 480.0 $request_out
+set_output_delay {*}$outside -min   0.0 $request_out
+
+# response port, east
+set response_in  [get_ports -filter "direction == input" rsp_*]
+set response_out [get_ports -filter "direction == output" rsp_*]
+set_input_delay  {*}$outside -max 530.0 $response_in
+set_input_delay  {*}$outside -min   0.0 $response_in
+set_output_delay {*}$outside -max 530.0 $response_out
+set_output_delay {*}$outside -min   0.0 $response_out
+
+# =============================================================================
+# clk_host interfaces
+# =============================================================================
+
+# host link, south
+set outside [at_mean_arrival clk_host]
+set host_in  [get_ports -filter "direction == input" host_*]
+set host_out [get_ports -filter "direction == output" host_*]
+set_input_delay  {*}$outside -max 400.0 $host_in
+set_input_delay  {*}$outside -min   0.0 $host_in
+set_output_delay {*}$outside -max 400.0 $host_out
+set_output_delay {*}$outside -min   0.0 $host_out
+
+# =============================================================================
+# cfg_aclk interfaces
+# =============================================================================
+
+# AXI4-Lite port, north
+set outside [at_mean_arrival cfg_aclk]
+set axi_in  [get_ports -filter "direction == input" cfg_*]
+set axi_out [get_ports -filter "direction == output && name != cfg_aclk" cfg_*]
+set_input_delay  {*}$outside -max 1070.0 $axi_in
+set_input_delay  {*}$outside -min    0.0 $axi_in
+set_output_delay {*}$outside -max 1070.0 $axi_out
+set_output_delay {*}$outside -min    0.0 $axi_out
+
+# =============================================================================
+# Scan outputs
+# =============================================================================
+
+# The scan outputs follow the last cell of each chain, which in this mode
+# holds functional data that nothing outside test reads. They keep the port
+# budget, and their paths are false.
+set scan_out [get_ports scan_out*]
+set_output_delay {*}[at_mean_arrival clk_core] -max 4000.0 $scan_out
+set_output_delay {*}[at_mean_arrival clk_core] -min    0.0 $scan_out
+set_false_path -to $scan_out
+
+# =============================================================================
+# Crossings between clk_core and clk_host
+# =============================================================================
+
+# The crossing FIFOs carry Gray pointers into two-flop synchronizers and read
+# their entries only after the pointer has passed. Each crossing path is
+# bounded to one clk_host period of data delay, so that the pointer bits stay
+# within one destination cycle of each other, and has no hold check.
+set_max_delay -ignore_clock_latency $host_period -from [get_clocks clk_core] -to [get_clocks clk_host]
+set_max_delay -ignore_clock_latency $host_period -from [get_clocks clk_host] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_host]
+set_false_path -hold -from [get_clocks clk_host] -to [get_clocks clk_core]
+
+# =============================================================================
+# Resets
+# =============================================================================
+
+# The reset pins assert asynchronously and are released through each domain's
+# synchronizer, so they have no input delay. Each path from a reset pin is
+# bounded to one period of the fastest clock, and has no hold check.
+set reset_pins [get_ports {rst_core_n rst_host_n rst_cfg_n}]
+set_max_delay -ignore_clock_latency $host_period -from $reset_pins
+set_false_path -hold -from $reset_pins
+
+# The cfg reset forces the AXI4-Lite outputs low through the clear of its
+# synchronizer. That path is bounded so that the outputs are low at the
+# master's inputs within one clk_cfg period of the pin, the output budget
+# included.
+set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -from [get_ports rst_cfg_n] -to $axi_out

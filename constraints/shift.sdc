@@ -1,0 +1,68 @@
+# -----------------------------------------------------------------------------
+# shift.sdc : scan shift mode constraints of the cache slice
+# -----------------------------------------------------------------------------
+# Times in ps, loads in fF.
+
+source /opt/signoff/sdc.tcl
+
+# =============================================================================
+# Mode
+# =============================================================================
+
+# Shift mode: the three root muxes pass clk_scan, the domain resets follow
+# their pins and every scan cell loads its scan input.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# The tester holds every reset pin released while it shifts.
+set_case_analysis 1 [get_ports {rst_core_n rst_host_n rst_cfg_n}]
+
+# =============================================================================
+# Clocks
+# =============================================================================
+
+set scan_period 10000.0
+
+# clk_scan
+create_clock -name clk_scan -period $scan_period [get_ports clk_scan]
+set_clock_uncertainty -setup 300.0 [get_clocks clk_scan]
+set_clock_uncertainty -hold    8.0 [get_clocks clk_scan]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# =============================================================================
+# Variation
+# =============================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM macros have a typical view only, so they take a 10% derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128}]
+
+# =============================================================================
+# Drivers and loads
+# =============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5.0 [all_outputs]
+
+# =============================================================================
+# clk_scan interfaces
+# =============================================================================
+
+# The tester strobes every pin at 40% of the shift period, so the scan ports
+# and the functional ports all take the scan budget. cfg_aclk carries
+# clk_scan in this mode and is strobed like the other outputs.
+set outside [at_mean_arrival clk_scan]
+set tester_in  [get_ports -filter "direction == input && name !~ clk_* && name !~ rst_* && name !~ scan_mode && name !~ scan_en" *]
+set tester_out [all_outputs]
+set_input_delay  {*}$outside -max 4000.0 $tester_in
+set_input_delay  {*}$outside -min    0.0 $tester_in
+set_output_delay {*}$outside -max 4000.0 $tester_out
+set_output_delay {*}$outside -min    0.0 $tester_out
