@@ -1,0 +1,82 @@
+# -----------------------------------------------------------------------------
+# config.mk : layout flow settings of the cache slice
+# -----------------------------------------------------------------------------
+
+export RMC_ROOT        := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export RMC_FLOW        := $(RMC_ROOT)/flow
+
+# =============================================================================
+# Design
+# =============================================================================
+
+export DESIGN_NAME     = rmc_slice
+export DESIGN_NICKNAME = rmc_slice
+export PLATFORM        = asap7
+export SDC_FILE        = $(RMC_ROOT)/constraints/func.sdc
+
+# =============================================================================
+# Libraries and corners
+# =============================================================================
+
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+export CORE_UTILIZATION   = 53
+export CORE_ASPECT_RATIO  = 0.625
+export CORE_MARGIN        = 2
+export PRE_FLOORPLAN_TCL  = $(RMC_FLOW)/outline.tcl
+export POST_FLOORPLAN_TCL = $(RMC_FLOW)/scan_swap.tcl
+
+# macros, rows and halos
+export MACRO_PLACEMENT_TCL = $(RMC_FLOW)/macros.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export TAPCELL_TCL         = $(RMC_FLOW)/taps.tcl
+
+# power grid
+export PDN_TCL             = $(RMC_FLOW)/pdn.tcl
+export POST_PDN_TCL        = $(RMC_FLOW)/check_grid.tcl
+
+# =============================================================================
+# Pins
+# =============================================================================
+
+export IO_PLACER_H         = M4
+export IO_PLACER_V         = M5
+export PRE_IO_PLACEMENT_TCL = $(RMC_FLOW)/pins.tcl
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+export GPL_TIMING_DRIVEN   = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY       = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RMC_FLOW)/scan_stitch.tcl
+export POST_RESIZE_TCL       = $(RMC_FLOW)/repair_place.tcl
+export POST_DETAIL_PLACE_TCL = $(RMC_FLOW)/check_place.tcl
+
+# =============================================================================
+# Clock tree and later stages
+# =============================================================================
+
+# The SDC must be sourced again once the tree is built (POST_CTS_TCL), so
+# the stock repair right after the tree is skipped. The hold margin is in
+# ps, the unit of the kit's Liberty.
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 10

@@ -1,0 +1,134 @@
+# -----------------------------------------------------------------------------
+# scan_stitch.tcl : scan chains by clock domain and location
+# -----------------------------------------------------------------------------
+# The 16 chains are shared out over the core, host and cfg clock roots by
+# their scan cell counts, so that no chain changes clock tree and no lockup
+# latch is needed. Each domain is cut into vertical strips, one a chain, and
+# each strip is walked up and down in bands so that chain wires stay short.
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set chains 16
+
+# =============================================================================
+# Scan cells by clock root
+# =============================================================================
+
+# walk from a clock pin back through clock gates and buffers to a root mux
+proc clock_root {net} {
+  global root_of
+  if {[info exists root_of($net)]} {
+    return $root_of($net)
+  }
+  set root ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {[regexp {^u_clock_root\.u_(core|host|cfg)_mux\.u_cell$} $name -> root]} break
+    foreach pin {CLK A} {
+      set input [$inst findITerm $pin]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set root [clock_root [$input getNet]]
+        break
+      }
+    }
+    break
+  }
+  set root_of($net) $root
+  return $root
+}
+
+set cells [dict create core {} host {} cfg {}]
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  if {$root eq ""} {
+    utl::error FLW 50 "scan stitch: no clock root found for [$inst getName]"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend cells $root [list $x $y $inst]
+}
+
+# =============================================================================
+# Chains per domain
+# =============================================================================
+
+# One chain for each domain that has scan cells, then each further chain to
+# the domain whose chains are longest, which keeps the longest chain short.
+set share [dict create]
+foreach root {core host cfg} {
+  dict set share $root [expr {[llength [dict get $cells $root]] ? 1 : 0}]
+}
+set given [tcl::mathop::+ {*}[dict values $share]]
+for {} {$given < $chains} {incr given} {
+  set longest ""
+  set length 0
+  foreach root {core host cfg} {
+    set count [dict get $share $root]
+    if {$count && [llength [dict get $cells $root]] / double($count) > $length} {
+      set length [expr {[llength [dict get $cells $root]] / double($count)}]
+      set longest $root
+    }
+  }
+  dict incr share $longest
+}
+
+# =============================================================================
+# Stitching
+# =============================================================================
+
+set buffer [$db findMaster BUFx2_ASAP7_75t_R]
+set chain 0
+foreach root {core host cfg} {
+  set count [dict get $share $root]
+  if {$count == 0} continue
+  set sorted [lsort -integer -index 0 [dict get $cells $root]]
+  set size [expr {int(ceil([llength $sorted] / double($count)))}]
+  for {set part 0} {$part < $count} {incr part} {
+    set strip [lrange $sorted [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+
+    # bands of about 40 cells across the strip, walked up and down
+    set bands [expr {max(1, [llength $strip] / 40)}]
+    set band_size [expr {int(ceil([llength $strip] / double($bands)))}]
+    set order {}
+    for {set band 0} {$band < $bands} {incr band} {
+      set piece [lsort -integer -index 1 [lrange $strip [expr {$band * $band_size}] [expr {($band + 1) * $band_size - 1}]]]
+      if {$band % 2} {
+        set piece [lreverse $piece]
+      }
+      lappend order {*}[lmap entry $piece { lindex $entry 2 }]
+    }
+
+    # A chain must not end on the first stage of a synchronizer.
+    if {[llength $order] > 1 && [regexp {\.stage1(\[|\$|$)} [[lindex $order end] getName]]} {
+      set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+    }
+
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach inst $order {
+      [$inst findITerm SI] connect $net
+      set net [[$inst findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_chain_${chain}_[llength [$block getNets]]"]
+        [$inst findITerm QN] connect $net
+      }
+    }
+
+    # the chain's last cell drives scan_out through a buffer, in place of the tie
+    set out [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    foreach iterm [$out getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set tie [$iterm getInst]
+      if {![string match TIE* [[$tie getMaster] getName]]} {
+        utl::error FLW 51 "scan stitch: scan_out\[$chain\] is driven by [$tie getName], not by a tie cell"
+      }
+      odb::dbInst_destroy $tie
+    }
+    set driver [odb::dbInst_create $block $buffer "scan_out_driver_$chain"]
+    [$driver findITerm A] connect $net
+    [$driver findITerm Y] connect $out
+    puts "scan stitch: chain $chain on clk_$root, [llength $order] cells"
+    incr chain
+  }
+}
