@@ -1,0 +1,215 @@
+# -----------------------------------------------------------------------------
+# flow.mk : synthesis, layout and equivalence recipes
+# -----------------------------------------------------------------------------
+# Included by the root Makefile. Each stage reruns only when the content of
+# its inputs has changed: a stamp file holds their checksums and is rewritten
+# only when these differ.
+
+FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_BUILD   ?= $(FLOW_ROOT)/build/rmc_slice
+FLOW_THREADS ?= 8
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_TOP     := rmc_slice
+
+GATESYN      ?= gatesyn
+LAYPNR       ?= /usr/local/bin/laypnr
+EQCHECK      ?= eqcheck
+
+# =============================================================================
+# Inputs
+# =============================================================================
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FLOW_ROOT)/design.json"))["files"]))')
+RTL_PATHS    ?= $(addprefix $(FLOW_ROOT)/,$(RTL_FILES))
+FUNC_SDC     := constraints/func.sdc
+
+# slow corner in every threshold, macros last
+VT_TAGS      := L R SL
+SLOW_LIBS    := $(foreach vt,$(VT_TAGS),\
+                  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+MACRO_LIBS   := $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeram_256x128.lib
+CELL_LEFS    := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+# The platform's own list, plus DFFHQx4, which has no scan twin. Scan and
+# clock-gate cells stay barred in synthesis and are free in layout, where
+# the scan swap puts them in and repair may size them.
+DONT_USE_SYNTH  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+DONT_USE_LAYOUT := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
+
+FLOORPLAN_HOOKS := flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl \
+                   flow/taps.tcl flow/pdn.tcl flow/check_grid.tcl
+PLACE_HOOKS     := flow/scan_stitch.tcl flow/pins.tcl flow/repair_place.tcl flow/check_place.tcl
+
+# =============================================================================
+# Results
+# =============================================================================
+
+SYNTH_DIR     := $(FLOW_BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(FLOW_TOP).v
+LAYOUT_DIR    := $(FLOW_BUILD)/layout
+LAYOUT_RESULTS := $(LAYOUT_DIR)/results/asap7/$(FLOW_TOP)/base
+LAYOUT_LOGS   := $(LAYOUT_DIR)/logs/asap7/$(FLOW_TOP)/base
+LAYOUT_REPORTS := $(LAYOUT_DIR)/reports/asap7/$(FLOW_TOP)/base
+FLOORPLAN_ODB := $(LAYOUT_RESULTS)/2_floorplan.odb
+FLOORPLAN_DEF := $(LAYOUT_RESULTS)/2_floorplan.def
+PLACED_ODB    := $(LAYOUT_RESULTS)/3_place.odb
+PLACED_DEF    := $(FLOW_BUILD)/place/$(FLOW_TOP).def
+PLACED_NETLIST := $(FLOW_BUILD)/place/$(FLOW_TOP).v
+EQCHECK_DIR   := $(FLOW_BUILD)/eqcheck
+EQCHECK_PASS  := $(EQCHECK_DIR)/pass
+STAMPS        := $(FLOW_BUILD)/stamps
+comma         := ,
+
+# =============================================================================
+# Content stamps
+# =============================================================================
+
+# $(call stamp,files,extra words): checksums of the files, by their path in
+# the repository, and of the words; the stamp keeps its date unless these change
+define stamp
+	@mkdir -p $(@D)
+	@{ cd $(FLOW_ROOT) && sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+.PHONY: flow-always
+flow-always:
+
+$(STAMPS)/synth.sha: flow-always
+	$(call stamp,$(RTL_PATHS) $(FUNC_SDC) tools/synth.tcl,$$($(GATESYN) --version) $(DONT_USE_SYNTH) $(notdir $(SLOW_LIBS) $(MACRO_LIBS)))
+
+$(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) flow-always
+	$(call stamp,$(FLOORPLAN_HOOKS) $(FUNC_SDC) $(SYNTH_NETLIST),$$($(LAYPNR) -version 2>&1 | tail -1) $(DONT_USE_LAYOUT) $(FLOW_HOME))
+
+$(STAMPS)/place.sha: $(FLOORPLAN_ODB) flow-always
+	$(call stamp,$(STAMPS)/floorplan.sha $(PLACE_HOOKS),)
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+SYNTH_ENV = SYNTH_TOP=$(FLOW_TOP) SYNTH_OUT_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(FLOW_THREADS) \
+            SYNTH_FILES="$(RTL_PATHS)" SYNTH_SDC=$(FLOW_ROOT)/$(FUNC_SDC) \
+            SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE_SYNTH)" \
+            SYNTH_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef SYNTH_CELL_LEFS="$(CELL_LEFS)" \
+            SYNTH_SET_RC=$(PLATFORM_DIR)/setRC.tcl
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+	@rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	cd $(FLOW_ROOT) && $(SYNTH_ENV) $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E "FLOW-040|ERROR" $(SYNTH_DIR)/synth.log || true
+	@if grep -E "SDC-00[0-9].*(not found|no match|matches nothing)" $(SYNTH_DIR)/synth.log; then rm -f $@; exit 1; fi
+
+# =============================================================================
+# Layout through placement
+# =============================================================================
+
+LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+              DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(LAYOUT_DIR) \
+              OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
+              SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) DONT_USE_CELLS="$(DONT_USE_LAYOUT)"
+
+# The constraint reader only warns on a name that matches nothing, so the
+# logs are searched for those warnings, and any one fails the stage.
+SDC_MISSES = grep -HE "WARNING STA-[0-9]+\].*(not found|does nothing|is empty)" $(1)
+
+$(FLOORPLAN_ODB): $(STAMPS)/floorplan.sha
+	@rm -rf $(LAYOUT_RESULTS) $(LAYOUT_LOGS) $(LAYOUT_REPORTS)
+	@mkdir -p $(LAYOUT_RESULTS)
+	cp $(SYNTH_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
+	cp $(FLOW_ROOT)/$(FUNC_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	$(LAYOUT_MAKE) do-1_synth do-floorplan
+	@if $(call SDC_MISSES,$(LAYOUT_LOGS)/1_*.log $(LAYOUT_LOGS)/2_*.log); then rm -f $@; exit 1; fi
+
+$(PLACED_DEF): $(STAMPS)/place.sha
+	@rm -f $(LAYOUT_RESULTS)/3_* $(LAYOUT_LOGS)/3_* $(PLACED_DEF)
+	$(LAYOUT_MAKE) do-place
+	@if $(call SDC_MISSES,$(LAYOUT_LOGS)/3_*.log); then rm -f $@; exit 1; fi
+	@mkdir -p $(@D)
+	cp $(LAYOUT_RESULTS)/3_place.def $@
+	cd $(LAYOUT_RESULTS) && $(LAYPNR) -exit $(FLOW_ROOT)/tools/write_netlist.tcl > $(LAYOUT_LOGS)/3_netlist.log 2>&1
+	cp $(LAYOUT_RESULTS)/3_place.v $(PLACED_NETLIST)
+	cp $(LAYOUT_RESULTS)/3_place_no_scan_out.v $(FLOW_BUILD)/place/$(FLOW_TOP)_no_scan_out.v
+
+# =============================================================================
+# Equivalence of the placed netlist with the RTL
+# =============================================================================
+
+# The reference and the netlist both lack the scan outputs, and scan_en is
+# held low, so every scan cell loads its functional input. Both designs
+# start from all three resets held for four clocks, and registers without a
+# reset (the datapath) may take any value once the reset ends. The checker
+# refuses inputs in its working folder and paths through links, so it runs
+# in the real folder with its inputs one folder below.
+EQCHECK_CLOCKS := clk_core, clk_host, clk_scan
+
+$(EQCHECK_PASS): $(PLACED_DEF)
+	@rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
+	$(GATESYN) ref --top $(FLOW_TOP) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
+	  --ignore-assertions --findings $(EQCHECK_DIR)/in/ref.found -o $(EQCHECK_DIR)/in/ref.v $(RTL_PATHS) \
+	  > $(EQCHECK_DIR)/ref.log 2>&1 || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
+	cp $(FLOW_BUILD)/place/$(FLOW_TOP)_no_scan_out.v $(EQCHECK_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(FLOW_TOP)'"; \
+	  echo "verilog_design2_top: '$(FLOW_TOP)'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(SLOW_LIBS) $(MACRO_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(EQCHECK_CLOCKS)]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "reset: {rst_core_n: 0, rst_host_n: 0, rst_cfg_n: 0}"; \
+	  echo "reset_cycles: 4"; \
+	  echo "unset_registers: chosen_after_reset"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(FLOW_THREADS)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: 'report.json'"; } > $(EQCHECK_DIR)/job.yaml
+	cd $$(realpath $(EQCHECK_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
+	  || { tail -30 eqcheck.log; exit 1; }
+	@tail -3 $(EQCHECK_DIR)/eqcheck.log
+	touch $@
+
+# =============================================================================
+# Worst paths at placement
+# =============================================================================
+
+REPORT_DIR := $(FLOW_BUILD)/report
+
+.PHONY: report-paths
+report-paths: $(PLACED_DEF)
+	@mkdir -p $(REPORT_DIR)
+	cd $(LAYOUT_RESULTS) && REPORT_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" REPORT_OUT=$(REPORT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYPNR) -exit $(FLOW_ROOT)/tools/report_paths.tcl > $(REPORT_DIR)/report_paths.log 2>&1 \
+	  || { tail -20 $(REPORT_DIR)/report_paths.log; exit 1; }
+	@grep -E "^(wns|tns)" $(REPORT_DIR)/report_paths.log || true
+
+# =============================================================================
+# Floorplan and scan targets
+# =============================================================================
+
+# The check runs on the placed design, then once on a copy with a pin moved
+# to the wrong edge, where it must fail.
+.PHONY: check-floorplan
+check-floorplan: $(PLACED_DEF)
+	python3 $(FLOW_ROOT)/scripts/check_floorplan $(FLOORPLAN_DEF) $(PLACED_DEF) $(FLOW_ROOT)/flow/config.mk
+	python3 $(FLOW_ROOT)/tests/floorplan/pin_on_wrong_edge.py $(FLOORPLAN_DEF) $(PLACED_DEF)
+
+.PHONY: synth floorplan place eqcheck equiv
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOORPLAN_ODB)
+place: $(PLACED_DEF)
+eqcheck: $(EQCHECK_PASS)
+equiv: $(EQCHECK_PASS)
