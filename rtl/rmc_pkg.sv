@@ -4,7 +4,7 @@
 package rmc_pkg;
 
   // sizing
-  localparam int MISS_ENTRIES    = 16;
+  localparam int MISS_ENTRIES    = 8;
   localparam int MISS_TARGETS    = 4;
   localparam int HOST_ID_BITS    = 5;
   localparam int RSP_ENTRIES     = 8;
