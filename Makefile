@@ -7,7 +7,7 @@ CONFIG       := signoff/$(DESIGN).toml
 BUILD        := build
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all help function early check-floorplan ci signoff
+.PHONY: all help function early picture ci signoff
 
 all: help
 
@@ -20,6 +20,7 @@ help:
 	@echo "make equiv            placed netlist against the RTL"
 	@echo "make early            constraint and tap checks on the placed design"
 	@echo "make check-floorplan  floorplan and scan targets on the placed design"
+	@echo "make picture          layout picture of the placed design for the README"
 	@echo "make signoff          every level to GDS and the whole sign-off run"
 
 # tool recipes and flow stages
@@ -34,5 +35,14 @@ function:
 # constraints and taps on the placed database
 early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+# layout picture for the README, from the placed design
+PICTURE := doc/images/rmc_slice_placed.png
+
+picture: place
+	mkdir -p $(BUILD)/picture
+	IMAGE_NO_MESH=1 IMAGE_RESOLUTION=0.25 IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$(BUILD)/picture/placed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(BUILD)/picture/image.log 2>&1
+	convert $(BUILD)/picture/placed.png -resize 50% -colors 16 $(PICTURE)
 
 ci: function place equiv early check-floorplan

@@ -15,5 +15,12 @@ read_def $::env(IMAGE_DEF)
 
 # cells and macros with the mesh, without the lower straps and rails
 set hidden {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6 V7 V8}
+if {[info exists ::env(IMAGE_NO_MESH)]} {
+  lappend hidden M8 M9
+}
 set options [lmap layer $hidden { list Layers/$layer false }]
-save_image -resolution 0.25 {*}[concat {*}[lmap option $options { list -display_option $option }]] $::env(IMAGE_PNG)
+set resolution 0.25
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution {*}[concat {*}[lmap option $options { list -display_option $option }]] $::env(IMAGE_PNG)
