@@ -1,0 +1,35 @@
+..
+   -----------------------------------------------------------------------------
+   README.rst : table of layout runs of the cache slice
+   -----------------------------------------------------------------------------
+
+===========
+Run table
+===========
+
+Each run of the flow that decided something is listed below, newest last.
+Setup figures are at SS (0.63 V, 100 C) with 5% OCV, 3% setup uncertainty,
+scan cells and clock gates in, and ideal clocks, because no run has reached
+the clock tree yet. Hold is given at SS and FF. Overflow is the placer's
+density overflow, since no run has reached global routing. No run has reached
+detailed routing, so there is no DRC count. Area is the placed design area,
+standard cells, taps and the ten macros (14,348 um2) together.
+
+==== ================================== ========= ========= ======== ============ ========= ===== ========= ========
+Run  RTL and settings                   Stage     WNS (ps)  TNS (ps) Hold SS/FF   Overflow  DRC   Area um2  Cells
+==== ================================== ========= ========= ======== ============ ========= ===== ========= ========
+T1   16 entries, no repair at placement placement -97.8     -2,261   +23.6 / +7.7 0.099     n/a   28,157    68,500
+T2   16 entries, setup repair added     placement +69.0     0        +23.5 / +7.3 n/a       n/a   28,183    68,474
+T3   16 entries, scan port buffers      placement +64.3     0        +23.7 / +7.7 0.099     n/a   28,133    68,728
+T4   8 entries (commit ef8510d)         placement +52.2     0        +21.8 / n/a  0.0996    n/a   24,971    53,806
+==== ================================== ========= ========= ======== ============ ========= ===== ========= ========
+
+Runs T1 to T3 were made on the RTL as it stood just before its first commit
+(the lookup, miss-file and top-level files of commit 41cd874 differ from it
+only in port names and reset handling). Run T4 is the flow of commit
+ef8510d from an empty build folder. The records of the runs are:
+
+- ``001_miss_file_depth.rst``: the first synthesis and the choice of eight
+  miss-file entries.
+- ``002_placement_repair.rst``: setup at placement, and the repair that
+  closed it.
