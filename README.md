@@ -64,7 +64,11 @@ Open:
 - The own scripts for insertion delay, skew and offsets, hold-buffer area,
   SLVT share, scan shift through every chain, the four-state reset
   simulation and the one-cycle miss-file decision are not written yet.
-- Coverage is not in CI yet. Mutants: see CI below.
+- The second-review case on the miss-file clock gates (R5 in the review
+  table) is built into the RTL, with payload gates on enables that ignore
+  the tag hit, but the timing check that shows it needs the clock tree with
+  the late offset on the entry flip-flops, which no run has built.
+- Coverage is not in CI yet.
 - Flat timing across levels does not apply: the block has one level.
 
 The known limitations of the design are listed in the specification,
