@@ -21,12 +21,15 @@ help:
 	@echo "make early            constraint and tap checks on the placed design"
 	@echo "make check-floorplan  floorplan and scan targets on the placed design"
 	@echo "make picture          layout picture of the placed design for the README"
+	@echo "make reset-x          four-state reset simulation of the RTL"
+	@echo "make scan-shift       shift through every scan chain of the placed netlist"
 	@echo "make signoff          every level to GDS and the whole sign-off run"
 
 # tool recipes and flow stages
 -include tools/flow.mk
 -include tools/sim.mk
 -include mk/model.mk
+-include tools/checks.mk
 
 # functional sign-off checks on the sources
 function:
@@ -45,4 +48,4 @@ picture: place
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(BUILD)/picture/image.log 2>&1
 	convert $(BUILD)/picture/placed.png -resize 50% -colors 16 $(PICTURE)
 
-ci: function place equiv early check-floorplan
+ci: function place equiv early check-floorplan reset-x scan-shift
