@@ -62,8 +62,10 @@ Open:
 - The clock-tree stage must source the constraints again after the tree;
   the flow does not do this yet.
 - The own scripts for insertion delay, skew and offsets, hold-buffer area,
-  SLVT share, scan shift through every chain, the four-state reset
-  simulation and the one-cycle miss-file decision are not written yet.
+  SLVT share and the one-cycle miss-file decision are not written yet. The
+  scan shift through every chain and the four-state reset simulation exist
+  and pass (`make scan-shift` on the placed netlist, `make reset-x`); the
+  shift is checked without delays and before the clock tree.
 - The second-review case on the miss-file clock gates (R5 in the review
   table) is built into the RTL, with payload gates on enables that ignore
   the tag hit, but the timing check that shows it needs the clock tree with
@@ -89,6 +91,10 @@ tools are installed. It runs, in order:
 5. `make check-floorplan`: the placed design and the flow settings held to
    the floorplan and scan targets, then the same check on a copy with a pin
    moved to the wrong edge, where it must fail.
+6. `make reset-x`: the RTL from unknown state through the minimum reset,
+   with no control output unknown afterwards.
+7. `make scan-shift`: a marked pattern shifted through each of the 16 scan
+   chains of the placed netlist.
 
 Other targets: `make sim` runs every bench run in the simulator,
 `make model` and `make model-faults` run the protocol models, and
