@@ -85,12 +85,22 @@ module rmc_slice_tb;
     host_edge_ps <= longint'($realtime * 1000.0);
   end
 
-  // scan is idle in every run
+  // clk_scan runs only for the scan clock check of the cfg run, at its 10 ns target
+  bit scan_clock_run;
+
   initial begin
-    clk_scan  = 1'b0;
-    scan_mode = 1'b0;
-    scan_en   = 1'b0;
-    scan_in   = '0;
+    clk_scan       = 1'b0;
+    scan_mode      = 1'b0;
+    scan_en        = 1'b0;
+    scan_in        = '0;
+    scan_clock_run = 0;
+    forever begin
+      wait (scan_clock_run);
+      #(5.0);
+      clk_scan = 1'b1;
+      #(5.0);
+      clk_scan = 1'b0;
+    end
   end
 
   // ===========================================================================
@@ -236,7 +246,14 @@ module rmc_slice_tb;
   // ===========================================================================
   // Random numbers, errors and verdict
   // ===========================================================================
-  longint unsigned rng_state;
+  // one generator per driving process, so that the traffic depends on +seed
+  // alone and not on the order in which the simulator wakes those processes
+  typedef enum int {
+    STREAM_TEST, STREAM_TRAFFIC, STREAM_CORE_RESET, STREAM_HOST_RESET, STREAM_CFG_RESET, STREAM_CFG, STREAM_WEST, STREAM_EAST,
+    STREAM_HOST_READ, STREAM_FILL, STREAM_WRITEBACK, STREAM_SNOOP, STREAM_SNOOP_ANSWER, STREAM_COUNT
+  } stream_t;
+
+  longint unsigned rng_state[STREAM_COUNT];
   rmc_scoreboard   board;
   rmc_reg_model    regs;
   int unsigned     bench_errors;
@@ -252,28 +269,41 @@ module rmc_slice_tb;
   int unsigned     cases_failed;
   bit              finished;
 
-  function automatic longint unsigned rand64();
-    rng_state = rng_state ^ (rng_state << 13);
-    rng_state = rng_state ^ (rng_state >> 7);
-    rng_state = rng_state ^ (rng_state << 17);
-    return rng_state;
+  function automatic void seed_streams(int value);
+    for (int i = 0; i < STREAM_COUNT; i++) begin
+      rng_state[i] = 64'h2545_F491_4F6C_DD1D ^ (64'(value) * 64'h9E37_79B9_7F4A_7C15) ^
+                     (64'(i + 1) * 64'hD1B5_4A32_D192_ED03);
+      repeat (4) begin
+        void'(rand64(stream_t'(i)));
+      end
+    end
   endfunction
 
-  function automatic int unsigned below(int unsigned limit);
+  function automatic longint unsigned rand64(stream_t stream = STREAM_TEST);
+    longint unsigned state;
+    state = rng_state[stream];
+    state = state ^ (state << 13);
+    state = state ^ (state >> 7);
+    state = state ^ (state << 17);
+    rng_state[stream] = state;
+    return state;
+  endfunction
+
+  function automatic int unsigned below(int unsigned limit, stream_t stream = STREAM_TEST);
     if (limit == 0) begin
       return 0;
     end
-    return int'(rand64() % longint'(limit));
+    return int'(rand64(stream) % longint'(limit));
   endfunction
 
-  function automatic bit chance(int unsigned percent);
-    return below(100) < percent;
+  function automatic bit chance(int unsigned percent, stream_t stream = STREAM_TEST);
+    return below(100, stream) < percent;
   endfunction
 
-  function automatic logic [LINE_BITS-1:0] random_line();
+  function automatic logic [LINE_BITS-1:0] random_line(stream_t stream = STREAM_TEST);
     logic [LINE_BITS-1:0] value;
     for (int w = 0; w < LINE_BITS / 64; w++) begin
-      value[64*w +: 64] = rand64();
+      value[64*w +: 64] = rand64(stream);
     end
     return value;
   endfunction
@@ -456,9 +486,12 @@ module rmc_slice_tb;
     west_presenting   = 0;
   end
 
+  // Each driver starts its own few picoseconds after the falling edge, so the
+  // drivers and the test sequence share state in one fixed order on every build.
   always @(negedge clk_core) begin
+    #(0.002);
     if (!finished) begin
-      if (!west_presenting && west_queue.size() > 0 && !chance(west_idle_percent)) begin
+      if (!west_presenting && west_queue.size() > 0 && !chance(west_idle_percent, STREAM_WEST)) begin
         west_presenting = 1;
       end
       if (west_presenting) begin
@@ -480,11 +513,11 @@ module rmc_slice_tb;
         end
       end else begin
         req_valid  = 1'b0;
-        req_opcode = 3'(below(8));
-        req_flow   = FLOW_BITS'(below(256));
-        req_addr   = {rand64(), rand64()};
-        req_mask   = rand64();
-        req_data   = random_line();
+        req_opcode = 3'(below(8, STREAM_WEST));
+        req_flow   = FLOW_BITS'(below(256, STREAM_WEST));
+        req_addr   = {rand64(STREAM_WEST), rand64(STREAM_WEST)};
+        req_mask   = rand64(STREAM_WEST);
+        req_data   = random_line(STREAM_WEST);
       end
     end
   end
@@ -517,11 +550,12 @@ module rmc_slice_tb;
   end
 
   always @(negedge clk_core) begin
+    #(0.003);
     if (!finished) begin
       case (east_mode)
         READY_ALWAYS: rsp_ready = 1'b1;
         READY_NEVER:  rsp_ready = 1'b0;
-        default:      rsp_ready = chance(east_ready_percent);
+        default:      rsp_ready = chance(east_ready_percent, STREAM_EAST);
       endcase
 
       if (rst_core_n !== 1'b1) begin
@@ -676,11 +710,11 @@ module rmc_slice_tb;
     return slice_state.exists(line) ? slice_state[line] : STATE_I;
   endfunction
 
-  function automatic bit ready_value(ready_mode_t mode);
+  function automatic bit ready_value(ready_mode_t mode, stream_t stream);
     case (mode)
       READY_ALWAYS: return 1'b1;
       READY_NEVER:  return 1'b0;
-      default:      return chance(host_ready_percent);
+      default:      return chance(host_ready_percent, stream);
     endcase
   endfunction
 
@@ -737,8 +771,8 @@ module rmc_slice_tb;
     logic [LINE_BITS-1:0]  data;
     logic [LINE_BITS-1:0]  old;
     logic [LINE_BITS-1:0]  bits;
-    mask = rand64();
-    data = random_line();
+    mask = rand64(STREAM_SNOOP_ANSWER);
+    data = random_line(STREAM_SNOOP_ANSWER);
     old  = memory_of(line);
     bits = expand_mask(mask);
     board.host_write(line, old, mask, data, host_edge_ps + longint'(host_ps));
@@ -748,8 +782,9 @@ module rmc_slice_tb;
 
   // read requests
   always @(negedge clk_host) begin
+    #(0.002);
     if (!finished) begin
-      host_req_ready = (rst_host_n === 1'b1) ? ready_value(host_req_mode) : chance(50);
+      host_req_ready = (rst_host_n === 1'b1) ? ready_value(host_req_mode, STREAM_HOST_READ) : chance(50, STREAM_HOST_READ);
       if (rst_host_n === 1'b1 && host_req_valid === 1'b1 && host_req_ready) begin
         host_read_t read;
         int unsigned delay;
@@ -760,7 +795,7 @@ module rmc_slice_tb;
         read.line  = host_req_addr;
         read.stale = 0;
         read.grant = GRANT_ERROR;
-        delay      = fill_delay_min + below(fill_delay_max - fill_delay_min + 1);
+        delay      = fill_delay_min + below(fill_delay_max - fill_delay_min + 1, STREAM_HOST_READ);
         read.due_cycle = host_cycle + longint'(delay);
         if (host_req_type > HREQ_READ_OWN) begin
           error($sformatf("host read type %0d for line %h", host_req_type, host_req_addr));
@@ -787,12 +822,13 @@ module rmc_slice_tb;
 
   // fills
   always @(negedge clk_host) begin
+    #(0.003);
     if (!finished) begin
       if (rst_host_n !== 1'b1) begin
         host_fill_valid = (host_cycle % 3) == 0;
-        host_fill_id    = 5'(below(32));
-        host_fill_last  = 1'(below(2));
-        host_fill_data  = random_line();
+        host_fill_id    = 5'(below(32, STREAM_FILL));
+        host_fill_last  = 1'(below(2, STREAM_FILL));
+        host_fill_data  = random_line(STREAM_FILL);
         if (host_reset_age > 2 && host_fill_ready === 1'b1) begin
           error("host_fill_ready high while rst_host_n is asserted");
         end
@@ -805,7 +841,7 @@ module rmc_slice_tb;
             if (reads[i].due_cycle <= host_cycle && !hold_all_fills &&
                 !(hold_line.exists(reads[i].line) && hold_line[reads[i].line]) &&
                 !(host_snp_valid === 1'b1 && host_snp_addr == reads[i].line)) begin
-              if (pick < 0 || chance(30)) begin
+              if (pick < 0 || chance(30, STREAM_FILL)) begin
                 pick = i;
               end
             end
@@ -816,9 +852,9 @@ module rmc_slice_tb;
             if (grant_for_line.exists(fill_current.line) &&
                 (fill_current.kind == HREQ_READ_SHARED || grant_for_line[fill_current.line] == GRANT_ERROR)) begin
               fill_current.grant = grant_for_line[fill_current.line];
-            end else if (chance(grant_error_percent)) begin
-              fill_current.grant = chance(50) ? GRANT_ERROR : 2'd3;
-            end else if (fill_current.kind == HREQ_READ_OWN || chance(grant_e_percent)) begin
+            end else if (chance(grant_error_percent, STREAM_FILL)) begin
+              fill_current.grant = chance(50, STREAM_FILL) ? GRANT_ERROR : 2'd3;
+            end else if (fill_current.kind == HREQ_READ_OWN || chance(grant_e_percent, STREAM_FILL)) begin
               fill_current.grant = GRANT_E;
             end else begin
               fill_current.grant = GRANT_S;
@@ -846,10 +882,10 @@ module rmc_slice_tb;
           host_fill_data  = fill_line_data[BEAT_BITS*fill_beat +: BEAT_BITS];
         end else begin
           host_fill_valid = 1'b0;
-          host_fill_id    = 5'(below(32));
-          host_fill_grant = 2'(below(4));
-          host_fill_last  = 1'(below(2));
-          host_fill_data  = random_line();
+          host_fill_id    = 5'(below(32, STREAM_FILL));
+          host_fill_grant = 2'(below(4, STREAM_FILL));
+          host_fill_last  = 1'(below(2, STREAM_FILL));
+          host_fill_data  = random_line(STREAM_FILL);
         end
 
         // the beat is taken at the next rising edge
@@ -885,6 +921,7 @@ module rmc_slice_tb;
 
   // write-backs
   always @(negedge clk_host) begin
+    #(0.004);
     if (!finished) begin
       if (rst_host_n !== 1'b1) begin
         host_wb_ready = 1'b0;
@@ -896,7 +933,7 @@ module rmc_slice_tb;
         if (wb_beat0_seen && host_wb_valid !== 1'b1) begin
           error("write-back beats not back to back");
         end
-        host_wb_ready = ready_value(host_wb_mode);
+        host_wb_ready = ready_value(host_wb_mode, STREAM_WRITEBACK);
         if (host_wb_valid === 1'b1 && host_wb_ready) begin
           last_host_progress = host_cycle;
           if (!wb_beat0_seen) begin
@@ -959,6 +996,7 @@ module rmc_slice_tb;
 
   // snoops
   always @(negedge clk_host) begin
+    #(0.005);
     if (!finished) begin
       if (rst_host_n !== 1'b1) begin
         host_snp_valid = 1'b0;
@@ -966,8 +1004,8 @@ module rmc_slice_tb;
           error("host_snp_ready high while rst_host_n is asserted");
         end
       end else begin
-        if (snoop_percent != 0 && chance(snoop_percent) && snoop_queue.size() < 2 && pool.size() > 0) begin
-          void'(queue_snoop(chance(60), pool[below(pool.size())]));
+        if (snoop_percent != 0 && chance(snoop_percent, STREAM_SNOOP) && snoop_queue.size() < 2 && pool.size() > 0) begin
+          void'(queue_snoop(chance(60, STREAM_SNOOP), pool[below(pool.size(), STREAM_SNOOP)]));
         end
         // a fill may have started since the snoop was queued, and H3 then holds the snoop back
         if (snoop_queue.size() > 0 && !line_filling(snoop_queue[0].line)) begin
@@ -976,8 +1014,8 @@ module rmc_slice_tb;
           host_snp_addr  = snoop_queue[0].line;
         end else begin
           host_snp_valid = 1'b0;
-          host_snp_type  = 1'(below(2));
-          host_snp_addr  = {rand64()};
+          host_snp_type  = 1'(below(2, STREAM_SNOOP));
+          host_snp_addr  = {rand64(STREAM_SNOOP)};
         end
 
         // the snoop is taken at the next rising edge
@@ -1001,8 +1039,9 @@ module rmc_slice_tb;
 
   // snoop answers
   always @(negedge clk_host) begin
+    #(0.006);
     if (!finished) begin
-      host_snp_rsp_ready = (rst_host_n === 1'b1) ? ready_value(host_snp_rsp_mode) : 1'b0;
+      host_snp_rsp_ready = (rst_host_n === 1'b1) ? ready_value(host_snp_rsp_mode, STREAM_SNOOP_ANSWER) : 1'b0;
       if (rst_host_n === 1'b1 && host_snp_rsp_valid === 1'b1 && host_snp_rsp_ready) begin
         last_host_progress = host_cycle;
         if (snoops_out.size() == 0) begin
@@ -1068,7 +1107,8 @@ module rmc_slice_tb;
     end
     if (snoop.invalidate) begin
       slice_state[line] = STATE_I;
-      if (!err && !snoop.reset_lost && host_write_percent != 0 && !line_filling(line) && chance(host_write_percent)) begin
+      if (!err && !snoop.reset_lost && host_write_percent != 0 && !line_filling(line) &&
+          chance(host_write_percent, STREAM_SNOOP_ANSWER)) begin
         host_write_line(line);
       end
     end else if (state_of(line) == STATE_E) begin
@@ -1106,7 +1146,7 @@ module rmc_slice_tb;
     bit data_done;
     int order;
     int guard;
-    order        = below(3);
+    order        = below(3, STREAM_CFG);
     address_done = 0;
     data_done    = 0;
     guard        = 0;
@@ -1117,7 +1157,7 @@ module rmc_slice_tb;
       cfg_wvalid  = !data_done && (order != 1 || address_done);
       cfg_wdata   = data;
       cfg_wstrb   = strb;
-      cfg_bready  = chance(50);
+      cfg_bready  = chance(50, STREAM_CFG);
       if (cfg_awvalid && cfg_awready === 1'b1) address_done = 1;
       if (cfg_wvalid && cfg_wready === 1'b1) data_done = 1;
       @(negedge cfg_aclk);
@@ -1127,10 +1167,10 @@ module rmc_slice_tb;
     end
     cfg_awvalid = 1'b0;
     cfg_wvalid  = 1'b0;
-    cfg_awaddr  = 12'(below(4096));
-    cfg_wdata   = 32'(rand64());
+    cfg_awaddr  = 12'(below(4096, STREAM_CFG));
+    cfg_wdata   = 32'(rand64(STREAM_CFG));
     forever begin
-      cfg_bready = chance(70);
+      cfg_bready = chance(70, STREAM_CFG);
       if (cfg_bvalid === 1'b1 && cfg_bready) begin
         resp = cfg_bresp;
         @(negedge cfg_aclk);
@@ -1152,7 +1192,7 @@ module rmc_slice_tb;
     forever begin
       cfg_arvalid = 1'b1;
       cfg_araddr  = addr;
-      cfg_rready  = chance(50);
+      cfg_rready  = chance(50, STREAM_CFG);
       if (cfg_arready === 1'b1) begin
         break;
       end
@@ -1163,9 +1203,9 @@ module rmc_slice_tb;
     end
     @(negedge cfg_aclk);
     cfg_arvalid = 1'b0;
-    cfg_araddr  = 12'(below(4096));
+    cfg_araddr  = 12'(below(4096, STREAM_CFG));
     forever begin
-      cfg_rready = chance(70);
+      cfg_rready = chance(70, STREAM_CFG);
       if (cfg_rvalid === 1'b1 && cfg_rready) begin
         data = cfg_rdata;
         resp = cfg_rresp;
@@ -1238,6 +1278,7 @@ module rmc_slice_tb;
   end
 
   always @(negedge clk_core) begin
+    #(0.001);
     if (!finished) begin
       core_reset_age = (rst_core_n === 1'b1) ? 0 : core_reset_age + 1;
       if (core_reset_age > 2 && req_ready !== 1'b0) begin
@@ -1259,6 +1300,7 @@ module rmc_slice_tb;
   end
 
   always @(negedge clk_host) begin
+    #(0.001);
     host_reset_age      = (rst_host_n === 1'b1) ? 0 : host_reset_age + 1;
     core_reset_age_host = (rst_core_n === 1'b1) ? 0 : core_reset_age_host + 1;
     if (!finished && host_reset_age > 2 &&
@@ -1271,6 +1313,7 @@ module rmc_slice_tb;
   end
 
   always @(negedge cfg_aclk) begin
+    #(0.001);
     if (!finished) begin
       cfg_reset_age = (rst_cfg_n === 1'b1) ? 0 : cfg_reset_age + 1;
       if (cfg_reset_age > 2 && {cfg_awready, cfg_wready, cfg_arready, cfg_bvalid, cfg_rvalid, cfg_bresp,
@@ -1391,34 +1434,35 @@ module rmc_slice_tb;
   endfunction
 
   // random request on the pool
-  function automatic void random_request(int unsigned put_percent, int unsigned atomic_percent);
+  function automatic void random_request(int unsigned put_percent, int unsigned atomic_percent,
+                                         stream_t stream = STREAM_TRAFFIC);
     logic [LINE_ADDR_BITS-1:0] line;
     logic [2:0]                opcode;
     logic [LINE_BYTES-1:0]     mask;
     logic [LINE_BITS-1:0]      data;
     int unsigned               roll;
-    line = pool[below(pool.size())];
-    roll = below(100);
+    line = pool[below(pool.size(), stream)];
+    roll = below(100, stream);
     if (roll < put_percent) begin
       opcode = OP_PUT;
     end else if (roll < put_percent + atomic_percent) begin
-      opcode = 3'(OP_ADD + below(3));
+      opcode = 3'(OP_ADD + below(3, stream));
     end else if (roll < put_percent + atomic_percent + 2) begin
-      opcode = 3'(5 + below(3));
+      opcode = 3'(5 + below(3, stream));
     end else begin
       opcode = OP_GET;
     end
-    case (below(4))
+    case (below(4, stream))
       0:       mask = '1;
-      1:       mask = 64'hFF << (8 * below(8));
-      2:       mask = chance(10) ? '0 : rand64() & rand64();
-      default: mask = rand64();
+      1:       mask = 64'hFF << (8 * below(8, stream));
+      2:       mask = chance(10, stream) ? '0 : rand64(stream) & rand64(stream);
+      default: mask = rand64(stream);
     endcase
-    data = random_line();
-    if (opcode == OP_CAS && chance(50)) begin
-      data[127:64] = memory_of(line)[64*below(8) +: 64];
+    data = random_line(stream);
+    if (opcode == OP_CAS && chance(50, stream)) begin
+      data[127:64] = memory_of(line)[64*below(8, stream) +: 64];
     end
-    void'(send(opcode, flows[below(flows.size())], line_addr(line, below(64)), mask, data));
+    void'(send(opcode, flows[below(flows.size(), stream)], line_addr(line, below(64, stream)), mask, data));
   endfunction
 
   // offers traffic for a time, whatever the slice takes
@@ -1493,7 +1537,7 @@ module rmc_slice_tb;
   ready_mode_t          saved_wb_mode;
 
   task automatic core_reset_pulse(real length_ns, bit settle = 1);
-    #(0.05 + 0.001 * real'(below(900)));
+    #(0.05 + 0.001 * real'(below(900, STREAM_CORE_RESET)));
     rst_core_n = 1'b0;
     trace_event("core reset asserted");
     board.drop_outstanding();
@@ -1517,7 +1561,7 @@ module rmc_slice_tb;
       error("write-back still under way at the end of a core reset with host_wb_ready high");
     end
     if (west_queue.size() == 0 && pool.size() > 0) begin
-      random_request(30, 20);
+      random_request(30, 20, STREAM_CORE_RESET);
     end
     rst_core_n         = 1'b1;
     core_release_cycle = core_cycle;
@@ -1539,7 +1583,7 @@ module rmc_slice_tb;
   endtask
 
   task automatic host_reset_pulse(real length_ns);
-    #(0.05 + 0.001 * real'(below(900)));
+    #(0.05 + 0.001 * real'(below(900, STREAM_HOST_RESET)));
     rst_host_n = 1'b0;
     trace_event("host reset asserted");
     host_error_window = 1;
@@ -1565,7 +1609,7 @@ module rmc_slice_tb;
   endtask
 
   task automatic cfg_reset_pulse(real length_ns);
-    #(0.05 + 0.001 * real'(below(900)));
+    #(0.05 + 0.001 * real'(below(900, STREAM_CFG_RESET)));
     rst_cfg_n = 1'b0;
     trace_event("cfg reset asserted");
     regs.reset_cfg();
@@ -1579,12 +1623,10 @@ module rmc_slice_tb;
   `include "tb/rmc_slice_tests.svh"
 
   initial begin
-    rng_state = 64'h2545_F491_4F6C_DD1D;
     board     = new();
     regs      = new();
     #(0.01);
-    rng_state = rng_state ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
-    void'(rand64());
+    seed_streams(seed);
     build_flows(4);
     build_pool(3, 6);
     power_on();

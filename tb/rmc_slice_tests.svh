@@ -574,6 +574,308 @@
     case_end("mask_after_snoop");
   endtask
 
+  // snoop answer for a victim whose write-back leaves around the snoop
+  task automatic wait_answer(int unsigned number, output logic [2:0] answer);
+    int guard;
+    guard = 0;
+    while (!snoop_answer.exists(number)) begin
+      @(negedge clk_host);
+      if (++guard > 20000) begin
+        abort_bench($sformatf("snoop %0d never answered", number));
+      end
+    end
+    answer = snoop_answer[number];
+  endtask
+
+  // gets to new lines of the set until the dirty line shows on host_wb
+  task automatic evict_to_buffer(logic [LINE_ADDR_BITS-1:0] line, int unsigned set, int unsigned bank);
+    int unsigned tag;
+    int          guard;
+    guard = 0;
+    while (!(host_wb_valid === 1'b1 && host_wb_addr == line)) begin
+      tag = send(OP_GET, flows[1], line_addr(fresh_line(set, bank), 0), '0, '0);
+      wait_done(tag);
+      core_cycles(30);
+      if (++guard > 4 * WAYS) begin
+        abort_bench($sformatf("line %h never left its set", line));
+      end
+    end
+  endtask
+
+  task automatic case_snoop_meets_leaving_writeback();
+    logic [LINE_ADDR_BITS-1:0] x;
+    logic [LINE_BITS-1:0]      data;
+    logic [2:0]                answer;
+    int unsigned               tag;
+    int unsigned               number;
+    int unsigned               met;
+    int unsigned               missed;
+
+    case_begin();
+    met    = 0;
+    missed = 0;
+
+    // the write-back is let go a growing number of host cycles after the snoop
+    for (int offset = 0; offset < 16; offset++) begin
+      x    = fresh_line(1 + offset % 2, 1);
+      data = random_line();
+      tag  = send(OP_PUT, flows[0], line_addr(x, 0), '1, data);
+      wait_done(tag);
+      wait_quiet();
+      host_wb_mode = READY_NEVER;
+      evict_to_buffer(x, 1 + offset % 2, 1);
+      void'(queue_snoop(1, x));
+      number = snoop_number;
+      while (snoop_queue.size() != 0) begin
+        @(negedge clk_host);
+      end
+      host_cycles(offset);
+      host_wb_mode = READY_ALWAYS;
+      wait_answer(number, answer);
+      case (answer)
+        3'b110:  met++;
+        3'b000:  missed++;
+        default: error($sformatf("snoop of a victim leaving the eviction buffer answered %b (offset %0d)",
+                                 answer, offset));
+      endcase
+      if (memory_of(x) !== data) begin
+        error("the victim's write-back lacks its data");
+      end
+      wait_quiet();
+    end
+
+    // the latest releases must meet the line in its slot
+    if (met < 4) begin
+      error($sformatf("only %0d of 16 snoops met the victim in the eviction buffer", met));
+    end
+    tag = send(OP_GET, flows[2], line_addr(x, 0), '0, '0);
+    wait_quiet();
+    expect_data(tag, data, "get after the victim left");
+    case_end("snoop_meets_leaving_writeback");
+  endtask
+
+  // an INVALIDATE sent as early as H3 allows after an S fill acts after the fill
+  task automatic case_fill_before_snoop_order();
+    logic [LINE_ADDR_BITS-1:0] x;
+    logic [2:0]                answer;
+    int unsigned               tag;
+    int unsigned               number;
+    int unsigned               reads_before;
+
+    case_begin();
+    for (int round = 0; round < 8; round++) begin
+      x = fresh_line(3, 1);
+      grant_for_line[x] = GRANT_S;
+      tag = send(OP_GET, flows[round % 4], line_addr(x, 0), '0, '0);
+      while (!(fill_active && fill_current.line == x)) begin
+        @(negedge clk_host);
+      end
+      host_cycles(round / 4);
+      while (!queue_snoop(1, x)) begin
+        @(negedge clk_host);
+      end
+      number = snoop_number;
+      wait_answer(number, answer);
+      wait_done(tag);
+      wait_quiet();
+      grant_for_line.delete(x);
+      if (answer !== 3'b100) begin
+        error($sformatf("INVALIDATE right after an S fill answered %b, expected hit", answer));
+      end
+
+      // A get replayed after the snoop misses and reads the line again, which
+      // shows that the snoop took it. Without that read the line must be gone.
+      reads_before = reads_of(x);
+      if (reads_before == 1) begin
+        tag = send(OP_GET, flows[(round + 1) % 4], line_addr(x, 0), '0, '0);
+        wait_done(tag);
+        wait_quiet();
+        if (reads_of(x) != reads_before + 1) begin
+          error($sformatf("line %h still held after the INVALIDATE that followed its fill", x));
+        end
+      end else if (reads_before != 2) begin
+        error($sformatf("%0d host reads of line %h for one get", reads_before, x));
+      end
+    end
+    case_end("fill_before_snoop_order");
+  endtask
+
+  // a put that joins an owned entry on an E line makes the line dirty
+  task automatic case_put_joins_owned_entry();
+    logic [LINE_ADDR_BITS-1:0] x;
+    logic [LINE_ADDR_BITS-1:0] y;
+    logic [LINE_BITS-1:0]      data;
+    logic [2:0]                answer;
+    int unsigned               tag;
+    int                        guard;
+
+    case_begin();
+    x = fresh_line(4, 1);
+    y = fresh_line(5, 1);
+
+    // the older get of the flow keeps the entry of x live after its fill
+    hold_line[y] = 1;
+    void'(send(OP_GET, flows[0], line_addr(y, 0), '0, '0));
+    wait_read_of(y, 1);
+
+    // an empty put mask leaves the line in E after its ownership fill
+    void'(send(OP_PUT, flows[0], line_addr(x, 0), '0, random_line()));
+    wait_read_of(x, 1);
+    guard = 0;
+    while (!fills_done_of.exists(x)) begin
+      @(negedge clk_host);
+      if (++guard > 2000) begin
+        abort_bench("ownership fill of the put never sent");
+      end
+    end
+    core_cycles(30);
+    data = random_line();
+    tag  = send(OP_PUT, flows[0], line_addr(x, 0), '1, data);
+    core_cycles(40);
+    hold_line[y] = 0;
+    wait_done(tag);
+    wait_quiet();
+
+    snoop_and_wait(1, x, answer);
+    if (answer !== 3'b110) begin
+      error($sformatf("snoop after a put joined the entry of an E line answered %b, expected hit and dirty",
+                      answer));
+    end
+    if (memory_of(x) !== data) begin
+      error("snoop write-back lacks the bytes of the put that joined the entry");
+    end
+    tag = send(OP_GET, flows[1], line_addr(x, 0), '0, '0);
+    wait_quiet();
+    expect_data(tag, data, "get after the snoop");
+    case_end("put_joins_owned_entry");
+  endtask
+
+  // a dirty victim waits while the host link is down, so it is not dropped
+  task automatic case_victim_waits_for_link();
+    logic [LINE_ADDR_BITS-1:0] held[$];
+    logic [LINE_ADDR_BITS-1:0] owned[$];
+    logic [LINE_BITS-1:0]      data[$];
+    int unsigned               tags[$];
+    int unsigned               tag;
+    int unsigned               reads_before;
+    longint                    from_ps;
+
+    case_begin();
+    for (int i = 0; i < WAYS + EVICT_SLOTS; i++) begin
+      held.push_back(fresh_line(6, 1));
+    end
+    for (int i = 0; i < WAYS + 1; i++) begin
+      owned.push_back(fresh_line(8, 1));
+    end
+
+    // every way of both sets dirty
+    for (int i = 0; i < WAYS; i++) begin
+      void'(send(OP_PUT, flows[i % 4], line_addr(held[i], 0), '1, random_line()));
+      data.push_back(random_line());
+      void'(send(OP_PUT, flows[i % 4], line_addr(owned[i], 0), '1, data[i]));
+    end
+    wait_quiet();
+
+    // both slots taken, and the next dirty victim waits for one
+    host_wb_mode = READY_NEVER;
+    for (int i = WAYS; i < held.size(); i++) begin
+      tags.push_back(send(OP_GET, flows[i % 4], line_addr(held[i], 0), '0, '0));
+    end
+    foreach (tags[i]) begin
+      wait_done(tags[i]);
+    end
+    reads_before = reads_seen;
+    void'(send(OP_GET, flows[3], line_addr(owned[WAYS], 0), '0, '0));
+    core_cycles(100);
+    if (reads_seen != reads_before) begin
+      error("miss with a dirty victim sent its read with both eviction slots taken");
+    end
+
+    // host reset: the slots are dropped, and only their lines may lose data
+    rst_host_n = 1'b0;
+    trace_event("host reset asserted");
+    host_error_window = 1;
+    from_ps = longint'($realtime * 1000.0);
+    for (int i = 0; i < WAYS; i++) begin
+      board.maybe_revert(held[i], memory_of(held[i]), from_ps, from_ps + longint'((RESET_NS + 300.0) * 1000.0));
+    end
+    board.allow_host_error = 1;
+    host_model_reset();
+    #(RESET_NS);
+    rst_host_n   = 1'b1;
+    host_wb_mode = READY_ALWAYS;
+    host_reset_settle();
+
+    // the lines of the waiting set kept their data
+    for (int i = 0; i < WAYS; i++) begin
+      tag = send(OP_GET, flows[i % 4], line_addr(owned[i], 0), '0, '0);
+      wait_done(tag);
+      expect_data(tag, data[i], "get of a dirty line after a host reset");
+    end
+    wait_quiet();
+    case_end("victim_waits_for_link");
+  endtask
+
+  // a host reset in 0.3 ns steps around a dirty victim's slot reservation
+  task automatic case_slot_drop_on_host_reset();
+    logic [LINE_ADDR_BITS-1:0] z;
+    int unsigned               sets[$];
+    int unsigned               banks[$];
+    int unsigned               tags[$];
+
+    case_begin();
+    for (int set = 9; set < 33; set++) begin
+      sets.push_back(set);
+      banks.push_back(1);
+    end
+    for (int set = 16; set < 34; set++) begin
+      sets.push_back(set);
+      banks.push_back(0);
+    end
+    for (int set = 51; set < 64; set++) begin
+      sets.push_back(set);
+      banks.push_back(1);
+    end
+
+    // the reset falls from 8 ns before to 8 ns after the request is offered
+    for (int offset = 0; offset < sets.size(); offset++) begin
+      for (int i = 0; i < WAYS; i++) begin
+        void'(send(OP_PUT, flows[i % 4], line_addr(fresh_line(sets[offset], banks[offset]), 0), '1, random_line()));
+      end
+      wait_quiet();
+      z = fresh_line(sets[offset], banks[offset]);
+      @(negedge clk_core);
+      fork
+        begin
+          #(0.3 * offset);
+          host_reset_pulse(RESET_NS);
+        end
+      join_none
+      core_cycles(8);
+      void'(send(OP_GET, flows[offset % 4], line_addr(z, 0), '0, '0));
+      #(RESET_NS + 12.0);
+      host_reset_settle();
+    end
+
+    // both slots serve again: two dirty victims with their write-backs held
+    for (int k = 0; k < EVICT_SLOTS; k++) begin
+      for (int i = 0; i < WAYS; i++) begin
+        void'(send(OP_PUT, flows[i % 4], line_addr(fresh_line(34 + k, 1), 0), '1, random_line()));
+      end
+    end
+    wait_quiet();
+    host_wb_mode = READY_NEVER;
+    for (int k = 0; k < EVICT_SLOTS; k++) begin
+      tags.push_back(send(OP_GET, flows[k], line_addr(fresh_line(34 + k, 1), 0), '0, '0));
+    end
+    foreach (tags[k]) begin
+      wait_done(tags[k], 3000);
+    end
+    host_wb_mode = READY_ALWAYS;
+    wait_quiet();
+    case_end("slot_drop_on_host_reset");
+  endtask
+
   task automatic test_directed();
     calm_host();
     east_mode = READY_ALWAYS;
@@ -585,6 +887,11 @@
     case_same_set_tag_write();
     case_second_entry_put();
     case_mask_after_snoop();
+    case_snoop_meets_leaving_writeback();
+    case_fill_before_snoop_order();
+    case_put_joins_owned_entry();
+    case_victim_waits_for_link();
+    case_slot_drop_on_host_reset();
   endtask
 
   // ===========================================================================
@@ -753,6 +1060,49 @@
   // ===========================================================================
   // limits: full structures
   // ===========================================================================
+  // the two ways used last are never the victim of the next miss
+  task automatic case_recent_ways_kept();
+    logic [LINE_ADDR_BITS-1:0] lines[$];
+    int unsigned               sets[$];
+    int unsigned               tag;
+    int unsigned               reads_before;
+    int                        round;
+
+    case_begin();
+    sets  = '{1, 2, 3, 4, 6, 7, 8, 9, 11, 12, 13, 14};
+    round = 0;
+    for (int first = 0; first < WAYS; first++) begin
+      for (int second = 0; second < WAYS; second++) begin
+        if (first != second) begin
+          lines.delete();
+          for (int i = 0; i < WAYS; i++) begin
+            lines.push_back(fresh_line(sets[round], 0));
+            tag = send(OP_GET, flows[0], line_addr(lines[i], 0), '0, '0);
+            wait_done(tag);
+          end
+          tag = send(OP_GET, flows[0], line_addr(lines[first], 0), '0, '0);
+          wait_done(tag);
+          tag = send(OP_GET, flows[0], line_addr(lines[second], 0), '0, '0);
+          wait_done(tag);
+          tag = send(OP_GET, flows[0], line_addr(fresh_line(sets[round], 0), 0), '0, '0);
+          wait_done(tag);
+          wait_quiet();
+          reads_before = reads_seen;
+          tag = send(OP_GET, flows[1], line_addr(lines[first], 0), '0, '0);
+          wait_done(tag);
+          tag = send(OP_GET, flows[1], line_addr(lines[second], 0), '0, '0);
+          wait_done(tag);
+          wait_quiet();
+          if (reads_seen != reads_before) begin
+            error($sformatf("miss in set %0d evicted one of the two ways used last", sets[round]));
+          end
+          round++;
+        end
+      end
+    end
+    case_end("recent_ways_kept");
+  endtask
+
   task automatic test_limits();
     logic [LINE_ADDR_BITS-1:0] lines[$];
     logic [LINE_ADDR_BITS-1:0] x;
@@ -762,6 +1112,7 @@
 
     calm_host();
     east_mode = READY_ALWAYS;
+    case_recent_ways_kept();
 
     // full miss file, then release in random order
     base = reads_seen;
@@ -1148,6 +1499,55 @@
   // ===========================================================================
   // cfg: registers and the cfg reset alone
   // ===========================================================================
+  // in scan mode every domain runs on clk_scan, so the tag walk takes 64 of its cycles
+  task automatic case_scan_clock_select();
+    int edges;
+
+    case_begin();
+    wait_quiet();
+    rst_core_n = 1'b0;
+    rst_host_n = 1'b0;
+    rst_cfg_n  = 1'b0;
+    trace_event("all resets asserted for scan mode");
+    host_model_reset();
+    core_cycles(40);
+    scan_mode      = 1'b1;
+    scan_clock_run = 1;
+    repeat (8) @(posedge clk_scan);
+    rst_host_n = 1'b1;
+    rst_cfg_n  = 1'b1;
+    rst_core_n = 1'b1;
+    core_release_cycle = core_cycle;
+    edges = 0;
+    while (req_ready !== 1'b1) begin
+      @(posedge clk_scan);
+      if (++edges > 400) begin
+        abort_bench("req_ready never rose in scan mode");
+      end
+    end
+    if (edges < 64) begin
+      error($sformatf("req_ready rose %0d clk_scan cycles after the reset in scan mode, within the tag walk", edges));
+    end
+
+    // back to function mode through a full reset
+    rst_core_n = 1'b0;
+    rst_host_n = 1'b0;
+    rst_cfg_n  = 1'b0;
+    repeat (4) @(posedge clk_scan);
+    scan_clock_run = 0;
+    scan_mode      = 1'b0;
+    slice_state.delete();
+    writebacks_of.delete();
+    writebacks_at_fill.delete();
+    regs.reset_cfg();
+    regs.reset_core();
+    power_on();
+    foreach (board.lines[l]) begin
+      void'(board.settle_line(l, 1, memory_of(l), '1, longint'($realtime * 1000.0)));
+    end
+    case_end("scan_clock_select");
+  endtask
+
   task automatic test_cfg();
     logic [31:0] value;
     logic [LINE_ADDR_BITS-1:0] x;
@@ -1275,4 +1675,5 @@
     host_reset_settle();
     check_reg(REG_STATUS, value);
     case_end("cfg_reset_divider");
+    case_scan_clock_select();
   endtask
