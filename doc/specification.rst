@@ -989,6 +989,13 @@ the host took the write-back's last beat before the answer was queued. The
 answer then waited for a write-back that had left and was never sent, which
 the rule on dirty answers in section 5.3 (D5 below) prevents.
 
+Each counterexample is a directed case of the testbench. The one found with
+every rule in is snoop_meets_leaving_writeback, in which the write-back of the
+snooped line is released 0 to 15 host cycles after the snoop is taken and
+every answer must be sent. The delivery-order fault is fill_before_snoop_order,
+and the other faults are the cases named for R1, R3, R4, R6 and F4 in the RMC
+Slice Design Review.
+
 12.3 Rules settled by the models
 --------------------------------
 

@@ -33,3 +33,5 @@ ef8510d from an empty build folder. The records of the runs are:
   miss-file entries.
 - ``002_placement_repair.rst``: setup at placement, and the repair that
   closed it.
+- ``003_mutants.rst``: the surviving mutants and the bench cases that
+  answer them.

@@ -24,8 +24,8 @@ figure, with the run it comes from. Runs are listed in runs/README.rst.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Get hits per core cycle (sustained) | at least 1.0 | 1.0 | bench workload, commit ef8510d |
-| Get-hit latency, west to east pins | at most 7 cycles | 7 | bench workload, commit ef8510d |
+| Get hits per core cycle (sustained) | at least 1.0 | 1.0 | bench workload, commit aa7cca3 |
+| Get-hit latency, west to east pins | at most 7 cycles | 7 | bench workload, commit aa7cca3 |
 | Placed setup slack at SS, trial netlist | no worse than about -53 ps | +52.2 ps (ideal clocks) | T4, commit ef8510d |
 | Planned size | about 50,000 placed cells | 53,806 placed standard cells | T4 |
 | Utilization at the floorplan, aspect | 53%, 1.6:1 | 53.4%, 270.32 x 168.43 um (1.605:1) | T4 |
@@ -41,11 +41,16 @@ figure, with the run it comes from. Runs are listed in runs/README.rst.
 
 ## What is closed and what is open
 
-Closed, on commit ef8510d:
+Closed (layout figures from commit ef8510d, whose RTL is unchanged since):
 
 - The RTL of every unit of the plan at full size, with all ten macros, and
   the self-checking testbench against the reference model:
-  `signoff run signoff/rmc_slice.toml --only lock,design,bench` passes.
+  `signoff run signoff/rmc_slice.toml --only lock,design,bench,mutants`
+  passes on commit aa7cca3, with 15 of 20 control mutants and 28 of 30
+  overall caught (bars 14 and 26). Of the surviving mutants, six change
+  nothing at the ports by the arguments in runs/003_mutants.rst, and one (a
+  host reset in the single cycle between an eviction slot's reservation and
+  its data) has no case that reaches it yet.
 - The flow through global placement at the real clock, with scan cells,
   clock gates, 5% OCV and 3% uncertainty, meets setup at SS with ideal clocks.
 - The placed netlist is proved equal to the RTL, and the floorplan and scan
