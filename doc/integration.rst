@@ -10,10 +10,10 @@ RMC Slice Integration Notes
 1. The Block
 ============
 
-rmc_slice is a flat hard block in ASAP7 of ten SRAM macros and about 58,630
-standard cells at synthesis, before scan insertion and layout repair. Its core
-is planned at 297.6 by 186.0 um, long side east-west, and the outline is fixed
-at RTL freeze. The NIC top places four slices, which it interleaves on address
+rmc_slice is a flat hard block in ASAP7 of ten SRAM macros and about 45,550
+standard cells at synthesis with 8 miss-file entries, before scan insertion
+and layout repair. Its core is 270.32 by 168.43 um in the trial layout, long
+side east-west, and the outline is fixed at RTL freeze. The NIC top places four slices, which it interleaves on address
 bits 7:6. The request port faces the NIC's receive pipeline on the west edge,
 the response port its transmit pipeline on the east edge, the host link the
 host-link controller on the south edge, and the control and test ports the

@@ -35,7 +35,7 @@ Stored tag                            address bits 45:15 and 7:6 (33 bits)
 Way state                             I, S, E, M (2 bits)
 Tag protection                        SEC-DED, 7 check bits per way
 Replacement                           pseudo-LRU, 3 bits per set in flip-flops
-Miss-file entries (MISS_ENTRIES)      16, correct for any value from 8 to 24
+Miss-file entries (MISS_ENTRIES)      8, correct for any value from 8 to 24
 Targets per miss-file entry           4
 Input queue                           3 entries
 Response buffer                       8 responses, 8 credits
@@ -43,7 +43,7 @@ Eviction buffer                       2 lines
 Get-hit latency                       7 core cycles, west pins to east pins
 Get-hit throughput                    1 a core cycle
 Put and atomic hit                    2 data-macro cycles of their bank
-Size at synthesis                     58,640 cells, 25,285 flip-flops
+Size at synthesis                     45,557 cells, 19,633 flip-flops
 ===================================== =========================================
 
 Each bank pairs one fakeram7_64x256 tag macro with four fakeram_256x128 data
@@ -196,7 +196,7 @@ loop. The counting and reporting of errors are given in section 9.
 4.1 Entries
 -----------
 
-The miss file holds MISS_ENTRIES entries (16). The host request ID of an entry
+The miss file holds MISS_ENTRIES entries (8). The host request ID of an entry
 is its index. The contents of an entry are listed below.
 
 =================== ===========================================================
@@ -667,9 +667,8 @@ below.
 ------------
 
 The outline is a rectangle of 1.6 to 1 with the long side east-west, sized for
-53% utilization at the floorplan, with macros counted. The core is planned at
-297.6 by 186.0 um, which is 5,512 placement sites by 689 rows. The derivation
-is given in section 11.2. The outline is fixed at RTL freeze from the area of
+53% utilization at the floorplan, with macros counted. At 8 miss-file entries
+the core is 270.32 by 168.43 um. The derivation is given in section 11.2. The outline is fixed at RTL freeze from the area of
 the first full synthesis.
 
 10.2 Macro row
@@ -766,7 +765,7 @@ sized value at SS. Macro inputs are driven from the normal tree. The 50 ps hold
 requirement of the macros and the late miss-file offset cost hold at FF. Hold
 on the miss-file entries is repaired on the roughly 650 source nets of the
 cycle-1 register, not at the 11,000 entry flip-flops. At about five HB1xp67
-(0.058 um2) a net this costs about 190 um2, 15% of the hold-buffer limit.
+(0.058 um2) a net this costs about 190 um2, 20% of the hold-buffer limit.
 
 11. Derived Sizes and Margins
 =============================
@@ -781,7 +780,10 @@ of the placed and routed design.
 11.1 Flip-flops by unit
 -----------------------
 
-The synthesized netlist holds 25,285 flip-flops, listed below by unit.
+The netlist first synthesized at 16 miss-file entries held 25,285
+flip-flops, listed below by unit. At the chosen 8 entries the block holds
+19,633, and the miss file about 5,590 of them (8 entries and 32 targets,
+with 4,096 atomic operand bits).
 
 ============== ======= ========================================================
 Unit           Flops   Registers
@@ -805,33 +807,39 @@ Total          25,285
 11.2 Cell area and outline
 --------------------------
 
-The cell area is built up below. The first line is the synthesis of the whole
-block, without scan cells and before layout repair, whose 58,640 cells include
-the ten macros. The scan flip-flop (SDFHx1, 0.3645 um2) is 0.073 um2 larger
-than the plain one, and the 6 flip-flops of the reset synchronizers stay
-plain. The last two lines of standard cells are estimates.
+The cell area at 8 miss-file entries is built up below. The first line is the
+synthesis of the whole block, without scan cells and before layout repair,
+whose 45,557 cells include the ten macros. The scan flip-flop (SDFHx1, 0.3645
+um2) is 0.073 um2 larger than the plain one, and the 8 flip-flops of the reset
+synchronizers stay plain. The last two lines of standard cells are estimates.
+Placement of the trial layout gave 53,806 standard cells.
 
 =============================================== ======= =========
 Item                                            Cells   Area um2
 =============================================== ======= =========
-standard cells at synthesis                     58,630  11,045
-scan flip-flops for 25,279 plain ones                   1,840
-timing-driven sizing, buffers and clock tree,           2,580
+standard cells at synthesis                     45,547  8,424
+scan flip-flops for 19,625 plain ones                   1,431
+timing-driven sizing, buffers and clock tree,           1,971
 20% (estimate)
-Standard cells (estimate)                               15,470
+Standard cells (estimate)                               11,826
 Macros (8 x 1,404.5 and 2 x 1,556.1)            10      14,348
 =============================================== ======= =========
 
-The outline was planned before the first full synthesis, from a trial figure
-of 14,980 um2 of standard cells. At 53% utilization the core then needed
-(14,980 + 14,348) / 0.53 = 55,340 um2. At 1.6 to 1 that gives a width of
-(55,340 x 1.6) ^ 0.5 = 297.6 um and a height of 186.0 um. The core is rounded
-to 689 rows of 0.27 um and 5,512 sites of 0.054 um, 297.6 by 186.0 um
-(55,372 um2). The estimate above fills it to (15,470 + 14,348) / 55,372 =
-53.9%. The miss file takes over 40% of the standard-cell area. MISS_ENTRIES
-therefore moves the outline most, by about 1.4% of the core area per entry.
-The hold-buffer limit of 8% of standard-cell area is about 1,240 um2, and the
-SLVT limit of 25% of cells is about 14,700 cells at the synthesized count.
+The outline was first planned at 16 entries, from a trial figure of 14,980
+um2 of standard cells, which gave a core of 297.6 by 186.0 um. The miss file
+takes over 40% of the standard-cell area at 16 entries, so MISS_ENTRIES moves
+the outline most. Each entry costs about 1,740 cells after synthesis, and 8
+entries come nearest the planned 50,000 placed cells.
+
+At 8 entries the synthesis gives 8,424 um2 of standard cells, and 9,855 um2
+with every flip-flop counted as its scan cell. At 53% utilization the core
+needs (9,855 + 14,348) / 0.53 = 45,666 um2, which at 1.6 to 1 gives a width of
+(45,666 x 1.6) ^ 0.5 = 270.3 um. The floorplan rounds this to 270.32 by 168.43
+um on the site and row grid (1.605 to 1), at 53.4% utilization. A 20% allowance
+for repair and the clock tree (estimate) would fill it to about 57.5%. The
+outline is fixed at RTL freeze.
+The hold-buffer limit of 8% of standard-cell area is about 950 um2, and the
+SLVT limit of 25% of cells is about 13,450 cells at the placed count.
 
 11.3 Response credit loop
 -------------------------
