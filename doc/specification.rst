@@ -764,7 +764,7 @@ Offsets are sized from placed timing, and each is held within 15 ps of its
 sized value at SS. Macro inputs are driven from the normal tree. The 50 ps hold
 requirement of the macros and the late miss-file offset cost hold at FF. Hold
 on the miss-file entries is repaired on the roughly 650 source nets of the
-cycle-1 register, not at the 11,000 entry flip-flops. At about five HB1xp67
+cycle-1 register, not at the 5,600 entry flip-flops. At about five HB1xp67
 (0.058 um2) a net this costs about 190 um2, 20% of the hold-buffer limit.
 
 11. Derived Sizes and Margins
