@@ -10,11 +10,10 @@ RMC Slice Design Review
 1. Plan Review
 ==============
 
-The plan of the slice was reviewed before any design work by reviewers who
-had no part in it and saw only the requirements and the plan. They worked
-concrete cases through it and recomputed its budgets. Their twelve serious
-findings are listed below with the fix now in the specification and the test or
-run that covers each. Directed cases are run by +test=directed unless another
+The plan of the slice was reviewed before any design work, from the
+requirements and the plan alone, by working concrete cases through it and
+recomputing its budgets. The twelve serious findings are listed below with the
+fix now in the specification and the test or run that covers each. Directed cases are run by +test=directed unless another
 run is named.
 
 .. list-table::
