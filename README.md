@@ -101,6 +101,10 @@ tools are installed. It runs, in order:
 7. `make scan-shift`: a marked pattern shifted through each of the 16 scan
    chains of the placed netlist.
 
+From an empty build folder on 15 cores the whole of `make ci` took 23
+minutes for commit aa7cca3, of which the mutants check took 13 and the bench
+build 8.
+
 Other targets: `make sim` runs every bench run in the simulator,
 `make model` and `make model-faults` run the protocol models, and
 `make picture` redraws the layout picture. Build results go to `build/`.
