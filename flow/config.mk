@@ -75,8 +75,4 @@ export POST_DETAIL_PLACE_TCL = $(RMC_FLOW)/check_place.tcl
 # Clock tree and later stages
 # =============================================================================
 
-# The SDC must be sourced again once the tree is built (POST_CTS_TCL), so
-# the stock repair right after the tree is skipped. The hold margin is in
-# ps, the unit of the kit's Liberty.
-export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 10
+include $(RMC_FLOW)/late.mk

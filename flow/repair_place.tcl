@@ -17,7 +17,7 @@ foreach bterm [$block getBTerms] {
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
 
   set base [regsub -all {[^A-Za-z0-9]} $name _]
-  set cell [odb::dbInst_create $block $buffer ${base}_port]
+  set cell [odb::dbInst_create $block $buffer ${base}_port_buffer]
   set driven [odb::dbNet_create $block ${base}_port]
   foreach iterm $loads {
     $iterm disconnect

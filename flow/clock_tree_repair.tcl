@@ -1,0 +1,18 @@
+# -----------------------------------------------------------------------------
+# clock_tree_repair.tcl : macro clocks, scan order and repair after the tree
+# -----------------------------------------------------------------------------
+
+source $::env(RMC_FLOW)/macro_clocks.tcl
+source $::env(RMC_FLOW)/scan_reorder.tcl
+
+# The port budgets count from the mean clock arrival at the registers, which
+# only exists once the tree is built, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(RMC_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+write_def $::env(RESULTS_DIR)/4_cts.def
