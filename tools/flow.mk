@@ -46,6 +46,9 @@ DONT_USE_LAYOUT := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 FLOORPLAN_HOOKS := flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl \
                    flow/taps.tcl flow/pdn.tcl flow/check_grid.tcl
 PLACE_HOOKS     := flow/scan_stitch.tcl flow/pins.tcl flow/repair_place.tcl flow/check_place.tcl
+CTS_HOOKS       := flow/late.mk flow/clock_tree.tcl flow/skew_schedule.tsv flow/clock_tree_repair.tcl flow/macro_clocks.tcl flow/scan_reorder.tcl
+ROUTE_HOOKS     := flow/reload_sdc.tcl
+FINAL_HOOKS     := flow/final_rc.tcl flow/reload_sdc.tcl
 
 # =============================================================================
 # Results
@@ -62,6 +65,11 @@ FLOORPLAN_DEF := $(LAYOUT_RESULTS)/2_floorplan.def
 PLACED_ODB    := $(LAYOUT_RESULTS)/3_place.odb
 PLACED_DEF    := $(FLOW_BUILD)/place/$(FLOW_TOP).def
 PLACED_NETLIST := $(FLOW_BUILD)/place/$(FLOW_TOP).v
+CTS_ODB       := $(LAYOUT_RESULTS)/4_cts.odb
+ROUTED_ODB    := $(LAYOUT_RESULTS)/5_route.odb
+FINAL_DIR     := $(FLOW_BUILD)/final
+FINAL_DEF     := $(FINAL_DIR)/$(FLOW_TOP).def
+FINAL_GDS     := $(FINAL_DIR)/$(FLOW_TOP).gds
 EQCHECK_DIR   := $(FLOW_BUILD)/eqcheck
 EQCHECK_PASS  := $(EQCHECK_DIR)/pass
 STAMPS        := $(FLOW_BUILD)/stamps
@@ -90,6 +98,15 @@ $(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) flow-always
 
 $(STAMPS)/place.sha: $(FLOORPLAN_ODB) flow-always
 	$(call stamp,$(STAMPS)/floorplan.sha $(PLACE_HOOKS),)
+
+$(STAMPS)/cts.sha: $(PLACED_DEF) flow-always
+	$(call stamp,$(STAMPS)/place.sha $(CTS_HOOKS),)
+
+$(STAMPS)/route.sha: $(CTS_ODB) flow-always
+	$(call stamp,$(STAMPS)/cts.sha $(ROUTE_HOOKS),)
+
+$(STAMPS)/final.sha: $(ROUTED_ODB) flow-always
+	$(call stamp,$(STAMPS)/route.sha $(FINAL_HOOKS),)
 
 # =============================================================================
 # Synthesis
@@ -138,6 +155,31 @@ $(PLACED_DEF): $(STAMPS)/place.sha
 	cd $(LAYOUT_RESULTS) && $(LAYPNR) -exit $(FLOW_ROOT)/tools/write_netlist.tcl > $(LAYOUT_LOGS)/3_netlist.log 2>&1
 	cp $(LAYOUT_RESULTS)/3_place.v $(PLACED_NETLIST)
 	cp $(LAYOUT_RESULTS)/3_place_no_scan_out.v $(FLOW_BUILD)/place/$(FLOW_TOP)_no_scan_out.v
+
+# =============================================================================
+# Clock tree, routing and finishing
+# =============================================================================
+
+# Each stage starts from the saved database of the one before. The file
+# arguments of -o keep the flow's own make from redoing earlier stages.
+LAYOUT_KEEP = -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+$(CTS_ODB): $(STAMPS)/cts.sha
+	@rm -f $(LAYOUT_RESULTS)/4_* $(LAYOUT_LOGS)/4_* $(LAYOUT_REPORTS)/4_*
+	$(LAYOUT_MAKE) $(LAYOUT_KEEP) do-cts
+	@if $(call SDC_MISSES,$(LAYOUT_LOGS)/4_*.log); then rm -f $@; exit 1; fi
+
+$(ROUTED_ODB): $(STAMPS)/route.sha
+	@rm -f $(LAYOUT_RESULTS)/5_* $(LAYOUT_LOGS)/5_* $(LAYOUT_REPORTS)/5_*
+	$(LAYOUT_MAKE) $(LAYOUT_KEEP) do-route
+	@if $(call SDC_MISSES,$(LAYOUT_LOGS)/5_*.log); then rm -f $@; exit 1; fi
+
+$(FINAL_GDS): $(STAMPS)/final.sha
+	@rm -f $(LAYOUT_RESULTS)/6_* $(LAYOUT_LOGS)/6_* $(LAYOUT_REPORTS)/6_*
+	$(LAYOUT_MAKE) $(LAYOUT_KEEP) do-finish do-gds
+	@mkdir -p $(FINAL_DIR)
+	cp $(LAYOUT_RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(LAYOUT_RESULTS)/6_final.gds $(FINAL_GDS)
 
 # =============================================================================
 # Equivalence of the placed netlist with the RTL
@@ -207,8 +249,11 @@ check-floorplan: $(PLACED_DEF)
 	python3 $(FLOW_ROOT)/scripts/check_floorplan $(FLOORPLAN_DEF) $(PLACED_DEF) $(FLOW_ROOT)/flow/config.mk
 	python3 $(FLOW_ROOT)/tests/floorplan/pin_on_wrong_edge.py $(FLOORPLAN_DEF) $(PLACED_DEF)
 
-.PHONY: synth floorplan place eqcheck equiv
+.PHONY: synth floorplan place cts route final eqcheck equiv
 synth: $(SYNTH_NETLIST)
+cts: $(CTS_ODB)
+route: $(ROUTED_ODB)
+final: $(FINAL_GDS)
 floorplan: $(FLOORPLAN_ODB)
 place: $(PLACED_DEF)
 eqcheck: $(EQCHECK_PASS)
