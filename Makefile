@@ -18,6 +18,8 @@ help:
 	@echo "make model-faults     each protocol fix switched off must fail"
 	@echo "make place            synthesis, floorplan and global placement"
 	@echo "make equiv            placed netlist against the RTL"
+	@echo "make cts|route|final  clock trees, routing, and the finished layout with its GDS"
+	@echo "make views            hand-off views of the finished layout (GDS, LEF, Liberty, netlist, SPEF, SDC)"
 	@echo "make early            constraint and tap checks on the placed design"
 	@echo "make check-floorplan  floorplan and scan targets on the placed design"
 	@echo "make picture          layout picture of the placed design for the README"
@@ -27,6 +29,7 @@ help:
 
 # tool recipes and flow stages
 -include tools/flow.mk
+-include tools/views.mk
 -include tools/sim.mk
 -include mk/model.mk
 -include tools/checks.mk
