@@ -22,7 +22,19 @@ module rmc_reset_sync (
     end
   end
 
-  // tester drives the domain reset directly in scan mode
-  assign rst_n = scan_mode ? rst_async_n : stage2;
+  logic scan_mode_n;
+  assign scan_mode_n = ~scan_mode;
+
+  // The tester drives the domain reset directly in scan mode. The select is a
+  // kept kit cell because synthesis would otherwise fold the raw reset into
+  // the synchronized one (the clear makes stage2 low whenever the pin is), and
+  // the raw pin would then reach every register of the domain.
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (stage2),
+    .A2 (scan_mode_n),
+    .B1 (rst_async_n),
+    .B2 (scan_mode),
+    .Y  (rst_n)
+  );
 
 endmodule
