@@ -11,9 +11,13 @@ source /opt/signoff/sdc.tcl
 
 # Functional mode: the root muxes pass clk_core, clk_host and the divided
 # clock, the reset synchronizers drive the domain resets and every scan cell
-# loads its functional input.
-set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
+# loads its functional input. The layout flow reads this file with
+# RMC_TEST_PINS_FREE set and leaves both pins free, so that it repairs the
+# slew of the scan enable tree and the hold of the scan paths too.
+if {![info exists ::env(RMC_TEST_PINS_FREE)]} {
+  set_case_analysis 0 [get_ports scan_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Outside test the tester clock and the scan inputs are held low.
 set_case_analysis 0 [get_ports clk_scan]
@@ -162,3 +166,16 @@ set_false_path -hold -from $reset_pins
 # master's inputs within one clk_cfg period of the pin, the output budget
 # included.
 set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -from [get_ports rst_cfg_n] -to $axi_out
+
+# =============================================================================
+# Test pins in the layout flow
+# =============================================================================
+
+# With the test pins free, their trees are bounded like the scan ports of
+# the shift mode, 40% of the shift period from the pin, without a hold check.
+if {[info exists ::env(RMC_TEST_PINS_FREE)]} {
+  set test_pins [get_ports {scan_en scan_mode}]
+  set_input_delay {*}[at_mean_arrival clk_core] 0.0 $test_pins
+  set_max_delay -ignore_clock_latency 4000.0 -from $test_pins
+  set_false_path -hold -from $test_pins
+}

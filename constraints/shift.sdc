@@ -57,12 +57,18 @@ set_load 5.0 [all_outputs]
 # =============================================================================
 
 # The tester strobes every pin at 40% of the shift period, so the scan ports
-# and the functional ports all take the scan budget. cfg_aclk carries
-# clk_scan in this mode and is strobed like the other outputs.
+# and the functional ports all take the scan budget.
 set outside [at_mean_arrival clk_scan]
 set tester_in  [get_ports -filter "direction == input && name !~ clk_* && name !~ rst_* && name !~ scan_mode && name !~ scan_en" *]
-set tester_out [all_outputs]
+set tester_out [get_ports -filter "direction == output && name != cfg_aclk" *]
 set_input_delay  {*}$outside -max 4000.0 $tester_in
 set_input_delay  {*}$outside -min    0.0 $tester_in
 set_output_delay {*}$outside -max 4000.0 $tester_out
 set_output_delay {*}$outside -min    0.0 $tester_out
+
+# cfg_aclk carries clk_scan itself in this mode, straight from the cfg root
+# mux and about 150 ps ahead of the mean register clock, so it is no data
+# that the tester strobes. It is bounded from the clock pin, like an
+# asynchronous output, and has no hold check.
+set_max_delay -ignore_clock_latency 4000.0 -from [get_ports clk_scan] -to [get_ports cfg_aclk]
+set_false_path -hold -to [get_ports cfg_aclk]
