@@ -12,6 +12,11 @@ read_sdc $::env(RMC_SDC)
 estimate_parasitics -placement
 
 repair_timing_helper
+
+source $::env(RMC_FLOW)/shift_hold.tcl
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
 detailed_placement
 check_placement -verbose
 

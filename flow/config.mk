@@ -14,6 +14,9 @@ export DESIGN_NICKNAME = rmc_slice
 export PLATFORM        = asap7
 export SDC_FILE        = $(RMC_ROOT)/constraints/func.sdc
 
+# The flow leaves scan_en and scan_mode free (see the constraints).
+export RMC_TEST_PINS_FREE = 1
+
 # =============================================================================
 # Libraries and corners
 # =============================================================================

@@ -13,6 +13,7 @@ export HOLD_SLACK_MARGIN      = 10
 # =============================================================================
 
 export RMC_SDC          := $(RMC_ROOT)/constraints/func.sdc
+export RMC_SHIFT_SDC    := $(RMC_ROOT)/constraints/shift.sdc
 export PRE_CTS_TCL       = $(RMC_FLOW)/clock_tree.tcl
 export CTS_ARGS          = -latency_as_skew -max_skew 60 \
                            -root_buf BUFx24_ASAP7_75t_SL \
@@ -28,4 +29,5 @@ export MIN_CLK_ROUTING_LAYER = M6
 # =============================================================================
 
 export PRE_GLOBAL_ROUTE_TCL = $(RMC_FLOW)/reload_sdc.tcl
+export POST_GLOBAL_ROUTE_TCL = $(RMC_FLOW)/route_shift_hold.tcl
 export PRE_FINAL_REPORT_TCL = $(RMC_FLOW)/final_rc.tcl

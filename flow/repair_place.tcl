@@ -32,6 +32,9 @@ foreach bterm [$block getBTerms] {
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer getHeight])}]
   $cell setLocation $x $y
   $cell setPlacementStatus PLACED
+
+  # timing repair would take out a buffer on a constant net
+  set_dont_touch [get_cells [$cell getName]]
 }
 
 # The stock flow repairs timing only after the clock tree. The cycle-1
