@@ -46,8 +46,8 @@ DONT_USE_LAYOUT := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 FLOORPLAN_HOOKS := flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl \
                    flow/taps.tcl flow/pdn.tcl flow/check_grid.tcl
 PLACE_HOOKS     := flow/scan_stitch.tcl flow/pins.tcl flow/repair_place.tcl flow/check_place.tcl
-CTS_HOOKS       := flow/late.mk flow/clock_tree.tcl flow/skew_schedule.tsv flow/clock_tree_repair.tcl flow/macro_clocks.tcl flow/scan_reorder.tcl
-ROUTE_HOOKS     := flow/reload_sdc.tcl
+CTS_HOOKS       := flow/late.mk flow/clock_tree.tcl flow/skew_schedule.tsv flow/clock_tree_repair.tcl flow/macro_clocks.tcl flow/scan_reorder.tcl flow/shift_hold.tcl constraints/shift.sdc
+ROUTE_HOOKS     := flow/reload_sdc.tcl flow/route_shift_hold.tcl
 FINAL_HOOKS     := flow/final_rc.tcl flow/reload_sdc.tcl
 
 # =============================================================================
@@ -70,6 +70,7 @@ ROUTED_ODB    := $(LAYOUT_RESULTS)/5_route.odb
 FINAL_DIR     := $(FLOW_BUILD)/final
 FINAL_DEF     := $(FINAL_DIR)/$(FLOW_TOP).def
 FINAL_GDS     := $(FINAL_DIR)/$(FLOW_TOP).gds
+FINAL_NETLIST := $(FINAL_DIR)/$(FLOW_TOP).v
 EQCHECK_DIR   := $(FLOW_BUILD)/eqcheck
 EQCHECK_PASS  := $(EQCHECK_DIR)/pass
 STAMPS        := $(FLOW_BUILD)/stamps
@@ -180,6 +181,7 @@ $(FINAL_GDS): $(STAMPS)/final.sha
 	@mkdir -p $(FINAL_DIR)
 	cp $(LAYOUT_RESULTS)/6_final.def $(FINAL_DEF)
 	cp $(LAYOUT_RESULTS)/6_final.gds $(FINAL_GDS)
+	cp $(LAYOUT_RESULTS)/6_final.v $(FINAL_NETLIST)
 
 # =============================================================================
 # Equivalence of the placed netlist with the RTL
