@@ -12,7 +12,7 @@ SIGNOFF_JOBS ?= 8
 all: help
 
 help:
-	@echo "make function         testbench, design and mutant checks on the RTL"
+	@echo "make function         testbench, coverage, design and mutant checks on the RTL"
 	@echo "make sim              every bench run in the simulator"
 	@echo "make model            protocol model checks (outside CI)"
 	@echo "make model-faults     each protocol fix switched off must fail"
@@ -33,10 +33,11 @@ help:
 -include tools/sim.mk
 -include mk/model.mk
 -include tools/checks.mk
+-include mk/layout_checks.mk
 
 # functional sign-off checks on the sources
 function:
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 
 # constraints and taps on the placed database
 early: place
@@ -52,3 +53,17 @@ picture: place
 	convert $(BUILD)/picture/placed.png -resize 50% -colors 16 $(PICTURE)
 
 ci: function place equiv early check-floorplan reset-x scan-shift
+
+# Every stage to GDS, the hand-off views, the whole sign-off run and the own
+# checks on the finished layout. Each part runs even when an earlier one
+# failed, and the target fails if any did.
+SIGNOFF_OUT := $(BUILD)/signoff/full
+
+signoff: final views
+	@failed=""; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(abspath $(FINAL_NETLIST)) || failed="$$failed scan-shift"; \
+	$(MAKE) --no-print-directory reset-x || failed="$$failed reset-x"; \
+	$(MAKE) --no-print-directory layout-checks || failed="$$failed layout-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "make signoff: every part passed"
