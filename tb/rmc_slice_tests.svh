@@ -816,12 +816,31 @@
     case_end("victim_waits_for_link");
   endtask
 
+  // both slots serve again: two dirty victims with their write-backs held
+  task automatic both_slots_serve(int unsigned first_set);
+    int unsigned tags[$];
+    for (int k = 0; k < EVICT_SLOTS; k++) begin
+      for (int i = 0; i < WAYS; i++) begin
+        void'(send(OP_PUT, flows[i % 4], line_addr(fresh_line(first_set + k, 1), 0), '1, random_line()));
+      end
+    end
+    wait_quiet();
+    host_wb_mode = READY_NEVER;
+    for (int k = 0; k < EVICT_SLOTS; k++) begin
+      tags.push_back(send(OP_GET, flows[k], line_addr(fresh_line(first_set + k, 1), 0), '0, '0));
+    end
+    foreach (tags[k]) begin
+      wait_done(tags[k], 3000);
+    end
+    host_wb_mode = READY_ALWAYS;
+    wait_quiet();
+  endtask
+
   // a host reset in 0.3 ns steps around a dirty victim's slot reservation
   task automatic case_slot_drop_on_host_reset();
     logic [LINE_ADDR_BITS-1:0] z;
     int unsigned               sets[$];
     int unsigned               banks[$];
-    int unsigned               tags[$];
 
     case_begin();
     for (int set = 9; set < 33; set++) begin
@@ -857,23 +876,52 @@
       host_reset_settle();
     end
 
-    // both slots serve again: two dirty victims with their write-backs held
-    for (int k = 0; k < EVICT_SLOTS; k++) begin
-      for (int i = 0; i < WAYS; i++) begin
-        void'(send(OP_PUT, flows[i % 4], line_addr(fresh_line(34 + k, 1), 0), '1, random_line()));
-      end
-    end
-    wait_quiet();
-    host_wb_mode = READY_NEVER;
-    for (int k = 0; k < EVICT_SLOTS; k++) begin
-      tags.push_back(send(OP_GET, flows[k], line_addr(fresh_line(34 + k, 1), 0), '0, '0));
-    end
-    foreach (tags[k]) begin
-      wait_done(tags[k], 3000);
-    end
-    host_wb_mode = READY_ALWAYS;
-    wait_quiet();
+    both_slots_serve(34);
     case_end("slot_drop_on_host_reset");
+  endtask
+
+  // The same sweep with slot 0 taken by a write-back that the host holds, so
+  // the victim reserves slot 1. The held line is dropped with its slot.
+  task automatic case_second_slot_drop_on_host_reset();
+    logic [LINE_ADDR_BITS-1:0] z;
+    int unsigned               held_set;
+    int unsigned               sweep_set;
+    int unsigned               tag;
+
+    case_begin();
+    for (int offset = 0; offset < 20; offset++) begin
+      held_set  = 2 * offset + 2;
+      sweep_set = 2 * offset + 3;
+      for (int i = 0; i < WAYS; i++) begin
+        void'(send(OP_PUT, flows[i % 4], line_addr(fresh_line(held_set, 0), 0), '1, random_line()));
+        void'(send(OP_PUT, flows[i % 4], line_addr(fresh_line(sweep_set, 0), 0), '1, random_line()));
+      end
+      wait_quiet();
+      host_wb_mode = READY_NEVER;
+      tag = send(OP_GET, flows[offset % 4], line_addr(fresh_line(held_set, 0), 0), '0, '0);
+      wait_done(tag);
+      core_cycles(20);
+      if (host_wb_valid !== 1'b1) begin
+        error("no write-back offered for the victim that should hold slot 0");
+      end
+
+      // the reset falls from 5 ns to 11 ns after the request is offered
+      z = fresh_line(sweep_set, 0);
+      @(negedge clk_core);
+      fork
+        begin
+          #(5.0 + 0.3 * offset);
+          host_reset_pulse(RESET_NS);
+        end
+      join_none
+      core_cycles(8);
+      void'(send(OP_GET, flows[(offset + 1) % 4], line_addr(z, 0), '0, '0));
+      #(RESET_NS + 12.0);
+      host_wb_mode = READY_ALWAYS;
+      host_reset_settle();
+    end
+    both_slots_serve(44);
+    case_end("second_slot_drop_on_host_reset");
   endtask
 
   task automatic test_directed();
@@ -892,6 +940,7 @@
     case_put_joins_owned_entry();
     case_victim_waits_for_link();
     case_slot_drop_on_host_reset();
+    case_second_slot_drop_on_host_reset();
   endtask
 
   // ===========================================================================
