@@ -131,10 +131,41 @@ set_output_delay {*}$outside -min    0.0 $axi_out
 
 # The scan outputs follow the last cell of each chain, which in this mode
 # holds functional data that nothing outside test reads. They keep the port
-# budget, and their paths are false.
+# budget, and their paths are false. No chain changes clock tree, so each
+# output takes the budget against the clock of its chain: clk_host where
+# the last cell is a host register, clk_core otherwise (the cfg chain's
+# clock is derived from clk_core). Before the chains are stitched, every
+# output counts against clk_core.
 set scan_out [get_ports scan_out*]
-set_output_delay {*}[at_mean_arrival clk_core] -max 4000.0 $scan_out
-set_output_delay {*}[at_mean_arrival clk_core] -min    0.0 $scan_out
+set host_registers {}
+foreach cell [all_registers -cells -clock clk_host] {
+  lappend host_registers [get_full_name $cell]
+}
+set scan_out_host {}
+set scan_out_core {}
+foreach port $scan_out {
+  # back from the port, whose net bears its name, through buffers and
+  # inverters to the cell that drives it
+  set net [get_nets -quiet [get_full_name $port]]
+  set last ""
+  for {set step 0} {$step < 8 && [llength $net] == 1} {incr step} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} break
+    set last [get_cells -of_objects $driver]
+    if {![string match {[BI][UN][FV]*} [get_property $last ref_name]]} break
+    set net [get_nets -quiet -of_objects [get_pins -of_objects $last -filter "direction == input"]]
+  }
+  if {$last ne "" && [get_full_name $last] in $host_registers} {
+    lappend scan_out_host $port
+  } else {
+    lappend scan_out_core $port
+  }
+}
+foreach {clock ports} [list clk_core $scan_out_core clk_host $scan_out_host] {
+  if {[llength $ports] == 0} continue
+  set_output_delay {*}[at_mean_arrival $clock] -max 4000.0 $ports
+  set_output_delay {*}[at_mean_arrival $clock] -min    0.0 $ports
+}
 set_false_path -to $scan_out
 
 # =============================================================================
@@ -162,10 +193,10 @@ set_max_delay -ignore_clock_latency $host_period -from $reset_pins
 set_false_path -hold -from $reset_pins
 
 # The cfg reset forces the AXI4-Lite outputs low through the clear of its
-# synchronizer. That path is bounded so that the outputs are low at the
-# master's inputs within one clk_cfg period of the pin, the output budget
-# included.
-set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -from [get_ports rst_cfg_n] -to $axi_out
+# synchronizer, and in this mode only there, since the scan bypass of the
+# synchronizer is held off. The timers do not follow a path through a clear
+# pin to the register output, so that asynchronous path has no bound here
+# (RMC Slice Integration Notes, section 4).
 
 # =============================================================================
 # Test pins in the layout flow
