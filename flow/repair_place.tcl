@@ -37,6 +37,8 @@ foreach bterm [$block getBTerms] {
   set_dont_touch [get_cells [$cell getName]]
 }
 
+source $::env(RMC_FLOW)/keep_port_buffers.tcl
+
 # The stock flow repairs timing only after the clock tree. The cycle-1
 # arbitration and cycle-2 lookup paths miss at placement, so setup is
 # repaired here, before detailed placement, with ideal clocks.

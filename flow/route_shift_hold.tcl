@@ -3,9 +3,16 @@
 # -----------------------------------------------------------------------------
 
 source $::env(RMC_FLOW)/shift_hold.tcl
+source $::env(RMC_FLOW)/keep_port_buffers.tcl
+
+# In the first whole sign-off run two shift-mode endpoints from req_data
+# missed hold at FF by 1.2 ps after this repair with a 10 ps margin, so the
+# estimate on the global routes was at least 11.2 ps more hopeful than the
+# extracted routes there. This last repair takes 10 ps more.
+set route_hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 10}]
 
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental
