@@ -7,7 +7,7 @@ CONFIG       := signoff/$(DESIGN).toml
 BUILD        := build
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all help function early picture ci signoff
+.PHONY: all help function early picture picture-routed ci signoff
 
 all: help
 
@@ -23,6 +23,7 @@ help:
 	@echo "make early            constraint and tap checks on the placed design"
 	@echo "make check-floorplan  floorplan and scan targets on the placed design"
 	@echo "make picture          layout picture of the placed design for the README"
+	@echo "make picture-routed   layout picture of the finished design, routes shown"
 	@echo "make reset-x          four-state reset simulation of the RTL"
 	@echo "make scan-shift       shift through every scan chain of the placed netlist"
 	@echo "make signoff          every level to GDS and the whole sign-off run"
@@ -52,16 +53,27 @@ picture: place
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(BUILD)/picture/image.log 2>&1
 	convert $(BUILD)/picture/placed.png -resize 50% -colors 16 $(PICTURE)
 
+# layout picture of the finished design, routes shown
+PICTURE_ROUTED := doc/images/rmc_slice_routed.png
+
+picture-routed: final
+	mkdir -p $(BUILD)/picture
+	IMAGE_ROUTES=1 IMAGE_NO_MESH=1 IMAGE_RESOLUTION=0.25 IMAGE_DEF=$(abspath $(FINAL_DEF)) \
+	  IMAGE_PNG=$(BUILD)/picture/routed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(BUILD)/picture/routed.log 2>&1
+	convert $(BUILD)/picture/routed.png -resize 50% -colors 32 $(PICTURE_ROUTED)
+
 ci: function place equiv early check-floorplan reset-x scan-shift
 
 # Every stage to GDS, the hand-off views, the whole sign-off run and the own
 # checks on the finished layout. Each part runs even when an earlier one
 # failed, and the target fails if any did.
-SIGNOFF_OUT := $(BUILD)/signoff/full
+SIGNOFF_OUT   := $(BUILD)/signoff/full
+SIGNOFF_FLAGS ?=
 
 signoff: final views
 	@failed=""; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(abspath $(FINAL_NETLIST)) || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory reset-x || failed="$$failed reset-x"; \
 	$(MAKE) --no-print-directory layout-checks || failed="$$failed layout-checks"; \
