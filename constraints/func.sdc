@@ -209,4 +209,11 @@ if {[info exists ::env(RMC_TEST_PINS_FREE)]} {
   set_input_delay {*}[at_mean_arrival clk_core] 0.0 $test_pins
   set_max_delay -ignore_clock_latency 4000.0 -from $test_pins
   set_false_path -hold -from $test_pins
+
+  # With scan_mode free, the scan bypass of the cfg reset synchronizer is
+  # live too, and rst_cfg_n reaches the AXI4-Lite outputs through it. That
+  # path serves only the tester, which holds the reset while it shifts; it
+  # is bounded so that the outputs follow the pin within one clk_cfg period,
+  # the output budget included.
+  set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -from [get_ports rst_cfg_n] -to $axi_out
 }
