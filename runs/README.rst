@@ -8,11 +8,10 @@ Run table
 ===========
 
 Each run of the flow that decided something is listed below, newest last.
-Setup figures are at SS (0.63 V, 100 C) with 5% OCV, 3% setup uncertainty,
-scan cells and clock gates in, and ideal clocks, because no run has reached
-the clock tree yet. Hold is given at SS and FF. Overflow is the placer's
-density overflow, since no run has reached global routing. No run has reached
-detailed routing, so there is no DRC count. Area is the placed design area,
+In the placement runs T1 to T4, setup figures are at SS (0.63 V, 100 C)
+with 5% OCV, 3% setup uncertainty, scan cells and clock gates in, and ideal
+clocks. Hold is given at SS and FF. Overflow is the placer's
+density overflow. Area is the placed design area,
 standard cells, taps and the ten macros (14,348 um2) together.
 
 ==== ================================== ========= ========= ======== ============ ========= ===== ========= ========
@@ -23,6 +22,23 @@ T2   16 entries, setup repair added     placement +69.0     0        +23.5 / +7.
 T3   16 entries, scan port buffers      placement +64.3     0        +23.7 / +7.7 0.099     n/a   28,133    68,728
 T4   8 entries (commit ef8510d)         placement +52.2     0        +21.8 / n/a  0.0996    n/a   24,971    53,806
 ==== ================================== ========= ========= ======== ============ ========= ===== ========= ========
+
+The routed runs below are judged by the whole sign-off run or part of it,
+with extracted parasitics, 5% OCV and propagated clocks. WNS and hold are the
+worst of the functional and shift modes at SS, and at FF for hold. Cells are
+the placed cells of the finished layout.
+
+==== ===================================== ======== =========== ============ ===== ========= ======== ====================
+Run  Layout                                Stage    WNS SS (ps) Hold SS/FF   DRC   Die um2   Cells    Sign-off
+==== ===================================== ======== =========== ============ ===== ========= ======== ====================
+F1   commit 17e3112                        routed   +54.3       +11.8 / -1.2 0     47,477    59,903   FAIL: structure,
+                                                                                                      crossings, slack,
+                                                                                                      electrical,
+                                                                                                      exceptions, record
+F2   f39324d, 20 ps last hold margin       routed   pass        pass         0     n/a       n/a      4 checks, electrical
+                                                                                                      failed
+F3   commit 0f52518, empty build folder    routed   +50.3       +23.6 / +3.8 0     47,496    61,218   PASS
+==== ===================================== ======== =========== ============ ===== ========= ======== ====================
 
 Runs T1 to T3 were made on the RTL as it stood just before its first commit
 (the lookup, miss-file and top-level files of commit 41cd874 differ from it
@@ -35,3 +51,7 @@ ef8510d from an empty build folder. The records of the runs are:
   closed it.
 - ``003_mutants.rst``: the surviving mutants and the bench cases that
   answer them.
+- ``004_first_full_pass.rst``: clock trees, routing, GDS and the whole
+  sign-off in both modes (runs F1 to F3), the changes that closed it, and
+  the RTL freeze with the outline. ``004_signoff_F3.txt`` holds the check
+  lines of F3.
