@@ -10,10 +10,11 @@ RMC Slice Integration Notes
 1. The Block
 ============
 
-rmc_slice is a flat hard block in ASAP7 of ten SRAM macros and about 45,550
-standard cells at synthesis with 8 miss-file entries, before scan insertion
-and layout repair. Its core is 270.32 by 168.43 um in the trial layout, long
-side east-west, and the outline is fixed at RTL freeze. The NIC top places four slices, which it interleaves on address
+rmc_slice is a flat hard block in ASAP7 of ten SRAM macros and 45,932
+standard cells at synthesis with 8 miss-file entries (buffers and ties
+aside), 61,218 in the finished layout. The outline is fixed at RTL freeze:
+the die is 274.86 um wide (east-west) and 172.80 um high, 47,495.8 um2,
+around a core of 270.54 by 168.48 um. The NIC top places four slices, which it interleaves on address
 bits 7:6. The request port faces the NIC's receive pipeline on the west edge,
 the response port its transmit pipeline on the east edge, the host link the
 host-link controller on the south edge, and the control and test ports the
@@ -121,6 +122,14 @@ the host reset. The host-link controller must then treat the link as idle.
 In scan mode each synchronized reset follows its pin, so the tester controls
 the resets directly.
 
+While rst_cfg_n is asserted the AXI4-Lite outputs are low. The pin reaches
+them asynchronously, through the clear of the cfg reset synchronizer, the
+scan-bypass cell and the gates at each output. The timers used here do not
+follow a path through a clear pin to the register output, so the constraints
+put no bound on this path and no sign-off figure gives its delay. The
+AXI4-Lite master must not sample the outputs in the clk_cfg cycle in which
+the pin falls.
+
 5. Port Budgets
 ===============
 
@@ -171,14 +180,27 @@ Total                  10                46 mW
 The standard-cell power is taken from the activity of the workload run, with
 get hits every cycle, and is reported with the sign-off run.
 
+The analysis feeds each rail where the NIC top's bumps land on the block's
+M9 stripes: one bump on every second M9 stripe of the rail, every 43.2 um
+along it, with the two rails staggered by half that pitch, and each 16 um
+pad feeding its stripe at three points. That gives 84 points on 7 VDD
+stripes and 54 points on 6 VSS stripes. The points are generated from the
+final DEF by ``scripts/power_sources`` into ``signoff/power_sources.toml``.
+The top must feed the block's mesh at least this densely. With these feeds
+the static drop of the first signed-off layout is 1.08% on VDD and 1.52% on
+VSS, the worst VDD drop at the clk_core root buffer on the south edge and
+the worst VSS drop at data macro 3 of bank 1 (run F3 of run record 004).
+
 7. Scan
 =======
 
-The block is fully scanned, except its three reset synchronizers. Its
-flip-flops are stitched by location into 16 chains, from scan_in[i] to
-scan_out[i] on the north edge, with lockup latches where a chain changes clock
-tree. The 25,279 scanned flip-flops of the synthesized netlist give about 1,580
-a chain, so one load takes about 16 us at 100 MHz. The NIC's test controller
+The block is fully scanned, except its reset synchronizers and the
+divider-hold synchronizer. Its 19,625 scan cells are stitched by location
+into 16 chains, from scan_in[i] to scan_out[i] on the north edge. Each chain
+stays within one clock tree, so no chain needs a lockup latch: chains 0 to
+12 are on clk_core (1,353 cells each, chain 12 1,352), chains 13 and 14 on
+clk_host (965 and 964), and chain 15 on clk_cfg (108). The longest chain
+takes 1,353 shifts, about 13.5 us at 100 MHz. The NIC's test controller
 connects the 16 chains, drives scan_mode and scan_en from the tester, and
 supplies clk_scan on the north edge.
 

@@ -296,7 +296,7 @@ COUNT_CLEAR returns zero.
 Offset Name              Access Reset      Fields
 ====== ================= ====== ========== ====================================
 0x000  ID                RO     0x524D4301 constant
-0x004  CONFIG            RO     0x00020810 [4:0] miss-file entries, [11:8]
+0x004  CONFIG            RO     0x00020808 [4:0] miss-file entries, [11:8]
                                            response-buffer entries, [17:16]
                                            eviction slots
 0x008  IRQ_STATUS        RW1C   0x0        [0] uncorrectable tag error seen,
@@ -312,8 +312,8 @@ Offset Name              Access Reset      Fields
                                            in reset
 ====== ================= ====== ========== ====================================
 
-The reset value of CONFIG is given for 16 miss-file entries. Bits not listed
-read zero and ignore writes.
+The reset value of CONFIG is given for the 8 miss-file entries of the frozen
+RTL. Bits not listed read zero and ignore writes.
 
 cfg_irq is high while any bit of IRQ_STATUS and IRQ_ENABLE is set in both. A
 tag error event adds one to its counter, and the counters saturate at 0xFFFF.

@@ -567,8 +567,9 @@ shift  1         1       clk_scan at all three domain roots and on cfg_aclk
 
 Scan is full, except the reset synchronizers. Flip-flops are swapped to scan
 cells after the floorplan and stitched by location into 16 chains
-(scan_in[15:0] to scan_out[15:0]), with lockup latches where a chain changes
-clock tree. In the RTL scan_out is driven 0. Wide registers are clock gated by
+(scan_in[15:0] to scan_out[15:0]). Each chain stays within one clock tree,
+so no lockup latch is needed; a chain that changed trees would need one. In
+the RTL scan_out is driven 0. Wide registers are clock gated by
 their load enables through rmc_icg, whose test enable is scan_en, and gated
 registers shift with the others. Shift leaves the contents of the macros
 undefined, and a core reset with its tag walk must follow before functional
@@ -668,8 +669,8 @@ below.
 
 The outline is a rectangle of 1.6 to 1 with the long side east-west, sized for
 53% utilization at the floorplan, with macros counted. At 8 miss-file entries
-the core is 270.32 by 168.43 um. The derivation is given in section 11.2. The outline is fixed at RTL freeze from the area of
-the first full synthesis.
+the frozen outline is a die of 274.86 by 172.80 um (47,495.8 um2) around a
+core of 270.54 by 168.48 um. The derivation is given in section 11.2.
 
 10.2 Macro row
 --------------
@@ -836,8 +837,12 @@ with every flip-flop counted as its scan cell. At 53% utilization the core
 needs (9,855 + 14,348) / 0.53 = 45,666 um2, which at 1.6 to 1 gives a width of
 (45,666 x 1.6) ^ 0.5 = 270.3 um. The floorplan rounds this to 270.32 by 168.43
 um on the site and row grid (1.605 to 1), at 53.4% utilization. A 20% allowance
-for repair and the clock tree (estimate) would fill it to about 57.5%. The
-outline is fixed at RTL freeze.
+for repair and the clock tree (estimate) would fill it to about 57.5%.
+
+At RTL freeze the synthesis of the frozen RTL gives 9,900 um2 with every
+flip-flop counted as its scan cell, and the same rule gives a core of 270.54
+by 168.48 um (1.61 to 1) at 53.2%, with a margin of 2.16 um on each side: a
+die of 274.86 by 172.80 um, 47,495.8 um2. This is the frozen outline.
 The hold-buffer limit of 8% of standard-cell area is about 950 um2, and the
 SLVT limit of 25% of cells is about 13,450 cells at the placed count.
 
