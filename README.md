@@ -12,71 +12,94 @@ is answered in 7 core cycles, at one a cycle. A miss file of 8 entries merges
 gets, puts and atomics to pending lines and keeps responses in order within
 each flow.
 
-![Placed rmc_slice: macro row on the north edge, tag macros at the west end, facing data-macro pairs, logic below](doc/images/rmc_slice_placed.png)
+![Routed rmc_slice: macro row on the north edge, tag macros at the west end, facing data-macro pairs, logic below](doc/images/rmc_slice_routed.png)
 
-The picture is the placed design of run T4 (commit ef8510d), drawn by
-`make picture` from the placed DEF.
+The picture is the finished layout of run F3 (commit 0f52518), drawn by
+`make picture-routed` from its final DEF, with the signal routes on M2 to
+M7. `make picture` draws the placed design (doc/images/rmc_slice_placed.png).
 
 ## Targets and measured results
 
 The table gives each target of the requirements against the latest measured
-figure, with the run it comes from. Runs are listed in runs/README.rst.
+figure, with the run it comes from. Runs are listed in runs/README.rst; run
+F3 is the layout of commit 0f52518 from an empty build folder, judged by the
+whole `signoff run` with `--record` and by the own checks.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Get hits per core cycle (sustained) | at least 1.0 | 1.0 | bench workload, commit aa7cca3 |
-| Get-hit latency, west to east pins | at most 7 cycles | 7 | bench workload, commit aa7cca3 |
-| Placed setup slack at SS, trial netlist | no worse than about -53 ps | +52.2 ps (ideal clocks) | T4, commit ef8510d |
-| Planned size | about 50,000 placed cells | 53,806 placed standard cells | T4 |
-| Utilization at the floorplan, aspect | 53%, 1.6:1 | 53.4%, 270.32 x 168.43 um (1.605:1) | T4 |
+| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | F3 |
+| Get hits per core cycle (sustained) | at least 1.0 | 1.0 | F3 (bench) |
+| Get-hit latency, west to east pins | at most 7 cycles | 7 | F3 (bench) |
+| Setup, routed, func / shift, worst corner | no violation | +50.3 / +3,722 ps (SS) | F3 |
+| Hold, routed, func / shift, worst corner | no violation | +9.6 / +3.8 ps (FF) | F3 |
+| Planned size | about 50,000 placed cells | 45,932 logic cells, 61,218 placed | F3 |
+| Utilization at the floorplan, aspect | 53%, 1.6:1 | 53.2%, core 270.54 x 168.48 um (1.61:1) | F3 |
 | Miss-file depth | 8 to 24, nearest 50,000 cells | 8 | runs/001_miss_file_depth.rst |
-| Scan | full scan, 16 chains | 19,625 scan cells in 16 chains | T4 |
-| Equivalence, placed netlist to RTL | proved | proved (scan_en held at 0) | T4 |
-| Setup and hold at SS and FF, routed, both modes | no violation | not run | |
-| clk_core insertion delay | at most 350 ps | not run (no clock tree) | |
-| clk_core skew outside scheduled groups; offsets | 80 ps; within 15 ps of plan | not run | |
-| Hold buffers | under 8% of cell area | not run | |
-| SLVT share | at most 25% of cells | 6.8% at placement, 16 entries (T3) | T3 |
-| Static IR drop per rail | at most 3% | not run | |
+| Scan | full scan, 16 chains | 19,625 scan cells in 16 chains, no lockup latch needed | F3 |
+| clk_core insertion delay, SS / FF | at most 350 ps | 306.1 / 208.7 ps | F3 (`make clock-insertion`) |
+| clk_core skew outside scheduled groups, SS / FF | at most 80 ps | 21.9 / 17.8 ps | F3 (`make clock-skew`) |
+| Scheduled offsets against plan at SS | within 15 ps | tag macros -0.8 ps, miss-file entries +7.1 ps | F3 (`make skew-offsets`) |
+| Hold buffers | under 8% of cell area | 5.16% (7,081 buffers) | F3 (`make hold-buffer-area`) |
+| SLVT share | at most 25% of cells | 3.29% | F3 (`make slvt-share`) |
+| Miss-file decision in one cycle | no exception, met | +51.2 ps at SS | F3 (`make miss-file-cycle`) |
+| Static IR drop, VDD / VSS | at most 3% | 1.08% / 1.52% | F3 |
+| Line and branch coverage | at least 90% | 100% / 100% (3 points excluded with reasons) | F3 |
+| Mutants caught, all / control | bars 85% / 70% | 28 of 30 / 16 of 20 | F3 |
+| DRC, LVS | clean | 0 violations; LVS passes (no device extraction for ASAP7) | F3 |
+
+## RTL freeze
+
+The RTL is frozen as it stands in commit 00342ac, the last change to
+`rtl/`, from which run F3 was built. The final miss-file depth is 8
+entries. The block has 45,932 logic cells (buffers and ties aside), 46,050
+synthesized and 61,218 placed in the finished layout. The die outline is
+274.86 um wide and 172.80 um high, 47,495.8 um2, around a core of 270.54 by
+168.48 um at 53.2% utilization and 1.61:1. Later RTL changes need a reason
+from a report, a review or a failing test. The record is
+runs/004_first_full_pass.rst.
 
 ## What is closed and what is open
 
-Closed (layout figures from commit ef8510d, whose RTL is unchanged since):
+Closed (figures from run F3, commit 0f52518):
 
 - The RTL of every unit of the plan at full size, with all ten macros, and
-  the self-checking testbench against the reference model:
-  `signoff run signoff/rmc_slice.toml --only lock,design,bench,mutants`
-  passes on commit aa7cca3, with 15 of 20 control mutants and 28 of 30
-  overall caught (bars 14 and 26). Of the surviving mutants, six change
-  nothing at the ports by the arguments in runs/003_mutants.rst, and one (a
-  host reset in the single cycle between an eviction slot's reservation and
-  its data) has no case that reaches it yet.
-- The flow through global placement at the real clock, with scan cells,
-  clock gates, 5% OCV and 3% uncertainty, meets setup at SS with ideal clocks.
-- The placed netlist is proved equal to the RTL, and the floorplan and scan
-  check passes.
+  the self-checking testbench against the reference model, with coverage
+  at 100% of lines and branches and the mutant bars met.
+- The layout to GDS: scan swap and stitching into 16 chains, clock trees for
+  all four clocks with the skew schedule, repair with the slow and fast
+  corners loaded in both modes, routing on M1 to M7 with the supply mesh on
+  M8 and M9, fill and GDS merge, with a database after each stage.
+- The whole sign-off run in both modes at SS, TT and FF ends in SIGNOFF PASS
+  on the routed design, and its main figures are recorded in
+  runs/signoff.csv. Excerpts of its reports are in runs/004_signoff_F3.txt.
+- The own checks pass on the routed design, and each fails on its bad
+  input: scan shift through every chain of the final netlist, the
+  four-state reset simulation, the floorplan and scan check, clock
+  insertion, skew and offsets (with doc/skew_schedule.rst written from the
+  routed design), hold-buffer area, SLVT share and the one-cycle miss-file
+  decision.
+- Static IR drop with the NIC top's feed points (RMC Slice Integration
+  Notes, section 6) and the locked macro powers.
 - The Murphi models of the host link and the lookup pipeline pass
   (`make model`, outside CI), and each second-review fix switched off is
   caught (`make model-faults`).
+- Flat timing across levels does not apply: the block has one level.
 
 Open:
 
-- The design is not signed off. No run has built a clock tree, routed, or
-  written a GDS, so slack after extraction, hold, clocks, electrical rules,
-  routing, DRC, LVS, power and IR drop are not measured.
-- The clock-tree stage must source the constraints again after the tree;
-  the flow does not do this yet.
-- The own scripts for insertion delay, skew and offsets, hold-buffer area,
-  SLVT share and the one-cycle miss-file decision are not written yet. The
-  scan shift through every chain and the four-state reset simulation exist
-  and pass (`make scan-shift` on the placed netlist, `make reset-x`); the
-  shift is checked without delays and before the clock tree.
-- The second-review case on the miss-file clock gates (R5 in the review
-  table) is built into the RTL, with payload gates on enables that ignore
-  the tag hit, but the timing check that shows it needs the clock tree with
-  the late offset on the entry flip-flops, which no run has built.
-- Coverage is not in CI yet.
-- Flat timing across levels does not apply: the block has one level.
+- The SRAM macros have typical timing views only, so every path through
+  them is an estimate with a 10% derate.
+- The path from rst_cfg_n through its synchronizer's clear to the AXI4-Lite
+  outputs has no timing bound in the sign-off modes, since the timers do
+  not follow clear arcs (RMC Slice Integration Notes, section 4).
+- The RTL equivalence check compares 1,408 of 61,464 points (tag macro
+  write data) by 20,000 random cycles rather than by proof.
+- Six mutants survive; run record 003 argues that each changes nothing at
+  the ports, and no test was written for them.
+- The hold margin is thin in places: +3.8 ps in shift mode and +9.6 ps in
+  functional mode at FF, both on request data inputs.
+- The ECO stage for last violations is not written yet; no violation was
+  left for it in run F3.
 
 The known limitations of the design are listed in the specification,
 section 9.4.
@@ -86,7 +109,8 @@ section 9.4.
 The test command is `make ci`, which `.ci/run` calls after checking that the
 tools are installed. It runs, in order:
 
-1. `make function`: `signoff run --only lock,design,bench,mutants` on the RTL.
+1. `make function`: `signoff run --only lock,design,bench,mutants,coverage`
+   on the RTL.
 2. `make place`: synthesis, floorplan, scan swap, power grid, scan stitching
    and global placement. Each stage fails on a constraint that matches
    nothing, an unconstrained endpoint, an illegal macro or an unconnected
@@ -101,13 +125,20 @@ tools are installed. It runs, in order:
 7. `make scan-shift`: a marked pattern shifted through each of the 16 scan
    chains of the placed netlist.
 
-From an empty build folder on 15 cores the whole of `make ci` took 23
-minutes for commit aa7cca3, of which the mutants check took 13 and the bench
-build 8.
+From an empty build folder on 15 cores the whole of `make ci` took 14
+minutes for commit 0f52518 in a clean checkout with an empty HOME, of which
+the function checks (bench, coverage and mutants) took 10.
 
 Other targets: `make sim` runs every bench run in the simulator,
 `make model` and `make model-faults` run the protocol models, and
-`make picture` redraws the layout picture. Build results go to `build/`.
+`make picture` and `make picture-routed` redraw the layout pictures.
+`make cts`, `make route` and `make final` take the layout to the clock
+trees, the routes and the finished GDS, and `make views` writes the
+hand-off views. `make signoff` builds every stage and the views, then runs
+the whole `signoff run`, the scan shift on the final netlist, the reset
+simulation and `make layout-checks`, and fails if any of them fails (about
+35 minutes for the sign-off run on 8 jobs and a few for the layout checks). Build
+results go to `build/`.
 
 ## Tools
 
@@ -131,7 +162,8 @@ The project needs these installed tools:
 | constraints/ | SDC for the func and shift modes |
 | flow/ | flow configuration and layout hooks |
 | tools/ | tool recipes, synthesis script, tool versions |
-| scripts/, tests/ | floorplan and scan check, and its bad-input test |
+| scripts/, tests/ | own checks (floorplan and scan, clock tree, cells, miss-file cycle), feed-point generator, and the bad inputs of each check |
+| mk/ | make include of the protocol models and the layout checks |
 | signoff/ | sign-off configuration and locked limits |
 | doc/ | specification, interface, integration notes, review table |
-| runs/ | run table and run records |
+| runs/ | run table, run records and the recorded sign-off figures |
