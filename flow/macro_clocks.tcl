@@ -1,10 +1,10 @@
 # -----------------------------------------------------------------------------
 # macro_clocks.tcl : macro clock drivers at the pin channels
 # -----------------------------------------------------------------------------
-# The macro clock pins sit at the north end of the pin channels, which have
-# no rows, about 85 um from the logic region. Each pin keeps a driver of its
-# own, placed at the foot of its channel under the pin, and the wire up the
-# channel gets three times the width to keep the edge at the pin sharp.
+# The macros are flipped so that their clock pins sit at the south end of
+# the pin channels, which have no rows, next to the logic region. Each pin
+# keeps a driver of its own, placed in the row just under the pin, and the
+# wire to the pin gets three times the width to keep the edge sharp.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

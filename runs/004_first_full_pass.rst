@@ -147,6 +147,10 @@ Four-state reset                        pass
 4. Figures of F3
 ================
 
+The misses of F1 were answered before F3 rather than carried as rows of
+``signoff/pending``. After F3 nothing fails, so the pending list is empty
+and the file does not exist.
+
 F3 is the first layout whose whole sign-off run ends in SIGNOFF PASS
 (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not
 applicable; the record check wrote its 15 figures to ``runs/signoff.csv``).
