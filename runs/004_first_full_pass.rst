@@ -194,6 +194,11 @@ Scan shift, 16 chains                   pass
 Four-state reset                        pass
 ======================================= =============================
 
+The layout rebuilds exactly: ``make final`` from commit 1414787 (whose
+flow differs from 0f52518 only in a comment) in another empty build folder,
+on the same 8 threads, gave a final DEF and netlist byte for byte equal to
+those of F3.
+
 The chains of F3, by clock tree: chains 0 to 11 of 1,353 cells and chain 12
 of 1,352 on clk_core, chains 13 and 14 of 965 and 964 cells on clk_host, and
 chain 15 of 108 cells on clk_cfg, 19,625 scan cells in all.
