@@ -103,3 +103,9 @@ min = 1.0
 [[goal]]
 figure = "bench_max_get_hit_latency_cycles"
 max = 7
+
+# outline fixed at RTL freeze: 274.86 x 172.80 um, 53% utilization, 1.6:1
+
+[[goal]]
+figure = "die_area_um2"
+max = 47496
