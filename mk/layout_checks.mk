@@ -26,7 +26,7 @@ LAYOUT_CHECKS_KIT      := $(FLOW_HOME)/platforms/asap7
 LAYOUT_CHECKS_SDC      := $(LAYOUT_CHECKS_ROOT)/constraints/func.sdc
 LAYOUT_CHECKS_SCHEDULE := $(LAYOUT_CHECKS_ROOT)/flow/skew_schedule.tsv
 LAYOUT_CHECKS_SCRIPTS  := $(LAYOUT_CHECKS_ROOT)/scripts
-LAYOUT_CHECKS_TESTS    := $(LAYOUT_CHECKS_ROOT)/tests
+LAYOUT_CHECKS_TESTS    := $(LAYOUT_CHECKS_ROOT)/tests/cases
 LAYOUT_CHECKS_LEFS     := $(addprefix $(LAYOUT_CHECKS_KIT)/lef/,asap7_tech_1x_201209.lef \
                             asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
                             asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeram_256x128.lef)

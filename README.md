@@ -157,12 +157,13 @@ The project needs these installed tools:
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file |
 | sim/ | simulation models of the two SRAM macros |
-| tb/, model/ | testbench and reference model |
+| tb/, model/ | testbench, reference model, and the benches of the scan-shift and four-state reset runs |
 | models/ | Murphi models of the host link and the lookup pipeline |
 | constraints/ | SDC for the func and shift modes |
 | flow/ | flow configuration and layout hooks |
 | tools/ | tool recipes, synthesis script, tool versions |
-| scripts/, tests/ | own checks (floorplan and scan, clock tree, cells, miss-file cycle), feed-point generator, and the bad inputs of each check |
+| scripts/ | own checks (floorplan and scan, clock tree, cells, miss-file cycle), scan-chain search, feed-point generator |
+| tests/cases/ | the bad inputs of each own check, written here (tests/fixtures/ would hold inputs taken from elsewhere; there are none) |
 | mk/ | make include of the protocol models and the layout checks |
 | signoff/ | sign-off configuration and locked limits |
 | doc/ | specification, interface, integration notes, review table |
