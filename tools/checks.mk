@@ -53,7 +53,7 @@ reset-x:
 	mkdir -p $(RESET_X_DIR)
 	rm -f $(RESET_X_DIR)/reset_x.log
 	printf '%s\n' --timescale 1ns/1ps $(addprefix $(RESET_X_ROOT)/,$(CHECKS_RTL) $(CHECKS_MACROS)) \
-	  $(CHECKS_MODELS) $(CHECKS_ROOT)/tests/reset_x/rmc_reset_x_tb.sv > $(RESET_X_DIR)/files.f
+	  $(CHECKS_MODELS) $(CHECKS_ROOT)/tb/rmc_reset_x_tb.sv > $(RESET_X_DIR)/files.f
 	timeout $(CHECKS_TIMEOUT) $(POPPY) sim -f $(RESET_X_DIR)/files.f --top rmc_reset_x_tb \
 	  --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) --cache $(RESET_X_DIR)/cache --seed 1 \
 	  > $(RESET_X_DIR)/reset_x.log 2>&1; status=$$?; \
@@ -75,13 +75,13 @@ scan-shift:
 	mkdir -p $(SCAN_DIR)
 	rm -f $(SCAN_DIR)/chains.txt $(SCAN_DIR)/scan_chains.svh $(SCAN_DIR)/scan_shift.log
 
-	python3 $(CHECKS_ROOT)/tests/scan_shift/scan_chains.py $(SCAN_NETLIST) \
+	python3 $(CHECKS_ROOT)/scripts/scan_chains.py $(SCAN_NETLIST) \
 	  $(SCAN_DIR)/chains.txt $(SCAN_DIR)/scan_chains.svh || { echo "$@: FAIL, chain trace"; exit 1; }
 
 	sed -E 's/(_ASAP7_75t_)(SL|L)\b/\1R/g' $(SCAN_NETLIST) > $(SCAN_DIR)/netlist_rvt.v
 	@! grep -q -E '_ASAP7_75t_(SL|L)\b' $(SCAN_DIR)/netlist_rvt.v || { echo "$@: FAIL, threshold rename"; exit 1; }
 	printf '%s\n' --timescale 1ns/1ps -nospecify +incdir+$(SCAN_DIR) $(addprefix $(CHECKS_ROOT)/,$(CHECKS_MACROS)) \
-	  $(CHECKS_MODELS) $(SCAN_DIR)/netlist_rvt.v $(CHECKS_ROOT)/tests/scan_shift/rmc_scan_shift_tb.sv \
+	  $(CHECKS_MODELS) $(SCAN_DIR)/netlist_rvt.v $(CHECKS_ROOT)/tb/rmc_scan_shift_tb.sv \
 	  > $(SCAN_DIR)/files.f
 	timeout $(CHECKS_TIMEOUT) $(POPPY) sim -f $(SCAN_DIR)/files.f --top rmc_scan_shift_tb \
 	  --threads $(CHECKS_THREADS) --build-threads $(CHECKS_THREADS) --cache $(SCAN_DIR)/cache --seed 1 \

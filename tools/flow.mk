@@ -249,7 +249,7 @@ report-paths: $(PLACED_DEF)
 .PHONY: check-floorplan
 check-floorplan: $(PLACED_DEF)
 	python3 $(FLOW_ROOT)/scripts/check_floorplan $(FLOORPLAN_DEF) $(PLACED_DEF) $(FLOW_ROOT)/flow/config.mk
-	python3 $(FLOW_ROOT)/tests/floorplan/pin_on_wrong_edge.py $(FLOORPLAN_DEF) $(PLACED_DEF)
+	python3 $(FLOW_ROOT)/tests/cases/floorplan/pin_on_wrong_edge.py $(FLOORPLAN_DEF) $(PLACED_DEF)
 
 .PHONY: synth floorplan place cts route final eqcheck equiv
 synth: $(SYNTH_NETLIST)
