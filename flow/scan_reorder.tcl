@@ -23,6 +23,11 @@ proc scan_loads {net} {
   return $cells
 }
 
+# first stage of a two-flop synchronizer, by register name
+proc first_stage {inst} {
+  regexp {\.stage1(\\?\[[0-9]+\\?\])?(\$|$)} [$inst getName]
+}
+
 # A scan net that lost its last load loses the buffers and inverters that
 # drove it.
 proc remove_unloaded {net} {
@@ -77,10 +82,15 @@ for {set chain 0} {$chain < 16} {incr chain} {
 # Leaf groups follow each other in the order in which the stitched chain
 # first reaches them, and keep the stitched order inside, so the chain still
 # runs through the core in bands. The last cell stays last, since it drives
-# scan_out and is never the first stage of a synchronizer.
+# scan_out. No later stage rewires the chains, so a synchronizer's first
+# stage found at the end here stops the flow rather than reach scan_out.
 set moved 0
 set chain 0
 foreach order $chains {
+  set end [lindex $order end]
+  if {[first_stage $end]} {
+    utl::error FLW 72 "scan reorder: chain $chain ends on [$end getName], the first stage of a synchronizer"
+  }
   set groups [dict create]
   foreach cell [lrange $order 0 end-1] {
     set leaf [[[$cell findITerm CLK] getNet] getName]
@@ -90,7 +100,7 @@ foreach order $chains {
   dict for {leaf cells} $groups {
     lappend reordered {*}$cells
   }
-  lappend reordered [lindex $order end]
+  lappend reordered $end
 
   set net [[[lindex $reordered 0] findITerm QN] getNet]
   foreach cell [lrange $reordered 1 end] {

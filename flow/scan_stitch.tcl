@@ -39,9 +39,17 @@ proc clock_root {net} {
   return $root
 }
 
+# First stages of the two-flop synchronizers, by register name: stage1 in
+# the flat name, with a bit index where the synchronizer is wider than one.
+proc first_stage {inst} {
+  regexp {\.stage1(\\?\[[0-9]+\\?\])?(\$|$)} [$inst getName]
+}
+
 set cells [dict create core {} host {} cfg {}]
+set first_stages 0
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
+  incr first_stages [first_stage $inst]
   set root [clock_root [[$inst findITerm CLK] getNet]]
   if {$root eq ""} {
     utl::error FLW 50 "scan stitch: no clock root found for [$inst getName]"
@@ -49,6 +57,7 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   dict lappend cells $root [list $x $y $inst]
 }
+puts "scan stitch: $first_stages synchronizer first stages among the scan cells"
 
 # =============================================================================
 # Chains per domain
@@ -100,9 +109,21 @@ foreach root {core host cfg} {
       lappend order {*}[lmap entry $piece { lindex $entry 2 }]
     }
 
-    # A chain must not end on the first stage of a synchronizer.
-    if {[llength $order] > 1 && [regexp {\.stage1(\[|\$|$)} [[lindex $order end] getName]]} {
-      set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+    # The chain end drives scan_out in every mode, so a synchronizer's first
+    # stage there would reach a port, which the crossing check fails. The
+    # last cell that is no first stage is moved to the end instead.
+    set last [expr {[llength $order] - 1}]
+    while {$last >= 0 && [first_stage [lindex $order $last]]} {
+      incr last -1
+    }
+    if {$last < 0} {
+      utl::error FLW 52 "scan stitch: chain $chain holds only synchronizer first stages"
+    }
+    if {$last < [llength $order] - 1} {
+      set end [lindex $order $last]
+      set order [lreplace $order $last $last]
+      lappend order $end
+      puts "scan stitch: chain $chain ends on [$end getName], off the synchronizer first stages"
     }
 
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]

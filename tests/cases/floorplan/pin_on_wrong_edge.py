@@ -34,7 +34,7 @@ def main(arguments):
     floorplan, placed = arguments
     with open(placed) as handle:
         text = handle.read()
-    check = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts", "check_floorplan")
+    check = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "scripts", "check_floorplan")
     with tempfile.TemporaryDirectory() as folder:
         bad = os.path.join(folder, "pin_on_wrong_edge.def")
         with open(bad, "w") as handle:
