@@ -244,12 +244,24 @@ report-paths: $(PLACED_DEF)
 # Floorplan and scan targets
 # =============================================================================
 
-# The check runs on the placed design, then once on a copy with a pin moved
-# to the wrong edge, where it must fail.
+# The check runs on the placed design, then on two copies where it must
+# fail: one with a pin moved to the wrong edge, and one with a synchronizer's
+# first stage moved to the end of its chain. The scan hooks then run on the
+# floorplan with most scan cells named as first stages, where the stitching
+# must keep them off the chain ends and the reorder must stop on one.
+CHAIN_HOOKS_LOG := $(FLOW_BUILD)/check_floorplan/chain_end_hooks.log
+
 .PHONY: check-floorplan
 check-floorplan: $(PLACED_DEF)
 	python3 $(FLOW_ROOT)/scripts/check_floorplan $(FLOORPLAN_DEF) $(PLACED_DEF) $(FLOW_ROOT)/flow/config.mk
 	python3 $(FLOW_ROOT)/tests/cases/floorplan/pin_on_wrong_edge.py $(FLOORPLAN_DEF) $(PLACED_DEF)
+	python3 $(FLOW_ROOT)/tests/cases/floorplan/chain_end_on_first_stage.py $(FLOORPLAN_DEF) $(PLACED_DEF)
+	@mkdir -p $(dir $(CHAIN_HOOKS_LOG))
+	CHAIN_TEST_ODB=$(FLOORPLAN_ODB) CHAIN_TEST_FLOW=$(FLOW_ROOT)/flow $(LAYPNR) -exit \
+	  $(FLOW_ROOT)/tests/cases/floorplan/chain_end_hooks.tcl > $(CHAIN_HOOKS_LOG) 2>&1; status=$$?; \
+	grep -E "^chain_end_hooks" $(CHAIN_HOOKS_LOG); \
+	if [ $$status -ne 0 ] || ! grep -qx "chain_end_hooks PASS" $(CHAIN_HOOKS_LOG); then \
+	  tail -5 $(CHAIN_HOOKS_LOG); echo "check-floorplan: FAIL, scan hooks (exit $$status)"; exit 1; fi
 
 .PHONY: synth floorplan place cts route final eqcheck equiv
 synth: $(SYNTH_NETLIST)
