@@ -7,7 +7,7 @@ CONFIG       := signoff/$(DESIGN).toml
 BUILD        := build
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all help function early picture picture-routed ci signoff
+.PHONY: all help function early picture picture-routed picture-units ci signoff
 
 all: help
 
@@ -24,6 +24,7 @@ help:
 	@echo "make check-floorplan  floorplan and scan targets on the placed design"
 	@echo "make picture          layout picture of the placed design for the README"
 	@echo "make picture-routed   layout picture of the finished design, routes shown"
+	@echo "make picture-units    unit map of the finished design for the README"
 	@echo "make reset-x          four-state reset simulation of the RTL"
 	@echo "make scan-shift       shift through every scan chain of the placed netlist"
 	@echo "make signoff          every level to GDS and the whole sign-off run"
@@ -62,6 +63,16 @@ picture-routed: final
 	  IMAGE_PNG=$(BUILD)/picture/routed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl > $(BUILD)/picture/routed.log 2>&1
 	convert $(BUILD)/picture/routed.png -resize 50% -colors 32 $(PICTURE_ROUTED)
+
+# unit map of the finished design for the README: cells by unit, macros,
+# pins by interface and clock roots
+PICTURE_UNITS := doc/images/rmc_slice_units.png
+
+picture-units: final
+	mkdir -p $(BUILD)/picture
+	python3 scripts/draw_units.py $(abspath $(FINAL_DEF)) $(BUILD)/picture/units.ppm $(BUILD)/picture/units.mvg \
+	  $(CELL_LEFS) > $(BUILD)/picture/units.log
+	convert mvg:$(BUILD)/picture/units.mvg -depth 8 +dither -colors 255 -define png:exclude-chunks=date,time $(PICTURE_UNITS)
 
 ci: function place equiv early check-floorplan reset-x scan-shift
 

@@ -12,11 +12,18 @@ is answered in 7 core cycles, at one a cycle. A miss file of 8 entries merges
 gets, puts and atomics to pending lines and keeps responses in order within
 each flow.
 
-![Routed rmc_slice: macro row on the north edge, tag macros at the west end, facing data-macro pairs, logic below](doc/images/rmc_slice_routed.png)
+![rmc_slice by unit: the ten SRAM macros in a row on the north edge, the logic below with each unit in its own colour, the pins of each interface on their edge and the clock roots marked](doc/images/rmc_slice_units.png)
 
-The picture is the finished layout of run F3 (commit 0f52518), drawn by
-`make picture-routed` from its final DEF, with the signal routes on M2 to
-M7. `make picture` draws the placed design (doc/images/rmc_slice_placed.png).
+The picture is the layout of commit 315872b, which rebuilds run F3, drawn
+by `make picture-units` from its final DEF. Every placed cell is drawn in
+the colour of its unit, and the legend gives each colour's share of the
+61,218 placed cells. Cells that lost their hierarchical name in synthesis
+take the unit of the cells they drive. The atomic unit has no register, so
+it is traced as the logic between the read_word register and more than one
+word of the s6_data register. Buffers added by the layout (clock trees,
+hold, repair and port buffers) are grey. `make picture-routed` draws the
+finished layout with its routes (doc/images/rmc_slice_routed.png, run F3)
+and `make picture` the placed design (doc/images/rmc_slice_placed.png).
 
 ## Targets and measured results
 
@@ -131,7 +138,8 @@ the function checks (bench, coverage and mutants) took 10.
 
 Other targets: `make sim` runs every bench run in the simulator,
 `make model` and `make model-faults` run the protocol models, and
-`make picture` and `make picture-routed` redraw the layout pictures.
+`make picture`, `make picture-routed` and `make picture-units` redraw the
+layout pictures.
 `make cts`, `make route` and `make final` take the layout to the clock
 trees, the routes and the finished GDS, and `make views` writes the
 hand-off views. `make signoff` builds every stage and the views, then runs
