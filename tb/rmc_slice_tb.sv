@@ -746,10 +746,11 @@ module rmc_slice_tb;
     return 0;
   endfunction
 
-  // a snoop for a line with a fill under way would break H3
+  // a snoop for a line with a fill under way would break H3, and one for a
+  // line whose last snoop is still unanswered would break H5
   function automatic bit queue_snoop(bit invalidate, logic [LINE_ADDR_BITS-1:0] line);
     host_snoop_t snoop;
-    if (line_filling(line)) begin
+    if (line_filling(line) || snoop_pending(line)) begin
       return 0;
     end
     snoop.invalidate         = invalidate;

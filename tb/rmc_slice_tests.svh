@@ -924,6 +924,65 @@
     case_end("second_slot_drop_on_host_reset");
   endtask
 
+  // A second snoop of a dirty line, sent as soon as the answer to the first
+  // has been taken, must find the line as that answer left it.
+  task automatic case_second_snoop_after_answer();
+    logic [LINE_ADDR_BITS-1:0] x;
+    logic [LINE_BITS-1:0]      data;
+    logic [2:0]                answer;
+    logic [2:0]                expected;
+    int unsigned               tag;
+    int unsigned               number;
+    int                        guard;
+
+    case_begin();
+    for (int round = 0; round < 4; round++) begin
+      x    = fresh_line(10 + round, round % 2);
+      data = random_line();
+      tag  = send(OP_PUT, flows[round], line_addr(x, 0), '1, data);
+      wait_done(tag);
+      wait_quiet();
+
+      // the write-back is held for 40 host cycles, and the answer waits for it
+      host_wb_mode = READY_NEVER;
+      void'(queue_snoop(round < 2, x));
+      number = snoop_number;
+      guard  = 0;
+      while (!snoop_answer.exists(number)) begin
+        @(negedge clk_host);
+        guard++;
+        if (guard == 40) begin
+          host_wb_mode = READY_ALWAYS;
+        end
+        if (guard > 20000) begin
+          abort_bench($sformatf("snoop of line %h never answered", x));
+        end
+      end
+      if (snoop_answer[number] !== 3'b110) begin
+        error($sformatf("snoop of a dirty line answered %b, expected hit and dirty", snoop_answer[number]));
+      end
+
+      // INVALIDATE at the next host cycle: the line is gone, or still in S
+      if (!queue_snoop(1, x)) begin
+        error($sformatf("second snoop of line %h refused by the host model", x));
+      end
+      number = snoop_number;
+      host_wb_mode = READY_ALWAYS;
+      wait_answer(number, answer);
+      expected = round < 2 ? 3'b000 : 3'b100;
+      if (answer !== expected) begin
+        error($sformatf("second snoop of line %h answered %b, expected %b", x, answer, expected));
+      end
+      if (memory_of(x) !== data) begin
+        error("the snoop write-back lacks the put's data");
+      end
+      tag = send(OP_GET, flows[round], line_addr(x, 0), '0, '0);
+      wait_quiet();
+      expect_data(tag, data, "get after the second snoop");
+    end
+    case_end("second_snoop_after_answer");
+  endtask
+
   task automatic test_directed();
     calm_host();
     east_mode = READY_ALWAYS;
@@ -941,6 +1000,7 @@
     case_victim_waits_for_link();
     case_slot_drop_on_host_reset();
     case_second_slot_drop_on_host_reset();
+    case_second_snoop_after_answer();
   endtask
 
   // ===========================================================================
