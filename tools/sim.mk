@@ -10,7 +10,7 @@ SIM_MODELS  := sim/fakeram7_64x256.sv sim/fakeram_256x128.sv \
                $(SIM_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v \
                $(SIM_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
                $(SIM_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
-SIM_BENCH   := model/rmc_ref_pkg.sv tb/rmc_slice_tb.sv
+SIM_BENCH   := model/rmc_ref_pkg.sv tb/rmc_slice_tb.sv tb/rmc_slice_premises.sv
 SIM_THREADS ?= 4
 SIM_PERIOD  ?= 1.06667
 
