@@ -1056,9 +1056,17 @@ D14 put or atomic hitting S sends READ_OWN at once                   rule 2
 13. Verification
 ================
 
-The self-checking testbench (rmc_slice_tb) is written from this specification
-and the interface specification, against a reference model, by an engineer
-other than the author of the RTL. Its runs are workload, random, directed,
+The self-checking testbench (rmc_slice_tb) is written from this specification,
+the RMC Slice Interface Specification and the reference model, and apart from
+the RTL. It drives and watches the ports only, and its host model keeps the
+obligations H1 to H5 of section 5.2. Its runs are workload, random, directed,
 errors, limits, resets and cfg. The workload run holds get_hits_per_cycle to at
 least 1.0 and get_hit_latency_cycles to at most 7, and the cases that cover the
 design review are named in the RMC Slice Design Review.
+
+The premises on which the surviving mutants are judged equivalent at the ports
+are held by assertions bound into the RTL, which the simulator runs of the
+testbench (``make sim``) compile beside it. The sign-off bench leaves them out,
+because it must also run on the netlists, which have no RTL modules to bind
+to. Each assertion has a bad input in tests/cases/premises on which it fails.
+The premises and their assertions are listed in run record 003.
