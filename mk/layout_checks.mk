@@ -210,11 +210,36 @@ miss-file-cycle: $(LAYOUT_CHECKS_DIR)/tests/multicycle.sdc
 	  $(call layout_checks_cycle,$(LAYOUT_CHECKS_SDC),$(LAYOUT_CHECKS_DIR)/miss_file_cycle.rpt))
 
 # =============================================================================
+# Reset pins through the synchronizer clears
+# =============================================================================
+
+# $(call layout_checks_reset,CORNER,SDC,REPORT)
+layout_checks_reset = CHECK_CORNER=$(strip $(1)) CHECK_SDC=$(strip $(2)) CHECK_REPORT=$(strip $(3)) \
+                      CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_LIBS="$(call layout_checks_libs,$(strip $(1)))" \
+                      $(LAYOUT_CHECKS_ENV) $(LAYOUT_CHECKS_RUN) $(LAYOUT_CHECKS_SCRIPTS)/check_reset_clear.tcl
+
+# Bad input: the constraints with output budgets that leave too little time.
+$(LAYOUT_CHECKS_DIR)/tests/wide_budgets.sdc: $(LAYOUT_CHECKS_SDC) $(LAYOUT_CHECKS_TESTS)/reset_clear/wide_budgets.sdc
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+.PHONY: reset-clear
+
+reset-clear: $(LAYOUT_CHECKS_DIR)/tests/wide_budgets.sdc
+	$(call layout_checks_inputs,reset_clear,$(FINAL_DEF) $(FINAL_SPEF))
+	$(call layout_checks_bad,reset_clear,$(LAYOUT_CHECKS_DIR)/tests/reset_clear.log,\
+	  $(call layout_checks_reset,SS,$<,$(LAYOUT_CHECKS_DIR)/tests/reset_clear.rpt),wide_budgets,over its bound)
+	$(call layout_checks_pass,reset_clear,$(LAYOUT_CHECKS_DIR)/reset_clear_SS.log,\
+	  $(call layout_checks_reset,SS,$(LAYOUT_CHECKS_SDC),$(LAYOUT_CHECKS_DIR)/reset_clear_SS.rpt))
+	$(call layout_checks_pass,reset_clear,$(LAYOUT_CHECKS_DIR)/reset_clear_FF.log,\
+	  $(call layout_checks_reset,FF,$(LAYOUT_CHECKS_SDC),$(LAYOUT_CHECKS_DIR)/reset_clear_FF.rpt))
+
+# =============================================================================
 # All layout checks
 # =============================================================================
 
 # Every check runs, and the misses are listed by their keys.
-LAYOUT_CHECKS := clock-insertion clock-skew skew-offsets hold-buffer-area slvt-share miss-file-cycle
+LAYOUT_CHECKS := clock-insertion clock-skew skew-offsets hold-buffer-area slvt-share miss-file-cycle reset-clear
 
 .PHONY: layout-checks
 layout-checks:

@@ -1,0 +1,270 @@
+# -----------------------------------------------------------------------------
+# check_reset_clear.tcl : reset pins to outputs through synchronizer clears
+# -----------------------------------------------------------------------------
+
+set check reset_clear
+
+proc fail {message} {
+  global check
+  puts "$check FAIL $message"
+  exit 1
+}
+
+foreach name {CHECK_CORNER CHECK_DEF CHECK_SPEF CHECK_SDC CHECK_LEFS CHECK_LIBS CHECK_REPORT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "cannot run: $name is not set"
+  }
+}
+foreach file [concat $::env(CHECK_DEF) $::env(CHECK_SPEF) $::env(CHECK_SDC) $::env(CHECK_LEFS) $::env(CHECK_LIBS)] {
+  if {![file isfile $file]} {
+    fail "cannot run: $file is missing"
+  }
+}
+set corner $::env(CHECK_CORNER)
+
+set_thread_count [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 4}]
+
+# =============================================================================
+# Design at one corner
+# =============================================================================
+
+foreach lef $::env(CHECK_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(CHECK_LIBS) {
+  read_liberty $lib
+}
+read_def $::env(CHECK_DEF)
+read_spef $::env(CHECK_SPEF)
+
+# Every loaded net must carry extracted parasitics, or its delay would be
+# a guess. The drivers left without are those of unloaded nets.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  if {[string first / $name] < 0} {
+    set driver [get_ports -quiet $name]
+    set term [expr {$driver eq "" ? "NULL" : [sta::sta_to_db_port $driver]}]
+  } else {
+    set driver [get_pins -quiet $name]
+    set term [expr {$driver eq "" ? "NULL" : [sta::sta_to_db_pin $driver]}]
+  }
+  if {$term eq "NULL"} {
+    fail "cannot run: unannotated driver $name not found in the design"
+  }
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    incr loads [expr {[$iterm getIoType] eq "INPUT"}]
+  }
+  foreach bterm [$net getBTerms] {
+    incr loads [expr {[$bterm getIoType] eq "OUTPUT"}]
+  }
+  if {$loads > 0} {
+    fail "cannot run: $name drives net [$net getName] without parasitics in $::env(CHECK_SPEF)"
+  }
+}
+
+# The timer skips the clear and preset arcs of registers unless told to.
+# The variable sta_preset_clr_arcs_enabled is not traced in this build and
+# leaves them off, so the switch is set by its command and read back.
+sta::set_preset_clr_arcs_enabled 1
+if {![sta::preset_clr_arcs_enabled]} {
+  fail "cannot run: the timer did not enable clear and preset arcs"
+}
+
+# Functional mode as signed off, with the test pins held by case analysis,
+# so that no reset reaches an output through a scan bypass.
+unset -nocomplain ::env(RMC_TEST_PINS_FREE)
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+
+# =============================================================================
+# Clear pins and output budgets
+# =============================================================================
+
+# set after the constraints, whose own variables share this scope
+set reset_names     {rst_core_n rst_host_n rst_cfg_n}
+set uncertainty_pct 3.0
+
+set async_pins [all_registers -async_pins]
+if {[llength $async_pins] == 0} {
+  fail "cannot run: no register with a clear or preset pin"
+}
+set outputs [get_ports -filter "direction == output"]
+
+# Output budget and clock of a port, from its clocked path. A port without
+# one has no bound.
+proc output_budget {port} {
+  set path_ends [find_timing_paths -to $port -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  foreach path_end $path_ends {
+    if {![$path_end is_output_delay]} {
+      continue
+    }
+    set clock [$path_end target_clk]
+    if {$clock eq "NULL"} {
+      continue
+    }
+    set budget [sta::time_sta_ui [$path_end margin]]
+    set period [get_property $clock period]
+    if {![string is double -strict $budget] || ![string is double -strict $period] || $period <= 0} {
+      fail "cannot run: unparsed output budget or period at [get_full_name $port]"
+    }
+    return [list [get_name $clock] $period $budget]
+  }
+  return {}
+}
+
+# =============================================================================
+# Paths through the clears
+# =============================================================================
+
+set faults {}
+set rows {}
+set cleared_cells {}
+set worst_margin ""
+set path_count 0
+set pin_counts {}
+
+foreach pin_name $reset_names {
+  set pin [get_ports -quiet $pin_name]
+  if {[llength $pin] != 1} {
+    fail "cannot run: no input port $pin_name"
+  }
+
+  # registers that the pin clears or presets
+  set cleared {}
+  set cleared_objects {}
+  set recovery_ends [find_timing_paths -from $pin -to $async_pins -path_delay max \
+                       -group_path_count 1000 -endpoint_path_count 1 -unconstrained]
+  foreach path_end $recovery_ends {
+    set cell [get_cells -of_objects [$path_end pin]]
+    if {[lsearch -exact $cleared [get_full_name $cell]] < 0} {
+      lappend cleared [get_full_name $cell]
+      lappend cleared_objects $cell
+    }
+  }
+  if {[llength $cleared] == 0} {
+    lappend faults "$pin_name reaches no clear or preset pin"
+    continue
+  }
+  lappend cleared_cells $pin_name $cleared
+
+  # outputs that those registers drive through logic, on their clocked arcs
+  set expected {}
+  set clocked_ends [find_timing_paths -from $cleared_objects -to $outputs -path_delay max \
+                      -group_path_count 100000 -endpoint_path_count 1 -unconstrained]
+  foreach path_end $clocked_ends {
+    lappend expected [get_full_name [$path_end pin]]
+  }
+
+  # outputs reached from the pin through a clear or preset arc
+  set reached [dict create]
+  set clear_ends [find_timing_paths -from $pin -through $async_pins -to $outputs -path_delay max \
+                    -group_path_count 100000 -endpoint_path_count 1 -unconstrained]
+  foreach path_end $clear_ends {
+    set port [$path_end pin]
+    set port_name [get_full_name $port]
+    set delay [sta::time_sta_ui [$path_end data_arrival_time]]
+    if {![string is double -strict $delay] || abs($delay) > 1.0e6} {
+      fail "cannot run: unparsed delay from $pin_name to $port_name"
+    }
+    dict set reached $port_name [list $port $delay]
+  }
+  if {[dict size $reached] == 0} {
+    lappend faults "$pin_name reaches no output port through a clear pin"
+  }
+  foreach port_name $expected {
+    if {![dict exists $reached $port_name]} {
+      lappend faults "$port_name follows the registers cleared by $pin_name but has no path through their clear"
+    }
+  }
+  lappend pin_counts $pin_name [dict size $reached]
+
+  dict for {port_name values} $reached {
+    lassign $values port delay
+    incr path_count
+    set budget [output_budget $port]
+    if {[llength $budget] == 0} {
+      lappend faults "$port_name from $pin_name has no output budget, so no bound"
+      lappend rows [list $pin_name $port_name - - - - $delay -]
+      continue
+    }
+    lassign $budget clock period output_delay
+
+    # The top samples an output low from the first edge of its clock that
+    # comes a whole period after the pin falls, so the path has that period
+    # less the port budget and the 3% setup uncertainty of every clock.
+    set bound [expr {$period * (1.0 - $uncertainty_pct / 100.0) - $output_delay}]
+    set margin [expr {$bound - $delay}]
+    lappend rows [list $pin_name $port_name $clock $period $output_delay $bound $delay $margin]
+    if {$margin < 0} {
+      lappend faults [format "%s from %s takes %.1f ps, over its bound of %.1f ps" \
+                        $port_name $pin_name $delay $bound]
+    }
+    if {$worst_margin eq "" || $margin < $worst_margin} {
+      set worst_margin $margin
+      set worst_row [lindex $rows end]
+      set worst_port $port
+      set worst_pin $pin
+    }
+  }
+}
+
+# =============================================================================
+# Report
+# =============================================================================
+
+set report [open $::env(CHECK_REPORT) w]
+puts $report "$check: reset pins to output ports through the register clears, at $corner"
+puts $report "design       $::env(CHECK_DEF)"
+puts $report "parasitics   $::env(CHECK_SPEF)"
+puts $report "constraints  $::env(CHECK_SDC)"
+puts $report "bound        period x (1 - $uncertainty_pct%) - output budget, of the port's clock"
+puts $report ""
+foreach {pin_name cells} $cleared_cells {
+  puts $report "$pin_name clears [join $cells {, }]"
+}
+puts $report ""
+puts $report [format "%-11s %-20s %-9s %9s %9s %9s %9s %9s" \
+                "Reset pin" "Output" "Clock" "Period" "Budget" "Bound" "Delay" "Margin"]
+foreach row [lsort -index 7 -real [lsearch -all -inline -not -index 7 $rows -]] {
+  lassign $row pin_name port_name clock period output_delay bound delay margin
+  puts $report [format "%-11s %-20s %-9s %9.1f %9.1f %9.1f %9.1f %9.1f" \
+                  $pin_name $port_name $clock $period $output_delay $bound $delay $margin]
+}
+foreach row [lsearch -all -inline -index 7 $rows -] {
+  lassign $row pin_name port_name
+  puts $report [format "%-11s %-20s %-9s %9s %9s %9s %9.1f %9s" $pin_name $port_name - - - - [lindex $row 6] -]
+}
+puts $report ""
+puts $report "Faults: [llength $faults]"
+foreach fault [lrange $faults 0 49] {
+  puts $report "  $fault"
+}
+if {[llength $faults] > 50} {
+  puts $report "  and [expr {[llength $faults] - 50}] more"
+}
+close $report
+if {$worst_margin ne ""} {
+  report_checks -from $worst_pin -through $async_pins -to $worst_port -path_delay max \
+    -unconstrained -format full -digits 1 -fields {cap slew fanout} >> $::env(CHECK_REPORT)
+}
+
+set counts {}
+foreach {pin_name count} $pin_counts {
+  lappend counts "$pin_name $count"
+}
+if {[llength $faults] > 0} {
+  puts "$check FAIL at $corner: [lindex $faults 0] ([llength $faults] faults)"
+  exit 1
+}
+lassign $worst_row pin_name port_name clock period output_delay bound delay margin
+puts [format "%s PASS at %s: %d outputs (%s), worst margin %.1f ps, %s from %s in %.1f of %.1f ps" \
+        $check $corner $path_count [join $counts {, }] $margin $port_name $pin_name $delay $bound]
