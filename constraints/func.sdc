@@ -192,11 +192,15 @@ set reset_pins [get_ports {rst_core_n rst_host_n rst_cfg_n}]
 set_max_delay -ignore_clock_latency $host_period -from $reset_pins
 set_false_path -hold -from $reset_pins
 
-# The cfg reset forces the AXI4-Lite outputs low through the clear of its
-# synchronizer, and in this mode only there, since the scan bypass of the
-# synchronizer is held off. The timers do not follow a path through a clear
-# pin to the register output, so that asynchronous path has no bound here
-# (RMC Slice Integration Notes, section 4).
+# Each reset pin also forces outputs of its domain low through the clear of
+# its synchronizer (req_ready, rsp_valid, five host outputs and every
+# AXI4-Lite output), in this mode only that way, since the scan bypass is
+# held off. The timer leaves clear arcs out unless they are enabled, so the
+# bound above ends at the synchronizers' clear pins. The paths on to the
+# outputs are timed with the arcs enabled against their own bound (RMC Slice
+# Integration Notes, section 4). With the arcs enabled, the bound above would
+# also cover them less the output budgets, which leaves -70 ps to the
+# AXI4-Lite outputs.
 
 # =============================================================================
 # Test pins in the layout flow

@@ -122,13 +122,41 @@ the host reset. The host-link controller must then treat the link as idle.
 In scan mode each synchronized reset follows its pin, so the tester controls
 the resets directly.
 
-While rst_cfg_n is asserted the AXI4-Lite outputs are low. The pin reaches
-them asynchronously, through the clear of the cfg reset synchronizer, the
-scan-bypass cell and the gates at each output. The timers used here do not
-follow a path through a clear pin to the register output, so the constraints
-put no bound on this path and no sign-off figure gives its delay. The
-AXI4-Lite master must not sample the outputs in the clk_cfg cycle in which
-the pin falls.
+Some outputs fall as soon as their reset pin is asserted, without waiting
+for a clock edge. The pin reaches them through the clear of its domain's
+reset synchronizer (u_reset_core, u_reset_host, u_reset_cfg), the
+scan-bypass cell and the gate at each output. The NIC top must not sample
+these outputs at the edge that ends the cycle of their clock in which the
+pin falls. From the next edge on they read low, so the path from the pin to
+each output must fit into one period T of the output's clock, less the
+setup uncertainty of 3% and the output budget of section 5::
+
+    bound = 0.97 T - output budget
+
+The outputs, their bounds and the slowest path to each group at both
+corners are listed below.
+
+=========== ================================ ======== ======== ======== ========
+Reset pin   Outputs                          Clock    Bound    SS       FF
+=========== ================================ ======== ======== ======== ========
+rst_core_n  req_ready                        clk_core 554.7 ps 457.1 ps 257.2 ps
+rst_core_n  rsp_valid                        clk_core 504.7 ps 443.7 ps 233.3 ps
+rst_host_n  host_req_valid, host_wb_valid,   clk_host 570.0 ps 475.8 ps 245.6 ps
+            host_snp_rsp_valid,
+            host_fill_ready, host_snp_ready
+rst_cfg_n   every cfg\_ output but cfg_aclk  cfg_aclk 999.3 ps 678.9 ps 329.4 ps
+            (42 bits)
+=========== ================================ ======== ======== ======== ========
+
+The delays are those of the finished layout of commit 315872b, which
+rebuilds run F3, with its extracted parasitics in the func mode, from the
+pin's driver to the 5 fF load at the output. The timer follows a path
+through a clear pin only when its clear and preset arcs are enabled, which
+the sign-off run does not do, so no sign-off figure covers these paths and
+the constraints put no bound on them. They are timed instead by
+``make reset-clear`` at SS and at FF, which fails when an output exceeds its
+bound or when an output driven by a cleared synchronizer is reached by no
+such path.
 
 5. Port Budgets
 ===============

@@ -226,7 +226,8 @@ failing test.
   is an estimate with a 10% derate (sign-off note).
 - The path from rst_cfg_n through the synchronizer's clear to the AXI4-Lite
   outputs has no timing bound in the sign-off modes, as the timers do not
-  follow clear arcs (RMC Slice Integration Notes, section 4).
+  follow clear arcs (RMC Slice Integration Notes, section 4). Corrected
+  below.
 - The RTL equivalence rests in part on random simulation: 1,408 of 61,464
   compare points (tag macro write data) were compared over 20,000 random
   cycles, not proved (sign-off note of the rtl check).
@@ -238,3 +239,25 @@ failing test.
 - A probe asked whether req_ready falls during a host reset alone. The
   specification says that it does not (a host reset alone leaves req_ready
   as it is), and the probe, which expected it to fall, was not kept.
+
+The item on the clear arcs was not right as written. The timer does follow
+a path through a clear pin once its clear and preset arcs are enabled. They
+are off by default, in the sign-off run as in the flow, which is why the
+bound from rst_cfg_n to the AXI4-Lite outputs matched no path in F1. Nor is
+rst_cfg_n the only such pin: rst_core_n reaches req_ready and rsp_valid,
+and rst_host_n five host outputs, the same way. ``make reset-clear`` now
+times every path from the three reset pins through the synchronizer clears
+to the outputs, with the arcs enabled, at SS and at FF, against the bound
+of the RMC Slice Integration Notes, section 4 (one period of the output's
+clock less 3% and the output budget). On the finished layout of commit
+315872b, which rebuilds F3, it finds 49 outputs, and every one meets its
+bound. The output with the slowest path at SS from each pin is listed
+below, with the same output's delay at FF. No constraint was changed.
+
+=========== ============== ======== ======== ======== ============
+Reset pin   Output         Bound    SS       FF       Margin at SS
+=========== ============== ======== ======== ======== ============
+rst_core_n  rsp_valid      504.7 ps 443.7 ps 233.3 ps +61.0 ps
+rst_host_n  host_req_valid 570.0 ps 475.8 ps 245.6 ps +94.2 ps
+rst_cfg_n   cfg_rresp[0]   999.3 ps 678.9 ps 323.3 ps +320.4 ps
+=========== ============== ======== ======== ======== ============
