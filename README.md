@@ -96,9 +96,11 @@ Open:
 
 - The SRAM macros have typical timing views only, so every path through
   them is an estimate with a 10% derate.
-- The path from rst_cfg_n through its synchronizer's clear to the AXI4-Lite
-  outputs has no timing bound in the sign-off modes, since the timers do
-  not follow clear arcs (RMC Slice Integration Notes, section 4).
+- The paths from the reset pins through their synchronizers' clears to the
+  outputs are timed only by the own check `make reset-clear` (worst margin
+  +61.0 ps at SS, rsp_valid, on the layout of commit 315872b), because the
+  sign-off timing leaves clear arcs off (RMC Slice Integration Notes,
+  section 4).
 - The RTL equivalence check compares 1,408 of 61,464 points (tag macro
   write data) by 20,000 random cycles rather than by proof.
 - Six mutants survive; run record 003 argues that each changes nothing at
