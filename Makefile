@@ -20,6 +20,7 @@ help:
 	@echo "make equiv            placed netlist against the RTL"
 	@echo "make cts|route|final  clock trees, routing, and the finished layout with its GDS"
 	@echo "make views            hand-off views of the finished layout (GDS, LEF, Liberty, netlist, SPEF, SDC)"
+	@echo "make views-compare    timing models read at a stand-in top, against the routed block"
 	@echo "make early            constraint and tap checks on the placed design"
 	@echo "make check-floorplan  floorplan and scan targets on the placed design"
 	@echo "make picture          layout picture of the placed design for the README"
@@ -36,6 +37,7 @@ help:
 -include mk/model.mk
 -include tools/checks.mk
 -include mk/layout_checks.mk
+-include mk/views_compare.mk
 
 # functional sign-off checks on the sources
 function:
