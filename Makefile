@@ -32,6 +32,7 @@ help:
 
 # tool recipes and flow stages
 -include tools/flow.mk
+-include tools/equiv.mk
 -include tools/views.mk
 -include tools/sim.mk
 -include mk/model.mk
