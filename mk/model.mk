@@ -4,24 +4,34 @@
 
 MODEL_DIR     := models
 MODEL_OUT     ?= $(BUILD)/model
-MODEL_RUNS    := host_link lookup_pipe lookup_pipe_ways
+MODEL_RUNS    := host_link lookup_pipe lookup_pipe_ways lookup_pipe_ways_idle
 MODEL_THREADS := 4
 MODEL_LIMIT   := 300
 MODEL_CC      ?= cc
 MODEL_CFLAGS  := -std=gnu11 -O2 -mcx16
 MODEL_FLAGS   := --threads $(MODEL_THREADS) --deadlock-detection stuck --counterexample-trace diff
 
-# Runs and the constants each one changes in its source. With two ways the
-# state space allows neither idle cycles nor atomics within the time limit.
-host_link_SOURCE          := host_link
-lookup_pipe_SOURCE        := lookup_pipe
-lookup_pipe_ways_SOURCE   := lookup_pipe
-lookup_pipe_ways_SETTINGS := WAYS=2 IDLE_CYCLES=false ATOMICS=false
+# Runs and the constants each one changes in its source. Two pending lines
+# in one set need two ways, so only the two-way runs can reach R2, and their
+# cover check fails the run when R2 is not reached. With two ways, idle
+# cycles and atomics together took 230 s, too close to the time limit, so
+# each run keeps one of them.
+host_link_SOURCE               := host_link
+lookup_pipe_SOURCE             := lookup_pipe
+lookup_pipe_ways_SOURCE        := lookup_pipe
+lookup_pipe_ways_SETTINGS      := WAYS=2 IDLE_CYCLES=false CHECK_R2=true
+lookup_pipe_ways_idle_SOURCE   := lookup_pipe
+lookup_pipe_ways_idle_SETTINGS := WAYS=2 ATOMICS=false CHECK_R2=true
 
-# Switches that each remove one rule of the design. A run with its switch
-# cleared must find a fault.
-host_link_FAULTS        := FIX_MASK_CLEAR FIX_RESET_ANSWER FIX_RESET_WB FIX_SHARED_PUT_ERR HOLD_MISS_ON_WB DELIVER_IN_ORDER
-lookup_pipe_FAULTS      := FIX_SAME_SET FIX_MASK_CLEAR FIX_SHARED_PUT_ERR HOLD_MISS_ON_WB
+# Switches that each remove one rule of the design, and HOST_WB_FIRST, which
+# removes a rule of the model's host. A run with its switch cleared must find
+# a fault.
+host_link_FAULTS        := FIX_MASK_CLEAR FIX_RESET_ANSWER FIX_RESET_WB FIX_SHARED_PUT_ERR HOLD_MISS_ON_WB DELIVER_IN_ORDER HOST_WB_FIRST
+lookup_pipe_FAULTS      := FIX_SAME_SET FIX_MASK_CLEAR FIX_SHARED_PUT_ERR HOLD_MISS_ON_WB FIX_ONE_ENTRY
+
+# A second entry for a pending line needs a third entry, and the two entries
+# of other lines need a way each.
+lookup_pipe_FIX_ONE_ENTRY_SETTINGS := WAYS=2 ENTRIES=3 IDLE_CYCLES=false ATOMICS=false
 
 .PHONY: model model-faults model-tools
 
@@ -47,8 +57,10 @@ model: model-tools
 	  $(call model_run,$(MODEL_OUT)/$(name).m,$(MODEL_OUT)/$(name)); \
 	  seconds=$$(( $$(date +%s) - start )); \
 	  states=$$(grep -E '^\s*[0-9]+ states,' $(MODEL_OUT)/$(name).log | tr -s ' \t' ' '); \
+	  covers=$(if $(findstring CHECK_R2=true,$($(name)_SETTINGS)),$$(grep -E '^\s*cover ".*" hit' $(MODEL_OUT)/$(name).log | sed 's/^\s*//'),); \
 	  if [ $$status -eq 0 ] && grep -q 'No error found' $(MODEL_OUT)/$(name).log; then \
 	    echo "MODEL $(name) PASS ($$seconds s,$$states)"; \
+	    [ -z "$$covers" ] || echo "MODEL $(name) $$covers"; \
 	  elif [ $$status -eq 124 ]; then \
 	    echo "MODEL $(name) FAIL (time limit of $(MODEL_LIMIT) s)"; exit 1; \
 	  else \
@@ -61,7 +73,7 @@ model-faults: model-tools
 	@mkdir -p $(MODEL_OUT)/faults
 	@$(foreach name,host_link lookup_pipe,$(foreach switch,$($(name)_FAULTS), \
 	  copy=$(MODEL_OUT)/faults/$(name)_$(switch); \
-	  $(call model_copy,$(MODEL_DIR)/$(name).m,$$copy.m,$(switch)=false) \
+	  $(call model_copy,$(MODEL_DIR)/$(name).m,$$copy.m,$(switch)=false $($(name)_$(switch)_SETTINGS)) \
 	  $(call model_run,$$copy.m,$$copy); \
 	  if [ $$status -ne 0 ] && [ $$status -ne 124 ] && grep -qE 'failed|deadlock' $$copy.log; then \
 	    echo "FAULT $(name) $(switch) FOUND: $$(grep -m1 -E 'failed|deadlock' $$copy.log | sed 's/^\s*//')"; \
@@ -69,3 +81,12 @@ model-faults: model-tools
 	    echo "FAULT $(name) $(switch) MISSED"; exit 1; \
 	  fi; \
 	))
+	@copy=$(MODEL_OUT)/faults/lookup_pipe_one_way_r2; \
+	  $(call model_copy,$(MODEL_DIR)/lookup_pipe.m,$$copy.m,CHECK_R2=true) \
+	  $(call model_run,$$copy.m,$$copy); \
+	  if [ $$status -ne 0 ] && [ $$status -ne 124 ] && grep -q 'cover ".*" not hit' $$copy.log \
+	     && ! grep -qE 'failed|deadlock' $$copy.log; then \
+	    echo "COVER lookup_pipe R2 with one way FOUND: $$(grep -m1 'not hit' $$copy.log | sed 's/^\s*//')"; \
+	  else \
+	    echo "COVER lookup_pipe R2 with one way MISSED"; exit 1; \
+	  fi

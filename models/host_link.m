@@ -26,8 +26,11 @@ const
   FIX_RESET_ANSWER   : true;    -- snoops answered through a core reset
   FIX_RESET_WB       : true;    -- write-back leaves only with both beats
   FIX_SHARED_PUT_ERR : true;    -- failed put invalidates its shared way
-  HOLD_MISS_ON_WB    : true;    -- read waits for the line's write-back
+  HOLD_MISS_ON_WB    : true;    -- line in the eviction buffer turns a miss away
   DELIVER_IN_ORDER   : true;    -- fills and snoops in order of acceptance
+
+  -- The host keeps this rule as well as H1 to H5. Set false, the run must fail.
+  HOST_WB_FIRST      : true;    -- presented write-back taken before an err=1 answer
 
 -- -----------------------------------------------------------------------------
 -- Types
@@ -341,6 +344,19 @@ begin
   return 1 - truth[l];
 end;
 
+-- A request to a pending line joins that line's entry or waits. A put joins
+-- only an entry without a get or atomic target, and writes into the way when
+-- the entry has asked for ownership or the line is owned.
+function CanJoin(m: EntryId; r: Request; y: EntryRef): boolean;
+begin
+  if entry[m].failed then return false; end;
+  if y != ENTRIES & y != m then return false; end;
+  if entry[m].count = TARGETS then return false; end;
+  if r.op != OP_PUT then return true; end;
+  if HoldsReader(m) then return false; end;
+  return (entry[m].phase = MISS & entry[m].want = READ_OWN) | Owned(r.line);
+end;
+
 function CanAccept(r: Request): boolean;
 var m: EntryRef;
     y: EntryRef;
@@ -348,17 +364,13 @@ begin
   m := EntryOf(r.line);
   y := Youngest(r.flow);
   if m != ENTRIES then
-    if entry[m].failed then return false; end;
-    if y != ENTRIES & y != m then
-      -- a second entry for a pending line is not modelled, so the request waits
-      return false;
-    end;
-    if entry[m].count = TARGETS then return false; end;
-    if r.op = OP_PUT & HoldsReader(m) then return false; end;
-    return true;
+    return CanJoin(m, r, y);
   end;
-  if Valid(r.line) & y = ENTRIES & (r.op = OP_GET | Owned(r.line)) then
-    return true;
+  if Valid(r.line) & (r.op = OP_GET | Owned(r.line)) then
+    return y = ENTRIES | FreeEntry() != ENTRIES;
+  end;
+  if HOLD_MISS_ON_WB & InEvictBuffer(r.line) then
+    return false;
   end;
   return FreeEntry() != ENTRIES;
 end;
@@ -376,13 +388,13 @@ begin
   -- merge into the line's entry
   if m != ENTRIES then
     if r.op = OP_PUT then
-      if Owned(r.line) then
+      if entry[m].phase = MISS & entry[m].want = READ_OWN then
+        MarkPut(m, r.line, v);
+      else
         WriteOwned(r.line, v);
         if !FIX_MASK_CLEAR then
           entry[m].mask := true;
         end;
-      else
-        MarkPut(m, r.line, v);
       end;
     end;
     AddTarget(m, r);
@@ -510,6 +522,20 @@ begin
   end;
 end;
 
+-- A get or atomic replay that would miss is not taken while its line is in
+-- the eviction buffer.
+function ReplayWaits(e: EntryId): boolean;
+var l: Line;
+    o: Op;
+begin
+  l := entry[e].line;
+  o := entry[e].targets[0].op;
+  if entry[e].failed | o = OP_PUT then return false; end;
+  if o = OP_GET & Valid(l) then return false; end;
+  if o = OP_ATOMIC & Owned(l) then return false; end;
+  return HOLD_MISS_ON_WB & InEvictBuffer(l);
+end;
+
 procedure Replay(e: EntryId);
 var l: Line;
     t: Target;
@@ -530,12 +556,8 @@ begin
       TurnToMiss(e, READ_SHARED);
     end;
   elsif t.op = OP_PUT then
-    if Owned(l) | !entry[e].mask then
-      Respond(t.flow, t.op, l);
-      PopTarget(e);
-    else
-      TurnToMiss(e, READ_OWN);
-    end;
+    Respond(t.flow, t.op, l);
+    PopTarget(e);
   else
     if Owned(l) then
       ReadLine(l);
@@ -725,6 +747,7 @@ end;
 ruleset e: EntryId do
   rule "entry replays its oldest target"
     entry[e].live & entry[e].phase = REPLAY & entry[e].after = ENTRIES & entry[e].count > 0
+    & !ReplayWaits(e)
   ==>
   begin
     Replay(e);
@@ -732,7 +755,6 @@ ruleset e: EntryId do
 
   rule "entry sends its read"
     entry[e].live & entry[e].phase = MISS & !entry[e].sent & nreads < READ_DEPTH
-    & !(HOLD_MISS_ON_WB & InEvictBuffer(entry[e].line))
   ==>
   begin
     reads[nreads].id := e;
@@ -761,9 +783,10 @@ ruleset l: Line do
   end;
 end;
 
--- A snoop waiting for a slot leaves the queue, so fills behind it keep moving.
+-- A snoop waiting for a slot stays at the head of the queue, and the fills
+-- behind it wait too.
 rule "slice delivers a fill"
-  ndown > 0 & down[0].kind = FILL
+  ndown > 0 & down[0].kind = FILL & !held.valid
 ==>
 begin
   Fill(down[0].id, down[0].grant, down[0].data);
@@ -827,20 +850,12 @@ begin
     nanswers := 0;
   end;
 
-  -- a write-back in host-side registers completes ahead of those answers, one
-  -- still in the core side is lost
-  if wb.valid then
-    if wb.hostside then
-      for i := 0 to SNOOPS_OUT-1 do
-        if i < nanswers then
-          answers[i].waitwb := true;
-        end;
-      end;
-    else
-      assert wb.beat = 0 "write-back cut between its beats";
-      undefine wb;
-      wb.valid := false;
-    end;
+  -- a write-back in host-side registers completes on host_wb, and the error
+  -- answers do not wait for it; one still in the core side is lost
+  if wb.valid & !wb.hostside then
+    assert wb.beat = 0 "write-back cut between its beats";
+    undefine wb;
+    wb.valid := false;
   end;
 
   -- requests the host took keep their IDs blocked until their fills arrive
@@ -985,8 +1000,11 @@ begin
   end;
 end;
 
+-- An err=1 answer after a core reset does not wait for a write-back of its
+-- line that the host side already presents, so the host takes that first.
 rule "host takes the oldest snoop answer"
   nanswers > 0 & !answers[0].waitwb
+  & !(HOST_WB_FIRST & answers[0].failed & wb.valid & wb.hostside & wb.line = snoops[0].line)
 ==>
 var l: Line;
 begin

@@ -21,13 +21,15 @@ const
   WRITES       : 1;     -- writes by other agents in one run
   ATOMICS      : true;
   IDLE_CYCLES  : true;  -- the arbiter may leave cycle 1 empty
+  CHECK_R2     : false; -- cover a put held for its line's entry, then joining
 
   -- Each switch below keeps one rule of the design. Set false, it removes
   -- that rule, and the run must then fail.
-  FIX_SAME_SET       : true;    -- tag write squashes cycle 1 of its set
+  FIX_SAME_SET       : true;    -- row write squashes cycle 1 of its set
   FIX_MASK_CLEAR     : true;    -- mask cleared after an E merge
   FIX_SHARED_PUT_ERR : true;    -- failed put invalidates its shared way
-  HOLD_MISS_ON_WB    : true;    -- read waits for the line's write-back
+  HOLD_MISS_ON_WB    : true;    -- line in the eviction slot turns a miss away
+  FIX_ONE_ENTRY      : true;    -- one live entry per line
 
 -- -----------------------------------------------------------------------------
 -- Types
@@ -51,7 +53,8 @@ type
   Phase    : enum { MISS, REPLAY };
   HostDir  : enum { DIR_I, DIR_S, DIR_E };
   Kind     : enum { K_REQ, K_DOWN, K_REPLAY };
-  Source   : enum { SRC_NONE, SRC_QUEUE, SRC_DOWN, SRC_REPLAY };
+  Source   : enum { SRC_QUEUE, SRC_DOWN, SRC_REPLAY };
+  R2Phase  : enum { R2_NONE, R2_HELD, R2_JOINED };
 
   Request : record
     flow  : Flow;
@@ -73,7 +76,6 @@ type
     sent     : boolean;
     mask     : boolean;
     failed   : boolean;
-    inflight : boolean;
     after    : EntryRef;
     count    : 0..TARGETS;
     targets  : array [0..TARGETS-1] of Target;
@@ -223,6 +225,7 @@ var
   truth     : array [Line] of Value;
   issued    : 0..REQUESTS;
   written   : 0..WRITES;
+  r2        : R2Phase;
 
 -- -----------------------------------------------------------------------------
 -- Table helpers
@@ -310,7 +313,6 @@ begin
   entry[e].mask := false;
   entry[e].unsure := false;
   entry[e].failed := false;
-  entry[e].inflight := false;
   entry[e].after := waitfor;
   entry[e].count := 0;
   age[nage] := e;
@@ -390,14 +392,6 @@ begin
   return s = EXC | s = MOD;
 end;
 
-function PossibleWriter(x: Early): boolean;
-begin
-  if !x.valid then return false; end;
-  if x.kind = K_REQ then return x.request.op != OP_GET; end;
-  if x.kind = K_DOWN then return x.down.kind = FILL; end;
-  return entry[x.id].targets[0].op = OP_ATOMIC;
-end;
-
 procedure NewLate(var d: Late);
 begin
   undefine d;
@@ -466,6 +460,23 @@ begin
   return 1 - truth[l];
 end;
 
+function InSlot(l: Line): boolean;
+begin
+  return slot.valid & slot.line = l;
+end;
+
+-- The held put of R2 joins the line's entry (check only).
+procedure NoteAccepted(joined: boolean);
+begin
+  if r2 = R2_HELD then
+    if joined then
+      r2 := R2_JOINED;
+    else
+      r2 := R2_NONE;
+    end;
+  end;
+end;
+
 -- Request in cycle 2. Returns false when the request is turned away.
 function DecideRequest(x: Early; var d: Late): boolean;
 var r: Request;
@@ -488,25 +499,39 @@ begin
     s := INV;
   end;
 
-  -- merge into the line's entry
-  if m != ENTRIES then
+  -- one entry per line: join it, or wait in the queue until it may be joined
+  if m != ENTRIES & (FIX_ONE_ENTRY | y = ENTRIES | y = m) then
     if entry[m].failed then return false; end;
-    if y != ENTRIES & y != m then return false; end;
     if entry[m].count = TARGETS then return false; end;
-    if r.op = OP_PUT & HoldsReader(m) then return false; end;
-    if r.op = OP_PUT then
-      if hit & Owned(s) then
-        SetWrite(d, w, W_PUT, PutValue(r.line), false, true, r.line);
-        if s = EXC then SetTag(d, w, MOD, r.line); end;
-        if !FIX_MASK_CLEAR then entry[m].mask := true; end;
-      else
-        SetWrite(d, entry[m].way, W_PUT, PutValue(r.line), false, false, r.line);
-        entry[m].mask := true;
-        entry[m].unsure := true;
+    if y != ENTRIES & y != m then
+      if CHECK_R2 & r.op = OP_PUT & !HoldsReader(m) then
+        r2 := R2_HELD;
       end;
+      return false;
     end;
-    AddTarget(m, r.flow, r.op);
-    return true;
+    if r.op != OP_PUT then
+      AddTarget(m, r.flow, r.op);
+      NoteAccepted(false);
+      return true;
+    end;
+    if HoldsReader(m) then return false; end;
+    if entry[m].phase = MISS & entry[m].want = READ_OWN then
+      SetWrite(d, entry[m].way, W_PUT, PutValue(r.line), false, false, r.line);
+      entry[m].mask := true;
+      entry[m].unsure := true;
+      AddTarget(m, r.flow, r.op);
+      NoteAccepted(true);
+      return true;
+    end;
+    if hit & Owned(s) then
+      SetWrite(d, w, W_PUT, PutValue(r.line), false, true, r.line);
+      if s = EXC then SetTag(d, w, MOD, r.line); end;
+      if !FIX_MASK_CLEAR then entry[m].mask := true; end;
+      AddTarget(m, r.flow, r.op);
+      NoteAccepted(false);
+      return true;
+    end;
+    return false;
   end;
 
   -- hit with the flow idle
@@ -525,6 +550,7 @@ begin
       end;
       if s = EXC then SetTag(d, w, MOD, r.line); end;
     end;
+    NoteAccepted(false);
     return true;
   end;
 
@@ -540,14 +566,26 @@ begin
       if !FIX_MASK_CLEAR then entry[e].mask := true; end;
     end;
     AddTarget(e, r.flow, r.op);
+    NoteAccepted(false);
     return true;
   end;
+
+  -- a line in the eviction slot is neither fetched nor upgraded until its
+  -- write-back has finished
+  if HOLD_MISS_ON_WB & InSlot(r.line) then return false; end;
 
   -- put or atomic on a shared line keeps its way and asks for ownership
   if hit then
     Allocate(e, r.line, w, MISS, READ_OWN, y);
   else
+    -- an empty way first, else the lowest open way in place of the LRU choice
     found := false;
+    for v: Way do
+      if !found & !Reserved(v) & x.rowstate[v] = INV then
+        found := true;
+        w := v;
+      end;
+    end;
     for v: Way do
       if !found & !Reserved(v) then
         found := true;
@@ -565,7 +603,9 @@ begin
       d.dway := w;
       d.toslot := true;
     end;
-    SetTag(d, w, INV, r.line);
+    if x.rowstate[w] != INV then
+      SetTag(d, w, INV, r.line);
+    end;
     if r.op = OP_GET then
       Allocate(e, r.line, w, MISS, READ_SHARED, y);
     else
@@ -578,6 +618,7 @@ begin
     entry[e].unsure := true;
   end;
   AddTarget(e, r.flow, r.op);
+  NoteAccepted(false);
   return true;
 end;
 
@@ -612,8 +653,10 @@ begin
         entry[e].mask := false;
       end;
     else
-      -- shared grant over marked bytes: the way stays S and the entry asks again
+      -- marked bytes stay marked under an S grant, and only an atomic target
+      -- asks again for ownership
       SetTag(d, w, SHR, l);
+      SetWrite(d, w, W_FILL, x.down.data, true, false, l);
     end;
   else
     if x.down.grant = GRANT_E then
@@ -669,55 +712,57 @@ begin
   return true;
 end;
 
-procedure DecideReplay(x: Early; var d: Late);
+-- Replay in cycle 2. Returns false when it is not accepted and stays ready.
+function DecideReplay(x: Early; var d: Late): boolean;
 var e: EntryId;
     t: Target;
     l: Line;
     w: Way;
     s: WayState;
+    hit: boolean;
 begin
   e := x.id;
   t := entry[e].targets[0];
   l := entry[e].line;
-  w := entry[e].way;
-  entry[e].inflight := false;
-  if x.rowstate[w] != INV & x.rowtag[w] = l then
+  hit := Hits(x, l);
+  w := HitWay(x, l);
+  if hit then
     s := x.rowstate[w];
   else
     s := INV;
   end;
 
-  if entry[e].failed then
+  -- a put's bytes went in when it was accepted, so its replay only answers
+  if entry[e].failed | t.op = OP_PUT then
     SetResponse(d, t.flow, t.op, l, false);
     PopTarget(e);
-    return;
+    return true;
+  end;
+  if t.op = OP_GET & hit then
+    d.dread := true;
+    d.dway := w;
+    SetResponse(d, t.flow, t.op, l, true);
+    PopTarget(e);
+    return true;
+  end;
+  if t.op = OP_ATOMIC & hit & Owned(s) then
+    SetWrite(d, w, W_ATOMIC, 0, false, true, l);
+    if s = EXC then SetTag(d, w, MOD, l); end;
+    SetResponse(d, t.flow, t.op, l, true);
+    PopTarget(e);
+    return true;
+  end;
+
+  -- a miss waits while the line is in the eviction slot, then asks again
+  if HOLD_MISS_ON_WB & InSlot(l) then
+    return false;
   end;
   if t.op = OP_GET then
-    if s != INV then
-      d.dread := true;
-      d.dway := w;
-      SetResponse(d, t.flow, t.op, l, true);
-      PopTarget(e);
-    else
-      TurnToMiss(e, READ_SHARED);
-    end;
-  elsif t.op = OP_PUT then
-    if Owned(s) | !entry[e].mask then
-      SetResponse(d, t.flow, t.op, l, false);
-      PopTarget(e);
-    else
-      TurnToMiss(e, READ_OWN);
-    end;
+    TurnToMiss(e, READ_SHARED);
   else
-    if Owned(s) then
-      SetWrite(d, w, W_ATOMIC, 0, false, true, l);
-      if s = EXC then SetTag(d, w, MOD, l); end;
-      SetResponse(d, t.flow, t.op, l, true);
-      PopTarget(e);
-    else
-      TurnToMiss(e, READ_OWN);
-    end;
+    TurnToMiss(e, READ_OWN);
   end;
+  return true;
 end;
 
 -- -----------------------------------------------------------------------------
@@ -758,8 +803,6 @@ begin
       qissue := qissue - 1;
     elsif c1.kind = K_DOWN then
       dissue := dissue - 1;
-    else
-      entry[c1.id].inflight := false;
     end;
   end;
   undefine c1;
@@ -782,18 +825,28 @@ end;
 -- One core cycle
 -- -----------------------------------------------------------------------------
 
+-- Cycle 1 waits behind a row write in cycle 3 or a data write in cycle 4.
 function Held(): boolean;
 begin
-  return PossibleWriter(c2) | (c3.valid & (c3.write | c3.tagwrite)) | c4.valid;
+  return (c3.valid & (c3.write | c3.tagwrite)) | c4.valid;
 end;
 
-function Available(src: Source; e: EntryId): boolean;
+function ReplayReady(e: EntryId): boolean;
+begin
+  return entry[e].live & entry[e].phase = REPLAY & entry[e].after = ENTRIES;
+end;
+
+-- Fills and snoops issue from the head of their queue, and neither they nor
+-- replays issue while one of their own kind is in cycle 2.
+function Available(src: Source): boolean;
 begin
   if src = SRC_QUEUE then return qissue < nqueue & !parked; end;
-  if src = SRC_DOWN then return dissue < ndown & !dparked; end;
+  if src = SRC_DOWN then
+    return ndown > 0 & dissue = 0 & !dparked & !(c2.valid & c2.kind = K_DOWN);
+  end;
   if src = SRC_REPLAY then
-    return entry[e].live & entry[e].phase = REPLAY & entry[e].after = ENTRIES
-           & entry[e].count > 0 & !entry[e].inflight;
+    return !(c2.valid & c2.kind = K_REPLAY)
+           & exists e: EntryId do ReplayReady(e) end;
   end;
   return false;
 end;
@@ -811,17 +864,20 @@ begin
   dparked := false;
 end;
 
-procedure Cycle(src: Source; e: EntryId);
+-- An idle cycle stands for a cycle without a response credit, which holds
+-- replays and requests but never fills or snoops.
+procedure Cycle(issue: boolean);
 var d: Late;
     ok: boolean;
     old: Value;
     v: Value;
-    tagwritten: boolean;
+    rowwritten: boolean;
+    found: boolean;
 begin
   -- cycle 2 decision
   undefine d;
   d.valid := false;
-  tagwritten := false;
+  rowwritten := false;
   if c2.valid then
     NewLate(d);
     if c2.kind = K_REQ then
@@ -853,21 +909,19 @@ begin
           d.valid := false;
           dissue := 0;
           dparked := true;
-          if c1.valid & c1.kind = K_DOWN then
-            undefine c1;
-            c1.valid := false;
-          end;
         end;
       end;
     else
-      DecideReplay(c2, d);
-      Unpark();
+      ok := DecideReplay(c2, d);
+      if ok then
+        Unpark();
+      end;
     end;
-    tagwritten := d.valid & d.tagwrite;
+    rowwritten := d.valid & (d.tagwrite | d.write);
   end;
 
-  -- tag-row write squashes the same-set operation in cycle 1
-  if FIX_SAME_SET & tagwritten then
+  -- a tag or data row write squashes the same-set operation in cycle 1
+  if FIX_SAME_SET & rowwritten then
     Squash();
   end;
 
@@ -961,27 +1015,35 @@ begin
     c2.valid := false;
   end;
 
-  -- cycle 1 issue for the next cycle
+  -- cycle 1 issue for the next cycle, fill or snoop first, then replay,
+  -- then request
   undefine c1;
   c1.valid := false;
-  if Held() | !Available(src, e) then
+  if Held() then
     return;
   end;
-  if src = SRC_QUEUE then
+  if Available(SRC_DOWN) then
+    c1.valid := true;
+    c1.kind := K_DOWN;
+    c1.down := down[0];
+    dissue := 1;
+  elsif !issue then
+    return;
+  elsif Available(SRC_REPLAY) then
+    found := false;
+    for e: EntryId do
+      if !found & ReplayReady(e) then
+        found := true;
+        c1.valid := true;
+        c1.kind := K_REPLAY;
+        c1.id := e;
+      end;
+    end;
+  elsif Available(SRC_QUEUE) then
     c1.valid := true;
     c1.kind := K_REQ;
     c1.request := queue[qissue];
     qissue := qissue + 1;
-  elsif src = SRC_DOWN then
-    c1.valid := true;
-    c1.kind := K_DOWN;
-    c1.down := down[dissue];
-    dissue := dissue + 1;
-  elsif src = SRC_REPLAY then
-    c1.valid := true;
-    c1.kind := K_REPLAY;
-    c1.id := e;
-    entry[e].inflight := true;
   end;
 end;
 
@@ -1044,6 +1106,7 @@ begin
   nsnoops := 0;
   issued := 0;
   written := 0;
+  r2 := R2_NONE;
 end;
 
 -- -----------------------------------------------------------------------------
@@ -1066,23 +1129,19 @@ ruleset f: Flow; o: Op; l: Line do
   end;
 end;
 
-ruleset src: Source; e: EntryId do
+ruleset issue: boolean do
   rule "core clock"
-    (src = SRC_REPLAY | e = 0)
-    & (Available(src, e) | (src = SRC_NONE & Busy()))
-    & (IDLE_CYCLES | src != SRC_NONE
-       | !exists o: EntryId do Available(SRC_QUEUE, 0) | Available(SRC_DOWN, 0)
-                               | Available(SRC_REPLAY, o) end)
+    (issue | IDLE_CYCLES)
+    & (Busy() | Available(SRC_DOWN) | Available(SRC_REPLAY) | Available(SRC_QUEUE))
   ==>
   begin
-    Cycle(src, e);
+    Cycle(issue);
   end;
 end;
 
 ruleset e: EntryId do
   rule "entry sends its read"
     entry[e].live & entry[e].phase = MISS & !entry[e].sent & nreads < READ_DEPTH
-    & !(HOLD_MISS_ON_WB & slot.valid & slot.line = entry[e].line)
   ==>
   begin
     reads[nreads].id := e;
@@ -1258,6 +1317,11 @@ invariant "memory is current unless the slice owns the line"
   forall l: Line do
     (dir[l] != DIR_E -> memory[l] = truth[l])
   end;
+
+-- R2: a put to a pending line, held because its flow waits on another entry,
+-- later joins the line's entry and marks its bytes there.
+cover "put held for its line's entry joins it later"
+  !CHECK_R2 | r2 = R2_JOINED;
 
 -- Every run ends, because the core issues a bounded number of requests. A
 -- final state that still holds work is reported as a deadlock.
