@@ -14,29 +14,69 @@ rmc_slice is a flat hard block in ASAP7 of ten SRAM macros and 45,932
 standard cells at synthesis with 8 miss-file entries (buffers and ties
 aside), 61,218 in the finished layout. The outline is fixed at RTL freeze:
 the die is 274.86 um wide (east-west) and 172.80 um high, 47,495.8 um2,
-around a core of 270.54 by 168.48 um. The NIC top places four slices, which it interleaves on address
-bits 7:6. The request port faces the NIC's receive pipeline on the west edge,
-the response port its transmit pipeline on the east edge, the host link the
-host-link controller on the south edge, and the control and test ports the
-north edge. Pin counts, layers and the macro row are given in the RMC Slice
-Specification, section 10.
+around a core of 270.54 by 168.48 um. The NIC top places four slices, which
+it interleaves on address bits 7:6. The macro row lies along the north edge,
+and the logic below it. Signals route on M1 to M7 inside the block, and M8
+and M9 carry its supply mesh.
 
-The views handed over with each release are listed below.
+1.1 Pins by edge
+----------------
 
-===================== =========================================================
-View                  Content
-===================== =========================================================
-GDS                   merged layout of the routed block
-LEF                   abstract with pins, M1 to M7 obstructed, M8 and M9 supply
-                      pins
-Liberty               timing model at SS (0.63 V, 100 C) and FF (0.77 V, 0 C),
-                      with the clock insertion delays
-Verilog netlist       routed netlist with the scan chains
-SPEF                  parasitics of the routed block
-SDC                   constraints for func and for shift
-ODB and DEF           routed design database
-skew schedule         each scheduled offset with its reason and achieved value
-===================== =========================================================
+Each interface has one edge, so that the request port faces the NIC's
+receive pipeline and the response port its transmit pipeline. The pins by
+edge are listed below. Their order along each edge is set by the block's pin
+placement and is read from the LEF.
+
+=========== ========================================================= ===== =========
+Edge        Ports                                                     Pins  Layers
+=========== ========================================================= ===== =========
+west        req\_*                                                    635   M4, M6
+east        rsp\_*                                                    527   M4, M6
+south       host\_*, clk_core and clk_host (middle), rst_host_n       666   M5, M7
+north       cfg\_* with cfg_aclk, clk_scan, scan_mode, scan_en,       145   M5, M7
+            scan_in, scan_out, rst_core_n, rst_cfg_n
+=========== ========================================================= ===== =========
+
+1.2 Views
+---------
+
+The views are written by ``make views`` from the finished database and are
+handed over with each release. They are listed below.
+
+======================== =======================================================
+View                     Content
+======================== =======================================================
+rmc_slice.gds            merged layout of the routed block
+rmc_slice.lef            abstract: pins, M1 to M7 obstructed, M8 and M9 supply
+                         pins
+rmc_slice_SS.lib,        timing models of the func mode at SS (0.63 V, 100 C),
+rmc_slice_TT.lib,        TT and FF (0.77 V, 0 C), each written with only its own
+rmc_slice_FF.lib         corner loaded
+rmc_slice.v              routed netlist with the scan chains, without taps,
+                         fillers and decaps
+rmc_slice.spef           parasitics of the routed block (one set, since ASAP7
+                         has one set of extraction rules)
+rmc_slice.def            routed design database
+func.sdc, shift.sdc      the block's constraints of both modes
+skew schedule            each scheduled offset with its reason and its achieved
+                         value (RMC Slice Skew Schedule)
+======================== =======================================================
+
+A top that times the slice as a black box reads the LEF and one Liberty model
+in each session, the model of that session's corner. The models are written
+from the block's constraints without their driving cell, so each arc starts at
+the pin, and the top's own drivers and loads set the slew and the load. The
+model holds the block's own clock tree (its clock-tree path delays give the
+spread of every sink, macros and the divided clock included) and carries its
+setup and hold checks with the block's OCV of 5% already applied. The delays
+from a clock to an output, however, are nominal. The top applies its own OCV
+derates of 5% early and late on cells and nets, which then fall on these
+arcs as they do inside the block, and it sets no derate on the checks of the
+slice instance. How closely the models follow the block at the ports is given
+in section 5.2.
+
+Flat timing reads the routed netlist and the SPEF (read_spef -path for each
+slice) with the block's constraints folded into the top's.
 
 2. Clocks
 =========
@@ -55,25 +95,92 @@ cfg_aclk    cfg_aclk   468.75 MHz output, clk_core divided by two in the block
 =========== ========== ========== ============================================
 
 clk_core and clk_host enter at the middle of the south edge, next to the clock
-roots. The clk_core insertion delay inside the block is at most 350 ps at SS,
-and the Liberty model carries its value. Because the port budgets are counted
-from the mean clock arrival at the port registers, the NIC top balances the
-clock of its own port registers against that insertion delay. Paths between
-clk_core and clk_host cross only inside the block, through FIFOs four words
-deep that carry about 60% of the link's fill bandwidth, and the top declares
-the two clocks asynchronous. The host-link controller must keep the host
-obligations H1 to H5 of the RMC Slice Specification, section 5.2.
+roots. Paths between clk_core and clk_host cross only inside the block,
+through FIFOs four words deep that carry about 60% of the link's fill
+bandwidth, and the top declares the two clocks asynchronous. The host-link
+controller must keep the host obligations H1 to H5 of the RMC Slice
+Specification, section 5.2.
+
+2.1 Insertion delay
+-------------------
+
+The clk_core insertion delay at every register and macro clock pin, from the
+clk_core pin, is given below at both corners. The figures are those of run F3
+(``make clock-insertion``, reports in build/layout_checks/), whose layout the
+commit 315872b rebuilds exactly.
+
+======== ======= ========== =========== ==========
+Corner   Sinks   Max (ps)   Mean (ps)   Min (ps)
+======== ======= ========== =========== ==========
+SS       17,602  306.1      265.6       186.4
+FF       17,602  208.7      175.8       124.4
+======== ======= ========== =========== ==========
+
+The limit is 350 ps at SS. The scheduled groups (tag macros about 60 ps
+early, miss-file entries about 35 ps late) lie inside this spread.
+
+2.2 Balancing the top's clocks
+------------------------------
+
+The port budgets count from the mean clock arrival at the block's rising-edge
+flip-flops of the port's clock, the macros and clock gates left out. The
+block's constraints take the flip-flop nearest that mean as the reference,
+with its late arrival for setup and its early arrival for hold. The mean and
+the reference's late and early arrival are given below, measured from each
+clock pin, for the layout of commit 315872b, which rebuilds run F3, with the
+SPEF of ``make views`` (the block's run of ``make views-compare`` at each
+corner).
+
+======== ======= =========== ============ ============
+Clock    Corner  Mean (ps)   Late (ps)    Early (ps)
+======== ======= =========== ============ ============
+clk_core SS      245.7       260.5        222.6
+clk_core FF      163.6       172.1        148.6
+clk_host SS      218.6       234.5        202.7
+clk_host FF      141.2       151.2        131.2
+======== ======= =========== ============ ============
+
+The NIC top balances its own port registers to these arrivals: the tree that
+clocks the receive and transmit pipelines' registers next to the slice is
+built so that they are clocked at the slice's clk_core pin arrival plus the
+mean above, and the host-link controller's registers at the clk_host pin
+arrival plus the clk_host mean. Both trees are of the same ASAP7 buffers as
+the block's, so a top balanced at SS stays within a few picoseconds of the
+mean at FF. Any difference left is taken from the port budgets of section 5.
+The top must not balance to the Liberty clock-tree path delays, whose minimum
+and maximum span every sink of the block and are far from the mean.
 
 3. Divided Clock at the AXI Boundary
 ====================================
 
 clk_cfg is made inside the block by a divide-by-2 flip-flop on the clk_core
 root, and leaves on the cfg_aclk pin after the clk_cfg root mux and a BUFx4
-buffer (u_clock_root/u_aclk_buf). The AXI4-Lite master in the NIC top must be
-clocked from cfg_aclk, not from a divider of its own, because the 1.07 ns input
-and output budgets of the cfg\_ ports are counted from cfg_aclk at the pin. The
-top's SDC defines cfg_aclk as a clock generated from clk_core, divided by two,
-on the block's cfg_aclk pin.
+buffer (u_clock_root/u_aclk_buf). cfg_aclk is a forwarded clock. The
+AXI4-Lite master in the NIC top must be clocked from cfg_aclk, not from a
+divider of its own, because the 1.07 ns input and output budgets of the cfg\_
+ports are counted from cfg_aclk at the pin. cfg_aclk arrives at the pin the
+delays below after clk_core at the slice's clk_core pin (same run as section
+2.2).
+
+======== ============ =============
+Corner   Late (ps)    Early (ps)
+======== ============ =============
+SS       556.7        485.4
+FF       328.6        287.9
+======== ============ =============
+
+In flat timing the top defines cfg_aclk as a clock generated from clk_core,
+divided by two, on the slice's cfg_aclk pin. The Liberty models have no arc to
+cfg_aclk, and they time the AXI4-Lite pins against the rising edge of
+clk_core, with the divider inside the arcs. A top that reads the model
+therefore clocks the master by a virtual clock of twice the clk_core period
+whose source latency is the delay above, and gives each AXI4-Lite path one
+divided period: a multicycle of 2 for setup and 1 for hold, counted at the
+slice for inputs and at the launching slice edge for outputs, because the
+registers behind the pins run on every second clk_core edge. The model's
+input checks already hold the 64 ps setup uncertainty of the divided clock,
+so the top adds none to them. The outputs take 64 ps for setup and 8 ps for
+hold from clk_core to the master's clock.
 
 cfg_aclk runs through a reset of either the core or the cfg domain alone. It
 stops while rst_core_n and rst_cfg_n are both asserted and starts again when
@@ -165,7 +272,7 @@ The external delays that the NIC top must meet are listed below. Each is the
 part of the clock period that the top uses outside the block, for input ports
 from its launching edge to the block pin and for output ports from the block
 pin to its capturing edge, counted from the mean clock arrival at the block's
-port registers.
+flip-flops (section 2.2), and for the cfg\_ ports from cfg_aclk at its pin.
 
 =================== ========== ========== ====================================
 Ports               Input      Output     Note
@@ -178,11 +285,97 @@ cfg\_               1,070 ps   1,070 ps   from cfg_aclk at the pin
 scan\_              4.0 ns     4.0 ns     clk_scan, 40% of the shift period
 =================== ========== ========== ====================================
 
-The block is timed with a BUFx4_ASAP7_75t_R driving each input and a 5 fF load
+Each minimum delay is 0, so the top's port registers must not launch new data
+into an input before their own clock edge, nor take an output before it. The
+block is timed with a BUFx4_ASAP7_75t_R driving each input and a 5 fF load
 on each output. Setup uncertainty is 3% of each period and hold uncertainty
-8 ps. The top must keep its wire to each pin within these figures. The order of
-pins along each edge is set in the block's pin placement, and the receive and
-transmit pipelines of the NIC follow it.
+8 ps. The top must keep its wire to each pin within these figures. The reset
+pins have no budget; they are asynchronous (section 4).
+
+5.1 Timing model against the block
+----------------------------------
+
+``make views-compare`` reads each timing model as the NIC top would. A
+stand-in top (scripts/top_timing.v) instantiates rmc_slice as a black box,
+read with its LEF and its Liberty model at one corner. Its clocks are defined
+at the top's pins, its port registers are clocked at the block's reference
+arrivals of section 2.2 (the AXI4-Lite master at the cfg_aclk delays of
+section 3), and the budgets above, the driving buffer, the 5 fF load and the
+block's 5% OCV are applied from outside. The worst setup and hold slack of
+each port is then compared with the routed block's own at the same corner,
+read from the final DEF and the SPEF with constraints/func.sdc. The check
+fails when a port differs by more than 5.0 ps, when a port has a check on one
+side only, or when a figure is missing or unparsed, and it is seen to fail
+first on a copy of the SS model whose setup arcs at req_valid are 40 ps
+longer (tests/cases/views/changed_arc.py).
+
+The figures below come from ``make views-compare`` on the views of the layout
+of commit 315872b, which rebuilds run F3. Model and block are the worst
+slacks of the port group, and the difference is the largest of any single
+port in it, model minus block, with that port named in the report. The
+block's side reads the SPEF of ``make views``, not the sign-off run's own
+extraction, so its worst input hold at FF (+6.9 ps on req\_) is below the
+sign-off figure of run F3 (+9.6 ps).
+
+============== ====== ====== =========== =========== ===========
+Ports          Corner Check  Model (ps)  Block (ps)  Diff. (ps)
+============== ====== ====== =========== =========== ===========
+req\_ inputs   SS     setup  108.4       111.0       -21.2
+req\_ inputs   SS     hold   30.8        29.3        +18.9
+req\_ inputs   FF     setup  307.1       317.9       -10.8
+req\_ inputs   FF     hold   7.5         6.9         +10.1
+req\_ outputs  SS     setup  206.0       204.2       +1.8
+req\_ outputs  SS     hold   148.1       148.2       -0.1
+req\_ outputs  FF     setup  361.1       360.5       +0.5
+req\_ outputs  FF     hold   69.1        69.0        +0.0
+rsp\_ inputs   SS     setup  53.7        54.4        -0.7
+rsp\_ inputs   SS     hold   102.1       100.3       +1.9
+rsp\_ inputs   FF     setup  244.7       245.6       -0.8
+rsp\_ inputs   FF     hold   49.3        48.3        +1.0
+rsp\_ outputs  SS     setup  127.9       127.0       +2.4
+rsp\_ outputs  SS     hold   117.4       117.6       -0.7
+rsp\_ outputs  FF     setup  311.4       310.7       +0.9
+rsp\_ outputs  FF     hold   52.5        52.5        -0.3
+host\_ inputs  SS     setup  73.6        73.3        -12.5
+host\_ inputs  SS     hold   109.5       108.0       -15.1
+host\_ inputs  FF     setup  292.4       292.0       -5.8
+host\_ inputs  FF     hold   47.4        46.9        -8.3
+host\_ outputs SS     setup  156.9       156.9       -0.7
+host\_ outputs SS     hold   133.2       132.8       -2.3
+host\_ outputs FF     setup  363.1       363.3       -0.7
+host\_ outputs FF     hold   61.1        60.8        -0.8
+cfg\_ inputs   SS     setup  184.8       187.2       -12.7
+cfg\_ inputs   SS     hold   64.9        120.6       -69.6
+cfg\_ inputs   FF     setup  628.0       603.1       +26.4
+cfg\_ inputs   FF     hold   33.4        59.4        -34.3
+cfg\_ outputs  SS     setup  512.0       503.9       +12.1
+cfg\_ outputs  SS     hold   194.8       185.9       +9.3
+cfg\_ outputs  FF     setup  765.5       763.6       +6.6
+cfg\_ outputs  FF     hold   90.4        84.8        +5.8
+============== ====== ====== =========== =========== ===========
+
+The outputs of req\_, rsp\_ and host\_ follow the block within 2.4 ps. They
+did so only once the top applied the block's OCV, because the models' delays
+from a clock to an output are nominal (section 1.2). Without it the models
+read the latest clock-to-output up to 31 ps early and the earliest up to
+25 ps late at SS, which hides setup and hold misses at the top.
+The check does not pass yet, for two causes that the views cannot carry.
+
+- Inputs on long nets. A Liberty pin has one lumped capacitance, the whole
+  net behind the pin (22.6 fF on req_data[420], whose net runs to an INVx1
+  far inside). The top's driver sees that lump, while inside the block it
+  drives the net's resistance too, which slows the far end. The model then
+  reads setup up to 21 ps pessimistic and hold up to 19 ps optimistic at SS,
+  on the req\_ and host\_ pins with the longest nets. The top must keep 20 ps
+  of hold margin on these inputs over what the model reports at SS and 11 ps
+  at FF, or time them flat.
+- The AXI4-Lite pins. cfg_aclk and the cfg registers share the clock path
+  from clk_core through the divider, which the block's timing credits as a
+  common path. The model cannot, since the master's clock leaves through a
+  pin without an arc, so its input hold reads 34 to 70 ps pessimistic, while
+  input setup at FF and the outputs read up to 26 ps optimistic. The top must
+  time the cfg\_ ports flat, or keep 26 ps of setup margin on them at FF and
+  12 ps at SS.
 
 6. Power
 ========
@@ -192,10 +385,8 @@ NIC top connects its own grid to these stripes and routes no signal over the
 block on M8 or M9. Inside the block, signals use M1 to M7.
 
 Static IR drop inside the block is held to 3% of the supply on each rail, from
-its M8 and M9 pins to the cells. The drop of the top's grid up to those pins
-adds to it, so the NIC's total IR-drop limit must be shared between the two
-levels, with 3% taken by the block. The macro power assumed for the analysis is
-listed below. It sits in the macro row along the north edge.
+its feed points on the M9 stripes to the cells. The macro power assumed for
+the analysis is listed below. It sits in the macro row along the north edge.
 
 ====================== ===== =========== =========
 Macro                  Count Power each  Total
@@ -214,10 +405,22 @@ along it, with the two rails staggered by half that pitch, and each 16 um
 pad feeding its stripe at three points. That gives 84 points on 7 VDD
 stripes and 54 points on 6 VSS stripes. The points are generated from the
 final DEF by ``scripts/power_sources`` into ``signoff/power_sources.toml``.
-The top must feed the block's mesh at least this densely. With these feeds
-the static drop of the first signed-off layout is 1.08% on VDD and 1.52% on
-VSS, the worst VDD drop at the clk_core root buffer on the south edge and
-the worst VSS drop at data macro 3 of bank 1 (run F3 of run record 004).
+The top must feed the block's mesh at least this densely.
+
+The drops of the two levels add, so the 3% that the specification allows on
+each rail at the cells is shared between the block and the NIC top's supply
+network up to those feed points. The block's own drop and the share left to
+the top are listed below, from the sign-off run of run F3 (run record 004).
+
+====== ============ ============== ==========================================
+Rail   Block drop   Left to top    Worst point in the block
+====== ============ ============== ==========================================
+VDD    1.08%        1.92%          clk_core root buffer on the south edge
+VSS    1.52%        1.48%          data macro 3 of bank 1
+====== ============ ============== ==========================================
+
+The top's share holds only with the feed points above. A sparser feed raises
+the block's own drop, and the top's share shrinks by as much.
 
 7. Scan
 =======
@@ -225,16 +428,89 @@ the worst VSS drop at data macro 3 of bank 1 (run F3 of run record 004).
 The block is fully scanned, except its reset synchronizers and the
 divider-hold synchronizer. Its 19,625 scan cells are stitched by location
 into 16 chains, from scan_in[i] to scan_out[i] on the north edge. Each chain
-stays within one clock tree, so no chain needs a lockup latch: chains 0 to
-12 are on clk_core (1,353 cells each, chain 12 1,352), chains 13 and 14 on
-clk_host (965 and 964), and chain 15 on clk_cfg (108). The longest chain
-takes 1,353 shifts, about 13.5 us at 100 MHz. The NIC's test controller
-connects the 16 chains, drives scan_mode and scan_en from the tester, and
-supplies clk_scan on the north edge.
+stays within one clock tree, so no chain needs a lockup latch. The chains are
+listed below.
 
-The block has the modes func (scan_mode 0, scan_en 0) and shift (scan_mode 1,
-scan_en 1). In shift clk_scan reaches all three domain roots and cfg_aclk, and
-the clock gates are enabled by scan_en. Shift leaves the macros' contents
-undefined, and a core reset, with its tag walk, must follow before functional
-use. The chain order is fixed only after placement and is read from the routed
-netlist.
+========== ========= ============
+Chains     Clock     Cells each
+========== ========= ============
+0 to 11    clk_core  1,353
+12         clk_core  1,352
+13, 14     clk_host  965, 964
+15         clk_cfg   108
+========== ========= ============
+
+The longest chain takes 1,353 shifts, about 13.5 us at 100 MHz. The NIC's
+test controller connects the 16 chains, drives scan_mode and scan_en from the
+tester, and supplies clk_scan on the north edge. The chain order is fixed
+only after placement and is read from the routed netlist.
+
+The modes are listed below.
+
+====== ========= ======= ====================================================
+Mode   scan_mode scan_en Clocks and pins
+====== ========= ======= ====================================================
+func   0         0       clk_core, clk_host and the divided clock; clk_scan
+                         and scan_in held low
+shift  1         1       clk_scan at all three domain roots and on cfg_aclk;
+                         every reset pin held released
+====== ========= ======= ====================================================
+
+In shift the tester drives every input within 4.0 ns after its clk_scan edge
+and strobes every output 4.0 ns before the next one, counted from the mean
+clk_scan arrival at the block's flip-flops, with a hold of 0 both ways. The
+same budget applies to the functional pins, which the tester also drives and
+strobes in this mode. cfg_aclk carries clk_scan straight from the cfg root
+mux, at most 4.0 ns after the clk_scan pin, and is no data for the tester.
+scan_mode and scan_en are static in each mode. The clock gates are enabled by
+scan_en in shift. Shift leaves the macros' contents undefined, and a core
+reset, with its tag walk, must follow before functional use.
+
+8. SRAM Views
+=============
+
+The data macros (fakeram_256x128) and the tag macros (fakeram7_64x256) have a
+typical Liberty view only. Every corner of the block therefore times them
+with that view and a derate of 10% early and late, in place of the 5% of the
+cells. What rests on these views is an estimate:
+
+- setup through the macros at SS, among them the worst path of the block
+  (tag macro read data to the corrected-error counter, +50.3 ps in run F3)
+  and the cycle-2 lookup and the cycle-4 data access;
+- hold into the macros' pins at FF, with their 50 ps hold requirement;
+- the macros' share of the power and of the IR drop.
+
+No port path passes through a macro, since every port has a flip-flop or a
+buffer between the pin and the macros, so the port figures of the timing
+models do not rest on the SRAM views. The models' minimum period of clk_core
+does.
+
+9. Hold Margin in Flat Timing
+=============================
+
+Flat timing across a hierarchy in ASAP7 can read hold inside a block 4 to
+6 ps worse than the block's own timing. No flat run of the NIC has been made.
+The worst register-to-register hold of the slice at FF is
+listed below, from the finished layout of commit 315872b, which rebuilds run
+F3, read with openroad from the final DEF and the SPEF of ``make views``, one
+corner per session, with constraints/func.sdc and constraints/shift.sdc.
+Port paths are left out.
+
+====== ========= ============ ==================================================
+Mode   Clock     Hold (ps)    Worst path
+====== ========= ============ ==================================================
+func   clk_core  +11.9        miss-file target registers, entry 7 to entry 2
+func   clk_host  +20.2        stage to stage in the answer FIFO's write-pointer
+                              synchronizer
+func   clk_cfg   +21.9        AXI4-Lite write strobe register to the low write
+                              word
+shift  clk_scan  +19.7        command register of the data path's cycle 5
+====== ========= ============ ==================================================
+
+With 6 ps taken by the flat reading, the worst path inside the slice keeps
++5.9 ps in func and +13.7 ps in shift, so flat timing at the top must still
+read every path inside the slice as met. The top keeps at least 6 ps of hold
+margin in its own repair, and it repairs no path inside the slice: the
+slice's cells are dont_touch at the top, and a miss read inside it goes back
+to the block as an ECO. On the ports, the top keeps the margins of section
+5.1 over what the model reports.
