@@ -8,8 +8,13 @@ source $::env(RMC_FLOW)/keep_port_buffers.tcl
 # In the first whole sign-off run two shift-mode endpoints from req_data
 # missed hold at FF by 1.2 ps after this repair with a 10 ps margin, so the
 # estimate on the global routes was at least 11.2 ps more hopeful than the
-# extracted routes there. This last repair takes 10 ps more.
-set route_hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 10}]
+# extracted routes there. This last repair takes 10 ps more. A variant
+# build can set RMC_ROUTE_HOLD_EXTRA (ps) to try another value.
+set route_hold_extra 10
+if {[info exists ::env(RMC_ROUTE_HOLD_EXTRA)]} {
+  set route_hold_extra $::env(RMC_ROUTE_HOLD_EXTRA)
+}
+set route_hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + $route_hold_extra}]
 
 global_route -start_incremental
 estimate_parasitics -global_routing

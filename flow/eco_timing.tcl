@@ -1,0 +1,69 @@
+# -----------------------------------------------------------------------------
+# eco_timing.tcl : routed timing of both modes at one corner
+# -----------------------------------------------------------------------------
+# The modes are timed at one corner in one session, as sign-off times them,
+# so that each port budget counts from the mean clock arrival of this corner
+# alone. With both corners in one session the reference pins are a
+# compromise between them. The two modes share no clock, so neither moves
+# the reference pins of the other. The test pins take their functional
+# values in the func mode.
+
+set corner    $::env(RMC_ECO_CORNER)
+set libraries $::env([string toupper $corner]_LIB_FILES)
+foreach library $libraries {
+  read_liberty $library
+}
+read_db $::env(RMC_ECO_DB)
+set ::clock_tree_built 1
+unset -nocomplain ::env(RMC_TEST_PINS_FREE)
+
+# =============================================================================
+# Modes
+# =============================================================================
+
+set_mode func
+define_scene func -mode func -liberty $libraries
+read_sdc $::env(RMC_SDC)
+
+set_mode shift
+define_scene shift -mode shift -liberty $libraries
+read_sdc $::env(RMC_SHIFT_SDC)
+
+# =============================================================================
+# Parasitics
+# =============================================================================
+
+# The kit has one set of extraction rules, so the first corner extracts and
+# the second reads its file.
+set spef $::env(RMC_ECO_SPEF)
+if {![file exists $spef]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+}
+read_spef $spef
+
+# =============================================================================
+# Results
+# =============================================================================
+
+# one line for each mode: worst setup and hold slack in ps, then the slew,
+# capacitance and fanout violations of the corner
+set slew   [sta::max_slew_violation_count]
+set load   [sta::max_capacitance_violation_count]
+set fanout [sta::max_fanout_violation_count]
+set out [open $::env(RMC_ECO_RESULT) w]
+foreach scene [sta::scenes] {
+  set setup [expr {[sta::worst_slack_scene $scene max] * 1e12}]
+  set hold  [expr {[sta::worst_slack_scene $scene min] * 1e12}]
+  puts $out [format "%s\t%s\t%.2f\t%.2f\t%d\t%d\t%d" [$scene name] $corner $setup $hold $slew $load $fanout]
+  puts [format "eco timing: %s %s setup %.2f ps, hold %.2f ps" [$scene name] $corner $setup $hold]
+}
+close $out
+puts "eco timing: $corner slew $slew, capacitance $load, fanout $fanout violations"
+
+# failing ends
+report_checks -path_delay max -slack_max 0 -group_path_count 100 -format end -digits 2
+report_checks -path_delay min -slack_max 0 -group_path_count 100 -format end -digits 2
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 2
+report_checks -path_delay min -format full_clock_expanded -fields {fanout capacitance slew} -digits 2
