@@ -48,6 +48,8 @@ FLOORPLAN_HOOKS := flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/macro
 PLACE_HOOKS     := flow/scan_stitch.tcl flow/pins.tcl flow/repair_place.tcl flow/keep_port_buffers.tcl flow/check_place.tcl
 CTS_HOOKS       := flow/late.mk flow/clock_tree.tcl flow/skew_schedule.tsv flow/clock_tree_repair.tcl flow/macro_clocks.tcl flow/scan_reorder.tcl flow/shift_hold.tcl constraints/shift.sdc
 ROUTE_HOOKS     := flow/reload_sdc.tcl flow/route_shift_hold.tcl
+ECO_HOOKS       := flow/eco.tcl flow/eco_timing.tcl flow/reload_sdc.tcl flow/shift_hold.tcl \
+                   flow/keep_port_buffers.tcl constraints/func.sdc constraints/shift.sdc
 FINAL_HOOKS     := flow/final_rc.tcl flow/reload_sdc.tcl
 
 # =============================================================================
@@ -67,6 +69,8 @@ PLACED_DEF    := $(FLOW_BUILD)/place/$(FLOW_TOP).def
 PLACED_NETLIST := $(FLOW_BUILD)/place/$(FLOW_TOP).v
 CTS_ODB       := $(LAYOUT_RESULTS)/4_cts.odb
 ROUTED_ODB    := $(LAYOUT_RESULTS)/5_route.odb
+ECO_ODB       := $(LAYOUT_RESULTS)/5_4_eco.odb
+ECO_DIR       := $(FLOW_BUILD)/eco
 FINAL_DIR     := $(FLOW_BUILD)/final
 FINAL_DEF     := $(FINAL_DIR)/$(FLOW_TOP).def
 FINAL_GDS     := $(FINAL_DIR)/$(FLOW_TOP).gds
@@ -106,8 +110,11 @@ $(STAMPS)/cts.sha: $(PLACED_DEF) flow-always
 $(STAMPS)/route.sha: $(CTS_ODB) flow-always
 	$(call stamp,$(STAMPS)/cts.sha $(ROUTE_HOOKS),)
 
-$(STAMPS)/final.sha: $(ROUTED_ODB) flow-always
-	$(call stamp,$(STAMPS)/route.sha $(FINAL_HOOKS),)
+$(STAMPS)/eco.sha: $(ROUTED_ODB) flow-always
+	$(call stamp,$(STAMPS)/route.sha $(ECO_HOOKS),$(foreach name,$(sort $(filter RMC_ECO_%,$(.VARIABLES))),$(name)=$($(name))))
+
+$(STAMPS)/final.sha: $(ECO_ODB) flow-always
+	$(call stamp,$(STAMPS)/eco.sha $(FINAL_HOOKS),)
 
 # =============================================================================
 # Synthesis
@@ -175,9 +182,44 @@ $(ROUTED_ODB): $(STAMPS)/route.sha
 	$(LAYOUT_MAKE) $(LAYOUT_KEEP) do-route
 	@if $(call SDC_MISSES,$(LAYOUT_LOGS)/5_*.log); then rm -f $@; exit 1; fi
 
+# The routed database is timed at each corner (flow/eco_timing.tcl), and the
+# ECO (flow/eco.tcl) repairs what these timings show, or copies the database
+# when nothing fails. A repaired database is timed again. The copy keeps the
+# date of the routed database, so it is touched to stay newer than its stamp.
+ECO_RUN = $(LAYOUT_MAKE) $(LAYOUT_KEEP) run
+
+# $(call eco_timing,database,stem): laypnr timing of both modes at each corner
+define eco_timing
+for corner in slow fast; do \
+	  RMC_ECO_CORNER=$$corner RMC_ECO_DB=$(1) RMC_ECO_SPEF=$(ECO_DIR)/$(2).spef RMC_ECO_RESULT=$(ECO_DIR)/$(2)_$$corner.tsv \
+	    $(ECO_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_$(2)_$$corner > /dev/null \
+	    || { tail -20 $(LAYOUT_LOGS)/5_4_eco_$(2)_$$corner.log; exit 1; }; \
+	  grep -h "^eco timing:" $(LAYOUT_LOGS)/5_4_eco_$(2)_$$corner.log; \
+	done
+endef
+
+$(ECO_ODB): $(STAMPS)/eco.sha
+	@rm -rf $(ECO_DIR) $(LAYOUT_RESULTS)/5_4_* $(LAYOUT_LOGS)/5_4_* $(LAYOUT_REPORTS)/5_4_*
+	@mkdir -p $(ECO_DIR)
+	@$(call eco_timing,$(ROUTED_ODB),before)
+	RMC_ECO_DIR=$(ECO_DIR) RMC_ECO_ODB=$@.new $(ECO_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null \
+	  || { tail -30 $(LAYOUT_LOGS)/5_4_eco.log; exit 1; }
+	@grep -h "^eco:" $(LAYOUT_LOGS)/5_4_eco.log
+	@if grep -q "^eco: nothing to fix" $(LAYOUT_LOGS)/5_4_eco.log; then :; else $(call eco_timing,$@.new,after); fi
+	@if $(call SDC_MISSES,$(LAYOUT_LOGS)/5_4_*.log); then rm -f $@.new; exit 1; fi
+	@mv -f $@.new $@
+	@touch $@
+
+# The flow has no metal fill (USE_FILL is 0), so the fill step of the finish
+# is a copy of its input. The copy is made here from the ECO's database, and
+# the finish goes on from the report step.
 $(FINAL_GDS): $(STAMPS)/final.sha
 	@rm -f $(LAYOUT_RESULTS)/6_* $(LAYOUT_LOGS)/6_* $(LAYOUT_REPORTS)/6_*
-	$(LAYOUT_MAKE) $(LAYOUT_KEEP) do-finish do-gds
+	@$(LAYOUT_MAKE) print-USE_FILL | grep -qx "USE_FILL: 0" || { echo "finish: metal fill is on, and the finish reads no fill step"; exit 1; }
+	cp $(ECO_ODB) $(LAYOUT_RESULTS)/6_1_fill.odb
+	cp $(LAYOUT_RESULTS)/5_route.sdc $(LAYOUT_RESULTS)/6_1_fill.sdc
+	cp $(LAYOUT_RESULTS)/5_route.sdc $(LAYOUT_RESULTS)/6_final.sdc
+	$(LAYOUT_MAKE) $(LAYOUT_KEEP) do-6_report elapsed do-gds
 	@mkdir -p $(FINAL_DIR)
 	cp $(LAYOUT_RESULTS)/6_final.def $(FINAL_DEF)
 	cp $(LAYOUT_RESULTS)/6_final.gds $(FINAL_GDS)
@@ -263,10 +305,11 @@ check-floorplan: $(PLACED_DEF)
 	if [ $$status -ne 0 ] || ! grep -qx "chain_end_hooks PASS" $(CHAIN_HOOKS_LOG); then \
 	  tail -5 $(CHAIN_HOOKS_LOG); echo "check-floorplan: FAIL, scan hooks (exit $$status)"; exit 1; fi
 
-.PHONY: synth floorplan place cts route final eqcheck equiv
+.PHONY: synth floorplan place cts route eco final eqcheck equiv
 synth: $(SYNTH_NETLIST)
 cts: $(CTS_ODB)
 route: $(ROUTED_ODB)
+eco: $(ECO_ODB)
 final: $(FINAL_GDS)
 floorplan: $(FLOORPLAN_ODB)
 place: $(PLACED_DEF)
