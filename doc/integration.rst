@@ -490,16 +490,18 @@ does.
 
 Flat timing across a hierarchy in ASAP7 can read hold inside a block 4 to
 6 ps worse than the block's own timing. No flat run of the NIC has been made.
-The worst register-to-register hold of the slice at FF is
-listed below, from the finished layout of commit 315872b, which rebuilds run
-F3, read with openroad from the final DEF and the SPEF of ``make views``, one
-corner per session, with constraints/func.sdc and constraints/shift.sdc.
-Port paths are left out.
+The worst register-to-register hold of each clock at FF is listed below, from
+the finished layout of commit 315872b, which rebuilds run F3, read from the
+final DEF and the SPEF of ``make views`` with constraints/func.sdc and
+constraints/shift.sdc, one corner per session (``make internal-hold``).
+Port paths are left out. Every one of these paths is a scan link, whose hold
+the timer checks at the scan input in func mode as well.
 
 ====== ========= ============ ==================================================
 Mode   Clock     Hold (ps)    Worst path
 ====== ========= ============ ==================================================
-func   clk_core  +11.9        miss-file target registers, entry 7 to entry 2
+func   clk_core  +11.9        miss-file target register of entry 7 to one of
+                              entry 2
 func   clk_host  +20.2        stage to stage in the answer FIFO's write-pointer
                               synchronizer
 func   clk_cfg   +21.9        AXI4-Lite write strobe register to the low write

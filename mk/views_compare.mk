@@ -136,3 +136,28 @@ views-compare: $(VIEWS_COMPARE_RUNS) $(VIEWS_COMPARE_DIR)/tests/top_SS.tsv
 	    || echo "views_compare FAIL cannot run (exit $$status), see $(VIEWS_COMPARE_DIR)/views_compare.log"; \
 	  exit 1; \
 	fi
+
+# =============================================================================
+# Hold between registers, for flat timing at the top
+# =============================================================================
+
+# $(call views_compare_hold,MODE,CORNER,REPORT)
+views_compare_hold = cd $(VIEWS_COMPARE_ROOT) && HOLD_MODE=$(1) HOLD_CORNER=$(2) \
+                     HOLD_DEF=$(abspath $(VIEWS_COMPARE_DEF)) HOLD_SPEF=$(abspath $(VIEWS_COMPARE_SPEF)) \
+                     HOLD_SDC=$(VIEWS_COMPARE_ROOT)/constraints/$(1).sdc HOLD_LEFS="$(VIEWS_COMPARE_LEFS)" \
+                     HOLD_LIBS="$(call views_compare_libs,$(2))" HOLD_REPORT=$(abspath $(3)) \
+                     HOLD_THREADS=$(VIEWS_COMPARE_THREADS) \
+                     $(VIEWS_COMPARE_RUN) $(VIEWS_COMPARE_SCRIPTS)/internal_hold.tcl
+
+# The worst register-to-register hold of each clock at FF in both modes,
+# one corner per session; a report, not a check.
+.PHONY: internal-hold
+internal-hold:
+	$(call views_compare_inputs,$(VIEWS_COMPARE_DEF) $(VIEWS_COMPARE_SPEF))
+	@for mode in func shift; do \
+	  $(call views_compare_hold,$$mode,FF,$(VIEWS_COMPARE_DIR)/hold_$${mode}_FF.rpt) \
+	    > $(abspath $(VIEWS_COMPARE_DIR))/hold_$${mode}_FF.log 2>&1 \
+	    || { grep -E '^internal_hold FAIL' $(VIEWS_COMPARE_DIR)/hold_$${mode}_FF.log \
+	         || tail -5 $(VIEWS_COMPARE_DIR)/hold_$${mode}_FF.log; exit 1; }; \
+	  cat $(VIEWS_COMPARE_DIR)/hold_$${mode}_FF.rpt; \
+	done
