@@ -939,22 +939,23 @@ the tag macro clock pins shortens their branch and does not add to the total.
 --------------------
 
 The message protocol and the pipeline's use of the tag state, the miss file and
-the eviction buffer are model-checked in Murphi with Rumur. Both models have
-two line addresses, two flows, two miss-file entries of two targets, one
-eviction slot, two data values per line, three requests and one write by
-another agent in a run. The host-link model adds one core reset. The pipeline
-model puts both lines in one set and steps the input queue, the holds and the
-squash cycle by cycle. ``make model`` runs the checks below on four threads,
-each within 300 s.
+the eviction buffer are model-checked in Murphi with Rumur. Both models keep
+the rules of sections 3 to 5 as the RTL keeps them. Both have two line
+addresses, two flows, two miss-file entries of two targets, one eviction slot,
+two data values per line, three requests and one write by another agent in a
+run. The host-link model adds one core reset. The pipeline model puts both
+lines in one set and steps the input queue, the source priority, the holds and
+the squash of section 3.3 cycle by cycle. ``make model`` runs the checks below
+on four threads, each within 300 s.
 
-================= ============ ============ ===================================
-Run               States       Time         Setting
-================= ============ ============ ===================================
-host_link         8,433,380    74 to 80 s   atomics, one core reset
-lookup_pipe       4,523,287    34 to 41 s   one way, idle cycles, atomics
-lookup_pipe_ways  10,980,565   82 s         two ways, reaches the entry of
-                                            rule 5 that pins a hit
-================= ============ ============ ===================================
+===================== ============ ======== ===================================
+Run                   States       Time     Setting
+===================== ============ ======== ===================================
+host_link             7,737,260    55 s     atomics, one core reset
+lookup_pipe           4,185,060    21-31 s  one way, idle cycles, atomics
+lookup_pipe_ways      26,656,134   135 s    two ways, atomics, reaches R2
+lookup_pipe_ways_idle 11,925,495   73-76 s  two ways, idle cycles, reaches R2
+===================== ============ ======== ===================================
 
 Each run checks ownership (one writer, no shared copy beside an owner), data
 (owned data and host memory current, no stale fill or write-back), per-flow
@@ -963,73 +964,134 @@ messages (a fill for no request, an S grant to READ_OWN, a snoop write-back
 without a snoop, an ID reused before its fill, a dirty answer ahead of its
 data).
 
-Runs with four requests (above 37 million states) and the two-way run with
-idle cycles and atomics passed the time limit and were cut. The models leave
-out tag errors, BAD_OPCODE, response credits, byte merging (a put writes the
-whole line), livelock and host resets (an ERROR grant stands in). Their host
-keeps H4 and H5. The host-link model has no ways, moves the slice in whole
-steps and sends a fill as one message. The pipeline model has no crossing
-FIFOs or resets, and its snoop waiting for a slot blocks the fills behind it,
-as the design's does.
-Case R2 of the RMC Slice Design Review needs three entries and is not covered,
-and R5 is a timing matter.
+The two-way runs also check that case R2 of the RMC Slice Design Review is
+reached. A put to a pending line is turned away in cycle 2 because its flow
+waits on another entry, and it is later accepted into that line's entry, whose
+fill is still outstanding, and marks its bytes there. A cover check fails the
+run when no state gets there. Two entries are enough for this, one for the
+line and one for the put's flow, but the two pending lines need two ways of
+the set, so the one-way run cannot reach it (``make model-faults`` shows that
+run failing the check). A third entry adds no state while there are two line
+addresses, because each line has at most one entry. It is used only in the
+run of FIX_ONE_ENTRY (section 12.2), where a second entry for a line is
+allowed.
 
-12.2 Faults and counterexample
-------------------------------
+The models leave out the following.
+
+* Four requests in a run. With four, the one-way pipeline run passed once in
+  286 s (56 million states), and the host-link run passed the time limit above
+  53 million states, so both keep three. A two-way run with both idle cycles
+  and atomics passed in 230 s (36 million states) and was split in two to keep
+  a margin under the limit.
+* Tag errors, BAD_OPCODE, byte merging (a put writes the whole line) and host
+  resets, for which an ERROR grant stands in.
+* Response credits. An idle cycle of the pipeline model stands for a cycle
+  without a credit, which holds replays and requests but not fills or snoops.
+* Livelock. An operation that is turned away issues again only once a table
+  that it depends on has changed, and a replay that waits for the eviction
+  slot issues again at once.
+* A host that breaks H1 to H5. The host-link model's host also keeps the rule
+  on err=1 answers given in section 12.2.
+* In the host-link model, ways, cycles and beats. The slice moves in whole
+  steps and a fill is one message.
+* In the pipeline model, the crossing FIFOs and resets. Its victim is an empty
+  open way, else the lowest open way in place of the pseudo-LRU choice, and a
+  replay comes from the lowest ready entry, as in the RTL.
+
+R5 of the RMC Slice Design Review is a timing matter and is not modelled.
+
+12.2 Faults and counterexamples
+-------------------------------
 
 Each model carries switches that each remove one rule. ``make model-faults``
 clears them one at a time, and a run passes only when the checker then fails.
+The first fault that the four threads meet can differ from run to run, so
+some rows name more than one.
 The switches, the review cases of the RMC Slice Design Review that they cover,
 and the faults found are listed below.
 
 ==================== ================ ========================================
 Switch               Case covered     Fault found with the rule removed
 ==================== ================ ========================================
-FIX_SAME_SET         R1, section 3.3  atomic replay writes M after a snoop
-                                      invalidated the line (pipeline)
+FIX_SAME_SET         R1, section 3.3  cycle 1 acts on a row that cycle 2
+                                      rewrites, a stale read or a second
+                                      writer (pipeline)
 FIX_MASK_CLEAR       R3, rules 3, 6   mask applied again after a snoop (both)
 FIX_RESET_ANSWER     R4, section 7.2  snoop never answered (host link)
 FIX_RESET_WB         R4, section 5.1  write-back beat 1 lost (host link)
 FIX_SHARED_PUT_ERR   R6, rule 9       failed put's bytes readable in S (both)
-HOLD_MISS_ON_WB      F4, rule 8       stale fill (both)
+HOLD_MISS_ON_WB      F4, rule 8       read sent ahead of the line's
+                                      write-back, a stale fill or a late
+                                      EVICT write-back that frees a line the
+                                      slice owns again (both)
 DELIVER_IN_ORDER     H3, section 5.1  snoop delivered before the fill (host
                                       link)
+FIX_ONE_ENTRY        R2, rule 4       second live entry for a pending line
+                                      (pipeline, three entries, two ways)
+HOST_WB_FIRST        R4, section 7.2  host memory stale after an err=1 answer
+                                      (host link)
 ==================== ================ ========================================
 
-With every rule in, the host-link model found one counterexample. A snoop met a
-dirty line in the eviction buffer and decided hit=1, dirty=1 in cycle 2, but
-the host took the write-back's last beat before the answer was queued. The
-answer then waited for a write-back that had left and was never sent, which
-the rule on dirty answers in section 5.3 (D5 below) prevents.
+HOST_WB_FIRST is a rule of the host, not of the slice. With the models brought
+to the design's rules, the host-link model found one counterexample against a
+host that keeps only H1 to H5. A put made a line M, and an INVALIDATE moved its
+data to the eviction slot. The write-back reached the host-side registers, and a
+core reset came before the host took it. The host side answered the snoop
+hit=0, dirty=0, err=1 at once (section 7.2), and the host acted on that answer
+while its memory still held the line from before the put. A read by another
+agent then returns stale data, and a write by another agent is lost when the
+write-back is taken. The model's host therefore takes a write-back of the line
+that host_wb presents before it acts on an err=1 answer for that line. This
+rule is not among the host obligations of section 5.2.
 
-Each counterexample is a directed case of the testbench. The one found with
-every rule in is snoop_meets_leaving_writeback, in which the write-back of the
-snooped line is released 0 to 15 host cycles after the snoop is taken and
-every answer must be sent. The delivery-order fault is fill_before_snoop_order,
-and the other faults are the cases named for R1, R3, R4, R6 and F4 in the RMC
-Slice Design Review.
+The first build of the host-link model found one counterexample with every
+rule in. A snoop met a dirty line in the eviction buffer and decided hit=1,
+dirty=1 in cycle 2, but the host took the write-back's last beat before the
+answer was queued. The answer then waited for a write-back that had left and
+was never sent, which the rule on dirty answers in section 5.3 (D5 below)
+prevents.
+
+The directed cases of the testbench that cover the counterexamples and faults
+are listed below.
+
+=============================== ==============================================
+Finding                         Directed case
+=============================== ==============================================
+dirty answer meets a leaving    snoop_meets_leaving_writeback, in which the
+write-back (D5)                 write-back of the snooped line is released 0
+                                to 15 host cycles after the snoop is taken and
+                                every answer must be sent
+DELIVER_IN_ORDER                fill_before_snoop_order
+R1, R3, R4, R6, F4, R2 (put     the cases named for them in the RMC Slice
+waits until the entry retires)  Design Review
+R2, put joins the entry while   none yet
+its fill is outstanding
+err=1 answer ahead of a         none yet
+presented write-back
+=============================== ==============================================
+
+The two cases without a bench case are these. In the first, one flow puts to
+line X (a miss that asks for ownership), a second flow gets line Y (a miss) and
+then puts to X with other bytes. The second put is held at the head of the
+input queue. The host answers Y first, the get of Y is answered, and the put
+then joins X's entry while X's fill is still held back. When the fill of X
+comes with grant E, the line must hold the fill's data with the bytes of both
+puts, in the way written M, and both puts and the get are answered in their
+flows' order with one entry live for X throughout. In the second, a put makes a
+line M and the host snoops it with INVALIDATE while holding host_wb_ready low.
+A core reset of 32 ns then comes while host_wb_valid is high. The snoop must be
+answered hit=0, dirty=0, err=1 while the write-back is still presented, the
+write-back must then complete with the put's data when host_wb_ready rises,
+and a get of the line after the tag walk must return that data.
 
 12.3 Rules settled by the models
 --------------------------------
 
 The rules below were settled while the models were built, and each is stated
-in the section named as the design now keeps it. Five differ from the rule
-that the models were built with, and the findings behind them still hold.
-
-* D1 and D2. The models ask again for ownership after an S grant over marked
-  bytes, and acknowledge a put replay only with the way owned or no mask. The
-  design asks again only for an atomic target and always acknowledges a put
-  replay. Bytes are marked only under READ_OWN, which the host grants only E,
-  so an S grant never meets them.
-* D4. The models hold a new request's host read back behind the eviction
-  buffer. The design turns the request away instead, which keeps the same
-  order of write-back and read.
-* D6. The host-link model sends the err=1 answers of a core reset after a
-  write-back in host-side registers. The design sends them at once, so the
-  host can see such an answer before that write-back has arrived.
-* D11. The host-link model lets fills pass a snoop that waits for a slot. The
-  design holds them, as the pipeline model does, and H1 keeps this free of
-  deadlock.
+in the section named as the design keeps it. The models keep each rule as the
+RTL does. D1, D2, D4, D6 and D11 were first modelled in another form and have
+since been changed to the design's rule, and D6 then gave the counterexample of
+section 12.2, which D15 answers in the model's host.
 
 === ================================================================ =========
 No. Rule                                                             Section
@@ -1045,12 +1107,15 @@ D6  error answers after a core reset do not wait for the host-side   7.2, H1
 D7  no fill for a line with an unanswered snoop, one snoop per line  H4, H5
 D8  a match against a live entry wins over a tag hit                 4.3
 D9  flow's youngest is the latest allocated entry with its target    4.3
-D10 holds of cycle 1 behind cycles 2, 3 and 4                        3.3
+D10 holds of cycle 1 behind cycles 3 and 4, squash behind a row      3.3
+    write decided in cycle 2
 D11 a snoop waiting for a slot holds the fills behind it             3.3
 D12 miss with a dirty victim turned away while both slots are taken  rule 1
     or the host link is down
 D13 DOWNGRADE of a line in S answers hit=1, dirty=0                  5.3
 D14 put or atomic hitting S sends READ_OWN at once                   rule 2
+D15 the host takes a presented write-back of a line before it acts   12.2,
+    on an err=1 answer for that line (host rule assumed, open)       open
 === ================================================================ =========
 
 13. Verification
