@@ -18,7 +18,8 @@ help:
 	@echo "make model-faults     each protocol fix switched off must fail"
 	@echo "make place            synthesis, floorplan and global placement"
 	@echo "make equiv            placed netlist against the RTL"
-	@echo "make cts|route|final  clock trees, routing, and the finished layout with its GDS"
+	@echo "make equiv-final      finished netlist against the RTL, every point proved"
+	@echo "make cts|route|eco|final  clock trees, routing, the ECO stage, and the finished layout with its GDS"
 	@echo "make views            hand-off views of the finished layout (GDS, LEF, Liberty, netlist, SPEF, SDC)"
 	@echo "make views-compare    timing models read at a stand-in top, against the routed block"
 	@echo "make internal-hold    worst register-to-register hold at FF in both modes"
@@ -78,11 +79,13 @@ picture-units: final
 	  $(CELL_LEFS) > $(BUILD)/picture/units.log
 	convert mvg:$(BUILD)/picture/units.mvg -depth 8 +dither -colors 255 -define png:exclude-chunks=date,time $(PICTURE_UNITS)
 
-ci: function place equiv early check-floorplan reset-x scan-shift
+ci: function sim place equiv early check-floorplan reset-x scan-shift
 
-# Every stage to GDS, the hand-off views, the whole sign-off run and the own
-# checks on the finished layout. Each part runs even when an earlier one
-# failed, and the target fails if any did.
+# Every stage to GDS with the ECO stage, the hand-off views, the whole
+# sign-off run, the bench with its premise assertions, the proof of the
+# final netlist, the own checks on the finished layout and the views read
+# at a stand-in top. Each part runs even when an earlier one failed, and the
+# target fails if any did.
 SIGNOFF_OUT   := $(BUILD)/signoff/full
 SIGNOFF_FLAGS ?=
 
@@ -91,6 +94,10 @@ signoff: final views
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(abspath $(FINAL_NETLIST)) || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory reset-x || failed="$$failed reset-x"; \
+	$(MAKE) --no-print-directory sim || failed="$$failed sim"; \
+	$(MAKE) --no-print-directory equiv-final || failed="$$failed equiv-final"; \
 	$(MAKE) --no-print-directory layout-checks || failed="$$failed layout-checks"; \
+	$(MAKE) --no-print-directory internal-hold || failed="$$failed internal-hold"; \
+	$(MAKE) --no-print-directory views-compare || failed="$$failed views-compare"; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "make signoff: every part passed"
