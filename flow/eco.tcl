@@ -1,26 +1,28 @@
 # -----------------------------------------------------------------------------
 # eco.tcl : last timing and electrical repairs on the routed slice
 # -----------------------------------------------------------------------------
-# Reads the routed database and the results of flow/eco_timing.tcl at the
-# slow and the fast corner. When these show nothing to fix, the routed
-# database is copied unchanged. Otherwise the misses are repaired in place,
-# only the new and resized cells are legalized and only the nets whose pins
-# changed are routed again.
+# Runs once for each corner, on the result of flow/eco_timing.tcl at that
+# corner. When it shows nothing to fix, the database is copied unchanged.
+# Otherwise the misses are repaired in place, only the new and resized cells
+# are legalized and only the nets whose pins changed are routed again.
+#
+# The repair times both modes at its own corner alone, as eco_timing.tcl
+# does. With both corners in one session each port budget takes a reference
+# pin that compromises between them, and on the layout of run F1 that
+# timing read the shift-mode hold at FF 13 ps better than sign-off.
 
+set corner   $::env(RMC_ECO_CORNER)
 set eco_dir  $::env(RMC_ECO_DIR)
-set eco_in   $::env(RESULTS_DIR)/5_route.odb
+set eco_in   $::env(RMC_ECO_IN)
 set eco_out  $::env(RMC_ECO_ODB)
 set started  [clock seconds]
 
-# The stage acts on slack below these floors in its own timing (ps). On the
-# routed layout of run F3 that timing read 5.1 to 6.3 ps less hold slack than
-# sign-off in both modes and at both corners, and 6.6 ps less setup slack in
-# the func mode at SS, so a hold floor of -5 ps stands for sign-off's zero
-# and a setup floor of 0 is on the safe side. In the shift mode and at FF it
-# read up to 7.3 ps more setup slack than sign-off, where 240 ps and more
-# are left. The repairs aim above zero in the same timing.
+# The stage acts on slack below these floors in its own timing (ps), and the
+# repairs aim above zero. On the layouts of runs F1 and F3 that timing read
+# 1.0 to 6.6 ps less slack than sign-off at the ends that limit it, so a
+# floor of 0 leaves no sign-off miss behind.
 set setup_floor  0.0
-set hold_floor   -5.0
+set hold_floor   0.0
 set setup_margin 2.0
 set hold_margin  2.0
 foreach name {setup_floor hold_floor setup_margin hold_margin} {
@@ -35,31 +37,29 @@ foreach name {setup_floor hold_floor setup_margin hold_margin} {
 # =============================================================================
 
 set misses {}
-foreach corner {slow fast} {
-  set result $eco_dir/before_$corner.tsv
-  if {![file exists $result]} {
-    utl::error FLW 80 "eco: no timing result $result"
+set result $eco_dir/before_$corner.tsv
+if {![file exists $result]} {
+  utl::error FLW 80 "eco: no timing result $result"
+}
+set lines [split [string trim [read [set handle [open $result]]]] \n]
+close $handle
+if {[llength $lines] != 2} {
+  utl::error FLW 81 "eco: $result holds [llength $lines] lines, not one for each mode"
+}
+foreach line $lines {
+  if {[scan $line "%s %s %f %f %d %d %d" mode where setup hold slew load fanout] != 7 || $where ne $corner} {
+    utl::error FLW 82 "eco: unreadable line in $result: $line"
   }
-  set lines [split [string trim [read [set handle [open $result]]]] \n]
-  close $handle
-  if {[llength $lines] != 2} {
-    utl::error FLW 81 "eco: $result holds [llength $lines] lines, not one for each mode"
-  }
-  foreach line $lines {
-    if {[scan $line "%s %s %f %f %d %d %d" mode where setup hold slew load fanout] != 7} {
-      utl::error FLW 82 "eco: unreadable line in $result: $line"
-    }
-    if {$setup < $setup_floor} { lappend misses "setup $mode $where $setup ps" }
-    if {$hold < $hold_floor}   { lappend misses "hold $mode $where $hold ps" }
-    if {$slew + $load + $fanout > 0} {
-      lappend misses "limits $where: slew $slew, capacitance $load, fanout $fanout"
-    }
+  if {$setup < $setup_floor} { lappend misses "setup $mode $corner $setup ps" }
+  if {$hold < $hold_floor}   { lappend misses "hold $mode $corner $hold ps" }
+  if {$slew + $load + $fanout > 0} {
+    lappend misses "limits $corner: slew $slew, capacitance $load, fanout $fanout"
   }
 }
 
 if {![llength $misses]} {
   file copy -force $eco_in $eco_out
-  puts "eco: nothing to fix, the database is a copy of [file tail $eco_in]"
+  puts "eco: nothing to fix at $corner, the database is a copy of [file tail $eco_in]"
   exit
 }
 foreach miss $misses {
@@ -70,15 +70,27 @@ foreach miss $misses {
 # Design and parasitics
 # =============================================================================
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-source $::env(RMC_FLOW)/reload_sdc.tcl
-source $::env(RMC_FLOW)/shift_hold.tcl
-
-# The file of the slow corner's timing, from the same database.
-foreach scene {slow fast shift_slow shift_fast} {
-  read_spef -corner $scene $eco_dir/before.spef
+set libraries $::env([string toupper $corner]_LIB_FILES)
+foreach library $libraries {
+  read_liberty $library
 }
+read_db $eco_in
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+unset -nocomplain ::env(RMC_TEST_PINS_FREE)
+
+set_mode func
+define_scene func -mode func -liberty $libraries
+read_sdc $::env(RMC_SDC)
+set_mode shift
+define_scene shift -mode shift -liberty $libraries
+read_sdc $::env(RMC_SHIFT_SDC)
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $eco_dir/$corner.spef
+read_spef $eco_dir/$corner.spef
 report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
 
@@ -187,7 +199,7 @@ foreach net [dict values $reroute] {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [llength $changed_cells] cells new or resized, [dict size $reroute] nets to route again"
+puts "eco: $corner: [llength $changed_cells] cells new or resized, [dict size $reroute] nets to route again"
 
 global_route -end_incremental
 set_propagated_clock [all_clocks]
@@ -202,16 +214,13 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $eco_dir/repaired.spef
-foreach scene {slow fast shift_slow shift_fast} {
-  read_spef -corner $scene $eco_dir/repaired.spef
-}
+write_spef $eco_dir/${corner}_repaired.spef
+read_spef $eco_dir/${corner}_repaired.spef
 report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
 puts "eco: slew [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count], fanout [sta::max_fanout_violation_count] violations"
 
 puts "eco: standard-cell area [cell_area $block] um2, [format %.1f $area_before] before"
-puts "eco: repaired in [expr {[clock seconds] - $started}] s"
+puts "eco: $corner repaired in [expr {[clock seconds] - $started}] s"
 write_db $eco_out
