@@ -183,8 +183,8 @@ $(ROUTED_ODB): $(STAMPS)/route.sha
 	@if $(call SDC_MISSES,$(LAYOUT_LOGS)/5_*.log); then rm -f $@; exit 1; fi
 
 # The routed database is timed at each corner (flow/eco_timing.tcl), and the
-# ECO (flow/eco.tcl) repairs what these timings show, or copies the database
-# when nothing fails. A repaired database is timed again. The copy keeps the
+# ECO (flow/eco.tcl) repairs what these timings show, first at FF and then at
+# SS, or copies the database where nothing fails. A repaired database is timed again. The copy keeps the
 # date of the routed database, so it is touched to stay newer than its stamp.
 ECO_RUN = $(LAYOUT_MAKE) $(LAYOUT_KEEP) run
 
@@ -202,10 +202,16 @@ $(ECO_ODB): $(STAMPS)/eco.sha
 	@rm -rf $(ECO_DIR) $(LAYOUT_RESULTS)/5_4_* $(LAYOUT_LOGS)/5_4_* $(LAYOUT_REPORTS)/5_4_*
 	@mkdir -p $(ECO_DIR)
 	@$(call eco_timing,$(ROUTED_ODB),before)
-	RMC_ECO_DIR=$(ECO_DIR) RMC_ECO_ODB=$@.new $(ECO_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null \
-	  || { tail -30 $(LAYOUT_LOGS)/5_4_eco.log; exit 1; }
-	@grep -h "^eco:" $(LAYOUT_LOGS)/5_4_eco.log
-	@if grep -q "^eco: nothing to fix" $(LAYOUT_LOGS)/5_4_eco.log; then :; else $(call eco_timing,$@.new,after); fi
+	RMC_ECO_CORNER=fast RMC_ECO_DIR=$(ECO_DIR) RMC_ECO_IN=$(ROUTED_ODB) RMC_ECO_ODB=$(ECO_DIR)/fast.odb \
+	  $(ECO_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_fast > /dev/null \
+	  || { tail -30 $(LAYOUT_LOGS)/5_4_eco_fast.log; exit 1; }
+	RMC_ECO_CORNER=slow RMC_ECO_DIR=$(ECO_DIR) RMC_ECO_IN=$(ECO_DIR)/fast.odb RMC_ECO_ODB=$@.new \
+	  $(ECO_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_slow > /dev/null \
+	  || { tail -30 $(LAYOUT_LOGS)/5_4_eco_slow.log; exit 1; }
+	@rm -f $(ECO_DIR)/fast.odb
+	@grep -h "^eco:" $(LAYOUT_LOGS)/5_4_eco_fast.log $(LAYOUT_LOGS)/5_4_eco_slow.log
+	@if [ $$(grep -l "^eco: nothing to fix" $(LAYOUT_LOGS)/5_4_eco_fast.log $(LAYOUT_LOGS)/5_4_eco_slow.log | wc -l) -eq 2 ]; then \
+	  echo "eco: nothing to fix"; else $(call eco_timing,$@.new,after); fi
 	@if $(call SDC_MISSES,$(LAYOUT_LOGS)/5_4_*.log); then rm -f $@.new; exit 1; fi
 	@mv -f $@.new $@
 	@touch $@
