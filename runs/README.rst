@@ -38,6 +38,16 @@ F1   commit 17e3112                        routed   +54.3       +11.8 / -1.2 0  
 F2   f39324d, 20 ps last hold margin       routed   pass        pass         0     n/a       n/a      4 checks, electrical
                                                                                                       failed
 F3   commit 0f52518, empty build folder    routed   +50.3       +23.6 / +3.8 0     47,496    61,218   PASS
+E1   315872b, no extra route hold margin   routed   +56.7       +24.8 / +8.8 n/a   47,496    60,994   slack, electrical
+     (variant)                                                                                        passed
+E2   315872b, no hold margin after the     routed   +30.6       +13.9 / +5.4 n/a   47,496    61,352   slack, electrical
+     tree (variant)                                                                                   passed
+E3   E2 through the first ECO version      ECO      +30.6       +26.4 / +9.3 n/a   47,496    61,452   slack, electrical
+                                                                                                      passed
+E4   commit 17e3112 (F1) rebuilt, ECO      routed   +54.3       +11.8 / -1.2 n/a   47,477    59,903   FAIL: slack,
+     stage added, nothing repaired                                                                    electrical
+E5   E4 through the ECO stage              ECO      +54.3       +29.2 / +8.3 n/a   47,477    60,264   slack passed,
+                                                                                                      electrical failed
 ==== ===================================== ======== =========== ============ ===== ========= ======== ====================
 
 Runs T1 to T3 were made on the RTL as it stood just before its first commit
@@ -55,3 +65,5 @@ ef8510d from an empty build folder. The records of the runs are:
   sign-off in both modes (runs F1 to F3), the changes that closed it, and
   the RTL freeze with the outline. ``004_signoff_F3.txt`` holds the check
   lines of F3.
+- ``005_eco_stage.rst``: the ECO stage on the routed database (runs E1 to
+  E5), its timing against sign-off's, and its effect on the layout of F3.
