@@ -57,13 +57,15 @@ foreach line $lines {
   }
 }
 
-if {![llength $misses]} {
+if {![llength $misses] && ![info exists ::env(RMC_ECO_RETIME)]} {
   file copy -force $eco_in $eco_out
   puts "eco: nothing to fix at $corner, the database is a copy of [file tail $eco_in]"
   exit
 }
-foreach miss $misses {
-  puts "eco: to fix: $miss"
+if {![info exists ::env(RMC_ECO_RETIME)]} {
+  foreach miss $misses {
+    puts "eco: to fix: $miss"
+  }
 }
 
 # =============================================================================
@@ -93,6 +95,30 @@ write_spef $eco_dir/$corner.spef
 read_spef $eco_dir/$corner.spef
 report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
+
+# A session that follows the repair at another corner judges its own input,
+# since that repair may have taken slack at this corner.
+if {[info exists ::env(RMC_ECO_RETIME)]} {
+  set misses {}
+  foreach scene [sta::scenes] {
+    set setup [expr {[sta::worst_slack_scene $scene max] * 1e12}]
+    set hold  [expr {[sta::worst_slack_scene $scene min] * 1e12}]
+    if {$setup < $setup_floor} { lappend misses "setup [$scene name] $corner $setup ps" }
+    if {$hold < $hold_floor}   { lappend misses "hold [$scene name] $corner $hold ps" }
+  }
+  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+  if {$limits > 0} {
+    lappend misses "limits $corner: $limits violations"
+  }
+  if {![llength $misses]} {
+    file copy -force $eco_in $eco_out
+    puts "eco: nothing to fix at $corner after the other corner, the database is a copy of [file tail $eco_in]"
+    exit
+  }
+  foreach miss $misses {
+    puts "eco: to fix after the other corner: $miss"
+  }
+}
 
 # =============================================================================
 # Snapshot of cells and nets
