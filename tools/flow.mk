@@ -206,6 +206,7 @@ $(ECO_ODB): $(STAMPS)/eco.sha
 	  $(ECO_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_fast > /dev/null \
 	  || { tail -30 $(LAYOUT_LOGS)/5_4_eco_fast.log; exit 1; }
 	RMC_ECO_CORNER=slow RMC_ECO_DIR=$(ECO_DIR) RMC_ECO_IN=$(ECO_DIR)/fast.odb RMC_ECO_ODB=$@.new \
+	  env $$(grep -q "^eco: nothing to fix" $(LAYOUT_LOGS)/5_4_eco_fast.log || echo RMC_ECO_RETIME=1) \
 	  $(ECO_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_slow > /dev/null \
 	  || { tail -30 $(LAYOUT_LOGS)/5_4_eco_slow.log; exit 1; }
 	@rm -f $(ECO_DIR)/fast.odb
