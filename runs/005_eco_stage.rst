@@ -26,7 +26,8 @@ that the fast session reads, since the kit has one set of extraction rules.
 
 The repair (``flow/eco.tcl``) runs once at FF and then once at SS, each in a
 session of its own corner that is loaded as the timing sessions are, and
-each acts only on misses at its corner. Fillers are removed, the input port
+each acts only on misses at its corner. The SS session times the FF
+session's result again when that repaired anything. Fillers are removed, the input port
 buffers kept, ``repair_design`` and ``repair_timing -setup`` and ``-hold``
 run without cell moves and with the flow's barred cells, every unchanged
 cell is locked around ``detailed_placement``, the wires of every net whose
@@ -168,8 +169,8 @@ With the present floor of 0 ps the stage reads the shift-mode hold at FF as
 The released layout therefore does not pass the stage unchanged any more.
 The repair at FF sees no SS timing, and it took the func-mode setup at SS
 from +43.68 to +7.38 ps in the stage's timing. The SS session then found
-nothing to fix, since it judges the timing of the routed database. This
-layout was not judged by sign-off.
+nothing to fix when it timed that result. This layout was not judged by
+sign-off.
 
 5. What was not shown
 =====================
@@ -185,6 +186,7 @@ layout was not judged by sign-off.
   DRT-1231 is not written; the router never stopped so in these runs.
 - The present stage (per-corner repair, barred cells set) ran on F1 and F3
   only, not on the variants.
-- The SS session decides from the timing of the routed database, not from
-  that of the FF session's result, so a setup miss that the FF repair makes
-  is left to sign-off. The FF repair should time SS too.
+- The FF repair sees no SS timing. The SS session times the FF session's
+  result again and repairs what fails there, but the setup slack that the
+  FF repair takes is lost (36 ps on F3). This path of the SS session ran
+  on F3 only, where it found nothing to fix.
