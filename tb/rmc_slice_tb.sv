@@ -656,6 +656,7 @@ module rmc_slice_tb;
   bit          snoop_error_allowed;
   bit          host_error_window;
   bit          core_reset_grace;
+  bit          writeback_across_reset;
   longint      last_host_progress;
 
   // fill in progress
@@ -701,6 +702,7 @@ module rmc_slice_tb;
     snoop_error_allowed = 0;
     host_error_window   = 0;
     core_reset_grace    = 0;
+    writeback_across_reset = 0;
     fill_active         = 0;
     fill_beat           = 0;
     wb_beat0_seen       = 0;
@@ -963,7 +965,9 @@ module rmc_slice_tb;
     bit snooped;
     writebacks_seen++;
     trace(line, $sformatf("write-back kind %0d done, host state %0d", kind, state_of(line)));
-    if (!core_reset_grace) begin
+
+    // a write-back held in host-side registers across a core reset completes after the release
+    if (!core_reset_grace && !writeback_across_reset) begin
       if (state_of(line) != STATE_E) begin
         error($sformatf("write-back (kind %0d) of line %h that the host never granted E (state %0d)",
                         kind, line, state_of(line)));
@@ -982,9 +986,10 @@ module rmc_slice_tb;
         end
       end
     end
-    if (kind == WB_SNOOP && !snooped && !core_reset_grace) begin
+    if (kind == WB_SNOOP && !snooped && !core_reset_grace && !writeback_across_reset) begin
       error($sformatf("snoop write-back of line %h with no snoop outstanding", line));
     end
+    writeback_across_reset = 0;
     memory[line] = data;
     if (!writebacks_of.exists(line)) begin
       writebacks_of[line] = 0;
@@ -1043,6 +1048,13 @@ module rmc_slice_tb;
     #(0.006);
     if (!finished) begin
       host_snp_rsp_ready = (rst_host_n === 1'b1) ? ready_value(host_snp_rsp_mode, STREAM_SNOOP_ANSWER) : 1'b0;
+
+      // H6: an err=1 answer is taken only once a write-back of its line that
+      // host_wb presents has been taken, at this edge at the latest
+      if (host_snp_rsp_valid === 1'b1 && host_snp_rsp_err === 1'b1 && snoops_out.size() > 0 &&
+          writeback_presented(snoops_out[0].line)) begin
+        host_snp_rsp_ready = 1'b0;
+      end
       if (rst_host_n === 1'b1 && host_snp_rsp_valid === 1'b1 && host_snp_rsp_ready) begin
         last_host_progress = host_cycle;
         if (snoops_out.size() == 0) begin
@@ -1057,6 +1069,10 @@ module rmc_slice_tb;
       end
     end
   end
+
+  function automatic bit writeback_presented(logic [LINE_ADDR_BITS-1:0] line);
+    return host_wb_valid === 1'b1 && host_wb_addr == line && !(host_wb_ready && host_wb_last === 1'b1);
+  endfunction
 
   function automatic void check_snoop_answer(host_snoop_t snoop, logic hit, logic dirty, logic err);
     logic [LINE_ADDR_BITS-1:0] line;
@@ -1530,6 +1546,7 @@ module rmc_slice_tb;
     fill_in_flight.delete();
     fill_active   = 0;
     wb_beat0_seen = 0;
+    writeback_across_reset = 0;
   endfunction
 
   // core reset: the requests in flight are lost and the cache is empty after it
@@ -1537,14 +1554,16 @@ module rmc_slice_tb;
   logic [LINE_BITS-1:0] base_at_release[logic [LINE_ADDR_BITS-1:0]];
   ready_mode_t          saved_wb_mode;
 
-  task automatic core_reset_pulse(real length_ns, bit settle = 1);
+  task automatic core_reset_pulse(real length_ns, bit settle = 1, bit hold_writeback = 0);
     #(0.05 + 0.001 * real'(below(900, STREAM_CORE_RESET)));
     rst_core_n = 1'b0;
     trace_event("core reset asserted");
     board.drop_outstanding();
     core_reset_grace = 1;
     saved_wb_mode    = host_wb_mode;
-    host_wb_mode     = READY_ALWAYS;
+    if (!hold_writeback) begin
+      host_wb_mode = READY_ALWAYS;
+    end
     foreach (snoops_out[i]) begin
       snoops_out[i].reset_lost = 1;
     end
@@ -1558,7 +1577,8 @@ module rmc_slice_tb;
       fill_current.stale = 1;
     end
     #(length_ns);
-    if (wb_beat0_seen || host_wb_valid === 1'b1) begin
+    writeback_across_reset = wb_beat0_seen || host_wb_valid === 1'b1;
+    if (writeback_across_reset && !hold_writeback) begin
       error("write-back still under way at the end of a core reset with host_wb_ready high");
     end
     if (west_queue.size() == 0 && pool.size() > 0) begin

@@ -983,6 +983,95 @@
     case_end("second_snoop_after_answer");
   endtask
 
+  // A put that waits for its own flow joins the entry of another flow's put
+  // while that entry's fill is still held.
+  task automatic case_second_entry_put_join();
+    logic [LINE_ADDR_BITS-1:0] x;
+    logic [LINE_ADDR_BITS-1:0] y;
+    logic [LINE_ADDR_BITS-1:0] z;
+    logic [LINE_BITS-1:0]      first_data;
+    logic [LINE_BITS-1:0]      second_data;
+    logic [LINE_BITS-1:0]      expected;
+    logic [31:0]               status_value;
+    logic [2:0]                answer;
+    int unsigned               put_first;
+    int unsigned               get_y;
+    int unsigned               put_second;
+    int unsigned               get_z;
+    int unsigned               tag;
+    int                        guard;
+
+    case_begin();
+    x = fresh_line(48, 1);
+    y = fresh_line(49, 0);
+    z = fresh_line(57, 1);
+    load_line(z, GRANT_E, flows[0]);
+    hold_line[x] = 1;
+    hold_line[y] = 1;
+    grant_for_line[x] = GRANT_E;
+    first_data  = random_line();
+    second_data = random_line();
+    expected    = merge(merge(memory_of(x), 64'h0000_0000_FFFF_FFFF, first_data), 64'hFFFF_0000_0000_0000, second_data);
+
+    // the second put is turned away while its flow waits on the entry of y
+    put_first  = send(OP_PUT, flows[2], line_addr(x, 0), 64'h0000_0000_FFFF_FFFF, first_data);
+    get_y      = send(OP_GET, flows[1], line_addr(y, 0), '0, '0);
+    put_second = send(OP_PUT, flows[1], line_addr(x, 0), 64'hFFFF_0000_0000_0000, second_data);
+    wait_read_of(x, 1);
+    wait_read_of(y, 1);
+    if (read_kind_of[x][0] != HREQ_READ_OWN) begin
+      error($sformatf("put miss of line %h sent read type %0d, expected READ_OWN", x, read_kind_of[x][0]));
+    end
+    get_z = send(OP_GET, flows[3], line_addr(z, 0), '0, '0);
+    core_cycles(100);
+    if (tag_done(get_z)) begin
+      error("hit behind the turned-away put answered while the put was held");
+    end
+
+    // y first: the get is answered and the put joins the entry of x, which
+    // lets the hit behind it go
+    hold_line[y] = 0;
+    wait_done(get_y);
+    guard = 0;
+    while (!tag_done(get_z) && guard < 2000) begin
+      @(negedge clk_core);
+      guard++;
+    end
+    if (!tag_done(get_z)) begin
+      error("put still held at the head of the input queue after the get of its flow was answered");
+    end
+    core_cycles(40);
+    check_reg(REG_STATUS, status_value);
+    if (status_value[4:0] != 5'd1) begin
+      error($sformatf("STATUS live entries %0d after the put joined the entry of x, expected 1", status_value[4:0]));
+    end
+    if (tag_done(put_first) || tag_done(put_second)) begin
+      error("put to line x answered before its fill");
+    end
+    if (reads_of(x) != 1) begin
+      error($sformatf("%0d host reads of line %h, expected one entry", reads_of(x), x));
+    end
+
+    // x with grant E: both puts merge into the fill, and the way is M
+    hold_line[x] = 0;
+    wait_quiet();
+    grant_for_line.delete(x);
+    expect_status(put_first, STATUS_OKAY, "put that allocated the entry");
+    expect_status(put_second, STATUS_OKAY, "put that joined the entry");
+    expect_before(get_y, put_second, "second put behind the get of its flow");
+    tag = send(OP_GET, flows[3], line_addr(x, 0), '0, '0);
+    wait_quiet();
+    expect_data(tag, expected, "fill merged with the bytes of both puts");
+    snoop_and_wait(1, x, answer);
+    if (answer !== 3'b110) begin
+      error($sformatf("INVALIDATE of the merged line answered %b, expected hit and dirty", answer));
+    end
+    if (memory_of(x) !== expected) begin
+      error("snoop write-back lacks the bytes of both puts");
+    end
+    case_end("second_entry_put_join");
+  endtask
+
   task automatic test_directed();
     calm_host();
     east_mode = READY_ALWAYS;
@@ -1001,6 +1090,7 @@
     case_slot_drop_on_host_reset();
     case_second_slot_drop_on_host_reset();
     case_second_snoop_after_answer();
+    case_second_entry_put_join();
   endtask
 
   // ===========================================================================
@@ -1515,6 +1605,79 @@
     case_end("host_reset_shared_put");
   endtask
 
+  // The err=1 answer of a core reset is presented while the snooped line's
+  // write-back still waits on host_wb. The host takes the write-back first (H6).
+  task automatic case_core_reset_err_answer_before_writeback();
+    logic [LINE_ADDR_BITS-1:0] x;
+    logic [LINE_BITS-1:0]      data;
+    logic [2:0]                answer;
+    int unsigned               tag;
+    int unsigned               number;
+    int unsigned               writebacks_before;
+    int                        guard;
+
+    case_begin();
+    x = fresh_line(29, 1);
+    data = random_line();
+    tag = send(OP_PUT, flows[0], line_addr(x, 0), '1, data);
+    wait_done(tag);
+    wait_quiet();
+
+    // snoop write-back presented and held
+    host_wb_mode = READY_NEVER;
+    writebacks_before = writebacks_seen;
+    if (!queue_snoop(1, x)) begin
+      error($sformatf("snoop of line %h refused by the host model", x));
+    end
+    number = snoop_number;
+    guard = 0;
+    while (!(host_wb_valid === 1'b1 && host_wb_addr == x)) begin
+      @(negedge clk_host);
+      if (++guard > 2000) begin
+        abort_bench("snoop of a dirty line sent no write-back");
+      end
+    end
+    host_cycles(3);
+
+    // core reset with host_wb_ready still low
+    core_reset_pulse(RESET_NS, 1, 1);
+    guard = 0;
+    while (host_snp_rsp_valid !== 1'b1 && guard < 200) begin
+      @(negedge clk_host);
+      guard++;
+    end
+    if (host_snp_rsp_valid !== 1'b1) begin
+      error("no snoop answer presented after the core reset");
+    end else if ({host_snp_rsp_hit, host_snp_rsp_dirty, host_snp_rsp_err} !== 3'b001) begin
+      error($sformatf("snoop answer after the core reset is %b, expected err only",
+                      {host_snp_rsp_hit, host_snp_rsp_dirty, host_snp_rsp_err}));
+    end
+    if (!(host_wb_valid === 1'b1 && host_wb_addr == x)) begin
+      error("write-back in host-side registers withdrawn at the core reset");
+    end
+    if (snoop_answer.exists(number) || writebacks_seen != writebacks_before) begin
+      error("snoop answer or write-back taken while host_wb_ready was low");
+    end
+
+    // both beats go once host_wb_ready rises, then the answer is taken
+    host_wb_mode = READY_ALWAYS;
+    wait_answer(number, answer);
+    if (answer !== 3'b001) begin
+      error($sformatf("snoop pending at a core reset answered %b, expected err only", answer));
+    end
+    if (writebacks_seen != writebacks_before + 1 || memory_of(x) !== data) begin
+      error("write-back held in host registers did not complete with the put's data");
+    end
+    wait_ready();
+    wait_quiet();
+    board.settle_all();
+    void'(board.settle_line(x, 1, memory_of(x), '1));
+    tag = send(OP_GET, flows[1], line_addr(x, 0), '0, '0);
+    wait_quiet();
+    expect_data(tag, data, "get after the core reset and the held write-back");
+    case_end("core_reset_err_answer_before_writeback");
+  endtask
+
   // with rst_core_n and rst_cfg_n both asserted the divider stops
   task automatic count_stopped_divider();
     int edges;
@@ -1603,6 +1766,7 @@
 
     case_core_reset_snoop_writeback();
     case_host_reset_shared_put();
+    case_core_reset_err_answer_before_writeback();
   endtask
 
   // ===========================================================================
