@@ -44,7 +44,8 @@ model_copy = sed -e '' $(foreach setting,$(3),-e 's/^\(  $(word 1,$(subst =, ,$(
   $(foreach setting,$(3),grep -q '^  $(word 1,$(subst =, ,$(setting))) *: *$(word 2,$(subst =, ,$(setting)));' $(2) || { echo "model: no constant $(setting) in $(1)"; exit 1; };)
 
 # build and run one model source; a run passes only on the verifier's own
-# "No error found" line with a zero exit inside the time limit
+# "No error found" line with a zero exit inside the time limit, and with a
+# states line that counts more than zero states
 model_run = rumur $(MODEL_FLAGS) -o $(2).c $(1) >$(2).gen 2>&1 || { cat $(2).gen; exit 1; }; \
   $(MODEL_CC) $(MODEL_CFLAGS) -o $(2) $(2).c -lpthread || exit 1; \
   status=0; timeout $(MODEL_LIMIT) $(2) >$(2).log 2>&1 || status=$$?
@@ -57,12 +58,15 @@ model: model-tools
 	  $(call model_run,$(MODEL_OUT)/$(name).m,$(MODEL_OUT)/$(name)); \
 	  seconds=$$(( $$(date +%s) - start )); \
 	  states=$$(grep -E '^\s*[0-9]+ states,' $(MODEL_OUT)/$(name).log | tr -s ' \t' ' '); \
+	  explored=$$(printf '%s\n' "$$states" | sed -n 's/^ *\([0-9][0-9]*\) states,.*/\1/p' | head -1); \
 	  covers=$(if $(findstring CHECK_R2=true,$($(name)_SETTINGS)),$$(grep -E '^\s*cover ".*" hit' $(MODEL_OUT)/$(name).log | sed 's/^\s*//'),); \
-	  if [ $$status -eq 0 ] && grep -q 'No error found' $(MODEL_OUT)/$(name).log; then \
+	  if [ $$status -eq 0 ] && grep -q 'No error found' $(MODEL_OUT)/$(name).log && [ "$${explored:-0}" -gt 0 ]; then \
 	    echo "MODEL $(name) PASS ($$seconds s,$$states)"; \
 	    [ -z "$$covers" ] || echo "MODEL $(name) $$covers"; \
 	  elif [ $$status -eq 124 ]; then \
 	    echo "MODEL $(name) FAIL (time limit of $(MODEL_LIMIT) s)"; exit 1; \
+	  elif [ $$status -eq 0 ] && [ "$${explored:-0}" -eq 0 ]; then \
+	    echo "MODEL $(name) FAIL (no states explored, see $(MODEL_OUT)/$(name).log)"; exit 1; \
 	  else \
 	    grep -v 'states explored' $(MODEL_OUT)/$(name).log | head -40; \
 	    echo "MODEL $(name) FAIL (see $(MODEL_OUT)/$(name).log)"; exit 1; \
