@@ -98,7 +98,7 @@ clk_core and clk_host enter at the middle of the south edge, next to the clock
 roots. Paths between clk_core and clk_host cross only inside the block,
 through FIFOs four words deep that carry about 60% of the link's fill
 bandwidth, and the top declares the two clocks asynchronous. The host-link
-controller must keep the host obligations H1 to H5 of the RMC Slice
+controller must keep the host obligations H1 to H6 of the RMC Slice
 Specification, section 5.2.
 
 2.1 Insertion delay

@@ -247,6 +247,10 @@ awaits its answer.
 
 H5. The host has at most one snoop per line outstanding to this slice.
 
+H6. The host takes a write-back of a line that host_wb already presents before
+it acts on an err=1 snoop answer for that line. After a core reset the answer
+can come while that write-back is still to be taken (section 8.11).
+
 5. Control Port
 ===============
 

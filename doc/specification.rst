@@ -354,6 +354,11 @@ awaits its answer.
 
 H5. The host has at most one snoop per line outstanding to this slice.
 
+H6. The host takes a write-back of a line that host_wb already presents before
+it acts on an err=1 snoop answer for that line. After a core reset the answer
+can come while that write-back is still held (section 7.2), and a host that
+acts on it first can let another agent read stale memory.
+
 5.3 Slice guarantees
 --------------------
 
@@ -990,8 +995,7 @@ The models leave out the following.
 * Livelock. An operation that is turned away issues again only once a table
   that it depends on has changed, and a replay that waits for the eviction
   slot issues again at once.
-* A host that breaks H1 to H5. The host-link model's host also keeps the rule
-  on err=1 answers given in section 12.2.
+* A host that breaks H1 to H6.
 * In the host-link model, ways, cycles and beats. The slice moves in whole
   steps and a fill is one message.
 * In the pipeline model, the crossing FIFOs and resets. Its victim is an empty
@@ -1041,8 +1045,8 @@ hit=0, dirty=0, err=1 at once (section 7.2), and the host acted on that answer
 while its memory still held the line from before the put. A read by another
 agent then returns stale data, and a write by another agent is lost when the
 write-back is taken. The model's host therefore takes a write-back of the line
-that host_wb presents before it acts on an err=1 answer for that line. This
-rule is not among the host obligations of section 5.2.
+that host_wb presents before it acts on an err=1 answer for that line, which is
+host obligation H6 of section 5.2.
 
 The first build of the host-link model found one counterexample with every
 rule in. A snoop met a dirty line in the eviction buffer and decided hit=1,
@@ -1064,13 +1068,13 @@ write-back (D5)                 write-back of the snooped line is released 0
 DELIVER_IN_ORDER                fill_before_snoop_order
 R1, R3, R4, R6, F4, R2 (put     the cases named for them in the RMC Slice
 waits until the entry retires)  Design Review
-R2, put joins the entry while   none yet
+R2, put joins the entry while   second_entry_put_join
 its fill is outstanding
-err=1 answer ahead of a         none yet
-presented write-back
+err=1 answer ahead of a         core_reset_err_answer_before_writeback (resets
+presented write-back, H6        runs)
 =============================== ==============================================
 
-The two cases without a bench case are these. In the first, one flow puts to
+The cases of the last two rows are these. In the first, one flow puts to
 line X (a miss that asks for ownership), a second flow gets line Y (a miss) and
 then puts to X with other bytes. The second put is held at the head of the
 input queue. The host answers Y first, the get of Y is answered, and the put
@@ -1091,7 +1095,7 @@ The rules below were settled while the models were built, and each is stated
 in the section named as the design keeps it. The models keep each rule as the
 RTL does. D1, D2, D4, D6 and D11 were first modelled in another form and have
 since been changed to the design's rule, and D6 then gave the counterexample of
-section 12.2, which D15 answers in the model's host.
+section 12.2, which host obligation H6 (D15) answers.
 
 === ================================================================ =========
 No. Rule                                                             Section
@@ -1114,8 +1118,8 @@ D12 miss with a dirty victim turned away while both slots are taken  rule 1
     or the host link is down
 D13 DOWNGRADE of a line in S answers hit=1, dirty=0                  5.3
 D14 put or atomic hitting S sends READ_OWN at once                   rule 2
-D15 the host takes a presented write-back of a line before it acts   12.2,
-    on an err=1 answer for that line (host rule assumed, open)       open
+D15 the host takes a presented write-back of a line before it acts   H6
+    on an err=1 answer for that line
 === ================================================================ =========
 
 13. Verification
@@ -1124,7 +1128,7 @@ D15 the host takes a presented write-back of a line before it acts   12.2,
 The self-checking testbench (rmc_slice_tb) is written from this specification,
 the RMC Slice Interface Specification and the reference model, and apart from
 the RTL. It drives and watches the ports only, and its host model keeps the
-obligations H1 to H5 of section 5.2. Its runs are workload, random, directed,
+obligations H1 to H6 of section 5.2. Its runs are workload, random, directed,
 errors, limits, resets and cfg. The workload run holds get_hits_per_cycle to at
 least 1.0 and get_hit_latency_cycles to at most 7, and the cases that cover the
 design review are named in the RMC Slice Design Review.
