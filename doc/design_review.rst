@@ -160,10 +160,9 @@ and its test. The protocol models carry a switch for most of these fixes, and
        aimed at. No second way is ever reserved for one line, and the cost is
        a stall of the input queue.
      - second_entry_put, in which the put waits until the line's entry
-       retires. The put joining the entry while its fill is outstanding is
-       reached by make model (lookup_pipe_ways, lookup_pipe_ways_idle) and
-       has no directed case yet (RMC Slice Specification, section 12.2).
-       make model-faults (FIX_ONE_ENTRY)
+       retires, and second_entry_put_join, in which it joins the entry while
+       the fill is outstanding, as reached by make model (lookup_pipe_ways,
+       lookup_pipe_ways_idle). make model-faults (FIX_ONE_ENTRY)
    * - R3
      - A put wrote an owned line and marked its bytes, and a snoop took the
        line with them before the put's replay. The replay missed, fetched the
@@ -183,10 +182,10 @@ and its test. The protocol models carry a switch for most of these fixes, and
      - core_reset_snoop_writeback in +test=resets, make model-faults
        (FIX_RESET_ANSWER, FIX_RESET_WB). Because the err=1 answers do not
        wait, the host must take a write-back of the line that it is
-       presented before it acts on such an answer. The host-link model
-       assumes this (make model-faults, HOST_WB_FIRST), the host obligations
-       do not state it, and it has no directed case yet (RMC Slice
-       Specification, section 12.2).
+       presented before it acts on such an answer, which is host obligation
+       H6 (RMC Slice Specification, section 5.2). The host-link model keeps
+       it (make model-faults, HOST_WB_FIRST), and its directed case is
+       core_reset_err_answer_before_writeback in +test=resets.
    * - R5
      - The miss-file entry flip-flops take a late clock, but the clock gates
        of the entry payload registers were enabled by the hit-dependent
