@@ -18,11 +18,13 @@ set eco_out  $::env(RMC_ECO_ODB)
 set started  [clock seconds]
 
 # The stage acts on slack below these floors in its own timing (ps), and the
-# repairs aim above zero. On the layouts of runs F1 and F3 that timing read
-# 1.0 to 6.6 ps less slack than sign-off at the ends that limit it, so a
-# floor of 0 leaves no sign-off miss behind.
+# repairs aim above zero. At the ends that limit hold, that timing read 1.0
+# to 7.9 ps less slack than sign-off on the layouts of runs F1, F3 and two
+# variants (run record 005). The hold floor of -2 ps repairs F1's miss, read
+# here as -2.18 ps, and leaves F3, read as -1.72 ps where sign-off has +3.8.
+# A floor of 0 repaired F3 and cost it 36 ps of setup at SS.
 set setup_floor  0.0
-set hold_floor   0.0
+set hold_floor  -2.0
 set setup_margin 2.0
 set hold_margin  2.0
 foreach name {setup_floor hold_floor setup_margin hold_margin} {

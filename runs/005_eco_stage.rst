@@ -47,8 +47,8 @@ into the corner sessions.
 The stage's timing is close to sign-off's but not equal, and the table
 below gives both on the two layouts. It read less slack than sign-off in
 every figure but one, by 1.0 to 14.8 ps, and the func-mode hold of F1 at FF
-9.7 ps more, at a different end. The stage repairs what is below 0 ps of its
-own timing and aims 2 ps above zero (``RMC_ECO_SETUP_FLOOR``,
+9.7 ps more, at a different end. The stage repairs setup below 0 ps and hold
+below -2 ps of its own timing, and aims 2 ps above zero (``RMC_ECO_SETUP_FLOOR``,
 ``RMC_ECO_HOLD_FLOOR``, ``RMC_ECO_SETUP_MARGIN`` and ``RMC_ECO_HOLD_MARGIN``
 change these for a variant build).
 
@@ -166,11 +166,16 @@ With the present floor of 0 ps the stage reads the shift-mode hold at FF as
    eco timing: func slow setup 7.38 ps, hold 42.82 ps
    eco timing: shift fast setup 3834.31 ps, hold 16.26 ps
 
-The released layout therefore does not pass the stage unchanged any more.
 The repair at FF sees no SS timing, and it took the func-mode setup at SS
 from +43.68 to +7.38 ps in the stage's timing. The SS session then found
 nothing to fix when it timed that result. This layout was not judged by
-sign-off.
+sign-off. Trading 36 ps of setup for hold that sign-off already finds met
+is no repair, so the released stage takes a hold floor of -2 ps. It acts on
+the F1 miss (-2.18 ps in the stage's timing) and leaves F3 (-1.72 ps), and
+the F1 repair above is the same at either floor, since the floor only
+decides whether the stage acts. The weakness is plain: with the smallest
+gap seen (1.0 ps), a sign-off miss of up to 1 ps whose stage reading lies
+between -2 and 0 ps is left for sign-off to report.
 
 5. What was not shown
 =====================
