@@ -173,7 +173,9 @@ sign-off. Trading 36 ps of setup for hold that sign-off already finds met
 is no repair, so the released stage takes a hold floor of -2 ps. It acts on
 the F1 miss (-2.18 ps in the stage's timing) and leaves F3 (-1.72 ps), and
 the F1 repair above is the same at either floor, since the floor only
-decides whether the stage acts. The weakness is plain: with the smallest
+decides whether the stage acts. Run again at -2 ps from the F1 layout, the
+stage wrote a final DEF and netlist byte for byte equal to those of the run
+at 0 ps. The weakness is plain: with the smallest
 gap seen (1.0 ps), a sign-off miss of up to 1 ps whose stage reading lies
 between -2 and 0 ps is left for sign-off to report.
 
