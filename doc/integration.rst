@@ -105,9 +105,9 @@ Specification, section 5.2.
 -------------------
 
 The clk_core insertion delay at every register and macro clock pin, from the
-clk_core pin, is given below at both corners. The figures are those of run F3
-(``make clock-insertion``, reports in build/layout_checks/), whose layout the
-commit 315872b rebuilds exactly.
+clk_core pin, is given below at both corners. The figures are those of the
+release run F5 (``make clock-insertion``, reports in build/layout_checks/),
+whose layout is that of run F3 byte for byte.
 
 ======== ======= ========== =========== ==========
 Corner   Sinks   Max (ps)   Mean (ps)   Min (ps)
@@ -127,9 +127,9 @@ flip-flops of the port's clock, the macros and clock gates left out. The
 block's constraints take the flip-flop nearest that mean as the reference,
 with its late arrival for setup and its early arrival for hold. The mean and
 the reference's late and early arrival are given below, measured from each
-clock pin, for the layout of commit 315872b, which rebuilds run F3, with the
-SPEF of ``make views`` (the block's run of ``make views-compare`` at each
-corner).
+clock pin, for the layout of the release run F5, which is that of run F3,
+with the SPEF of ``make views`` (the block's run of ``make views-compare`` at
+each corner).
 
 ======== ======= =========== ============ ============
 Clock    Corner  Mean (ps)   Late (ps)    Early (ps)
@@ -255,8 +255,8 @@ rst_cfg_n   every cfg\_ output but cfg_aclk  cfg_aclk 999.3 ps 678.9 ps 329.4 ps
             (42 bits)
 =========== ================================ ======== ======== ======== ========
 
-The delays are those of the finished layout of commit 315872b, which
-rebuilds run F3, with its extracted parasitics in the func mode, from the
+The delays are those of the finished layout of the release run F5, which
+is that of run F3, with its extracted parasitics in the func mode, from the
 pin's driver to the 5 fF load at the output. The timer follows a path
 through a clear pin only when its clear and preset arcs are enabled, which
 the sign-off run does not do, so no sign-off figure covers these paths and
@@ -309,13 +309,13 @@ side only, or when a figure is missing or unparsed, and it is seen to fail
 first on a copy of the SS model whose setup arcs at req_valid are 40 ps
 longer (tests/cases/views/changed_arc.py).
 
-The figures below come from ``make views-compare`` on the views of the layout
-of commit 315872b, which rebuilds run F3. Model and block are the worst
+The figures below come from ``make views-compare`` on the views of the release
+run F5, whose layout is that of run F3. Model and block are the worst
 slacks of the port group, and the difference is the largest of any single
 port in it, model minus block, with that port named in the report. The
 block's side reads the SPEF of ``make views``, not the sign-off run's own
 extraction, so its worst input hold at FF (+6.9 ps on req\_) is below the
-sign-off figure of run F3 (+9.6 ps).
+sign-off figure of run F5 (+9.6 ps).
 
 ============== ====== ====== =========== =========== ===========
 Ports          Corner Check  Model (ps)  Block (ps)  Diff. (ps)
@@ -410,7 +410,7 @@ The top must feed the block's mesh at least this densely.
 The drops of the two levels add, so the 3% that the specification allows on
 each rail at the cells is shared between the block and the NIC top's supply
 network up to those feed points. The block's own drop and the share left to
-the top are listed below, from the sign-off run of run F3 (run record 004).
+the top are listed below, from the sign-off run of the release run F5 (run record 006).
 
 ====== ============ ============== ==========================================
 Rail   Block drop   Left to top    Worst point in the block
@@ -475,7 +475,7 @@ with that view and a derate of 10% early and late, in place of the 5% of the
 cells. What rests on these views is an estimate:
 
 - setup through the macros at SS, among them the worst path of the block
-  (tag macro read data to the corrected-error counter, +50.3 ps in run F3)
+  (tag macro read data to the corrected-error counter, +50.3 ps in run F5)
   and the cycle-2 lookup and the cycle-4 data access;
 - hold into the macros' pins at FF, with their 50 ps hold requirement;
 - the macros' share of the power and of the IR drop.
@@ -491,9 +491,9 @@ does.
 Flat timing across a hierarchy in ASAP7 can read hold inside a block 4 to
 6 ps worse than the block's own timing. No flat run of the NIC has been made.
 The worst register-to-register hold of each clock at FF is listed below, from
-the finished layout of commit 315872b, which rebuilds run F3, read from the
-final DEF and the SPEF of ``make views`` with constraints/func.sdc and
-constraints/shift.sdc, one corner per session (``make internal-hold``).
+the finished layout of the release run F5, which is that of run F3, read
+from the final DEF and the SPEF of ``make views`` with constraints/func.sdc
+and constraints/shift.sdc, one corner per session (``make internal-hold``).
 Port paths are left out. Every one of these paths is a scan link, whose hold
 the timer checks at the scan input in func mode as well.
 

@@ -261,3 +261,20 @@ rst_core_n  rsp_valid      504.7 ps 443.7 ps 233.3 ps +61.0 ps
 rst_host_n  host_req_valid 570.0 ps 475.8 ps 245.6 ps +94.2 ps
 rst_cfg_n   cfg_rresp[0]   999.3 ps 678.9 ps 323.3 ps +320.4 ps
 =========== ============== ======== ======== ======== ============
+
+Three more items of the list above were taken up after this record:
+
+- The count and the cause of the points of the rtl check that rest on
+  random cycles were not right. On the layout of F3 they are 1,401 of
+  61,464: 54 tag check-bit write data of the macros and 1,347 register
+  next states fed by tag read data, through the SEC-DED encoder and
+  syndrome logic as synthesis restructured it (full adders used as XOR
+  gates, shared partial sums). ``make equiv-final`` now proves the
+  finished netlist equal to the RTL with every one of its 2,777 points
+  decided (run record 006).
+- The stitching and the scan reorder keep every chain end off a
+  synchronizer's first stage, found by register name, and ``make
+  check-floorplan`` fails on a chain that ends on one. The stitch order of
+  F3 was already right and did not change.
+- Each surviving mutant's premise is an assertion bound into the RTL and
+  checked by ``make sim`` (run record 003).

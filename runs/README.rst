@@ -48,6 +48,10 @@ E4   commit 17e3112 (F1) rebuilt, ECO      routed   +54.3       +11.8 / -1.2 n/a
      stage added, nothing repaired                                                                    electrical
 E5   E4 through the ECO stage              ECO      +54.3       +29.2 / +8.3 n/a   47,477    60,264   slack passed,
                                                                                                       electrical failed
+F4   commit b7edd6f, empty build folder,   routed   +50.3       +23.6 / +3.8 0     47,496    61,218   PASS
+     --record, ECO stage: nothing to fix
+F5   commit 9629a8e, empty build folder,   routed   +50.3       +23.6 / +3.8 0     47,496    61,218   PASS at release
+     release 1.0, ECO: nothing to fix
 ==== ===================================== ======== =========== ============ ===== ========= ======== ====================
 
 Runs T1 to T3 were made on the RTL as it stood just before its first commit
@@ -67,3 +71,6 @@ ef8510d from an empty build folder. The records of the runs are:
   lines of F3.
 - ``005_eco_stage.rst``: the ECO stage on the routed database (runs E1 to
   E5), its timing against sign-off's, and its effect on the layout of F3.
+- ``006_release.rst``: sign-off in the frozen outline with ``--record``
+  (run F4) and at release (run F5), the release 1.0 of commit 9629a8e.
+  ``006_signoff_F5.txt`` holds the check lines of F5.

@@ -14,101 +14,149 @@ each flow.
 
 ![rmc_slice by unit: the ten SRAM macros in a row on the north edge, the logic below with each unit in its own colour, the pins of each interface on their edge and the clock roots marked](doc/images/rmc_slice_units.png)
 
-The picture is the layout of commit 315872b, which rebuilds run F3, drawn
-by `make picture-units` from its final DEF. Every placed cell is drawn in
-the colour of its unit, and the legend gives each colour's share of the
+The picture is the finished layout of the release run F5 (commit 9629a8e),
+drawn by `make picture-units` from its final DEF. Every placed cell is drawn
+in the colour of its unit, and the legend gives each colour's share of the
 61,218 placed cells. Cells that lost their hierarchical name in synthesis
 take the unit of the cells they drive. The atomic unit has no register, so
 it is traced as the logic between the read_word register and more than one
 word of the s6_data register. Buffers added by the layout (clock trees,
 hold, repair and port buffers) are grey. `make picture-routed` draws the
-finished layout with its routes (doc/images/rmc_slice_routed.png, run F3)
-and `make picture` the placed design (doc/images/rmc_slice_placed.png).
+finished layout with its routes (doc/images/rmc_slice_routed.png) and
+`make picture` the placed design (doc/images/rmc_slice_placed.png).
+
+## Release 1.0
+
+Release 1.0 is commit 9629a8e. From a clean checkout with an empty build
+folder, `make signoff SIGNOFF_FLAGS=--release` (run F5) built every stage
+to GDS, the ECO stage (nothing to fix) and the hand-off views, and the
+whole `signoff run --release` ended in SIGNOFF PASS with nothing open
+among its checks and the record check comparing every figure with
+runs/signoff.csv. The figures were recorded the run before, by run F4
+(commit b7edd6f, `--record`, also from an empty build folder), and are
+those of run F3: the finished DEF and netlist are the same byte for byte
+in F3's rebuild, F4 and F5. Every own script of `make signoff` passes but
+one, the views comparison, which is listed in signoff/pending with its
+figures and causes. The record is runs/006_release.rst.
+
+The hand-off is the build folder's `rmc_slice/views/`: GDS and DEF, the LEF
+abstract, Liberty timing models at SS, TT and FF, the netlist, the SPEF, and
+the SDC of the func and shift modes, with doc/skew_schedule.rst and the RMC
+Slice Integration Notes. The views are rebuilt by `make views` and are not
+kept in the repository (15 MB together).
 
 ## Targets and measured results
 
-The table gives each target of the requirements against the latest measured
-figure, with the run it comes from. Runs are listed in runs/README.rst; run
-F3 is the layout of commit 0f52518 from an empty build folder, judged by the
-whole `signoff run` with `--record` and by the own checks.
+The table gives each target of the requirements against the release run
+F5 (commit 9629a8e, empty build folder, `make signoff` with
+`signoff run --release` and the own checks). Runs are listed in
+runs/README.rst.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | F3 |
-| Get hits per core cycle (sustained) | at least 1.0 | 1.0 | F3 (bench) |
-| Get-hit latency, west to east pins | at most 7 cycles | 7 | F3 (bench) |
-| Setup, routed, func / shift, worst corner | no violation | +50.3 / +3,722 ps (SS) | F3 |
-| Hold, routed, func / shift, worst corner | no violation | +9.6 / +3.8 ps (FF) | F3 |
-| Planned size | about 50,000 placed cells | 45,932 logic cells, 61,218 placed | F3 |
-| Utilization at the floorplan, aspect | 53%, 1.6:1 | 53.2%, core 270.54 x 168.48 um (1.61:1) | F3 |
+| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS at release, 29 checks passed | F5 |
+| Outline fixed at RTL freeze | die at most 47,496 um2 | 274.86 x 172.80 um, 47,495.8 um2 | F5 |
+| Get hits per core cycle (sustained) | at least 1.0 | 1.0 | F5 (bench) |
+| Get-hit latency, west to east pins | at most 7 cycles | 7 | F5 (bench) |
+| Setup, routed, func / shift, worst corner | no violation | +50.3 / +3,722 ps (SS) | F5 |
+| Hold, routed, func / shift, worst corner | no violation | +9.6 / +3.8 ps (FF) | F5 |
+| Hold between registers at FF, func / shift | kept for flat timing | +11.9 / +19.7 ps | F5 (`make internal-hold`) |
+| Planned size | about 50,000 placed cells | 45,932 logic cells, 61,218 placed | F5 |
+| Utilization at the floorplan, aspect | 53%, 1.6:1 | 53.2%, core 270.54 x 168.48 um (1.61:1) | F5 |
 | Miss-file depth | 8 to 24, nearest 50,000 cells | 8 | runs/001_miss_file_depth.rst |
-| Scan | full scan, 16 chains | 19,625 scan cells in 16 chains, no lockup latch needed | F3 |
-| clk_core insertion delay, SS / FF | at most 350 ps | 306.1 / 208.7 ps | F3 (`make clock-insertion`) |
-| clk_core skew outside scheduled groups, SS / FF | at most 80 ps | 21.9 / 17.8 ps | F3 (`make clock-skew`) |
-| Scheduled offsets against plan at SS | within 15 ps | tag macros -0.8 ps, miss-file entries +7.1 ps | F3 (`make skew-offsets`) |
-| Hold buffers | under 8% of cell area | 5.16% (7,081 buffers) | F3 (`make hold-buffer-area`) |
-| SLVT share | at most 25% of cells | 3.29% | F3 (`make slvt-share`) |
-| Miss-file decision in one cycle | no exception, met | +51.2 ps at SS | F3 (`make miss-file-cycle`) |
-| Static IR drop, VDD / VSS | at most 3% | 1.08% / 1.52% | F3 |
-| Line and branch coverage | at least 90% | 100% / 100% (3 points excluded with reasons) | F3 |
-| Mutants caught, all / control | bars 85% / 70% | 28 of 30 / 16 of 20 | F3 |
-| DRC, LVS | clean | 0 violations; LVS passes (no device extraction for ASAP7) | F3 |
+| Scan | full scan, 16 chains | 19,625 scan cells in 16 chains, no lockup latch, no chain end on a synchronizer's first stage | F5 |
+| clk_core insertion delay, SS / FF | at most 350 ps | 306.1 / 208.7 ps | F5 (`make clock-insertion`) |
+| clk_core skew outside scheduled groups, SS / FF | at most 80 ps | 21.9 / 17.8 ps | F5 (`make clock-skew`) |
+| Scheduled offsets against plan at SS | within 15 ps | tag macros -0.8 ps, miss-file entries +7.1 ps | F5 (`make skew-offsets`) |
+| Hold buffers | under 8% of cell area | 5.16% (7,081 buffers) | F5 (`make hold-buffer-area`) |
+| SLVT share | at most 25% of cells | 3.29% | F5 (`make slvt-share`) |
+| Miss-file decision in one cycle | no exception, met | +51.2 ps at SS | F5 (`make miss-file-cycle`) |
+| Reset pins through the synchronizer clears to the outputs | within the NIC top's bound | worst margin +61.0 ps at SS (rsp_valid) | F5 (`make reset-clear`) |
+| Final netlist against the RTL | proved | 2,777 of 2,777 points proved | F5 (`make equiv-final`) |
+| Static IR drop, VDD / VSS | at most 3% | 1.08% / 1.52% | F5 |
+| Line and branch coverage | at least 90% | 100% / 100% (3 points excluded with reasons) | F5 |
+| Mutants caught, all / control | bars 85% / 70% | 28 of 30 / 16 of 20 | F5 |
+| DRC, LVS | clean | 0 violations; LVS passes (no device extraction for ASAP7) | F5 |
 
 ## RTL freeze
 
 The RTL is frozen as it stands in commit 00342ac, the last change to
-`rtl/`, from which run F3 was built. The final miss-file depth is 8
-entries. The block has 45,932 logic cells (buffers and ties aside), 46,050
-synthesized and 61,218 placed in the finished layout. The die outline is
-274.86 um wide and 172.80 um high, 47,495.8 um2, around a core of 270.54 by
-168.48 um at 53.2% utilization and 1.61:1. Later RTL changes need a reason
-from a report, a review or a failing test. The record is
+`rtl/`. The final miss-file depth is 8 entries. The block has 45,932 logic
+cells (buffers and ties aside), 46,050 synthesized and 61,218 placed in the
+finished layout. The die outline is 274.86 um wide and 172.80 um high,
+47,495.8 um2, around a core of 270.54 by 168.48 um at 53.2% utilization and
+1.61:1, and stands in the locked limits as a goal. Later RTL changes need a
+reason from a report, a review or a failing test. The record is
 runs/004_first_full_pass.rst.
 
 ## What is closed and what is open
 
-Closed (figures from run F3, commit 0f52518):
+Closed (figures from the release run F5, commit 9629a8e):
 
 - The RTL of every unit of the plan at full size, with all ten macros, and
   the self-checking testbench against the reference model, with coverage
-  at 100% of lines and branches and the mutant bars met.
-- The layout to GDS: scan swap and stitching into 16 chains, clock trees for
-  all four clocks with the skew schedule, repair with the slow and fast
-  corners loaded in both modes, routing on M1 to M7 with the supply mesh on
-  M8 and M9, fill and GDS merge, with a database after each stage.
-- The whole sign-off run in both modes at SS, TT and FF ends in SIGNOFF PASS
-  on the routed design, and its main figures are recorded in
-  runs/signoff.csv. Excerpts of its reports are in runs/004_signoff_F3.txt.
-- The own checks pass on the routed design, and each fails on its bad
-  input: scan shift through every chain of the final netlist, the
-  four-state reset simulation, the floorplan and scan check, clock
-  insertion, skew and offsets (with doc/skew_schedule.rst written from the
-  routed design), hold-buffer area, SLVT share and the one-cycle miss-file
-  decision.
+  at 100% of lines and branches and the mutant bars met. The premise behind
+  each of the six surviving mutants is an assertion that `make sim` checks
+  (run record 003).
+- The layout to GDS: scan swap and stitching into 16 chains with every chain
+  end off a synchronizer's first stage, clock trees for all four clocks
+  with the skew schedule, repair with the slow and fast corners loaded in
+  both modes, routing on M1 to M7 with the supply mesh on M8 and M9, the
+  ECO stage on the routed database, and the GDS merge, with a database
+  after each stage.
+- The ECO stage (`make eco`) times both modes at SS and FF from the
+  extracted routes, repairs in place and reroutes only what changed. On the
+  layout of run F1 it took the shift-mode hold at FF from -1.2 to +8.3 ps
+  in sign-off; on the released layout it finds nothing to fix and changes
+  nothing (run record 005).
+- The whole sign-off run in both modes at SS, TT and FF ends in SIGNOFF
+  PASS at release, and its figures match runs/signoff.csv. Excerpts of its
+  reports are in runs/006_signoff_F5.txt.
+- The own checks pass on the finished layout, and each fails on its bad
+  input in tests/cases/: scan shift through every chain of the final
+  netlist, the four-state reset simulation, the floorplan and scan check,
+  clock insertion, skew and offsets (with doc/skew_schedule.rst written
+  from the routed design), hold-buffer area, SLVT share, the one-cycle
+  miss-file decision, the reset paths through the synchronizer clears, and
+  the proof of the final netlist with every point decided.
 - Static IR drop with the NIC top's feed points (RMC Slice Integration
   Notes, section 6) and the locked macro powers.
-- The Murphi models of the host link and the lookup pipeline pass
-  (`make model`, outside CI), and each second-review fix switched off is
-  caught (`make model-faults`).
+- The Murphi models of the host link and the lookup pipeline follow the
+  design's rules, reach review case R2 with two entries and two ways, and
+  pass in under five minutes a run (`make model`, outside CI); each fix
+  switched off is caught (`make model-faults`). Their two findings are
+  bench cases, and the third is host obligation H6 (RMC Slice
+  Specification, section 12).
 - Flat timing across levels does not apply: the block has one level.
 
 Open:
 
+- The views comparison (`make views-compare`) fails: 16 of 32 port figures
+  of the timing models differ from the routed block by more than 5 ps. On
+  req_ and host_ inputs (up to 21.2 ps) the first cell of an input lies up
+  to 107 um from its pin and a Liberty pin carries the net as one lumped
+  capacitance; a port buffer fixed at each pin would cure it and is a layout
+  change left for a later release. On cfg_ ports (up to 69.6 ps, input hold
+  pessimistic) cfg_aclk shares the clock path of the cfg registers, which no
+  Liberty arc carries, so the top times them flat. The worst figure of each
+  port group agrees within 2.4 ps. It stands in signoff/pending.
 - The SRAM macros have typical timing views only, so every path through
   them is an estimate with a 10% derate.
-- The paths from the reset pins through their synchronizers' clears to the
-  outputs are timed only by the own check `make reset-clear` (worst margin
-  +61.0 ps at SS, rsp_valid, on the layout of commit 315872b), because the
-  sign-off timing leaves clear arcs off (RMC Slice Integration Notes,
-  section 4).
-- The RTL equivalence check compares 1,408 of 61,464 points (tag macro
-  write data) by 20,000 random cycles rather than by proof.
-- Six mutants survive; run record 003 argues that each changes nothing at
-  the ports, and no test was written for them.
-- The hold margin is thin in places: +3.8 ps in shift mode and +9.6 ps in
-  functional mode at FF, both on request data inputs.
-- The ECO stage for last violations is not written yet; no violation was
-  left for it in run F3.
+- The sign-off rtl check still rests 1,401 of 61,464 points on 20,000
+  random cycles (tag check-bit write data and registers fed by tag read
+  data, through the SEC-DED logic as synthesis restructured it); the
+  project's own proof of the final netlist decides all of them.
+- The ECO stage's timing reads hold 1.0 to 7.9 ps lower than sign-off, so
+  it acts on hold below -2 ps of its own timing; a sign-off miss of under
+  1 ps there is left for sign-off to report (run record 005).
+- The hold margin is thin at the ports: +3.8 ps in shift mode and +9.6 ps in
+  functional mode at FF, both on request data inputs. Between registers it
+  is +11.9 ps in func and +19.7 ps in shift, against the 4 to 6 ps that
+  flat timing reads worse (RMC Slice Integration Notes, section 9).
+- The six surviving mutants are held by simulation assertions, not proofs.
+- The host model of the bench and of the protocol models keeps H6, and no
+  case checks a read of a line whose write-back waits in the host-side
+  registers after a core reset.
 
 The known limitations of the design are listed in the specification,
 section 9.4.
@@ -120,35 +168,40 @@ tools are installed. It runs, in order:
 
 1. `make function`: `signoff run --only lock,design,bench,mutants,coverage`
    on the RTL.
-2. `make place`: synthesis, floorplan, scan swap, power grid, scan stitching
+2. `make sim`: every bench run in the simulator, with the premise
+   assertions bound into the RTL.
+3. `make place`: synthesis, floorplan, scan swap, power grid, scan stitching
    and global placement. Each stage fails on a constraint that matches
    nothing, an unconstrained endpoint, an illegal macro or an unconnected
    supply, and is redone only when the content of its inputs changes.
-3. `make equiv`: the placed netlist proved equal to the RTL.
-4. `make early`: `signoff run --early` on the placed DEF.
-5. `make check-floorplan`: the placed design and the flow settings held to
+4. `make equiv`: the placed netlist proved equal to the RTL.
+5. `make early`: `signoff run --early` on the placed DEF.
+6. `make check-floorplan`: the placed design and the flow settings held to
    the floorplan and scan targets, then the same check on a copy with a pin
-   moved to the wrong edge, where it must fail.
-6. `make reset-x`: the RTL from unknown state through the minimum reset,
+   moved to the wrong edge and on one with a chain ending on a
+   synchronizer's first stage, where it must fail.
+7. `make reset-x`: the RTL from unknown state through the minimum reset,
    with no control output unknown afterwards.
-7. `make scan-shift`: a marked pattern shifted through each of the 16 scan
+8. `make scan-shift`: a marked pattern shifted through each of the 16 scan
    chains of the placed netlist.
 
-From an empty build folder on 15 cores the whole of `make ci` took 14
-minutes for commit 0f52518 in a clean checkout with an empty HOME, of which
-the function checks (bench, coverage and mutants) took 10.
+From an empty build folder on 15 cores the whole of `make ci` took 20
+minutes for commit c02a8e6 in a clean checkout with an empty HOME.
 
-Other targets: `make sim` runs every bench run in the simulator,
-`make model` and `make model-faults` run the protocol models, and
-`make picture`, `make picture-routed` and `make picture-units` redraw the
-layout pictures.
-`make cts`, `make route` and `make final` take the layout to the clock
-trees, the routes and the finished GDS, and `make views` writes the
-hand-off views. `make signoff` builds every stage and the views, then runs
-the whole `signoff run`, the scan shift on the final netlist, the reset
-simulation and `make layout-checks`, and fails if any of them fails (about
-35 minutes for the sign-off run on 8 jobs and a few for the layout checks). Build
-results go to `build/`.
+`make signoff` builds every stage with the ECO stage and the views, then
+runs the whole `signoff run`, the scan shift on the final netlist, the reset
+simulation, the bench runs, the proof of the final netlist
+(`make equiv-final`), `make layout-checks`, the internal hold report and
+the views comparison, and fails if any of them fails. The release run F5
+took about 80 minutes on 8 threads, most of it the sign-off run.
+`SIGNOFF_FLAGS=--release` or `--record` is passed on to `signoff run`.
+
+Other targets: `make model` and `make model-faults` run the protocol models,
+and `make picture`, `make picture-routed` and `make picture-units` redraw
+the layout pictures. `make cts`, `make route`, `make eco` and `make final`
+take the layout to the clock trees, the routes, the ECO stage and the
+finished GDS, and `make views` writes the hand-off views. Build results go
+to `build/`.
 
 ## Tools
 
@@ -158,7 +211,7 @@ The project needs these installed tools:
 - The synthesis, place-and-route, simulation and equivalence tools named in
   tools/README.rst, which holds every recipe that names them.
 - OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD,
-  Yosys, Verilator and ImageMagick (`convert`, for the picture).
+  Yosys, Verilator, Python 3 and ImageMagick (`convert`, for the pictures).
 - rumur (Debian package) for `make model`, which CI does not run.
 
 ## Repository
@@ -172,9 +225,9 @@ The project needs these installed tools:
 | constraints/ | SDC for the func and shift modes |
 | flow/ | flow configuration and layout hooks |
 | tools/ | tool recipes, synthesis script, tool versions |
-| scripts/ | own checks (floorplan and scan, clock tree, cells, miss-file cycle), scan-chain search, feed-point generator |
+| scripts/ | own checks (floorplan and scan, clock tree, cells, miss-file cycle, reset clears), the views comparison and internal hold report with the stand-in top, scan-chain search, feed-point generator, unit picture |
 | tests/cases/ | the bad inputs of each own check, written here (tests/fixtures/ would hold inputs taken from elsewhere; there are none) |
-| mk/ | make include of the protocol models and the layout checks |
-| signoff/ | sign-off configuration and locked limits |
+| mk/ | make includes of the protocol models, the layout checks and the views comparison |
+| signoff/ | sign-off configuration, locked limits and the pending list |
 | doc/ | specification, interface, integration notes, review table |
 | runs/ | run table, run records and the recorded sign-off figures |
