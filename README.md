@@ -39,11 +39,12 @@ in F3's rebuild, F4 and F5. Every own script of `make signoff` passes but
 one, the views comparison, which is listed in signoff/pending with its
 figures and causes. The record is runs/006_release.rst.
 
-The hand-off is the build folder's `rmc_slice/views/`: GDS and DEF, the LEF
+The hand-off is `build/rmc_slice/views/`: GDS and DEF, the LEF
 abstract, Liberty timing models at SS, TT and FF, the netlist, the SPEF, and
 the SDC of the func and shift modes, with doc/skew_schedule.rst and the RMC
 Slice Integration Notes. The views are rebuilt by `make views` and are not
-kept in the repository (15 MB together).
+kept in the repository, since the LEF and the three Liberty models come to
+15 MB together.
 
 ## Targets and measured results
 
