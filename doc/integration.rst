@@ -184,8 +184,12 @@ hold from clk_core to the master's clock.
 
 cfg_aclk runs through a reset of either the core or the cfg domain alone. It
 stops while rst_core_n and rst_cfg_n are both asserted and starts again when
-either is released. In shift it carries clk_scan, and the master's flip-flops
-shift at the tester's clock like the block's.
+either is released. It is low from the second rising edge of clk_core after
+the later of the two pins falls, plus its delay above (section 4). When that
+pin falls just before a clk_core edge, the last high phase of cfg_aclk can be
+short, so a master that is still running then must be reset with rst_cfg_n or
+must tolerate that pulse. In shift it carries clk_scan, and the master's
+flip-flops shift at the tester's clock like the block's.
 
 4. Resets
 =========
@@ -261,9 +265,110 @@ pin's driver to the 5 fF load at the output. The timer follows a path
 through a clear pin only when its clear and preset arcs are enabled, which
 the sign-off run does not do, so no sign-off figure covers these paths and
 the constraints put no bound on them. They are timed instead by
-``make reset-clear`` at SS and at FF, which fails when an output exceeds its
-bound or when an output driven by a cleared synchronizer is reached by no
-such path.
+``make reset-clear`` at SS and at FF.
+
+The same check times the divider hold synchronizer (u_clock_root/u_hold_sync),
+the one register pair that rst_core_n and rst_cfg_n clear only together. Its
+path ends at the D pin of the divider flip-flop, against the bound of the RMC
+Slice Specification, section 6 (0.97 of the clk_core period less the setup
+time of that flip-flop). The figures of the same layout are listed below.
+
+====== ========== ============ ============ ==========
+Corner Bound      rst_core_n   rst_cfg_n    Margin
+====== ========== ============ ============ ==========
+SS     993.0 ps   479.8 ps     507.7 ps     485.3 ps
+FF     1,013.8 ps 235.5 ps     246.6 ps     767.2 ps
+====== ========== ============ ============ ==========
+
+The check fails when an output or the divider exceeds its bound, when an
+output driven by a cleared synchronizer is reached by no such path, and when
+a register that the divider hold drives has no path from both pins through its
+clear. A failing case of each kind of bound is run first: output budgets that
+leave too little time, and parasitics in which the resistance and capacitance
+of the net at the divider hold's clear pins are 30 times larger.
+
+4.1 Crosstalk on the reset pins
+-------------------------------
+
+The router warns that switching neighbours could pull two of the reset nets
+far enough to glitch an asynchronous clear. After the clock tree it names
+rst_cfg_n, at 0.69 of the supply, and rst_core_n. At global route it names
+three nets that lead to set or reset pins or into the SRAM macros, and
+rst_cfg_n, at 0.67 of the supply, is the one reset net among them. On the
+routed layout of release 1.0 it still reads rst_cfg_n at 0.66 of the supply.
+Both nets are pin nets, which run from the north edge down to their input
+buffers (input1167 and input1168) next to the synchronizers in the logic
+region. The nets are listed below with the coupling capacitance of the
+extraction, as a share of the net's capacitance, and the router's figures as
+fractions of the supply.
+
+========== ======= ================ ===== ====== ====== ================
+Net        Length  Coupling         Tree  Global Routed Effect of a
+                                          route         glitch
+========== ======= ================ ===== ====== ====== ================
+rst_cfg_n  90.4 um 4.56 of 14.73 fF 0.69  0.67   0.66   cfg reset, and
+                   (31%)                                the divider hold
+                                                        while rst_core_n
+                                                        is asserted
+rst_core_n 89.8 um 2.82 of 12.26 fF named no     no     core reset
+                   (23%)
+========== ======= ================ ===== ====== ====== ================
+
+The neighbours within four tracks that run beside these nets for more than
+10 um are listed below. Spacing is from edge to edge, and 0.032 um on M7 is
+the next track.
+
+=========== ============= ===== ============ ========== ==========
+Net         Neighbour     Layer Parallel run Spacing    Coupling
+=========== ============= ===== ============ ========== ==========
+rst_cfg_n   cfg_wdata[3]  M7    33.9 um      0.032 um   4.56 fF
+                                52.2 um      0.160 um
+rst_core_n  scan_in[1]    M7    30.9 um      0.096 um   1.12 fF
+rst_core_n  scan_in[0]    M5    25.4 um      0.072 um   1.00 fF
+rst_core_n  scan_in[13]   M5    25.4 um      0.168 um   none
+rst_core_n  _020640_      M5    22.2 um      0.120 um   0.41 fF
+rst_core_n  _020094_      M7    16.6 um      0.160 um   0.28 fF
+=========== ============= ===== ============ ========== ==========
+
+The lengths and runs were measured on the final DEF, and the coupling was
+taken from its extracted parasitics. The router gives its figure for the
+worst net only. rst_core_n
+was found by giving each pin in turn a stronger driver in a session of the
+router on the database after the clock tree. The router's figure is its
+estimate of the noise peak, which counts the drivers, and is larger than the
+coupled share of the capacitance. The other reset nets are not named.
+rst_host_n and the nets behind the input buffers, the clear net of the
+divider hold among them, have a coupled share of 22% or less, except the
+2.3 um net behind input1167 (0.20 of 0.55 fF). The tie nets at the set pins
+of the synchronizers have no coupling in the extraction.
+
+A low glitch on rst_cfg_n that passes input1167 clears both flip-flops of
+u_reset_cfg. The cfg domain is then reset until two clk_cfg edges after the
+glitch, as in a cfg reset (RMC Slice Specification, section 7.4). The
+AXI4-Lite outputs fall at once, also in the middle of a transfer, the cfg
+registers return to their reset values, and an armed injection is disarmed.
+While rst_core_n is asserted, the glitch also clears u_hold_sync through the
+gate that joins the two pins, and clk_cfg and cfg_aclk are held low for two
+clk_core edges. A glitch that clears the synchronizer only in part can leave
+it metastable, so that part of the cfg domain is reset and part is not. A
+glitch on rst_core_n is a core reset, which loses every request in flight and
+the cache contents with their dirty lines (section 4).
+
+The neighbour of rst_cfg_n is an AXI4-Lite data input, which switches in
+normal operation. Most of the coupling of rst_core_n (2.12 of 2.82 fF) is to
+scan inputs, which are held low in func (section 7), and the router no longer
+names it after global route.
+
+The repair, which release 1.0 does not make, belongs in the block. A buffer
+fixed at each reset pin on the north edge drives the long run from inside the
+block instead of through the pin, and a non-default rule of double spacing,
+or supply tracks on both sides, keeps the neighbours off the M5 and M7 runs.
+Moving cfg_wdata[3] off the next track removes the 33.9 um at minimum
+spacing. Until then the NIC top must drive rst_cfg_n and rst_core_n from a
+buffer at the pin of at least the strength of BUFx24, where the block's
+constraints assume a BUFx4. With a BUFx24 in its place, the router no longer
+names rst_cfg_n on the routed layout. The warning stands as the open item
+reset_crosstalk of sign-off.
 
 5. Port Budgets
 ===============
@@ -516,3 +621,23 @@ margin in its own repair, and it repairs no path inside the slice: the
 slice's cells are dont_touch at the top, and a miss read inside it goes back
 to the block as an ECO. On the ports, the top keeps the margins of section
 5.1 over what the model reports.
+
+10. Simulating the RTL
+======================
+
+In rmc_pipe_arb of release 1.0, the function blocked reads the row-write
+state (s3_tag, s3_data, s3_bank, s3_set, s4_data and s4_bank) from the module
+instead of through its arguments, and it is called in the continuous
+assignments of pick_fill, pick_snoop, pick_replay and pick_req. A continuous
+assignment is evaluated again only when an operand of its right-hand side
+changes, and what a called function reads by itself is no operand (IEEE
+Standard for SystemVerilog, IEEE Std 1800-2017, section 10.3.2, unlike
+always_comb in section 9.2.2.2.2), while synthesis builds that state into the
+logic. The project's simulator and Verilator evaluate these assignments again
+on the row-write state, so the bench and the netlist agree, but Icarus
+Verilog 13 follows the rule and keeps a stale hold. In a test of the module
+alone it took a request into a bank whose tag port a tag write held. The
+change for release 1.1 (eco/rtl_blocked.patch, applied after eco/rtl.patch)
+passes every signal that the function reads as an argument, with no change
+in logic, and was proved equal to the module before it, so that the RTL
+simulates alike in either kind of simulator.

@@ -419,6 +419,15 @@ The divider runs through a reset of either domain alone. It is held by
 u_hold_sync only while rst_core_n and rst_cfg_n are both asserted, and clk_cfg
 and cfg_aclk then stop low. The hold is released on the clk_core root.
 
+The hold is asserted asynchronously, when the later of the two pins falls,
+and u_divider must take it at the second rising edge of the clk_core root
+after that at the latest, so that clk_cfg and cfg_aclk stay low from that
+edge on. The path from either pin through the clear of u_hold_sync to the D
+pin of u_divider must therefore take less than 0.97 of the clk_core period
+less the setup time of u_divider. If the hold reaches u_divider within its
+setup window while clk_cfg is low, the first of those edges can raise clk_cfg
+late, and clk_cfg and cfg_aclk then end with one short high phase.
+
 7. Resets
 =========
 

@@ -213,9 +213,9 @@ miss-file-cycle: $(LAYOUT_CHECKS_DIR)/tests/multicycle.sdc
 # Reset pins through the synchronizer clears
 # =============================================================================
 
-# $(call layout_checks_reset,CORNER,SDC,REPORT)
-layout_checks_reset = CHECK_CORNER=$(strip $(1)) CHECK_SDC=$(strip $(2)) CHECK_REPORT=$(strip $(3)) \
-                      CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_LIBS="$(call layout_checks_libs,$(strip $(1)))" \
+# $(call layout_checks_reset,CORNER,SDC,SPEF,REPORT)
+layout_checks_reset = CHECK_CORNER=$(strip $(1)) CHECK_SDC=$(strip $(2)) CHECK_SPEF=$(strip $(3)) \
+                      CHECK_REPORT=$(strip $(4)) CHECK_DEF=$(FINAL_DEF) CHECK_LIBS="$(call layout_checks_libs,$(strip $(1)))" \
                       $(LAYOUT_CHECKS_ENV) $(LAYOUT_CHECKS_RUN) $(LAYOUT_CHECKS_SCRIPTS)/check_reset_clear.tcl
 
 # Bad input: the constraints with output budgets that leave too little time.
@@ -223,16 +223,24 @@ $(LAYOUT_CHECKS_DIR)/tests/wide_budgets.sdc: $(LAYOUT_CHECKS_SDC) $(LAYOUT_CHECK
 	@mkdir -p $(@D)
 	cat $^ > $@
 
+# Bad input: the net at the divider hold's clear pins made slow.
+$(LAYOUT_CHECKS_DIR)/tests/slow_hold_clear.spef: $(LAYOUT_CHECKS_LAYOUT) $(LAYOUT_CHECKS_TESTS)/reset_clear/slow_hold_clear.py
+	$(call layout_checks_inputs,reset_clear,$(FINAL_SPEF))
+	python3 $(LAYOUT_CHECKS_TESTS)/reset_clear/slow_hold_clear.py $(FINAL_SPEF) $@
+
 .PHONY: reset-clear
 
-reset-clear: $(LAYOUT_CHECKS_DIR)/tests/wide_budgets.sdc
+reset-clear: $(LAYOUT_CHECKS_DIR)/tests/wide_budgets.sdc $(LAYOUT_CHECKS_DIR)/tests/slow_hold_clear.spef
 	$(call layout_checks_inputs,reset_clear,$(FINAL_DEF) $(FINAL_SPEF))
 	$(call layout_checks_bad,reset_clear,$(LAYOUT_CHECKS_DIR)/tests/reset_clear.log,\
-	  $(call layout_checks_reset,SS,$<,$(LAYOUT_CHECKS_DIR)/tests/reset_clear.rpt),wide_budgets,over its bound)
+	  $(call layout_checks_reset,SS,$<,$(FINAL_SPEF),$(LAYOUT_CHECKS_DIR)/tests/reset_clear.rpt),wide_budgets,over its bound)
+	$(call layout_checks_bad,reset_clear,$(LAYOUT_CHECKS_DIR)/tests/slow_hold_clear.log,\
+	  $(call layout_checks_reset,SS,$(LAYOUT_CHECKS_SDC),$(LAYOUT_CHECKS_DIR)/tests/slow_hold_clear.spef,\
+	  $(LAYOUT_CHECKS_DIR)/tests/slow_hold_clear.rpt),slow_hold_clear,through the divider hold)
 	$(call layout_checks_pass,reset_clear,$(LAYOUT_CHECKS_DIR)/reset_clear_SS.log,\
-	  $(call layout_checks_reset,SS,$(LAYOUT_CHECKS_SDC),$(LAYOUT_CHECKS_DIR)/reset_clear_SS.rpt))
+	  $(call layout_checks_reset,SS,$(LAYOUT_CHECKS_SDC),$(FINAL_SPEF),$(LAYOUT_CHECKS_DIR)/reset_clear_SS.rpt))
 	$(call layout_checks_pass,reset_clear,$(LAYOUT_CHECKS_DIR)/reset_clear_FF.log,\
-	  $(call layout_checks_reset,FF,$(LAYOUT_CHECKS_SDC),$(LAYOUT_CHECKS_DIR)/reset_clear_FF.rpt))
+	  $(call layout_checks_reset,FF,$(LAYOUT_CHECKS_SDC),$(FINAL_SPEF),$(LAYOUT_CHECKS_DIR)/reset_clear_FF.rpt))
 
 # =============================================================================
 # All layout checks

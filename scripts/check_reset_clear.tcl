@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# check_reset_clear.tcl : reset pins to outputs through synchronizer clears
+# check_reset_clear.tcl : reset pins through synchronizer clears to their ends
 # -----------------------------------------------------------------------------
 
 set check reset_clear
@@ -128,6 +128,7 @@ proc output_budget {port} {
 set faults {}
 set rows {}
 set cleared_cells {}
+set cleared_by_pin {}
 set worst_margin ""
 set path_count 0
 set pin_counts {}
@@ -155,6 +156,7 @@ foreach pin_name $reset_names {
     continue
   }
   lappend cleared_cells $pin_name $cleared
+  dict set cleared_by_pin $pin_name [lmap name $cleared cell $cleared_objects {list $name $cell}]
 
   # outputs that those registers drive through logic, on their clocked arcs
   set expected {}
@@ -218,15 +220,130 @@ foreach pin_name $reset_names {
 }
 
 # =============================================================================
+# Divider hold
+# =============================================================================
+
+# The divider hold synchronizer is the one that rst_core_n and rst_cfg_n both
+# clear, and its path ends at a register instead of an output. clk_cfg must
+# stop from the second clk_core edge after the later pin falls, so each path
+# from either pin through that clear has one period of the register's clock
+# less the setup uncertainty and the register's setup time.
+set hold_names {rst_core_n rst_cfg_n}
+set hold_rows {}
+set hold_worst ""
+
+set hold_cells {}
+set hold_objects {}
+if {[dict exists $cleared_by_pin rst_core_n] && [dict exists $cleared_by_pin rst_cfg_n]} {
+  set cfg_cleared [lmap entry [dict get $cleared_by_pin rst_cfg_n] {lindex $entry 0}]
+  foreach entry [dict get $cleared_by_pin rst_core_n] {
+    lassign $entry name cell
+    if {[lsearch -exact $cfg_cleared $name] >= 0} {
+      lappend hold_cells $name
+      lappend hold_objects $cell
+    }
+  }
+}
+
+set hold_clears {}
+foreach pin $async_pins {
+  if {[lsearch -exact $hold_cells [get_full_name [get_cells -of_objects $pin]]] >= 0} {
+    lappend hold_clears $pin
+  }
+}
+
+# registers and outputs that the synchronizer drives, itself aside
+set hold_ends {}
+set hold_end_names {}
+if {[llength $hold_objects] > 0} {
+  set fed_ends [find_timing_paths -from $hold_objects -path_delay max \
+                  -group_path_count 1000 -endpoint_path_count 1 -unconstrained]
+  foreach path_end $fed_ends {
+    set end_pin [$path_end pin]
+    set end_name [get_full_name $end_pin]
+    if {[string first / $end_name] < 0} {
+      lappend faults "output $end_name follows the divider hold, which has no bound for an output"
+      continue
+    }
+    set end_cell [get_full_name [get_cells -of_objects $end_pin]]
+    if {[lsearch -exact $hold_cells $end_cell] < 0 && [lsearch -exact $hold_end_names $end_name] < 0} {
+      lappend hold_ends $end_pin
+      lappend hold_end_names $end_name
+    }
+  }
+}
+if {[llength $hold_cells] == 0} {
+  lappend faults "no register is cleared by both rst_core_n and rst_cfg_n, so the divider hold is not found"
+} elseif {[llength $hold_clears] == 0} {
+  lappend faults "the divider hold synchronizer has no clear pin"
+} elseif {[llength $hold_ends] == 0} {
+  lappend faults "the divider hold synchronizer drives no register"
+}
+
+foreach end_pin $hold_ends {
+  set end_name [get_full_name $end_pin]
+
+  # clock and setup time of the register's own check
+  set clock ""
+  foreach path_end [find_timing_paths -to $end_pin -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+    if {[$path_end is_check] && [$path_end check_role] eq "setup" && [$path_end target_clk] ne "NULL"} {
+      set clock [$path_end target_clk]
+      set setup [sta::time_sta_ui [$path_end margin]]
+      break
+    }
+  }
+  if {$clock eq ""} {
+    lappend faults "$end_name follows the divider hold but has no setup check, so no bound"
+    continue
+  }
+  set period [get_property $clock period]
+  if {![string is double -strict $setup] || ![string is double -strict $period] || $period <= 0} {
+    fail "cannot run: unparsed setup time or period at $end_name"
+  }
+  set bound [expr {$period * (1.0 - $uncertainty_pct / 100.0) - $setup}]
+
+  foreach pin_name $hold_names {
+    set pin [get_ports $pin_name]
+    set delay ""
+    foreach path_end [find_timing_paths -from $pin -through $hold_clears -to $end_pin -path_delay max \
+                        -group_path_count 1 -endpoint_path_count 1 -unconstrained] {
+      set arrival [sta::time_sta_ui [$path_end data_arrival_time]]
+      if {![string is double -strict $arrival] || abs($arrival) > 1.0e6} {
+        fail "cannot run: unparsed delay from $pin_name to $end_name"
+      }
+      if {$delay eq "" || $arrival > $delay} {
+        set delay $arrival
+      }
+    }
+    if {$delay eq ""} {
+      lappend faults "$end_name follows the divider hold but has no path from $pin_name through its clear"
+      continue
+    }
+    set margin [expr {$bound - $delay}]
+    lappend hold_rows [list $pin_name $end_name [get_name $clock] $period $setup $bound $delay $margin]
+    if {$margin < 0} {
+      lappend faults [format "%s from %s through the divider hold takes %.1f ps, over its bound of %.1f ps" \
+                        $end_name $pin_name $delay $bound]
+    }
+    if {$hold_worst eq "" || $margin < [lindex $hold_worst 7]} {
+      set hold_worst [lindex $hold_rows end]
+      set hold_worst_pin $pin
+      set hold_worst_end $end_pin
+    }
+  }
+}
+
+# =============================================================================
 # Report
 # =============================================================================
 
 set report [open $::env(CHECK_REPORT) w]
-puts $report "$check: reset pins to output ports through the register clears, at $corner"
+puts $report "$check: reset pins to output ports and the divider hold through the register clears, at $corner"
 puts $report "design       $::env(CHECK_DEF)"
 puts $report "parasitics   $::env(CHECK_SPEF)"
 puts $report "constraints  $::env(CHECK_SDC)"
 puts $report "bound        period x (1 - $uncertainty_pct%) - output budget, of the port's clock"
+puts $report "             period x (1 - $uncertainty_pct%) - setup time, of the register's clock, for the divider hold"
 puts $report ""
 foreach {pin_name cells} $cleared_cells {
   puts $report "$pin_name clears [join $cells {, }]"
@@ -244,6 +361,16 @@ foreach row [lsearch -all -inline -index 7 $rows -] {
   puts $report [format "%-11s %-20s %-9s %9s %9s %9s %9.1f %9s" $pin_name $port_name - - - - [lindex $row 6] -]
 }
 puts $report ""
+puts $report "divider hold [join $hold_cells {, }]"
+puts $report ""
+puts $report [format "%-11s %-26s %-9s %9s %9s %9s %9s %9s" \
+                "Reset pin" "Register" "Clock" "Period" "Setup" "Bound" "Delay" "Margin"]
+foreach row [lsort -index 7 -real $hold_rows] {
+  lassign $row pin_name end_name clock period setup bound delay margin
+  puts $report [format "%-11s %-26s %-9s %9.1f %9.1f %9.1f %9.1f %9.1f" \
+                  $pin_name $end_name $clock $period $setup $bound $delay $margin]
+}
+puts $report ""
 puts $report "Faults: [llength $faults]"
 foreach fault [lrange $faults 0 49] {
   puts $report "  $fault"
@@ -256,6 +383,10 @@ if {$worst_margin ne ""} {
   report_checks -from $worst_pin -through $async_pins -to $worst_port -path_delay max \
     -unconstrained -format full -digits 1 -fields {cap slew fanout} >> $::env(CHECK_REPORT)
 }
+if {$hold_worst ne ""} {
+  report_checks -from $hold_worst_pin -through $hold_clears -to $hold_worst_end -path_delay max \
+    -unconstrained -format full -digits 1 -fields {cap slew fanout} >> $::env(CHECK_REPORT)
+}
 
 set counts {}
 foreach {pin_name count} $pin_counts {
@@ -266,5 +397,8 @@ if {[llength $faults] > 0} {
   exit 1
 }
 lassign $worst_row pin_name port_name clock period output_delay bound delay margin
-puts [format "%s PASS at %s: %d outputs (%s), worst margin %.1f ps, %s from %s in %.1f of %.1f ps" \
-        $check $corner $path_count [join $counts {, }] $margin $port_name $pin_name $delay $bound]
+lassign $hold_worst hold_pin hold_end hold_clock hold_period hold_setup hold_bound hold_delay hold_margin
+puts [format "%s PASS at %s: %d outputs (%s), worst margin %.1f ps, %s from %s in %.1f of %.1f ps;\
+ divider hold %d paths, worst margin %.1f ps, %s from %s in %.1f of %.1f ps" \
+        $check $corner $path_count [join $counts {, }] $margin $port_name $pin_name $delay $bound \
+        [llength $hold_rows] $hold_margin $hold_end $hold_pin $hold_delay $hold_bound]
