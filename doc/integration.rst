@@ -637,7 +637,6 @@ logic. The project's simulator and Verilator evaluate these assignments again
 on the row-write state, so the bench and the netlist agree, but Icarus
 Verilog 13 follows the rule and keeps a stale hold. In a test of the module
 alone it took a request into a bank whose tag port a tag write held. The
-change for release 1.1 (eco/rtl_blocked.patch, applied after eco/rtl.patch)
-passes every signal that the function reads as an argument, with no change
+RTL of release 1.1 passes every signal that the function reads as an argument, with no change
 in logic, and was proved equal to the module before it, so that the RTL
 simulates alike in either kind of simulator.
