@@ -1,0 +1,425 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# netlist_diff.py : logic difference between two synthesized netlists
+# -----------------------------------------------------------------------------
+"""Finds the cells that a new netlist adds to an old one.
+
+Both netlists are flat and come from the same synthesis settings. Registers,
+macros, clock gates and ports keep their names, but synthesis numbers gates
+and nets afresh and restructures logic far from any change, so nets are
+matched by function, not by structure. Both netlists are simulated over the
+same random values of the registers, macro outputs and input ports, and a
+net's value over all patterns names its function. A register input whose
+value differs marks a changed register. The new netlist's cone of each
+changed or new register is copied, cell by cell, down to nets whose values
+some net of the old netlist already has.
+
+A match by simulation is a candidate only: the layout that the change file
+builds is proved equal to the new RTL afterwards.
+
+Usage: netlist_diff.py OLD.v NEW.v LAYOUT.def CHANGE.tsv LIBERTY...
+
+LAYOUT.def is the layout that the change goes into. Where several old nets
+carry one function, the change reads one whose driver the layout still has.
+
+CHANGE.tsv lists, one line each:
+  cell     NAME TYPE             a cell to add
+  pin      NAME PIN NET          a pin of an added cell and its net
+  endpoint NAME PIN NET          an input of a kept register, macro or port that moves to NET
+  net      NET new               a net that the change adds
+  net      NET old CELL PIN      a kept net, found by an old cell's output pin
+  net      NET port PORT         a kept net, an input port
+  net      NET clock CELL PIN    a kept clock net, found by the clock pin of an old register
+  unused   CELL TYPE             an old cell whose output no longer reaches any endpoint
+The script exits 1 when a netlist or a Liberty function cannot be read, or
+when a net of the change has no driver.
+"""
+
+import gzip
+import os
+import random
+import re
+import sys
+from collections import defaultdict
+
+PATTERNS = 4096
+SEED = 1
+MASK = (1 << PATTERNS) - 1
+
+
+# =============================================================================
+# Liberty: pin directions, functions and sequential cells
+# =============================================================================
+
+def read_liberty(paths):
+    outputs = defaultdict(set)
+    functions = defaultdict(dict)
+    sequential = set()
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            cell = None
+            pin = None
+            for line in handle:
+                text = line.strip()
+                match = re.match(r"cell\s*\(\s*\"?([^\"\)\s]+)\"?\s*\)", text)
+                if match:
+                    cell = match.group(1)
+                    pin = None
+                    continue
+                match = re.match(r"(pin|bus)\s*\(\s*\"?([^\"\)\s]+)\"?\s*\)", text)
+                if match:
+                    pin = match.group(2)
+                    continue
+                if cell is None:
+                    continue
+                if re.match(r"(ff|latch|statetable)\s*\(", text) or text.startswith("clock_gating_integrated_cell") \
+                        or text.startswith("memory"):
+                    sequential.add(cell)
+                match = re.match(r"direction\s*:\s*\"?(\w+)\"?", text)
+                if match and pin is not None and match.group(1) == "output":
+                    outputs[cell].add(pin)
+                match = re.match(r"function\s*:\s*\"([^\"]*)\"", text)
+                if match and pin is not None:
+                    functions[cell][pin] = match.group(1)
+    if not outputs:
+        sys.exit("netlist_diff: no cell found in the Liberty files")
+    return outputs, functions, sequential
+
+
+def evaluator(function, inputs):
+    """A Python function of the inputs' pattern words for a Liberty function."""
+    if "^" in function:
+        sys.exit(f"netlist_diff: function {function} uses an operator that is not read")
+    expression = re.sub(r"[A-Za-z_]\w*", lambda m: f"v[{inputs.index(m.group(0))}]", function)
+    expression = expression.replace("!", "~").replace("*", "&").replace("+", "|")
+    expression = re.sub(r"(?<!\[)\b1\b(?!\])", "M", expression)
+    return eval(f"lambda v, M: ({expression.strip()}) & M")
+
+
+def is_output(outputs, kind, pin):
+    return pin in outputs[kind] or pin.split("[")[0] in outputs[kind]
+
+
+def os_common(first, second):
+    return os.path.commonprefix([first, second])
+
+
+def register_name(name):
+    """An RTL register keeps its name, while the suffix after $ names the cell that synthesis inferred."""
+    return name.split("$")[0]
+
+
+def read_components(path):
+    """Instance names of a DEF's COMPONENTS section."""
+    names = set()
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside and line.lstrip().startswith("- "):
+                names.add(line.split()[1].replace("\\", ""))
+    if not names:
+        sys.exit(f"netlist_diff: {path} has no COMPONENTS section")
+    return names
+
+
+# =============================================================================
+# Netlist
+# =============================================================================
+
+INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\($")
+CONNECTION = re.compile(r"^\s*\.(\w+)\((.*?)\)\s*,?\s*$")
+PORT = re.compile(r"^\s*(input|output)\s+(\[\d+:\d+\]\s*)?(.+?);\s*$")
+
+
+def unescape(net):
+    if net.startswith("\\"):
+        net = net[1:].strip()
+    return net if net else None
+
+
+class Netlist:
+    def __init__(self, path, library):
+        self.path = path
+        self.outputs, self.functions, self.sequential = library
+        self.cells = {}
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.inputs = set()
+        self.output_ports = set()
+        self.read(path)
+        for name, (kind, pins) in self.cells.items():
+            if kind not in self.outputs:
+                sys.exit(f"netlist_diff: {path}: cell type {kind} of {name} is in no Liberty file")
+            for pin, net in pins.items():
+                if net is None:
+                    continue
+                if is_output(self.outputs, kind, pin):
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+        self.registers = {register_name(n): n for n, (k, _) in self.cells.items() if k in self.sequential}
+
+    def read(self, path):
+        with open(path) as handle:
+            lines = handle.read().split("\n")
+        index = 0
+        while index < len(lines):
+            line = lines[index]
+            match = PORT.match(line)
+            if match:
+                width = match.group(2)
+                for name in match.group(3).split(","):
+                    name = name.strip()
+                    if width:
+                        high, low = [int(x) for x in re.findall(r"\d+", width)]
+                        bits = [f"{name}[{i}]" for i in range(min(high, low), max(high, low) + 1)]
+                    else:
+                        bits = [name]
+                    (self.inputs if match.group(1) == "input" else self.output_ports).update(bits)
+                index += 1
+                continue
+            match = INSTANCE.match(line)
+            if match and match.group(1) not in ("module", "input", "output", "wire"):
+                kind, name = match.group(1), unescape(match.group(2))
+                pins = {}
+                index += 1
+                while not lines[index].strip().startswith(");"):
+                    connection = CONNECTION.match(lines[index])
+                    if not connection:
+                        sys.exit(f"netlist_diff: {path}:{index + 1}: unread line: {lines[index].strip()}")
+                    value = connection.group(2).strip()
+                    if value.startswith("{"):
+                        # a bus pin, most significant bit first
+                        bits = [b.strip() for b in value.strip("{} ").split(",")]
+                        for position, bit in enumerate(bits):
+                            pins[f"{connection.group(1)}[{len(bits) - 1 - position}]"] = unescape(bit)
+                    else:
+                        pins[connection.group(1)] = unescape(value)
+                    index += 1
+                self.cells[name] = (kind, pins)
+            elif line.strip().startswith("assign"):
+                sys.exit(f"netlist_diff: {path}:{index + 1}: assign statements are not read")
+            index += 1
+
+    def is_leaf(self, kind):
+        return kind in self.sequential
+
+    def input_pins(self, kind, pins):
+        return sorted((p, n) for p, n in pins.items() if n is not None and not is_output(self.outputs, kind, p))
+
+    def simulate(self, leaf_value):
+        """Pattern words of every net, with leaves valued by leaf_value(key)."""
+        value = {}
+        for port in self.inputs:
+            value[port] = leaf_value("port:" + port)
+        for net, (name, pin) in self.driver.items():
+            if self.is_leaf(self.cells[name][0]):
+                value[net] = leaf_value(f"leaf:{register_name(name)}:{pin}")
+        compiled = {}
+        for net in list(self.driver):
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                if current in value:
+                    stack.pop()
+                    continue
+                if current not in self.driver:
+                    value[current] = leaf_value("undriven:" + current)
+                    stack.pop()
+                    continue
+                name, pin = self.driver[current]
+                kind, pins = self.cells[name]
+                inputs = self.input_pins(kind, pins)
+                missing = [n for _, n in inputs if n not in value]
+                if missing:
+                    if len(stack) > len(self.driver):
+                        sys.exit(f"netlist_diff: {self.path}: combinational loop near {current}")
+                    stack.extend(missing)
+                    continue
+                key = (kind, pin, tuple(p for p, _ in inputs))
+                if key not in compiled:
+                    function = self.functions[kind].get(pin)
+                    if function is None:
+                        sys.exit(f"netlist_diff: {self.path}: output {pin} of {kind} has no function")
+                    compiled[key] = evaluator(function, [p for p, _ in inputs])
+                value[current] = compiled[key]([value[n] for _, n in inputs], MASK)
+                stack.pop()
+        return value
+
+
+# =============================================================================
+# Difference
+# =============================================================================
+
+def main():
+    if len(sys.argv) < 6:
+        sys.exit(__doc__)
+    old_path, new_path, layout_path, change_path = sys.argv[1:5]
+    library = read_liberty(sys.argv[5:])
+    placed = read_components(layout_path)
+    old = Netlist(old_path, library)
+    new = Netlist(new_path, library)
+    outputs = library[0]
+
+    generator = random.Random(SEED)
+    leaves = {}
+
+    def leaf_value(key):
+        if key not in leaves:
+            leaves[key] = generator.getrandbits(PATTERNS)
+        return leaves[key]
+
+    # the old netlist's leaves first, so that a seed gives the same words
+    old_value = old.simulate(leaf_value)
+    new_value = new.simulate(leaf_value)
+
+    # a net that an input port or a placed cell drives, first in the order of the old netlist
+    old_by_value = {}
+    for net, word in old_value.items():
+        if word in (0, MASK):
+            continue
+        if net in old.inputs or old.driver[net][0] in placed:
+            old_by_value.setdefault(word, net)
+
+    # registers, macros and clock gates whose inputs changed, and new ones
+    changed = []
+    new_registers = []
+    for base, name in sorted(new.registers.items()):
+        kind, pins = new.cells[name]
+        if base not in old.registers:
+            new_registers.append(name)
+            continue
+        old_name = old.registers[base]
+        old_pins = old.cells[old_name][1]
+        for pin, net in new.input_pins(kind, pins):
+            old_net = old_pins.get(pin)
+            if old_net is None or old_value.get(old_net) != new_value.get(net):
+                changed.append((old_name, pin, net))
+    for port in sorted(new.output_ports):
+        if old_value.get(port) != new_value.get(port):
+            changed.append(("", port, port))
+    removed = sorted(name for base, name in old.registers.items() if base not in new.registers)
+
+    # cells to add: each changed cone down to nets that the old netlist has
+    added = {}
+    new_nets = {}
+    kept = {}
+
+    def take(net):
+        if net in new_nets or net in kept:
+            return
+        word = new_value.get(net)
+        if word in old_by_value:
+            kept[net] = old_by_value[word]
+            return
+        if net not in new.driver:
+            sys.exit(f"netlist_diff: net {net} of the change has no driver")
+        name, pin = new.driver[net]
+        kind, pins = new.cells[name]
+        new_nets[net] = name
+        if new.is_leaf(kind) and register_name(name) in old.registers:
+            sys.exit(f"netlist_diff: {name} is kept, but its output {pin} is not in the old netlist")
+        if name not in added:
+            added[name] = kind
+            work.extend(n for _, n in new.input_pins(kind, pins))
+
+    work = [net for _, _, net in changed]
+    for name in new_registers:
+        added[name] = new.cells[name][0]
+        work.extend(n for _, n in new.input_pins(*new.cells[name]))
+    while work:
+        take(work.pop())
+    for name in added:
+        kind, pins = new.cells[name]
+        for pin, net in pins.items():
+            if net is not None and is_output(outputs, kind, pin):
+                new_nets.setdefault(net, name)
+
+    # old cells that only served the changed inputs
+    live = set()
+    stack = []
+    changed_inputs = {(name, pin) for name, pin, _ in changed}
+    for name, (kind, pins) in old.cells.items():
+        if old.is_leaf(kind):
+            stack.extend(n for p, n in old.input_pins(kind, pins) if (name, p) not in changed_inputs)
+    stack.extend(p for p in old.output_ports if ("", p) not in changed_inputs)
+    stack.extend(kept.values())
+    while stack:
+        net = stack.pop()
+        if net in live or net not in old.driver:
+            continue
+        live.add(net)
+        name, _ = old.driver[net]
+        kind, pins = old.cells[name]
+        if not old.is_leaf(kind):
+            stack.extend(n for _, n in old.input_pins(kind, pins))
+    unused = sorted(name for name, (kind, pins) in old.cells.items()
+                    if not old.is_leaf(kind) and pins
+                    and all(n not in live for p, n in pins.items() if n is not None and is_output(outputs, kind, p)))
+
+    # =========================================================================
+    # Change file
+    # =========================================================================
+    number = {}
+    for index, name in enumerate(sorted(added)):
+        number[name] = name if new.is_leaf(added[name]) else f"eco1_cell_{index}"
+    net_name = {net: f"eco1_net_{index}" for index, net in enumerate(sorted(new_nets))}
+
+    def reference(net):
+        return net_name[net] if net in net_name else "kept:" + kept[net]
+
+    lines = []
+    for name in sorted(added):
+        lines.append(f"cell\t{number[name]}\t{added[name]}")
+    for name in sorted(added):
+        kind, pins = new.cells[name]
+        for pin, net in sorted(pins.items()):
+            if net is None:
+                continue
+            if net not in net_name and net not in kept:
+                take(net)
+            if net not in net_name and net not in kept:
+                sys.exit(f"netlist_diff: pin {name}/{pin} reads net {net}, which is in neither netlist")
+            lines.append(f"pin\t{number[name]}\t{pin}\t{reference(net)}")
+    for name, pin, net in changed:
+        lines.append(f"endpoint\t{name}\t{pin}\t{reference(net)}")
+    for net in sorted(net_name):
+        lines.append(f"net\t{net_name[net]}\tnew")
+    for net in sorted(set(kept.values())):
+        readers = [name for name in added for pin, n in new.cells[name][1].items() if kept.get(n) == net]
+        clocked = [(n, p) for n, p in old.loads.get(net, []) if p == "CLK" and "$" in n]
+        if net in old.inputs:
+            lines.append(f"net\tkept:{net}\tport\t{net}")
+        elif clocked and not old.is_leaf(old.cells[old.driver[net][0]][0]):
+            # The clock tree has replaced this net, so a register that it
+            # clocks names the leaf: the one whose name shares the longest
+            # start with the register that the change adds.
+            def shared(item):
+                return max(len(os_common(item[0], reader)) for reader in readers)
+            sibling = max(sorted(clocked), key=shared)
+            lines.append(f"net\tkept:{net}\tclock\t{sibling[0]}\t{sibling[1]}")
+        else:
+            driver, pin = old.driver[net]
+            lines.append(f"net\tkept:{net}\told\t{driver}\t{pin}")
+    for name in unused:
+        lines.append(f"unused\t{name}\t{old.cells[name][0]}")
+    for name in removed:
+        lines.append(f"removed\t{name}\t{old.cells[name][0]}")
+    with open(change_path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    print(f"netlist_diff: {len(old.cells)} cells before, {len(new.cells)} after, {PATTERNS} patterns")
+    print(f"netlist_diff: {len(changed)} register or port inputs changed: " +
+          ", ".join(f"{n}/{p}" for n, p, _ in changed[:8]) + (" ..." if len(changed) > 8 else ""))
+    print(f"netlist_diff: {len(new_registers)} new registers: " + ", ".join(new_registers[:8]))
+    print(f"netlist_diff: {len(added)} cells to add, {len(new_nets)} new nets, {len(set(kept.values()))} old nets read")
+    print(f"netlist_diff: {len(unused)} old cells no longer used, {len(removed)} registers removed")
+
+
+if __name__ == "__main__":
+    main()
