@@ -198,29 +198,40 @@ for corner in slow fast; do \
 	done
 endef
 
-$(ECO_ODB): $(STAMPS)/eco.sha
+# $(call eco_repair,input,output): the ECO stage on a routed database
+define eco_repair
 	@rm -rf $(ECO_DIR) $(LAYOUT_RESULTS)/5_4_* $(LAYOUT_LOGS)/5_4_* $(LAYOUT_REPORTS)/5_4_*
 	@mkdir -p $(ECO_DIR)
-	@$(call eco_timing,$(ROUTED_ODB),before)
-	RMC_ECO_CORNER=fast RMC_ECO_DIR=$(ECO_DIR) RMC_ECO_IN=$(ROUTED_ODB) RMC_ECO_ODB=$(ECO_DIR)/fast.odb \
+	@$(call eco_timing,$(1),before)
+	RMC_ECO_CORNER=fast RMC_ECO_DIR=$(ECO_DIR) RMC_ECO_IN=$(1) RMC_ECO_ODB=$(ECO_DIR)/fast.odb \
 	  $(ECO_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_fast > /dev/null \
 	  || { tail -30 $(LAYOUT_LOGS)/5_4_eco_fast.log; exit 1; }
-	RMC_ECO_CORNER=slow RMC_ECO_DIR=$(ECO_DIR) RMC_ECO_IN=$(ECO_DIR)/fast.odb RMC_ECO_ODB=$@.new \
+	RMC_ECO_CORNER=slow RMC_ECO_DIR=$(ECO_DIR) RMC_ECO_IN=$(ECO_DIR)/fast.odb RMC_ECO_ODB=$(2).new \
 	  env $$(grep -q "^eco: nothing to fix" $(LAYOUT_LOGS)/5_4_eco_fast.log || echo RMC_ECO_RETIME=1) \
 	  $(ECO_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_slow > /dev/null \
 	  || { tail -30 $(LAYOUT_LOGS)/5_4_eco_slow.log; exit 1; }
 	@rm -f $(ECO_DIR)/fast.odb
 	@grep -h "^eco:" $(LAYOUT_LOGS)/5_4_eco_fast.log $(LAYOUT_LOGS)/5_4_eco_slow.log
 	@if [ $$(grep -l "^eco: nothing to fix" $(LAYOUT_LOGS)/5_4_eco_fast.log $(LAYOUT_LOGS)/5_4_eco_slow.log | wc -l) -eq 2 ]; then \
-	  echo "eco: nothing to fix"; else $(call eco_timing,$@.new,after); fi
-	@if $(call SDC_MISSES,$(LAYOUT_LOGS)/5_4_*.log); then rm -f $@.new; exit 1; fi
-	@mv -f $@.new $@
-	@touch $@
+	  echo "eco: nothing to fix"; else $(call eco_timing,$(2).new,after); fi
+	@if $(call SDC_MISSES,$(LAYOUT_LOGS)/5_4_*.log); then rm -f $(2).new; exit 1; fi
+	@mv -f $(2).new $(2)
+	@touch $(2)
+endef
+
+$(ECO_ODB): $(STAMPS)/eco.sha
+	$(call eco_repair,$(ROUTED_ODB),$@)
+
+# The ECO stage on another database, for the functional change of release
+# 1.1, whose stamps are kept by tools/eco1.mk
+.PHONY: eco-repair
+eco-repair:
+	$(call eco_repair,$(ECO_REPAIR_IN),$(ECO_ODB))
 
 # The flow has no metal fill (USE_FILL is 0), so the fill step of the finish
 # is a copy of its input. The copy is made here from the ECO's database, and
 # the finish goes on from the report step.
-$(FINAL_GDS): $(STAMPS)/final.sha
+define finish_layout
 	@rm -f $(LAYOUT_RESULTS)/6_* $(LAYOUT_LOGS)/6_* $(LAYOUT_REPORTS)/6_*
 	@$(LAYOUT_MAKE) print-USE_FILL | grep -qx "USE_FILL: 0" || { echo "finish: metal fill is on, and the finish reads no fill step"; exit 1; }
 	cp $(ECO_ODB) $(LAYOUT_RESULTS)/6_1_fill.odb
@@ -231,6 +242,15 @@ $(FINAL_GDS): $(STAMPS)/final.sha
 	cp $(LAYOUT_RESULTS)/6_final.def $(FINAL_DEF)
 	cp $(LAYOUT_RESULTS)/6_final.gds $(FINAL_GDS)
 	cp $(LAYOUT_RESULTS)/6_final.v $(FINAL_NETLIST)
+endef
+
+$(FINAL_GDS): $(STAMPS)/final.sha
+	$(call finish_layout)
+
+# the finish of another ECO database, for release 1.1 (stamps in tools/eco1.mk)
+.PHONY: finish
+finish:
+	$(call finish_layout)
 
 # =============================================================================
 # Equivalence of the placed netlist with the RTL
