@@ -237,7 +237,8 @@ H1. The host accepts write-backs without waiting for any snoop answer. This
 includes an EVICT of a line whose snoop it has just seen answered with err=1.
 
 H2. The host orders a read after a write-back of the same line that it
-accepted earlier.
+accepted earlier, and also after one that host_wb presents when the read
+arrives, which after a core reset can happen (section 8.11).
 
 H3. The host sends a snoop for a line that it granted to this slice only after
 the last beat of that grant's fill has been taken on host_fill.
@@ -571,14 +572,25 @@ core                req_ready and rsp_valid low. host_fill_ready and
                     after the tag walk of 64 cycles, once STATUS bit 9 has
                     been low since the reset, and the request taken in that
                     first cycle is served as usual.
-host                all host\_ outputs low. host_fill_ready and host_snp_ready
-                    rise only when both domains are out of reset, and the first
-                    transfer then taken is served. req_ready stays as it is
-                    and hits are served. Every miss waiting for a fill, and
-                    every request that needs the host while STATUS bit 9 is
-                    high, is answered HOST_ERROR, also after the bit falls. A
-                    miss with a dirty victim is held while the bit is high.
-                    Lines in the eviction buffer not fully sent are lost.
+host                host_req_valid, host_fill_ready, host_wb_valid,
+                    host_snp_ready and host_snp_rsp_valid fall with the pin,
+                    without a clock edge. host_wb_last falls at the first
+                    clk_host edge, and host_wb_data then carries beat 0 of
+                    the last write-back. The other host\_ outputs keep their
+                    values until their channel next raises its valid, except
+                    that hit, dirty and err of the snoop answer can load 0,
+                    0 and 1 at the first edge, with host_snp_rsp_valid low,
+                    when a core reset has already taken the link down with
+                    snoops unanswered. The valids stay low until a transfer
+                    is loaded after the link is up. host_fill_ready and
+                    host_snp_ready rise only when both domains are out of
+                    reset, and the first transfer then taken is served.
+                    req_ready stays as it is and hits are served. Every miss
+                    waiting for a fill, and every request that needs the host
+                    while STATUS bit 9 is high, is answered HOST_ERROR, also
+                    after the bit falls. A miss with a dirty victim is held
+                    while the bit is high. Lines in the eviction buffer not
+                    fully sent are lost.
 cfg                 all cfg\_ outputs except cfg_aclk low, cfg_aclk running.
                     The first transfer after the release is served. Core
                     traffic goes on.

@@ -344,7 +344,10 @@ includes an EVICT of a line whose snoop it has just seen answered with
 err=1.
 
 H2. The host orders a read after a write-back of the same line that it
-accepted earlier.
+accepted earlier, and also after one that host_wb presents when the read
+arrives. After a core reset the slice can send a read for a line whose
+write-back is still held in the host-side registers (section 7.2), and a host
+that serves the read first returns the line without that write-back.
 
 H3. The host sends a snoop for a line that it granted to this slice only after
 the last beat of that grant's fill has been accepted on host_fill.

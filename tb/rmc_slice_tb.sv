@@ -263,9 +263,11 @@ module rmc_slice_tb;
   int              cfg_reset_age;
   longint          core_release_cycle;
   longint          watchdog_limit_cycles;
+  longint          run_limit_cycles;
   int unsigned     reads_seen;
   int unsigned     writebacks_seen;
   int unsigned     snoops_answered;
+  int unsigned     host_resets_started;
   int unsigned     cases_failed;
   bit              finished;
 
@@ -322,8 +324,8 @@ module rmc_slice_tb;
   task automatic finish_bench();
     board.settle_all();
     if (total_errors() == 0 && cases_failed == 0) begin
-      $display("requests %0d, responses %0d, host reads %0d, write-backs %0d, snoops %0d",
-               board.accepted, board.answered, reads_seen, writebacks_seen, snoops_answered);
+      $display("requests %0d, responses %0d, host reads %0d, write-backs %0d, snoops %0d, host resets %0d",
+               board.accepted, board.answered, reads_seen, writebacks_seen, snoops_answered, host_resets_started);
       $display("BENCH PASS");
     end else begin
       $display("errors %0d (bench %0d, scoreboard %0d), cases failed %0d",
@@ -337,6 +339,7 @@ module rmc_slice_tb;
   task automatic abort_bench(string text);
     error(text);
     $display("BENCH FAIL");
+    $error("%s", text);
     finished = 1;
     $finish;
   endtask
@@ -657,7 +660,6 @@ module rmc_slice_tb;
   bit          host_error_window;
   bit          core_reset_grace;
   bit          writeback_across_reset;
-  longint      last_host_progress;
 
   // fill in progress
   bit                   fill_active;
@@ -792,7 +794,7 @@ module rmc_slice_tb;
         host_read_t read;
         int unsigned delay;
         reads_seen++;
-        last_host_progress = host_cycle;
+        last_progress_cycle = core_cycle;
         read.id    = int'(host_req_id);
         read.kind  = host_req_type;
         read.line  = host_req_addr;
@@ -841,9 +843,12 @@ module rmc_slice_tb;
           int pick;
           pick = -1;
           foreach (reads[i]) begin
+            // A read waits for a write-back of its line that host_wb presents. After a
+            // core reset the slice can send such a read while the write-back is held.
             if (reads[i].due_cycle <= host_cycle && !hold_all_fills &&
                 !(hold_line.exists(reads[i].line) && hold_line[reads[i].line]) &&
-                !(host_snp_valid === 1'b1 && host_snp_addr == reads[i].line)) begin
+                !(host_snp_valid === 1'b1 && host_snp_addr == reads[i].line) &&
+                !(host_wb_valid === 1'b1 && host_wb_addr == reads[i].line)) begin
               if (pick < 0 || chance(30, STREAM_FILL)) begin
                 pick = i;
               end
@@ -893,7 +898,7 @@ module rmc_slice_tb;
 
         // the beat is taken at the next rising edge
         if (fill_active && host_fill_ready === 1'b1) begin
-          last_host_progress = host_cycle;
+          last_progress_cycle = core_cycle;
           if (fill_beat == 1) begin
             finish_fill();
           end else begin
@@ -938,7 +943,7 @@ module rmc_slice_tb;
         end
         host_wb_ready = ready_value(host_wb_mode, STREAM_WRITEBACK);
         if (host_wb_valid === 1'b1 && host_wb_ready) begin
-          last_host_progress = host_cycle;
+          last_progress_cycle = core_cycle;
           if (!wb_beat0_seen) begin
             if (host_wb_last !== 1'b0) begin
               error($sformatf("write-back of line %h starts with last set", host_wb_addr));
@@ -1035,7 +1040,7 @@ module rmc_slice_tb;
             sent.reset_lost = 1;
           end
           snoops_out.push_back(sent);
-          last_host_progress = host_cycle;
+          last_progress_cycle = core_cycle;
           trace(sent.line, $sformatf("snoop %0d %s taken, host state %0d", sent.number,
                                      sent.invalidate ? "INVALIDATE" : "DOWNGRADE", sent.state_at_send));
         end
@@ -1056,7 +1061,7 @@ module rmc_slice_tb;
         host_snp_rsp_ready = 1'b0;
       end
       if (rst_host_n === 1'b1 && host_snp_rsp_valid === 1'b1 && host_snp_rsp_ready) begin
-        last_host_progress = host_cycle;
+        last_progress_cycle = core_cycle;
         if (snoops_out.size() == 0) begin
           error("snoop answer with no snoop outstanding");
         end else begin
@@ -1279,6 +1284,18 @@ module rmc_slice_tb;
   // ===========================================================================
   // Port rules under reset and the watchdog
   // ===========================================================================
+  // cycle bound of each run, about three times its length
+  function automatic longint run_bound(string name);
+    case (name)
+      "workload": return 21000;
+      "random":   return 180000;
+      "directed": return 90000;
+      "errors":   return 15000;
+      "limits":   return 21000;
+      "resets":   return 90000;
+      default:    return 15000;
+    endcase
+  endfunction
 
   initial begin
     core_reset_age        = 0;
@@ -1287,8 +1304,9 @@ module rmc_slice_tb;
     cfg_reset_age         = 0;
     core_release_cycle    = 0;
     last_progress_cycle   = 0;
-    last_host_progress    = 0;
-    watchdog_limit_cycles = 30000;
+    watchdog_limit_cycles = 4000;
+    run_limit_cycles      = 15000;
+    host_resets_started   = 0;
     finished              = 0;
     bench_errors          = 0;
     cases_failed          = 0;
@@ -1308,10 +1326,23 @@ module rmc_slice_tb;
         error($sformatf("req_ready rose %0d cycles after reset release, before the tag walk could end",
                         core_cycle - core_release_cycle));
       end
-      if (board.outstanding() > 0 && core_cycle - last_progress_cycle > watchdog_limit_cycles) begin
+
+      // watchdog: a stall with work outstanding, an error flood, or a run past its bound
+      if (!work_outstanding()) begin
+        last_progress_cycle = core_cycle;
+      end
+      if (core_cycle - last_progress_cycle > watchdog_limit_cycles) begin
         report_state();
-        abort_bench($sformatf("watchdog: no response for %0d cycles with %0d requests outstanding",
-                              watchdog_limit_cycles, board.outstanding()));
+        abort_bench($sformatf("watchdog: no request taken, no response and no host transfer for %0d cycles with work outstanding",
+                              watchdog_limit_cycles));
+      end
+      if (total_errors() > 200) begin
+        report_state();
+        abort_bench($sformatf("watchdog: run stopped after %0d errors", total_errors()));
+      end
+      if (core_cycle > run_limit_cycles) begin
+        report_state();
+        abort_bench($sformatf("watchdog: run %s still going after %0d core cycles", test_name, run_limit_cycles));
       end
     end
   end
@@ -1320,10 +1351,6 @@ module rmc_slice_tb;
     #(0.001);
     host_reset_age      = (rst_host_n === 1'b1) ? 0 : host_reset_age + 1;
     core_reset_age_host = (rst_core_n === 1'b1) ? 0 : core_reset_age_host + 1;
-    if (!finished && host_reset_age > 2 &&
-        {host_req_valid, host_fill_ready, host_wb_valid, host_snp_ready, host_snp_rsp_valid} !== 5'b0) begin
-      error("host_ outputs not low while rst_host_n is asserted");
-    end
     if (!finished && core_reset_age_host > 4 && {host_fill_ready, host_snp_ready} !== 2'b0) begin
       error("host_fill_ready or host_snp_ready high while rst_core_n is asserted");
     end
@@ -1340,11 +1367,142 @@ module rmc_slice_tb;
     end
   end
 
-  // overall time limit of a run
-  initial begin
-    #(400us);
-    abort_bench("watchdog: run time limit reached");
+  // ---------------------------------------------------------------------------
+  // host_ outputs at a host reset
+  // ---------------------------------------------------------------------------
+  // The valids and readies fall with the pin, through the clear of the reset
+  // synchronizer. host_wb_last falls at the first clk_host edge, and
+  // host_wb_data then shows beat 0 of the last write-back. The other outputs
+  // hold until their channel raises its valid again.
+  typedef struct packed {
+    logic [1:0]                req_type;
+    logic [4:0]                req_id;
+    logic [LINE_ADDR_BITS-1:0] req_addr;
+    logic                      wb_kind;
+    logic [LINE_ADDR_BITS-1:0] wb_addr;
+    logic                      wb_last;
+    logic [BEAT_BITS-1:0]      wb_data;
+    logic [2:0]                answer;
+  } host_payload_t;
+
+  host_payload_t        payload_at_reset;
+  logic [BEAT_BITS-1:0] wb_beat0_shown;
+
+  function automatic host_payload_t host_payload();
+    host_payload_t value;
+    value.req_type = host_req_type;
+    value.req_id   = host_req_id;
+    value.req_addr = host_req_addr;
+    value.wb_kind  = host_wb_kind;
+    value.wb_addr  = host_wb_addr;
+    value.wb_last  = host_wb_last;
+    value.wb_data  = host_wb_data;
+    value.answer   = {host_snp_rsp_hit, host_snp_rsp_dirty, host_snp_rsp_err};
+    return value;
+  endfunction
+
+  always @(negedge clk_host) begin
+    if (host_wb_valid === 1'b1 && host_wb_last === 1'b0) begin
+      wb_beat0_shown = host_wb_data;
+    end
   end
+
+  // the payload is taken as the pin falls, before the synchronizer clears
+  always @(negedge rst_host_n) begin
+    if ($realtime > 0.0 && scan_mode === 1'b0 && !finished) begin
+      payload_at_reset = host_payload();
+      host_resets_started++;
+      fork
+        check_host_reset(host_resets_started);
+      join_none
+    end
+  end
+
+  task automatic check_host_reset(int unsigned number);
+    host_payload_t held;
+    host_payload_t now;
+    logic [4:0]    handshake;
+    bit            link_down;
+    longint        fall_cycle;
+    longint        edges;
+    int            released;
+    bit            req_open;
+    bit            wb_open;
+    bit            answer_open;
+
+    held       = payload_at_reset;
+    link_down  = rst_core_n !== 1'b1 || core_cycle - core_release_cycle < 40;
+    fall_cycle = host_cycle;
+    released   = 0;
+
+    // straight from the pin
+    #(0.001);
+    handshake = {host_req_valid, host_fill_ready, host_wb_valid, host_snp_ready, host_snp_rsp_valid};
+    if (handshake !== 5'b0) begin
+      error($sformatf("host reset: req_valid, fill_ready, wb_valid, snp_ready, snp_rsp_valid %b, not low 1 ps after rst_host_n fell",
+                      handshake));
+    end
+    if (host_payload() !== held && host_cycle == fall_cycle) begin
+      error($sformatf("host reset: payload outputs changed with the pin (host_wb_last %b, was %b)",
+                      host_wb_last, held.wb_last));
+    end
+
+    // at each clk_host cycle until every channel has presented again
+    req_open    = 1;
+    wb_open     = 1;
+    answer_open = 1;
+    while (req_open || wb_open || answer_open) begin
+      @(negedge clk_host);
+      #(0.001);
+      if (finished || scan_mode !== 1'b0 || number != host_resets_started) begin
+        break;
+      end
+      edges = host_cycle - fall_cycle;
+      if (rst_host_n === 1'b1) begin
+        released++;
+      end
+      handshake = {host_req_valid, host_fill_ready, host_wb_valid, host_snp_ready, host_snp_rsp_valid};
+      if (released <= 2 && handshake !== 5'b0) begin
+        error($sformatf("host reset: req_valid, fill_ready, wb_valid, snp_ready, snp_rsp_valid %b within the reset",
+                        handshake));
+      end
+      now = host_payload();
+
+      if (req_open && host_req_valid === 1'b1) begin
+        req_open = 0;
+      end else if (req_open && {now.req_type, now.req_id, now.req_addr} !== {held.req_type, held.req_id, held.req_addr}) begin
+        error("host reset: host_req_type, host_req_id or host_req_addr changed before the next read request");
+        req_open = 0;
+      end
+
+      // beat 1 on show turns to beat 0 at the first edge
+      if (edges != 0 && held.wb_last !== 1'b0) begin
+        held.wb_last = 1'b0;
+        held.wb_data = wb_beat0_shown;
+      end
+      if (wb_open && host_wb_valid === 1'b1) begin
+        wb_open = 0;
+      end else if (wb_open && {now.wb_kind, now.wb_addr, now.wb_last, now.wb_data} !==
+                              {held.wb_kind, held.wb_addr, held.wb_last, held.wb_data}) begin
+        error($sformatf("host reset: host_wb_kind, addr, last or data changed %0d clk_host edges after the pin fell (last %b, expected %b)",
+                        edges, now.wb_last, held.wb_last));
+        wb_open = 0;
+      end
+
+      // owed snoops are answered err=1 at the first edge when the link was already down
+      if (answer_open && host_snp_rsp_valid === 1'b1) begin
+        answer_open = 0;
+      end else if (answer_open && now.answer !== held.answer) begin
+        if (link_down && edges == 1 && now.answer === 3'b001) begin
+          held.answer = now.answer;
+        end else begin
+          error($sformatf("host reset: snoop answer hit, dirty, err changed from %b to %b with valid low",
+                          held.answer, now.answer));
+          answer_open = 0;
+        end
+      end
+    end
+  endtask
 
   function automatic void report_state();
     $display("state: west queue %0d, requests outstanding %0d, host reads waiting %0d, fill active %0d, snoops queued %0d, snoops out %0d",
@@ -1372,6 +1530,10 @@ module rmc_slice_tb;
   function automatic bit host_idle();
     return reads.size() == 0 && !fill_active && snoop_queue.size() == 0 && snoops_out.size() == 0 &&
            !wb_beat0_seen && host_wb_valid !== 1'b1 && host_req_valid !== 1'b1;
+  endfunction
+
+  function automatic bit work_outstanding();
+    return west_queue.size() > 0 || west_presenting || board.outstanding() > 0 || !host_idle();
   endfunction
 
   // all requests answered and the host link quiet
@@ -1550,9 +1712,10 @@ module rmc_slice_tb;
   endfunction
 
   // core reset: the requests in flight are lost and the cache is empty after it
-  longint               core_release_ps;
-  logic [LINE_BITS-1:0] base_at_release[logic [LINE_ADDR_BITS-1:0]];
-  ready_mode_t          saved_wb_mode;
+  longint                    core_release_ps;
+  logic [LINE_BITS-1:0]      base_at_release[logic [LINE_ADDR_BITS-1:0]];
+  ready_mode_t               saved_wb_mode;
+  logic [LINE_ADDR_BITS-1:0] held_wb_line;
 
   task automatic core_reset_pulse(real length_ns, bit settle = 1, bit hold_writeback = 0);
     #(0.05 + 0.001 * real'(below(900, STREAM_CORE_RESET)));
@@ -1578,6 +1741,7 @@ module rmc_slice_tb;
     end
     #(length_ns);
     writeback_across_reset = wb_beat0_seen || host_wb_valid === 1'b1;
+    held_wb_line           = wb_beat0_seen ? wb_addr_seen : host_wb_addr;
     if (writeback_across_reset && !hold_writeback) begin
       error("write-back still under way at the end of a core reset with host_wb_ready high");
     end
@@ -1597,8 +1761,13 @@ module rmc_slice_tb;
       base_at_release[l] = memory_of(l);
     end
     if (settle) begin
+      // a write-back held in host-side registers carries its line across the reset
       foreach (base_at_release[l]) begin
-        void'(board.settle_line(l, 1, base_at_release[l], '1, core_release_ps));
+        if (writeback_across_reset && l == held_wb_line) begin
+          void'(board.settle_line(l, 0, '0, '0, core_release_ps));
+        end else begin
+          void'(board.settle_line(l, 1, base_at_release[l], '1, core_release_ps));
+        end
       end
     end
   endtask
@@ -1650,6 +1819,7 @@ module rmc_slice_tb;
     seed_streams(seed);
     build_flows(4);
     build_pool(3, 6);
+    run_limit_cycles = run_bound(test_name);
     power_on();
     case (test_name)
       "workload": test_workload();

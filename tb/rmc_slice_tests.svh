@@ -332,7 +332,7 @@
     wait_done(tag);
     expect_data(tag, expected, "get after the put's eviction");
 
-    // a snoop updated the fill returns the dirty data
+    // a snoop after the fill returns the dirty data
     z        = fresh_line(34, 0);
     data     = random_line();
     expected = merge(memory_of(z), '1, data);
@@ -1441,7 +1441,7 @@
     end
   endtask
 
-  // snoop offered from the first host cycle updated a host reset
+  // snoop offered from the first host cycle after a host reset
   task automatic snoop_across_reset(real length_ns);
     logic [LINE_ADDR_BITS-1:0] line;
     logic [2:0]                answer;
@@ -1453,7 +1453,7 @@
     snoop_and_wait(chance(50), line, answer);
   endtask
 
-  // reset at each host cycle updated a fill's last beat
+  // reset at each host cycle after a fill's last beat
   task automatic sweep_fill(bit core_side, int offset);
     logic [LINE_ADDR_BITS-1:0] x;
     int unsigned               filled;
@@ -1483,7 +1483,7 @@
     wait_quiet();
   endtask
 
-  // reset at each host cycle updated a snoop was taken
+  // reset at each host cycle after a snoop was taken
   task automatic sweep_snoop(bit core_side, int offset);
     logic [LINE_ADDR_BITS-1:0] x;
     int unsigned               answered;
@@ -1512,7 +1512,7 @@
     wait_quiet();
   endtask
 
-  // reset at each core cycle updated a miss was taken on the west port
+  // reset at each core cycle after a miss was taken on the west port
   task automatic sweep_request(bit core_side, int offset);
     logic [LINE_ADDR_BITS-1:0] x;
     int unsigned               tag;
@@ -1678,6 +1678,76 @@
     case_end("core_reset_err_answer_before_writeback");
   endtask
 
+  // After a core reset a get of a line whose snoop write-back still waits in
+  // host-side registers misses and sends its read while the write-back is
+  // presented. The host serves the read after the write-back, so the get
+  // returns the put's data.
+  task automatic case_core_reset_read_behind_writeback();
+    logic [LINE_ADDR_BITS-1:0] x;
+    logic [LINE_BITS-1:0]      data;
+    logic [2:0]                answer;
+    int unsigned               tag;
+    int unsigned               get_tag;
+    int unsigned               number;
+    int unsigned               reads_before;
+    int unsigned               writebacks_before;
+    int                        guard;
+
+    case_begin();
+    x = fresh_line(30, 0);
+    data = random_line();
+    tag = send(OP_PUT, flows[2], line_addr(x, 0), '1, data);
+    wait_done(tag);
+    wait_quiet();
+
+    // snoop write-back presented and held
+    host_wb_mode = READY_NEVER;
+    writebacks_before = writebacks_seen;
+    if (!queue_snoop(1, x)) begin
+      error($sformatf("snoop of line %h refused by the host model", x));
+    end
+    number = snoop_number;
+    guard = 0;
+    while (!(host_wb_valid === 1'b1 && host_wb_addr == x)) begin
+      @(negedge clk_host);
+      if (++guard > 2000) begin
+        abort_bench("snoop of a dirty line sent no write-back");
+      end
+    end
+
+    // core reset with host_wb_ready low, then a get of the line after the tag walk
+    core_reset_pulse(RESET_NS, 1, 1);
+    wait_ready();
+    reads_before = reads_of(x);
+    get_tag = send(OP_GET, flows[3], line_addr(x, 0), '0, '0);
+    wait_read_of(x, reads_before + 1);
+    if (!(host_wb_valid === 1'b1 && host_wb_addr == x)) begin
+      error("write-back held across the core reset no longer presented when the read of its line came");
+    end
+    host_cycles(100);
+    if (tag_done(get_tag)) begin
+      error("get answered while the write-back of its line was still held");
+    end
+    if (snoop_answer.exists(number) || writebacks_seen != writebacks_before) begin
+      error("snoop answer or write-back taken while host_wb_ready was low");
+    end
+
+    // the write-back goes first, then the answer and the fill
+    host_wb_mode = READY_ALWAYS;
+    wait_answer(number, answer);
+    if (answer !== 3'b001) begin
+      error($sformatf("snoop pending at a core reset answered %b, expected err only", answer));
+    end
+    wait_done(get_tag);
+    wait_quiet();
+    if (writebacks_seen != writebacks_before + 1 || memory_of(x) !== data) begin
+      error("write-back held in host registers did not complete with the put's data");
+    end
+    expect_status(get_tag, STATUS_OKAY, "get behind a write-back held across a core reset");
+    expect_data(get_tag, data, "get behind a write-back held across a core reset");
+    case_end("core_reset_read_behind_writeback");
+  endtask
+
   // with rst_core_n and rst_cfg_n both asserted the divider stops
   task automatic count_stopped_divider();
     int edges;
@@ -1710,7 +1780,7 @@
     // random start state
     random_traffic(400);
 
-    // each reset alone in mid-traffic, with an access in its first cycle updated
+    // each reset alone in mid-traffic, with an access in the first cycle after it
     fork
       random_traffic(300);
     join_none
@@ -1767,6 +1837,7 @@
     case_core_reset_snoop_writeback();
     case_host_reset_shared_put();
     case_core_reset_err_answer_before_writeback();
+    case_core_reset_read_behind_writeback();
   endtask
 
   // ===========================================================================
