@@ -203,3 +203,101 @@ and its test. The protocol models carry a switch for most of these fixes, and
        the entry is released.
      - host_reset_shared_put in +test=resets, make model-faults
        (FIX_SHARED_PUT_ERR)
+
+3. Release 1.1 Change
+=====================
+
+The change of release 1.1, which keeps the error status of a request or snoop
+that is turned away after an uncorrectable tag error (RMC Slice Specification,
+section 9.4), was reviewed in the specification's terms before its tests and
+netlist were made, from the requirements, the change and the affected
+sections, by working concrete cases through it. Its findings are listed
+below. The cases run in +test=errors. Rows E2 and E3 are faults of release 1.0
+that the review found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - A request R turned away with the error status is accepted in cycle 2
+       while the request behind it issues in cycle 1. That request took the
+       status as well and was answered TAG_ERROR, and a put's bytes were
+       never written.
+     - high
+     - The status goes only to a request that issues while no request is in
+       cycle 2.
+     - tag_error_request_behind (passes on release 1.0, fails on the first
+       patch of the change)
+   * - E2
+     - A snoop or fill meets a tag error and is dropped with the FIFO by a
+       host reset before it issues again. The arbiter waits for it with
+       every other source held, no hit is served while the link is down,
+       and the first snoop after the reset is decided on the dropped
+       snoop's row with err=1.
+     - high
+     - The arbiter ends a snoop's or fill's issue again while host_down is
+       high, and the next operation reads the repaired row.
+     - snoop_error_host_reset, sixteen phases of the reset against the
+       error (fails on release 1.0)
+   * - E3
+     - An abort meets a tag error, and a fill reaches the head of the FIFO,
+       or another entry is marked, in the one or two cycles before the abort
+       issues again. The fill or the other abort is issued with the first
+       abort's row.
+     - high
+     - None in release 1.1. The fix changes the selection of the fill
+       source, which about 660 register and macro inputs read, a netlist
+       difference of about 3,300 cells. It is listed as a known limitation
+       (specification section 9.5).
+     - none, open
+   * - E4
+     - The change said that a waiting request is answered TAG_ERROR. A
+       reserved opcode is answered BAD_OPCODE.
+     - medium
+     - The specification says so.
+     - second round of tag_error_behind_full_entry
+   * - E5
+     - The change said that a waiting snoop reports the line's way. When a
+       miss takes that way as its victim while the snoop waits, the answer
+       is hit=1, dirty=1, err=1 after the EVICT write-back.
+     - medium
+     - The answer is that of interface section 8.7 for the line as it is at
+       the accepted issue, with err=1.
+     - none, the race of the victim against the freed slot was not reached
+       from the ports
+   * - E6
+     - The change said that a waiting request waits until its flow's
+       youngest entry retires. A replay frees a target slot, and the request
+       joins the entry as a TAG_ERROR target then.
+     - low
+     - The specification says so.
+     - tag_error_behind_full_entry
+   * - E7
+     - The change said that a host reset marks the youngest entry. Only an
+       entry that waits for a fill is marked.
+     - low
+     - The specification says so.
+     - tag_error_behind_failed_entry
+   * - E8
+     - Section 8.11 of the interface named only the waiting snoop as
+       unanswered at a host reset. Every snoop taken and not yet answered is
+       dropped.
+     - low
+     - Interface section 8.10 says so for the waiting snoop, and section
+       8.11 lists the host\_ outputs at the reset.
+     - the host-reset assertion of the bench
+   * - E9
+     - Specification section 4.3 says that a request matching a live entry
+       is decided by that entry, which a request with an error status or a
+       reserved opcode is not, and the models of section 12 carry no error
+       flag.
+     - low
+     - Section 4.3 names the exception, and section 12.1 says that the
+       models leave the error statuses out.
+     - none, documents only

@@ -6,16 +6,17 @@
 
 Both netlists are flat and come from the same synthesis settings. Registers,
 macros, clock gates and ports keep their names, but synthesis numbers gates
-and nets afresh and restructures logic far from any change, so nets are
-matched by function, not by structure. Both netlists are simulated over the
-same random values of the registers, macro outputs and input ports, and a
-net's value over all patterns names its function. A register input whose
-value differs marks a changed register. The new netlist's cone of each
-changed or new register is copied, cell by cell, down to nets whose values
-some net of the old netlist already has.
+and nets afresh and restructures logic far from any change. Both netlists
+are simulated over the same random values of the registers, macro outputs
+and input ports, and a register, macro or clock-gate input whose value
+differs marks a changed register. The new netlist's cone of each changed or
+new register is then copied, cell by cell, down to nets whose exact name
+(Netlist.cone_names) some net of the old netlist has. Simulated values alone
+do not match nets, since a term that random values never reach would make
+two different nets look alike.
 
-A match by simulation is a candidate only: the layout that the change file
-builds is proved equal to the new RTL afterwards.
+The layout that the change file builds is proved equal to the new RTL
+afterwards.
 
 Usage: netlist_diff.py OLD.v NEW.v LAYOUT.def CHANGE.tsv LIBERTY...
 
@@ -36,9 +37,11 @@ when a net of the change has no driver.
 """
 
 import gzip
+import hashlib
 import os
 import random
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -95,6 +98,20 @@ def evaluator(function, inputs):
     expression = expression.replace("!", "~").replace("*", "&").replace("+", "|")
     expression = re.sub(r"(?<!\[)\b1\b(?!\])", "M", expression)
     return eval(f"lambda v, M: ({expression.strip()}) & M")
+
+
+def table_of(function, inputs):
+    """Truth table of a Liberty function, first input as the low bit."""
+    evaluate = evaluator(function, inputs)
+    words = []
+    for position in range(len(inputs)):
+        word = 0
+        for row in range(1 << len(inputs)):
+            if row >> position & 1:
+                word |= 1 << row
+        words.append(word)
+    value = evaluate(words, (1 << (1 << len(inputs))) - 1)
+    return "".join("1" if value >> row & 1 else "0" for row in range(1 << len(inputs)))
 
 
 def is_output(outputs, kind, pin):
@@ -212,6 +229,55 @@ class Netlist:
     def input_pins(self, kind, pins):
         return sorted((p, n) for p, n in pins.items() if n is not None and not is_output(self.outputs, kind, p))
 
+    def cone_names(self):
+        """Exact name of every driven net: its cells' functions over the names of their inputs.
+
+        Inputs are ordered by name before a function is tabulated, so that
+        pins which a function treats alike may be swapped, and buffers and
+        inverter pairs take the name of their input. Two nets with one name
+        compute one function of the same leaves.
+        """
+        name = {}
+        for port in self.inputs:
+            name[port] = "port:" + port
+        for net, (cell, pin) in self.driver.items():
+            if self.is_leaf(self.cells[cell][0]):
+                name[net] = f"leaf:{register_name(cell)}:{pin}"
+        tables = {}
+        for net in list(self.driver):
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                if current in name:
+                    stack.pop()
+                    continue
+                if current not in self.driver:
+                    name[current] = "undriven:" + current
+                    stack.pop()
+                    continue
+                cell, pin = self.driver[current]
+                kind, pins = self.cells[cell]
+                inputs = self.input_pins(kind, pins)
+                missing = [n for _, n in inputs if n not in name]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                ordered = sorted((name[n], p) for p, n in inputs)
+                key = (kind, pin, tuple(p for _, p in ordered))
+                if key not in tables:
+                    tables[key] = table_of(self.functions[kind][pin], [p for _, p in ordered])
+                table = tables[key]
+                if table == "01":
+                    name[current] = ordered[0][0]
+                elif table == "10":
+                    inner = ordered[0][0]
+                    name[current] = inner[4:] if inner.startswith("not:") else "not:" + inner
+                else:
+                    text = table + "(" + ",".join(n for n, _ in ordered) + ")"
+                    name[current] = hashlib.sha1(text.encode()).hexdigest()
+                stack.pop()
+        return name
+
     def simulate(self, leaf_value):
         """Pattern words of every net, with leaves valued by leaf_value(key)."""
         value = {}
@@ -253,6 +319,91 @@ class Netlist:
 
 
 # =============================================================================
+# Proof of matched nets
+# =============================================================================
+
+def cone_verilog(netlist, roots, prefix, leaf_key, lines, wires):
+    """Continuous assignments for the cones of roots, with wires named prefix+index."""
+    names = {}
+    stack = list(roots)
+    while stack:
+        net = stack.pop()
+        if net in names:
+            continue
+        key = leaf_key(netlist, net)
+        if key is not None:
+            names[net] = key
+            continue
+        names[net] = f"{prefix}{len(names)}"
+        cell, pin = netlist.driver[net]
+        kind, pins = netlist.cells[cell]
+        for _, input_net in netlist.input_pins(kind, pins):
+            stack.append(input_net)
+    for net, wire in names.items():
+        if not wire.startswith(prefix):
+            continue
+        cell, pin = netlist.driver[net]
+        kind, pins = netlist.cells[cell]
+        inputs = netlist.input_pins(kind, pins)
+        expression = re.sub(r"[A-Za-z_]\w*",
+                            lambda m: names[dict(inputs)[m.group(0)]], netlist.functions[kind][pin])
+        expression = expression.replace("!", "~").replace("*", "&").replace("+", "|")
+        expression = re.sub(r"(?<![\w])1(?![\w])", "1'b1", re.sub(r"(?<![\w])0(?![\w])", "1'b0", expression))
+        wires.append(wire)
+        lines.append(f"  assign {wire} = {expression};")
+    return names
+
+
+def prove_pairs(old, new, pairs, folder):
+    """Pairs (new net, old net) that a SAT proof does not show equal, for all leaf values."""
+    leaves = {}
+
+    def leaf_key(netlist, net):
+        if net in netlist.inputs:
+            text = "port:" + net
+        elif net not in netlist.driver:
+            text = "undriven:" + net
+        else:
+            cell, pin = netlist.driver[net]
+            if not netlist.is_leaf(netlist.cells[cell][0]):
+                return None
+            text = f"leaf:{register_name(cell)}:{pin}"
+        return leaves.setdefault(text, f"leaf_{len(leaves)}")
+
+    lines = []
+    wires = []
+    new_names = cone_verilog(new, [n for n, _ in pairs], "n_", leaf_key, lines, wires)
+    old_names = cone_verilog(old, [o for _, o in pairs], "o_", leaf_key, lines, wires)
+    module = ["module pairs(" + ", ".join(list(leaves.values()) + [f"d_{i}" for i in range(len(pairs))]) + ");"]
+    module += [f"  input {leaf};" for leaf in leaves.values()]
+    module += [f"  output d_{i};" for i in range(len(pairs))]
+    module += [f"  wire {wire};" for wire in wires]
+    module += lines
+    module += [f"  assign d_{i} = {new_names[n]} ^ {old_names[o]};" for i, (n, o) in enumerate(pairs)]
+    module.append("endmodule")
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, "pairs.v"), "w") as handle:
+        handle.write("\n".join(module) + "\n")
+    with open(os.path.join(folder, "pairs.ys"), "w") as handle:
+        handle.write("read_verilog pairs.v\nhierarchy -top pairs\nopt_clean\n")
+        for index in range(len(pairs)):
+            handle.write(f"tee -o d_{index}.log sat -prove d_{index} 0\n")
+    result = subprocess.run(["yosys", "-q", "pairs.ys"], cwd=folder, capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit(f"netlist_diff: the proof of matched nets did not run: {result.stderr[-400:]}")
+    failing = []
+    for index, pair in enumerate(pairs):
+        with open(os.path.join(folder, f"d_{index}.log")) as handle:
+            text = handle.read()
+        if "SUCCESS!" in text:
+            continue
+        if "FAIL!" not in text:
+            sys.exit(f"netlist_diff: no verdict in the proof of {pair}")
+        failing.append(pair)
+    return failing
+
+
+# =============================================================================
 # Difference
 # =============================================================================
 
@@ -278,13 +429,23 @@ def main():
     old_value = old.simulate(leaf_value)
     new_value = new.simulate(leaf_value)
 
-    # a net that an input port or a placed cell drives, first in the order of the old netlist
+    # A net of the new netlist is matched to an old net with the same exact
+    # name (Netlist.cone_names), or else with the same simulated values. A
+    # match by values alone is only a candidate, since a term that random
+    # values never reach, such as a snoop issued while no fill or abort
+    # waits, makes two different nets look alike: each one that the change
+    # reads is proved below, and a net whose proof fails is copied instead.
+    # A net that an input port or a placed cell drives is matched first.
+    old_names = old.cone_names()
+    new_names = new.cone_names()
+    old_by_name = {}
     old_by_value = {}
-    for net, word in old_value.items():
-        if word in (0, MASK):
+    for net in old_value:
+        if net not in old.inputs and (net not in old.driver or old.driver[net][0] not in placed):
             continue
-        if net in old.inputs or old.driver[net][0] in placed:
-            old_by_value.setdefault(word, net)
+        old_by_name.setdefault(old_names.get(net), net)
+        if old_value[net] not in (0, MASK):
+            old_by_value.setdefault(old_value[net], net)
 
     # registers, macros and clock gates whose inputs changed, and new ones
     changed = []
@@ -306,39 +467,55 @@ def main():
     removed = sorted(name for base, name in old.registers.items() if base not in new.registers)
 
     # cells to add: each changed cone down to nets that the old netlist has
-    added = {}
-    new_nets = {}
-    kept = {}
+    refused = set()
+    for attempt in range(20):
+        added = {}
+        new_nets = {}
+        kept = {}
+        candidates = {}
 
-    def take(net):
-        if net in new_nets or net in kept:
-            return
-        word = new_value.get(net)
-        if word in old_by_value:
-            kept[net] = old_by_value[word]
-            return
-        if net not in new.driver:
-            sys.exit(f"netlist_diff: net {net} of the change has no driver")
-        name, pin = new.driver[net]
-        kind, pins = new.cells[name]
-        new_nets[net] = name
-        if new.is_leaf(kind) and register_name(name) in old.registers:
-            sys.exit(f"netlist_diff: {name} is kept, but its output {pin} is not in the old netlist")
-        if name not in added:
-            added[name] = kind
-            work.extend(n for _, n in new.input_pins(kind, pins))
+        def take(net):
+            if net in new_nets or net in kept:
+                return
+            text = new_names.get(net)
+            if text in old_by_name:
+                kept[net] = old_by_name[text]
+                return
+            if net not in refused and new_value.get(net) in old_by_value:
+                kept[net] = old_by_value[new_value[net]]
+                candidates[net] = kept[net]
+                return
+            if net not in new.driver:
+                sys.exit(f"netlist_diff: net {net} of the change has no driver")
+            name, pin = new.driver[net]
+            kind, pins = new.cells[name]
+            new_nets[net] = name
+            if new.is_leaf(kind) and register_name(name) in old.registers:
+                sys.exit(f"netlist_diff: {name} is kept, but its output {pin} is not in the old netlist")
+            if name not in added:
+                added[name] = kind
+                work.extend(n for _, n in new.input_pins(kind, pins))
 
-    work = [net for _, _, net in changed]
-    for name in new_registers:
-        added[name] = new.cells[name][0]
-        work.extend(n for _, n in new.input_pins(*new.cells[name]))
-    while work:
-        take(work.pop())
-    for name in added:
-        kind, pins = new.cells[name]
-        for pin, net in pins.items():
-            if net is not None and is_output(outputs, kind, pin):
-                new_nets.setdefault(net, name)
+        work = [net for _, _, net in changed]
+        for name in new_registers:
+            added[name] = new.cells[name][0]
+            work.extend(n for _, n in new.input_pins(*new.cells[name]))
+        while work:
+            take(work.pop())
+        for name in added:
+            kind, pins = new.cells[name]
+            for pin, net in pins.items():
+                if net is not None and is_output(outputs, kind, pin):
+                    new_nets.setdefault(net, name)
+
+        pairs = sorted(candidates.items())
+        failing = prove_pairs(old, new, pairs, os.path.join(os.path.dirname(os.path.abspath(change_path)), "proof"))
+        print(f"netlist_diff: round {attempt + 1}: {len(pairs)} nets matched by values, {len(failing)} of them unequal")
+        if not failing:
+            break
+        refused.update(net for net, _ in failing)
+    else:
+        sys.exit("netlist_diff: the matched nets did not settle in 20 rounds")
 
     # old cells that only served the changed inputs
     live = set()

@@ -1,0 +1,36 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# unequal_pair.py : the proof of matched nets must refuse an unequal pair
+# -----------------------------------------------------------------------------
+"""Run as: unequal_pair.py OLD.v NEW.v FOLDER LIBERTY...
+
+Pairs the new netlist's D input of u_pipe_arb.op_err_seen with the old
+netlist's, which the ECO of release 1.1 changes, and the D input of an
+unchanged register with its old twin. The proof must refuse the first pair
+and accept the second. Exits 1 otherwise.
+"""
+
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "scripts"))
+import netlist_diff
+
+old_path, new_path, folder = sys.argv[1:4]
+library = netlist_diff.read_liberty(sys.argv[4:])
+old = netlist_diff.Netlist(old_path, library)
+new = netlist_diff.Netlist(new_path, library)
+
+
+def d_net(netlist, register):
+    return netlist.cells[netlist.registers[register]][1]["D"]
+
+
+changed = (d_net(new, "u_pipe_arb.op_err_seen"), d_net(old, "u_pipe_arb.op_err_seen"))
+same = (d_net(new, "u_pipe_arb.recirculate_err"), d_net(old, "u_pipe_arb.recirculate_err"))
+failing = netlist_diff.prove_pairs(old, new, [changed, same], folder)
+if failing == [changed]:
+    print("unequal_pair PASS: the changed input is refused and the unchanged one proved")
+    sys.exit(0)
+print(f"unequal_pair FAIL: the proof refused {failing}")
+sys.exit(1)
