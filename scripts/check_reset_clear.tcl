@@ -393,7 +393,10 @@ foreach {pin_name count} $pin_counts {
   lappend counts "$pin_name $count"
 }
 if {[llength $faults] > 0} {
-  puts "$check FAIL at $corner: [lindex $faults 0] ([llength $faults] faults)"
+  foreach fault $faults {
+    puts "$check FAIL at $corner: $fault"
+  }
+  puts "$check FAIL at $corner: [llength $faults] faults"
   exit 1
 }
 lassign $worst_row pin_name port_name clock period output_delay bound delay margin

@@ -18,10 +18,16 @@ two different nets look alike.
 The layout that the change file builds is proved equal to the new RTL
 afterwards.
 
-Usage: netlist_diff.py OLD.v NEW.v LAYOUT.def CHANGE.tsv LIBERTY...
+Usage: netlist_diff.py [--inserted REGEX] OLD.v NEW.v LAYOUT.def CHANGE.tsv LIBERTY...
 
-LAYOUT.def is the layout that the change goes into. Where several old nets
-carry one function, the change reads one whose driver the layout still has.
+Output ports whose names match REGEX, such as the scan outputs that the
+layout stitches, are added after synthesis and are not compared.
+
+OLD.v is the netlist of the layout that the change goes into, and LAYOUT.def
+that layout, whose cells the kept nets are found by. The layout's netlist,
+not its synthesized one, is the old netlist, because layout repair may move
+an inversion through a gate, so that a net of the synthesized netlist and the
+net of the same name in the layout carry opposite values.
 
 CHANGE.tsv lists, one line each:
   cell     NAME TYPE             a cell to add
@@ -183,7 +189,13 @@ class Netlist:
 
     def read(self, path):
         with open(path) as handle:
-            lines = handle.read().split("\n")
+            text = handle.read()
+        # one connection a line, also where a layout tool writes the first
+        # beside the instance or a bus across lines
+        text = re.sub(r"\{[^}]*\}", lambda m: m.group(0).replace("\n", " "), text)
+        text = re.sub(r"\s\(\.", " (\n    .", text)
+        text = re.sub(r"\)\);", ")\n  );", text)
+        lines = text.split("\n")
         index = 0
         while index < len(lines):
             line = lines[index]
@@ -408,10 +420,15 @@ def prove_pairs(old, new, pairs, folder):
 # =============================================================================
 
 def main():
-    if len(sys.argv) < 6:
+    arguments = sys.argv[1:]
+    inserted = None
+    if arguments[:1] == ["--inserted"]:
+        inserted = re.compile(arguments[1])
+        arguments = arguments[2:]
+    if len(arguments) < 5:
         sys.exit(__doc__)
-    old_path, new_path, layout_path, change_path = sys.argv[1:5]
-    library = read_liberty(sys.argv[5:])
+    old_path, new_path, layout_path, change_path = arguments[:4]
+    library = read_liberty(arguments[4:])
     placed = read_components(layout_path)
     old = Netlist(old_path, library)
     new = Netlist(new_path, library)
@@ -462,6 +479,8 @@ def main():
             if old_net is None or old_value.get(old_net) != new_value.get(net):
                 changed.append((old_name, pin, net))
     for port in sorted(new.output_ports):
+        if inserted is not None and inserted.match(port):
+            continue
         if old_value.get(port) != new_value.get(port):
             changed.append(("", port, port))
     removed = sorted(name for base, name in old.registers.items() if base not in new.registers)
@@ -550,6 +569,26 @@ def main():
     def reference(net):
         return net_name[net] if net in net_name else "kept:" + kept[net]
 
+    # The clock pin of a new register reads the leaf of the clock tree that
+    # clocks the old register whose name shares the longest start with its
+    # own, among those on a clock of the same value. The tree's nets all
+    # carry that value, and its root would take the register at the top.
+    clock_leaf = {}
+    clocks = defaultdict(list)
+    for register in old.registers.values():
+        clock_net = old.cells[register][1].get("CLK")
+        if clock_net is not None and clock_net in old_value:
+            clocks[old_value[clock_net]].append((register, clock_net))
+    for name in sorted(added):
+        clock_net = new.cells[name][1].get("CLK")
+        if not new.is_leaf(added[name]) or clock_net is None:
+            continue
+        siblings = clocks.get(new_value.get(clock_net), [])
+        if not siblings:
+            sys.exit(f"netlist_diff: no old register has the clock of {name}")
+        sibling, leaf = max(sorted(siblings), key=lambda item: len(os_common(item[0], name)))
+        clock_leaf[name] = (leaf, sibling)
+
     lines = []
     for name in sorted(added):
         lines.append(f"cell\t{number[name]}\t{added[name]}")
@@ -562,24 +601,25 @@ def main():
                 take(net)
             if net not in net_name and net not in kept:
                 sys.exit(f"netlist_diff: pin {name}/{pin} reads net {net}, which is in neither netlist")
-            lines.append(f"pin\t{number[name]}\t{pin}\t{reference(net)}")
+            if pin == "CLK" and name in clock_leaf:
+                lines.append(f"pin\t{number[name]}\t{pin}\tkept:{clock_leaf[name][0]}")
+            else:
+                lines.append(f"pin\t{number[name]}\t{pin}\t{reference(net)}")
     for name, pin, net in changed:
         lines.append(f"endpoint\t{name}\t{pin}\t{reference(net)}")
     for net in sorted(net_name):
         lines.append(f"net\t{net_name[net]}\tnew")
-    for net in sorted(set(kept.values())):
-        readers = [name for name in added for pin, n in new.cells[name][1].items() if kept.get(n) == net]
-        clocked = [(n, p) for n, p in old.loads.get(net, []) if p == "CLK" and "$" in n]
+    read_clock = {}
+    for name, (leaf, sibling) in clock_leaf.items():
+        read_clock[leaf] = sibling
+    data_nets = set(kept[n] for name in added for pin, n in new.cells[name][1].items()
+                    if n in kept and not (pin == "CLK" and name in clock_leaf))
+    data_nets.update(kept[net] for _, _, net in changed if net in kept)
+    for leaf, sibling in sorted(read_clock.items()):
+        lines.append(f"net\tkept:{leaf}\tclock\t{sibling}\tCLK")
+    for net in sorted(data_nets - set(read_clock)):
         if net in old.inputs:
             lines.append(f"net\tkept:{net}\tport\t{net}")
-        elif clocked and not old.is_leaf(old.cells[old.driver[net][0]][0]):
-            # The clock tree has replaced this net, so a register that it
-            # clocks names the leaf: the one whose name shares the longest
-            # start with the register that the change adds.
-            def shared(item):
-                return max(len(os_common(item[0], reader)) for reader in readers)
-            sibling = max(sorted(clocked), key=shared)
-            lines.append(f"net\tkept:{net}\tclock\t{sibling[0]}\t{sibling[1]}")
         else:
             driver, pin = old.driver[net]
             lines.append(f"net\tkept:{net}\told\t{driver}\t{pin}")

@@ -112,3 +112,22 @@ names = ["cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]",
          "cfg_wstrb[1]", "cfg_wstrb[2]", "req_addr[0]", "req_addr[1]",
          "req_addr[2]"]
 reason = "RMC Slice Interface Specification, sections 2 and 6: bits 2:0 of req_addr are ignored; no register has a field in cfg_wdata bits 30:7 (INJECT takes 6:0 and 31, the others fit in 6:0), and the strobes of bytes 1 and 2 therefore select nothing"
+
+# The ECO's own targets, from the size of the netlist difference (run record
+# 007): 20 cells and 46 nets in the change, and the timing repair after it
+# at most as large again. No start cell may be removed or moved.
+[[goal]]
+figure = "cells_added"
+max = 40
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 100
