@@ -45,11 +45,11 @@ eco1-synth: eco1-source
 $(ECO1_SYNTH): eco1-synth
 
 $(ECO1_STAMPS)/diff.sha: $(ECO1_SYNTH) $(FINAL_DEF) flow-always
-	$(call stamp,$(SYNTH_NETLIST) $(ECO1_SYNTH) $(FINAL_DEF) scripts/netlist_diff.py,)
+	$(call stamp,$(FINAL_NETLIST) $(ECO1_SYNTH) $(FINAL_DEF) scripts/netlist_diff.py,)
 
 $(ECO1_CHANGE): $(ECO1_STAMPS)/diff.sha
 	@mkdir -p $(ECO1_CHANGE_DIR)
-	python3 $(FLOW_ROOT)/scripts/netlist_diff.py $(SYNTH_NETLIST) $(ECO1_SYNTH) $(FINAL_DEF) $@.new \
+	python3 $(FLOW_ROOT)/scripts/netlist_diff.py --inserted 'scan_out\[' $(FINAL_NETLIST) $(ECO1_SYNTH) $(FINAL_DEF) $@.new \
 	  $(SLOW_LIBS) $(MACRO_LIBS) | tee $(ECO1_CHANGE_DIR)/diff.log
 	@mv -f $@.new $@
 
@@ -98,7 +98,7 @@ eco1-views: $(ECO1_FINAL_GDS)
 # layout, views and folders: eco1-check-NAME runs the check NAME.
 ECO1_CHECK_VARS = FINAL_DEF=$(ECO1_FINAL_DEF) FINAL_SPEF=$(ECO1_VIEWS)/$(FLOW_TOP).spef \
                   LAYOUT_CHECKS_DIR=$(ECO1_BUILD)/layout_checks RTL_PATHS="$(ECO1_RTL_PATHS)" \
-                  EQUIV_NETLIST=$(ECO1_FINAL_NETLIST) EQUIV_STAGES=$(ECO1_FLOW_BUILD)/synth/stages \
+                  EQUIV_NETLIST=$(ECO1_FINAL_NETLIST) EQUIV_STAGES=$(SYNTH_DIR)/stages \
                   EQUIV_DIR=$(ECO1_FLOW_BUILD)/equiv_final CHECKS_BUILD=$(ECO1_FLOW_BUILD)/checks \
                   RESET_X_ROOT=$(FLOW_ROOT)/$(ECO1_SRC) SCAN_NETLIST=$(ECO1_FINAL_NETLIST) \
                   VIEWS_COMPARE_VIEWS=$(ECO1_VIEWS) VIEWS_COMPARE_DIR=$(ECO1_BUILD)/views_compare \
