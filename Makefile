@@ -32,6 +32,7 @@ help:
 	@echo "make scan-shift       shift through every scan chain of the placed netlist"
 	@echo "make eco1             release 1.1: the functional ECO on release 1.0's routed database"
 	@echo "make eco1-function    design and bench checks of release 1.1's patched sources"
+	@echo "make picture-eco1     unit map of release 1.1 with the cells of its change marked"
 	@echo "make eco1-views       hand-off views of the ECO's layout"
 	@echo "make eco1-check-NAME  an own check (layout-checks, equiv-final, sim, ...) on the ECO"
 	@echo "make signoff          both releases to GDS and their whole sign-off runs"
@@ -89,6 +90,17 @@ picture-units: final
 .PHONY: eco1-function
 eco1-function: eco1-source
 	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/eco1_function
+
+# unit map of release 1.1's finished design, the cells of its change marked
+PICTURE_ECO1 := doc/images/rmc_slice_eco1_units.png
+
+.PHONY: picture-eco1
+picture-eco1: eco1-final
+	mkdir -p $(BUILD)/picture
+	UNITS_MARK='^(eco1_cell_|u_pipe_arb[.](req|snoop)_err_held)' UNITS_MARK_LABEL="cell of the release 1.1 change" \
+	  python3 scripts/draw_units.py $(abspath $(ECO1_FINAL_DEF)) $(BUILD)/picture/eco1.ppm $(BUILD)/picture/eco1.mvg \
+	  $(CELL_LEFS) > $(BUILD)/picture/eco1.log
+	convert mvg:$(BUILD)/picture/eco1.mvg -depth 8 +dither -colors 255 -define png:exclude-chunks=date,time $(PICTURE_ECO1)
 
 ci: function sim place equiv early check-floorplan reset-x scan-shift eco1-function
 

@@ -10,6 +10,7 @@ OVERLAY_MVG. Prints the share of cells taken by each unit. Exits 1 when a
 unit, a macro, a pin group or a clock root is not found in the DEF."""
 
 import collections
+import os
 import re
 import sys
 
@@ -545,11 +546,26 @@ def main(argv):
         text = title if len(points) == 1 else "%s (%d cells)" % (title, len(points))
         label(lines, points[0][0] + 11, points[0][1] + 5, text, size=15, colour="#000000")
 
+    # cells that UNITS_MARK names, such as those of a functional ECO
+    mark = os.environ.get("UNITS_MARK")
+    if mark:
+        marked = [name for name in cells if re.match(mark, name)]
+        if not marked:
+            fail("no cell matches UNITS_MARK %s" % mark)
+        for name in marked:
+            master, x, y, _ = components[name]
+            width, height = sizes[master]
+            px, py = canvas.x(x + width / 2), canvas.y(y + height / 2)
+            lines.append("fill none stroke #d000d0 stroke-width 2")
+            lines.append("rectangle %.1f,%.1f %.1f,%.1f" % (px - 5, py - 5, px + 5, py + 5))
+
     # legend
     entries = [(name, COLOURS[name], drawn[name]) for name, _, _ in UNITS]
     entries.append((NEUTRAL_LABEL, NEUTRAL, drawn[NEUTRAL_LABEL]))
     entries.append(("SRAM macro, tinted by its unit", None, None))
     entries.append(("clock root cell", "marker", None))
+    if mark:
+        entries.append((os.environ.get("UNITS_MARK_LABEL", "marked cell"), "square", None))
     top = canvas.y(die[1]) + MARGIN + 8
     column_width = (canvas.width - 2 * MARGIN) / LEGEND_COLUMNS
     rows = (len(entries) + LEGEND_COLUMNS - 1) // LEGEND_COLUMNS
@@ -557,7 +573,10 @@ def main(argv):
         column, row = divmod(index, rows)
         x = MARGIN + column * column_width
         y = top + row * LEGEND_ROW
-        if colour == "marker":
+        if colour == "square":
+            lines.append("fill none stroke #d000d0 stroke-width 2")
+            lines.append("rectangle %.1f,%.1f %.1f,%.1f" % (x + 4, y + 4, x + 14, y + 14))
+        elif colour == "marker":
             lines.append("fill none stroke #000000 stroke-width 2")
             lines.append("circle %.1f,%.1f %.1f,%.1f" % (x + 9, y + 9, x + 16, y + 9))
         elif colour is None:
