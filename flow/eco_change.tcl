@@ -196,23 +196,35 @@ if {[dict size $placed] < [llength $added]} {
 }
 
 # A new cell that reads a kept net reads instead the copy of that net,
-# behind the buffers that repair has put into it, whose driver is nearest to
-# the cell. All copies carry the same value, and the root of a buffered net,
+# behind the buffers or inverter pairs that repair has put into it, whose
+# driver is nearest to the cell. All copies carry the same value, and the root of a buffered net,
 # such as the synchronized reset, would otherwise take loads from across the
 # core.
 proc buffered_copies {net} {
   set copies [list $net]
+  set queue [list [list $net 0]]
   set seen [dict create [$net getName] 1]
-  for {set index 0} {$index < [llength $copies]} {incr index} {
-    foreach iterm [[lindex $copies $index] getITerms] {
+  for {set index 0} {$index < [llength $queue]} {incr index} {
+    lassign [lindex $queue $index] current inverted
+    foreach iterm [$current getITerms] {
       if {[$iterm getIoType] ne "INPUT"} continue
       set inst [$iterm getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set through $inverted
+      } elseif {[string match INV* $master]} {
+        set through [expr {!$inverted}]
+      } else {
+        continue
+      }
       foreach output [$inst getITerms] {
         set copy [$output getNet]
         if {[$output getIoType] ne "OUTPUT" || $copy eq "NULL" || [dict exists $seen [$copy getName]]} continue
         dict set seen [$copy getName] 1
-        lappend copies $copy
+        lappend queue [list $copy $through]
+        if {!$through} {
+          lappend copies $copy
+        }
       }
     }
   }
