@@ -97,13 +97,24 @@ eco1-views: $(ECO1_FINAL_GDS)
 # The checks of release 1.0, each pointed at the ECO's patched sources,
 # layout, views and folders: eco1-check-NAME runs the check NAME.
 ECO1_CHECK_VARS = FINAL_DEF=$(ECO1_FINAL_DEF) FINAL_SPEF=$(ECO1_VIEWS)/$(FLOW_TOP).spef \
-                  LAYOUT_CHECKS_DIR=$(ECO1_BUILD)/layout_checks RTL_PATHS="$(ECO1_RTL_PATHS)" \
-                  EQUIV_NETLIST=$(ECO1_FINAL_NETLIST) EQUIV_STAGES=$(SYNTH_DIR)/stages \
+                  LAYOUT_CHECKS_DIR=$(ECO1_BUILD)/layout_checks LAYOUT_CHECKS_DOC=$(FLOW_ROOT)/$(ECO1_SRC)/doc/skew_schedule.rst \
+                  RTL_PATHS="$(ECO1_RTL_PATHS)" \
+                  EQUIV_STAGES=$(ECO1_FLOW_BUILD)/synth/stages \
                   EQUIV_DIR=$(ECO1_FLOW_BUILD)/equiv_final CHECKS_BUILD=$(ECO1_FLOW_BUILD)/checks \
                   RESET_X_ROOT=$(FLOW_ROOT)/$(ECO1_SRC) SCAN_NETLIST=$(ECO1_FINAL_NETLIST) \
                   VIEWS_COMPARE_VIEWS=$(ECO1_VIEWS) VIEWS_COMPARE_DIR=$(ECO1_BUILD)/views_compare \
                   SIM_BUILD=$(ECO1_BUILD)/sim SIM_RTL="$(addprefix $(ECO1_SRC)/,$(RTL_FILES))" \
                   SIM_BENCH="$(addprefix $(ECO1_SRC)/,model/rmc_ref_pkg.sv tb/rmc_slice_tb.sv tb/rmc_slice_premises.sv)"
+
+# The final netlist is built from release 1.0's, and the proof finds no
+# pairing of its registers with the patched RTL, neither with the stages of
+# the patched synthesis nor with those of release 1.0. The proof therefore
+# goes in two steps: the patched RTL against its synthesized netlist, with
+# that synthesis's stages, and that netlist against the final one.
+eco1-check-equiv-final: eco1-source
+	@$(MAKE) --no-print-directory equiv-final $(ECO1_CHECK_VARS) EQUIV_NETLIST=$(ECO1_SYNTH)
+	@$(MAKE) --no-print-directory equiv-netlists $(ECO1_CHECK_VARS) EQUIV_NETLIST=$(ECO1_FINAL_NETLIST) \
+	  EQUIV_GOLDEN=$(ECO1_SYNTH)
 
 eco1-check-%: eco1-source
 	@$(MAKE) --no-print-directory $* $(ECO1_CHECK_VARS)

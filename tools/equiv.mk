@@ -19,7 +19,7 @@ EQUIV_BAD_POINT := u_lookup\.u_tag_bank[01]\.u_macro\.wd_in\[(3[5-9]|4[01])\]
 # Proof job
 # =============================================================================
 
-# $(call equiv_job,FOLDER,NETLIST,WALL): the reference, a copy of the
+# $(call equiv_job,FOLDER,NETLIST,WALL[,GOLDEN]): the reference, a copy of the
 # netlist without the scan outputs, the synthesis stages and the job file go
 # to FOLDER/in, then the proof runs, and its exit code goes to FOLDER/exit.
 # The claims are those of the placed proof. The stages guide the search,
@@ -40,6 +40,9 @@ define equiv_job
 	@! sed -n '1,/);/p' $(1)/in/net.v | grep -qw scan_out || { echo "$@: FAIL, scan_out left in the port list"; exit 1; }
 	@grep -qE '^\s*wire(\s+\[[0-9]+:[0-9]+\])?\s+scan_out;' $(1)/in/net.v || { echo "$@: FAIL, scan_out not declared"; exit 1; }
 	cp -r $(EQUIV_STAGES) $(1)/in/stages
+	if [ -n "$(4)" ]; then \
+	  perl -0pe 's/,\s*scan_out(?=\s*[,)])//; s/^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out;/$$1wire$$2 scan_out;/m' \
+	    $(4) > $(1)/in/ref.v; fi
 
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -56,7 +59,7 @@ define equiv_job
 	  echo "reset: {rst_core_n: 0, rst_host_n: 0, rst_cfg_n: 0}"; \
 	  echo "reset_cycles: 4"; \
 	  echo "unset_registers: chosen_after_reset"; \
-	  echo "hints: ['in/stages']"; \
+	  echo "hints: [$(if $(4),,'in/stages')]"; \
 	  echo "threads: $(EQUIV_THREADS)"; \
 	  echo "budget_wall_s: $(3)"; \
 	  echo "report_json: 'report.json'"; } > $(1)/job.yaml
@@ -66,7 +69,7 @@ define equiv_job
 	  echo "$@: eqcheck exit $$(cat exit) after $$(( $$(date +%s) - start )) s on $(EQUIV_THREADS) threads"
 endef
 
-.PHONY: equiv-final equiv-final-bad
+.PHONY: equiv-final equiv-final-bad equiv-netlists
 
 # =============================================================================
 # Final netlist
@@ -78,6 +81,16 @@ equiv-final:
 	$(call equiv_job,$(EQUIV_DIR)/final,$(EQUIV_NETLIST),$(EQUIV_WALL))
 	@grep -E 'Verdict' $(EQUIV_DIR)/final/eqcheck.log | tail -1 | cut -c1-200 || true
 	$(EQUIV_VERDICT) --expect equal $(EQUIV_DIR)/final/report.json $$(cat $(EQUIV_DIR)/final/exit)
+
+# The netlist against another netlist (EQUIV_GOLDEN) in place of the RTL,
+# with no synthesis stages as hints. Release 1.1 proves its synthesized
+# netlist against its RTL with equiv-final, and its final netlist, built
+# from release 1.0's, against that synthesized netlist here.
+equiv-netlists:
+	@test -s "$(EQUIV_GOLDEN)" || { echo "$@: FAIL, no golden netlist EQUIV_GOLDEN"; exit 1; }
+	$(call equiv_job,$(EQUIV_DIR)/netlists,$(EQUIV_NETLIST),$(EQUIV_WALL),$(EQUIV_GOLDEN))
+	@grep -E 'Verdict' $(EQUIV_DIR)/netlists/eqcheck.log | tail -1 | cut -c1-200 || true
+	$(EQUIV_VERDICT) --expect equal $(EQUIV_DIR)/netlists/report.json $$(cat $(EQUIV_DIR)/netlists/exit)
 
 # =============================================================================
 # Bad input
