@@ -116,6 +116,19 @@ eco1-check-equiv-final: eco1-source
 	@$(MAKE) --no-print-directory equiv-netlists $(ECO1_CHECK_VARS) EQUIV_NETLIST=$(ECO1_FINAL_NETLIST) \
 	  EQUIV_GOLDEN=$(ECO1_SYNTH)
 
+# Bad input of the second step: one encoder gate of the final netlist
+# changed, which the proof must refute at the tag write data (36 s).
+.PHONY: eco1-equiv-bad
+eco1-equiv-bad: eco1-source
+	@mkdir -p $(ECO1_FLOW_BUILD)/equiv_final
+	python3 $(FLOW_ROOT)/tests/cases/equiv_final/flip_check_bit_gate.py $(ECO1_FINAL_NETLIST) \
+	  $(ECO1_FLOW_BUILD)/equiv_final/bad_netlist.v
+	@$(MAKE) --no-print-directory equiv-netlists $(ECO1_CHECK_VARS) EQUIV_NETLIST=$(ECO1_FLOW_BUILD)/equiv_final/bad_netlist.v \
+	  EQUIV_GOLDEN=$(ECO1_SYNTH) EQUIV_DIR=$(ECO1_FLOW_BUILD)/equiv_final/bad > $(ECO1_FLOW_BUILD)/equiv_final/bad.log 2>&1; \
+	  status=$$?; grep -E '^FAIL: verdict' $(ECO1_FLOW_BUILD)/equiv_final/bad.log; \
+	  if [ $$status -ne 0 ] && grep -qE 'designs differ at $(EQUIV_BAD_POINT)' $(ECO1_FLOW_BUILD)/equiv_final/bad.log; then \
+	    echo "$@: the changed netlist is refused, as it must be"; else echo "$@: FAIL, the changed netlist was not refused"; exit 1; fi
+
 eco1-check-%: eco1-source
 	@$(MAKE) --no-print-directory $* $(ECO1_CHECK_VARS)
 
