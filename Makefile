@@ -149,7 +149,8 @@ checks-eco1: eco1-built
 	@if [ -e $(SIGNOFF_FAILED)/eco1-flow ]; then exit 0; fi; \
 	for check in $(ECO1_CHECKS); do \
 	  $(MAKE) --no-print-directory eco1-check-$$check || touch $(SIGNOFF_FAILED)/eco1-$$check; \
-	done
+	done; \
+	$(MAKE) --no-print-directory eco1-equiv-bad || touch $(SIGNOFF_FAILED)/eco1-equiv-bad
 
 signoff: $(SIGNOFF_PARTS)
 	@failed="$$(ls $(SIGNOFF_FAILED))"; \
