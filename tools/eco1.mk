@@ -29,7 +29,7 @@ ECO1_FINAL_GDS  := $(ECO1_FLOW_BUILD)/final/$(FLOW_TOP).gds
 ECO1_FINAL_NETLIST := $(ECO1_FLOW_BUILD)/final/$(FLOW_TOP).v
 ECO1_VIEWS      := $(ECO1_FLOW_BUILD)/views
 ECO1_STAMPS     := $(ECO1_FLOW_BUILD)/stamps
-ECO1_LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ECO1_LAYOUT_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                    DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(ECO1_FLOW_BUILD)/layout \
                    OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
                    SYNTH_NETLIST_FILES=$(ECO1_SYNTH) DONT_USE_CELLS="$(DONT_USE_LAYOUT)"

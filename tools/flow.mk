@@ -137,7 +137,9 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 # Layout through placement
 # =============================================================================
 
-LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The stock flow's stage targets are not ordered among themselves, so its
+# make runs one target at a time, also under make -j.
+LAYOUT_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
               DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(LAYOUT_DIR) \
               OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
               SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) DONT_USE_CELLS="$(DONT_USE_LAYOUT)"
