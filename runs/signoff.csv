@@ -14,3 +14,18 @@ rmc_slice,setup_slack_ns,0.050251
 rmc_slice,synth_cells,46050
 rmc_slice,timed_endpoints,83392
 rmc_slice,wire_length_um,943649
+rmc_slice_eco1,bench_get_hit_latency_cycles,7
+rmc_slice_eco1,bench_get_hits_per_cycle,1
+rmc_slice_eco1,cell_area_um2,11417.4
+rmc_slice_eco1,core_area_um2,32359.3
+rmc_slice_eco1,die_area_um2,47495.8
+rmc_slice_eco1,excepted_endpoints,3200
+rmc_slice_eco1,exceptions,16
+rmc_slice_eco1,hold_slack_ns,0.003791
+rmc_slice_eco1,max_delays_ns,5
+rmc_slice_eco1,period_ns,1.06667
+rmc_slice_eco1,power_mw,96.6065
+rmc_slice_eco1,setup_slack_ns,0.044014
+rmc_slice_eco1,synth_cells,45659
+rmc_slice_eco1,timed_endpoints,83396
+rmc_slice_eco1,wire_length_um,944143
