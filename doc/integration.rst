@@ -637,6 +637,36 @@ logic. The project's simulator and Verilator evaluate these assignments again
 on the row-write state, so the bench and the netlist agree, but Icarus
 Verilog 13 follows the rule and keeps a stale hold. In a test of the module
 alone it took a request into a bank whose tag port a tag write held. The
-RTL of release 1.1 passes every signal that the function reads as an argument, with no change
-in logic, and was proved equal to the module before it, so that the RTL
-simulates alike in either kind of simulator.
+RTL of release 1.1 passes every signal that the function reads as an
+argument, with no change in logic, and was proved equal to the module before
+it, so that the RTL simulates alike in either kind of simulator.
+
+11. Release 1.1
+===============
+
+Release 1.1 is a functional ECO of release 1.0 (the kept error status of
+section 9.4 of its specification). Its pins, pin order, outline, placement
+and clock tree are those of release 1.0, with two registers added as sinks
+of the core clock tree, so a top that holds release 1.0 takes release 1.1
+without a change of floorplan or pin assignment. Its views are written by
+``make eco1-views`` into build/rmc_slice_eco1/views, with the content of
+section 1.2, and its skew schedule by the layout checks into the patched
+copy of this document set.
+
+The figures of this document are those of release 1.0 (run F5). On the
+layout of release 1.1 (run F9) the sign-off figures and the own checks are
+the same, the worst hold slacks and the reset-clear margins included, except
+for the figures below, all inside the block. The timing models of release
+1.1 were not compared with its routed block (section 5.1).
+
+=============================================== ================ ==============
+Figure                                          Release 1.0      Release 1.1
+=============================================== ================ ==============
+worst setup slack, func, SS                     +50.3 ps         +44.0 ps
+placed cells                                    61,218           61,238
+one-cycle miss-file decision at SS              +51.2 ps         +49.6 ps
+scheduled offset of the miss-file entries, SS   +7.1 ps          +7.0 ps
+=============================================== ================ ==============
+
+The host obligations H2 and H6 and the notes above hold for both releases.
+

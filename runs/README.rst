@@ -52,6 +52,14 @@ F4   commit b7edd6f, empty build folder,   routed   +50.3       +23.6 / +3.8 0  
      --record, ECO stage: nothing to fix
 F5   commit 9629a8e, empty build folder,   routed   +50.3       +23.6 / +3.8 0     47,496    61,218   PASS at release
      release 1.0, ECO: nothing to fix
+F6   release 1.1 ECO, nets matched by      ECO      +29.9       +30.1 / +9.8 0     47,496    61,243   FAIL: equiv,
+     simulated values alone (667c6e4)                                                                 gatesim, record
+F7   36a5187, every match proved, old      ECO      n/a         n/a          n/a   47,496    n/a      equiv failed,
+     netlist the synthesized one                                                                      stopped
+F8   commit fde5f29, release 1.1 ECO,      ECO      +44.0       +23.6 / +3.8 n/a   47,496    61,238   figure checks
+     --record on the figure checks                                                                    passed
+F9   commit a7b7720, empty build folder,   ECO      +44.0       +23.6 / +3.8 0     47,496    61,238   PASS at release,
+     both releases, --release                                                                         both levels
 ==== ===================================== ======== =========== ============ ===== ========= ======== ====================
 
 Runs T1 to T3 were made on the RTL as it stood just before its first commit
@@ -74,3 +82,7 @@ ef8510d from an empty build folder. The records of the runs are:
 - ``006_release.rst``: sign-off in the frozen outline with ``--record``
   (run F4) and at release (run F5), the release 1.0 of commit 9629a8e.
   ``006_signoff_F5.txt`` holds the check lines of F5.
+- ``007_release_1_1.rst``: the functional ECO of release 1.1 on release
+  1.0's routed database (runs F6 to F9), its netlist difference, frozen
+  figures and bench cases, and release 1.1. ``007_signoff_F9.txt`` holds
+  the check lines of F9.

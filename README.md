@@ -12,19 +12,60 @@ is answered in 7 core cycles, at one a cycle. A miss file of 8 entries merges
 gets, puts and atomics to pending lines and keeps responses in order within
 each flow.
 
-![rmc_slice by unit: the ten SRAM macros in a row on the north edge, the logic below with each unit in its own colour, the pins of each interface on their edge and the clock roots marked](doc/images/rmc_slice_units.png)
+![rmc_slice by unit: the ten SRAM macros in a row on the north edge, the logic below with each unit in its own colour, the pins of each interface on their edge, the clock roots marked, and the 20 cells of the release 1.1 change marked near the arbiter](doc/images/rmc_slice_eco1_units.png)
 
-The picture is the finished layout of the release run F5 (commit 9629a8e),
-drawn by `make picture-units` from its final DEF. Every placed cell is drawn
+The picture is the finished layout of release 1.1 (run F9, commit a7b7720),
+drawn by `make picture-eco1` from its final DEF. Every placed cell is drawn
 in the colour of its unit, and the legend gives each colour's share of the
-61,218 placed cells. Cells that lost their hierarchical name in synthesis
+placed cells. The magenta squares are the 20 cells that the functional ECO
+of release 1.1 added. Cells that lost their hierarchical name in synthesis
 take the unit of the cells they drive. The atomic unit has no register, so
 it is traced as the logic between the read_word register and more than one
 word of the s6_data register. Buffers added by the layout (clock trees,
-hold, repair and port buffers) are grey. `make picture-routed` draws the
-finished layout with its routes (doc/images/rmc_slice_routed.png) and
-`make picture` the placed design (doc/images/rmc_slice_placed.png).
+hold, repair and port buffers) are grey. `make picture-units` draws release
+1.0's layout the same way (doc/images/rmc_slice_units.png), `make
+picture-routed` its routes (doc/images/rmc_slice_routed.png) and `make
+picture` its placed design (doc/images/rmc_slice_placed.png).
 
+## Release 1.1
+
+Release 1.1 is commit a7b7720. It removes the two known limitations of
+release 1.0: a request that meets an uncorrectable tag error and is then
+turned away keeps its TAG_ERROR status until it is accepted, and a snoop
+that meets one and waits for an eviction slot keeps err=1 (RMC Slice
+Specification of release 1.1, section 9.4). A review of the change found
+two faults of release 1.0 as well, and one of them is fixed: a snoop or
+fill met by a tag error and then dropped by a host reset no longer holds
+the arbiter (RMC Slice Design Review, section 3).
+
+The change is an ECO on release 1.0's routed database, not a new layout.
+Release 1.0's RTL, bench and scripts stay as they are and rebuild release
+1.0 byte for byte. The fix is a set of patches in eco/ that `make` applies
+to a copy of the sources under build/rmc_slice_eco1/src, whose design
+description is eco/rmc_slice_eco1.json. `make eco1` synthesizes the patched
+RTL with release 1.0's settings, finds the netlist difference by function
+(2 changed and 2 new registers, 20 cells), builds it into release 1.0's
+database with every start cell locked, routes the 49 touched nets, and runs
+release 1.0's ECO stage and finish on the result, in under 3 minutes.
+`signoff/rmc_slice_eco1.toml` signs the ECO off with the same limits, a
+[frozen] table that keeps pins, pin order, outline, placement and the clock
+tree (the two new registers listed as new sinks), and goals on the cells
+and nets that the ECO may touch. The record is runs/007_release_1_1.rst.
+
+From a clean checkout with an empty build folder, `make -j2 signoff
+SIGNOFF_FLAGS=--release` (run F9, 107 minutes) built both releases and
+signed off both levels: SIGNOFF PASS at release for rmc_slice (29 checks
+passed, record 17 of 17) and for rmc_slice_eco1 (30 checks passed, frozen
+and goals among them, record 17 of 17 against the figures that run F8
+wrote). Every own check of both releases passed except release 1.0's views
+comparison, which stands in signoff/pending. The finished DEF and netlist of
+each release are the same byte for byte as those of the development builds,
+and release 1.0's as those of F5.
+
+Release 1.0 keeps the two limitations; its documents in doc/ describe it,
+and those of release 1.1 are in the patched copy.
+
+## Release 1.0
 ## Release 1.0
 
 Release 1.0 is commit 9629a8e. From a clean checkout with an empty build
@@ -48,36 +89,39 @@ kept in the repository, since the LEF and the three Liberty models come to
 
 ## Targets and measured results
 
-The table gives each target of the requirements against the release run
-F5 (commit 9629a8e, empty build folder, `make signoff` with
-`signoff run --release` and the own checks). Runs are listed in
-runs/README.rst.
+The table gives each target of the requirements against the release run F9
+(commit a7b7720, empty build folder, `make -j2 signoff
+SIGNOFF_FLAGS=--release`), which signs off both levels: release 1.0
+(rmc_slice, the same layout as F5) and release 1.1 (rmc_slice_eco1). Runs
+are listed in runs/README.rst.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS at release, 29 checks passed | F5 |
-| Outline fixed at RTL freeze | die at most 47,496 um2 | 274.86 x 172.80 um, 47,495.8 um2 | F5 |
-| Get hits per core cycle (sustained) | at least 1.0 | 1.0 | F5 (bench) |
-| Get-hit latency, west to east pins | at most 7 cycles | 7 | F5 (bench) |
-| Setup, routed, func / shift, worst corner | no violation | +50.3 / +3,722 ps (SS) | F5 |
-| Hold, routed, func / shift, worst corner | no violation | +9.6 / +3.8 ps (FF) | F5 |
-| Hold between registers at FF, func / shift | kept for flat timing | +11.9 / +19.7 ps | F5 (`make internal-hold`) |
-| Planned size | about 50,000 placed cells | 45,932 logic cells, 61,218 placed | F5 |
-| Utilization at the floorplan, aspect | 53%, 1.6:1 | 53.2%, core 270.54 x 168.48 um (1.61:1) | F5 |
-| Miss-file depth | 8 to 24, nearest 50,000 cells | 8 | runs/001_miss_file_depth.rst |
-| Scan | full scan, 16 chains | 19,625 scan cells in 16 chains, no lockup latch, no chain end on a synchronizer's first stage | F5 |
-| clk_core insertion delay, SS / FF | at most 350 ps | 306.1 / 208.7 ps | F5 (`make clock-insertion`) |
-| clk_core skew outside scheduled groups, SS / FF | at most 80 ps | 21.9 / 17.8 ps | F5 (`make clock-skew`) |
-| Scheduled offsets against plan at SS | within 15 ps | tag macros -0.8 ps, miss-file entries +7.1 ps | F5 (`make skew-offsets`) |
-| Hold buffers | under 8% of cell area | 5.16% (7,081 buffers) | F5 (`make hold-buffer-area`) |
-| SLVT share | at most 25% of cells | 3.29% | F5 (`make slvt-share`) |
-| Miss-file decision in one cycle | no exception, met | +51.2 ps at SS | F5 (`make miss-file-cycle`) |
-| Reset pins through the synchronizer clears to the outputs | within the NIC top's bound | worst margin +61.0 ps at SS (rsp_valid) | F5 (`make reset-clear`) |
-| Final netlist against the RTL | proved | 2,777 of 2,777 points proved | F5 (`make equiv-final`) |
-| Static IR drop, VDD / VSS | at most 3% | 1.08% / 1.52% | F5 |
-| Line and branch coverage | at least 90% | 100% / 100% (3 points excluded with reasons) | F5 |
-| Mutants caught, all / control | bars 85% / 70% | 28 of 30 / 16 of 20 | F5 |
-| DRC, LVS | clean | 0 violations; LVS passes (no device extraction for ASAP7) | F5 |
+| Target | Limit | Release 1.0 | Release 1.1 | Check |
+|---|---|---|---|---|
+| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS at release, 29 checks | SIGNOFF PASS at release, 30 checks | `signoff run --release` |
+| Outline fixed at RTL freeze | die at most 47,496 um2 | 274.86 x 172.80 um, 47,495.8 um2 | the same (frozen) | size |
+| Get hits per core cycle (sustained) | at least 1.0 | 1.0 | 1.0 | bench |
+| Get-hit latency, west to east pins | at most 7 cycles | 7 | 7 | bench |
+| Setup, routed, func / shift, worst corner | no violation | +50.3 / +3,722 ps (SS) | +44.0 / +3,722 ps (SS) | slack |
+| Hold, routed, func / shift, worst corner | no violation | +9.6 / +3.8 ps (FF) | +9.6 / +3.8 ps (FF) | slack |
+| Hold between registers at FF, func / shift | kept for flat timing | +11.9 / +19.7 ps | +11.9 / +19.7 ps | `make internal-hold` |
+| Planned size | about 50,000 placed cells | 45,932 logic cells, 61,218 placed | 20 cells added, 61,238 placed | size |
+| Utilization at the floorplan, aspect | 53%, 1.6:1 | 53.2%, core 270.54 x 168.48 um (1.61:1) | the same (frozen) | placement |
+| Miss-file depth | 8 to 24, nearest 50,000 cells | 8 | 8 | runs/001_miss_file_depth.rst |
+| Scan | full scan, 16 chains | 19,625 scan cells in 16 chains, no lockup latch, no chain end on a synchronizer's first stage | the same chains; the 2 new registers are not scanned | `make scan-shift` |
+| clk_core insertion delay, SS / FF | at most 350 ps | 306.1 / 208.7 ps | 306.1 / 208.7 ps | `make clock-insertion` |
+| clk_core skew outside scheduled groups, SS / FF | at most 80 ps | 21.9 / 17.8 ps | 21.9 / 17.8 ps | `make clock-skew` |
+| Scheduled offsets against plan at SS | within 15 ps | tag macros -0.8 ps, miss-file entries +7.1 ps | -0.8 / +7.0 ps | `make skew-offsets` |
+| Hold buffers | under 8% of cell area | 5.16% (7,081 buffers) | 5.16% (7,081 buffers) | `make hold-buffer-area` |
+| SLVT share | at most 25% of cells | 3.29% | 3.29% | `make slvt-share` |
+| Miss-file decision in one cycle | no exception, met | +51.2 ps at SS | +49.6 ps at SS | `make miss-file-cycle` |
+| Reset pins through the synchronizer clears | within the NIC top's bound | +61.0 ps at SS (rsp_valid); divider hold +485.3 ps | +61.0 ps; divider hold +485.3 ps | `make reset-clear` |
+| Final netlist against the RTL | proved | 2,777 of 2,777 points proved | proved in two steps, every point decided | `make equiv-final` |
+| Four-state reset, no control output unknown | met | met | met | `make reset-x` |
+| Static IR drop, VDD / VSS | at most 3% | 1.08% / 1.52% | 1.08% / 1.52% | ir |
+| Line and branch coverage | at least 90% | 100% / 100% (3 points excluded with reasons) | 100% / 100% | coverage |
+| Mutants caught, all / control | bars 85% / 70% | 28 of 30 / 16 of 20 | 28 of 30 / 17 of 20 (its own draw) | mutants |
+| DRC, LVS | clean | 0 violations; LVS passes (no device extraction for ASAP7) | the same | drc, lvs |
+| ECO: cells added, removed, moved; nets rerouted | at most 40, 0, 0; 100 | not applicable | 20, 0, 0; 52 | frozen, goals |
 
 ## RTL freeze
 
@@ -130,8 +174,43 @@ Closed (figures from the release run F5, commit 9629a8e):
   Specification, section 12).
 - Flat timing across levels does not apply: the block has one level.
 
+Closed for release 1.1 (figures from run F9, commit a7b7720, unless named):
+
+- The two known limitations of release 1.0 are removed, and the review of
+  the change (RMC Slice Design Review, section 3) is answered: rows E1, E2
+  and E4 to E9 fixed, with bench cases that fail on release 1.0 or on the
+  first form of the change and pass on release 1.1, in the simulator, the
+  sign-off bench and gate simulation of both netlists.
+- The ECO is a scripted stage on release 1.0's routed database: 20 cells
+  added, none removed or moved, 52 nets routed again, nothing for the ECO
+  stage to repair, and the frozen pins, pin order, outline, placement and
+  clock tree kept. Its final netlist is proved equal to the patched RTL.
+- Every target above is measured again on the ECO's layout by the own
+  checks, and each passes.
+- The items left from release 1.0: the bench comments, section 8.11 of the
+  interface with an assertion of the host\_ outputs at each host reset, the
+  divider hold's clear path in the reset-clear check, the port cells kept
+  by connection in release 1.1's repair, a case that reads a line whose
+  write-back waits host-side after a core reset, a bench watchdog (mutant 96
+  now stops at 259 ns), and the answer on the function blocked (RMC Slice
+  Integration Notes, section 10).
+
 Open:
 
+- Review row E3: an abort that meets a tag error while a fill arrives in
+  the next one or two cycles can issue the fill with the abort's row. The
+  fix changes the fill-source select that about 660 register and macro
+  inputs read, a netlist difference of about 3,300 cells, and is left for
+  the next layout (specification of release 1.1, section 9.5).
+- The reset pins rst_cfg_n and rst_core_n run about 90 um beside switching
+  neighbours, and the router reads crosstalk on rst_cfg_n at 0.66 to 0.69 of
+  the supply. A glitch would reset the cfg domain. The repair (a buffer
+  fixed at each reset pin and spacing or a shield on the M5 and M7 runs) is
+  a layout change for the next release; until then the NIC top drives the
+  pins from a BUFx24 or stronger (RMC Slice Integration Notes, section 4.1,
+  and signoff/pending).
+- The ECO's two new registers are outside the scan chains, and two gates
+  of the old cones are left in place without a load (run record 007).
 - The views comparison (`make views-compare`) fails: 16 of 32 port figures
   of the timing models differ from the routed block by more than 5 ps. On
   req_ and host_ inputs (up to 21.2 ps) the first cell of an input lies up
@@ -155,12 +234,13 @@ Open:
   is +11.9 ps in func and +19.7 ps in shift, against the 4 to 6 ps that
   flat timing reads worse (RMC Slice Integration Notes, section 9).
 - The six surviving mutants are held by simulation assertions, not proofs.
-- The host model of the bench and of the protocol models keeps H6, and no
-  case checks a read of a line whose write-back waits in the host-side
-  registers after a core reset.
+- The host model of the bench and of the protocol models keeps H6 and H2,
+  which now also orders a read after a write-back that host_wb presents.
 
-The known limitations of the design are listed in the specification,
-section 9.4.
+Release 1.0's known limitations are listed in its specification, section
+9.4 (doc/specification.rst). Release 1.1's specification, in the patched
+copy that `make eco1-source` writes, drops them and lists row E3 in its
+section 9.5.
 
 ## Building and testing
 
@@ -185,23 +265,32 @@ tools are installed. It runs, in order:
    with no control output unknown afterwards.
 8. `make scan-shift`: a marked pattern shifted through each of the 16 scan
    chains of the placed netlist.
+9. `make eco1-function`: `signoff run signoff/rmc_slice_eco1.toml --only
+   lock,design,bench` on release 1.1's patched copy of the sources.
 
 From an empty build folder on 15 cores the whole of `make ci` took 20
-minutes for commit c02a8e6 in a clean checkout with an empty HOME.
+minutes for commit c02a8e6 in a clean checkout with an empty HOME, and 30
+minutes for commit a7b7720, which adds release 1.1's design and bench
+checks, while the release run F9 shared the machine.
 
-`make signoff` builds every stage with the ECO stage and the views, then
-runs the whole `signoff run`, the scan shift on the final netlist, the reset
-simulation, the bench runs, the proof of the final netlist
-(`make equiv-final`), `make layout-checks`, the internal hold report and
-the views comparison, and fails if any of them fails. The release run F5
-took about 80 minutes on 8 threads, most of it the sign-off run.
+`make signoff` builds release 1.0 to GDS with its ECO stage and views, then
+release 1.1's functional ECO on it with its views, and signs off both: each
+level's whole `signoff run`, and its own checks (scan shift on the final
+netlist, the reset simulation, the bench runs, the proof of the final
+netlist, `make layout-checks` and the internal hold report, and for release
+1.0 the views comparison). The four parts are targets of their own, and
+`make -j2 signoff` runs two at a time. It fails if any part fails, and
+build/signoff/failed names them. The release run F9 took 107 minutes on
+15 cores, the two sign-off runs most of it.
 `SIGNOFF_FLAGS=--release` or `--record` is passed on to `signoff run`.
 
 Other targets: `make model` and `make model-faults` run the protocol models,
 and `make picture`, `make picture-routed` and `make picture-units` redraw
 the layout pictures. `make cts`, `make route`, `make eco` and `make final`
 take the layout to the clock trees, the routes, the ECO stage and the
-finished GDS, and `make views` writes the hand-off views. Build results go
+finished GDS, and `make views` writes the hand-off views. `make eco1`,
+`make eco1-views` and `make eco1-check-NAME` do the same for release 1.1 in
+build/rmc_slice_eco1, whose views are its hand-off. Build results go
 to `build/`.
 
 ## Tools
@@ -213,7 +302,8 @@ The project needs these installed tools:
   tools/README.rst, which holds every recipe that names them.
 - OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD,
   Yosys, Verilator, Python 3 and ImageMagick (`convert`, for the pictures).
-- rumur (Debian package) for `make model`, which CI does not run.
+- rumur (Debian package) for `make model`, which CI does not run, and
+  patch (Debian package), which `.ci/run` installs where it is missing.
 
 ## Repository
 
@@ -226,9 +316,10 @@ The project needs these installed tools:
 | constraints/ | SDC for the func and shift modes |
 | flow/ | flow configuration and layout hooks |
 | tools/ | tool recipes, synthesis script, tool versions |
-| scripts/ | own checks (floorplan and scan, clock tree, cells, miss-file cycle, reset clears), the views comparison and internal hold report with the stand-in top, scan-chain search, feed-point generator, unit picture |
+| scripts/ | own checks (floorplan and scan, clock tree, cells, miss-file cycle, reset clears), the netlist difference of the ECO, the views comparison and internal hold report with the stand-in top, scan-chain search, feed-point generator, unit picture |
 | tests/cases/ | the bad inputs of each own check, written here (tests/fixtures/ would hold inputs taken from elsewhere; there are none) |
 | mk/ | make includes of the protocol models, the layout checks and the views comparison |
-| signoff/ | sign-off configuration, locked limits and the pending list |
+| eco/ | release 1.1: patches of the RTL, bench, reference model and documents, and the ECO's design description |
+| signoff/ | sign-off configurations of both releases, locked limits and the pending list |
 | doc/ | specification, interface, integration notes, review table |
 | runs/ | run table, run records and the recorded sign-off figures |
