@@ -30,12 +30,7 @@ help:
 	@echo "make picture-units    unit map of the finished design for the README"
 	@echo "make reset-x          four-state reset simulation of the RTL"
 	@echo "make scan-shift       shift through every scan chain of the placed netlist"
-	@echo "make eco1             release 1.1: the functional ECO on release 1.0's routed database"
-	@echo "make eco1-function    design and bench checks of release 1.1's patched sources"
-	@echo "make picture-eco1     unit map of release 1.1 with the cells of its change marked"
-	@echo "make eco1-views       hand-off views of the ECO's layout"
-	@echo "make eco1-check-NAME  an own check (layout-checks, equiv-final, sim, ...) on the ECO"
-	@echo "make signoff          both releases to GDS and their whole sign-off runs"
+	@echo "make signoff          every stage to GDS, the whole sign-off run and the own checks"
 
 # tool recipes and flow stages
 -include tools/flow.mk
@@ -46,8 +41,6 @@ help:
 -include tools/checks.mk
 -include mk/layout_checks.mk
 -include mk/views_compare.mk
--include mk/eco1_source.mk
--include tools/eco1.mk
 
 # functional sign-off checks on the sources
 function:
@@ -86,44 +79,22 @@ picture-units: final
 	  $(CELL_LEFS) > $(BUILD)/picture/units.log
 	convert mvg:$(BUILD)/picture/units.mvg -depth 8 +dither -colors 255 -define png:exclude-chunks=date,time $(PICTURE_UNITS)
 
-# design and bench checks of release 1.1 on its patched copy of the sources
-.PHONY: eco1-function
-eco1-function: eco1-source
-	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/eco1_function
+ci: function sim place equiv early check-floorplan reset-x scan-shift
 
-# unit map of release 1.1's finished design, the cells of its change marked
-PICTURE_ECO1 := doc/images/rmc_slice_eco1_units.png
-
-.PHONY: picture-eco1
-picture-eco1: eco1-final
-	mkdir -p $(BUILD)/picture
-	UNITS_MARK='^(eco1_cell_|u_pipe_arb[.](req|snoop)_err_held)' UNITS_MARK_LABEL="cell of the release 1.1 change" \
-	  python3 scripts/draw_units.py $(abspath $(ECO1_FINAL_DEF)) $(BUILD)/picture/eco1.ppm $(BUILD)/picture/eco1.mvg \
-	  $(CELL_LEFS) > $(BUILD)/picture/eco1.log
-	convert mvg:$(BUILD)/picture/eco1.mvg -depth 8 +dither -colors 255 -define png:exclude-chunks=date,time $(PICTURE_ECO1)
-
-ci: function sim place equiv early check-floorplan reset-x scan-shift eco1-function
-
-# Release 1.0: every stage to GDS with the ECO stage, the hand-off views,
-# the whole sign-off run, the bench with its premise assertions, the proof
-# of the final netlist, the own checks on the finished layout and the views
-# read at a stand-in top. Release 1.1: the functional ECO on 1.0's routed
-# database, its views, its own sign-off run and the same own checks on its
-# patched sources and layout. The four parts (each release's sign-off run
-# and each release's own checks) are targets of their own, so that
-# `make -j2 signoff` runs two at a time. Each part runs every step even when
-# an earlier one failed and writes what failed into build/signoff/failed,
-# and the target fails if any did.
+# Every stage to GDS with the ECO stage, the hand-off views, the whole
+# sign-off run, the bench with its premise assertions, the proof of the final
+# netlist, the own checks on the finished layout and the views read at a
+# stand-in top. The sign-off run and the own checks are targets of their own,
+# so that `make -j2 signoff` runs them side by side. Each part runs every step
+# even when an earlier one failed and writes what failed into
+# build/signoff/failed, and the target fails if any did.
 SIGNOFF_OUT      := $(BUILD)/signoff/full
-ECO1_CONFIG      := signoff/$(DESIGN)_eco1.toml
-ECO1_SIGNOFF_OUT := $(BUILD)/signoff/eco1
 SIGNOFF_FLAGS    ?=
 SIGNOFF_FAILED   := $(BUILD)/signoff/failed
 SLICE_CHECKS     := reset-x sim equiv-final layout-checks internal-hold views-compare
-ECO1_CHECKS      := scan-shift reset-x sim equiv-final layout-checks internal-hold
-SIGNOFF_PARTS    := signoff-slice checks-slice signoff-eco1 checks-eco1
+SIGNOFF_PARTS    := signoff-slice checks-slice
 
-.PHONY: signoff signoff-start eco1-built $(SIGNOFF_PARTS)
+.PHONY: signoff signoff-start $(SIGNOFF_PARTS)
 
 signoff-start:
 	@mkdir -p $(SIGNOFF_FAILED) && rm -f $(SIGNOFF_FAILED)/*
@@ -136,21 +107,6 @@ checks-slice: signoff-start final views
 	@for check in $(SLICE_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || touch $(SIGNOFF_FAILED)/$$check; \
 	done
-
-eco1-built: signoff-start final
-	$(MAKE) --no-print-directory eco1-views || touch $(SIGNOFF_FAILED)/eco1-flow
-
-signoff-eco1: eco1-built
-	@if [ -e $(SIGNOFF_FAILED)/eco1-flow ]; then exit 0; fi; \
-	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO1_SIGNOFF_OUT) \
-	  || touch $(SIGNOFF_FAILED)/eco1-signoff
-
-checks-eco1: eco1-built
-	@if [ -e $(SIGNOFF_FAILED)/eco1-flow ]; then exit 0; fi; \
-	for check in $(ECO1_CHECKS); do \
-	  $(MAKE) --no-print-directory eco1-check-$$check || touch $(SIGNOFF_FAILED)/eco1-$$check; \
-	done; \
-	$(MAKE) --no-print-directory eco1-equiv-bad || touch $(SIGNOFF_FAILED)/eco1-equiv-bad
 
 signoff: $(SIGNOFF_PARTS)
 	@failed="$$(ls $(SIGNOFF_FAILED))"; \

@@ -546,11 +546,14 @@ its entry HOST_ERROR. When the entry held marked bytes without ownership, the
 way is invalid before the first error response leaves. A row with both a
 correctable and an uncorrectable error is counted in both counters.
 
-Two cases lose the error mark (RMC Slice Specification, section 9.4). A request
-that meets an uncorrectable error and is then held at the head of the input
-queue is later answered as a normal request, not TAG_ERROR. A snoop that meets
-an uncorrectable error and then waits for an eviction slot is answered with
-err=0.
+A request that meets an uncorrectable error and is then held at the head of
+the input queue keeps its TAG_ERROR status while it waits, and a snoop that
+meets one and then waits for an eviction slot keeps err=1 (RMC Slice
+Specification, section 9.4). A second error met while it waits is counted and
+still gives one error answer. A held request with an error status joins its
+flow's youngest entry, whatever its line, or is answered at once when its flow
+has no entry. A snoop that waits when the host is reset is dropped with the
+FIFO and is not answered.
 
 8.11 Resets
 -----------

@@ -100,15 +100,28 @@ module rmc_pipe_arb
   logic                s4_data;
   logic                s4_bank;
 
-  function automatic logic blocked(input logic [LINE_ADDR_BITS-1:0] line, input logic held);
+  // The row-write state comes in as arguments, not as module signals read in
+  // the body, because a continuous assignment is evaluated again only when one
+  // of its operands changes. A simulator that follows that rule would keep a
+  // stale hold after a change of the row-write state alone.
+  function automatic logic blocked(
+    input logic [LINE_ADDR_BITS-1:0] line,
+    input logic                      held,
+    input logic                      tag_write,
+    input logic                      data_write,
+    input logic                      write_bank,
+    input logic [SET_BITS-1:0]       write_set,
+    input logic                      slot_write,
+    input logic                      slot_bank
+  );
     logic bank;
     logic tag_busy;
     logic slot_busy;
     logic set_busy;
     bank      = line[2];
-    tag_busy  = !held & s3_tag & (s3_bank == bank);
-    slot_busy = s4_data & (s4_bank == bank);
-    set_busy  = s3_data & (s3_bank == bank) & (s3_set == line[8:3]);
+    tag_busy  = !held & tag_write & (write_bank == bank);
+    slot_busy = slot_write & (slot_bank == bank);
+    set_busy  = data_write & (write_bank == bank) & (write_set == line[8:3]);
     return tag_busy | slot_busy | set_busy;
   endfunction
 
@@ -163,12 +176,17 @@ module rmc_pipe_arb
   assign request_line     = issue_addr[ADDR_BITS-1:6];
 
   assign pick_fill   = !walk_busy & fill_source & !(op_valid & op_fill)
-                       & !blocked(fill_source_line, recirculate);
+                       & !blocked(fill_source_line, recirculate, s3_tag, s3_data, s3_bank, s3_set,
+                                  s4_data, s4_bank);
   assign pick_snoop  = !walk_busy & snoop_valid & !(op_valid & op_snoop) & !snoop_busy
-                       & !blocked(snoop_addr, recirculate);
+                       & !blocked(snoop_addr, recirculate, s3_tag, s3_data, s3_bank, s3_set,
+                                  s4_data, s4_bank);
   assign pick_replay = !walk_busy & replay_valid & !(op_valid & op_replay) & credit_ok
-                       & !blocked(replay_line, recirculate);
-  assign pick_req    = !walk_busy & issue_valid & credit_ok & !blocked(request_line, recirculate);
+                       & !blocked(replay_line, recirculate, s3_tag, s3_data, s3_bank, s3_set,
+                                  s4_data, s4_bank);
+  assign pick_req    = !walk_busy & issue_valid & credit_ok
+                       & !blocked(request_line, recirculate, s3_tag, s3_data, s3_bank, s3_set,
+                                  s4_data, s4_bank);
 
   // after a tag error the same source issues again, alone, with the held row
   always_comb begin
@@ -247,6 +265,35 @@ module rmc_pipe_arb
   end
 
   // ---------------------------------------------------------------------------
+  // Error status of a turned-away request or snoop
+  // ---------------------------------------------------------------------------
+  // A request or snoop that met an uncorrectable tag error and was then turned
+  // away keeps its error status here until it is accepted. Only the head of
+  // the input queue, and only the snoop at the head of the host link's FIFO,
+  // can be turned away, so one flag for each is enough. The request behind
+  // the head may issue in the cycle in which the head is accepted, so the
+  // flag goes only to a request that issues with no request in cycle 2. A
+  // host reset drops the waiting snoop with the FIFO, and its flag with it.
+  logic req_err_held;
+  logic snoop_err_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_err_held <= 1'b0;
+    end else if (op_valid & op_req) begin
+      req_err_held <= op_err_seen & !verdict_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || host_down) begin
+      snoop_err_held <= 1'b0;
+    end else if (op_valid & op_snoop) begin
+      snoop_err_held <= op_err_seen & !verdict_accept;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Cycle-1 register
   // ---------------------------------------------------------------------------
   logic s2_clk;
@@ -271,11 +318,18 @@ module rmc_pipe_arb
       op_fill   <= take_fill;
       op_snoop  <= take_snoop;
 
+      // A snoop or fill from the host link is dropped with the link's FIFO
+      // at a host reset, so its issue again would never come and would hold
+      // every other source. The repair write has been made, and the next
+      // operation reads the row again. An abort is not dropped, since it
+      // comes from the miss file.
       if (row_fix) begin
         recirculate      <= 1'b1;
         recirculate_err  <= row_uncorrectable;
         recirculate_kind <= {op_req, op_replay, op_fill, op_snoop};
       end else if (issue) begin
+        recirculate <= 1'b0;
+      end else if (host_down & (recirculate_kind[0] | (recirculate_kind[1] & !op_abort))) begin
         recirculate <= 1'b0;
       end
 
@@ -301,7 +355,8 @@ module rmc_pipe_arb
   always_ff @(posedge s2_clk) begin
     op_line       <= issue_line;
     op_held       <= recirculate;
-    op_err_seen   <= recirculate & recirculate_err;
+    op_err_seen   <= (recirculate & recirculate_err) | (take_req & req_err_held & !(op_valid & op_req))
+                     | (take_snoop & snoop_err_held);
     op_abort      <= take_fill & fill_is_abort;
     op_snoop_type <= snoop_type;
     op_grant      <= fill_is_abort ? GRANT_ERROR : fill_grant;

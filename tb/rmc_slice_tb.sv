@@ -1087,6 +1087,7 @@ module rmc_slice_tb;
       error($sformatf("snoop answer for line %h has unknown bits", line));
       return;
     end
+    board.snoop_answered(line, err);
     if (err && !(snoop_error_allowed || snoop.reset_lost)) begin
       error($sformatf("snoop answer err=1 for line %h without an injected error or core reset", line));
     end
@@ -1290,7 +1291,7 @@ module rmc_slice_tb;
       "workload": return 21000;
       "random":   return 180000;
       "directed": return 90000;
-      "errors":   return 15000;
+      "errors":   return 40000;
       "limits":   return 21000;
       "resets":   return 90000;
       default:    return 15000;
