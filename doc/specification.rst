@@ -188,9 +188,10 @@ cycle 2. When the check finds a correctable error in any way of the row, the
 operation is cancelled, the corrected row is written in cycle 3, and the
 operation is replayed with the corrected row that the lookup register still
 holds. The replay does not read the macro again, and a stuck bit cannot make it
-loop. A request or snoop that meets an uncorrectable error and is then turned
-away keeps its error status until it is accepted (section 9.4). The counting
-and reporting of errors are given in section 9.
+loop. The held row is used only while the source still presents the same
+operation (section 9.5). A request or snoop that meets an uncorrectable error
+and is then turned away keeps its error status until it is accepted (section
+9.4). The counting and reporting of errors are given in section 9.
 
 4. Miss File
 ============
@@ -723,21 +724,41 @@ invalidated, and the operation is issued again alone. It still gets one
 answer, TAG_ERROR for a request and err=1 for a snoop. A correctable error does
 not clear the status.
 
-A snoop or fill that meets a tag error and is dropped with the FIFO by a host
-reset before it issues again is not waited for. The arbiter ends that issue
-again while host_down is high, and the next operation of the row reads the
-repaired row from the macro.
+9.5 Issue again of the same operation
+-------------------------------------
 
-9.5 Known limitations
----------------------
+The held row belongs to the operation that met the error, so it is used only
+for that operation. The arbiter keeps the source, the entry and, for the fill
+source, whether the operation was an abort (the retirement of a marked entry,
+section 7.3). The operation is issued again only while its source still
+presents it, as listed below.
 
-An abort (the retirement of a marked entry, section 7.3) that meets a tag error
-is issued again as the next operation from the fill source. When a fill
-reaches the head of the FIFO, or another entry is marked, in the one or two
-cycles before that issue, the fill or the other entry's abort is issued
-instead with the row held for the first abort. The fix changes the selection
-of the fill source, which the cycle-1 register and the tag macro address read
-at about 660 inputs, and it is left to the next layout.
+=========== =============================================== =================
+Source      Still presented when                            Can change by
+=========== =============================================== =================
+request     always, the head of the input queue stays       never
+snoop       the FIFO is not dropped                         a host reset
+fill        a fill is at the head of the FIFO               a host reset
+abort       no fill is at the head of the FIFO, and the     a fill reaching
+            first marked entry is the held entry            the head, an
+                                                            entry marked
+replay      the first ready entry is the held entry         an entry made
+                                                            ready
+=========== =============================================== =================
+
+A fill can reach the head of the FIFO, another entry can be marked by a host
+reset, and a fill or the end of a wait can make another entry ready, in the
+one or two cycles between the first issue and the issue again. When the source
+presents another operation or none at the issue again, the arbiter ends the
+issue again without an issue. The repair write has then been made, and the
+next operation of the row reads the repaired row from the macro. The source
+keeps its order, so the fill, the other entry's abort or the other replay goes
+first by the priority of section 3.3, and the operation that met the error is
+issued later from the macro like any other. A fill, an abort and a replay
+carry no error status, so nothing is lost. A snoop dropped with the FIFO by a
+host reset is not answered (section 7.3). The decision reads only registered
+state of the miss file and the FIFO, so it runs beside the selection of the
+fill source and not ahead of it.
 
 10. Floorplan and Clocking
 ==========================
@@ -845,6 +866,75 @@ requirement of the macros and the late miss-file offset cost hold at FF. Hold
 on the miss-file entries is repaired on the roughly 650 source nets of the
 cycle-1 register, not at the 5,600 entry flip-flops. At about five HB1xp67
 (0.058 um2) a net this costs about 190 um2, 20% of the hold-buffer limit.
+
+10.7 Port cells
+---------------
+
+Every data port has one cell of its own next to its pin. An input port drives
+exactly one BUFx2 and nothing else, and an output port is driven by exactly
+one BUFx2, whose input is the net that the logic drives. The clock pins
+(clk_core, clk_host and clk_scan) get no port cell, since their roots and
+trunks are planned in section 10.5, and cfg_aclk keeps the clock buffer
+u_aclk_buf of section 6 as its driver. The reset pins get the cells of section
+10.8 in place of a BUFx2. The port cells are inserted after synthesis, placed
+against the edge beside their pins, fixed and marked do-not-touch before global
+placement, so that no later repair moves, resizes or bypasses them. Each timing
+view then carries the input capacitance of one BUFx2 and the drive of one BUFx2
+on each data port, whatever the placement behind it.
+
+The views comparison at the NIC top allows 5 ps on each port figure. The error
+of a timing model on a port comes from the pin net, which a Liberty pin carries
+as one lumped capacitance while the routed block sees a distributed RC. It
+grows with the product of the net's resistance and capacitance, so with the
+square of its length. Release 1.0 read 21.2 ps at 107 um (req_data[420]), which
+gives about 1 ps at 23 um. A fifth of the 5 ps is given to the pin net, the
+rest being kept for the slew and table terms of the model, so the greatest
+distance from a pin to the nearest edge of its port cell is 20 um. The floorplan
+check of CI holds every data port to it. A port cell costs about 10 to 15 ps at
+SS inside the budgets of section 11.5.
+
+10.8 Reset pins
+---------------
+
+Each reset pin (rst_core_n, rst_host_n, rst_cfg_n) drives one BUFx24, fixed
+against the edge beside its pin and marked do-not-touch. The BUFx24 drives the
+net to its synchronizer (section 7.1). The buffers of rst_core_n and
+rst_cfg_n also drive the OR gate of the divider hold synchronizer in
+u_clock_root (section 6). That net is routed with a non-default rule
+of twice the minimum spacing on M1 to M7, so that a switching neighbour cannot
+couple a glitch onto an asynchronous clear. The pin net itself is under 20 um
+long. The synchronized reset trees behind the synchronizers are ordinary nets
+and are repaired for slew like any other. On the routed design the router must
+report no net ahead of a set or reset pin that crosstalk could flip.
+
+10.9 Spare cells
+----------------
+
+Spare cells are placed with the base layers, so that a later change can be
+made in metal alone. Each unit of section 2 that holds registers gets one group
+at the centre of its registers, so that every register of the unit lies within
+about 40 um of it where the unit's extent allows. A group contains the cells
+below.
+
+============ ====== ==========================================================
+Cell         Number Connection
+============ ====== ==========================================================
+SDFHx1       2      clock from a leaf of the unit's clock tree, D tied low,
+                    scan enable on scan_en, stitched into the nearest chain
+NAND2x1      4      inputs tied low, output open
+NOR2x1       4      inputs tied low, output open
+AO22x1       2      inputs tied low, output open
+OA22x2       2      inputs tied low, output open
+INVx2        4      input tied low, output open
+BUFx2        4      input tied low, output open
+TIELOx1      1      ties the inputs of the group
+============ ====== ==========================================================
+
+u_host_link has one spare flip-flop on each of its clocks, clk_core and
+clk_host, and u_cfg_regs has both on clk_cfg. Every spare cell is fixed and
+marked do-not-touch, and the spare flip-flops stay in their chains, so scan
+remains full and a later change reconnects only D and Q. The spare cells are
+counted apart from the logic in every size figure.
 
 11. Derived Sizes and Margins
 =============================
