@@ -150,6 +150,11 @@ module rmc_pipe_arb
   logic       recirculate;
   logic       recirculate_err;
   logic [3:0] recirculate_kind;
+  logic       recirculate_abort;
+  logic [HOST_ID_BITS-1:0] recirculate_entry;
+  logic       same_fill;
+  logic       same_replay;
+  logic       same_source;
 
   logic                      fill_source;
   logic                      fill_is_abort;
@@ -188,6 +193,14 @@ module rmc_pipe_arb
                        & !blocked(request_line, recirculate, s3_tag, s3_data, s3_bank, s3_set,
                                   s4_data, s4_bank);
 
+  // The held row belongs to the operation that met the error. A fill reaching
+  // the head of the FIFO, another marked entry or another ready entry would
+  // otherwise take it, so the issue again waits for the same operation and is
+  // ended when its source presents another one.
+  assign same_fill   = recirculate_abort ? (fill_is_abort & (abort_id == recirculate_entry)) : fill_valid;
+  assign same_replay = replay_valid & (replay_entry == recirculate_entry);
+  assign same_source = !(recirculate_kind[1] & !same_fill) & !(recirculate_kind[2] & !same_replay);
+
   // after a tag error the same source issues again, alone, with the held row
   always_comb begin
     take_fill   = 1'b0;
@@ -196,8 +209,8 @@ module rmc_pipe_arb
     take_req    = 1'b0;
     if (recirculate) begin
       take_req    = recirculate_kind[3] & pick_req;
-      take_replay = recirculate_kind[2] & pick_replay;
-      take_fill   = recirculate_kind[1] & pick_fill;
+      take_replay = recirculate_kind[2] & pick_replay & same_replay;
+      take_fill   = recirculate_kind[1] & pick_fill & same_fill;
       take_snoop  = recirculate_kind[0] & pick_snoop;
     end else if (pick_fill) begin
       take_fill = 1'b1;
@@ -308,6 +321,7 @@ module rmc_pipe_arb
       recirculate      <= 1'b0;
       recirculate_err  <= 1'b0;
       recirculate_kind <= '0;
+      recirculate_abort <= 1'b0;
       s3_tag           <= 1'b0;
       s3_data          <= 1'b0;
       s4_data          <= 1'b0;
@@ -321,21 +335,30 @@ module rmc_pipe_arb
       // A snoop or fill from the host link is dropped with the link's FIFO
       // at a host reset, so its issue again would never come and would hold
       // every other source. The repair write has been made, and the next
-      // operation reads the row again. An abort is not dropped, since it
-      // comes from the miss file.
+      // operation reads the row again. The same holds when the source now
+      // presents another operation.
       if (row_fix) begin
-        recirculate      <= 1'b1;
-        recirculate_err  <= row_uncorrectable;
-        recirculate_kind <= {op_req, op_replay, op_fill, op_snoop};
+        recirculate       <= 1'b1;
+        recirculate_err   <= row_uncorrectable;
+        recirculate_kind  <= {op_req, op_replay, op_fill, op_snoop};
+        recirculate_abort <= op_abort;
       end else if (issue) begin
         recirculate <= 1'b0;
-      end else if (host_down & (recirculate_kind[0] | (recirculate_kind[1] & !op_abort))) begin
+      end else if (host_down & (recirculate_kind[0] | (recirculate_kind[1] & !recirculate_abort))) begin
+        recirculate <= 1'b0;
+      end else if (!same_source) begin
         recirculate <= 1'b0;
       end
 
       s3_tag  <= op_valid & (verdict_tag_write | row_fix);
       s3_data <= op_valid & verdict_data_write;
       s4_data <= s3_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_fix) begin
+      recirculate_entry <= op_entry;
     end
   end
 
