@@ -241,17 +241,27 @@ module rmc_async_fifo #(
   // Read pointer
   // ---------------------------------------------------------------------------
   logic [PTR_BITS-1:0] rd_binary;
-  logic [PTR_BITS-1:0] rd_binary_next;
+  logic [PTR_BITS-1:0] rd_binary_step;
+  logic [PTR_BITS-1:0] rd_gray_step;
   logic                rd_pop;
 
   assign rd_valid       = !rd_block && rd_gray != wr_gray_at_rd;
   assign rd_pop         = rd_valid && rd_ready;
-  assign rd_binary_next = rd_clear ? '0 : rd_binary + PTR_BITS'(rd_pop);
   assign rd_data        = memory[rd_binary[ADDR_BITS-1:0]];
 
+  // The next pointers are formed from the registers alone, so that the pop,
+  // which the core side decides late in its cycle, only selects them.
+  assign rd_binary_step = rd_binary + 1'b1;
+  assign rd_gray_step   = rd_binary_step ^ (rd_binary_step >> 1);
+
   always_ff @(posedge rd_clk) begin
-    rd_binary <= rd_binary_next;
-    rd_gray   <= rd_binary_next ^ (rd_binary_next >> 1);
+    if (rd_clear) begin
+      rd_binary <= '0;
+      rd_gray   <= '0;
+    end else if (rd_pop) begin
+      rd_binary <= rd_binary_step;
+      rd_gray   <= rd_gray_step;
+    end
   end
 
 endmodule
