@@ -38,6 +38,8 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 export CORE_UTILIZATION   = 53
 export CORE_ASPECT_RATIO  = 0.625
+# outline frozen at release 1.0's RTL freeze (core width and height, um)
+export RMC_FROZEN_CORE    = 270.54 168.48
 export CORE_MARGIN        = 2
 export PRE_FLOORPLAN_TCL  = $(RMC_FLOW)/outline.tcl
 export POST_FLOORPLAN_TCL = $(RMC_FLOW)/scan_swap.tcl

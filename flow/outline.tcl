@@ -49,9 +49,17 @@ set width  [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}
 set height [expr {$row_pitch * round($width / $aspect / $row_pitch)}]
 set margin $row_pitch
 
+# The outline was frozen with the RTL of release 1.0. Later RTL keeps it, and
+# the utilization that its cells give there is reported against the plan's.
+if {[info exists ::env(RMC_FROZEN_CORE)]} {
+  puts [format "outline: the cells would size a core of %.2f x %.2f um" $width $height]
+  lassign $::env(RMC_FROZEN_CORE) width height
+}
+
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
 set ::env(DIE_AREA)  [format "%.3f %.3f %.3f %.3f" 0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
 unset ::env(CORE_UTILIZATION)
 
-puts [format "outline: cells %.0f um2 (as scan), macros %.0f um2, core %.2f x %.2f um at %.1f%%" \
-  $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
+puts [format "outline: cells %.0f um2 (as scan), macros %.0f um2, core %.2f x %.2f um at %.1f%% (plan %.0f%%)" \
+  $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}] \
+  [expr {100.0 * $utilization}]]
