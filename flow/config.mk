@@ -62,6 +62,7 @@ export POST_PDN_TCL        = $(RMC_FLOW)/check_grid.tcl
 export IO_PLACER_H         = M4
 export IO_PLACER_V         = M5
 export PRE_IO_PLACEMENT_TCL = $(RMC_FLOW)/pins.tcl
+export POST_IO_PLACEMENT_TCL = $(RMC_FLOW)/frozen_pins.tcl
 
 # =============================================================================
 # Placement
