@@ -45,7 +45,7 @@ DONT_USE_LAYOUT := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 
 FLOORPLAN_HOOKS := flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl \
                    flow/taps.tcl flow/pdn.tcl flow/check_grid.tcl
-PLACE_HOOKS     := flow/scan_stitch.tcl flow/pins.tcl flow/repair_place.tcl flow/keep_port_buffers.tcl flow/check_place.tcl
+PLACE_HOOKS     := flow/scan_stitch.tcl flow/pins.tcl flow/frozen_pins.tcl flow/frozen_pins.tsv flow/repair_place.tcl flow/keep_port_buffers.tcl flow/check_place.tcl
 CTS_HOOKS       := flow/late.mk flow/clock_tree.tcl flow/skew_schedule.tsv flow/clock_tree_repair.tcl flow/macro_clocks.tcl flow/scan_reorder.tcl flow/shift_hold.tcl constraints/shift.sdc
 ROUTE_HOOKS     := flow/reload_sdc.tcl flow/route_shift_hold.tcl
 ECO_HOOKS       := flow/eco.tcl flow/eco_timing.tcl flow/reload_sdc.tcl flow/shift_hold.tcl \
