@@ -177,8 +177,8 @@ keeps a held request from blocking its release. Fills and snoops share one
 FIFO from the host link, and a snoop that must wait for an eviction slot stays
 at its head. The fills behind it wait with it until a slot frees, and a slot
 always frees because the host accepts write-backs without waiting (H1). Among
-the sources that are free in a cycle, a fill goes first, then a snoop, then a
-replay, then a request.
+the sources that are free in a cycle, a fill (or an abort, section 9.5) goes
+first, then a snoop, then a replay, then a request.
 
 3.4 Tag errors in the pipeline
 ------------------------------
@@ -187,11 +187,12 @@ The tag compare uses the raw tag bits, and the SEC-DED check runs beside it in
 cycle 2. When the check finds a correctable error in any way of the row, the
 operation is cancelled, the corrected row is written in cycle 3, and the
 operation is replayed with the corrected row that the lookup register still
-holds. The replay does not read the macro again, and a stuck bit cannot make it
-loop. The held row is used only while the source still presents the same
-operation (section 9.5). A request or snoop that meets an uncorrectable error
-and is then turned away keeps its error status until it is accepted (section
-9.4). The counting and reporting of errors are given in section 9.
+holds, as long as its source still presents it (section 9.5). That replay does
+not read the macro again, and a stuck bit cannot make it loop. An operation
+that its source no longer presents reads the repaired row from the macro
+later. A request or snoop that meets an uncorrectable error and is then turned
+away keeps its error status until it is accepted (section 9.4). The counting
+and reporting of errors are given in section 9.
 
 4. Miss File
 ============
@@ -746,15 +747,25 @@ replay      the first ready entry is the held entry         an entry made
                                                             ready
 =========== =============================================== =================
 
+The first marked entry and the first ready entry are those of the lowest
+index. The fill source presents a fill at the head of the FIFO if there is
+one, and otherwise the abort of the first marked entry, so an abort ranks with
+a fill ahead of snoops, replays and requests (section 3.3).
+
 A fill can reach the head of the FIFO, another entry can be marked by a host
 reset, and a fill or the end of a wait can make another entry ready, in the
-one or two cycles between the first issue and the issue again. When the source
-presents another operation or none at the issue again, the arbiter ends the
-issue again without an issue. The repair write has then been made, and the
+one or two cycles between the first issue and the issue again. The order can
+also be the other way round: a fill meets a tag error, and a host reset in the
+next cycle drops the FIFO and marks the waiting entries, so that the fill
+source presents an abort. When the source presents another operation or none
+at the issue again, the arbiter ends the issue again, and no operation issues
+in that cycle, since the tag macro is still written with the repaired row. The repair write has then been made, and the
 next operation of the row reads the repaired row from the macro. The source
 keeps its order, so the fill, the other entry's abort or the other replay goes
 first by the priority of section 3.3, and the operation that met the error is
-issued later from the macro like any other. A fill, an abort and a replay
+issued later from the macro like any other. Each lookup that finds the error
+is counted, so a stuck bit adds one to the counter at every read of the macro,
+not once per operation. A fill, an abort and a replay
 carry no error status, so nothing is lost. A snoop dropped with the FIFO by a
 host reset is not answered (section 7.3). The decision reads only registered
 state of the miss file and the FIFO, so it runs beside the selection of the
@@ -792,18 +803,18 @@ bank 1, quarters 2 and 3    2 x 16.72 um   R180, MX
 =========================== ============== ==================================
 
 R180 and MX put the pins of a pair on its channel and the clock pins at the
-south end of the pin edge, nearest the clock root. A channel is 8 um wide,
-which holds the M4 pin access and the M3 and M5 tracks that fan the pins out.
-The row is 256.3 um wide with five channels, the gap and 2 um between groups,
-which leaves 41 um of the core width for the request input at the west end and
-the response buffer at the east end. The gap carries the north pins down to
-rmc_cfg_regs. The 512-bit paths cross the pin channels and the logic region,
+south end of the pin edge, nearest the clock root. In the frozen outline a
+channel is 10.5 um wide, which holds the M4 pin access and the M3 and M5
+tracks that fan the pins out, and the middle gap is 16.5 um wide. The row
+spans the core width but for 0.8 um, so the request input and the response
+buffer sit below the row at the west and east ends. The gap carries the north
+pins down to rmc_cfg_regs. The 512-bit paths cross the pin channels and the logic region,
 never a macro on M4.
 
 10.3 Logic region and pin edges
 -------------------------------
 
-The logic region below the row is about 100 um high and runs west to east in
+The logic region below the row is 84.5 um high and runs west to east in
 data-flow order: request input, lookup and miss file, data path, response
 buffer. The host link sits along the south edge under the miss file. The pin
 edges are listed below.
@@ -818,9 +829,12 @@ north       cfg\_*, clk_scan, scan_mode, scan_en, scan_in, scan_out,  145
             rst_core_n, rst_cfg_n
 =========== ========================================================= =====
 
-West and east pins use M4 and M6, and south and north pins use M5 and M7. The
-west edge at a 0.29 um average pitch and the east edge at 0.35 um are well
-above the track pitch of the two layers together.
+West and east pins use M4, and south and north pins use M5. The west and east
+pins lie in the 80.4 um of edge below the macro row, at an average pitch of
+0.127 um on the west edge and 0.147 um on the east edge, which M4's tracks
+hold in several columns of pin depth. The pin positions were frozen with the
+outline at release 1.0 and are restored after the pin placer in every later
+layout, so the NIC top sees no change of pin, layer or position.
 
 10.4 Power grid
 ---------------
@@ -876,9 +890,13 @@ one BUFx2, whose input is the net that the logic drives. The clock pins
 (clk_core, clk_host and clk_scan) get no port cell, since their roots and
 trunks are planned in section 10.5, and cfg_aclk keeps the clock buffer
 u_aclk_buf of section 6 as its driver. The reset pins get the cells of section
-10.8 in place of a BUFx2. The port cells are inserted after synthesis, placed
-against the edge beside their pins, fixed and marked do-not-touch before global
-placement, so that no later repair moves, resizes or bypasses them. Each timing
+10.8 in place of a BUFx2. The inputs that the logic does not read (req_addr[2:0],
+cfg_wdata[30:7] and cfg_wstrb[2:1]) get a port cell too, with its output open,
+so that every input shows the same capacitance to the NIC top. The last cell of
+each scan chain drives the input of its scan_out port cell. The port cells are
+inserted once the pins are in their frozen positions, placed against the edge
+beside their pins, fixed and marked do-not-touch before global placement, so
+that no later repair moves, resizes or bypasses them. Each timing
 view then carries the input capacitance of one BUFx2 and the drive of one BUFx2
 on each data port, whatever the placement behind it.
 
@@ -889,9 +907,17 @@ grows with the product of the net's resistance and capacitance, so with the
 square of its length. Release 1.0 read 21.2 ps at 107 um (req_data[420]), which
 gives about 1 ps at 23 um. A fifth of the 5 ps is given to the pin net, the
 rest being kept for the slew and table terms of the model, so the greatest
-distance from a pin to the nearest edge of its port cell is 20 um. The floorplan
-check of CI holds every data port to it. A port cell costs about 10 to 15 ps at
-SS inside the budgets of section 11.5.
+Manhattan distance from a pin to the connecting pin of its port cell is 20 um,
+which bounds the routed length of the pin net. The floorplan check of CI holds
+every data port to it.
+
+A BUFx2 costs 24 ps at SS behind an input pin, where it drives one short net,
+and about 50 ps in front of an output pin with the 5 fF load of the
+constraints. Both are well inside the at least 504 ps that section 11.5 leaves
+inside the block. rsp_ready, the tightest input, drives the hold enable tree of
+the east output register from its port cell, through buffers that repair
+sizes. At the request inputs the cell adds delay ahead of the input queue,
+which raises the thin hold margin of release 1.0 there.
 
 10.8 Reset pins
 ---------------
@@ -921,6 +947,7 @@ Cell         Number Connection
 ============ ====== ==========================================================
 SDFHx1       2      clock from a leaf of the unit's clock tree, D tied low,
                     scan enable on scan_en, stitched into the nearest chain
+                    of its own clock root
 NAND2x1      4      inputs tied low, output open
 NOR2x1       4      inputs tied low, output open
 AO22x1       2      inputs tied low, output open
@@ -930,10 +957,17 @@ BUFx2        4      input tied low, output open
 TIELOx1      1      ties the inputs of the group
 ============ ====== ==========================================================
 
-u_host_link has one spare flip-flop on each of its clocks, clk_core and
-clk_host, and u_cfg_regs has both on clk_cfg. Every spare cell is fixed and
-marked do-not-touch, and the spare flip-flops stay in their chains, so scan
-remains full and a later change reconnects only D and Q. The spare cells are
+The groups serve the eight units from u_req_in to u_cfg_regs. The clock root
+and the reset synchronizers get none, since their few flip-flops sit at the
+clock roots and a change there is a change of the clock plan. u_host_link has
+one spare flip-flop on each of its clocks, clk_core and clk_host, and u_cfg_regs
+has both on clk_cfg. A spare flip-flop takes an ungated leaf of its clock. The
+groups are created and stitched after the first global placement, and placed
+at the centre of their unit's registers after the second, before the clock
+tree is built. Every spare cell is fixed and marked do-not-touch, and the spare
+flip-flops stay in their chains, so scan remains full. SDFHx1 has only the
+output QN, which also carries the chain, so a later change reconnects D and
+takes its output from QN, and the chain passes through unchanged. The spare cells are
 counted apart from the logic in every size figure.
 
 11. Derived Sizes and Margins
