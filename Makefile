@@ -30,6 +30,7 @@ help:
 	@echo "make picture-units    unit map of the finished design for the README"
 	@echo "make reset-x          four-state reset simulation of the RTL"
 	@echo "make scan-shift       shift through every scan chain of the placed netlist"
+	@echo "make change CHANGE=NAME  functional ECO (patches in eco/NAME/) on the routed database"
 	@echo "make signoff          every stage to GDS, the whole sign-off run and the own checks"
 
 # tool recipes and flow stages
@@ -41,6 +42,8 @@ help:
 -include tools/checks.mk
 -include mk/layout_checks.mk
 -include mk/views_compare.mk
+-include mk/change_source.mk
+-include tools/change.mk
 
 # functional sign-off checks on the sources
 function:

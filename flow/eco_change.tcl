@@ -1,11 +1,11 @@
 # -----------------------------------------------------------------------------
-# eco_change.tcl : functional change of release 1.1 on the routed slice
+# eco_change.tcl : functional change on the routed slice
 # -----------------------------------------------------------------------------
 # The change file of scripts/netlist_diff.py names the cells to add, their
 # connections, and the kept nets they read by a kept cell's pin. Every start
 # cell stays where it is: the new cells go into the gaps nearest their
 # drivers and loads, and only the nets that the change touches are routed
-# again. Timing is repaired afterwards by the ECO stage of release 1.0.
+# again. Timing is repaired afterwards by the ECO stage of the release.
 
 set change_file $::env(RMC_CHANGE_FILE)
 set change_out  $::env(RMC_CHANGE_ODB)

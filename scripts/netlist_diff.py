@@ -18,10 +18,11 @@ two different nets look alike.
 The layout that the change file builds is proved equal to the new RTL
 afterwards.
 
-Usage: netlist_diff.py [--inserted REGEX] OLD.v NEW.v LAYOUT.def CHANGE.tsv LIBERTY...
+Usage: netlist_diff.py [--inserted REGEX] [--prefix NAME] OLD.v NEW.v LAYOUT.def CHANGE.tsv LIBERTY...
 
 Output ports whose names match REGEX, such as the scan outputs that the
-layout stitches, are added after synthesis and are not compared.
+layout stitches, are added after synthesis and are not compared. New cells
+and nets are named NAME_cell_N and NAME_net_N (NAME is change by default).
 
 OLD.v is the netlist of the layout that the change goes into, and LAYOUT.def
 that layout, whose cells the kept nets are found by. The layout's netlist,
@@ -422,8 +423,12 @@ def prove_pairs(old, new, pairs, folder):
 def main():
     arguments = sys.argv[1:]
     inserted = None
-    if arguments[:1] == ["--inserted"]:
-        inserted = re.compile(arguments[1])
+    prefix = "change"
+    while arguments[:1] in (["--inserted"], ["--prefix"]):
+        if arguments[0] == "--inserted":
+            inserted = re.compile(arguments[1])
+        else:
+            prefix = arguments[1]
         arguments = arguments[2:]
     if len(arguments) < 5:
         sys.exit(__doc__)
@@ -563,8 +568,8 @@ def main():
     # =========================================================================
     number = {}
     for index, name in enumerate(sorted(added)):
-        number[name] = name if new.is_leaf(added[name]) else f"eco1_cell_{index}"
-    net_name = {net: f"eco1_net_{index}" for index, net in enumerate(sorted(new_nets))}
+        number[name] = name if new.is_leaf(added[name]) else f"{prefix}_cell_{index}"
+    net_name = {net: f"{prefix}_net_{index}" for index, net in enumerate(sorted(new_nets))}
 
     def reference(net):
         return net_name[net] if net in net_name else "kept:" + kept[net]
