@@ -224,8 +224,8 @@ endef
 $(ECO_ODB): $(STAMPS)/eco.sha
 	$(call eco_repair,$(ROUTED_ODB),$@)
 
-# The ECO stage on another database, for the functional change of release
-# 1.1, whose stamps are kept by tools/eco1.mk
+# The ECO stage on another database, for a functional change, whose stamps
+# are kept by tools/change.mk
 .PHONY: eco-repair
 eco-repair:
 	$(call eco_repair,$(ECO_REPAIR_IN),$(ECO_ODB))
@@ -249,7 +249,7 @@ endef
 $(FINAL_GDS): $(STAMPS)/final.sha
 	$(call finish_layout)
 
-# the finish of another ECO database, for release 1.1 (stamps in tools/eco1.mk)
+# the finish of another ECO database, for a functional change (stamps in tools/change.mk)
 .PHONY: finish
 finish:
 	$(call finish_layout)
