@@ -1147,17 +1147,23 @@ addresses, two flows, two miss-file entries of two targets, one eviction slot,
 two data values per line, three requests and one write by another agent in a
 run. The host-link model adds one core reset. The pipeline model puts both
 lines in one set and steps the input queue, the source priority, the holds and
-the squash of section 3.3 cycle by cycle. ``make model`` runs the checks below
-on four threads, each within 300 s.
+the squash of section 3.3 cycle by cycle. One tag read in a run of the
+pipeline model can meet a correctable error, and the operation is then issued
+again with the held row as sections 3.4 and 9.5 give it. ``make model`` runs
+the checks below on four threads, each within 300 s.
 
-===================== ============ ======== ===================================
-Run                   States       Time     Setting
-===================== ============ ======== ===================================
-host_link             7,737,260    55 s     atomics, one core reset
-lookup_pipe           4,185,060    21-31 s  one way, idle cycles, atomics
-lookup_pipe_ways      26,656,134   135 s    two ways, atomics, reaches R2
-lookup_pipe_ways_idle 11,925,495   73-76 s  two ways, idle cycles, reaches R2
-===================== ============ ======== ===================================
+======================= ============ ========= ================================
+Run                     States       Time      Setting
+======================= ============ ========= ================================
+host_link               7,737,260    51-57 s   atomics, one core reset
+lookup_pipe             12,440,298   75-77 s   one way, idle cycles, atomics,
+                                               tag errors
+lookup_pipe_ways        26,656,134   128-142 s two ways, atomics, reaches R2
+lookup_pipe_ways_idle   11,925,495   77-82 s   two ways, idle cycles, reaches
+                                               R2
+lookup_pipe_ways_errors 23,958,613   123-131 s two ways, tag errors, reaches
+                                               R2 and E3
+======================= ============ ========= ================================
 
 Each run checks ownership (one writer, no shared copy beside an owner), data
 (owned data and host memory current, no stale fill or write-back), per-flow
@@ -1178,17 +1184,43 @@ addresses, because each line has at most one entry. It is used only in the
 run of FIX_ONE_ENTRY (section 12.2), where a second entry for a line is
 allowed.
 
+The tag error is correctable, and any one tag read of a run can meet it, in a
+request, a fill, a snoop or a replay. An uncorrectable error is issued again in
+the same way and differs only in the way that it invalidates and in the error
+flag. The operation in cycle 2 is cancelled, the operation in cycle 1 is
+squashed, and the repair write takes cycle 3. The same source then issues the
+operation alone with the held row, once no data write holds cycle 1 and, for a
+request or a replay, in a cycle that is not idle. Each issue again is checked
+to carry the operation that met the error, and the held row is checked against
+the tag row when it enters cycle 2.
+
+The run with two ways and tag errors also checks that case E3 of the RMC Slice
+Design Review is reached. At the issue again of a replay, another entry has
+become the first ready one. A second cover check fails the run when no state
+gets there. Two live entries need two ways, so the one-way run cannot reach it
+either, and ``make model-faults`` shows that run failing this check too.
+
 The models leave out the following.
 
 * Four requests in a run. With four, the one-way pipeline run passed once in
   286 s (56 million states), and the host-link run passed the time limit above
   53 million states, so both keep three. A two-way run with both idle cycles
   and atomics passed in 230 s (36 million states) and was split in two to keep
-  a margin under the limit.
-* Tag errors, BAD_OPCODE, byte merging (a put writes the whole line) and host
-  resets, for which an ERROR grant stands in. The models therefore carry no
-  error flag and neither error status of section 9.4, and the bench cases of
-  those statuses stand in for them.
+  a margin under the limit. Tag errors added to those two runs took 349 s (75
+  million states) with atomics and 203 s (34 million states) with idle cycles,
+  so the two-way run with tag errors has neither.
+* More than one tag error in a run, uncorrectable tag errors, BAD_OPCODE, byte
+  merging (a put writes the whole line) and host resets, for which an ERROR
+  grant stands in. The models therefore carry no error flag and neither error
+  status of section 9.4, and the bench cases of those statuses stand in for
+  them. The host-link model has no tag errors.
+* The abort source of section 9.5. Without host resets no entry is marked, so
+  the model reaches case E3 only in its replay form. The form in which a fill
+  reaches the head of the FIFO or another entry is marked before an abort
+  issues again is left to the bench.
+* Sets. Both lines share one set, so the row held for one entry is also the
+  row of the other. The fault of case E3 is found by the check on the issued
+  operation, not by a wrong decision.
 * Response credits. An idle cycle of the pipeline model stands for a cycle
   without a credit, which holds replays and requests but not fills or snoops.
 * Livelock. An operation that is turned away issues again only once a table
@@ -1217,8 +1249,9 @@ and the faults found are listed below.
 Switch               Case covered     Fault found with the rule removed
 ==================== ================ ========================================
 FIX_SAME_SET         R1, section 3.3  cycle 1 acts on a row that cycle 2
-                                      rewrites, a stale read or a second
-                                      writer (pipeline)
+                                      rewrites, a stale read, a second
+                                      writer or a held row older than the
+                                      tag row (pipeline)
 FIX_MASK_CLEAR       R3, rules 3, 6   mask applied again after a snoop (both)
 FIX_RESET_ANSWER     R4, section 7.2  snoop never answered (host link)
 FIX_RESET_WB         R4, section 5.1  write-back beat 1 lost (host link)
@@ -1233,6 +1266,8 @@ FIX_ONE_ENTRY        R2, rule 4       second live entry for a pending line
                                       (pipeline, three entries, two ways)
 HOST_WB_FIRST        R4, section 7.2  host memory stale after an err=1 answer
                                       (host link)
+FIX_SAME_SOURCE      E3, section 9.5  held row issued with the replay of
+                                      another entry (pipeline, two ways)
 ==================== ================ ========================================
 
 HOST_WB_FIRST is a rule of the host, not of the slice. With the models brought
@@ -1246,6 +1281,35 @@ agent then returns stale data, and a write by another agent is lost when the
 write-back is taken. The model's host therefore takes a write-back of the line
 that host_wb presents before it acts on an err=1 answer for that line, which is
 host obligation H6 of section 5.2.
+
+With FIX_SAME_SOURCE cleared, the pipeline model reaches case E3 as follows.
+A get of line X (flow A) and a get of line Y (flow B) miss in an empty set.
+Entry 0 reserves way 0 for X, entry 1 reserves way 1 for Y, and both send
+READ_SHARED. The host answers Y and then X, both with grant ERROR, so neither
+fill writes a row. The cycles are listed below, counted from the cycle in
+which the fill of X is in cycle 1.
+
+===== =============================== =========================================
+Cycle Cycle 1                         Cycle 2
+===== =============================== =========================================
+n-2   fill of Y (entry 1)             none
+n-1   none                            fill of Y, entry 1 retires in error and
+                                      is ready from n
+n     fill of X (entry 0), ahead of   none
+      the replay
+n+1   replay of entry 1, its tag read fill of X, entry 0 retires in error and
+      meets a correctable error       is ready from n+2, no squash
+n+2   none                            replay of entry 1 cancelled
+n+3   issue again, the first ready    none, the repair write is in cycle 3
+      entry is entry 0
+===== =============================== =========================================
+
+Without the fix, the replay of entry 0 is issued in cycle n+3 with the row held
+for entry 1. With the fix, nothing is issued in n+3, the replay of entry 0
+reads the row from the macro in n+4, and the replay of entry 1 follows in n+6.
+Both flows are answered HOST_ERROR. In the model both lines share a set, so
+the held row still matches. In the slice, with X and Y in different sets, the
+replay of X would be decided on the row of Y's set.
 
 The first build of the host-link model found one counterexample with every
 rule in. A snoop met a dirty line in the eviction buffer and decided hit=1,

@@ -22,6 +22,8 @@ const
   ATOMICS      : true;
   IDLE_CYCLES  : true;  -- the arbiter may leave cycle 1 empty
   CHECK_R2     : false; -- cover a put held for its line's entry, then joining
+  TAG_ERRORS   : 1;     -- correctable errors met by tag reads in one run
+  CHECK_E3     : false; -- cover an issue again that finds another entry first
 
   -- Each switch below keeps one rule of the design. Set false, it removes
   -- that rule, and the run must then fail.
@@ -30,6 +32,7 @@ const
   FIX_SHARED_PUT_ERR : true;    -- failed put invalidates its shared way
   HOLD_MISS_ON_WB    : true;    -- line in the eviction slot turns a miss away
   FIX_ONE_ENTRY      : true;    -- one live entry per line
+  FIX_SAME_SOURCE    : true;    -- held row only for the operation that met the error
 
 -- -----------------------------------------------------------------------------
 -- Types
@@ -91,13 +94,16 @@ type
     line  : Line;
   end;
 
-  -- cycles 1 and 2, with the tag row as read at the end of cycle 1
+  -- cycles 1 and 2, with the tag row as read at the end of cycle 1, or the
+  -- held row of an issue again
   Early : record
     valid    : boolean;
     kind     : Kind;
     request  : Request;
     down     : DownMsg;
     id       : EntryId;
+    held     : boolean;
+    tagerror : boolean;
     rowstate : array [Way] of WayState;
     rowtag   : array [Way] of Line;
   end;
@@ -108,6 +114,7 @@ type
   Late : record
     valid    : boolean;
     tagwrite : boolean;
+    repair   : boolean;   -- corrected row written back, no way changed
     tway     : Way;
     tstate   : WayState;
     ttag     : Line;
@@ -199,6 +206,15 @@ var
   c4        : RowWrite;
   c5        : RowWrite;
   c6        : RowWrite;
+
+  -- issue again after a tag error, with the corrected row of the lookup
+  -- register. The check keeps the entry also when FIX_SAME_SOURCE is cleared.
+  recirc     : boolean;
+  recirckind : Kind;
+  recircid   : EntryId;
+  heldstate  : array [Way] of WayState;
+  heldtag    : array [Way] of Line;
+  errors     : 0..TAG_ERRORS;
 
   -- core side of each flow
   pending   : array [Flow] of array [0..PENDING-1] of Outstanding;
@@ -397,6 +413,7 @@ begin
   undefine d;
   d.valid := true;
   d.tagwrite := false;
+  d.repair := false;
   d.dread := false;
   d.respond := false;
   d.rcheck := false;
@@ -826,6 +843,8 @@ end;
 -- -----------------------------------------------------------------------------
 
 -- Cycle 1 waits behind a row write in cycle 3 or a data write in cycle 4.
+-- A repair write in cycle 3 holds nothing, because only the issue again can
+-- follow it and that reads no tag row.
 function Held(): boolean;
 begin
   return (c3.valid & (c3.write | c3.tagwrite)) | c4.valid;
@@ -834,6 +853,16 @@ end;
 function ReplayReady(e: EntryId): boolean;
 begin
   return entry[e].live & entry[e].phase = REPLAY & entry[e].after = ENTRIES;
+end;
+
+function FirstReady(): EntryRef;
+begin
+  for e: EntryId do
+    if ReplayReady(e) then
+      return e;
+    end;
+  end;
+  return ENTRIES;
 end;
 
 -- Fills and snoops issue from the head of their queue, and neither they nor
@@ -864,9 +893,63 @@ begin
   dparked := false;
 end;
 
+procedure EndIssueAgain();
+begin
+  recirc := false;
+  undefine recirckind;
+  undefine recircid;
+  undefine heldstate;
+  undefine heldtag;
+end;
+
+-- Only the source of the operation that met the error may issue, and it
+-- issues alone with the held row. A request and a fill or snoop stay at the
+-- head of their queue, but a fill decided in cycle 2 beside a replay in
+-- cycle 1 can make a lower entry the first ready one.
+procedure IssueAgain(issue: boolean);
+var e: EntryRef;
+begin
+  if Held() then
+    return;
+  end;
+  if recirckind != K_DOWN & !issue then
+    return;
+  end;
+
+  c1.kind := recirckind;
+  if recirckind = K_REQ then
+    assert qissue = 0 & nqueue > 0 "issue again without the request";
+    c1.request := queue[0];
+    qissue := 1;
+  elsif recirckind = K_DOWN then
+    assert dissue = 0 & ndown > 0 "issue again without the fill or snoop";
+    c1.down := down[0];
+    dissue := 1;
+  else
+    e := FirstReady();
+    assert e != ENTRIES "issue again without a ready entry";
+    if FIX_SAME_SOURCE & e != recircid then
+      -- another entry goes first, and the held entry issues later from the
+      -- repaired row in the macro
+      undefine c1;
+      c1.valid := false;
+      EndIssueAgain();
+      return;
+    end;
+    assert e = recircid "held row issued with the replay of another entry";
+    c1.id := e;
+  end;
+  c1.valid := true;
+  c1.held := true;
+  c1.tagerror := false;
+  c1.rowstate := heldstate;
+  c1.rowtag := heldtag;
+  EndIssueAgain();
+end;
+
 -- An idle cycle stands for a cycle without a response credit, which holds
 -- replays and requests but never fills or snoops.
-procedure Cycle(issue: boolean);
+procedure Cycle(issue: boolean; tagerror: boolean);
 var d: Late;
     ok: boolean;
     old: Value;
@@ -878,7 +961,25 @@ begin
   undefine d;
   d.valid := false;
   rowwritten := false;
-  if c2.valid then
+  if c2.valid & c2.tagerror then
+    -- A correctable error cancels the operation. The repair writes back the
+    -- row that the model already holds, and the source issues it again.
+    NewLate(d);
+    d.repair := true;
+    Squash();
+    if c2.kind = K_REQ then
+      qissue := 0;
+    elsif c2.kind = K_DOWN then
+      dissue := 0;
+    end;
+    recirc := true;
+    recirckind := c2.kind;
+    if c2.kind = K_REPLAY then
+      recircid := c2.id;
+    end;
+    heldstate := c2.rowstate;
+    heldtag := c2.rowtag;
+  elsif c2.valid then
     NewLate(d);
     if c2.kind = K_REQ then
       ok := DecideRequest(c2, d);
@@ -941,6 +1042,9 @@ begin
   undefine c4;
   c4.valid := false;
   if c3.valid then
+    if c3.repair then
+      assert !c1.valid | c1.held "tag read and repair write in one cycle";
+    end;
     if c3.tagwrite then
       assert !c1.valid "tag read and tag write in one cycle";
       tagstate[c3.tway] := c3.tstate;
@@ -1003,12 +1107,22 @@ begin
   -- end of cycle: tag read of cycle 1
   undefine c2;
   c2 := c1;
-  if c2.valid then
+  if c2.valid & c2.held then
+    for w: Way do
+      assert c2.rowstate[w] = tagstate[w]
+             & (tagstate[w] = INV | c2.rowtag[w] = tagline[w]) "held row differs from the tag row";
+    end;
+  elsif c2.valid then
     for w: Way do
       c2.rowstate[w] := tagstate[w];
       if tagstate[w] != INV then
         c2.rowtag[w] := tagline[w];
       end;
+    end;
+    c2.held := false;
+    c2.tagerror := tagerror & errors < TAG_ERRORS;
+    if c2.tagerror then
+      errors := errors + 1;
     end;
   else
     undefine c2;
@@ -1019,6 +1133,12 @@ begin
   -- then request
   undefine c1;
   c1.valid := false;
+  cover !CHECK_E3 | (recirc & recirckind = K_REPLAY & FirstReady() != recircid)
+        "E3, issue again finds another entry ready first";
+  if recirc then
+    IssueAgain(issue);
+    return;
+  end;
   if Held() then
     return;
   end;
@@ -1044,6 +1164,9 @@ begin
     c1.kind := K_REQ;
     c1.request := queue[qissue];
     qissue := qissue + 1;
+  end;
+  if c1.valid then
+    c1.held := false;
   end;
 end;
 
@@ -1107,6 +1230,12 @@ begin
   issued := 0;
   written := 0;
   r2 := R2_NONE;
+  recirc := false;
+  undefine recirckind;
+  undefine recircid;
+  undefine heldstate;
+  undefine heldtag;
+  errors := 0;
 end;
 
 -- -----------------------------------------------------------------------------
@@ -1129,13 +1258,16 @@ ruleset f: Flow; o: Op; l: Line do
   end;
 end;
 
-ruleset issue: boolean do
+-- A tag error is met by the operation that reads the tag row at the end of
+-- the cycle.
+ruleset issue: boolean; tagerror: boolean do
   rule "core clock"
     (issue | IDLE_CYCLES)
-    & (Busy() | Available(SRC_DOWN) | Available(SRC_REPLAY) | Available(SRC_QUEUE))
+    & (!tagerror | (errors < TAG_ERRORS & c1.valid & !c1.held))
+    & (Busy() | recirc | Available(SRC_DOWN) | Available(SRC_REPLAY) | Available(SRC_QUEUE))
   ==>
   begin
-    Cycle(issue);
+    Cycle(issue, tagerror);
   end;
 end;
 
@@ -1320,7 +1452,7 @@ invariant "memory is current unless the slice owns the line"
 
 -- R2: a put to a pending line, held because its flow waits on another entry,
 -- later joins the line's entry and marks its bytes there.
-cover "put held for its line's entry joins it later"
+cover "R2, put held for its line's entry joins it later"
   !CHECK_R2 | r2 = R2_JOINED;
 
 -- Every run ends, because the core issues a bounded number of requests. A
