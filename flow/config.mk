@@ -73,9 +73,13 @@ export MAX_ROUTING_LAYER   = M7
 export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY       = 0.60
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RMC_FLOW)/scan_stitch.tcl
-export POST_RESIZE_TCL       = $(RMC_FLOW)/repair_place.tcl
-export POST_DETAIL_PLACE_TCL = $(RMC_FLOW)/check_place.tcl
+
+# Spare cells and scan chains come after the first placement, which has no
+# pins yet, and the spare groups are fixed after the second.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RMC_FLOW)/spare_cells.tcl
+export POST_GLOBAL_PLACE_TCL         = $(RMC_FLOW)/spare_place.tcl
+export POST_RESIZE_TCL               = $(RMC_FLOW)/repair_place.tcl
+export POST_DETAIL_PLACE_TCL         = $(RMC_FLOW)/check_place.tcl
 
 # =============================================================================
 # Clock tree and later stages

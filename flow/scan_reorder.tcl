@@ -107,8 +107,12 @@ foreach order $chains {
     set si [$cell findITerm SI]
     set old [$si getNet]
     if {$old ne $net} {
+      # the database refuses to rewire a do-not-touch spare flip-flop
+      set kept [$cell isDoNotTouch]
+      $cell setDoNotTouch 0
       $si disconnect
       $si connect $net
+      $cell setDoNotTouch $kept
       remove_unloaded $old
       incr moved
     }

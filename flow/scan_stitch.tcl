@@ -45,6 +45,21 @@ proc first_stage {inst} {
   regexp {\.stage1(\\?\[[0-9]+\\?\])?(\$|$)} [$inst getName]
 }
 
+# A spare flip-flop holds D low, so at a chain end it would hold scan_out
+# constant in functional mode. It stays off the ends like a first stage.
+proc spare_flop {inst} {
+  string match spare_* [$inst getName]
+}
+
+# The database refuses to connect a do-not-touch cell, which every spare
+# flip-flop is, so the flag is lifted for the connection alone.
+proc connect_pin {inst pin net} {
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  [$inst findITerm $pin] connect $net
+  $inst setDoNotTouch $kept
+}
+
 set cells [dict create core {} host {} cfg {}]
 set first_stages 0
 foreach inst [$block getInsts] {
@@ -111,28 +126,31 @@ foreach root {core host cfg} {
 
     # The chain end drives scan_out in every mode, so a synchronizer's first
     # stage there would reach a port, which the crossing check fails. The
-    # last cell that is no first stage is moved to the end instead.
+    # last cell that is neither a first stage nor a spare is moved to the end
+    # instead.
     set last [expr {[llength $order] - 1}]
-    while {$last >= 0 && [first_stage [lindex $order $last]]} {
+    while {$last >= 0 && ([first_stage [lindex $order $last]] || [spare_flop [lindex $order $last]])} {
       incr last -1
     }
     if {$last < 0} {
-      utl::error FLW 52 "scan stitch: chain $chain holds only synchronizer first stages"
+      utl::error FLW 52 "scan stitch: chain $chain holds only synchronizer first stages and spare flip-flops"
     }
     if {$last < [llength $order] - 1} {
       set end [lindex $order $last]
       set order [lreplace $order $last $last]
       lappend order $end
-      puts "scan stitch: chain $chain ends on [$end getName], off the synchronizer first stages"
+      puts "scan stitch: chain $chain ends on [$end getName], off the synchronizer first stages and spares"
     }
 
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set spares 0
     foreach inst $order {
-      [$inst findITerm SI] connect $net
+      incr spares [spare_flop $inst]
+      connect_pin $inst SI $net
       set net [[$inst findITerm QN] getNet]
       if {$net eq "NULL"} {
         set net [odb::dbNet_create $block "scan_chain_${chain}_[llength [$block getNets]]"]
-        [$inst findITerm QN] connect $net
+        connect_pin $inst QN $net
       }
     }
 
@@ -149,7 +167,7 @@ foreach root {core host cfg} {
     set driver [odb::dbInst_create $block $buffer "scan_out_driver_$chain"]
     [$driver findITerm A] connect $net
     [$driver findITerm Y] connect $out
-    puts "scan stitch: chain $chain on clk_$root, [llength $order] cells"
+    puts "scan stitch: chain $chain on clk_$root, [llength $order] cells, $spares of them spare"
     incr chain
   }
 }

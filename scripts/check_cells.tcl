@@ -10,6 +10,10 @@ set slvt_count_limit_pct 25.0
 set hold_name_rule {^hold[0-9]+$}
 set slvt_name_rule {_SL$}
 
+# Spare cells carry no function until a metal change uses them, so they are
+# counted apart from the logic, by the name that the flow gives them.
+set spare_name_rule {^spare_}
+
 set check [expr {[info exists ::env(CHECK_NAME)] ? $::env(CHECK_NAME) : "cells"}]
 
 proc fail {message} {
@@ -52,13 +56,15 @@ set micron [$block getDbUnitsPerMicron]
 # Cell census
 # =============================================================================
 
-# Standard cells are the core cells with a function. Fill, decap and tap
-# cells, macros and anything else are counted apart.
+# Standard cells are the core cells with a function. Spare, fill, decap and
+# tap cells, macros and anything else are counted apart.
 set standard_types {CORE CORE_TIEHIGH CORE_TIELOW}
 set physical_masters {^(DECAP|FILLER|TAPCELL)}
 
 set standard_count 0
 set standard_area  0.0
+set spare_count    0
+set spare_area     0.0
 set hold_count     0
 set hold_area      0.0
 set slvt_count     0
@@ -76,6 +82,11 @@ foreach inst [$block getInsts] {
     continue
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / ($micron * $micron)}]
+  if {[regexp $spare_name_rule [$inst getName]]} {
+    incr spare_count
+    set spare_area [expr {$spare_area + $area}]
+    continue
+  }
   incr standard_count
   set standard_area [expr {$standard_area + $area}]
 
@@ -110,6 +121,7 @@ set report [open $::env(CHECK_REPORT) w]
 puts $report "$check: standard cells of $::env(CHECK_DEF)"
 puts $report ""
 puts $report [format "%-24s %8d cells %12.2f um2" "standard cells" $standard_count $standard_area]
+puts $report [format "%-24s %8d cells %12.2f um2  counted apart" "spare cells" $spare_count $spare_area]
 puts $report [format "%-24s %8d cells %12.2f um2  %6.2f %% of area" \
                 "hold repair buffers" $hold_count $hold_area $hold_area_pct]
 puts $report [format "%-24s %8d cells %12.2f um2  %6.2f %% of cells, %6.2f %% of area" \
