@@ -45,7 +45,7 @@ DONT_USE_LAYOUT := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 
 FLOORPLAN_HOOKS := flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl \
                    flow/taps.tcl flow/pdn.tcl flow/check_grid.tcl
-PLACE_HOOKS     := flow/scan_stitch.tcl flow/pins.tcl flow/frozen_pins.tcl flow/frozen_pins.tsv flow/repair_place.tcl flow/keep_port_buffers.tcl flow/check_place.tcl
+PLACE_HOOKS     := flow/spare_cells.tcl flow/scan_stitch.tcl flow/spare_place.tcl flow/pins.tcl flow/frozen_pins.tcl flow/frozen_pins.tsv flow/repair_place.tcl flow/keep_port_buffers.tcl flow/check_place.tcl
 CTS_HOOKS       := flow/late.mk flow/clock_tree.tcl flow/skew_schedule.tsv flow/clock_tree_repair.tcl flow/macro_clocks.tcl flow/scan_reorder.tcl flow/shift_hold.tcl constraints/shift.sdc
 ROUTE_HOOKS     := flow/reload_sdc.tcl flow/route_shift_hold.tcl
 ECO_HOOKS       := flow/eco.tcl flow/eco_timing.tcl flow/reload_sdc.tcl flow/shift_hold.tcl \
@@ -261,9 +261,12 @@ finish:
 # The reference and the netlist both lack the scan outputs, and scan_en is
 # held low, so every scan cell loads its functional input. Both designs
 # start from all three resets held for four clocks, and registers without a
-# reset (the datapath) may take any value once the reset ends. The checker
-# refuses inputs in its working folder and paths through links, so it runs
-# in the real folder with its inputs one folder below.
+# reset (the datapath) may take any value once the reset ends. The spare
+# flip-flops of the layout need no partner in the reference, because their
+# outputs reach only scan inputs, which scan_en held low ignores, and no
+# compare point sees them. The checker refuses inputs in its working folder
+# and paths through links, so it runs in the real folder with its inputs one
+# folder below.
 EQCHECK_CLOCKS := clk_core, clk_host, clk_scan
 
 $(EQCHECK_PASS): $(PLACED_DEF)
@@ -315,11 +318,13 @@ report-paths: $(PLACED_DEF)
 # Floorplan and scan targets
 # =============================================================================
 
-# The check runs on the placed design, then on two copies where it must
-# fail: one with a pin moved to the wrong edge, and one with a synchronizer's
-# first stage moved to the end of its chain. The scan hooks then run on the
-# floorplan with most scan cells named as first stages, where the stitching
-# must keep them off the chain ends and the reorder must stop on one.
+# The check runs on the placed design, then on copies where it must fail:
+# one with a pin moved to the wrong edge, one with a synchronizer's first
+# stage moved to the end of its chain, one with a spare gate no longer fixed
+# and one with a spare flip-flop out of its chain. The scan hooks then run
+# on the floorplan with most scan cells named as first stages, where the
+# stitching must keep them off the chain ends and the reorder must stop on
+# one.
 CHAIN_HOOKS_LOG := $(FLOW_BUILD)/check_floorplan/chain_end_hooks.log
 
 .PHONY: check-floorplan
@@ -327,6 +332,7 @@ check-floorplan: $(PLACED_DEF)
 	python3 $(FLOW_ROOT)/scripts/check_floorplan $(FLOORPLAN_DEF) $(PLACED_DEF) $(FLOW_ROOT)/flow/config.mk
 	python3 $(FLOW_ROOT)/tests/cases/floorplan/pin_on_wrong_edge.py $(FLOORPLAN_DEF) $(PLACED_DEF)
 	python3 $(FLOW_ROOT)/tests/cases/floorplan/chain_end_on_first_stage.py $(FLOORPLAN_DEF) $(PLACED_DEF)
+	python3 $(FLOW_ROOT)/tests/cases/floorplan/spare_off_plan.py $(FLOORPLAN_DEF) $(PLACED_DEF)
 	@mkdir -p $(dir $(CHAIN_HOOKS_LOG))
 	CHAIN_TEST_ODB=$(FLOORPLAN_ODB) CHAIN_TEST_FLOW=$(FLOW_ROOT)/flow $(LAYPNR) -exit \
 	  $(FLOW_ROOT)/tests/cases/floorplan/chain_end_hooks.tcl > $(CHAIN_HOOKS_LOG) 2>&1; status=$$?; \
