@@ -259,6 +259,175 @@ module rmc_miss_file_premises
 endmodule
 
 // =============================================================================
+// Issue-again windows
+// =============================================================================
+// An abort or replay that meets a tag error is issued again two cycles after
+// its first issue, or later while a data row write of cycle 3 (same set) or of
+// cycle 4 (same bank) holds its line. When its source presents another
+// operation at that cycle, the number of cycles since that operation appeared
+// is counted for the bench cases.
+module rmc_pipe_arb_windows
+  import rmc_pkg::*;
+  import rmc_window_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      op_valid,
+  input  logic                      op_fill,
+  input  logic                      op_abort,
+  input  logic                      op_replay,
+  input  logic [HOST_ID_BITS-1:0]   op_entry,
+  input  logic [LINE_ADDR_BITS-1:0] op_line,
+  input  logic                      row_fix,
+  input  logic                      verdict_data_write,
+  input  logic                      fill_valid,
+  input  logic                      abort_valid,
+  input  logic [HOST_ID_BITS-1:0]   abort_id,
+  input  logic                      replay_valid,
+  input  logic [HOST_ID_BITS-1:0]   replay_entry
+);
+
+  bit                        open;
+  bit                        replay_kind;
+  logic [HOST_ID_BITS-1:0]   held_entry;
+  logic [LINE_ADDR_BITS-1:0] held_line;
+  int                        age;
+  int                        appeared;
+  int                        appeared_kind;
+
+  // data row writes decided one and two cycles ago
+  bit                        write_recent [2];
+  logic [LINE_ADDR_BITS-1:0] write_line   [2];
+
+  initial begin
+    monitor_present = 1;
+    open            = 0;
+    write_recent    = '{0, 0};
+  end
+
+  always @(posedge clk) begin
+    int  other_kind;
+    bit  other;
+    bit  line_held;
+
+    if (rst_n !== 1'b1) begin
+      open = 0;
+    end else begin
+
+      // first issue met the error
+      if (!open && op_valid && row_fix && ((op_fill && op_abort) || op_replay)) begin
+        open        = 1;
+        replay_kind = op_replay;
+        held_entry  = op_entry;
+        held_line   = op_line;
+        age         = 0;
+        appeared    = 0;
+      end
+
+      if (open) begin
+        age++;
+
+        // what the source presents in this cycle
+        if (replay_kind) begin
+          other      = !replay_valid || replay_entry != held_entry;
+          other_kind = WINDOW_REPLAY;
+        end else begin
+          other      = fill_valid || !abort_valid || abort_id != held_entry;
+          other_kind = fill_valid ? WINDOW_FILL : WINDOW_MARKED;
+        end
+        if (other && appeared == 0) begin
+          appeared      = age;
+          appeared_kind = other_kind;
+        end
+        if (!other) begin
+          appeared = 0;
+        end
+
+        // issue again once no data row write holds the line
+        line_held = (write_recent[0] && write_line[0][8:2] == held_line[8:2]) ||
+                    (write_recent[1] && write_line[1][2] == held_line[2]);
+        if (age >= 2 && !line_held) begin
+          if (other && appeared != 0 && age - appeared < WINDOW_SPAN) begin
+            window_seen[appeared_kind][age - appeared]++;
+          end
+          open = 0;
+        end else if (age > 8) begin
+          open = 0;
+        end
+      end
+
+      write_recent[1] = write_recent[0];
+      write_line[1]   = write_line[0];
+      write_recent[0] = op_valid && verdict_data_write;
+      write_line[0]   = op_line;
+    end
+  end
+
+  final begin
+    if ($test$plusargs("premise_counts")) begin
+      $display("windows: fill at the issue again %0d %0d %0d %0d", window_seen[WINDOW_FILL][0],
+               window_seen[WINDOW_FILL][1], window_seen[WINDOW_FILL][2], window_seen[WINDOW_FILL][3]);
+      $display("windows: marked entry at the issue again %0d %0d %0d %0d", window_seen[WINDOW_MARKED][0],
+               window_seen[WINDOW_MARKED][1], window_seen[WINDOW_MARKED][2], window_seen[WINDOW_MARKED][3]);
+      $display("windows: ready entry at the issue again %0d %0d %0d %0d", window_seen[WINDOW_REPLAY][0],
+               window_seen[WINDOW_REPLAY][1], window_seen[WINDOW_REPLAY][2], window_seen[WINDOW_REPLAY][3]);
+    end
+  end
+
+endmodule
+
+// =============================================================================
+// Victim against a waiting snoop
+// =============================================================================
+// Counts the misses that take, as their dirty victim, the line of a snoop
+// that met an uncorrectable tag error and waits for an eviction slot.
+module rmc_miss_file_victim_race
+  import rmc_pkg::*;
+  import rmc_window_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      op_valid,
+  input  logic                      op_req,
+  input  logic                      op_snoop,
+  input  logic                      op_err_seen,
+  input  logic [LINE_ADDR_BITS-1:0] op_line,
+  input  logic                      verdict_accept,
+  input  logic                      evict_reserve,
+  input  logic                      evict_kind,
+  input  logic [LINE_ADDR_BITS-1:0] evict_addr
+);
+
+  bit                        waiting;
+  logic [LINE_ADDR_BITS-1:0] waiting_line;
+
+  initial begin
+    waiting = 0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      waiting = 0;
+    end else if (op_valid) begin
+      if (op_snoop) begin
+        waiting      = op_err_seen && !verdict_accept;
+        waiting_line = op_line;
+      end else if (op_req && waiting && verdict_accept && evict_reserve && evict_kind == WB_EVICT &&
+                   evict_addr == waiting_line) begin
+        victim_races++;
+      end
+    end
+  end
+
+  final begin
+    if ($test$plusargs("premise_counts")) begin
+      $display("victim races: %0d", victim_races);
+    end
+  end
+
+endmodule
+
+// =============================================================================
 // Binds
 // =============================================================================
 bind rmc_evict_buffer rmc_evict_buffer_premises u_premises (
@@ -311,4 +480,36 @@ bind rmc_miss_file rmc_miss_file_premises u_premises (
   .evict_match_valid (evict_match_valid),
   .evict_match_addr  (evict_match_addr),
   .slot_snoop        (slot_snoop)
+);
+
+bind rmc_pipe_arb rmc_pipe_arb_windows u_windows (
+  .clk                (clk),
+  .rst_n              (rst_n),
+  .op_valid           (op_valid),
+  .op_fill            (op_fill),
+  .op_abort           (op_abort),
+  .op_replay          (op_replay),
+  .op_entry           (op_entry),
+  .op_line            (op_line),
+  .row_fix            (row_fix),
+  .verdict_data_write (verdict_data_write),
+  .fill_valid         (fill_valid),
+  .abort_valid        (abort_valid),
+  .abort_id           (abort_id),
+  .replay_valid       (replay_valid),
+  .replay_entry       (replay_entry)
+);
+
+bind rmc_miss_file rmc_miss_file_victim_race u_victim_race (
+  .clk            (clk),
+  .rst_n          (rst_n),
+  .op_valid       (op_valid),
+  .op_req         (op_req),
+  .op_snoop       (op_snoop),
+  .op_err_seen    (op_err_seen),
+  .op_line        (op_line),
+  .verdict_accept (verdict_accept),
+  .evict_reserve  (evict_reserve),
+  .evict_kind     (evict_kind),
+  .evict_addr     (evict_addr)
 );

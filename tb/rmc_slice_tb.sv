@@ -5,10 +5,25 @@
 
 `include "model/rmc_ref_pkg.sv"
 
+// Window counts of the issue-again cases. The monitor that fills them is bound
+// into the RTL with the premises, so the netlist runs leave them at zero.
+package rmc_window_pkg;
+  localparam int WINDOW_FILL   = 0;
+  localparam int WINDOW_MARKED = 1;
+  localparam int WINDOW_REPLAY = 2;
+  localparam int WINDOW_KINDS  = 3;
+  localparam int WINDOW_SPAN   = 4;
+
+  bit          monitor_present;
+  int unsigned window_seen [WINDOW_KINDS][WINDOW_SPAN];
+  int unsigned victim_races;
+endpackage
+
 module rmc_slice_tb;
 
   import rmc_pkg::*;
   import rmc_ref_pkg::*;
+  import rmc_window_pkg::*;
 
   // ===========================================================================
   // Clocks and run settings
@@ -1291,7 +1306,7 @@ module rmc_slice_tb;
       "workload": return 21000;
       "random":   return 180000;
       "directed": return 90000;
-      "errors":   return 40000;
+      "errors":   return 180000;
       "limits":   return 21000;
       "resets":   return 90000;
       default:    return 15000;

@@ -1133,6 +1133,9 @@
     board.allow_tag_error  = 1;
     snoop_error_allowed    = 1;
 
+    // miss against a waiting snoop, on empty rows
+    case_snoop_error_victim_race();
+
     // get path, single error: corrected and replayed from the corrected row
     case_begin();
     x = fresh_line(10, 0);
@@ -1254,6 +1257,11 @@
     case_tag_error_request_behind();
     case_snoop_error_without_slot();
     case_snoop_error_host_reset();
+
+    // issue again only while the source presents the same operation
+    case_abort_fill_in_window();
+    case_abort_marked_in_window();
+    case_replay_ready_in_window();
 
     // counter clear and interrupt acknowledge
     write_reg(REG_COUNT_CLEAR, 32'h1, 4'h1);
@@ -1602,6 +1610,459 @@
       line_lost(x);
     end
     case_end("snoop_error_host_reset");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Issue again of the same operation
+  // ---------------------------------------------------------------------------
+  int unsigned window_start [WINDOW_KINDS][WINDOW_SPAN];
+
+  function automatic void window_begin();
+    window_start = window_seen;
+  endfunction
+
+  // The window counts come from a monitor bound into the RTL. A case that
+  // never met its window at one and at two cycles before the issue again
+  // fails. The netlist runs have no monitor and take no count.
+  function automatic void window_end(string name, int kind);
+    int unsigned count;
+    if (!monitor_present) begin
+      $display("window %s: not counted, no monitor in this build", name);
+      return;
+    end
+    for (int offset = 1; offset <= 2; offset++) begin
+      count = window_seen[kind][offset] - window_start[kind][offset];
+      $display("window %s: %0d issues again with the other operation %0d cycle(s) old", name, count, offset);
+      if (count == 0) begin
+        error($sformatf("%s never met its window %0d cycle(s) before the issue again", name, offset));
+      end
+    end
+  endfunction
+
+  // An abort meets a correctable error while a put to a line in S, accepted
+  // as the host link goes down, allocates a lower entry that is marked. The
+  // put's line must be invalid after the host reset. The held entry sits in
+  // entry 1 with entry 0 free, and the reset falls in 0.3 ns steps around the
+  // put. A put in the held line's bank adds its cycle-4 data write, which
+  // moves the issue again one cycle later.
+  task automatic case_abort_marked_in_window();
+    logic [LINE_ADDR_BITS-1:0] broken;
+    logic [LINE_ADDR_BITS-1:0] shared;
+    logic [LINE_ADDR_BITS-1:0] older;
+    logic [LINE_ADDR_BITS-1:0] held;
+    logic [LINE_BITS-1:0]      original;
+    int unsigned               held_bank;
+    int unsigned               shared_bank;
+    int unsigned               older_tag;
+    int unsigned               held_tag;
+    int unsigned               tag;
+
+    case_begin();
+    window_begin();
+    for (int round = 0; round < 32; round++) begin
+      held_bank   = round % 2;
+      shared_bank = round < 16 ? 1 - held_bank : held_bank;
+
+      // broken way beside the held line, shared line elsewhere
+      broken = fresh_line(2 + round, held_bank);
+      shared = fresh_line(34 + round % 24, shared_bank);
+      load_line(broken, GRANT_E, flows[2]);
+      load_line(shared, GRANT_S, flows[3]);
+      original = memory_of(shared);
+
+      // held line in entry 1, entry 0 free again
+      older = fresh_line(60, 1 - held_bank);
+      held  = fresh_line(2 + round, held_bank);
+      hold_line[older] = 1;
+      hold_line[held]  = 1;
+      older_tag = send(OP_GET, flows[1], line_addr(older, 0), '0, '0);
+      held_tag  = send(OP_GET, flows[0], line_addr(held, 0), '0, '0);
+      wait_read_of(older, 1);
+      wait_read_of(held, 1);
+      hold_line[older] = 0;
+      wait_done(older_tag);
+
+      // correctable error in the held line's row
+      arm_injection(7'h01);
+      tag = send(OP_PUT, flows[2], line_addr(broken, 0), '1, random_line());
+      wait_done(tag);
+      injection_applied();
+
+      // host reset around the put
+      @(negedge clk_core);
+      fork
+        begin
+          #(0.3 * (round % 16));
+          host_reset_pulse(RESET_NS);
+        end
+      join_none
+      core_cycles(3);
+      void'(send(OP_PUT, flows[3], line_addr(shared, 0), 64'h00FF_F0F0_0FF0_FF00, random_line()));
+      #(RESET_NS + 12.0);
+      hold_line[held] = 0;
+      host_reset_settle();
+      expect_status(held_tag, STATUS_HOST_ERROR, "get waiting for a fill at the host reset");
+
+      tag = send(OP_GET, flows[2], line_addr(shared, 0), '0, '0);
+      wait_done(tag);
+      expect_data(tag, original, "get after a put that failed at the host reset");
+      regs.count(0);
+    end
+    check_counters();
+    window_end("abort_marked_in_window", WINDOW_MARKED);
+    case_end("abort_marked_in_window");
+  endtask
+
+  // An abort meets a correctable error while a fill reaches the head of the
+  // FIFO. Aborts follow each other within a few cycles, so the train is
+  // stretched until the link is up again. Eight entries hold puts to lines in
+  // S of bank 1, each row with a correctable error, and are marked at the host
+  // reset. Entries 2 to 6 wait behind entry 7 in one flow, so their answers do
+  // not take the free cycles, and entries 0 and 1 retire at once and leave
+  // room for two misses. Puts to lines in E of bank 1 take the free cycles and
+  // hold the bank with their tag and data writes. The two misses, in bank 0,
+  // are taken once the link is up. Their fills come back to back: the first
+  // one delays the next abort by two cycles, and a put taken in between holds
+  // that abort's issue again for one more cycle with its cycle-4 data write,
+  // so the second fill can reach the head one or two cycles before it. The
+  // fills' row holds two dirty lines that they must keep.
+  task automatic fill_window_round(int unsigned round, int unsigned delay, int unsigned gap);
+    logic [LINE_ADDR_BITS-1:0] shared[MISS_ENTRIES];
+    logic [LINE_ADDR_BITS-1:0] broken[MISS_ENTRIES];
+    logic [LINE_ADDR_BITS-1:0] spacer[$];
+    logic [LINE_ADDR_BITS-1:0] fillers[$];
+    logic [LINE_ADDR_BITS-1:0] dirty[2];
+    logic [LINE_ADDR_BITS-1:0] missed[2];
+    logic [LINE_BITS-1:0]      original[MISS_ENTRIES];
+    logic [LINE_BITS-1:0]      written[2];
+    logic [FLOW_BITS-1:0]      own_flow[2];
+    int unsigned               tags[$];
+    int unsigned               put_tags[MISS_ENTRIES];
+    int unsigned               miss_tags[2];
+    int unsigned               tag;
+    int                        guard;
+
+    // lines: marked puts and broken ways in bank 1, spacers beside them
+    for (int k = 0; k < MISS_ENTRIES; k++) begin
+      shared[k] = fresh_line(1 + k + 9 * (round % 3), 1);
+      broken[k] = fresh_line(1 + k + 9 * (round % 3), 1);
+      load_line(shared[k], GRANT_S, flows[2]);
+      load_line(broken[k], GRANT_E, flows[2]);
+      original[k] = memory_of(shared[k]);
+    end
+    for (int k = 0; k < 10; k++) begin
+      spacer.push_back(fresh_line(30 + k + 10 * (round % 3), 1));
+      load_line(spacer[k], GRANT_E, flows[2]);
+    end
+
+    // two dirty lines in the misses' row in bank 0
+    for (int k = 0; k < 2; k++) begin
+      missed[k]  = fresh_line(40 + round % 20, 0);
+      dirty[k]   = fresh_line(40 + round % 20, 0);
+      written[k] = random_line();
+      tag = send(OP_PUT, flows[2], line_addr(dirty[k], 0), '1, written[k]);
+      wait_done(tag);
+    end
+    wait_quiet();
+
+    // entry 7 first, behind seven held misses
+    for (int k = 0; k < MISS_ENTRIES - 1; k++) begin
+      fillers.push_back(fresh_line(2 + k, 0));
+      hold_line[fillers[k]] = 1;
+      tags.push_back(send(OP_GET, flows[3], line_addr(fillers[k], 0), '0, '0));
+    end
+    foreach (shared[k]) begin
+      hold_line[shared[k]] = 1;
+    end
+    put_tags[MISS_ENTRIES - 1] = send(OP_PUT, flows[0], line_addr(shared[MISS_ENTRIES - 1], 0), 64'hFF, random_line());
+    wait_read_of(shared[MISS_ENTRIES - 1], 2);
+    foreach (fillers[k]) begin
+      hold_line[fillers[k]] = 0;
+    end
+    foreach (tags[i]) begin
+      wait_done(tags[i]);
+    end
+
+    // entries 0 and 1 in flows of their own, entries 2 to 6 behind entry 7
+    own_flow = '{flows[1], 8'h3C};
+    for (int k = 0; k < 2; k++) begin
+      put_tags[k] = send(OP_PUT, own_flow[k], line_addr(shared[k], 0), 64'hFF, random_line());
+    end
+    for (int k = 2; k < MISS_ENTRIES - 1; k++) begin
+      put_tags[k] = send(OP_PUT, flows[0], line_addr(shared[k], 0), 64'hFF, random_line());
+    end
+    for (int k = 0; k < MISS_ENTRIES - 1; k++) begin
+      wait_read_of(shared[k], 2);
+    end
+
+    // a correctable error in every marked entry's row
+    for (int k = 0; k < MISS_ENTRIES; k++) begin
+      arm_injection(7'h01);
+      tag = send(OP_PUT, flows[2], line_addr(broken[k], 0), '1, random_line());
+      wait_done(tag);
+      injection_applied();
+      regs.count(0);
+    end
+
+    // Host reset, the puts that stretch the aborts, and the two misses. Four
+    // puts ahead of the misses bring them to the first cycles with the link up.
+    hold_line[missed[0]] = 1;
+    hold_line[missed[1]] = 1;
+    @(negedge clk_core);
+    fork
+      host_reset_pulse(RESET_NS);
+    join_none
+    core_cycles(4);
+    for (int k = 0; k < spacer.size(); k++) begin
+      if (k == 4) begin
+        miss_tags[0] = send(OP_GET, flows[2], line_addr(missed[0], 0), '0, '0);
+        miss_tags[1] = send(OP_GET, flows[2], line_addr(missed[1], 0), '0, '0);
+      end
+      void'(send(OP_PUT, flows[3], line_addr(spacer[k], 0), 64'hF0, random_line()));
+    end
+
+    // first fill at the chosen host cycle, the second after the gap
+    wait (rst_host_n === 1'b1);
+    host_cycles(delay);
+    hold_line[missed[0]] = 0;
+    guard = 0;
+    while (!(fill_active && fill_current.line == missed[0])) begin
+      @(negedge clk_host);
+      if (++guard > 200) begin
+        abort_bench("first held fill never started");
+      end
+    end
+    host_cycles(1 + gap);
+    hold_line[missed[1]] = 0;
+    foreach (shared[k]) begin
+      hold_line[shared[k]] = 0;
+    end
+    host_reset_settle();
+
+    // the fills kept the dirty ways of their row, and every failed put left its line
+    for (int k = 0; k < 2; k++) begin
+      expect_status(miss_tags[k], STATUS_OKAY, "get whose fill met the abort train");
+      expect_data(miss_tags[k], memory_of(missed[k]), "get whose fill met the abort train");
+      tag = send(OP_GET, flows[1], line_addr(dirty[k], 0), '0, '0);
+      wait_done(tag);
+      expect_data(tag, written[k], "get of a dirty way in the row of the fills");
+    end
+    for (int k = 0; k < MISS_ENTRIES; k++) begin
+      expect_status(put_tags[k], STATUS_HOST_ERROR, "put marked at the host reset");
+      tag = send(OP_GET, flows[1], line_addr(shared[k], 0), '0, '0);
+      wait_done(tag);
+      expect_data(tag, original[k], "get after a put that failed at the host reset");
+    end
+    wait_quiet();
+  endtask
+
+  task automatic case_abort_fill_in_window();
+    case_begin();
+    window_begin();
+    fill_delay_min = 0;
+    fill_delay_max = 0;
+    for (int round = 0; round < 12; round++) begin
+      fill_window_round(round, 14 + round % 6, 2 * (round / 6));
+    end
+    calm_host();
+    check_counters();
+    window_end("abort_fill_in_window", WINDOW_FILL);
+    case_end("abort_fill_in_window");
+  endtask
+
+  // A replay meets a correctable error in the row that its fill wrote, while
+  // the fill of a lower entry, taken one cycle before, makes that entry ready.
+  // Each line must be read from the host once. The second fill follows the
+  // first after a swept gap, in the other bank or, in the second half, in the
+  // same bank, whose cycle-4 data write moves the issue again a cycle later.
+  task automatic case_replay_ready_in_window();
+    logic [LINE_ADDR_BITS-1:0] lower;
+    logic [LINE_ADDR_BITS-1:0] upper;
+    int unsigned               lower_tag;
+    int unsigned               upper_tag;
+    int unsigned               upper_bank;
+    int unsigned               gap;
+    int                        guard;
+
+    case_begin();
+    window_begin();
+    for (int round = 0; round < 32; round++) begin
+      upper_bank = round % 2;
+      gap        = (round / 2) % 4;
+      lower = fresh_line(3 + round, round < 16 ? 1 - upper_bank : upper_bank);
+      upper = fresh_line(40 + round % 20, upper_bank);
+
+      // two misses, both fills held
+      hold_line[lower] = 1;
+      hold_line[upper] = 1;
+      lower_tag = send(OP_GET, flows[0], line_addr(lower, 0), '0, '0);
+      upper_tag = send(OP_GET, flows[1], line_addr(upper, 0), '0, '0);
+      wait_read_of(lower, 1);
+      wait_read_of(upper, 1);
+      core_cycles(20);
+      arm_injection(7'h02);
+
+      // the upper fill takes the flip, the lower fill follows
+      hold_line[upper] = 0;
+      guard = 0;
+      while (!(fill_active && fill_current.line == upper)) begin
+        @(negedge clk_host);
+        if (++guard > 200) begin
+          abort_bench("held fill never started");
+        end
+      end
+      host_cycles(gap + round % 3);
+      hold_line[lower] = 0;
+      wait_quiet();
+      injection_applied();
+
+      expect_status(lower_tag, STATUS_OKAY, "get of the lower entry");
+      expect_data(lower_tag, memory_of(lower), "get of the lower entry");
+      expect_status(upper_tag, STATUS_OKAY, "get whose fill met the tag error");
+      expect_data(upper_tag, memory_of(upper), "get whose fill met the tag error");
+      if (reads_of(lower) != 1 || reads_of(upper) != 1) begin
+        error($sformatf("host reads %0d and %0d for two misses, expected one each", reads_of(lower),
+                        reads_of(upper)));
+      end
+      regs.count(0);
+    end
+    check_counters();
+    window_end("replay_ready_in_window", WINDOW_REPLAY);
+    case_end("replay_ready_in_window");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Victim against a waiting snoop
+  // ---------------------------------------------------------------------------
+  // An INVALIDATE of a line X in M meets an uncorrectable error in another way
+  // of its row while both eviction slots hold write-backs that the host keeps
+  // waiting, so it waits with its error status. A miss to the same row then
+  // needs X's way as its victim, because entries of a waiting flow reserve or
+  // pin the three other ways, and it waits for a slot as well. When the host
+  // takes the write-backs, the miss or the snoop gets the freed slot first,
+  // swept over the release cycle. The answer is hit, dirty and err either way,
+  // with X's data in host memory. The case runs first, on empty rows.
+  task automatic case_snoop_error_victim_race();
+    logic [LINE_ADDR_BITS-1:0] x;
+    logic [LINE_ADDR_BITS-1:0] pinned[2];
+    logic [LINE_ADDR_BITS-1:0] k;
+    logic [LINE_ADDR_BITS-1:0] w;
+    logic [LINE_ADDR_BITS-1:0] z;
+    logic [LINE_BITS-1:0]      data;
+    logic [2:0]                answer;
+    int unsigned               tags[$];
+    int unsigned               tag;
+    int unsigned               slot_tags[$];
+    int unsigned               number;
+    int unsigned               races_before;
+    int                        guard;
+
+    case_begin();
+    races_before = victim_races;
+    for (int round = 0; round < 16; round++) begin
+
+      // X in M in way 0, two clean lines in ways 1 and 2
+      x    = fresh_line(round, 1);
+      data = random_line();
+      tag  = send(OP_PUT, flows[2], line_addr(x, 0), '1, data);
+      wait_done(tag);
+      for (int i = 0; i < 2; i++) begin
+        pinned[i] = fresh_line(round, 1);
+        load_line(pinned[i], GRANT_E, flows[2]);
+      end
+
+      // a held miss, then entries of its flow pin ways 1 and 2 and reserve way 3
+      w = fresh_line(round + 16, 1);
+      k = fresh_line(round, 1);
+      hold_line[w] = 1;
+      hold_line[k] = 1;
+      tags.delete();
+      tags.push_back(send(OP_GET, flows[0], line_addr(w, 0), '0, '0));
+      tags.push_back(send(OP_GET, flows[0], line_addr(pinned[0], 0), '0, '0));
+      tags.push_back(send(OP_GET, flows[0], line_addr(pinned[1], 0), '0, '0));
+      tags.push_back(send(OP_GET, flows[0], line_addr(k, 0), '0, '0));
+      wait_read_of(w, 1);
+      wait_read_of(k, 1);
+      core_cycles(20);
+
+      // the fill of way 3 takes an uncorrectable error
+      arm_injection(7'h0C);
+      hold_line[k] = 0;
+      guard = 0;
+      while (!fills_done_of.exists(k)) begin
+        @(negedge clk_host);
+        if (++guard > 2000) begin
+          abort_bench("held fill never sent");
+        end
+      end
+      core_cycles(20);
+      injection_applied();
+
+      // both slots taken by dirty victims, their write-backs held
+      slot_tags.delete();
+      for (int s = 0; s < EVICT_SLOTS; s++) begin
+        for (int i = 0; i < WAYS; i++) begin
+          slot_tags.push_back(send(OP_PUT, flows[3], line_addr(fresh_line(2 * round + s, 0), 0), '1, random_line()));
+        end
+      end
+      foreach (slot_tags[i]) begin
+        wait_done(slot_tags[i]);
+      end
+      core_cycles(10);
+      host_wb_mode = READY_NEVER;
+      for (int s = 0; s < EVICT_SLOTS; s++) begin
+        slot_tags.push_back(send(OP_GET, flows[3], line_addr(fresh_line(2 * round + s, 0), 0), '0, '0));
+      end
+      foreach (slot_tags[i]) begin
+        wait_done(slot_tags[i]);
+      end
+      core_cycles(20);
+
+      // the snoop meets the error and waits, the miss needs X's way
+      board.row_error(x, 1);
+      if (!queue_snoop(1, x)) begin
+        error($sformatf("snoop of line %h refused by the host model", x));
+      end
+      number = snoop_number;
+      host_cycles(40);
+      z = fresh_line(round, 1);
+      tags.push_back(send(OP_GET, flows[1], line_addr(z, 0), '0, '0));
+      core_cycles(30 + round);
+      if (snoop_answer.exists(number) || tag_done(tags[tags.size() - 1])) begin
+        error("snoop or miss went ahead while both eviction slots were held");
+      end
+
+      // the host takes the write-backs, then the flow's first miss is filled
+      host_wb_mode = READY_ALWAYS;
+      wait_answer(number, answer);
+      if (answer !== 3'b111) begin
+        error($sformatf("waiting snoop of a line in M answered %b, expected hit, dirty and err", answer));
+      end
+      hold_line[w] = 0;
+      wait_quiet();
+      foreach (tags[i]) begin
+        expect_status(tags[i], STATUS_OKAY, "get of the row of the waiting snoop");
+      end
+      if (memory_of(x) !== data) begin
+        error("host memory lacks the data of the line that the waiting snoop took");
+      end
+      regs.count(1);
+      line_lost(k);
+      tag = send(OP_GET, flows[2], line_addr(x, 0), '0, '0);
+      wait_done(tag);
+      expect_data(tag, data, "get of the line that the waiting snoop took");
+    end
+    check_counters();
+    if (monitor_present) begin
+      $display("window snoop_error_victim_race: %0d misses took the waiting snoop's line as victim",
+               victim_races - races_before);
+      if (victim_races == races_before) begin
+        error("no miss took the waiting snoop's line as its victim");
+      end
+    end else begin
+      $display("window snoop_error_victim_race: not counted, no monitor in this build");
+    end
+    case_end("snoop_error_victim_race");
   endtask
 
   // ===========================================================================
