@@ -22,6 +22,7 @@ help:
 	@echo "make cts|route|eco|final  clock trees, routing, the ECO stage, and the finished layout with its GDS"
 	@echo "make views            hand-off views of the finished layout (GDS, LEF, Liberty, netlist, SPEF, SDC)"
 	@echo "make views-compare    timing models read at a stand-in top, against the routed block"
+	@echo "make lef-pins LEF_PINS_REFERENCE=LEF  pins of the abstract against an earlier release"
 	@echo "make internal-hold    worst register-to-register hold at FF in both modes"
 	@echo "make early            constraint and tap checks on the placed design"
 	@echo "make check-floorplan  floorplan and scan targets on the placed design"

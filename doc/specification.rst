@@ -907,7 +907,7 @@ grows with the product of the net's resistance and capacitance, so with the
 square of its length. Release 1.0 read 21.2 ps at 107 um (req_data[420]), which
 gives about 1 ps at 23 um. A fifth of the 5 ps is given to the pin net, the
 rest being kept for the slew and table terms of the model, so the greatest
-Manhattan distance from a pin to the connecting pin of its port cell is 20 um,
+Manhattan distance from a pin to its port cell is 20 um,
 which bounds the routed length of the pin net. The floorplan check of CI holds
 every data port to it.
 

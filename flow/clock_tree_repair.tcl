@@ -11,7 +11,6 @@ set ::clock_tree_built 1
 read_sdc $::env(RMC_SDC)
 estimate_parasitics -placement
 
-source $::env(RMC_FLOW)/keep_port_buffers.tcl
 repair_timing_helper
 
 source $::env(RMC_FLOW)/shift_hold.tcl

@@ -65,6 +65,24 @@ export PRE_IO_PLACEMENT_TCL = $(RMC_FLOW)/pins.tcl
 export POST_IO_PLACEMENT_TCL = $(RMC_FLOW)/frozen_pins.tcl
 
 # =============================================================================
+# Port cells
+# =============================================================================
+
+# Every data port gets one fixed cell at its pin before global placement,
+# and each reset pin a strong buffer, so the stock port buffering is off.
+# The clock pins get none, and the forwarded clock keeps its own buffer.
+# The reach is the greatest Manhattan distance from a pin to its
+# port cell, which the floorplan check reads from here.
+export DONT_BUFFER_PORTS    = 1
+export PRE_GLOBAL_PLACE_TCL = $(RMC_FLOW)/port_cells.tcl
+export RMC_PORT_CELL        = BUFx2_ASAP7_75t_R
+export RMC_RESET_CELL       = BUFx24_ASAP7_75t_R
+export RMC_PORT_CELL_REACH  = 20
+export RMC_CLOCK_PORTS      = clk_core clk_host clk_scan
+export RMC_FORWARDED_CLOCK  = cfg_aclk
+export RMC_RESET_PORTS      = rst_core_n rst_host_n rst_cfg_n
+
+# =============================================================================
 # Placement
 # =============================================================================
 

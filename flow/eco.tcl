@@ -167,7 +167,6 @@ set area_before [cell_area $block]
 # Repair
 # =============================================================================
 
-source $::env(RMC_FLOW)/keep_port_buffers.tcl
 remove_fillers
 global_route -start_incremental
 

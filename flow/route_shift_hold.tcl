@@ -3,7 +3,6 @@
 # -----------------------------------------------------------------------------
 
 source $::env(RMC_FLOW)/shift_hold.tcl
-source $::env(RMC_FLOW)/keep_port_buffers.tcl
 
 # In the first whole sign-off run two shift-mode endpoints from req_data
 # missed hold at FF by 1.2 ps after this repair with a 10 ps margin, so the

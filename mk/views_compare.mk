@@ -161,3 +161,19 @@ internal-hold:
 	         || tail -5 $(VIEWS_COMPARE_DIR)/hold_$${mode}_FF.log; exit 1; }; \
 	  cat $(VIEWS_COMPARE_DIR)/hold_$${mode}_FF.rpt; \
 	done
+
+# =============================================================================
+# Pins of the abstract against an earlier release
+# =============================================================================
+
+# The NIC top sees no change of pin, layer or rectangle between releases.
+# LEF_PINS_REFERENCE names the abstract of the release to compare with. The
+# comparison must first fail on a copy of this abstract with one pin moved.
+LEF_PINS_REFERENCE ?=
+
+.PHONY: lef-pins
+lef-pins:
+	$(call views_compare_inputs,$(VIEWS_COMPARE_LEF) $(LEF_PINS_REFERENCE))
+	@test -n "$(LEF_PINS_REFERENCE)" || { echo "lef_pins FAIL cannot run: LEF_PINS_REFERENCE is not set"; exit 1; }
+	python3 $(VIEWS_COMPARE_ROOT)/tests/cases/lef_pins/moved_pin.py $(VIEWS_COMPARE_LEF)
+	python3 $(VIEWS_COMPARE_SCRIPTS)/compare_lef_pins.py $(LEF_PINS_REFERENCE) $(VIEWS_COMPARE_LEF)
