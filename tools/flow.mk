@@ -45,11 +45,11 @@ DONT_USE_LAYOUT := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 
 FLOORPLAN_HOOKS := flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl \
                    flow/taps.tcl flow/pdn.tcl flow/check_grid.tcl
-PLACE_HOOKS     := flow/spare_cells.tcl flow/scan_stitch.tcl flow/spare_place.tcl flow/pins.tcl flow/frozen_pins.tcl flow/frozen_pins.tsv flow/repair_place.tcl flow/keep_port_buffers.tcl flow/check_place.tcl
+PLACE_HOOKS     := flow/spare_cells.tcl flow/scan_stitch.tcl flow/spare_place.tcl flow/pins.tcl flow/frozen_pins.tcl flow/frozen_pins.tsv flow/port_cells.tcl flow/repair_place.tcl flow/check_place.tcl
 CTS_HOOKS       := flow/late.mk flow/clock_tree.tcl flow/skew_schedule.tsv flow/clock_tree_repair.tcl flow/macro_clocks.tcl flow/scan_reorder.tcl flow/shift_hold.tcl constraints/shift.sdc
 ROUTE_HOOKS     := flow/reload_sdc.tcl flow/route_shift_hold.tcl
 ECO_HOOKS       := flow/eco.tcl flow/eco_timing.tcl flow/reload_sdc.tcl flow/shift_hold.tcl \
-                   flow/keep_port_buffers.tcl constraints/func.sdc constraints/shift.sdc
+                   constraints/func.sdc constraints/shift.sdc
 FINAL_HOOKS     := flow/final_rc.tcl flow/reload_sdc.tcl
 
 # =============================================================================
@@ -320,8 +320,9 @@ report-paths: $(PLACED_DEF)
 
 # The check runs on the placed design, then on copies where it must fail:
 # one with a pin moved to the wrong edge, one with a synchronizer's first
-# stage moved to the end of its chain, one with a spare gate no longer fixed
-# and one with a spare flip-flop out of its chain. The scan hooks then run
+# stage moved to the end of its chain, one with a spare gate no longer fixed,
+# one with a spare flip-flop out of its chain, one with a port cell moved
+# 30 um inward and one with a second load on a port net. The scan hooks then run
 # on the floorplan with most scan cells named as first stages, where the
 # stitching must keep them off the chain ends and the reorder must stop on
 # one.
@@ -332,6 +333,7 @@ check-floorplan: $(PLACED_DEF)
 	python3 $(FLOW_ROOT)/scripts/check_floorplan $(FLOORPLAN_DEF) $(PLACED_DEF) $(FLOW_ROOT)/flow/config.mk
 	python3 $(FLOW_ROOT)/tests/cases/floorplan/pin_on_wrong_edge.py $(FLOORPLAN_DEF) $(PLACED_DEF)
 	python3 $(FLOW_ROOT)/tests/cases/floorplan/chain_end_on_first_stage.py $(FLOORPLAN_DEF) $(PLACED_DEF)
+	python3 $(FLOW_ROOT)/tests/cases/floorplan/port_cell_faults.py $(FLOORPLAN_DEF) $(PLACED_DEF)
 	python3 $(FLOW_ROOT)/tests/cases/floorplan/spare_off_plan.py $(FLOORPLAN_DEF) $(PLACED_DEF)
 	@mkdir -p $(dir $(CHAIN_HOOKS_LOG))
 	CHAIN_TEST_ODB=$(FLOORPLAN_ODB) CHAIN_TEST_FLOW=$(FLOW_ROOT)/flow $(LAYPNR) -exit \
