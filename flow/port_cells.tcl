@@ -138,6 +138,17 @@ proc net_name {base} {
   return $name
 }
 
+# A spare flip-flop is do-not-touch from its creation, and its scan enable
+# still moves behind the scan_en port cell, so the mark is lifted for the move.
+proc move_load {iterm net} {
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $kept
+}
+
 # the port drives the cell, and the cell drives every load of the port
 proc buffer_input {bterm master} {
   set block [ord::get_db_block]
@@ -145,8 +156,7 @@ proc buffer_input {bterm master} {
   set base  [regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
   set inner [odb::dbNet_create $block [net_name $base]]
   foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $inner
+    move_load $iterm $inner
   }
   set cell [odb::dbInst_create $block $master ${base}_port_buffer]
   [$cell findITerm A] connect $net
@@ -169,8 +179,7 @@ proc buffer_output {bterm master} {
   set base  [regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
   set inner [odb::dbNet_create $block [net_name $base]]
   foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $inner
+    move_load $iterm $inner
   }
   set cell [odb::dbInst_create $block $master ${base}_port_buffer]
   [$cell findITerm A] connect $inner
