@@ -251,11 +251,10 @@ that the review found.
        issues again. The fill or the other abort is issued with the first
        abort's row.
      - high
-     - None in release 1.1. The fix changes the selection of the fill
-       source, which about 660 register and macro inputs read, a netlist
-       difference of about 3,300 cells. It is listed as a known limitation
-       (specification section 9.5).
-     - none, open
+     - None in release 1.1, where the fix would have changed the selection
+       of the fill source that about 660 register and macro inputs read.
+       Fixed in release 1.2 (specification section 9.5, section 4 below).
+     - abort_fill_in_window, abort_marked_in_window (fail on release 1.1)
    * - E4
      - The change said that a waiting request is answered TAG_ERROR. A
        reserved opcode is answered BAD_OPCODE.
@@ -269,8 +268,8 @@ that the review found.
      - medium
      - The answer is that of interface section 8.7 for the line as it is at
        the accepted issue, with err=1.
-     - none, the race of the victim against the freed slot was not reached
-       from the ports
+     - snoop_error_victim_race (release 1.2, six misses take the waiting
+       snoop's line as victim)
    * - E6
      - The change said that a waiting request waits until its flow's
        youngest entry retires. A replay frees a target slot, and the request
@@ -301,3 +300,117 @@ that the review found.
      - Section 4.3 names the exception, and section 12.1 says that the
        models leave the error statuses out.
      - none, documents only
+
+4. Release 1.2 Change
+=====================
+
+Release 1.2 is a new layout of corrected RTL in the frozen outline. The plan
+of the release was reviewed from the requirements and the plan alone, and its
+two findings are rows N1 and N2. The fix of row E3 in the specification's
+terms (section 9.5) and the port cells, reset-pin buffers and spare cells of
+the floorplan (sections 10.7 to 10.9) were then reviewed from the
+requirements and the affected sections by working concrete cases through
+them, before the RTL and the bench were changed. Rows N4 to N11 are its
+findings, and row N3 was found while the fix was written. The cases run in
++test=errors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - N1
+     - Folding release 1.1's patches into the RTL would leave the released
+       ECO without its patch, and the next change was planned on release
+       1.0's database.
+     - high
+     - Each release is rebuilt from the commit that released it, and the
+       README lists each with that commit and command. The head keeps the
+       scripts of a functional change for any named change
+       (make change CHANGE=NAME).
+     - release 1.1's rebuild command from a clean checkout of a7b7720 (run
+       F10): make eco1-final alone stops, since the finished release 1.0
+       DEF is not one of its targets, so the command is make final
+       followed by make eco1-final
+   * - N2
+     - Spare flip-flops with scan input and enable tied would leave about
+       25 registers outside every chain and break full scan.
+     - medium
+     - The spare flip-flops are stitched into a chain of their own clock
+       with D tied low and scan enable on scan_en.
+     - make check-floorplan (spare section and its two bad inputs), make
+       scan-shift on the placed and the final netlist
+   * - N3
+     - A replay meets a tag error, and a fill or the end of a wait makes an
+       entry of lower index ready in the next one or two cycles. Its replay
+       is issued with the first replay's held row.
+     - high
+     - The issue again waits for the same entry's replay (section 9.5).
+     - replay_ready_in_window (fails on release 1.1), lookup pipeline model
+       run lookup_pipe_ways_errors and its fault FIX_SAME_SOURCE
+   * - N4
+     - The cycle that ends an issue again could be read as free for
+       another source. With the tag-busy hold waived while the issue again
+       is pending, a fill issued then would read the tag macro during the
+       repair write.
+     - medium
+     - No operation issues in the cycle in which an issue again is ended.
+     - abort_fill_in_window (the fill issues from the macro a cycle later)
+   * - N5
+     - A fill meets a tag error and a host reset in the next cycle drops
+       the FIFO. Release 1.1 issues the abort of a lower marked entry with
+       the fill's held row and skips its invalidation of a failed put.
+     - medium
+     - Section 9.5 names this order, and the fill is presented only while a
+       fill is at the head of the FIFO.
+     - none at the ports yet; the same rule is reached by
+       abort_marked_in_window and the model
+   * - N6
+     - The port cell's cost of 10 to 15 ps at SS was two to four times too
+       low for a BUFx2.
+     - medium
+     - Section 10.7 gives the library's figures, 24 ps behind an input and
+       about 50 ps before an output, inside the at least 504 ps of section
+       11.5.
+     - sign-off slack of the routed layout, port budgets
+   * - N7
+     - Stitching a spare flip-flop into the nearest chain would often put a
+       clk_host or clk_cfg flip-flop on a clk_core chain.
+     - medium
+     - A spare flip-flop joins the nearest chain of its own clock root.
+     - the stitch log and the floorplan check, sign-off crossings
+   * - N8
+     - A scan_out port cell inserted after synthesis meets the tie of the
+       RTL, and the stitching expected the tie on the port net itself.
+     - low
+     - The last cell of each chain drives the input of its scan_out port
+       cell, and a buffer that the stitching placed is kept as the port
+       cell.
+     - make scan-shift
+   * - N9
+     - The floorplan figures of sections 10.2 and 10.3 were those of an
+       earlier outline (pin pitch, channel width, region height).
+     - low
+     - The figures of the frozen outline.
+     - none, documents only
+   * - N10
+     - A later change cannot take Q from SDFHx1, which has only QN.
+     - low
+     - Section 10.9 names D and QN.
+     - none, documents only
+   * - N11
+     - A distance limit measured straight can be met by a cell whose pin
+       net routes 28 um.
+     - low
+     - The limit is a Manhattan distance.
+     - make check-floorplan and its bad input with a port cell 30 um inward
+
+The review also found six places that a bench writer could read two ways:
+the lowest-index rule of the first marked and the first ready entry, the
+rank of an abort among the sources, port cells on unread inputs, the units
+that get spare cells and when, the count of a stuck bit, and the pins fixed
+before the port cells. Sections 3.3, 3.4, 9.5, 10.7 and 10.9 now say each.
