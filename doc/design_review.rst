@@ -332,10 +332,13 @@ findings, and row N3 was found while the fix was written. The cases run in
        README lists each with that commit and command. The head keeps the
        scripts of a functional change for any named change
        (make change CHANGE=NAME).
-     - release 1.1's rebuild command from a clean checkout of a7b7720 (run
-       F10): make eco1-final alone stops, since the finished release 1.0
-       DEF is not one of its targets, so the command is make final
-       followed by make eco1-final
+     - release 1.1's rebuild command, make final followed by make
+       eco1-final, from two clean checkouts of a7b7720 (run F10): both
+       finished DEFs of each level are equal byte for byte. make
+       eco1-final alone stops, since release 1.0's finished DEF is none of
+       its targets. The DEF of the release run F9 was not kept, and the
+       picture committed after F9 places the 20 cells of the change
+       differently, so equality with F9 itself is not shown
    * - N2
      - Spare flip-flops with scan input and enable tied would leave about
        25 registers outside every chain and break full scan.

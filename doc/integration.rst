@@ -359,16 +359,36 @@ normal operation. Most of the coupling of rst_core_n (2.12 of 2.82 fF) is to
 scan inputs, which are held low in func (section 7), and the router no longer
 names it after global route.
 
-The repair, which release 1.0 does not make, belongs in the block. A buffer
-fixed at each reset pin on the north edge drives the long run from inside the
-block instead of through the pin, and a non-default rule of double spacing,
-or supply tracks on both sides, keeps the neighbours off the M5 and M7 runs.
-Moving cfg_wdata[3] off the next track removes the 33.9 um at minimum
-spacing. Until then the NIC top must drive rst_cfg_n and rst_core_n from a
-buffer at the pin of at least the strength of BUFx24, where the block's
-constraints assume a BUFx4. With a BUFx24 in its place, the router no longer
-names rst_cfg_n on the routed layout. The warning stands as the open item
-reset_crosstalk of sign-off.
+Release 1.2 makes the repair in the block (RMC Slice Specification,
+section 10.8). Each reset pin drives a BUFx24 fixed beside it, so that the
+pin net is a few microns long, and the net from that buffer to its
+synchronizer keeps twice the minimum spacing on M1 to M7. Its loads are
+placed within 10 um of the logic row nearest the buffer, since the spaced
+net takes no repeater. The NIC top may then drive the pins with the BUFx4
+that the constraints assume. The router reads the placement and the clock
+tree of release 1.2 with estimated wires and still names the spaced net of
+rst_core_n there, at 0.62 and 0.63 of the supply, and names no net ahead of
+a set or reset pin at global route or on the extracted routed design in the
+ECO stage. The coupled share of each reset net in the extracted parasitics
+of the two releases is listed below.
+
+========== ======================== ======================= ======================
+Reset      Net                      Release 1.1             Release 1.2
+========== ======================== ======================= ======================
+rst_core_n pin net                  2.82 of 12.26 fF (23%)  0 of 0.49 fF
+           behind the input buffer  0.12 of 1.85 fF (7%)    1.65 of 13.02 fF (13%)
+rst_cfg_n  pin net                  4.56 of 14.73 fF (31%)  0 of 0.71 fF
+           behind the input buffer  0.20 of 0.55 fF (37%)   3.11 of 12.94 fF (24%)
+rst_host_n pin net                  0.49 of 2.41 fF (20%)   0.16 of 0.49 fF (33%)
+           behind the input buffer  0.58 of 2.68 fF (22%)   0.35 of 2.28 fF (15%)
+========== ======================== ======================= ======================
+
+In release 1.2 the long runs of rst_core_n and rst_cfg_n lie behind the
+BUFx24, whose drive holds them, and their coupled share is lower at double
+spacing. The one neighbour of the rst_cfg_n run is the AXI4-Lite output
+cfg_rdata[27] down the middle gap. The figures of release 1.2 are those of
+the layout of commit 245e701. The reset paths through the synchronizer
+clears are checked with the added buffer by make reset-clear (section 4).
 
 5. Port Budgets
 ===============
@@ -531,7 +551,9 @@ the block's own drop, and the top's share shrinks by as much.
 =======
 
 The block is fully scanned, except its reset synchronizers and the
-divider-hold synchronizer. Its 19,625 scan cells are stitched by location
+divider-hold synchronizer, whose eight flip-flops have an asynchronous
+clear and no scan twin in the kit. Its 19,659 scan cells, 16 spare
+flip-flops among them (section 12), are stitched by location
 into 16 chains, from scan_in[i] to scan_out[i] on the north edge. Each chain
 stays within one clock tree, so no chain needs a lockup latch. The chains are
 listed below.
@@ -539,13 +561,13 @@ listed below.
 ========== ========= ============
 Chains     Clock     Cells each
 ========== ========= ============
-0 to 11    clk_core  1,353
-12         clk_core  1,352
-13, 14     clk_host  965, 964
-15         clk_cfg   108
+0 to 11    clk_core  1,355
+12         clk_core  1,351
+13, 14     clk_host  969, 969
+15         clk_cfg   110
 ========== ========= ============
 
-The longest chain takes 1,353 shifts, about 13.5 us at 100 MHz. The NIC's
+The longest chain takes 1,355 shifts, about 13.6 us at 100 MHz. The NIC's
 test controller connects the 16 chains, drives scan_mode and scan_en from the
 tester, and supplies clk_scan on the north edge. The chain order is fixed
 only after placement and is read from the routed netlist.
@@ -670,3 +692,105 @@ scheduled offset of the miss-file entries, SS   +7.1 ps          +7.0 ps
 
 The host obligations H2 and H6 and the notes above hold for both releases.
 
+12. Spare Cells
+===============
+
+Release 1.2 places a group of spare cells with the base layers in each unit
+that holds functional registers, so that a later change can be made in metal
+alone. A group sits at the median position of its unit's registers after
+global placement. It is fixed and marked do-not-touch, so no repair or ECO
+step of the flow moves, resizes or removes it. The eight groups hold 184
+cells and 20.41 um2, which the size figures of this document and the cell
+checks count apart from the logic.
+
+12.1 Groups
+-----------
+
+Every group holds the cells below. Each input is tied low through the group's
+own TIELOx1, and every output but the flip-flops' QN is open.
+
+============ ====== =============================================================
+Cell         Number Connection
+============ ====== =============================================================
+SDFHx1       2      CLK on a leaf of the unit's clock tree, D tied low, SE on
+                    scan_en, SI and QN in a scan chain
+NAND2x1      4      inputs tied low, output open
+NOR2x1       4      inputs tied low, output open
+AO22x1       2      inputs tied low, output open
+OA22x2       2      inputs tied low, output open
+INVx2        4      input tied low, output open
+BUFx2        4      input tied low, output open
+TIELOx1      1      drives the net spare_<unit>_low
+============ ====== =============================================================
+
+All cells are RVT, the flavour of the block's flip-flops. The instances are
+named spare_<unit>_<cell>_<index>, with <unit> the unit's instance name
+without its u\_ prefix, for example spare_miss_file_nand2_3, and the tie cell
+is spare_<unit>_tie. The groups are listed below. Positions are the centre of
+the group in um from the lower left corner of the die, and each group spans
+about 2.6 by 1.4 um. The last column gives the share of the unit's registers
+that lie within 40 um of its group. The figures are those of the layout of
+commit 245e701, as its placement log reports them.
+
+=========== ============== ================== ===========
+Unit        Centre (um)    Flip-flop clocks   Within 40 um
+=========== ============== ================== ===========
+u_req_in    137.8, 26.9    clk_core, clk_core 26.8%
+u_pipe_arb  131.1, 37.1    clk_core, clk_core 26.3%
+u_lookup    47.3, 94.6     clk_core, clk_core 94.5%
+u_miss_file 96.3, 58.0     clk_core, clk_core 38.1%
+u_data_path 161.3, 58.2    clk_core, clk_core 35.9%
+u_rsp_out   173.9, 34.8    clk_core, clk_core 37.9%
+u_host_link 145.7, 32.8    clk_core, clk_host 32.4%
+u_cfg_regs  155.2, 79.9    clk_cfg, clk_cfg   100.0%
+=========== ============== ================== ===========
+
+The large units spread their registers along most of the logic region, up
+to 150 um from their centre, so a change far from a group takes a longer
+wire or a group of a neighbouring unit in the same clock domain. The clock
+root and the three reset synchronizers have no group of their own, because
+their few registers are the clk_cfg divider and the synchronizers, which a
+metal change must not alter.
+
+The spare flip-flops are sinks of their domain's clock tree and take part in
+its balancing. Each sits in a chain of its own clock like any other scan
+cell, never at a chain end, so the 16 chains hold 16 more cells than
+without spares (section 7). The final netlist gives each chain's order.
+
+12.2 Use in a metal-only change
+-------------------------------
+
+A change takes its cells from the group of the unit that it alters, or from
+the nearest group in the same clock domain. The cells stay where they are,
+so the base layers are unchanged, and only the connections below are made
+in metal.
+
+================== ============================================================
+Pin                Reconnection
+================== ============================================================
+gate inputs        each used input moves from spare_<unit>_low to a net of
+                   the change
+gate output        connected to the loads of the change
+flip-flop D        moves from spare_<unit>_low to the new logic
+flip-flop QN       the new loads join its net, which keeps its chain load
+================== ============================================================
+
+An input that the change does not need may stay on the tie net, where it is
+low. Low leaves an AO22x1 as a two-input AND and an OA22x2 as a two-input
+AND of its A1 and B1 inputs. A NAND2x1 or AO22x1 input that must be high
+takes it from a tied INVx2.
+
+A spare flip-flop keeps SE on scan_en, CLK on its leaf and SI and QN in its
+chain. In shift it therefore still loads SI, and the chains keep their order
+and length. In func it loads D, which the change now drives. The new loads
+must join the QN net at the flip-flop's pin, ahead of any hold buffer that
+the flow placed on the chain towards the next cell's SI. The register holds
+the complement of its D at QN, as every scan cell of the block does. A change
+that needs the true value takes it through a spare INVx2. The test patterns
+must then be generated again, because the new register takes part in
+capture.
+
+The spare cells are marked do-not-touch in the database, which refuses to
+reconnect such a cell. A change script therefore lifts the mark for each
+connection and sets it again, as the block's own scan scripts do. The cells
+stay fixed, so a sign-off of the change can hold the base layers frozen.
