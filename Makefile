@@ -74,12 +74,13 @@ picture-routed: final
 	convert $(BUILD)/picture/routed.png -resize 50% -colors 32 $(PICTURE_ROUTED)
 
 # unit map of the finished design for the README: cells by unit, macros,
-# pins by interface and clock roots
+# pins by interface, clock roots and the spare cell groups
 PICTURE_UNITS := doc/images/rmc_slice_units.png
 
 picture-units: final
 	mkdir -p $(BUILD)/picture
-	python3 scripts/draw_units.py $(abspath $(FINAL_DEF)) $(BUILD)/picture/units.ppm $(BUILD)/picture/units.mvg \
+	UNITS_MARK='^spare_' UNITS_MARK_LABEL="spare cell group" \
+	  python3 scripts/draw_units.py $(abspath $(FINAL_DEF)) $(BUILD)/picture/units.ppm $(BUILD)/picture/units.mvg \
 	  $(CELL_LEFS) > $(BUILD)/picture/units.log
 	convert mvg:$(BUILD)/picture/units.mvg -depth 8 +dither -colors 255 -define png:exclude-chunks=date,time $(PICTURE_UNITS)
 
