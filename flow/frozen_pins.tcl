@@ -39,3 +39,7 @@ if {[dict size $frozen]} {
   utl::error FLW 61 "frozen pins: [dict size $frozen] pins of the table are not in the design, such as [lindex [dict keys $frozen] 0]"
 }
 puts "frozen pins: $moved pins put back"
+
+# The pin placement step writes its database before this hook runs, so the
+# database is written again with the pins put back.
+write_db $::env(RESULTS_DIR)/3_2_place_iop.odb

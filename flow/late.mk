@@ -30,4 +30,5 @@ export MIN_CLK_ROUTING_LAYER = M6
 
 export PRE_GLOBAL_ROUTE_TCL = $(RMC_FLOW)/reload_sdc.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RMC_FLOW)/route_shift_hold.tcl
+export PRE_FILLCELL_TCL     = $(RMC_FLOW)/gap_fill.tcl
 export PRE_FINAL_REPORT_TCL = $(RMC_FLOW)/final_rc.tcl
