@@ -911,6 +911,13 @@ Manhattan distance from a pin to its port cell is 20 um,
 which bounds the routed length of the pin net. The floorplan check of CI holds
 every data port to it.
 
+The north pins stand in the middle gap of the macro row, where the standard
+rows of the core end. Sixteen short rows with a tap at each end are added
+at the top of the gap for their port cells, and the free sites of those rows
+are blocked to other logic, which would hang on 80 um of wire down the gap.
+The blockages are taken off before fill, so that the fill closes the
+n-wells of the port cells to the taps.
+
 A BUFx2 costs 24 ps at SS behind an input pin, where it drives one short net,
 and about 50 ps in front of an output pin with the 5 fF load of the
 constraints. Both are well inside the at least 504 ps that section 11.5 leaves

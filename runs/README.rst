@@ -60,6 +60,10 @@ F8   commit fde5f29, release 1.1 ECO,      ECO      +44.0       +23.6 / +3.8 n/a
      --record on the figure checks                                                                    passed
 F9   commit a7b7720, empty build folder,   ECO      +44.0       +23.6 / +3.8 0     47,496    61,238   PASS at release,
      both releases, --release                                                                         both levels
+F10  commit a7b7720 rebuilt in two clean  ECO      n/a         n/a          n/a   47,496    61,238   not run; finished
+     checkouts, make final, make eco1-final                                                           DEFs equal
+F11  commit 245e701, release 1.2 layout,   routed   +34.5 (ECO  +34.6 /      n/a   47,496    62,126   FAIL: equiv, lvs
+     --record                                       timing)     +10.4                                 (see record 008)
 ==== ===================================== ======== =========== ============ ===== ========= ======== ====================
 
 Runs T1 to T3 were made on the RTL as it stood just before its first commit
@@ -86,3 +90,7 @@ ef8510d from an empty build folder. The records of the runs are:
   1.0's routed database (runs F6 to F9), its netlist difference, frozen
   figures and bench cases, and release 1.1. ``007_signoff_F9.txt`` holds
   the check lines of F9.
+- ``008_release_1_2.rst``: the corrected RTL and new layout of release 1.2,
+  the E3 cases on release 1.1's RTL (``008_bench_release_1_1.txt``), the
+  rebuild of release 1.1 (run F10) and the first sign-off of the new layout
+  (run F11).

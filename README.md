@@ -12,60 +12,77 @@ is answered in 7 core cycles, at one a cycle. A miss file of 8 entries merges
 gets, puts and atomics to pending lines and keeps responses in order within
 each flow.
 
-![rmc_slice by unit: the ten SRAM macros in a row on the north edge, the logic below with each unit in its own colour, the pins of each interface on their edge, the clock roots marked, and the 20 cells of the release 1.1 change marked near the arbiter](doc/images/rmc_slice_eco1_units.png)
+![rmc_slice by unit: the ten SRAM macros in a row on the north edge, the logic below with each unit in its own colour, the pins of each interface on their edge, the clock roots and the eight spare cell groups marked](doc/images/rmc_slice_units.png)
 
-The picture is the finished layout of release 1.1 (run F9, commit a7b7720),
-drawn by `make picture-eco1` from its final DEF. Every placed cell is drawn
-in the colour of its unit, and the legend gives each colour's share of the
-placed cells. The magenta squares are the 20 cells that the functional ECO
-of release 1.1 added. Cells that lost their hierarchical name in synthesis
-take the unit of the cells they drive. The atomic unit has no register, so
-it is traced as the logic between the read_word register and more than one
-word of the s6_data register. Buffers added by the layout (clock trees,
-hold, repair and port buffers) are grey. `make picture-units` draws release
-1.0's layout the same way (doc/images/rmc_slice_units.png), `make
-picture-routed` its routes (doc/images/rmc_slice_routed.png) and `make
-picture` its placed design (doc/images/rmc_slice_placed.png).
+The picture is the finished layout of release 1.2 as it stands (run F11,
+commit 245e701), drawn by `make picture-units` from its final DEF. Every
+placed cell is drawn in the colour of its unit, and the legend gives each
+colour's share of the placed cells. The magenta squares are the spare cell
+groups. Cells that lost their hierarchical name in synthesis take the unit
+of the cells they drive. The atomic unit has no register, so it is traced
+as the logic between the read_word register and more than one word of the
+s6_data register. Buffers added by the layout (clock trees, hold, repair
+and port cells) are grey. `make picture-routed` draws the routes
+(doc/images/rmc_slice_routed.png, of release 1.0) and `make picture` the
+placed design (doc/images/rmc_slice_placed.png, of release 1.0).
+
+## Releases
+
+Each release is rebuilt from the commit that released it, with the command
+below, from a clean checkout and an empty build folder.
+
+| Release | Commit | Level | Layout | Rebuild | Sign-off |
+|---|---|---|---|---|---|
+| 1.0 | 9629a8e | rmc_slice | first layout | `make signoff SIGNOFF_FLAGS=--release` (layout alone: `make final views`) | SIGNOFF PASS at release (run F5) |
+| 1.1 | a7b7720 | rmc_slice_eco1 | functional ECO on 1.0's routed database | `make -j2 signoff SIGNOFF_FLAGS=--release` (layout alone: `make final` then `make eco1-final`, or `make eco1-views` for its views) | SIGNOFF PASS at release for both levels (run F9) |
+| 1.2 | not yet released | rmc_slice | new layout of corrected RTL in 1.0's outline | `make signoff SIGNOFF_FLAGS=--release` at the head | not signed off (run F11) |
+
+## Release 1.2, in progress
+
+Release 1.2 is a new layout of corrected RTL in the outline, macro
+placement and pin positions of release 1.0. Release 1.1's change (the kept
+error statuses, review rows E1 and E2) is now part of the RTL, bench,
+reference model and documents, and the patches and configuration of
+release 1.1 have left the head. The RTL also fixes review row E3: an
+operation that met a tag error is issued again with its held row only
+while its source still presents it (RMC Slice Specification, section 9.5).
+The layout adds a fixed port cell at every data pin, a BUFx24 and a
+double-spaced net at each reset pin, and a spare cell group in each unit,
+whose flip-flops are stitched into the scan chains. The review of the
+change is RMC Slice Design Review, section 4, and the record is
+runs/008_release_1_2.rst.
+
+Release 1.2 is not signed off. Its first whole sign-off run (F11) and own
+checks on the layout of commit 245e701 found the misses listed under
+"What is closed and what is open" below. The hand-off views of releases
+1.0 and 1.1 are those of their commits.
+
+## RTL freeze of release 1.2
+
+The RTL of release 1.2 is frozen as it stands in commit 759fba7, the last
+change to `rtl/`: the fold of release 1.1, the E3 fix (e6af32e) and the
+read pointers of the crossing FIFOs formed from their registers (759fba7).
+Later RTL changes need a reason from a report, a review or a failing test.
+The outline stays the one frozen with release 1.0's RTL, 274.86 by 172.80
+um (flow/outline.tcl, RMC_FROZEN_CORE), where the cells of release 1.2 give
+53.4% utilization at the floorplan against the plan's 53%, and the pins
+stay in release 1.0's positions (flow/frozen_pins.tsv).
 
 ## Release 1.1
 
-Release 1.1 is commit a7b7720. It removes the two known limitations of
+Release 1.1 is commit a7b7720. It removed the two known limitations of
 release 1.0: a request that meets an uncorrectable tag error and is then
 turned away keeps its TAG_ERROR status until it is accepted, and a snoop
-that meets one and waits for an eviction slot keeps err=1 (RMC Slice
-Specification of release 1.1, section 9.4). A review of the change found
-two faults of release 1.0 as well, and one of them is fixed: a snoop or
-fill met by a tag error and then dropped by a host reset no longer holds
-the arbiter (RMC Slice Design Review, section 3).
-
-The change is an ECO on release 1.0's routed database, not a new layout.
-Release 1.0's RTL, bench and scripts stay as they are and rebuild release
-1.0 byte for byte. The fix is a set of patches in eco/ that `make` applies
-to a copy of the sources under build/rmc_slice_eco1/src, whose design
-description is eco/rmc_slice_eco1.json. `make eco1` synthesizes the patched
-RTL with release 1.0's settings, finds the netlist difference by function
-(2 changed and 2 new registers, 20 cells), builds it into release 1.0's
-database with every start cell locked, routes the 49 touched nets, and runs
-release 1.0's ECO stage and finish on the result, in under 3 minutes.
-`signoff/rmc_slice_eco1.toml` signs the ECO off with the same limits, a
-[frozen] table that keeps pins, pin order, outline, placement and the clock
-tree (the two new registers listed as new sinks), and goals on the cells
-and nets that the ECO may touch. The record is runs/007_release_1_1.rst.
-
-From a clean checkout with an empty build folder, `make -j2 signoff
+that meets one and waits for an eviction slot keeps err=1. It was made as
+an ECO on release 1.0's routed database, with the fix as patches applied to
+a copy of the sources, and signed off under the level name rmc_slice_eco1
+with a [frozen] table and goals on the cells and nets it touched (20 cells
+added, 52 nets routed again). The record is runs/007_release_1_1.rst. From
+a clean checkout with an empty build folder, `make -j2 signoff
 SIGNOFF_FLAGS=--release` (run F9, 107 minutes) built both releases and
-signed off both levels: SIGNOFF PASS at release for rmc_slice (29 checks
-passed, record 17 of 17) and for rmc_slice_eco1 (30 checks passed, frozen
-and goals among them, record 17 of 17 against the figures that run F8
-wrote). Every own check of both releases passed except release 1.0's views
-comparison, which stands in signoff/pending. The finished DEF and netlist of
-each release are the same byte for byte as those of the development builds,
-and release 1.0's as those of F5.
+signed off both levels. The scripts of that ECO stay in the head for the
+next change (`make change CHANGE=NAME`, patches in eco/NAME/).
 
-Release 1.0 keeps the two limitations; its documents in doc/ describe it,
-and those of release 1.1 are in the patched copy.
-
-## Release 1.0
 ## Release 1.0
 
 Release 1.0 is commit 9629a8e. From a clean checkout with an empty build
@@ -123,9 +140,9 @@ are listed in runs/README.rst.
 | DRC, LVS | clean | 0 violations; LVS passes (no device extraction for ASAP7) | the same | drc, lvs |
 | ECO: cells added, removed, moved; nets rerouted | at most 40, 0, 0; 100 | not applicable | 20, 0, 0; 52 | frozen, goals |
 
-## RTL freeze
+## RTL freeze of release 1.0
 
-The RTL is frozen as it stands in commit 00342ac, the last change to
+The RTL of release 1.0 is frozen as it stands in commit 00342ac, the last change to
 `rtl/`. The final miss-file depth is 8 entries. The block has 45,932 logic
 cells (buffers and ties aside), 46,050 synthesized and 61,218 placed in the
 finished layout. The die outline is 274.86 um wide and 172.80 um high,
@@ -195,52 +212,68 @@ Closed for release 1.1 (figures from run F9, commit a7b7720, unless named):
   now stops at 259 ns), and the answer on the function blocked (RMC Slice
   Integration Notes, section 10).
 
-Open:
+Closed in the head for release 1.2 (figures from run F11, commit 245e701,
+unless named), not yet released:
 
-- Review row E3: an abort that meets a tag error while a fill arrives in
-  the next one or two cycles can issue the fill with the abort's row. The
-  fix changes the fill-source select that about 660 register and macro
-  inputs read, a netlist difference of about 3,300 cells, and is left for
-  the next layout (specification of release 1.1, section 9.5).
-- The reset pins rst_cfg_n and rst_core_n run about 90 um beside switching
-  neighbours, and the router reads crosstalk on rst_cfg_n at 0.66 to 0.69 of
-  the supply. A glitch would reset the cfg domain. The repair (a buffer
-  fixed at each reset pin and spacing or a shield on the M5 and M7 runs) is
-  a layout change for the next release; until then the NIC top drives the
-  pins from a BUFx24 or stronger (RMC Slice Integration Notes, section 4.1,
-  and signoff/pending).
-- The ECO's two new registers are outside the scan chains, and two gates
-  of the old cones are left in place without a load (run record 007).
-- The views comparison (`make views-compare`) fails: 16 of 32 port figures
-  of the timing models differ from the routed block by more than 5 ps. On
-  req_ and host_ inputs (up to 21.2 ps) the first cell of an input lies up
-  to 107 um from its pin and a Liberty pin carries the net as one lumped
-  capacitance; a port buffer fixed at each pin would cure it and is a layout
-  change left for a later release. On cfg_ ports (up to 69.6 ps, input hold
-  pessimistic) cfg_aclk shares the clock path of the cfg registers, which no
-  Liberty arc carries, so the top times them flat. The worst figure of each
-  port group agrees within 2.4 ps. It stands in signoff/pending.
+- Review row E3 and its replay form N3 are fixed in the RTL, with bench
+  cases that fail on release 1.1's RTL and pass now, and the lookup
+  pipeline model reaches N3 with the fix switched off. Row E5 has a case
+  reached from the ports. Coverage is 100% of lines and branches, and the
+  mutants are caught as in release 1.1 (28 of 30, 17 of 20).
+- The review of the change (RMC Slice Design Review, section 4, rows N1 to
+  N11) is answered in the specification.
+- Placed setup at SS is +74.7 ps, against release 1.0's +67.5 ps at the same
+  stage.
+- Port cells: one fixed BUFx2 at each of 1,966 data ports, the farthest
+  4.96 um from its pin, held by the CI floorplan check.
+- Reset pins: a BUFx24 fixed at each pin and a double-spaced net to the
+  synchronizer, and the router names no net ahead of a set or reset pin on
+  the routed design (RMC Slice Integration Notes, section 4.1).
+- Spare cells: eight groups, 184 cells, with their 16 flip-flops in the
+  chains, and every register scanned but the eight flip-flops of the reset
+  synchronizers, which have an asynchronous clear and no scan twin.
+- The clock, hold-buffer, SLVT and miss-file figures of the targets table
+  are met on the new layout (run record 008, section 6).
+
+Open for release 1.2:
+
+- Pins and LVS: the layout of F11 does not keep release 1.0's pins (1,819
+  of 1,975 pins of the abstract differ from release 1.1's), because the
+  hook that puts them back ran after the pin placement step had written its
+  database, and seven n-wells of the north port cells in the macro row's
+  middle gap reach no tap, because the gap's blockages kept the fill out.
+  Both are fixed in commit 1c414a9: in a trial of the flow on 4 threads the
+  abstract's pins equal release 1.1's (`make lef-pins`) and sign-off lvs
+  passes. The layout of the release run must show both again.
+- Reset paths through the synchronizer clears: rst_cfg_n reaches six
+  AXI4-Lite outputs in up to 1,067.9 ps against the bound of 999.3 ps,
+  through a chain of some 35 buffers that repair strung on the synchronized
+  cfg reset (`make reset-clear`).
+- Sign-off equiv leaves the next state of the spare flip-flop
+  spare_cfg_regs_flop_0 undecided, and decides the 15 others.
+- The views comparison, the internal hold report and the release run have
+  not been run on the new layout, and the pending list still holds release
+  1.0's rows (views_compare, reset_crosstalk).
+- The ECO stage's timing reads hold 1.0 to 7.9 ps lower than sign-off (run
+  record 005); its cause is not yet found.
+- CI now takes about 33 minutes for `make function` alone under load, with
+  the longer errors run and the bench's larger build.
+
+Open from earlier releases:
+
 - The SRAM macros have typical timing views only, so every path through
   them is an estimate with a 10% derate.
 - The sign-off rtl check still rests 1,401 of 61,464 points on 20,000
   random cycles (tag check-bit write data and registers fed by tag read
   data, through the SEC-DED logic as synthesis restructured it); the
   project's own proof of the final netlist decides all of them.
-- The ECO stage's timing reads hold 1.0 to 7.9 ps lower than sign-off, so
-  it acts on hold below -2 ps of its own timing; a sign-off miss of under
-  1 ps there is left for sign-off to report (run record 005).
-- The hold margin is thin at the ports: +3.8 ps in shift mode and +9.6 ps in
-  functional mode at FF, both on request data inputs. Between registers it
-  is +11.9 ps in func and +19.7 ps in shift, against the 4 to 6 ps that
-  flat timing reads worse (RMC Slice Integration Notes, section 9).
 - The six surviving mutants are held by simulation assertions, not proofs.
 - The host model of the bench and of the protocol models keeps H6 and H2,
   which now also orders a read after a write-back that host_wb presents.
-
-Release 1.0's known limitations are listed in its specification, section
-9.4 (doc/specification.rst). Release 1.1's specification, in the patched
-copy that `make eco1-source` writes, drops them and lists row E3 in its
-section 9.5.
+- Release 1.0 keeps its known limitations and its views comparison miss,
+  and release 1.1 its row E3, its unscanned error-status registers and its
+  reset-pin crosstalk (run records 006 and 007), in the documents of their
+  commits.
 
 ## Building and testing
 
@@ -258,40 +291,41 @@ tools are installed. It runs, in order:
 4. `make equiv`: the placed netlist proved equal to the RTL.
 5. `make early`: `signoff run --early` on the placed DEF.
 6. `make check-floorplan`: the placed design and the flow settings held to
-   the floorplan and scan targets, then the same check on a copy with a pin
-   moved to the wrong edge and on one with a chain ending on a
-   synchronizer's first stage, where it must fail.
+   the floorplan, port-cell, spare-cell and scan targets, then the same
+   check on copies with a pin moved to the wrong edge, a chain ending on a
+   synchronizer's first stage, a port cell 30 um from its pin, a second load
+   on a port net, a spare gate not fixed and a spare flip-flop out of its
+   chain, where it must fail.
 7. `make reset-x`: the RTL from unknown state through the minimum reset,
    with no control output unknown afterwards.
 8. `make scan-shift`: a marked pattern shifted through each of the 16 scan
    chains of the placed netlist.
-9. `make eco1-function`: `signoff run signoff/rmc_slice_eco1.toml --only
-   lock,design,bench` on release 1.1's patched copy of the sources.
 
 From an empty build folder on 15 cores the whole of `make ci` took 20
 minutes for commit c02a8e6 in a clean checkout with an empty HOME, and 30
 minutes for commit a7b7720, which adds release 1.1's design and bench
 checks, while the release run F9 shared the machine.
 
-`make signoff` builds release 1.0 to GDS with its ECO stage and views, then
-release 1.1's functional ECO on it with its views, and signs off both: each
-level's whole `signoff run`, and its own checks (scan shift on the final
-netlist, the reset simulation, the bench runs, the proof of the final
-netlist, `make layout-checks` and the internal hold report, and for release
-1.0 the views comparison). The four parts are targets of their own, and
-`make -j2 signoff` runs two at a time. It fails if any part fails, and
-build/signoff/failed names them. The release run F9 took 107 minutes on
-15 cores, the two sign-off runs most of it.
-`SIGNOFF_FLAGS=--release` or `--record` is passed on to `signoff run`.
+`make signoff` builds every stage to GDS with the ECO stage and the views,
+and runs the whole `signoff run` and the own checks (scan shift on the
+final netlist, the reset simulation, the bench runs, the proof of the final
+netlist, `make layout-checks`, the internal hold report and the views
+comparison). The two parts are targets of their own, and `make -j2
+signoff` runs them side by side. It fails if any part fails, and
+build/signoff/failed names them. `SIGNOFF_FLAGS=--release` or `--record` is
+passed on to `signoff run`. The commands of releases 1.0 and 1.1 are those
+of their commits (see Releases above).
 
 Other targets: `make model` and `make model-faults` run the protocol models,
 and `make picture`, `make picture-routed` and `make picture-units` redraw
 the layout pictures. `make cts`, `make route`, `make eco` and `make final`
 take the layout to the clock trees, the routes, the ECO stage and the
-finished GDS, and `make views` writes the hand-off views. `make eco1`,
-`make eco1-views` and `make eco1-check-NAME` do the same for release 1.1 in
-build/rmc_slice_eco1, whose views are its hand-off. Build results go
-to `build/`.
+finished GDS, and `make views` writes the hand-off views. `make lef-pins
+LEF_PINS_REFERENCE=LEF` compares the pins of the abstract with an earlier
+release's. `make change CHANGE=NAME` runs a functional ECO on the routed
+database, with the patches of eco/NAME/ applied to a copy of the sources,
+and `make change-check-CHECK CHANGE=NAME` runs an own check on it. Build
+results go to `build/`.
 
 ## Tools
 
@@ -303,7 +337,7 @@ The project needs these installed tools:
 - OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD,
   Yosys, Verilator, Python 3 and ImageMagick (`convert`, for the pictures).
 - rumur (Debian package) for `make model`, which CI does not run, and
-  patch (Debian package), which `.ci/run` installs where it is missing.
+  patch (Debian package) for `make change`.
 
 ## Repository
 
@@ -318,8 +352,8 @@ The project needs these installed tools:
 | tools/ | tool recipes, synthesis script, tool versions |
 | scripts/ | own checks (floorplan and scan, clock tree, cells, miss-file cycle, reset clears), the netlist difference of the ECO, the views comparison and internal hold report with the stand-in top, scan-chain search, feed-point generator, unit picture |
 | tests/cases/ | the bad inputs of each own check, written here (tests/fixtures/ would hold inputs taken from elsewhere; there are none) |
-| mk/ | make includes of the protocol models, the layout checks and the views comparison |
-| eco/ | release 1.1: patches of the RTL, bench, reference model and documents, and the ECO's design description |
-| signoff/ | sign-off configurations of both releases, locked limits and the pending list |
+| mk/ | make includes of the protocol models, the layout checks, the views comparison and the sources of a functional change |
+| eco/ | (none at present) the patches and design description of a functional change, one folder a change |
+| signoff/ | sign-off configuration, the locked limits of both level names and the pending list |
 | doc/ | specification, interface, integration notes, review table |
 | runs/ | run table, run records and the recorded sign-off figures |
