@@ -20,7 +20,7 @@ EXPECTED = "FAIL: pin %s is on the east edge, planned west" % PIN
 def moved(text):
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     east = int(die.group(3))
-    pattern = re.compile(r"(^\s*- %s \+ NET .*?\+ PLACED \( )(-?\d+)( -?\d+ \) )(\w+)" % re.escape(PIN), re.S | re.M)
+    pattern = re.compile(r"(^\s*- %s \+ NET .*?\+ (?:PLACED|FIXED|FIRM) \( )(-?\d+)( -?\d+ \) )(\w+)" % re.escape(PIN), re.S | re.M)
     result, count = pattern.subn(lambda match: match.group(1) + str(east) + match.group(3) + "W", text, count=1)
     if count != 1:
         raise SystemExit("pin %s not found in the DEF" % PIN)
