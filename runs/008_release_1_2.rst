@@ -166,7 +166,15 @@ Reset paths through the clears          FAIL at SS, 6 paths
 LEF pins against release 1.1            FAIL, 1,819 of 1,975 pins differ
 ======================================= =====================================
 
-The whole sign-off run with --record failed on three checks so far:
+The whole sign-off run with --record (81 minutes on 8 jobs) ended in
+SIGNOFF FAIL with 26 checks passed and two failed, equiv and lvs
+(runs/008_signoff_F11.txt holds the check lines). slack passed all 39 items:
+func setup +41.8 / +171.4 / +234.6 ps at SS / TT / FF, func hold +45.1 /
++27.5 / +13.4 ps, shift hold +41.2 / +23.4 / +10.3 ps, against release
+1.1's +44.0 ps setup and +3.8 ps hold. electrical passed, the port buffer
+of rsp_ready among its items. IR drop read 1.05% on VDD and 1.53% on VSS,
+and the DRC deck found nothing in 258 rules. Its figures were not kept as
+the record, since the layout is not signed off. The two failures:
 
 .. code-block:: text
 

@@ -62,8 +62,8 @@ F9   commit a7b7720, empty build folder,   ECO      +44.0       +23.6 / +3.8 0  
      both releases, --release                                                                         both levels
 F10  commit a7b7720 rebuilt in two clean  ECO      n/a         n/a          n/a   47,496    61,238   not run; finished
      checkouts, make final, make eco1-final                                                           DEFs equal
-F11  commit 245e701, release 1.2 layout,   routed   +34.5 (ECO  +34.6 /      n/a   47,496    62,126   FAIL: equiv, lvs
-     --record                                       timing)     +10.4                                 (see record 008)
+F11  commit 245e701, release 1.2 layout,   routed   +41.8       +41.2 /      0     47,496    62,126   FAIL: equiv, lvs;
+     --record                                                   +10.3                                 26 passed
 ==== ===================================== ======== =========== ============ ===== ========= ======== ====================
 
 Runs T1 to T3 were made on the RTL as it stood just before its first commit

@@ -109,36 +109,39 @@ kept in the repository, since the LEF and the three Liberty models come to
 The table gives each target of the requirements against the release run F9
 (commit a7b7720, empty build folder, `make -j2 signoff
 SIGNOFF_FLAGS=--release`), which signs off both levels: release 1.0
-(rmc_slice, the same layout as F5) and release 1.1 (rmc_slice_eco1). Runs
-are listed in runs/README.rst.
+(rmc_slice, the same layout as F5) and release 1.1 (rmc_slice_eco1). The
+column of release 1.2 gives the figures of its first whole sign-off run and
+own checks on the layout of commit 245e701 (run F11, `signoff run
+--record` and the own checks in the build folder of that commit), which is
+not signed off. Runs are listed in runs/README.rst.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Check |
-|---|---|---|---|---|
-| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS at release, 29 checks | SIGNOFF PASS at release, 30 checks | `signoff run --release` |
-| Outline fixed at RTL freeze | die at most 47,496 um2 | 274.86 x 172.80 um, 47,495.8 um2 | the same (frozen) | size |
-| Get hits per core cycle (sustained) | at least 1.0 | 1.0 | 1.0 | bench |
-| Get-hit latency, west to east pins | at most 7 cycles | 7 | 7 | bench |
-| Setup, routed, func / shift, worst corner | no violation | +50.3 / +3,722 ps (SS) | +44.0 / +3,722 ps (SS) | slack |
-| Hold, routed, func / shift, worst corner | no violation | +9.6 / +3.8 ps (FF) | +9.6 / +3.8 ps (FF) | slack |
-| Hold between registers at FF, func / shift | kept for flat timing | +11.9 / +19.7 ps | +11.9 / +19.7 ps | `make internal-hold` |
-| Planned size | about 50,000 placed cells | 45,932 logic cells, 61,218 placed | 20 cells added, 61,238 placed | size |
-| Utilization at the floorplan, aspect | 53%, 1.6:1 | 53.2%, core 270.54 x 168.48 um (1.61:1) | the same (frozen) | placement |
-| Miss-file depth | 8 to 24, nearest 50,000 cells | 8 | 8 | runs/001_miss_file_depth.rst |
-| Scan | full scan, 16 chains | 19,625 scan cells in 16 chains, no lockup latch, no chain end on a synchronizer's first stage | the same chains; the 2 new registers are not scanned | `make scan-shift` |
-| clk_core insertion delay, SS / FF | at most 350 ps | 306.1 / 208.7 ps | 306.1 / 208.7 ps | `make clock-insertion` |
-| clk_core skew outside scheduled groups, SS / FF | at most 80 ps | 21.9 / 17.8 ps | 21.9 / 17.8 ps | `make clock-skew` |
-| Scheduled offsets against plan at SS | within 15 ps | tag macros -0.8 ps, miss-file entries +7.1 ps | -0.8 / +7.0 ps | `make skew-offsets` |
-| Hold buffers | under 8% of cell area | 5.16% (7,081 buffers) | 5.16% (7,081 buffers) | `make hold-buffer-area` |
-| SLVT share | at most 25% of cells | 3.29% | 3.29% | `make slvt-share` |
-| Miss-file decision in one cycle | no exception, met | +51.2 ps at SS | +49.6 ps at SS | `make miss-file-cycle` |
-| Reset pins through the synchronizer clears | within the NIC top's bound | +61.0 ps at SS (rsp_valid); divider hold +485.3 ps | +61.0 ps; divider hold +485.3 ps | `make reset-clear` |
-| Final netlist against the RTL | proved | 2,777 of 2,777 points proved | proved in two steps, every point decided | `make equiv-final` |
-| Four-state reset, no control output unknown | met | met | met | `make reset-x` |
-| Static IR drop, VDD / VSS | at most 3% | 1.08% / 1.52% | 1.08% / 1.52% | ir |
-| Line and branch coverage | at least 90% | 100% / 100% (3 points excluded with reasons) | 100% / 100% | coverage |
-| Mutants caught, all / control | bars 85% / 70% | 28 of 30 / 16 of 20 | 28 of 30 / 17 of 20 (its own draw) | mutants |
-| DRC, LVS | clean | 0 violations; LVS passes (no device extraction for ASAP7) | the same | drc, lvs |
-| ECO: cells added, removed, moved; nets rerouted | at most 40, 0, 0; 100 | not applicable | 20, 0, 0; 52 | frozen, goals |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 in progress (F11) | Check |
+|---|---|---|---|---|---|
+| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS at release, 29 checks | SIGNOFF PASS at release, 30 checks | not signed off: equiv error, lvs fail (run F11) | `signoff run --release` |
+| Outline fixed at RTL freeze | die at most 47,496 um2 | 274.86 x 172.80 um, 47,495.8 um2 | the same (frozen) | the same (frozen outline) | size |
+| Get hits per core cycle (sustained) | at least 1.0 | 1.0 | 1.0 | 1.0 | bench |
+| Get-hit latency, west to east pins | at most 7 cycles | 7 | 7 | 7 | bench |
+| Setup, routed, func / shift, worst corner | no violation | +50.3 / +3,722 ps (SS) | +44.0 / +3,722 ps (SS) | +41.8 / +3,735 ps (SS) | slack |
+| Hold, routed, func / shift, worst corner | no violation | +9.6 / +3.8 ps (FF) | +9.6 / +3.8 ps (FF) | +13.4 / +10.3 ps (FF) | slack |
+| Hold between registers at FF, func / shift | kept for flat timing | +11.9 / +19.7 ps | +11.9 / +19.7 ps | not run | `make internal-hold` |
+| Planned size | about 50,000 placed cells | 45,932 logic cells, 61,218 placed | 20 cells added, 61,238 placed | 45,957 logic cells, 62,126 placed, 184 spare cells apart | size |
+| Utilization at the floorplan, aspect | 53%, 1.6:1 | 53.2%, core 270.54 x 168.48 um (1.61:1) | the same (frozen) | 53.4% in the frozen core | placement |
+| Miss-file depth | 8 to 24, nearest 50,000 cells | 8 | 8 | 8 | runs/001_miss_file_depth.rst |
+| Scan | full scan, 16 chains | 19,625 scan cells in 16 chains, no lockup latch, no chain end on a synchronizer's first stage | the same chains; the 2 new registers are not scanned | 19,659 scan cells (16 spare) in 16 chains, every register but the 8 reset-synchronizer flip-flops | `make scan-shift` |
+| clk_core insertion delay, SS / FF | at most 350 ps | 306.1 / 208.7 ps | 306.1 / 208.7 ps | 334.8 / 216.9 ps | `make clock-insertion` |
+| clk_core skew outside scheduled groups, SS / FF | at most 80 ps | 21.9 / 17.8 ps | 21.9 / 17.8 ps | 27.9 / 23.1 ps | `make clock-skew` |
+| Scheduled offsets against plan at SS | within 15 ps | tag macros -0.8 ps, miss-file entries +7.1 ps | -0.8 / +7.0 ps | +3.4 / +4.0 ps | `make skew-offsets` |
+| Hold buffers | under 8% of cell area | 5.16% (7,081 buffers) | 5.16% (7,081 buffers) | 5.53% (7,793 buffers) | `make hold-buffer-area` |
+| SLVT share | at most 25% of cells | 3.29% | 3.29% | 4.00% | `make slvt-share` |
+| Miss-file decision in one cycle | no exception, met | +51.2 ps at SS | +49.6 ps at SS | +51.8 ps at SS | `make miss-file-cycle` |
+| Reset pins through the synchronizer clears | within the NIC top's bound | +61.0 ps at SS (rsp_valid); divider hold +485.3 ps | +61.0 ps; divider hold +485.3 ps | FAIL: -68.5 ps at SS (cfg_rdata[21]) | `make reset-clear` |
+| Final netlist against the RTL | proved | 2,777 of 2,777 points proved | proved in two steps, every point decided | 2,777 of 2,777 points proved | `make equiv-final` |
+| Four-state reset, no control output unknown | met | met | met | met | `make reset-x` |
+| Static IR drop, VDD / VSS | at most 3% | 1.08% / 1.52% | 1.08% / 1.52% | 1.05% / 1.53% | ir |
+| Line and branch coverage | at least 90% | 100% / 100% (3 points excluded with reasons) | 100% / 100% | 100% / 100% | coverage |
+| Mutants caught, all / control | bars 85% / 70% | 28 of 30 / 16 of 20 | 28 of 30 / 17 of 20 (its own draw) | 28 of 30 / 17 of 20 (make function) | mutants |
+| DRC, LVS | clean | 0 violations; LVS passes (no device extraction for ASAP7) | the same | 0 violations (258 rules); LVS fails on 7 n-wells in the middle gap (fixed after F11) | drc, lvs |
+| ECO: cells added, removed, moved; nets rerouted | at most 40, 0, 0; 100 | not applicable | 20, 0, 0; 52 | not applicable (new layout) | frozen, goals |
 
 ## RTL freeze of release 1.0
 
