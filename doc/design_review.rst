@@ -370,8 +370,8 @@ findings, and row N3 was found while the fix was written. The cases run in
      - medium
      - Section 9.5 names this order, and the fill is presented only while a
        fill is at the head of the FIFO.
-     - none at the ports yet; the same rule is reached by
-       abort_marked_in_window and the model
+     - fill_marked_in_window (fails on release 1.1), in which a host
+       reset drops the FIFO one or two cycles after the fill's first issue
    * - N6
      - The port cell's cost of 10 to 15 ps at SS was two to four times too
        low for a BUFx2.

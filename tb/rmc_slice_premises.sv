@@ -261,11 +261,12 @@ endmodule
 // =============================================================================
 // Issue-again windows
 // =============================================================================
-// An abort or replay that meets a tag error is issued again two cycles after
-// its first issue, or later while a data row write of cycle 3 (same set) or of
-// cycle 4 (same bank) holds its line. When its source presents another
+// A fill, abort or replay that meets a tag error is issued again two cycles
+// after its first issue, or later while a data row write of cycle 3 (same set)
+// or of cycle 4 (same bank) holds its line. When its source presents another
 // operation at that cycle, the number of cycles since that operation appeared
-// is counted for the bench cases.
+// is counted for the bench cases. For a fill that is the abort presented once
+// a host reset has dropped the FIFO.
 module rmc_pipe_arb_windows
   import rmc_pkg::*;
   import rmc_window_pkg::*;
@@ -289,6 +290,7 @@ module rmc_pipe_arb_windows
 
   bit                        open;
   bit                        replay_kind;
+  bit                        fill_kind;
   logic [HOST_ID_BITS-1:0]   held_entry;
   logic [LINE_ADDR_BITS-1:0] held_line;
   int                        age;
@@ -315,9 +317,10 @@ module rmc_pipe_arb_windows
     end else begin
 
       // first issue met the error
-      if (!open && op_valid && row_fix && ((op_fill && op_abort) || op_replay)) begin
+      if (!open && op_valid && row_fix && (op_fill || op_replay)) begin
         open        = 1;
         replay_kind = op_replay;
+        fill_kind   = op_fill && !op_abort;
         held_entry  = op_entry;
         held_line   = op_line;
         age         = 0;
@@ -331,6 +334,9 @@ module rmc_pipe_arb_windows
         if (replay_kind) begin
           other      = !replay_valid || replay_entry != held_entry;
           other_kind = WINDOW_REPLAY;
+        end else if (fill_kind) begin
+          other      = !fill_valid && abort_valid;
+          other_kind = WINDOW_ABORT;
         end else begin
           other      = fill_valid || !abort_valid || abort_id != held_entry;
           other_kind = fill_valid ? WINDOW_FILL : WINDOW_MARKED;
@@ -371,6 +377,8 @@ module rmc_pipe_arb_windows
                window_seen[WINDOW_MARKED][1], window_seen[WINDOW_MARKED][2], window_seen[WINDOW_MARKED][3]);
       $display("windows: ready entry at the issue again %0d %0d %0d %0d", window_seen[WINDOW_REPLAY][0],
                window_seen[WINDOW_REPLAY][1], window_seen[WINDOW_REPLAY][2], window_seen[WINDOW_REPLAY][3]);
+      $display("windows: abort at the issue again of a fill %0d %0d %0d %0d", window_seen[WINDOW_ABORT][0],
+               window_seen[WINDOW_ABORT][1], window_seen[WINDOW_ABORT][2], window_seen[WINDOW_ABORT][3]);
     end
   end
 

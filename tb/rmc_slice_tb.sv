@@ -11,7 +11,8 @@ package rmc_window_pkg;
   localparam int WINDOW_FILL   = 0;
   localparam int WINDOW_MARKED = 1;
   localparam int WINDOW_REPLAY = 2;
-  localparam int WINDOW_KINDS  = 3;
+  localparam int WINDOW_ABORT  = 3;
+  localparam int WINDOW_KINDS  = 4;
   localparam int WINDOW_SPAN   = 4;
 
   bit          monitor_present;
@@ -1828,7 +1829,13 @@ module rmc_slice_tb;
   // ===========================================================================
   `include "tb/rmc_slice_tests.svh"
 
+  // Each test runs from an initial block of its own. Verilator compiles all
+  // that one initial block calls into a single function, and with every test
+  // behind one block that function took about 15 minutes to build.
+  bit tests_go;
+
   initial begin
+    tests_go  = 0;
     board     = new();
     regs      = new();
     #(0.01);
@@ -1837,21 +1844,74 @@ module rmc_slice_tb;
     build_pool(3, 6);
     run_limit_cycles = run_bound(test_name);
     power_on();
-    case (test_name)
-      "workload": test_workload();
-      "random":   test_random();
-      "directed": test_directed();
-      "errors":   test_errors();
-      "limits":   test_limits();
-      "resets":   test_resets();
-      "cfg":      test_cfg();
-      default:    abort_bench($sformatf("unknown test %s", test_name));
-    endcase
+    if (!(test_name inside {"workload", "random", "directed", "errors", "limits", "resets", "cfg"})) begin
+      abort_bench($sformatf("unknown test %s", test_name));
+    end
+    tests_go = 1;
+  end
+
+  task automatic end_run();
     wait_quiet();
     if (board.outstanding() != 0) begin
       board.missing_responses("end of run");
     end
     finish_bench();
+  endtask
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "workload") begin
+      test_workload();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "random") begin
+      test_random();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "directed") begin
+      test_directed();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "errors") begin
+      test_errors();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "limits") begin
+      test_limits();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "resets") begin
+      test_resets();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "cfg") begin
+      test_cfg();
+      end_run();
+    end
   end
 
 endmodule

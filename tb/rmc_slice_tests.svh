@@ -1262,6 +1262,7 @@
     case_abort_fill_in_window();
     case_abort_marked_in_window();
     case_replay_ready_in_window();
+    case_fill_marked_in_window();
 
     // counter clear and interrupt acknowledge
     write_reg(REG_COUNT_CLEAR, 32'h1, 4'h1);
@@ -1622,15 +1623,15 @@
   endfunction
 
   // The window counts come from a monitor bound into the RTL. A case that
-  // never met its window at one and at two cycles before the issue again
-  // fails. The netlist runs have no monitor and take no count.
-  function automatic void window_end(string name, int kind);
+  // never met its window at each age from nearest to farthest cycles before
+  // the issue again fails. The netlist runs have no monitor and take no count.
+  function automatic void window_end(string name, int kind, int nearest = 1, int farthest = 2);
     int unsigned count;
     if (!monitor_present) begin
       $display("window %s: not counted, no monitor in this build", name);
       return;
     end
-    for (int offset = 1; offset <= 2; offset++) begin
+    for (int offset = nearest; offset <= farthest; offset++) begin
       count = window_seen[kind][offset] - window_start[kind][offset];
       $display("window %s: %0d issues again with the other operation %0d cycle(s) old", name, count, offset);
       if (count == 0) begin
@@ -1929,6 +1930,107 @@
     check_counters();
     window_end("replay_ready_in_window", WINDOW_REPLAY);
     case_end("replay_ready_in_window");
+  endtask
+
+  // A fill meets a correctable error in its row, and a host reset drops the
+  // FIFO before the fill issues again, so that the fill source presents the
+  // abort of a lower marked entry instead. That entry holds a put to a line in
+  // S of another row, and the line must be invalid after the host reset. The
+  // pin falls within the host cycle after the fill's last beat, which raises
+  // host_down one or two core cycles after the fill's first issue. The rounds
+  // take that beat at each sixteenth of the core period, and the put's row is
+  // in the other bank in half of them.
+  task automatic case_fill_marked_in_window();
+    logic [LINE_ADDR_BITS-1:0] shared;
+    logic [LINE_ADDR_BITS-1:0] broken;
+    logic [LINE_ADDR_BITS-1:0] filled;
+    logic [LINE_BITS-1:0]      original;
+    logic [LINE_BITS-1:0]      written;
+    int unsigned               fill_bank;
+    int unsigned               put_tag;
+    int unsigned               fill_tag;
+    int unsigned               tag;
+    int                        guard;
+    real                       phase;
+
+    case_begin();
+    window_begin();
+    for (int round = 0; round < 16; round++) begin
+      fill_bank = round % 2;
+
+      // shared line in another row, broken way beside the filled line
+      shared  = fresh_line(8 + round, round % 4 < 2 ? 1 - fill_bank : fill_bank);
+      broken  = fresh_line(40 + round, fill_bank);
+      filled  = fresh_line(40 + round, fill_bank);
+      written = random_line();
+      load_line(shared, GRANT_S, flows[3]);
+      load_line(broken, GRANT_E, flows[2]);
+      original = memory_of(shared);
+
+      // put in entry 0, the filled line's miss in entry 1, both fills held
+      hold_line[shared] = 1;
+      hold_line[filled] = 1;
+      put_tag  = send(OP_PUT, flows[0], line_addr(shared, 0), 64'h0FF0_00FF_F00F_FF00, random_line());
+      wait_read_of(shared, 2);
+      fill_tag = send(OP_GET, flows[1], line_addr(filled, 0), '0, '0);
+      wait_read_of(filled, 1);
+
+      // correctable error in the filled line's row
+      arm_injection(7'h04);
+      tag = send(OP_PUT, flows[2], line_addr(broken, 0), '1, written);
+      wait_done(tag);
+      injection_applied();
+      core_cycles(20);
+
+      // The fill starts at this falling edge of clk_host, and its last beat
+      // is taken 1.5 ns later. clk_core rises at 0.001 ns plus half a period,
+      // then each period.
+      do begin
+        @(negedge clk_host);
+        phase = $realtime + 1.5 - 0.001 - core_period_ns / 2.0;
+        phase = phase - core_period_ns * $floor(phase / core_period_ns);
+      end while (int'($floor(phase * 16.0 / core_period_ns)) != round);
+      hold_line[filled] = 0;
+
+      // host reset within the host cycle after the last beat
+      guard = 0;
+      do begin
+        @(negedge clk_host);
+        #(0.01);
+        if (++guard > 200) begin
+          abort_bench("held fill never sent");
+        end
+      end while (!last_fill_cycle.exists(filled));
+      @(posedge clk_host);
+      fork
+        host_reset_pulse(RESET_NS);
+      join_none
+      #(RESET_NS + 12.0);
+      hold_line[shared] = 0;
+      host_reset_settle();
+
+      // the put failed and left its line, the dirty way of the fill's row stays
+      expect_status(put_tag, STATUS_HOST_ERROR, "put marked at the host reset");
+      if (tag_done(fill_tag) && op_by_tag[fill_tag].status == STATUS_OKAY) begin
+        expect_data(fill_tag, memory_of(filled), "get whose fill met the tag error");
+      end else begin
+        expect_status(fill_tag, STATUS_HOST_ERROR, "get whose fill met the tag error");
+      end
+      tag = send(OP_GET, flows[3], line_addr(shared, 0), '0, '0);
+      wait_done(tag);
+      expect_data(tag, original, "get after a put that failed at the host reset");
+      tag = send(OP_GET, flows[3], line_addr(broken, 0), '0, '0);
+      wait_done(tag);
+      expect_data(tag, written, "get of the dirty way in the row of the fill");
+      tag = send(OP_GET, flows[3], line_addr(filled, 0), '0, '0);
+      wait_done(tag);
+      expect_data(tag, memory_of(filled), "get of the line whose fill was dropped");
+      wait_quiet();
+      regs.count(0);
+    end
+    check_counters();
+    window_end("fill_marked_in_window", WINDOW_ABORT, 0, 1);
+    case_end("fill_marked_in_window");
   endtask
 
   // ---------------------------------------------------------------------------
