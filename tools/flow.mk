@@ -48,7 +48,7 @@ FLOORPLAN_HOOKS := flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/macro
 PLACE_HOOKS     := flow/spare_cells.tcl flow/scan_stitch.tcl flow/spare_place.tcl flow/pins.tcl flow/frozen_pins.tcl flow/frozen_pins.tsv flow/port_cells.tcl flow/repair_place.tcl flow/check_place.tcl
 CTS_HOOKS       := flow/late.mk flow/clock_tree.tcl flow/skew_schedule.tsv flow/clock_tree_repair.tcl flow/macro_clocks.tcl flow/scan_reorder.tcl flow/shift_hold.tcl constraints/shift.sdc
 ROUTE_HOOKS     := flow/reload_sdc.tcl flow/route_shift_hold.tcl flow/gap_fill.tcl
-ECO_HOOKS       := flow/eco.tcl flow/eco_timing.tcl flow/reload_sdc.tcl flow/shift_hold.tcl \
+ECO_HOOKS       := flow/eco.tcl flow/eco_timing.tcl tools/eco_timer.tcl flow/reload_sdc.tcl flow/shift_hold.tcl \
                    constraints/func.sdc constraints/shift.sdc
 FINAL_HOOKS     := flow/final_rc.tcl flow/reload_sdc.tcl
 
@@ -188,7 +188,7 @@ $(ROUTED_ODB): $(STAMPS)/route.sha
 # ECO (flow/eco.tcl) repairs what these timings show, first at FF and then at
 # SS, or copies the database where nothing fails. A repaired database is timed again. The copy keeps the
 # date of the routed database, so it is touched to stay newer than its stamp.
-ECO_RUN = $(LAYOUT_MAKE) $(LAYOUT_KEEP) run
+ECO_RUN = RMC_ECO_TIMER=$(FLOW_ROOT)/tools/eco_timer.tcl $(LAYOUT_MAKE) $(LAYOUT_KEEP) run
 
 # $(call eco_timing,database,stem): laypnr timing of both modes at each corner
 define eco_timing
