@@ -203,7 +203,7 @@ set_false_path -hold -from $reset_pins
 # AXI4-Lite outputs.
 
 # =============================================================================
-# Test pins in the layout flow
+# Layout flow
 # =============================================================================
 
 # With the test pins free, their trees are bounded like the scan ports of
@@ -214,10 +214,19 @@ if {[info exists ::env(RMC_TEST_PINS_FREE)]} {
   set_max_delay -ignore_clock_latency 4000.0 -from $test_pins
   set_false_path -hold -from $test_pins
 
-  # With scan_mode free, the scan bypass of the cfg reset synchronizer is
-  # live too, and rst_cfg_n reaches the AXI4-Lite outputs through it. That
-  # path serves only the tester, which holds the reset while it shifts; it
-  # is bounded so that the outputs follow the pin within one clk_cfg period,
-  # the output budget included.
-  set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -from [get_ports rst_cfg_n] -to $axi_out
+  # The reset pins also reach the outputs of their domains through the
+  # synchronizer clears, which the timer skips unless the clear arcs are
+  # enabled. The flow times them, so that placement and repair keep those
+  # paths short, each to 97% of the port clock's period less its output
+  # budget, as the reset-clear check bounds them. With scan_mode free, the
+  # scan bypass of the cfg reset synchronizer is live as well, and the same
+  # bound covers rst_cfg_n through it. That path serves only the tester,
+  # which holds the reset while it shifts.
+  set ::sta_preset_clear_arcs_enabled 1
+  set_max_delay -ignore_clock_latency [expr {0.97 * $core_period}] \
+    -from [get_ports rst_core_n] -to [concat $request_out $response_out]
+  set_max_delay -ignore_clock_latency [expr {0.97 * $host_period}] \
+    -from [get_ports rst_host_n] -to $host_out
+  set_max_delay -ignore_clock_latency [expr {0.97 * 2 * $core_period}] \
+    -from [get_ports rst_cfg_n] -to $axi_out
 }

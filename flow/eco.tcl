@@ -18,13 +18,13 @@ set eco_out  $::env(RMC_ECO_ODB)
 set started  [clock seconds]
 
 # The stage acts on slack below these floors in its own timing (ps), and the
-# repairs aim above zero. At the ends that limit hold, that timing read 1.0
-# to 7.9 ps less slack than sign-off on the layouts of runs F1, F3 and two
-# variants (run record 005). The hold floor of -2 ps repairs F1's miss, read
-# here as -2.18 ps, and leaves F3, read as -1.72 ps where sign-off has +3.8.
-# A floor of 0 repaired F3 and cost it 36 ps of setup at SS.
+# repairs aim above zero. That timing reads within about 2 ps of sign-off,
+# because the router's extraction differs from sign-off's, once the
+# constraints are read on the wires and each gate input is timed alone (run
+# record 008). Release 1.0's layouts were read with up to 7.9 ps less hold
+# and took a floor of -2 ps (run record 005).
 set setup_floor  0.0
-set hold_floor  -2.0
+set hold_floor   0.0
 set setup_margin 2.0
 set hold_margin  2.0
 foreach name {setup_floor hold_floor setup_margin hold_margin} {
@@ -95,6 +95,15 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $eco_dir/$corner.spef
 read_spef $eco_dir/$corner.spef
+
+# read again on the routed wires, as eco_timing.tcl does
+foreach {mode sdc} [list func $::env(RMC_SDC) shift $::env(RMC_SHIFT_SDC)] {
+  set_mode $mode
+  read_sdc $sdc
+}
+
+# the timer settings that the tools keep for these sessions
+source $::env(RMC_ECO_TIMER)
 report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
 

@@ -14,6 +14,7 @@ foreach library $libraries {
   read_liberty $library
 }
 read_db $::env(RMC_ECO_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 unset -nocomplain ::env(RMC_TEST_PINS_FREE)
 
@@ -42,6 +43,17 @@ if {![file exists $spef]} {
   write_spef $spef
 }
 read_spef $spef
+
+# Both modes are read again on the parasitics, because each port budget takes
+# its reference pin from the clock arrivals at read time, which lacked the
+# wires before (6 ps of shift-mode hold at SS on the layout of run F11).
+foreach {mode sdc} [list func $::env(RMC_SDC) shift $::env(RMC_SHIFT_SDC)] {
+  set_mode $mode
+  read_sdc $sdc
+}
+
+# the timer settings that the tools keep for these sessions
+source $::env(RMC_ECO_TIMER)
 
 # =============================================================================
 # Results
