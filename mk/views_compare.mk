@@ -90,8 +90,8 @@ $(VIEWS_COMPARE_DIR)/top_%.tsv: $(VIEWS_COMPARE_DIR)/block_%.tsv $(wildcard $(VI
 	@tail -1 $(@:.tsv=.log)
 
 # Bad input: the SS model with the setup arcs of req_valid 40 ps longer,
-# compared with the block's own SS run.
-$(VIEWS_COMPARE_DIR)/tests/changed_arc_SS.lib: $(VIEWS_COMPARE_TESTS)/changed_arc.py
+# compared with the block's own SS run. It is made again with each model.
+$(VIEWS_COMPARE_DIR)/tests/changed_arc_SS.lib: $(VIEWS_COMPARE_TESTS)/changed_arc.py $(wildcard $(VIEWS_COMPARE_VIEWS)/rmc_slice_SS.lib)
 	$(call views_compare_inputs,$(VIEWS_COMPARE_VIEWS)/rmc_slice_SS.lib)
 	python3 $< $(VIEWS_COMPARE_VIEWS)/rmc_slice_SS.lib $@
 
