@@ -263,9 +263,11 @@ The delays are those of the finished layout of the release run F5, which
 is that of run F3, with its extracted parasitics in the func mode, from the
 pin's driver to the 5 fF load at the output. The timer follows a path
 through a clear pin only when its clear and preset arcs are enabled, which
-the sign-off run does not do, so no sign-off figure covers these paths and
-the constraints put no bound on them. They are timed instead by
-``make reset-clear`` at SS and at FF.
+the sign-off run does not do, so no sign-off figure covers these paths.
+They are timed instead by ``make reset-clear`` at SS and at FF. The layout
+flow enables the arcs and bounds the same paths by the same formula (the
+functional constraints, section on the layout flow), so that placement and
+repair see them.
 
 The same check times the divider hold synchronizer (u_clock_root/u_hold_sync),
 the one register pair that rst_core_n and rst_cfg_n clear only together. Its
@@ -366,28 +368,32 @@ synchronizer keeps twice the minimum spacing on M1 to M7. Its loads are
 placed within 10 um of the logic row nearest the buffer, since the spaced
 net takes no repeater. The NIC top may then drive the pins with the BUFx4
 that the constraints assume. The router reads the placement and the clock
-tree of release 1.2 with estimated wires and still names the spaced net of
-rst_core_n there, at 0.62 and 0.63 of the supply, and names no net ahead of
-a set or reset pin at global route or on the extracted routed design in the
-ECO stage. The coupled share of each reset net in the extracted parasitics
-of the two releases is listed below.
+tree of release 1.2 with estimated wires and names, at 0.66 and 0.64 of the
+supply, the short net behind the inverter that carries rst_core_n from the
+spaced net towards the divider-hold gate of u_clock_root. At global route it
+names no net ahead of a set or reset pin (it counts one net, which it does
+not name, among those ahead of such pins or into the macros), and on the
+extracted routed design in the ECO stage it finds none. The coupled share
+of each reset net in the extracted parasitics of the two releases is listed
+below.
 
 ========== ======================== ======================= ======================
 Reset      Net                      Release 1.1             Release 1.2
 ========== ======================== ======================= ======================
-rst_core_n pin net                  2.82 of 12.26 fF (23%)  0 of 0.49 fF
-           behind the input buffer  0.12 of 1.85 fF (7%)    1.65 of 13.02 fF (13%)
-rst_cfg_n  pin net                  4.56 of 14.73 fF (31%)  0 of 0.71 fF
-           behind the input buffer  0.20 of 0.55 fF (37%)   3.11 of 12.94 fF (24%)
-rst_host_n pin net                  0.49 of 2.41 fF (20%)   0.16 of 0.49 fF (33%)
-           behind the input buffer  0.58 of 2.68 fF (22%)   0.35 of 2.28 fF (15%)
+rst_core_n pin net                  2.82 of 12.26 fF (23%)  0 of 0.47 fF
+           behind the input buffer  0.12 of 1.85 fF (7%)    0.85 of 12.56 fF (7%)
+rst_cfg_n  pin net                  4.56 of 14.73 fF (31%)  0.24 of 0.82 fF (30%)
+           behind the input buffer  0.20 of 0.55 fF (37%)   1.75 of 11.48 fF (15%)
+rst_host_n pin net                  0.49 of 2.41 fF (20%)   0 of 0.28 fF
+           behind the input buffer  0.58 of 2.68 fF (22%)   0 of 2.18 fF
 ========== ======================== ======================= ======================
 
 In release 1.2 the long runs of rst_core_n and rst_cfg_n lie behind the
 BUFx24, whose drive holds them, and their coupled share is lower at double
-spacing. The one neighbour of the rst_cfg_n run is the AXI4-Lite output
-cfg_rdata[27] down the middle gap. The figures of release 1.2 are those of
-the layout of commit 245e701. The reset paths through the synchronizer
+spacing. The one neighbour of the rst_cfg_n run is the wire into the port
+cell of cfg_rdata[28] down the middle gap, and the pin net of rst_cfg_n,
+0.82 fF in all, couples 0.24 fF to one logic net. The figures of release 1.2
+are those of its released layout. The reset paths through the synchronizer
 clears are checked with the added buffer by make reset-clear (section 4).
 
 5. Port Budgets
@@ -729,20 +735,20 @@ without its u\_ prefix, for example spare_miss_file_nand2_3, and the tie cell
 is spare_<unit>_tie. The groups are listed below. Positions are the centre of
 the group in um from the lower left corner of the die, and each group spans
 about 2.6 by 1.4 um. The last column gives the share of the unit's registers
-that lie within 40 um of its group. The figures are those of the layout of
-commit 245e701, as its placement log reports them.
+that lie within 40 um of its group. The figures are those of the released
+layout of release 1.2, as its placement log reports them.
 
 =========== ============== ================== ===========
 Unit        Centre (um)    Flip-flop clocks   Within 40 um
 =========== ============== ================== ===========
-u_req_in    137.8, 26.9    clk_core, clk_core 26.8%
-u_pipe_arb  131.1, 37.1    clk_core, clk_core 26.3%
-u_lookup    47.3, 94.6     clk_core, clk_core 94.5%
-u_miss_file 96.3, 58.0     clk_core, clk_core 38.1%
-u_data_path 161.3, 58.2    clk_core, clk_core 35.9%
-u_rsp_out   173.9, 34.8    clk_core, clk_core 37.9%
-u_host_link 145.7, 32.8    clk_core, clk_host 32.4%
-u_cfg_regs  155.2, 79.9    clk_cfg, clk_cfg   100.0%
+u_req_in    127.2, 26.9    clk_core, clk_core 29.0%
+u_pipe_arb  126.7, 33.6    clk_core, clk_core 26.8%
+u_lookup    50.7, 96.8     clk_core, clk_core 100.0%
+u_miss_file 108.5, 61.7    clk_core, clk_core 34.6%
+u_data_path 161.9, 57.1    clk_core, clk_core 37.4%
+u_rsp_out   175.9, 33.3    clk_core, clk_core 40.7%
+u_host_link 145.0, 31.2    clk_core, clk_host 32.0%
+u_cfg_regs  63.5, 107.5    clk_cfg, clk_cfg   52.8%
 =========== ============== ================== ===========
 
 The large units spread their registers along most of the logic region, up
