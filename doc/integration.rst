@@ -178,9 +178,9 @@ whose source latency is the delay above, and gives each AXI4-Lite path one
 divided period: a multicycle of 2 for setup and 1 for hold, counted at the
 slice for inputs and at the launching slice edge for outputs, because the
 registers behind the pins run on every second clk_core edge. The model's
-input checks already hold the 64 ps setup uncertainty of the divided clock,
-so the top adds none to them. The outputs take 64 ps for setup and 8 ps for
-hold from clk_core to the master's clock.
+checks hold none of the uncertainty of the divided clock, so the top adds
+64 ps for setup and 8 ps for hold between clk_core and the master's clock,
+in both directions.
 
 cfg_aclk runs through a reset of either the core or the cfg domain alone. It
 stops while rst_core_n and rst_cfg_n are both asserted and starts again when
@@ -440,73 +440,68 @@ side only, or when a figure is missing or unparsed, and it is seen to fail
 first on a copy of the SS model whose setup arcs at req_valid are 40 ps
 longer (tests/cases/views/changed_arc.py).
 
-The figures below come from ``make views-compare`` on the views of the release
-run F5, whose layout is that of run F3. Model and block are the worst
-slacks of the port group, and the difference is the largest of any single
-port in it, model minus block, with that port named in the report. The
-block's side reads the SPEF of ``make views``, not the sign-off run's own
-extraction, so its worst input hold at FF (+6.9 ps on req\_) is below the
-sign-off figure of run F5 (+9.6 ps).
+The figures below come from ``make views-compare`` on the views of release
+1.2 (runs F12 and F13). Model and block are the worst slacks of the port
+group, and the difference is the largest of any single port in it, model
+minus block, with that port named in the report. The block's side reads the
+SPEF of ``make views``, not the sign-off run's own extraction.
 
 ============== ====== ====== =========== =========== ===========
 Ports          Corner Check  Model (ps)  Block (ps)  Diff. (ps)
 ============== ====== ====== =========== =========== ===========
-req\_ inputs   SS     setup  108.4       111.0       -21.2
-req\_ inputs   SS     hold   30.8        29.3        +18.9
-req\_ inputs   FF     setup  307.1       317.9       -10.8
-req\_ inputs   FF     hold   7.5         6.9         +10.1
-req\_ outputs  SS     setup  206.0       204.2       +1.8
-req\_ outputs  SS     hold   148.1       148.2       -0.1
-req\_ outputs  FF     setup  361.1       360.5       +0.5
-req\_ outputs  FF     hold   69.1        69.0        +0.0
-rsp\_ inputs   SS     setup  53.7        54.4        -0.7
-rsp\_ inputs   SS     hold   102.1       100.3       +1.9
-rsp\_ inputs   FF     setup  244.7       245.6       -0.8
-rsp\_ inputs   FF     hold   49.3        48.3        +1.0
-rsp\_ outputs  SS     setup  127.9       127.0       +2.4
-rsp\_ outputs  SS     hold   117.4       117.6       -0.7
-rsp\_ outputs  FF     setup  311.4       310.7       +0.9
-rsp\_ outputs  FF     hold   52.5        52.5        -0.3
-host\_ inputs  SS     setup  73.6        73.3        -12.5
-host\_ inputs  SS     hold   109.5       108.0       -15.1
-host\_ inputs  FF     setup  292.4       292.0       -5.8
-host\_ inputs  FF     hold   47.4        46.9        -8.3
-host\_ outputs SS     setup  156.9       156.9       -0.7
-host\_ outputs SS     hold   133.2       132.8       -2.3
-host\_ outputs FF     setup  363.1       363.3       -0.7
-host\_ outputs FF     hold   61.1        60.8        -0.8
-cfg\_ inputs   SS     setup  184.8       187.2       -12.7
-cfg\_ inputs   SS     hold   64.9        120.6       -69.6
-cfg\_ inputs   FF     setup  628.0       603.1       +26.4
-cfg\_ inputs   FF     hold   33.4        59.4        -34.3
-cfg\_ outputs  SS     setup  512.0       503.9       +12.1
-cfg\_ outputs  SS     hold   194.8       185.9       +9.3
-cfg\_ outputs  FF     setup  765.5       763.6       +6.6
-cfg\_ outputs  FF     hold   90.4        84.8        +5.8
+req\_ inputs   SS     setup  67.9        66.9        +1.3
+req\_ inputs   SS     hold   70.0        70.5        -0.8
+req\_ inputs   FF     setup  289.7       288.5       +1.4
+req\_ inputs   FF     hold   26.8        28.2        -1.4
+req\_ outputs  SS     setup  231.5       232.3       -0.8
+req\_ outputs  SS     hold   168.2       167.4       +0.8
+req\_ outputs  FF     setup  365.6       366.9       -1.3
+req\_ outputs  FF     hold   73.6        72.4        +1.1
+rsp\_ inputs   SS     setup  53.1        52.1        +1.0
+rsp\_ inputs   SS     hold   130.0       130.5       -0.5
+rsp\_ inputs   FF     setup  226.9       225.8       +1.1
+rsp\_ inputs   FF     hold   68.1        69.2        -1.2
+rsp\_ outputs  SS     setup  87.0        88.1        -1.2
+rsp\_ outputs  SS     hold   128.2       127.2       +1.3
+rsp\_ outputs  FF     setup  309.5       310.9       -1.8
+rsp\_ outputs  FF     hold   52.9        51.8        +1.3
+host\_ inputs  SS     setup  134.0       133.9       -1.3
+host\_ inputs  SS     hold   47.7        47.8        +1.2
+host\_ inputs  FF     setup  320.0       319.7       +0.4
+host\_ inputs  FF     hold   17.1        17.3        -0.3
+host\_ outputs SS     setup  165.7       166.0       +1.7
+host\_ outputs SS     hold   153.7       153.6       +0.3
+host\_ outputs FF     setup  349.9       350.0       -0.6
+host\_ outputs FF     hold   73.8        73.5        +0.4
+cfg\_ inputs   SS     setup  65.1        126.3       -67.4
+cfg\_ inputs   SS     hold   124.0       187.6       -68.8
+cfg\_ inputs   FF     setup  518.3       551.1       -37.3
+cfg\_ inputs   FF     hold   53.6        88.6        -39.7
+cfg\_ outputs  SS     setup  214.1       200.5       +14.3
+cfg\_ outputs  SS     hold   256.6       241.0       +16.1
+cfg\_ outputs  FF     setup  586.0       578.1       +8.3
+cfg\_ outputs  FF     hold   139.0       128.9       +10.2
 ============== ====== ====== =========== =========== ===========
 
-The outputs of req\_, rsp\_ and host\_ follow the block within 2.4 ps. They
-did so only once the top applied the block's OCV, because the models' delays
-from a clock to an output are nominal (section 1.2). Without it the models
-read the latest clock-to-output up to 31 ps early and the earliest up to
-25 ps late at SS, which hides setup and hold misses at the top.
-The check does not pass yet, for two causes that the views cannot carry.
+The req\_, rsp\_ and host\_ ports follow the block within 1.8 ps. Three
+things were needed for that. The top applies the block's OCV, because the
+models' delays from a clock to an output are nominal (section 1.2). Each
+data pin drives or is driven by a port cell next to it (RMC Slice
+Specification, section 10.7), so that a Liberty pin's one lumped
+capacitance is the port cell's, where in release 1.0 it was a net of up to
+107 um and the model read req\_ setup up to 21 ps pessimistic and hold up
+to 19 ps optimistic. And the models are written with each gate input timed
+alone, and with the path from an adder input through its carry to its sum
+given to the sum arc, which the model writer otherwise leaves out (10.3 ps
+on host_snp_rsp_ready at SS).
 
-- Inputs on long nets. A Liberty pin has one lumped capacitance, the whole
-  net behind the pin (22.6 fF on req_data[420], whose net runs to an INVx1
-  far inside). The top's driver sees that lump, while inside the block it
-  drives the net's resistance too, which slows the far end. The model then
-  reads setup up to 21 ps pessimistic and hold up to 19 ps optimistic at SS,
-  on the req\_ and host\_ pins with the longest nets. The top must keep 20 ps
-  of hold margin on these inputs over what the model reports at SS and 11 ps
-  at FF, or time them flat.
-- The AXI4-Lite pins. cfg_aclk and the cfg registers share the clock path
-  from clk_core through the divider, which the block's timing credits as a
-  common path. The model cannot, since the master's clock leaves through a
-  pin without an arc, so its input hold reads 34 to 70 ps pessimistic, while
-  input setup at FF and the outputs read up to 26 ps optimistic. The top must
-  time the cfg\_ ports flat, or keep 26 ps of setup margin on them at FF and
-  12 ps at SS.
+The AXI4-Lite pins still differ. cfg_aclk and the cfg registers share the
+clock path from clk_core through the divider, which the block's timing
+credits as a common path (62.2 ps at SS, 33.5 ps at FF). The model cannot,
+since the master's clock leaves through a pin without an arc, so its inputs
+read up to 69 ps pessimistic and its outputs up to 16 ps optimistic. The
+top must time the cfg\_ ports flat, or keep 16 ps of margin on the outputs
+at SS and 10 ps at FF.
 
 6. Power
 ========

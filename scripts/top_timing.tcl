@@ -83,14 +83,14 @@ set_clock_uncertainty -setup 30.0 [get_clocks clk_host]
 set_clock_uncertainty -hold   8.0 [get_clocks clk_host]
 
 # The model times the AXI4-Lite pins against clk_core, whose rising edges
-# include those of the divided clock, and its input checks already hold the
-# divided clock's uncertainty. The master's clock is a virtual clock at half
-# the rate, and only the outputs take that uncertainty here.
+# include those of the divided clock. Its checks hold none of the divided
+# clock's uncertainty, so the master's clock, a virtual clock at half the
+# rate, takes it both ways.
 create_clock -name cfg_aclk -period [expr {2 * $core_period}]
 set_clock_uncertainty -from [get_clocks clk_core] -to [get_clocks cfg_aclk] -setup 64.0
 set_clock_uncertainty -from [get_clocks clk_core] -to [get_clocks cfg_aclk] -hold   8.0
-set_clock_uncertainty -from [get_clocks cfg_aclk] -to [get_clocks clk_core] -setup  0.0
-set_clock_uncertainty -from [get_clocks cfg_aclk] -to [get_clocks clk_core] -hold   0.0
+set_clock_uncertainty -from [get_clocks cfg_aclk] -to [get_clocks clk_core] -setup 64.0
+set_clock_uncertainty -from [get_clocks cfg_aclk] -to [get_clocks clk_core] -hold   8.0
 
 set_propagated_clock [get_clocks {clk_core clk_host}]
 
