@@ -441,7 +441,7 @@ first on a copy of the SS model whose setup arcs at req_valid are 40 ps
 longer (tests/cases/views/changed_arc.py).
 
 The figures below come from ``make views-compare`` on the views of release
-1.2 (runs F12 and F13). Model and block are the worst slacks of the port
+1.2 (run F13). Model and block are the worst slacks of the port
 group, and the difference is the largest of any single port in it, model
 minus block, with that port named in the report. The block's side reads the
 SPEF of ``make views``, not the sign-off run's own extraction.

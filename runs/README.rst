@@ -60,10 +60,16 @@ F8   commit fde5f29, release 1.1 ECO,      ECO      +44.0       +23.6 / +3.8 n/a
      --record on the figure checks                                                                    passed
 F9   commit a7b7720, empty build folder,   ECO      +44.0       +23.6 / +3.8 0     47,496    61,238   PASS at release,
      both releases, --release                                                                         both levels
-F10  commit a7b7720 rebuilt in two clean  ECO      n/a         n/a          n/a   47,496    61,238   not run; finished
-     checkouts, make final, make eco1-final                                                           DEFs equal
+F10  commit a7b7720 rebuilt in two clean   ECO      n/a         n/a          n/a   47,496    61,238   not run; finished
+     checkouts, make final, then make                                                                 DEFs equal
+     eco1-final
 F11  commit 245e701, release 1.2 layout,   routed   +41.8       +41.2 /      0     47,496    62,126   FAIL: equiv, lvs;
      --record                                                   +10.3                                 26 passed
+F12  commit 109cc91, release 1.2 layout,   ECO      +12.7       +43.1 /      0     47,496    62,586   OPEN: equiv (tool
+     --record                                                   +14.5                                 row); 27 passed
+F13  commit 12c001b, empty build folder,   ECO      +12.7       +43.1 /      0     47,496    62,586   FAIL at release:
+     release 1.2, --release                                     +14.5                                 equiv (tool row);
+                                                                                                      28 passed
 ==== ===================================== ======== =========== ============ ===== ========= ======== ====================
 
 Runs T1 to T3 were made on the RTL as it stood just before its first commit
@@ -91,6 +97,8 @@ ef8510d from an empty build folder. The records of the runs are:
   figures and bench cases, and release 1.1. ``007_signoff_F9.txt`` holds
   the check lines of F9.
 - ``008_release_1_2.rst``: the corrected RTL and new layout of release 1.2,
-  the E3 cases on release 1.1's RTL (``008_bench_release_1_1.txt``), the
-  rebuild of release 1.1 (run F10) and the first sign-off of the new layout
-  (run F11).
+  the E3 and N5 cases on release 1.1's RTL (``008_bench_release_1_1.txt``),
+  the rebuild of release 1.1 (run F10), the first sign-off of the new layout
+  (run F11), the recorded figures of the released layout (run F12) and the
+  release run (run F13). ``008_signoff_F11.txt`` and ``008_signoff_F13.txt``
+  hold the check lines of F11 and F13.

@@ -14,8 +14,8 @@ each flow.
 
 ![rmc_slice by unit: the ten SRAM macros in a row on the north edge, the logic below with each unit in its own colour, the pins of each interface on their edge, the clock roots and the eight spare cell groups marked](doc/images/rmc_slice_units.png)
 
-The picture is the finished layout of release 1.2 as it stands (run F11,
-commit 245e701), drawn by `make picture-units` from its final DEF. Every
+The picture is the finished layout of release 1.2 (runs F12 and F13,
+commit 12c001b), drawn by `make picture-units` from its final DEF. Every
 placed cell is drawn in the colour of its unit, and the legend gives each
 colour's share of the placed cells. The magenta squares are the spare cell
 groups. Cells that lost their hierarchical name in synthesis take the unit
@@ -26,6 +26,35 @@ and port cells) are grey. `make picture-routed` draws the routes
 (doc/images/rmc_slice_routed.png, of release 1.0) and `make picture` the
 placed design (doc/images/rmc_slice_placed.png, of release 1.0).
 
+## Release 1.2
+
+Release 1.2 is commit 12c001b, a new layout of corrected RTL in the
+outline, macro placement and pin positions of release 1.0. Release 1.1's
+change (the kept error statuses, review rows E1 and E2) is part of the RTL,
+bench, reference model and documents, and the RTL also fixes review row E3:
+an operation that met a tag error is issued again with its held row only
+while its source still presents it (RMC Slice Specification, section 9.5).
+The layout adds a fixed port cell at every data pin, a BUFx24 and a
+double-spaced net at each reset pin, and a spare cell group in each unit,
+whose flip-flops are stitched into the scan chains, so that every register
+is scanned but the eight flip-flops of the reset synchronizers. The review
+of the change is RMC Slice Design Review, section 4, and the record is
+runs/008_release_1_2.rst.
+
+From a clean checkout with an empty build folder, `make -j2 signoff
+SIGNOFF_FLAGS=--release` (run F13, 50 minutes) built every stage to GDS,
+the ECO stage and the hand-off views, and ran the whole sign-off beside
+the own checks. The sign-off ended in SIGNOFF FAIL with 28 checks passed
+and one failed, equiv, whose only fault is the next state of one spare
+flip-flop that the check leaves undecided. That item stands in
+signoff/pending as a 'tool:' row, with the project's own proof of the final
+netlist standing in, and a release run fails on any open row. The record
+check matched the 17 figures recorded by run F12 (SIGNOFF OPEN, the same
+layout byte for byte). Every own check passes but the views comparison on
+the cfg\_ ports, which stands in signoff/pending. Release 1.2 is therefore
+not signed off by the sign-off command; its open items are listed under
+"What is closed and what is open".
+
 ## Releases
 
 Each release is rebuilt from the commit that released it, with the command
@@ -35,27 +64,7 @@ below, from a clean checkout and an empty build folder.
 |---|---|---|---|---|---|
 | 1.0 | 9629a8e | rmc_slice | first layout | `make signoff SIGNOFF_FLAGS=--release` (layout alone: `make final views`) | SIGNOFF PASS at release (run F5) |
 | 1.1 | a7b7720 | rmc_slice_eco1 | functional ECO on 1.0's routed database | `make -j2 signoff SIGNOFF_FLAGS=--release` (layout alone: `make final` then `make eco1-final`, or `make eco1-views` for its views) | SIGNOFF PASS at release for both levels (run F9) |
-| 1.2 | not yet released | rmc_slice | new layout of corrected RTL in 1.0's outline | `make signoff SIGNOFF_FLAGS=--release` at the head | not signed off (run F11) |
-
-## Release 1.2, in progress
-
-Release 1.2 is a new layout of corrected RTL in the outline, macro
-placement and pin positions of release 1.0. Release 1.1's change (the kept
-error statuses, review rows E1 and E2) is now part of the RTL, bench,
-reference model and documents, and the patches and configuration of
-release 1.1 have left the head. The RTL also fixes review row E3: an
-operation that met a tag error is issued again with its held row only
-while its source still presents it (RMC Slice Specification, section 9.5).
-The layout adds a fixed port cell at every data pin, a BUFx24 and a
-double-spaced net at each reset pin, and a spare cell group in each unit,
-whose flip-flops are stitched into the scan chains. The review of the
-change is RMC Slice Design Review, section 4, and the record is
-runs/008_release_1_2.rst.
-
-Release 1.2 is not signed off. Its first whole sign-off run (F11) and own
-checks on the layout of commit 245e701 found the misses listed under
-"What is closed and what is open" below. The hand-off views of releases
-1.0 and 1.1 are those of their commits.
+| 1.2 | 12c001b | rmc_slice | new layout of corrected RTL in 1.0's outline | `make -j2 signoff SIGNOFF_FLAGS=--release` (layout alone: `make final views`) | SIGNOFF FAIL at release, 28 passed, equiv on its 'tool:' row (run F13); SIGNOFF OPEN with --record (run F12) |
 
 ## RTL freeze of release 1.2
 
@@ -64,8 +73,11 @@ change to `rtl/`: the fold of release 1.1, the E3 fix (e6af32e) and the
 read pointers of the crossing FIFOs formed from their registers (759fba7).
 Later RTL changes need a reason from a report, a review or a failing test.
 The outline stays the one frozen with release 1.0's RTL, 274.86 by 172.80
-um (flow/outline.tcl, RMC_FROZEN_CORE), where the cells of release 1.2 give
-53.4% utilization at the floorplan against the plan's 53%, and the pins
+um (flow/outline.tcl, RMC_FROZEN_CORE). The cells of release 1.2, 9,895
+um2 with every flip-flop counted as its scan cell, and the macros fill the
+frozen core to 53.2% against the plan's 53%, as those of release 1.0 did,
+the difference being the rounding of the core to the site and row grid.
+With the tap cells of the floorplan the figure is 53.4%. The pins
 stay in release 1.0's positions (flow/frozen_pins.tsv).
 
 ## Release 1.1
@@ -106,41 +118,42 @@ kept in the repository, since the LEF and the three Liberty models come to
 
 ## Targets and measured results
 
-The table gives each target of the requirements against the release run F9
-(commit a7b7720, empty build folder, `make -j2 signoff
-SIGNOFF_FLAGS=--release`), which signs off both levels: release 1.0
-(rmc_slice, the same layout as F5) and release 1.1 (rmc_slice_eco1). The
-column of release 1.2 gives the figures of its first whole sign-off run and
-own checks on the layout of commit 245e701 (run F11, `signoff run
---record` and the own checks in the build folder of that commit), which is
-not signed off. Runs are listed in runs/README.rst.
+The table gives each target of the requirements. Releases 1.0 and 1.1 are
+given by the release run F9 (commit a7b7720, empty build folder, `make -j2
+signoff SIGNOFF_FLAGS=--release`), which signs off both levels: release 1.0
+(rmc_slice, the same layout as F5) and release 1.1 (rmc_slice_eco1).
+Release 1.2 is given by its release run F13 (commit 12c001b, empty build
+folder, `make -j2 signoff SIGNOFF_FLAGS=--release`), whose layout and
+figures equal those recorded by run F12. Runs are listed in runs/README.rst.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 in progress (F11) | Check |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Check |
 |---|---|---|---|---|---|
-| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS at release, 29 checks | SIGNOFF PASS at release, 30 checks | not signed off: equiv error, lvs fail (run F11) | `signoff run --release` |
-| Outline fixed at RTL freeze | die at most 47,496 um2 | 274.86 x 172.80 um, 47,495.8 um2 | the same (frozen) | the same (frozen outline) | size |
+| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS at release, 29 checks | SIGNOFF PASS at release, 30 checks | SIGNOFF FAIL at release: 28 passed, equiv fails on its 'tool:' row (one spare flip-flop undecided) | `signoff run --release` |
+| Outline fixed at RTL freeze | die at most 47,496 um2 | 274.86 x 172.80 um, 47,495.8 um2 | the same (frozen) | the same (frozen outline and pins) | size |
 | Get hits per core cycle (sustained) | at least 1.0 | 1.0 | 1.0 | 1.0 | bench |
 | Get-hit latency, west to east pins | at most 7 cycles | 7 | 7 | 7 | bench |
-| Setup, routed, func / shift, worst corner | no violation | +50.3 / +3,722 ps (SS) | +44.0 / +3,722 ps (SS) | +41.8 / +3,735 ps (SS) | slack |
-| Hold, routed, func / shift, worst corner | no violation | +9.6 / +3.8 ps (FF) | +9.6 / +3.8 ps (FF) | +13.4 / +10.3 ps (FF) | slack |
-| Hold between registers at FF, func / shift | kept for flat timing | +11.9 / +19.7 ps | +11.9 / +19.7 ps | not run | `make internal-hold` |
-| Planned size | about 50,000 placed cells | 45,932 logic cells, 61,218 placed | 20 cells added, 61,238 placed | 45,957 logic cells, 62,126 placed, 184 spare cells apart | size |
-| Utilization at the floorplan, aspect | 53%, 1.6:1 | 53.2%, core 270.54 x 168.48 um (1.61:1) | the same (frozen) | 53.4% in the frozen core | placement |
+| Setup, routed, func / shift, worst corner | no violation | +50.3 / +3,722 ps (SS) | +44.0 / +3,722 ps (SS) | +12.7 / +3,685 ps (SS) | slack |
+| Hold, routed, func / shift, worst corner | no violation | +9.6 / +3.8 ps (FF) | +9.6 / +3.8 ps (FF) | +16.2 / +14.5 ps (FF) | slack |
+| Hold between registers at FF, func / shift | kept for flat timing | +11.9 / +19.7 ps | +11.9 / +19.7 ps | +16.7 / +20.2 ps | `make internal-hold` |
+| Planned size | about 50,000 placed cells | 45,932 logic cells, 61,218 placed | 20 cells added, 61,238 placed | 45,957 logic cells, 62,586 placed, of which 184 spare cells, counted apart | size |
+| Utilization at the floorplan, aspect | 53%, 1.6:1 | 53.2%, core 270.54 x 168.48 um (1.61:1) | the same (frozen) | 53.2% in the frozen core by the plan's rule, 53.4% with the floorplan's tap cells | placement |
 | Miss-file depth | 8 to 24, nearest 50,000 cells | 8 | 8 | 8 | runs/001_miss_file_depth.rst |
 | Scan | full scan, 16 chains | 19,625 scan cells in 16 chains, no lockup latch, no chain end on a synchronizer's first stage | the same chains; the 2 new registers are not scanned | 19,659 scan cells (16 spare) in 16 chains, every register but the 8 reset-synchronizer flip-flops | `make scan-shift` |
-| clk_core insertion delay, SS / FF | at most 350 ps | 306.1 / 208.7 ps | 306.1 / 208.7 ps | 334.8 / 216.9 ps | `make clock-insertion` |
-| clk_core skew outside scheduled groups, SS / FF | at most 80 ps | 21.9 / 17.8 ps | 21.9 / 17.8 ps | 27.9 / 23.1 ps | `make clock-skew` |
-| Scheduled offsets against plan at SS | within 15 ps | tag macros -0.8 ps, miss-file entries +7.1 ps | -0.8 / +7.0 ps | +3.4 / +4.0 ps | `make skew-offsets` |
-| Hold buffers | under 8% of cell area | 5.16% (7,081 buffers) | 5.16% (7,081 buffers) | 5.53% (7,793 buffers) | `make hold-buffer-area` |
-| SLVT share | at most 25% of cells | 3.29% | 3.29% | 4.00% | `make slvt-share` |
-| Miss-file decision in one cycle | no exception, met | +51.2 ps at SS | +49.6 ps at SS | +51.8 ps at SS | `make miss-file-cycle` |
-| Reset pins through the synchronizer clears | within the NIC top's bound | +61.0 ps at SS (rsp_valid); divider hold +485.3 ps | +61.0 ps; divider hold +485.3 ps | FAIL: -68.5 ps at SS (cfg_rdata[21]) | `make reset-clear` |
+| clk_core insertion delay, SS / FF | at most 350 ps | 306.1 / 208.7 ps | 306.1 / 208.7 ps | 309.9 / 199.8 ps | `make clock-insertion` |
+| clk_core skew outside scheduled groups, SS / FF | at most 80 ps | 21.9 / 17.8 ps | 21.9 / 17.8 ps | 22.3 / 22.2 ps | `make clock-skew` |
+| Scheduled offsets against plan at SS | within 15 ps | tag macros -0.8 ps, miss-file entries +7.1 ps | -0.8 / +7.0 ps | -0.6 / +6.6 ps | `make skew-offsets` |
+| Hold buffers | under 8% of cell area | 5.16% (7,081 buffers) | 5.16% (7,081 buffers) | 5.56% (7,715 buffers) | `make hold-buffer-area` |
+| SLVT share | at most 25% of cells | 3.29% | 3.29% | 5.23% | `make slvt-share` |
+| Miss-file decision in one cycle | no exception, met | +51.2 ps at SS | +49.6 ps at SS | +31.4 ps at SS | `make miss-file-cycle` |
+| Reset pins through the synchronizer clears | within the NIC top's bound | +61.0 ps at SS (rsp_valid); divider hold +485.3 ps | +61.0 ps; divider hold +485.3 ps | +69.1 ps at SS (cfg_wready), with the reset buffers; divider hold +538.9 ps | `make reset-clear` |
 | Final netlist against the RTL | proved | 2,777 of 2,777 points proved | proved in two steps, every point decided | 2,777 of 2,777 points proved | `make equiv-final` |
 | Four-state reset, no control output unknown | met | met | met | met | `make reset-x` |
-| Static IR drop, VDD / VSS | at most 3% | 1.08% / 1.52% | 1.08% / 1.52% | 1.05% / 1.53% | ir |
+| Static IR drop, VDD / VSS | at most 3% | 1.08% / 1.52% | 1.08% / 1.52% | 1.05% / 1.52% | ir |
 | Line and branch coverage | at least 90% | 100% / 100% (3 points excluded with reasons) | 100% / 100% | 100% / 100% | coverage |
-| Mutants caught, all / control | bars 85% / 70% | 28 of 30 / 16 of 20 | 28 of 30 / 17 of 20 (its own draw) | 28 of 30 / 17 of 20 (make function) | mutants |
-| DRC, LVS | clean | 0 violations; LVS passes (no device extraction for ASAP7) | the same | 0 violations (258 rules); LVS fails on 7 n-wells in the middle gap (fixed after F11) | drc, lvs |
+| Mutants caught, all / control | bars 85% / 70% | 28 of 30 / 16 of 20 | 28 of 30 / 17 of 20 (its own draw) | 28 of 30 / 17 of 20 | mutants |
+| DRC, LVS | clean | 0 violations; LVS passes (no device extraction for ASAP7) | the same | 0 violations (258 rules); LVS passes | drc, lvs |
+| Port cells, greatest pin-to-cell distance | at most 20 um (RMC Slice Specification, section 10.7) | none | none | 4.48 um, one cell at each of 1,966 data ports | `make check-floorplan` |
+| Views against the routed block, each port | within 5 ps | req_ inputs off by up to 21.2 ps | not run | req_, rsp_ and host_ within 1.8 ps; the 8 cfg_ figures off (signoff/pending) | `make views-compare` |
 | ECO: cells added, removed, moved; nets rerouted | at most 40, 0, 0; 100 | not applicable | 20, 0, 0; 52 | not applicable (new layout) | frozen, goals |
 
 ## RTL freeze of release 1.0
@@ -215,58 +228,69 @@ Closed for release 1.1 (figures from run F9, commit a7b7720, unless named):
   now stops at 259 ns), and the answer on the function blocked (RMC Slice
   Integration Notes, section 10).
 
-Closed in the head for release 1.2 (figures from run F11, commit 245e701,
-unless named), not yet released:
+Closed for release 1.2 (figures from runs F12 and F13, commit 12c001b):
 
 - Review row E3 and its replay form N3 are fixed in the RTL, with bench
   cases that fail on release 1.1's RTL and pass now, and the lookup
-  pipeline model reaches N3 with the fix switched off. Row E5 has a case
-  reached from the ports. Coverage is 100% of lines and branches, and the
-  mutants are caught as in release 1.1 (28 of 30, 17 of 20).
+  pipeline model reaches N3 with the fix switched off. Rows E5 and N5 have
+  cases reached from the ports, the N5 case failing on release 1.1.
+  Coverage is 100% of lines and branches, and the mutants are caught as in
+  release 1.1 (28 of 30, 17 of 20).
 - The review of the change (RMC Slice Design Review, section 4, rows N1 to
-  N11) is answered in the specification.
-- Placed setup at SS is +74.7 ps, against release 1.0's +67.5 ps at the same
-  stage.
+  N11) is answered in the specification, each row with its test or run.
+- Placement: the E3 fix costs no setup (placed at SS +74.7 ps in run F11
+  and +70.3 ps in the clk_core group of the released layout, against
+  release 1.0's +67.5 ps).
 - Port cells: one fixed BUFx2 at each of 1,966 data ports, the farthest
-  4.96 um from its pin, held by the CI floorplan check.
+  4.48 um from its pin, held by the CI floorplan check, and the abstract's
+  1,975 pins equal release 1.1's (`make lef-pins`). Port hold at FF is
+  +17.3 ps in func and +14.5 ps in shift.
 - Reset pins: a BUFx24 fixed at each pin and a double-spaced net to the
-  synchronizer, and the router names no net ahead of a set or reset pin on
-  the routed design (RMC Slice Integration Notes, section 4.1).
+  synchronizer. The router names no net ahead of a set or reset pin at
+  global route or on the extracted routed design, and the reset paths
+  through the clears pass with the buffers at both corners (RMC Slice
+  Integration Notes, sections 4 and 4.1). The flow now times those paths.
 - Spare cells: eight groups, 184 cells, with their 16 flip-flops in the
-  chains, and every register scanned but the eight flip-flops of the reset
-  synchronizers, which have an asynchronous clear and no scan twin.
-- The clock, hold-buffer, SLVT and miss-file figures of the targets table
-  are met on the new layout (run record 008, section 6).
+  chains of their own clocks, and every register scanned but the eight
+  flip-flops of the reset synchronizers, which have an asynchronous clear
+  and no scan twin.
+- Every own check passes on the released layout but the views comparison,
+  and doc/skew_schedule.rst is written from it.
+- The ECO stage's timer reads within 1 ps of sign-off when given sign-off's
+  parasitics, but for func hold at SS (+1.7 ps). Its constraints are read
+  on the extracted wires and each gate input is timed alone, and its hold
+  floor is 0 ps.
+- The bench builds in about 2 minutes, each test from its own initial
+  block, and the whole sign-off run took 48 minutes in F12 and 50 in F13.
 
 Open for release 1.2:
 
-- Pins and LVS: the layout of F11 does not keep release 1.0's pins (1,819
-  of 1,975 pins of the abstract differ from release 1.1's), because the
-  hook that puts them back ran after the pin placement step had written its
-  database, and seven n-wells of the north port cells in the macro row's
-  middle gap reach no tap, because the gap's blockages kept the fill out.
-  Both are fixed in commit 1c414a9: in a trial of the flow on 4 threads the
-  abstract's pins equal release 1.1's (`make lef-pins`) and sign-off lvs
-  passes. The layout of the release run must show both again.
-- Reset paths through the synchronizer clears: rst_cfg_n reaches six
-  AXI4-Lite outputs in up to 1,067.9 ps against the bound of 999.3 ps,
-  through a chain of some 35 buffers that repair strung on the synchronized
-  cfg reset (`make reset-clear`).
+- Sign-off: the release run F13 ends in SIGNOFF FAIL, on equiv alone (below),
+  and the record run F12 in SIGNOFF OPEN.
 - Sign-off equiv leaves the next state of the spare flip-flop
-  spare_cfg_regs_flop_0 undecided, and decides the 15 others.
-- The views comparison, the internal hold report and the release run have
-  not been run on the new layout, and the pending list still holds release
-  1.0's rows (views_compare, reset_crosstalk).
-- The ECO stage's timing reads hold 1.0 to 7.9 ps lower than sign-off (run
-  record 005); its cause is not yet found.
-- CI now takes about 33 minutes for `make function` alone under load, with
-  the longer errors run and the bench's larger build.
+  spare_cfg_regs_flop_0 undecided, on every layout so far, and decides the
+  15 others; this is a 'tool:' row in signoff/pending, and the own proof of
+  the final netlist (`make equiv-final`) stands in.
+- The views comparison: the req\_, rsp\_ and host\_ ports agree within 1.8
+  ps, but the cfg\_ ports differ by up to 68.8 ps (inputs, pessimistic) and
+  16.1 ps (outputs, optimistic), because the models cannot carry the
+  reconvergence credit of the clock path that cfg_aclk shares with the cfg
+  registers. Three attempts to model it are recorded (run record 008,
+  section 10), and the cfg\_ ports are timed flat (signoff/pending).
+- The ECO stage's own extraction reads about 13% more capacitance per net
+  than sign-off's, and so setup at SS 8.7 ps low.
+- Routed setup at SS is +12.7 ps, against +44.0 ps for release 1.1. The
+  ECO stage repairs hold at FF in a session that times FF alone, and on
+  the worst path it put a hold buffer on a trunk shared with short paths
+  into the tag macros, which took setup at SS from +16.6 to -4.4 ps in its
+  timing before the repair at SS brought it back (run record 008, section
+  9).
 
 Open from earlier releases:
 
 - The SRAM macros have typical timing views only, so every path through
   them is an estimate with a 10% derate.
-- The sign-off rtl check still rests 1,401 of 61,464 points on 20,000
+- The sign-off rtl check still rests 1,409 of 61,527 points on 20,000
   random cycles (tag check-bit write data and registers fed by tag read
   data, through the SEC-DED logic as synthesis restructured it); the
   project's own proof of the final netlist decides all of them.
@@ -304,10 +328,13 @@ tools are installed. It runs, in order:
 8. `make scan-shift`: a marked pattern shifted through each of the 16 scan
    chains of the placed netlist.
 
-From an empty build folder on 15 cores the whole of `make ci` took 20
-minutes for commit c02a8e6 in a clean checkout with an empty HOME, and 30
-minutes for commit a7b7720, which adds release 1.1's design and bench
-checks, while the release run F9 shared the machine.
+From an empty build folder on 15 cores the whole of `make ci` took 14
+minutes for commit 12c001b in a clean checkout with an empty HOME. Most of
+`make function` is the build of the bench, which the sign-off command makes
+three times (bench, coverage and mutants). Each test of the bench runs from
+an initial block of its own, since Verilator compiles all that one block
+calls into a single function, and with every test behind one block that
+function took about 15 minutes to build.
 
 `make signoff` builds every stage to GDS with the ECO stage and the views,
 and runs the whole `signoff run` and the own checks (scan shift on the
