@@ -78,6 +78,12 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fa
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5.0 [all_outputs]
 
+# Fanout limit of the RMC Slice Specification, section 11.7: the repair
+# buffer BUFx3 at SS reaches the Liberty's 320 ps slew limit at 66 fF, and a
+# typical sink of the block takes 1.44 fF of pin and wire, so no net drives
+# more than 46 pins. Clock nets and the spare groups' tie cells count alike.
+set_max_fanout 46 [current_design]
+
 # =============================================================================
 # clk_core interfaces
 # =============================================================================

@@ -1141,6 +1141,30 @@ Limit                                                         350
 The 50 ps left over covers the farthest macro clock pins. An early offset on
 the tag macro clock pins shortens their branch and does not add to the total.
 
+11.7 Fanout limit
+-----------------
+
+Neither the Liberty nor the constraints otherwise bound fanout, so the limit
+is derived here from the library and set with set_max_fanout in the
+constraints of both modes.
+
+* Drive: BUFx3_ASAP7_75t_R, the cell that placement repair uses most often
+  to split loads for slew (release 1.2), at SS, where it drives weakest.
+  With an 80 ps input slew its output rises in 223.8 ps into 46.08 fF and in
+  442.4 ps into 92.16 fF, so it reaches the Liberty's 320 ps slew limit at
+  about 66.4 fF.
+* Typical sink: 0.62 fF of input pin (the mean over the 169,089 data sink
+  pins of release 1.2's final netlist at SS) and 0.82 fF of wire (the mean
+  wire capacitance for each sink over the signal nets in sign-off's
+  extraction of release 1.2), 1.44 fF in all.
+* Limit: 66.4 / 1.44 = 46.1, so no net drives more than 46 pins.
+
+The limit holds for every net: clock nets, whose leaf clusters the tree
+builder fills up to it, the reset and scan enable trees, and the tie cells of
+the spare groups, which drive 42 pins each (section 10.9). In release 1.2,
+75 nets drove more than 46 pins, 19 of them clock leaves, and the largest
+drove 64.
+
 12. Protocol Model Findings
 ===========================
 
