@@ -11,11 +11,12 @@ set ::clock_tree_built 1
 read_sdc $::env(RMC_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper
+# Setup first, and hold after it with setup at SS kept above the guard
+repair_timing_helper -setup
 
 source $::env(RMC_FLOW)/shift_hold.tcl
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(RMC_HOLD_SETUP_GUARD)
 
 detailed_placement
 check_placement -verbose

@@ -6,10 +6,12 @@
 # Otherwise the misses are repaired in place, only the new and resized cells
 # are legalized and only the nets whose pins changed are routed again.
 #
-# The repair times both modes at its own corner alone, as eco_timing.tcl
-# does. With both corners in one session each port budget takes a reference
-# pin that compromises between them, and on the layout of run F1 that
-# timing read the shift-mode hold at FF 13 ps better than sign-off.
+# Both corners are loaded, each mode and corner as a mode of its own whose
+# constraints are read with it current, so that every port budget takes the
+# reference pin of its own corner as in sign-off. With both corners in one
+# mode the reference pins compromise, and on run F1's layout that read shift
+# hold at FF 13 ps better than sign-off. The other corner lets a repair see
+# what it costs there: hold repair at FF keeps setup at SS above the guard.
 
 set corner   $::env(RMC_ECO_CORNER)
 set eco_dir  $::env(RMC_ECO_DIR)
@@ -17,17 +19,15 @@ set eco_in   $::env(RMC_ECO_IN)
 set eco_out  $::env(RMC_ECO_ODB)
 set started  [clock seconds]
 
-# The stage acts on slack below these floors in its own timing (ps), and the
-# repairs aim above zero. That timing reads within about 2 ps of sign-off,
-# because the router's extraction differs from sign-off's, once the
-# constraints are read on the wires and each gate input is timed alone (run
-# record 008). Release 1.0's layouts were read with up to 7.9 ps less hold
-# and took a floor of -2 ps (run record 005).
+# The stage acts on slack below these floors (ps) and repairs to the
+# margins. Its timing uses sign-off's extraction and reads sign-off's slack,
+# so the floors need no allowance. The flow settings may raise them.
 set setup_floor  0.0
 set hold_floor   0.0
 set setup_margin 2.0
 set hold_margin  2.0
-foreach name {setup_floor hold_floor setup_margin hold_margin} {
+set setup_guard  $::env(RMC_HOLD_SETUP_GUARD)
+foreach name {setup_floor hold_floor setup_margin hold_margin setup_guard} {
   set variable RMC_ECO_[string toupper $name]
   if {[info exists ::env($variable)]} {
     set $name $::env($variable)
@@ -74,9 +74,10 @@ if {![info exists ::env(RMC_ECO_RETIME)]} {
 # Design and parasitics
 # =============================================================================
 
-set libraries $::env([string toupper $corner]_LIB_FILES)
-foreach library $libraries {
-  read_liberty $library
+foreach c {slow fast} {
+  foreach library $::env([string toupper $c]_LIB_FILES) {
+    read_liberty $library
+  }
 }
 read_db $eco_in
 set_dont_use $::env(DONT_USE_CELLS)
@@ -84,20 +85,25 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 unset -nocomplain ::env(RMC_TEST_PINS_FREE)
 
-set_mode func
-define_scene func -mode func -liberty $libraries
-read_sdc $::env(RMC_SDC)
-set_mode shift
-define_scene shift -mode shift -liberty $libraries
-read_sdc $::env(RMC_SHIFT_SDC)
+# modes func_slow, shift_slow, func_fast and shift_fast, with the session's
+# own corner first
+set other [expr {$corner eq "slow" ? "fast" : "slow"}]
+set modes {}
+foreach c [list $corner $other] {
+  foreach {mode sdc} [list func $::env(RMC_SDC) shift $::env(RMC_SHIFT_SDC)] {
+    set_mode ${mode}_$c
+    define_scene ${mode}_$c -mode ${mode}_$c -liberty $::env([string toupper $c]_LIB_FILES)
+    read_sdc $sdc
+    lappend modes ${mode}_$c $sdc
+  }
+}
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $eco_dir/$corner.spef
-read_spef $eco_dir/$corner.spef
+# sign-off's extraction; the kit has one set of rules for both corners
+source $::env(RMC_FLOW)/extract_routed.tcl
+extract_routed $eco_dir/$corner
 
 # read again on the routed wires, as eco_timing.tcl does
-foreach {mode sdc} [list func $::env(RMC_SDC) shift $::env(RMC_SHIFT_SDC)] {
+foreach {mode sdc} $modes {
   set_mode $mode
   read_sdc $sdc
 }
@@ -181,7 +187,7 @@ global_route -start_incremental
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again
-repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_guard -skip_cell_moves -skip_placing_again
 
 # =============================================================================
 # Legalize the new and resized cells
@@ -250,9 +256,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $eco_dir/${corner}_repaired.spef
-read_spef $eco_dir/${corner}_repaired.spef
+extract_routed $eco_dir/${corner}_repaired
 report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
 puts "eco: slew [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count], fanout [sta::max_fanout_violation_count] violations"

@@ -34,15 +34,16 @@ read_sdc $::env(RMC_SHIFT_SDC)
 # Parasitics
 # =============================================================================
 
-# The kit has one set of extraction rules, so the first corner extracts and
-# the second reads its file.
+# The parasitics are sign-off's extraction (flow/extract_routed.tcl). The
+# kit has one set of extraction rules, so the first corner extracts and the
+# second reads its file.
+source $::env(RMC_FLOW)/extract_routed.tcl
 set spef $::env(RMC_ECO_SPEF)
 if {![file exists $spef]} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  extract_routed [file rootname $spef]
+} else {
+  read_spef $spef
 }
-read_spef $spef
 
 # Both modes are read again on the parasitics, because each port budget takes
 # its reference pin from the clock arrivals at read time, which lacked the

@@ -8,6 +8,21 @@
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
 
+# Every hold repair (after the tree, on the global routes and in the ECO
+# stage) keeps setup at SS above this guard (ps), with the slow corner loaded
+# beside the fast one. Hold delay then goes on the branch into the
+# short-path sinks, after the fork from a path that is critical at SS,
+# rather than on the shared trunk. The routed aim at SS is +40 ps.
+export RMC_HOLD_SETUP_GUARD   = 50
+
+# Setup repair after the tree and on the global routes aims at the same
+# slack, and the ECO stage repairs setup at SS below 40 ps to 45 ps. With an
+# aim of 0 a path from a tag macro into the miss file's waiting register
+# was left at +31 ps routed (run record 009).
+export SETUP_SLACK_MARGIN     = 50
+export RMC_ECO_SETUP_FLOOR    = 40
+export RMC_ECO_SETUP_MARGIN   = 45
+
 # =============================================================================
 # Clock tree
 # =============================================================================
@@ -29,6 +44,9 @@ export MIN_CLK_ROUTING_LAYER = M6
 # =============================================================================
 
 export PRE_GLOBAL_ROUTE_TCL = $(RMC_FLOW)/reload_sdc.tcl
-export POST_GLOBAL_ROUTE_TCL = $(RMC_FLOW)/route_shift_hold.tcl
+# The stage's own repair is replaced by the hook, which repairs setup and
+# then guarded hold.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(RMC_FLOW)/route_repair.tcl
 export PRE_FILLCELL_TCL     = $(RMC_FLOW)/gap_fill.tcl
 export PRE_FINAL_REPORT_TCL = $(RMC_FLOW)/final_rc.tcl
