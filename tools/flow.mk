@@ -47,8 +47,8 @@ FLOORPLAN_HOOKS := flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/macro
                    flow/taps.tcl flow/pdn.tcl flow/check_grid.tcl
 PLACE_HOOKS     := flow/spare_cells.tcl flow/scan_stitch.tcl flow/spare_place.tcl flow/pins.tcl flow/frozen_pins.tcl flow/frozen_pins.tsv flow/port_cells.tcl flow/repair_place.tcl flow/check_place.tcl
 CTS_HOOKS       := flow/late.mk flow/clock_tree.tcl flow/skew_schedule.tsv flow/clock_tree_repair.tcl flow/macro_clocks.tcl flow/scan_reorder.tcl flow/shift_hold.tcl constraints/shift.sdc
-ROUTE_HOOKS     := flow/reload_sdc.tcl flow/route_shift_hold.tcl flow/gap_fill.tcl
-ECO_HOOKS       := flow/eco.tcl flow/eco_timing.tcl tools/eco_timer.tcl flow/reload_sdc.tcl flow/shift_hold.tcl \
+ROUTE_HOOKS     := flow/reload_sdc.tcl flow/route_repair.tcl flow/gap_fill.tcl
+ECO_HOOKS       := flow/eco.tcl flow/eco_timing.tcl flow/extract.tcl flow/extract_routed.tcl tools/eco_timer.tcl flow/reload_sdc.tcl flow/shift_hold.tcl \
                    constraints/func.sdc constraints/shift.sdc
 FINAL_HOOKS     := flow/final_rc.tcl flow/reload_sdc.tcl
 

@@ -27,9 +27,9 @@ SHIFT_SDC     := constraints/shift.sdc
 VIEWS_FLOW    := $(if $(filter $(LAYOUT_RESULTS)/6_final,$(VIEWS_SOURCE)),$(FINAL_GDS))
 
 VIEWS_STEM    := $(VIEWS_OUT)/$(FLOW_TOP)
-VIEWS_LAYOUT  := $(VIEWS_STEM).lef $(VIEWS_STEM).v $(VIEWS_STEM).spef
+VIEWS_LAYOUT  := $(VIEWS_STEM).lef $(VIEWS_STEM).v
 VIEWS_TIMING  := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STEM)_$(corner).lib)
-VIEWS_FILES   := $(VIEWS_STEM).gds $(VIEWS_STEM).def $(VIEWS_LAYOUT) $(VIEWS_TIMING) \
+VIEWS_FILES   := $(VIEWS_STEM).gds $(VIEWS_STEM).def $(VIEWS_LAYOUT) $(VIEWS_STEM).spef $(VIEWS_TIMING) \
                  $(VIEWS_OUT)/func.sdc $(VIEWS_OUT)/shift.sdc
 
 # =============================================================================
@@ -62,14 +62,27 @@ $(VIEWS_OUT)/shift.sdc: flow-always
 
 $(VIEWS_WORK)/layout.sha: $(VIEWS_FLOW) flow-always
 	@test -s $(VIEWS_SOURCE).odb || { echo "views: $(VIEWS_SOURCE).odb is missing or empty"; exit 1; }
-	$(call stamp,$(VIEWS_SOURCE).odb tools/write_views.tcl,$$($(LAYPNR) -version 2>&1 | tail -1) $(notdir $(VIEWS_RULES)))
+	$(call stamp,$(VIEWS_SOURCE).odb tools/write_views.tcl,$$($(LAYPNR) -version 2>&1 | tail -1))
 
 $(VIEWS_LAYOUT) &: $(VIEWS_WORK)/layout.sha
 	@rm -f $(VIEWS_LAYOUT)
 	@echo "views: $(notdir $(VIEWS_LAYOUT)) from $(VIEWS_SOURCE).odb"
-	@cd $(VIEWS_WORK) && VIEWS_DB=$(VIEWS_SOURCE).odb VIEWS_STEM=$(VIEWS_STEM) VIEWS_RULES=$(VIEWS_RULES) \
+	@cd $(VIEWS_WORK) && VIEWS_DB=$(VIEWS_SOURCE).odb VIEWS_STEM=$(VIEWS_STEM) \
 	  VIEWS_THREADS=$(VIEWS_THREADS) $(LAYPNR) -exit $(FLOW_ROOT)/tools/write_views.tcl > layout.log 2>&1 \
 	  || { rm -f $(VIEWS_LAYOUT); tail -20 layout.log; exit 1; }
+
+# The parasitics are sign-off's extraction, in OpenROAD from the final DEF
+# (flow/extract.tcl). laypnr's own extraction reads about 13% more wire
+# capacitance on the same layout (run record 009).
+$(VIEWS_STEM).spef: $(VIEWS_STEM).def flow/extract.tcl
+	@rm -f $@
+	@echo "views: $(notdir $@) from $(VIEWS_STEM).def"
+	@mkdir -p $(VIEWS_WORK)
+	@cd $(VIEWS_WORK) && RMC_EXTRACT_DEF=$(VIEWS_STEM).def RMC_EXTRACT_SPEF=$@ \
+	  TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef SC_LEF= ADDITIONAL_LEFS="$(CELL_LEFS)" \
+	  PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(VIEWS_RULES) \
+	  openroad -no_splash -no_init -threads $(VIEWS_THREADS) -exit $(FLOW_ROOT)/flow/extract.tcl > extract.log 2>&1 \
+	  || { rm -f $@; tail -20 extract.log; exit 1; }
 
 # =============================================================================
 # Timing models
@@ -110,5 +123,5 @@ views: $(VIEWS_FILES)
 	@for file in $(VIEWS_FILES); do \
 	  test -s $$file || { echo "views: $$file is missing or empty"; exit 1; }; \
 	done
-	@if grep -HE "^\[ERROR|^Error" $(VIEWS_WORK)/layout.log $(VIEWS_CORNERS:%=$(VIEWS_WORK)/timing_%.log); then exit 1; fi
+	@if grep -HE "^\[ERROR|^Error" $(VIEWS_WORK)/layout.log $(VIEWS_WORK)/extract.log $(VIEWS_CORNERS:%=$(VIEWS_WORK)/timing_%.log); then exit 1; fi
 	@ls -l $(VIEWS_FILES)

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# write_views.tcl : abstract, netlist and parasitics of the routed slice
+# write_views.tcl : abstract and netlist of the routed slice
 # -----------------------------------------------------------------------------
 
 set_thread_count $::env(VIEWS_THREADS)
@@ -27,7 +27,3 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells $physical $stem.v
-
-# parasitics
-extract_parasitics -ext_model_file $::env(VIEWS_RULES)
-write_spef $stem.spef
