@@ -1,0 +1,361 @@
+..
+   -----------------------------------------------------------------------------
+   release_notes.rst : releases of the cache slice and their history
+   -----------------------------------------------------------------------------
+
+=======================
+RMC Slice Release Notes
+=======================
+
+A release of rmc_slice is the routed block of one commit with its hand-off
+views. Each release is rebuilt from the commit that released it, with its
+own command, from a clean checkout and an empty build folder. Releases 1.0
+and 1.2 are layouts under the level name rmc_slice, and release 1.1 is a
+functional ECO on release 1.0's routed database under the level name
+rmc_slice_eco1. The releases are given newest first.
+
+1. Release 1.2
+==============
+
+Release 1.2 is commit 12c001b, a new layout of corrected RTL in the
+outline, macro placement and pin positions of release 1.0. Release 1.1's
+change (the kept error statuses, review rows E1 and E2) is part of the RTL,
+bench, reference model and documents, and the RTL also fixes review row E3.
+An operation that met a tag error is issued again with its held row only
+while its source still presents it (RMC Slice Specification, section 9.5).
+The layout adds a fixed port cell at every data pin, a BUFx24 and a
+double-spaced net at each reset pin, and a spare cell group in each unit,
+whose flip-flops are stitched into the scan chains, so that every register
+is scanned but the eight flip-flops of the reset synchronizers. The review
+of the change is RMC Slice Design Review, section 4.
+
+The RTL of release 1.2 is frozen as it stands in commit 759fba7, the last
+change to rtl/. It holds the fold of release 1.1, the E3 fix (e6af32e) and
+the read pointers of the crossing FIFOs formed from their registers
+(759fba7). Later RTL changes need a reason from a report, a review or a
+failing test. The outline stays the one frozen with release 1.0's RTL,
+274.86 by 172.80 um (flow/outline.tcl, RMC_FROZEN_CORE). The cells of
+release 1.2, 9,895 um2 with every flip-flop counted as its scan cell, and
+the macros fill the frozen core to 53.2% against the plan's 53%, as those
+of release 1.0 did, the difference being the rounding of the core to the
+site and row grid. With the tap cells of the floorplan the figure is
+53.4%. The pins stay in release 1.0's positions (flow/frozen_pins.tsv).
+
+The release run is run F13. From a clean checkout of commit 12c001b with an
+empty build folder, ``make -j2 signoff SIGNOFF_FLAGS=--release`` (50
+minutes) built every stage to GDS, the ECO stage and the hand-off views,
+and ran the whole sign-off beside the project's own checks. The sign-off
+ended in SIGNOFF FAIL with 28 checks passed and one failed, equiv, whose
+only fault is the next state of one spare flip-flop that the check leaves
+undecided. That item stands in signoff/pending as a 'tool:' row, with the
+project's own proof of the final netlist standing in, and a release run
+fails on any open row. The record check matched the 17 figures recorded by
+run F12 (SIGNOFF OPEN, the same layout byte for byte). Every own check
+passes but the views comparison on the cfg\_ ports, which stands in
+signoff/pending. Release 1.2 is therefore not signed off by the sign-off
+command. The layout alone is rebuilt by ``make final views``.
+
+The unit map of the README (doc/images/rmc_slice_units.png) is the
+finished layout of release 1.2, drawn by ``make picture-units`` from its
+final DEF. Every placed cell is drawn in the colour of its unit, and the
+legend gives each colour's share of the placed cells. Cells that lost their
+hierarchical name in synthesis take the unit of the cells they drive. The
+atomic unit has no register, so it is traced as the logic between the
+read_word register and more than one word of the s6_data register. Buffers
+added by the layout (clock trees, hold, repair and port cells) are grey,
+and the spare cell groups are magenta squares.
+
+The items closed by release 1.2 are listed below, with figures from runs
+F12 and F13.
+
+- Review row E3 and its replay form N3 are fixed in the RTL, with bench
+  cases that fail on release 1.1's RTL and pass now, and the lookup
+  pipeline model reaches N3 with the fix switched off. Rows E5 and N5 have
+  cases reached from the ports, the N5 case failing on release 1.1.
+  Coverage is 100% of lines and branches, and the mutants are caught as in
+  release 1.1 (28 of 30, 17 of 20).
+- The review of the change (RMC Slice Design Review, section 4, rows N1 to
+  N11) is answered in the specification, each row with its test or run.
+- Placement: the E3 fix costs no setup (placed at SS +74.7 ps in run F11
+  and +70.3 ps in the clk_core group of the released layout, against
+  release 1.0's +67.5 ps).
+- Port cells: one fixed BUFx2 at each of 1,966 data ports, the farthest
+  4.48 um from its pin, held by the CI floorplan check, and the abstract's
+  1,975 pins equal release 1.1's (``make lef-pins``). Port hold at FF is
+  +17.3 ps in func and +14.5 ps in shift.
+- Reset pins: a BUFx24 fixed at each pin and a double-spaced net to the
+  synchronizer. The router names no net ahead of a set or reset pin at
+  global route or on the extracted routed design, and the reset paths
+  through the clears pass with the buffers at both corners (RMC Slice
+  Integration Notes, sections 4 and 4.1). The flow now times those paths.
+- Spare cells: eight groups, 184 cells, with their 16 flip-flops in the
+  chains of their own clocks, and every register scanned but the eight
+  flip-flops of the reset synchronizers, which have an asynchronous clear
+  and no scan twin.
+- Every own check passes on the released layout but the views comparison,
+  and the skew schedule (RMC Slice Skew Schedule) is written from it.
+- The ECO stage's timer reads within 1 ps of sign-off when given sign-off's
+  parasitics, but for func hold at SS (+1.7 ps). Its constraints are read
+  on the extracted wires and each gate input is timed alone, and its hold
+  floor is 0 ps.
+- The bench builds in about 2 minutes, each test from its own initial
+  block, and the whole sign-off run took 48 minutes in F12 and 50 in F13.
+  With every test behind one initial block, Verilator compiled all that the
+  block calls into a single function, which took about 15 minutes to
+  build.
+
+The items open at release are listed below.
+
+- Sign-off: the release run F13 ends in SIGNOFF FAIL, on equiv alone, and
+  the record run F12 in SIGNOFF OPEN.
+- Sign-off equiv leaves the next state of the spare flip-flop
+  spare_cfg_regs_flop_0 undecided, on every layout so far, and decides the
+  15 others. This is a 'tool:' row in signoff/pending, and the own proof of
+  the final netlist (``make equiv-final``) stands in.
+- The views comparison: the req\_, rsp\_ and host\_ ports agree within 1.8
+  ps, but the cfg\_ ports differ by up to 68.8 ps (inputs, pessimistic) and
+  16.1 ps (outputs, optimistic), because the models cannot carry the
+  reconvergence credit of the clock path that cfg_aclk shares with the cfg
+  registers. Three attempts to model it are recorded (run record 008,
+  section 10), and the cfg\_ ports are timed flat (signoff/pending).
+- The ECO stage's own extraction reads about 13% more capacitance per net
+  than sign-off's, and so setup at SS 8.7 ps low.
+- Routed setup at SS is +12.7 ps, against +44.0 ps for release 1.1. The
+  ECO stage repairs hold at FF in a session that times FF alone, and on
+  the worst path it put a hold buffer on a trunk shared with short paths
+  into the tag macros, which took setup at SS from +16.6 to -4.4 ps in its
+  timing before the repair at SS brought it back (run record 008, section
+  9).
+
+The items below were open from earlier releases and remain open at release
+1.2.
+
+- The SRAM macros have typical timing views only, so every path through
+  them is an estimate with a 10% derate.
+- The sign-off rtl check still rests 1,409 of 61,527 points on 20,000
+  random cycles (tag check-bit write data and registers fed by tag read
+  data, through the SEC-DED logic as synthesis restructured it). The
+  project's own proof of the final netlist decides all of them.
+- The six surviving mutants are held by simulation assertions, not proofs.
+- The host model of the bench and of the protocol models keeps H6 and H2,
+  which now also orders a read after a write-back that host_wb presents.
+
+Not run on release 1.2 were the protocol models (``make model``), whose
+lookup pipeline model was run in the E3 work, and a functional change with
+``make change`` on release 1.2's routed database.
+
+The detail of release 1.2 is in run record 008, "Run 008: release 1.2,
+corrected RTL and layout" (runs/008_release_1_2.rst). It covers the E3 and
+N5 cases on release 1.1's RTL, placement against release 1.0, the port
+cells, reset pins and spare cells, the rebuild of release 1.1 (run F10), the
+first sign-off of the new layout (run F11), the recorded figures (run F12),
+the timing against release 1.1 and the release run F13. The check lines of
+F11 and F13 are in runs/008_signoff_F11.txt and runs/008_signoff_F13.txt.
+
+2. Release 1.1
+==============
+
+Release 1.1 is commit a7b7720. It removed the two known limitations of
+release 1.0. A request that meets an uncorrectable tag error and is then
+turned away keeps its TAG_ERROR status until it is accepted, and a snoop
+that meets one and waits for an eviction slot keeps err=1. It was made as
+an ECO on release 1.0's routed database, with the fix as patches applied to
+a copy of the sources, and signed off under the level name rmc_slice_eco1
+with a [frozen] table and goals on the cells and nets it touched (20 cells
+added, 52 nets routed again). The scripts of that ECO stay in the head for
+the next change (``make change CHANGE=NAME``, patches in eco/NAME/).
+
+The release run is run F9. From a clean checkout with an empty build
+folder, ``make -j2 signoff SIGNOFF_FLAGS=--release`` (107 minutes) built
+both releases and signed off both levels, SIGNOFF PASS at release for each.
+Release 1.1's sign-off ran 30 checks, frozen and goals among them, and
+compared its 17 recorded figures. Only the functional setup at SS moved
+against release 1.0, from +50.3 to +44.0 ps. The layout alone is rebuilt by
+``make final`` followed by ``make eco1-final``, or ``make eco1-views`` for
+its views. ``make eco1-final`` alone stops, since release 1.0's finished
+DEF is none of its targets (run F10).
+
+The items closed by release 1.1 are listed below, with figures from run F9
+unless another run is named.
+
+- The two known limitations of release 1.0 are removed, and the review of
+  the change (RMC Slice Design Review, section 3) is answered. Rows E1, E2
+  and E4 to E9 are fixed, with bench cases that fail on release 1.0 or on
+  the first form of the change and pass on release 1.1, in the simulator,
+  the sign-off bench and gate simulation of both netlists.
+- The ECO is a scripted stage on release 1.0's routed database: 20 cells
+  added, none removed or moved, 52 nets routed again, nothing for the ECO
+  stage to repair, and the frozen pins, pin order, outline, placement and
+  clock tree kept. Its final netlist is proved equal to the patched RTL.
+- Every target is measured again on the ECO's layout by the own checks,
+  and each passes.
+- The items left from release 1.0: the bench comments, section 8.11 of the
+  interface with an assertion of the host\_ outputs at each host reset, the
+  divider hold's clear path in the reset-clear check, the port cells kept
+  by connection in release 1.1's repair, a case that reads a line whose
+  write-back waits host-side after a core reset, a bench watchdog (mutant 96
+  now stops at 259 ns), and the answer on the function blocked (RMC Slice
+  Integration Notes, section 10).
+
+The items open at release are listed below. Release 1.2 closed the first
+four.
+
+- Review row E3, an abort that meets a tag error while a fill arrives, is
+  left open, because its fix changes the fill-source select that about 660
+  register and macro inputs read.
+- The two new error-status registers are not scanned.
+- Reset-pin crosstalk: the pin nets couple 23% (rst_core_n), 31%
+  (rst_cfg_n) and 20% (rst_host_n) of their capacitance to their
+  neighbours (RMC Slice Integration Notes, section 4.1).
+- Review row E5 has no case.
+- The views comparison was not run on release 1.1, since the ECO changes no
+  port cell, and release 1.0's pending row covers it.
+- Not run: the protocol models (``make model``), which do not carry the
+  error status, and ``make check-floorplan``, since the floorplan and
+  chains are those of release 1.0.
+
+The detail of release 1.1 is in run record 007, "Run 007: functional ECO and
+release 1.1" (runs/007_release_1_1.rst), with the netlist difference, the
+frozen figures and goals, the bench cases and runs F6 to F9. The check lines
+of F9 are in runs/007_signoff_F9.txt.
+
+3. Release 1.0
+==============
+
+Release 1.0 is commit 9629a8e, the first layout of the slice under the
+level name rmc_slice. Its RTL is frozen as it stands in commit 00342ac, the
+last change to rtl/. The final miss-file depth is 8 entries. The block has
+45,932 logic cells (buffers and ties aside), 46,050 synthesized and 61,218
+placed in the finished layout. The die outline is 274.86 um wide and 172.80
+um high, 47,495.8 um2, around a core of 270.54 by 168.48 um at 53.2%
+utilization and 1.61:1, and stands in the locked limits as a goal. Later
+RTL changes need a reason from a report, a review or a failing test. The
+RTL freeze is recorded in run record 004, "Run 004: first full pass
+and RTL freeze" (runs/004_first_full_pass.rst).
+
+The release run is run F5. From a clean checkout with an empty build
+folder, ``make signoff SIGNOFF_FLAGS=--release`` built every stage to GDS,
+the ECO stage (nothing to fix) and the hand-off views, and the whole
+``signoff run --release`` ended in SIGNOFF PASS with nothing open among its
+checks and the record check comparing every figure with runs/signoff.csv.
+The figures were recorded the run before, by run F4 (commit b7edd6f,
+``--record``, also from an empty build folder), and are those of run F3.
+The finished DEF and netlist are the same byte for byte in F3's rebuild, F4
+and F5. Every own script of ``make signoff`` passes but one, the views
+comparison, which is listed in signoff/pending with its figures and causes.
+The layout alone is rebuilt by ``make final views``. The placed and routed
+pictures (doc/images/rmc_slice_placed.png by ``make picture`` and
+doc/images/rmc_slice_routed.png by ``make picture-routed``) are of release
+1.0.
+
+The figures of release 1.0 against the targets are listed below. They are
+those of the release run F9 of release 1.1, which signs off release 1.0's
+layout again (rmc_slice, the same layout as F5).
+
+=============================================== ============== ================================ =====================
+Target                                          Limit          Release 1.0                      Check
+=============================================== ============== ================================ =====================
+Sign-off, both modes, SS, TT and FF             SIGNOFF PASS   SIGNOFF PASS at release, 29      signoff run --release
+                                                               checks
+Outline fixed at RTL freeze                     die at most    274.86 x 172.80 um, 47,495.8 um2 size
+                                                47,496 um2
+Get hits per core cycle (sustained)             at least 1.0   1.0                              bench
+Get-hit latency, west to east pins              at most 7      7                                bench
+                                                cycles
+Setup, routed, func / shift, worst corner       no violation   +50.3 / +3,722 ps (SS)           slack
+Hold, routed, func / shift, worst corner        no violation   +9.6 / +3.8 ps (FF)              slack
+Hold between registers at FF, func / shift      kept for flat  +11.9 / +19.7 ps                 make internal-hold
+                                                timing
+Planned size                                    about 50,000   45,932 logic cells, 61,218       size
+                                                placed cells   placed
+Utilization at the floorplan, aspect            53%, 1.6:1     53.2%, core 270.54 x 168.48 um   placement
+                                                               (1.61:1)
+Miss-file depth                                 8 to 24,       8                                run record 001
+                                                nearest 50,000
+                                                cells
+Scan                                            full scan, 16  19,625 scan cells in 16 chains,  make scan-shift
+                                                chains         no lockup latch, no chain end on
+                                                               a synchronizer's first stage
+clk_core insertion delay, SS / FF               at most 350 ps 306.1 / 208.7 ps                 make clock-insertion
+clk_core skew outside scheduled groups, SS / FF at most 80 ps  21.9 / 17.8 ps                   make clock-skew
+Scheduled offsets against plan at SS            within 15 ps   tag macros -0.8 ps, miss-file    make skew-offsets
+                                                               entries +7.1 ps
+Hold buffers                                    under 8% of    5.16% (7,081 buffers)            make hold-buffer-area
+                                                cell area
+SLVT share                                      at most 25% of 3.29%                            make slvt-share
+                                                cells
+Miss-file decision in one cycle                 no exception,  +51.2 ps at SS                   make miss-file-cycle
+                                                met
+Reset pins through the synchronizer clears      within the NIC +61.0 ps at SS (rsp_valid);      make reset-clear
+                                                top's bound    divider hold +485.3 ps
+Final netlist against the RTL                   proved         2,777 of 2,777 points proved     make equiv-final
+Four-state reset, no control output unknown     met            met                              make reset-x
+Static IR drop, VDD / VSS                       at most 3%     1.08% / 1.52%                    ir
+Line and branch coverage                        at least 90%   100% / 100% (3 points excluded   coverage
+                                                               with reasons)
+Mutants caught, all / control                   bars 85% / 70% 28 of 30 / 16 of 20              mutants
+DRC, LVS                                        clean          0 violations; LVS passes (no     drc, lvs
+                                                               device extraction for ASAP7)
+Port cells, greatest pin-to-cell distance       at most 20 um  none                             make check-floorplan
+Views against the routed block, each port       within 5 ps    req\_ inputs off by up to 21.2   make views-compare
+                                                               ps
+=============================================== ============== ================================ =====================
+
+The items closed by release 1.0 are listed below, with figures from the
+release run F5.
+
+- The RTL of every unit of the plan at full size, with all ten macros, and
+  the self-checking testbench against the reference model, with coverage
+  at 100% of lines and branches and the mutant bars met. The premise behind
+  each of the six surviving mutants is an assertion that ``make sim``
+  checks (run record 003).
+- The layout to GDS: scan swap and stitching into 16 chains with every chain
+  end off a synchronizer's first stage, clock trees for all four clocks
+  with the skew schedule, repair with the slow and fast corners loaded in
+  both modes, routing on M1 to M7 with the supply mesh on M8 and M9, the
+  ECO stage on the routed database, and the GDS merge, with a database
+  after each stage.
+- The ECO stage (``make eco``) times both modes at SS and FF from the
+  extracted routes, repairs in place and reroutes only what changed. On the
+  layout of run F1 it took the shift-mode hold at FF from -1.2 to +8.3 ps
+  in sign-off. On the released layout it finds nothing to fix and changes
+  nothing (run record 005).
+- The whole sign-off run in both modes at SS, TT and FF ends in SIGNOFF
+  PASS at release, and its figures match runs/signoff.csv.
+- The own checks pass on the finished layout, and each fails on its bad
+  input in tests/cases/: scan shift through every chain of the final
+  netlist, the four-state reset simulation, the floorplan and scan check,
+  clock insertion, skew and offsets (with the skew schedule written from
+  the routed design), hold-buffer area, SLVT share, the one-cycle
+  miss-file decision, the reset paths through the synchronizer clears, and
+  the proof of the final netlist with every point decided.
+- Static IR drop with the NIC top's feed points (RMC Slice Integration
+  Notes, section 6) and the locked macro powers.
+- The Murphi models of the host link and the lookup pipeline follow the
+  design's rules, reach review case R2 with two entries and two ways, and
+  pass in under five minutes a run (``make model``, outside CI). Each fix
+  switched off is caught (``make model-faults``). Their two findings are
+  bench cases, and the third is host obligation H6 (RMC Slice
+  Specification, section 12).
+- Flat timing across levels does not apply, since the block has one level.
+
+The items open at release are listed below.
+
+- The two known limitations that release 1.1 removed. A request that meets
+  an uncorrectable tag error and is then turned away does not keep its
+  TAG_ERROR status, and a snoop that meets one and waits for an eviction
+  slot does not keep err=1.
+- The views comparison failed on 16 of its 32 port figures. The timing
+  models differ from the routed block by more than 5 ps on the req\_,
+  host\_ and cfg\_ ports (RMC Slice Integration Notes, section 5.1), so
+  ``make signoff`` ended in FAIL for that part alone.
+- The sign-off rtl check passed with 1,401 of its 61,464 points on random
+  cycles. ``make equiv-final`` proved all points of the finished netlist.
+- The LEF and Liberty views are not kept in the repository, so sign-off's
+  rebuilt check had nothing to compare.
+
+The detail of release 1.0 is in run record 006, "Run 006: sign-off and
+release 1.0" (runs/006_release.rst), with runs F4 and F5. The check lines of
+F5 are in runs/006_signoff_F5.txt. Runs F1 to F3, which closed the first
+full pass, are in run record 004, and the ECO stage (runs E1 to E5) in run
+record 005.
