@@ -3,9 +3,8 @@
 # -----------------------------------------------------------------------------
 # extract_routed STEM writes the session's layout to STEM.def, extracts it
 # in OpenROAD by flow/extract.tcl into STEM.spef and reads that file. The
-# session's own extraction read about 13% more wire capacitance than
-# sign-off's on the layout of release 1.2, and 8.7 ps less setup at SS
-# (run record 009).
+# router's own extraction read 8.0% more net capacitance than sign-off's on
+# release 1.2's layout, and 8.7 ps less setup at SS (run record 009).
 
 proc extract_routed {stem} {
   write_def $stem.def

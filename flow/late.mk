@@ -15,10 +15,10 @@ export HOLD_SLACK_MARGIN      = 10
 # rather than on the shared trunk. The routed aim at SS is +40 ps.
 export RMC_HOLD_SETUP_GUARD   = 50
 
-# Setup repair after the tree and on the global routes aims at the same
-# slack, and the ECO stage repairs setup at SS below 40 ps to 45 ps. With an
-# aim of 0 a path from a tag macro into the miss file's waiting register
-# was left at +31 ps routed (run record 009).
+# Setup repair at the floorplan, after the tree and on the global routes
+# aims at the same slack, and the ECO stage repairs setup at SS below 40 ps
+# to 45 ps. With an aim of 0 a path from a tag macro into the miss file's
+# waiting register was left at +31 ps routed (run record 009).
 export SETUP_SLACK_MARGIN     = 50
 export RMC_ECO_SETUP_FLOOR    = 40
 export RMC_ECO_SETUP_MARGIN   = 45
