@@ -12,7 +12,7 @@ nothing else that the check bounds."""
 import re
 import sys
 
-SCALE = 30.0
+SCALE = 300.0
 HOLD = re.compile(r"^u_clock_root\\?\.u_hold_sync\\?\.stage")
 
 
