@@ -72,8 +72,8 @@ $(VIEWS_LAYOUT) &: $(VIEWS_WORK)/layout.sha
 	  || { rm -f $(VIEWS_LAYOUT); tail -20 layout.log; exit 1; }
 
 # The parasitics are sign-off's extraction, in OpenROAD from the final DEF
-# (flow/extract.tcl). laypnr's own extraction reads about 13% more wire
-# capacitance on the same layout (run record 009).
+# (flow/extract.tcl). laypnr's own extraction read 8.0% more net
+# capacitance on release 1.2's layout (run record 009).
 $(VIEWS_STEM).spef: $(VIEWS_STEM).def flow/extract.tcl
 	@rm -f $@
 	@echo "views: $(notdir $@) from $(VIEWS_STEM).def"
