@@ -417,3 +417,73 @@ the lowest-index rule of the first marked and the first ready entry, the
 rank of an abort among the sources, port cells on unread inputs, the units
 that get spare cells and when, the count of a stuck bit, and the pins fixed
 before the port cells. Sections 3.3, 3.4, 9.5, 10.7 and 10.9 now say each.
+
+5. Release 1.3 Change
+=====================
+
+Release 1.3 is a new layout of release 1.2's frozen RTL in the same outline,
+macro placement and pins. Its changes are in the flow and the constraints,
+and rows P1 to P5 were found while the flow was changed. Run record 009
+holds the trials and runs named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - Hold repair could put delay on a trunk shared with the worst setup
+       path. The stock repair after the clock tree and on the global routes
+       mends setup and hold in one call with a setup margin of 0, and the
+       ECO stage's hold repair at FF timed FF alone. In release 1.2 the path
+       from u_pipe_arb.op_line[2] to u_lookup.lru_bits[0][22] carried two
+       hold buffers (hold18180 and hold22481) and had +12.7 ps at SS.
+     - medium
+     - Setup is repaired first. Every hold repair keeps setup at SS above a
+       guard of 50 ps with the slow corner loaded, and the ECO stage loads
+       both corners, each as a mode of its own.
+     - runs E6, E8, E9 and F14 (run record 009, section 2). In run F14
+       sign-off reads func setup at SS +78.7 ps and hold at FF +15.6 ps
+   * - P2
+     - The ECO stage and the hand-off SPEF used the router's own
+       extraction, which reads 8.0% more net capacitance than sign-off's on
+       release 1.2's layout (178.4 against 165.2 pF). The ECO stage read
+       setup at SS 8.7 ps low, and the top would have timed the block on
+       other parasitics than sign-off's.
+     - medium
+     - Both extract in OpenROAD as sign-off does (flow/extract.tcl).
+     - run record 009, section 3: the SPEF equals sign-off's but for the
+       date in its header (so also in run F14), and the ECO stage's timing
+       equals sign-off's slack
+   * - P3
+     - Neither the Liberty nor the constraints limited fanout. Of release
+       1.2's nets, 75 drove more than 46 pins, 19 of them clock leaves, and
+       the largest drove 64.
+     - low
+     - A limit of 46, derived in the specification (section 11.7), is set
+       with set_max_fanout in both modes.
+     - sign-off electrical, fanout items. In run F14 no pin drives more
+       than 46 in either mode
+   * - P4
+     - Release 1.2's record said that its routed setup margin depended on
+       the thread count. It does not. Its flow at 4 threads (run E10) wrote
+       a final DEF equal byte for byte to that of F12 at 8 threads, and
+       release 1.3's flow did the same (E7 against E6). The +4.2 ps figure
+       was the ECO stage's own timing.
+     - low
+     - None to the design. The run record corrects the statement.
+     - runs E7 and E10
+   * - P5
+     - Sign-off's equivalence check leaves undecided the cfg unit's spare
+       flip-flop on the divided clock whose QN reaches the scan input of a
+       functional register. Clocked from clk_core, the same flip-flop
+       passes.
+     - low (tool)
+     - None, since the design is sound. The pending list keeps a 'tool:'
+       row.
+     - trials A to J (run record 009, section 1), with make equiv-final
+       standing in

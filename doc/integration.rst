@@ -10,9 +10,10 @@ RMC Slice Integration Notes
 1. The Block
 ============
 
-rmc_slice is a flat hard block in ASAP7 of ten SRAM macros and 45,932
+rmc_slice is a flat hard block in ASAP7 of ten SRAM macros and 46,252
 standard cells at synthesis with 8 miss-file entries (buffers and ties
-aside), 61,218 in the finished layout. The outline is fixed at RTL freeze:
+aside), and 63,159 in the finished layout of release 1.3 (run F14), of which
+184 are spare cells (section 12). The outline is fixed at RTL freeze:
 the die is 274.86 um wide (east-west) and 172.80 um high, 47,495.8 um2,
 around a core of 270.54 by 168.48 um. The NIC top places four slices, which
 it interleaves on address bits 7:6. The macro row lies along the north edge,
@@ -54,13 +55,21 @@ rmc_slice_TT.lib,        TT and FF (0.77 V, 0 C), each written with only its own
 rmc_slice_FF.lib         corner loaded
 rmc_slice.v              routed netlist with the scan chains, without taps,
                          fillers and decaps
-rmc_slice.spef           parasitics of the routed block (one set, since ASAP7
-                         has one set of extraction rules)
+rmc_slice.spef           parasitics of the routed block, extracted as in
+                         sign-off (one set, since ASAP7 has one set of
+                         extraction rules)
 rmc_slice.def            routed design database
 func.sdc, shift.sdc      the block's constraints of both modes
 skew schedule            each scheduled offset with its reason and its achieved
                          value (RMC Slice Skew Schedule)
 ======================== =======================================================
+
+From release 1.3 on, the SPEF is extracted in OpenROAD from the final DEF
+with the kit's rules and via resistance, as the sign-off run extracts it. In
+run F14 it equals the sign-off run's own SPEF line for line but for the date
+in its header, so the top times the block on the parasitics that signed it
+off. Release 1.2's SPEF came from the router's own extraction, which read
+8.0% more net capacitance on that layout (178.4 against 165.2 pF).
 
 A top that times the slice as a black box reads the LEF and one Liberty model
 in each session, the model of that session's corner. The models are written
@@ -105,15 +114,14 @@ Specification, section 5.2.
 -------------------
 
 The clk_core insertion delay at every register and macro clock pin, from the
-clk_core pin, is given below at both corners. The figures are those of the
-release run F5 (``make clock-insertion``, reports in build/layout_checks/),
-whose layout is that of run F3 byte for byte.
+clk_core pin, is given below at both corners. The figures are those of run
+F14 (``make clock-insertion``, reports in build/layout_checks/).
 
 ======== ======= ========== =========== ==========
 Corner   Sinks   Max (ps)   Mean (ps)   Min (ps)
 ======== ======= ========== =========== ==========
-SS       17,602  306.1      265.6       186.4
-FF       17,602  208.7      175.8       124.4
+SS       17,625  317.6      276.7       198.2
+FF       17,625  217.0      178.9       132.3
 ======== ======= ========== =========== ==========
 
 The limit is 350 ps at SS. The scheduled groups (tag macros about 60 ps
@@ -127,17 +135,16 @@ flip-flops of the port's clock, the macros and clock gates left out. The
 block's constraints take the flip-flop nearest that mean as the reference,
 with its late arrival for setup and its early arrival for hold. The mean and
 the reference's late and early arrival are given below, measured from each
-clock pin, for the layout of the release run F5, which is that of run F3,
-with the SPEF of ``make views`` (the block's run of ``make views-compare`` at
-each corner).
+clock pin, for the layout of run F14 with the SPEF of ``make views`` (the
+block's run of ``make views-compare`` at each corner).
 
 ======== ======= =========== ============ ============
 Clock    Corner  Mean (ps)   Late (ps)    Early (ps)
 ======== ======= =========== ============ ============
-clk_core SS      245.7       260.5        222.6
-clk_core FF      163.6       172.1        148.6
-clk_host SS      218.6       234.5        202.7
-clk_host FF      141.2       151.2        131.2
+clk_core SS      255.9       272.1        232.7
+clk_core FF      166.0       178.3        153.8
+clk_host SS      244.6       262.5        226.7
+clk_host FF      158.8       170.1        147.5
 ======== ======= =========== ============ ============
 
 The NIC top balances its own port registers to these arrivals: the tree that
@@ -165,8 +172,8 @@ delays below after clk_core at the slice's clk_core pin (same run as section
 ======== ============ =============
 Corner   Late (ps)    Early (ps)
 ======== ============ =============
-SS       556.7        485.4
-FF       328.6        287.9
+SS       579.9        501.8
+FF       343.1        298.8
 ======== ============ =============
 
 In flat timing the top defines cfg_aclk as a clock generated from clk_core,
@@ -250,24 +257,25 @@ corners are listed below.
 =========== ================================ ======== ======== ======== ========
 Reset pin   Outputs                          Clock    Bound    SS       FF
 =========== ================================ ======== ======== ======== ========
-rst_core_n  req_ready                        clk_core 554.7 ps 457.1 ps 257.2 ps
-rst_core_n  rsp_valid                        clk_core 504.7 ps 443.7 ps 233.3 ps
-rst_host_n  host_req_valid, host_wb_valid,   clk_host 570.0 ps 475.8 ps 245.6 ps
+rst_core_n  req_ready                        clk_core 554.7 ps 382.9 ps 227.7 ps
+rst_core_n  rsp_valid                        clk_core 504.7 ps 377.4 ps 216.7 ps
+rst_host_n  host_req_valid, host_wb_valid,   clk_host 570.0 ps 401.4 ps 227.3 ps
             host_snp_rsp_valid,
             host_fill_ready, host_snp_ready
-rst_cfg_n   every cfg\_ output but cfg_aclk  cfg_aclk 999.3 ps 678.9 ps 329.4 ps
+rst_cfg_n   every cfg\_ output but cfg_aclk  cfg_aclk 999.3 ps 906.8 ps 508.4 ps
             (42 bits)
 =========== ================================ ======== ======== ======== ========
 
-The delays are those of the finished layout of the release run F5, which
-is that of run F3, with its extracted parasitics in the func mode, from the
-pin's driver to the 5 fF load at the output. The timer follows a path
-through a clear pin only when its clear and preset arcs are enabled, which
-the sign-off run does not do, so no sign-off figure covers these paths.
-They are timed instead by ``make reset-clear`` at SS and at FF. The layout
-flow enables the arcs and bounds the same paths by the same formula (the
-functional constraints, section on the layout flow), so that placement and
-repair see them.
+The delays are those of the finished layout of run F14, with the SPEF of
+``make views`` in the func mode, from the pin's driver to the 5 fF load at
+the output. The least margin is 92.5 ps at SS (cfg_rdata[20] from
+rst_cfg_n) and 287.9 ps at FF (rsp_valid from rst_core_n). The timer
+follows a path through a clear pin only when its clear and preset arcs are
+enabled, which the sign-off run does not do, so no sign-off figure covers
+these paths. They are timed instead by ``make reset-clear`` at SS and at FF.
+The layout flow enables the arcs and bounds the same paths by the same
+formula (the functional constraints, section on the layout flow), so that
+placement and repair see them.
 
 The same check times the divider hold synchronizer (u_clock_root/u_hold_sync),
 the one register pair that rst_core_n and rst_cfg_n clear only together. Its
@@ -278,8 +286,8 @@ time of that flip-flop). The figures of the same layout are listed below.
 ====== ========== ============ ============ ==========
 Corner Bound      rst_core_n   rst_cfg_n    Margin
 ====== ========== ============ ============ ==========
-SS     993.0 ps   479.8 ps     507.7 ps     485.3 ps
-FF     1,013.8 ps 235.5 ps     246.6 ps     767.2 ps
+SS     1,002.0 ps 446.2 ps     444.2 ps     555.8 ps
+FF     1,018.7 ps 223.6 ps     220.9 ps     795.1 ps
 ====== ========== ============ ============ ==========
 
 The check fails when an output or the divider exceeds its bound, when an
@@ -287,13 +295,14 @@ output driven by a cleared synchronizer is reached by no such path, and when
 a register that the divider hold drives has no path from both pins through its
 clear. A failing case of each kind of bound is run first: output budgets that
 leave too little time, and parasitics in which the resistance and capacitance
-of the net at the divider hold's clear pins are 30 times larger.
+of the net at the divider hold's clear pins are 300 times larger.
 
 4.1 Crosstalk on the reset pins
 -------------------------------
 
-The router warns that switching neighbours could pull two of the reset nets
-far enough to glitch an asynchronous clear. After the clock tree it names
+On the layout of release 1.0 (run F5) the router warns that switching
+neighbours could pull two of the reset nets far enough to glitch an
+asynchronous clear. After the clock tree it names
 rst_cfg_n, at 0.69 of the supply, and rst_core_n. At global route it names
 three nets that lead to set or reset pins or into the SRAM macros, and
 rst_cfg_n, at 0.67 of the supply, is the one reset net among them. On the
@@ -332,8 +341,8 @@ rst_core_n  _020640_      M5    22.2 um      0.120 um   0.41 fF
 rst_core_n  _020094_      M7    16.6 um      0.160 um   0.28 fF
 =========== ============= ===== ============ ========== ==========
 
-The lengths and runs were measured on the final DEF, and the coupling was
-taken from its extracted parasitics. The router gives its figure for the
+The lengths and runs were measured on release 1.0's final DEF, and the
+coupling was taken from its extracted parasitics. The router gives its figure for the
 worst net only. rst_core_n
 was found by giving each pin in turn a stronger driver in a session of the
 router on the database after the clock tree. The router's figure is its
@@ -373,28 +382,44 @@ supply, the short net behind the inverter that carries rst_core_n from the
 spaced net towards the divider-hold gate of u_clock_root. At global route it
 names no net ahead of a set or reset pin (it counts one net, which it does
 not name, among those ahead of such pins or into the macros), and on the
-extracted routed design in the ECO stage it finds none. The coupled share
-of each reset net in the extracted parasitics of the two releases is listed
-below.
+extracted routed design in the ECO stage it finds none. On the layout of
+release 1.3 (run F14) it names the same short net at placement, at 0.68 of
+the supply, and after the clock tree the spaced net itself
+(rst_core_n_port), at 0.64. At global route it counts two nets ahead of set
+or reset pins or into the macros and names neither, and in the ECO stage it
+finds none. The coupled share of each reset net in the extracted parasitics
+of the three releases is listed below.
 
-========== ======================== ======================= ======================
-Reset      Net                      Release 1.1             Release 1.2
-========== ======================== ======================= ======================
-rst_core_n pin net                  2.82 of 12.26 fF (23%)  0 of 0.47 fF
-           behind the input buffer  0.12 of 1.85 fF (7%)    0.85 of 12.56 fF (7%)
-rst_cfg_n  pin net                  4.56 of 14.73 fF (31%)  0.24 of 0.82 fF (30%)
-           behind the input buffer  0.20 of 0.55 fF (37%)   1.75 of 11.48 fF (15%)
-rst_host_n pin net                  0.49 of 2.41 fF (20%)   0 of 0.28 fF
-           behind the input buffer  0.58 of 2.68 fF (22%)   0 of 2.18 fF
-========== ======================== ======================= ======================
+========== ======================== ======================= ======================= ======================
+Reset      Net                      Release 1.1             Release 1.2             Release 1.3
+========== ======================== ======================= ======================= ======================
+rst_core_n pin net                  2.82 of 12.26 fF (23%)  0 of 0.47 fF            0.25 of 0.50 fF (50%)
+           behind the input buffer  0.12 of 1.85 fF (7%)    0.85 of 12.56 fF (7%)   1.20 of 13.26 fF (9%)
+rst_cfg_n  pin net                  4.56 of 14.73 fF (31%)  0.24 of 0.82 fF (30%)   0.42 of 0.85 fF (49%)
+           behind the input buffer  0.20 of 0.55 fF (37%)   1.75 of 11.48 fF (15%)  3.33 of 11.44 fF (29%)
+rst_host_n pin net                  0.49 of 2.41 fF (20%)   0 of 0.28 fF            0.04 of 0.26 fF (15%)
+           behind the input buffer  0.58 of 2.68 fF (22%)   0 of 2.18 fF            0.54 of 2.18 fF (25%)
+========== ======================== ======================= ======================= ======================
 
 In release 1.2 the long runs of rst_core_n and rst_cfg_n lie behind the
 BUFx24, whose drive holds them, and their coupled share is lower at double
 spacing. The one neighbour of the rst_cfg_n run is the wire into the port
 cell of cfg_rdata[28] down the middle gap, and the pin net of rst_cfg_n,
 0.82 fF in all, couples 0.24 fF to one logic net. The figures of release 1.2
-are those of its released layout. The reset paths through the synchronizer
-clears are checked with the added buffer by make reset-clear (section 4).
+are those of its released layout.
+
+Release 1.3's figures are those of run F14 and come from the sign-off
+extraction (section 1.2), which reads more coupling than the router's own
+extraction that gave release 1.2's figures. On release 1.2's layout it
+reads 2.05 of 11.85 fF (17%) behind the rst_cfg_n buffer and 1.34 of
+12.77 fF (10%) behind the rst_core_n buffer. In release 1.3 the spaced
+rst_cfg_n net runs beside the wires from three hold buffers into the port
+cells of cfg_rdata[30], cfg_rdata[5] and cfg_rdata[7] (1.72, 0.92 and
+0.53 fF), so its share is 29%, against 17% on release 1.2's layout in the
+same extraction. Its pin net couples 0.25 fF to a read-data net of a data
+macro and 0.08 fF to the pin net of rst_core_n. The reset paths through the
+synchronizer clears are checked with the added buffer by make reset-clear
+(section 4).
 
 5. Port Budgets
 ===============
@@ -441,49 +466,49 @@ first on a copy of the SS model whose setup arcs at req_valid are 40 ps
 longer (tests/cases/views/changed_arc.py).
 
 The figures below come from ``make views-compare`` on the views of release
-1.2 (run F13). Model and block are the worst slacks of the port
-group, and the difference is the largest of any single port in it, model
-minus block, with that port named in the report. The block's side reads the
-SPEF of ``make views``, not the sign-off run's own extraction.
+1.3 (run F14). Model and block are the worst slacks of the port group, and
+the difference is the largest of any single port in it, model minus block,
+with that port named in the report. The block's side reads the SPEF of
+``make views``, which is the sign-off run's extraction (section 1.2).
 
 ============== ====== ====== =========== =========== ===========
 Ports          Corner Check  Model (ps)  Block (ps)  Diff. (ps)
 ============== ====== ====== =========== =========== ===========
-req\_ inputs   SS     setup  67.9        66.9        +1.3
-req\_ inputs   SS     hold   70.0        70.5        -0.8
-req\_ inputs   FF     setup  289.7       288.5       +1.4
-req\_ inputs   FF     hold   26.8        28.2        -1.4
-req\_ outputs  SS     setup  231.5       232.3       -0.8
-req\_ outputs  SS     hold   168.2       167.4       +0.8
-req\_ outputs  FF     setup  365.6       366.9       -1.3
-req\_ outputs  FF     hold   73.6        72.4        +1.1
-rsp\_ inputs   SS     setup  53.1        52.1        +1.0
-rsp\_ inputs   SS     hold   130.0       130.5       -0.5
-rsp\_ inputs   FF     setup  226.9       225.8       +1.1
-rsp\_ inputs   FF     hold   68.1        69.2        -1.2
-rsp\_ outputs  SS     setup  87.0        88.1        -1.2
-rsp\_ outputs  SS     hold   128.2       127.2       +1.3
-rsp\_ outputs  FF     setup  309.5       310.9       -1.8
-rsp\_ outputs  FF     hold   52.9        51.8        +1.3
-host\_ inputs  SS     setup  134.0       133.9       -1.3
-host\_ inputs  SS     hold   47.7        47.8        +1.2
-host\_ inputs  FF     setup  320.0       319.7       +0.4
-host\_ inputs  FF     hold   17.1        17.3        -0.3
-host\_ outputs SS     setup  165.7       166.0       +1.7
-host\_ outputs SS     hold   153.7       153.6       +0.3
-host\_ outputs FF     setup  349.9       350.0       -0.6
-host\_ outputs FF     hold   73.8        73.5        +0.4
-cfg\_ inputs   SS     setup  65.1        126.3       -67.4
-cfg\_ inputs   SS     hold   124.0       187.6       -68.8
-cfg\_ inputs   FF     setup  518.3       551.1       -37.3
-cfg\_ inputs   FF     hold   53.6        88.6        -39.7
-cfg\_ outputs  SS     setup  214.1       200.5       +14.3
-cfg\_ outputs  SS     hold   256.6       241.0       +16.1
-cfg\_ outputs  FF     setup  586.0       578.1       +8.3
-cfg\_ outputs  FF     hold   139.0       128.9       +10.2
+req\_ inputs   SS     setup  127.8       127.0       +1.2
+req\_ inputs   SS     hold   81.0        81.2        -0.5
+req\_ inputs   FF     setup  296.6       295.6       +1.1
+req\_ inputs   FF     hold   32.8        33.8        -1.1
+req\_ outputs  SS     setup  248.5       248.7       -0.2
+req\_ outputs  SS     hold   137.8       136.9       +0.9
+req\_ outputs  FF     setup  364.3       365.3       -1.0
+req\_ outputs  FF     hold   65.5        64.7        +0.8
+rsp\_ inputs   SS     setup  90.9        89.9        +0.9
+rsp\_ inputs   SS     hold   108.3       108.2       +0.0
+rsp\_ inputs   FF     setup  249.2       248.3       +0.9
+rsp\_ inputs   FF     hold   50.1        51.0        -0.9
+rsp\_ outputs  SS     setup  179.9       180.8       -1.3
+rsp\_ outputs  SS     hold   119.0       118.0       +1.1
+rsp\_ outputs  FF     setup  325.0       326.3       -1.7
+rsp\_ outputs  FF     hold   50.1        49.1        +1.1
+host\_ inputs  SS     setup  92.2        91.5        +0.9
+host\_ inputs  SS     hold   77.4        77.7        -0.6
+host\_ inputs  FF     setup  300.3       299.5       +1.0
+host\_ inputs  FF     hold   27.7        28.6        -1.1
+host\_ outputs SS     setup  198.1       199.2       -1.7
+host\_ outputs SS     hold   149.1       148.2       +1.0
+host\_ outputs FF     setup  359.9       361.2       -1.6
+host\_ outputs FF     hold   67.7        66.8        +1.0
+cfg\_ inputs   SS     setup  149.7       213.6       -68.8
+cfg\_ inputs   SS     hold   100.1       164.4       -69.2
+cfg\_ inputs   FF     setup  576.5       612.2       -38.8
+cfg\_ inputs   FF     hold   44.4        81.6        -40.4
+cfg\_ outputs  SS     setup  242.5       229.9       +13.3
+cfg\_ outputs  SS     hold   237.7       223.9       +14.4
+cfg\_ outputs  FF     setup  573.1       566.0       +7.2
+cfg\_ outputs  FF     hold   126.4       117.7       +8.7
 ============== ====== ====== =========== =========== ===========
 
-The req\_, rsp\_ and host\_ ports follow the block within 1.8 ps. Three
+The req\_, rsp\_ and host\_ ports follow the block within 1.7 ps. Three
 things were needed for that. The top applies the block's OCV, because the
 models' delays from a clock to an output are nominal (section 1.2). Each
 data pin drives or is driven by a port cell next to it (RMC Slice
@@ -497,11 +522,12 @@ on host_snp_rsp_ready at SS).
 
 The AXI4-Lite pins still differ. cfg_aclk and the cfg registers share the
 clock path from clk_core through the divider, which the block's timing
-credits as a common path (62.2 ps at SS, 33.5 ps at FF). The model cannot,
-since the master's clock leaves through a pin without an arc, so its inputs
-read up to 69 ps pessimistic and its outputs up to 16 ps optimistic. The
-top must time the cfg\_ ports flat, or keep 16 ps of margin on the outputs
-at SS and 10 ps at FF.
+credits as a common path (64.9 ps at SS and 36.6 ps at FF on the output
+paths in the sign-off timing of run F14). The model cannot, since the
+master's clock leaves through a pin without an arc, so its inputs read up to
+70 ps pessimistic and its outputs up to 15 ps optimistic. The top must time
+the cfg\_ ports flat, or keep 15 ps of margin on the outputs at SS and 9 ps
+at FF.
 
 6. Power
 ========
@@ -536,13 +562,13 @@ The top must feed the block's mesh at least this densely.
 The drops of the two levels add, so the 3% that the specification allows on
 each rail at the cells is shared between the block and the NIC top's supply
 network up to those feed points. The block's own drop and the share left to
-the top are listed below, from the sign-off run of the release run F5 (run record 006).
+the top are listed below, from the sign-off run of run F14.
 
 ====== ============ ============== ==========================================
 Rail   Block drop   Left to top    Worst point in the block
 ====== ============ ============== ==========================================
-VDD    1.08%        1.92%          clk_core root buffer on the south edge
-VSS    1.52%        1.48%          data macro 3 of bank 1
+VDD    1.05%        1.95%          data macro 1 of bank 0
+VSS    1.53%        1.47%          data macro 3 of bank 1
 ====== ============ ============== ==========================================
 
 The top's share holds only with the feed points above. A sparser feed raises
@@ -602,9 +628,10 @@ typical Liberty view only. Every corner of the block therefore times them
 with that view and a derate of 10% early and late, in place of the 5% of the
 cells. What rests on these views is an estimate:
 
-- setup through the macros at SS, among them the worst path of the block
-  (tag macro read data to the corrected-error counter, +50.3 ps in run F5)
-  and the cycle-2 lookup and the cycle-4 data access;
+- setup through the macros at SS, among them the cycle-2 lookup and the
+  cycle-4 data access (in run F14 the worst path from a macro runs from the
+  read data of tag macro 1 to u_req_in.waiting[0] with +114.5 ps, and the
+  worst path of the block, +78.7 ps, passes no macro);
 - hold into the macros' pins at FF, with their 50 ps hold requirement;
 - the macros' share of the power and of the IR drop.
 
@@ -619,26 +646,26 @@ does.
 Flat timing across a hierarchy in ASAP7 can read hold inside a block 4 to
 6 ps worse than the block's own timing. No flat run of the NIC has been made.
 The worst register-to-register hold of each clock at FF is listed below, from
-the finished layout of the release run F5, which is that of run F3, read
-from the final DEF and the SPEF of ``make views`` with constraints/func.sdc
-and constraints/shift.sdc, one corner per session (``make internal-hold``).
+the finished layout of run F14, read from the final DEF and the SPEF of
+``make views`` with constraints/func.sdc and constraints/shift.sdc, one
+corner per session (``make internal-hold``).
 Port paths are left out. Every one of these paths is a scan link, whose hold
 the timer checks at the scan input in func mode as well.
 
 ====== ========= ============ ==================================================
 Mode   Clock     Hold (ps)    Worst path
 ====== ========= ============ ==================================================
-func   clk_core  +11.9        miss-file target register of entry 7 to one of
-                              entry 2
-func   clk_host  +20.2        stage to stage in the answer FIFO's write-pointer
-                              synchronizer
-func   clk_cfg   +21.9        AXI4-Lite write strobe register to the low write
-                              word
-shift  clk_scan  +19.7        command register of the data path's cycle 5
+func   clk_core  +15.6        miss-file target register of entry 0 to one of
+                              entry 3
+func   clk_host  +19.5        bit to bit within one word of the inbound FIFO
+func   clk_cfg   +20.2        AXI4-Lite write arm register to the read data
+                              register
+shift  clk_scan  +18.5        read state of the inbound FIFO to its
+                              acknowledge flag
 ====== ========= ============ ==================================================
 
 With 6 ps taken by the flat reading, the worst path inside the slice keeps
-+5.9 ps in func and +13.7 ps in shift, so flat timing at the top must still
++9.6 ps in func and +12.5 ps in shift, so flat timing at the top must still
 read every path inside the slice as met. The top keeps at least 6 ps of hold
 margin in its own repair, and it repairs no path inside the slice: the
 slice's cells are dont_touch at the top, and a miss read inside it goes back
@@ -676,10 +703,12 @@ without a change of floorplan or pin assignment. Its views are written by
 section 1.2, and its skew schedule by the layout checks into the patched
 copy of this document set.
 
-The figures of this document are those of release 1.0 (run F5). On the
-layout of release 1.1 (run F9) the sign-off figures and the own checks are
-the same, the worst hold slacks and the reset-clear margins included, except
-for the figures below, all inside the block. The timing models of release
+The other sections give the figures of release 1.3 (run F14). Release 1.1
+was compared with release 1.0 (run F5), whose figures this document then
+gave. On the layout of release 1.1 (run F9) the sign-off figures and the
+own checks were those of release 1.0, the worst hold slacks and the
+reset-clear margins included, except for the figures below, all inside the
+block. The timing models of release
 1.1 were not compared with its routed block (section 5.1).
 
 =============================================== ================ ==============
@@ -730,20 +759,20 @@ without its u\_ prefix, for example spare_miss_file_nand2_3, and the tie cell
 is spare_<unit>_tie. The groups are listed below. Positions are the centre of
 the group in um from the lower left corner of the die, and each group spans
 about 2.6 by 1.4 um. The last column gives the share of the unit's registers
-that lie within 40 um of its group. The figures are those of the released
-layout of release 1.2, as its placement log reports them.
+that lie within 40 um of its group. The figures are those of the layout of
+run F14, as its placement log reports them.
 
 =========== ============== ================== ===========
 Unit        Centre (um)    Flip-flop clocks   Within 40 um
 =========== ============== ================== ===========
-u_req_in    127.2, 26.9    clk_core, clk_core 29.0%
-u_pipe_arb  126.7, 33.6    clk_core, clk_core 26.8%
-u_lookup    50.7, 96.8     clk_core, clk_core 100.0%
-u_miss_file 108.5, 61.7    clk_core, clk_core 34.6%
-u_data_path 161.9, 57.1    clk_core, clk_core 37.4%
-u_rsp_out   175.9, 33.3    clk_core, clk_core 40.7%
-u_host_link 145.0, 31.2    clk_core, clk_host 32.0%
-u_cfg_regs  63.5, 107.5    clk_cfg, clk_cfg   52.8%
+u_req_in    131.1, 18.5    clk_core, clk_core 32.1%
+u_pipe_arb  126.4, 27.4    clk_core, clk_core 28.6%
+u_lookup    51.1, 94.6     clk_core, clk_core 94.5%
+u_miss_file 93.9, 34.8     clk_core, clk_core 46.3%
+u_data_path 157.2, 63.3    clk_core, clk_core 34.9%
+u_rsp_out   179.8, 49.5    clk_core, clk_core 43.3%
+u_host_link 147.5, 54.9    clk_core, clk_host 23.2%
+u_cfg_regs  160.7, 78.4    clk_cfg, clk_cfg   100.0%
 =========== ============== ================== ===========
 
 The large units spread their registers along most of the logic region, up
