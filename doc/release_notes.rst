@@ -9,12 +9,69 @@ RMC Slice Release Notes
 
 A release of rmc_slice is the routed block of one commit with its hand-off
 views. Each release is rebuilt from the commit that released it, with its
-own command, from a clean checkout and an empty build folder. Releases 1.0
-and 1.2 are layouts under the level name rmc_slice, and release 1.1 is a
+own command, from a clean checkout and an empty build folder. Releases 1.0,
+1.2 and 1.3 are layouts under the level name rmc_slice, and release 1.1 is a
 functional ECO on release 1.0's routed database under the level name
 rmc_slice_eco1. The releases are given newest first.
 
-1. Release 1.2
+1. Release 1.3
+==============
+
+Release 1.3 is commit 74f6d00, a new layout of release 1.2's frozen RTL
+(759fba7) in the same outline, macro placement and pin positions, under the
+level name rmc_slice. The changes are in the flow, the constraints and the
+documents, and run record 009 gives the cause and fix of each.
+
+- Every hold repair, after the tree, on the global routes and in the ECO
+  stage, keeps setup at SS above a guard of 50 ps with the slow corner
+  loaded. Setup is repaired first in each stage and aims at +50 ps from the
+  floorplan on, and the ECO stage repairs setup at SS below +40 ps. The
+  ECO stage loads both corners, each mode and corner as a mode of its own.
+- The ECO stage times its layouts, and the hand-off views carry, the
+  parasitics of sign-off's own extraction (OpenROAD, the platform's rules
+  and the kit's via resistances). The router's extraction read 8.0% more
+  net capacitance on release 1.2's layout.
+- A fanout limit of 46, derived in the RMC Slice Specification, section
+  11.7, is set in both modes' constraints and repaired in the flow.
+- The README is short, and each release's history is kept here.
+
+The release run is run F15. From a clean checkout of commit 74f6d00 with an
+empty build folder, ``make -j2 signoff SIGNOFF_FLAGS=--release`` (53 minutes)
+built every stage to GDS, the ECO stage and the hand-off views, and ran the
+whole sign-off beside the own checks. The sign-off ended in SIGNOFF FAIL with 28 checks passed and one failed, equiv, whose only fault is its 'tool:' row, and the record check matched the 17 figures recorded by run F14, whose final DEF F15's equals byte for byte. Every own check passes but the views comparison on the cfg\_ ports, which stands in signoff/pending. Release 1.3 is therefore not signed off by the sign-off command. The layout alone is rebuilt
+by ``make final views``. The unit map of the README is the finished layout
+of release 1.3, drawn as for release 1.2.
+
+The items closed by release 1.3 are listed below, with figures from runs
+F14 and F15.
+
+- Routed func setup at SS is +78.7 ps in sign-off, against +12.7 ps in
+  release 1.2, with hold met at both corners in both modes (+15.6 ps at FF)
+  and hold buffers at 5.77% of cell area (8,000 buffers). The worst path of
+  release 1.2, from u_pipe_arb.op_line into u_lookup.lru_bits, stands at
+  +110.0 ps.
+- The ECO stage's timing reads sign-off's slack within 0.9 ps at SS and FF
+  in both modes.
+- Sign-off's electrical check judges fanout, 0 pins over the limit in every
+  mode and corner. The spare groups' tie cells drive 42 pins each.
+- The flow's result does not hang on the thread count: at 4 and 8 threads
+  it writes the same final DEF byte for byte, for release 1.2's flow and
+  for release 1.3's. The release pins 8 threads.
+- The abstract's 1,975 pins equal release 1.2's (``make lef-pins``).
+
+The items open at release are listed below.
+
+- Sign-off: the equivalence check leaves the next state of the cfg unit's
+  spare flip-flop on the divided clock undecided. Trials on release 1.2's
+  layout show the feature, and the design keeps it (run record 009, section
+  1), so the 'tool:' row stays and a release run fails on it.
+- The views comparison: the eight cfg\_ figures are off by up to 69.2 ps,
+  from the shared cfg_aclk clock path's reconvergence credit, as in release
+  1.2.
+- The worst path carries six hold buffers from the repairs before routing,
+  placed while its setup at SS stood above the guard.
+
+2. Release 1.2
 ==============
 
 Release 1.2 is commit 12c001b, a new layout of corrected RTL in the
@@ -55,8 +112,8 @@ passes but the views comparison on the cfg\_ ports, which stands in
 signoff/pending. Release 1.2 is therefore not signed off by the sign-off
 command. The layout alone is rebuilt by ``make final views``.
 
-The unit map of the README (doc/images/rmc_slice_units.png) is the
-finished layout of release 1.2, drawn by ``make picture-units`` from its
+The unit map of release 1.2 (doc/images/rmc_slice_units.png in commit
+12c001b) is its finished layout, drawn by ``make picture-units`` from its
 final DEF. Every placed cell is drawn in the colour of its unit, and the
 legend gives each colour's share of the placed cells. Cells that lost their
 hierarchical name in synthesis take the unit of the cells they drive. The
@@ -152,7 +209,7 @@ first sign-off of the new layout (run F11), the recorded figures (run F12),
 the timing against release 1.1 and the release run F13. The check lines of
 F11 and F13 are in runs/008_signoff_F11.txt and runs/008_signoff_F13.txt.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 is commit a7b7720. It removed the two known limitations of
@@ -219,7 +276,7 @@ release 1.1" (runs/007_release_1_1.rst), with the netlist difference, the
 frozen figures and goals, the bench cases and runs F6 to F9. The check lines
 of F9 are in runs/007_signoff_F9.txt.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 is commit 9629a8e, the first layout of the slice under the

@@ -70,6 +70,24 @@ F12  commit 109cc91, release 1.2 layout,   ECO      +12.7       +43.1 /      0  
 F13  commit 12c001b, empty build folder,   ECO      +12.7       +43.1 /      0     47,496    62,586   FAIL at release:
      release 1.2, --release                                     +14.5                                 equiv (tool row);
                                                                                                       28 passed
+E6   release 1.3 trial: hold repairs of    ECO      +46.6       +42.2 / +9.4 n/a   47,496    n/a      slack, electrical
+     the flow guarded by SS setup                                                                     passed
+     (variant)
+E7   E6 at 4 threads (variant)             ECO      as E6       as E6        n/a   47,496    n/a      not run; final DEF
+                                                                                                      equal to E6's
+E8   setup repaired first, every hold      ECO      +30.9       +44.0 /      n/a   47,496    n/a      not run (ECO
+     repair guarded (variant)                                   +12.2                                 stage's timing)
+E9   E8 with setup aimed at +50 ps after   ECO      +91.1       +45.4 /      n/a   47,496    n/a      slack, electrical
+     the tree (variant)                                         +10.2                                 passed
+E10  commit 12c001b (release 1.2) at 4     ECO      as F12      as F12       n/a   47,496    62,586   not run; final DEF
+     threads, empty build folder                                                                      equal to F12's
+E11  commit 74f6d00 at 4 threads, empty    ECO      as F14      as F14       n/a   47,496    63,159   not run; final DEF
+     build folder                                                                                     equal to F14's
+F14  commit 3d57c4c, release 1.3 layout,   ECO      +78.7       +42.6 /      0     47,496    63,159   OPEN: equiv (tool
+     --record                                                   +15.6                                 row); 27 passed
+F15  commit 74f6d00, empty build folder,   ECO      +78.7       +42.6 /      0     47,496    63,159   FAIL at release:
+     release 1.3, --release                                     +15.6                                 equiv (tool row);
+                                                                                                      28 passed
 ==== ===================================== ======== =========== ============ ===== ========= ======== ====================
 
 Runs T1 to T3 were made on the RTL as it stood just before its first commit
@@ -102,3 +120,9 @@ ef8510d from an empty build folder. The records of the runs are:
   (run F11), the recorded figures of the released layout (run F12) and the
   release run (run F13). ``008_signoff_F11.txt`` and ``008_signoff_F13.txt``
   hold the check lines of F11 and F13.
+- ``009_release_1_3.rst``: release 1.3, a new layout of release 1.2's RTL
+  with the hold repairs guarded by setup at SS, the ECO stage on sign-off's
+  extraction and a fanout limit; the equivalence trials on release 1.2's
+  layout, the experimental runs E6 to E11, the recorded figures (run F14)
+  and the release run (run F15). ``009_signoff_F15.txt`` holds the check
+  lines of F15.

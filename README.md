@@ -14,7 +14,7 @@ each flow.
 
 ![rmc_slice by unit: the ten SRAM macros in a row on the north edge, the logic below with each unit in its own colour, the pins of each interface on their edge, the clock roots and the eight spare cell groups marked](doc/images/rmc_slice_units.png)
 
-Finished layout of release 1.2 by unit (runs F12 and F13, commit 12c001b),
+Finished layout of release 1.3 by unit (runs F14 and F15, commit 74f6d00),
 drawn by `make picture-units`. Layout buffers are grey, spare cells magenta.
 
 ## Releases
@@ -26,56 +26,61 @@ items and run record.
 
 | Release | Commit | Level | Layout | Rebuild | Release run and sign-off |
 |---|---|---|---|---|---|
+| 1.3 | 74f6d00 | rmc_slice | new layout of release 1.2's RTL, hold repair guarded by setup at SS, fanout limit | `make -j2 signoff SIGNOFF_FLAGS=--release` (layout alone: `make final views`) | run F15: SIGNOFF FAIL at release, 28 passed, equiv on its 'tool:' row, record 17 of 17; SIGNOFF OPEN with --record (run F14) |
 | 1.2 | 12c001b | rmc_slice | new layout of corrected RTL in 1.0's outline | `make -j2 signoff SIGNOFF_FLAGS=--release` (layout alone: `make final views`) | run F13: SIGNOFF FAIL at release, 28 passed, equiv on its 'tool:' row; SIGNOFF OPEN with --record (run F12) |
 | 1.1 | a7b7720 | rmc_slice_eco1 | functional ECO on 1.0's routed database | `make -j2 signoff SIGNOFF_FLAGS=--release` (layout alone: `make final` then `make eco1-final`, or `make eco1-views` for its views) | run F9: SIGNOFF PASS at release for both levels |
 | 1.0 | 9629a8e | rmc_slice | first layout | `make signoff SIGNOFF_FLAGS=--release` (layout alone: `make final views`) | run F5: SIGNOFF PASS at release |
 
 ## Targets and measured results
 
-The table gives each target of the requirements for release 1.2, from its
-release run F13, whose layout and figures equal those recorded by run F12,
-and beside it release 1.1, from its release run F9, which signs off both
-levels. The SRAM macros have typical timing views only, so every path through
+The table gives each target of the requirements for release 1.3, from its
+release run F15, whose layout and figures equal those recorded by run F14,
+and beside it release 1.2, from its release run F13 and record run F12. The SRAM macros have typical timing views only, so every path through
 them is an estimate with a 10% derate. Runs are listed in runs/README.rst.
 
-| Target | Limit | Release 1.2 (runs F13 and F12) | Release 1.1 (run F9) | Check |
+| Target | Limit | Release 1.3 (runs F15 and F14) | Release 1.2 (runs F13 and F12) | Check |
 |---|---|---|---|---|
-| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF FAIL at release: 28 passed, equiv fails on its 'tool:' row (one spare flip-flop undecided) | SIGNOFF PASS at release, 30 checks | `signoff run --release` |
+| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF FAIL at release: 28 passed, equiv fails on its 'tool:' row (one spare flip-flop undecided); record 17 of 17 | SIGNOFF FAIL at release: 28 passed, equiv fails on its 'tool:' row | `signoff run --release` |
 | Outline fixed at RTL freeze | die at most 47,496 um2 | 274.86 x 172.80 um, 47,495.8 um2, frozen outline and pins | the same (frozen) | size |
 | Get hits per core cycle (sustained) | at least 1.0 | 1.0 | 1.0 | bench |
 | Get-hit latency, west to east pins | at most 7 cycles | 7 | 7 | bench |
-| Setup, routed, func / shift, worst corner | no violation | +12.7 / +3,685 ps (SS) | +44.0 / +3,722 ps (SS) | slack |
-| Hold, routed, func / shift, worst corner | no violation | +16.2 / +14.5 ps (FF) | +9.6 / +3.8 ps (FF) | slack |
-| Hold between registers at FF, func / shift | kept for flat timing | +16.7 / +20.2 ps | +11.9 / +19.7 ps | `make internal-hold` |
-| Planned size | about 50,000 placed cells | 45,957 logic cells, 62,586 placed, of which 184 spare cells, counted apart | 20 cells added to release 1.0, 61,238 placed | size |
-| Utilization at the floorplan, aspect | 53%, 1.6:1 | 53.2% in the frozen core by the plan's rule, 53.4% with the floorplan's tap cells | 53.2%, core 270.54 x 168.48 um (1.61:1) | placement |
+| Setup, routed, func / shift, worst corner | no violation | +78.7 / +3,733 ps (SS) | +12.7 / +3,685 ps (SS) | slack |
+| Hold, routed, func / shift, worst corner | no violation | +15.6 / +15.6 ps (FF) | +16.2 / +14.5 ps (FF) | slack |
+| Fanout | at most 46 (RMC Slice Specification, section 11.7) | 46, no pin over, every mode and corner | not limited (up to 64) | electrical |
+| Hold between registers at FF, func / shift | kept for flat timing | +15.6 / +18.5 ps | +16.7 / +20.2 ps | `make internal-hold` |
+| Planned size | about 50,000 placed cells | 46,252 logic cells, 63,159 placed, of which 184 spare cells, counted apart | 45,957 logic cells, 62,586 placed | size |
+| Utilization at the floorplan, aspect | 53%, 1.6:1 | 53.3% in the frozen core by the plan's rule, 53.4% with the floorplan's tap cells, core 270.54 x 168.48 um (1.61:1) | 53.2%, 53.4% with taps | placement |
 | Miss-file depth | 8 to 24, nearest 50,000 cells | 8 | 8 | runs/001_miss_file_depth.rst |
-| Scan | full scan, 16 chains | 19,659 scan cells (16 spare) in 16 chains, every register but the 8 reset-synchronizer flip-flops | release 1.0's 19,625 scan cells in 16 chains; the 2 new registers are not scanned | `make scan-shift` |
-| clk_core insertion delay, SS / FF | at most 350 ps | 309.9 / 199.8 ps | 306.1 / 208.7 ps | `make clock-insertion` |
-| clk_core skew outside scheduled groups, SS / FF | at most 80 ps | 22.3 / 22.2 ps | 21.9 / 17.8 ps | `make clock-skew` |
-| Scheduled offsets against plan at SS, tag macros / miss-file entries | within 15 ps | -0.6 / +6.6 ps | -0.8 / +7.0 ps | `make skew-offsets` |
-| Hold buffers | under 8% of cell area | 5.56% (7,715 buffers) | 5.16% (7,081 buffers) | `make hold-buffer-area` |
-| SLVT share | at most 25% of cells | 5.23% | 3.29% | `make slvt-share` |
-| Miss-file decision in one cycle | no exception, met | +31.4 ps at SS | +49.6 ps at SS | `make miss-file-cycle` |
-| Reset pins through the synchronizer clears | within the NIC top's bound | +69.1 ps at SS (cfg_wready), with the reset buffers; divider hold +538.9 ps | +61.0 ps at SS (rsp_valid); divider hold +485.3 ps | `make reset-clear` |
-| Final netlist against the RTL | proved | 2,777 of 2,777 points proved | proved in two steps, every point decided | `make equiv-final` |
+| Scan | full scan, 16 chains | 19,659 scan cells (16 spare) in 16 chains, every register but the 8 reset-synchronizer flip-flops | the same | `make scan-shift` |
+| clk_core insertion delay, SS / FF | at most 350 ps | 317.6 / 217.0 ps | 309.9 / 199.8 ps | `make clock-insertion` |
+| clk_core skew outside scheduled groups, SS / FF | at most 80 ps | 19.9 / 25.0 ps | 22.3 / 22.2 ps | `make clock-skew` |
+| Scheduled offsets against plan at SS, tag macros / miss-file entries | within 15 ps | -5.0 / +7.2 ps | -0.6 / +6.6 ps | `make skew-offsets` |
+| Hold buffers | under 8% of cell area | 5.77% (8,000 buffers) | 5.56% (7,715 buffers) | `make hold-buffer-area` |
+| SLVT share | at most 25% of cells | 16.30% | 5.23% | `make slvt-share` |
+| Miss-file decision in one cycle | no exception, met | +91.7 ps at SS | +31.4 ps at SS | `make miss-file-cycle` |
+| Reset pins through the synchronizer clears | within the NIC top's bound | +92.5 ps at SS (cfg_rdata[20]); divider hold +555.8 ps | +69.1 ps at SS (cfg_wready); divider hold +538.9 ps | `make reset-clear` |
+| Final netlist against the RTL | proved | 2,777 of 2,777 points proved | 2,777 of 2,777 points proved | `make equiv-final` |
 | Four-state reset, no control output unknown | met | met | met | `make reset-x` |
-| Static IR drop, VDD / VSS | at most 3% | 1.05% / 1.52% | 1.08% / 1.52% | ir |
+| Static IR drop, VDD / VSS | at most 3% | 1.05% / 1.53% | 1.05% / 1.52% | ir |
 | Line and branch coverage | at least 90% | 100% / 100% | 100% / 100% | coverage |
-| Mutants caught, all / control | bars 85% / 70% | 28 of 30 / 17 of 20 | 28 of 30 / 17 of 20 (its own draw) | mutants |
-| DRC, LVS | clean | 0 violations (258 rules); LVS passes | 0 violations; LVS passes (no device extraction for ASAP7) | drc, lvs |
-| Port cells, greatest pin-to-cell distance | at most 20 um (RMC Slice Specification, section 10.7) | 4.48 um, one cell at each of 1,966 data ports | none | `make check-floorplan` |
-| Views against the routed block, each port | within 5 ps | req\_, rsp\_ and host\_ within 1.8 ps; the 8 cfg\_ figures off (signoff/pending) | not run | `make views-compare` |
-| ECO: cells added, removed, moved; nets rerouted | at most 40, 0, 0; 100 | not applicable (new layout) | 20, 0, 0; 52 | frozen, goals |
+| Mutants caught, all / control | bars 85% / 70% | 28 of 30 / 17 of 20 | 28 of 30 / 17 of 20 | mutants |
+| DRC, LVS | clean | 0 violations; LVS passes (no device extraction for ASAP7) | 0 violations; LVS passes | drc, lvs |
+| Port cells, greatest pin-to-cell distance | at most 20 um (RMC Slice Specification, section 10.7) | 4.48 um, one cell at each of 1,966 data ports | 4.48 um | `make check-floorplan` |
+| Abstract pins against the previous release | unchanged | 1,975 pins equal to release 1.2's | 1,975 pins equal to release 1.1's | `make lef-pins` |
+| Views against the routed block, each port | within 5 ps | req\_, rsp\_ and host\_ within 1.7 ps; the 8 cfg\_ figures off (signoff/pending) | within 1.8 ps; the 8 cfg\_ figures off | `make views-compare` |
 
 ## What is open
 
-Release 1.2 is not signed off. Its release run F13 failed on equiv alone,
-which leaves the next state of one spare flip-flop undecided. That item and
-the views comparison, which misses on the eight cfg\_ figures, stand in
-signoff/pending with their figures and causes, and a release run fails on any
-open row. Routed setup at SS is +12.7 ps, the thinnest of the three releases.
-The release notes list every release's open items.
+Release 1.3 is not signed off by the sign-off command. Its release run F15
+failed on equiv alone, and of the own checks only the views comparison
+failed. The equivalence check leaves the next state of one spare flip-flop undecided,
+the cfg unit's spare on the divided clock whose output reaches a functional
+register's scan input. Trials on release 1.2's layout show that feature
+(run record 009, section 1), the design keeps it, and `make equiv-final`
+stands in. The views comparison misses on the eight cfg\_ figures, from
+the shared cfg_aclk clock path. Both stand in signoff/pending with their
+figures and causes, and a release run fails on any open row. The release
+notes list every release's open items.
 
 ## Building and testing
 
@@ -100,7 +105,7 @@ tools are installed. It runs, in order:
    with no control output unknown afterwards.
 8. `make scan-shift`: a marked pattern through each of the 16 scan chains.
 
-On 15 cores `make ci` took 14 minutes for commit 12c001b from a clean
+On 15 cores `make ci` took 14 minutes for commit 74f6d00 from a clean
 checkout, an empty build folder and an empty HOME.
 
 `make signoff` builds every stage to GDS with the ECO stage and the views,
