@@ -32,6 +32,9 @@ help:
 	@echo "make reset-x          four-state reset simulation of the RTL"
 	@echo "make scan-shift       shift through every scan chain of the placed netlist"
 	@echo "make change CHANGE=NAME  functional ECO (patches in eco/NAME/) on the routed database"
+	@echo "make metal CHANGE=NAME   metal-only change on the spare cells (eco/NAME/change.mk sets CHANGE_METAL)"
+	@echo "make metal-timing CHANGE=NAME  timing of that change and of its own paths at SS and FF"
+	@echo "make eco2-function    functional checks and four-state reset of release 1.4's patched sources"
 	@echo "make signoff          every stage to GDS, the whole sign-off run and the own checks"
 
 # tool recipes and flow stages
@@ -45,6 +48,7 @@ help:
 -include mk/views_compare.mk
 -include mk/change_source.mk
 -include tools/change.mk
+-include mk/change_checks.mk
 
 # functional sign-off checks on the sources
 function:
@@ -84,7 +88,17 @@ picture-units: final
 	  $(CELL_LEFS) > $(BUILD)/picture/units.log
 	convert mvg:$(BUILD)/picture/units.mvg -depth 8 +dither -colors 255 -define png:exclude-chunks=date,time $(PICTURE_UNITS)
 
-ci: function sim place equiv early check-floorplan reset-x scan-shift
+# functional checks of a change's patched sources
+.PHONY: change-function eco2-function
+change-function: change-source
+	signoff run signoff/$(DESIGN)_$(CHANGE).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage \
+	  --out $(BUILD)/signoff/$(CHANGE)_function
+
+eco2-function:
+	$(MAKE) --no-print-directory change-function CHANGE=eco2
+	$(MAKE) --no-print-directory change-check-reset-x CHANGE=eco2
+
+ci: function sim place equiv early check-floorplan reset-x scan-shift eco2-function
 
 # Every stage to GDS with the ECO stage, the hand-off views, the whole
 # sign-off run, the bench with its premise assertions, the proof of the final
@@ -97,9 +111,12 @@ SIGNOFF_OUT      := $(BUILD)/signoff/full
 SIGNOFF_FLAGS    ?=
 SIGNOFF_FAILED   := $(BUILD)/signoff/failed
 SLICE_CHECKS     := reset-x sim equiv-final layout-checks internal-hold views-compare
-SIGNOFF_PARTS    := signoff-slice checks-slice
+ECO2_CONFIG      := signoff/$(DESIGN)_eco2.toml
+ECO2_SIGNOFF_OUT := $(BUILD)/signoff/eco2
+ECO2_CHECKS      := scan-shift reset-x sim equiv-final floorplan layout-checks internal-hold views-compare lef-pins
+SIGNOFF_PARTS    := signoff-slice checks-slice signoff-eco2 checks-eco2
 
-.PHONY: signoff signoff-start $(SIGNOFF_PARTS)
+.PHONY: signoff signoff-start eco2-built $(SIGNOFF_PARTS)
 
 signoff-start:
 	@mkdir -p $(SIGNOFF_FAILED) && rm -f $(SIGNOFF_FAILED)/*
@@ -112,6 +129,25 @@ checks-slice: signoff-start final views
 	@for check in $(SLICE_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || touch $(SIGNOFF_FAILED)/$$check; \
 	done
+
+# Release 1.4, the metal-only change of release 1.3 (eco/eco2/), is built on
+# the database just made. Its sign-off run waits for the slice's, since two
+# runs of this size do not fit in memory side by side.
+eco2-built: signoff-start final views
+	$(MAKE) --no-print-directory change-views CHANGE=eco2 || touch $(SIGNOFF_FAILED)/eco2-flow
+	$(MAKE) --no-print-directory metal-timing CHANGE=eco2 || touch $(SIGNOFF_FAILED)/eco2-timing
+
+signoff-eco2: eco2-built | signoff-slice
+	@if [ -e $(SIGNOFF_FAILED)/eco2-flow ]; then exit 0; fi; \
+	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO2_SIGNOFF_OUT) \
+	  || touch $(SIGNOFF_FAILED)/eco2-signoff
+
+checks-eco2: eco2-built
+	@if [ -e $(SIGNOFF_FAILED)/eco2-flow ]; then exit 0; fi; \
+	for check in $(ECO2_CHECKS); do \
+	  $(MAKE) --no-print-directory change-check-$$check CHANGE=eco2 || touch $(SIGNOFF_FAILED)/eco2-$$check; \
+	done; \
+	$(MAKE) --no-print-directory change-equiv-bad CHANGE=eco2 || touch $(SIGNOFF_FAILED)/eco2-equiv-bad
 
 signoff: $(SIGNOFF_PARTS)
 	@failed="$$(ls $(SIGNOFF_FAILED))"; \

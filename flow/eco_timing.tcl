@@ -75,6 +75,59 @@ foreach scene [sta::scenes] {
 close $out
 puts "eco timing: $corner slew $slew, capacitance $load, fanout $fanout violations"
 
+# A change's own paths (RMC_ECO_PATHS: a label, then an end pin or port,
+# then a net to pass or nothing), worst setup and hold in each mode for
+# each launching clock, in ps.
+if {[info exists ::env(RMC_ECO_PATHS)]} {
+  set handle [open $::env(RMC_ECO_PATHS)]
+  set specs [split [string trim [read $handle]] \n]
+  close $handle
+  set out [open $::env(RMC_ECO_PATHS_RESULT) w]
+  set report [file rootname $::env(RMC_ECO_PATHS_RESULT)].rpt
+  foreach spec $specs {
+    lassign [split $spec \t] label end through
+    set escaped [string map {[ \\[ ] \\]} $end]
+    set target [expr {[string first / $end] >= 0 ? [get_pins $escaped] : [get_ports $escaped]}]
+    if {![llength $target]} {
+      utl::error FLW 130 "eco timing: path $label: no pin or port $end"
+    }
+    set options [list -to $target]
+    if {$through ne ""} {
+      set net [get_nets [string map {[ \\[ ] \\]} $through]]
+      if {![llength $net]} {
+        utl::error FLW 131 "eco timing: path $label: no net $through"
+      }
+      lappend options -through $net
+    }
+    set found 0
+    foreach scene [sta::scenes] {
+      set_mode [$scene name]
+      foreach clock [get_clocks *] {
+        foreach delay {max min} {
+          report_checks {*}$options -from $clock -path_delay $delay -scene [$scene name] -digits 2 > $report
+          set handle [open $report]
+          set text [read $handle]
+          close $handle
+          set start ""
+          foreach line [split $text \n] {
+            regexp {^Startpoint: (\S+)} $line -> start
+            if {[regexp {^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $line -> slack]} {
+              incr found
+              puts $out [format "%s\t%s\t%s\t%s\t%s\t%s\t%.2f" $label [$scene name] $corner [get_name $clock] \
+                           [expr {$delay eq "max" ? "setup" : "hold"}] $start $slack]
+            }
+          }
+        }
+      }
+    }
+    if {!$found} {
+      utl::error FLW 132 "eco timing: path $label has no timed path"
+    }
+  }
+  close $out
+  puts "eco timing: paths of the change written to $::env(RMC_ECO_PATHS_RESULT)"
+}
+
 # failing ends
 report_checks -path_delay max -slack_max 0 -group_path_count 100 -format end -digits 2
 report_checks -path_delay min -slack_max 0 -group_path_count 100 -format end -digits 2

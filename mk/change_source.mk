@@ -11,6 +11,9 @@
 # root.
 
 CHANGE         ?=
+
+# A change made in metal alone says so in eco/CHANGE/change.mk (CHANGE_METAL = 1).
+-include eco/$(CHANGE)/change.mk
 CHANGE_BUILD   := $(BUILD)/rmc_slice_$(CHANGE)
 CHANGE_SRC     := $(CHANGE_BUILD)/src
 CHANGE_DIRS    := rtl tb model sim doc

@@ -367,8 +367,11 @@ def cone_verilog(netlist, roots, prefix, leaf_key, lines, wires):
     return names
 
 
-def prove_pairs(old, new, pairs, folder):
-    """Pairs (new net, old net) that a SAT proof does not show equal, for all leaf values."""
+def prove_pairs(old, new, pairs, folder, inverted=()):
+    """Pairs (new net, old net) that a SAT proof does not show equal, for all leaf values.
+
+    A new net in inverted is proved equal to the complement of its old net.
+    """
     leaves = {}
 
     def leaf_key(netlist, net):
@@ -392,7 +395,8 @@ def prove_pairs(old, new, pairs, folder):
     module += [f"  output d_{i};" for i in range(len(pairs))]
     module += [f"  wire {wire};" for wire in wires]
     module += lines
-    module += [f"  assign d_{i} = {new_names[n]} ^ {old_names[o]};" for i, (n, o) in enumerate(pairs)]
+    module += [f"  assign d_{i} = {new_names[n]} ^ {'~' if n in inverted else ''}{old_names[o]};"
+               for i, (n, o) in enumerate(pairs)]
     module.append("endmodule")
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, "pairs.v"), "w") as handle:
@@ -462,20 +466,39 @@ def main():
     new_names = new.cone_names()
     old_by_name = {}
     old_by_value = {}
+    old_by_complement = {}
     for net in old_value:
         if net not in old.inputs and (net not in old.driver or old.driver[net][0] not in placed):
             continue
         old_by_name.setdefault(old_names.get(net), net)
         if old_value[net] not in (0, MASK):
             old_by_value.setdefault(old_value[net], net)
+            old_by_complement.setdefault(MASK ^ old_value[net], net)
 
     # registers, macros and clock gates whose inputs changed, and new ones
     changed = []
-    new_registers = []
+    new_registers = [name for base, name in sorted(new.registers.items()) if base not in old.registers]
+
+    # An input that a new register reaches through gates has changed too,
+    # because random values may never select that term, such as a read at
+    # the new register's own address.
+    reached = set()
+    stack = [net for name in new_registers for pin, net in new.cells[name][1].items()
+             if net is not None and is_output(outputs, new.cells[name][0], pin)]
+    while stack:
+        net = stack.pop()
+        if net in reached:
+            continue
+        reached.add(net)
+        for cell, _ in new.loads.get(net, []):
+            kind, pins = new.cells[cell]
+            if not new.is_leaf(kind):
+                stack.extend(n for p, n in pins.items() if n is not None and is_output(outputs, kind, p))
+
+    by_reach = []
     for base, name in sorted(new.registers.items()):
         kind, pins = new.cells[name]
         if base not in old.registers:
-            new_registers.append(name)
             continue
         old_name = old.registers[base]
         old_pins = old.cells[old_name][1]
@@ -483,11 +506,20 @@ def main():
             old_net = old_pins.get(pin)
             if old_net is None or old_value.get(old_net) != new_value.get(net):
                 changed.append((old_name, pin, net))
+            elif net in reached:
+                changed.append((old_name, pin, net))
+                by_reach.append(f"{old_name}/{pin}")
     for port in sorted(new.output_ports):
         if inserted is not None and inserted.match(port):
             continue
         if old_value.get(port) != new_value.get(port):
             changed.append(("", port, port))
+        elif port in reached:
+            changed.append(("", port, port))
+            by_reach.append(f"/{port}")
+    if by_reach:
+        print(f"netlist_diff: {len(by_reach)} inputs equal in simulation but reached by a new register: " +
+              ", ".join(by_reach[:8]) + (" ..." if len(by_reach) > 8 else ""))
     removed = sorted(name for base, name in old.registers.items() if base not in new.registers)
 
     # cells to add: each changed cone down to nets that the old netlist has
@@ -497,6 +529,7 @@ def main():
         new_nets = {}
         kept = {}
         candidates = {}
+        inverters = {}
 
         def take(net):
             if net in new_nets or net in kept:
@@ -508,6 +541,12 @@ def main():
             if net not in refused and new_value.get(net) in old_by_value:
                 kept[net] = old_by_value[new_value[net]]
                 candidates[net] = kept[net]
+                return
+            # an old net of the complement value, behind an added inverter
+            if net not in refused and new_value.get(net) in old_by_complement:
+                inverters[net] = old_by_complement[new_value[net]]
+                candidates[net] = inverters[net]
+                new_nets[net] = None
                 return
             if net not in new.driver:
                 sys.exit(f"netlist_diff: net {net} of the change has no driver")
@@ -533,7 +572,8 @@ def main():
                     new_nets.setdefault(net, name)
 
         pairs = sorted(candidates.items())
-        failing = prove_pairs(old, new, pairs, os.path.join(os.path.dirname(os.path.abspath(change_path)), "proof"))
+        failing = prove_pairs(old, new, pairs, os.path.join(os.path.dirname(os.path.abspath(change_path)), "proof"),
+                              set(inverters))
         print(f"netlist_diff: round {attempt + 1}: {len(pairs)} nets matched by values, {len(failing)} of them unequal")
         if not failing:
             break
@@ -550,6 +590,7 @@ def main():
             stack.extend(n for p, n in old.input_pins(kind, pins) if (name, p) not in changed_inputs)
     stack.extend(p for p in old.output_ports if ("", p) not in changed_inputs)
     stack.extend(kept.values())
+    stack.extend(inverters.values())
     while stack:
         net = stack.pop()
         if net in live or net not in old.driver:
@@ -574,6 +615,11 @@ def main():
     def reference(net):
         return net_name[net] if net in net_name else "kept:" + kept[net]
 
+    inverter_kind = min((k for k, f in library[1].items() if list(f.values()) == ["!A"] and k.startswith("INVx1")),
+                        default=None)
+    if inverters and inverter_kind is None:
+        sys.exit("netlist_diff: no inverter in the Liberty files")
+
     # The clock pin of a new register reads the leaf of the clock tree that
     # clocks the old register whose name shares the longest start with its
     # own, among those on a clock of the same value. The tree's nets all
@@ -597,6 +643,10 @@ def main():
     lines = []
     for name in sorted(added):
         lines.append(f"cell\t{number[name]}\t{added[name]}")
+    for index, net in enumerate(sorted(inverters)):
+        lines.append(f"cell\t{prefix}_inverter_{index}\t{inverter_kind}")
+        lines.append(f"pin\t{prefix}_inverter_{index}\tA\tkept:{inverters[net]}")
+        lines.append(f"pin\t{prefix}_inverter_{index}\tY\t{net_name[net]}")
     for name in sorted(added):
         kind, pins = new.cells[name]
         for pin, net in sorted(pins.items()):
@@ -620,6 +670,7 @@ def main():
     data_nets = set(kept[n] for name in added for pin, n in new.cells[name][1].items()
                     if n in kept and not (pin == "CLK" and name in clock_leaf))
     data_nets.update(kept[net] for _, _, net in changed if net in kept)
+    data_nets.update(inverters.values())
     for leaf, sibling in sorted(read_clock.items()):
         lines.append(f"net\tkept:{leaf}\tclock\t{sibling}\tCLK")
     for net in sorted(data_nets - set(read_clock)):
@@ -639,7 +690,8 @@ def main():
     print(f"netlist_diff: {len(changed)} register or port inputs changed: " +
           ", ".join(f"{n}/{p}" for n, p, _ in changed[:8]) + (" ..." if len(changed) > 8 else ""))
     print(f"netlist_diff: {len(new_registers)} new registers: " + ", ".join(new_registers[:8]))
-    print(f"netlist_diff: {len(added)} cells to add, {len(new_nets)} new nets, {len(set(kept.values()))} old nets read")
+    print(f"netlist_diff: {len(added) + len(inverters)} cells to add ({len(inverters)} of them inverters of old nets), "
+          f"{len(new_nets)} new nets, {len(set(kept.values()) | set(inverters.values()))} old nets read")
     print(f"netlist_diff: {len(unused)} old cells no longer used, {len(removed)} registers removed")
 
 
