@@ -53,6 +53,8 @@ $(CHANGE_FILE): $(CHANGE_STAMPS)/diff.sha
 	  $(SLOW_LIBS) $(MACRO_LIBS) | tee $(CHANGE_DIFF_DIR)/diff.log
 	@mv -f $@.new $@
 
+ifeq ($(CHANGE_METAL),)
+
 # the change on the release's database after its ECO stage
 $(CHANGE_STAMPS)/change.sha: $(CHANGE_FILE) $(ECO_ODB) flow-always
 	$(call stamp,$(CHANGE_STAMPS)/diff.sha $(CHANGE_FILE) $(ECO_ODB) flow/eco_change.tcl flow/keep_port_cells.tcl,)
@@ -77,6 +79,8 @@ $(CHANGE_ECO_ODB): $(CHANGE_STAMPS)/eco.sha
 $(CHANGE_STAMPS)/final.sha: $(CHANGE_ECO_ODB) flow-always
 	$(call stamp,$(CHANGE_STAMPS)/eco.sha $(FINAL_HOOKS),)
 
+endif
+
 $(CHANGE_FINAL_GDS): $(CHANGE_STAMPS)/final.sha
 	@$(CHANGE_MAKE) finish
 
@@ -89,6 +93,75 @@ change: change-final
 # hand-off views of the ECO's layout, from its finished database
 change-views: $(CHANGE_FINAL_GDS)
 	@$(MAKE) --no-print-directory views VIEWS_FROM=$(CHANGE_RESULTS)/6_final VIEWS_DIR=$(CHANGE_VIEWS)
+
+# =============================================================================
+# Metal-only change on the spare cells
+# =============================================================================
+
+# The netlist difference is written as plain logic (scripts/spare_patch.py),
+# synthesized onto the gate types of the spare groups (flow/spare_cells.tcl)
+# alone, at the slow corner in RVT, and carried by spare cells of the
+# release's finished database (flow/eco_spares.tcl). The release's ECO stage
+# does not run, since its repair adds cells. Release 1.4 was made so on
+# release 1.3.
+SPARE_TYPES   := NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AO22x1_ASAP7_75t_R OA22x2_ASAP7_75t_R \
+                 INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R
+SPARE_LIBS    := $(filter-out %_SEQ_RVT_SS_nldm_220123.lib,$(filter %_RVT_SS_nldm_211120.lib.gz %_RVT_SS_nldm_220122.lib.gz,$(SLOW_LIBS)))
+SPARE_GROUP   := spare_cfg_regs
+SPARE_LOGIC   := $(CHANGE_DIFF_DIR)/logic.v
+SPARE_MAPPED  := $(CHANGE_DIFF_DIR)/mapped.v
+SPARE_FILE    := $(CHANGE_DIFF_DIR)/spares.tsv
+SPARE_REPORT  := $(CHANGE_DIFF_DIR)/spares_used.tsv
+SPARE_PATHS   := $(CHANGE_DIFF_DIR)/paths.tsv
+
+ifeq ($(CHANGE_INNER)$(if $(CHANGE_METAL),,functional),)
+
+.PHONY: metal-spares metal-cells metal-timing metal-final metal
+
+$(CHANGE_STAMPS)/spares.sha: $(CHANGE_FILE) flow-always
+	$(call stamp,$(CHANGE_STAMPS)/diff.sha $(CHANGE_FILE) scripts/spare_patch.py,$$($(GATESYN) --version) $(SPARE_TYPES) $(notdir $(SPARE_LIBS)))
+
+# every cell type of those libraries but the spare types is barred
+$(SPARE_FILE): $(CHANGE_STAMPS)/spares.sha
+	@test -n "$(SPARE_LIBS)" || { echo "metal-spares: no RVT library at the slow corner"; exit 1; }
+	cd $(FLOW_ROOT)/scripts && python3 spare_patch.py logic $(CHANGE_FILE) $(SPARE_LOGIC) $(SLOW_LIBS)
+	$(GATESYN) --top rmc_change $(addprefix --lib ,$(SPARE_LIBS)) --threads $(FLOW_THREADS) \
+	  $$(for lib in $(SPARE_LIBS); do zcat -f $$lib; done | sed -n 's/^\s*cell\s*(\s*"\?\([A-Za-z0-9_]*\)"\?\s*).*/\1/p' \
+	     | sort -u | grep -vxF $(addprefix -e ,$(SPARE_TYPES)) | sed 's/^/--dont-use /') \
+	  -o $(SPARE_MAPPED) $(SPARE_LOGIC) > $(CHANGE_DIFF_DIR)/spares_synth.log 2>&1 \
+	  || { tail -20 $(CHANGE_DIFF_DIR)/spares_synth.log; exit 1; }
+	cd $(FLOW_ROOT)/scripts && python3 spare_patch.py spares $(CHANGE_FILE) $(SPARE_MAPPED) $@.new $(SPARE_TYPES)
+	@mv -f $@.new $@
+
+# the change on the release's finished database (its ECO stage's output)
+$(CHANGE_STAMPS)/metal.sha: $(SPARE_FILE) $(ECO_ODB) $(FINAL_DEF) flow-always
+	$(call stamp,$(CHANGE_STAMPS)/spares.sha $(SPARE_FILE) $(ECO_ODB) $(FINAL_DEF) flow/eco_spares.tcl,$(SPARE_GROUP) '$(SPARE_HOLD)')
+
+$(CHANGE_ECO_ODB): $(CHANGE_STAMPS)/metal.sha
+	@rm -rf $(CHANGE_RESULTS) $(CHANGE_LOGS) $(CHANGE_REPORTS) $(CHANGE_FLOW_BUILD)/eco
+	@mkdir -p $(CHANGE_RESULTS) $(CHANGE_LOGS) $(CHANGE_REPORTS) $(dir $(CHANGE_START_DEF))
+	cp $(LAYOUT_RESULTS)/5_route.sdc $(CHANGE_RESULTS)/5_route.sdc
+	cp $(FINAL_DEF) $(CHANGE_START_DEF)
+	RMC_CHANGE_IN=$(ECO_ODB) RMC_SPARES_FILE=$(SPARE_FILE) RMC_SPARES_GROUP=$(SPARE_GROUP) \
+	  RMC_SPARES_REPORT=$(SPARE_REPORT) RMC_SPARES_PATHS=$(SPARE_PATHS) RMC_SPARES_HOLD='$(SPARE_HOLD)' RMC_CHANGE_ODB=$@.new \
+	  $(CHANGE_LAYOUT_MAKE) $(LAYOUT_KEEP) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_spares.tcl RUN_LOG_NAME_STEM=5_3_spares > /dev/null \
+	  || { tail -30 $(CHANGE_LOGS)/5_3_spares.log; exit 1; }
+	@grep -h "^eco spares:" $(CHANGE_LOGS)/5_3_spares.log | cut -c1-300
+	@mv -f $@.new $@
+
+# timing of the change, with the ECO stage's sessions and sign-off's extraction
+metal-timing: $(CHANGE_ECO_ODB)
+	@$(CHANGE_MAKE) eco-timing ECO_TIMING_DB=$(CHANGE_ECO_ODB) ECO_TIMING_STEM=change ECO_PATHS=$(SPARE_PATHS)
+
+$(CHANGE_STAMPS)/final.sha: $(CHANGE_ECO_ODB) flow-always
+	$(call stamp,$(CHANGE_STAMPS)/metal.sha $(FINAL_HOOKS),)
+
+metal-spares: $(SPARE_FILE)
+metal-cells: $(CHANGE_ECO_ODB)
+metal-final: $(CHANGE_FINAL_GDS)
+metal: metal-final
+
+endif
 
 # =============================================================================
 # Own checks on the ECO

@@ -194,6 +194,7 @@ ECO_RUN = RMC_ECO_TIMER=$(FLOW_ROOT)/tools/eco_timer.tcl $(LAYOUT_MAKE) $(LAYOUT
 define eco_timing
 for corner in slow fast; do \
 	  RMC_ECO_CORNER=$$corner RMC_ECO_DB=$(1) RMC_ECO_SPEF=$(ECO_DIR)/$(2).spef RMC_ECO_RESULT=$(ECO_DIR)/$(2)_$$corner.tsv \
+	    $(if $(ECO_PATHS),RMC_ECO_PATHS=$(ECO_PATHS) RMC_ECO_PATHS_RESULT=$(ECO_DIR)/$(2)_paths_$$corner.tsv) \
 	    $(ECO_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_$(2)_$$corner > /dev/null \
 	    || { tail -20 $(LAYOUT_LOGS)/5_4_eco_$(2)_$$corner.log; exit 1; }; \
 	  grep -h "^eco timing:" $(LAYOUT_LOGS)/5_4_eco_$(2)_$$corner.log; \
@@ -223,6 +224,13 @@ endef
 
 $(ECO_ODB): $(STAMPS)/eco.sha
 	$(call eco_repair,$(ROUTED_ODB),$@)
+
+# Timing alone of another database, for a change made in metal alone, with
+# its extraction made afresh
+.PHONY: eco-timing
+eco-timing:
+	@rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
+	@$(call eco_timing,$(ECO_TIMING_DB),$(ECO_TIMING_STEM))
 
 # The ECO stage on another database, for a functional change, whose stamps
 # are kept by tools/change.mk
