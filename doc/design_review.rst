@@ -487,3 +487,59 @@ holds the trials and runs named below.
        row.
      - trials A to J (run record 009, section 1), with make equiv-final
        standing in
+
+6. Release 1.4 Change
+=====================
+
+Release 1.4 is a metal-only change of release 1.3 that adds the link-down
+interrupt, IRQ_STATUS bit 2 and its enable IRQ_ENABLE bit 2 (RMC Slice
+Specification, section 7.6). The review of the change's
+plan found the three faults below, each given with its fix and the test or
+run that covers it. The bench cases run in +test=link, and each fails
+on release 1.3's RTL (runs/010_bench_release_1_3.txt).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - The change takes spare_cfg_regs_flop_0 for one of its registers, the
+       spare flip-flop whose next state equivalence leaves undecided on
+       releases 1.2 and 1.3. Left undecided, a register of a functional
+       change would be unproved, and the row could no longer be taken as a
+       fault of the command.
+     - medium
+     - Equivalence must decide both new registers. An undecided verdict on
+       a register of the change is not filed as a fault of the command
+       without one-feature trials, and the used spares are matched to the
+       new registers by the names that the checks compare.
+     - sign-off equiv of level rmc_slice_eco2, which must decide every
+       point of both new registers
+   * - L2
+     - With IRQ_ENABLE bit 2 set and rst_host_n held low for milliseconds,
+       bit 2 is set at every clk_cfg edge, a write of 1 loses to the set,
+       and cfg_irq stays high until the link is up. The interrupt cannot be
+       acknowledged during the outage.
+     - medium
+     - The interface specification (section 6) gives the handler: clear
+       IRQ_ENABLE bit 2, read STATUS until bit 9 is 0, write 1 to
+       IRQ_STATUS bit 2 and set the enable again. Software sets the enable
+       only after the link is first up. A bit set on the edge of host_down
+       would need a third flip-flop on clk_cfg, and the group has none left.
+     - link_down_handler (host reset held for 2 us), link_clear_in_outage
+   * - L3
+     - Software of release 1.3 sees the same cfg_irq on release 1.4 only if
+       it writes 0 to the bits that release 1.3 does not list. A driver that
+       writes all ones to IRQ_ENABLE enables bit 2.
+     - low
+     - The interface specification requires unlisted bits to be written 0,
+       and states the compatibility with that condition. Software tells the
+       releases apart by writing 1 to IRQ_ENABLE bit 2 and reading it back.
+     - link_enable_all_ones (bit 2 enabled, cfg_irq high after a host
+       reset), link_error_bits_kept (an enable of 0x3 gives cfg_irq as on
+       release 1.3 through an outage)

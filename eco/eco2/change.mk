@@ -7,3 +7,6 @@ CHANGE_METAL := 1
 # last gate that takes the new term alone (eco2_gate_14/B in the synthesis
 # of the change), so that the old terms of cfg_irq keep their setup.
 SPARE_HOLD := u_cfg_regs.irq_status[2]$$_DFF_P_/D 5 eco2_gate_14/B 4
+
+# bench runs that only the patched bench has
+CHANGE_SIM_RUNS := link

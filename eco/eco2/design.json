@@ -75,7 +75,8 @@
       "+test=limits",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=cfg"
+      "+test=cfg",
+      "+test=link"
     ]
   },
   "spec": "build/rmc_slice_eco2/src/doc/specification.rst",
