@@ -176,7 +176,7 @@ CHANGE_CHECK_VARS = FINAL_DEF=$(CHANGE_FINAL_DEF) FINAL_SPEF=$(CHANGE_VIEWS)/$(F
                   EQUIV_DIR=$(CHANGE_FLOW_BUILD)/equiv_final CHECKS_BUILD=$(CHANGE_FLOW_BUILD)/checks \
                   RESET_X_ROOT=$(FLOW_ROOT)/$(CHANGE_SRC) SCAN_NETLIST=$(CHANGE_FINAL_NETLIST) \
                   VIEWS_COMPARE_VIEWS=$(CHANGE_VIEWS) VIEWS_COMPARE_DIR=$(CHANGE_BUILD)/views_compare \
-                  SIM_BUILD=$(CHANGE_BUILD)/sim SIM_RTL="$(addprefix $(CHANGE_SRC)/,$(RTL_FILES))" \
+                  SIM_BUILD=$(CHANGE_BUILD)/sim SIM_RTL="$(addprefix $(CHANGE_SRC)/,$(RTL_FILES))" SIM_EXTRA_RUNS="$(CHANGE_SIM_RUNS)" \
                   SIM_BENCH="$(addprefix $(CHANGE_SRC)/,model/rmc_ref_pkg.sv tb/rmc_slice_tb.sv tb/rmc_slice_premises.sv)"
 
 # The final netlist is built from the release's, and the proof finds no

@@ -14,8 +14,9 @@ SIM_BENCH   := model/rmc_ref_pkg.sv tb/rmc_slice_tb.sv tb/rmc_slice_premises.sv
 SIM_THREADS ?= 4
 SIM_PERIOD  ?= 1.06667
 
-# runs: name and plusargs
-SIM_RUNS := workload random1 random2 random3 directed errors limits resets1 resets2 cfg
+# runs: name and plusargs; a change's patched bench may add runs of its own
+SIM_EXTRA_RUNS ?=
+SIM_RUNS := workload random1 random2 random3 directed errors limits resets1 resets2 cfg $(SIM_EXTRA_RUNS)
 SIM_ARGS_workload := +test=workload
 SIM_ARGS_random1  := +test=random +seed=1
 SIM_ARGS_random2  := +test=random +seed=2
@@ -26,6 +27,7 @@ SIM_ARGS_limits   := +test=limits
 SIM_ARGS_resets1  := +test=resets +seed=1
 SIM_ARGS_resets2  := +test=resets +seed=2
 SIM_ARGS_cfg      := +test=cfg
+SIM_ARGS_link     := +test=link
 
 .PHONY: sim $(addprefix sim-,$(SIM_RUNS))
 
