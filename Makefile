@@ -29,6 +29,7 @@ help:
 	@echo "make picture          layout picture of the placed design for the README"
 	@echo "make picture-routed   layout picture of the finished design, routes shown"
 	@echo "make picture-units    unit map of the finished design for the README"
+	@echo "make picture-units-eco2  unit map of release 1.4, the spare cells that its change uses marked"
 	@echo "make reset-x          four-state reset simulation of the RTL"
 	@echo "make scan-shift       shift through every scan chain of the placed netlist"
 	@echo "make change CHANGE=NAME  functional ECO (patches in eco/NAME/) on the routed database"
@@ -88,6 +89,25 @@ picture-units: final
 	  $(CELL_LEFS) > $(BUILD)/picture/units.log
 	convert mvg:$(BUILD)/picture/units.mvg -depth 8 +dither -colors 255 -define png:exclude-chunks=date,time $(PICTURE_UNITS)
 
+# Unit map of release 1.4 from its finished layout. The spare cells that the
+# change uses are marked apart from the unused ones, and the drawing must
+# first refuse the bad used spare lists of tests/cases/units_picture.
+PICTURE_UNITS_ECO2 := doc/images/rmc_slice_eco2_units.png
+ECO2_FINAL_DEF     := $(BUILD)/rmc_slice_eco2/final/$(FLOW_TOP).def
+ECO2_SPARES_USED   := $(BUILD)/rmc_slice_eco2/change/spares_used.tsv
+
+.PHONY: picture-units-eco2
+picture-units-eco2: final
+	$(MAKE) --no-print-directory change-final CHANGE=eco2
+	mkdir -p $(BUILD)/picture
+	python3 tests/cases/units_picture/used_list_faults.py $(abspath $(ECO2_FINAL_DEF)) $(ECO2_SPARES_USED) $(CELL_LEFS)
+	UNITS_MARK='^spare_' UNITS_MARK_LABEL="unused spare cell" \
+	  UNITS_USED=$(ECO2_SPARES_USED) UNITS_USED_LABEL="spare cell used by release 1.4" \
+	  python3 scripts/draw_units.py $(abspath $(ECO2_FINAL_DEF)) $(BUILD)/picture/units_eco2.ppm \
+	  $(BUILD)/picture/units_eco2.mvg $(CELL_LEFS) > $(BUILD)/picture/units_eco2.log
+	convert mvg:$(BUILD)/picture/units_eco2.mvg -depth 8 +dither -colors 255 -define png:exclude-chunks=date,time \
+	  $(PICTURE_UNITS_ECO2)
+
 # functional checks of a change's patched sources
 .PHONY: change-function eco2-function
 change-function: change-source
@@ -113,7 +133,7 @@ SIGNOFF_FAILED   := $(BUILD)/signoff/failed
 SLICE_CHECKS     := reset-x sim equiv-final layout-checks internal-hold views-compare
 ECO2_CONFIG      := signoff/$(DESIGN)_eco2.toml
 ECO2_SIGNOFF_OUT := $(BUILD)/signoff/eco2
-ECO2_CHECKS      := scan-shift reset-x sim equiv-final floorplan layout-checks internal-hold views-compare lef-pins
+ECO2_CHECKS      := scan-shift reset-x sim equiv-final floorplan masks layout-checks internal-hold views-compare lef-pins
 SIGNOFF_PARTS    := signoff-slice checks-slice signoff-eco2 checks-eco2
 
 .PHONY: signoff signoff-start eco2-built $(SIGNOFF_PARTS)
@@ -147,7 +167,8 @@ checks-eco2: eco2-built
 	for check in $(ECO2_CHECKS); do \
 	  $(MAKE) --no-print-directory change-check-$$check CHANGE=eco2 || touch $(SIGNOFF_FAILED)/eco2-$$check; \
 	done; \
-	$(MAKE) --no-print-directory change-equiv-bad CHANGE=eco2 || touch $(SIGNOFF_FAILED)/eco2-equiv-bad
+	$(MAKE) --no-print-directory change-equiv-bad CHANGE=eco2 || touch $(SIGNOFF_FAILED)/eco2-equiv-bad; \
+	$(MAKE) --no-print-directory metal-spares-bad CHANGE=eco2 || touch $(SIGNOFF_FAILED)/eco2-spares-bad
 
 signoff: $(SIGNOFF_PARTS)
 	@failed="$$(ls $(SIGNOFF_FAILED))"; \

@@ -203,41 +203,6 @@ foreach register [lsort $registers] inst [lrange $home_flops 0 [expr {[llength $
   dict set used [$inst getName] $register
 }
 
-set needed [dict create]
-set short [dict create]
-foreach gate $gates {
-  lassign $gate name type
-  dict incr needed $type
-  set found ""
-  foreach entry $order {
-    foreach inst [lindex [dict get $spare_groups [lindex $entry 0]] 1] {
-      if {[dict exists $used [$inst getName]] || [[$inst getMaster] getName] ne $type} continue
-      set found $inst
-      break
-    }
-    if {$found ne ""} break
-  }
-  if {$found eq ""} {
-    dict incr short $type
-    continue
-  }
-  dict set carrier $name $found
-  dict set used [$found getName] $name
-}
-
-# cells needed against cells available, for each type
-set available [dict create]
-foreach tie [dict keys $spare_groups] {
-  foreach inst [lindex [dict get $spare_groups $tie] 1] {
-    dict incr available [[$inst getMaster] getName]
-  }
-}
-foreach type [lsort [dict keys $needed]] {
-  puts [format "eco spares: %-22s needed %2d, available %2d" $type [dict get $needed $type] [dict get $available $type]]
-}
-if {[dict size $short]} {
-  utl::error FLW 116 "eco spares: the spare cells cannot carry the change, short of: $short"
-}
 
 # =============================================================================
 # Nets of the change
@@ -317,6 +282,29 @@ foreach register $registers {
   }
 }
 
+# An endpoint's old net may be read some hold buffers ahead of the endpoint
+# (RMC_SPARES_TAP: an endpoint and a number of buffers), where the change's
+# gates and wire add the delay that those buffers gave. The buffers left
+# behind keep their place and drive nothing.
+proc tapped {net end} {
+  set taps [expr {[info exists ::env(RMC_SPARES_TAP)] ? $::env(RMC_SPARES_TAP) : {}}]
+  if {![dict exists $taps $end]} {
+    return $net
+  }
+  for {set index 0} {$index < [dict get $taps $end]} {incr index} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength [$net getITerms]] != 2} {
+      utl::error FLW 128 "eco spares: the old net of $end has no buffer of one load to tap at step [expr {$index + 1}]"
+    }
+    puts "eco spares: $end reads ahead of [$driver getName] ([[$driver getMaster] getName])"
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
 proc change_net {name} {
   global block nets net_of
   if {[dict exists $net_of $name]} {
@@ -339,6 +327,7 @@ proc change_net {name} {
     }
     endpoint {
       set net [[endpoint_pin [lindex $entry 1] [lindex $entry 2]] getNet]
+      set net [tapped $net [string trimleft "[lindex $entry 1]/[lindex $entry 2]" /]]
     }
     default {
       utl::error FLW 121 "eco spares: net $name of kind [lindex $entry 0] is not read"
@@ -357,6 +346,139 @@ foreach name [dict keys $nets] {
   if {[lindex [dict get $nets $name] 0] ne "clock"} {
     change_net $name
   }
+}
+
+# =============================================================================
+# Gates of the change on the spares
+# =============================================================================
+
+# Points of the change's nets that are known before any gate has a spare:
+# the drivers of old nets, the new registers' flip-flops and the cells of
+# the endpoints.
+set points [dict create]
+foreach name [dict keys $nets] {
+  if {[lsearch -exact {old endpoint port} [lindex [dict get $nets $name] 0]] < 0} continue
+  set net [change_net $name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      dict lappend points $name [centre [$iterm getInst]]
+    }
+  }
+}
+foreach register $registers {
+  foreach entry [dict get $pins $register] {
+    lassign $entry terminal name
+    if {$terminal eq "D" || $terminal eq "QN"} {
+      dict lappend points $name [centre [dict get $carrier $register]]
+    }
+  }
+}
+foreach endpoint $endpoints {
+  lassign $endpoint name terminal net_name
+  dict lappend points $net_name [centre [[endpoint_pin $name $terminal] getInst]]
+}
+
+# Gates that drive an endpoint or a new register go first, then those with
+# the most known points. Each takes a free spare of its type in the home
+# group while one is left, else the free spare nearest the mean of its
+# known points, so that a gate on a path to a far endpoint does not add a
+# detour.
+proc gate_nets {name} {
+  global pins
+  set result {}
+  foreach entry [dict get $pins $name] {
+    lappend result [lindex $entry 1]
+  }
+  return $result
+}
+set drivers_of_ends {}
+foreach register $registers {
+  foreach entry [dict get $pins $register] {
+    if {[lindex $entry 0] eq "D"} { lappend drivers_of_ends [lindex $entry 1] }
+  }
+}
+foreach endpoint $endpoints {
+  lappend drivers_of_ends [lindex $endpoint 2]
+}
+
+set needed [dict create]
+set short [dict create]
+set pending $gates
+set home_members [lindex [dict get $spare_groups $home] 1]
+while {[llength $pending]} {
+  set best -1
+  set best_score -1
+  foreach gate $pending {
+    set score 0
+    foreach net [gate_nets [lindex $gate 0]] {
+      if {[dict exists $points $net]} { incr score }
+      if {[lsearch -exact $drivers_of_ends $net] >= 0} { incr score 100 }
+    }
+    if {$score > $best_score} {
+      set best_score $score
+      set best [lsearch -exact $pending $gate]
+    }
+  }
+  lassign [lindex $pending $best] name type
+  set pending [lreplace $pending $best $best]
+  dict incr needed $type
+
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach net [gate_nets $name] {
+    if {![dict exists $points $net]} continue
+    foreach point [dict get $points $net] {
+      incr sum_x [lindex $point 0]
+      incr sum_y [lindex $point 1]
+      incr count
+    }
+  }
+  set target [expr {$count ? [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] : [list $home_x $home_y]}]
+
+  set found ""
+  set found_distance -1
+  foreach inst $home_members {
+    if {[dict exists $used [$inst getName]] || [[$inst getMaster] getName] ne $type} continue
+    set found $inst
+    break
+  }
+  if {$found eq ""} {
+    foreach tie [dict keys $spare_groups] {
+      foreach inst [lindex [dict get $spare_groups $tie] 1] {
+        if {[dict exists $used [$inst getName]] || [[$inst getMaster] getName] ne $type} continue
+        lassign [centre $inst] x y
+        set distance [expr {abs($x - [lindex $target 0]) + abs($y - [lindex $target 1])}]
+        if {$found_distance < 0 || $distance < $found_distance} {
+          set found $inst
+          set found_distance $distance
+        }
+      }
+    }
+  }
+  if {$found eq ""} {
+    dict incr short $type
+    continue
+  }
+  dict set carrier $name $found
+  dict set used [$found getName] $name
+  foreach net [gate_nets $name] {
+    dict lappend points $net [centre $found]
+  }
+}
+
+# cells needed against cells available, for each type
+set available [dict create]
+foreach tie [dict keys $spare_groups] {
+  foreach inst [lindex [dict get $spare_groups $tie] 1] {
+    dict incr available [[$inst getMaster] getName]
+  }
+}
+foreach type [lsort [dict keys $needed]] {
+  puts [format "eco spares: %-22s needed %2d, available %2d" $type [dict get $needed $type] [dict get $available $type]]
+}
+if {[dict size $short]} {
+  utl::error FLW 116 "eco spares: the spare cells cannot carry the change, short of: $short"
 }
 
 # =============================================================================

@@ -7,11 +7,18 @@
 Writes the placed cells, coloured by unit, as a raster to CELLS_PPM, and the
 macros, pins, clock roots and legend as ImageMagick drawing commands to
 OVERLAY_MVG. Prints the share of cells taken by each unit. Exits 1 when a
-unit, a macro, a pin group or a clock root is not found in the DEF."""
+unit, a macro, a pin group or a clock root is not found in the DEF.
+
+UNITS_MARK (a pattern of cell names) and UNITS_USED (a list of used spare
+cells, carrier, type and function a line) add markers of their own, named in
+the legend by UNITS_MARK_LABEL and UNITS_USED_LABEL. A used spare cell that
+the DEF lacks, or a list that cannot be read, also exits 1."""
 
 import collections
+import math
 import os
 import re
+import subprocess
 import sys
 
 SCALE          = 3.2
@@ -22,6 +29,21 @@ FONT           = "DejaVu-Sans"
 COVER_GAIN     = 2.0
 TEXT_WIDTH     = 0.58
 LABEL_GAP      = 28
+
+# markers, half sizes in pixels
+MARK_COLOUR    = "#d000d0"
+MARK_SIZE      = 5
+USED_COLOUR    = "#00d8ff"
+USED_OUTLINE   = "#002a40"
+USED_SIZE      = 8
+ROOT_RADIUS    = 7
+
+# clock root labels: searched in steps around the root, up to a reach
+LABEL_STEP     = 3
+LABEL_REACH    = 150
+LABEL_CLEAR    = 3
+LEADER_SHORT   = 8
+LEADER_COST    = 15
 
 # units by instance-name prefix: first match wins
 UNITS = [
@@ -186,6 +208,37 @@ def read_def(path):
     return die, components, pins, nets
 
 
+def read_used(path, components):
+    try:
+        with open(path) as handle:
+            rows = handle.read().splitlines()
+    except OSError as error:
+        fail("cannot read the used spare list %s (%s)" % (path, error.strerror))
+    except UnicodeDecodeError:
+        fail("the used spare list %s is not text" % path)
+    names = {name.replace("\\", ""): name for name in components}
+    used = []
+    for number, row in enumerate(rows, 1):
+        fields = row.split("\t")
+        if not row.strip() or row.startswith("#") or fields[0] == "net":
+            continue
+        where = "%s line %d" % (path, number)
+        if len(fields) != 3:
+            fail("%s is not carrier, type and function: %s" % (where, row))
+        carrier, master, _ = fields
+        name = names.get(carrier.replace("\\", ""))
+        if name is None:
+            fail("used spare cell %s (%s) is not in the DEF" % (carrier, where))
+        if components[name][0] != master:
+            fail("used spare cell %s (%s) is %s in the DEF, not %s" % (carrier, where, components[name][0], master))
+        if name in used:
+            fail("used spare cell %s (%s) is listed twice" % (carrier, where))
+        used.append(name)
+    if not used:
+        fail("the used spare list %s names no cell" % path)
+    return used
+
+
 # =============================================================================
 # Units
 # =============================================================================
@@ -304,11 +357,11 @@ def attribute(cells, drivers, loads, atomic):
 
 class Canvas:
 
-    def __init__(self, die):
+    def __init__(self, die, legend_entries):
         self.die = die
         self.width = int(round((die[2] - die[0]) * SCALE)) + 2 * MARGIN
         self.layout_height = int(round((die[3] - die[1]) * SCALE))
-        rows = (len(UNITS) + 3 + LEGEND_COLUMNS - 1) // LEGEND_COLUMNS
+        rows = (legend_entries + LEGEND_COLUMNS - 1) // LEGEND_COLUMNS
         self.height = self.layout_height + 2 * MARGIN + rows * LEGEND_ROW + 16
         size = self.width * self.height
         self.red = [0.0] * size
@@ -379,6 +432,94 @@ def label(lines, x, y, text, size=15, anchor="start", rotate=0, colour="#111111"
     lines.append("pop graphic-context")
 
 
+def diamond(x, y, size):
+    return "polygon %.1f,%.1f %.1f,%.1f %.1f,%.1f %.1f,%.1f" % (x, y - size, x + size, y, x, y + size, x - size, y)
+
+
+def overlaps(box, other):
+    return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
+
+
+def nearest_point(box, x, y):
+    return min(max(x, box[0]), box[2]), min(max(y, box[1]), box[3])
+
+
+def level(box, y, size):
+    return abs((box[1] + box[3]) / 2 - y) <= size / 3
+
+
+def text_width(text, size):
+    command = ["convert", "-font", FONT, "-pointsize", str(size), "label:" + text, "-format", "%w", "info:"]
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=60)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        fail("cannot measure the label %s (%s)" % (text, error))
+    if result.returncode != 0 or not result.stdout.strip().isdigit():
+        fail("cannot measure the label %s: %s" % (text, result.stderr.strip()))
+    return int(result.stdout)
+
+
+def gap(box, point):
+    nx, ny = nearest_point(box, *point)
+    return math.hypot(nx - point[0], ny - point[1])
+
+
+def needs_leader(box, point, size):
+    return not level(box, point[1], size) or gap(box, point) > ROOT_RADIUS + LABEL_CLEAR + LABEL_STEP
+
+
+def leader(box, point):
+    """Points along the line from a root's circle to the near end of its label."""
+    px, py = point
+    if box[0] > px or box[2] < px:
+        nx, ny = box[0] if box[0] > px else box[2], (box[1] + box[3]) / 2
+    else:
+        nx, ny = nearest_point(box, px, py)
+    length = math.hypot(nx - px, ny - py)
+    steps = max(1, int((length - ROOT_RADIUS) / 2))
+    return [(px + (nx - px) * (ROOT_RADIUS + (length - ROOT_RADIUS) * i / steps) / length,
+             py + (ny - py) * (ROOT_RADIUS + (length - ROOT_RADIUS) * i / steps) / length) for i in range(steps + 1)]
+
+
+def free_spot(points, text, size, blocked, bounds):
+    """Free label spot nearest to a root: baseline start, box and the root cell it names."""
+    px, py = points[0]
+    width = text_width(text, size)
+    above, below = 0.8 * size + LABEL_CLEAR, 0.25 * size + LABEL_CLEAR
+    near = [box for box in blocked
+            if box[0] < px + LABEL_REACH + width and box[2] > px - LABEL_REACH - width
+            and box[1] < py + LABEL_REACH + size and box[3] > py - LABEL_REACH - size]
+    crossed = [box for box in near if not any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for x, y in points)]
+    best = None
+    for top in range(int(py - LABEL_REACH), int(py + LABEL_REACH) + 1, LABEL_STEP):
+        for left in range(int(px - LABEL_REACH - width), int(px + LABEL_REACH) + 1, LABEL_STEP):
+            box = (left - LABEL_CLEAR, top, left + width + LABEL_CLEAR, top + above + below)
+            if box[0] < bounds[0] or box[1] < bounds[1] or box[2] > bounds[2] or box[3] > bounds[3]:
+                continue
+            distance, point = min((gap(box, point), point) for point in points)
+            if distance > LABEL_REACH:
+                continue
+
+            # Level with the root and to its right reads best. Any other spot
+            # needs a leader line, which is kept long enough to be seen.
+            if not level(box, point[1], size):
+                if distance < ROOT_RADIUS + LEADER_SHORT:
+                    continue
+                distance += LEADER_COST
+            key = (round(distance / LABEL_STEP), abs((box[1] + box[3]) / 2 - point[1]), left < point[0])
+            if best is not None and key >= best[0]:
+                continue
+            if any(overlaps(box, other) for other in near):
+                continue
+            if needs_leader(box, point, size) and any(other[0] <= x <= other[2] and other[1] <= y <= other[3]
+                                                      for x, y in leader(box, point) for other in crossed):
+                continue
+            best = (key, (left, top + above), box, point)
+    if best is None:
+        return None
+    return best[1:]
+
+
 def main(argv):
     if len(argv) < 5:
         print(__doc__)
@@ -386,6 +527,8 @@ def main(argv):
     def_path, cells_path, overlay_path, lef_paths = argv[1], argv[2], argv[3], argv[4:]
     sizes, outputs, clocked = read_lefs(lef_paths)
     die, components, pins, nets = read_def(def_path)
+    used_path = os.environ.get("UNITS_USED")
+    used = read_used(used_path, components) if used_path else []
 
     cells = []
     macros = []
@@ -422,8 +565,33 @@ def main(argv):
         print("%-40s %8s %8s %8d %6.1f%%" % (name, "", "", drawn[name], 100.0 * drawn[name] / total))
     print("%-40s %8s %8s %8d" % ("placed cells, macros and fill aside", "", "", total))
 
+    # cells that UNITS_MARK names, such as the spare cell groups
+    mark = os.environ.get("UNITS_MARK")
+    marked = []
+    if mark:
+        marked = [name for name in cells if re.match(mark, name)]
+        if not marked:
+            fail("no cell matches UNITS_MARK %s" % mark)
+    placed = set(cells)
+    for name in used:
+        if name not in placed:
+            fail("used spare cell %s is a macro or fill cell" % name)
+    spare_used = set(used)
+    marked = [name for name in marked if name not in spare_used]
+
+    # legend entries
+    entries = [(name, COLOURS[name], drawn[name]) for name, _, _ in UNITS]
+    entries.append((NEUTRAL_LABEL, NEUTRAL, drawn[NEUTRAL_LABEL]))
+    entries.append(("SRAM macro, tinted by its unit", None, None))
+    entries.append(("clock root cell", "marker", None))
+    if mark:
+        entries.append((os.environ.get("UNITS_MARK_LABEL", "marked cell"), "square", None))
+    if used:
+        title = os.environ.get("UNITS_USED_LABEL", "used spare cell")
+        entries.append(("%s, %d cells" % (title, len(used)), "used", None))
+
     # cells
-    canvas = Canvas(die)
+    canvas = Canvas(die, len(entries))
     for name in cells:
         master, x, y, orient = components[name]
         width, height = sizes[master]
@@ -443,6 +611,7 @@ def main(argv):
                                                     canvas.x(die[2]), canvas.y(die[1])))
 
     # macro row
+    blocked = []
     for name in sorted(macros):
         master, x, y, orient = components[name]
         width, height = sizes[master]
@@ -453,6 +622,7 @@ def main(argv):
         else:
             fail("macro %s has no label" % name)
         left, top, right, bottom = canvas.x(x), canvas.y(y + height), canvas.x(x + width), canvas.y(y)
+        blocked.append((left, top, right, bottom))
         lines.append("fill %s stroke %s stroke-width 1.5" % (tint(COLOURS[owner], 0.65), "#333333"))
         lines.append("rectangle %.1f,%.1f %.1f,%.1f" % (left, top, right, bottom))
         text = title.format(*match.groups())
@@ -528,44 +698,57 @@ def main(argv):
                 label(lines, centre, canvas.y(die[3]) - 20, text, anchor="middle")
             along += width + LABEL_GAP
 
+    # markers of the marked cells, then of the used spares over them
+    def centre(name):
+        master, x, y, _ = components[name]
+        width, height = sizes[master]
+        return canvas.x(x + width / 2), canvas.y(y + height / 2)
+
+    for name in marked:
+        px, py = centre(name)
+        lines.append("fill none stroke %s stroke-width 2" % MARK_COLOUR)
+        lines.append("rectangle %.1f,%.1f %.1f,%.1f" % (px - MARK_SIZE, py - MARK_SIZE, px + MARK_SIZE, py + MARK_SIZE))
+        blocked.append((px - MARK_SIZE - 1, py - MARK_SIZE - 1, px + MARK_SIZE + 1, py + MARK_SIZE + 1))
+    for name in used:
+        px, py = centre(name)
+        lines.append("fill %s stroke %s stroke-width 1.5" % (USED_COLOUR, USED_OUTLINE))
+        lines.append(diamond(px, py, USED_SIZE))
+        blocked.append((px - USED_SIZE - 1, py - USED_SIZE - 1, px + USED_SIZE + 1, py + USED_SIZE + 1))
+
     # clock roots
+    roots = []
     for title, pattern in CLOCK_ROOTS:
         found = [name for name in cells if re.match(pattern, name)]
         if not found:
             fail("clock root %s not found" % title)
-        points = []
-        for name in sorted(found, key=lambda n: (not n.startswith("u_"), n)):
-            master, x, y, _ = components[name]
-            width, height = sizes[master]
-            points.append((canvas.x(x + width / 2), canvas.y(y + height / 2)))
+        points = [centre(name) for name in sorted(found, key=lambda n: (not n.startswith("u_"), n))]
         for px, py in points:
-            lines.append("fill none stroke #ffffff stroke-width 4")
-            lines.append("circle %.1f,%.1f %.1f,%.1f" % (px, py, px + 7, py))
-            lines.append("fill none stroke #000000 stroke-width 2")
-            lines.append("circle %.1f,%.1f %.1f,%.1f" % (px, py, px + 7, py))
-        text = title if len(points) == 1 else "%s (%d cells)" % (title, len(points))
-        label(lines, points[0][0] + 11, points[0][1] + 5, text, size=15, colour="#000000")
+            for stroke, width in (("#ffffff", 4), ("#000000", 2)):
+                lines.append("fill none stroke %s stroke-width %d" % (stroke, width))
+                lines.append("circle %.1f,%.1f %.1f,%.1f" % (px, py, px + ROOT_RADIUS, py))
+            reach = ROOT_RADIUS + 2
+            blocked.append((px - reach, py - reach, px + reach, py + reach))
+        roots.append((title if len(points) == 1 else "%s (%d cells)" % (title, len(points)), points))
 
-    # cells that UNITS_MARK names, such as those of a functional ECO
-    mark = os.environ.get("UNITS_MARK")
-    if mark:
-        marked = [name for name in cells if re.match(mark, name)]
-        if not marked:
-            fail("no cell matches UNITS_MARK %s" % mark)
-        for name in marked:
-            master, x, y, _ = components[name]
-            width, height = sizes[master]
-            px, py = canvas.x(x + width / 2), canvas.y(y + height / 2)
-            lines.append("fill none stroke #d000d0 stroke-width 2")
-            lines.append("rectangle %.1f,%.1f %.1f,%.1f" % (px - 5, py - 5, px + 5, py + 5))
+    # Each root label takes the free spot nearest to its root, clear of every
+    # marker, macro and earlier label. A label that is not level with its
+    # root and next to it gets a leader line.
+    outline = (canvas.x(die[0]), canvas.y(die[3]), canvas.x(die[2]), canvas.y(die[1]))
+    for text, points in roots:
+        spot = free_spot(points, text, 15, blocked, outline)
+        if spot is None:
+            fail("no free place within %d pixels for the label %s" % (LABEL_REACH, text))
+        (x, y), box, root = spot
+        if needs_leader(box, root, 15):
+            line = leader(box, root)
+            for stroke, width in (("#ffffff", 3), ("#000000", 1.2)):
+                lines.append("fill none stroke %s stroke-width %.1f" % (stroke, width))
+                lines.append("line %.1f,%.1f %.1f,%.1f" % (line[0] + line[-1]))
+            blocked.extend((px - 1, py - 1, px + 1, py + 1) for px, py in line)
+        label(lines, x, y, text, size=15, colour="#000000")
+        blocked.append(box)
 
     # legend
-    entries = [(name, COLOURS[name], drawn[name]) for name, _, _ in UNITS]
-    entries.append((NEUTRAL_LABEL, NEUTRAL, drawn[NEUTRAL_LABEL]))
-    entries.append(("SRAM macro, tinted by its unit", None, None))
-    entries.append(("clock root cell", "marker", None))
-    if mark:
-        entries.append((os.environ.get("UNITS_MARK_LABEL", "marked cell"), "square", None))
     top = canvas.y(die[1]) + MARGIN + 8
     column_width = (canvas.width - 2 * MARGIN) / LEGEND_COLUMNS
     rows = (len(entries) + LEGEND_COLUMNS - 1) // LEGEND_COLUMNS
@@ -574,8 +757,11 @@ def main(argv):
         x = MARGIN + column * column_width
         y = top + row * LEGEND_ROW
         if colour == "square":
-            lines.append("fill none stroke #d000d0 stroke-width 2")
+            lines.append("fill none stroke %s stroke-width 2" % MARK_COLOUR)
             lines.append("rectangle %.1f,%.1f %.1f,%.1f" % (x + 4, y + 4, x + 14, y + 14))
+        elif colour == "used":
+            lines.append("fill %s stroke %s stroke-width 1.5" % (USED_COLOUR, USED_OUTLINE))
+            lines.append(diamond(x + 9, y + 9, USED_SIZE))
         elif colour == "marker":
             lines.append("fill none stroke #000000 stroke-width 2")
             lines.append("circle %.1f,%.1f %.1f,%.1f" % (x + 9, y + 9, x + 16, y + 9))
