@@ -135,7 +135,7 @@ $(SPARE_FILE): $(CHANGE_STAMPS)/spares.sha
 
 # the change on the release's finished database (its ECO stage's output)
 $(CHANGE_STAMPS)/metal.sha: $(SPARE_FILE) $(ECO_ODB) $(FINAL_DEF) flow-always
-	$(call stamp,$(CHANGE_STAMPS)/spares.sha $(SPARE_FILE) $(ECO_ODB) $(FINAL_DEF) flow/eco_spares.tcl,$(SPARE_GROUP) '$(SPARE_HOLD)')
+	$(call stamp,$(CHANGE_STAMPS)/spares.sha $(SPARE_FILE) $(ECO_ODB) $(FINAL_DEF) flow/eco_spares.tcl,$(SPARE_GROUP) '$(SPARE_HOLD)' '$(SPARE_TAP)')
 
 $(CHANGE_ECO_ODB): $(CHANGE_STAMPS)/metal.sha
 	@rm -rf $(CHANGE_RESULTS) $(CHANGE_LOGS) $(CHANGE_REPORTS) $(CHANGE_FLOW_BUILD)/eco
@@ -143,7 +143,7 @@ $(CHANGE_ECO_ODB): $(CHANGE_STAMPS)/metal.sha
 	cp $(LAYOUT_RESULTS)/5_route.sdc $(CHANGE_RESULTS)/5_route.sdc
 	cp $(FINAL_DEF) $(CHANGE_START_DEF)
 	RMC_CHANGE_IN=$(ECO_ODB) RMC_SPARES_FILE=$(SPARE_FILE) RMC_SPARES_GROUP=$(SPARE_GROUP) \
-	  RMC_SPARES_REPORT=$(SPARE_REPORT) RMC_SPARES_PATHS=$(SPARE_PATHS) RMC_SPARES_HOLD='$(SPARE_HOLD)' RMC_CHANGE_ODB=$@.new \
+	  RMC_SPARES_REPORT=$(SPARE_REPORT) RMC_SPARES_PATHS=$(SPARE_PATHS) RMC_SPARES_HOLD='$(SPARE_HOLD)' RMC_SPARES_TAP='$(SPARE_TAP)' RMC_CHANGE_ODB=$@.new \
 	  $(CHANGE_LAYOUT_MAKE) $(LAYOUT_KEEP) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_spares.tcl RUN_LOG_NAME_STEM=5_3_spares > /dev/null \
 	  || { tail -30 $(CHANGE_LOGS)/5_3_spares.log; exit 1; }
 	@grep -h "^eco spares:" $(CHANGE_LOGS)/5_3_spares.log | cut -c1-300
@@ -155,6 +155,20 @@ metal-timing: $(CHANGE_ECO_ODB)
 
 $(CHANGE_STAMPS)/final.sha: $(CHANGE_ECO_ODB) flow-always
 	$(call stamp,$(CHANGE_STAMPS)/metal.sha $(FINAL_HOOKS),)
+
+# Bad input of the spare search: with the lookup unit's group as the home
+# group, whose flip-flops sit on clk_core, the script must stop (FLW-114).
+.PHONY: metal-spares-bad
+metal-spares-bad: $(SPARE_FILE)
+	@mkdir -p $(CHANGE_DIFF_DIR)/bad_group
+	RMC_CHANGE_IN=$(ECO_ODB) RMC_SPARES_FILE=$(SPARE_FILE) RMC_SPARES_GROUP=spare_lookup \
+	  RMC_SPARES_REPORT=$(CHANGE_DIFF_DIR)/bad_group/used.tsv RMC_SPARES_PATHS=$(CHANGE_DIFF_DIR)/bad_group/paths.tsv \
+	  RMC_CHANGE_ODB=$(CHANGE_DIFF_DIR)/bad_group/bad.odb WORK_HOME=$(CHANGE_DIFF_DIR)/bad_group \
+	  $(CHANGE_LAYOUT_MAKE) WORK_HOME=$(CHANGE_DIFF_DIR)/bad_group run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_spares.tcl \
+	  RUN_LOG_NAME_STEM=bad_group > $(CHANGE_DIFF_DIR)/bad_group/make.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -rq "FLW-0114" $(CHANGE_DIFF_DIR)/bad_group; then \
+	  grep -rh "FLW-0114" $(CHANGE_DIFF_DIR)/bad_group | head -1; echo "metal-spares-bad: a home group on clk_core is refused, as it must be"; \
+	else echo "metal-spares-bad: FAIL, the script did not refuse a group off clk_cfg (exit $$status)"; exit 1; fi
 
 metal-spares: $(SPARE_FILE)
 metal-cells: $(CHANGE_ECO_ODB)
