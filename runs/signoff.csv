@@ -29,3 +29,18 @@ rmc_slice_eco1,setup_slack_ns,0.044014
 rmc_slice_eco1,synth_cells,45659
 rmc_slice_eco1,timed_endpoints,83396
 rmc_slice_eco1,wire_length_um,944143
+rmc_slice_eco2,bench_get_hit_latency_cycles,7
+rmc_slice_eco2,bench_get_hits_per_cycle,1
+rmc_slice_eco2,cell_area_um2,11643.9
+rmc_slice_eco2,core_area_um2,45580.6
+rmc_slice_eco2,die_area_um2,47495.8
+rmc_slice_eco2,excepted_endpoints,3204
+rmc_slice_eco2,exceptions,16
+rmc_slice_eco2,hold_slack_ns,0.015576
+rmc_slice_eco2,max_delays_ns,5
+rmc_slice_eco2,period_ns,1.06667
+rmc_slice_eco2,power_mw,97.4567
+rmc_slice_eco2,setup_slack_ns,0.078654
+rmc_slice_eco2,synth_cells,46506
+rmc_slice_eco2,timed_endpoints,83500
+rmc_slice_eco2,wire_length_um,952894
