@@ -198,10 +198,24 @@ CHANGE_CHECK_VARS = FINAL_DEF=$(CHANGE_FINAL_DEF) FINAL_SPEF=$(CHANGE_VIEWS)/$(F
 # the patched synthesis nor with those of the release. The proof therefore
 # goes in two steps: the patched RTL against its synthesized netlist, with
 # that synthesis's stages, and that netlist against the final one.
+#
+# After a metal-only change the new registers sit on spare flip-flops, whose
+# names the finished netlist keeps, and eqcheck pairs registers by name: the
+# second step reads a copy of the synthesized netlist in which each new
+# register takes its spare's name (scripts/rename_cells.py). Unrenamed, the
+# proof found no partner for them and ran out of its budget (run record 010).
+CHANGE_GOLDEN = $(if $(CHANGE_METAL),$(CHANGE_FLOW_BUILD)/equiv_final/golden_spares.v,$(CHANGE_SYNTH))
+
 change-check-equiv-final: change-source
 	@$(MAKE) --no-print-directory equiv-final $(CHANGE_CHECK_VARS) EQUIV_NETLIST=$(CHANGE_SYNTH)
+	@$(MAKE) --no-print-directory change-golden
 	@$(MAKE) --no-print-directory equiv-netlists $(CHANGE_CHECK_VARS) EQUIV_NETLIST=$(CHANGE_FINAL_NETLIST) \
-	  EQUIV_GOLDEN=$(CHANGE_SYNTH)
+	  EQUIV_GOLDEN=$(CHANGE_GOLDEN)
+
+.PHONY: change-golden
+change-golden:
+	@mkdir -p $(CHANGE_FLOW_BUILD)/equiv_final
+	$(if $(CHANGE_METAL),python3 $(FLOW_ROOT)/scripts/rename_cells.py $(CHANGE_SYNTH) $(SPARE_REPORT) $(CHANGE_GOLDEN),@true)
 
 # Bad input of the second step: one encoder gate of the final netlist
 # changed, which the proof must refute at the tag write data (36 s).
@@ -210,8 +224,9 @@ change-equiv-bad: change-source
 	@mkdir -p $(CHANGE_FLOW_BUILD)/equiv_final
 	python3 $(FLOW_ROOT)/tests/cases/equiv_final/flip_check_bit_gate.py $(CHANGE_FINAL_NETLIST) \
 	  $(CHANGE_FLOW_BUILD)/equiv_final/bad_netlist.v
+	@$(MAKE) --no-print-directory change-golden
 	@$(MAKE) --no-print-directory equiv-netlists $(CHANGE_CHECK_VARS) EQUIV_NETLIST=$(CHANGE_FLOW_BUILD)/equiv_final/bad_netlist.v \
-	  EQUIV_GOLDEN=$(CHANGE_SYNTH) EQUIV_DIR=$(CHANGE_FLOW_BUILD)/equiv_final/bad > $(CHANGE_FLOW_BUILD)/equiv_final/bad.log 2>&1; \
+	  EQUIV_GOLDEN=$(CHANGE_GOLDEN) EQUIV_DIR=$(CHANGE_FLOW_BUILD)/equiv_final/bad > $(CHANGE_FLOW_BUILD)/equiv_final/bad.log 2>&1; \
 	  status=$$?; grep -E '^FAIL: verdict' $(CHANGE_FLOW_BUILD)/equiv_final/bad.log; \
 	  if [ $$status -ne 0 ] && grep -qE 'designs differ at $(EQUIV_BAD_POINT)' $(CHANGE_FLOW_BUILD)/equiv_final/bad.log; then \
 	    echo "$@: the changed netlist is refused, as it must be"; else echo "$@: FAIL, the changed netlist was not refused"; exit 1; fi
