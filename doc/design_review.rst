@@ -519,7 +519,9 @@ on release 1.3's RTL (runs/010_bench_release_1_3.txt).
        without one-feature trials, and the used spares are matched to the
        new registers by the names that the checks compare.
      - sign-off equiv of level rmc_slice_eco2, which must decide every
-       point of both new registers
+       point of both new registers. Run F16: both decided, 19,662 of 19,662
+       next states proved, 6 of 6 items, points.txt empty (run record 010,
+       section 7)
    * - L2
      - With IRQ_ENABLE bit 2 set and rst_host_n held low for milliseconds,
        bit 2 is set at every clk_cfg edge, a write of 1 loses to the set,

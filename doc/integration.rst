@@ -736,8 +736,9 @@ checks count apart from the logic.
 12.1 Groups
 -----------
 
-Every group holds the cells below. Each input is tied low through the group's
-own TIELOx1, and every output but the flip-flops' QN is open.
+Every group holds the cells below. As placed, each input is tied low through
+the group's own TIELOx1, and every output but the flip-flops' QN is open.
+Release 1.4 connects 40 of these cells to its change (section 12.3).
 
 ============ ====== =============================================================
 Cell         Number Connection
@@ -824,3 +825,52 @@ The spare cells are marked do-not-touch in the database, which refuses to
 reconnect such a cell. A change script therefore lifts the mark for each
 connection and sets it again, as the block's own scan scripts do. The cells
 stay fixed, so a sign-off of the change can hold the base layers frozen.
+
+12.3 Spares after release 1.4
+-----------------------------
+
+Release 1.4 carries its link-down interrupt on 40 of the 176 spare cells:
+18 of the cfg group, 13 of the data_path group, 8 of the host_link group and
+1 of the rsp_out group. The groups of req_in, pipe_arb, lookup and
+miss_file are untouched. The spares left in each group are listed below by
+type.
+
+=========== ====== ======= ====== ====== ====== ===== ===== ====
+Group       SDFHx1 NAND2x1 NOR2x1 AO22x1 OA22x2 INVx2 BUFx2 Left
+=========== ====== ======= ====== ====== ====== ===== ===== ====
+cfg_regs    0      0       2      0      2      0     0     4
+data_path   2      0       4      1      2      0     0     9
+host_link   2      0       4      2      2      1     3     14
+rsp_out     2      3       4      2      2      4     4     21
+req_in      2      4       4      2      2      4     4     22
+pipe_arb    2      4       4      2      2      4     4     22
+lookup      2      4       4      2      2      4     4     22
+miss_file   2      4       4      2      2      4     4     22
+Total       14     19      30     13     16     21    23    136
+=========== ====== ======= ====== ====== ====== ===== ===== ====
+
+The cfg group has no flip-flop left, and every other spare flip-flop sits on
+clk_core or clk_host. A later change that needs a new register on clk_cfg
+therefore cannot be made in metal alone. The cfg group also has no inverter,
+NAND2 or buffer left, so most gates of a later change of u_cfg_regs come
+from the data_path group (about 19 um away), the host_link group (37 um) or
+the rsp_out group (48 um).
+
+The change script (flow/eco_spares.tcl) finds the spares of a database by
+their tie. A spare is a do-not-touch cell whose data inputs all sit on the
+net of a TIELOx1, and the cells on one tie net form a group. A cell that a
+change has connected no longer has all its inputs on the tie, so a later
+change run on release 1.4's finished database is offered only the 136 cells
+above. The change names a home group (the cfg group in release 1.4), whose
+spare flip-flops carry the new registers and must sit on an ungated leaf of
+clk_cfg. The gates are taken in order, those that drive a changed endpoint
+or a new register first, and each takes a free spare of its type in the home
+group while one is left, else the free spare nearest its known connections.
+The cells that release 1.4 uses, with the function that each carries and the
+nets that were routed again, are listed in
+build/rmc_slice_eco2/change/spares_used.tsv, which ``make metal
+CHANGE=eco2`` writes, and a later change writes the same file in its own
+build folder. The floorplan and scan check of a change reads that list
+(``make change-check-floorplan``), and it fails when a spare off its tie is
+not in it.
+

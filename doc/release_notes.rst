@@ -10,11 +10,108 @@ RMC Slice Release Notes
 A release of rmc_slice is the routed block of one commit with its hand-off
 views. Each release is rebuilt from the commit that released it, with its
 own command, from a clean checkout and an empty build folder. Releases 1.0,
-1.2 and 1.3 are layouts under the level name rmc_slice, and release 1.1 is a
+1.2 and 1.3 are layouts under the level name rmc_slice. Release 1.1 is a
 functional ECO on release 1.0's routed database under the level name
-rmc_slice_eco1. The releases are given newest first.
+rmc_slice_eco1, and release 1.4 a metal-only change of release 1.3 under the
+level name rmc_slice_eco2. The releases are given newest first.
 
-1. Release 1.3
+1. Release 1.4
+==============
+
+Release 1.4 is a metal-only change of release 1.3 under the level name
+rmc_slice_eco2. It adds the link-down interrupt: bit 2 of IRQ_STATUS (RW1C,
+set at every clk_cfg edge at which host_down is 1) and bit 2 of IRQ_ENABLE
+(reset 0), which enables it into cfg_irq (RMC Slice Interface
+Specification, section 6, and RMC Slice Specification, section 7.6). The
+base layers of release 1.3 stay as they are. The change is carried by 40
+of the 176 spare cells and by new metal and vias, and it needs 12 new
+masks (M2 to M7 and V1 to V6). The head's RTL stays release 1.2's frozen
+RTL, so ``make`` still rebuilds release 1.3, and the change is a set of
+patches in eco/eco2/ that make applies to a copy, with the design
+description and the settings of the change. The review of the change is
+RMC Slice Design Review, section 6, and run record 010 gives the detail.
+
+Software written for release 1.3 sees the same cfg_irq on release 1.4,
+provided that it writes 0 to the register bits that release 1.3 does not
+list. It tells the releases apart by writing 1 to IRQ_ENABLE bit 2 and
+reading it back. Because bit 2 is set at every edge while the link is down,
+the interrupt handler clears the enable, waits until STATUS bit 9 reads 0,
+clears the status bit and sets the enable again, as the interface
+specification states.
+
+The recorded sign-off run is run F16, ``signoff run
+signoff/rmc_slice_eco2.toml --record`` on commit 12106a0 (40 minutes). It
+ended in SIGNOFF PASS for rmc_slice_eco2 with 29 checks passed and wrote
+its 15 figures to runs/signoff.csv. The release run F17, ``make -j2 signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of release 1.4's commit
+with an empty build folder, builds and signs off release 1.3 and release
+1.4. It ended in SIGNOFF PASS at release for rmc_slice_eco2 with 30 checks
+passed and the record compared 17 of 17, and rebuilt release 1.3's final
+DEF and F16's final DEF byte for byte (125 minutes, commit ae298e8). The layout alone is rebuilt by ``make
+final`` followed by ``make metal CHANGE=eco2``, or ``make change-views
+CHANGE=eco2`` for its views. The unit map of the README is release 1.4's
+finished layout, drawn by ``make picture-units-eco2`` with the spare cells
+of the change marked.
+
+The items closed by release 1.4 are listed below, with figures from run F16
+and the own checks of its layout.
+
+- The link-down interrupt, with eight bench cases in +test=link that fail
+  on release 1.3's RTL (runs/010_bench_release_1_3.txt) and pass on the
+  patched RTL, in the simulator, the sign-off bench (16 of 16 items) and
+  gate simulation of both netlists (22 of 22). Coverage is 100% of lines and branches, and
+  the mutants are caught as in release 1.3 (28 of 30, 17 of 20).
+- Review row L1: sign-off's equiv decides both new registers, 19,662 of
+  19,662 next states, spare_cfg_regs_flop_0 among them, which it leaves
+  undecided on release 1.3. Rows L2 and L3 are answered in the interface
+  specification, each with its bench cases.
+- Metal only: no cell added, removed, moved or resized, base layers, pins,
+  pin order, outline and clock tree kept (frozen, 74 nets rerouted), every
+  base layer of the GDS equal to release 1.3's, and the abstract's 1,975
+  pins equal to release 1.3's.
+- Timing: sign-off's worst slack is that of release 1.3 within 0.9 ps in
+  every mode and corner (func setup +78.7 ps at SS, hold +15.6 ps at FF).
+  The new path from host_down on clk_core into IRQ_STATUS[2] on clk_cfg
+  holds +49.05 ps at FF behind a chain of 5 spare buffers, and the worst
+  hold of the change's paths is +37.57 ps (cfg_irq in shift at FF).
+- The flow of a metal-only change: the netlist difference counts every
+  input that a new register reaches as changed, the difference is written
+  as logic that keeps the old net of a changed endpoint (26 spare gates
+  against 38), that logic is synthesized onto the spare types alone, and
+  flow/eco_spares.tcl finds the spares by their tie, places gates that
+  drive an endpoint or a new register first, reads nets of xp-sized
+  inverters through spare copies and meets hold with spare buffer chains.
+
+The items open at release are listed below.
+
+- Release 1.3's level is not signed off: equiv leaves spare_cfg_regs_flop_0
+  undecided on release 1.3's layout, still so with sign-off 1.6d, and a
+  release run that signs off both levels fails on that 'tool:' row.
+- The own proof of the final netlist passed its second step only after a
+  fix made once the own checks had run (run record 010, section 9); F17
+  ran the whole part checks-eco2 with it, and it passed.
+- The views comparison misses on the eight cfg\_ figures, as in release
+  1.3 (up to 69.2 ps), and stands in signoff/pending.
+- The reset-clear margin of cfg_irq falls from release 1.3's worst of
+  +92.5 ps (cfg_rdata[20]) to +32.7 ps at SS.
+- The cfg group has no spare flip-flop, inverter, NAND2 or buffer left, so a
+  later change of u_cfg_regs takes most of its gates from groups 19 to 48 um
+  away, and one that needs a register on clk_cfg cannot be made in metal
+  alone (RMC Slice Integration Notes, section 12.3).
+- A hand mutant that sets bit 2 during the cfg reset survives, because the
+  bench cannot aim the fall of host_down at the last clk_cfg cycle of a cfg
+  reset. Power-up sets bit 2 only if rst_cfg_n is released with the other
+  reset pins, and host_down rises with rst_core_n asynchronously to
+  clk_cfg, as STATUS bit 9 already did.
+- The 9 hold buffers of the old cfg_irq net stay, and the match of an old
+  net by its complement value in the netlist difference is unexercised.
+
+Not run on release 1.4: the protocol models (``make model``), which the
+change does not touch. The items open from earlier releases (typical-only
+SRAM views, the rtl check's random cycles, the surviving mutants held
+by assertions) remain open.
+
+2. Release 1.3
 ==============
 
 Release 1.3 is commit 74f6d00, a new layout of release 1.2's frozen RTL
@@ -71,7 +168,7 @@ The items open at release are listed below.
 - The worst path carries six hold buffers from the repairs before routing,
   placed while its setup at SS stood above the guard.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 is commit 12c001b, a new layout of corrected RTL in the
@@ -209,7 +306,7 @@ first sign-off of the new layout (run F11), the recorded figures (run F12),
 the timing against release 1.1 and the release run F13. The check lines of
 F11 and F13 are in runs/008_signoff_F11.txt and runs/008_signoff_F13.txt.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 is commit a7b7720. It removed the two known limitations of
@@ -276,7 +373,7 @@ release 1.1" (runs/007_release_1_1.rst), with the netlist difference, the
 frozen figures and goals, the bench cases and runs F6 to F9. The check lines
 of F9 are in runs/007_signoff_F9.txt.
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 is commit 9629a8e, the first layout of the slice under the

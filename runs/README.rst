@@ -88,7 +88,28 @@ F14  commit 3d57c4c, release 1.3 layout,   ECO      +78.7       +42.6 /      0  
 F15  commit 74f6d00, empty build folder,   ECO      +78.7       +42.6 /      0     47,496    63,159   FAIL at release:
      release 1.3, --release                                     +15.6                                 equiv (tool row);
                                                                                                       28 passed
+E12  release 1.4 spare change on 1.3's     metal    +79.5       -63.5 /      n/a   47,496    63,159   equiv, frozen, rtl
+     final database, no hold chain                              -27.2                                 passed (--only)
+E13  E12 with spare buffer chains at       metal    +12.3       +42.6 / n/a  n/a   47,496    63,159   not run (ECO timing)
+     IRQ_STATUS[2] D and the cfg_irq port
+     buffer
+E14  cfg_irq chain at eco2_gate_14/B,      metal    +78.7       +42.6 /      0     47,496    63,159   20 of 22 passed
+     xp-driven nets read through spare                          +15.6                                 (--only); own
+     INVx2 copies                                                                                     reset-clear failed
+E15  E14 with end drivers first into the   metal    +79.5       +42.6 /      n/a   47,496    63,159   not run (ECO
+     cfg group (commit 12106a0)                                 +15.6                                 timing); layout
+                                                                                                      checks pass
+F16  commit 12106a0, E15's layout,         metal    +78.7       +42.6 /      0     47,496    63,159   PASS: 29 passed
+     rmc_slice_eco2, --record                                   +15.6
+F17  commit ae298e8, empty build folder,   metal    +78.7       +42.6 /      0     47,496    63,159   eco2 level PASS at
+     both levels, --release, 125 min                            +15.6                                 release, 30 passed;
+                                                                                                      rmc_slice FAIL on
+                                                                                                      equiv's tool row
 ==== ===================================== ======== =========== ============ ===== ========= ======== ====================
+
+Runs E12 to E15 are the metal-only change of release 1.4 on release 1.3's
+finished database. The figures of E12, E13 and E15 are the ECO stage's
+timing on sign-off's extraction, and those of E14 are sign-off's.
 
 Runs T1 to T3 were made on the RTL as it stood just before its first commit
 (the lookup, miss-file and top-level files of commit 41cd874 differ from it
@@ -126,3 +147,9 @@ ef8510d from an empty build folder. The records of the runs are:
   layout, the experimental runs E6 to E11, the recorded figures (run F14)
   and the release run (run F15). ``009_signoff_F15.txt`` holds the check
   lines of F15.
+- ``010_release_1_4.rst``: release 1.4, the metal-only change of release 1.3
+  on its spare cells under the level name rmc_slice_eco2, with the netlist
+  difference, the spare cell of each function, the runs E12 to E15, the new
+  paths, the masks, the recorded sign-off (run F16) and the release run (run
+  F17). ``010_bench_release_1_3.txt`` holds the lines of release 1.4's bench
+  cases on release 1.3's RTL.
