@@ -29,13 +29,11 @@ help:
 	@echo "make picture          layout picture of the placed design for the README"
 	@echo "make picture-routed   layout picture of the finished design, routes shown"
 	@echo "make picture-units    unit map of the finished design for the README"
-	@echo "make picture-units-eco2  unit map of release 1.4, the spare cells that its change uses marked"
 	@echo "make reset-x          four-state reset simulation of the RTL"
 	@echo "make scan-shift       shift through every scan chain of the placed netlist"
 	@echo "make change CHANGE=NAME  functional ECO (patches in eco/NAME/) on the routed database"
 	@echo "make metal CHANGE=NAME   metal-only change on the spare cells (eco/NAME/change.mk sets CHANGE_METAL)"
 	@echo "make metal-timing CHANGE=NAME  timing of that change and of its own paths at SS and FF"
-	@echo "make eco2-function    functional checks and four-state reset of release 1.4's patched sources"
 	@echo "make signoff          every stage to GDS, the whole sign-off run and the own checks"
 
 # tool recipes and flow stages
@@ -89,36 +87,13 @@ picture-units: final
 	  $(CELL_LEFS) > $(BUILD)/picture/units.log
 	convert mvg:$(BUILD)/picture/units.mvg -depth 8 +dither -colors 255 -define png:exclude-chunks=date,time $(PICTURE_UNITS)
 
-# Unit map of release 1.4 from its finished layout. The spare cells that the
-# change uses are marked apart from the unused ones, and the drawing must
-# first refuse the bad used spare lists of tests/cases/units_picture.
-PICTURE_UNITS_ECO2 := doc/images/rmc_slice_eco2_units.png
-ECO2_FINAL_DEF     := $(BUILD)/rmc_slice_eco2/final/$(FLOW_TOP).def
-ECO2_SPARES_USED   := $(BUILD)/rmc_slice_eco2/change/spares_used.tsv
-
-.PHONY: picture-units-eco2
-picture-units-eco2: final
-	$(MAKE) --no-print-directory change-final CHANGE=eco2
-	mkdir -p $(BUILD)/picture
-	python3 tests/cases/units_picture/used_list_faults.py $(abspath $(ECO2_FINAL_DEF)) $(ECO2_SPARES_USED) $(CELL_LEFS)
-	UNITS_MARK='^spare_' UNITS_MARK_LABEL="unused spare cell" \
-	  UNITS_USED=$(ECO2_SPARES_USED) UNITS_USED_LABEL="spare cell used by release 1.4" \
-	  python3 scripts/draw_units.py $(abspath $(ECO2_FINAL_DEF)) $(BUILD)/picture/units_eco2.ppm \
-	  $(BUILD)/picture/units_eco2.mvg $(CELL_LEFS) > $(BUILD)/picture/units_eco2.log
-	convert mvg:$(BUILD)/picture/units_eco2.mvg -depth 8 +dither -colors 255 -define png:exclude-chunks=date,time \
-	  $(PICTURE_UNITS_ECO2)
-
 # functional checks of a change's patched sources
-.PHONY: change-function eco2-function
+.PHONY: change-function
 change-function: change-source
 	signoff run signoff/$(DESIGN)_$(CHANGE).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage \
 	  --out $(BUILD)/signoff/$(CHANGE)_function
 
-eco2-function:
-	$(MAKE) --no-print-directory change-function CHANGE=eco2
-	$(MAKE) --no-print-directory change-check-reset-x CHANGE=eco2
-
-ci: function sim place equiv early check-floorplan reset-x scan-shift eco2-function
+ci: function sim place equiv early check-floorplan reset-x scan-shift
 
 # Every stage to GDS with the ECO stage, the hand-off views, the whole
 # sign-off run, the bench with its premise assertions, the proof of the final
@@ -131,12 +106,9 @@ SIGNOFF_OUT      := $(BUILD)/signoff/full
 SIGNOFF_FLAGS    ?=
 SIGNOFF_FAILED   := $(BUILD)/signoff/failed
 SLICE_CHECKS     := reset-x sim equiv-final layout-checks internal-hold views-compare
-ECO2_CONFIG      := signoff/$(DESIGN)_eco2.toml
-ECO2_SIGNOFF_OUT := $(BUILD)/signoff/eco2
-ECO2_CHECKS      := scan-shift reset-x sim equiv-final floorplan masks layout-checks internal-hold views-compare lef-pins
-SIGNOFF_PARTS    := signoff-slice checks-slice signoff-eco2 checks-eco2
+SIGNOFF_PARTS    := signoff-slice checks-slice
 
-.PHONY: signoff signoff-start eco2-built $(SIGNOFF_PARTS)
+.PHONY: signoff signoff-start $(SIGNOFF_PARTS)
 
 signoff-start:
 	@mkdir -p $(SIGNOFF_FAILED) && rm -f $(SIGNOFF_FAILED)/*
@@ -149,26 +121,6 @@ checks-slice: signoff-start final views
 	@for check in $(SLICE_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || touch $(SIGNOFF_FAILED)/$$check; \
 	done
-
-# Release 1.4, the metal-only change of release 1.3 (eco/eco2/), is built on
-# the database just made. Its sign-off run waits for the slice's, since two
-# runs of this size do not fit in memory side by side.
-eco2-built: signoff-start final views
-	$(MAKE) --no-print-directory change-views CHANGE=eco2 || touch $(SIGNOFF_FAILED)/eco2-flow
-	$(MAKE) --no-print-directory metal-timing CHANGE=eco2 || touch $(SIGNOFF_FAILED)/eco2-timing
-
-signoff-eco2: eco2-built | signoff-slice
-	@if [ -e $(SIGNOFF_FAILED)/eco2-flow ]; then exit 0; fi; \
-	signoff run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO2_SIGNOFF_OUT) \
-	  || touch $(SIGNOFF_FAILED)/eco2-signoff
-
-checks-eco2: eco2-built
-	@if [ -e $(SIGNOFF_FAILED)/eco2-flow ]; then exit 0; fi; \
-	for check in $(ECO2_CHECKS); do \
-	  $(MAKE) --no-print-directory change-check-$$check CHANGE=eco2 || touch $(SIGNOFF_FAILED)/eco2-$$check; \
-	done; \
-	$(MAKE) --no-print-directory change-equiv-bad CHANGE=eco2 || touch $(SIGNOFF_FAILED)/eco2-equiv-bad; \
-	$(MAKE) --no-print-directory metal-spares-bad CHANGE=eco2 || touch $(SIGNOFF_FAILED)/eco2-spares-bad
 
 signoff: $(SIGNOFF_PARTS)
 	@failed="$$(ls $(SIGNOFF_FAILED))"; \

@@ -75,7 +75,8 @@
       "+test=limits",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=cfg"
+      "+test=cfg",
+      "+test=link"
     ]
   },
   "spec": "doc/specification.rst",

@@ -305,8 +305,9 @@ Offset Name              Access Reset      Fields
                                            response-buffer entries, [17:16]
                                            eviction slots
 0x008  IRQ_STATUS        RW1C   0x0        [0] uncorrectable tag error seen,
-                                           [1] corrected tag error seen
-0x00C  IRQ_ENABLE        RW     0x1        [1:0] enables of IRQ_STATUS
+                                           [1] corrected tag error seen,
+                                           [2] host link down seen
+0x00C  IRQ_ENABLE        RW     0x1        [2:0] enables of IRQ_STATUS
 0x010  CORRECTED_COUNT   RO     0x0        [15:0] corrected tag errors
 0x014  UNCORRECTED_COUNT RO     0x0        [15:0] uncorrectable tag errors
 0x018  COUNT_CLEAR       WO     none       [0] clears CORRECTED_COUNT, [1]
@@ -318,18 +319,52 @@ Offset Name              Access Reset      Fields
 ====== ================= ====== ========== ====================================
 
 The reset value of CONFIG is given for the 8 miss-file entries of the frozen
-RTL. Bits not listed read zero and ignore writes.
+RTL. Bits not listed read zero and ignore writes. Software must write them as
+0, because a later release can give them a function, as release 1.4 did with
+bit 2 of IRQ_STATUS and IRQ_ENABLE.
 
-cfg_irq is high while any bit of IRQ_STATUS and IRQ_ENABLE is set in both. A
-tag error event adds one to its counter, and the counters saturate at 0xFFFF.
-An IRQ_STATUS bit is set on a clk_cfg edge at which its counter differs from
-its value at the previous edge and is not zero. A saturated counter therefore
-sets no further status bit. Writing 1 to a bit of IRQ_STATUS clears it, and an
-event in the same cycle wins. Writing 1 to a bit of COUNT_CLEAR sets that
-counter to zero and sets no status bit.
+cfg_irq is high while any bit of IRQ_STATUS and IRQ_ENABLE is set in both, and
+low while the cfg reset is asserted, whatever the two registers hold. A tag
+error event adds one to its counter, and the counters saturate at 0xFFFF.
+IRQ_STATUS bit 0 or 1 is set on a clk_cfg edge at which its counter differs
+from its value at the previous edge and is not zero. A saturated counter
+therefore sets no further status bit. Writing 1 to a bit of IRQ_STATUS clears
+it, and an event in the same cycle wins. Writing 1 to a bit of COUNT_CLEAR
+sets that counter to zero and sets no status bit.
 
 The counters are kept in the core domain and read synchronously. A core reset
-clears them, a cfg reset does not, and neither reset sets a status bit.
+clears them, a cfg reset does not, and neither reset sets bit 0 or 1 of
+IRQ_STATUS.
+
+IRQ_STATUS bit 2 and IRQ_ENABLE bit 2 are added in release 1.4. Bit 2 of
+IRQ_STATUS is set at every clk_cfg edge at which the host link is down (STATUS
+bit 9 high) and the cfg domain is out of reset. Every such edge is an event of
+the bit, so a write of 1 clears it only once the link is up. IRQ_ENABLE bit 2
+resets to 0. The bit is set by a host reset, and also by a core reset and at
+power-up, since the link restarts after both. The effect of each reset on the
+two bits, and the shortest outage, are given in the RMC Slice Specification,
+section 7.6. Every outage spans several clk_cfg edges, so none is missed.
+
+An interrupt of bit 2 cannot be acknowledged while the link is down. The
+interrupt handler therefore takes the steps below.
+
+1. Write 0 to IRQ_ENABLE bit 2, which lowers cfg_irq unless bit 0 or 1 holds
+   it high.
+2. Read STATUS until bit 9 reads 0.
+3. Write 1 to IRQ_STATUS bit 2.
+4. Write 1 to IRQ_ENABLE bit 2.
+
+Power-up leaves IRQ_STATUS bit 2 set when rst_cfg_n is released with the other
+reset pins. Software clears it, and sets IRQ_ENABLE bit 2, only after the link
+is first up.
+
+The ID register is the same in releases 1.3 and 1.4. Software tells them apart
+by writing 1 to IRQ_ENABLE bit 2 and reading it back, which returns 1 on
+release 1.4 and 0 on release 1.3, where the bit is not listed. Software written
+for release 1.3 sees the same cfg_irq on release 1.4 provided that it writes 0
+to the bits that are not listed. A driver that writes all ones to IRQ_ENABLE
+enables bit 2 on release 1.4, and cfg_irq then also rises at every outage of
+the link.
 
 Writing 1 to INJECT bit 31 arms the injection, and ARMED then reads 1 until the
 core has applied the mask. The mask is applied by the next tag write that
@@ -607,4 +642,5 @@ A read and a write of one register in the same cycle may meet in either order,
 so the read returns the old or the new value. A clear of a counter wins over a
 tag error event in the same clk_cfg cycle, so the counter reads zero and the
 event sets no status bit. A write that clears an IRQ_STATUS bit loses to an
-event of that bit in the same cycle.
+event of that bit in the same cycle. For bit 2, every clk_cfg cycle in which
+the link is down holds such an event.

@@ -1310,6 +1310,7 @@ module rmc_slice_tb;
       "errors":   return 180000;
       "limits":   return 21000;
       "resets":   return 90000;
+      "link":     return 30000;
       default:    return 15000;
     endcase
   endfunction
@@ -1824,6 +1825,46 @@ module rmc_slice_tb;
     rst_cfg_n = 1'b1;
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Link outage in the register model
+  // ---------------------------------------------------------------------------
+  // The outage starts for the model when rst_core_n or rst_host_n falls, a few
+  // cycles ahead of host_down, and ends 16 clk_core cycles after
+  // host_fill_ready is first high with both pins released, which is after
+  // host_down has fallen. IRQ_STATUS is therefore not read right after a pin
+  // falls, and bit 2 is cleared only after STATUS bit 9 has read 0.
+  int unsigned link_resets;
+  int          link_wait;
+
+  initial begin
+    link_resets = 0;
+    link_wait   = 0;
+  end
+
+  always @(negedge rst_core_n or negedge rst_host_n) begin
+    link_resets++;
+    if (regs != null) begin
+      regs.host_link(1);
+    end
+  end
+
+  always @(rst_cfg_n) begin
+    if (regs != null && !$isunknown(rst_cfg_n)) begin
+      regs.cfg_reset(!rst_cfg_n);
+    end
+  end
+
+  always @(negedge clk_core) begin
+    if (rst_core_n !== 1'b1 || rst_host_n !== 1'b1) begin
+      link_wait = 0;
+    end else if (link_wait > 0 || host_fill_ready === 1'b1) begin
+      link_wait++;
+    end
+    if (link_wait == 16 && regs != null) begin
+      regs.host_link(0);
+    end
+  end
+
   // ===========================================================================
   // Tests
   // ===========================================================================
@@ -1844,7 +1885,7 @@ module rmc_slice_tb;
     build_pool(3, 6);
     run_limit_cycles = run_bound(test_name);
     power_on();
-    if (!(test_name inside {"workload", "random", "directed", "errors", "limits", "resets", "cfg"})) begin
+    if (!(test_name inside {"workload", "random", "directed", "errors", "limits", "resets", "cfg", "link"})) begin
       abort_bench($sformatf("unknown test %s", test_name));
     end
     tests_go = 1;
@@ -1910,6 +1951,14 @@ module rmc_slice_tb;
     wait (tests_go);
     if (test_name == "cfg") begin
       test_cfg();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (tests_go);
+    if (test_name == "link") begin
+      test_link();
       end_run();
     end
   end

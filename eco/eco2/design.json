@@ -1,103 +1,0 @@
-{
-  "top": "rmc_slice",
-  "files": [
-    "build/rmc_slice_eco2/src/rtl/rmc_pkg.sv",
-    "build/rmc_slice_eco2/src/rtl/rmc_icg.sv",
-    "build/rmc_slice_eco2/src/rtl/rmc_clock_mux.sv",
-    "build/rmc_slice_eco2/src/rtl/rmc_sync.sv",
-    "build/rmc_slice_eco2/src/rtl/rmc_reset_sync.sv",
-    "build/rmc_slice_eco2/src/rtl/rmc_clock_root.sv",
-    "build/rmc_slice_eco2/src/rtl/rmc_async_fifo.sv",
-    "build/rmc_slice_eco2/src/rtl/rmc_evict_buffer.sv",
-    "build/rmc_slice_eco2/src/rtl/rmc_host_link.sv",
-    "build/rmc_slice_eco2/src/rtl/rmc_cfg_regs.sv",
-    "build/rmc_slice_eco2/src/rtl/rmc_sram_tag.sv",
-    "build/rmc_slice_eco2/src/rtl/rmc_sram_data.sv",
-    "build/rmc_slice_eco2/src/rtl/rmc_req_in.sv",
-    "build/rmc_slice_eco2/src/rtl/rmc_rsp_out.sv",
-    "build/rmc_slice_eco2/src/rtl/rmc_atomic.sv",
-    "build/rmc_slice_eco2/src/rtl/rmc_data_path.sv",
-    "build/rmc_slice_eco2/src/rtl/rmc_miss_file.sv",
-    "build/rmc_slice_eco2/src/rtl/rmc_lookup.sv",
-    "build/rmc_slice_eco2/src/rtl/rmc_pipe_arb.sv",
-    "build/rmc_slice_eco2/src/rtl/rmc_slice.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk_core",
-      "period_ns": 1.06667,
-      "target_ns": 1.06667
-    },
-    {
-      "port": "clk_host",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    },
-    {
-      "port": "clk_scan",
-      "period_ns": 10.0,
-      "target_ns": 10.0
-    }
-  ],
-  "reset": {
-    "port": "rst_core_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "rst_host_n",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "rst_cfg_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "rmc_slice_tb",
-    "files": [
-      "build/rmc_slice_eco2/src/tb/rmc_slice_tb.sv"
-    ],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=directed",
-      "+test=errors",
-      "+test=limits",
-      "+test=resets +seed=1",
-      "+test=resets +seed=2",
-      "+test=cfg",
-      "+test=link"
-    ]
-  },
-  "spec": "build/rmc_slice_eco2/src/doc/specification.rst",
-  "model": "build/rmc_slice_eco2/src/model/rmc_ref_pkg.sv",
-  "macros": [
-    "fakeram7_64x256",
-    "fakeram_256x128"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/config.mk",
-    "sdc": [
-      "constraints/func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": null,
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}

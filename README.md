@@ -12,12 +12,13 @@ is answered in 7 core cycles, at one a cycle. A miss file of 8 entries merges
 gets, puts and atomics to pending lines and keeps responses in order within
 each flow. Release 1.4 adds a link-down interrupt (bit 2 of IRQ_STATUS and
 IRQ_ENABLE) to release 1.3 in metal alone, on spare cells placed with the
-base layers.
+base layers. The head's sources now carry release 1.4's function in the
+RTL, for the next new layout (release 1.5), which is not yet built.
 
 ![rmc_slice by unit: the ten SRAM macros in a row on the north edge, the logic below with each unit in its own colour, the pins of each interface on their edge, the clock roots, the eight spare cell groups and the spare cells that release 1.4 uses marked](doc/images/rmc_slice_eco2_units.png)
 
 Finished layout of release 1.4 by unit (runs F16 and F17, equal DEFs), drawn by
-`make picture-units-eco2`. Layout buffers are grey, unused spare cells
+`make picture-units-eco2` at commit ae298e8. Layout buffers are grey, unused spare cells
 magenta, and the 40 spare cells that carry release 1.4's change cyan.
 
 ## Releases
@@ -113,9 +114,6 @@ tools are installed. It runs, in order:
 7. `make reset-x`: the RTL from unknown state through the minimum reset,
    with no control output unknown afterwards.
 8. `make scan-shift`: a marked pattern through each of the 16 scan chains.
-9. `make eco2-function`: the sign-off function checks (lock, design, bench,
-   mutants, coverage) and the four-state reset on release 1.4's patched
-   sources.
 
 On 15 cores `make ci` took 26 minutes for commit 9eab176 from a clean
 checkout, an empty build folder and an empty HOME, with release run F17
@@ -125,9 +123,7 @@ beside it (14 minutes alone for release 1.3's commit 74f6d00, without step 9).
 and runs the whole `signoff run` and the own checks (scan shift on the
 final netlist, the reset simulation, the bench runs, the proof of the final
 netlist, `make layout-checks`, the internal hold report and the views
-comparison), side by side with `-j2`. It then builds release 1.4 on that
-database and signs off rmc_slice_eco2 with its own checks (the same,
-with the floorplan and scan check, the masks and the abstract's pins). It
+comparison), side by side with `-j2`. It
 fails if any part fails, and build/signoff/failed names them.
 `SIGNOFF_FLAGS=--release` or `--record` is passed on to `signoff run`.
 
@@ -144,10 +140,11 @@ finished GDS. `make lef-pins LEF_PINS_REFERENCE=LEF` compares the pins of
 the abstract with an earlier release's. `make change CHANGE=NAME` runs a
 functional ECO on the routed database, with the patches of eco/NAME/ applied
 to a copy of the sources, and `make change-check-CHECK CHANGE=NAME` runs an
-own check on it. `make metal CHANGE=eco2` makes release 1.4's metal-only
-change on release 1.3's finished database, `make metal-timing CHANGE=eco2`
-times it with its own paths, and `make change-views CHANGE=eco2` writes its
-views. Build results go to `build/`.
+own check on it. `make metal CHANGE=NAME` makes a metal-only change on the
+spare cells of the finished database, `make metal-timing CHANGE=NAME` times
+it with its own paths, and `make change-views CHANGE=NAME` writes its views.
+Release 1.4's change is folded into the sources, so it is rebuilt from its
+own commit. Build results go to `build/`.
 
 ## Tools
 
@@ -175,7 +172,7 @@ The project needs these installed tools:
 | scripts/ | own checks (floorplan and scan, clock tree, cells, miss-file cycle, reset clears, masks), the netlist difference of the ECO and its logic for the spare cells, the views comparison and internal hold report with the stand-in top, scan-chain search, feed-point generator, unit picture |
 | tests/cases/ | the bad inputs of each own check, written here (tests/fixtures/ would hold inputs taken from elsewhere; there are none) |
 | mk/ | make includes of the protocol models, the layout checks, the views comparison, and the sources and own checks of a change |
-| eco/ | the patches, design description and settings of a change, one folder a change (eco2: release 1.4) |
-| signoff/ | sign-off configuration, the locked limits of the three level names and the pending list |
+| eco/ | the patches, design description and settings of a change, one folder a change (none at present) |
+| signoff/ | sign-off configuration, the locked limits of each level name and the pending list |
 | doc/ | specification, interface, integration notes, review table, skew schedule, release notes, layout pictures |
 | runs/ | run table, run records and the recorded sign-off figures |
