@@ -16,7 +16,7 @@ SIM_PERIOD  ?= 1.06667
 
 # runs: name and plusargs; a change's patched bench may add runs of its own
 SIM_EXTRA_RUNS ?=
-SIM_RUNS := workload random1 random2 random3 directed errors limits resets1 resets2 cfg $(SIM_EXTRA_RUNS)
+SIM_RUNS := workload random1 random2 random3 directed errors limits resets1 resets2 cfg link $(SIM_EXTRA_RUNS)
 SIM_ARGS_workload := +test=workload
 SIM_ARGS_random1  := +test=random +seed=1
 SIM_ARGS_random2  := +test=random +seed=2
