@@ -10,6 +10,7 @@
     "rtl/rmc_async_fifo.sv",
     "rtl/rmc_evict_buffer.sv",
     "rtl/rmc_host_link.sv",
+    "rtl/rmc_revision.sv",
     "rtl/rmc_cfg_regs.sv",
     "rtl/rmc_sram_tag.sv",
     "rtl/rmc_sram_data.sv",
@@ -20,6 +21,7 @@
     "rtl/rmc_miss_file.sv",
     "rtl/rmc_lookup.sv",
     "rtl/rmc_pipe_arb.sv",
+    "rtl/rmc_spare_group.sv",
     "rtl/rmc_slice.sv"
   ],
   "inc": [],

@@ -181,6 +181,17 @@ module rmc_cfg_regs
   assign irq_event[2] = host_down;
 
   // ---------------------------------------------------------------------------
+  // Revision byte of ID
+  // ---------------------------------------------------------------------------
+  logic [7:0] revision;
+
+  rmc_revision #(
+    .VALUE (ID_VALUE[7:0])
+  ) u_revision (
+    .value (revision)
+  );
+
+  // ---------------------------------------------------------------------------
   // Read channel
   // ---------------------------------------------------------------------------
   logic        rvalid_q;
@@ -193,7 +204,7 @@ module rmc_cfg_regs
     read_mapped = 1'b1;
     read_value  = 32'b0;
     case (cfg_araddr[11:2])
-      WORD_ID:          read_value = ID_VALUE;
+      WORD_ID:          read_value = {ID_VALUE[31:8], revision};
       WORD_CONFIG:      read_value = CONFIG_VALUE;
       WORD_IRQ_STATUS:  read_value = {29'b0, irq_status};
       WORD_IRQ_ENABLE:  read_value = {29'b0, irq_enable};

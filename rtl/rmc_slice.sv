@@ -648,4 +648,63 @@ module rmc_slice
     .host_down         (host_down)
   );
 
+  // ---------------------------------------------------------------------------
+  // Spare cells, one group a unit
+  // ---------------------------------------------------------------------------
+  rmc_spare_group spare_req_in (
+    .clk_first  (clk_core_root),
+    .clk_second (clk_core_root),
+    .scan_en    (scan_en)
+  );
+
+  rmc_spare_group spare_pipe_arb (
+    .clk_first  (clk_core_root),
+    .clk_second (clk_core_root),
+    .scan_en    (scan_en)
+  );
+
+  rmc_spare_group spare_lookup (
+    .clk_first  (clk_core_root),
+    .clk_second (clk_core_root),
+    .scan_en    (scan_en)
+  );
+
+  rmc_spare_group spare_miss_file (
+    .clk_first  (clk_core_root),
+    .clk_second (clk_core_root),
+    .scan_en    (scan_en)
+  );
+
+  rmc_spare_group spare_data_path (
+    .clk_first  (clk_core_root),
+    .clk_second (clk_core_root),
+    .scan_en    (scan_en)
+  );
+
+  rmc_spare_group spare_rsp_out (
+    .clk_first  (clk_core_root),
+    .clk_second (clk_core_root),
+    .scan_en    (scan_en)
+  );
+
+  rmc_spare_group spare_host_link (
+    .clk_first  (clk_core_root),
+    .clk_second (clk_host_root),
+    .scan_en    (scan_en)
+  );
+
+  // The cfg group is sized for a change of the cfg unit's size in metal alone.
+  rmc_spare_group #(
+    .NAND2_CELLS (14),
+    .NOR2_CELLS  (4),
+    .AO22_CELLS  (4),
+    .OA22_CELLS  (2),
+    .INV_CELLS   (12),
+    .BUF_CELLS   (12)
+  ) spare_cfg_regs (
+    .clk_first  (clk_cfg_root),
+    .clk_second (clk_cfg_root),
+    .scan_en    (scan_en)
+  );
+
 endmodule
