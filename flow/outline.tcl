@@ -63,3 +63,6 @@ unset ::env(CORE_UTILIZATION)
 puts [format "outline: cells %.0f um2 (as scan), macros %.0f um2, core %.2f x %.2f um at %.1f%% (plan %.0f%%)" \
   $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}] \
   [expr {100.0 * $utilization}]]
+
+# spare and revision cells of the RTL, kept from here on
+source $::env(RMC_FLOW)/spare_keep.tcl

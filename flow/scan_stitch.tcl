@@ -52,11 +52,21 @@ proc spare_flop {inst} {
 }
 
 # The database refuses to connect a do-not-touch cell, which every spare
-# flip-flop is, so the flag is lifted for the connection alone.
+# flip-flop is, or to take it off its do-not-touch tie net, so both flags
+# are lifted for the connection alone.
 proc connect_pin {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
   set kept [$inst isDoNotTouch]
+  set old_kept [expr {$old ne "NULL" && [$old isDoNotTouch]}]
   $inst setDoNotTouch 0
-  [$inst findITerm $pin] connect $net
+  if {$old_kept} {
+    $old setDoNotTouch 0
+  }
+  $iterm connect $net
+  if {$old_kept} {
+    $old setDoNotTouch 1
+  }
   $inst setDoNotTouch $kept
 }
 

@@ -9,10 +9,10 @@ set micron [$block getDbUnitsPerMicron]
 # Groups and unit registers
 # =============================================================================
 
-# each group has one tie cell, spare_<unit>_tie, for unit u_<unit>
+# each group spare_<unit> of the RTL has a flip-flop tie, for unit u_<unit>
 set groups [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {^spare_(.+)_tie$} [$inst getName] -> stem]} {
+  if {[regexp {^spare_([a-z_]+)\.u_flop_tie$} [$inst getName] -> stem]} {
     dict set groups u_$stem {}
   }
 }
@@ -23,7 +23,7 @@ if {[dict size $groups] == 0} {
 set registers [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^spare_(.+)_(tie|(flop|nand2|nor2|ao22|oa22|inv|buf)_[0-9]+)$} $name -> stem] && [dict exists $groups u_$stem]} {
+  if {[regexp {^spare_([a-z_]+)\.} $name -> stem] && [dict exists $groups u_$stem]} {
     dict lappend groups u_$stem $inst
     continue
   }

@@ -22,11 +22,11 @@ STATEMENT = re.compile(r"^    - (\S+) (.*?);$", re.S | re.M)
 
 def unfixed(text):
     """The DEF with the first spare NAND2 placed rather than fixed."""
-    match = re.search(r"^    - (spare_\w+_nand2_0) (\S+) \+ FIXED", text, re.M)
+    match = re.search(r"^    - (spare_\w+\.g_nand2\\\[0\\\]\.u_cell) (\S+) \+ FIXED", text, re.M)
     if not match:
         raise SystemExit("no fixed spare NAND2 found in the DEF")
     start, end = match.span()
-    return text[:start] + match.group(0).replace("+ FIXED", "+ PLACED") + text[end:], match.group(1)
+    return text[:start] + match.group(0).replace("+ FIXED", "+ PLACED") + text[end:], match.group(1).replace("\\", "")
 
 
 def unchained(text):
@@ -34,7 +34,7 @@ def unchained(text):
     start = text.index("\nNETS ")
     end = text.index("\nEND NETS", start)
     nets = text[start:end]
-    flop = re.search(r"\( (spare_\w+_flop_\d+) SI \)", nets)
+    flop = re.search(r"\( (spare_\w+\.u_flop_\d+) SI \)", nets)
     if not flop:
         raise SystemExit("no spare flip-flop on a chain in the DEF")
     name = flop.group(1)
