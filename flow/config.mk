@@ -81,6 +81,10 @@ export RMC_PORT_CELL_REACH  = 20
 export RMC_CLOCK_PORTS      = clk_core clk_host clk_scan
 export RMC_FORWARDED_CLOCK  = cfg_aclk
 export RMC_RESET_PORTS      = rst_core_n rst_host_n rst_cfg_n
+# the cfg reset synchronizer and the gates of the outputs that it clears
+# sit below the north port cells
+export RMC_RESET_AT_PIN     = rst_cfg_n
+export RMC_RESET_AT_PIN_OUTPUTS = cfg_*
 
 # =============================================================================
 # Placement
@@ -92,8 +96,9 @@ export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY       = 0.60
 
-# Spare cells and scan chains come after the first placement, which has no
-# pins yet, and the spare groups are fixed after the second.
+# The spare groups of the RTL are moved to their units and the scan chains
+# stitched after the first placement, which has no pins yet, and the groups
+# are fixed after the second.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RMC_FLOW)/spare_cells.tcl
 export POST_GLOBAL_PLACE_TCL         = $(RMC_FLOW)/spare_place.tcl
 export POST_RESIZE_TCL               = $(RMC_FLOW)/repair_place.tcl

@@ -196,6 +196,7 @@ set counts [dict create input 0 output 0 reset 0]
 # layer and is never buffered.
 create_ndr -name RESET_SPACING -spacing {M1:M7 *2} -width {M1:M7 *1}
 set load_reach [expr {round(10.0 * $dbu)}]
+set at_pin_resets {}
 foreach name $resets {
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -212,6 +213,12 @@ foreach name $resets {
   # The spaced net can take no repeater, and its delay grows with the
   # square of its length, so its loads (the synchronizer and the divider
   # hold gate) are kept in a region of the logic rows nearest the buffer.
+  # A reset of RMC_RESET_AT_PIN gets its region in the gap rows below the
+  # port cells instead, once they are placed.
+  if {$name in $::env(RMC_RESET_AT_PIN)} {
+    lappend at_pin_resets $name $cell $inner
+    continue
+  }
   set box [$cell getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -271,13 +278,135 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
   $net setDoNotTouch 1
 }
 
+# =============================================================================
+# Synchronizer windows in the gap
+# =============================================================================
+
+# The cfg reset clears the AXI4-Lite outputs, whose port cells stand at the
+# top of the gap in the macro row. Its synchronizer and the gates that force
+# those outputs low are kept in a window of the gap rows right below the
+# port cells, so that the clear runs from the pin to the outputs without
+# going down the gap and back (about 90 um each way). The window is left
+# unblocked below.
+set windows {}
+foreach {name cell inner} $at_pin_resets {
+  set box [$cell getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set column {}
+  set bottom inf
+  foreach entry $::port_rows {
+    lassign $entry row lx ly ux uy
+    if {![string match ROW_GAP_* [$row getName]] || $x < $lx || $x > $ux} continue
+    lappend column $entry
+    set bottom [expr {min($bottom, $ly)}]
+  }
+  set top inf
+  foreach inst [$block getInsts] {
+    if {![string match *_port_buffer [$inst getName]]} continue
+    set inst_box [$inst getBBox]
+    foreach entry $column {
+      lassign $entry row lx ly ux uy
+      if {[$inst_box yMin] == $ly && [$inst_box xMin] >= $lx && [$inst_box xMax] <= $ux} {
+        set top [expr {min($top, $ly)}]
+      }
+    }
+  }
+  if {![llength $column] || $top == inf} {
+    utl::error FLW 65 "port cells: no gap rows with port cells above $name"
+  }
+  lassign [lindex $column 0] row lx ly ux uy
+  set low_y [expr {max($bottom, $top - 2 * $load_reach)}]
+  if {$top - $low_y < $load_reach / 2} {
+    utl::error FLW 66 "port cells: the gap rows leave no window below the port cells for $name"
+  }
+  set region [odb::dbRegion_create $block ${name}_loads]
+  odb::dbBox_create $region $lx $low_y $ux $top
+  $region setRegionType INCLUSIVE
+  lappend windows [list $lx $low_y $ux $top]
+
+  # the synchronizer and the other loads of the reset net that no earlier
+  # region holds (the divider hold gate stays with the core reset's)
+  set members 0
+  foreach iterm [$inner getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getInst] getRegion] ne "NULL"} continue
+    $region addInst [$iterm getInst]
+    incr members
+  }
+
+  # the inverters between the synchronizer's flip-flops and its scan bypass
+  set sync_cells {}
+  foreach inst [$region getRegionInsts] {
+    lappend sync_cells $inst
+  }
+  foreach inst $sync_cells {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        set cell [$load getInst]
+        if {[$load isInputSignal] && [$cell getRegion] eq "NULL" && [llength [$cell getITerms]] <= 4 \
+              && [regexp {^(INV|BUF)} [[$cell getMaster] getName]]} {
+          $region addInst $cell
+          incr members
+        }
+      }
+    }
+  }
+
+  # The drivers of the output port cells of the reset's interface, and the
+  # inverters and buffers ahead of their inputs
+  proc add_cone {region inst depth} {
+    if {[$inst getRegion] ne "NULL" || [$inst isDoNotTouch] || [string match SDF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    $region addInst $inst
+    set added 1
+    if {$depth == 0} {
+      return $added
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach driver [[$iterm getNet] getITerms] {
+        set cell [$driver getInst]
+        if {[$driver isOutputSignal] && [regexp {^(INV|BUF)} [[$cell getMaster] getName]]} {
+          incr added [add_cone $region $cell [expr {$depth - 1}]]
+        }
+      }
+    }
+    return $added
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || ![string match $::env(RMC_RESET_AT_PIN_OUTPUTS) [$bterm getName]]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+      set port_cell [$iterm getInst]
+      if {![string match *_port_buffer [$port_cell getName]]} continue
+      set input [[$port_cell findITerm A] getNet]
+      foreach driver [$input getITerms] {
+        if {[$driver isOutputSignal]} {
+          incr members [add_cone $region [$driver getInst] 2]
+        }
+      }
+    }
+  }
+  puts [format "port cells: %s window %.2f to %.2f um in x, %.2f to %.2f um in y, %d cells" $name \
+    [expr {$lx / $dbu}] [expr {$ux / $dbu}] [expr {$low_y / $dbu}] [expr {$top / $dbu}] $members]
+}
+
 # The rows that the floorplan adds in the middle gap of the macro row
 # (ROW_GAP_*) serve the north port cells alone, since logic placed there
-# would hang on wires 80 um long down the gap. Their free sites are blocked.
+# would hang on wires 80 um long down the gap. Their free sites are blocked,
+# but for the synchronizer windows.
 set blocked 0
 foreach entry $::port_rows {
   lassign $entry row lx ly ux uy
   if {![string match ROW_GAP_* [$row getName]]} continue
+  set open 0
+  foreach window $windows {
+    lassign $window window_lx window_ly window_ux window_uy
+    if {$ly >= $window_ly && $uy <= $window_uy && $lx < $window_ux && $ux > $window_lx} {
+      set open 1
+    }
+  }
+  if {$open} continue
   set used [list [list $lx $lx] [list $ux $ux]]
   if {[dict exists $::port_taken $row]} {
     lappend used {*}[dict get $::port_taken $row]

@@ -20,14 +20,15 @@ tapcell \
 # for the tool's rows, and their port cells must stand within a few um of
 # them. A band of short rows is added at the top of the gap, with a tap at
 # each end, before the grid is built so that its rails reach them. About 145
-# port cells need four of its rows.
+# port cells need five of its rows, and the cfg reset synchronizer with the
+# gates of the AXI4-Lite outputs takes a window below them (port_cells.tcl).
 set block  [ord::get_db_block]
 set core   [$block getCoreArea]
 set site   [[lindex [$block getRows] 0] getSite]
 set tap    [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
 set dbu    [$block getDbUnitsPerMicron]
 set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
-set band   16
+set band   40
 
 foreach inst [$block getInsts] {
   if {[regexp {u_data_bank0_3\.} [$inst getName]]} {
