@@ -27,12 +27,18 @@ set_case_analysis 0 [get_ports scan_in*]
 # Clocks
 # =============================================================================
 
+# The 1,000 MHz grade times the same layout with RMC_CORE_PERIOD set to its
+# clk_core period. Setup uncertainty is 3% of each period.
 set core_period 1066.67
+if {[info exists ::env(RMC_CORE_PERIOD)]} {
+  set core_period $::env(RMC_CORE_PERIOD)
+}
 set host_period 1000.0
+set cfg_period  [expr {2 * $core_period}]
 
 # clk_core
 create_clock -name clk_core -period $core_period [get_ports clk_core]
-set_clock_uncertainty -setup 32.0 [get_clocks clk_core]
+set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks clk_core]
 set_clock_uncertainty -hold   8.0 [get_clocks clk_core]
 
 # clk_host
@@ -45,13 +51,13 @@ set_clock_uncertainty -hold   8.0 [get_clocks clk_host]
 # fails on a generated clock at a register output.
 set cfg_root [get_pins -of_objects [get_cells u_clock_root.u_cfg_mux.u_cell] -filter "direction == output"]
 create_generated_clock -name clk_cfg -source [get_ports clk_core] -divide_by 2 $cfg_root
-set_clock_uncertainty -setup 64.0 [get_clocks clk_cfg]
+set_clock_uncertainty -setup [expr {0.03 * $cfg_period}] [get_clocks clk_cfg]
 set_clock_uncertainty -hold   8.0 [get_clocks clk_cfg]
 
 # cfg_aclk is clk_cfg forwarded to the AXI4-Lite master. It is a generated
 # clock on the output port, so the AXI4-Lite port delays count from that pin.
 create_generated_clock -name cfg_aclk -source $cfg_root -divide_by 1 [get_ports cfg_aclk]
-set_clock_uncertainty -setup 64.0 [get_clocks cfg_aclk]
+set_clock_uncertainty -setup [expr {0.03 * $cfg_period}] [get_clocks cfg_aclk]
 set_clock_uncertainty -hold   8.0 [get_clocks cfg_aclk]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -233,6 +239,6 @@ if {[info exists ::env(RMC_TEST_PINS_FREE)]} {
     -from [get_ports rst_core_n] -to [concat $request_out $response_out]
   set_max_delay -ignore_clock_latency [expr {0.97 * $host_period}] \
     -from [get_ports rst_host_n] -to $host_out
-  set_max_delay -ignore_clock_latency [expr {0.97 * 2 * $core_period}] \
+  set_max_delay -ignore_clock_latency [expr {0.97 * $cfg_period}] \
     -from [get_ports rst_cfg_n] -to $axi_out
 }
