@@ -43,7 +43,7 @@ CELL_LEFS    := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)
 DONT_USE_SYNTH  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 DONT_USE_LAYOUT := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 
-FLOORPLAN_HOOKS := flow/config.mk flow/late.mk flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl \
+FLOORPLAN_HOOKS := flow/config.mk flow/late.mk flow/outline.tcl flow/spare_keep.tcl flow/scan_swap.tcl flow/macros.tcl \
                    flow/taps.tcl flow/pdn.tcl flow/check_grid.tcl
 PLACE_HOOKS     := flow/spare_cells.tcl flow/scan_stitch.tcl flow/spare_place.tcl flow/pins.tcl flow/frozen_pins.tcl flow/frozen_pins.tsv flow/port_cells.tcl flow/repair_place.tcl flow/check_place.tcl
 CTS_HOOKS       := flow/late.mk flow/clock_tree.tcl flow/skew_schedule.tsv flow/clock_tree_repair.tcl flow/macro_clocks.tcl flow/scan_reorder.tcl flow/shift_hold.tcl constraints/shift.sdc
