@@ -297,6 +297,19 @@ clear. A failing case of each kind of bound is run first: output budgets that
 leave too little time, and parasitics in which the resistance and capacitance
 of the net at the divider hold's clear pins are 300 times larger.
 
+The figures above are those of release 1.3. Release 1.5 places u_reset_cfg,
+the inverter between its flip-flops and its scan bypass, and the gates that
+force the AXI4-Lite outputs low in a window of gap rows right below the north
+port cells (RMC Slice Specification, section 10.8). The path from rst_cfg_n to
+the cfg\_ outputs then stays within about 13 um of the north edge, where in
+release 1.3 it ran about 90 um down the middle gap to u_reset_cfg and back up
+to the port cells. The synchronizers of rst_core_n and rst_host_n keep their
+regions at the nearest logic rows. On the finished layout of release 1.5,
+make reset-clear gives the slowest path from rst_cfg_n to a cfg\_ output at
+SS and at FF, against the same bound as above. It gives the slowest paths of
+rst_core_n and rst_host_n and those of the divider hold at both corners in
+the same way.
+
 4.1 Crosstalk on the reset pins
 -------------------------------
 
@@ -420,6 +433,12 @@ same extraction. Its pin net couples 0.25 fF to a read-data net of a data
 macro and 0.08 fF to the pin net of rst_core_n. The reset paths through the
 synchronizer clears are checked with the added buffer by make reset-clear
 (section 4).
+
+In release 1.5 every load of the spaced rst_cfg_n net stands in the window
+below its buffer, so the net no longer runs down the middle gap. The spaced
+rst_core_n net still runs from its buffer to its synchronizer at the nearest
+logic row. The coupled share of each reset net on release 1.5 is read from
+the sign-off extraction of its finished layout, as for release 1.3.
 
 5. Port Budgets
 ===============
@@ -725,63 +744,79 @@ The host obligations H2 and H6 and the notes above hold for both releases.
 12. Spare Cells
 ===============
 
-Release 1.2 places a group of spare cells with the base layers in each unit
-that holds functional registers, so that a later change can be made in metal
-alone. A group sits at the median position of its unit's registers after
-global placement. It is fixed and marked do-not-touch, so no repair or ECO
-step of the flow moves, resizes or removes it. The eight groups hold 184
-cells and 20.41 um2, which the size figures of this document and the cell
-checks count apart from the logic.
+Every layout from release 1.2 on places a group of spare cells with the base
+layers in each unit that holds functional registers, so that a later change
+can be made in metal alone. From release 1.5 on the groups are part of the
+RTL, as eight instances of rmc_spare_group in rmc_slice, and synthesis keeps
+every cell. The layout marks each spare cell and its tie net do-not-touch at
+the start of the floorplan, moves each group to the median of its unit's
+registers after the first global placement, stitches the chains, and fixes
+each group near the median again after the second. No repair or ECO step of
+the flow moves, resizes or removes a spare cell. The eight groups hold 260
+cells, 56 of them ties, and 24.70 um2, which the size figures of this
+document and the cell checks count apart from the logic.
+
+Each spare flip-flop is a register of the RTL, so sign-off equivalence has a
+counterpart for it and decides every register, the spare flip-flops included
+(6 of 6 items passed on the first layout of release 1.5). On releases 1.2 and
+1.3, whose layouts created the groups, one spare flip-flop of the cfg group
+was left undecided.
 
 12.1 Groups
 -----------
 
-Every group holds the cells below. As placed, each input is tied low through
-the group's own TIELOx1, and every output but the flip-flops' QN is open.
-Release 1.4 connects 40 of these cells to its change (section 12.3).
+The groups and their cells are listed below. As placed, the inputs of each
+kind of cell are tied low through a TIELOx1 of that kind alone, and every
+output but the flip-flops' QN is open. The cfg group is larger than the
+others (section 12.3).
 
-============ ====== =============================================================
-Cell         Number Connection
-============ ====== =============================================================
-SDFHx1       2      CLK on a leaf of the unit's clock tree, D tied low, SE on
-                    scan_en, SI and QN in a scan chain
-NAND2x1      4      inputs tied low, output open
-NOR2x1       4      inputs tied low, output open
-AO22x1       2      inputs tied low, output open
-OA22x2       2      inputs tied low, output open
-INVx2        4      input tied low, output open
-BUFx2        4      input tied low, output open
-TIELOx1      1      drives the net spare_<unit>_low
-============ ====== =============================================================
+============ ====== ===== ======================================================
+Cell         Each   cfg   Instance and connection
+             group  group
+============ ====== ===== ======================================================
+SDFHx1       2      2     u_flop_0, u_flop_1: CLK on a leaf of the unit's clock
+                          tree, D on u_flop_tie, SE on scan_en, SI and QN in a
+                          scan chain
+NAND2x1      4      14    g_nand2[i].u_cell: inputs on u_nand2_tie, output open
+NOR2x1       4      4     g_nor2[i].u_cell: inputs on u_nor2_tie, output open
+AO22x1       2      4     g_ao22[i].u_cell: inputs on u_ao22_tie, output open
+OA22x2       2      2     g_oa22[i].u_cell: inputs on u_oa22_tie, output open
+INVx2        4      12    g_inv[i].u_cell: input on u_inv_tie, output open
+BUFx2        4      12    g_buf[i].u_cell: input on u_buf_tie, output open
+TIELOx1      7      7     u_flop_tie, u_nand2_tie, u_nor2_tie, u_ao22_tie,
+                          u_oa22_tie, u_inv_tie, u_buf_tie
+Total        29     57
+============ ====== ===== ======================================================
 
-All cells are RVT, the flavour of the block's flip-flops. The instances are
-named spare_<unit>_<cell>_<index>, with <unit> the unit's instance name
-without its u\_ prefix, for example spare_miss_file_nand2_3, and the tie cell
-is spare_<unit>_tie. The groups are listed below. Positions are the centre of
-the group in um from the lower left corner of the die, and each group spans
-about 2.6 by 1.4 um. The last column gives the share of the unit's registers
-that lie within 40 um of its group. The figures are those of the layout of
-run F14, as its placement log reports them.
+All cells are RVT, the flavour of the block's flip-flops. A group is named
+spare_<unit>, with <unit> the unit's instance name without its u\_ prefix,
+and a flat name joins the group and the cell, for example
+spare_miss_file.g_nand2[3].u_cell, spare_cfg_regs.u_flop_0 or
+spare_cfg_regs.u_inv_tie. No tie drives more than 28 pins (the 14 NAND2x1 of
+the cfg group), against the fanout limit of 46 of the RMC Slice
+Specification, section 11.7. The groups are listed below with the clocks of
+their flip-flops.
 
-=========== ============== ================== ===========
-Unit        Centre (um)    Flip-flop clocks   Within 40 um
-=========== ============== ================== ===========
-u_req_in    131.1, 18.5    clk_core, clk_core 32.1%
-u_pipe_arb  126.4, 27.4    clk_core, clk_core 28.6%
-u_lookup    51.1, 94.6     clk_core, clk_core 94.5%
-u_miss_file 93.9, 34.8     clk_core, clk_core 46.3%
-u_data_path 157.2, 63.3    clk_core, clk_core 34.9%
-u_rsp_out   179.8, 49.5    clk_core, clk_core 43.3%
-u_host_link 147.5, 54.9    clk_core, clk_host 23.2%
-u_cfg_regs  160.7, 78.4    clk_cfg, clk_cfg   100.0%
-=========== ============== ================== ===========
+================= =========== ================== =====
+Group             Unit        Flip-flop clocks   Cells
+================= =========== ================== =====
+spare_req_in      u_req_in    clk_core, clk_core 29
+spare_pipe_arb    u_pipe_arb  clk_core, clk_core 29
+spare_lookup      u_lookup    clk_core, clk_core 29
+spare_miss_file   u_miss_file clk_core, clk_core 29
+spare_data_path   u_data_path clk_core, clk_core 29
+spare_rsp_out     u_rsp_out   clk_core, clk_core 29
+spare_host_link   u_host_link clk_core, clk_host 29
+spare_cfg_regs    u_cfg_regs  clk_cfg, clk_cfg   57
+================= =========== ================== =====
 
-The large units spread their registers along most of the logic region, up
-to 150 um from their centre, so a change far from a group takes a longer
-wire or a group of a neighbouring unit in the same clock domain. The clock
-root and the three reset synchronizers have no group of their own, because
-their few registers are the clk_cfg divider and the synchronizers, which a
-metal change must not alter.
+The placement log of the layout reports the centre of each group and the
+share of its unit's registers within 40 um of it. The large units spread
+their registers along most of the logic region, so a change far from a group
+takes a longer wire or a group of a neighbouring unit in the same clock
+domain. The clock root and the three reset synchronizers have no group of
+their own, because their few registers are the clk_cfg divider and the
+synchronizers, which a metal change must not alter.
 
 The spare flip-flops are sinks of their domain's clock tree and take part in
 its balancing. Each sits in a chain of its own clock like any other scan
@@ -792,24 +827,25 @@ without spares (section 7). The final netlist gives each chain's order.
 -------------------------------
 
 A change takes its cells from the group of the unit that it alters, or from
-the nearest group in the same clock domain. The cells stay where they are,
-so the base layers are unchanged, and only the connections below are made
-in metal.
+the nearest group in the same clock domain. Each cell that it uses comes off
+the tie of its kind. The cells stay where they are, so the base layers are
+unchanged, and only the connections below are made in metal.
 
 ================== ============================================================
 Pin                Reconnection
 ================== ============================================================
-gate inputs        each used input moves from spare_<unit>_low to a net of
-                   the change
+gate inputs        each used input moves from the net of the tie of its kind
+                   (u_nand2_tie for a NAND2x1, for example) to a net of the
+                   change
 gate output        connected to the loads of the change
-flip-flop D        moves from spare_<unit>_low to the new logic
+flip-flop D        moves from the net of u_flop_tie to the new logic
 flip-flop QN       the new loads join its net, which keeps its chain load
 ================== ============================================================
 
-An input that the change does not need may stay on the tie net, where it is
-low. Low leaves an AO22x1 as a two-input AND and an OA22x2 as a two-input
-AND of its A1 and B1 inputs. A NAND2x1 or AO22x1 input that must be high
-takes it from a tied INVx2.
+An input that the change does not need may stay on its tie, where it is low.
+Low leaves an AO22x1 as a two-input AND and an OA22x2 as a two-input AND of
+its A1 and B1 inputs. A NAND2x1 or AO22x1 input that must be high takes it
+from a tied INVx2.
 
 A spare flip-flop keeps SE on scan_en, CLK on its leaf and SI and QN in its
 chain. In shift it therefore still loads SI, and the chains keep their order
@@ -821,56 +857,91 @@ that needs the true value takes it through a spare INVx2. The test patterns
 must then be generated again, because the new register takes part in
 capture.
 
-The spare cells are marked do-not-touch in the database, which refuses to
-reconnect such a cell. A change script therefore lifts the mark for each
-connection and sets it again, as the block's own scan scripts do. The cells
-stay fixed, so a sign-off of the change can hold the base layers frozen.
+The spare cells and their tie nets are marked do-not-touch in the database,
+which refuses to reconnect such a cell or to take a pin off such a net. A
+change script therefore lifts both marks for each connection and sets them
+again, as the block's own scan stitching does. The cells stay fixed, so a
+sign-off of the change can hold the base layers frozen.
 
-12.3 Spares after release 1.4
------------------------------
+12.3 Spares of release 1.5
+--------------------------
 
-Release 1.4 carries its link-down interrupt on 40 of the 176 spare cells:
-18 of the cfg group, 13 of the data_path group, 8 of the host_link group and
-1 of the rsp_out group. The groups of req_in, pipe_arb, lookup and
-miss_file are untouched. The spares left in each group are listed below by
-type.
+Release 1.4 was made in metal alone on release 1.3's layout. It carried its
+link-down interrupt on 40 of the 176 spare cells of that layout (both
+flip-flops of the cfg group, 13 NAND2x1, 2 NOR2x1, 3 AO22x1, 11 INVx2 and 9
+BUFx2). Of these, 18 came from the cfg group, 13 from the data_path group, 8
+from the host_link group and 1 from the rsp_out group. The change left no
+flip-flop on clk_cfg and no inverter, NAND2 or buffer in the cfg group.
 
-=========== ====== ======= ====== ====== ====== ===== ===== ====
-Group       SDFHx1 NAND2x1 NOR2x1 AO22x1 OA22x2 INVx2 BUFx2 Left
-=========== ====== ======= ====== ====== ====== ===== ===== ====
-cfg_regs    0      0       2      0      2      0     0     4
-data_path   2      0       4      1      2      0     0     9
-host_link   2      0       4      2      2      1     3     14
-rsp_out     2      3       4      2      2      4     4     21
+The RTL now holds release 1.4's function, and release 1.5 is a new layout of
+it, so every group is unused again. The cfg group is sized from release 1.4's
+use. For each kind of gate that release 1.4 used, it holds at least one more
+than that change took from all groups together. The spares of release 1.5 are
+listed below by group and type, ties aside.
+
+=========== ====== ======= ====== ====== ====== ===== ===== =====
+Group       SDFHx1 NAND2x1 NOR2x1 AO22x1 OA22x2 INVx2 BUFx2 Total
+=========== ====== ======= ====== ====== ====== ===== ===== =====
+cfg_regs    2      14      4      4      2      12    12    50
+data_path   2      4       4      2      2      4     4     22
+host_link   2      4       4      2      2      4     4     22
+rsp_out     2      4       4      2      2      4     4     22
 req_in      2      4       4      2      2      4     4     22
 pipe_arb    2      4       4      2      2      4     4     22
 lookup      2      4       4      2      2      4     4     22
 miss_file   2      4       4      2      2      4     4     22
-Total       14     19      30     13     16     21    23    136
-=========== ====== ======= ====== ====== ====== ===== ===== ====
+Total       16     42      32     18     16     40    40    204
+=========== ====== ======= ====== ====== ====== ===== ===== =====
 
-The cfg group has no flip-flop left, and every other spare flip-flop sits on
-clk_core or clk_host. A later change that needs a new register on clk_cfg
-therefore cannot be made in metal alone. The cfg group also has no inverter,
-NAND2 or buffer left, so most gates of a later change of u_cfg_regs come
-from the data_path group (about 19 um away), the host_link group (37 um) or
-the rsp_out group (48 um).
+By count, a change of the size of release 1.4 can therefore be carried by the
+cfg group alone, with its two flip-flops on clk_cfg. A later change that needs
+up to two new registers on clk_cfg can again be made in metal alone.
 
-The change script (flow/eco_spares.tcl) finds the spares of a database by
-their tie. A spare is a do-not-touch cell whose data inputs all sit on the
-net of a TIELOx1, and the cells on one tie net form a group. A cell that a
-change has connected no longer has all its inputs on the tie, so a later
-change run on release 1.4's finished database is offered only the 136 cells
-above. The change names a home group (the cfg group in release 1.4), whose
-spare flip-flops carry the new registers and must sit on an ungated leaf of
+A change script finds the spares of a database by their tie. A spare is a
+do-not-touch cell whose data inputs all sit on the net of a TIELOx1. A cell
+that a change has connected no longer has all its inputs on its tie, so a
+second change on a changed database is offered only the cells left. The
+change names a home group (the cfg group in release 1.4), whose spare
+flip-flops carry the new registers and must sit on an ungated leaf of
 clk_cfg. The gates are taken in order, those that drive a changed endpoint
 or a new register first, and each takes a free spare of its type in the home
 group while one is left, else the free spare nearest its known connections.
-The cells that release 1.4 uses, with the function that each carries and the
-nets that were routed again, are listed in
-build/rmc_slice_eco2/change/spares_used.tsv, which ``make metal
-CHANGE=eco2`` writes, and a later change writes the same file in its own
-build folder. The floorplan and scan check of a change reads that list
-(``make change-check-floorplan``), and it fails when a spare off its tie is
-not in it.
+``make metal CHANGE=NAME`` lists the cells that a change uses, with the
+function that each carries and the nets that were routed again, in
+spares_used.tsv in the change's build folder (for release 1.4, at commit
+ae298e8, build/rmc_slice_eco2/change/spares_used.tsv). The floorplan and scan
+check of a change reads that list (``make change-check-floorplan``), and it
+fails when a spare off its tie is not in it.
 
+12.4 Revision byte of ID
+------------------------
+
+Bits 7:0 of the ID register hold the revision (RMC Slice Interface
+Specification, section 6), 0x01 in releases 1.0 to 1.5. They are built from
+tie cells in u_cfg_regs.u_revision, so that a metal-only change can raise the
+revision and software can tell that release from the layout it was made on.
+The cells are listed below.
+
+=========================================== ======== ===========================
+Instance                                    Cell     Use
+=========================================== ======== ===========================
+u_cfg_regs.u_revision.g_bit[i].u_high       TIEHIx1  value 1 of bit i
+u_cfg_regs.u_revision.g_bit[i].u_low        TIELOx1  value 0 of bit i
+=========================================== ======== ===========================
+
+There is one pair for each of the eight bits. Bit i of the byte is wired to
+the tie of its pair that the value selects, so in release 1.5 bit 0 reads
+g_bit[0].u_high and bits 1 to 7 read their u_low, and the tie of the other
+value drives no load. The layout keeps both ties of every pair and marks
+them do-not-touch, and they are placed beside the cfg read logic that reads
+them.
+
+A metal-only change raises the revision by moving the net of a bit from one
+tie of its pair to the other. Revision 0x02, for example, moves bit 0 from
+g_bit[0].u_high to g_bit[0].u_low and bit 1 from g_bit[1].u_low to
+g_bit[1].u_high. The cells stay as they are, so the change is made on M1 and
+the layers above and needs no base-layer mask. The masks that it needs are
+those of the metal and via layers that its new and removed wiring touches,
+which the change's mask comparison lists (``make change-check-masks
+CHANGE=NAME``). Release 1.4, made before the byte existed, needed new masks
+for M2 to M7 and V1 to V6.

@@ -300,7 +300,7 @@ COUNT_CLEAR returns zero.
 ====== ================= ====== ========== ====================================
 Offset Name              Access Reset      Fields
 ====== ================= ====== ========== ====================================
-0x000  ID                RO     0x524D4301 constant
+0x000  ID                RO     0x524D4301 [31:8] 0x524D43, [7:0] revision
 0x004  CONFIG            RO     0x00020808 [4:0] miss-file entries, [11:8]
                                            response-buffer entries, [17:16]
                                            eviction slots
@@ -317,6 +317,11 @@ Offset Name              Access Reset      Fields
                                            tag walk in progress, [9] host link
                                            in reset
 ====== ================= ====== ========== ====================================
+
+Bits 31:8 of ID are constant. Bits 7:0 are the revision, which is 0x01 in
+releases 1.0 to 1.5. A later release made as a metal-only change sets another
+value (RMC Slice Integration Notes, section 12.4), and software reads the
+byte to tell such a release from the layout that it was made on.
 
 The reset value of CONFIG is given for the 8 miss-file entries of the frozen
 RTL. Bits not listed read zero and ignore writes. Software must write them as
@@ -364,7 +369,8 @@ release 1.4 and 0 on release 1.3, where the bit is not listed. Software written
 for release 1.3 sees the same cfg_irq on release 1.4 provided that it writes 0
 to the bits that are not listed. A driver that writes all ones to IRQ_ENABLE
 enables bit 2 on release 1.4, and cfg_irq then also rises at every outage of
-the link.
+the link. Releases 1.4 and 1.5 have the same function and the same ID, so
+software reads them alike.
 
 Writing 1 to INJECT bit 31 arms the injection, and ARMED then reads 1 until the
 core has applied the mask. The mask is applied by the next tag write that

@@ -89,6 +89,11 @@ The tag macros are u_lookup/u_tag_bank0 and u_lookup/u_tag_bank1. The data
 macros are u_data_path/u_data_bank0_0 to u_data_bank1_3, where the last index
 is the 16-byte quarter of the line. Each wrapper holds its macro as u_macro.
 
+Kit cells that the layout must keep as they are sit behind two more wrappers.
+rmc_slice holds eight spare cell groups of rmc_spare_group, spare_req_in to
+spare_cfg_regs (section 10.9), and u_cfg_regs holds the revision byte of the
+ID register as u_revision (rmc_revision).
+
 3. Pipeline
 ===========
 
@@ -589,10 +594,15 @@ synchronizer holds its reset for two clk_cfg edges once the divider runs again.
 
 Release 1.4 adds IRQ_STATUS bit 2 and its enable, IRQ_ENABLE bit 2, to
 u_cfg_regs (RMC Slice Interface Specification, section 6). Both are control
-flip-flops on clk_cfg with a synchronous reset from the cfg synchronizer, and
-in the layout they are the two spare flip-flops of the unit's group (section
-10.9). The status bit is set at every clk_cfg edge at which host_down is high,
-and cleared by a write of 1 at an edge at which host_down is low.
+flip-flops on clk_cfg with a synchronous reset from the cfg synchronizer. The
+status bit is set at every clk_cfg edge at which host_down is high, and
+cleared by a write of 1 at an edge at which host_down is low.
+
+Release 1.4 was made in metal alone on release 1.3's layout, where the two
+bits took the spare flip-flops of the cfg group. The RTL now holds its
+function, and release 1.5 is a new layout of that RTL, in which the two bits
+are ordinary registers of u_cfg_regs and the cfg group has two unused spare
+flip-flops again (section 10.9).
 
 host_down is driven by clk_core flip-flops of u_host_link, and clk_cfg is
 clk_core divided by two and timed both ways, so the path needs no
@@ -995,11 +1005,16 @@ which bounds the routed length of the pin net. The floorplan check of CI holds
 every data port to it.
 
 The north pins stand in the middle gap of the macro row, where the standard
-rows of the core end. Sixteen short rows with a tap at each end are added
-at the top of the gap for their port cells, and the free sites of those rows
-are blocked to other logic, which would hang on 80 um of wire down the gap.
-The blockages are taken off before fill, so that the fill closes the
-n-wells of the port cells to the taps.
+rows of the core end. Forty short rows with a tap at each end are added at
+the top of the gap, before the power grid, so that its rails reach them. At
+0.27 um a row they form a band 10.8 um high, from y 159.84 um to the top of
+the core at 170.64 um, and 12.47 um wide between the halos of the two
+middle data macros. The port cells of the north pins take the upper rows.
+The rows below them hold the window of the cfg reset (section 10.8), and
+every other free site of the band is blocked, since other logic placed
+there would hang on 80 um of wire down the gap. The blockages are taken off
+before fill, so that the fill closes the n-wells of the port cells to the
+taps.
 
 A BUFx2 costs 24 ps at SS behind an input pin, where it drives one short net,
 and about 50 ps in front of an output pin with the 5 fF load of the
@@ -1023,42 +1038,100 @@ long. The synchronized reset trees behind the synchronizers are ordinary nets
 and are repaired for slew like any other. On the routed design the router must
 report no net ahead of a set or reset pin that crosstalk could flip.
 
+The spaced net takes no repeater, so its loads are kept in a placement region
+near its BUFx24. For rst_core_n and rst_host_n the region extends 10 um each
+way from the nearest point of the logic rows, and it holds the synchronizer
+with the other loads of the net. For rst_cfg_n the region is a window of the
+gap rows of section 10.7, right below the north port cells, at x 169.34 to
+181.82 um and y 159.84 to 169.56 um. It holds the cells below, 54 on the
+first layout of release 1.5.
+
+* u_reset_cfg and the other loads of the spaced net.
+* The inverters and buffers that these cells drive, such as the inverter
+  between the flip-flops of u_reset_cfg and its scan bypass.
+* The gates that force the AXI4-Lite outputs low, that is the driver of each
+  cfg\_ output port cell and the inverters and buffers of the two levels
+  ahead of it. A flip-flop or a do-not-touch cell is never taken in.
+
+The clear from rst_cfg_n then runs from the pin to the cfg\_ outputs within
+the top of the gap. In release 1.3 it ran some 90 um down the gap to the
+synchronizer at the nearest logic row and back up to the port cells. The core
+and host synchronizers keep their regions at the nearest logic rows.
+
 10.9 Spare cells
 ----------------
 
 Spare cells are placed with the base layers, so that a later change can be
 made in metal alone. Each unit of section 2 that holds registers gets one group
 at the centre of its registers, so that every register of the unit lies within
-about 40 um of it where the unit's extent allows. A group contains the cells
-below.
+about 40 um of it where the unit's extent allows. The groups are written in the
+RTL as eight instances of rmc_spare_group in rmc_slice, spare_req_in to
+spare_cfg_regs, named after their unit without its u\_ prefix. Each cell is a
+kit cell with the keep attribute, so synthesis neither removes nor merges it.
+A group contains the cells below, and the cfg group is larger.
 
-============ ====== ==========================================================
-Cell         Number Connection
-============ ====== ==========================================================
-SDFHx1       2      clock from a leaf of the unit's clock tree, D tied low,
-                    scan enable on scan_en, stitched into the nearest chain
-                    of its own clock root
-NAND2x1      4      inputs tied low, output open
-NOR2x1       4      inputs tied low, output open
-AO22x1       2      inputs tied low, output open
-OA22x2       2      inputs tied low, output open
-INVx2        4      input tied low, output open
-BUFx2        4      input tied low, output open
-TIELOx1      1      ties the inputs of the group
-============ ====== ==========================================================
+============ ====== ===== =====================================================
+Cell         Each   cfg   Connection in the RTL
+             group  group
+============ ====== ===== =====================================================
+SDFHx1       2      2     u_flop_0 and u_flop_1: CLK on the root of the unit's
+                          clock (an ungated leaf in the layout), D and SI on
+                          the flip-flop tie, SE on scan_en
+NAND2x1      4      14    g_nand2[i].u_cell: inputs on the NAND2 tie, output
+                          open
+NOR2x1       4      4     g_nor2[i].u_cell: inputs on the NOR2 tie, output open
+AO22x1       2      4     g_ao22[i].u_cell: inputs on the AO22 tie, output open
+OA22x2       2      2     g_oa22[i].u_cell: inputs on the OA22 tie, output open
+INVx2        4      12    g_inv[i].u_cell: input on the INV tie, output open
+BUFx2        4      12    g_buf[i].u_cell: input on the BUF tie, output open
+TIELOx1      7      7     one tie for each kind of cell: u_flop_tie,
+                          u_nand2_tie, u_nor2_tie, u_ao22_tie, u_oa22_tie,
+                          u_inv_tie, u_buf_tie
+Total        29     57
+============ ====== ===== =====================================================
+
+A flat name joins the group and the cell, for example
+spare_cfg_regs.g_nand2[3].u_cell or spare_cfg_regs.u_flop_0. The eight groups
+hold 260 cells, 56 of them ties, and 24.70 um2. Every kind of cell has a tie
+of its own, so that each tie stays inside the fanout limit of section 11.7.
+The NAND2 tie of the cfg group drives the most pins, those of its 14 cells.
+
+The cfg group is sized from the use of release 1.4. Its change took 40
+spares in all (13 NAND2x1, 2 NOR2x1, 3 AO22x1, 11 INVx2, 9 BUFx2 and both
+flip-flops of the cfg group), and 18 of them came from the cfg group. The cfg
+group alone now holds at least one more gate of each of these kinds than that
+change took from all groups together, and two flip-flops on clk_cfg. The other
+groups keep the contents of release 1.3.
 
 The groups serve the eight units from u_req_in to u_cfg_regs. The clock root
-and the reset synchronizers get none, since their few flip-flops sit at the
-clock roots and a change there is a change of the clock plan. u_host_link has
-one spare flip-flop on each of its clocks, clk_core and clk_host, and u_cfg_regs
-has both on clk_cfg. A spare flip-flop takes an ungated leaf of its clock. The
-groups are created and stitched after the first global placement, and placed
-at the centre of their unit's registers after the second, before the clock
-tree is built. Every spare cell is fixed and marked do-not-touch, and the spare
+and the reset synchronizers get none, since their few flip-flops are the
+clk_cfg divider and the synchronizers, which a metal change must not alter.
+u_host_link has one spare flip-flop on each of its clocks, clk_core and
+clk_host, and u_cfg_regs has both on clk_cfg. The layout handles the groups in
+the steps below.
+
+1. At the start of the floorplan, every spare cell and both ties of each bit
+   of the revision byte of ID (RMC Slice Integration Notes, section 12.4) are
+   marked do-not-touch with their tie nets, ahead of the tie fanout repair,
+   which would otherwise give every tied pin a tie of its own.
+2. After the first global placement, each group is moved to the median of its
+   unit's registers, and the chains are stitched. A spare flip-flop then takes
+   its SI from the nearest chain of its own clock root and keeps D on its tie.
+3. After the second global placement, each group is fixed on the free sites
+   nearest the median of its unit's registers, before the clock tree is
+   built.
+
+No later repair moves, resizes or removes a spare cell, and the spare
 flip-flops stay in their chains, so scan remains full. SDFHx1 has only the
 output QN, which also carries the chain, so a later change reconnects D and
-takes its output from QN, and the chain passes through unchanged. The spare cells are
-counted apart from the logic in every size figure.
+takes its output from QN, and the chain passes through unchanged. The spare
+cells are counted apart from the logic in every size figure.
+
+Each spare flip-flop is a register of the RTL, so sign-off equivalence finds
+a counterpart for it and decides every register, the 16 spare flip-flops
+included. On the first layout of release 1.5 the check passed 6 of 6 items.
+Releases 1.2 and 1.3 created the groups in the layout, and there the check
+left one spare flip-flop of the cfg group undecided.
 
 11. Derived Sizes and Margins
 =============================
@@ -1244,9 +1317,9 @@ constraints of both modes.
 
 The limit holds for every net: clock nets, whose leaf clusters the tree
 builder fills up to it, the reset and scan enable trees, and the tie cells of
-the spare groups, which drive 42 pins each (section 10.9). In release 1.2,
-75 nets drove more than 46 pins, 19 of them clock leaves, and the largest
-drove 64.
+the spare groups, of which none drives more than 28 pins (section 10.9). In
+release 1.2, 75 nets drove more than 46 pins, 19 of them clock leaves, and the
+largest drove 64.
 
 12. Protocol Model Findings
 ===========================
