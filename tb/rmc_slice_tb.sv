@@ -38,8 +38,10 @@ module rmc_slice_tb;
   longint cfg_cycle;
   longint core_edge_ps;
   longint host_edge_ps;
-  int     core_ps;
-  int     host_ps;
+  longint core_fall_ps;
+  longint host_fall_ps;
+  longint core_gap_ps;
+  longint host_gap_ps;
 
   logic clk_core;
   logic clk_host;
@@ -60,8 +62,6 @@ module rmc_slice_tb;
     void'($value$plusargs("period_ns=%f", core_period_ns));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    core_ps = int'(core_period_ns * 1000.0);
-    host_ps = int'(host_period_ns * 1000.0);
   end
 
   // clk_core from +period_ns; clk_host starts at an odd phase to stay asynchronous
@@ -69,6 +69,8 @@ module rmc_slice_tb;
     clk_core     = 1'b0;
     core_cycle   = 0;
     core_edge_ps = 0;
+    core_fall_ps = 0;
+    core_gap_ps  = longint'(core_period_ns * 1000.0);
     #(0.001);
     forever begin
       #(core_period_ns / 2.0);
@@ -82,6 +84,8 @@ module rmc_slice_tb;
     clk_host     = 1'b0;
     host_cycle   = 0;
     host_edge_ps = 0;
+    host_fall_ps = 0;
+    host_gap_ps  = longint'(host_period_ns * 1000.0);
     #(0.377);
     forever begin
       #(host_period_ns / 2.0);
@@ -91,15 +95,71 @@ module rmc_slice_tb;
     end
   end
 
+  // Edge times and periods as simulated. The half periods are rounded to
+  // 1 ps, so every timing aim of the bench reads these and never the
+  // requested period.
   always @(posedge clk_core) begin
     core_cycle   <= core_cycle + 1;
-    core_edge_ps <= longint'($realtime * 1000.0);
+    core_edge_ps <= now_ps();
+    if (core_cycle > 0) begin
+      core_gap_ps <= now_ps() - core_edge_ps;
+    end
   end
 
   always @(posedge clk_host) begin
     host_cycle   <= host_cycle + 1;
-    host_edge_ps <= longint'($realtime * 1000.0);
+    host_edge_ps <= now_ps();
+    if (host_cycle > 0) begin
+      host_gap_ps <= now_ps() - host_edge_ps;
+    end
   end
+
+  always @(negedge clk_core) begin
+    core_fall_ps <= now_ps();
+  end
+
+  always @(negedge clk_host) begin
+    host_fall_ps <= now_ps();
+  end
+
+  // Time in ps. Sign-off's simulator reads $realtime as whole ns inside a
+  // cast of a product, so the value goes through a real variable first.
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  // time since the last edge of a train, 0 at the edge itself
+  function automatic longint since_edge(longint at_ps, longint edge_ps, longint gap_ps);
+    longint since;
+    since = (at_ps - edge_ps) % gap_ps;
+    return since < 0 ? since + gap_ps : since;
+  endfunction
+
+  // phase of a clk_host rising edge against the clk_core rising edges, in ps
+  function automatic longint core_phase_ps(longint host_rise_ps);
+    return since_edge(host_rise_ps, core_edge_ps, core_gap_ps);
+  endfunction
+
+  // Steps time by 1 ps while it sits on a rising edge, or on a falling edge or
+  // the 5 ps after it, where the bench's drivers and monitors run. A reset pin
+  // that changed there would leave the outcome to the simulator's order of
+  // events.
+  function automatic bit near_edge();
+    longint at_ps;
+    at_ps = now_ps();
+    return since_edge(at_ps, core_edge_ps, core_gap_ps) == 0 ||
+           since_edge(at_ps, host_edge_ps, host_gap_ps) == 0 ||
+           since_edge(at_ps, core_fall_ps, core_gap_ps) <= 5 ||
+           since_edge(at_ps, host_fall_ps, host_gap_ps) <= 5;
+  endfunction
+
+  task automatic step_off_edges();
+    while (near_edge()) begin
+      #(0.001);
+    end
+  endtask
 
   // clk_scan runs only for the scan clock check of the cfg run, at its 10 ns target
   bit scan_clock_run;
@@ -523,7 +583,7 @@ module rmc_slice_tb;
         if (req_ready === 1'b1) begin
           rmc_op op;
           op = board.accept(req_opcode, req_flow, req_addr, req_mask, req_data,
-                            core_edge_ps + longint'(core_ps), core_cycle, memory_of(req_addr[ADDR_BITS-1:6]));
+                            core_edge_ps + core_gap_ps, core_cycle, memory_of(req_addr[ADDR_BITS-1:6]));
           op_by_tag[west_queue[0].tag] = op;
           trace(op.line(), $sformatf("west accepts %s", op.describe()));
           void'(west_queue.pop_front());
@@ -796,7 +856,7 @@ module rmc_slice_tb;
     data = random_line(STREAM_SNOOP_ANSWER);
     old  = memory_of(line);
     bits = expand_mask(mask);
-    board.host_write(line, old, mask, data, host_edge_ps + longint'(host_ps));
+    board.host_write(line, old, mask, data, host_edge_ps + host_gap_ps);
     trace(line, "host writes the line");
     memory[line] = (old & ~bits) | (data & bits);
   endfunction
@@ -1710,6 +1770,7 @@ module rmc_slice_tb;
     rst_cfg_n  = 1'b0;
     #(RESET_NS * 2.0);
     #(0.213);
+    step_off_edges();
     rst_host_n = 1'b1;
     rst_cfg_n  = 1'b1;
     rst_core_n = 1'b1;
@@ -1737,6 +1798,7 @@ module rmc_slice_tb;
 
   task automatic core_reset_pulse(real length_ns, bit settle = 1, bit hold_writeback = 0);
     #(0.05 + 0.001 * real'(below(900, STREAM_CORE_RESET)));
+    step_off_edges();
     rst_core_n = 1'b0;
     trace_event("core reset asserted");
     board.drop_outstanding();
@@ -1766,9 +1828,10 @@ module rmc_slice_tb;
     if (west_queue.size() == 0 && pool.size() > 0) begin
       random_request(30, 20, STREAM_CORE_RESET);
     end
+    step_off_edges();
     rst_core_n         = 1'b1;
     core_release_cycle = core_cycle;
-    core_release_ps    = longint'($realtime * 1000.0);
+    core_release_ps    = now_ps();
     core_reset_grace   = 0;
     host_wb_mode       = saved_wb_mode;
     slice_state.delete();
@@ -1792,12 +1855,13 @@ module rmc_slice_tb;
 
   task automatic host_reset_pulse(real length_ns);
     #(0.05 + 0.001 * real'(below(900, STREAM_HOST_RESET)));
+    step_off_edges();
     rst_host_n = 1'b0;
     trace_event("host reset asserted");
     host_error_window = 1;
     begin
       longint from_ps;
-      from_ps = longint'($realtime * 1000.0);
+      from_ps = now_ps();
       foreach (slice_state[l]) begin
         if (slice_state[l] == STATE_E) begin
           board.maybe_revert(l, memory_of(l), from_ps, from_ps + longint'((length_ns + 300.0) * 1000.0));
@@ -1807,6 +1871,7 @@ module rmc_slice_tb;
     board.allow_host_error = 1;
     host_model_reset();
     #(length_ns);
+    step_off_edges();
     rst_host_n = 1'b1;
   endtask
 
@@ -1818,10 +1883,12 @@ module rmc_slice_tb;
 
   task automatic cfg_reset_pulse(real length_ns);
     #(0.05 + 0.001 * real'(below(900, STREAM_CFG_RESET)));
+    step_off_edges();
     rst_cfg_n = 1'b0;
     trace_event("cfg reset asserted");
     regs.reset_cfg();
     #(length_ns);
+    step_off_edges();
     rst_cfg_n = 1'b1;
   endtask
 

@@ -792,16 +792,18 @@
     end
 
     // host reset: the slots are dropped, and only their lines may lose data
+    step_off_edges();
     rst_host_n = 1'b0;
     trace_event("host reset asserted");
     host_error_window = 1;
-    from_ps = longint'($realtime * 1000.0);
+    from_ps = now_ps();
     for (int i = 0; i < WAYS; i++) begin
       board.maybe_revert(held[i], memory_of(held[i]), from_ps, from_ps + longint'((RESET_NS + 300.0) * 1000.0));
     end
     board.allow_host_error = 1;
     host_model_reset();
     #(RESET_NS);
+    step_off_edges();
     rst_host_n   = 1'b1;
     host_wb_mode = READY_ALWAYS;
     host_reset_settle();
@@ -1551,6 +1553,55 @@
     case_end("snoop_error_without_slot");
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Phase of clk_host against clk_core
+  // ---------------------------------------------------------------------------
+  // The phase of a clk_host rising edge is its time after the last clk_core
+  // rising edge, read from the edges as simulated. It moves by the difference
+  // of the two periods every host cycle, so any bin of it comes within one
+  // beat of the clocks. At equal periods it stands still: the wait then gives
+  // up after two cycles, the case runs at the phase it has, and its count of
+  // phases met says so.
+  int unsigned phases_met;
+  int unsigned phases_tried;
+
+  function automatic void phase_sweep_begin();
+    phases_met   = 0;
+    phases_tried = 0;
+  endfunction
+
+  // waits at falling edges of clk_host until the rising edge LATER host cycles
+  // after the next one falls in phase bin BIN of BIN_COUNT
+  task automatic wait_core_phase(int bin, int bin_count, int later);
+    longint step;
+    longint bound;
+    longint phase;
+    phases_tried++;
+    for (longint cycles = 0; ; cycles++) begin
+      @(negedge clk_host);
+      step  = host_gap_ps % core_gap_ps;
+      step  = step < core_gap_ps - step ? step : core_gap_ps - step;
+      bound = step == 0 ? 2 : 2 * core_gap_ps / step + 2 * bin_count;
+      phase = core_phase_ps(host_edge_ps + longint'(1 + later) * host_gap_ps);
+      if (phase * bin_count / core_gap_ps == longint'(bin)) begin
+        phases_met++;
+        return;
+      end
+      if (cycles >= bound) begin
+        return;
+      end
+    end
+  endtask
+
+  // A sweep may miss phases only when the two periods are equal.
+  function automatic void phase_sweep_end(string name);
+    $display("phases %s: %0d of %0d met (clk_core %0d ps, clk_host %0d ps)", name, phases_met, phases_tried,
+             core_gap_ps, host_gap_ps);
+    if (phases_met < phases_tried && core_gap_ps != host_gap_ps) begin
+      error($sformatf("%s met %0d of %0d phases", name, phases_met, phases_tried));
+    end
+  endfunction
+
   // A snoop meets an uncorrectable error, and a host reset takes the link
   // down before the snoop issues again, which drops it with the FIFO. The
   // reset falls within the host cycle after the edge that takes the snoop,
@@ -1563,9 +1614,9 @@
     logic [LINE_ADDR_BITS-1:0] y;
     logic [2:0]                answer;
     int unsigned               tags[$];
-    real                       phase;
 
     case_begin();
+    phase_sweep_begin();
     for (int offset = 0; offset < 16; offset++) begin
       x = fresh_line(40 + offset % 8, offset % 2);
       h = fresh_line(48 + offset % 8, 0);
@@ -1574,13 +1625,8 @@
       load_line(y, GRANT_E, flows[2]);
       break_way(x, flows[0], 7'h03);
 
-      // Snoop taken at the host edge of the chosen phase, reset 0.05 to 0.95 ns
-      // later. clk_core rises at 0.001 ns plus half a period, then each period.
-      do begin
-        @(negedge clk_host);
-        phase = $realtime + host_period_ns / 2.0 - 0.001 - core_period_ns / 2.0;
-        phase = phase - core_period_ns * $floor(phase / core_period_ns);
-      end while (int'($floor(phase * 16.0 / core_period_ns)) != offset);
+      // snoop taken at the host edge of the chosen phase, reset 0.05 to 0.95 ns later
+      wait_core_phase(offset, 16, 0);
       if (!queue_snoop(1, x)) begin
         error($sformatf("snoop of line %h refused by the host model", x));
       end
@@ -1610,6 +1656,7 @@
       check_counters();
       line_lost(x);
     end
+    phase_sweep_end("snoop_error_host_reset");
     case_end("snoop_error_host_reset");
   endtask
 
@@ -1715,32 +1762,40 @@
   endtask
 
   // An abort meets a correctable error while a fill reaches the head of the
-  // FIFO. Aborts follow each other within a few cycles, so the train is
-  // stretched until the link is up again. Eight entries hold puts to lines in
-  // S of bank 1, each row with a correctable error, and are marked at the host
-  // reset. Entries 2 to 6 wait behind entry 7 in one flow, so their answers do
-  // not take the free cycles, and entries 0 and 1 retire at once and leave
-  // room for two misses. Puts to lines in E of bank 1 take the free cycles and
-  // hold the bank with their tag and data writes. The two misses, in bank 0,
-  // are taken once the link is up. Their fills come back to back: the first
-  // one delays the next abort by two cycles, and a put taken in between holds
-  // that abort's issue again for one more cycle with its cycle-4 data write,
-  // so the second fill can reach the head one or two cycles before it. The
-  // fills' row holds two dirty lines that they must keep.
+  // FIFO. Eight entries hold puts to lines in S of bank 1, each row with a
+  // correctable error, and are marked at the host reset. Entries 2 to 6 wait
+  // behind entry 7 in one flow, so their answers do not take the free cycles,
+  // and entries 0 and 1 retire at once and leave room for two misses. The two
+  // misses, in bank 0, go to a row whose four ways hold dirty lines, so both
+  // are turned away until host_down falls and are taken in the first cycles
+  // with the link up, whatever the two clock periods. Puts to lines in E of
+  // bank 1 queue behind them, take the free cycles and hold the bank with
+  // their tag and data writes, which stretches the rest of the train. Their
+  // fills come back to back: the first one delays the next abort by two
+  // cycles, and a put taken in between holds that abort's issue again for one
+  // more cycle with its cycle-4 data write, so the second fill can reach the
+  // head one or two cycles before it. Each miss evicts one of the dirty lines,
+  // and all four must keep their data.
+  //
+  // The host reset pin is held for 1 ns. The outage is then at its shortest,
+  // 10 or 11 core cycles, and the train lasts past the first fills at any
+  // clk_core period. After the 32 ns minimum the outage takes 36 to 39 core
+  // cycles, which the unpaced train does not outlast.
   task automatic fill_window_round(int unsigned round, int unsigned delay, int unsigned gap);
     logic [LINE_ADDR_BITS-1:0] shared[MISS_ENTRIES];
     logic [LINE_ADDR_BITS-1:0] broken[MISS_ENTRIES];
     logic [LINE_ADDR_BITS-1:0] spacer[$];
     logic [LINE_ADDR_BITS-1:0] fillers[$];
-    logic [LINE_ADDR_BITS-1:0] dirty[2];
+    logic [LINE_ADDR_BITS-1:0] dirty[WAYS];
     logic [LINE_ADDR_BITS-1:0] missed[2];
     logic [LINE_BITS-1:0]      original[MISS_ENTRIES];
-    logic [LINE_BITS-1:0]      written[2];
+    logic [LINE_BITS-1:0]      written[WAYS];
     logic [FLOW_BITS-1:0]      own_flow[2];
     int unsigned               tags[$];
     int unsigned               put_tags[MISS_ENTRIES];
     int unsigned               miss_tags[2];
     int unsigned               tag;
+    int unsigned               reads_before;
     int                        guard;
 
     // lines: marked puts and broken ways in bank 1, spacers beside them
@@ -1756,15 +1811,27 @@
       load_line(spacer[k], GRANT_E, flows[2]);
     end
 
-    // two dirty lines in the misses' row in bank 0
+    // Every way of the misses' row in bank 0 dirty. The row may hold older
+    // lines, so the puts go round until all four hit.
     for (int k = 0; k < 2; k++) begin
-      missed[k]  = fresh_line(40 + round % 20, 0);
+      missed[k] = fresh_line(40 + round % 20, 0);
+    end
+    for (int k = 0; k < WAYS; k++) begin
       dirty[k]   = fresh_line(40 + round % 20, 0);
       written[k] = random_line();
-      tag = send(OP_PUT, flows[2], line_addr(dirty[k], 0), '1, written[k]);
-      wait_done(tag);
     end
-    wait_quiet();
+    guard = 0;
+    do begin
+      reads_before = reads_seen;
+      for (int k = 0; k < WAYS; k++) begin
+        tag = send(OP_PUT, flows[2], line_addr(dirty[k], 0), '1, written[k]);
+        wait_done(tag);
+      end
+      wait_quiet();
+      if (++guard > 4) begin
+        abort_bench("the dirty lines of the misses' row never all hit");
+      end
+    end while (reads_seen != reads_before);
 
     // entry 7 first, behind seven held misses
     for (int k = 0; k < MISS_ENTRIES - 1; k++) begin
@@ -1805,25 +1872,23 @@
       regs.count(0);
     end
 
-    // Host reset, the puts that stretch the aborts, and the two misses. Four
-    // puts ahead of the misses bring them to the first cycles with the link up.
+    // host reset, the two misses once host_down is high, and the puts behind them
     hold_line[missed[0]] = 1;
     hold_line[missed[1]] = 1;
     @(negedge clk_core);
     fork
-      host_reset_pulse(RESET_NS);
+      host_reset_pulse(1.0);
     join_none
-    core_cycles(4);
+    core_cycles(6);
+    miss_tags[0] = send(OP_GET, flows[2], line_addr(missed[0], 0), '0, '0);
+    miss_tags[1] = send(OP_GET, flows[2], line_addr(missed[1], 0), '0, '0);
     for (int k = 0; k < spacer.size(); k++) begin
-      if (k == 4) begin
-        miss_tags[0] = send(OP_GET, flows[2], line_addr(missed[0], 0), '0, '0);
-        miss_tags[1] = send(OP_GET, flows[2], line_addr(missed[1], 0), '0, '0);
-      end
       void'(send(OP_PUT, flows[3], line_addr(spacer[k], 0), 64'hF0, random_line()));
     end
 
-    // first fill at the chosen host cycle, the second after the gap
+    // first fill at the chosen host cycle after its read, the second after the gap
     wait (rst_host_n === 1'b1);
+    wait_read_of(missed[0], 1, 400);
     host_cycles(delay);
     hold_line[missed[0]] = 0;
     guard = 0;
@@ -1840,10 +1905,12 @@
     end
     host_reset_settle();
 
-    // the fills kept the dirty ways of their row, and every failed put left its line
+    // the dirty lines of the fills' row kept their data, and every failed put left its line
     for (int k = 0; k < 2; k++) begin
       expect_status(miss_tags[k], STATUS_OKAY, "get whose fill met the abort train");
       expect_data(miss_tags[k], memory_of(missed[k]), "get whose fill met the abort train");
+    end
+    for (int k = 0; k < WAYS; k++) begin
       tag = send(OP_GET, flows[1], line_addr(dirty[k], 0), '0, '0);
       wait_done(tag);
       expect_data(tag, written[k], "get of a dirty way in the row of the fills");
@@ -1863,7 +1930,7 @@
     fill_delay_min = 0;
     fill_delay_max = 0;
     for (int round = 0; round < 12; round++) begin
-      fill_window_round(round, 14 + round % 6, 2 * (round / 6));
+      fill_window_round(round, round % 6, 2 * (round / 6));
     end
     calm_host();
     check_counters();
@@ -1951,10 +2018,10 @@
     int unsigned               fill_tag;
     int unsigned               tag;
     int                        guard;
-    real                       phase;
 
     case_begin();
     window_begin();
+    phase_sweep_begin();
     for (int round = 0; round < 16; round++) begin
       fill_bank = round % 2;
 
@@ -1982,14 +2049,9 @@
       injection_applied();
       core_cycles(20);
 
-      // The fill starts at this falling edge of clk_host, and its last beat
-      // is taken 1.5 ns later. clk_core rises at 0.001 ns plus half a period,
-      // then each period.
-      do begin
-        @(negedge clk_host);
-        phase = $realtime + 1.5 - 0.001 - core_period_ns / 2.0;
-        phase = phase - core_period_ns * $floor(phase / core_period_ns);
-      end while (int'($floor(phase * 16.0 / core_period_ns)) != round);
+      // the fill starts at this falling edge of clk_host, and its last beat is
+      // taken at the second rising edge after it
+      wait_core_phase(round, 16, 1);
       hold_line[filled] = 0;
 
       // host reset within the host cycle after the last beat
@@ -2029,6 +2091,7 @@
       regs.count(0);
     end
     check_counters();
+    phase_sweep_end("fill_marked_in_window");
     window_end("fill_marked_in_window", WINDOW_ABORT, 0, 1);
     case_end("fill_marked_in_window");
   endtask
@@ -2798,7 +2861,7 @@
     regs.reset_core();
     power_on();
     foreach (board.lines[l]) begin
-      void'(board.settle_line(l, 1, memory_of(l), '1, longint'($realtime * 1000.0)));
+      void'(board.settle_line(l, 1, memory_of(l), '1, now_ps()));
     end
     case_end("scan_clock_select");
   endtask
