@@ -1853,8 +1853,13 @@ module rmc_slice_tb;
     end
   endtask
 
-  task automatic host_reset_pulse(real length_ns);
-    #(0.05 + 0.001 * real'(below(900, STREAM_HOST_RESET)));
+  // the pin falls DELAY_NS from now, or 0.05 to 0.95 ns from now when DELAY_NS is negative
+  task automatic host_reset_pulse(real length_ns, real delay_ns = -1.0);
+    if (delay_ns < 0.0) begin
+      #(0.05 + 0.001 * real'(below(900, STREAM_HOST_RESET)));
+    end else begin
+      #(delay_ns);
+    end
     step_off_edges();
     rst_host_n = 1'b0;
     trace_event("host reset asserted");
@@ -1881,8 +1886,12 @@ module rmc_slice_tb;
     host_error_window = 0;
   endtask
 
-  task automatic cfg_reset_pulse(real length_ns);
-    #(0.05 + 0.001 * real'(below(900, STREAM_CFG_RESET)));
+  task automatic cfg_reset_pulse(real length_ns, real delay_ns = -1.0);
+    if (delay_ns < 0.0) begin
+      #(0.05 + 0.001 * real'(below(900, STREAM_CFG_RESET)));
+    end else begin
+      #(delay_ns);
+    end
     step_off_edges();
     rst_cfg_n = 1'b0;
     trace_event("cfg reset asserted");

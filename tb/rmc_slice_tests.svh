@@ -3270,6 +3270,84 @@
     case_end("link_cfg_reset");
   endtask
 
+  // The cfg domain leaves reset within a few clk_cfg cycles of the fall of
+  // host_down. A read of STATUS held across the cfg reset is taken at the
+  // first clk_cfg edge out of reset, so its bit 9 is host_down at that edge.
+  // Then IRQ_STATUS[2] must read 1 exactly when that bit 9 was 1: no later
+  // edge sees host_down high, and no edge in reset may set the bit. The
+  // release of rst_cfg_n sweeps from 4 ns before to 8 ns after that of
+  // rst_host_n in 0.4 ns steps, less than a clk_cfg period, so that in some
+  // rounds host_down falls between the last edge in reset and the first out
+  // of it.
+  task automatic case_link_cfg_release();
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [1:0]  resp;
+    int          rounds_down;
+    int          rounds_up;
+    int          guard;
+
+    case_begin();
+    rounds_down = 0;
+    rounds_up   = 0;
+    for (int round = 0; round < 31; round++) begin
+      clear_link_bit();
+      wait_quiet();
+
+      // both pins together, the read of STATUS waiting across the cfg reset
+      @(negedge cfg_aclk);
+      cfg_arvalid = 1'b1;
+      cfg_araddr  = REG_STATUS;
+      cfg_rready  = 1'b1;
+      fork
+        host_reset_pulse(RESET_NS, 4.3);
+        cfg_reset_pulse(RESET_NS + 0.4 * round, 0.3);
+      join_none
+      wait (rst_cfg_n === 1'b0);
+      guard = 0;
+      while (!(rst_cfg_n === 1'b1 && cfg_arready === 1'b1)) begin
+        @(negedge cfg_aclk);
+        if (++guard > 200) begin
+          abort_bench("STATUS read never accepted after the cfg reset");
+        end
+      end
+      @(negedge cfg_aclk);
+      cfg_arvalid = 1'b0;
+      while (cfg_rvalid !== 1'b1) begin
+        @(negedge cfg_aclk);
+        if (++guard > 400) begin
+          abort_bench("STATUS read never answered after the cfg reset");
+        end
+      end
+      status = cfg_rdata;
+      @(negedge cfg_aclk);
+      cfg_rready = 1'b0;
+
+      // bit 2 follows host_down at the first edge out of reset
+      wait_quiet();
+      host_reset_settle();
+      wait_link_up();
+      axi_read(REG_IRQ_STATUS, value, resp);
+      if (value[2] !== status[9]) begin
+        error($sformatf("IRQ_STATUS %h after a cfg reset that ended with STATUS bit 9 %b, release %0.1f ns after the host pin",
+                        value, status[9], 0.4 * real'(round) - 4.0));
+      end
+      regs.irq_status[2] = status[9];
+      if (status[9]) begin
+        rounds_down++;
+      end else begin
+        rounds_up++;
+      end
+    end
+    $display("link_cfg_release: %0d rounds left the cfg reset with host_down high, %0d with it low",
+             rounds_down, rounds_up);
+    if (rounds_down == 0 || rounds_up == 0) begin
+      error("the cfg release sweep did not straddle the fall of host_down");
+    end
+    write_reg(REG_IRQ_ENABLE, 32'h1, 4'h1);
+    case_end("link_cfg_release");
+  endtask
+
   // A core reset, or all three together, at the minimum length from a random
   // start. host_down is high through the reset and the link restart, so bit
   // 2 is set. The core reset keeps IRQ_ENABLE and the cfg reset clears it.
@@ -3433,6 +3511,7 @@
     if (link_case_runs("link_clear_in_outage"))  case_link_clear_in_outage();
     if (link_case_runs("link_down_handler"))     case_link_handler();
     if (link_case_runs("link_cfg_reset"))        case_link_cfg_reset();
+    if (link_case_runs("link_cfg_release"))      case_link_cfg_release();
     if (link_case_runs("link_core_reset"))       case_link_core_resets(0);
     if (link_case_runs("link_all_resets"))       case_link_core_resets(1);
     if (link_case_runs("link_enable_all_ones"))  case_link_enable_all_ones();
