@@ -1777,10 +1777,12 @@
   // head one or two cycles before it. Each miss evicts one of the dirty lines,
   // and all four must keep their data.
   //
-  // The host reset pin is held for 1 ns. The outage is then at its shortest,
-  // 10 or 11 core cycles, and the train lasts past the first fills at any
-  // clk_core period. After the 32 ns minimum the outage takes 36 to 39 core
-  // cycles, which the unpaced train does not outlast.
+  // The host reset pin is held for 1 ns, below the 32 ns minimum, which in
+  // func every unit takes whatever its length (RMC Slice Specification,
+  // section 7.5). The outage is then at its shortest, 10 or 11 core cycles,
+  // and the train lasts past the first fills at any clk_core period. After a
+  // 32 ns pulse the outage takes 36 to 39 core cycles, which the train does
+  // not outlast while the misses hold the puts behind them.
   task automatic fill_window_round(int unsigned round, int unsigned delay, int unsigned gap);
     logic [LINE_ADDR_BITS-1:0] shared[MISS_ENTRIES];
     logic [LINE_ADDR_BITS-1:0] broken[MISS_ENTRIES];
@@ -2938,8 +2940,8 @@
     while (rst_cfg_n !== 1'b1) begin
       @(posedge cfg_aclk);
       edge_time = $realtime;
-      if (edges > 0 && (edge_time - last_edge < 2.0 * core_period_ns - 0.01 ||
-                        edge_time - last_edge > 2.0 * core_period_ns + 0.01)) begin
+      if (edges > 0 && (edge_time - last_edge < 0.002 * real'(core_gap_ps) - 0.01 ||
+                        edge_time - last_edge > 0.002 * real'(core_gap_ps) + 0.01)) begin
         error($sformatf("cfg_aclk period %0.4f ns during the cfg reset", edge_time - last_edge));
       end
       last_edge = edge_time;
