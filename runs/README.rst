@@ -153,3 +153,7 @@ ef8510d from an empty build folder. The records of the runs are:
   paths, the masks, the recorded sign-off (run F16) and the release run (run
   F17). ``010_bench_release_1_3.txt`` holds the lines of release 1.4's bench
   cases on release 1.3's RTL.
+- ``011_bench_periods.txt``: sign-off's bench check at clk_core periods of
+  0.998, 1.002 and 1.06667 ns against clk_host's 1.000 ns, once the cases
+  take their timing from the clock edges as simulated, with the failures at
+  0.998 ns before and the misses of the simulator runs.
