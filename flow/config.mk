@@ -85,6 +85,8 @@ export RMC_RESET_PORTS      = rst_core_n rst_host_n rst_cfg_n
 # sit below the north port cells
 export RMC_RESET_AT_PIN     = rst_cfg_n
 export RMC_RESET_AT_PIN_OUTPUTS = cfg_*
+# the cfg unit stays at the gap's mouth below them
+export RMC_UNIT_AT_GAP      = u_cfg_regs
 
 # =============================================================================
 # Placement

@@ -391,6 +391,42 @@ foreach {name cell inner} $at_pin_resets {
     [expr {$lx / $dbu}] [expr {$ux / $dbu}] [expr {$low_y / $dbu}] [expr {$top / $dbu}] $members]
 }
 
+# The cfg unit's registers no longer follow the synchronizer, which sits in
+# the window above, and without a hold they part, most of them west to the
+# lookup unit under the tag macros. That stretches the clk_cfg tree and the
+# paths between the cfg and core registers, which then take some 6,000 more
+# hold buffers in the shift mode. Its cells are kept in a region at the
+# mouth of the gap instead, where the AXI4-Lite wires come down.
+# The region ends 2 um below the macros, their rows' halo.
+set mouth_y inf
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set mouth_y [expr {min($mouth_y, [[$inst getBBox] yMin])}]
+  }
+}
+foreach {name cell inner} $at_pin_resets {
+  lassign [lindex $windows 0] window_lx window_ly window_ux window_uy
+  # west of the core reset's region, which also lies at the mouth
+  set centre_x [expr {($window_lx + $window_ux) / 2}]
+  set low_x  [expr {$centre_x - 5 * $load_reach}]
+  set high_x [expr {$centre_x - $load_reach}]
+  set top_y [expr {$mouth_y - round(2.0 * $dbu)}]
+  set region [odb::dbRegion_create $block $::env(RMC_UNIT_AT_GAP)_cells]
+  odb::dbBox_create $region $low_x [expr {$top_y - 2 * $load_reach}] $high_x $top_y
+  $region setRegionType INCLUSIVE
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match $::env(RMC_UNIT_AT_GAP).* [$inst getName]] && [$inst getRegion] eq "NULL" \
+          && [$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
+      $region addInst $inst
+      incr members
+    }
+  }
+  puts [format "port cells: %s held at the gap's mouth, %.2f to %.2f um in x, %.2f to %.2f um in y, %d cells" \
+    $::env(RMC_UNIT_AT_GAP) [expr {$low_x / $dbu}] [expr {$high_x / $dbu}] \
+    [expr {($top_y - 2 * $load_reach) / $dbu}] [expr {$top_y / $dbu}] $members]
+}
+
 # The rows that the floorplan adds in the middle gap of the macro row
 # (ROW_GAP_*) serve the north port cells alone, since logic placed there
 # would hang on wires 80 um long down the gap. Their free sites are blocked,
