@@ -14,6 +14,9 @@ export HOLD_SLACK_MARGIN      = 10
 # short-path sinks, after the fork from a path that is critical at SS,
 # rather than on the shared trunk. The routed aim at SS is +40 ps.
 export RMC_HOLD_SETUP_GUARD   = 50
+# On the global routes, hold buffers on the paths under this setup slack (ps)
+# are moved off them (route_repair.tcl).
+export RMC_HOLD_TRUNK_GUARD   = 120
 
 # Setup repair at the floorplan, after the tree and on the global routes
 # aims at the same slack, and the ECO stage repairs setup at SS below 40 ps
@@ -22,6 +25,15 @@ export RMC_HOLD_SETUP_GUARD   = 50
 export SETUP_SLACK_MARGIN     = 50
 export RMC_ECO_SETUP_FLOOR    = 40
 export RMC_ECO_SETUP_MARGIN   = 45
+
+# Flat timing at the NIC top reads hold inside a block 4 to 6 ps worse than
+# the block alone, so the ECO stage repairs hold below 5 ps, to 8 ps.
+export RMC_ECO_HOLD_FLOOR     = 5
+export RMC_ECO_HOLD_MARGIN    = 8
+
+# After the ECO, an SLVT cell goes back to RVT where every path through it
+# keeps this much setup slack at SS (ps), and the worst setup stays put.
+export RMC_ECO_VT_SLACK       = 150
 
 # =============================================================================
 # Clock tree
