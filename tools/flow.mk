@@ -48,7 +48,7 @@ FLOORPLAN_HOOKS := flow/config.mk flow/late.mk flow/outline.tcl flow/spare_keep.
 PLACE_HOOKS     := flow/spare_cells.tcl flow/scan_stitch.tcl flow/spare_place.tcl flow/pins.tcl flow/frozen_pins.tcl flow/frozen_pins.tsv flow/port_cells.tcl flow/repair_place.tcl flow/check_place.tcl
 CTS_HOOKS       := flow/late.mk flow/clock_tree.tcl flow/skew_schedule.tsv flow/clock_tree_repair.tcl flow/macro_clocks.tcl flow/scan_reorder.tcl flow/shift_hold.tcl constraints/shift.sdc
 ROUTE_HOOKS     := flow/reload_sdc.tcl flow/route_repair.tcl flow/gap_fill.tcl
-ECO_HOOKS       := flow/eco.tcl flow/eco_timing.tcl flow/extract.tcl flow/extract_routed.tcl tools/eco_timer.tcl flow/reload_sdc.tcl flow/shift_hold.tcl \
+ECO_HOOKS       := flow/eco.tcl flow/vt_giveback.tcl flow/eco_timing.tcl flow/extract.tcl flow/extract_routed.tcl tools/eco_timer.tcl flow/reload_sdc.tcl flow/shift_hold.tcl \
                    constraints/func.sdc constraints/shift.sdc
 FINAL_HOOKS     := flow/final_rc.tcl flow/reload_sdc.tcl
 
@@ -186,7 +186,9 @@ $(ROUTED_ODB): $(STAMPS)/route.sha
 
 # The routed database is timed at each corner (flow/eco_timing.tcl), and the
 # ECO (flow/eco.tcl) repairs what these timings show, first at FF and then at
-# SS, or copies the database where nothing fails. A repaired database is timed again. The copy keeps the
+# SS, or copies the database where nothing fails. SLVT cells with setup to
+# spare then go back to RVT (flow/vt_giveback.tcl), and the result is timed
+# again. The copy keeps the
 # date of the routed database, so it is touched to stay newer than its stamp.
 ECO_RUN = RMC_ECO_TIMER=$(FLOW_ROOT)/tools/eco_timer.tcl $(LAYOUT_MAKE) $(LAYOUT_KEEP) run
 
@@ -215,8 +217,12 @@ define eco_repair
 	  || { tail -30 $(LAYOUT_LOGS)/5_4_eco_slow.log; exit 1; }
 	@rm -f $(ECO_DIR)/fast.odb
 	@grep -h "^eco:" $(LAYOUT_LOGS)/5_4_eco_fast.log $(LAYOUT_LOGS)/5_4_eco_slow.log
-	@if [ $$(grep -l "^eco: nothing to fix" $(LAYOUT_LOGS)/5_4_eco_fast.log $(LAYOUT_LOGS)/5_4_eco_slow.log | wc -l) -eq 2 ]; then \
-	  echo "eco: nothing to fix"; else $(call eco_timing,$(2).new,after); fi
+	RMC_ECO_DIR=$(ECO_DIR) RMC_ECO_IN=$(2).new RMC_ECO_ODB=$(2).vt \
+	  $(ECO_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/vt_giveback.tcl RUN_LOG_NAME_STEM=5_4_eco_vt > /dev/null \
+	  || { tail -30 $(LAYOUT_LOGS)/5_4_eco_vt.log; exit 1; }
+	@mv -f $(2).vt $(2).new
+	@grep -h "^vt giveback:" $(LAYOUT_LOGS)/5_4_eco_vt.log | tail -1
+	@$(call eco_timing,$(2).new,after)
 	@if $(call SDC_MISSES,$(LAYOUT_LOGS)/5_4_*.log); then rm -f $(2).new; exit 1; fi
 	@mv -f $(2).new $(2)
 	@touch $(2)
