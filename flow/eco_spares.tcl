@@ -98,8 +98,14 @@ foreach inst [$block getInsts] {
     }
     if {$free} { lappend members $spare }
   }
+  # A group (spare_<unit>) has one tie for each kind of cell, and its
+  # members are those of all its ties.
   if {[llength $members]} {
-    dict set spare_groups [$inst getName] [list $tie_net $members]
+    set group [$inst getName]
+    regexp {^(spare_[a-z_]+)\.} $group -> group
+    regsub {_tie$} $group {} group
+    set known [expr {[dict exists $spare_groups $group] ? [lindex [dict get $spare_groups $group] 1] : {}}]
+    dict set spare_groups $group [list $tie_net [concat $known $members]]
   }
 }
 if {![dict size $spare_groups]} {
@@ -108,7 +114,7 @@ if {![dict size $spare_groups]} {
 
 set home ""
 foreach tie [dict keys $spare_groups] {
-  if {[string match "${home_group}_*" $tie]} { set home $tie }
+  if {$tie eq $home_group} { set home $tie }
 }
 if {$home eq ""} {
   utl::error FLW 112 "eco spares: no spare group $home_group"

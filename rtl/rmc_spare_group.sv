@@ -15,9 +15,9 @@ module rmc_spare_group #(
 );
 
   // Every cell is kept with its inputs on a tie of its kind, so that a later
-  // change in metal alone can take it off the tie. One tie serves at most 32
-  // pins and stays inside the fanout limit. The layout stitches the two
-  // flip-flops into the nearest chain through SI.
+  // change in metal alone can take it off the tie. A tie serves one kind of
+  // cell, at most 28 pins in the cfg group, inside the fanout limit of 46.
+  // The layout stitches the two flip-flops into the nearest chain through SI.
 
   // flip-flops
   logic flop_low;

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# rmc_slice_g1000_read.toml : the layout timed at the 1,000 MHz grade
+# rmc_slice_g1000.toml : the layout timed at the 1,000 MHz grade
 # -----------------------------------------------------------------------------
 # A trial for reading only, with the grade's locked limits: the layout built
 # for 937.5 MHz is timed with clk_core at 1.000 ns, and nothing is closed.
