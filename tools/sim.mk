@@ -9,7 +9,9 @@ SIM_RTL     := $(shell python3 -c "import json; print(' '.join(json.load(open('d
 SIM_MODELS  := sim/fakeram7_64x256.sv sim/fakeram_256x128.sv \
                $(SIM_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v \
                $(SIM_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
-               $(SIM_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+               $(SIM_CELLS)/asap7sc7p5t_OA_RVT_TT_201020.v \
+               $(SIM_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+               $(SIM_CELLS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 SIM_BENCH   := model/rmc_ref_pkg.sv tb/rmc_slice_tb.sv tb/rmc_slice_premises.sv
 SIM_THREADS ?= 4
 SIM_PERIOD  ?= 1.06667
@@ -31,7 +33,7 @@ SIM_ARGS_link     := +test=link
 
 .PHONY: sim $(addprefix sim-,$(SIM_RUNS))
 
-$(SIM_BUILD)/files.f: design.json $(SIM_BENCH)
+$(SIM_BUILD)/files.f: design.json $(SIM_BENCH) tools/sim.mk
 	mkdir -p $(SIM_BUILD)
 	printf '%s\n' --timescale 1ns/1ps $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) > $@
 
