@@ -1669,10 +1669,12 @@
     window_start = window_seen;
   endfunction
 
-  // The window counts come from a monitor bound into the RTL. A case that
-  // never met its window at each age from nearest to farthest cycles before
-  // the issue again fails. The netlist runs have no monitor and take no count.
-  function automatic void window_end(string name, int kind, int nearest = 1, int farthest = 2);
+  // The window counts come from a monitor bound into the RTL. A case fails
+  // when it met its window in fewer than LEAST rounds at some age from nearest
+  // to farthest cycles before the issue again. The netlist runs have no
+  // monitor and take no count.
+  function automatic void window_end(string name, int kind, int nearest = 1, int farthest = 2,
+                                     int unsigned least = 1);
     int unsigned count;
     if (!monitor_present) begin
       $display("window %s: not counted, no monitor in this build", name);
@@ -1683,6 +1685,9 @@
       $display("window %s: %0d issues again with the other operation %0d cycle(s) old", name, count, offset);
       if (count == 0) begin
         error($sformatf("%s never met its window %0d cycle(s) before the issue again", name, offset));
+      end else if (count < least) begin
+        error($sformatf("%s met its window %0d cycle(s) before the issue again in %0d round(s), fewer than %0d",
+                        name, offset, count, least));
       end
     end
   endfunction
@@ -2001,21 +2006,35 @@
     case_end("replay_ready_in_window");
   endtask
 
+  // presents a put at the given falling edge of clk_core from now
+  task automatic put_on_core_edge(logic [LINE_ADDR_BITS-1:0] line, int edges);
+    repeat (edges) @(negedge clk_core);
+    void'(send(OP_PUT, flows[2], line_addr(line, 0), 64'h0000_0000_0000_00FF, random_line()));
+  endtask
+
   // A fill meets a correctable error in its row, and a host reset drops the
   // FIFO before the fill issues again, so that the fill source presents the
   // abort of a lower marked entry instead. That entry holds a put to a line in
   // S of another row, and the line must be invalid after the host reset. The
-  // pin falls within the host cycle after the fill's last beat, which raises
-  // host_down one or two core cycles after the fill's first issue. The rounds
-  // take that beat at each sixteenth of the core period, and the put's row is
-  // in the other bank in half of them.
+  // pin falls within the host cycle after the fill's last beat, and the rounds
+  // take that beat at each sixteenth of the core period. The put's row is in
+  // the other bank in half of them.
+  //
+  // The last beat and host_down follow clk_host edges one host cycle apart.
+  // Near equal periods that places the abort in the cycle of the issue again
+  // in every phase, so the second sixteen rounds add a put to a line in E of
+  // the fill's bank at the first to fourth clk_core falling edge after the
+  // fill starts. Its tag and data writes hold the fill's first issue or its
+  // issue again for a cycle, and some edge does so in every phase.
   task automatic case_fill_marked_in_window();
     logic [LINE_ADDR_BITS-1:0] shared;
     logic [LINE_ADDR_BITS-1:0] broken;
     logic [LINE_ADDR_BITS-1:0] filled;
+    logic [LINE_ADDR_BITS-1:0] blocker;
     logic [LINE_BITS-1:0]      original;
     logic [LINE_BITS-1:0]      written;
     int unsigned               fill_bank;
+    bit                        delayed;
     int unsigned               put_tag;
     int unsigned               fill_tag;
     int unsigned               tag;
@@ -2024,16 +2043,21 @@
     case_begin();
     window_begin();
     phase_sweep_begin();
-    for (int round = 0; round < 16; round++) begin
+    for (int round = 0; round < 32; round++) begin
       fill_bank = round % 2;
+      delayed   = round >= 16;
 
       // shared line in another row, broken way beside the filled line
-      shared  = fresh_line(8 + round, round % 4 < 2 ? 1 - fill_bank : fill_bank);
-      broken  = fresh_line(40 + round, fill_bank);
-      filled  = fresh_line(40 + round, fill_bank);
+      shared  = fresh_line(8 + round % 16, round % 4 < 2 ? 1 - fill_bank : fill_bank);
+      broken  = fresh_line(40 + round % 16, fill_bank);
+      filled  = fresh_line(40 + round % 16, fill_bank);
       written = random_line();
       load_line(shared, GRANT_S, flows[3]);
       load_line(broken, GRANT_E, flows[2]);
+      if (delayed) begin
+        blocker = fresh_line(24 + round % 16, fill_bank);
+        load_line(blocker, GRANT_E, flows[2]);
+      end
       original = memory_of(shared);
 
       // put in entry 0, the filled line's miss in entry 1, both fills held
@@ -2053,8 +2077,13 @@
 
       // the fill starts at this falling edge of clk_host, and its last beat is
       // taken at the second rising edge after it
-      wait_core_phase(round, 16, 1);
+      wait_core_phase(round % 16, 16, 1);
       hold_line[filled] = 0;
+      if (delayed) begin
+        fork
+          put_on_core_edge(blocker, 1 + round % 4);
+        join_none
+      end
 
       // host reset within the host cycle after the last beat
       guard = 0;
@@ -2094,7 +2123,7 @@
     end
     check_counters();
     phase_sweep_end("fill_marked_in_window");
-    window_end("fill_marked_in_window", WINDOW_ABORT, 0, 1);
+    window_end("fill_marked_in_window", WINDOW_ABORT, 0, 1, 3);
     case_end("fill_marked_in_window");
   endtask
 
