@@ -140,6 +140,7 @@ module rmc_host_link_premises
   input  logic                   host_rst_n,
   input  logic                   wb_load,
   input  logic [EVICT_SLOTS-1:0] slot_ready,
+  input  logic [EVICT_SLOTS-1:0][LINE_ADDR_BITS-1:0] slot_addr,
   input  logic [2:0]             request_state,
   input  logic                   request_peer_ack,
   input  logic                   request_peer_request,
@@ -151,11 +152,17 @@ module rmc_host_link_premises
 
   localparam logic [2:0] LINK_RELEASE = 3'd4;
 
-  // The two full flags are set at least one core cycle apart, and a core
-  // cycle is longer than a host cycle, so they cross in different host cycles.
-  one_slot_ready_at_load: assert property (@(posedge clk_host) disable iff (!host_rst_n)
-    wb_load |-> $onehot(slot_ready))
-    else $error("premise one_slot_ready_at_load: both eviction slots ready when the write-back channel loads");
+  // Both slots are ready at a load when their full flags cross in the same
+  // host cycle, which a core period shorter than the host period allows. The
+  // pick is then free only because the two slots hold different lines.
+  logic tied_load;
+
+  assign tied_load = wb_load && slot_ready == '1;
+
+  tied_slots_hold_two_lines: assert property (@(posedge clk_host) disable iff (!host_rst_n)
+    tied_load |-> slot_addr[0] != slot_addr[1])
+    else $error("premise tied_slots_hold_two_lines: both eviction slots ready with line %h when the write-back channel loads",
+                $sampled(slot_addr[0]));
 
   // The host side of the request FIFO waits in RELEASE for its writer's
   // acknowledge to fall. While nothing else blocks it there, the inbound and
@@ -171,11 +178,15 @@ module rmc_host_link_premises
 
   // antecedent counts
   longint unsigned loads         = 0;
+  longint unsigned tied_loads    = 0;
   longint unsigned release_waits = 0;
 
   always @(posedge clk_host) begin
     if (host_rst_n === 1'b1 && wb_load) begin
       loads <= loads + 1;
+    end
+    if (host_rst_n === 1'b1 && tied_load) begin
+      tied_loads <= tied_loads + 1;
     end
     if (host_rst_n === 1'b1 && request_release_wait) begin
       release_waits <= release_waits + 1;
@@ -184,7 +195,8 @@ module rmc_host_link_premises
 
   final begin
     if ($test$plusargs("premise_counts")) begin
-      $display("premise one_slot_ready_at_load: %0d write-back loads", loads);
+      $display("premise tied_slots_hold_two_lines: %0d write-back loads, %0d with both slots ready", loads,
+               tied_loads);
       $display("premise request_release_link_down: %0d host cycles waiting in RELEASE", release_waits);
     end
   end
@@ -467,6 +479,7 @@ bind rmc_host_link rmc_host_link_premises u_premises (
   .host_rst_n                (host_rst_n),
   .wb_load                   (wb_load),
   .slot_ready                (slot_ready),
+  .slot_addr                 (slot_addr),
   .request_state             (u_req_fifo.rd_state),
   .request_peer_ack          (u_req_fifo.rd_peer_ack),
   .request_peer_request      (u_req_fifo.rd_peer_request),
