@@ -507,6 +507,11 @@ free. A request whose line is in the eviction buffer is held until that line's
 write-back has finished on host_wb, unless it hits the line in a way or joins
 the line's entry, so no read for the line is sent before then.
 
+The two slots hold different lines, and when both are ready to send, their
+write-backs may leave on host_wb in either order. The rules of this section
+and of sections 4.2 and 8.7 tie a write-back only to reads, snoops and answers
+of its own line.
+
 8.7 Snoop against the line
 --------------------------
 
