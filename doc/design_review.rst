@@ -545,3 +545,33 @@ on release 1.3's RTL (runs/010_bench_release_1_3.txt).
      - link_enable_all_ones (bit 2 enabled, cfg_irq high after a host
        reset), link_error_bits_kept (an enable of 0x3 gives cfg_irq as on
        release 1.3 through an outage)
+
+7. Release 1.5 Change
+=====================
+
+Release 1.5's bench was run at clk_core periods from 0.998 to 1.06667 ns, and
+the row below was found there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - B1
+     - At 0.998 ns both eviction slots turned ready at one load of the
+       write-back channel (random run 1, 2 of 1,868 loads), because full
+       flags set in consecutive core cycles crossed in the same host cycle.
+       The premise on which mutant 91 of run record 003 survived, one ready
+       slot at every load, holds only while a core cycle is longer than a
+       host cycle.
+     - low
+     - None to the design. The interface specification (section 8.6) states
+       that the two slots hold different lines and that their write-backs
+       may then leave in either order. The premise now asserts that tied
+       slots hold different lines (tied_slots_hold_two_lines).
+     - make sim at 0.998, 1.000, 1.002 and 1.06667 ns, the assertion's bad
+       input (run record 011)
