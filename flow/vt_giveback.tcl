@@ -20,7 +20,12 @@ foreach library $::env(SLOW_LIB_FILES) {
 read_db $eco_in
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
-unset -nocomplain ::env(RMC_TEST_PINS_FREE)
+
+# The test pins stay free, as in the flow's other stages, so that the clears
+# from the reset pins to the outputs are timed against their bounds too:
+# sign-off's constraints leave them untimed, and the first version of this
+# step took their cells to RVT and rst_core_n to req_ready from +111.8 to
+# +46.8 ps at SS.
 
 foreach {mode sdc} [list func $::env(RMC_SDC) shift $::env(RMC_SHIFT_SDC)] {
   set_mode $mode
