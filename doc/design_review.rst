@@ -549,8 +549,13 @@ on release 1.3's RTL (runs/010_bench_release_1_3.txt).
 7. Release 1.5 Change
 =====================
 
-Release 1.5's bench was run at clk_core periods from 0.998 to 1.06667 ns, and
-the row below was found there.
+Release 1.5 is the new layout that carries release 1.4's function in the RTL
+and is the base of the 1,000 MHz grade (RMC Slice Specification, sections
+10.8 and 10.9). The review of the grade's plan found the three faults G1 to
+G3 below. Rows G2 and G3 belong to the grade itself and are tested in the
+grade's release; release 1.5 makes the bench ready for G2. The rows B1 to
+B4 were found by running release 1.4's bench, with the patched RTL, at
+clk_core periods from 0.998 to 1.06667 ns.
 
 .. list-table::
    :header-rows: 1
@@ -561,7 +566,59 @@ the row below was found there.
      - Severity
      - Fix
      - Test or run
+   * - G1
+     - The clear of the AXI4-Lite outputs from rst_cfg_n is bounded by 97%
+       of the clk_cfg period less the 1,070 ps budget, 999.3 ps at
+       937.5 MHz and 870.0 ps at the grade. Release 1.3 takes 906.8 ps
+       (cfg_rdata[20]), so at the grade an output can still be high at the
+       first cfg_aclk edge of a cfg reset. The path runs from the north pin
+       down the gap of the macro row to u_reset_cfg and back, about 90 um
+       each way, which sizing cannot recover.
+     - high
+     - u_reset_cfg, its bypass inverter and the gates that force the
+       outputs low stand in a window of the gap rows right below the north
+       port cells (specification, section 10.8). The grade's release takes
+       the flow's bound for that net at the grade's period.
+     - make reset-clear at the grade's period: on release 1.3's layout it
+       fails as it must (6 outputs, worst -36.8 ps); on release 1.5's
+       layout see run record 011
+   * - G2
+     - The bench rounds each half period to 1 ps, so 0.999 and 1.001 ns
+       both give 1,000 ps, the phase between clk_core and clk_host stays
+       fixed, and the cases of rows E2 and N5 test one phase while
+       reporting sixteen. At exactly 1.000 ns the errors run stopped at its
+       cycle bound.
+     - high
+     - Every bench run of the grade carries its own +period_ns of 0.998 or
+       1.002 ns ahead of the one that sign-off adds. The phase sweeps take
+       the phase from the simulated clock edges, and a wait for a phase is
+       bounded by one full drift of the clocks past each other.
+     - in the grade's release: sign-off's bench on rmc_slice_g1000 with
+       those runs and one trace of the 2 ps drift. Release 1.5: sign-off's
+       bench at 0.998, 1.000, 1.002 and 1.06667 ns (run record 011)
+   * - G3
+     - At the grade the switching current rises by 1,000/937.5, so the
+       block's own static drop rises from 1.53% to about 1.63% on VSS, and
+       a NIC top built to the published share would exceed 3% in all.
+     - medium
+     - The integration notes give the grade's own drop and the smaller
+       share left to the top, as a condition of the grade's use.
+     - in the grade's release: sign-off ir on rmc_slice_g1000 with the
+       scaled macro power
    * - B1
+     - The errors run stopped with "first held fill never started" at
+       0.998, 1.002, 1.004 and 1.010 ns. abort_fill_in_window sent its two
+       misses a fixed count of core cycles after the host reset pin, which
+       at 1.06667 ns brought them just after host_down fell. The outage
+       lasts a time in ns (36 core cycles at 1.06667 ns, 38 at 0.998 ns),
+       so at shorter periods they met the outage and were answered
+       HOST_ERROR without a read. The RTL does what section 7.3 states.
+     - high
+     - The misses go to a row whose four ways are dirty, are held until
+       host_down falls and enter with the link up at any period, and the
+       fill release is timed from the host read.
+     - errors run at 0.998, 1.000, 1.002 and 1.06667 ns (run record 011)
+   * - B2
      - At 0.998 ns both eviction slots turned ready at one load of the
        write-back channel (random run 1, 2 of 1,868 loads), because full
        flags set in consecutive core cycles crossed in the same host cycle.
@@ -575,3 +632,24 @@ the row below was found there.
        slots hold different lines (tied_slots_hold_two_lines).
      - make sim at 0.998, 1.000, 1.002 and 1.06667 ns, the assertion's bad
        input (run record 011)
+   * - B3
+     - fill_marked_in_window (row N5) never met its window of one cycle at
+       0.998 or 1.000 ns, because its two events come from clk_host edges
+       one host cycle apart, which a core period no longer than the host
+       period cannot tell apart.
+     - medium
+     - Sixteen more rounds put a line of the fill's bank at the first to
+       fourth clk_core edge after the fill starts, whose writes hold the
+       issue again by a cycle. The case fails when either age of its
+       window is met in fewer than three rounds.
+     - errors run at the four periods: the window of one cycle is met in 5,
+       4, 6 and 7 rounds (run record 011)
+   * - B4
+     - Sign-off's simulator took the bench's edge and reset times,
+       longint'($realtime * 1000.0), in whole ns, so resets run 1 failed at
+       0.998 ns in sign-off and not in the project's own simulator.
+     - medium
+     - The times go through a real variable (now_ps), and every reset pin
+       steps off the clock edges before it changes.
+     - resets runs 1 and 2 at the four periods in sign-off's bench (run
+       record 011)
