@@ -257,3 +257,24 @@ layout-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "layout-checks: FAIL$$failed"; exit 1; fi; \
 	echo "layout-checks: PASS"
+
+# =============================================================================
+# Path classes
+# =============================================================================
+
+# Worst slack of each path class of the grade's plan in the functional mode,
+# at SS and FF, on the finished layout. A report, not a check: run with
+# RMC_CORE_PERIOD=1000.0 it times the layout at the grade's clk_core.
+# $(call layout_checks_classes,CORNER)
+layout_checks_classes = CHECK_CORNER=$(1) CHECK_SDC=$(LAYOUT_CHECKS_SDC) CHECK_SPEF=$(FINAL_SPEF) CHECK_DEF=$(FINAL_DEF) \
+                        CHECK_REPORT=$(LAYOUT_CHECKS_DIR)/path_classes_$(1).rpt CHECK_LIBS="$(call layout_checks_libs,$(1))" \
+                        $(LAYOUT_CHECKS_ENV) $(LAYOUT_CHECKS_RUN) $(LAYOUT_CHECKS_SCRIPTS)/path_classes.tcl \
+                        > $(LAYOUT_CHECKS_DIR)/path_classes_$(1).log 2>&1 \
+                        || { tail -5 $(LAYOUT_CHECKS_DIR)/path_classes_$(1).log; exit 1; }
+
+.PHONY: path-classes
+path-classes:
+	$(call layout_checks_inputs,path_classes,$(FINAL_DEF) $(FINAL_SPEF))
+	@$(call layout_checks_classes,SS)
+	@$(call layout_checks_classes,FF)
+	@cat $(LAYOUT_CHECKS_DIR)/path_classes_SS.rpt $(LAYOUT_CHECKS_DIR)/path_classes_FF.rpt
