@@ -105,10 +105,31 @@ F17  commit ae298e8, empty build folder,   metal    +78.7       +42.6 /      0  
      both levels, --release, 125 min                            +15.6                                 release, 30 passed;
                                                                                                       rmc_slice FAIL on
                                                                                                       equiv's tool row
+E17  release 1.5's first layout: spares    ECO      +62.2       +42.0 /      n/a   47,496    72,153   equiv, structure,
+     and revision ties in the RTL, cfg                          +8.3                                  size passed
+     reset window under the north pins                                                               (--only)
+E18  E17 with the cfg unit held at the     ECO      +84.4       +34.8 /      n/a   47,496    65,110   grade trial: slack
+     gap's mouth                                                +5.1                                  passed (--only)
+E19  E18, power recovery on the global     ECO      +84.2       +37.5 /      n/a   47,496    65,302   not run (ECO
+     routes, ECO hold floor 5 / margin 8                        +11.2                                 timing)
+E20  E19 with -few_cells in the setup      ECO      +45.7       +38.7 /      n/a   47,496    n/a      not run; rejected
+     repairs of the tree and the global                         +8.5
+     routes, hold buffers off the trunks
+E21  E19, hold buffers off the trunks of   ECO      +80.5       +37.7 /      n/a   47,496    65,711   not run (ECO
+     paths under 120 ps                                         +8.0                                  timing)
+E22  E21 with the SLVT giveback after      ECO      +80.5       +37.6 /      n/a   47,496    65,711   grade trial: slack,
+     the ECO stage                                              +8.0                                  electrical, clocks
+                                                                                                      passed (--only)
+E23  E22 with the ECO hold repair guarded  ECO      +80.5       +37.7 /      n/a   47,496    65,713   not run; not taken
+     at 100 ps of setup                                         +8.0
+F18  commit 7fb95fa (layout of 94e454d),  ECO      +78.4       +37.4 /      0     47,496    65,711   PASS: 28 passed;
+     release 1.5, --record, 47 min                              +8.0                                  views-compare (own)
+                                                                                                      failed as pending
 ==== ===================================== ======== =========== ============ ===== ========= ======== ====================
 
-Runs E12 to E15 are the metal-only change of release 1.4 on release 1.3's
-finished database. The figures of E12, E13 and E15 are the ECO stage's
+Runs E17 to E23 are the layouts of release 1.5, judged by the ECO stage's
+timing on sign-off's extraction. Runs E12 to E15 are the metal-only change
+of release 1.4 on release 1.3's finished database. The figures of E12, E13 and E15 are the ECO stage's
 timing on sign-off's extraction, and those of E14 are sign-off's.
 
 Runs T1 to T3 were made on the RTL as it stood just before its first commit
@@ -153,7 +174,10 @@ ef8510d from an empty build folder. The records of the runs are:
   paths, the masks, the recorded sign-off (run F16) and the release run (run
   F17). ``010_bench_release_1_3.txt`` holds the lines of release 1.4's bench
   cases on release 1.3's RTL.
-- ``011_bench_periods.txt``: sign-off's bench check at clk_core periods of
-  0.998, 1.002 and 1.06667 ns against clk_host's 1.000 ns, once the cases
-  take their timing from the clock edges as simulated, with the failures at
-  0.998 ns before and the misses of the simulator runs.
+- ``011_release_1_5.rst``: release 1.5, the new layout that carries release
+  1.4's function in the RTL, with the spare groups and the revision byte in
+  the RTL, the cfg reset window, the runs E17 to E23, the layout timed at
+  the 1,000 MHz grade, the recorded sign-off (run F18) and the release run
+  (run F19). ``011_bench_periods.txt`` holds sign-off's bench check at
+  clk_core periods of 0.998, 1.000, 1.002 and 1.06667 ns against clk_host's
+  1.000 ns, and ``011_signoff_F19.txt`` the check lines of F19.

@@ -1,19 +1,19 @@
 name,figure,value
 rmc_slice,bench_get_hit_latency_cycles,7
 rmc_slice,bench_get_hits_per_cycle,1
-rmc_slice,cell_area_um2,11643.9
+rmc_slice,cell_area_um2,11801.3
 rmc_slice,core_area_um2,45580.6
 rmc_slice,die_area_um2,47495.8
 rmc_slice,excepted_endpoints,3204
 rmc_slice,exceptions,16
-rmc_slice,hold_slack_ns,0.015576
+rmc_slice,hold_slack_ns,0.007996
 rmc_slice,max_delays_ns,5
 rmc_slice,period_ns,1.06667
-rmc_slice,power_mw,97.454
-rmc_slice,setup_slack_ns,0.078655
-rmc_slice,synth_cells,46534
-rmc_slice,timed_endpoints,83496
-rmc_slice,wire_length_um,951738
+rmc_slice,power_mw,97.7273
+rmc_slice,setup_slack_ns,0.078414
+rmc_slice,synth_cells,49008
+rmc_slice,timed_endpoints,83504
+rmc_slice,wire_length_um,999177
 rmc_slice_eco1,bench_get_hit_latency_cycles,7
 rmc_slice_eco1,bench_get_hits_per_cycle,1
 rmc_slice_eco1,cell_area_um2,11417.4
