@@ -10,10 +10,10 @@ RMC Slice Integration Notes
 1. The Block
 ============
 
-rmc_slice is a flat hard block in ASAP7 of ten SRAM macros and 46,252
+rmc_slice is a flat hard block in ASAP7 of ten SRAM macros and 48,722
 standard cells at synthesis with 8 miss-file entries (buffers and ties
-aside), and 63,159 in the finished layout of release 1.3 (run F14), of which
-184 are spare cells (section 12). The outline is fixed at RTL freeze:
+aside), and 65,711 in the finished layout of release 1.5 (run F18), of which
+260 are spare cells (section 12). The outline is fixed at RTL freeze:
 the die is 274.86 um wide (east-west) and 172.80 um high, 47,495.8 um2,
 around a core of 270.54 by 168.48 um. The NIC top places four slices, which
 it interleaves on address bits 7:6. The macro row lies along the north edge,
@@ -257,19 +257,21 @@ corners are listed below.
 =========== ================================ ======== ======== ======== ========
 Reset pin   Outputs                          Clock    Bound    SS       FF
 =========== ================================ ======== ======== ======== ========
-rst_core_n  req_ready                        clk_core 554.7 ps 382.9 ps 227.7 ps
-rst_core_n  rsp_valid                        clk_core 504.7 ps 377.4 ps 216.7 ps
-rst_host_n  host_req_valid, host_wb_valid,   clk_host 570.0 ps 401.4 ps 227.3 ps
+rst_core_n  req_ready                        clk_core 554.7 ps 445.2 ps 254.0 ps
+rst_core_n  rsp_valid                        clk_core 504.7 ps 376.3 ps 213.5 ps
+rst_host_n  host_req_valid, host_wb_valid,   clk_host 570.0 ps 405.2 ps 230.9 ps
             host_snp_rsp_valid,
             host_fill_ready, host_snp_ready
-rst_cfg_n   every cfg\_ output but cfg_aclk  cfg_aclk 999.3 ps 906.8 ps 508.4 ps
+rst_cfg_n   every cfg\_ output but cfg_aclk  cfg_aclk 999.3 ps 833.7 ps 422.8 ps
             (42 bits)
 =========== ================================ ======== ======== ======== ========
 
-The delays are those of the finished layout of run F14, with the SPEF of
-``make views`` in the func mode, from the pin's driver to the 5 fF load at
-the output. The least margin is 92.5 ps at SS (cfg_rdata[20] from
-rst_cfg_n) and 287.9 ps at FF (rsp_valid from rst_core_n). The timer
+The delays are those of the finished layout of release 1.5 (run F18), with
+the SPEF of ``make views`` in the func mode, from the pin's driver to the
+5 fF load at the output. The least margin is 109.5 ps at SS (req_ready from
+rst_core_n) and 291.2 ps at FF (rsp_valid from rst_core_n). Release 1.3
+took 382.9, 377.4, 401.4 and 906.8 ps at SS, with the least margin 92.5 ps
+(cfg_rdata[20]). The timer
 follows a path through a clear pin only when its clear and preset arcs are
 enabled, which the sign-off run does not do, so no sign-off figure covers
 these paths. They are timed instead by ``make reset-clear`` at SS and at FF.
@@ -286,8 +288,8 @@ time of that flip-flop). The figures of the same layout are listed below.
 ====== ========== ============ ============ ==========
 Corner Bound      rst_core_n   rst_cfg_n    Margin
 ====== ========== ============ ============ ==========
-SS     1,002.0 ps 446.2 ps     444.2 ps     555.8 ps
-FF     1,018.7 ps 223.6 ps     220.9 ps     795.1 ps
+SS     1,002.2 ps 426.0 ps     575.8 ps     426.3 ps
+FF     1,018.2 ps 211.7 ps     285.8 ps     732.4 ps
 ====== ========== ============ ============ ==========
 
 The check fails when an output or the divider exceeds its bound, when an
@@ -297,18 +299,17 @@ clear. A failing case of each kind of bound is run first: output budgets that
 leave too little time, and parasitics in which the resistance and capacitance
 of the net at the divider hold's clear pins are 300 times larger.
 
-The figures above are those of release 1.3. Release 1.5 places u_reset_cfg,
-the inverter between its flip-flops and its scan bypass, and the gates that
-force the AXI4-Lite outputs low in a window of gap rows right below the north
-port cells (RMC Slice Specification, section 10.8). The path from rst_cfg_n to
-the cfg\_ outputs then stays within about 13 um of the north edge, where in
-release 1.3 it ran about 90 um down the middle gap to u_reset_cfg and back up
-to the port cells. The synchronizers of rst_core_n and rst_host_n keep their
-regions at the nearest logic rows. On the finished layout of release 1.5,
-make reset-clear gives the slowest path from rst_cfg_n to a cfg\_ output at
-SS and at FF, against the same bound as above. It gives the slowest paths of
-rst_core_n and rst_host_n and those of the divider hold at both corners in
-the same way.
+Release 1.5 places u_reset_cfg, the inverter between its flip-flops and
+its scan bypass, and the gates that force the AXI4-Lite outputs low in a
+window of gap rows right below the north port cells (RMC Slice
+Specification, section 10.8), where in release 1.3 the clear ran about
+90 um down the middle gap to u_reset_cfg and back up to the port cells. The
+slowest clear of a cfg\_ output falls from 906.8 to 833.7 ps at SS, and its
+margin at the 1,000 MHz grade's bound of 870.0 ps is +36.3 ps, where
+release 1.3 misses by 36.8 ps. The synchronizers of rst_core_n and
+rst_host_n keep their regions at the nearest logic rows. The clear of
+req_ready from rst_core_n runs through eight stages of the core reset's
+distribution tree and takes 445.2 ps, against 382.9 ps in release 1.3.
 
 4.1 Crosstalk on the reset pins
 -------------------------------
@@ -434,11 +435,15 @@ macro and 0.08 fF to the pin net of rst_core_n. The reset paths through the
 synchronizer clears are checked with the added buffer by make reset-clear
 (section 4).
 
-In release 1.5 every load of the spaced rst_cfg_n net stands in the window
-below its buffer, so the net no longer runs down the middle gap. The spaced
-rst_core_n net still runs from its buffer to its synchronizer at the nearest
-logic row. The coupled share of each reset net on release 1.5 is read from
-the sign-off extraction of its finished layout, as for release 1.3.
+In release 1.5 the loads of the spaced rst_cfg_n net that clear
+u_reset_cfg stand in the window below its buffer, so that part of the net no
+longer runs down the middle gap, and the spaced rst_core_n net still runs
+from its buffer to its synchronizer at the nearest logic row. The coupled
+share of each reset net was not extracted for release 1.5. After the tree the router
+names two nets ahead of set or reset pins, rst_core_n_port at 0.63 of the
+supply and net1354, a buffered net that runs up from the gap's mouth, at
+0.64. On the global routes it names net1354 alone, at 0.62 and 0.67, and in
+the ECO stage it names none.
 
 5. Port Budgets
 ===============
@@ -811,8 +816,23 @@ spare_cfg_regs    u_cfg_regs  clk_cfg, clk_cfg   57
 ================= =========== ================== =====
 
 The placement log of the layout reports the centre of each group and the
-share of its unit's registers within 40 um of it. The large units spread
-their registers along most of the logic region, so a change far from a group
+share of its unit's registers within 40 um of it. Those of release 1.5's
+layout (run F18) are listed below.
+
+=============== ================ ===========================
+Group           Centre (um)      Unit's registers in 40 um
+=============== ================ ===========================
+spare_req_in    122.5, 15.5      32.5%
+spare_pipe_arb  118.9, 18.2      30.8%
+spare_lookup    49.5, 95.4       94.3%
+spare_miss_file 86.7, 38.5       45.7%
+spare_data_path 157.5, 58.5      32.9%
+spare_rsp_out   175.4, 45.0      48.9%
+spare_host_link 143.8, 48.5      23.8%
+spare_cfg_regs  162.8, 67.9      100.0%
+=============== ================ ===========================
+
+The large units spread their registers along most of the logic region, so a change far from a group
 takes a longer wire or a group of a neighbouring unit in the same clock
 domain. The clock root and the three reset synchronizers have no group of
 their own, because their few registers are the clk_cfg divider and the

@@ -1044,19 +1044,27 @@ way from the nearest point of the logic rows, and it holds the synchronizer
 with the other loads of the net. For rst_cfg_n the region is a window of the
 gap rows of section 10.7, right below the north port cells, at x 169.34 to
 181.82 um and y 159.84 to 169.56 um. It holds the cells below, 54 on the
-first layout of release 1.5.
+layout of release 1.5.
 
-* u_reset_cfg and the other loads of the spaced net.
+* u_reset_cfg and the other loads of the spaced net that the region of
+  rst_core_n does not already hold.
 * The inverters and buffers that these cells drive, such as the inverter
   between the flip-flops of u_reset_cfg and its scan bypass.
 * The gates that force the AXI4-Lite outputs low, that is the driver of each
   cfg\_ output port cell and the inverters and buffers of the two levels
   ahead of it. A flip-flop or a do-not-touch cell is never taken in.
 
-The clear from rst_cfg_n then runs from the pin to the cfg\_ outputs within
-the top of the gap. In release 1.3 it ran some 90 um down the gap to the
-synchronizer at the nearest logic row and back up to the port cells. The core
-and host synchronizers keep their regions at the nearest logic rows.
+The synchronizer and the output gates then stand at the top of the gap. In
+release 1.3 the clear ran some 90 um down the gap to the synchronizer at the
+nearest logic row and back up to the port cells. The core and host
+synchronizers keep their regions at the nearest logic rows.
+
+Without the synchronizer beside them, the cfg unit's registers part, most
+of them to the lookup unit under the tag macros, which stretches the clk_cfg
+tree and the paths between the cfg and core registers. The cells named
+u_cfg_regs are therefore held in a region at the mouth of the gap, x 125.58
+to 165.58 um and y 64.62 to 84.62 um, west of the core reset's region and
+2 um below the macros.
 
 10.9 Spare cells
 ----------------
