@@ -10,12 +10,78 @@ RMC Slice Release Notes
 A release of rmc_slice is the routed block of one commit with its hand-off
 views. Each release is rebuilt from the commit that released it, with its
 own command, from a clean checkout and an empty build folder. Releases 1.0,
-1.2 and 1.3 are layouts under the level name rmc_slice. Release 1.1 is a
+1.2, 1.3 and 1.5 are layouts under the level name rmc_slice. Release 1.1 is a
 functional ECO on release 1.0's routed database under the level name
 rmc_slice_eco1, and release 1.4 a metal-only change of release 1.3 under the
 level name rmc_slice_eco2. The releases are given newest first.
 
-1. Release 1.4
+1. Release 1.5
+==============
+
+Release 1.5 is a new layout under the level name rmc_slice, in the outline
+and pin positions of release 1.3. Its RTL holds release 1.4's link-down
+interrupt as registers (IRQ_STATUS bit 2 and IRQ_ENABLE bit 2), folded from
+the patches of release 1.4, which is rebuilt from its own commit. The spare
+cell groups are written in the RTL as kit cells behind a wrapper, one tie
+for each kind of cell, and the cfg group is sized from release 1.4's use
+(14 NAND2, 4 NOR2, 4 AO22, 2 OA22, 12 INV, 12 BUF and two flip-flops on
+clk_cfg). The low byte of ID, the revision 0x01, is built of one tie pair a
+bit, so that a metal-only change can raise it (RMC Slice Integration Notes,
+section 12.4). The ID value and every function of release 1.4 are
+unchanged, so software sees releases 1.4 and 1.5 alike. The RTL of release 1.5 is frozen at
+commit 06648f9. The review of the release is RMC Slice Design Review,
+section 7, and run record 011 gives the detail.
+
+The recorded sign-off run is run F18, ``make -j2 signoff
+SIGNOFF_FLAGS=--record`` on commit 7fb95fa (47 minutes). It ended in
+SIGNOFF PASS for rmc_slice with 28 checks passed and wrote its figures to
+runs/signoff.csv. The release run F19, ``make -j2 signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of commit 6dc25d8 with an
+empty build folder, ended in SIGNOFF PASS at release with 29 checks passed
+and the record compared 17 of 17, and rebuilt F18's final DEF byte for byte
+(72 minutes). ``make signoff`` itself fails in the views comparison alone,
+which the pending list holds. The layout alone
+is rebuilt by ``make final views``.
+
+The items closed by release 1.5 are listed below, with figures from run F18
+and the own checks of its layout.
+
+- Equivalence decides every register, the 16 spare flip-flops included,
+  since each is a register of the RTL. The 'tool:' row of releases 1.2 and
+  1.3 is removed from signoff/pending.
+- The bench holds at any clk_core period from 0.998 to 1.06667 ns: every
+  run passes sign-off's bench check and ``make sim`` at 0.998, 1.000, 1.002
+  and 1.06667 ns. The errors run's fault was a stimulus that assumed the
+  period, not the RTL (design review row B1). The hand mutant of release
+  1.4 that sets IRQ_STATUS bit 2 during the cfg reset is killed by
+  link_cfg_release.
+- The clear of the AXI4-Lite outputs from rst_cfg_n takes 833.7 ps at SS
+  against release 1.3's 906.8 ps (+165.7 ps of margin at 937.5 MHz and
+  +36.3 ps at the grade, where release 1.3 misses by 36.8 ps), with its
+  synchronizer and the output gates in a window below the north port cells.
+- The worst path no longer carries hold buffers: release 1.3's worst path
+  had six, and release 1.5's (req_data[366] into the request buffer,
+  +78.4 ps) has none (run record 011, section 4.3).
+- SLVT falls from 16.30% to 12.32% of the cells, from a step that takes SLVT
+  cells with 150 ps of setup to spare back to RVT after the ECO stage.
+- The cfg group has two spare flip-flops on clk_cfg again, and 56 gates.
+
+The items still open in release 1.5 are listed below.
+
+- The views comparison misses on the eight cfg\_ figures, as in every
+  release since 1.2 (signoff/pending).
+- rst_core_n to req_ready clears with +109.5 ps at SS, against +171.8 ps in
+  release 1.3, and rst_host_n to host_snp_ready with +164.8 ps against
+  +168.6 ps. The worst clear margin of the block rises from +92.5 to
+  +109.5 ps.
+- Hold at FF is +8.0 ps, against +15.6 ps in release 1.3, and hold buffers
+  are 6.12% of the cell area against 5.77%.
+- The worst path between registers (tag bank 1 into corrected_count[14],
+  +83.1 ps) still carries three hold buffers at its endpoint, for a
+  shift-mode path from the cfg unit's counter clear.
+- The metal-only change script has not been run on release 1.5's layout.
+
+2. Release 1.4
 ==============
 
 Release 1.4 is a metal-only change of release 1.3 under the level name
@@ -111,7 +177,7 @@ change does not touch. The items open from earlier releases (typical-only
 SRAM views, the rtl check's random cycles, the surviving mutants held
 by assertions) remain open.
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
 Release 1.3 is commit 74f6d00, a new layout of release 1.2's frozen RTL
@@ -168,7 +234,7 @@ The items open at release are listed below.
 - The worst path carries six hold buffers from the repairs before routing,
   placed while its setup at SS stood above the guard.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 is commit 12c001b, a new layout of corrected RTL in the
@@ -306,7 +372,7 @@ first sign-off of the new layout (run F11), the recorded figures (run F12),
 the timing against release 1.1 and the release run F13. The check lines of
 F11 and F13 are in runs/008_signoff_F11.txt and runs/008_signoff_F13.txt.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 is commit a7b7720. It removed the two known limitations of
@@ -373,7 +439,7 @@ release 1.1" (runs/007_release_1_1.rst), with the netlist difference, the
 frozen figures and goals, the bench cases and runs F6 to F9. The check lines
 of F9 are in runs/007_signoff_F9.txt.
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 is commit 9629a8e, the first layout of the slice under the

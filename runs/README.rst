@@ -125,6 +125,10 @@ E23  E22 with the ECO hold repair guarded  ECO      +80.5       +37.7 /      n/a
 F18  commit 7fb95fa (layout of 94e454d),  ECO      +78.4       +37.4 /      0     47,496    65,711   PASS: 28 passed;
      release 1.5, --record, 47 min                              +8.0                                  views-compare (own)
                                                                                                       failed as pending
+F19  commit 6dc25d8, empty build folder,   ECO      +78.4       +37.4 /      0     47,496    65,711   PASS at release: 29
+     release 1.5, --release, 72 min                             +8.0                                  passed, record 17 of
+                                                                                                      17; final DEF equal
+                                                                                                      to F18's
 ==== ===================================== ======== =========== ============ ===== ========= ======== ====================
 
 Runs E17 to E23 are the layouts of release 1.5, judged by the ECO stage's

@@ -10,16 +10,19 @@ write-backs and snoops, 256 bits each way) is on the south edge on clk_host,
 and the AXI4-Lite control port and scan are on the north edge. A get that hits
 is answered in 7 core cycles, at one a cycle. A miss file of 8 entries merges
 gets, puts and atomics to pending lines and keeps responses in order within
-each flow. Release 1.4 adds a link-down interrupt (bit 2 of IRQ_STATUS and
-IRQ_ENABLE) to release 1.3 in metal alone, on spare cells placed with the
-base layers. The head's sources now carry release 1.4's function in the
-RTL, for the next new layout (release 1.5), which is not yet built.
+each flow. Release 1.5 is a new layout in release 1.3's outline and pins
+whose RTL carries release 1.4's link-down interrupt, the spare cell groups
+and a metal-programmable revision byte of ID. It is the base of the
+1,000 MHz grade, at whose clocks its layout is timed but not signed off.
+Its RTL is frozen at commit 06648f9.
 
-![rmc_slice by unit: the ten SRAM macros in a row on the north edge, the logic below with each unit in its own colour, the pins of each interface on their edge, the clock roots, the eight spare cell groups and the spare cells that release 1.4 uses marked](doc/images/rmc_slice_eco2_units.png)
+![rmc_slice by unit: the ten SRAM macros in a row on the north edge, the logic below with each unit in its own colour, the pins of each interface on their edge, the clock roots, the cfg reset window at the top of the gap between the data banks, and the eight spare cell groups](doc/images/rmc_slice_units.png)
 
-Finished layout of release 1.4 by unit (runs F16 and F17, equal DEFs), drawn by
-`make picture-units-eco2` at commit ae298e8. Layout buffers are grey, unused spare cells
-magenta, and the 40 spare cells that carry release 1.4's change cyan.
+Finished layout of release 1.5 by unit (runs F18 and F19, equal DEFs), drawn
+by `make picture-units` at commit 6dc25d8. Layout buffers are grey and the
+spare cell groups magenta. The small cluster at the top of the gap between
+data banks 0.3 and 1.0 is the cfg reset synchronizer with the gates of the
+AXI4-Lite outputs.
 
 ## Releases
 
@@ -30,6 +33,7 @@ items and run record.
 
 | Release | Commit | Level | Layout | Rebuild | Release run and sign-off |
 |---|---|---|---|---|---|
+| 1.5 | 6dc25d8 | rmc_slice | new layout of release 1.4's function in the RTL, spares and revision byte in the RTL, cfg reset window under the north pins | `make -j2 signoff SIGNOFF_FLAGS=--release` (layout alone: `make final views`) | run F19: SIGNOFF PASS at release, 29 passed, record 17 of 17; SIGNOFF PASS with --record, 28 passed (run F18) |
 | 1.4 | ae298e8 | rmc_slice_eco2 | metal-only change of 1.3 on its spare cells | `make -j2 signoff SIGNOFF_FLAGS=--release` (layout alone: `make final`, then `make metal CHANGE=eco2`, or `make change-views CHANGE=eco2` for its views) | run F17: SIGNOFF PASS at release, 30 passed, record 17 of 17; rmc_slice in the same run as in F15; SIGNOFF PASS with --record, 29 passed (run F16) |
 | 1.3 | 74f6d00 | rmc_slice | new layout of release 1.2's RTL, hold repair guarded by setup at SS, fanout limit | `make -j2 signoff SIGNOFF_FLAGS=--release` (layout alone: `make final views`) | run F15: SIGNOFF FAIL at release, 28 passed, equiv on its 'tool:' row, record 17 of 17; SIGNOFF OPEN with --record (run F14) |
 | 1.2 | 12c001b | rmc_slice | new layout of corrected RTL in 1.0's outline | `make -j2 signoff SIGNOFF_FLAGS=--release` (layout alone: `make final views`) | run F13: SIGNOFF FAIL at release, 28 passed, equiv on its 'tool:' row; SIGNOFF OPEN with --record (run F12) |
@@ -38,59 +42,61 @@ items and run record.
 
 ## Targets and measured results
 
-The table gives each target of the requirements for release 1.4, from its
-release run F17 on commit ae298e8, whose layout and figures equal those
-of run F16 (commit 12106a0), and for release 1.3, from its release run F15, whose layout
-and figures equal those of run F14. The SRAM macros have typical timing
-views only, so every path through them is an estimate with a 10% derate.
-Runs are listed in runs/README.rst.
+The table gives each target of the requirements for release 1.5, from its
+recorded run F18 (commit 7fb95fa) and its release run F19 (commit 6dc25d8),
+whose layout and figures equal F18's, and for release 1.3 from its runs F14
+and F15. Release 1.4's figures are those of 1.3 but for its reset clear
+(run record 010). The SRAM macros have typical timing views only, so every
+path through them is an estimate with a 10% derate. Runs are listed in
+runs/README.rst.
 
-| Target | Limit | Release 1.4 (runs F17 and F16) | Release 1.3 (runs F15 and F14) | Check |
+| Target | Limit | Release 1.5 (runs F18 and F19) | Release 1.3 (runs F14 and F15) | Check |
 |---|---|---|---|---|
-| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS at release: 30 passed, record 17 of 17 | SIGNOFF FAIL at release: 28 passed, equiv fails on its 'tool:' row (one spare flip-flop undecided); record 17 of 17 | `signoff run --release` |
-| Outline fixed at RTL freeze | die at most 47,496 um2 | 274.86 x 172.80 um, 47,495.8 um2, frozen outline and pins | the same (frozen) | size |
-| Base layers of a metal-only change | as release 1.3 | no cell added, removed, moved or resized; every base layer equal, 12 masks differ (M2 to M7, V1 to V6) | n/a | frozen, `make change-check-masks CHANGE=eco2` |
+| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS at release, every register decided by equiv | SIGNOFF FAIL at release: equiv's 'tool:' row (one spare flip-flop undecided) | `signoff run --release` |
+| Outline fixed at RTL freeze | die at most 47,496 um2 | 274.86 x 172.80 um, 47,495.8 um2, release 1.3's outline and pins | the same (frozen) | size |
 | Get hits per core cycle (sustained) | at least 1.0 | 1.0 | 1.0 | bench |
 | Get-hit latency, west to east pins | at most 7 cycles | 7 | 7 | bench |
-| Setup, routed, func / shift, worst corner | no violation | +78.7 / +3,732 ps (SS) | +78.7 / +3,733 ps (SS) | slack |
-| Hold, routed, func / shift, worst corner | no violation | +15.6 / +15.6 ps (FF) | +15.6 / +15.6 ps (FF) | slack |
-| Fanout | at most 46 (RMC Slice Specification, section 11.7) | 46, no pin over, every mode and corner | the same | electrical |
-| Hold between registers at FF, func / shift | kept for flat timing | +15.6 / +18.5 ps | +15.6 / +18.5 ps | `make internal-hold` |
-| Planned size | about 50,000 placed cells | 46,245 logic cells, 63,159 placed, 40 of the 176 spare cells in use | 46,252 logic cells, 63,159 placed, of which 184 spare cells with their ties, counted apart | size |
-| Utilization at the floorplan, aspect | 53%, 1.6:1 | that of release 1.3 (base layers unchanged) | 53.3% in the frozen core by the plan's rule, 53.4% with the floorplan's tap cells, core 270.54 x 168.48 um (1.61:1) | placement |
+| Setup, routed, func / shift, worst corner | no violation | +78.4 / +3,721.6 ps (SS) | +78.7 / +3,733.1 ps (SS) | slack |
+| Hold, routed, func / shift, worst corner | no violation | +8.0 / +8.0 ps (FF) | +15.6 / +15.6 ps (FF) | slack |
+| Fanout | at most 46 (RMC Slice Specification, section 11.7) | no pin over, every mode and corner; spare ties at most 28 | the same | electrical |
+| Hold between registers at FF, func / shift | kept for flat timing | +8.0 / +19.2 ps | +15.6 / +18.5 ps | `make internal-hold` |
+| Planned size | about 50,000 placed cells | 48,722 logic cells, 65,711 placed, of which 260 spare cells with their ties, counted apart | 46,252 logic cells, 63,159 placed, of which 184 spare cells | size |
+| Utilization at the floorplan, aspect | 53%, 1.6:1 | 53.7% in the frozen core by the plan's rule, core 270.54 x 168.48 um (1.61:1) | 53.3% | placement |
 | Miss-file depth | 8 to 24, nearest 50,000 cells | 8 | 8 | runs/001_miss_file_depth.rst |
-| Scan | full scan, 16 chains | 19,659 scan cells in 16 chains as in 1.3, two spare flip-flops now holding IRQ_ENABLE[2] and IRQ_STATUS[2] | 19,659 scan cells (16 spare) in 16 chains, every register but the 8 reset-synchronizer flip-flops | `make scan-shift` |
-| clk_core insertion delay, SS / FF | at most 350 ps | 317.6 / 217.0 ps | 317.6 / 217.0 ps | `make clock-insertion` |
-| clk_core skew outside scheduled groups, SS / FF | at most 80 ps | 19.9 / 25.0 ps | 19.9 / 25.0 ps | `make clock-skew` |
-| Scheduled offsets against plan at SS, tag macros / miss-file entries | within 15 ps | -5.0 / +7.2 ps | -5.0 / +7.2 ps | `make skew-offsets` |
-| Hold buffers | under 8% of cell area | 5.77% (8,000 buffers) | 5.77% (8,000 buffers) | `make hold-buffer-area` |
-| SLVT share | at most 25% of cells | 16.30% | 16.30% | `make slvt-share` |
-| Miss-file decision in one cycle | no exception, met | +91.7 ps at SS | +91.7 ps at SS | `make miss-file-cycle` |
-| Reset pins through the synchronizer clears | within the NIC top's bound | +32.7 ps at SS (cfg_irq); divider hold +555.3 ps | +92.5 ps at SS (cfg_rdata[20]); divider hold +555.8 ps | `make reset-clear` |
-| Final netlist against the RTL | proved | 2,777 of 2,777 points against the patched RTL, then 42,097 of 42,097 against the final netlist | 2,777 of 2,777 points proved | `make equiv-final` |
+| Scan | full scan, 16 chains | 19,661 scan cells (16 spare) in 16 chains, every register but the 8 reset-synchronizer flip-flops | 19,659 scan cells (16 spare) | `make scan-shift` |
+| clk_core insertion delay, SS / FF | at most 350 ps | 318.0 / 219.2 ps | 317.6 / 217.0 ps | `make clock-insertion` |
+| clk_core skew outside scheduled groups, SS / FF | at most 80 ps | 31.2 / 28.2 ps | 19.9 / 25.0 ps | `make clock-skew` |
+| Scheduled offsets against plan at SS, tag macros / miss-file entries | within 15 ps | +1.8 / +5.8 ps (-58.2 and 40.8 ps against -60 and 35) | -5.0 / +7.2 ps | `make skew-offsets` |
+| Hold buffers | under 8% of cell area | 6.12% (8,836 buffers) | 5.77% (8,000 buffers) | `make hold-buffer-area` |
+| SLVT share | at most 25% of cells | 12.32% | 16.30% | `make slvt-share` |
+| Miss-file decision in one cycle | no exception, met | +85.2 ps at SS | +91.7 ps at SS | `make miss-file-cycle` |
+| Reset pins through the synchronizer clears | within the NIC top's bound | +109.5 ps at SS (req_ready), rst_cfg_n +165.7 ps; divider hold +426.3 ps | +92.5 ps at SS (cfg_rdata[20]); divider hold +555.8 ps | `make reset-clear` |
+| Final netlist against the RTL | proved | 2,841 of 2,841 points proved | 2,777 of 2,777 points proved | `make equiv-final` |
 | Four-state reset, no control output unknown | met | met | met | `make reset-x` |
-| Static IR drop, VDD / VSS | at most 3% | 1.05% / 1.53% | 1.05% / 1.53% | ir |
+| Static IR drop, VDD / VSS | at most 3% | 1.06% / 1.52% | 1.05% / 1.53% | ir |
 | Line and branch coverage | at least 90% | 100% / 100% | 100% / 100% | coverage |
 | Mutants caught, all / control | bars 85% / 70% | 28 of 30 / 17 of 20 | 28 of 30 / 17 of 20 | mutants |
 | DRC, LVS | clean | 0 violations; LVS passes (no device extraction for ASAP7) | 0 violations; LVS passes | drc, lvs |
 | Port cells, greatest pin-to-cell distance | at most 20 um (RMC Slice Specification, section 10.7) | 4.48 um, one cell at each of 1,966 data ports | 4.48 um | `make check-floorplan` |
-| Abstract pins against the previous release | unchanged | 1,975 pins equal to release 1.3's | 1,975 pins equal to release 1.2's | `make lef-pins` |
-| Views against the routed block, each port | within 5 ps | req\_, rsp\_ and host\_ within 1.7 ps; the 8 cfg\_ figures off as in 1.3 (signoff/pending) | req\_, rsp\_ and host\_ within 1.7 ps; the 8 cfg\_ figures off (signoff/pending) | `make views-compare` |
+| Abstract pins against release 1.3 | unchanged | 1,975 pins equal to release 1.3's | 1,975 pins equal to release 1.2's | `make lef-pins` |
+| Views against the routed block, each port | within 5 ps | req\_, rsp\_ and host\_ within 1.9 ps; the 8 cfg\_ figures off (signoff/pending) | req\_, rsp\_ and host\_ within 1.7 ps; the 8 cfg\_ figures off | `make views-compare` |
 
 ## What is open
 
-Release 1.4 (rmc_slice_eco2, commit ae298e8) is signed off: its release
-run F17 ended in SIGNOFF PASS at release with 30 checks passed and the
-record compared (run record 010, section 7). The same run fails on
-release 1.3, whose final DEF it rebuilt byte for byte. Release 1.3 is not signed off by the sign-off command: equiv
-leaves the next state of the cfg unit's spare flip-flop on the divided
-clock undecided, a feature that the design keeps (run record 009, section
-1), so a release run fails on that row of signoff/pending. The views
-comparison misses on the eight cfg\_ figures of both releases, from the
-shared cfg_aclk clock path. Every other own check of both releases passed
-in F17. Release 1.4 narrows the reset-clear margin
-of cfg_irq to +32.7 ps at SS and leaves no spare flip-flop on clk_cfg. The
-release notes list every release's open items.
+Release 1.5 (rmc_slice, commit 6dc25d8) is signed off: its release run F19
+ended in SIGNOFF PASS at release, with equiv deciding every register, the
+spare flip-flops included, so the 'tool:' row of releases 1.2 and 1.3 is
+gone (run record 011, section 7). Every own check passes but the views
+comparison, whose eight cfg\_ figures stay pending from the shared cfg_aclk
+clock path. The worst reset-clear margin rises from +92.5 to +109.5 ps at
+SS, but two paths narrow against release 1.3: rst_core_n to req_ready from
++171.8 to +109.5 ps and rst_host_n to host_snp_ready from +168.6 to
++164.8 ps. Hold at FF is +8.0 ps against release 1.3's +15.6 ps, and the
+worst path between registers still carries three hold buffers at its
+endpoint. At the 1,000 MHz grade the layout meets every timing class at SS
+and the reset clears (run record 011, section 6), which the grade's own
+release must still sign off. The release notes list every release's open
+items.
 
 ## Building and testing
 
@@ -115,9 +121,9 @@ tools are installed. It runs, in order:
    with no control output unknown afterwards.
 8. `make scan-shift`: a marked pattern through each of the 16 scan chains.
 
-On 15 cores `make ci` took 26 minutes for commit 9eab176 from a clean
-checkout, an empty build folder and an empty HOME, with release run F17
-beside it (14 minutes alone for release 1.3's commit 74f6d00, without step 9).
+On 15 cores `make ci` took 16 minutes for commit 7fb95fa from a clean
+checkout, an empty build folder and an empty HOME, with the recorded run F18
+beside it.
 
 `make signoff` builds every stage to GDS with the ECO stage and the views,
 and runs the whole `signoff run` and the own checks (scan shift on the
@@ -137,7 +143,10 @@ and `make picture`, `make picture-routed` and `make picture-units` redraw
 the layout pictures. `make cts`, `make route`, `make eco` and `make final`
 take the layout to the clock trees, the routes, the ECO stage and the
 finished GDS. `make lef-pins LEF_PINS_REFERENCE=LEF` compares the pins of
-the abstract with an earlier release's. `make change CHANGE=NAME` runs a
+the abstract with an earlier release's, and `make path-classes` reports the
+worst slack of each path class (with `RMC_CORE_PERIOD=1000.0`, at the
+1,000 MHz grade); `signoff run signoff/trials/rmc_slice_g1000.toml` times
+the layout under the grade's locked limits. `make change CHANGE=NAME` runs a
 functional ECO on the routed database, with the patches of eco/NAME/ applied
 to a copy of the sources, and `make change-check-CHECK CHANGE=NAME` runs an
 own check on it. `make metal CHANGE=NAME` makes a metal-only change on the
@@ -169,10 +178,10 @@ The project needs these installed tools:
 | constraints/ | SDC for the func and shift modes |
 | flow/ | flow configuration and layout hooks |
 | tools/ | tool recipes, synthesis script, tool versions |
-| scripts/ | own checks (floorplan and scan, clock tree, cells, miss-file cycle, reset clears, masks), the netlist difference of the ECO and its logic for the spare cells, the views comparison and internal hold report with the stand-in top, scan-chain search, feed-point generator, unit picture |
+| scripts/ | own checks (floorplan and scan, clock tree, cells, miss-file cycle, reset clears, masks), the path-class report, the netlist difference of the ECO and its logic for the spare cells, the views comparison and internal hold report with the stand-in top, scan-chain search, feed-point generator, unit picture |
 | tests/cases/ | the bad inputs of each own check, written here (tests/fixtures/ would hold inputs taken from elsewhere; there are none) |
 | mk/ | make includes of the protocol models, the layout checks, the views comparison, and the sources and own checks of a change |
-| eco/ | the patches, design description and settings of a change, one folder a change (none at present) |
-| signoff/ | sign-off configuration, the locked limits of each level name and the pending list |
+| eco/ | the patches, design description and settings of a change, one folder a change (absent while no change is open) |
+| signoff/ | sign-off configuration, the locked limits of each level name, the pending list, and trials/ with the grade's read-only timing |
 | doc/ | specification, interface, integration notes, review table, skew schedule, release notes, layout pictures |
 | runs/ | run table, run records and the recorded sign-off figures |
