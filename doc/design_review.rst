@@ -581,7 +581,7 @@ clk_core periods from 0.998 to 1.06667 ns.
        the flow's bound for that net at the grade's period.
      - make reset-clear at the grade's period: on release 1.3's layout it
        fails as it must (6 outputs, worst -36.8 ps); on release 1.5's
-       layout see run record 011
+       layout it passes, worst +36.3 ps (run record 011, section 6)
    * - G2
      - The bench rounds each half period to 1 ps, so 0.999 and 1.001 ns
        both give 1,000 ps, the phase between clk_core and clk_host stays
