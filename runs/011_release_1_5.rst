@@ -385,9 +385,10 @@ abstract's 1,975 pins against release 1.3's.
   is +8.0 ps against +15.6 ps. Both were left so.
 - The coupling of the reset nets was not extracted for release 1.5, and the
   metal-only change script was not run on its layout.
-- The grade was timed and not closed. Its bench runs with their own
-  +period_ns, its IR drop and its sign-off under rmc_slice_g1000 are for
-  its own release.
+- The grade was timed and not closed. The trial's clocks and sdc checks
+  did not end within its 50 minutes at two threads. The grade's bench runs
+  with their own +period_ns, its IR drop and its sign-off under
+  rmc_slice_g1000 are for its own release.
 - ``make model`` was not run, since the protocol and the models did not
   change.
 
@@ -405,9 +406,12 @@ Its own checks gave the same verdicts and figures as F18's: every one passed
 but the views comparison.
 
 The grade's trial configuration, run on F18's layout with ``--only
-slack,clocks,electrical,sdc``, passed slack (39 of 39 items) and electrical
-(19 of 19) at the grade's clocks. The path classes give its worst setup as
-+13.7 ps at SS and its worst hold as +8.0 ps at FF (section 6).
+slack,clocks,electrical,sdc`` at two threads, passed slack (39 of 39 items,
+both modes at SS, TT and FF) and electrical (19 of 19) at the grade's clocks.
+Its clocks and sdc checks had not ended when the run reached its time limit
+of 50 minutes, so they were not judged at the grade. The path classes give
+the worst setup as +13.7 ps at SS and the worst hold as +8.0 ps at FF
+(section 6).
 
 9. Run times
 ============
