@@ -121,9 +121,9 @@ tools are installed. It runs, in order:
    with no control output unknown afterwards.
 8. `make scan-shift`: a marked pattern through each of the 16 scan chains.
 
-On 15 cores `make ci` took 16 minutes for commit 7fb95fa from a clean
-checkout, an empty build folder and an empty HOME, with the recorded run F18
-beside it.
+On 15 cores `make ci` took 13 minutes for commit 1605292 from a clean
+checkout, an empty build folder and an empty HOME (16 minutes for commit
+7fb95fa with the recorded run F18 beside it).
 
 `make signoff` builds every stage to GDS with the ECO stage and the views,
 and runs the whole `signoff run` and the own checks (scan shift on the
