@@ -10,6 +10,10 @@ FLOW_BUILD   ?= $(FLOW_ROOT)/build/rmc_slice
 FLOW_THREADS ?= 8
 FLOW_HOME    ?= /opt/orfs/flow
 FLOW_TOP     := rmc_slice
+# clk_core period (ps) at which synthesis, repairs, the clock trees and the
+# ECO stage time the layout: the 1,000 MHz grade. The same database is signed
+# off at 1,066.67 ps as rmc_slice, with about 65 ps more on each core path.
+FLOW_CORE_PERIOD ?= 1000.0
 
 GATESYN      ?= gatesyn
 LAYPNR       ?= /usr/local/bin/laypnr
@@ -96,10 +100,10 @@ endef
 flow-always:
 
 $(STAMPS)/synth.sha: flow-always
-	$(call stamp,$(RTL_PATHS) $(FUNC_SDC) tools/synth.tcl,$$($(GATESYN) --version) $(DONT_USE_SYNTH) $(notdir $(SLOW_LIBS) $(MACRO_LIBS)))
+	$(call stamp,$(RTL_PATHS) $(FUNC_SDC) tools/synth.tcl,$$($(GATESYN) --version) $(FLOW_CORE_PERIOD) $(DONT_USE_SYNTH) $(notdir $(SLOW_LIBS) $(MACRO_LIBS)))
 
 $(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) flow-always
-	$(call stamp,$(FLOORPLAN_HOOKS) $(FUNC_SDC) $(SYNTH_NETLIST),$$($(LAYPNR) -version 2>&1 | tail -1) $(DONT_USE_LAYOUT) $(FLOW_HOME))
+	$(call stamp,$(FLOORPLAN_HOOKS) $(FUNC_SDC) $(SYNTH_NETLIST),$$($(LAYPNR) -version 2>&1 | tail -1) $(FLOW_CORE_PERIOD) $(DONT_USE_LAYOUT) $(FLOW_HOME))
 
 $(STAMPS)/place.sha: $(FLOORPLAN_ODB) flow-always
 	$(call stamp,$(STAMPS)/floorplan.sha $(PLACE_HOOKS),)
@@ -120,7 +124,7 @@ $(STAMPS)/final.sha: $(ECO_ODB) flow-always
 # Synthesis
 # =============================================================================
 
-SYNTH_ENV = SYNTH_TOP=$(FLOW_TOP) SYNTH_OUT_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(FLOW_THREADS) \
+SYNTH_ENV = RMC_CORE_PERIOD=$(FLOW_CORE_PERIOD) SYNTH_TOP=$(FLOW_TOP) SYNTH_OUT_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(FLOW_THREADS) \
             SYNTH_FILES="$(RTL_PATHS)" SYNTH_SDC=$(FLOW_ROOT)/$(FUNC_SDC) \
             SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE_SYNTH)" \
             SYNTH_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef SYNTH_CELL_LEFS="$(CELL_LEFS)" \
@@ -139,7 +143,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 
 # The stock flow's stage targets are not ordered among themselves, so its
 # make runs one target at a time, also under make -j.
-LAYOUT_MAKE = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+LAYOUT_MAKE = RMC_CORE_PERIOD=$(FLOW_CORE_PERIOD) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
               DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(LAYOUT_DIR) \
               OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
               SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) DONT_USE_CELLS="$(DONT_USE_LAYOUT)"
