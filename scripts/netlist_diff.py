@@ -361,7 +361,8 @@ def cone_verilog(netlist, roots, prefix, leaf_key, lines, wires):
         expression = re.sub(r"[A-Za-z_]\w*",
                             lambda m: names[dict(inputs)[m.group(0)]], netlist.functions[kind][pin])
         expression = expression.replace("!", "~").replace("*", "&").replace("+", "|")
-        expression = re.sub(r"(?<![\w])1(?![\w])", "1'b1", re.sub(r"(?<![\w])0(?![\w])", "1'b0", expression))
+        # constants in one pass, since a second one would read the 1 of 1'b0
+        expression = re.sub(r"(?<![\w'])([01])(?![\w'])", r"1'b\1", expression)
         wires.append(wire)
         lines.append(f"  assign {wire} = {expression};")
     return names
