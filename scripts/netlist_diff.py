@@ -21,8 +21,9 @@ afterwards.
 Usage: netlist_diff.py [--inserted REGEX] [--prefix NAME] OLD.v NEW.v LAYOUT.def CHANGE.tsv LIBERTY...
 
 Output ports whose names match REGEX, such as the scan outputs that the
-layout stitches, are added after synthesis and are not compared. New cells
-and nets are named NAME_cell_N and NAME_net_N (NAME is change by default).
+layout stitches, are added after synthesis and are not compared, and neither
+are the scan inputs (SI) of registers. New cells and nets are named
+NAME_cell_N and NAME_net_N (NAME is change by default).
 
 OLD.v is the netlist of the layout that the change goes into, and LAYOUT.def
 that layout, whose cells the kept nets are found by. The layout's netlist,
@@ -55,6 +56,7 @@ from collections import defaultdict
 PATTERNS = 4096
 SEED = 1
 MASK = (1 << PATTERNS) - 1
+STITCHED_PINS = {"SI"}
 
 
 # =============================================================================
@@ -504,6 +506,10 @@ def main():
         old_name = old.registers[base]
         old_pins = old.cells[old_name][1]
         for pin, net in new.input_pins(kind, pins):
+            # The spare flip-flops of the RTL reach the new netlist with SI
+            # tied, and the layout has stitched them into the chains since.
+            if pin in STITCHED_PINS:
+                continue
             old_net = old_pins.get(pin)
             if old_net is None or old_value.get(old_net) != new_value.get(net):
                 changed.append((old_name, pin, net))
