@@ -9,10 +9,8 @@ macros, pins, clock roots and legend as ImageMagick drawing commands to
 OVERLAY_MVG. Prints the share of cells taken by each unit. Exits 1 when a
 unit, a macro, a pin group or a clock root is not found in the DEF.
 
-UNITS_MARK (a pattern of cell names) and UNITS_USED (a list of used spare
-cells, carrier, type and function a line) add markers of their own, named in
-the legend by UNITS_MARK_LABEL and UNITS_USED_LABEL. A used spare cell that
-the DEF lacks, or a list that cannot be read, also exits 1."""
+UNITS_MARK (a pattern of cell names) adds a marker on each cell it matches,
+named in the legend by UNITS_MARK_LABEL."""
 
 import collections
 import math
@@ -33,9 +31,6 @@ LABEL_GAP      = 28
 # markers, half sizes in pixels
 MARK_COLOUR    = "#d000d0"
 MARK_SIZE      = 5
-USED_COLOUR    = "#00d8ff"
-USED_OUTLINE   = "#002a40"
-USED_SIZE      = 8
 ROOT_RADIUS    = 7
 
 # clock root labels: searched in steps around the root, up to a reach
@@ -206,37 +201,6 @@ def read_def(path):
     if die is None:
         fail("no DIEAREA in %s" % path)
     return die, components, pins, nets
-
-
-def read_used(path, components):
-    try:
-        with open(path) as handle:
-            rows = handle.read().splitlines()
-    except OSError as error:
-        fail("cannot read the used spare list %s (%s)" % (path, error.strerror))
-    except UnicodeDecodeError:
-        fail("the used spare list %s is not text" % path)
-    names = {name.replace("\\", ""): name for name in components}
-    used = []
-    for number, row in enumerate(rows, 1):
-        fields = row.split("\t")
-        if not row.strip() or row.startswith("#") or fields[0] == "net":
-            continue
-        where = "%s line %d" % (path, number)
-        if len(fields) != 3:
-            fail("%s is not carrier, type and function: %s" % (where, row))
-        carrier, master, _ = fields
-        name = names.get(carrier.replace("\\", ""))
-        if name is None:
-            fail("used spare cell %s (%s) is not in the DEF" % (carrier, where))
-        if components[name][0] != master:
-            fail("used spare cell %s (%s) is %s in the DEF, not %s" % (carrier, where, components[name][0], master))
-        if name in used:
-            fail("used spare cell %s (%s) is listed twice" % (carrier, where))
-        used.append(name)
-    if not used:
-        fail("the used spare list %s names no cell" % path)
-    return used
 
 
 # =============================================================================
@@ -432,10 +396,6 @@ def label(lines, x, y, text, size=15, anchor="start", rotate=0, colour="#111111"
     lines.append("pop graphic-context")
 
 
-def diamond(x, y, size):
-    return "polygon %.1f,%.1f %.1f,%.1f %.1f,%.1f %.1f,%.1f" % (x, y - size, x + size, y, x, y + size, x - size, y)
-
-
 def overlaps(box, other):
     return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
 
@@ -527,8 +487,6 @@ def main(argv):
     def_path, cells_path, overlay_path, lef_paths = argv[1], argv[2], argv[3], argv[4:]
     sizes, outputs, clocked = read_lefs(lef_paths)
     die, components, pins, nets = read_def(def_path)
-    used_path = os.environ.get("UNITS_USED")
-    used = read_used(used_path, components) if used_path else []
 
     cells = []
     macros = []
@@ -572,12 +530,6 @@ def main(argv):
         marked = [name for name in cells if re.match(mark, name)]
         if not marked:
             fail("no cell matches UNITS_MARK %s" % mark)
-    placed = set(cells)
-    for name in used:
-        if name not in placed:
-            fail("used spare cell %s is a macro or fill cell" % name)
-    spare_used = set(used)
-    marked = [name for name in marked if name not in spare_used]
 
     # legend entries
     entries = [(name, COLOURS[name], drawn[name]) for name, _, _ in UNITS]
@@ -586,9 +538,6 @@ def main(argv):
     entries.append(("clock root cell", "marker", None))
     if mark:
         entries.append((os.environ.get("UNITS_MARK_LABEL", "marked cell"), "square", None))
-    if used:
-        title = os.environ.get("UNITS_USED_LABEL", "used spare cell")
-        entries.append(("%s, %d cells" % (title, len(used)), "used", None))
 
     # cells
     canvas = Canvas(die, len(entries))
@@ -698,7 +647,7 @@ def main(argv):
                 label(lines, centre, canvas.y(die[3]) - 20, text, anchor="middle")
             along += width + LABEL_GAP
 
-    # markers of the marked cells, then of the used spares over them
+    # markers of the marked cells
     def centre(name):
         master, x, y, _ = components[name]
         width, height = sizes[master]
@@ -709,11 +658,6 @@ def main(argv):
         lines.append("fill none stroke %s stroke-width 2" % MARK_COLOUR)
         lines.append("rectangle %.1f,%.1f %.1f,%.1f" % (px - MARK_SIZE, py - MARK_SIZE, px + MARK_SIZE, py + MARK_SIZE))
         blocked.append((px - MARK_SIZE - 1, py - MARK_SIZE - 1, px + MARK_SIZE + 1, py + MARK_SIZE + 1))
-    for name in used:
-        px, py = centre(name)
-        lines.append("fill %s stroke %s stroke-width 1.5" % (USED_COLOUR, USED_OUTLINE))
-        lines.append(diamond(px, py, USED_SIZE))
-        blocked.append((px - USED_SIZE - 1, py - USED_SIZE - 1, px + USED_SIZE + 1, py + USED_SIZE + 1))
 
     # clock roots
     roots = []
@@ -759,9 +703,6 @@ def main(argv):
         if colour == "square":
             lines.append("fill none stroke %s stroke-width 2" % MARK_COLOUR)
             lines.append("rectangle %.1f,%.1f %.1f,%.1f" % (x + 4, y + 4, x + 14, y + 14))
-        elif colour == "used":
-            lines.append("fill %s stroke %s stroke-width 1.5" % (USED_COLOUR, USED_OUTLINE))
-            lines.append(diamond(x + 9, y + 9, USED_SIZE))
         elif colour == "marker":
             lines.append("fill none stroke #000000 stroke-width 2")
             lines.append("circle %.1f,%.1f %.1f,%.1f" % (x + 9, y + 9, x + 16, y + 9))
