@@ -324,8 +324,10 @@ foreach {name cell inner} $at_pin_resets {
   $region setRegionType INCLUSIVE
   lappend windows [list $lx $low_y $ux $top]
 
-  # the synchronizer and the other loads of the reset net that no earlier
-  # region holds (the divider hold gate stays with the core reset's)
+  # The synchronizer and the other loads of the reset net that no earlier
+  # region holds. The divider hold's OR gate reads both spaced reset nets and
+  # is already held in the core reset's region, so the spaced rst_cfg_n net
+  # also runs about 85 um down the gap to it.
   set members 0
   foreach iterm [$inner getITerms] {
     if {![$iterm isInputSignal] || [[$iterm getInst] getRegion] ne "NULL"} continue
