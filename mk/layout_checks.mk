@@ -3,8 +3,11 @@
 # -----------------------------------------------------------------------------
 
 LAYOUT_CHECKS_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
-LAYOUT_CHECKS_DIR     ?= build/layout_checks
-LAYOUT_CHECKS_DOC     ?= $(LAYOUT_CHECKS_ROOT)/doc/skew_schedule.rst
+
+include $(LAYOUT_CHECKS_ROOT)/mk/grades.mk
+
+LAYOUT_CHECKS_DIR     ?= build/layout_checks$(CHECK_SUFFIX)
+LAYOUT_CHECKS_DOC     ?= $(if $(CHECK_GRADE),$(LAYOUT_CHECKS_DIR)/skew_schedule.rst,$(LAYOUT_CHECKS_ROOT)/doc/skew_schedule.rst)
 LAYOUT_CHECKS_THREADS ?= 4
 LAYOUT_CHECKS_TIMEOUT ?= 1800
 FLOW_HOME             ?= /opt/orfs/flow
@@ -39,7 +42,7 @@ layout_checks_libs = $(foreach vt,L R SL,$(addprefix $(LAYOUT_CHECKS_KIT)/lib/NL
                        SEQ_$(vt)VT_$(1)_nldm_220123.lib)) \
                      $(LAYOUT_CHECKS_KIT)/lib/NLDM/fakeram7_64x256.lib $(LAYOUT_CHECKS_KIT)/lib/NLDM/fakeram_256x128.lib
 
-LAYOUT_CHECKS_ENV = CHECK_LEFS="$(LAYOUT_CHECKS_LEFS)" CHECK_THREADS=$(LAYOUT_CHECKS_THREADS)
+LAYOUT_CHECKS_ENV = CHECK_LEFS="$(LAYOUT_CHECKS_LEFS)" CHECK_THREADS=$(LAYOUT_CHECKS_THREADS) $(CHECK_PERIOD_ENV)
 LAYOUT_CHECKS_RUN = timeout $(LAYOUT_CHECKS_TIMEOUT) $(OPENROAD) -no_init -no_splash -exit
 
 # The layout inputs are found by wildcard, so that a missing one reaches the
@@ -129,6 +132,8 @@ clock-insertion: $(LAYOUT_CHECKS_CORNERS) $(LAYOUT_CHECKS_DIR)/tests/late_leaf_S
 	$(call layout_checks_pass,clock_insertion,$(LAYOUT_CHECKS_DIR)/clock_insertion.log,\
 	  $(call layout_checks_judge,clock_insertion,$(LAYOUT_CHECKS_DIR)/arrivals_SS.tsv,\
 	  $(LAYOUT_CHECKS_SCHEDULE),$(LAYOUT_CHECKS_DIR)/clock_insertion.rpt,))
+	$(call check_clocks,clock_insertion,$(LAYOUT_CHECKS_DIR)/tests/clock_insertion.rpt)
+	$(call check_clocks,clock_insertion,$(LAYOUT_CHECKS_DIR)/clock_insertion.rpt)
 
 clock-skew: $(LAYOUT_CHECKS_CORNERS) $(LAYOUT_CHECKS_DIR)/tests/late_leaf_SS.tsv
 	$(call layout_checks_bad,clock_skew,$(LAYOUT_CHECKS_DIR)/tests/clock_skew.log,\
@@ -137,6 +142,8 @@ clock-skew: $(LAYOUT_CHECKS_CORNERS) $(LAYOUT_CHECKS_DIR)/tests/late_leaf_SS.tsv
 	$(call layout_checks_pass,clock_skew,$(LAYOUT_CHECKS_DIR)/clock_skew.log,\
 	  $(call layout_checks_judge,clock_skew,$(LAYOUT_CHECKS_DIR)/arrivals_SS.tsv,\
 	  $(LAYOUT_CHECKS_SCHEDULE),$(LAYOUT_CHECKS_DIR)/clock_skew.rpt,))
+	$(call check_clocks,clock_skew,$(LAYOUT_CHECKS_DIR)/tests/clock_skew.rpt)
+	$(call check_clocks,clock_skew,$(LAYOUT_CHECKS_DIR)/clock_skew.rpt)
 
 # The schedule document is written from the routed design on every run,
 # whether the offsets pass or not.
@@ -148,6 +155,8 @@ skew-offsets: $(LAYOUT_CHECKS_CORNERS) $(LAYOUT_CHECKS_DIR)/tests/off_plan.tsv
 	$(call layout_checks_pass,skew_offsets,$(LAYOUT_CHECKS_DIR)/skew_offsets.log,\
 	  $(call layout_checks_judge,skew_offsets,$(LAYOUT_CHECKS_DIR)/arrivals_SS.tsv,\
 	  $(LAYOUT_CHECKS_SCHEDULE),$(LAYOUT_CHECKS_DIR)/skew_offsets.rpt,$(LAYOUT_CHECKS_DOC)))
+	$(call check_clocks,skew_offsets,$(LAYOUT_CHECKS_DIR)/tests/skew_offsets.rpt)
+	$(call check_clocks,skew_offsets,$(LAYOUT_CHECKS_DIR)/skew_offsets.rpt)
 
 # =============================================================================
 # Cells
@@ -208,6 +217,8 @@ miss-file-cycle: $(LAYOUT_CHECKS_DIR)/tests/multicycle.sdc
 	  $(call layout_checks_cycle,$<,$(LAYOUT_CHECKS_DIR)/tests/miss_file_cycle.rpt),multicycle,changed by an exception)
 	$(call layout_checks_pass,miss_file_cycle,$(LAYOUT_CHECKS_DIR)/miss_file_cycle.log,\
 	  $(call layout_checks_cycle,$(LAYOUT_CHECKS_SDC),$(LAYOUT_CHECKS_DIR)/miss_file_cycle.rpt))
+	$(call check_clocks,miss_file_cycle,$(LAYOUT_CHECKS_DIR)/tests/miss_file_cycle.rpt)
+	$(call check_clocks,miss_file_cycle,$(LAYOUT_CHECKS_DIR)/miss_file_cycle.rpt)
 
 # =============================================================================
 # Reset pins through the synchronizer clears
@@ -241,30 +252,18 @@ reset-clear: $(LAYOUT_CHECKS_DIR)/tests/wide_budgets.sdc $(LAYOUT_CHECKS_DIR)/te
 	  $(call layout_checks_reset,SS,$(LAYOUT_CHECKS_SDC),$(FINAL_SPEF),$(LAYOUT_CHECKS_DIR)/reset_clear_SS.rpt))
 	$(call layout_checks_pass,reset_clear,$(LAYOUT_CHECKS_DIR)/reset_clear_FF.log,\
 	  $(call layout_checks_reset,FF,$(LAYOUT_CHECKS_SDC),$(FINAL_SPEF),$(LAYOUT_CHECKS_DIR)/reset_clear_FF.rpt))
-
-# =============================================================================
-# All layout checks
-# =============================================================================
-
-# Every check runs, and the misses are listed by their keys.
-LAYOUT_CHECKS := clock-insertion clock-skew skew-offsets hold-buffer-area slvt-share miss-file-cycle reset-clear
-
-.PHONY: layout-checks
-layout-checks:
-	@failed=""; \
-	for target in $(LAYOUT_CHECKS); do \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$(echo $$target | tr - _)"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "layout-checks: FAIL$$failed"; exit 1; fi; \
-	echo "layout-checks: PASS"
+	$(call check_clocks,reset_clear,$(LAYOUT_CHECKS_DIR)/tests/reset_clear.rpt)
+	$(call check_clocks,reset_clear,$(LAYOUT_CHECKS_DIR)/tests/slow_hold_clear.rpt)
+	$(call check_clocks,reset_clear,$(LAYOUT_CHECKS_DIR)/reset_clear_SS.rpt)
+	$(call check_clocks,reset_clear,$(LAYOUT_CHECKS_DIR)/reset_clear_FF.rpt)
 
 # =============================================================================
 # Path classes
 # =============================================================================
 
 # Worst slack of each path class of the grade's plan in the functional mode,
-# at SS and FF, on the finished layout. A report, not a check: run with
-# RMC_CORE_PERIOD=1000.0 it times the layout at the grade's clk_core.
+# at SS and FF, on the finished layout. A report, not a check: it fails only
+# when it cannot run.
 # $(call layout_checks_classes,CORNER)
 layout_checks_classes = CHECK_CORNER=$(1) CHECK_SDC=$(LAYOUT_CHECKS_SDC) CHECK_SPEF=$(FINAL_SPEF) CHECK_DEF=$(FINAL_DEF) \
                         CHECK_REPORT=$(LAYOUT_CHECKS_DIR)/path_classes_$(1).rpt CHECK_LIBS="$(call layout_checks_libs,$(1))" \
@@ -275,6 +274,44 @@ layout_checks_classes = CHECK_CORNER=$(1) CHECK_SDC=$(LAYOUT_CHECKS_SDC) CHECK_S
 .PHONY: path-classes
 path-classes:
 	$(call layout_checks_inputs,path_classes,$(FINAL_DEF) $(FINAL_SPEF))
+	@rm -f $(LAYOUT_CHECKS_DIR)/path_classes_SS.rpt $(LAYOUT_CHECKS_DIR)/path_classes_FF.rpt
 	@$(call layout_checks_classes,SS)
 	@$(call layout_checks_classes,FF)
+	$(call check_clocks,path_classes,$(LAYOUT_CHECKS_DIR)/path_classes_SS.rpt)
+	$(call check_clocks,path_classes,$(LAYOUT_CHECKS_DIR)/path_classes_FF.rpt)
 	@cat $(LAYOUT_CHECKS_DIR)/path_classes_SS.rpt $(LAYOUT_CHECKS_DIR)/path_classes_FF.rpt
+
+# =============================================================================
+# All layout checks
+# =============================================================================
+
+# Every check runs, and the misses are listed by their keys. The cell checks
+# do not depend on the clocks, so they run at 937.5 MHz only.
+LAYOUT_CHECKS_CELLS := hold-buffer-area slvt-share
+LAYOUT_CHECKS       := clock-insertion clock-skew skew-offsets $(if $(CHECK_GRADE),,$(LAYOUT_CHECKS_CELLS)) \
+                       miss-file-cycle reset-clear path-classes
+LAYOUT_CHECKS_NAME  := layout-checks$(if $(CHECK_GRADE),-$(CHECK_GRADE))
+
+.PHONY: layout-checks
+layout-checks:
+	@failed=""; \
+	for target in $(LAYOUT_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$(echo $$target | tr - _)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$(LAYOUT_CHECKS_NAME) at clk_core $(CHECK_CORE_PERIOD) ps: FAIL$$failed"; exit 1; fi; \
+	echo "$(LAYOUT_CHECKS_NAME) at clk_core $(CHECK_CORE_PERIOD) ps: PASS"
+
+# =============================================================================
+# Grades
+# =============================================================================
+
+# Every timed check has a target at each grade (make reset-clear-g1000),
+# which runs it into that grade's folder.
+LAYOUT_CHECKS_TIMED := $(filter-out $(LAYOUT_CHECKS_CELLS),$(LAYOUT_CHECKS)) layout-checks
+
+define layout_checks_grade
+.PHONY: $(addsuffix -$(1),$(LAYOUT_CHECKS_TIMED))
+$(addsuffix -$(1),$(LAYOUT_CHECKS_TIMED)): %-$(1):
+	@$$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) $$* CHECK_GRADE=$(1)
+endef
+$(foreach grade,$(CHECK_GRADES),$(eval $(call layout_checks_grade,$(grade))))

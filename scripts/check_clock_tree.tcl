@@ -164,6 +164,7 @@ proc measure_arrivals {} {
   puts $handle "# corner $::env(CHECK_CORNER)"
   puts $handle "# design $::env(CHECK_DEF)"
   puts $handle "# parasitics $::env(CHECK_SPEF)"
+  puts $handle "# clocks [clock_periods]"
   puts $handle "# pin\tgroup\tkind\tarrival_ps"
   dict for {name values} $sinks {
     lassign $values pin kind group
@@ -218,6 +219,24 @@ proc read_arrivals {path corner} {
     fail "cannot run: no sinks in $path"
   }
   return $groups
+}
+
+# Clock periods of the constraints as read, as "name period" pairs in ps.
+proc clock_periods {} {
+  join [lmap clock [all_clocks] { format "%s %.2f" [get_name $clock] [get_property $clock period] }] {, }
+}
+
+# Clock periods that the arrivals of one corner were measured at.
+proc read_clocks {path} {
+  set handle [open $path]
+  set lines [split [read -nonewline $handle] \n]
+  close $handle
+  foreach line $lines {
+    if {[string match "# clocks *" $line]} {
+      return [string range $line 9 end]
+    }
+  }
+  fail "cannot run: $path does not give its clock periods"
 }
 
 proc statistics {values} {
@@ -386,11 +405,18 @@ proc judge {} {
     }
   }
 
+  # Both corners must come from the same constraints.
+  set clocks [read_clocks $::env(CHECK_ARRIVALS_SS)]
+  if {[read_clocks $::env(CHECK_ARRIVALS_FF)] ne $clocks} {
+    fail "cannot run: the arrivals at SS and FF were measured at different clock periods"
+  }
+
   set report [open $::env(CHECK_REPORT) w]
   set faults {}
   switch $check {
     clock_insertion {
       puts $report "clock_insertion: clk_core insertion delay at every register and macro clock pin"
+      puts $report "clocks: $clocks ps"
       puts $report ""
       puts $report [format "%-6s %8s %10s %10s %10s" corner sinks "max (ps)" "mean (ps)" "min (ps)"]
       set figures {}
@@ -406,6 +432,7 @@ proc judge {} {
     }
     clock_skew {
       puts $report "clock_skew: clk_core skew at the sinks outside the scheduled groups"
+      puts $report "clocks: $clocks ps"
       puts $report ""
       puts $report [format "%-6s %8s %10s %10s %10s" corner sinks "skew (ps)" "early (ps)" "late (ps)"]
       set figures {}
@@ -432,6 +459,7 @@ proc judge {} {
     skew_offsets {
       require_env {CHECK_DOC}
       puts $report "skew_offsets: achieved offset of each scheduled group against its plan"
+      puts $report "clocks: $clocks ps"
       puts $report ""
       puts $report [format "%-20s %8s %12s %12s %12s" group sinks "plan (ps)" "SS (ps)" "FF (ps)"]
       set figures {}

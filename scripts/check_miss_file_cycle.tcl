@@ -233,6 +233,7 @@ puts $report "$check: paths into u_miss_file.* at SS, single-cycle $clock_name (
 puts $report "design       $::env(CHECK_DEF)"
 puts $report "parasitics   $::env(CHECK_SPEF)"
 puts $report "constraints  $::env(CHECK_SDC)"
+puts $report "clocks       [join [lmap clock [all_clocks] { format "%s %.2f" [get_name $clock] [get_property $clock period] }] {, }] ps"
 puts $report ""
 foreach line $summary {
   puts $report $line

@@ -342,6 +342,7 @@ puts $report "$check: reset pins to output ports and the divider hold through th
 puts $report "design       $::env(CHECK_DEF)"
 puts $report "parasitics   $::env(CHECK_SPEF)"
 puts $report "constraints  $::env(CHECK_SDC)"
+puts $report "clocks       [join [lmap clock [all_clocks] { format "%s %.2f" [get_name $clock] [get_property $clock period] }] {, }] ps"
 puts $report "bound        period x (1 - $uncertainty_pct%) - output budget, of the port's clock"
 puts $report "             period x (1 - $uncertainty_pct%) - setup time, of the register's clock, for the divider hold"
 puts $report ""
