@@ -3,7 +3,10 @@
 # -----------------------------------------------------------------------------
 
 VIEWS_COMPARE_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
-VIEWS_COMPARE_DIR       ?= build/views_compare
+
+include $(VIEWS_COMPARE_ROOT)/mk/grades.mk
+
+VIEWS_COMPARE_DIR       ?= build/views_compare$(CHECK_SUFFIX)
 VIEWS_COMPARE_VIEWS     ?= build/rmc_slice/views
 VIEWS_COMPARE_CORNERS   ?= SS FF
 VIEWS_COMPARE_TOLERANCE ?= 5.0
@@ -18,7 +21,6 @@ TCLSH                   ?= tclsh
 # =============================================================================
 
 VIEWS_COMPARE_KIT     := $(FLOW_HOME)/platforms/asap7
-VIEWS_COMPARE_SDC     := $(VIEWS_COMPARE_ROOT)/constraints/func.sdc
 VIEWS_COMPARE_SCRIPTS := $(VIEWS_COMPARE_ROOT)/scripts
 VIEWS_COMPARE_TESTS   := $(VIEWS_COMPARE_ROOT)/tests/cases/views
 VIEWS_COMPARE_TECH    := $(VIEWS_COMPARE_KIT)/lef/asap7_tech_1x_201209.lef
@@ -28,6 +30,12 @@ VIEWS_COMPARE_LEFS    := $(VIEWS_COMPARE_TECH) $(addprefix $(VIEWS_COMPARE_KIT)/
 VIEWS_COMPARE_DEF     := $(VIEWS_COMPARE_VIEWS)/rmc_slice.def
 VIEWS_COMPARE_SPEF    := $(VIEWS_COMPARE_VIEWS)/rmc_slice.spef
 VIEWS_COMPARE_LEF     := $(VIEWS_COMPARE_VIEWS)/rmc_slice.lef
+
+# The block is timed with the hand-off constraints of the grade, which fix
+# the clk_core period, and the top at the periods that they set. The grade's
+# timing models are its own.
+VIEWS_COMPARE_SDC     := $(VIEWS_COMPARE_VIEWS)/func$(CHECK_SUFFIX).sdc
+VIEWS_COMPARE_MODEL    = $(VIEWS_COMPARE_VIEWS)/rmc_slice$(CHECK_SUFFIX)_$(1).lib
 
 # $(call views_compare_libs,CORNER): NLDM views of the three thresholds at
 # one corner, and the SRAMs' typical views
@@ -44,7 +52,7 @@ VIEWS_COMPARE_RUN = timeout $(VIEWS_COMPARE_TIMEOUT) $(OPENROAD) -no_init -no_sp
 
 # The views are found by wildcard, so that a missing one reaches the recipe
 # and fails there with a clear line instead of a missing rule.
-VIEWS_COMPARE_LAYOUT = $(wildcard $(VIEWS_COMPARE_DEF) $(VIEWS_COMPARE_SPEF))
+VIEWS_COMPARE_LAYOUT = $(wildcard $(VIEWS_COMPARE_DEF) $(VIEWS_COMPARE_SPEF) $(VIEWS_COMPARE_SDC))
 
 # $(call views_compare_inputs,FILES): fails the check on a missing file
 define views_compare_inputs
@@ -58,11 +66,13 @@ endef
 # Routed block
 # =============================================================================
 
-$(VIEWS_COMPARE_DIR)/block_%.tsv: $(VIEWS_COMPARE_LAYOUT) $(VIEWS_COMPARE_SDC) \
+# RMC_CORE_PERIOD is cleared, so that constraints which still read it time
+# at their own period and the clocks check below sees it.
+$(VIEWS_COMPARE_DIR)/block_%.tsv: $(VIEWS_COMPARE_LAYOUT) \
                                   $(VIEWS_COMPARE_SCRIPTS)/block_port_timing.tcl $(VIEWS_COMPARE_SCRIPTS)/port_slacks.tcl
-	$(call views_compare_inputs,$(VIEWS_COMPARE_DEF) $(VIEWS_COMPARE_SPEF))
-	@cd $(VIEWS_COMPARE_ROOT) && PORT_CORNER=$* PORT_DEF=$(abspath $(VIEWS_COMPARE_DEF)) \
-	  PORT_SPEF=$(abspath $(VIEWS_COMPARE_SPEF)) PORT_SDC=$(VIEWS_COMPARE_SDC) PORT_LEFS="$(VIEWS_COMPARE_LEFS)" \
+	$(call views_compare_inputs,$(VIEWS_COMPARE_DEF) $(VIEWS_COMPARE_SPEF) $(VIEWS_COMPARE_SDC))
+	@cd $(VIEWS_COMPARE_ROOT) && env -u RMC_CORE_PERIOD PORT_CORNER=$* PORT_DEF=$(abspath $(VIEWS_COMPARE_DEF)) \
+	  PORT_SPEF=$(abspath $(VIEWS_COMPARE_SPEF)) PORT_SDC=$(abspath $(VIEWS_COMPARE_SDC)) PORT_LEFS="$(VIEWS_COMPARE_LEFS)" \
 	  PORT_LIBS="$(call views_compare_libs,$*)" PORT_OUT=$(abspath $@) PORT_THREADS=$(VIEWS_COMPARE_THREADS) \
 	  $(VIEWS_COMPARE_RUN) $(VIEWS_COMPARE_SCRIPTS)/block_port_timing.tcl > $(abspath $(@:.tsv=.log)) 2>&1 \
 	  || { grep -E '^views_compare FAIL' $(@:.tsv=.log) || tail -5 $(@:.tsv=.log); rm -f $@; exit 1; }
@@ -82,18 +92,18 @@ views_compare_top = TOP_CORNER=$(1) TOP_VERILOG=$(VIEWS_COMPARE_SCRIPTS)/top_tim
 VIEWS_COMPARE_TOP_INPUTS = $(VIEWS_COMPARE_SCRIPTS)/top_timing.tcl $(VIEWS_COMPARE_SCRIPTS)/top_timing.v \
                            $(VIEWS_COMPARE_SCRIPTS)/port_slacks.tcl
 
-$(VIEWS_COMPARE_DIR)/top_%.tsv: $(VIEWS_COMPARE_DIR)/block_%.tsv $(wildcard $(VIEWS_COMPARE_VIEWS)/rmc_slice_*.lib) \
+$(VIEWS_COMPARE_DIR)/top_%.tsv: $(VIEWS_COMPARE_DIR)/block_%.tsv $(wildcard $(call VIEWS_COMPARE_MODEL,*)) \
                                 $(VIEWS_COMPARE_TOP_INPUTS)
-	$(call views_compare_inputs,$(VIEWS_COMPARE_LEF) $(VIEWS_COMPARE_VIEWS)/rmc_slice_$*.lib)
-	@$(call views_compare_top,$*,$(VIEWS_COMPARE_VIEWS)/rmc_slice_$*.lib,$<,$@) > $(@:.tsv=.log) 2>&1 \
+	$(call views_compare_inputs,$(VIEWS_COMPARE_LEF) $(call VIEWS_COMPARE_MODEL,$*))
+	@$(call views_compare_top,$*,$(call VIEWS_COMPARE_MODEL,$*),$<,$@) > $(@:.tsv=.log) 2>&1 \
 	  || { grep -E '^views_compare FAIL' $(@:.tsv=.log) || tail -5 $(@:.tsv=.log); rm -f $@; exit 1; }
 	@tail -1 $(@:.tsv=.log)
 
 # Bad input: the SS model with the setup arcs of req_valid 40 ps longer,
 # compared with the block's own SS run. It is made again with each model.
-$(VIEWS_COMPARE_DIR)/tests/changed_arc_SS.lib: $(VIEWS_COMPARE_TESTS)/changed_arc.py $(wildcard $(VIEWS_COMPARE_VIEWS)/rmc_slice_SS.lib)
-	$(call views_compare_inputs,$(VIEWS_COMPARE_VIEWS)/rmc_slice_SS.lib)
-	python3 $< $(VIEWS_COMPARE_VIEWS)/rmc_slice_SS.lib $@
+$(VIEWS_COMPARE_DIR)/tests/changed_arc_SS.lib: $(VIEWS_COMPARE_TESTS)/changed_arc.py $(wildcard $(call VIEWS_COMPARE_MODEL,SS))
+	$(call views_compare_inputs,$(call VIEWS_COMPARE_MODEL,SS))
+	python3 $< $(call VIEWS_COMPARE_MODEL,SS) $@
 
 $(VIEWS_COMPARE_DIR)/tests/top_SS.tsv: $(VIEWS_COMPARE_DIR)/tests/changed_arc_SS.lib $(VIEWS_COMPARE_DIR)/block_SS.tsv \
                                       $(VIEWS_COMPARE_TOP_INPUTS)
@@ -127,6 +137,7 @@ views-compare: $(VIEWS_COMPARE_RUNS) $(VIEWS_COMPARE_DIR)/tests/top_SS.tsv
 	else \
 	  echo "views_compare test changed_arc: the check did not fail on the bad input (exit $$status)"; exit 1; \
 	fi
+	$(call check_clocks,views_compare,$(VIEWS_COMPARE_DIR)/tests/views_compare.rpt)
 	@$(call views_compare_judge,$(VIEWS_COMPARE_DIR),$(VIEWS_COMPARE_CORNERS),$(VIEWS_COMPARE_DIR)/views_compare.rpt) \
 	  > $(VIEWS_COMPARE_DIR)/views_compare.log 2>&1; status=$$?; \
 	cat $(VIEWS_COMPARE_DIR)/views_compare.rpt 2>/dev/null; \
@@ -134,8 +145,12 @@ views-compare: $(VIEWS_COMPARE_RUNS) $(VIEWS_COMPARE_DIR)/tests/top_SS.tsv
 	if [ $$status -ne 0 ] || ! grep -qE '^views_compare PASS' $(VIEWS_COMPARE_DIR)/views_compare.log; then \
 	  grep -qE '^views_compare (PASS|FAIL)' $(VIEWS_COMPARE_DIR)/views_compare.log \
 	    || echo "views_compare FAIL cannot run (exit $$status), see $(VIEWS_COMPARE_DIR)/views_compare.log"; \
+	  if [ -f $(VIEWS_COMPARE_DIR)/views_compare.rpt ]; then \
+	    $(call check_clocks_run,views_compare,$(VIEWS_COMPARE_DIR)/views_compare.rpt); \
+	  fi; \
 	  exit 1; \
 	fi
+	$(call check_clocks,views_compare,$(VIEWS_COMPARE_DIR)/views_compare.rpt)
 
 # =============================================================================
 # Hold between registers, for flat timing at the top
@@ -146,7 +161,7 @@ views_compare_hold = cd $(VIEWS_COMPARE_ROOT) && HOLD_MODE=$(1) HOLD_CORNER=$(2)
                      HOLD_DEF=$(abspath $(VIEWS_COMPARE_DEF)) HOLD_SPEF=$(abspath $(VIEWS_COMPARE_SPEF)) \
                      HOLD_SDC=$(VIEWS_COMPARE_ROOT)/constraints/$(1).sdc HOLD_LEFS="$(VIEWS_COMPARE_LEFS)" \
                      HOLD_LIBS="$(call views_compare_libs,$(2))" HOLD_REPORT=$(abspath $(3)) \
-                     HOLD_THREADS=$(VIEWS_COMPARE_THREADS) \
+                     HOLD_THREADS=$(VIEWS_COMPARE_THREADS) $(CHECK_PERIOD_ENV) \
                      $(VIEWS_COMPARE_RUN) $(VIEWS_COMPARE_SCRIPTS)/internal_hold.tcl
 
 # The worst register-to-register hold of each clock at FF in both modes,
@@ -161,6 +176,20 @@ internal-hold:
 	         || tail -5 $(VIEWS_COMPARE_DIR)/hold_$${mode}_FF.log; exit 1; }; \
 	  cat $(VIEWS_COMPARE_DIR)/hold_$${mode}_FF.rpt; \
 	done
+	$(call check_clocks,internal_hold,$(VIEWS_COMPARE_DIR)/hold_func_FF.rpt)
+
+# =============================================================================
+# Grades
+# =============================================================================
+
+# The comparison and the hold report at each grade (make views-compare-g1000),
+# into that grade's folder.
+define views_compare_grade
+.PHONY: views-compare-$(1) internal-hold-$(1)
+views-compare-$(1) internal-hold-$(1): %-$(1):
+	@$$(MAKE) --no-print-directory -f $$(firstword $$(MAKEFILE_LIST)) $$* CHECK_GRADE=$(1)
+endef
+$(foreach grade,$(CHECK_GRADES),$(eval $(call views_compare_grade,$(grade))))
 
 # =============================================================================
 # Pins of the abstract against an earlier release

@@ -71,15 +71,21 @@ if {![regexp {\(cfg_aclk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
 }
 lappend rows [format "clock\t%s\t%.3f\t%.3f\t%.3f" cfg_aclk $late $early $late]
 
+# The top times its side at the periods of these constraints.
+foreach clock {clk_core clk_host cfg_aclk} {
+  lappend rows [format "period\t%s\t%.3f" $clock [get_property [get_clocks $clock] period]]
+}
+
 # =============================================================================
 # Port slacks
 # =============================================================================
 
 source [file join [file dirname [info script]] port_slacks.tcl]
-set rows [concat $rows [port_slack_rows]]
+set ports [port_slack_rows]
+set rows [concat $rows $ports]
 
 set handle [open $::env(PORT_OUT) w]
 puts $handle "# routed block at $::env(PORT_CORNER), [file tail $::env(PORT_SDC)]"
 puts $handle [join $rows \n]
 close $handle
-puts "$check block $::env(PORT_CORNER): [expr {[llength $rows] - 3}] ports written to $::env(PORT_OUT)"
+puts "$check block $::env(PORT_CORNER): [llength $ports] ports written to $::env(PORT_OUT)"

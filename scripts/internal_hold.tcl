@@ -61,6 +61,8 @@ if {![llength $rows]} {
 }
 
 set handle [open $::env(HOLD_REPORT) w]
+puts $handle "internal_hold: worst hold between registers in $::env(HOLD_MODE) at $::env(HOLD_CORNER), $::env(HOLD_SDC)"
+puts $handle "clocks: [join [lmap clock [all_clocks] { format "%s %.2f" [get_name $clock] [get_property $clock period] }] {, }] ps"
 puts $handle [join $rows \n]
 close $handle
 puts "$check $::env(HOLD_MODE) $::env(HOLD_CORNER): worst [lindex [lindex $rows 0] 3] ps on [lindex [lindex $rows 0] 2]"

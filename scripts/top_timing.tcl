@@ -51,13 +51,22 @@ if {[llength $model_cell] != 1} {
 # late for setup and early for hold, and cfg_aclk at the slice's pin.
 set handle [open $::env(TOP_ARRIVALS)]
 foreach line [split [read $handle] \n] {
-  if {[lindex [split $line \t] 0] eq "clock"} {
-    lassign [split $line \t] kind clock late early mean
-    if {![string is double -strict $late] || ![string is double -strict $early]} {
-      fail "cannot run: unparsed arrival line '$line'"
+  switch -- [lindex [split $line \t] 0] {
+    clock {
+      lassign [split $line \t] kind clock late early mean
+      if {![string is double -strict $late] || ![string is double -strict $early]} {
+        fail "cannot run: unparsed arrival line '$line'"
+      }
+      set arrival_late($clock)  $late
+      set arrival_early($clock) $early
     }
-    set arrival_late($clock)  $late
-    set arrival_early($clock) $early
+    period {
+      lassign [split $line \t] kind clock period
+      if {![string is double -strict $period] || $period <= 0} {
+        fail "cannot run: unparsed period line '$line'"
+      }
+      set block_period($clock) $period
+    }
   }
 }
 close $handle
@@ -65,32 +74,38 @@ foreach clock {clk_core clk_host cfg_aclk} {
   if {![info exists arrival_late($clock)]} {
     fail "cannot run: no arrival of $clock in $::env(TOP_ARRIVALS)"
   }
+  if {![info exists block_period($clock)]} {
+    fail "cannot run: no period of $clock in $::env(TOP_ARRIVALS)"
+  }
 }
 
 # =============================================================================
 # Clocks
 # =============================================================================
 
-set core_period 1066.67
-set host_period 1000.0
+# The periods are those of the block's run, so that a grade is timed at
+# its own clocks on both sides. Setup uncertainty is 3% of each period.
+set core_period $block_period(clk_core)
+set host_period $block_period(clk_host)
+set cfg_period  $block_period(cfg_aclk)
 
 create_clock -name clk_core -period $core_period [get_ports clk_core]
-set_clock_uncertainty -setup 32.0 [get_clocks clk_core]
-set_clock_uncertainty -hold   8.0 [get_clocks clk_core]
+set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks clk_core]
+set_clock_uncertainty -hold  8.0 [get_clocks clk_core]
 
 create_clock -name clk_host -period $host_period [get_ports clk_host]
-set_clock_uncertainty -setup 30.0 [get_clocks clk_host]
-set_clock_uncertainty -hold   8.0 [get_clocks clk_host]
+set_clock_uncertainty -setup [expr {0.03 * $host_period}] [get_clocks clk_host]
+set_clock_uncertainty -hold  8.0 [get_clocks clk_host]
 
 # The model times the AXI4-Lite pins against clk_core, whose rising edges
 # include those of the divided clock. Its checks hold none of the divided
 # clock's uncertainty, so the master's clock, a virtual clock at half the
 # rate, takes it both ways.
-create_clock -name cfg_aclk -period [expr {2 * $core_period}]
-set_clock_uncertainty -from [get_clocks clk_core] -to [get_clocks cfg_aclk] -setup 64.0
-set_clock_uncertainty -from [get_clocks clk_core] -to [get_clocks cfg_aclk] -hold   8.0
-set_clock_uncertainty -from [get_clocks cfg_aclk] -to [get_clocks clk_core] -setup 64.0
-set_clock_uncertainty -from [get_clocks cfg_aclk] -to [get_clocks clk_core] -hold   8.0
+create_clock -name cfg_aclk -period $cfg_period
+set_clock_uncertainty -from [get_clocks clk_core] -to [get_clocks cfg_aclk] -setup [expr {0.03 * $cfg_period}]
+set_clock_uncertainty -from [get_clocks clk_core] -to [get_clocks cfg_aclk] -hold  8.0
+set_clock_uncertainty -from [get_clocks cfg_aclk] -to [get_clocks clk_core] -setup [expr {0.03 * $cfg_period}]
+set_clock_uncertainty -from [get_clocks cfg_aclk] -to [get_clocks clk_core] -hold  8.0
 
 set_propagated_clock [get_clocks {clk_core clk_host}]
 
@@ -169,6 +184,9 @@ set rows [port_slack_rows]
 
 set handle [open $::env(TOP_OUT) w]
 puts $handle "# top with [file tail $::env(TOP_MODEL)] at $::env(TOP_CORNER)"
+foreach clock {clk_core clk_host cfg_aclk} {
+  puts $handle [format "period\t%s\t%.3f" $clock [get_property [get_clocks $clock] period]]
+}
 puts $handle [join $rows \n]
 close $handle
 puts "$check top $::env(TOP_CORNER): [llength $rows] ports written to $::env(TOP_OUT)"

@@ -20,8 +20,10 @@ if {![string is double -strict $tolerance]} {
   fail "cannot run: tolerance '$tolerance' is no number"
 }
 
-# $(read_slacks file): {port {direction setup hold}} of one run
+# $(read_slacks file): {port {direction setup hold}} of one run; the
+# clock periods of the run go to periods(file,clock)
 proc read_slacks {file} {
+  global periods
   if {![file isfile $file]} {
     fail "cannot run: $file is missing"
   }
@@ -37,6 +39,13 @@ proc read_slacks {file} {
     switch -- [lindex $fields 0] {
       clock {
         continue
+      }
+      period {
+        lassign $fields kind clock period
+        if {[llength $fields] != 3 || ![string is double -strict $period]} {
+          fail "cannot run: unparsed line '$line' in $file"
+        }
+        set periods($file,$clock) $period
       }
       port {
         if {[llength $fields] != 5} {
@@ -72,9 +81,31 @@ proc read_slacks {file} {
 # largest one of any port in it, model minus block.
 set misses {}
 set keys {}
+set clocks ""
 foreach corner $::env(COMPARE_CORNERS) {
-  set block [read_slacks [file join $::env(COMPARE_DIR) block_$corner.tsv]]
-  set model [read_slacks [file join $::env(COMPARE_DIR) top_$corner.tsv]]
+  set block_file [file join $::env(COMPARE_DIR) block_$corner.tsv]
+  set model_file [file join $::env(COMPARE_DIR) top_$corner.tsv]
+  set block [read_slacks $block_file]
+  set model [read_slacks $model_file]
+
+  # Both sides and every corner are timed at the same clocks.
+  set corner_clocks {}
+  foreach clock {clk_core clk_host cfg_aclk} {
+    foreach file [list $block_file $model_file] {
+      if {![info exists periods($file,$clock)]} {
+        fail "cannot run: no period of $clock in $file"
+      }
+    }
+    if {abs($periods($block_file,$clock) - $periods($model_file,$clock)) > 0.005} {
+      fail "$clock at $corner has a period of $periods($model_file,$clock) ps at the top but $periods($block_file,$clock) ps at the block"
+    }
+    lappend corner_clocks [format "%s %.2f" $clock $periods($block_file,$clock)]
+  }
+  if {$clocks eq ""} {
+    set clocks $corner_clocks
+  } elseif {$corner_clocks ne $clocks} {
+    fail "cannot run: the corners were timed at different clock periods"
+  }
   foreach name [dict keys $model] {
     if {![dict exists $block $name]} {
       fail "$name at $corner is in the model's run but not in the block's"
@@ -130,6 +161,7 @@ foreach corner $::env(COMPARE_CORNERS) {
 
 set handle [open $::env(COMPARE_REPORT) w]
 puts $handle "$check: worst port slack of the timing model at the top against the routed block"
+puts $handle "clocks: [join $clocks {, }] ps"
 puts $handle "tolerance $tolerance ps on the difference of any port\n"
 set format "%-14s %-6s %-6s %6s %11s %11s %11s  %s"
 puts $handle [format $format group corner check ports "model (ps)" "block (ps)" "diff (ps)" "port of largest difference"]
