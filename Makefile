@@ -95,30 +95,48 @@ change-function: change-source
 
 ci: function sim place equiv early check-floorplan reset-x scan-shift
 
-# Every stage to GDS with the ECO stage, the hand-off views, the whole
-# sign-off run, the bench with its premise assertions, the proof of the final
-# netlist, the own checks on the finished layout and the views read at a
-# stand-in top. The sign-off run and the own checks are targets of their own,
-# so that `make -j2 signoff` runs them side by side. Each part runs every step
-# even when an earlier one failed and writes what failed into
-# build/signoff/failed, and the target fails if any did.
-SIGNOFF_OUT      := $(BUILD)/signoff/full
-SIGNOFF_FLAGS    ?=
-SIGNOFF_FAILED   := $(BUILD)/signoff/failed
-SLICE_CHECKS     := reset-x sim equiv-final layout-checks internal-hold views-compare
-SIGNOFF_PARTS    := signoff-slice checks-slice
+# Every stage to GDS with the ECO stage, the hand-off views, the sign-off
+# runs of both levels, the bench with its premise assertions, the proof of
+# the final netlist, the own checks on the finished layout and the views read
+# at a stand-in top, each timed check at 937.5 MHz and at the 1,000 MHz
+# grade. Every sign-off run and each grade's own checks are targets of their
+# own. The two runs come first, so that `make -j2 signoff` starts them side
+# by side once the views are made, and the own checks follow in the slots
+# that they free. Each part runs every step even when an earlier one failed
+# and writes what failed into build/signoff/failed, and the target fails if
+# any did.
+CONFIG_G1000      := signoff/$(DESIGN)_g1000.toml
+SIGNOFF_OUT       := $(BUILD)/signoff/full
+SIGNOFF_OUT_G1000 := $(BUILD)/signoff/full_g1000
+SIGNOFF_FLAGS     ?=
+SIGNOFF_FAILED    := $(BUILD)/signoff/failed
+SLICE_CHECKS      := reset-x sim equiv-final layout-checks internal-hold views-compare
+G1000_CHECKS      := layout-checks-g1000 internal-hold-g1000 views-compare-g1000
+SIGNOFF_PARTS     := signoff-slice signoff-g1000 checks-slice checks-g1000
 
 .PHONY: signoff signoff-start $(SIGNOFF_PARTS)
 
 signoff-start:
 	@mkdir -p $(SIGNOFF_FAILED) && rm -f $(SIGNOFF_FAILED)/*
 
+# The two runs side by side take 14 cores at most.
+signoff-slice signoff-g1000: SIGNOFF_JOBS = 7
+
 signoff-slice: signoff-start final views
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || touch $(SIGNOFF_FAILED)/signoff
+
+signoff-g1000: signoff-start final views
+	signoff run $(CONFIG_G1000) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_G1000) \
+	  || touch $(SIGNOFF_FAILED)/signoff-g1000
 
 checks-slice: signoff-start final views
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(abspath $(FINAL_NETLIST)) || touch $(SIGNOFF_FAILED)/scan-shift
 	@for check in $(SLICE_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || touch $(SIGNOFF_FAILED)/$$check; \
+	done
+
+checks-g1000: signoff-start final views
+	@for check in $(G1000_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || touch $(SIGNOFF_FAILED)/$$check; \
 	done
 
