@@ -7,12 +7,14 @@ CONFIG       := signoff/$(DESIGN).toml
 BUILD        := build
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all help function early picture picture-routed picture-units ci signoff
+.PHONY: all help function early design-g1000 check-design-g1000 picture picture-routed picture-units ci signoff
 
 all: help
 
 help:
 	@echo "make function         testbench, coverage, design and mutant checks on the RTL"
+	@echo "make design-g1000     write the grade's design file from design.json"
+	@echo "make check-design-g1000  the committed design file of the grade against design.json"
 	@echo "make sim              every bench run in the simulator"
 	@echo "make model            protocol model checks (outside CI)"
 	@echo "make model-faults     each protocol fix switched off must fail"
@@ -56,6 +58,24 @@ function:
 # constraints and taps on the placed database
 early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+# Design file of the 1,000 MHz grade, written from design.json. The check
+# first reads design.json itself as a stale copy, which must fail.
+GRADE_DESIGN := designs/$(DESIGN)_g1000.json
+
+design-g1000:
+	python3 scripts/grade_design design.json $(GRADE_DESIGN)
+
+check-design-g1000:
+	@mkdir -p $(BUILD)/grade_design
+	@python3 scripts/grade_design --check design.json design.json > $(BUILD)/grade_design/stale_copy.txt; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^grade_design: FAIL, design.json differs' $(BUILD)/grade_design/stale_copy.txt; then \
+	  echo "check-design-g1000 test stale_copy: fails as it must"; \
+	else \
+	  cat $(BUILD)/grade_design/stale_copy.txt; \
+	  echo "check-design-g1000 test stale_copy: the check did not fail on the bad input (exit $$status)"; exit 1; \
+	fi
+	python3 scripts/grade_design --check design.json $(GRADE_DESIGN)
 
 # layout picture for the README, from the placed design
 PICTURE := doc/images/rmc_slice_placed.png
