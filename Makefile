@@ -4,15 +4,18 @@
 SHELL        := /bin/bash
 DESIGN       := rmc_slice
 CONFIG       := signoff/$(DESIGN).toml
+GRADE_CONFIG := signoff/$(DESIGN)_g1000.toml
 BUILD        := build
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all help function early design-g1000 check-design-g1000 picture picture-routed picture-units ci signoff
+.PHONY: all help function function-g1000 early early-g1000 design-g1000 check-design-g1000 picture picture-routed \
+        picture-units ci signoff
 
 all: help
 
 help:
 	@echo "make function         testbench, coverage, design and mutant checks on the RTL"
+	@echo "make function-g1000   the same checks at the 1,000 MHz grade (level rmc_slice_g1000)"
 	@echo "make design-g1000     write the grade's design file from design.json"
 	@echo "make check-design-g1000  the committed design file of the grade against design.json"
 	@echo "make sim              every bench run in the simulator"
@@ -27,6 +30,7 @@ help:
 	@echo "make lef-pins LEF_PINS_REFERENCE=LEF  pins of the abstract against an earlier release"
 	@echo "make internal-hold    worst register-to-register hold at FF in both modes"
 	@echo "make early            constraint and tap checks on the placed design"
+	@echo "make early-g1000      the same checks at the 1,000 MHz grade"
 	@echo "make check-floorplan  floorplan and scan targets on the placed design"
 	@echo "make picture          layout picture of the placed design for the README"
 	@echo "make picture-routed   layout picture of the finished design, routes shown"
@@ -55,9 +59,16 @@ help:
 function:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 
+function-g1000: check-design-g1000
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage \
+	  --out $(BUILD)/signoff/g1000_function
+
 # constraints and taps on the placed database
 early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+early-g1000: place
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(BUILD)/signoff/g1000_early
 
 # Design file of the 1,000 MHz grade, written from design.json. The check
 # first reads design.json itself as a stale copy, which must fail.

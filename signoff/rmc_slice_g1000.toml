@@ -1,11 +1,18 @@
 # -----------------------------------------------------------------------------
-# rmc_slice_g1000.toml : the layout timed at the 1,000 MHz grade
+# rmc_slice_g1000.toml : sign-off configuration of the 1,000 MHz grade
 # -----------------------------------------------------------------------------
-# A trial for reading only, with the grade's locked limits: the layout built
-# for 937.5 MHz is timed with clk_core at 1.000 ns, and nothing is closed.
 include = ["signoff/rmc_slice_g1000.limits.toml", "signoff/coverage.toml", "signoff/power_sources.toml",
            "signoff/slice_common.toml"]
-design = "design.json"
+design = "designs/rmc_slice_g1000.json"
+
+# The clocks, sdc, constrained and exceptions checks wait on one timing
+# session a mode, and each session runs under one tool time-out. On release
+# 1.5's layout the func and shift sessions took 27 and 37 min at 937.5 MHz
+# (run F18). At the grade the func session took 28 min, and the shift session
+# had not ended 11 min after it when the trial run was stopped at 50 min.
+# Patience 2 doubles every time-out, so that a loaded machine, as with both
+# levels signed off side by side, does not cut them off.
+patience = 2
 
 # build folder of the flow; -D flow_build=... judges another build
 [vars]
@@ -25,3 +32,4 @@ vars = { RMC_CORE_PERIOD = "1000.0" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { RMC_CORE_PERIOD = "1000.0" }
