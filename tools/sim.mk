@@ -46,3 +46,43 @@ $(addprefix sim-,$(SIM_RUNS)): sim-%: $(SIM_BUILD)/files.f
 	test $$status -eq 0 && grep -E '^BENCH (PASS|FAIL)' $(SIM_BUILD)/$*.log | tail -1 | grep -q 'BENCH PASS'
 
 sim: $(addprefix sim-,$(SIM_RUNS))
+
+# =============================================================================
+# Drift trace of the 1,000 MHz grade
+# =============================================================================
+
+# One grade run with a waveform trace, and the same run with clk_core at
+# exactly 1.000 ns as the bad input. Both end with the +period_ns that
+# sign-off adds, so the trace shows which one the bench takes.
+DRIFT_BUILD   ?= build/drift
+DRIFT_THREADS ?= 2
+DRIFT_RUN     := +period_ns=0.998 +test=cfg
+DRIFT_BAD     := tests/cases/drift_trace/equal_periods.args
+DRIFT_SIGNOFF := +period_ns=1
+
+# $(call drift_sim,NAME,PLUSARGS): the run's trace and log, and its last bench line
+define drift_sim
+	@mkdir -p $(DRIFT_BUILD)
+	poppy sim -f $(SIM_BUILD)/files.f --top rmc_slice_tb --threads $(DRIFT_THREADS) \
+	  --cache $(SIM_BUILD)/cache --seed 1 -vcd $(DRIFT_BUILD)/$(1).vcd $(2) $(DRIFT_SIGNOFF) \
+	  > $(DRIFT_BUILD)/$(1).log 2>&1; echo "exit $$?" >> $(DRIFT_BUILD)/$(1).log
+	@grep -E '^(BENCH (PASS|FAIL)|exit)' $(DRIFT_BUILD)/$(1).log | sed 's/^/$(1): /'
+endef
+
+.PHONY: drift-trace
+drift-trace: $(SIM_BUILD)/files.f $(DRIFT_BAD) scripts/drift_trace
+	@rm -f $(DRIFT_BUILD)/*.vcd
+	$(call drift_sim,equal_periods,$(shell cat $(DRIFT_BAD)))
+	@python3 scripts/drift_trace $(DRIFT_BUILD)/equal_periods.vcd > $(DRIFT_BUILD)/equal_periods.txt; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^drift_trace: FAIL, rmc_slice_tb.clk_core periods are \[1000\] ps' $(DRIFT_BUILD)/equal_periods.txt \
+	  && grep -q '^drift_trace: FAIL, the phase moves by 0 ps' $(DRIFT_BUILD)/equal_periods.txt; then \
+	  echo "drift-trace test equal_periods: fails as it must"; \
+	else \
+	  cat $(DRIFT_BUILD)/equal_periods.txt; \
+	  echo "drift-trace test equal_periods: the check did not fail on the bad input (exit $$status)"; exit 1; \
+	fi
+	$(call drift_sim,grade,$(DRIFT_RUN))
+	@tail -2 $(DRIFT_BUILD)/grade.log | tr '\n' ' ' | grep -q '^BENCH PASS exit 0 $$' \
+	  || { echo "drift-trace: FAIL, the grade run did not pass, see $(DRIFT_BUILD)/grade.log"; exit 1; }
+	python3 scripts/drift_trace $(DRIFT_BUILD)/grade.vcd > $(DRIFT_BUILD)/grade.txt; status=$$?; \
+	cat $(DRIFT_BUILD)/grade.txt; exit $$status
