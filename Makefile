@@ -18,6 +18,7 @@ help:
 	@echo "make function-g1000   the same checks at the 1,000 MHz grade (level rmc_slice_g1000)"
 	@echo "make design-g1000     write the grade's design file from design.json"
 	@echo "make check-design-g1000  the committed design file of the grade against design.json"
+	@echo "make drift-trace      clk_core and clk_host periods and phase drift in a trace of a grade run"
 	@echo "make sim              every bench run in the simulator"
 	@echo "make model            protocol model checks (outside CI)"
 	@echo "make model-faults     each protocol fix switched off must fail"
