@@ -125,7 +125,18 @@ change-function: change-source
 	signoff run signoff/$(DESIGN)_$(CHANGE).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage \
 	  --out $(BUILD)/signoff/$(CHANGE)_function
 
-ci: function sim place equiv early check-floorplan reset-x scan-shift
+# CI. The function checks of the two levels run side by side, each on about
+# half the machine, and so do their early checks.
+CI_JOBS ?= 7
+
+.PHONY: ci-function ci-early
+ci-function:
+	$(MAKE) --no-print-directory -j2 --output-sync=target function function-g1000 SIGNOFF_JOBS=$(CI_JOBS)
+
+ci-early: place
+	$(MAKE) --no-print-directory -j2 --output-sync=target early early-g1000 SIGNOFF_JOBS=$(CI_JOBS)
+
+ci: ci-function sim drift-trace place equiv ci-early check-floorplan reset-x scan-shift
 
 # Every stage to GDS with the ECO stage, the hand-off views, the whole
 # sign-off run, the bench with its premise assertions, the proof of the final
