@@ -7,9 +7,10 @@ design = "designs/rmc_slice_g1000.json"
 
 # The clocks, sdc, constrained and exceptions checks wait on one timing
 # session a mode, and each session runs under one tool time-out. On release
-# 1.5's layout the func and shift sessions took 27 and 37 min at 937.5 MHz
-# (run F18). At the grade the func session took 28 min, and the shift session
-# had not ended 11 min after it when the trial run was stopped at 50 min.
+# 1.5's layout these sessions took 27 and 37 min at 937.5 MHz (run F18). At
+# the grade the trial run was stopped at 50 min with the shift session
+# unfinished, and a run of the four checks alone at two jobs took 27.5 min
+# (func) and 29.8 min (shift), one after the other, and passed in 69 min.
 # Patience 2 doubles every time-out, so that a loaded machine, as with both
 # levels signed off side by side, does not cut them off.
 patience = 2
