@@ -4,15 +4,21 @@
 SHELL        := /bin/bash
 DESIGN       := rmc_slice
 CONFIG       := signoff/$(DESIGN).toml
+GRADE_CONFIG := signoff/$(DESIGN)_g1000.toml
 BUILD        := build
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all help function early picture picture-routed picture-units ci signoff
+.PHONY: all help function function-g1000 early early-g1000 design-g1000 check-design-g1000 picture picture-routed \
+        picture-units ci signoff
 
 all: help
 
 help:
 	@echo "make function         testbench, coverage, design and mutant checks on the RTL"
+	@echo "make function-g1000   the same checks at the 1,000 MHz grade (level rmc_slice_g1000)"
+	@echo "make design-g1000     write the grade's design file from design.json"
+	@echo "make check-design-g1000  the committed design file of the grade against design.json"
+	@echo "make drift-trace      clk_core and clk_host periods and phase drift in a trace of a grade run"
 	@echo "make sim              every bench run in the simulator"
 	@echo "make model            protocol model checks (outside CI)"
 	@echo "make model-faults     each protocol fix switched off must fail"
@@ -25,6 +31,7 @@ help:
 	@echo "make lef-pins LEF_PINS_REFERENCE=LEF  pins of the abstract against an earlier release"
 	@echo "make internal-hold    worst register-to-register hold at FF in both modes"
 	@echo "make early            constraint and tap checks on the placed design"
+	@echo "make early-g1000      the same checks at the 1,000 MHz grade"
 	@echo "make check-floorplan  floorplan and scan targets on the placed design"
 	@echo "make picture          layout picture of the placed design for the README"
 	@echo "make picture-routed   layout picture of the finished design, routes shown"
@@ -53,9 +60,34 @@ help:
 function:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 
+function-g1000: check-design-g1000
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage \
+	  --out $(BUILD)/signoff/g1000_function
+
 # constraints and taps on the placed database
 early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+early-g1000: place
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(BUILD)/signoff/g1000_early
+
+# Design file of the 1,000 MHz grade, written from design.json. The check
+# first reads design.json itself as a stale copy, which must fail.
+GRADE_DESIGN := designs/$(DESIGN)_g1000.json
+
+design-g1000:
+	python3 scripts/grade_design design.json $(GRADE_DESIGN)
+
+check-design-g1000:
+	@mkdir -p $(BUILD)/grade_design
+	@python3 scripts/grade_design --check design.json design.json > $(BUILD)/grade_design/stale_copy.txt; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q '^grade_design: FAIL, design.json differs' $(BUILD)/grade_design/stale_copy.txt; then \
+	  echo "check-design-g1000 test stale_copy: fails as it must"; \
+	else \
+	  cat $(BUILD)/grade_design/stale_copy.txt; \
+	  echo "check-design-g1000 test stale_copy: the check did not fail on the bad input (exit $$status)"; exit 1; \
+	fi
+	python3 scripts/grade_design --check design.json $(GRADE_DESIGN)
 
 # layout picture for the README, from the placed design
 PICTURE := doc/images/rmc_slice_placed.png
@@ -93,7 +125,18 @@ change-function: change-source
 	signoff run signoff/$(DESIGN)_$(CHANGE).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage \
 	  --out $(BUILD)/signoff/$(CHANGE)_function
 
-ci: function sim place equiv early check-floorplan reset-x scan-shift
+# CI. The function checks of the two levels run side by side, each on about
+# half the machine, and so do their early checks.
+CI_JOBS ?= 7
+
+.PHONY: ci-function ci-early
+ci-function:
+	$(MAKE) --no-print-directory -j2 --output-sync=target function function-g1000 SIGNOFF_JOBS=$(CI_JOBS)
+
+ci-early: place
+	$(MAKE) --no-print-directory -j2 --output-sync=target early early-g1000 SIGNOFF_JOBS=$(CI_JOBS)
+
+ci: ci-function sim drift-trace place equiv ci-early check-floorplan reset-x scan-shift
 
 # Every stage to GDS with the ECO stage, the hand-off views, the sign-off
 # runs of both levels, the bench with its premise assertions, the proof of
