@@ -154,7 +154,7 @@ SIGNOFF_OUT_G1000 := $(BUILD)/signoff/full_g1000
 SIGNOFF_FLAGS     ?=
 SIGNOFF_FAILED    := $(BUILD)/signoff/failed
 SLICE_CHECKS      := reset-x sim equiv-final layout-checks internal-hold views-compare
-G1000_CHECKS      := layout-checks-g1000 internal-hold-g1000 views-compare-g1000
+G1000_CHECKS      := drift-trace layout-checks-g1000 internal-hold-g1000 views-compare-g1000
 SIGNOFF_PARTS     := signoff-slice signoff-g1000 checks-slice checks-g1000
 
 .PHONY: signoff signoff-start $(SIGNOFF_PARTS)
