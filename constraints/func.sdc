@@ -157,14 +157,15 @@ set scan_out_host {}
 set scan_out_core {}
 foreach port $scan_out {
   # back from the port, whose net bears its name, through buffers and
-  # inverters to the cell that drives it
+  # inverters to the cell that drives it. Repair also takes clock inverters
+  # (CKINVDC) and hold buffers (HB) as repeaters.
   set net [get_nets -quiet [get_full_name $port]]
   set last ""
   for {set step 0} {$step < 8 && [llength $net] == 1} {incr step} {
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $driver] != 1} break
     set last [get_cells -of_objects $driver]
-    if {![string match {[BI][UN][FV]*} [get_property $last ref_name]]} break
+    if {![regexp {^(BUF|INV|CKINVDC|HB)[0-9x]} [get_property $last ref_name]]} break
     set net [get_nets -quiet -of_objects [get_pins -of_objects $last -filter "direction == input"]]
   }
   if {$last ne "" && [get_full_name $last] in $host_registers} {
