@@ -142,12 +142,13 @@ ci: ci-function sim drift-trace place equiv ci-early check-floorplan reset-x sca
 # runs of both levels, the bench with its premise assertions, the proof of
 # the final netlist, the own checks on the finished layout and the views read
 # at a stand-in top, each timed check at 937.5 MHz and at the 1,000 MHz
-# grade. Every sign-off run and each grade's own checks are targets of their
-# own. The two runs come first, so that `make -j2 signoff` starts them side
-# by side once the views are made, and the own checks follow in the slots
-# that they free. Each part runs every step even when an earlier one failed
-# and writes what failed into build/signoff/failed, and the target fails if
-# any did.
+# grade. `make -j2 signoff` runs two parts side by side: the sign-off runs of
+# both levels, which start together in one recipe, and the own checks of both
+# grades, one after the other. Most of a sign-off run is spent in timing
+# sessions of one thread each (about 95 minutes with both levels on release
+# 2.0's layout), so the own checks fit beside them. Each part runs every step
+# even when an earlier one failed and writes what failed into
+# build/signoff/failed, and the target fails if any did.
 CONFIG_G1000      := signoff/$(DESIGN)_g1000.toml
 SIGNOFF_OUT       := $(BUILD)/signoff/full
 SIGNOFF_OUT_G1000 := $(BUILD)/signoff/full_g1000
@@ -155,15 +156,15 @@ SIGNOFF_FLAGS     ?=
 SIGNOFF_FAILED    := $(BUILD)/signoff/failed
 SLICE_CHECKS      := reset-x sim equiv-final layout-checks internal-hold views-compare
 G1000_CHECKS      := drift-trace layout-checks-g1000 internal-hold-g1000 views-compare-g1000
-SIGNOFF_PARTS     := signoff-slice signoff-g1000 checks-slice checks-g1000
+SIGNOFF_PARTS     := signoff-runs signoff-checks
 
-.PHONY: signoff signoff-start $(SIGNOFF_PARTS)
+.PHONY: signoff signoff-start signoff-slice signoff-g1000 checks-slice checks-g1000 $(SIGNOFF_PARTS)
 
 signoff-start:
 	@mkdir -p $(SIGNOFF_FAILED) && rm -f $(SIGNOFF_FAILED)/*
 
 # The two runs side by side take 14 cores at most.
-signoff-slice signoff-g1000: SIGNOFF_JOBS = 7
+signoff-slice signoff-g1000 signoff-runs: SIGNOFF_JOBS = 7
 
 signoff-slice: signoff-start final views
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || touch $(SIGNOFF_FAILED)/signoff
@@ -172,16 +173,39 @@ signoff-g1000: signoff-start final views
 	signoff run $(CONFIG_G1000) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_G1000) \
 	  || touch $(SIGNOFF_FAILED)/signoff-g1000
 
-checks-slice: signoff-start final views
+# each own check of one grade, with its failure recorded
+define signoff_checks_slice
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(abspath $(FINAL_NETLIST)) || touch $(SIGNOFF_FAILED)/scan-shift
 	@for check in $(SLICE_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || touch $(SIGNOFF_FAILED)/$$check; \
 	done
+endef
 
-checks-g1000: signoff-start final views
+define signoff_checks_g1000
 	@for check in $(G1000_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || touch $(SIGNOFF_FAILED)/$$check; \
 	done
+endef
+
+checks-slice: signoff-start final views
+	$(signoff_checks_slice)
+
+checks-g1000: signoff-start final views
+	$(signoff_checks_g1000)
+
+# both runs at once, each with its log beside its folder
+signoff-runs: signoff-start final views
+	@mkdir -p $(BUILD)/signoff
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 \
+	  || touch $(SIGNOFF_FAILED)/signoff & \
+	signoff run $(CONFIG_G1000) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT_G1000) > $(SIGNOFF_OUT_G1000).log 2>&1 \
+	  || touch $(SIGNOFF_FAILED)/signoff-g1000 & \
+	wait
+	@cat $(SIGNOFF_OUT).log $(SIGNOFF_OUT_G1000).log
+
+signoff-checks: signoff-start final views
+	$(signoff_checks_slice)
+	$(signoff_checks_g1000)
 
 signoff: $(SIGNOFF_PARTS)
 	@failed="$$(ls $(SIGNOFF_FAILED))"; \
