@@ -308,10 +308,11 @@ analysed further.
 =================================
 
 Release 1.5's finished layout (F18) was timed at the clocks of the grade in
-a trial configuration that takes the locked limits of rmc_slice_g1000
-(signoff/trials/rmc_slice_g1000.toml: clk_core at 1.000 ns through
-RMC_CORE_PERIOD, clk_cfg and cfg_aclk at 2.000 ns, 3% of setup uncertainty),
-and by ``make path-classes RMC_CORE_PERIOD=1000.0``, which gives the worst
+a read-only trial configuration that took the locked limits of
+rmc_slice_g1000 (clk_core at 1.000 ns through RMC_CORE_PERIOD, clk_cfg and
+cfg_aclk at 2.000 ns, 3% of setup uncertainty), which release 2.0 replaced
+by the level's own configuration, and by the path-class report with
+clk_core at 1,000 ps (``make path-classes-g1000`` since release 2.0), which gives the worst
 slack of each class of the plan's table at SS and FF. The same report on
 release 1.3's layout gives the plan's figures (RMC Slice Architecture,
 section 17), at 937.5 MHz to the picosecond. The classes are listed below
