@@ -30,6 +30,9 @@ help:
 	@echo "make views-compare    timing models read at a stand-in top, against the routed block"
 	@echo "make lef-pins LEF_PINS_REFERENCE=LEF  pins of the abstract against an earlier release"
 	@echo "make internal-hold    worst register-to-register hold at FF in both modes"
+	@echo "make layout-checks    clock tree, schedule, cell, miss-file, reset-clear and path-class checks of the finished layout"
+	@echo "make NAME-g1000       a timed check at the 1,000 MHz grade (layout-checks, reset-clear, path-classes,"
+	@echo "                      miss-file-cycle, clock-insertion, clock-skew, skew-offsets, internal-hold, views-compare)"
 	@echo "make early            constraint and tap checks on the placed design"
 	@echo "make early-g1000      the same checks at the 1,000 MHz grade"
 	@echo "make check-floorplan  floorplan and scan targets on the placed design"
@@ -41,7 +44,7 @@ help:
 	@echo "make change CHANGE=NAME  functional ECO (patches in eco/NAME/) on the routed database"
 	@echo "make metal CHANGE=NAME   metal-only change on the spare cells (eco/NAME/change.mk sets CHANGE_METAL)"
 	@echo "make metal-timing CHANGE=NAME  timing of that change and of its own paths at SS and FF"
-	@echo "make signoff          every stage to GDS, the whole sign-off run and the own checks"
+	@echo "make signoff          every stage to GDS, the sign-off runs of both levels and the own checks at both clocks"
 
 # tool recipes and flow stages
 -include tools/flow.mk
