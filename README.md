@@ -3,26 +3,28 @@
 rmc_slice is the remote memory access cache slice of a supercomputer NIC: a
 32 KB, four-way, write-back cache with 64-byte lines that caches host memory
 for the remote nodes reading and writing through the NIC. It is one flat hard
-block in ASAP7 at 937.5 MHz with ten SRAM macros (per bank, one 64x256 tag
-macro and four 256x128 data macros). Requests enter on the west edge and
-responses leave on the east edge on clk_core, the host link (fills,
-write-backs and snoops, 256 bits each way) is on the south edge on clk_host,
-and the AXI4-Lite control port and scan are on the north edge. A get that hits
-is answered in 7 core cycles, at one a cycle. A miss file of 8 entries merges
-gets, puts and atomics to pending lines and keeps responses in order within
-each flow. Release 1.5 is a new layout in release 1.3's outline and pins
-whose RTL carries release 1.4's link-down interrupt, the spare cell groups
-and a metal-programmable revision byte of ID. It is the base of the
-1,000 MHz grade, at whose clocks its layout is timed but not signed off.
-Its RTL is frozen at commit 06648f9.
+block in ASAP7 with ten SRAM macros (per bank, one 64x256 tag macro and four
+256x128 data macros). Requests enter on the west edge and responses leave on
+the east edge on clk_core, the host link (fills, write-backs and snoops, 256
+bits each way) is on the south edge on clk_host, and the AXI4-Lite control
+port and scan are on the north edge. A get that hits is answered in 7 core
+cycles, at one a cycle. A miss file of 8 entries merges gets, puts and
+atomics to pending lines and keeps responses in order within each flow.
+Release 2.0 is a new layout of release 1.5's frozen RTL (commit 06648f9) in
+release 1.3's outline and pins, closed with clk_core at 1,000 MHz. The one
+database is signed off twice: as the level rmc_slice at 937.5 MHz, and as the
+level rmc_slice_g1000 at the 1,000 MHz grade (clk_core and clk_host at
+1.000 ns, clk_cfg and cfg_aclk at 2.000 ns). The NIC top can therefore take
+it in place of release 1.3, 1.4 or 1.5 at the same pins and outline, and run
+its core clock 6.7% faster.
 
 ![rmc_slice by unit: the ten SRAM macros in a row on the north edge, the logic below with each unit in its own colour, the pins of each interface on their edge, the clock roots, the cfg reset window at the top of the gap between the data banks, and the eight spare cell groups](doc/images/rmc_slice_units.png)
 
-Finished layout of release 1.5 by unit (runs F18 and F19, equal DEFs), drawn
-by `make picture-units` at commit 6dc25d8. Layout buffers are grey and the
-spare cell groups magenta. The small cluster at the top of the gap between
-data banks 0.3 and 1.0 is the cfg reset synchronizer with the gates of the
-AXI4-Lite outputs.
+Finished layout of release 2.0 by unit, drawn by `make picture-units` from
+the layout of commit e1f0b63, whose final DEF equals run E25's and the main
+build's. Layout buffers are grey and the spare cell groups magenta. The small
+cluster at the top of the gap between data banks 0.3 and 1.0 is the cfg reset
+synchronizer with the gates of the AXI4-Lite outputs.
 
 ## Releases
 
@@ -33,6 +35,7 @@ items and run record.
 
 | Release | Commit | Level | Layout | Rebuild | Release run and sign-off |
 |---|---|---|---|---|---|
+| 2.0 | @@F20:f21_commit@@ | rmc_slice (937.5 MHz) and rmc_slice_g1000 (1,000 MHz) | new layout of release 1.5's RTL closed at the 1,000 MHz grade, tag macros 80 ps early | `make -j2 signoff SIGNOFF_FLAGS=--release` (layout alone: `make final views`) | run F21: @@F20:f21_verdict_slice@@ for rmc_slice and @@F20:f21_verdict_g1000@@ for rmc_slice_g1000; with --record (run F20): @@F20:verdict_slice@@ and @@F20:verdict_g1000@@ |
 | 1.5 | 6dc25d8 | rmc_slice | new layout of release 1.4's function in the RTL, spares and revision byte in the RTL, cfg reset window under the north pins | `make -j2 signoff SIGNOFF_FLAGS=--release` (layout alone: `make final views`) | run F19: SIGNOFF PASS at release, 29 passed, record 17 of 17; SIGNOFF PASS with --record, 28 passed (run F18) |
 | 1.4 | ae298e8 | rmc_slice_eco2 | metal-only change of 1.3 on its spare cells | `make -j2 signoff SIGNOFF_FLAGS=--release` (layout alone: `make final`, then `make metal CHANGE=eco2`, or `make change-views CHANGE=eco2` for its views) | run F17: SIGNOFF PASS at release, 30 passed, record 17 of 17; rmc_slice in the same run as in F15; SIGNOFF PASS with --record, 29 passed (run F16) |
 | 1.3 | 74f6d00 | rmc_slice | new layout of release 1.2's RTL, hold repair guarded by setup at SS, fanout limit | `make -j2 signoff SIGNOFF_FLAGS=--release` (layout alone: `make final views`) | run F15: SIGNOFF FAIL at release, 28 passed, equiv on its 'tool:' row, record 17 of 17; SIGNOFF OPEN with --record (run F14) |
@@ -42,111 +45,153 @@ items and run record.
 
 ## Targets and measured results
 
-The table gives each target of the requirements for release 1.5, from its
-recorded run F18 (commit 7fb95fa) and its release run F19 (commit 6dc25d8),
-whose layout and figures equal F18's, and for release 1.3 from its runs F14
-and F15. Release 1.4's figures are those of 1.3 but for its reset clear
-(run record 010). The SRAM macros have typical timing views only, so every
-path through them is an estimate with a 10% derate. Runs are listed in
-runs/README.rst.
+The table gives each target of the requirements for release 2.0 at both
+clocks and for release 1.5. The figures of release 2.0 come from its
+recorded run F20 (commit 3235b7d), which signs off both levels on one
+database, and from its layout run E25, whose final DEF the release's equals
+(run record 012). Release 1.5's come from its runs F18 (commit 7fb95fa) and
+F19 (commit 6dc25d8). The bench, coverage and mutant figures rest on the RTL
+and bench of release 1.5, which release 2.0 keeps locked, and those of the
+grade on `make function-g1000` at commit 0e6c5af. The SRAM macros have
+typical timing views only, so every path through them is an estimate with a
+10% derate. Runs are listed in runs/README.rst.
 
-| Target | Limit | Release 1.5 (runs F18 and F19) | Release 1.3 (runs F14 and F15) | Check |
-|---|---|---|---|---|
-| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS at release, every register decided by equiv | SIGNOFF FAIL at release: equiv's 'tool:' row (one spare flip-flop undecided) | `signoff run --release` |
-| Outline fixed at RTL freeze | die at most 47,496 um2 | 274.86 x 172.80 um, 47,495.8 um2, release 1.3's outline and pins | the same (frozen) | size |
-| Get hits per core cycle (sustained) | at least 1.0 | 1.0 | 1.0 | bench |
-| Get-hit latency, west to east pins | at most 7 cycles | 7 | 7 | bench |
-| Setup, routed, func / shift, worst corner | no violation | +78.4 / +3,721.6 ps (SS) | +78.7 / +3,733.1 ps (SS) | slack |
-| Hold, routed, func / shift, worst corner | no violation | +8.0 / +8.0 ps (FF) | +15.6 / +15.6 ps (FF) | slack |
-| Fanout | at most 46 (RMC Slice Specification, section 11.7) | no pin over, every mode and corner; spare ties at most 28 | the same | electrical |
-| Hold between registers at FF, func / shift | kept for flat timing | +8.0 / +19.2 ps | +15.6 / +18.5 ps | `make internal-hold` |
-| Planned size | about 50,000 placed cells | 48,722 logic cells, 65,711 placed, of which 260 spare cells with their ties, counted apart | 46,252 logic cells, 63,159 placed, of which 184 spare cells | size |
-| Utilization at the floorplan, aspect | 53%, 1.6:1 | 53.7% in the frozen core by the plan's rule, core 270.54 x 168.48 um (1.61:1) | 53.3% | placement |
-| Miss-file depth | 8 to 24, nearest 50,000 cells | 8 | 8 | runs/001_miss_file_depth.rst |
-| Scan | full scan, 16 chains | 19,661 scan cells (16 spare) in 16 chains, every register but the 8 reset-synchronizer flip-flops | 19,659 scan cells (16 spare) | `make scan-shift` |
-| clk_core insertion delay, SS / FF | at most 350 ps | 318.0 / 219.2 ps | 317.6 / 217.0 ps | `make clock-insertion` |
-| clk_core skew outside scheduled groups, SS / FF | at most 80 ps | 31.2 / 28.2 ps | 19.9 / 25.0 ps | `make clock-skew` |
-| Scheduled offsets against plan at SS, tag macros / miss-file entries | within 15 ps | +1.8 / +5.8 ps (-58.2 and 40.8 ps against -60 and 35) | -5.0 / +7.2 ps | `make skew-offsets` |
-| Hold buffers | under 8% of cell area | 6.12% (8,836 buffers) | 5.77% (8,000 buffers) | `make hold-buffer-area` |
-| SLVT share | at most 25% of cells | 12.32% | 16.30% | `make slvt-share` |
-| Miss-file decision in one cycle | no exception, met | +85.2 ps at SS | +91.7 ps at SS | `make miss-file-cycle` |
-| Reset pins through the synchronizer clears | within the NIC top's bound | +109.5 ps at SS (req_ready), rst_cfg_n +165.7 ps; divider hold +426.3 ps | +92.5 ps at SS (cfg_rdata[20]); divider hold +555.8 ps | `make reset-clear` |
-| Final netlist against the RTL | proved | 2,841 of 2,841 points proved | 2,777 of 2,777 points proved | `make equiv-final` |
-| Four-state reset, no control output unknown | met | met | met | `make reset-x` |
-| Static IR drop, VDD / VSS | at most 3% | 1.06% / 1.52% | 1.05% / 1.53% | ir |
-| Line and branch coverage | at least 90% | 100% / 100% | 100% / 100% | coverage |
-| Mutants caught, all / control | bars 85% / 70% | 28 of 30 / 17 of 20 | 28 of 30 / 17 of 20 | mutants |
-| DRC, LVS | clean | 0 violations; LVS passes (no device extraction for ASAP7) | 0 violations; LVS passes | drc, lvs |
-| Port cells, greatest pin-to-cell distance | at most 20 um (RMC Slice Specification, section 10.7) | 4.48 um, one cell at each of 1,966 data ports | 4.48 um | `make check-floorplan` |
-| Abstract pins against release 1.3 | unchanged | 1,975 pins equal to release 1.3's | 1,975 pins equal to release 1.2's | `make lef-pins` |
-| Views against the routed block, each port | within 5 ps | req\_, rsp\_ and host\_ within 1.9 ps; the 8 cfg\_ figures off (signoff/pending) | req\_, rsp\_ and host\_ within 1.7 ps; the 8 cfg\_ figures off | `make views-compare` |
+| Target | Limit | Release 2.0 at 937.5 MHz (rmc_slice) | Release 2.0 at 1,000 MHz (rmc_slice_g1000) | Release 1.5 at 937.5 MHz (runs F18 and F19) | Check |
+|---|---|---|---|---|---|
+| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | @@F20:f21_verdict_slice@@ (run F21) | @@F20:f21_verdict_g1000@@ (run F21) | SIGNOFF PASS at release, every register decided by equiv | `signoff run --release` |
+| Outline fixed at RTL freeze | die at most 47,496 um2 | 274.86 x 172.80 um, 47,495.8 um2, release 1.3's outline and pins | the same database | the same | size |
+| Get hits per core cycle (sustained) | at least 1.0 | 1.0 | 1.0, at 0.998 and 1.002 ns | 1.0 | bench |
+| Get-hit latency, west to east pins | at most 7 cycles | 7 | 7 | 7 | bench |
+| Setup, routed, func / shift, worst corner | no violation | @@F20:setup_slice@@ / @@F20:shift_slice@@ (SS) | @@F20:setup_g1000@@ / @@F20:shift_g1000@@ (SS) | +78.4 / +3,721.6 ps (SS) | slack |
+| Hold, routed, both modes, worst corner | no violation | @@F20:hold_ff_slice@@ (FF) | @@F20:hold_ff_g1000@@ (FF) | +8.0 ps (FF) | slack |
+| Fanout | at most 46 (RMC Slice Specification, section 11.7) | @@F20:electrical_slice@@ | @@F20:electrical_g1000@@ | no pin over, every mode and corner; spare ties at most 28 | electrical |
+| Hold between registers at FF, func / shift | kept for flat timing | +11.57 ps on clk_core (E25) / @@F20:internal_hold_shift_slice@@ | @@F20:internal_hold_func_g1000@@ / @@F20:internal_hold_shift_g1000@@ | +8.0 / +19.2 ps | `make internal-hold`, `make internal-hold-g1000` |
+| Planned size | about 50,000 placed cells | @@F20:logic_cells@@ logic cells, @@F20:cells@@ placed, of which 260 spare cells with their ties, counted apart | the same database | 48,722 logic cells, 65,711 placed | size |
+| Utilization at the floorplan, aspect | 53%, 1.6:1 | @@F20:utilization@@ in the frozen core by the plan's rule, core 270.54 x 168.48 um (1.61:1) | the same database | 53.7% | placement |
+| Miss-file depth | 8 to 24, nearest 50,000 cells | 8 | 8 | 8 | runs/001_miss_file_depth.rst |
+| Scan | full scan, 16 chains | @@F20:scan_cells@@ scan cells (16 spare) in 16 chains, every register but the 8 reset-synchronizer flip-flops | the same database | 19,661 scan cells (16 spare) | `make scan-shift` |
+| clk_core insertion delay, SS / FF | at most 350 ps | 312.8 / 214.1 ps (E25) | the same tree | 318.0 / 219.2 ps | `make clock-insertion` |
+| clk_core skew outside scheduled groups, SS / FF | at most 80 ps | 28.6 / 22.0 ps (E25) | the same tree | 31.2 / 28.2 ps | `make clock-skew` |
+| Scheduled offsets against plan at SS, tag macros / miss-file entries | within 15 ps | +7.2 / +5.4 ps (-72.8 and 40.4 ps against -80 and 35, E25) | the same tree | +1.8 / +5.8 ps (-58.2 and 40.8 ps against -60 and 35) | `make skew-offsets` |
+| Hold buffers | under 8% of cell area | 4.65% (6,265 buffers, E25) | the same database | 6.12% (8,836 buffers) | `make hold-buffer-area` |
+| SLVT share | at most 25% of cells | 13.31% (E25) | the same database | 12.32% | `make slvt-share` |
+| Miss-file decision in one cycle | no exception, met | @@F20:class_miss_slice@@ at SS | +87.9 ps at SS (E25) | +85.2 ps at SS | `make miss-file-cycle`, `make miss-file-cycle-g1000` |
+| Reset pins through the synchronizer clears | within the NIC top's bound | worst @@F20:clear_worst_slice@@ at SS; divider hold @@F20:divider_margin_ss_slice@@ | worst @@F20:clear_worst_g1000@@ at SS; divider hold @@F20:divider_margin_ss_g1000@@ | +109.5 ps at SS (req_ready); divider hold +426.3 ps | `make reset-clear`, `make reset-clear-g1000` |
+| Final netlist against the RTL | proved | @@F20:equiv_points@@ points proved | the same netlist | 2,841 of 2,841 points proved | `make equiv-final` |
+| Four-state reset, no control output unknown | met | met (RTL of release 1.5) | met | met | `make reset-x` |
+| Static IR drop, VDD / VSS | at most 3% | @@F20:ir_vdd_slice@@ / @@F20:ir_vss_slice@@ | @@F20:ir_vdd_g1000@@ / @@F20:ir_vss_g1000@@, macro power scaled by 1,000/937.5 | 1.06% / 1.52% | ir |
+| Line and branch coverage | at least 90% | 100% / 100% | 100% / 100% | 100% / 100% | coverage |
+| Mutants caught, all / control | bars 85% / 70% | 28 of 30 / 17 of 20 | 28 of 30 / 17 of 20 | 28 of 30 / 17 of 20 | mutants |
+| DRC, LVS | clean | @@F20:drc_lvs@@ | the same GDS | 0 violations; LVS passes (no device extraction for ASAP7) | drc, lvs |
+| Port cells, greatest pin-to-cell distance | at most 20 um (RMC Slice Specification, section 10.7) | @@F20:port_cell_distance@@, one cell at each of 1,966 data ports | the same database | 4.48 um | `make check-floorplan` |
+| Abstract pins against release 1.3 | unchanged | 1,975 pins equal to release 1.3's (E25) | the same abstract | 1,975 pins equal to release 1.3's | `make lef-pins` |
+| Views against the routed block, each port | within 5 ps | req\_, rsp\_ and host\_ within @@F20:views_ports_slice@@; the 8 cfg\_ figures off by up to @@F20:views_cfg_slice@@ (signoff/pending) | req\_, rsp\_ and host\_ within @@F20:views_ports_g1000@@; the 8 cfg\_ figures off by up to @@F20:views_cfg_g1000@@ | req\_, rsp\_ and host\_ within 1.9 ps; the 8 cfg\_ figures off | `make views-compare`, `make views-compare-g1000` |
 
 ## What is open
 
-Release 1.5 (rmc_slice, commit 6dc25d8) is signed off: its release run F19
-ended in SIGNOFF PASS at release, with equiv deciding every register, the
-spare flip-flops included, so the 'tool:' row of releases 1.2 and 1.3 is
-gone (run record 011, section 7). Every own check passes but the views
-comparison, whose eight cfg\_ figures stay pending from the shared cfg_aclk
-clock path. The worst reset-clear margin rises from +92.5 to +109.5 ps at
-SS, but two paths narrow against release 1.3: rst_core_n to req_ready from
-+171.8 to +109.5 ps and rst_host_n to host_snp_ready from +168.6 to
-+164.8 ps. Hold at FF is +8.0 ps against release 1.3's +15.6 ps, and the
-worst path between registers still carries three hold buffers at its
-endpoint. At the 1,000 MHz grade the layout meets every timing class at SS
-and the reset clears (run record 011, section 6), which the grade's own
-release must still sign off. The release notes list every release's open
-items.
+Release 2.0's release run F21 ended in @@F20:f21_verdict_slice@@ for
+rmc_slice and @@F20:f21_verdict_g1000@@ for rmc_slice_g1000 (run record
+012, section 9). At the grade every path class keeps at least +81.1 ps at
+SS on E25, where release 1.5's layout kept +13.7 ps, and the worst path is
+now rsp_ready into the response buffer's clock gate. The items below stay
+open.
+
+- The views comparison misses on the eight cfg\_ figures at both clocks,
+  from the cfg_aclk clock path that the cfg registers share, as in every
+  release since 1.2, and stays on the pending list. A NIC top that reads
+  the grade's SS model sees the cfg\_ inputs at
+  @@F20:views_cfg_in_top_g1000@@ of setup (-51.8 ps on release 1.5's
+  layout, where the block kept +17.6 ps), so the cfg\_ ports are timed flat
+  (RMC Slice Integration Notes, section 5.1).
+- At the grade the block's own IR drop is @@F20:ir_vdd_g1000@@ on VDD and
+  @@F20:ir_vss_g1000@@ on VSS, which leaves the NIC top
+  @@F20:ir_vdd_left_g1000@@ and @@F20:ir_vss_left_g1000@@. A top that
+  replaces release 1.3, 1.4 or 1.5 by the grade must confirm that share
+  (integration notes, section 6).
+- The spaced rst_cfg_n net still runs about 85 um down the gap of the macro
+  row to the divider hold's OR gate in the core reset's region. The router
+  names that gate's output net into u_hold_sync at 0.65 of the supply at
+  placement and after the tree, and none on the routed layout.
+
+The release notes list every release's open items.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after checking that the
 tools are installed. It runs, in order:
 
-1. `make function`: `signoff run --only lock,design,bench,mutants,coverage`.
+1. `make ci-function`: `make function` and `make function-g1000` side by
+   side, each `signoff run --only lock,design,bench,mutants,coverage` on
+   about half the machine (`CI_JOBS=7`), for rmc_slice and for
+   rmc_slice_g1000. The grade's first holds its design file to design.json
+   (`make check-design-g1000`).
 2. `make sim`: every bench run in the simulator, with the premise assertions.
-3. `make place`: synthesis, floorplan, scan swap, power grid, scan stitching
-   and global placement. Each stage fails on a constraint that matches
-   nothing, an unconstrained endpoint, an illegal macro or an unconnected
-   supply, and is redone only when the content of its inputs changes.
-4. `make equiv`: the placed netlist proved equal to the RTL.
-5. `make early`: `signoff run --early` on the placed DEF.
-6. `make check-floorplan`: the placed design and the flow settings held to
+3. `make drift-trace`: the grade's cfg run in the simulator with a waveform
+   trace, whose clk_core must run at 998 ps and clk_host at 1,000 ps with
+   the phase moving by 2 ps a cycle. It is first seen to fail on the same
+   run at exactly 1.000 ns.
+4. `make place`: synthesis, floorplan, scan swap, power grid, scan stitching
+   and global placement, with clk_core timed at the grade's period. Each
+   stage fails on a constraint that matches nothing, an unconstrained
+   endpoint, an illegal macro or an unconnected supply, and is redone only
+   when the content of its inputs changes.
+5. `make equiv`: the placed netlist proved equal to the RTL.
+6. `make ci-early`: `make early` and `make early-g1000` side by side,
+   `signoff run --early` of both levels on the placed DEF.
+7. `make check-floorplan`: the placed design and the flow settings held to
    the floorplan, port-cell, spare-cell and scan targets, then on copies
    with a pin on the wrong edge, a chain ending on a synchronizer's first
    stage, a port cell 30 um from its pin, a second load on a port net, a
    spare gate not fixed and a spare flip-flop out of its chain, where it
    must fail.
-7. `make reset-x`: the RTL from unknown state through the minimum reset,
+8. `make reset-x`: the RTL from unknown state through the minimum reset,
    with no control output unknown afterwards.
-8. `make scan-shift`: a marked pattern through each of the 16 scan chains.
+9. `make scan-shift`: a marked pattern through each of the 16 scan chains.
 
-On 15 cores `make ci` took 13 minutes for commit 1605292 from a clean
-checkout, an empty build folder and an empty HOME (16 minutes for commit
-7fb95fa with the recorded run F18 beside it).
+On 15 cores `make ci` took @@F20:ci_time@@ minutes for the release commit.
 
-`make signoff` builds every stage to GDS with the ECO stage and the views,
-and runs the whole `signoff run` and the own checks (scan shift on the
-final netlist, the reset simulation, the bench runs, the proof of the final
-netlist, `make layout-checks`, the internal hold report and the views
-comparison), side by side with `-j2`. It
-fails if any part fails, and build/signoff/failed names them.
-`SIGNOFF_FLAGS=--release` or `--record` is passed on to `signoff run`.
+`make signoff` builds every stage to GDS with the ECO stage and the views.
+It then runs the whole `signoff run` of both levels side by side, at 7 cores
+each (build/signoff/full and build/signoff/full_g1000), and the own checks
+at 937.5 MHz (scan shift on the final netlist, the reset simulation, the
+bench runs, the proof of the final netlist, `make layout-checks`, the
+internal hold report and the views comparison) and at the grade (the drift
+trace, `make layout-checks-g1000`, `make internal-hold-g1000` and
+`make views-compare-g1000`), with `-j2`. It fails if any part fails, and
+build/signoff/failed names them. `SIGNOFF_FLAGS=--release` or `--record` is
+passed on to both runs.
 
-`make views` writes the hand-off views to `build/rmc_slice/views/` (GDS and
-DEF, LEF, Liberty at SS, TT and FF, netlist, SPEF, and the SDC of both
-modes), handed over with doc/skew_schedule.rst and the RMC Slice Integration
-Notes. They are not kept in the repository (15 MB of LEF and Liberty).
+`make views` writes the hand-off views to `build/rmc_slice/views/`: GDS and
+DEF, LEF, netlist and SPEF, and for each grade its constraints of both modes
+with clk_core's period fixed in the file (func.sdc and shift.sdc at
+937.5 MHz, func_g1000.sdc and shift_g1000.sdc at the grade) and its Liberty
+models at SS, TT and FF (rmc_slice_SS.lib and rmc_slice_g1000_SS.lib, for
+example). They are handed over with doc/skew_schedule.rst and the RMC Slice
+Integration Notes, and are not kept in the repository (15 MB of LEF and
+Liberty).
+
+Each own check that depends on the clock period has a target at the grade,
+which times it with clk_core at 1.000 ns into a folder of its own
+(build/layout_checks_g1000, build/views_compare_g1000):
+`make layout-checks-g1000`, `make clock-insertion-g1000`,
+`make clock-skew-g1000`, `make skew-offsets-g1000`,
+`make miss-file-cycle-g1000`, `make reset-clear-g1000`,
+`make path-classes-g1000`, `make internal-hold-g1000` and
+`make views-compare-g1000`. The same targets without the suffix time at
+937.5 MHz. Each report gives the clock periods it was timed at, and a check
+fails when its report is not at its grade's period or when `RMC_CORE_PERIOD`
+is set to another period, so `make path-classes RMC_CORE_PERIOD=1000.0`
+fails and `make path-classes-g1000` takes its place. `make function-g1000`
+and `make early-g1000` are the grade's sign-off checks on the sources and
+on the placed design, and `make design-g1000` writes the grade's design file
+(designs/rmc_slice_g1000.json) from design.json.
 
 Other targets: `make model` and `make model-faults` run the protocol models,
 and `make picture`, `make picture-routed` and `make picture-units` redraw
 the layout pictures. `make cts`, `make route`, `make eco` and `make final`
 take the layout to the clock trees, the routes, the ECO stage and the
 finished GDS. `make lef-pins LEF_PINS_REFERENCE=LEF` compares the pins of
-the abstract with an earlier release's, and `make path-classes` reports the
-worst slack of each path class (with `RMC_CORE_PERIOD=1000.0`, at the
-1,000 MHz grade); `signoff run signoff/trials/rmc_slice_g1000.toml` times
-the layout under the grade's locked limits. `make change CHANGE=NAME` runs a
+the abstract with an earlier release's. `make change CHANGE=NAME` runs a
 functional ECO on the routed database, with the patches of eco/NAME/ applied
 to a copy of the sources, and `make change-check-CHECK CHANGE=NAME` runs an
 own check on it. `make metal CHANGE=NAME` makes a metal-only change on the
@@ -175,13 +220,14 @@ The project needs these installed tools:
 | sim/ | simulation models of the two SRAM macros |
 | tb/, model/ | testbench, reference model, and the benches of the scan-shift and four-state reset runs |
 | models/ | Murphi models of the host link and the lookup pipeline |
-| constraints/ | SDC for the func and shift modes |
+| constraints/ | SDC for the func and shift modes, with clk_core's period taken from the level |
 | flow/ | flow configuration and layout hooks |
 | tools/ | tool recipes, synthesis script, tool versions |
-| scripts/ | own checks (floorplan and scan, clock tree, cells, miss-file cycle, reset clears, masks), the path-class report, the netlist difference of the ECO and its logic for the spare cells, the views comparison and internal hold report with the stand-in top, scan-chain search, feed-point generator, unit picture |
+| scripts/ | own checks (floorplan and scan, clock tree, cells, miss-file cycle, reset clears, masks, drift trace), the path-class report, the reset-net coupling report, the netlist difference of the ECO and its logic for the spare cells, the views comparison and internal hold report with the stand-in top, the hand-off constraints of each grade, the grade's design file, scan-chain search, feed-point generator, unit picture |
 | tests/cases/ | the bad inputs of each own check, written here (tests/fixtures/ would hold inputs taken from elsewhere; there are none) |
-| mk/ | make includes of the protocol models, the layout checks, the views comparison, and the sources and own checks of a change |
+| mk/ | make includes of the clock grades, the protocol models, the layout checks, the views comparison, and the sources and own checks of a change |
 | eco/ | the patches, design description and settings of a change, one folder a change (absent while no change is open) |
-| signoff/ | sign-off configuration, the locked limits of each level name, the pending list, and trials/ with the grade's read-only timing |
+| signoff/ | sign-off configuration of rmc_slice and rmc_slice_g1000, the locked limits of each level name, and the pending list |
+| designs/ | the design file of the 1,000 MHz grade, written from design.json by scripts/grade_design |
 | doc/ | specification, interface, integration notes, review table, skew schedule, release notes, layout pictures |
 | runs/ | run table, run records and the recorded sign-off figures |
