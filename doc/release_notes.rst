@@ -13,9 +13,105 @@ own command, from a clean checkout and an empty build folder. Releases 1.0,
 1.2, 1.3 and 1.5 are layouts under the level name rmc_slice. Release 1.1 is a
 functional ECO on release 1.0's routed database under the level name
 rmc_slice_eco1, and release 1.4 a metal-only change of release 1.3 under the
-level name rmc_slice_eco2. The releases are given newest first.
+level name rmc_slice_eco2. Release 2.0 is a layout signed off under two
+level names, rmc_slice and rmc_slice_g1000. The releases are given newest
+first.
 
-1. Release 1.5
+1. Release 2.0
+==============
+
+Release 2.0 is a new layout of release 1.5's frozen RTL (06648f9) in the
+outline and pin positions of release 1.3, closed with clk_core at
+1,000 MHz. The one database is signed off as the level rmc_slice at the
+clocks of release 1.5 (clk_core 1.06667 ns) and as the level
+rmc_slice_g1000 at the grade's clocks (clk_core and clk_host 1.000 ns,
+clk_cfg and cfg_aclk 2.000 ns, setup uncertainty 3% of each period). The
+RTL, the bench and the reference model are those of release 1.5, locked for
+the release, so software sees releases 1.5 and 2.0 alike and the revision
+byte of ID stays 0x01. The review of the grade's plan is RMC Slice Design
+Review, section 7, and run record 012 gives the detail.
+
+The changes of release 2.0 are listed below.
+
+- The flow times clk_core at the grade's period (FLOW_CORE_PERIOD,
+  1,000.0 ps) in synthesis, the setup and hold repairs, the clock trees and
+  the ECO stage. Release 1.5 was repaired at 1,066.67 ps.
+- The tag macros are clocked 80 ps early instead of 60 ps, and the
+  miss-file entries stay 35 ps late. At the grade the flow with the old
+  schedule (run E24) left +119.3 ps into the tag macros and +74.0 ps out of
+  them.
+- The level rmc_slice_g1000 has its own sign-off configuration and design
+  file (designs/rmc_slice_g1000.json), in which each of the twelve bench
+  runs carries its own +period_ns of 0.998 or 1.002 ns, and both levels
+  give the timing sessions of sign-off twice the time.
+- The hand-off views hold the constraints and timing models of each grade
+  (func.sdc, shift.sdc and rmc_slice_SS/FF/TT.lib at 937.5 MHz,
+  func_g1000.sdc, shift_g1000.sdc and rmc_slice_g1000_SS/FF/TT.lib at the
+  grade), each with clk_core's period fixed in the file (RMC Slice
+  Integration Notes, section 1.2).
+- Every own check that depends on the period runs at both clocks
+  (``make layout-checks-g1000``, ``make internal-hold-g1000`` and
+  ``make views-compare-g1000``), ``make signoff`` signs off both levels side
+  by side, and ``make ci`` runs the function and early checks of both
+  levels and the drift trace.
+
+The recorded sign-off run is run F20, ``make -j2 signoff
+SIGNOFF_FLAGS=--record`` on commit 3235b7d, whose final DEF is run E25's
+(@@F20:time@@ minutes). It ended in @@F20:verdict_slice@@ for rmc_slice
+with @@F20:passed_slice@@ checks passed and @@F20:verdict_g1000@@ for
+rmc_slice_g1000 with @@F20:passed_g1000@@ passed, and ``make signoff`` ended with
+@@F20:own_checks@@. The release run F21, ``make -j2 signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of commit
+@@F20:f21_commit@@ with an empty build folder, ended in
+@@F20:f21_verdict_slice@@ for rmc_slice and @@F20:f21_verdict_g1000@@ for
+rmc_slice_g1000 (@@F20:f21_time@@ minutes). The layout alone is rebuilt by
+``make final views``.
+
+The items closed by release 2.0 are listed below, with figures from run E25,
+its own checks and run F20.
+
+- Every path class of the grade's plan keeps at least +81.1 ps of setup at
+  SS at the grade, against +13.7 ps on release 1.5's layout. The worst path
+  is rsp_ready into the response buffer's clock gate, and the miss-file
+  decision keeps +87.9 ps. Sign-off gives @@F20:setup_g1000@@ at the grade
+  and @@F20:setup_slice@@ at 937.5 MHz.
+- Review row G1: the clear of the AXI4-Lite outputs from rst_cfg_n takes
+  @@F20:clear_cfg_ss@@ at SS against the grade's bound of 870.0 ps.
+- Review row G2: sign-off's bench of rmc_slice_g1000 runs all twelve runs at
+  0.998 or 1.002 ns (@@F20:bench_g1000@@ in run F20), and the drift trace
+  shows clk_core edges 998 ps apart with the phase to clk_host moving by
+  2 ps a cycle (runs/012_drift_trace.txt).
+- Review row G3: sign-off's ir check of rmc_slice_g1000, with 5.333 mW per
+  data macro and 3.2 mW per tag macro, gives @@F20:ir_vdd_g1000@@ on VDD
+  and @@F20:ir_vss_g1000@@ on VSS, and the integration notes give the share
+  left to the NIC top at each clock (section 6).
+- Hold buffers take 4.65% of the cell area (6,265 buffers), against 6.12%
+  in release 1.5.
+- The coupling of the reset nets is extracted again. The spaced rst_cfg_n
+  net couples 2.25 of 12.20 fF (18%), against 29% in release 1.3.
+
+The items still open in release 2.0 are listed below.
+
+- The views comparison misses on the eight cfg\_ figures at both clocks
+  (signoff/pending). A NIC top that reads the grade's SS model sees the
+  cfg\_ inputs at @@F20:views_cfg_in_top_g1000@@ of setup, so the cfg\_
+  ports are timed flat.
+- The IR-drop share left to the NIC top is smaller at the grade than at
+  937.5 MHz, and a top that runs the grade must confirm it.
+- The divider hold's OR gate stays in the core reset's region, so the
+  spaced rst_cfg_n net runs about 85 um down the gap to it. The router
+  names the gate's output net (_027750_) at 0.65 of the supply at placement
+  and after the tree, and none at global route, after detailed routing or
+  in the ECO stage.
+- The metal-only change has been tried on release 2.0's layout only as a
+  netlist difference of one register, and no change was made.
+
+Not run on release 2.0: the protocol models (``make model``), which did not
+change. The items open from earlier releases (typical-only SRAM views, the
+rtl check's random cycles, the surviving mutants held by assertions) remain
+open.
+
+2. Release 1.5
 ==============
 
 Release 1.5 is a new layout under the level name rmc_slice, in the outline
@@ -81,7 +177,7 @@ The items still open in release 1.5 are listed below.
   shift-mode path from the cfg unit's counter clear.
 - The metal-only change script has not been run on release 1.5's layout.
 
-2. Release 1.4
+3. Release 1.4
 ==============
 
 Release 1.4 is a metal-only change of release 1.3 under the level name
@@ -177,7 +273,7 @@ change does not touch. The items open from earlier releases (typical-only
 SRAM views, the rtl check's random cycles, the surviving mutants held
 by assertions) remain open.
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
 Release 1.3 is commit 74f6d00, a new layout of release 1.2's frozen RTL
@@ -234,7 +330,7 @@ The items open at release are listed below.
 - The worst path carries six hold buffers from the repairs before routing,
   placed while its setup at SS stood above the guard.
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
 Release 1.2 is commit 12c001b, a new layout of corrected RTL in the
@@ -372,7 +468,7 @@ first sign-off of the new layout (run F11), the recorded figures (run F12),
 the timing against release 1.1 and the release run F13. The check lines of
 F11 and F13 are in runs/008_signoff_F11.txt and runs/008_signoff_F13.txt.
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
 Release 1.1 is commit a7b7720. It removed the two known limitations of
@@ -439,7 +535,7 @@ release 1.1" (runs/007_release_1_1.rst), with the netlist difference, the
 frozen figures and goals, the bench cases and runs F6 to F9. The check lines
 of F9 are in runs/007_signoff_F9.txt.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 is commit 9629a8e, the first layout of the slice under the
