@@ -10,10 +10,12 @@ RMC Slice Integration Notes
 1. The Block
 ============
 
-rmc_slice is a flat hard block in ASAP7 of ten SRAM macros and 48,722
-standard cells at synthesis with 8 miss-file entries (buffers and ties
-aside), and 65,711 in the finished layout of release 1.5 (run F18), of which
-260 are spare cells (section 12). The outline is fixed at RTL freeze:
+rmc_slice is a flat hard block in ASAP7 of ten SRAM macros and
+@@F20:logic_cells@@ standard cells at synthesis with 8 miss-file entries
+(buffers and ties aside), and @@F20:cells@@ in the finished layout of
+release 2.0 (run F20), of which 260 are spare cells (section 12). Release
+2.0 is one layout signed off at two clock sets, 937.5 MHz and the 1,000 MHz
+grade (section 2). The outline is fixed at RTL freeze:
 the die is 274.86 um wide (east-west) and 172.80 um high, 47,495.8 um2,
 around a core of 270.54 by 168.48 um. The NIC top places four slices, which
 it interleaves on address bits 7:6. The macro row lies along the north edge,
@@ -50,19 +52,50 @@ View                     Content
 rmc_slice.gds            merged layout of the routed block
 rmc_slice.lef            abstract: pins, M1 to M7 obstructed, M8 and M9 supply
                          pins
-rmc_slice_SS.lib,        timing models of the func mode at SS (0.63 V, 100 C),
-rmc_slice_TT.lib,        TT and FF (0.77 V, 0 C), each written with only its own
-rmc_slice_FF.lib         corner loaded
+rmc_slice_SS.lib,        timing models of the func mode at 937.5 MHz, at SS
+rmc_slice_TT.lib,        (0.63 V, 100 C), TT and FF (0.77 V, 0 C), each written
+rmc_slice_FF.lib         with only its own corner loaded
+rmc_slice_g1000_SS.lib,  the same at the 1,000 MHz grade
+rmc_slice_g1000_TT.lib,
+rmc_slice_g1000_FF.lib
 rmc_slice.v              routed netlist with the scan chains, without taps,
                          fillers and decaps
 rmc_slice.spef           parasitics of the routed block, extracted as in
                          sign-off (one set, since ASAP7 has one set of
                          extraction rules)
 rmc_slice.def            routed design database
-func.sdc, shift.sdc      the block's constraints of both modes
+func.sdc, shift.sdc      the block's constraints of both modes at 937.5 MHz
+func_g1000.sdc,          the same at the 1,000 MHz grade
+shift_g1000.sdc
 skew schedule            each scheduled offset with its reason and its achieved
                          value (RMC Slice Skew Schedule)
 ======================== =======================================================
+
+The constraints and models to take depend on the clock grade at which the
+NIC top runs the slice. They are listed below.
+
+=============== ============ ======================== ========================================
+Grade           clk_core     Constraints              Timing models
+=============== ============ ======================== ========================================
+937.5 MHz       1.06667 ns   func.sdc, shift.sdc      rmc_slice_SS.lib, rmc_slice_TT.lib,
+                                                      rmc_slice_FF.lib
+1,000 MHz       1.000 ns     func_g1000.sdc,          rmc_slice_g1000_SS.lib,
+                             shift_g1000.sdc          rmc_slice_g1000_TT.lib,
+                                                      rmc_slice_g1000_FF.lib
+=============== ============ ======================== ========================================
+
+Each constraint file is written by ``make views`` from the block's own
+constraints with clk_core's period fixed in the file, and its banner names
+the grade and the source file, so that the top sets no variable to choose
+the period. Every
+other clock follows from that period as in section 2, and nothing else
+differs between the grades. The models of each grade are written from its
+own func constraints. They differ only in clk_core's minimum period, which
+is the period less the worst slack inside the block and so carries the
+setup uncertainty of 3% of the period (983.5 against 981.5 ps at SS on
+release 1.5's layout). A top that runs the grade takes the grade's
+constraints and models together. The LEF, netlist, SPEF, GDS and DEF are
+one set for both grades.
 
 From release 1.3 on, the SPEF is extracted in OpenROAD from the final DEF
 with the kit's rules and via resistance, as the sign-off run extracts it. In
@@ -90,18 +123,28 @@ slice) with the block's constraints folded into the top's.
 2. Clocks
 =========
 
-The clocks at the block boundary are listed below.
+The slice is signed off at two clock grades on one layout: 937.5 MHz, as the
+level rmc_slice, and 1,000 MHz, as the level rmc_slice_g1000. The clocks at
+the block boundary are listed below for each grade.
 
-=========== ========== ========== ============================================
-Clock       Pin        Frequency  Source in the NIC
-=========== ========== ========== ============================================
-clk_core    clk_core   937.5 MHz  NIC core clock, six times the 156.25 MHz
-                                  reference
-clk_host    clk_host   1.0 GHz    host-link controller, asynchronous to
-                                  clk_core
-clk_scan    clk_scan   100 MHz    tester, shift mode only
-cfg_aclk    cfg_aclk   468.75 MHz output, clk_core divided by two in the block
-=========== ========== ========== ============================================
+=========== ========== ========== ========== ======================================
+Clock       Pin        937.5 MHz  1,000 MHz  Source in the NIC
+                       grade      grade
+=========== ========== ========== ========== ======================================
+clk_core    clk_core   937.5 MHz  1,000 MHz  NIC core clock, six times the
+                                             156.25 MHz reference at 937.5 MHz
+clk_host    clk_host   1.0 GHz    1.0 GHz    host-link controller, asynchronous
+                                             to clk_core
+clk_scan    clk_scan   100 MHz    100 MHz    tester, shift mode only
+cfg_aclk    cfg_aclk   468.75 MHz 500 MHz    output, clk_core divided by two in
+                                             the block
+=========== ========== ========== ========== ======================================
+
+Setup uncertainty is 3% of each period at both grades (32 ps on clk_core and
+64 ps on clk_cfg and cfg_aclk at 937.5 MHz, 30 and 60 ps at the grade, 30 ps
+on clk_host), and hold uncertainty 8 ps. At the grade clk_core and clk_host
+have the same nominal frequency, and the top still declares them
+asynchronous. The port budgets of section 5 are the same at both grades.
 
 clk_core and clk_host enter at the middle of the south edge, next to the clock
 roots. Paths between clk_core and clk_host cross only inside the block,
@@ -115,7 +158,8 @@ Specification, section 5.2.
 
 The clk_core insertion delay at every register and macro clock pin, from the
 clk_core pin, is given below at both corners. The figures are those of run
-F14 (``make clock-insertion``, reports in build/layout_checks/).
+F14 (``make clock-insertion``, reports in build/layout_checks/). The
+insertion delay does not depend on the grade.
 
 ======== ======= ========== =========== ==========
 Corner   Sinks   Max (ps)   Mean (ps)   Min (ps)
@@ -124,8 +168,11 @@ SS       17,625  317.6      276.7       198.2
 FF       17,625  217.0      178.9       132.3
 ======== ======= ========== =========== ==========
 
-The limit is 350 ps at SS. The scheduled groups (tag macros about 60 ps
-early, miss-file entries about 35 ps late) lie inside this spread.
+The limit is 350 ps at SS. On the layout of release 2.0 (run E25) the
+greatest insertion delay is 312.8 ps at SS and 214.1 ps at FF. The
+scheduled groups lie inside this spread. The tag macros are planned 80 ps
+early (72.8 ps achieved at SS) and the miss-file entries 35 ps late (40.4 ps
+achieved), as the RMC Slice Skew Schedule lists them.
 
 2.2 Balancing the top's clocks
 ------------------------------
@@ -186,8 +233,9 @@ divided period: a multicycle of 2 for setup and 1 for hold, counted at the
 slice for inputs and at the launching slice edge for outputs, because the
 registers behind the pins run on every second clk_core edge. The model's
 checks hold none of the uncertainty of the divided clock, so the top adds
-64 ps for setup and 8 ps for hold between clk_core and the master's clock,
-in both directions.
+3% of the divided period for setup (64 ps at 937.5 MHz, 60 ps at the grade)
+and 8 ps for hold between clk_core and the master's clock, in both
+directions.
 
 cfg_aclk runs through a reset of either the core or the cfg domain alone. It
 stops while rst_core_n and rst_cfg_n are both asserted and starts again when
@@ -229,7 +277,8 @@ host alone            9.7 ns                  12.8 ns
 
 The NIC must treat a core reset as the end of all requests that the slice had
 accepted and not answered. After a core reset req_ready stays low for the tag
-walk, 64 clk_core cycles (about 68 ns) after the synchronized release, and
+walk, 64 clk_core cycles (about 68 ns, or 64 ns at the grade) after the
+synchronized release, and
 until the host link has been up at some time since that reset. A host reset
 alone leaves req_ready as it is, and requests that hit are still served. Every
 miss that was waiting for a fill, and every request that needs the host while
@@ -251,28 +300,33 @@ setup uncertainty of 3% and the output budget of section 5::
 
     bound = 0.97 T - output budget
 
-The outputs, their bounds and the slowest path to each group at both
-corners are listed below.
+The bound is shorter at the 1,000 MHz grade, where T is 1.000 ns for
+clk_core and 2.000 ns for cfg_aclk. The outputs, their bounds at both grades
+and the slowest path to each group at both corners are listed below. The
+delays do not depend on the grade.
 
-=========== ================================ ======== ======== ======== ========
-Reset pin   Outputs                          Clock    Bound    SS       FF
-=========== ================================ ======== ======== ======== ========
-rst_core_n  req_ready                        clk_core 554.7 ps 445.2 ps 254.0 ps
-rst_core_n  rsp_valid                        clk_core 504.7 ps 376.3 ps 213.5 ps
-rst_host_n  host_req_valid, host_wb_valid,   clk_host 570.0 ps 405.2 ps 230.9 ps
+=========== ================================ ======== ======== ======== ========================== ==========================
+Reset pin   Outputs                          Clock    Bound    Bound    SS                         FF
+                                                      937.5    grade
+=========== ================================ ======== ======== ======== ========================== ==========================
+rst_core_n  req_ready                        clk_core 554.7 ps 490.0 ps @@F20:clear_req_ready_ss@@ @@F20:clear_req_ready_ff@@
+rst_core_n  rsp_valid                        clk_core 504.7 ps 440.0 ps @@F20:clear_rsp_valid_ss@@ @@F20:clear_rsp_valid_ff@@
+rst_host_n  host_req_valid, host_wb_valid,   clk_host 570.0 ps 570.0 ps @@F20:clear_host_ss@@      @@F20:clear_host_ff@@
             host_snp_rsp_valid,
             host_fill_ready, host_snp_ready
-rst_cfg_n   every cfg\_ output but cfg_aclk  cfg_aclk 999.3 ps 833.7 ps 422.8 ps
+rst_cfg_n   every cfg\_ output but cfg_aclk  cfg_aclk 999.3 ps 870.0 ps @@F20:clear_cfg_ss@@       @@F20:clear_cfg_ff@@
             (42 bits)
-=========== ================================ ======== ======== ======== ========
+=========== ================================ ======== ======== ======== ========================== ==========================
 
-The delays are those of the finished layout of release 1.5 (run F18), with
-the SPEF of ``make views`` in the func mode, from the pin's driver to the
-5 fF load at the output. The least margin is 109.5 ps at SS (req_ready from
-rst_core_n) and 291.2 ps at FF (rsp_valid from rst_core_n). Release 1.3
-took 382.9, 377.4, 401.4 and 906.8 ps at SS, with the least margin 92.5 ps
-(cfg_rdata[20]). The timer
-follows a path through a clear pin only when its clear and preset arcs are
+The delays are those of the finished layout of release 2.0 (run F20,
+``make reset-clear`` and ``make reset-clear-g1000``), with the SPEF of
+``make views`` in the func mode, from the pin's driver to the 5 fF load at
+the output. The least margin at SS is @@F20:clear_worst_slice@@ at
+937.5 MHz and @@F20:clear_worst_g1000@@ at the grade. Release 1.5 (run F18)
+took 445.2, 376.3, 405.2 and 833.7 ps at SS, with the least margin 109.5 ps
+at 937.5 MHz (req_ready) and 36.3 ps at the grade (cfg_rdata[28]), and
+release 1.3 missed the grade's bound of the cfg\_ outputs by 36.8 ps. The
+timer follows a path through a clear pin only when its clear and preset arcs are
 enabled, which the sign-off run does not do, so no sign-off figure covers
 these paths. They are timed instead by ``make reset-clear`` at SS and at FF.
 The layout flow enables the arcs and bounds the same paths by the same
@@ -285,12 +339,16 @@ path ends at the D pin of the divider flip-flop, against the bound of the RMC
 Slice Specification, section 6 (0.97 of the clk_core period less the setup
 time of that flip-flop). The figures of the same layout are listed below.
 
-====== ========== ============ ============ ==========
-Corner Bound      rst_core_n   rst_cfg_n    Margin
-====== ========== ============ ============ ==========
-SS     1,002.2 ps 426.0 ps     575.8 ps     426.3 ps
-FF     1,018.2 ps 211.7 ps     285.8 ps     732.4 ps
-====== ========== ============ ============ ==========
+====== ========== ========== ========================= ========================= ===============================
+Corner Bound      Bound      rst_core_n                rst_cfg_n                 Margin at the grade
+       937.5      grade
+====== ========== ========== ========================= ========================= ===============================
+SS     1,002.2 ps 937.5 ps   @@F20:divider_core_ss@@   @@F20:divider_cfg_ss@@    @@F20:divider_margin_ss_g1000@@
+FF     1,018.2 ps 953.5 ps   @@F20:divider_core_ff@@   @@F20:divider_cfg_ff@@    @@F20:divider_margin_ff_g1000@@
+====== ========== ========== ========================= ========================= ===============================
+
+At 937.5 MHz the margin at SS is @@F20:divider_margin_ss_slice@@. Release
+1.5 took 426.0 and 575.8 ps at SS, a margin of 426.3 ps at 937.5 MHz.
 
 The check fails when an output or the divider exceeds its bound, when an
 output driven by a cleared synchronizer is reached by no such path, and when
@@ -306,10 +364,21 @@ Specification, section 10.8), where in release 1.3 the clear ran about
 90 um down the middle gap to u_reset_cfg and back up to the port cells. The
 slowest clear of a cfg\_ output falls from 906.8 to 833.7 ps at SS, and its
 margin at the 1,000 MHz grade's bound of 870.0 ps is +36.3 ps, where
-release 1.3 misses by 36.8 ps. The synchronizers of rst_core_n and
+release 1.3 misses by 36.8 ps. Release 2.0 keeps the window, and its flow
+bounds the clears at the grade's period. The synchronizers of rst_core_n and
 rst_host_n keep their regions at the nearest logic rows. The clear of
 req_ready from rst_core_n runs through eight stages of the core reset's
-distribution tree and takes 445.2 ps, against 382.9 ps in release 1.3.
+distribution tree and took 445.2 ps in release 1.5, against 382.9 ps in
+release 1.3.
+
+The divider hold's gate is one OR2x2 (_054800_ on the layout of release
+2.0) that reads both spaced reset nets, behind the BUFx24 of rst_core_n and
+of rst_cfg_n. It is held in the core reset's region, at y 84 um, and drives
+the clears of u_hold_sync over a net of 15.7 um. No inverter of the hold
+logic loads the spaced rst_cfg_n net, and none of the hold logic stands in
+the window under the north pins. The spaced rst_cfg_n net therefore serves
+its loads in the window and also runs about 85 um down the gap on M7 to
+that gate.
 
 4.1 Crosstalk on the reset pins
 -------------------------------
@@ -402,18 +471,18 @@ the supply, and after the clock tree the spaced net itself
 (rst_core_n_port), at 0.64. At global route it counts two nets ahead of set
 or reset pins or into the macros and names neither, and in the ECO stage it
 finds none. The coupled share of each reset net in the extracted parasitics
-of the three releases is listed below.
+of releases 1.1 to 1.3 and 2.0 is listed below.
 
-========== ======================== ======================= ======================= ======================
-Reset      Net                      Release 1.1             Release 1.2             Release 1.3
-========== ======================== ======================= ======================= ======================
-rst_core_n pin net                  2.82 of 12.26 fF (23%)  0 of 0.47 fF            0.25 of 0.50 fF (50%)
-           behind the input buffer  0.12 of 1.85 fF (7%)    0.85 of 12.56 fF (7%)   1.20 of 13.26 fF (9%)
-rst_cfg_n  pin net                  4.56 of 14.73 fF (31%)  0.24 of 0.82 fF (30%)   0.42 of 0.85 fF (49%)
-           behind the input buffer  0.20 of 0.55 fF (37%)   1.75 of 11.48 fF (15%)  3.33 of 11.44 fF (29%)
-rst_host_n pin net                  0.49 of 2.41 fF (20%)   0 of 0.28 fF            0.04 of 0.26 fF (15%)
-           behind the input buffer  0.58 of 2.68 fF (22%)   0 of 2.18 fF            0.54 of 2.18 fF (25%)
-========== ======================== ======================= ======================= ======================
+========== ======================== ======================= ======================= ======================= ======================
+Reset      Net                      Release 1.1             Release 1.2             Release 1.3             Release 2.0
+========== ======================== ======================= ======================= ======================= ======================
+rst_core_n pin net                  2.82 of 12.26 fF (23%)  0 of 0.47 fF            0.25 of 0.50 fF (50%)   0.20 of 0.41 fF (48%)
+           behind the input buffer  0.12 of 1.85 fF (7%)    0.85 of 12.56 fF (7%)   1.20 of 13.26 fF (9%)   1.12 of 12.66 fF (9%)
+rst_cfg_n  pin net                  4.56 of 14.73 fF (31%)  0.24 of 0.82 fF (30%)   0.42 of 0.85 fF (49%)   0.31 of 0.60 fF (51%)
+           behind the input buffer  0.20 of 0.55 fF (37%)   1.75 of 11.48 fF (15%)  3.33 of 11.44 fF (29%)  2.25 of 12.20 fF (18%)
+rst_host_n pin net                  0.49 of 2.41 fF (20%)   0 of 0.28 fF            0.04 of 0.26 fF (15%)   0.10 of 0.29 fF (35%)
+           behind the input buffer  0.58 of 2.68 fF (22%)   0 of 2.18 fF            0.54 of 2.18 fF (25%)   0.48 of 2.15 fF (22%)
+========== ======================== ======================= ======================= ======================= ======================
 
 In release 1.2 the long runs of rst_core_n and rst_cfg_n lie behind the
 BUFx24, whose drive holds them, and their coupled share is lower at double
@@ -439,11 +508,22 @@ In release 1.5 the loads of the spaced rst_cfg_n net that clear
 u_reset_cfg stand in the window below its buffer, so that part of the net no
 longer runs down the middle gap, and the spaced rst_core_n net still runs
 from its buffer to its synchronizer at the nearest logic row. The coupled
-share of each reset net was not extracted for release 1.5. After the tree the router
-names two nets ahead of set or reset pins, rst_core_n_port at 0.63 of the
-supply and net1354, a buffered net that runs up from the gap's mouth, at
-0.64. On the global routes it names net1354 alone, at 0.62 and 0.67, and in
-the ECO stage it names none.
+share of each reset net was not extracted for release 1.5. After the tree
+the router names two nets ahead of set or reset pins, rst_core_n_port at
+0.63 of the supply and net1354, a buffered net that runs up from the gap's
+mouth, at 0.64. On the global routes it names net1354 alone, at 0.62 and
+0.67, and in the ECO stage it names none.
+
+Release 2.0's figures are those of its finished layout (run E25), read by
+``scripts/reset_coupling.py`` from the final DEF and the sign-off SPEF. The
+spaced nets are 91.8 um long on rst_core_n, 92.8 um on rst_cfg_n, which
+also runs down the gap to the divider hold's gate (section 4), and 18.9 um
+on rst_host_n. The spaced rst_cfg_n net couples 18%, against 29% in release
+1.3, and each pin net carries under 1 fF. The router reads the placement and
+the clock tree with estimated wires and names one net ahead of a set or
+reset pin, _027750_, at 0.65 of the supply both times. It is the 15.7 um
+net from the divider hold's OR gate into the clears of u_hold_sync. At
+global route, after detailed routing and in the ECO stage it names none.
 
 5. Port Budgets
 ===============
@@ -553,6 +633,20 @@ master's clock leaves through a pin without an arc, so its inputs read up to
 the cfg\_ ports flat, or keep 15 ps of margin on the outputs at SS and 9 ps
 at FF.
 
+``make views-compare-g1000`` makes the same comparison at the 1,000 MHz
+grade, with func_g1000.sdc on the block and the grade's models at the top,
+and its report gives the clock periods of both sides. On release 1.5's
+layout both grades gave the req\_, rsp\_ and host\_ figures within 1.9 ps
+and the same eight cfg\_ figures. A top that reads the grade's SS model of
+that layout sees the cfg\_ inputs at -51.8 ps of setup, where the block
+itself keeps +17.6 ps, so at the grade the pessimism of the model shows as
+a violation that the block does not have. On release 2.0 (run F20) the
+comparison gives @@F20:views_ports_slice@@ and @@F20:views_cfg_slice@@ at
+937.5 MHz and @@F20:views_ports_g1000@@ and @@F20:views_cfg_g1000@@ at the
+grade, for the req\_, rsp\_ and host\_ ports and the cfg\_ ports, and the
+top reads the cfg\_ inputs at @@F20:views_cfg_in_top_g1000@@ on the
+grade's SS model.
+
 6. Power
 ========
 
@@ -562,18 +656,22 @@ block on M8 or M9. Inside the block, signals use M1 to M7.
 
 Static IR drop inside the block is held to 3% of the supply on each rail, from
 its feed points on the M9 stripes to the cells. The macro power assumed for
-the analysis is listed below. It sits in the macro row along the north edge.
+the analysis is listed below for each grade. It sits in the macro row along
+the north edge, and at the grade it is scaled with the clock by 1,000/937.5.
 
-====================== ===== =========== =========
-Macro                  Count Power each  Total
-====================== ===== =========== =========
-fakeram_256x128 (data) 8     5 mW        40 mW
-fakeram7_64x256 (tag)  2     3 mW        6 mW
-Total                  10                46 mW
-====================== ===== =========== =========
+====================== ===== =========== =========== =========== ===========
+Macro                  Count Each,       Each,       Total,      Total,
+                             937.5 MHz   grade       937.5 MHz   grade
+====================== ===== =========== =========== =========== ===========
+fakeram_256x128 (data) 8     5 mW        5.333 mW    40 mW       42.66 mW
+fakeram7_64x256 (tag)  2     3 mW        3.2 mW      6 mW        6.4 mW
+Total                  10                            46 mW       49.06 mW
+====================== ===== =========== =========== =========== ===========
 
-The standard-cell power is taken from the activity of the workload run, with
-get hits every cycle, and is reported with the sign-off run.
+The standard-cell power is taken from the activity of the workload run at
+each level's clocks, with get hits every cycle, and is reported with the
+sign-off run of each level. In run F20 it gives @@F20:power_tt_slice@@ at
+937.5 MHz and @@F20:power_tt_g1000@@ at the grade, at TT.
 
 The analysis feeds each rail where the NIC top's bumps land on the block's
 M9 stripes: one bump on every second M9 stripe of the rail, every 43.2 um
@@ -585,15 +683,28 @@ The top must feed the block's mesh at least this densely.
 
 The drops of the two levels add, so the 3% that the specification allows on
 each rail at the cells is shared between the block and the NIC top's supply
-network up to those feed points. The block's own drop and the share left to
-the top are listed below, from the sign-off run of run F14.
+network up to those feed points. The top's share is 3% less the block's own
+drop. The block's current, and with it its drop, rises with the clock, so
+the share left to the top is smaller at the grade. The block's own drop and
+the share left to the top are listed below for release 2.0, from sign-off's
+ir check of each level in run F20.
 
-====== ============ ============== ==========================================
-Rail   Block drop   Left to top    Worst point in the block
-====== ============ ============== ==========================================
-VDD    1.05%        1.95%          data macro 1 of bank 0
-VSS    1.53%        1.47%          data macro 3 of bank 1
-====== ============ ============== ==========================================
+====== ======================= ========================= ======================= =========================
+Rail   Block drop, 937.5 MHz   Left to top, 937.5 MHz    Block drop, grade       Left to top, grade
+====== ======================= ========================= ======================= =========================
+VDD    @@F20:ir_vdd_slice@@    @@F20:ir_vdd_left_slice@@ @@F20:ir_vdd_g1000@@    @@F20:ir_vdd_left_g1000@@
+VSS    @@F20:ir_vss_slice@@    @@F20:ir_vss_left_slice@@ @@F20:ir_vss_g1000@@    @@F20:ir_vss_left_g1000@@
+====== ======================= ========================= ======================= =========================
+
+Release 1.3 (run F14) had 1.05% on VDD and 1.53% on VSS, with the worst
+points at data macro 1 of bank 0 and data macro 3 of bank 1, and left
+1.95% and 1.47% to the top. Release 1.5 (run F18) had 1.06% and 1.52%.
+Scaled by the clock, the plan estimated about 1.63% on VSS at the grade, so
+that a top built to release 1.3's share of 1.47% would see about 3.10% in
+all. A top that replaces release 1.3, 1.4 or 1.5 by release
+2.0 at the grade must therefore hold its own drop within the grade's share
+above, at the same pins, outline and feed points, and confirm it in its own
+analysis.
 
 The top's share holds only with the feed points above. A sparser feed raises
 the block's own drop, and the top's share shrinks by as much.
@@ -690,7 +801,13 @@ shift  clk_scan  +18.5        read state of the inbound FIFO to its
 
 With 6 ps taken by the flat reading, the worst path inside the slice keeps
 +9.6 ps in func and +12.5 ps in shift, so flat timing at the top must still
-read every path inside the slice as met. The top keeps at least 6 ps of hold
+read every path inside the slice as met. On the layout of release 2.0 (run
+E25) the func figures are +11.57 ps on clk_core, +19.37 ps on clk_host and
++18.55 ps on clk_cfg, so the worst path keeps about +5.6 ps after the flat
+reading. Its shift figure is @@F20:internal_hold_shift_slice@@, and
+``make internal-hold-g1000`` gives @@F20:internal_hold_func_g1000@@ in func
+and @@F20:internal_hold_shift_g1000@@ in shift at the grade (run F20). The
+top keeps at least 6 ps of hold
 margin in its own repair, and it repairs no path inside the slice: the
 slice's cells are dont_touch at the top, and a miss read inside it goes back
 to the block as an ECO. On the ports, the top keeps the margins of section
@@ -937,7 +1054,7 @@ fails when a spare off its tie is not in it.
 ------------------------
 
 Bits 7:0 of the ID register hold the revision (RMC Slice Interface
-Specification, section 6), 0x01 in releases 1.0 to 1.5. They are built from
+Specification, section 6), 0x01 in releases 1.0 to 2.0. They are built from
 tie cells in u_cfg_regs.u_revision, so that a metal-only change can raise the
 revision and software can tell that release from the layout it was made on.
 The cells are listed below.
@@ -950,11 +1067,11 @@ u_cfg_regs.u_revision.g_bit[i].u_low        TIELOx1  value 0 of bit i
 =========================================== ======== ===========================
 
 There is one pair for each of the eight bits. Bit i of the byte is wired to
-the tie of its pair that the value selects, so in release 1.5 bit 0 reads
-g_bit[0].u_high and bits 1 to 7 read their u_low, and the tie of the other
-value drives no load. The layout keeps both ties of every pair and marks
-them do-not-touch, and they are placed beside the cfg read logic that reads
-them.
+the tie of its pair that the value selects, so in releases 1.5 and 2.0 bit 0
+reads g_bit[0].u_high and bits 1 to 7 read their u_low, and the tie of the
+other value drives no load. The layout keeps both ties of every pair and
+marks them do-not-touch, and they are placed beside the cfg read logic that
+reads them.
 
 A metal-only change raises the revision by moving the net of a bit from one
 tie of its pair to the other. Revision 0x02, for example, moves bit 0 from
