@@ -552,8 +552,8 @@ on release 1.3's RTL (runs/010_bench_release_1_3.txt).
 Release 1.5 is the new layout that carries release 1.4's function in the RTL
 and is the base of the 1,000 MHz grade (RMC Slice Specification, sections
 10.8 and 10.9). The review of the grade's plan found the three faults G1 to
-G3 below. Rows G2 and G3 belong to the grade itself and are tested in the
-grade's release; release 1.5 makes the bench ready for G2. The rows B1 to
+G3 below. Rows G2 and G3 belong to the grade itself and are tested on
+release 2.0 (section 8), for which release 1.5 makes the bench ready. The rows B1 to
 B4 were found by running release 1.4's bench, with the patched RTL, at
 clk_core periods from 0.998 to 1.06667 ns.
 
@@ -581,7 +581,10 @@ clk_core periods from 0.998 to 1.06667 ns.
        the flow's bound for that net at the grade's period.
      - make reset-clear at the grade's period: on release 1.3's layout it
        fails as it must (6 outputs, worst -36.8 ps); on release 1.5's
-       layout it passes, worst +36.3 ps (run record 011, section 6)
+       layout it passes, worst +36.3 ps (run record 011, section 6). On
+       release 2.0, make reset-clear-g1000 in run F20: the cfg\_ outputs
+       clear in @@F20:clear_cfg_ss@@ of 870.0 ps at SS (run record 012,
+       section 4)
    * - G2
      - The bench rounds each half period to 1 ps, so 0.999 and 1.001 ns
        both give 1,000 ps, the phase between clk_core and clk_host stays
@@ -593,9 +596,15 @@ clk_core periods from 0.998 to 1.06667 ns.
        1.002 ns ahead of the one that sign-off adds. The phase sweeps take
        the phase from the simulated clock edges, and a wait for a phase is
        bounded by one full drift of the clocks past each other.
-     - in the grade's release: sign-off's bench on rmc_slice_g1000 with
-       those runs and one trace of the 2 ps drift. Release 1.5: sign-off's
-       bench at 0.998, 1.000, 1.002 and 1.06667 ns (run record 011)
+     - sign-off's bench on rmc_slice_g1000, whose design file leads each
+       of its 12 runs with +period_ns of 0.998 or 1.002 ns: run F20
+       @@F20:bench_g1000@@, run F21 @@F20:f21_bench_g1000@@. The drift
+       trace of the grade's cfg run (make drift-trace,
+       runs/012_drift_trace.txt): clk_core edges 998 ps apart and the
+       phase to clk_host moving by 2 ps in each of 4,221 cycles; the same
+       run at exactly 1.000 ns fails as it must, phase fixed at 376 ps.
+       Release 1.5: sign-off's bench at 0.998, 1.000, 1.002 and
+       1.06667 ns (run record 011)
    * - G3
      - At the grade the switching current rises by 1,000/937.5, so the
        block's own static drop rises from 1.53% to about 1.63% on VSS, and
@@ -603,8 +612,11 @@ clk_core periods from 0.998 to 1.06667 ns.
      - medium
      - The integration notes give the grade's own drop and the smaller
        share left to the top, as a condition of the grade's use.
-     - in the grade's release: sign-off ir on rmc_slice_g1000 with the
-       scaled macro power
+     - sign-off ir on rmc_slice_g1000 with 5.333 mW per data macro and
+       3.2 mW per tag macro: run F20 @@F20:ir_vdd_g1000@@ on VDD and
+       @@F20:ir_vss_g1000@@ on VSS, run F21 @@F20:f21_ir_g1000@@. The
+       integration notes (section 6) give the share left to the top at
+       each grade from it
    * - B1
      - The errors run stopped with "first held fill never started" at
        0.998, 1.002, 1.004 and 1.010 ns. abort_fill_in_window sent its two
@@ -653,3 +665,16 @@ clk_core periods from 0.998 to 1.06667 ns.
        steps off the clock edges before it changes.
      - resets runs 1 and 2 at the four periods in sign-off's bench (run
        record 011)
+
+8. Release 2.0 Change
+=====================
+
+Release 2.0 is a new layout of release 1.5's frozen RTL that closes the
+1,000 MHz grade of section 7 (RMC Slice Specification, section 10.6, and
+RMC Slice Integration Notes, section 2). The RTL, the bench and the model
+are those of release 1.5, and the change lies in the flow, which times
+clk_core at the grade's period, in the skew schedule recomputed at the
+grade as the plan provides (tag macros 80 ps early instead of 60 ps), and
+in the second sign-off level, rmc_slice_g1000. Its plan is the grade's plan
+of section 7, and rows G1 to G3 there give the runs of release 2.0 that
+cover them (run record 012).
