@@ -17,11 +17,12 @@ in ASAP7 with ten SRAM macros. The NIC carries four slices, interleaved on
 address bits 7:6, for 128 KB in total.
 
 Requests enter on the west edge and responses leave on the east edge, both on
-clk_core at 937.5 MHz. The host link on the south edge runs on clk_host at 1.0
-GHz, asynchronous to clk_core, and the AXI4-Lite control port on the north edge
-runs on clk_cfg, which is clk_core divided by two. The port-level behaviour is
-given in the RMC Slice Interface Specification, and the hook-up in the NIC top
-in the RMC Slice Integration Notes.
+clk_core at 937.5 MHz, or at 1,000 MHz in the faster grade (section 6). The
+host link on the south edge runs on clk_host at 1.0 GHz, asynchronous to
+clk_core, and the AXI4-Lite control port on the north edge runs on clk_cfg,
+which is clk_core divided by two. The port-level behaviour is given in the RMC
+Slice Interface Specification, and the hook-up in the NIC top in the RMC Slice
+Integration Notes.
 
 The main figures are listed below.
 
@@ -400,23 +401,34 @@ The slice keeps the rules below.
 6. Clocks
 =========
 
-The clocks are listed below. The SDC clock names are these.
+The block runs at two clock grades. At 937.5 MHz it is signed off as the
+level rmc_slice, and at 1,000 MHz, which runs the NIC's core clock 6.7%
+faster (1.28 times the 64-byte word rate of the 400 Gb/s port), as the level
+rmc_slice_g1000. Both levels time one layout. The clocks are listed below
+with their periods at each grade. The SDC clock names are these.
 
-========== ============================= =========== ===================================
-Clock      Source                        Period      Relation
-========== ============================= =========== ===================================
-clk_core   port clk_core                 1.06667 ns  master
-clk_host   port clk_host                 1.0 ns      asynchronous to clk_core
-clk_cfg    divide-by-2 of clk_core       2.13333 ns  synchronous to clk_core, timed both
-           (u_clock_root/u_divider)                  ways
-cfg_aclk   output port cfg_aclk          2.13333 ns  generated from clk_cfg, forwarded
-clk_scan   port clk_scan                 10.0 ns     shift mode only
-========== ============================= =========== ===================================
+========== ============================= =========== =========== ===================================
+Clock      Source                        Period,     Period,     Relation
+                                         937.5 MHz   1,000 MHz
+========== ============================= =========== =========== ===================================
+clk_core   port clk_core                 1.06667 ns  1.000 ns    master
+clk_host   port clk_host                 1.0 ns      1.0 ns      asynchronous to clk_core
+clk_cfg    divide-by-2 of clk_core       2.13333 ns  2.000 ns    synchronous to clk_core, timed both
+           (u_clock_root/u_divider)                              ways
+cfg_aclk   output port cfg_aclk          2.13333 ns  2.000 ns    generated from clk_cfg, forwarded
+clk_scan   port clk_scan                 10.0 ns     10.0 ns     shift mode only
+========== ============================= =========== =========== ===================================
 
-Setup uncertainty is 3% of each period (32 ps on clk_core, 30 ps on clk_host,
-64 ps on clk_cfg and cfg_aclk, 300 ps on clk_scan) and hold uncertainty is
-8 ps. The cells of u_clock_root are listed below. Each clock mux holds an
-AO22x2 as u_cell, with a static select, and picks clk_scan in scan mode.
+Setup uncertainty is 3% of each period (32 ps on clk_core and 64 ps on clk_cfg
+and cfg_aclk at 937.5 MHz, 30 and 60 ps at 1,000 MHz, 30 ps on clk_host, 300 ps
+on clk_scan) and hold uncertainty is 8 ps. The constraints take clk_core's
+period from the level being timed, and nothing else differs between the two
+grades. The layout flow times clk_core at 1.000 ns in synthesis, repair, the
+clock trees and the ECO stage, from release 2.0 on, so that the layout keeps
+its margins at the faster grade.
+
+The cells of u_clock_root are listed below. Each clock mux holds an AO22x2 as
+u_cell, with a static select, and picks clk_scan in scan mode.
 
 =========== ========== ========================================================
 Instance    Cell       Function
@@ -432,14 +444,15 @@ The divider runs through a reset of either domain alone. It is held by
 u_hold_sync only while rst_core_n and rst_cfg_n are both asserted, and clk_cfg
 and cfg_aclk then stop low. The hold is released on the clk_core root.
 
-The hold is asserted asynchronously, when the later of the two pins falls,
-and u_divider must take it at the second rising edge of the clk_core root
-after that at the latest, so that clk_cfg and cfg_aclk stay low from that
-edge on. The path from either pin through the clear of u_hold_sync to the D
-pin of u_divider must therefore take less than 0.97 of the clk_core period
-less the setup time of u_divider. If the hold reaches u_divider within its
-setup window while clk_cfg is low, the first of those edges can raise clk_cfg
-late, and clk_cfg and cfg_aclk then end with one short high phase.
+The hold is asserted asynchronously, when the later of the two pins falls, and
+u_divider must take it at the second rising edge of the clk_core root after
+that at the latest, so that clk_cfg and cfg_aclk stay low from that edge on.
+The path from either pin through the clear of u_hold_sync to the D pin of
+u_divider must therefore take less than 0.97 of the clk_core period less the
+setup time of u_divider, at the clk_core period of the grade. If the hold
+reaches u_divider within its setup window while clk_cfg is low, the first of
+those edges can raise clk_cfg late, and clk_cfg and cfg_aclk then end with one
+short high phase.
 
 7. Resets
 =========
@@ -573,8 +586,9 @@ the control flip-flops reset on a clk_scan edge.
 
 The minimum length is 32 ns for each reset pin, alone or together. It covers
 three clk_scan edges and is 30 clk_core cycles, 32 clk_host cycles or 15
-clk_cfg cycles in func. The pins may be released in any order. The times from
-the release to a working link, measured in simulation, are listed below.
+clk_cfg cycles in func at 937.5 MHz, and 32 clk_core and 16 clk_cfg cycles at
+1,000 MHz. The pins may be released in any order. The times from the release to
+a working link, measured in simulation, are listed below.
 
 ===================== ======================= ===============================
 Reset released        host_down low           host_fill_ready high
@@ -584,10 +598,11 @@ core alone            11.2 ns                 11.2 ns
 host alone            9.7 ns                  12.8 ns
 ===================== ======================= ===============================
 
-After a core reset the tag walk of 64 clk_core cycles (about 68 ns) decides
-when req_ready rises. Neither time is part of the reset length. When rst_core_n
-and rst_cfg_n are asserted together the divider stops, and the cfg
-synchronizer holds its reset for two clk_cfg edges once the divider runs again.
+After a core reset the tag walk of 64 clk_core cycles (about 68 ns, or 64 ns at
+1,000 MHz) decides when req_ready rises. Neither time is part of the reset
+length. When rst_core_n and rst_cfg_n are asserted together the divider stops,
+and the cfg synchronizer holds its reset for two clk_cfg edges once the divider
+runs again.
 
 7.6 Link-down interrupt
 -----------------------
@@ -974,6 +989,22 @@ on the miss-file entries is repaired on the roughly 650 source nets of the
 cycle-1 register, not at the 5,600 entry flip-flops. At about five HB1xp67
 (0.058 um2) a net this costs about 190 um2, 20% of the hold-buffer limit.
 
+The sized offsets are listed below. Release 2.0 sizes them at 1,000 MHz,
+where the schedule of release 1.5, sized at 937.5 MHz, left cycle 1 into the
+tag macros 45 ps more slack than cycle 2 out of them (+119.3 against
++74.0 ps at SS, run E24), while the miss-file entries stayed balanced. The
+one layout carries the same offsets at both grades.
+
+============================ ============ ============ ========================
+Group                        Release 1.5  Release 2.0  Achieved at SS, 2.0
+============================ ============ ============ ========================
+tag macro clock pins         -60 ps       -80 ps       -72.8 ps (run E25)
+miss-file entry flip-flops   +35 ps       +35 ps       +40.4 ps (run E25)
+============================ ============ ============ ========================
+
+Each offset is listed with its reason and its achieved value in the RMC Slice
+Skew Schedule, which is written from the routed layout.
+
 10.7 Port cells
 ---------------
 
@@ -1029,10 +1060,10 @@ which raises the thin hold margin of release 1.0 there.
 
 Each reset pin (rst_core_n, rst_host_n, rst_cfg_n) drives one BUFx24, fixed
 against the edge beside its pin and marked do-not-touch. The BUFx24 drives the
-net to its synchronizer (section 7.1). The buffers of rst_core_n and
-rst_cfg_n also drive the OR gate of the divider hold synchronizer in
-u_clock_root (section 6). That net is routed with a non-default rule
-of twice the minimum spacing on M1 to M7, so that a switching neighbour cannot
+net to its synchronizer (section 7.1). The buffers of rst_core_n and rst_cfg_n
+also drive the OR gate of the divider hold synchronizer in u_clock_root
+(section 6). The net from each BUFx24 is routed with a non-default rule of
+twice the minimum spacing on M1 to M7, so that a switching neighbour cannot
 couple a glitch onto an asynchronous clear. The pin net itself is under 20 um
 long. The synchronized reset trees behind the synchronizers are ordinary nets
 and are repaired for slew like any other. On the routed design the router must
@@ -1054,10 +1085,13 @@ layout of release 1.5.
   cfg\_ output port cell and the inverters and buffers of the two levels
   ahead of it. A flip-flop or a do-not-touch cell is never taken in.
 
-The synchronizer and the output gates then stand at the top of the gap. In
-release 1.3 the clear ran some 90 um down the gap to the synchronizer at the
-nearest logic row and back up to the port cells. The core and host
-synchronizers keep their regions at the nearest logic rows.
+The synchronizer and the output gates then stand at the top of the gap. The OR
+gate of the divider hold reads both spaced nets and is placed in the region of
+rst_core_n, so the spaced rst_cfg_n net also runs down the gap to it, about
+85 um on M7 on the layout of release 2.0. In release 1.3 the clear ran some
+90 um down the gap to the synchronizer at the nearest logic row and back up to
+the port cells. The core and host synchronizers keep their regions at the
+nearest logic rows.
 
 Without the synchronizer beside them, the cfg unit's registers part, most
 of them to the lookup unit under the tag macros, which stretches the clk_cfg
@@ -1254,6 +1288,8 @@ flip-flop setup                                                 30
 Total                                                           765
 Period less 32 ps setup uncertainty                             1,035
 Margin before the scheduled offsets                             270
+Period less 30 ps setup uncertainty at 1,000 MHz                970
+Margin before the scheduled offsets at 1,000 MHz                205
 =============================================================== ======
 
 The SEC-DED branch takes 240 ps for the access, 40 ps of wire, 250 ps for the
@@ -1265,20 +1301,22 @@ to the margin.
 -----------------
 
 The external delays are counted from the mean clock arrival at the port
-registers. The time left inside the block is listed below.
+registers. They are the same at both grades. The time left inside the block
+is listed below at 937.5 MHz and at 1,000 MHz.
 
-=============== ========== ======== =========== ========= =====================
-Interface       Clock      Period   External    Inside    First or last flop
-=============== ========== ======== =========== ========= =====================
-req_* in        clk_core   1,067 ps 480 ps      555 ps    input queue
-req_ready out   clk_core   1,067 ps 480 ps      555 ps    req_ready flip-flop
-rsp_* out       clk_core   1,067 ps 530 ps      505 ps    east output register
-rsp_ready in    clk_core   1,067 ps 530 ps      505 ps    output register hold
-                                                          enable
-host_* in, out  clk_host   1,000 ps 400 ps      570 ps    host-side registers
-cfg_* in, out   cfg_aclk   2,133 ps 1,070 ps    999 ps    AXI4-Lite registers
-scan_* in, out  clk_scan   10 ns    4.0 ns      5.7 ns    chain ends
-=============== ========== ======== =========== ========= =====================
+=============== ========== ======== =========== ========= ========= =====================
+Interface       Clock      Period   External    Inside    Inside at First or last flop
+                                                          1,000 MHz
+=============== ========== ======== =========== ========= ========= =====================
+req_* in        clk_core   1,067 ps 480 ps      555 ps    490 ps    input queue
+req_ready out   clk_core   1,067 ps 480 ps      555 ps    490 ps    req_ready flip-flop
+rsp_* out       clk_core   1,067 ps 530 ps      505 ps    440 ps    east output register
+rsp_ready in    clk_core   1,067 ps 530 ps      505 ps    440 ps    output register hold
+                                                                    enable
+host_* in, out  clk_host   1,000 ps 400 ps      570 ps    570 ps    host-side registers
+cfg_* in, out   cfg_aclk   2,133 ps 1,070 ps    999 ps    870 ps    AXI4-Lite registers
+scan_* in, out  clk_scan   10 ns    4.0 ns      5.7 ns    5.7 ns    chain ends
+=============== ========== ======== =========== ========= ========= =====================
 
 The inside figure is the period less the external delay and the setup
 uncertainty. rsp_ready is the tightest, because it drives the hold enable of
