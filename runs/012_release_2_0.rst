@@ -15,8 +15,8 @@ One database is signed off twice, as the level rmc_slice at 937.5 MHz
 and the model of release 1.5 are locked for the release (commit 55ac892,
 9 of 9 files equal). The changes are in the flow, the skew schedule, the
 hand-off views and the sign-off configuration. The layout runs are E24 and
-E25. E25 is the release layout, and the main build's final DEF equals its
-own byte for byte. Its flow is that of commit 26987d2, to which commit
+E25. E25 is the release layout, and the main build's final DEF equals
+E25's byte for byte. Its flow is that of commit 26987d2, to which commit
 e1f0b63 adds comments only.
 
 1. The flow at the grade's period
@@ -87,8 +87,8 @@ Figure                              E24             E25
 tag macros, plan / achieved at SS   -60 / -50.4 ps  -80 / -72.8 ps
 miss-file entries, plan / achieved  +35 / +38.7 ps  +35 / +40.4 ps
 off plan, tag macros / miss file    +9.6 / +3.7 ps  +7.2 / +5.4 ps
-clk_core insertion, SS / FF         284.7 / 187.0   312.8 / 214.1
-clk_core skew, SS / FF              25.6 / 20.7     28.6 / 22.0
+clk_core insertion, SS / FF (ps)    284.7 / 187.0   312.8 / 214.1
+clk_core skew, SS / FF (ps)         25.6 / 20.7     28.6 / 22.0
 hold buffers, share of cell area    6.37% (9,107)   4.65% (6,265)
 SLVT share of cells                 12.37%          13.31%
 =================================== =============== ===============
@@ -103,8 +103,9 @@ rewritten from the released layout by ``make skew-offsets`` in run F20.
 3. Path classes at both clocks
 ==============================
 
-The path classes of the grade's plan, from ``make path-classes-g1000`` on
-the finished layouts, are given below at the grade at SS, in ps. Release
+The path classes of the grade's plan, from the path-class report
+(scripts/path_classes.tcl) at the grade's period on the finished layouts,
+are given below at SS, in ps. Release
 1.5's figures are those of run record 011, section 6.
 
 =========================================== ============= ============= =============
@@ -176,8 +177,8 @@ rst_cfg_n   cfg\_ outputs     999.3 ps  870.0 ps  +234.2 ps        @@F20:clear_c
 
 On E24 the slowest clears at the grade are those of rsp_valid (331.0 of
 440.0 ps), req_ready (349.4 of 490.0 ps), host_snp_ready and cfg_rdata[22]
-(635.8 of 870.0 ps). Release 1.5 kept +63.7 ps on rsp_valid, +44.8 ps on req_ready and
-+36.3 ps on the cfg\_ outputs at the grade. The worst margin of release 2.0
+(635.8 of 870.0 ps). Release 1.5 kept +63.7 ps on rsp_valid, +44.8 ps on
+req_ready and +36.3 ps on the cfg\_ outputs at the grade. The worst margin of release 2.0
 is @@F20:clear_worst_slice@@ at 937.5 MHz and @@F20:clear_worst_g1000@@ at
 the grade. The divider hold clears with @@F20:divider_margin_ss_g1000@@ at
 the grade at SS.
@@ -226,8 +227,7 @@ In run F20 the bench check of rmc_slice_g1000 gave @@F20:bench_g1000@@.
 The grade's limits scale the macro power by 1,000/937.5, to 5.333 mW per
 data macro and 3.2 mW per tag macro, and the standard-cell power is that of
 the workload run at the level's clocks. The block's own static drop at each
-level and the share of the 3% limit that it leaves to the NIC top are given
-below, from sign-off's ir check in run F20.
+level is given below, from sign-off's ir check in run F20.
 
 ====== ========================== ========================== ===========================
 Rail   Release 1.5, 937.5 MHz     Release 2.0, 937.5 MHz     Release 2.0, grade
@@ -237,8 +237,10 @@ VSS    1.52%                      @@F20:ir_vss_slice@@       @@F20:ir_vss_g1000@
 ====== ========================== ========================== ===========================
 
 The plan estimated about 1.12% on VDD and 1.63% on VSS at the grade. The
-top's share at the grade is @@F20:ir_vdd_left_g1000@@ on VDD and
-@@F20:ir_vss_left_g1000@@ on VSS.
+drops of the block and the NIC top add, so the share of the 3% limit left to
+the top is @@F20:ir_vdd_left_slice@@ on VDD and @@F20:ir_vss_left_slice@@ on
+VSS at 937.5 MHz, and @@F20:ir_vdd_left_g1000@@ and
+@@F20:ir_vss_left_g1000@@ at the grade.
 
 7. Crosstalk on the reset nets
 ==============================

@@ -148,7 +148,7 @@ F21  commit @@F20:f21_commit@@, empty      ECO      @@F20:f21_wns@@     @@F20:f2
 
 Runs E24 and E25 are the layouts of release 2.0, made by the flow at the
 1,000 MHz grade. Their WNS is the worst func setup at SS at the grade from
-``make path-classes-g1000``, and E25's hold at FF is the ECO stage's timing.
+the path-class report, and E25's hold at FF is the ECO stage's timing.
 In the rows of F20 and F21 the first line of a figure is that of the level
 rmc_slice at 937.5 MHz, and the second that of rmc_slice_g1000 at the grade.
 Runs E17 to E23 are the layouts of release 1.5, judged by the ECO stage's
