@@ -48,7 +48,7 @@ items and run record.
 The table gives each target of the requirements for release 2.0 at both
 clocks and for release 1.5. The figures of release 2.0 come from its
 recorded run F20 (commit 3235b7d), which signs off both levels on one
-database, and from its layout run E25, whose final DEF the release's equals
+database, and from its layout run E25, whose final DEF the main build's equals
 (run record 012). Release 1.5's come from its runs F18 (commit 7fb95fa) and
 F19 (commit 6dc25d8). The bench, coverage and mutant figures rest on the RTL
 and bench of release 1.5, which release 2.0 keeps locked, and those of the
