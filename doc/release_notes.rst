@@ -59,8 +59,8 @@ The recorded sign-off run is run F20, ``make -j2 signoff
 SIGNOFF_FLAGS=--record`` on commit 3235b7d, whose final DEF is run E25's
 (@@F20:time@@ minutes). It ended in @@F20:verdict_slice@@ for rmc_slice
 with @@F20:passed_slice@@ checks passed and @@F20:verdict_g1000@@ for
-rmc_slice_g1000 with @@F20:passed_g1000@@ passed, and ``make signoff`` ended with
-@@F20:own_checks@@. The release run F21, ``make -j2 signoff
+rmc_slice_g1000 with @@F20:passed_g1000@@ passed, and ``make signoff``
+ended with @@F20:own_checks@@. The release run F21, ``make -j2 signoff
 SIGNOFF_FLAGS=--release`` from a clean checkout of commit
 @@F20:f21_commit@@ with an empty build folder, ended in
 @@F20:f21_verdict_slice@@ for rmc_slice and @@F20:f21_verdict_g1000@@ for
@@ -96,15 +96,17 @@ The items still open in release 2.0 are listed below.
   (signoff/pending). A NIC top that reads the grade's SS model sees the
   cfg\_ inputs at @@F20:views_cfg_in_top_g1000@@ of setup, so the cfg\_
   ports are timed flat.
-- The IR-drop share left to the NIC top is smaller at the grade than at
-  937.5 MHz, and a top that runs the grade must confirm it.
+- The IR-drop share left to the NIC top at the grade
+  (@@F20:ir_vdd_left_g1000@@ on VDD, @@F20:ir_vss_left_g1000@@ on VSS) must
+  be confirmed by a top that runs the grade.
 - The divider hold's OR gate stays in the core reset's region, so the
   spaced rst_cfg_n net runs about 85 um down the gap to it. The router
   names the gate's output net (_027750_) at 0.65 of the supply at placement
   and after the tree, and none at global route, after detailed routing or
   in the ECO stage.
-- The metal-only change has been tried on release 2.0's layout only as a
-  netlist difference of one register, and no change was made.
+- The metal-only change has been tried on release 2.0's layout only for a
+  change of one register and its read, whose netlist difference the spare
+  search mapped onto 9 gates, and no change was made.
 
 Not run on release 2.0: the protocol models (``make model``), which did not
 change. The items open from earlier releases (typical-only SRAM views, the

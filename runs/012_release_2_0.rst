@@ -354,10 +354,10 @@ ended in @@F20:f21_verdict_slice@@ for rmc_slice and
   section 2.
 - The divider hold's OR gate stays in the core reset's region, so the
   spaced rst_cfg_n net still runs about 85 um down the gap (section 4).
-- The netlist difference of a metal-only change was run once on E25's
-  layout, for a change of one register and its read (1 changed input,
-  rdata_q[3], and 1 new register, mapped onto 9 spare gates). No change was
-  made.
+- The netlist difference and the spare search of a metal-only change were
+  run once on E25's layout, for a change of one register and its read
+  (1 changed input, rdata_q[3], and 1 new register, mapped onto 9 spare
+  gates). No change was made.
 - ``make model`` was not run, since the protocol and the models did not
   change.
 
