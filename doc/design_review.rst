@@ -583,7 +583,7 @@ clk_core periods from 0.998 to 1.06667 ns.
        fails as it must (6 outputs, worst -36.8 ps); on release 1.5's
        layout it passes, worst +36.3 ps (run record 011, section 6). On
        release 2.0, make reset-clear-g1000 in run F20: the cfg\_ outputs
-       clear in @@F20:clear_cfg_ss@@ of 870.0 ps at SS (run record 012,
+       clear in 731.0 ps of 870.0 ps at SS (run record 012,
        section 4)
    * - G2
      - The bench rounds each half period to 1 ps, so 0.999 and 1.001 ns
@@ -598,7 +598,7 @@ clk_core periods from 0.998 to 1.06667 ns.
        bounded by one full drift of the clocks past each other.
      - sign-off's bench on rmc_slice_g1000, whose design file leads each
        of its 12 runs with +period_ns of 0.998 or 1.002 ns: run F20
-       @@F20:bench_g1000@@, run F21 @@F20:f21_bench_g1000@@. The drift
+       17 of 17 items, twelve runs at 0.998 and 1.002 ns, run F21 @@F20:f21_bench_g1000@@. The drift
        trace of the grade's cfg run (make drift-trace,
        runs/012_drift_trace.txt): clk_core edges 998 ps apart and the
        phase to clk_host moving by 2 ps in each of 4,221 cycles; the same
@@ -613,8 +613,8 @@ clk_core periods from 0.998 to 1.06667 ns.
      - The integration notes give the grade's own drop and the smaller
        share left to the top, as a condition of the grade's use.
      - sign-off ir on rmc_slice_g1000 with 5.333 mW per data macro and
-       3.2 mW per tag macro: run F20 @@F20:ir_vdd_g1000@@ on VDD and
-       @@F20:ir_vss_g1000@@ on VSS, run F21 @@F20:f21_ir_g1000@@. The
+       3.2 mW per tag macro: run F20 1.11% on VDD and
+       1.62% on VSS, run F21 @@F20:f21_ir_g1000@@. The
        integration notes (section 6) give the share left to the top at
        each grade from it
    * - B1

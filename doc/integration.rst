@@ -11,8 +11,8 @@ RMC Slice Integration Notes
 ============
 
 rmc_slice is a flat hard block in ASAP7 of ten SRAM macros and
-@@F20:logic_cells@@ standard cells at synthesis with 8 miss-file entries
-(buffers and ties aside), and @@F20:cells@@ in the finished layout of
+46,375 standard cells at synthesis with 8 miss-file entries
+(buffers and ties aside), and 62,288 in the finished layout of
 release 2.0 (run F20), of which 260 are spare cells (section 12). Release
 2.0 is one layout signed off at two clock sets, 937.5 MHz and the 1,000 MHz
 grade (section 2). The outline is fixed at RTL freeze:
@@ -309,20 +309,20 @@ delays do not depend on the grade.
 Reset pin   Outputs                          Clock    Bound    Bound    SS                         FF
                                                       937.5    grade
 =========== ================================ ======== ======== ======== ========================== ==========================
-rst_core_n  req_ready                        clk_core 554.7 ps 490.0 ps @@F20:clear_req_ready_ss@@ @@F20:clear_req_ready_ff@@
-rst_core_n  rsp_valid                        clk_core 504.7 ps 440.0 ps @@F20:clear_rsp_valid_ss@@ @@F20:clear_rsp_valid_ff@@
-rst_host_n  host_req_valid, host_wb_valid,   clk_host 570.0 ps 570.0 ps @@F20:clear_host_ss@@      @@F20:clear_host_ff@@
+rst_core_n  req_ready                        clk_core 554.7 ps 490.0 ps 367.1 ps                   212.5 ps
+rst_core_n  rsp_valid                        clk_core 504.7 ps 440.0 ps 325.7 ps                   184.9 ps
+rst_host_n  host_req_valid, host_wb_valid,   clk_host 570.0 ps 570.0 ps 443.7 ps                   246.1 ps
             host_snp_rsp_valid,
             host_fill_ready, host_snp_ready
-rst_cfg_n   every cfg\_ output but cfg_aclk  cfg_aclk 999.3 ps 870.0 ps @@F20:clear_cfg_ss@@       @@F20:clear_cfg_ff@@
+rst_cfg_n   every cfg\_ output but cfg_aclk  cfg_aclk 999.3 ps 870.0 ps 731.0 ps                   378.4 ps
             (42 bits)
 =========== ================================ ======== ======== ======== ========================== ==========================
 
 The delays are those of the finished layout of release 2.0 (run F20,
 ``make reset-clear`` and ``make reset-clear-g1000``), with the SPEF of
 ``make views`` in the func mode, from the pin's driver to the 5 fF load at
-the output. The least margin at SS is @@F20:clear_worst_slice@@ at
-937.5 MHz and @@F20:clear_worst_g1000@@ at the grade. Release 1.5 (run F18)
+the output. The least margin at SS is +126.3 ps (host_snp_ready) at
+937.5 MHz and +114.3 ps (rsp_valid) at the grade. Release 1.5 (run F18)
 took 445.2, 376.3, 405.2 and 833.7 ps at SS, with the least margin 109.5 ps
 at 937.5 MHz (req_ready) and 36.3 ps at the grade (cfg_rdata[28]), and
 release 1.3 missed the grade's bound of the cfg\_ outputs by 36.8 ps. The
@@ -343,12 +343,11 @@ time of that flip-flop). The figures of the same layout are listed below.
 Corner Bound      Bound      rst_core_n                rst_cfg_n                 Margin at the grade
        937.5      grade
 ====== ========== ========== ========================= ========================= ===============================
-SS     1,002.2 ps 937.5 ps   @@F20:divider_core_ss@@   @@F20:divider_cfg_ss@@    @@F20:divider_margin_ss_g1000@@
-FF     1,018.2 ps 953.5 ps   @@F20:divider_core_ff@@   @@F20:divider_cfg_ff@@    @@F20:divider_margin_ff_g1000@@
+SS     1,002.2 ps 937.5 ps   332.7 ps                  331.4 ps                  +604.7 ps
+FF     1,018.2 ps 953.5 ps   165.2 ps                  164.2 ps                  +790.0 ps
 ====== ========== ========== ========================= ========================= ===============================
 
-At 937.5 MHz the margin at SS is @@F20:divider_margin_ss_slice@@. Release
-1.5 took 426.0 and 575.8 ps at SS, a margin of 426.3 ps at 937.5 MHz.
+At 937.5 MHz the margin at SS is +669.4 ps. Release 1.5 took 426.0 and 575.8 ps at SS, a margin of 426.3 ps at 937.5 MHz.
 
 The check fails when an output or the divider exceeds its bound, when an
 output driven by a cleared synchronizer is reached by no such path, and when
@@ -640,12 +639,14 @@ layout both grades gave the req\_, rsp\_ and host\_ figures within 1.9 ps
 and the same eight cfg\_ figures. A top that reads the grade's SS model of
 that layout sees the cfg\_ inputs at -51.8 ps of setup, where the block
 itself keeps +17.6 ps, so at the grade the pessimism of the model shows as
-a violation that the block does not have. On release 2.0 (run F20) the
-comparison gives @@F20:views_ports_slice@@ and @@F20:views_cfg_slice@@ at
-937.5 MHz and @@F20:views_ports_g1000@@ and @@F20:views_cfg_g1000@@ at the
-grade, for the req\_, rsp\_ and host\_ ports and the cfg\_ ports, and the
-top reads the cfg\_ inputs at @@F20:views_cfg_in_top_g1000@@ on the
-grade's SS model.
+a violation that the block does not have. On release 2.0 (run F20)
+the req\_, rsp\_ and host\_ figures agree within 3.5 ps at both clocks but
+for host_snp_rsp_ready setup at SS, where the model is 6.7 ps pessimistic,
+because the port's path runs through a chain of four adders whose sum arcs
+the model script times through the carry with one fixed delay each. The
+cfg\_ figures are off by up to 68.1 ps at both clocks, and the top reads
+the cfg\_ inputs at +84.0 ps on the grade's SS model, where the block keeps
++151.9 ps.
 
 6. Power
 ========
@@ -670,8 +671,8 @@ Total                  10                            46 mW       49.06 mW
 
 The standard-cell power is taken from the activity of the workload run at
 each level's clocks, with get hits every cycle, and is reported with the
-sign-off run of each level. In run F20 it gives @@F20:power_tt_slice@@ at
-937.5 MHz and @@F20:power_tt_g1000@@ at the grade, at TT.
+sign-off run of each level. In run F20 it gives 97.5 mW at
+937.5 MHz and 103.7 mW at the grade, at TT.
 
 The analysis feeds each rail where the NIC top's bumps land on the block's
 M9 stripes: one bump on every second M9 stripe of the rail, every 43.2 um
@@ -692,8 +693,8 @@ ir check of each level in run F20.
 ====== ======================= ========================= ======================= =========================
 Rail   Block drop, 937.5 MHz   Left to top, 937.5 MHz    Block drop, grade       Left to top, grade
 ====== ======================= ========================= ======================= =========================
-VDD    @@F20:ir_vdd_slice@@    @@F20:ir_vdd_left_slice@@ @@F20:ir_vdd_g1000@@    @@F20:ir_vdd_left_g1000@@
-VSS    @@F20:ir_vss_slice@@    @@F20:ir_vss_left_slice@@ @@F20:ir_vss_g1000@@    @@F20:ir_vss_left_g1000@@
+VDD    1.05%                   1.95%                     1.11%                   1.89%
+VSS    1.52%                   1.48%                     1.62%                   1.38%
 ====== ======================= ========================= ======================= =========================
 
 Release 1.3 (run F14) had 1.05% on VDD and 1.53% on VSS, with the worst
@@ -804,9 +805,9 @@ With 6 ps taken by the flat reading, the worst path inside the slice keeps
 read every path inside the slice as met. On the layout of release 2.0 (run
 E25) the func figures are +11.57 ps on clk_core, +19.37 ps on clk_host and
 +18.55 ps on clk_cfg, so the worst path keeps about +5.6 ps after the flat
-reading. Its shift figure is @@F20:internal_hold_shift_slice@@, and
-``make internal-hold-g1000`` gives @@F20:internal_hold_func_g1000@@ in func
-and @@F20:internal_hold_shift_g1000@@ in shift at the grade (run F20). The
+reading. Its shift figure is +18.55 ps, and
+``make internal-hold-g1000`` gives +11.57 ps in func
+and +18.55 ps in shift at the grade (run F20). The
 top keeps at least 6 ps of hold
 margin in its own repair, and it repairs no path inside the slice: the
 slice's cells are dont_touch at the top, and a miss read inside it goes back

@@ -57,10 +57,13 @@ The changes of release 2.0 are listed below.
 
 The recorded sign-off run is run F20, ``make -j2 signoff
 SIGNOFF_FLAGS=--record`` on commit 3235b7d, whose final DEF is run E25's
-(@@F20:time@@ minutes). It ended in @@F20:verdict_slice@@ for rmc_slice
-with @@F20:passed_slice@@ checks passed and @@F20:verdict_g1000@@ for
-rmc_slice_g1000 with @@F20:passed_g1000@@ passed, and ``make signoff``
-ended with @@F20:own_checks@@. The release run F21, ``make -j2 signoff
+(114 minutes). Both levels ended in SIGNOFF FAIL with 27 checks passed,
+on crossings alone: scan_out[14] was timed against clk_core, though its
+chain ends on a clk_host register, because the constraints' trace back from
+the port stopped at a clock inverter that repair had put in as a repeater.
+Commit abfd550 corrects the trace, and the check then passes at both
+levels on the same layout. Every own check passed but views-compare and
+views-compare-g1000, which are on the pending list. The release run F21, ``make -j2 signoff
 SIGNOFF_FLAGS=--release`` from a clean checkout of commit
 @@F20:f21_commit@@ with an empty build folder, ended in
 @@F20:f21_verdict_slice@@ for rmc_slice and @@F20:f21_verdict_g1000@@ for
@@ -73,17 +76,17 @@ its own checks and run F20.
 - Every path class of the grade's plan keeps at least +81.1 ps of setup at
   SS at the grade, against +13.7 ps on release 1.5's layout. The worst path
   is rsp_ready into the response buffer's clock gate, and the miss-file
-  decision keeps +87.9 ps. Sign-off gives @@F20:setup_g1000@@ at the grade
-  and @@F20:setup_slice@@ at 937.5 MHz.
+  decision keeps +87.9 ps. Sign-off gives +81.1 ps at the grade
+  and +83.6 ps at 937.5 MHz.
 - Review row G1: the clear of the AXI4-Lite outputs from rst_cfg_n takes
-  @@F20:clear_cfg_ss@@ at SS against the grade's bound of 870.0 ps.
+  731.0 ps at SS against the grade's bound of 870.0 ps.
 - Review row G2: sign-off's bench of rmc_slice_g1000 runs all twelve runs at
-  0.998 or 1.002 ns (@@F20:bench_g1000@@ in run F20), and the drift trace
+  0.998 or 1.002 ns (17 of 17 items in run F20), and the drift trace
   shows clk_core edges 998 ps apart with the phase to clk_host moving by
   2 ps a cycle (runs/012_drift_trace.txt).
 - Review row G3: sign-off's ir check of rmc_slice_g1000, with 5.333 mW per
-  data macro and 3.2 mW per tag macro, gives @@F20:ir_vdd_g1000@@ on VDD
-  and @@F20:ir_vss_g1000@@ on VSS, and the integration notes give the share
+  data macro and 3.2 mW per tag macro, gives 1.11% on VDD
+  and 1.62% on VSS, and the integration notes give the share
   left to the NIC top at each clock (section 6).
 - Hold buffers take 4.65% of the cell area (6,265 buffers), against 6.12%
   in release 1.5.
@@ -93,11 +96,13 @@ its own checks and run F20.
 The items still open in release 2.0 are listed below.
 
 - The views comparison misses on the eight cfg\_ figures at both clocks
-  (signoff/pending). A NIC top that reads the grade's SS model sees the
-  cfg\_ inputs at @@F20:views_cfg_in_top_g1000@@ of setup, so the cfg\_
+  and, on this layout, on host_snp_rsp_ready setup at SS, where the model
+  is 6.7 ps pessimistic through a chain of four adders (signoff/pending).
+  A NIC top that reads the grade's SS model sees the
+  cfg\_ inputs at +84.0 ps of setup, so the cfg\_
   ports are timed flat.
 - The IR-drop share left to the NIC top at the grade
-  (@@F20:ir_vdd_left_g1000@@ on VDD, @@F20:ir_vss_left_g1000@@ on VSS) must
+  (1.89% on VDD, 1.38% on VSS) must
   be confirmed by a top that runs the grade.
 - The divider hold's OR gate stays in the core reset's region, so the
   spaced rst_cfg_n net runs about 85 um down the gap to it. The router

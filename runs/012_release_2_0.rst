@@ -138,23 +138,23 @@ F20, are given below against release 1.5's at SS, in ps.
 =========================================== ============= ====================================
 Path class                                  Release 1.5   Release 2.0 (F20)
 =========================================== ============= ====================================
-worst func setup                            +78.4         @@F20:class_worst_slice@@
-miss-file registers                         +85.2         @@F20:class_miss_slice@@
-req\_ inputs                                 +78.4         @@F20:class_req_slice@@
-rsp\_ inputs (rsp_ready)                     +78.8         @@F20:class_rsp_ready_slice@@
-rsp\_ outputs                                +112.1        @@F20:class_rsp_out_slice@@
-cfg\_ inputs                                 +147.0        @@F20:class_cfg_in_slice@@
-cfg\_ outputs                                +257.9        @@F20:class_cfg_out_slice@@
-host\_ inputs                                n/a           @@F20:class_host_in_slice@@
-host\_ outputs                               n/a           @@F20:class_host_out_slice@@
+worst func setup                            +78.4         +83.6
+miss-file registers                         +85.2         +152.6 ps
+req\_ inputs                                 +78.4         +146.1
+rsp\_ inputs (rsp_ready)                     +78.8         +145.8
+rsp\_ outputs                                +112.1        +174.2
+cfg\_ inputs                                 +147.0        +281.3
+cfg\_ outputs                                +257.9        +327.7
+host\_ inputs                                n/a           +83.6
+host\_ outputs                               n/a           +120.9
 =========================================== ============= ====================================
 
 Hold between registers at FF on E25 (``make internal-hold``) is +11.57 ps
 on clk_core, +18.55 ps on clk_cfg and +19.37 ps on clk_host in func, against
 +17.35, +21.2 and +18.55 ps on E24. The shift mode gives
-@@F20:internal_hold_shift_slice@@ in run F20, and the grade
-(``make internal-hold-g1000``) @@F20:internal_hold_func_g1000@@ in func and
-@@F20:internal_hold_shift_g1000@@ in shift.
++18.55 ps in run F20, and the grade
+(``make internal-hold-g1000``) +11.57 ps in func and
++18.55 ps in shift.
 
 4. Reset clears at both clocks
 ==============================
@@ -169,18 +169,18 @@ given below.
 Reset pin   Outputs          Bound     Bound     E24 at grade     Release 2.0, delay at SS
                              937.5 MHz grade     (margin)
 =========== ================ ========= ========= ================ ================================
-rst_core_n  req_ready        554.7 ps  490.0 ps  +140.6 ps        @@F20:clear_req_ready_ss@@
-rst_core_n  rsp_valid        504.7 ps  440.0 ps  +109.0 ps        @@F20:clear_rsp_valid_ss@@
-rst_host_n  host\_ outputs    570.0 ps  570.0 ps  +140.1 ps        @@F20:clear_host_ss@@
-rst_cfg_n   cfg\_ outputs     999.3 ps  870.0 ps  +234.2 ps        @@F20:clear_cfg_ss@@
+rst_core_n  req_ready        554.7 ps  490.0 ps  +140.6 ps        367.1 ps
+rst_core_n  rsp_valid        504.7 ps  440.0 ps  +109.0 ps        325.7 ps
+rst_host_n  host\_ outputs    570.0 ps  570.0 ps  +140.1 ps        443.7 ps
+rst_cfg_n   cfg\_ outputs     999.3 ps  870.0 ps  +234.2 ps        731.0 ps
 =========== ================ ========= ========= ================ ================================
 
 On E24 the slowest clears at the grade are those of rsp_valid (331.0 of
 440.0 ps), req_ready (349.4 of 490.0 ps), host_snp_ready and cfg_rdata[22]
 (635.8 of 870.0 ps). Release 1.5 kept +63.7 ps on rsp_valid, +44.8 ps on
 req_ready and +36.3 ps on the cfg\_ outputs at the grade. The worst margin of release 2.0
-is @@F20:clear_worst_slice@@ at 937.5 MHz and @@F20:clear_worst_g1000@@ at
-the grade. The divider hold clears with @@F20:divider_margin_ss_g1000@@ at
+is +126.3 ps (host_snp_ready) at 937.5 MHz and +114.3 ps (rsp_valid) at
+the grade. The divider hold clears with +604.7 ps at
 the grade at SS.
 
 The cfg reset window of release 1.5 stands. The divider hold's OR gate
@@ -219,7 +219,7 @@ the script fails with the phase fixed at 376 ps::
    --- bad input: +period_ns=1.000 +test=cfg +period_ns=1 (tests/cases/drift_trace)
    drift_trace: FAIL, the phase moves by 0 ps a clk_host cycle, not 2 ps
 
-In run F20 the bench check of rmc_slice_g1000 gave @@F20:bench_g1000@@.
+In run F20 the bench check of rmc_slice_g1000 gave 17 of 17 items, twelve runs at 0.998 and 1.002 ns.
 
 6. IR drop at each clock
 ========================
@@ -232,15 +232,15 @@ level is given below, from sign-off's ir check in run F20.
 ====== ========================== ========================== ===========================
 Rail   Release 1.5, 937.5 MHz     Release 2.0, 937.5 MHz     Release 2.0, grade
 ====== ========================== ========================== ===========================
-VDD    1.06%                      @@F20:ir_vdd_slice@@       @@F20:ir_vdd_g1000@@
-VSS    1.52%                      @@F20:ir_vss_slice@@       @@F20:ir_vss_g1000@@
+VDD    1.06%                      1.05%                      1.11%
+VSS    1.52%                      1.52%                      1.62%
 ====== ========================== ========================== ===========================
 
 The plan estimated about 1.12% on VDD and 1.63% on VSS at the grade. The
 drops of the block and the NIC top add, so the share of the 3% limit left to
-the top is @@F20:ir_vdd_left_slice@@ on VDD and @@F20:ir_vss_left_slice@@ on
-VSS at 937.5 MHz, and @@F20:ir_vdd_left_g1000@@ and
-@@F20:ir_vss_left_g1000@@ at the grade.
+the top is 1.95% on VDD and 1.48% on
+VSS at 937.5 MHz, and 1.89% and
+1.38% at the grade.
 
 7. Crosstalk on the reset nets
 ==============================
@@ -280,18 +280,18 @@ those of sign-off from run F20.
 =============================================== ====================== ======================================
 Figure                                          Release 1.5 (F18)      Release 2.0
 =============================================== ====================== ======================================
-Logic cells / placed cells                      48,722 / 65,711        @@F20:logic_cells@@ / @@F20:cells@@
-Standard-cell area                              11,801.3 um2           @@F20:cell_area@@
+Logic cells / placed cells                      48,722 / 65,711        46,375              / 62,288
+Standard-cell area                              11,801.3 um2           11,511.7 um2
 Hold buffers                                    6.12% (8,836)          4.65% (6,265, E25)
 SLVT share of cells                             12.32%                 13.31% (E25)
 clk_core insertion SS / FF                      318.0 / 219.2 ps       312.8 / 214.1 ps (E25)
 clk_core skew SS / FF                           31.2 / 28.2 ps         28.6 / 22.0 ps (E25)
 Offsets off plan, tag macros / miss file        +1.8 / +5.8 ps         +7.2 / +5.4 ps (E25)
-Setup at SS, func / shift                       +78.4 / +3,721.6 ps    @@F20:setup_slice@@ / @@F20:shift_slice@@
-Hold at SS / FF                                 +37.4 / +8.0 ps        @@F20:hold_ss_slice@@ / @@F20:hold_ff_slice@@
+Setup at SS, func / shift                       +78.4 / +3,721.6 ps    +83.6 ps            / +3,715.8 ps
+Hold at SS / FF                                 +37.4 / +8.0 ps        +41.5 ps              / +11.6 ps
 LEF pins                                        1,975, equal to 1.3's  1,975, equal to 1.3's (E25)
-Power, leakage (TT)                             97.7 mW, 1.48 mW       @@F20:power_tt_slice@@, @@F20:leakage_tt@@
-Wire length, net capacitance                    999,177 um, 168.6 pF   @@F20:wire_length@@, @@F20:net_cap@@
+Power, leakage (TT)                             97.7 mW, 1.48 mW       97.5 mW               , 1.48 mW
+Wire length, net capacitance                    999,177 um, 168.6 pF   974,144 um         , 162.9 pF
 =============================================== ====================== ======================================
 
 9. Sign-off
@@ -310,23 +310,36 @@ clocks, sdc, constrained and exceptions checks. The own checks follow at
 =========================================== ===================================== =====================================
 Figure                                      rmc_slice (937.5 MHz)                 rmc_slice_g1000 (grade)
 =========================================== ===================================== =====================================
-sign-off verdict                            @@F20:verdict_slice@@                 @@F20:verdict_g1000@@
-checks passed                               @@F20:passed_slice@@                  @@F20:passed_g1000@@
-setup at SS, func / shift                   @@F20:setup_slice@@ /                 @@F20:setup_g1000@@ /
-                                            @@F20:shift_slice@@                   @@F20:shift_g1000@@
-hold at SS / FF                             @@F20:hold_ss_slice@@ /               @@F20:hold_ss_g1000@@ /
-                                            @@F20:hold_ff_slice@@                 @@F20:hold_ff_g1000@@
-equivalence                                 @@F20:equiv_items_slice@@             @@F20:equiv_items_g1000@@
-static IR drop, VDD / VSS                   @@F20:ir_vdd_slice@@ /                @@F20:ir_vdd_g1000@@ /
-                                            @@F20:ir_vss_slice@@                  @@F20:ir_vss_g1000@@
-power (TT)                                  @@F20:power_tt_slice@@                @@F20:power_tt_g1000@@
-figures recorded                            @@F20:record_slice@@                  @@F20:record_g1000@@
-run time                                    @@F20:time_slice@@                    @@F20:time_g1000@@
+sign-off verdict                            SIGNOFF FAIL (crossings)              SIGNOFF FAIL (crossings)
+checks passed                               27                                    27
+setup at SS, func / shift                   +83.6 / +3,715.8 ps                   +81.1 / +3,715.8 ps
+hold at SS / FF                             +41.5 / +11.6 ps                      +41.5 / +11.6 ps
+equivalence                                 6 of 6 items, 19,669 registers        6 of 6 items, 19,669 registers
+static IR drop, VDD / VSS                   1.05% / 1.52%                         1.11% / 1.62%
+power (TT)                                  97.5 mW                               103.7 mW
+figures recorded                            15 figures                            15 figures
+run time                                    65 min                                78 min
 =========================================== ===================================== =====================================
 
-The proof of the final netlist (``make equiv-final``) proved
-@@F20:equiv_points@@ points. ``make signoff`` ended with
-@@F20:own_checks@@, in @@F20:time@@ minutes.
+Both levels failed on crossings alone. Repair drove scan_out[14] through a
+CKINVDCx20 repeater, at which the constraints' trace back from a scan
+output to the last cell of its chain stopped, so the output was timed
+against clk_core while its chain ends on a clk_host register
+(u_host_link.wb_high_q[226]), and the check found an unlisted crossing from
+clk_host to scan_out[14]. Commit abfd550 takes clock inverters and hold
+buffers as repeaters in that trace. On the same layout the crossings check
+then passes at both levels (10 of 10 items), and the flow rebuilt from
+synthesis with the corrected constraints gives a final DEF equal to F20's.
+The other figures of F20 stand, since the output is a false path in both
+modes.
+
+The proof of the final netlist (``make equiv-final``) proved 2,841 of 2,841
+points. ``make signoff`` ended with every own check passing but
+views-compare and views-compare-g1000, which are on the pending list, in
+114 minutes. F20 ran the four parts of the Makefile of its commit under
+make -j2, so the own checks began only when a sign-off run had ended. Commit
+6aab711 starts both runs in one part, so that the own checks run beside
+them.
 
 The release run F21 is ``make -j2 signoff SIGNOFF_FLAGS=--release`` from a
 clean checkout of commit @@F20:f21_commit@@ with an empty build folder. It
@@ -345,11 +358,13 @@ ended in @@F20:f21_verdict_slice@@ for rmc_slice and
   reads the grade's SS model of that layout sees the cfg\_ inputs at
   -51.8 ps of setup, where the block keeps +17.6 ps, which is the same
   pessimism of the shared cfg_aclk clock path. On release 2.0's layout the
-  comparison gives @@F20:views_ports_slice@@ on the req\_, rsp\_ and host\_
-  ports and @@F20:views_cfg_slice@@ on the cfg\_ ports at 937.5 MHz, and
-  @@F20:views_ports_g1000@@ and @@F20:views_cfg_g1000@@ at the grade,
-  where the stand-in top reads the cfg\_ inputs at
-  @@F20:views_cfg_in_top_g1000@@ on the SS model.
+  comparison gives the req\_, rsp\_ and host\_ figures within 3.5 ps at
+  both clocks but for host_snp_rsp_ready setup at SS, where the model is
+  6.7 ps pessimistic, and the cfg\_ figures off by up to 68.1 ps. The path
+  of host_snp_rsp_ready runs through a chain of four adders, whose sum
+  arcs the model script times through the carry with one fixed delay each
+  (run record 008). At the grade the stand-in top reads the cfg\_ inputs
+  at +84.0 ps on the SS model, where the block keeps +151.9 ps.
 - E24's schedule (tag macros -60 ps) was not taken, for the balance of
   section 2.
 - The divider hold's OR gate stays in the core reset's region, so the
@@ -372,7 +387,7 @@ Step                                          Time
 synthesis to the finished layout (E24, E25)   about 17 min at 8 threads
 make function-g1000 (-j 4, commit 0e6c5af)    890 s
 make ci-early, both levels at one job each    558 s
-recorded run F20                              @@F20:time@@ min
+recorded run F20                              114 min
 release run F21                               @@F20:f21_time@@ min
-make ci on the release commit                 @@F20:ci_time@@ min
+make ci, clean checkout, 4 threads (a2af074)  28.8 min
 ============================================= =============================

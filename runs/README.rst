@@ -133,12 +133,11 @@ E24  commit 9cb9163, the flow at the       ECO      +59.3 (grade)       n/a     
      1,000 MHz grade, tag macros -60 ps                                                                                                     at the grade
 E25  commit 26987d2, E24 with the tag      ECO      +81.1 (grade)       +41.5 / +11.5           n/a             47,496    n/a               not run; final DEF equal
      macros -80 ps, release 2.0's layout                                                                                                    to the main build's
-F20  commit 3235b7d (layout of E25),       ECO      @@F20:setup_slice@@ @@F20:hold_ss_slice@@ / @@F20:drc@@     47,496    @@F20:cells@@     rmc_slice:
-     release 2.0, --record, both                    @@F20:setup_g1000@@ @@F20:hold_ff_slice@@                                               @@F20:verdict_slice@@,
-     levels, @@F20:time@@ min                                           @@F20:hold_ss_g1000@@ /                                             @@F20:passed_slice@@ passed;
-                                                                        @@F20:hold_ff_g1000@@                                               rmc_slice_g1000:
-                                                                                                                                            @@F20:verdict_g1000@@,
-                                                                                                                                            @@F20:passed_g1000@@ passed
+F20  commit 3235b7d (layout of E25),       ECO      +83.6 /             +41.5 / +11.6           0               47,496    62,288            FAIL at both levels,
+     release 2.0, --record, both                    +81.1 (grade)                                                                           27 passed each, on
+     levels, 114 min                                                                                                                        crossings alone
+                                                                                                                                            (scan_out[14]); 15
+                                                                                                                                            figures recorded each
 F21  commit @@F20:f21_commit@@, empty      ECO      @@F20:f21_wns@@     @@F20:f21_hold@@        @@F20:f21_drc@@ 47,496    @@F20:f21_cells@@ rmc_slice:
      build folder, release 2.0,                                                                                                             @@F20:f21_verdict_slice@@;
      --release, @@F20:f21_time@@ min                                                                                                        rmc_slice_g1000:

@@ -35,7 +35,7 @@ items and run record.
 
 | Release | Commit | Level | Layout | Rebuild | Release run and sign-off |
 |---|---|---|---|---|---|
-| 2.0 | @@F20:f21_commit@@ | rmc_slice (937.5 MHz) and rmc_slice_g1000 (1,000 MHz) | new layout of release 1.5's RTL closed at the 1,000 MHz grade, tag macros 80 ps early | `make -j2 signoff SIGNOFF_FLAGS=--release` (layout alone: `make final views`) | run F21: @@F20:f21_verdict_slice@@ for rmc_slice and @@F20:f21_verdict_g1000@@ for rmc_slice_g1000; with --record (run F20): @@F20:verdict_slice@@ and @@F20:verdict_g1000@@ |
+| 2.0 | @@F20:f21_commit@@ | rmc_slice (937.5 MHz) and rmc_slice_g1000 (1,000 MHz) | new layout of release 1.5's RTL closed at the 1,000 MHz grade, tag macros 80 ps early | `make -j2 signoff SIGNOFF_FLAGS=--release` (layout alone: `make final views`) | run F21: @@F20:f21_verdict_slice@@ for rmc_slice and @@F20:f21_verdict_g1000@@ for rmc_slice_g1000; with --record (run F20, commit 3235b7d): SIGNOFF FAIL at both levels, 27 passed each, on crossings alone (scan_out[14] timed against clk_core), which commit abfd550 corrects in the constraints |
 | 1.5 | 6dc25d8 | rmc_slice | new layout of release 1.4's function in the RTL, spares and revision byte in the RTL, cfg reset window under the north pins | `make -j2 signoff SIGNOFF_FLAGS=--release` (layout alone: `make final views`) | run F19: SIGNOFF PASS at release, 29 passed, record 17 of 17; SIGNOFF PASS with --record, 28 passed (run F18) |
 | 1.4 | ae298e8 | rmc_slice_eco2 | metal-only change of 1.3 on its spare cells | `make -j2 signoff SIGNOFF_FLAGS=--release` (layout alone: `make final`, then `make metal CHANGE=eco2`, or `make change-views CHANGE=eco2` for its views) | run F17: SIGNOFF PASS at release, 30 passed, record 17 of 17; rmc_slice in the same run as in F15; SIGNOFF PASS with --record, 29 passed (run F16) |
 | 1.3 | 74f6d00 | rmc_slice | new layout of release 1.2's RTL, hold repair guarded by setup at SS, fanout limit | `make -j2 signoff SIGNOFF_FLAGS=--release` (layout alone: `make final views`) | run F15: SIGNOFF FAIL at release, 28 passed, equiv on its 'tool:' row, record 17 of 17; SIGNOFF OPEN with --record (run F14) |
@@ -62,30 +62,30 @@ typical timing views only, so every path through them is an estimate with a
 | Outline fixed at RTL freeze | die at most 47,496 um2 | 274.86 x 172.80 um, 47,495.8 um2, release 1.3's outline and pins | the same database | the same | size |
 | Get hits per core cycle (sustained) | at least 1.0 | 1.0 | 1.0, at 0.998 and 1.002 ns | 1.0 | bench |
 | Get-hit latency, west to east pins | at most 7 cycles | 7 | 7 | 7 | bench |
-| Setup, routed, func / shift, worst corner | no violation | @@F20:setup_slice@@ / @@F20:shift_slice@@ (SS) | @@F20:setup_g1000@@ / @@F20:shift_g1000@@ (SS) | +78.4 / +3,721.6 ps (SS) | slack |
-| Hold, routed, both modes, worst corner | no violation | @@F20:hold_ff_slice@@ (FF) | @@F20:hold_ff_g1000@@ (FF) | +8.0 ps (FF) | slack |
-| Fanout | at most 46 (RMC Slice Specification, section 11.7) | @@F20:electrical_slice@@ | @@F20:electrical_g1000@@ | no pin over, every mode and corner; spare ties at most 28 | electrical |
-| Hold between registers at FF, func / shift | kept for flat timing | +11.57 ps on clk_core (E25) / @@F20:internal_hold_shift_slice@@ | @@F20:internal_hold_func_g1000@@ / @@F20:internal_hold_shift_g1000@@ | +8.0 / +19.2 ps | `make internal-hold`, `make internal-hold-g1000` |
-| Planned size | about 50,000 placed cells | @@F20:logic_cells@@ logic cells, @@F20:cells@@ placed, of which 260 spare cells with their ties, counted apart | the same database | 48,722 logic cells, 65,711 placed | size |
-| Utilization at the floorplan, aspect | 53%, 1.6:1 | @@F20:utilization@@ in the frozen core by the plan's rule, core 270.54 x 168.48 um (1.61:1) | the same database | 53.7% | placement |
+| Setup, routed, func / shift, worst corner | no violation | +83.6 ps / +3,715.8 ps (SS) | +81.1 ps / +3,715.8 ps (SS) | +78.4 / +3,721.6 ps (SS) | slack |
+| Hold, routed, both modes, worst corner | no violation | +11.6 ps (FF) | +11.6 ps (FF) | +8.0 ps (FF) | slack |
+| Fanout | at most 46 (RMC Slice Specification, section 11.7) | no pin over, every mode and corner (worst fanout 46 of 46) | no pin over, every mode and corner (worst fanout 46 of 46) | no pin over, every mode and corner; spare ties at most 28 | electrical |
+| Hold between registers at FF, func / shift | kept for flat timing | +11.57 / +18.55 ps | +11.57 / +18.55 ps | +8.0 / +19.2 ps | `make internal-hold`, `make internal-hold-g1000` |
+| Planned size | about 50,000 placed cells | 46,375 logic cells, 62,288 placed, of which 260 spare cells with their ties, counted apart | the same database | 48,722 logic cells, 65,711 placed | size |
+| Utilization at the floorplan, aspect | 53%, 1.6:1 | 53.5% in the frozen core by the plan's rule, core 270.54 x 168.48 um (1.61:1) | the same database | 53.7% | placement |
 | Miss-file depth | 8 to 24, nearest 50,000 cells | 8 | 8 | 8 | runs/001_miss_file_depth.rst |
-| Scan | full scan, 16 chains | @@F20:scan_cells@@ scan cells (16 spare) in 16 chains, every register but the 8 reset-synchronizer flip-flops | the same database | 19,661 scan cells (16 spare) | `make scan-shift` |
+| Scan | full scan, 16 chains | 19,661 scan cells (16 spare) in 16 chains, every register but the 8 reset-synchronizer flip-flops | the same database | 19,661 scan cells (16 spare) | `make scan-shift` |
 | clk_core insertion delay, SS / FF | at most 350 ps | 312.8 / 214.1 ps (E25) | the same tree | 318.0 / 219.2 ps | `make clock-insertion` |
 | clk_core skew outside scheduled groups, SS / FF | at most 80 ps | 28.6 / 22.0 ps (E25) | the same tree | 31.2 / 28.2 ps | `make clock-skew` |
 | Scheduled offsets against plan at SS, tag macros / miss-file entries | within 15 ps | +7.2 / +5.4 ps (-72.8 and 40.4 ps against -80 and 35, E25) | the same tree | +1.8 / +5.8 ps (-58.2 and 40.8 ps against -60 and 35) | `make skew-offsets` |
 | Hold buffers | under 8% of cell area | 4.65% (6,265 buffers, E25) | the same database | 6.12% (8,836 buffers) | `make hold-buffer-area` |
 | SLVT share | at most 25% of cells | 13.31% (E25) | the same database | 12.32% | `make slvt-share` |
-| Miss-file decision in one cycle | no exception, met | @@F20:class_miss_slice@@ at SS | +87.9 ps at SS (E25) | +85.2 ps at SS | `make miss-file-cycle`, `make miss-file-cycle-g1000` |
-| Reset pins through the synchronizer clears | within the NIC top's bound | worst @@F20:clear_worst_slice@@ at SS; divider hold @@F20:divider_margin_ss_slice@@ | worst @@F20:clear_worst_g1000@@ at SS; divider hold @@F20:divider_margin_ss_g1000@@ | +109.5 ps at SS (req_ready); divider hold +426.3 ps | `make reset-clear`, `make reset-clear-g1000` |
-| Final netlist against the RTL | proved | @@F20:equiv_points@@ points proved | the same netlist | 2,841 of 2,841 points proved | `make equiv-final` |
+| Miss-file decision in one cycle | no exception, met | +152.6 ps at SS | +87.9 ps at SS (E25) | +85.2 ps at SS | `make miss-file-cycle`, `make miss-file-cycle-g1000` |
+| Reset pins through the synchronizer clears | within the NIC top's bound | worst +126.3 ps (host_snp_ready) at SS; divider hold +669.4 ps | worst +114.3 ps (rsp_valid) at SS; divider hold +604.7 ps | +109.5 ps at SS (req_ready); divider hold +426.3 ps | `make reset-clear`, `make reset-clear-g1000` |
+| Final netlist against the RTL | proved | 2,841 of 2,841 points proved | the same netlist | 2,841 of 2,841 points proved | `make equiv-final` |
 | Four-state reset, no control output unknown | met | met (RTL of release 1.5) | met | met | `make reset-x` |
-| Static IR drop, VDD / VSS | at most 3% | @@F20:ir_vdd_slice@@ / @@F20:ir_vss_slice@@ | @@F20:ir_vdd_g1000@@ / @@F20:ir_vss_g1000@@, macro power scaled by 1,000/937.5 | 1.06% / 1.52% | ir |
+| Static IR drop, VDD / VSS | at most 3% | 1.05% / 1.52% | 1.11% / 1.62%, macro power scaled by 1,000/937.5 | 1.06% / 1.52% | ir |
 | Line and branch coverage | at least 90% | 100% / 100% | 100% / 100% | 100% / 100% | coverage |
 | Mutants caught, all / control | bars 85% / 70% | 28 of 30 / 17 of 20 | 28 of 30 / 17 of 20 | 28 of 30 / 17 of 20 | mutants |
-| DRC, LVS | clean | @@F20:drc_lvs@@ | the same GDS | 0 violations; LVS passes (no device extraction for ASAP7) | drc, lvs |
-| Port cells, greatest pin-to-cell distance | at most 20 um (RMC Slice Specification, section 10.7) | @@F20:port_cell_distance@@, one cell at each of 1,966 data ports | the same database | 4.48 um | `make check-floorplan` |
+| DRC, LVS | clean | 0 violations; LVS passes (no device extraction for ASAP7) | the same GDS | 0 violations; LVS passes (no device extraction for ASAP7) | drc, lvs |
+| Port cells, greatest pin-to-cell distance | at most 20 um (RMC Slice Specification, section 10.7) | 4.48 um, one cell at each of 1,966 data ports | the same database | 4.48 um | `make check-floorplan` |
 | Abstract pins against release 1.3 | unchanged | 1,975 pins equal to release 1.3's (E25) | the same abstract | 1,975 pins equal to release 1.3's | `make lef-pins` |
-| Views against the routed block, each port | within 5 ps | req\_, rsp\_ and host\_ within @@F20:views_ports_slice@@; the 8 cfg\_ figures off by up to @@F20:views_cfg_slice@@ (signoff/pending) | req\_, rsp\_ and host\_ within @@F20:views_ports_g1000@@; the 8 cfg\_ figures off by up to @@F20:views_cfg_g1000@@ | req\_, rsp\_ and host\_ within 1.9 ps; the 8 cfg\_ figures off | `make views-compare`, `make views-compare-g1000` |
+| Views against the routed block, each port | within 5 ps | req\_, rsp\_ and host\_ within 3.5 ps, but host_snp_rsp_ready setup at SS, 6.7 ps pessimistic; the 8 cfg\_ figures off by up to 68.1 ps (signoff/pending) | req\_, rsp\_ and host\_ within 3.5 ps, but host_snp_rsp_ready setup at SS, 6.7 ps pessimistic; the 8 cfg\_ figures off by up to 68.1 ps | req\_, rsp\_ and host\_ within 1.9 ps; the 8 cfg\_ figures off | `make views-compare`, `make views-compare-g1000` |
 
 ## What is open
 
@@ -98,20 +98,32 @@ open.
 
 - The views comparison misses on the eight cfg\_ figures at both clocks,
   from the cfg_aclk clock path that the cfg registers share, as in every
-  release since 1.2, and stays on the pending list. A NIC top that reads
+  release since 1.2, and stays on the pending list. On this layout it also
+  misses on host_snp_rsp_ready setup at SS, where the model is 6.7 ps
+  pessimistic: the port's path runs through a chain of four adders, whose
+  sum arcs the model script times through the carry with one fixed delay
+  each. The miss is on the safe side and stays on the pending list with the
+  cfg\_ figures. A NIC top that reads
   the grade's SS model sees the cfg\_ inputs at
-  @@F20:views_cfg_in_top_g1000@@ of setup (-51.8 ps on release 1.5's
+  +84.0 ps of setup (-51.8 ps on release 1.5's
   layout, where the block kept +17.6 ps), so the cfg\_ ports are timed flat
   (RMC Slice Integration Notes, section 5.1).
-- At the grade the block's own IR drop is @@F20:ir_vdd_g1000@@ on VDD and
-  @@F20:ir_vss_g1000@@ on VSS, which leaves the NIC top
-  @@F20:ir_vdd_left_g1000@@ and @@F20:ir_vss_left_g1000@@. A top that
+- At the grade the block's own IR drop is 1.11% on VDD and
+  1.62% on VSS, which leaves the NIC top
+  1.89% and 1.38%. A top that
   replaces release 1.3, 1.4 or 1.5 by the grade must confirm that share
   (integration notes, section 6).
 - The spaced rst_cfg_n net still runs about 85 um down the gap of the macro
   row to the divider hold's OR gate in the core reset's region. The router
   names that gate's output net into u_hold_sync at 0.65 of the supply at
   placement and after the tree, and none on the routed layout.
+
+In the recorded run F20 both levels failed sign-off's crossings check alone:
+repair drove scan_out[14] through a clock inverter, at which the
+constraints' trace back to the last cell of the chain stopped, so the output
+was timed against clk_core while its chain ends on a clk_host register.
+Commit abfd550 corrects the trace, the check then passes at both levels on
+the same layout, and the flow rebuilt with it gives the same final DEF.
 
 The release notes list every release's open items.
 
@@ -148,7 +160,7 @@ tools are installed. It runs, in order:
    with no control output unknown afterwards.
 9. `make scan-shift`: a marked pattern through each of the 16 scan chains.
 
-On 15 cores `make ci` took @@F20:ci_time@@ minutes for the release commit.
+From a clean checkout with an empty HOME, `make ci` took 28.8 minutes at 4 flow threads and 2 sign-off jobs on a loaded machine (commit a2af074). At the defaults of `.ci/run` (8 flow threads, 7 jobs for each level) it has not been timed on release 2.0.
 
 `make signoff` builds every stage to GDS with the ECO stage and the views.
 It then runs the whole `signoff run` of both levels side by side, at 7 cores
