@@ -160,16 +160,21 @@ tools are installed. It runs, in order:
    with no control output unknown afterwards.
 9. `make scan-shift`: a marked pattern through each of the 16 scan chains.
 
-From a clean checkout with an empty HOME, `make ci` took 28.8 minutes at 4 flow threads and 2 sign-off jobs on a loaded machine (commit a2af074). At the defaults of `.ci/run` (8 flow threads, 7 jobs for each level) it has not been timed on release 2.0.
+From a clean checkout with an empty HOME, `make ci` took 28.8 minutes at 4
+flow threads and 2 sign-off jobs on a loaded machine (commit a2af074). At
+the defaults of `.ci/run` (8 flow threads, 7 jobs for each level) it has
+not been timed on release 2.0.
 
 `make signoff` builds every stage to GDS with the ECO stage and the views.
-It then runs the whole `signoff run` of both levels side by side, at 7 cores
-each (build/signoff/full and build/signoff/full_g1000), and the own checks
-at 937.5 MHz (scan shift on the final netlist, the reset simulation, the
-bench runs, the proof of the final netlist, `make layout-checks`, the
-internal hold report and the views comparison) and at the grade (the drift
-trace, `make layout-checks-g1000`, `make internal-hold-g1000` and
-`make views-compare-g1000`), with `-j2`. It fails if any part fails, and
+Under `-j2` it then runs two parts side by side. One runs the whole
+`signoff run` of both levels at once, at 7 cores each (build/signoff/full
+and build/signoff/full_g1000, with their logs in full.log and
+full_g1000.log). The other runs the own checks at 937.5 MHz (scan shift on
+the final netlist, the reset simulation, the bench runs, the proof of the
+final netlist, `make layout-checks`, the internal hold report and the views
+comparison) and then at the grade (the drift trace,
+`make layout-checks-g1000`, `make internal-hold-g1000` and
+`make views-compare-g1000`). It fails if any part fails, and
 build/signoff/failed names them. `SIGNOFF_FLAGS=--release` or `--record` is
 passed on to both runs.
 
