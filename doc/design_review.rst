@@ -597,8 +597,8 @@ clk_core periods from 0.998 to 1.06667 ns.
        the phase from the simulated clock edges, and a wait for a phase is
        bounded by one full drift of the clocks past each other.
      - sign-off's bench on rmc_slice_g1000, whose design file leads each
-       of its 12 runs with +period_ns of 0.998 or 1.002 ns: run F20
-       17 of 17 items, twelve runs at 0.998 and 1.002 ns, run F21 @@F20:f21_bench_g1000@@. The drift
+       of its 12 runs with +period_ns of 0.998 or 1.002 ns: runs F20
+       and F21, 17 of 17 items each. The drift
        trace of the grade's cfg run (make drift-trace,
        runs/012_drift_trace.txt): clk_core edges 998 ps apart and the
        phase to clk_host moving by 2 ps in each of 4,221 cycles; the same
@@ -613,8 +613,8 @@ clk_core periods from 0.998 to 1.06667 ns.
      - The integration notes give the grade's own drop and the smaller
        share left to the top, as a condition of the grade's use.
      - sign-off ir on rmc_slice_g1000 with 5.333 mW per data macro and
-       3.2 mW per tag macro: run F20 1.11% on VDD and
-       1.62% on VSS, run F21 @@F20:f21_ir_g1000@@. The
+       3.2 mW per tag macro: runs F20 and F21, 1.11% on VDD
+       and 1.62% on VSS. The
        integration notes (section 6) give the share left to the top at
        each grade from it
    * - B1

@@ -22,7 +22,7 @@ first.
 
 Release 2.0 is a new layout of release 1.5's frozen RTL (06648f9) in the
 outline and pin positions of release 1.3, closed with clk_core at
-1,000 MHz. The one database is signed off as the level rmc_slice at the
+1,000 MHz. The one database goes to sign-off as the level rmc_slice at the
 clocks of release 1.5 (clk_core 1.06667 ns) and as the level
 rmc_slice_g1000 at the grade's clocks (clk_core and clk_host 1.000 ns,
 clk_cfg and cfg_aclk 2.000 ns, setup uncertainty 3% of each period). The
@@ -51,7 +51,7 @@ The changes of release 2.0 are listed below.
   Integration Notes, section 1.2).
 - Every own check that depends on the period runs at both clocks
   (``make layout-checks-g1000``, ``make internal-hold-g1000`` and
-  ``make views-compare-g1000``), ``make signoff`` signs off both levels side
+  ``make views-compare-g1000``), ``make signoff`` runs the sign-off of both levels side
   by side, and ``make ci`` runs the function and early checks of both
   levels and the drift trace.
 
@@ -64,10 +64,13 @@ the port stopped at a clock inverter that repair had put in as a repeater.
 Commit abfd550 corrects the trace, and the check then passes at both
 levels on the same layout. Every own check passed but views-compare and
 views-compare-g1000, which are on the pending list. The release run F21, ``make -j2 signoff
-SIGNOFF_FLAGS=--release`` from a clean checkout of commit
-@@F20:f21_commit@@ with an empty build folder, ended in
-@@F20:f21_verdict_slice@@ for rmc_slice and @@F20:f21_verdict_g1000@@ for
-rmc_slice_g1000 (@@F20:f21_time@@ minutes). The layout alone is rebuilt by
+SIGNOFF_FLAGS=--release`` from a clean checkout of commit b70335b with an
+empty build folder (102 minutes), ended in SIGNOFF FAIL at release at both
+levels, with 28 checks passed each and the final DEF equal to F20's. The
+record check failed on one figure, the excepted endpoints (3,204 against
+the 3,206 recorded in F20 before the constraints' correction), so release
+2.0 is not yet signed off: the exceptions check is recorded again with the
+corrected constraints, and a release run of that commit must follow. The layout alone is rebuilt by
 ``make final views``.
 
 The items closed by release 2.0 are listed below, with figures from run E25,

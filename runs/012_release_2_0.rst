@@ -9,7 +9,7 @@ Run 012: release 2.0, the 1,000 MHz grade
 
 Release 2.0 is a new layout of release 1.5's frozen RTL (06648f9) in the
 outline and pin positions of release 1.3, closed with clk_core at 1.000 ns.
-One database is signed off twice, as the level rmc_slice at 937.5 MHz
+One database goes to sign-off twice, as the level rmc_slice at 937.5 MHz
 (clk_core 1.06667 ns) and as the level rmc_slice_g1000 at the grade's clocks
 (clk_core and clk_host 1.000 ns, clk_cfg and cfg_aclk 2.000 ns). The bench
 and the model of release 1.5 are locked for the release (commit 55ac892,
@@ -342,11 +342,27 @@ make -j2, so the own checks began only when a sign-off run had ended. Commit
 them.
 
 The release run F21 is ``make -j2 signoff SIGNOFF_FLAGS=--release`` from a
-clean checkout of commit @@F20:f21_commit@@ with an empty build folder. It
-ended in @@F20:f21_verdict_slice@@ for rmc_slice and
-@@F20:f21_verdict_g1000@@ for rmc_slice_g1000, with the record compared
-@@F20:f21_record_slice@@ and @@F20:f21_record_g1000@@, in
-@@F20:f21_time@@ minutes.
+clean checkout of commit b70335b with an empty build folder, which holds
+F20's record and the corrected constraints. Its final DEF equals F20's, its
+crossings check passes at both levels, and both levels ended in SIGNOFF
+FAIL at release with 28 checks passed, on the record check alone (16 of 17
+figures within 2%), in 102 minutes:
+
+.. code-block:: text
+
+   FAIL  record       16 of 17 items passed, 0 s
+           fail excepted_endpoints: 3204, recorded as 3206 (within 0.02)
+
+The constraints' correction changed the clock of scan_out[14], a false
+path, and with it two of the endpoints that the exceptions cover. F20
+recorded the count before the correction. The exceptions check of both
+levels is therefore recorded again on the same layout with the corrected
+constraints (``signoff run --record --only exceptions``), and release 2.0
+is signed off only by a release run of the commit that holds that record.
+The other figures of F21 equal F20's: setup at SS +83.6 ps at 937.5 MHz
+and +81.1 ps at the grade, hold at FF +11.6 ps, power 97.5 and 103.7 mW,
+IR drop 1.05/1.52% and 1.11/1.62%, the bench of the grade 17 of 17 items.
+The own checks of both clocks passed but the views comparison, as in F20.
 
 10. What failed and what was not run
 ====================================
@@ -388,6 +404,6 @@ synthesis to the finished layout (E24, E25)   about 17 min at 8 threads
 make function-g1000 (-j 4, commit 0e6c5af)    890 s
 make ci-early, both levels at one job each    558 s
 recorded run F20                              114 min
-release run F21                               @@F20:f21_time@@ min
+release run F21                               102 min
 make ci, clean checkout, 4 threads (a2af074)  28.8 min
 ============================================= =============================

@@ -138,11 +138,13 @@ F20  commit 3235b7d (layout of E25),       ECO      +83.6 /             +41.5 / 
      levels, 114 min                                                                                                                        crossings alone
                                                                                                                                             (scan_out[14]); 15
                                                                                                                                             figures recorded each
-F21  commit @@F20:f21_commit@@, empty      ECO      @@F20:f21_wns@@     @@F20:f21_hold@@        @@F20:f21_drc@@ 47,496    @@F20:f21_cells@@ rmc_slice:
-     build folder, release 2.0,                                                                                                             @@F20:f21_verdict_slice@@;
-     --release, @@F20:f21_time@@ min                                                                                                        rmc_slice_g1000:
-                                                                                                                                            @@F20:f21_verdict_g1000@@;
-                                                                                                                                            @@F20:f21_def@@
+F21  commit b70335b, empty build           ECO      +83.6 /             +41.5 / +11.6           0               47,496    62,288            FAIL at release at both
+     folder, release 2.0 candidate,                 +81.1 (grade)                                                                           levels, 28 passed each,
+     --release, 102 min                                                                                                                     on record alone
+                                                                                                                                            (excepted endpoints
+                                                                                                                                            3,204 against 3,206);
+                                                                                                                                            final DEF equal to
+                                                                                                                                            F20's
 ==== ===================================== ======== =================== ======================= =============== ========= ================= =========================
 
 Runs E24 and E25 are the layouts of release 2.0, made by the flow at the

@@ -12,11 +12,12 @@ cycles, at one a cycle. A miss file of 8 entries merges gets, puts and
 atomics to pending lines and keeps responses in order within each flow.
 Release 2.0 is a new layout of release 1.5's frozen RTL (commit 06648f9) in
 release 1.3's outline and pins, closed with clk_core at 1,000 MHz. The one
-database is signed off twice: as the level rmc_slice at 937.5 MHz, and as the
-level rmc_slice_g1000 at the 1,000 MHz grade (clk_core and clk_host at
-1.000 ns, clk_cfg and cfg_aclk at 2.000 ns). The NIC top can therefore take
-it in place of release 1.3, 1.4 or 1.5 at the same pins and outline, and run
-its core clock 6.7% faster.
+database goes to sign-off twice: as the level rmc_slice at 937.5 MHz, and as
+the level rmc_slice_g1000 at the 1,000 MHz grade (clk_core and clk_host at
+1.000 ns, clk_cfg and cfg_aclk at 2.000 ns), so that the NIC top can take it
+in place of release 1.3, 1.4 or 1.5 at the same pins and outline and run its
+core clock 6.7% faster. Release 2.0 is not yet signed off at release (see
+What is open).
 
 ![rmc_slice by unit: the ten SRAM macros in a row on the north edge, the logic below with each unit in its own colour, the pins of each interface on their edge, the clock roots, the cfg reset window at the top of the gap between the data banks, and the eight spare cell groups](doc/images/rmc_slice_units.png)
 
@@ -35,7 +36,7 @@ items and run record.
 
 | Release | Commit | Level | Layout | Rebuild | Release run and sign-off |
 |---|---|---|---|---|---|
-| 2.0 | @@F20:f21_commit@@ | rmc_slice (937.5 MHz) and rmc_slice_g1000 (1,000 MHz) | new layout of release 1.5's RTL closed at the 1,000 MHz grade, tag macros 80 ps early | `make -j2 signoff SIGNOFF_FLAGS=--release` (layout alone: `make final views`) | run F21: @@F20:f21_verdict_slice@@ for rmc_slice and @@F20:f21_verdict_g1000@@ for rmc_slice_g1000; with --record (run F20, commit 3235b7d): SIGNOFF FAIL at both levels, 27 passed each, on crossings alone (scan_out[14] timed against clk_core), which commit abfd550 corrects in the constraints |
+| 2.0 | b70335b | rmc_slice (937.5 MHz) and rmc_slice_g1000 (1,000 MHz) | new layout of release 1.5's RTL closed at the 1,000 MHz grade, tag macros 80 ps early | `make -j2 signoff SIGNOFF_FLAGS=--release` (layout alone: `make final views`) | run F21: SIGNOFF FAIL at release at both levels, 28 passed each, on record alone (excepted endpoints 3,204 against F20's 3,206, from the constraints' correction abfd550); the release run of a commit recorded with that correction is still to come; with --record (run F20, commit 3235b7d): SIGNOFF FAIL at both levels, 27 passed each, on crossings alone (scan_out[14] timed against clk_core), which commit abfd550 corrects in the constraints |
 | 1.5 | 6dc25d8 | rmc_slice | new layout of release 1.4's function in the RTL, spares and revision byte in the RTL, cfg reset window under the north pins | `make -j2 signoff SIGNOFF_FLAGS=--release` (layout alone: `make final views`) | run F19: SIGNOFF PASS at release, 29 passed, record 17 of 17; SIGNOFF PASS with --record, 28 passed (run F18) |
 | 1.4 | ae298e8 | rmc_slice_eco2 | metal-only change of 1.3 on its spare cells | `make -j2 signoff SIGNOFF_FLAGS=--release` (layout alone: `make final`, then `make metal CHANGE=eco2`, or `make change-views CHANGE=eco2` for its views) | run F17: SIGNOFF PASS at release, 30 passed, record 17 of 17; rmc_slice in the same run as in F15; SIGNOFF PASS with --record, 29 passed (run F16) |
 | 1.3 | 74f6d00 | rmc_slice | new layout of release 1.2's RTL, hold repair guarded by setup at SS, fanout limit | `make -j2 signoff SIGNOFF_FLAGS=--release` (layout alone: `make final views`) | run F15: SIGNOFF FAIL at release, 28 passed, equiv on its 'tool:' row, record 17 of 17; SIGNOFF OPEN with --record (run F14) |
@@ -47,7 +48,7 @@ items and run record.
 
 The table gives each target of the requirements for release 2.0 at both
 clocks and for release 1.5. The figures of release 2.0 come from its
-recorded run F20 (commit 3235b7d), which signs off both levels on one
+recorded run F20 (commit 3235b7d), which runs the sign-off of both levels on one
 database, and from its layout run E25, whose final DEF the main build's equals
 (run record 012). Release 1.5's come from its runs F18 (commit 7fb95fa) and
 F19 (commit 6dc25d8). The bench, coverage and mutant figures rest on the RTL
@@ -58,7 +59,7 @@ typical timing views only, so every path through them is an estimate with a
 
 | Target | Limit | Release 2.0 at 937.5 MHz (rmc_slice) | Release 2.0 at 1,000 MHz (rmc_slice_g1000) | Release 1.5 at 937.5 MHz (runs F18 and F19) | Check |
 |---|---|---|---|---|---|
-| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | @@F20:f21_verdict_slice@@ (run F21) | @@F20:f21_verdict_g1000@@ (run F21) | SIGNOFF PASS at release, every register decided by equiv | `signoff run --release` |
+| Sign-off, both modes, SS, TT and FF | SIGNOFF PASS | not signed off: SIGNOFF FAIL at release on record alone, every other check passing, every register decided by equiv (run F21) | the same (run F21) | SIGNOFF PASS at release, every register decided by equiv | `signoff run --release` |
 | Outline fixed at RTL freeze | die at most 47,496 um2 | 274.86 x 172.80 um, 47,495.8 um2, release 1.3's outline and pins | the same database | the same | size |
 | Get hits per core cycle (sustained) | at least 1.0 | 1.0 | 1.0, at 0.998 and 1.002 ns | 1.0 | bench |
 | Get-hit latency, west to east pins | at most 7 cycles | 7 | 7 | 7 | bench |
@@ -89,11 +90,17 @@ typical timing views only, so every path through them is an estimate with a
 
 ## What is open
 
-Release 2.0's release run F21 ended in @@F20:f21_verdict_slice@@ for
-rmc_slice and @@F20:f21_verdict_g1000@@ for rmc_slice_g1000 (run record
-012, section 9). At the grade every path class keeps at least +81.1 ps at
-SS on E25, where release 1.5's layout kept +13.7 ps, and the worst path is
-now rsp_ready into the response buffer's clock gate. The items below stay
+Release 2.0 is not yet signed off. Its release run F21 (commit b70335b,
+clean checkout, empty build folder) ended in SIGNOFF FAIL at release at
+both levels on the record check alone, with 28 checks passed each and the
+final DEF equal to F20's. The one figure off is the count of excepted
+endpoints, 3,204 against the 3,206 that F20 recorded before commit abfd550
+corrected the clock of scan_out[14] in the constraints. The exceptions
+check is being recorded again with the corrected constraints, and a release
+run of that commit must follow. At the grade every path class keeps at
+least +81.1 ps at SS, where release 1.5's layout kept +13.7 ps, and the
+worst path is now rsp_ready into the response buffer's clock gate (run
+record 012, section 9). The items below stay
 open.
 
 - The views comparison misses on the eight cfg\_ figures at both clocks,
