@@ -65,7 +65,7 @@ Commit abfd550 corrects the trace, and the check then passes at both
 levels on the same layout. Every own check passed but views-compare and
 views-compare-g1000, which are on the pending list. The release run F21, ``make -j2 signoff
 SIGNOFF_FLAGS=--release`` from a clean checkout of commit b70335b with an
-empty build folder (102 minutes), ended in SIGNOFF FAIL at release at both
+empty build folder (99 minutes), ended in SIGNOFF FAIL at release at both
 levels, with 28 checks passed each and the final DEF equal to F20's. The
 record check failed on one figure, the excepted endpoints (3,204 against
 the 3,206 recorded in F20 before the constraints' correction), so release

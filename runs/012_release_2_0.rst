@@ -346,7 +346,7 @@ clean checkout of commit b70335b with an empty build folder, which holds
 F20's record and the corrected constraints. Its final DEF equals F20's, its
 crossings check passes at both levels, and both levels ended in SIGNOFF
 FAIL at release with 28 checks passed, on the record check alone (16 of 17
-figures within 2%), in 102 minutes:
+figures within 2%), in 99 minutes:
 
 .. code-block:: text
 
@@ -404,6 +404,6 @@ synthesis to the finished layout (E24, E25)   about 17 min at 8 threads
 make function-g1000 (-j 4, commit 0e6c5af)    890 s
 make ci-early, both levels at one job each    558 s
 recorded run F20                              114 min
-release run F21                               102 min
+release run F21                               99 min
 make ci, clean checkout, 4 threads (a2af074)  28.8 min
 ============================================= =============================

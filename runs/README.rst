@@ -140,7 +140,7 @@ F20  commit 3235b7d (layout of E25),       ECO      +83.6 /             +41.5 / 
                                                                                                                                             figures recorded each
 F21  commit b70335b, empty build           ECO      +83.6 /             +41.5 / +11.6           0               47,496    62,288            FAIL at release at both
      folder, release 2.0 candidate,                 +81.1 (grade)                                                                           levels, 28 passed each,
-     --release, 102 min                                                                                                                     on record alone
+     --release, 99 min                                                                                                                      on record alone
                                                                                                                                             (excepted endpoints
                                                                                                                                             3,204 against 3,206);
                                                                                                                                             final DEF equal to
