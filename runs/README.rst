@@ -212,4 +212,5 @@ ef8510d from an empty build folder. The records of the runs are:
   clears at both clocks, the bench at 0.998 and 1.002 ns, the IR drop and
   the reset-net coupling at each clock, the recorded sign-off of both levels
   (run F20) and the release run (run F21). ``012_drift_trace.txt`` holds the
-  drift trace of the grade's bench.
+  drift trace of the grade's bench, and ``012_signoff_F21.txt`` the check
+  lines of F21.
