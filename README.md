@@ -167,10 +167,9 @@ tools are installed. It runs, in order:
    with no control output unknown afterwards.
 9. `make scan-shift`: a marked pattern through each of the 16 scan chains.
 
-From a clean checkout with an empty HOME, `make ci` took 28.8 minutes at 4
-flow threads and 2 sign-off jobs on a loaded machine (commit a2af074). At
-the defaults of `.ci/run` (8 flow threads, 7 jobs for each level) it has
-not been timed on release 2.0.
+From a clean checkout with an empty HOME, `.ci/run` took 14 minutes 40 s
+on commit c36b2bf, at its defaults (8 flow threads, 7 sign-off jobs for each
+level) and with the release run F21 on the same machine.
 
 `make signoff` builds every stage to GDS with the ECO stage and the views.
 Under `-j2` it then runs two parts side by side. One runs the whole
