@@ -405,5 +405,5 @@ make function-g1000 (-j 4, commit 0e6c5af)    890 s
 make ci-early, both levels at one job each    558 s
 recorded run F20                              114 min
 release run F21                               99 min
-.ci/run, clean checkout (c36b2bf)            14.7 min
+.ci/run, clean checkout (c36b2bf)             14.7 min
 ============================================= =============================
