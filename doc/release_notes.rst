@@ -69,7 +69,7 @@ empty build folder (99 minutes), ended in SIGNOFF FAIL at release at both
 levels, with 28 checks passed each and the final DEF equal to F20's. The
 record check failed on one figure, the excepted endpoints (3,204 against
 the 3,206 recorded in F20 before the constraints' correction), so release
-2.0 is not yet signed off: the exceptions check is recorded again with the
+2.0 is not yet signed off: the exceptions check must be recorded again with the
 corrected constraints, and a release run of that commit must follow. The layout alone is rebuilt by
 ``make final views``.
 

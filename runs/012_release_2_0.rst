@@ -356,9 +356,11 @@ figures within 2%), in 99 minutes:
 The constraints' correction changed the clock of scan_out[14], a false
 path, and with it two of the endpoints that the exceptions cover. F20
 recorded the count before the correction. The exceptions check of both
-levels is therefore recorded again on the same layout with the corrected
-constraints (``signoff run --record --only exceptions``), and release 2.0
-is signed off only by a release run of the commit that holds that record.
+levels must therefore be recorded again on the same layout with the
+corrected constraints (``signoff run --record --only exceptions``), and
+release 2.0 is signed off only by a release run of the commit that holds
+that record. A first such recording, started after F21, had not ended
+when this record was written.
 The other figures of F21 equal F20's: setup at SS +83.6 ps at 937.5 MHz
 and +81.1 ps at the grade, hold at FF +11.6 ps, power 97.5 and 103.7 mW,
 IR drop 1.05/1.52% and 1.11/1.62%, the bench of the grade 17 of 17 items.

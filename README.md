@@ -96,8 +96,9 @@ both levels on the record check alone, with 28 checks passed each and the
 final DEF equal to F20's. The one figure off is the count of excepted
 endpoints, 3,204 against the 3,206 that F20 recorded before commit abfd550
 corrected the clock of scan_out[14] in the constraints. The exceptions
-check is being recorded again with the corrected constraints, and a release
-run of that commit must follow. At the grade every path class keeps at
+check of both levels must be recorded again with the corrected constraints
+(`signoff run --record --only exceptions`), and a release run of that
+commit must follow. At the grade every path class keeps at
 least +81.1 ps at SS, where release 1.5's layout kept +13.7 ps, and the
 worst path is now rsp_ready into the response buffer's clock gate (run
 record 012, section 9). The items below stay
