@@ -235,7 +235,7 @@ module rmc_cfg_regs
   end
 
   // ---------------------------------------------------------------------------
-  // Outputs, all low while the cfg reset is asserted
+  // Port outputs, all low while the cfg reset is asserted
   // ---------------------------------------------------------------------------
   assign cfg_awready  = rst_n && !address_held;
   assign cfg_wready   = rst_n && !data_held;
@@ -247,8 +247,9 @@ module rmc_cfg_regs
   assign cfg_rresp    = rst_n ? rresp_q : 2'b00;
   assign cfg_irq      = rst_n && |(irq_status & irq_enable);
 
+  // core-domain requests, masked on the core side
   assign inject_mask  = mask_q;
-  assign inject_armed = rst_n && armed_q;
-  assign count_clear  = rst_n ? clear_q : 2'b00;
+  assign inject_armed = armed_q;
+  assign count_clear  = clear_q;
 
 endmodule

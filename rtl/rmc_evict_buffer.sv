@@ -7,7 +7,6 @@ module rmc_evict_buffer
   input  logic                                  clk,
   input  logic                                  rst_n,
   input  logic                                  scan_en,
-  input  logic                                  host_down,
 
   // core pipeline
   output logic                                  evict_space,
@@ -31,12 +30,11 @@ module rmc_evict_buffer
   input  logic [EVICT_SLOTS-1:0]                slot_done
 );
 
-  typedef enum logic [2:0] {
-    SLOT_FREE   = 3'd0,
-    SLOT_WAIT   = 3'd1,
-    SLOT_FULL   = 3'd2,
-    SLOT_RETURN = 3'd3,
-    SLOT_DROP   = 3'd4
+  typedef enum logic [1:0] {
+    SLOT_FREE   = 2'd0,
+    SLOT_WAIT   = 2'd1,
+    SLOT_FULL   = 2'd2,
+    SLOT_RETURN = 2'd3
   } slot_state_t;
 
   slot_state_t [EVICT_SLOTS-1:0] state;
@@ -54,7 +52,7 @@ module rmc_evict_buffer
   // so a stale done can never free the next line held in that slot.
   always_comb begin
     for (int s = 0; s < EVICT_SLOTS; s++) begin
-      awaiting[s]  = state[s] == SLOT_WAIT || state[s] == SLOT_DROP;
+      awaiting[s]  = state[s] == SLOT_WAIT;
       available[s] = state[s] == SLOT_FREE && !slot_done[s];
     end
   end
@@ -81,22 +79,17 @@ module rmc_evict_buffer
       state_next[s] = state[s];
       case (state[s])
         SLOT_FREE: begin
-          if (reserve_hit[s]) state_next[s] = host_down ? SLOT_DROP : SLOT_WAIT;
+          if (reserve_hit[s]) state_next[s] = SLOT_WAIT;
         end
         SLOT_WAIT: begin
-          if (data_hit[s])    state_next[s] = host_down ? SLOT_FREE : SLOT_FULL;
-          else if (host_down) state_next[s] = SLOT_DROP;
+          if (data_hit[s]) state_next[s] = SLOT_FULL;
         end
         SLOT_FULL: begin
-          if (slot_done[s] || host_down) state_next[s] = SLOT_RETURN;
+          if (slot_done[s]) state_next[s] = SLOT_RETURN;
         end
         SLOT_RETURN: begin
           if (!slot_done[s]) state_next[s] = SLOT_FREE;
         end
-        SLOT_DROP: begin
-          if (data_hit[s]) state_next[s] = SLOT_FREE;
-        end
-        default: state_next[s] = SLOT_FREE;
       endcase
     end
   end
@@ -163,7 +156,7 @@ module rmc_evict_buffer
     for (int s = 0; s < EVICT_SLOTS; s++) begin
       evict_match_valid[s] = state[s] == SLOT_WAIT || state[s] == SLOT_FULL;
       evict_match_addr[s]  = slot_addr[s];
-      slot_sent[s]         = state[s] == SLOT_FULL && slot_done[s] && !host_down;
+      slot_sent[s]         = state[s] == SLOT_FULL && slot_done[s];
     end
   end
 

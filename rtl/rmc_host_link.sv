@@ -163,7 +163,9 @@ module rmc_host_link
   logic [ANSWER_BITS-1:0]  answer_head;
   logic                    answer_host_active;
 
-  rmc_async_fifo #(.WIDTH(ANSWER_BITS), .DEPTH(4)) u_answer_fifo (
+  // Every snoop that the host side takes has room for its answer here, so the
+  // core never holds a snoop, and the fills behind it, for answer space.
+  rmc_async_fifo #(.WIDTH(ANSWER_BITS), .DEPTH(32)) u_answer_fifo (
     .scan_en   (scan_en),
     .wr_clk    (clk_core),
     .wr_rst_n  (core_rst_n),
@@ -269,7 +271,6 @@ module rmc_host_link
     .clk               (clk_core),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
-    .host_down         (host_down),
     .evict_space       (evict_space),
     .evict_slot        (evict_slot),
     .evict_reserve     (evict_reserve),
@@ -437,9 +438,11 @@ module rmc_host_link
   // ---------------------------------------------------------------------------
   // Inbound fills and snoops
   // ---------------------------------------------------------------------------
-  logic       snoop_accept;
-  logic       snoop_draining;
-  logic [4:0] snoop_count;
+  logic                   snoop_accept;
+  logic                   snoop_draining;
+  logic [4:0]             snoop_count;
+  logic                   wb_held;
+  logic [EVICT_SLOTS-1:0] slot_held;
 
   assign snoop_accept = host_snp_valid && host_snp_ready;
   assign inbound_push = (fill_accept && !fill_stale) || snoop_accept;
@@ -453,9 +456,12 @@ module rmc_host_link
   assign inbound_word[IN_GRANT +: 2]                   = host_fill_grant;
   assign inbound_word[IN_DATA +: BEAT_BITS]            = host_fill_data;
 
+  // After an outage no snoop is taken until every write-back that the slice
+  // held through it has been taken. The core may no longer know such a line,
+  // and an answer ahead of the data would let the host read stale memory.
   assign host_fill_ready = inbound_push_ready && host_link_up;
   assign host_snp_ready  = inbound_push_ready && host_link_up && !snoop_draining &&
-                           snoop_count != 5'(SNOOP_LIMIT);
+                           snoop_count != 5'(SNOOP_LIMIT) && !wb_held && slot_held == '0;
 
   // ---------------------------------------------------------------------------
   // Snoop answer channel
@@ -579,18 +585,35 @@ module rmc_host_link
     wb_high_q <= slot_data[wb_pick][LINE_BITS-1:BEAT_BITS];
   end
 
+  // A host reset sends a slot that it cut short again from beat 0. Its done
+  // flag survives the reset, so a line whose last beat was taken is not sent
+  // twice while the core has still to see the flag.
   always_ff @(posedge clk_host) begin
     for (int s = 0; s < EVICT_SLOTS; s++) begin
       if (!host_rst_n || !slot_full_host[s]) begin
-        slot_taken[s]     <= 1'b0;
-        slot_done_host[s] <= 1'b0;
+        slot_taken[s] <= 1'b0;
       end else if (wb_load && wb_pick == 1'(s)) begin
-        slot_taken[s]     <= 1'b1;
+        slot_taken[s] <= 1'b1;
+      end else if (wb_finish && wb_slot_q == 1'(s)) begin
+        slot_taken[s] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_host) begin
+    for (int s = 0; s < EVICT_SLOTS; s++) begin
+      if (!slot_full_host[s]) begin
+        slot_done_host[s] <= 1'b0;
       end else if (wb_finish && wb_slot_q == 1'(s) && slot_taken[s]) begin
-        slot_taken[s]     <= 1'b0;
         slot_done_host[s] <= 1'b1;
       end
     end
+  end
+
+  // write-backs held over a link outage
+  always_ff @(posedge clk_host) begin
+    wb_held   <= wb_valid_q && (wb_held || !host_link_up);
+    slot_held <= slot_full_host & (slot_held | {EVICT_SLOTS{!host_link_up}});
   end
 
   assign host_wb_valid = wb_valid_q && host_rst_n;

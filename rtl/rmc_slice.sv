@@ -261,8 +261,11 @@ module rmc_slice
 
   logic [CHECK_BITS-1:0]     inject_mask;
   logic                      inject_armed;
+  logic                      inject_request;
   logic                      inject_applied;
   logic [1:0]                count_clear;
+  logic [1:0]                clear_request;
+  logic                      cfg_running;
   logic [15:0]               corrected_count;
   logic [15:0]               uncorrected_count;
   logic [4:0]                live_entries;
@@ -638,15 +641,26 @@ module rmc_slice
     .cfg_rresp         (cfg_rresp),
     .cfg_irq           (cfg_irq),
     .inject_mask       (inject_mask),
-    .inject_armed      (inject_armed),
+    .inject_armed      (inject_request),
     .inject_applied    (inject_applied),
     .corrected_count   (corrected_count),
     .uncorrected_count (uncorrected_count),
-    .count_clear       (count_clear),
+    .count_clear       (clear_request),
     .live_entries      (live_entries),
     .tag_walk_busy     (walk_busy),
     .host_down         (host_down)
   );
+
+  // The cfg reset asserts without a clock, so the core sees it only through
+  // a synchronizer. A clear or an injection is then taken whole or not at all.
+  rmc_sync u_cfg_reset_sync (
+    .clk (clk_core_root),
+    .d   (cfg_rst_n),
+    .q   (cfg_running)
+  );
+
+  assign inject_armed = inject_request & cfg_running;
+  assign count_clear  = clear_request & {2{cfg_running}};
 
   // ---------------------------------------------------------------------------
   // Spare cells, one group a unit
