@@ -176,9 +176,19 @@ module rmc_cfg_regs
   assign irq_event[0] = seen_valid && uncorrected_count != uncorrected_seen && uncorrected_count != 16'd0;
   assign irq_event[1] = seen_valid && corrected_count != corrected_seen && corrected_count != 16'd0;
 
-  // Link down seen (release 1.4): set at every clk_cfg edge at which the host
-  // link is down, so a write of 1 clears it only once the link is up again.
-  assign irq_event[2] = host_down;
+  // host_down rises as rst_core_n falls, without a clock edge, through the
+  // clear of the core reset synchronizer, so it is synchronized here.
+  logic link_down;
+
+  rmc_sync u_down_sync (
+    .clk (clk),
+    .d   (host_down),
+    .q   (link_down)
+  );
+
+  // Link down seen: set at every clk_cfg edge at which the host link is down,
+  // so a write of 1 clears it only once the link is up again.
+  assign irq_event[2] = link_down;
 
   // ---------------------------------------------------------------------------
   // Revision byte of ID
@@ -212,7 +222,7 @@ module rmc_cfg_regs
       WORD_UNCORRECTED: read_value = {16'b0, uncorrected_count};
       WORD_COUNT_CLEAR: read_value = 32'b0;
       WORD_INJECT:      read_value = {armed_q | arm_waiting, 24'b0, mask_q};
-      WORD_STATUS:      read_value = {22'b0, host_down, tag_walk_busy, 3'b0, live_entries};
+      WORD_STATUS:      read_value = {22'b0, link_down, tag_walk_busy, 3'b0, live_entries};
       default:          read_mapped = 1'b0;
     endcase
     if (cfg_araddr[1:0] != 2'b00) begin

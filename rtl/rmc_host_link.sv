@@ -441,6 +441,7 @@ module rmc_host_link
   logic                   snoop_accept;
   logic                   snoop_draining;
   logic [4:0]             snoop_count;
+  logic                   snoop_full;
   logic                   wb_held;
   logic [EVICT_SLOTS-1:0] slot_held;
 
@@ -460,15 +461,16 @@ module rmc_host_link
   // held through it has been taken. The core may no longer know such a line,
   // and an answer ahead of the data would let the host read stale memory.
   assign host_fill_ready = inbound_push_ready && host_link_up;
-  assign host_snp_ready  = inbound_push_ready && host_link_up && !snoop_draining &&
-                           snoop_count != 5'(SNOOP_LIMIT) && !wb_held && slot_held == '0;
+  assign host_snp_ready  = inbound_push_ready && host_link_up && !snoop_draining && !snoop_full &&
+                           !wb_held && slot_held == '0;
 
   // ---------------------------------------------------------------------------
   // Snoop answer channel
   // ---------------------------------------------------------------------------
   // snoop_count holds the snoops accepted and not yet answered on the pins.
   // When the core side goes down their answers are lost, so each is answered
-  // here with err set before the channel carries core answers again.
+  // here with err set before the channel carries core answers again. An
+  // answer on the pins still counts against the limit until it is taken.
   logic rsp_valid_q;
   logic rsp_hit_q;
   logic rsp_dirty_q;
@@ -476,6 +478,8 @@ module rmc_host_link
   logic rsp_load;
   logic rsp_lost;
 
+  assign snoop_full       = snoop_count == 5'(SNOOP_LIMIT) ||
+                            (snoop_count == 5'(SNOOP_LIMIT - 1) && rsp_valid_q);
   assign rsp_load         = !rsp_valid_q || host_snp_rsp_ready;
   assign rsp_lost         = snoop_draining && snoop_count != 0 && rsp_load;
   assign answer_head_take = rsp_load && !snoop_draining && host_link_up;
