@@ -41,6 +41,13 @@ scheme = "synchroniser"
 from = ["u_host_link.u_evict_buffer.full_q", "u_host_link.slot_done_host", "u_host_link.id_stale"]
 reason = "eviction slot full and done flags and the stale-ID flags, each a level that holds until the other side has seen it"
 
+# The synchronized core and cfg resets assert with their pins, without a
+# clock edge. Where one reaches registers of the other domain, it passes a
+# two-flop synchronizer of that domain first: the cfg reset into clk_core
+# through u_cfg_reset_sync, which masks the counter clear and the injection
+# request, and host_down, which the core reset raises, into clk_cfg through
+# u_cfg_regs.u_down_sync. Both paths run between clk_core and its divided
+# clock, which the check takes as one domain, so they are listed here only.
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
