@@ -3011,11 +3011,11 @@
       error("STATUS shows the tag walk after req_ready rose");
     end
 
-    // host link reset shows in STATUS
+    // host link reset shows in STATUS, through the clk_cfg synchronizer
     fork
       host_reset_pulse(RESET_NS);
     join_none
-    #(4.0);
+    #(10.0);
     check_reg(REG_STATUS, value);
     if (value[9] !== 1'b1) begin
       error("STATUS does not show the host link in reset");
