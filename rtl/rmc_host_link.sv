@@ -551,7 +551,8 @@ module rmc_host_link
   );
 
   assign slot_ready = slot_full_host & ~slot_taken & ~slot_done_host;
-  assign wb_accept  = wb_valid_q && host_wb_ready;
+  // a beat counts only while the pins present it, not after a host reset fell
+  assign wb_accept  = host_wb_valid && host_wb_ready;
   assign wb_finish  = wb_accept && wb_last_q;
   assign wb_load    = host_link_up && |slot_ready && (!wb_valid_q || wb_finish);
   assign wb_pick    = slot_ready[!wb_last_slot] ? !wb_last_slot : wb_last_slot;
