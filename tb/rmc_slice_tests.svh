@@ -926,6 +926,217 @@
     case_end("second_slot_drop_on_host_reset");
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Dirty lines across a host reset
+  // ---------------------------------------------------------------------------
+  // first time at or after AT_PS at which step_off_edges lets a reset pin change
+  function automatic longint clear_of_edges(longint at_ps);
+    while (since_edge(at_ps, core_edge_ps, core_gap_ps) == 0 ||
+           since_edge(at_ps, host_edge_ps, host_gap_ps) == 0 ||
+           since_edge(at_ps, core_fall_ps, core_gap_ps) <= 5 ||
+           since_edge(at_ps, host_fall_ps, host_gap_ps) <= 5) begin
+      at_ps++;
+    end
+    return at_ps;
+  endfunction
+
+  // first clk_core rising edge after AT_PS
+  function automatic longint next_core_edge(longint at_ps);
+    return at_ps + core_gap_ps - since_edge(at_ps, core_edge_ps, core_gap_ps);
+  endfunction
+
+  task automatic wait_fill_ready(int limit = 400);
+    int guard;
+    guard = 0;
+    while (rst_host_n !== 1'b1 || host_fill_ready !== 1'b1) begin
+      @(negedge clk_host);
+      if (++guard > limit) begin
+        abort_bench("host_fill_ready never rose after the host reset");
+      end
+    end
+  endtask
+
+  // Four dirty lines fill a row, and a get of a fifth line of the row is
+  // accepted at the first clk_core edge after rst_host_n falls, before the
+  // core has seen host_down. The fall is swept over 40 phases of clk_host.
+  // The get is held or answered HOST_ERROR, and the four lines keep the
+  // puts' data.
+  task automatic case_host_reset_dirty_row();
+    localparam int PHASES = 40;
+    logic [LINE_ADDR_BITS-1:0] lines[WAYS];
+    logic [LINE_BITS-1:0]      data[WAYS];
+    logic [LINE_ADDR_BITS-1:0] z;
+    int unsigned               tags[WAYS];
+    int unsigned               tag;
+    int unsigned               reads_before;
+    int unsigned               first_edge;
+    int unsigned               host_errors;
+    longint                    phase_ps;
+    longint                    fall_ps;
+    longint                    edge_ps;
+
+    case_begin();
+    first_edge  = 0;
+    host_errors = 0;
+    for (int k = 0; k < PHASES; k++) begin
+      phase_ps = 5 + 950 * k / (PHASES - 1);
+
+      // four puts granted E, then four hits show the row holds them
+      for (int i = 0; i < WAYS; i++) begin
+        lines[i] = fresh_line((7 * k + 3) % SETS, k % 2);
+        data[i]  = random_line();
+        tag = send(OP_PUT, flows[i], line_addr(lines[i], 0), '1, data[i]);
+        wait_done(tag);
+      end
+      wait_quiet();
+      reads_before = reads_seen;
+      for (int i = 0; i < WAYS; i++) begin
+        void'(send(OP_GET, flows[i], line_addr(lines[i], 0), '0, '0));
+      end
+      wait_quiet();
+      if (reads_seen != reads_before) begin
+        error($sformatf("row of set %0d bank %0d not held in the cache before the host reset", (7 * k + 3) % SETS, k % 2));
+      end
+
+      // the pin falls PHASE_PS after a clk_host edge, and the get is presented for the next clk_core edge
+      z = fresh_line((7 * k + 3) % SETS, k % 2);
+      @(negedge clk_host);
+      fall_ps = clear_of_edges(host_edge_ps + 4 * host_gap_ps + phase_ps);
+      edge_ps = next_core_edge(fall_ps);
+      fork
+        host_reset_pulse(RESET_NS, real'(fall_ps - now_ps()) / 1000.0);
+      join_none
+      #(real'(edge_ps - 3 * core_gap_ps / 4 - now_ps()) / 1000.0);
+      tag = send(OP_GET, flows[k % 4], line_addr(z, 0), '0, '0);
+      wait (rst_host_n === 1'b0);
+      wait (rst_host_n === 1'b1);
+      wait_fill_ready();
+
+      // the row read back once the link is up
+      for (int i = 0; i < WAYS; i++) begin
+        tags[i] = send(OP_GET, flows[i], line_addr(lines[i], 0), '0, '0);
+      end
+      for (int i = 0; i < WAYS; i++) begin
+        wait_done(tags[i]);
+        expect_data(tags[i], data[i], $sformatf("line %0d of the row after a host reset %0d ps after a clk_host edge",
+                                                i, phase_ps));
+      end
+      wait_done(tag);
+      if (op_by_tag[tag].accept_ps == edge_ps) begin
+        first_edge++;
+      end
+      if (op_by_tag[tag].status == STATUS_HOST_ERROR) begin
+        host_errors++;
+      end else if (op_by_tag[tag].status != STATUS_OKAY) begin
+        error($sformatf("get accepted as the host reset fell answered status %0d", op_by_tag[tag].status));
+      end
+      host_reset_settle();
+    end
+    $display("host_reset_dirty_row: %0d of %0d gets accepted at the first clk_core edge after the fall, %0d answered HOST_ERROR",
+             first_edge, PHASES, host_errors);
+    if (first_edge != PHASES) begin
+      error($sformatf("only %0d of %0d gets accepted at the first clk_core edge after the fall", first_edge, PHASES));
+    end
+    case_end("host_reset_dirty_row");
+  endtask
+
+  // An INVALIDATE of a dirty line is taken 0.2 to 2.4 ns before rst_host_n
+  // falls, so the reset drops it unanswered. The line keeps its data, in the
+  // cache or written back to host memory.
+  task automatic case_host_reset_snooped_line();
+    logic [LINE_ADDR_BITS-1:0] x;
+    logic [LINE_BITS-1:0]      data;
+    int unsigned               tag;
+    int                        guard;
+    real                       lead_ns;
+
+    case_begin();
+    for (int step = 1; step <= 12; step++) begin
+      lead_ns = 0.2 * step;
+      x    = fresh_line(16 + step, step % 2);
+      data = random_line();
+      tag  = send(OP_PUT, flows[step % 4], line_addr(x, 0), '1, data);
+      wait_done(tag);
+      wait_quiet();
+
+      // the snoop driver has taken the snoop for the next clk_host edge
+      if (!queue_snoop(1, x)) begin
+        error($sformatf("snoop of line %h refused by the host model", x));
+      end
+      guard = 0;
+      do begin
+        @(negedge clk_host);
+        #(0.010);
+        if (++guard > 2000) begin
+          abort_bench("INVALIDATE never taken on host_snp");
+        end
+      end while (snoops_out.size() == 0);
+      host_reset_pulse(RESET_NS, real'(host_edge_ps + host_gap_ps - now_ps()) / 1000.0 + lead_ns);
+      wait_fill_ready();
+
+      tag = send(OP_GET, flows[(step + 1) % 4], line_addr(x, 0), '0, '0);
+      wait_done(tag);
+      expect_data(tag, data, $sformatf("get of a dirty line whose INVALIDATE was taken %0.1f ns before a host reset",
+                                       lead_ns));
+      host_reset_settle();
+    end
+    case_end("host_reset_snooped_line");
+  endtask
+
+  // A DOWNGRADE leaves a dirty line in S with its write-back presented and
+  // held, and a host reset of about 40 ns follows. After the link is up, a
+  // get, an INVALIDATE and a second get must see the same data, so the copy in
+  // S never differs from host memory.
+  task automatic case_host_reset_shared_copy();
+    logic [LINE_ADDR_BITS-1:0] x;
+    logic [LINE_BITS-1:0]      data;
+    logic [2:0]                answer;
+    int unsigned               tag;
+    int unsigned               first;
+    int unsigned               second;
+    int                        guard;
+
+    case_begin();
+    for (int round = 0; round < 6; round++) begin
+      x    = fresh_line(30 + round, round % 2);
+      data = random_line();
+      tag  = send(OP_PUT, flows[round % 4], line_addr(x, 0), '1, data);
+      wait_done(tag);
+      wait_quiet();
+
+      // snoop write-back presented and held
+      host_wb_mode = READY_NEVER;
+      if (!queue_snoop(0, x)) begin
+        error($sformatf("snoop of line %h refused by the host model", x));
+      end
+      guard = 0;
+      while (!(host_wb_valid === 1'b1 && host_wb_addr == x)) begin
+        @(negedge clk_host);
+        if (++guard > 2000) begin
+          abort_bench("DOWNGRADE of a dirty line sent no write-back");
+        end
+      end
+      host_cycles(2 * round);
+      host_reset_pulse(40.0);
+      host_wb_mode = READY_ALWAYS;
+      wait_fill_ready();
+
+      // get, INVALIDATE, get
+      first = send(OP_GET, flows[round % 4], line_addr(x, 0), '0, '0);
+      wait_done(first);
+      snoop_and_wait(1, x, answer);
+      if (answer !== 3'b100) begin
+        error($sformatf("INVALIDATE of the copy in S after the host reset answered %b, expected hit only", answer));
+      end
+      second = send(OP_GET, flows[(round + 1) % 4], line_addr(x, 0), '0, '0);
+      wait_done(second);
+      expect_data(first, data, "get of the copy in S after the host reset");
+      expect_data(second, data, "get after the INVALIDATE of the copy in S");
+      host_reset_settle();
+    end
+    case_end("host_reset_shared_copy");
+  endtask
+
   // A second snoop of a dirty line, sent as soon as the answer to the first
   // has been taken, must find the line as that answer left it.
   task automatic case_second_snoop_after_answer();
@@ -1091,6 +1302,9 @@
     case_victim_waits_for_link();
     case_slot_drop_on_host_reset();
     case_second_slot_drop_on_host_reset();
+    case_host_reset_dirty_row();
+    case_host_reset_snooped_line();
+    case_host_reset_shared_copy();
     case_second_snoop_after_answer();
     case_second_entry_put_join();
   endtask
