@@ -496,25 +496,6 @@ package rmc_ref_pkg;
       h.add(op);
     endfunction
 
-    // a dirty line that a host reset may drop returns to the host's copy once, or never
-    function void maybe_revert(logic [LINE_ADDR_BITS-1:0] line, logic [LINE_BITS-1:0] memory,
-                               longint from_ps, longint to_ps);
-      rmc_op           op;
-      rmc_line_history h;
-      h = history(line, memory);
-      op             = new();
-      op.serial      = next_serial++;
-      op.host_write  = 1;
-      op.optional    = 1;
-      op.addr        = {line, 6'b0};
-      op.mask        = '1;
-      op.data        = memory;
-      op.accept_ps   = from_ps;
-      op.response_ps = to_ps;
-      op.responded   = 1;
-      h.add(op);
-    endfunction
-
     function rmc_op accept(logic [2:0] opcode, logic [FLOW_BITS-1:0] flow, logic [ADDR_BITS-1:0] addr,
                            logic [LINE_BYTES-1:0] mask, logic [LINE_BITS-1:0] data,
                            longint now_ps, longint cycle, logic [LINE_BITS-1:0] memory);

@@ -1068,7 +1068,11 @@ module rmc_slice_tb;
       end
     end
     if (kind == WB_SNOOP && !snooped && !core_reset_grace && !writeback_across_reset) begin
-      error($sformatf("snoop write-back of line %h with no snoop outstanding", line));
+      if (cut_writeback.exists(line)) begin
+        cut_writeback.delete(line);
+      end else begin
+        error($sformatf("snoop write-back of line %h with no snoop outstanding", line));
+      end
     end
     writeback_across_reset = 0;
     memory[line] = data;
@@ -1861,18 +1865,10 @@ module rmc_slice_tb;
       #(delay_ns);
     end
     step_off_edges();
+    keep_cut_writebacks();
     rst_host_n = 1'b0;
     trace_event("host reset asserted");
     host_error_window = 1;
-    begin
-      longint from_ps;
-      from_ps = now_ps();
-      foreach (slice_state[l]) begin
-        if (slice_state[l] == STATE_E) begin
-          board.maybe_revert(l, memory_of(l), from_ps, from_ps + longint'((length_ns + 300.0) * 1000.0));
-        end
-      end
-    end
     board.allow_host_error = 1;
     host_model_reset();
     #(length_ns);
@@ -1880,10 +1876,29 @@ module rmc_slice_tb;
     rst_host_n = 1'b1;
   endtask
 
+  // A snoop or write-back that a host reset cuts off leaves its line in an
+  // eviction slot, and the slot is written back once the link is up with no
+  // snoop outstanding. The lines are noted as the pin falls, while the
+  // host_wb outputs still show the write-back under way.
+  bit cut_writeback[logic [LINE_ADDR_BITS-1:0]];
+
+  function automatic void keep_cut_writebacks();
+    foreach (snoops_out[i]) begin
+      cut_writeback[snoops_out[i].line] = 1;
+    end
+    if (wb_beat0_seen) begin
+      cut_writeback[wb_addr_seen] = 1;
+    end
+    if (host_wb_valid === 1'b1) begin
+      cut_writeback[host_wb_addr] = 1;
+    end
+  endfunction
+
   // after a host reset, the error window closes once all is quiet
   task automatic host_reset_settle();
     wait_quiet();
     host_error_window = 0;
+    cut_writeback.delete();
   endtask
 
   task automatic cfg_reset_pulse(real length_ns, real delay_ns = -1.0);

@@ -755,10 +755,10 @@
     logic [LINE_ADDR_BITS-1:0] held[$];
     logic [LINE_ADDR_BITS-1:0] owned[$];
     logic [LINE_BITS-1:0]      data[$];
+    logic [LINE_BITS-1:0]      held_data[$];
     int unsigned               tags[$];
     int unsigned               tag;
     int unsigned               reads_before;
-    longint                    from_ps;
 
     case_begin();
     for (int i = 0; i < WAYS + EVICT_SLOTS; i++) begin
@@ -770,7 +770,8 @@
 
     // every way of both sets dirty
     for (int i = 0; i < WAYS; i++) begin
-      void'(send(OP_PUT, flows[i % 4], line_addr(held[i], 0), '1, random_line()));
+      held_data.push_back(random_line());
+      void'(send(OP_PUT, flows[i % 4], line_addr(held[i], 0), '1, held_data[i]));
       data.push_back(random_line());
       void'(send(OP_PUT, flows[i % 4], line_addr(owned[i], 0), '1, data[i]));
     end
@@ -791,28 +792,19 @@
       error("miss with a dirty victim sent its read with both eviction slots taken");
     end
 
-    // host reset: the slots are dropped, and only their lines may lose data
-    step_off_edges();
-    rst_host_n = 1'b0;
-    trace_event("host reset asserted");
-    host_error_window = 1;
-    from_ps = now_ps();
-    for (int i = 0; i < WAYS; i++) begin
-      board.maybe_revert(held[i], memory_of(held[i]), from_ps, from_ps + longint'((RESET_NS + 300.0) * 1000.0));
-    end
-    board.allow_host_error = 1;
-    host_model_reset();
-    #(RESET_NS);
-    step_off_edges();
-    rst_host_n   = 1'b1;
+    // host reset: the lines in the slots are written back after it
+    host_reset_pulse(RESET_NS, 0.0);
     host_wb_mode = READY_ALWAYS;
     host_reset_settle();
 
-    // the lines of the waiting set kept their data
+    // both sets kept their data
     for (int i = 0; i < WAYS; i++) begin
       tag = send(OP_GET, flows[i % 4], line_addr(owned[i], 0), '0, '0);
       wait_done(tag);
       expect_data(tag, data[i], "get of a dirty line after a host reset");
+      tag = send(OP_GET, flows[i % 4], line_addr(held[i], 0), '0, '0);
+      wait_done(tag);
+      expect_data(tag, held_data[i], "get of a line of the full set after a host reset");
     end
     wait_quiet();
     case_end("victim_waits_for_link");
