@@ -830,11 +830,18 @@
     wait_quiet();
   endtask
 
-  // a host reset in 0.3 ns steps around a dirty victim's slot reservation
-  task automatic case_slot_drop_on_host_reset();
+  // A host reset in 0.3 ns steps around a dirty victim's slot reservation. A
+  // victim read into its slot before the core sees host_down is written back
+  // once the link is up, so every line of the set keeps the put's data.
+  task automatic case_slot_written_back_after_host_reset();
+    logic [LINE_ADDR_BITS-1:0] lines[WAYS];
+    logic [LINE_BITS-1:0]      data[WAYS];
     logic [LINE_ADDR_BITS-1:0] z;
     int unsigned               sets[$];
     int unsigned               banks[$];
+    int unsigned               earlier[WAYS];
+    int unsigned               tag;
+    int unsigned               kept;
 
     case_begin();
     for (int set = 9; set < 33; set++) begin
@@ -851,9 +858,12 @@
     end
 
     // the reset falls from 8 ns before to 8 ns after the request is offered
+    kept = 0;
     for (int offset = 0; offset < sets.size(); offset++) begin
       for (int i = 0; i < WAYS; i++) begin
-        void'(send(OP_PUT, flows[i % 4], line_addr(fresh_line(sets[offset], banks[offset]), 0), '1, random_line()));
+        lines[i] = fresh_line(sets[offset], banks[offset]);
+        data[i]  = random_line();
+        void'(send(OP_PUT, flows[i % 4], line_addr(lines[i], 0), '1, data[i]));
       end
       wait_quiet();
       z = fresh_line(sets[offset], banks[offset]);
@@ -865,19 +875,52 @@
         end
       join_none
       core_cycles(8);
-      void'(send(OP_GET, flows[offset % 4], line_addr(z, 0), '0, '0));
+      tag = send(OP_GET, flows[offset % 4], line_addr(z, 0), '0, '0);
       #(RESET_NS + 12.0);
+      for (int i = 0; i < WAYS; i++) begin
+        earlier[i] = writebacks_of.exists(lines[i]) ? writebacks_of[lines[i]] : 0;
+      end
       host_reset_settle();
+
+      // A victim written back after the release, for a get that failed, sat
+      // in its slot through the reset.
+      for (int i = 0; i < WAYS; i++) begin
+        if (writebacks_of.exists(lines[i])) begin
+          if (memory_of(lines[i]) !== data[i]) begin
+            error($sformatf("victim %h written back without the put's data, reset offset %0d", lines[i], offset));
+          end
+          if (writebacks_of[lines[i]] > earlier[i] && op_by_tag[tag].status == STATUS_HOST_ERROR) begin
+            kept++;
+          end
+        end
+      end
+      for (int i = 0; i < WAYS; i++) begin
+        tag = send(OP_GET, flows[i % 4], line_addr(lines[i], 0), '0, '0);
+        wait_done(tag);
+        expect_data(tag, data[i], $sformatf("line of the set after a host reset, offset %0d", offset));
+      end
+      wait_quiet();
+    end
+    $display("slot_written_back_after_host_reset: %0d of %0d victims kept in their slot through the reset",
+             kept, sets.size());
+    if (kept == 0) begin
+      error("no victim was in its slot through the host reset");
     end
 
     both_slots_serve(34);
-    case_end("slot_drop_on_host_reset");
+    case_end("slot_written_back_after_host_reset");
   endtask
 
   // The same sweep with slot 0 taken by a write-back that the host holds, so
-  // the victim reserves slot 1. The held line is dropped with its slot.
-  task automatic case_second_slot_drop_on_host_reset();
+  // the victim reserves slot 1. The host reset cuts the held write-back, and
+  // it is sent again in full once the link is up.
+  task automatic case_second_slot_written_back_after_host_reset();
+    logic [LINE_ADDR_BITS-1:0] lines[WAYS];
+    logic [LINE_BITS-1:0]      data[WAYS];
+    logic [LINE_BITS-1:0]      data_of[logic [LINE_ADDR_BITS-1:0]];
     logic [LINE_ADDR_BITS-1:0] z;
+    logic [LINE_ADDR_BITS-1:0] held_line;
+    logic [LINE_ADDR_BITS-1:0] line;
     int unsigned               held_set;
     int unsigned               sweep_set;
     int unsigned               tag;
@@ -886,16 +929,22 @@
     for (int offset = 0; offset < 20; offset++) begin
       held_set  = 2 * offset + 2;
       sweep_set = 2 * offset + 3;
+      data_of.delete();
       for (int i = 0; i < WAYS; i++) begin
-        void'(send(OP_PUT, flows[i % 4], line_addr(fresh_line(held_set, 0), 0), '1, random_line()));
-        void'(send(OP_PUT, flows[i % 4], line_addr(fresh_line(sweep_set, 0), 0), '1, random_line()));
+        line = fresh_line(held_set, 0);
+        data_of[line] = random_line();
+        void'(send(OP_PUT, flows[i % 4], line_addr(line, 0), '1, data_of[line]));
+        lines[i] = fresh_line(sweep_set, 0);
+        data[i]  = random_line();
+        void'(send(OP_PUT, flows[i % 4], line_addr(lines[i], 0), '1, data[i]));
       end
       wait_quiet();
       host_wb_mode = READY_NEVER;
       tag = send(OP_GET, flows[offset % 4], line_addr(fresh_line(held_set, 0), 0), '0, '0);
       wait_done(tag);
       core_cycles(20);
-      if (host_wb_valid !== 1'b1) begin
+      held_line = host_wb_addr;
+      if (host_wb_valid !== 1'b1 || !data_of.exists(held_line)) begin
         error("no write-back offered for the victim that should hold slot 0");
       end
 
@@ -913,9 +962,21 @@
       #(RESET_NS + 12.0);
       host_wb_mode = READY_ALWAYS;
       host_reset_settle();
+
+      // the held line reached host memory, and the sweep set kept its data
+      if (data_of.exists(held_line) && memory_of(held_line) !== data_of[held_line]) begin
+        error($sformatf("write-back of line %h cut by the host reset not sent again after link-up, offset %0d",
+                        held_line, offset));
+      end
+      for (int i = 0; i < WAYS; i++) begin
+        tag = send(OP_GET, flows[i % 4], line_addr(lines[i], 0), '0, '0);
+        wait_done(tag);
+        expect_data(tag, data[i], $sformatf("line of the swept set after a host reset, offset %0d", offset));
+      end
+      wait_quiet();
     end
     both_slots_serve(44);
-    case_end("second_slot_drop_on_host_reset");
+    case_end("second_slot_written_back_after_host_reset");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1292,8 +1353,8 @@
     case_fill_before_snoop_order();
     case_put_joins_owned_entry();
     case_victim_waits_for_link();
-    case_slot_drop_on_host_reset();
-    case_second_slot_drop_on_host_reset();
+    case_slot_written_back_after_host_reset();
+    case_second_slot_written_back_after_host_reset();
     case_host_reset_dirty_row();
     case_host_reset_snooped_line();
     case_host_reset_shared_copy();
