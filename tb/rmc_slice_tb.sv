@@ -1041,9 +1041,22 @@ module rmc_slice_tb;
     end
   end
 
+  // the host records before the last write-back completed, for a host reset
+  // that falls before the edge that takes its beat 1
+  logic [LINE_ADDR_BITS-1:0] undo_line;
+  logic [LINE_BITS-1:0]      undo_memory;
+  logic [1:0]                undo_state;
+  bit                        undo_state_kept;
+  longint                    undo_cycle = -1;
+
   function automatic void complete_writeback(logic [LINE_ADDR_BITS-1:0] line, logic kind,
                                              logic [LINE_BITS-1:0] data);
     bit snooped;
+    undo_line       = line;
+    undo_memory     = memory_of(line);
+    undo_state      = state_of(line);
+    undo_state_kept = slice_state.exists(line);
+    undo_cycle      = host_cycle;
     writebacks_seen++;
     trace(line, $sformatf("write-back kind %0d done, host state %0d", kind, state_of(line)));
 
@@ -1883,6 +1896,22 @@ module rmc_slice_tb;
   bit cut_writeback[logic [LINE_ADDR_BITS-1:0]];
 
   function automatic void keep_cut_writebacks();
+    // The driver completes a write-back at the falling edge before the edge
+    // that takes beat 1. A pin that falls between them lowers host_wb_valid
+    // first, so beat 1 is not taken and the write-back is undone.
+    if (host_fall_ps > host_edge_ps && undo_cycle == host_cycle) begin
+      memory[undo_line] = undo_memory;
+      if (undo_state_kept) begin
+        slice_state[undo_line] = undo_state;
+      end else begin
+        slice_state.delete(undo_line);
+      end
+      writebacks_of[undo_line]--;
+      writebacks_seen--;
+      cut_writeback[undo_line] = 1;
+      undo_cycle = -1;
+      trace(undo_line, "write-back undone, the host reset fell before its beat 1 was taken");
+    end
     foreach (snoops_out[i]) begin
       cut_writeback[snoops_out[i].line] = 1;
     end
