@@ -1383,7 +1383,7 @@ module rmc_slice_tb;
     case (name)
       "workload": return 21000;
       "random":   return 180000;
-      "directed": return 90000;
+      "directed": return 160000;
       "errors":   return 180000;
       "limits":   return 21000;
       "resets":   return 90000;
