@@ -736,6 +736,7 @@ module rmc_slice_tb;
   bit          host_error_window;
   bit          core_reset_grace;
   bit          writeback_across_reset;
+  bit          wb_ready_in_reset;
 
   // fill in progress
   bit                   fill_active;
@@ -781,6 +782,7 @@ module rmc_slice_tb;
     host_error_window   = 0;
     core_reset_grace    = 0;
     writeback_across_reset = 0;
+    wb_ready_in_reset   = 0;
     fill_active         = 0;
     fill_beat           = 0;
     wb_beat0_seen       = 0;
@@ -1008,7 +1010,7 @@ module rmc_slice_tb;
     #(0.004);
     if (!finished) begin
       if (rst_host_n !== 1'b1) begin
-        host_wb_ready = 1'b0;
+        host_wb_ready = wb_ready_in_reset;
         wb_beat0_seen = 0;
         if (host_reset_age > 2 && host_wb_valid === 1'b1) begin
           error("host_wb_valid high while rst_host_n is asserted");

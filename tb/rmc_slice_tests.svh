@@ -1190,6 +1190,53 @@
     case_end("host_reset_shared_copy");
   endtask
 
+  // A host that keeps host_wb_ready high through a host reset. The pin falls
+  // 0.05 to 0.95 ns after the edge that takes beat 0 of a snoop write-back,
+  // so host_wb_valid is low at the edge that would take beat 1. The write-back
+  // must be sent again after link-up, since the INVALIDATE left the line only
+  // in its slot.
+  task automatic case_host_reset_between_writeback_beats();
+    logic [LINE_ADDR_BITS-1:0] x;
+    logic [LINE_BITS-1:0]      data;
+    int unsigned               tag;
+    int                        guard;
+    real                       after_ns;
+
+    case_begin();
+    wb_ready_in_reset = 1;
+    for (int round = 0; round < 10; round++) begin
+      after_ns = 0.05 + 0.1 * round;
+      x    = fresh_line(50 + round, round % 2);
+      data = random_line();
+      tag  = send(OP_PUT, flows[round % 4], line_addr(x, 0), '1, data);
+      wait_done(tag);
+      wait_quiet();
+
+      // beat 0 is taken at the next clk_host edge
+      if (!queue_snoop(1, x)) begin
+        error($sformatf("snoop of line %h refused by the host model", x));
+      end
+      guard = 0;
+      do begin
+        @(negedge clk_host);
+        #(0.010);
+        if (++guard > 2000) begin
+          abort_bench("INVALIDATE of a dirty line sent no write-back");
+        end
+      end while (!wb_beat0_seen);
+      host_reset_pulse(RESET_NS, real'(host_edge_ps + host_gap_ps - now_ps()) / 1000.0 + after_ns);
+      wait_fill_ready();
+
+      tag = send(OP_GET, flows[(round + 1) % 4], line_addr(x, 0), '0, '0);
+      wait_done(tag);
+      expect_data(tag, data, $sformatf("get after a host reset %0.2f ns after beat 0 of its write-back was taken",
+                                       after_ns));
+      host_reset_settle();
+    end
+    wb_ready_in_reset = 0;
+    case_end("host_reset_between_writeback_beats");
+  endtask
+
   // A second snoop of a dirty line, sent as soon as the answer to the first
   // has been taken, must find the line as that answer left it.
   task automatic case_second_snoop_after_answer();
@@ -1358,6 +1405,7 @@
     case_host_reset_dirty_row();
     case_host_reset_snooped_line();
     case_host_reset_shared_copy();
+    case_host_reset_between_writeback_beats();
     case_second_snoop_after_answer();
     case_second_entry_put_join();
   endtask
