@@ -736,6 +736,7 @@ module rmc_slice_tb;
   bit          host_error_window;
   bit          core_reset_grace;
   bit          writeback_across_reset;
+  bit          wb_ready_in_reset;
 
   // fill in progress
   bit                   fill_active;
@@ -781,6 +782,7 @@ module rmc_slice_tb;
     host_error_window   = 0;
     core_reset_grace    = 0;
     writeback_across_reset = 0;
+    wb_ready_in_reset   = 0;
     fill_active         = 0;
     fill_beat           = 0;
     wb_beat0_seen       = 0;
@@ -1008,7 +1010,7 @@ module rmc_slice_tb;
     #(0.004);
     if (!finished) begin
       if (rst_host_n !== 1'b1) begin
-        host_wb_ready = 1'b0;
+        host_wb_ready = wb_ready_in_reset;
         wb_beat0_seen = 0;
         if (host_reset_age > 2 && host_wb_valid === 1'b1) begin
           error("host_wb_valid high while rst_host_n is asserted");
@@ -1041,9 +1043,22 @@ module rmc_slice_tb;
     end
   end
 
+  // the host records before the last write-back completed, for a host reset
+  // that falls before the edge that takes its beat 1
+  logic [LINE_ADDR_BITS-1:0] undo_line;
+  logic [LINE_BITS-1:0]      undo_memory;
+  logic [1:0]                undo_state;
+  bit                        undo_state_kept;
+  longint                    undo_cycle = -1;
+
   function automatic void complete_writeback(logic [LINE_ADDR_BITS-1:0] line, logic kind,
                                              logic [LINE_BITS-1:0] data);
     bit snooped;
+    undo_line       = line;
+    undo_memory     = memory_of(line);
+    undo_state      = state_of(line);
+    undo_state_kept = slice_state.exists(line);
+    undo_cycle      = host_cycle;
     writebacks_seen++;
     trace(line, $sformatf("write-back kind %0d done, host state %0d", kind, state_of(line)));
 
@@ -1068,7 +1083,11 @@ module rmc_slice_tb;
       end
     end
     if (kind == WB_SNOOP && !snooped && !core_reset_grace && !writeback_across_reset) begin
-      error($sformatf("snoop write-back of line %h with no snoop outstanding", line));
+      if (cut_writeback.exists(line)) begin
+        cut_writeback.delete(line);
+      end else begin
+        error($sformatf("snoop write-back of line %h with no snoop outstanding", line));
+      end
     end
     writeback_across_reset = 0;
     memory[line] = data;
@@ -1366,7 +1385,7 @@ module rmc_slice_tb;
     case (name)
       "workload": return 21000;
       "random":   return 180000;
-      "directed": return 90000;
+      "directed": return 160000;
       "errors":   return 180000;
       "limits":   return 21000;
       "resets":   return 90000;
@@ -1861,18 +1880,10 @@ module rmc_slice_tb;
       #(delay_ns);
     end
     step_off_edges();
+    keep_cut_writebacks();
     rst_host_n = 1'b0;
     trace_event("host reset asserted");
     host_error_window = 1;
-    begin
-      longint from_ps;
-      from_ps = now_ps();
-      foreach (slice_state[l]) begin
-        if (slice_state[l] == STATE_E) begin
-          board.maybe_revert(l, memory_of(l), from_ps, from_ps + longint'((length_ns + 300.0) * 1000.0));
-        end
-      end
-    end
     board.allow_host_error = 1;
     host_model_reset();
     #(length_ns);
@@ -1880,10 +1891,45 @@ module rmc_slice_tb;
     rst_host_n = 1'b1;
   endtask
 
+  // A snoop or write-back that a host reset cuts off leaves its line in an
+  // eviction slot, and the slot is written back once the link is up with no
+  // snoop outstanding. The lines are noted as the pin falls, while the
+  // host_wb outputs still show the write-back under way.
+  bit cut_writeback[logic [LINE_ADDR_BITS-1:0]];
+
+  function automatic void keep_cut_writebacks();
+    // The driver completes a write-back at the falling edge before the edge
+    // that takes beat 1. A pin that falls between them lowers host_wb_valid
+    // first, so beat 1 is not taken and the write-back is undone.
+    if (host_fall_ps > host_edge_ps && undo_cycle == host_cycle) begin
+      memory[undo_line] = undo_memory;
+      if (undo_state_kept) begin
+        slice_state[undo_line] = undo_state;
+      end else begin
+        slice_state.delete(undo_line);
+      end
+      writebacks_of[undo_line]--;
+      writebacks_seen--;
+      cut_writeback[undo_line] = 1;
+      undo_cycle = -1;
+      trace(undo_line, "write-back undone, the host reset fell before its beat 1 was taken");
+    end
+    foreach (snoops_out[i]) begin
+      cut_writeback[snoops_out[i].line] = 1;
+    end
+    if (wb_beat0_seen) begin
+      cut_writeback[wb_addr_seen] = 1;
+    end
+    if (host_wb_valid === 1'b1) begin
+      cut_writeback[host_wb_addr] = 1;
+    end
+  endfunction
+
   // after a host reset, the error window closes once all is quiet
   task automatic host_reset_settle();
     wait_quiet();
     host_error_window = 0;
+    cut_writeback.delete();
   endtask
 
   task automatic cfg_reset_pulse(real length_ns, real delay_ns = -1.0);

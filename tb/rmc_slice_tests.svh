@@ -755,10 +755,10 @@
     logic [LINE_ADDR_BITS-1:0] held[$];
     logic [LINE_ADDR_BITS-1:0] owned[$];
     logic [LINE_BITS-1:0]      data[$];
+    logic [LINE_BITS-1:0]      held_data[$];
     int unsigned               tags[$];
     int unsigned               tag;
     int unsigned               reads_before;
-    longint                    from_ps;
 
     case_begin();
     for (int i = 0; i < WAYS + EVICT_SLOTS; i++) begin
@@ -770,7 +770,8 @@
 
     // every way of both sets dirty
     for (int i = 0; i < WAYS; i++) begin
-      void'(send(OP_PUT, flows[i % 4], line_addr(held[i], 0), '1, random_line()));
+      held_data.push_back(random_line());
+      void'(send(OP_PUT, flows[i % 4], line_addr(held[i], 0), '1, held_data[i]));
       data.push_back(random_line());
       void'(send(OP_PUT, flows[i % 4], line_addr(owned[i], 0), '1, data[i]));
     end
@@ -791,28 +792,19 @@
       error("miss with a dirty victim sent its read with both eviction slots taken");
     end
 
-    // host reset: the slots are dropped, and only their lines may lose data
-    step_off_edges();
-    rst_host_n = 1'b0;
-    trace_event("host reset asserted");
-    host_error_window = 1;
-    from_ps = now_ps();
-    for (int i = 0; i < WAYS; i++) begin
-      board.maybe_revert(held[i], memory_of(held[i]), from_ps, from_ps + longint'((RESET_NS + 300.0) * 1000.0));
-    end
-    board.allow_host_error = 1;
-    host_model_reset();
-    #(RESET_NS);
-    step_off_edges();
-    rst_host_n   = 1'b1;
+    // host reset: the lines in the slots are written back after it
+    host_reset_pulse(RESET_NS, 0.0);
     host_wb_mode = READY_ALWAYS;
     host_reset_settle();
 
-    // the lines of the waiting set kept their data
+    // both sets kept their data
     for (int i = 0; i < WAYS; i++) begin
       tag = send(OP_GET, flows[i % 4], line_addr(owned[i], 0), '0, '0);
       wait_done(tag);
       expect_data(tag, data[i], "get of a dirty line after a host reset");
+      tag = send(OP_GET, flows[i % 4], line_addr(held[i], 0), '0, '0);
+      wait_done(tag);
+      expect_data(tag, held_data[i], "get of a line of the full set after a host reset");
     end
     wait_quiet();
     case_end("victim_waits_for_link");
@@ -838,11 +830,18 @@
     wait_quiet();
   endtask
 
-  // a host reset in 0.3 ns steps around a dirty victim's slot reservation
-  task automatic case_slot_drop_on_host_reset();
+  // A host reset in 0.3 ns steps around a dirty victim's slot reservation. A
+  // victim read into its slot before the core sees host_down is written back
+  // once the link is up, so every line of the set keeps the put's data.
+  task automatic case_slot_written_back_after_host_reset();
+    logic [LINE_ADDR_BITS-1:0] lines[WAYS];
+    logic [LINE_BITS-1:0]      data[WAYS];
     logic [LINE_ADDR_BITS-1:0] z;
     int unsigned               sets[$];
     int unsigned               banks[$];
+    int unsigned               earlier[WAYS];
+    int unsigned               tag;
+    int unsigned               kept;
 
     case_begin();
     for (int set = 9; set < 33; set++) begin
@@ -859,9 +858,12 @@
     end
 
     // the reset falls from 8 ns before to 8 ns after the request is offered
+    kept = 0;
     for (int offset = 0; offset < sets.size(); offset++) begin
       for (int i = 0; i < WAYS; i++) begin
-        void'(send(OP_PUT, flows[i % 4], line_addr(fresh_line(sets[offset], banks[offset]), 0), '1, random_line()));
+        lines[i] = fresh_line(sets[offset], banks[offset]);
+        data[i]  = random_line();
+        void'(send(OP_PUT, flows[i % 4], line_addr(lines[i], 0), '1, data[i]));
       end
       wait_quiet();
       z = fresh_line(sets[offset], banks[offset]);
@@ -873,19 +875,52 @@
         end
       join_none
       core_cycles(8);
-      void'(send(OP_GET, flows[offset % 4], line_addr(z, 0), '0, '0));
+      tag = send(OP_GET, flows[offset % 4], line_addr(z, 0), '0, '0);
       #(RESET_NS + 12.0);
+      for (int i = 0; i < WAYS; i++) begin
+        earlier[i] = writebacks_of.exists(lines[i]) ? writebacks_of[lines[i]] : 0;
+      end
       host_reset_settle();
+
+      // A victim written back after the release, for a get that failed, sat
+      // in its slot through the reset.
+      for (int i = 0; i < WAYS; i++) begin
+        if (writebacks_of.exists(lines[i])) begin
+          if (memory_of(lines[i]) !== data[i]) begin
+            error($sformatf("victim %h written back without the put's data, reset offset %0d", lines[i], offset));
+          end
+          if (writebacks_of[lines[i]] > earlier[i] && op_by_tag[tag].status == STATUS_HOST_ERROR) begin
+            kept++;
+          end
+        end
+      end
+      for (int i = 0; i < WAYS; i++) begin
+        tag = send(OP_GET, flows[i % 4], line_addr(lines[i], 0), '0, '0);
+        wait_done(tag);
+        expect_data(tag, data[i], $sformatf("line of the set after a host reset, offset %0d", offset));
+      end
+      wait_quiet();
+    end
+    $display("slot_written_back_after_host_reset: %0d of %0d victims kept in their slot through the reset",
+             kept, sets.size());
+    if (kept == 0) begin
+      error("no victim was in its slot through the host reset");
     end
 
     both_slots_serve(34);
-    case_end("slot_drop_on_host_reset");
+    case_end("slot_written_back_after_host_reset");
   endtask
 
   // The same sweep with slot 0 taken by a write-back that the host holds, so
-  // the victim reserves slot 1. The held line is dropped with its slot.
-  task automatic case_second_slot_drop_on_host_reset();
+  // the victim reserves slot 1. The host reset cuts the held write-back, and
+  // it is sent again in full once the link is up.
+  task automatic case_second_slot_written_back_after_host_reset();
+    logic [LINE_ADDR_BITS-1:0] lines[WAYS];
+    logic [LINE_BITS-1:0]      data[WAYS];
+    logic [LINE_BITS-1:0]      data_of[logic [LINE_ADDR_BITS-1:0]];
     logic [LINE_ADDR_BITS-1:0] z;
+    logic [LINE_ADDR_BITS-1:0] held_line;
+    logic [LINE_ADDR_BITS-1:0] line;
     int unsigned               held_set;
     int unsigned               sweep_set;
     int unsigned               tag;
@@ -894,16 +929,22 @@
     for (int offset = 0; offset < 20; offset++) begin
       held_set  = 2 * offset + 2;
       sweep_set = 2 * offset + 3;
+      data_of.delete();
       for (int i = 0; i < WAYS; i++) begin
-        void'(send(OP_PUT, flows[i % 4], line_addr(fresh_line(held_set, 0), 0), '1, random_line()));
-        void'(send(OP_PUT, flows[i % 4], line_addr(fresh_line(sweep_set, 0), 0), '1, random_line()));
+        line = fresh_line(held_set, 0);
+        data_of[line] = random_line();
+        void'(send(OP_PUT, flows[i % 4], line_addr(line, 0), '1, data_of[line]));
+        lines[i] = fresh_line(sweep_set, 0);
+        data[i]  = random_line();
+        void'(send(OP_PUT, flows[i % 4], line_addr(lines[i], 0), '1, data[i]));
       end
       wait_quiet();
       host_wb_mode = READY_NEVER;
       tag = send(OP_GET, flows[offset % 4], line_addr(fresh_line(held_set, 0), 0), '0, '0);
       wait_done(tag);
       core_cycles(20);
-      if (host_wb_valid !== 1'b1) begin
+      held_line = host_wb_addr;
+      if (host_wb_valid !== 1'b1 || !data_of.exists(held_line)) begin
         error("no write-back offered for the victim that should hold slot 0");
       end
 
@@ -921,9 +962,279 @@
       #(RESET_NS + 12.0);
       host_wb_mode = READY_ALWAYS;
       host_reset_settle();
+
+      // the held line reached host memory, and the sweep set kept its data
+      if (data_of.exists(held_line) && memory_of(held_line) !== data_of[held_line]) begin
+        error($sformatf("write-back of line %h cut by the host reset not sent again after link-up, offset %0d",
+                        held_line, offset));
+      end
+      for (int i = 0; i < WAYS; i++) begin
+        tag = send(OP_GET, flows[i % 4], line_addr(lines[i], 0), '0, '0);
+        wait_done(tag);
+        expect_data(tag, data[i], $sformatf("line of the swept set after a host reset, offset %0d", offset));
+      end
+      wait_quiet();
     end
     both_slots_serve(44);
-    case_end("second_slot_drop_on_host_reset");
+    case_end("second_slot_written_back_after_host_reset");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Dirty lines across a host reset
+  // ---------------------------------------------------------------------------
+  // first time at or after AT_PS at which step_off_edges lets a reset pin change
+  function automatic longint clear_of_edges(longint at_ps);
+    while (since_edge(at_ps, core_edge_ps, core_gap_ps) == 0 ||
+           since_edge(at_ps, host_edge_ps, host_gap_ps) == 0 ||
+           since_edge(at_ps, core_fall_ps, core_gap_ps) <= 5 ||
+           since_edge(at_ps, host_fall_ps, host_gap_ps) <= 5) begin
+      at_ps++;
+    end
+    return at_ps;
+  endfunction
+
+  // first clk_core rising edge after AT_PS
+  function automatic longint next_core_edge(longint at_ps);
+    return at_ps + core_gap_ps - since_edge(at_ps, core_edge_ps, core_gap_ps);
+  endfunction
+
+  task automatic wait_fill_ready(int limit = 400);
+    int guard;
+    guard = 0;
+    while (rst_host_n !== 1'b1 || host_fill_ready !== 1'b1) begin
+      @(negedge clk_host);
+      if (++guard > limit) begin
+        abort_bench("host_fill_ready never rose after the host reset");
+      end
+    end
+  endtask
+
+  // Four dirty lines fill a row, and a get of a fifth line of the row is
+  // accepted at the first clk_core edge after rst_host_n falls, before the
+  // core has seen host_down. The fall is swept over 40 phases of clk_host.
+  // The get is held or answered HOST_ERROR, and the four lines keep the
+  // puts' data.
+  task automatic case_host_reset_dirty_row();
+    localparam int PHASES = 40;
+    logic [LINE_ADDR_BITS-1:0] lines[WAYS];
+    logic [LINE_BITS-1:0]      data[WAYS];
+    logic [LINE_ADDR_BITS-1:0] z;
+    int unsigned               tags[WAYS];
+    int unsigned               tag;
+    int unsigned               reads_before;
+    int unsigned               first_edge;
+    int unsigned               host_errors;
+    longint                    phase_ps;
+    longint                    fall_ps;
+    longint                    edge_ps;
+
+    case_begin();
+    first_edge  = 0;
+    host_errors = 0;
+    for (int k = 0; k < PHASES; k++) begin
+      phase_ps = 5 + 950 * k / (PHASES - 1);
+
+      // four puts granted E, then four hits show the row holds them
+      for (int i = 0; i < WAYS; i++) begin
+        lines[i] = fresh_line((7 * k + 3) % SETS, k % 2);
+        data[i]  = random_line();
+        tag = send(OP_PUT, flows[i], line_addr(lines[i], 0), '1, data[i]);
+        wait_done(tag);
+      end
+      wait_quiet();
+      reads_before = reads_seen;
+      for (int i = 0; i < WAYS; i++) begin
+        void'(send(OP_GET, flows[i], line_addr(lines[i], 0), '0, '0));
+      end
+      wait_quiet();
+      if (reads_seen != reads_before) begin
+        error($sformatf("row of set %0d bank %0d not held in the cache before the host reset", (7 * k + 3) % SETS, k % 2));
+      end
+
+      // the pin falls PHASE_PS after a clk_host edge, and the get is presented for the next clk_core edge
+      z = fresh_line((7 * k + 3) % SETS, k % 2);
+      @(negedge clk_host);
+      fall_ps = clear_of_edges(host_edge_ps + 4 * host_gap_ps + phase_ps);
+      edge_ps = next_core_edge(fall_ps);
+      fork
+        host_reset_pulse(RESET_NS, real'(fall_ps - now_ps()) / 1000.0);
+      join_none
+      #(real'(edge_ps - 3 * core_gap_ps / 4 - now_ps()) / 1000.0);
+      tag = send(OP_GET, flows[k % 4], line_addr(z, 0), '0, '0);
+      wait (rst_host_n === 1'b0);
+      wait (rst_host_n === 1'b1);
+      wait_fill_ready();
+
+      // the row read back once the link is up
+      for (int i = 0; i < WAYS; i++) begin
+        tags[i] = send(OP_GET, flows[i], line_addr(lines[i], 0), '0, '0);
+      end
+      for (int i = 0; i < WAYS; i++) begin
+        wait_done(tags[i]);
+        expect_data(tags[i], data[i], $sformatf("line %0d of the row after a host reset %0d ps after a clk_host edge",
+                                                i, phase_ps));
+      end
+      wait_done(tag);
+      if (op_by_tag[tag].accept_ps == edge_ps) begin
+        first_edge++;
+      end
+      if (op_by_tag[tag].status == STATUS_HOST_ERROR) begin
+        host_errors++;
+      end else if (op_by_tag[tag].status != STATUS_OKAY) begin
+        error($sformatf("get accepted as the host reset fell answered status %0d", op_by_tag[tag].status));
+      end
+      host_reset_settle();
+    end
+    $display("host_reset_dirty_row: %0d of %0d gets accepted at the first clk_core edge after the fall, %0d answered HOST_ERROR",
+             first_edge, PHASES, host_errors);
+    if (first_edge != PHASES) begin
+      error($sformatf("only %0d of %0d gets accepted at the first clk_core edge after the fall", first_edge, PHASES));
+    end
+    case_end("host_reset_dirty_row");
+  endtask
+
+  // An INVALIDATE of a dirty line is taken 0.2 to 2.4 ns before rst_host_n
+  // falls, so the reset drops it unanswered. The line keeps its data, in the
+  // cache or written back to host memory.
+  task automatic case_host_reset_snooped_line();
+    logic [LINE_ADDR_BITS-1:0] x;
+    logic [LINE_BITS-1:0]      data;
+    int unsigned               tag;
+    int                        guard;
+    real                       lead_ns;
+
+    case_begin();
+    for (int step = 1; step <= 12; step++) begin
+      lead_ns = 0.2 * step;
+      x    = fresh_line(16 + step, step % 2);
+      data = random_line();
+      tag  = send(OP_PUT, flows[step % 4], line_addr(x, 0), '1, data);
+      wait_done(tag);
+      wait_quiet();
+
+      // the snoop driver has taken the snoop for the next clk_host edge
+      if (!queue_snoop(1, x)) begin
+        error($sformatf("snoop of line %h refused by the host model", x));
+      end
+      guard = 0;
+      do begin
+        @(negedge clk_host);
+        #(0.010);
+        if (++guard > 2000) begin
+          abort_bench("INVALIDATE never taken on host_snp");
+        end
+      end while (snoops_out.size() == 0);
+      host_reset_pulse(RESET_NS, real'(host_edge_ps + host_gap_ps - now_ps()) / 1000.0 + lead_ns);
+      wait_fill_ready();
+
+      tag = send(OP_GET, flows[(step + 1) % 4], line_addr(x, 0), '0, '0);
+      wait_done(tag);
+      expect_data(tag, data, $sformatf("get of a dirty line whose INVALIDATE was taken %0.1f ns before a host reset",
+                                       lead_ns));
+      host_reset_settle();
+    end
+    case_end("host_reset_snooped_line");
+  endtask
+
+  // A DOWNGRADE leaves a dirty line in S with its write-back presented and
+  // held, and a host reset of about 40 ns follows. After the link is up, a
+  // get, an INVALIDATE and a second get must see the same data, so the copy in
+  // S never differs from host memory.
+  task automatic case_host_reset_shared_copy();
+    logic [LINE_ADDR_BITS-1:0] x;
+    logic [LINE_BITS-1:0]      data;
+    logic [2:0]                answer;
+    int unsigned               tag;
+    int unsigned               first;
+    int unsigned               second;
+    int                        guard;
+
+    case_begin();
+    for (int round = 0; round < 6; round++) begin
+      x    = fresh_line(30 + round, round % 2);
+      data = random_line();
+      tag  = send(OP_PUT, flows[round % 4], line_addr(x, 0), '1, data);
+      wait_done(tag);
+      wait_quiet();
+
+      // snoop write-back presented and held
+      host_wb_mode = READY_NEVER;
+      if (!queue_snoop(0, x)) begin
+        error($sformatf("snoop of line %h refused by the host model", x));
+      end
+      guard = 0;
+      while (!(host_wb_valid === 1'b1 && host_wb_addr == x)) begin
+        @(negedge clk_host);
+        if (++guard > 2000) begin
+          abort_bench("DOWNGRADE of a dirty line sent no write-back");
+        end
+      end
+      host_cycles(2 * round);
+      host_reset_pulse(40.0);
+      host_wb_mode = READY_ALWAYS;
+      wait_fill_ready();
+
+      // get, INVALIDATE, get
+      first = send(OP_GET, flows[round % 4], line_addr(x, 0), '0, '0);
+      wait_done(first);
+      snoop_and_wait(1, x, answer);
+      if (answer !== 3'b100) begin
+        error($sformatf("INVALIDATE of the copy in S after the host reset answered %b, expected hit only", answer));
+      end
+      second = send(OP_GET, flows[(round + 1) % 4], line_addr(x, 0), '0, '0);
+      wait_done(second);
+      expect_data(first, data, "get of the copy in S after the host reset");
+      expect_data(second, data, "get after the INVALIDATE of the copy in S");
+      host_reset_settle();
+    end
+    case_end("host_reset_shared_copy");
+  endtask
+
+  // A host that keeps host_wb_ready high through a host reset. The pin falls
+  // 0.05 to 0.95 ns after the edge that takes beat 0 of a snoop write-back,
+  // so host_wb_valid is low at the edge that would take beat 1. The write-back
+  // must be sent again after link-up, since the INVALIDATE left the line only
+  // in its slot.
+  task automatic case_host_reset_between_writeback_beats();
+    logic [LINE_ADDR_BITS-1:0] x;
+    logic [LINE_BITS-1:0]      data;
+    int unsigned               tag;
+    int                        guard;
+    real                       after_ns;
+
+    case_begin();
+    wb_ready_in_reset = 1;
+    for (int round = 0; round < 10; round++) begin
+      after_ns = 0.05 + 0.1 * round;
+      x    = fresh_line(50 + round, round % 2);
+      data = random_line();
+      tag  = send(OP_PUT, flows[round % 4], line_addr(x, 0), '1, data);
+      wait_done(tag);
+      wait_quiet();
+
+      // beat 0 is taken at the next clk_host edge
+      if (!queue_snoop(1, x)) begin
+        error($sformatf("snoop of line %h refused by the host model", x));
+      end
+      guard = 0;
+      do begin
+        @(negedge clk_host);
+        #(0.010);
+        if (++guard > 2000) begin
+          abort_bench("INVALIDATE of a dirty line sent no write-back");
+        end
+      end while (!wb_beat0_seen);
+      host_reset_pulse(RESET_NS, real'(host_edge_ps + host_gap_ps - now_ps()) / 1000.0 + after_ns);
+      wait_fill_ready();
+
+      tag = send(OP_GET, flows[(round + 1) % 4], line_addr(x, 0), '0, '0);
+      wait_done(tag);
+      expect_data(tag, data, $sformatf("get after a host reset %0.2f ns after beat 0 of its write-back was taken",
+                                       after_ns));
+      host_reset_settle();
+    end
+    wb_ready_in_reset = 0;
+    case_end("host_reset_between_writeback_beats");
   endtask
 
   // A second snoop of a dirty line, sent as soon as the answer to the first
@@ -1089,8 +1400,12 @@
     case_fill_before_snoop_order();
     case_put_joins_owned_entry();
     case_victim_waits_for_link();
-    case_slot_drop_on_host_reset();
-    case_second_slot_drop_on_host_reset();
+    case_slot_written_back_after_host_reset();
+    case_second_slot_written_back_after_host_reset();
+    case_host_reset_dirty_row();
+    case_host_reset_snooped_line();
+    case_host_reset_shared_copy();
+    case_host_reset_between_writeback_beats();
     case_second_snoop_after_answer();
     case_second_entry_put_join();
   endtask
