@@ -985,6 +985,143 @@
     case_end("second_snoop_after_answer");
   endtask
 
+  // Forty snoops of distinct lines while the host takes no answer. The slice
+  // takes 31 of them and then holds host_snp_ready low. Once answers are taken
+  // again, every one comes in snoop order and right for its line.
+  task automatic case_snoops_without_answers();
+    logic [LINE_ADDR_BITS-1:0] lines[$];
+    logic [LINE_BITS-1:0]      data[$];
+    logic [2:0]                expected[$];
+    logic [2:0]                answer;
+    int unsigned               first;
+    int                        guard;
+    bit                        reported;
+
+    case_begin();
+
+    // a third each not held, held clean (S or E) and held dirty, one line a row
+    for (int i = 0; i < 40; i++) begin
+      lines.push_back(fresh_line(12 + i / 2, i % 2));
+      data.push_back(random_line());
+      case (i % 3)
+        0: expected.push_back(3'b000);
+        1: begin
+          expected.push_back(3'b100);
+          grant_for_line[lines[i]] = (i % 2 == 0) ? GRANT_S : GRANT_E;
+          void'(send(OP_GET, flows[i % 4], line_addr(lines[i], 0), '0, '0));
+        end
+        default: begin
+          expected.push_back(3'b110);
+          void'(send(OP_PUT, flows[i % 4], line_addr(lines[i], 0), '1, data[i]));
+        end
+      endcase
+    end
+    wait_quiet();
+    grant_for_line.delete();
+
+    // all forty offered back to back with host_snp_rsp_ready low
+    host_snp_rsp_mode = READY_NEVER;
+    first = snoop_number + 1;
+    foreach (lines[i]) begin
+      if (!queue_snoop((i / 3) % 2 == 0, lines[i])) begin
+        error($sformatf("snoop of line %h refused by the host model", lines[i]));
+      end
+    end
+    guard = 0;
+    while (snoops_out.size() < 31 && guard < 800) begin
+      @(negedge clk_host);
+      guard++;
+    end
+
+    // no further snoop while none of the 31 is answered
+    reported = 0;
+    repeat (300) begin
+      @(negedge clk_host);
+      #(0.01);
+      if (host_snp_ready === 1'b1 && snoops_out.size() >= 31 && !reported) begin
+        error($sformatf("host_snp_ready high with %0d snoops awaiting their answers", snoops_out.size()));
+        reported = 1;
+      end
+    end
+    if (snoops_out.size() != 31) begin
+      error($sformatf("%0d of 40 snoops taken while no answer was taken, expected 31", snoops_out.size()));
+    end
+
+    // answers in snoop order
+    host_snp_rsp_mode = READY_ALWAYS;
+    foreach (lines[i]) begin
+      wait_answer(first + i, answer);
+      if (answer !== expected[i]) begin
+        error($sformatf("snoop %0d of line %h answered %b, expected %b", i, lines[i], answer, expected[i]));
+      end
+      if (expected[i] == 3'b110 && memory_of(lines[i]) !== data[i]) begin
+        error($sformatf("snoop write-back of line %h lacks the put's data", lines[i]));
+      end
+    end
+    wait_quiet();
+    case_end("snoops_without_answers");
+  endtask
+
+  // A fill held back by the host is presented behind 12 to 24 snoops whose
+  // answers the host does not take yet. The slice takes the snoops and the
+  // fill, and the answers then follow.
+  task automatic case_fill_behind_unanswered_snoops();
+    logic [LINE_ADDR_BITS-1:0] x;
+    logic [2:0]                answer;
+    int unsigned               count;
+    int unsigned               first;
+    int unsigned               tag;
+    int                        guard;
+
+    case_begin();
+    for (int round = 0; round < 4; round++) begin
+      count = 12 + 4 * round;
+      x     = fresh_line(34 + round, round % 2);
+      hold_line[x] = 1;
+      tag = send(OP_GET, flows[round], line_addr(x, 0), '0, '0);
+      wait_read_of(x, 1);
+
+      // snoops of lines that are not held
+      host_snp_rsp_mode = READY_NEVER;
+      first = snoop_number + 1;
+      for (int i = 0; i < count; i++) begin
+        void'(queue_snoop(i % 2 == 0, fresh_line(38 + i, i % 2)));
+      end
+      guard = 0;
+      while (snoops_out.size() < count && guard < 400) begin
+        @(negedge clk_host);
+        guard++;
+      end
+      if (snoops_out.size() != count) begin
+        error($sformatf("%0d of %0d snoops taken while no answer was taken", snoops_out.size(), count));
+      end
+
+      // the fill goes while the answers still wait
+      hold_line[x] = 0;
+      guard = 0;
+      while (!fills_done_of.exists(x) && guard < 1000) begin
+        @(negedge clk_host);
+        guard++;
+      end
+      if (!fills_done_of.exists(x)) begin
+        error($sformatf("fill of line %h not taken within 1000 clk_host cycles behind %0d snoops with no answer taken",
+                        x, count));
+      end
+
+      host_snp_rsp_mode = READY_ALWAYS;
+      for (int i = 0; i < count; i++) begin
+        wait_answer(first + i, answer);
+        if (answer !== 3'b000) begin
+          error($sformatf("snoop of a line not held answered %b", answer));
+        end
+      end
+      wait_done(tag);
+      wait_quiet();
+      expect_data(tag, memory_of(x), "get whose fill came behind the snoops");
+    end
+    case_end("fill_behind_unanswered_snoops");
+  endtask
+
   // A put that waits for its own flow joins the entry of another flow's put
   // while that entry's fill is still held.
   task automatic case_second_entry_put_join();
@@ -1092,6 +1229,8 @@
     case_slot_drop_on_host_reset();
     case_second_slot_drop_on_host_reset();
     case_second_snoop_after_answer();
+    case_snoops_without_answers();
+    case_fill_behind_unanswered_snoops();
     case_second_entry_put_join();
   endtask
 
@@ -2753,6 +2892,133 @@
     case_end("core_reset_read_behind_writeback");
   endtask
 
+  // A core reset falls while a victim's EVICT waits on host_wb, and an
+  // INVALIDATE of the victim is taken once the link is up again. The host holds
+  // host_wb_ready low for a bounded time after link-up and acts on any answer
+  // that lets it, so an answer that comes ahead of the EVICT lets the EVICT
+  // overwrite the host's newer write.
+  task automatic case_core_reset_snoop_behind_evict();
+    logic [LINE_ADDR_BITS-1:0] row[$];
+    logic [LINE_ADDR_BITS-1:0] x;
+    logic [LINE_BITS-1:0]      written;
+    logic [LINE_BITS-1:0]      old;
+    logic [2:0]                answer;
+    int unsigned               number;
+    int unsigned               tag;
+    int unsigned               writebacks_before;
+    int unsigned               early;
+    int unsigned               overwritten;
+    int                        guard;
+    int                        held;
+    bit                        acted;
+    bit                        wrote;
+    bit                        reported;
+    bit                        in_row;
+
+    case_begin();
+    early       = 0;
+    overwritten = 0;
+    for (int round = 0; round < 8; round++) begin
+
+      // four M lines in one row
+      row.delete();
+      for (int i = 0; i < WAYS; i++) begin
+        row.push_back(fresh_line(40 + round, round % 2));
+        void'(send(OP_PUT, flows[i], line_addr(row[i], 0), '1, random_line()));
+      end
+      wait_quiet();
+
+      // a fifth line pushes one of them out, and its EVICT is held
+      host_wb_mode = READY_NEVER;
+      void'(send(OP_GET, flows[round % 4], line_addr(fresh_line(40 + round, round % 2), 0), '0, '0));
+      guard = 0;
+      while (host_wb_valid !== 1'b1) begin
+        @(negedge clk_core);
+        if (++guard > 2000) begin
+          abort_bench("no EVICT offered for a dirty victim");
+        end
+      end
+      x = host_wb_addr;
+      in_row = 0;
+      foreach (row[i]) begin
+        in_row = in_row || row[i] == x;
+      end
+      if (!in_row || host_wb_kind !== WB_EVICT) begin
+        error($sformatf("write-back of line %h kind %b is not the EVICT of a line of the row", x, host_wb_kind));
+      end
+      writebacks_before = writebacks_seen;
+      core_cycles(10 + 20 * round / 7);
+
+      // core reset, with the INVALIDATE presented while the pin is asserted
+      fork
+        core_reset_pulse(RESET_NS, 1, 1);
+      join_none
+      #(RESET_NS / 2.0);
+      if (!queue_snoop(1, x)) begin
+        error($sformatf("snoop of line %h refused by the host model", x));
+      end
+      number = snoop_number;
+      guard  = 0;
+      while (!(rst_core_n === 1'b1 && host_fill_ready === 1'b1)) begin
+        @(negedge clk_host);
+        if (++guard > 400) begin
+          abort_bench("host link not up after the core reset");
+        end
+      end
+
+      // The answer and the EVICT are watched at every clk_host cycle. The host
+      // raises host_wb_ready 200 clk_host cycles after link-up, as H1 asks.
+      acted    = 0;
+      wrote    = 0;
+      reported = 0;
+      held     = 0;
+      while (!acted || writebacks_seen == writebacks_before) begin
+        @(negedge clk_host);
+        #(0.01);
+        if (host_snp_rsp_valid === 1'b1 && host_snp_rsp_err === 1'b0 &&
+            !(host_snp_rsp_hit === 1'b1 && host_snp_rsp_dirty === 1'b1) && writeback_presented(x) && !reported) begin
+          error($sformatf("snoop answer hit %b dirty %b err 0 for line %h while its EVICT is still held on host_wb (%0d clk_host cycles after link-up)",
+                          host_snp_rsp_hit, host_snp_rsp_dirty, x, held));
+          reported = 1;
+          early++;
+        end
+        if (!acted && snoop_answer.exists(number)) begin
+          acted = 1;
+          answer = snoop_answer[number];
+          if (answer[0] === 1'b0 && answer[2:1] !== 2'b11) begin
+            old     = memory_of(x);
+            written = random_line();
+            board.host_write(x, old, '1, written, host_edge_ps + host_gap_ps);
+            memory[x] = written;
+            wrote     = 1;
+            trace(x, "host writes the line after the answer");
+          end
+        end
+        if (++held == 200) begin
+          host_wb_mode = READY_ALWAYS;
+        end
+        if (held > 4000) begin
+          abort_bench($sformatf("snoop of line %h or its EVICT still not taken %0d clk_host cycles after link-up", x, held));
+        end
+      end
+      if (wrote && memory_of(x) !== written) begin
+        error($sformatf("EVICT of line %h overwrote the host's write made after the snoop answer %b", x, answer));
+        overwritten++;
+      end
+
+      // the line as the host last wrote it
+      wait_ready();
+      wait_quiet();
+      tag = send(OP_GET, flows[(round + 1) % 4], line_addr(x, 0), '0, '0);
+      wait_quiet();
+      expect_data(tag, wrote ? written : memory_of(x), "get after the EVICT held across a core reset");
+    end
+    if (early != 0 || overwritten != 0) begin
+      error($sformatf("%0d of 8 answers came ahead of the EVICT, %0d host writes overwritten", early, overwritten));
+    end
+    case_end("core_reset_snoop_behind_evict");
+  endtask
+
   // with rst_core_n and rst_cfg_n both asserted the divider stops
   task automatic count_stopped_divider();
     int edges;
@@ -2843,6 +3109,7 @@
     case_host_reset_shared_put();
     case_core_reset_err_answer_before_writeback();
     case_core_reset_read_behind_writeback();
+    case_core_reset_snoop_behind_evict();
   endtask
 
   // ===========================================================================
