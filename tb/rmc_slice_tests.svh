@@ -2966,6 +2966,7 @@
       #(RESET_NS / 2.0);
       if (host_wb_valid !== 1'b1) begin
         wait (rst_core_n === 1'b1);
+        host_wb_mode = READY_ALWAYS;
         wait_ready();
         wait_quiet();
         continue;
