@@ -2,12 +2,6 @@
 # coverage.toml : coverage exclusions of the cache slice
 # -----------------------------------------------------------------------------
 
-# eviction buffer
-[[coverage.exclude]]
-module = "rmc_evict_buffer"
-text   = ["default: state_next[s] = SLOT_FREE;"]
-reason = "The slot state register is loaded only with SLOT_FREE at reset and with state_next, and every arm of the case assigns one of the five slot_state_t codes. Codes 5 to 7 never occur, so the default arm only serves synthesis."
-
 # miss file
 [[coverage.exclude]]
 module = "rmc_miss_file"
