@@ -284,8 +284,12 @@ alone leaves req_ready as it is, and requests that hit are still served. Every
 miss that was waiting for a fill, and every request that needs the host while
 the link is down, is answered HOST_ERROR, also when its turn comes after the
 link is up again. A miss whose victim is dirty waits until the link is up.
-Dirty lines that were in the eviction buffer and not fully sent are lost with
-the host reset. The host-link controller must then treat the link as idle.
+Dirty lines in the eviction buffer are kept through a host reset, and each is
+written back in full once the link is up, so a host reset loses no dirty line.
+A write-back of kind SNOOP can then come whose snoop the reset dropped, and
+the host-link controller must take it as the line's data. After a core or host
+reset the slice takes no snoop until every write-back that it held through the
+outage has been taken.
 In scan mode each synchronized reset follows its pin, so the tester controls
 the resets directly.
 

@@ -221,8 +221,11 @@ a dirty victim and kind SNOOP carries dirty data that a snoop asked for.
 
 A snoop is one transfer. INVALIDATE takes the line away and DOWNGRADE leaves
 it in S. The slice sends one answer for each snoop, in snoop order. It holds
-up to 31 snoops that await their answers and takes no further snoop until one
-of them is answered. A dirty answer is sent only after the last beat of the
+up to 31 snoops that await their answers, an answer presented and not yet
+taken among them, and takes no further snoop until one of them is answered.
+It has room for all 31 answers, so each snoop that it takes reaches its answer
+without the host taking one, and no fill waits behind a snoop for answer
+space. A dirty answer is sent only after the last beat of the
 write-back that carries its data has been taken on host_wb, and at once when
 that beat has already been taken. The answer for each state of the line is
 given in section 8.7.
@@ -234,7 +237,11 @@ The slice relies on the host to keep the rules below. A host that breaks them
 can lose data or deadlock the link.
 
 H1. The host accepts write-backs without waiting for any snoop answer. This
-includes an EVICT of a line whose snoop it has just seen answered with err=1.
+includes an EVICT of a line whose snoop it has just seen answered with err=1,
+and a write-back of kind SNOOP whose snoop a host reset dropped. After a reset
+the slice takes no snoop until the write-backs that it held through the
+outage have been taken (section 8.11), so a host that waits for a snoop to be
+taken before it takes a write-back deadlocks the link.
 
 H2. The host orders a read after a write-back of the same line that it
 accepted earlier, and also after one that host_wb presents when the read
@@ -499,7 +506,8 @@ held until the entry has retired.
 
 Two lines can wait in the eviction buffer. A miss whose victim is dirty needs a
 slot and is held while both are taken, and also while the host link is down
-(STATUS bit 9). A snoop that must send data and finds no free slot waits at
+(STATUS bit 9). The slots keep their lines through a host reset (section
+8.11). A snoop that must send data and finds no free slot waits at
 the head of the queue that carries fills and snoops to the core, and the fills
 behind it wait too. Write-backs keep moving, so a slot frees under H1. When a
 request and a snoop both wait for a slot, the order in which they get one is
@@ -543,7 +551,10 @@ an earlier snoop is answered as not held, because the earlier answer has
 claimed its data. A line that is both in S in a way and in such a slot, after
 a DOWNGRADE that sent its dirty data, is answered as for S. err is 0 except
 after an uncorrectable tag error (section 8.10) and across a core reset
-(section 8.11).
+(section 8.11). After a core or host reset the slice takes no snoop until
+every write-back that it held through the outage has been taken on host_wb,
+so the table holds for every snoop taken after the link is up, and no answer
+comes while a write-back of its line from before the reset is still held.
 A snoop to a line whose put or atomic is still in the pipeline is held until
 the row write is done, so a write-back carries the put's bytes. A snoop to a
 line pinned by an entry that waits for its flow acts on the line as listed,
@@ -599,7 +610,9 @@ Specification, section 9.4). A second error met while it waits is counted and
 still gives one error answer. A held request with an error status joins its
 flow's youngest entry, whatever its line, or is answered at once when its flow
 has no entry. A snoop that waits when the host is reset is dropped with the
-FIFO and is not answered.
+FIFO and is not answered. A line that such a snoop has already read into an
+eviction slot stays there, and its write-back of kind SNOOP is sent once the
+link is up.
 
 8.11 Resets
 -----------
@@ -617,7 +630,9 @@ core                req_ready and rsp_valid low. host_fill_ready and
                     host_req stays until taken, and its fill is dropped. Each
                     snoop taken and not answered is answered hit=0, dirty=0,
                     err=1 at once, also while a write-back already in
-                    host-side registers is still to be taken. req_ready rises
+                    host-side registers is still to be taken. Once the link
+                    is up, host_snp_ready stays low until that write-back
+                    has been taken. req_ready rises
                     after the tag walk of 64 cycles, once STATUS bit 9 has
                     been low since the reset, and the request taken in that
                     first cycle is served as usual.
@@ -638,8 +653,12 @@ host                host_req_valid, host_fill_ready, host_wb_valid,
                     waiting for a fill, and every request that needs the host
                     while STATUS bit 9 is high, is answered HOST_ERROR, also
                     after the bit falls. A miss with a dirty victim is held
-                    while the bit is high. Lines in the eviction buffer not
-                    fully sent are lost.
+                    while the bit is high. Lines in the eviction buffer are
+                    kept, and once the link is up each is sent in full, a
+                    write-back that the reset cut short again from beat 0.
+                    A line read out for a snoop that the reset dropped is
+                    sent with kind SNOOP. host_snp_ready stays low until all
+                    of them have been taken.
 cfg                 all cfg\_ outputs except cfg_aclk low, cfg_aclk running.
                     The first transfer after the release is served. Core
                     traffic goes on.

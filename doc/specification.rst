@@ -332,17 +332,21 @@ given in the RMC Slice Interface Specification, section 4, and the answer for
 each case in section 8.
 
 Three asynchronous FIFOs with Gray-coded pointers and two-flop synchronizers
-cross between clk_host and clk_core, each four words deep. One carries read
-requests, one carries fill beats and snoops together in the order in which the
-host side accepted them, and one carries snoop answers. A snoop accepted in the
-same cycle as a fill's last beat is delivered first. Fills reach the core as
-whole lines, and four words carry about 60% of the link's fill bandwidth.
+cross between clk_host and clk_core. One carries read requests and one carries
+fill beats and snoops together in the order in which the host side accepted
+them, each four words deep. The third carries snoop answers and is 32 words
+deep, so that each of the 31 snoops that may await their answers has room for
+its answer and the core never holds a snoop, or the fills behind it, for
+answer space. A snoop accepted in the same cycle as a fill's last beat is
+delivered first. Fills reach the core as whole lines, and four words carry
+about 60% of the link's fill bandwidth.
 
 The eviction buffer holds two lines on the core side. A slot is reserved in
 cycle 2, filled with the data read in cycle 4, and freed only when the last
 beat of its line has been accepted on host_wb. The host side copies a full
 slot into its own registers in one step, so a write-back starts on host_wb
-only when host-side registers hold both of its beats.
+only when host-side registers hold both of its beats. A host reset keeps the
+slots, and each is sent again in full once the link is up (section 7.3).
 
 5.2 Host obligations
 --------------------
@@ -393,6 +397,10 @@ The slice keeps the rules below.
   because write-backs drain without any help from the fill or snoop channel.
 * A snoop that finds its line only in a slot filled for an earlier snoop
   answers hit=0, dirty=0, because the earlier answer has claimed that data.
+* After a core or host reset no snoop is taken until every write-back that
+  the slice held through the outage, in a slot or in the host-side registers,
+  has been accepted on host_wb. No answer can thus let the host act on a line
+  whose data the slice still holds from before the reset.
   One that finds it in a slot holding an eviction answers hit=1, dirty=1.
 * A DOWNGRADE that meets a line in S answers hit=1, dirty=0 and leaves the
   line in S.
@@ -509,7 +517,8 @@ host read presented on host_req     stays until accepted, and is recorded as
                                     outstanding and stale
 fills of requests made before       accepted and dropped by the host side, and
                                     their IDs are not reused until they arrive
-write-back in host-side registers   completes on host_wb
+write-back in host-side registers   completes on host_wb, and no snoop is
+                                    taken after the link is up until it has
 write-back not yet in host-side     lost
 registers
 snoops accepted and not answered    answered hit=0, dirty=0, err=1 by the
@@ -546,8 +555,8 @@ misses with a dirty victim while    turned away until host_down falls, the
 host_down is high                   victim stays dirty in the cache
 requests that would join a marked   turned away until the entry has retired
 entry
-eviction-buffer lines not fully     dropped
-sent
+eviction-buffer lines               kept, and sent in full once the link is
+                                    up, before any snoop is taken
 dirty lines in the cache            kept dirty
 IRQ_STATUS bit 2                    set while host_down is high
 =================================== ===========================================
@@ -555,8 +564,13 @@ IRQ_STATUS bit 2                    set while host_down is high
 An entry that waits only for its flow (rule 5) is not marked. If its replay
 misses while host_down is high, its entry is marked and it retires with
 HOST_ERROR too. Because a dirty victim waits, no line leaves the cache for the
-eviction buffer while the link is down, and only the lines already in the
-buffer at the host reset are lost.
+eviction buffer while the link is down. The core learns of a host reset only
+through the reset handshake of the crossing FIFOs, some clk_core cycles after
+the pin, and a victim or a snooped line can still enter the buffer in those
+cycles. The buffer keeps every line through the host reset, and the host side
+sends each again from beat 0 once the link is up, a write-back that the reset
+cut short included. A line kept for a snoop that the reset dropped keeps its
+kind SNOOP. A host reset thus loses no dirty line.
 
 7.4 cfg reset alone
 -------------------
@@ -566,7 +580,11 @@ values. The AXI4-Lite outputs and cfg_irq are forced low while it is asserted,
 and a transfer in progress on the control port is lost. Core traffic
 continues, the error counters in the core domain are kept, and an armed
 injection is disarmed. Neither a cfg reset nor a core reset is taken by the
-other domain as a counter clear or as an injection request.
+other domain as a counter clear or as an injection request. The synchronized
+cfg reset asserts with the pin, without a clock edge, so the core takes it
+only through a two-flop synchronizer on clk_core (u_cfg_reset_sync), which
+masks the counter clear and the injection request. A clear or an injection
+that a cfg reset meets is thus taken whole or not at all.
 
 The registers clear at the first clk_cfg edge of the reset, and cfg_irq is
 low before that edge because the synchronized reset asserts with the pin.
@@ -610,8 +628,8 @@ runs again.
 Release 1.4 adds IRQ_STATUS bit 2 and its enable, IRQ_ENABLE bit 2, to
 u_cfg_regs (RMC Slice Interface Specification, section 6). Both are control
 flip-flops on clk_cfg with a synchronous reset from the cfg synchronizer. The
-status bit is set at every clk_cfg edge at which host_down is high, and
-cleared by a write of 1 at an edge at which host_down is low.
+status bit is set at every clk_cfg edge at which host_down, as synchronized to
+clk_cfg, is high, and cleared by a write of 1 at an edge at which it is low.
 
 Release 1.4 was made in metal alone on release 1.3's layout, where the two
 bits took the spare flip-flops of the cfg group. The RTL now holds its
@@ -619,13 +637,10 @@ function, and release 1.5 is a new layout of that RTL, in which the two bits
 are ordinary registers of u_cfg_regs and the cfg group has two unused spare
 flip-flops again (section 10.9).
 
-host_down is driven by clk_core flip-flops of u_host_link, and clk_cfg is
-clk_core divided by two and timed both ways, so the path needs no
-synchronizer. The core synchronizer's clear also raises host_down as
-rst_core_n falls, without a clock edge, as it already did for STATUS bit 9.
-The status flip-flop can then see host_down change inside its setup window,
-and it is set at the next edge, since host_down stays high for the whole
-reset.
+The clear of the core reset synchronizer raises host_down as rst_core_n
+falls, without a clock edge. host_down therefore reaches the cfg domain
+through a two-flop synchronizer on clk_cfg (u_cfg_regs.u_down_sync), and
+IRQ_STATUS bit 2 and STATUS bit 9 follow it two clk_cfg edges later.
 
 The two bits after each reset, alone and together, are listed below.
 
@@ -1375,7 +1390,10 @@ largest drove 64.
 
 The message protocol and the pipeline's use of the tag state, the miss file and
 the eviction buffer are model-checked in Murphi with Rumur. Both models keep
-the rules of sections 3 to 5 as the RTL keeps them. Both have two line
+the rules of sections 3 to 5 as the RTL keeps them, except that the host-link
+model has no host reset and, after its core reset, does not hold snoops
+behind a write-back held through the reset (section 5.3). The testbench
+checks those two rules. Both have two line
 addresses, two flows, two miss-file entries of two targets, one eviction slot,
 two data values per line, three requests and one write by another agent in a
 run. The host-link model adds one core reset. The pipeline model puts both
