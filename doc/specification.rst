@@ -504,13 +504,13 @@ In flight at the core reset         Outcome
 requests accepted, not answered     lost, no response is sent
 responses in the response buffer    lost, rsp_valid falls
 dirty lines in the cache            lost
-host reads not yet on host_req      discarded, never sent
+host reads not yet on host_req      discarded, never sent, except as below
 host read presented on host_req     stays until accepted, and is recorded as
                                     outstanding and stale
 fills of requests made before       accepted and dropped by the host side, and
                                     their IDs are not reused until they arrive
 write-back in host-side registers   completes on host_wb
-write-back not yet in host-side     lost
+write-back not yet in host-side     lost, except as below
 registers
 snoops accepted and not answered    answered hit=0, dirty=0, err=1 by the
                                     host side, without waiting for a write-back
@@ -523,6 +523,11 @@ registers of the cfg domain         kept, an armed injection applies after
 IRQ_STATUS bit 2                    set, since host_down is high from the
                                     pin's fall until the link has restarted
 =================================== ===========================================
+
+A read or write-back that the host side takes from the crossing before it
+learns of the reset, at most 4.2 ns after the pin falls (4.1 ns at 1,000 MHz),
+is still sent. The read is then handled as a read presented at the fall, and
+the write-back completes.
 
 7.3 Host reset alone
 --------------------
