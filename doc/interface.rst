@@ -612,7 +612,10 @@ section 7.
 Reset               Ports
 =================== ===========================================================
 core                req_ready and rsp_valid low. host_fill_ready and
-                    host_snp_ready low until both domains are out of reset.
+                    host_snp_ready fall within 5 clk_host cycles after the
+                    pin. A fill taken before then is dropped, and a snoop
+                    taken before then is answered err=1. They stay low until
+                    both domains are out of reset.
                     Unanswered requests get no response. A read already on
                     host_req stays until taken, and its fill is dropped. Each
                     snoop taken and not answered is answered hit=0, dirty=0,
