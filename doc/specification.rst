@@ -476,11 +476,13 @@ while it is running. The handshake is self-timed in four phases. It starts at
 the release from a state that the reset sets, so a reset of any length runs it
 to the end.
 The link is up only when all three FIFOs have finished. Until then the link
-reports host_down to the core, the host-side ready outputs (host_fill_ready,
-host_snp_ready) and the host-side valids stay low, and answers that the core
-gives are discarded. No port accepts a transfer while the logic behind it is
-in reset. A transfer accepted in the very cycle in which a link goes down is
-dropped with the FIFO contents, and for a snoop this ends in an err=1 answer.
+reports host_down to the core, and answers that the core gives are discarded.
+The host-side ready outputs (host_fill_ready, host_snp_ready) and the host-side
+valids stay low, except for the read, the write-back and the err=1 answers that
+section 7.2 lets finish after a core reset. No port accepts a transfer while
+the logic behind it is in reset. A transfer accepted in the very cycle in which
+a link goes down is dropped with the FIFO contents, and for a snoop this ends
+in an err=1 answer.
 
 At power-up all three resets must be asserted together, because a core reset
 alone does not clear the host-side records from a random start state. The
