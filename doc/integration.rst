@@ -265,21 +265,26 @@ synchronizers clear on the falling edge of their pin, so a simulation must
 start each reset pin with an edge from 1 or X to 0. Without it the
 synchronizers, and with them the divider hold and clk_cfg, stay unknown.
 
-The times from the release to a working host link are listed below.
+The times from the release to a working host link, over the phases between
+clk_core and clk_host, are listed below.
 
-===================== ======================= ===============================
-Reset released        link up in the block    host_fill_ready high
-===================== ======================= ===============================
-all resets together   14.1 ns                 15.8 ns
-core alone            11.2 ns                 11.2 ns
-host alone            9.7 ns                  12.8 ns
-===================== ======================= ===============================
+===================== =============== =============== =============== ===============
+Reset released        link up in the  link up in the  host_fill_ready host_fill_ready
+                      block, 937.5    block, 1,000    high, 937.5 MHz high, 1,000 MHz
+                      MHz             MHz
+===================== =============== =============== =============== ===============
+all resets together   13.1 to 15.8 ns 12.9 to 15.1 ns 14.1 to 16.8 ns 13.9 to 16.1 ns
+core alone            10.6 to 12.9 ns 10.0 to 13.0 ns 9.3 to 11.4 ns  8.9 to 11.1 ns
+host alone            8.2 to 10.3 ns  7.9 to 10.1 ns  12.0 to 14.0 ns 11.0 to 14.0 ns
+===================== =============== =============== =============== ===============
 
 The NIC must treat a core reset as the end of all requests that the slice had
 accepted and not answered. After a core reset req_ready stays low for the tag
 walk, 64 clk_core cycles (about 68 ns, or 64 ns at the grade) after the
 synchronized release, and
-until the host link has been up at some time since that reset. A host reset
+until the host link has been up at some time since that reset. When the link
+is already up, req_ready rises 67 clk_core cycles after the release of
+rst_core_n. A host reset
 alone leaves req_ready as it is, and requests that hit are still served. Every
 miss that was waiting for a fill, and every request that needs the host while
 the link is down, is answered HOST_ERROR, also when its turn comes after the

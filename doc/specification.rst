@@ -595,18 +595,21 @@ The minimum length is 32 ns for each reset pin, alone or together. It covers
 three clk_scan edges and is 30 clk_core cycles, 32 clk_host cycles or 15
 clk_cfg cycles in func at 937.5 MHz, and 32 clk_core and 16 clk_cfg cycles at
 1,000 MHz. The pins may be released in any order. The times from the release to
-a working link, measured in simulation, are listed below.
+a working link, measured in simulation over the phases between clk_core and
+clk_host, are listed below.
 
-===================== ======================= ===============================
-Reset released        host_down low           host_fill_ready high
-===================== ======================= ===============================
-all resets together   14.1 ns                 15.8 ns
-core alone            11.2 ns                 11.2 ns
-host alone            9.7 ns                  12.8 ns
-===================== ======================= ===============================
+===================== =============== =============== =============== ===============
+Reset released        host_down low,  host_down low,  host_fill_ready host_fill_ready
+                      937.5 MHz       1,000 MHz       high, 937.5 MHz high, 1,000 MHz
+===================== =============== =============== =============== ===============
+all resets together   13.1 to 15.8 ns 12.9 to 15.1 ns 14.1 to 16.8 ns 13.9 to 16.1 ns
+core alone            10.6 to 12.9 ns 10.0 to 13.0 ns 9.3 to 11.4 ns  8.9 to 11.1 ns
+host alone            8.2 to 10.3 ns  7.9 to 10.1 ns  12.0 to 14.0 ns 11.0 to 14.0 ns
+===================== =============== =============== =============== ===============
 
 After a core reset the tag walk of 64 clk_core cycles (about 68 ns, or 64 ns at
-1,000 MHz) decides when req_ready rises. Neither time is part of the reset
+1,000 MHz) decides when req_ready rises, 67 clk_core cycles after the release
+of rst_core_n when the link is already up. Neither time is part of the reset
 length. When rst_core_n and rst_cfg_n are asserted together the divider stops,
 and the cfg synchronizer holds its reset for two clk_cfg edges once the divider
 runs again.
