@@ -656,9 +656,9 @@ host, and all three  first clk_cfg edge after the cfg domain
 
 In simulation of the RTL with the pins released together, the cfg domain
 leaves reset 3.2 to 4.6 ns after the release and host_down falls 9.6 to 15.2
-ns after it, so bit 2 is set. When rst_cfg_n is released 5 ns or more after
-the last of the other pins, the link can be up by then, and bit 2 then stays
-0.
+ns after it, so bit 2 is set. Released within 2 ns after the last of the
+other pins, rst_cfg_n leaves bit 2 set. Released later, it leaves bit 2 at 0
+or 1.
 
 The shortest outage follows from the reset handshake of the crossing FIFOs
 (section 7.1). host_down is high while any of the three FIFOs is blocked on
