@@ -504,8 +504,8 @@ the head of the queue that carries fills and snoops to the core, and the fills
 behind it wait too. Write-backs keep moving, so a slot frees under H1. When a
 request and a snoop both wait for a slot, the order in which they get one is
 free. A request whose line is in the eviction buffer is held until that line's
-write-back has finished on host_wb, unless it hits the line in a way or joins
-the line's entry, so no read for the line is sent before then.
+write-back has finished on host_wb, unless it is a get that hits the line in a
+way, or it joins the line's entry, so no read for the line is sent before then.
 
 The two slots hold different lines, and when both are ready to send, their
 write-backs may leave on host_wb in either order. The rules of this section

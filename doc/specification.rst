@@ -293,9 +293,10 @@ decided by its flow alone. The rules are as follows.
    that sends its request again.
 8. A request whose line is in the eviction buffer is turned away until the
    last beat of that line's write-back has been accepted on host_wb, unless it
-   hits the line in a way or joins the line's entry. A get or atomic replay
-   that would miss on such a line is not accepted and replays again later. No
-   read for the line is thus sent before its write-back has finished.
+   is a get that hits the line in a way, or it joins the line's entry. A get
+   or atomic replay that would miss on such a line is not accepted and replays
+   again later. No read for the line is thus sent before its write-back has
+   finished.
 9. An entry that retires in error (grant ERROR, or a lost host link) answers
    all of its targets with HOST_ERROR. When it has marked bytes and no
    ownership, its way is invalidated before the first error response is sent
