@@ -588,9 +588,10 @@ not answered TAG_ERROR. It goes on with the corrected row, in which the failing
 way is invalid, so its target may miss and be fetched again. An uncorrectable
 tag error met by a snoop gives err=1, and hit and dirty then report a matching
 way without error. A fill with grant ERROR, or grant 3, answers all targets of
-its entry HOST_ERROR. When the entry held marked bytes without ownership, the
-way is invalid before the first error response leaves. A row with both a
-correctable and an uncorrectable error is counted in both counters.
+its entry HOST_ERROR. A target that already carries BAD_OPCODE or TAG_ERROR
+keeps it. When the entry held marked bytes without ownership, the way is
+invalid before the first error response leaves. A row with both a correctable
+and an uncorrectable error is counted in both counters.
 
 A request that meets an uncorrectable error and is then held at the head of
 the input queue keeps its TAG_ERROR status while it waits, and a snoop that

@@ -298,7 +298,8 @@ decided by its flow alone. The rules are as follows.
    again later. No read for the line is thus sent before its write-back has
    finished.
 9. An entry that retires in error (grant ERROR, or a lost host link) answers
-   all of its targets with HOST_ERROR. When it has marked bytes and no
+   all of its targets with HOST_ERROR. A target that already carries
+   BAD_OPCODE or TAG_ERROR keeps it. When the entry has marked bytes and no
    ownership, its way is invalidated before the first error response is sent
    and before the entry is released. A request that meets such an entry is
    turned away until the entry has retired.
