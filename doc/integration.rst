@@ -758,8 +758,8 @@ same budget applies to the functional pins, which the tester also drives and
 strobes in this mode. cfg_aclk carries clk_scan straight from the cfg root
 mux, at most 4.0 ns after the clk_scan pin, and is no data for the tester.
 scan_mode and scan_en are static in each mode. The clock gates are enabled by
-scan_en in shift. Shift leaves the macros' contents undefined, and a core
-reset, with its tag walk, must follow before functional use.
+scan_en in shift. Shift leaves the macros' contents undefined, and all three
+resets, asserted together as at power-up, must follow before functional use.
 
 8. SRAM Views
 =============

@@ -714,8 +714,8 @@ so no lockup latch is needed; a chain that changed trees would need one. In
 the RTL scan_out is driven 0. Wide registers are clock gated by
 their load enables through rmc_icg, whose test enable is scan_en, and gated
 registers shift with the others. Shift leaves the contents of the macros
-undefined, and a core reset with its tag walk must follow before functional
-use.
+undefined, and all three resets, asserted together as at power-up, must follow
+before functional use.
 
 9. Error Handling
 =================
