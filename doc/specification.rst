@@ -134,10 +134,11 @@ and cycle 6 carries it to the macro write pins. The arbiter keeps the bank's
 data slot in cycle 6 free for that write. A put or atomic thus uses two
 data-macro cycles of its bank. Requests to the other bank are not affected.
 
-A tag row write (allocation, fill, state change, snoop, error repair) is made
-from the lookup register in cycle 3 and takes the tag macro of its bank for
-that cycle. The row written is the corrected row with the changed way, and a
-tag write thereby repairs a correctable error in any other way of the row.
+A tag row write (allocation of a valid victim, fill, state change, snoop, error
+repair) is made from the lookup register in cycle 3 and takes the tag macro of
+its bank for that cycle. The row written is the corrected row with the changed
+way, and a tag write thereby repairs a correctable error in any other way of
+the row.
 
 A fill enters the pipeline as a whole line from the host link. It writes the
 tag of its reserved way and merges into the way's data row. A snoop reads the
