@@ -512,8 +512,8 @@ the head of the queue that carries fills and snoops to the core, and the fills
 behind it wait too. Write-backs keep moving, so a slot frees under H1. When a
 request and a snoop both wait for a slot, the order in which they get one is
 free. A request whose line is in the eviction buffer is held until that line's
-write-back has finished on host_wb, unless it hits the line in a way or joins
-the line's entry, so no read for the line is sent before then.
+write-back has finished on host_wb, unless it is a get that hits the line in a
+way, or it joins the line's entry, so no read for the line is sent before then.
 
 The two slots hold different lines, and when both are ready to send, their
 write-backs may leave on host_wb in either order. The rules of this section
@@ -599,9 +599,10 @@ not answered TAG_ERROR. It goes on with the corrected row, in which the failing
 way is invalid, so its target may miss and be fetched again. An uncorrectable
 tag error met by a snoop gives err=1, and hit and dirty then report a matching
 way without error. A fill with grant ERROR, or grant 3, answers all targets of
-its entry HOST_ERROR. When the entry held marked bytes without ownership, the
-way is invalid before the first error response leaves. A row with both a
-correctable and an uncorrectable error is counted in both counters.
+its entry HOST_ERROR. A target that already carries BAD_OPCODE or TAG_ERROR
+keeps it. When the entry held marked bytes without ownership, the way is
+invalid before the first error response leaves. A row with both a correctable
+and an uncorrectable error is counted in both counters.
 
 A request that meets an uncorrectable error and is then held at the head of
 the input queue keeps its TAG_ERROR status while it waits, and a snoop that
@@ -625,14 +626,21 @@ section 7.
 Reset               Ports
 =================== ===========================================================
 core                req_ready and rsp_valid low. host_fill_ready and
-                    host_snp_ready low until both domains are out of reset.
-                    Unanswered requests get no response. A read already on
-                    host_req stays until taken, and its fill is dropped. Each
-                    snoop taken and not answered is answered hit=0, dirty=0,
-                    err=1 at once, also while a write-back already in
-                    host-side registers is still to be taken. Once the link
-                    is up, host_snp_ready stays low until that write-back
-                    has been taken. req_ready rises
+                    host_snp_ready fall within 5 clk_host cycles after the
+                    pin. A fill taken before then is dropped, and a snoop
+                    taken before then is answered err=1. They stay low until
+                    both domains are out of reset. Unanswered requests get
+                    no response. A read already on host_req stays until
+                    taken, and its fill is dropped. A read or write-back
+                    that the host side takes from the crossing before it
+                    learns of the reset, at most 4.2 ns after the pin falls
+                    (4.1 ns at 1,000 MHz), is still sent. The read is then
+                    handled as a read presented at the fall, and the
+                    write-back completes. Each snoop taken and not answered
+                    is answered hit=0, dirty=0, err=1 at once, also while a
+                    write-back already in host-side registers is still to be
+                    taken. Once the link is up, host_snp_ready stays low
+                    until that write-back has been taken. req_ready rises
                     after the tag walk of 64 cycles, once STATUS bit 9 has
                     been low since the reset, and the request taken in that
                     first cycle is served as usual.

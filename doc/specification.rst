@@ -134,10 +134,11 @@ and cycle 6 carries it to the macro write pins. The arbiter keeps the bank's
 data slot in cycle 6 free for that write. A put or atomic thus uses two
 data-macro cycles of its bank. Requests to the other bank are not affected.
 
-A tag row write (allocation, fill, state change, snoop, error repair) is made
-from the lookup register in cycle 3 and takes the tag macro of its bank for
-that cycle. The row written is the corrected row with the changed way, and a
-tag write thereby repairs a correctable error in any other way of the row.
+A tag row write (allocation of a valid victim, fill, state change, snoop, error
+repair) is made from the lookup register in cycle 3 and takes the tag macro of
+its bank for that cycle. The row written is the corrected row with the changed
+way, and a tag write thereby repairs a correctable error in any other way of
+the row.
 
 A fill enters the pipeline as a whole line from the host link. It writes the
 tag of its reserved way and merges into the way's data row. A snoop reads the
@@ -293,11 +294,13 @@ decided by its flow alone. The rules are as follows.
    that sends its request again.
 8. A request whose line is in the eviction buffer is turned away until the
    last beat of that line's write-back has been accepted on host_wb, unless it
-   hits the line in a way or joins the line's entry. A get or atomic replay
-   that would miss on such a line is not accepted and replays again later. No
-   read for the line is thus sent before its write-back has finished.
+   is a get that hits the line in a way, or it joins the line's entry. A get
+   or atomic replay that would miss on such a line is not accepted and replays
+   again later. No read for the line is thus sent before its write-back has
+   finished.
 9. An entry that retires in error (grant ERROR, or a lost host link) answers
-   all of its targets with HOST_ERROR. When it has marked bytes and no
+   all of its targets with HOST_ERROR. A target that already carries
+   BAD_OPCODE or TAG_ERROR keeps it. When the entry has marked bytes and no
    ownership, its way is invalidated before the first error response is sent
    and before the entry is released. A request that meets such an entry is
    turned away until the entry has retired.
@@ -484,11 +487,13 @@ while it is running. The handshake is self-timed in four phases. It starts at
 the release from a state that the reset sets, so a reset of any length runs it
 to the end.
 The link is up only when all three FIFOs have finished. Until then the link
-reports host_down to the core, the host-side ready outputs (host_fill_ready,
-host_snp_ready) and the host-side valids stay low, and answers that the core
-gives are discarded. No port accepts a transfer while the logic behind it is
-in reset. A transfer accepted in the very cycle in which a link goes down is
-dropped with the FIFO contents, and for a snoop this ends in an err=1 answer.
+reports host_down to the core, and answers that the core gives are discarded.
+The host-side ready outputs (host_fill_ready, host_snp_ready) and the host-side
+valids stay low, except for the read, the write-back and the err=1 answers that
+section 7.2 lets finish after a core reset. No port accepts a transfer while
+the logic behind it is in reset. A transfer accepted in the very cycle in which
+a link goes down is dropped with the FIFO contents, and for a snoop this ends
+in an err=1 answer.
 
 At power-up all three resets must be asserted together, because a core reset
 alone does not clear the host-side records from a random start state. The
@@ -512,14 +517,14 @@ In flight at the core reset         Outcome
 requests accepted, not answered     lost, no response is sent
 responses in the response buffer    lost, rsp_valid falls
 dirty lines in the cache            lost
-host reads not yet on host_req      discarded, never sent
+host reads not yet on host_req      discarded, never sent, except as below
 host read presented on host_req     stays until accepted, and is recorded as
                                     outstanding and stale
 fills of requests made before       accepted and dropped by the host side, and
                                     their IDs are not reused until they arrive
 write-back in host-side registers   completes on host_wb, and no snoop is
                                     taken after the link is up until it has
-write-back not yet in host-side     lost
+write-back not yet in host-side     lost, except as below
 registers
 snoops accepted and not answered    answered hit=0, dirty=0, err=1 by the
                                     host side, without waiting for a write-back
@@ -532,6 +537,11 @@ registers of the cfg domain         kept, an armed injection applies after
 IRQ_STATUS bit 2                    set, since host_down is high from the
                                     pin's fall until the link has restarted
 =================================== ===========================================
+
+A read or write-back that the host side takes from the crossing before it
+learns of the reset, at most 4.2 ns after the pin falls (4.1 ns at 1,000 MHz),
+is still sent. The read is then handled as a read presented at the fall, and
+the write-back completes as one in host-side registers.
 
 7.3 Host reset alone
 --------------------
@@ -606,18 +616,21 @@ The minimum length is 32 ns for each reset pin, alone or together. It covers
 three clk_scan edges and is 30 clk_core cycles, 32 clk_host cycles or 15
 clk_cfg cycles in func at 937.5 MHz, and 32 clk_core and 16 clk_cfg cycles at
 1,000 MHz. The pins may be released in any order. The times from the release to
-a working link, measured in simulation, are listed below.
+a working link, measured in simulation over the phases between clk_core and
+clk_host, are listed below.
 
-===================== ======================= ===============================
-Reset released        host_down low           host_fill_ready high
-===================== ======================= ===============================
-all resets together   14.1 ns                 15.8 ns
-core alone            11.2 ns                 11.2 ns
-host alone            9.7 ns                  12.8 ns
-===================== ======================= ===============================
+===================== =============== =============== =============== ===============
+Reset released        host_down low,  host_down low,  host_fill_ready host_fill_ready
+                      937.5 MHz       1,000 MHz       high, 937.5 MHz high, 1,000 MHz
+===================== =============== =============== =============== ===============
+all resets together   13.1 to 15.8 ns 12.9 to 15.1 ns 14.1 to 16.8 ns 13.9 to 16.1 ns
+core alone            10.6 to 12.9 ns 10.0 to 13.0 ns 9.3 to 11.4 ns  8.9 to 11.1 ns
+host alone            8.2 to 10.3 ns  7.9 to 10.1 ns  12.0 to 14.0 ns 11.0 to 14.0 ns
+===================== =============== =============== =============== ===============
 
 After a core reset the tag walk of 64 clk_core cycles (about 68 ns, or 64 ns at
-1,000 MHz) decides when req_ready rises. Neither time is part of the reset
+1,000 MHz) decides when req_ready rises, 67 clk_core cycles after the release
+of rst_core_n when the link is already up. Neither time is part of the reset
 length. When rst_core_n and rst_cfg_n are asserted together the divider stops,
 and the cfg synchronizer holds its reset for two clk_cfg edges once the divider
 runs again.
@@ -660,10 +673,10 @@ host, and all three  first clk_cfg edge after the cfg domain
 ==================== ========================================= ================
 
 In simulation of the RTL with the pins released together, the cfg domain
-leaves reset 3.2 to 4.6 ns after the release and host_down falls 9.6 to 15.2
-ns after it, so bit 2 is set. When rst_cfg_n is released 5 ns or more after
-the last of the other pins, the link can be up by then, and bit 2 then stays
-0.
+leaves reset 3.2 to 4.6 ns after the release and host_down falls 12.9 to 15.8
+ns after it (section 7.5), so bit 2 is set. Released within 2 ns after the last of the
+other pins, rst_cfg_n leaves bit 2 set. Released later, it leaves bit 2 at 0
+or 1.
 
 The shortest outage follows from the reset handshake of the crossing FIFOs
 (section 7.1). host_down is high while any of the three FIFOs is blocked on
@@ -717,8 +730,8 @@ so no lockup latch is needed; a chain that changed trees would need one. In
 the RTL scan_out is driven 0. Wide registers are clock gated by
 their load enables through rmc_icg, whose test enable is scan_en, and gated
 registers shift with the others. Shift leaves the contents of the macros
-undefined, and a core reset with its tag walk must follow before functional
-use.
+undefined, and all three resets, asserted together as at power-up, must follow
+before functional use.
 
 9. Error Handling
 =================
