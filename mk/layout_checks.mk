@@ -98,10 +98,11 @@ $(LAYOUT_CHECKS_DIR)/arrivals_%.tsv: $(LAYOUT_CHECKS_LAYOUT) $(LAYOUT_CHECKS_SDC
 	  || { grep -E '^clock_tree FAIL' $(@:.tsv=.log) || tail -5 $(@:.tsv=.log); rm -f $@; exit 1; }
 	@tail -1 $(@:.tsv=.log)
 
-# Bad input: the largest leaf net of the tree made slow, at SS.
-$(LAYOUT_CHECKS_DIR)/tests/late_leaf.spef: $(LAYOUT_CHECKS_LAYOUT) $(LAYOUT_CHECKS_TESTS)/clock_tree/late_leaf.py
+# Bad input: the largest leaf net outside the skew schedule made slow, at SS.
+$(LAYOUT_CHECKS_DIR)/tests/late_leaf.spef: $(LAYOUT_CHECKS_LAYOUT) $(LAYOUT_CHECKS_TESTS)/clock_tree/late_leaf.py \
+                                           $(LAYOUT_CHECKS_SCHEDULE)
 	$(call layout_checks_inputs,clock_tree,$(FINAL_SPEF))
-	python3 $(LAYOUT_CHECKS_TESTS)/clock_tree/late_leaf.py $(FINAL_SPEF) $@
+	python3 $(LAYOUT_CHECKS_TESTS)/clock_tree/late_leaf.py $(FINAL_SPEF) $@ $(LAYOUT_CHECKS_SCHEDULE)
 
 $(LAYOUT_CHECKS_DIR)/tests/late_leaf_SS.tsv: $(LAYOUT_CHECKS_DIR)/tests/late_leaf.spef $(LAYOUT_CHECKS_SDC) \
                                             $(LAYOUT_CHECKS_SCHEDULE) $(LAYOUT_CHECKS_SCRIPTS)/check_clock_tree.tcl
