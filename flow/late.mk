@@ -35,6 +35,13 @@ export RMC_ECO_HOLD_MARGIN    = 8
 # keeps this much setup slack at SS (ps), and the worst setup stays put.
 export RMC_ECO_VT_SLACK       = 150
 
+# Before the ECO, a hold buffer is taken out where every path through it
+# keeps this much hold (ps) without it, at both corners, one buffer of a
+# chain a round (hold_giveback.tcl). The ECO's repair below 5 ps then mends
+# what routing the joined nets again takes.
+export RMC_ECO_HOLD_SPARE     = 16
+export RMC_ECO_HOLD_ROUNDS    = 3
+
 # =============================================================================
 # Clock tree
 # =============================================================================
