@@ -52,7 +52,7 @@ FLOORPLAN_HOOKS := flow/config.mk flow/late.mk flow/outline.tcl flow/spare_keep.
 PLACE_HOOKS     := flow/spare_cells.tcl flow/scan_stitch.tcl flow/spare_place.tcl flow/pins.tcl flow/frozen_pins.tcl flow/frozen_pins.tsv flow/port_cells.tcl flow/repair_place.tcl flow/check_place.tcl
 CTS_HOOKS       := flow/late.mk flow/clock_tree.tcl flow/skew_schedule.tsv flow/clock_tree_repair.tcl flow/macro_clocks.tcl flow/scan_reorder.tcl flow/shift_hold.tcl constraints/shift.sdc
 ROUTE_HOOKS     := flow/reload_sdc.tcl flow/route_repair.tcl flow/gap_fill.tcl
-ECO_HOOKS       := flow/eco.tcl flow/vt_giveback.tcl flow/eco_timing.tcl flow/extract.tcl flow/extract_routed.tcl tools/eco_timer.tcl flow/reload_sdc.tcl flow/shift_hold.tcl \
+ECO_HOOKS       := flow/hold_giveback.tcl flow/eco.tcl flow/vt_giveback.tcl flow/eco_timing.tcl flow/extract.tcl flow/extract_routed.tcl tools/eco_timer.tcl flow/reload_sdc.tcl flow/shift_hold.tcl \
                    constraints/func.sdc constraints/shift.sdc
 FINAL_HOOKS     := flow/final_rc.tcl flow/reload_sdc.tcl
 
@@ -188,8 +188,10 @@ $(ROUTED_ODB): $(STAMPS)/route.sha
 	$(LAYOUT_MAKE) $(LAYOUT_KEEP) do-route
 	@if $(call SDC_MISSES,$(LAYOUT_LOGS)/5_*.log); then rm -f $@; exit 1; fi
 
-# The routed database is timed at each corner (flow/eco_timing.tcl), and the
-# ECO (flow/eco.tcl) repairs what these timings show, first at FF and then at
+# Hold buffers with hold to spare on the routed database are taken out first
+# (flow/hold_giveback.tcl). The result is timed at each corner
+# (flow/eco_timing.tcl), and the ECO (flow/eco.tcl) repairs what these
+# timings show, first at FF and then at
 # SS, or copies the database where nothing fails. SLVT cells with setup to
 # spare then go back to RVT (flow/vt_giveback.tcl), and the result is timed
 # again. The copy keeps the
@@ -211,15 +213,19 @@ endef
 define eco_repair
 	@rm -rf $(ECO_DIR) $(LAYOUT_RESULTS)/5_4_* $(LAYOUT_LOGS)/5_4_* $(LAYOUT_REPORTS)/5_4_*
 	@mkdir -p $(ECO_DIR)
-	@$(call eco_timing,$(1),before)
-	RMC_ECO_CORNER=fast RMC_ECO_DIR=$(ECO_DIR) RMC_ECO_IN=$(1) RMC_ECO_ODB=$(ECO_DIR)/fast.odb \
+	RMC_ECO_DIR=$(ECO_DIR) RMC_ECO_IN=$(1) RMC_ECO_ODB=$(ECO_DIR)/holdback.odb \
+	  $(ECO_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/hold_giveback.tcl RUN_LOG_NAME_STEM=5_4_eco_hold > /dev/null \
+	  || { tail -30 $(LAYOUT_LOGS)/5_4_eco_hold.log; exit 1; }
+	@grep -h "^hold giveback:" $(LAYOUT_LOGS)/5_4_eco_hold.log
+	@$(call eco_timing,$(ECO_DIR)/holdback.odb,before)
+	RMC_ECO_CORNER=fast RMC_ECO_DIR=$(ECO_DIR) RMC_ECO_IN=$(ECO_DIR)/holdback.odb RMC_ECO_ODB=$(ECO_DIR)/fast.odb \
 	  $(ECO_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_fast > /dev/null \
 	  || { tail -30 $(LAYOUT_LOGS)/5_4_eco_fast.log; exit 1; }
 	RMC_ECO_CORNER=slow RMC_ECO_DIR=$(ECO_DIR) RMC_ECO_IN=$(ECO_DIR)/fast.odb RMC_ECO_ODB=$(2).new \
 	  env $$(grep -q "^eco: nothing to fix" $(LAYOUT_LOGS)/5_4_eco_fast.log || echo RMC_ECO_RETIME=1) \
 	  $(ECO_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_slow > /dev/null \
 	  || { tail -30 $(LAYOUT_LOGS)/5_4_eco_slow.log; exit 1; }
-	@rm -f $(ECO_DIR)/fast.odb
+	@rm -f $(ECO_DIR)/fast.odb $(ECO_DIR)/holdback.odb
 	@grep -h "^eco:" $(LAYOUT_LOGS)/5_4_eco_fast.log $(LAYOUT_LOGS)/5_4_eco_slow.log
 	RMC_ECO_DIR=$(ECO_DIR) RMC_ECO_IN=$(2).new RMC_ECO_ODB=$(2).vt \
 	  $(ECO_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/vt_giveback.tcl RUN_LOG_NAME_STEM=5_4_eco_vt > /dev/null \
