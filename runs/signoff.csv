@@ -1,19 +1,19 @@
 name,figure,value
 rmc_slice,bench_get_hit_latency_cycles,7
 rmc_slice,bench_get_hits_per_cycle,1
-rmc_slice,cell_area_um2,11511.7
+rmc_slice,cell_area_um2,11798.8
 rmc_slice,core_area_um2,45580.6
 rmc_slice,die_area_um2,47495.8
-rmc_slice,excepted_endpoints,3206
+rmc_slice,excepted_endpoints,3216
 rmc_slice,exceptions,16
-rmc_slice,hold_slack_ns,0.011573
+rmc_slice,hold_slack_ns,0.011392
 rmc_slice,max_delays_ns,5
 rmc_slice,period_ns,1.06667
-rmc_slice,power_mw,97.4653
-rmc_slice,setup_slack_ns,0.083556
-rmc_slice,synth_cells,46754
-rmc_slice,timed_endpoints,83504
-rmc_slice,wire_length_um,974144
+rmc_slice,power_mw,98.4525
+rmc_slice,setup_slack_ns,0.082068
+rmc_slice,synth_cells,47192
+rmc_slice,timed_endpoints,83955
+rmc_slice,wire_length_um,977344
 rmc_slice_eco1,bench_get_hit_latency_cycles,7
 rmc_slice_eco1,bench_get_hits_per_cycle,1
 rmc_slice_eco1,cell_area_um2,11417.4
@@ -46,16 +46,16 @@ rmc_slice_eco2,timed_endpoints,83500
 rmc_slice_eco2,wire_length_um,952894
 rmc_slice_g1000,bench_get_hit_latency_cycles,7
 rmc_slice_g1000,bench_get_hits_per_cycle,1
-rmc_slice_g1000,cell_area_um2,11511.7
+rmc_slice_g1000,cell_area_um2,11798.8
 rmc_slice_g1000,core_area_um2,45580.6
 rmc_slice_g1000,die_area_um2,47495.8
-rmc_slice_g1000,excepted_endpoints,3206
+rmc_slice_g1000,excepted_endpoints,3216
 rmc_slice_g1000,exceptions,16
-rmc_slice_g1000,hold_slack_ns,0.011573
+rmc_slice_g1000,hold_slack_ns,0.011392
 rmc_slice_g1000,max_delays_ns,5
 rmc_slice_g1000,period_ns,1
-rmc_slice_g1000,power_mw,103.716
-rmc_slice_g1000,setup_slack_ns,0.081109
-rmc_slice_g1000,synth_cells,46754
-rmc_slice_g1000,timed_endpoints,83504
-rmc_slice_g1000,wire_length_um,974144
+rmc_slice_g1000,power_mw,104.764
+rmc_slice_g1000,setup_slack_ns,0.021215
+rmc_slice_g1000,synth_cells,47192
+rmc_slice_g1000,timed_endpoints,83955
+rmc_slice_g1000,wire_length_um,977344
