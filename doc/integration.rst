@@ -11,16 +11,16 @@ RMC Slice Integration Notes
 ============
 
 rmc_slice is a flat hard block in ASAP7 of ten SRAM macros and
-46,375 standard cells at synthesis with 8 miss-file entries
-(buffers and ties aside), and 62,288 in the finished layout of
-release 2.0 (run F20), of which 260 are spare cells (section 12). Release
-2.0 is one layout signed off at two clock sets, 937.5 MHz and the 1,000 MHz
-grade (section 2). The outline is fixed at RTL freeze:
-the die is 274.86 um wide (east-west) and 172.80 um high, 47,495.8 um2,
-around a core of 270.54 by 168.48 um. The NIC top places four slices, which
-it interleaves on address bits 7:6. The macro row lies along the north edge,
-and the logic below it. Signals route on M1 to M7 inside the block, and M8
-and M9 carry its supply mesh.
+46,955 standard cells at synthesis with 8 miss-file entries
+(buffers and ties aside), and 64,898 in the finished layout of
+release 2.1 (run F23), of which 260 are spare cells (section 12). Release
+2.1, like release 2.0, is one layout signed off at two clock sets,
+937.5 MHz and the 1,000 MHz grade (section 2). The outline is fixed at RTL
+freeze: the die is 274.86 um wide (east-west) and 172.80 um high,
+47,495.8 um2, around a core of 270.54 by 168.48 um. The NIC top places four
+slices, which it interleaves on address bits 7:6. The macro row lies along
+the north edge, and the logic below it. Signals route on M1 to M7 inside the
+block, and M8 and M9 carry its supply mesh.
 
 1.1 Pins by edge
 ----------------
@@ -92,14 +92,14 @@ other clock follows from that period as in section 2, and nothing else
 differs between the grades. The models of each grade are written from its
 own func constraints. They differ only in clk_core's minimum period, which
 is the period less the worst slack inside the block and so carries the
-setup uncertainty of 3% of the period (983.5 against 981.5 ps at SS on
-release 1.5's layout). A top that runs the grade takes the grade's
+setup uncertainty of 3% of the period (951.5 against 949.5 ps at SS in the
+models of release 2.1). A top that runs the grade takes the grade's
 constraints and models together. The LEF, netlist, SPEF, GDS and DEF are
 one set for both grades.
 
 From release 1.3 on, the SPEF is extracted in OpenROAD from the final DEF
 with the kit's rules and via resistance, as the sign-off run extracts it. In
-run F14 it equals the sign-off run's own SPEF line for line but for the date
+run F23 it equals the sign-off run's own SPEF line for line but for the date
 in its header, so the top times the block on the parasitics that signed it
 off. Release 1.2's SPEF came from the router's own extraction, which read
 8.0% more net capacitance on that layout (178.4 against 165.2 pF).
@@ -115,7 +115,7 @@ from a clock to an output, however, are nominal. The top applies its own OCV
 derates of 5% early and late on cells and nets, which then fall on these
 arcs as they do inside the block, and it sets no derate on the checks of the
 slice instance. How closely the models follow the block at the ports is given
-in section 5.2.
+in section 5.1.
 
 Flat timing reads the routed netlist and the SPEF (read_spef -path for each
 slice) with the block's constraints folded into the top's.
@@ -157,22 +157,23 @@ Specification, section 5.2.
 -------------------
 
 The clk_core insertion delay at every register and macro clock pin, from the
-clk_core pin, is given below at both corners. The figures are those of run
-F14 (``make clock-insertion``, reports in build/layout_checks/). The
-insertion delay does not depend on the grade.
+clk_core pin, is given below at both corners. The figures are those of
+release 2.1's layout in run F23 (``make clock-insertion``, reports in
+build/layout_checks/). The insertion delay does not depend on the grade,
+and the grade's run gives the same figures.
 
 ======== ======= ========== =========== ==========
 Corner   Sinks   Max (ps)   Mean (ps)   Min (ps)
 ======== ======= ========== =========== ==========
-SS       17,625  317.6      276.7       198.2
-FF       17,625  217.0      178.9       132.3
+SS       17,721  327.9      291.0       197.9
+FF       17,721  217.8      186.6       127.0
 ======== ======= ========== =========== ==========
 
-The limit is 350 ps at SS. On the layout of release 2.0 (run E25) the
-greatest insertion delay is 312.8 ps at SS and 214.1 ps at FF. The
-scheduled groups lie inside this spread. The tag macros are planned 80 ps
-early (72.8 ps achieved at SS) and the miss-file entries 35 ps late (40.4 ps
-achieved), as the RMC Slice Skew Schedule lists them.
+The limit is 350 ps at SS. Release 2.0 (run E25) reached 312.8 ps at SS
+and 214.1 ps at FF. The scheduled groups lie inside this spread. The tag
+macros are planned 80 ps early (79.8 ps achieved at SS in run F23) and the
+miss-file entries 35 ps late (41.5 ps achieved), as the RMC Slice Skew
+Schedule lists them.
 
 2.2 Balancing the top's clocks
 ------------------------------
@@ -182,16 +183,18 @@ flip-flops of the port's clock, the macros and clock gates left out. The
 block's constraints take the flip-flop nearest that mean as the reference,
 with its late arrival for setup and its early arrival for hold. The mean and
 the reference's late and early arrival are given below, measured from each
-clock pin, for the layout of run F14 with the SPEF of ``make views`` (the
-block's run of ``make views-compare`` at each corner).
+clock pin, for release 2.1's layout with the SPEF of ``make views`` (the
+block's run of ``make views-compare`` at each corner in run F23). The
+grade's run (``make views-compare-g1000``) reads the same arrivals, since
+they do not depend on the period.
 
 ======== ======= =========== ============ ============
 Clock    Corner  Mean (ps)   Late (ps)    Early (ps)
 ======== ======= =========== ============ ============
-clk_core SS      255.9       272.1        232.7
-clk_core FF      166.0       178.3        153.8
-clk_host SS      244.6       262.5        226.7
-clk_host FF      158.8       170.1        147.5
+clk_core SS      270.8       289.7        251.6
+clk_core FF      174.2       186.0        162.4
+clk_host SS      263.1       282.5        243.7
+clk_host FF      167.2       178.9        155.6
 ======== ======= =========== ============ ============
 
 The NIC top balances its own port registers to these arrivals: the tree that
@@ -213,14 +216,14 @@ buffer (u_clock_root/u_aclk_buf). cfg_aclk is a forwarded clock. The
 AXI4-Lite master in the NIC top must be clocked from cfg_aclk, not from a
 divider of its own, because the 1.07 ns input and output budgets of the cfg\_
 ports are counted from cfg_aclk at the pin. cfg_aclk arrives at the pin the
-delays below after clk_core at the slice's clk_core pin (same run as section
-2.2).
+delays below after clk_core at the slice's clk_core pin (release 2.1's
+layout in run F23, as in section 2.2, and the same at both grades).
 
 ======== ============ =============
 Corner   Late (ps)    Early (ps)
 ======== ============ =============
-SS       579.9        501.8
-FF       343.1        298.8
+SS       658.0        574.0
+FF       381.5        334.4
 ======== ============ =============
 
 In flat timing the top defines cfg_aclk as a clock generated from clk_core,
@@ -235,7 +238,9 @@ registers behind the pins run on every second clk_core edge. The model's
 checks hold none of the uncertainty of the divided clock, so the top adds
 3% of the divided period for setup (64 ps at 937.5 MHz, 60 ps at the grade)
 and 8 ps for hold between clk_core and the master's clock, in both
-directions.
+directions. Such a setup serves estimates only. The models are optimistic on
+the cfg\_ outputs (section 5.1), so the cfg\_ ports are signed off in flat
+timing.
 
 cfg_aclk runs through a reset of either the core or the cfg domain alone. It
 stops while rst_core_n and rst_cfg_n are both asserted and starts again when
@@ -318,25 +323,29 @@ delays do not depend on the grade.
 Reset pin   Outputs                          Clock    Bound    Bound    SS                         FF
                                                       937.5    grade
 =========== ================================ ======== ======== ======== ========================== ==========================
-rst_core_n  req_ready                        clk_core 554.7 ps 490.0 ps 367.1 ps                   212.5 ps
-rst_core_n  rsp_valid                        clk_core 504.7 ps 440.0 ps 325.7 ps                   184.9 ps
-rst_host_n  host_req_valid, host_wb_valid,   clk_host 570.0 ps 570.0 ps 443.7 ps                   246.1 ps
+rst_core_n  req_ready                        clk_core 554.7 ps 490.0 ps 374.8 ps                   215.3 ps
+rst_core_n  rsp_valid                        clk_core 504.7 ps 440.0 ps 338.8 ps                   189.9 ps
+rst_host_n  host_req_valid, host_wb_valid,   clk_host 570.0 ps 570.0 ps 414.7 ps                   234.6 ps
             host_snp_rsp_valid,
             host_fill_ready, host_snp_ready
-rst_cfg_n   every cfg\_ output but cfg_aclk  cfg_aclk 999.3 ps 870.0 ps 731.0 ps                   378.4 ps
+rst_cfg_n   every cfg\_ output but cfg_aclk  cfg_aclk 999.3 ps 870.0 ps 709.0 ps                   363.2 ps
             (42 bits)
 =========== ================================ ======== ======== ======== ========================== ==========================
 
-The delays are those of the finished layout of release 2.0 (run F20,
+The delays are those of the finished layout of release 2.1 (run F23,
 ``make reset-clear`` and ``make reset-clear-g1000``), with the SPEF of
 ``make views`` in the func mode, from the pin's driver to the 5 fF load at
-the output. The least margin at SS is +126.3 ps (host_snp_ready) at
-937.5 MHz and +114.3 ps (rsp_valid) at the grade. Release 1.5 (run F18)
-took 445.2, 376.3, 405.2 and 833.7 ps at SS, with the least margin 109.5 ps
-at 937.5 MHz (req_ready) and 36.3 ps at the grade (cfg_rdata[28]), and
-release 1.3 missed the grade's bound of the cfg\_ outputs by 36.8 ps. The
-timer follows a path through a clear pin only when its clear and preset arcs are
-enabled, which the sign-off run does not do, so no sign-off figure covers
+the output. The slowest paths are those to host_fill_ready and
+cfg_rdata[14]. The least margin at SS is +155.3 ps (host_fill_ready) at
+937.5 MHz and +101.2 ps (rsp_valid) at the grade. Release 2.0 (run F20)
+took 367.1, 325.7, 443.7 and 731.0 ps at SS, with the least margin
++126.3 ps (host_snp_ready) at 937.5 MHz and +114.3 ps (rsp_valid) at the
+grade. Release 1.5 (run F18) took 445.2, 376.3, 405.2 and 833.7 ps at SS,
+with the least margin 109.5 ps at 937.5 MHz (req_ready) and 36.3 ps at the
+grade (cfg_rdata[28]), and release 1.3 missed the grade's bound of the
+cfg\_ outputs by 36.8 ps. The timer follows a path through a clear pin only
+when its clear and preset arcs are enabled, which the sign-off run does not
+do, so no sign-off figure covers
 these paths. They are timed instead by ``make reset-clear`` at SS and at FF.
 The layout flow enables the arcs and bounds the same paths by the same
 formula (the functional constraints, section on the layout flow), so that
@@ -352,11 +361,15 @@ time of that flip-flop). The figures of the same layout are listed below.
 Corner Bound      Bound      rst_core_n                rst_cfg_n                 Margin at the grade
        937.5      grade
 ====== ========== ========== ========================= ========================= ===============================
-SS     1,002.2 ps 937.5 ps   332.7 ps                  331.4 ps                  +604.7 ps
-FF     1,018.2 ps 953.5 ps   165.2 ps                  164.2 ps                  +790.0 ps
+SS     1,011.8 ps 947.1 ps   480.7 ps                  483.5 ps                  +463.6 ps
+FF     1,019.1 ps 954.4 ps   238.8 ps                  241.4 ps                  +713.1 ps
 ====== ========== ========== ========================= ========================= ===============================
 
-At 937.5 MHz the margin at SS is +669.4 ps. Release 1.5 took 426.0 and 575.8 ps at SS, a margin of 426.3 ps at 937.5 MHz.
+At 937.5 MHz the margin at SS is +528.3 ps. The bounds follow from the
+setup time of the divider flip-flop in this layout (22.9 ps at SS and
+15.6 ps at FF). Release 2.0 (run F20) took 332.7 and 331.4 ps at SS, a
+margin of +669.4 ps at 937.5 MHz, and release 1.5 took 426.0 and 575.8 ps,
+a margin of 426.3 ps.
 
 The check fails when an output or the divider exceeds its bound, when an
 output driven by a cleared synchronizer is reached by no such path, and when
@@ -372,21 +385,24 @@ Specification, section 10.8), where in release 1.3 the clear ran about
 90 um down the middle gap to u_reset_cfg and back up to the port cells. The
 slowest clear of a cfg\_ output falls from 906.8 to 833.7 ps at SS, and its
 margin at the 1,000 MHz grade's bound of 870.0 ps is +36.3 ps, where
-release 1.3 misses by 36.8 ps. Release 2.0 keeps the window, and its flow
-bounds the clears at the grade's period. The synchronizers of rst_core_n and
-rst_host_n keep their regions at the nearest logic rows. The clear of
-req_ready from rst_core_n runs through eight stages of the core reset's
-distribution tree and took 445.2 ps in release 1.5, against 382.9 ps in
-release 1.3.
+release 1.3 misses by 36.8 ps. Releases 2.0 and 2.1 keep the window, and
+their flow bounds the clears at the grade's period. The synchronizers of
+rst_core_n and rst_host_n keep their regions at the nearest logic rows. The
+clear of req_ready from rst_core_n runs through eight stages of the core
+reset's distribution tree and took 445.2 ps in release 1.5, against
+382.9 ps in release 1.3.
 
-The divider hold's gate is one OR2x2 (_054800_ on the layout of release
-2.0) that reads both spaced reset nets, behind the BUFx24 of rst_core_n and
-of rst_cfg_n. It is held in the core reset's region, at y 84 um, and drives
-the clears of u_hold_sync over a net of 15.7 um. No inverter of the hold
-logic loads the spaced rst_cfg_n net, and none of the hold logic stands in
-the window under the north pins. The spaced rst_cfg_n net therefore serves
-its loads in the window and also runs about 85 um down the gap on M7 to
-that gate.
+The divider hold's gate is one OR2x2 (_055305_ on the layout of release
+2.1) that reads both spaced reset nets, behind the BUFx24 of rst_core_n and
+of rst_cfg_n. It is held in the core reset's region, at y 84 um. In release
+2.1 u_hold_sync stands about 44 um west of the gate, which drives its
+clears through two buffers that the repair added (load_slew9620 and
+load_slew20623) over 80.6 um of wire in three nets. The two buffers take
+89.2 ps of the path at SS. In release 2.0 the gate drove the clears over
+one net of 15.7 um. No inverter of the hold logic loads the spaced
+rst_cfg_n net, and none of the hold logic stands in the window under the
+north pins. The spaced rst_cfg_n net therefore serves its loads in the
+window and also runs down the gap to that gate, 75.3 um of it on M7.
 
 4.1 Crosstalk on the reset pins
 -------------------------------
@@ -479,18 +495,18 @@ the supply, and after the clock tree the spaced net itself
 (rst_core_n_port), at 0.64. At global route it counts two nets ahead of set
 or reset pins or into the macros and names neither, and in the ECO stage it
 finds none. The coupled share of each reset net in the extracted parasitics
-of releases 1.1 to 1.3 and 2.0 is listed below.
+of releases 1.1 to 1.3, 2.0 and 2.1 is listed below.
 
-========== ======================== ======================= ======================= ======================= ======================
-Reset      Net                      Release 1.1             Release 1.2             Release 1.3             Release 2.0
-========== ======================== ======================= ======================= ======================= ======================
-rst_core_n pin net                  2.82 of 12.26 fF (23%)  0 of 0.47 fF            0.25 of 0.50 fF (50%)   0.20 of 0.41 fF (48%)
-           behind the input buffer  0.12 of 1.85 fF (7%)    0.85 of 12.56 fF (7%)   1.20 of 13.26 fF (9%)   1.12 of 12.66 fF (9%)
-rst_cfg_n  pin net                  4.56 of 14.73 fF (31%)  0.24 of 0.82 fF (30%)   0.42 of 0.85 fF (49%)   0.31 of 0.60 fF (51%)
-           behind the input buffer  0.20 of 0.55 fF (37%)   1.75 of 11.48 fF (15%)  3.33 of 11.44 fF (29%)  2.25 of 12.20 fF (18%)
-rst_host_n pin net                  0.49 of 2.41 fF (20%)   0 of 0.28 fF            0.04 of 0.26 fF (15%)   0.10 of 0.29 fF (35%)
-           behind the input buffer  0.58 of 2.68 fF (22%)   0 of 2.18 fF            0.54 of 2.18 fF (25%)   0.48 of 2.15 fF (22%)
-========== ======================== ======================= ======================= ======================= ======================
+========== ======================== ======================= ======================= ======================= ======================= =======================
+Reset      Net                      Release 1.1             Release 1.2             Release 1.3             Release 2.0             Release 2.1
+========== ======================== ======================= ======================= ======================= ======================= =======================
+rst_core_n pin net                  2.82 of 12.26 fF (23%)  0 of 0.47 fF            0.25 of 0.50 fF (50%)   0.20 of 0.41 fF (48%)   0.20 of 0.46 fF (43%)
+           behind the input buffer  0.12 of 1.85 fF (7%)    0.85 of 12.56 fF (7%)   1.20 of 13.26 fF (9%)   1.12 of 12.66 fF (9%)   1.88 of 13.87 fF (14%)
+rst_cfg_n  pin net                  4.56 of 14.73 fF (31%)  0.24 of 0.82 fF (30%)   0.42 of 0.85 fF (49%)   0.31 of 0.60 fF (51%)   0.56 of 0.89 fF (63%)
+           behind the input buffer  0.20 of 0.55 fF (37%)   1.75 of 11.48 fF (15%)  3.33 of 11.44 fF (29%)  2.25 of 12.20 fF (18%)  5.78 of 14.01 fF (41%)
+rst_host_n pin net                  0.49 of 2.41 fF (20%)   0 of 0.28 fF            0.04 of 0.26 fF (15%)   0.10 of 0.29 fF (35%)   0.04 of 0.26 fF (15%)
+           behind the input buffer  0.58 of 2.68 fF (22%)   0 of 2.18 fF            0.54 of 2.18 fF (25%)   0.48 of 2.15 fF (22%)   0.31 of 2.32 fF (13%)
+========== ======================== ======================= ======================= ======================= ======================= =======================
 
 In release 1.2 the long runs of rst_core_n and rst_cfg_n lie behind the
 BUFx24, whose drive holds them, and their coupled share is lower at double
@@ -533,6 +549,22 @@ reset pin, _027750_, at 0.65 of the supply both times. It is the 15.7 um
 net from the divider hold's OR gate into the clears of u_hold_sync. At
 global route, after detailed routing and in the ECO stage it names none.
 
+Release 2.1's figures are those of its finished layout, read by
+``scripts/reset_coupling.py`` from the final DEF and the SPEF of run F23,
+which equals the sign-off run's (section 1.2). The spaced nets are 98.0 um
+long on rst_core_n, 97.4 um on rst_cfg_n, which runs down the gap to the
+divider hold's gate (section 4), and 19.5 um on rst_host_n. Each pin net
+carries under 1 fF. The spaced rst_cfg_n net couples 41%, against 18% in
+release 2.0, and its two largest neighbours are cfg_aclk (2.22 fF) and a
+buffered logic net of the cfg unit (net2052, 2.23 fF). cfg_aclk toggles
+whenever clk_core runs and either rst_core_n or rst_cfg_n is released, so a
+glitch that it couples into this net has the effects given above for a
+glitch on rst_cfg_n. The spaced rst_core_n net couples 14%, most of it
+(0.79 fF) to the wire from a hold buffer into the port cell of
+cfg_rdata[28]. The router's estimates of the noise peak were not taken on
+this layout, so the router's figures in this section are those of earlier
+releases, the latest those of release 2.0 (run E25) above.
+
 5. Port Budgets
 ===============
 
@@ -571,91 +603,101 @@ arrivals of section 2.2 (the AXI4-Lite master at the cfg_aclk delays of
 section 3), and the budgets above, the driving buffer, the 5 fF load and the
 block's 5% OCV are applied from outside. The worst setup and hold slack of
 each port is then compared with the routed block's own at the same corner,
-read from the final DEF and the SPEF with constraints/func.sdc. The check
-fails when a port differs by more than 5.0 ps, when a port has a check on one
-side only, or when a figure is missing or unparsed, and it is seen to fail
-first on a copy of the SS model whose setup arcs at req_valid are 40 ps
-longer (tests/cases/views/changed_arc.py).
+read from the DEF and the SPEF of ``make views`` with the grade's func.sdc
+of section 1.2. The check fails when a port differs by more than 5.0 ps,
+when a port has a check on one side only, or when a figure is missing or
+unparsed, and it is seen to fail first on a copy of the SS model whose setup
+arcs at req_valid are 40 ps longer (tests/cases/views/changed_arc.py).
 
 The figures below come from ``make views-compare`` on the views of release
-1.3 (run F14). Model and block are the worst slacks of the port group, and
-the difference is the largest of any single port in it, model minus block,
-with that port named in the report. The block's side reads the SPEF of
-``make views``, which is the sign-off run's extraction (section 1.2).
+2.1 (run F23) at 937.5 MHz. Model and block are the worst slacks of the port
+group, and the difference is the largest of any single port in it, model
+minus block, with that port named in the report. The block's side reads the
+SPEF of ``make views``, which is the sign-off run's extraction (section 1.2).
 
 ============== ====== ====== =========== =========== ===========
 Ports          Corner Check  Model (ps)  Block (ps)  Diff. (ps)
 ============== ====== ====== =========== =========== ===========
-req\_ inputs   SS     setup  127.8       127.0       +1.2
-req\_ inputs   SS     hold   81.0        81.2        -0.5
-req\_ inputs   FF     setup  296.6       295.6       +1.1
-req\_ inputs   FF     hold   32.8        33.8        -1.1
-req\_ outputs  SS     setup  248.5       248.7       -0.2
-req\_ outputs  SS     hold   137.8       136.9       +0.9
-req\_ outputs  FF     setup  364.3       365.3       -1.0
-req\_ outputs  FF     hold   65.5        64.7        +0.8
-rsp\_ inputs   SS     setup  90.9        89.9        +0.9
-rsp\_ inputs   SS     hold   108.3       108.2       +0.0
-rsp\_ inputs   FF     setup  249.2       248.3       +0.9
-rsp\_ inputs   FF     hold   50.1        51.0        -0.9
-rsp\_ outputs  SS     setup  179.9       180.8       -1.3
-rsp\_ outputs  SS     hold   119.0       118.0       +1.1
-rsp\_ outputs  FF     setup  325.0       326.3       -1.7
-rsp\_ outputs  FF     hold   50.1        49.1        +1.1
-host\_ inputs  SS     setup  92.2        91.5        +0.9
-host\_ inputs  SS     hold   77.4        77.7        -0.6
-host\_ inputs  FF     setup  300.3       299.5       +1.0
-host\_ inputs  FF     hold   27.7        28.6        -1.1
-host\_ outputs SS     setup  198.1       199.2       -1.7
-host\_ outputs SS     hold   149.1       148.2       +1.0
-host\_ outputs FF     setup  359.9       361.2       -1.6
-host\_ outputs FF     hold   67.7        66.8        +1.0
-cfg\_ inputs   SS     setup  149.7       213.6       -68.8
-cfg\_ inputs   SS     hold   100.1       164.4       -69.2
-cfg\_ inputs   FF     setup  576.5       612.2       -38.8
-cfg\_ inputs   FF     hold   44.4        81.6        -40.4
-cfg\_ outputs  SS     setup  242.5       229.9       +13.3
-cfg\_ outputs  SS     hold   237.7       223.9       +14.4
-cfg\_ outputs  FF     setup  573.1       566.0       +7.2
-cfg\_ outputs  FF     hold   126.4       117.7       +8.7
+req\_ inputs   SS     setup  99.1        97.8        +1.8
+req\_ inputs   SS     hold   81.5        82.8        -1.6
+req\_ inputs   FF     setup  294.7       293.1       +1.9
+req\_ inputs   FF     hold   38.0        39.9        -2.0
+req\_ outputs  SS     setup  266.7       267.1       -0.4
+req\_ outputs  SS     hold   156.7       155.3       +1.4
+req\_ outputs  FF     setup  388.1       389.8       -1.7
+req\_ outputs  FF     hold   69.4        67.7        +1.6
+rsp\_ inputs   SS     setup  87.3        85.9        +1.4
+rsp\_ inputs   SS     hold   104.0       104.9       -0.9
+rsp\_ inputs   FF     setup  250.0       248.2       +1.8
+rsp\_ inputs   FF     hold   50.7        52.4        -1.7
+rsp\_ outputs  SS     setup  182.2       183.8       -2.0
+rsp\_ outputs  SS     hold   131.3       129.8       +1.7
+rsp\_ outputs  FF     setup  339.6       341.7       -2.5
+rsp\_ outputs  FF     hold   57.4        55.7        +1.9
+host\_ inputs  SS     setup  83.6        82.1        +2.0
+host\_ inputs  SS     hold   52.7        54.2        -1.7
+host\_ inputs  FF     setup  311.4       309.2       +2.4
+host\_ inputs  FF     hold   16.7        19.2        -2.6
+host\_ outputs SS     setup  103.4       104.8       -2.2
+host\_ outputs SS     hold   156.7       154.9       +2.0
+host\_ outputs FF     setup  317.6       320.6       -3.1
+host\_ outputs FF     hold   71.7        69.4        +2.4
+cfg\_ inputs   SS     setup  184.5       253.9       -75.0
+cfg\_ inputs   SS     hold   133.6       203.0       -76.2
+cfg\_ inputs   FF     setup  589.0       626.1       -41.0
+cfg\_ inputs   FF     hold   62.6        102.4       -44.2
+cfg\_ outputs  SS     setup  382.3       369.2       +15.1
+cfg\_ outputs  SS     hold   160.3       144.0       +16.6
+cfg\_ outputs  FF     setup  681.9       675.0       +7.5
+cfg\_ outputs  FF     hold   75.2        64.4        +10.8
 ============== ====== ====== =========== =========== ===========
 
-The req\_, rsp\_ and host\_ ports follow the block within 1.7 ps. Three
-things were needed for that. The top applies the block's OCV, because the
-models' delays from a clock to an output are nominal (section 1.2). Each
-data pin drives or is driven by a port cell next to it (RMC Slice
-Specification, section 10.7), so that a Liberty pin's one lumped
-capacitance is the port cell's, where in release 1.0 it was a net of up to
-107 um and the model read req\_ setup up to 21 ps pessimistic and hold up
-to 19 ps optimistic. And the models are written with each gate input timed
-alone, and with the path from an adder input through its carry to its sum
-given to the sum arc, which the model writer otherwise leaves out (10.3 ps
-on host_snp_rsp_ready at SS).
+The req\_, rsp\_ and host\_ ports follow the block within 3.1 ps (setup at
+FF on host_wb_data[164]). Three things were needed for that. The top applies
+the block's OCV, because the models' delays from a clock to an output are
+nominal (section 1.2). Each data pin drives or is driven by a port cell next
+to it (RMC Slice Specification, section 10.7), so that a Liberty pin's one
+lumped capacitance is the port cell's, where in release 1.0 it was a net of
+up to 107 um and the model read req\_ setup up to 21 ps pessimistic and hold
+up to 19 ps optimistic. And the models are written with each gate input
+timed alone, and with the path from an adder input through its carry to its
+sum given to the sum arc, which the model writer otherwise leaves out
+(10.3 ps on host_snp_rsp_ready at SS).
 
 The AXI4-Lite pins still differ. cfg_aclk and the cfg registers share the
 clock path from clk_core through the divider, which the block's timing
-credits as a common path (64.9 ps at SS and 36.6 ps at FF on the output
-paths in the sign-off timing of run F14). The model cannot, since the
-master's clock leaves through a pin without an arc, so its inputs read up to
-70 ps pessimistic and its outputs up to 15 ps optimistic. The top must time
-the cfg\_ ports flat, or keep 15 ps of margin on the outputs at SS and 9 ps
-at FF.
+credits as a common path (69.0 ps at SS and 38.2 ps at FF on the cfg\_
+output paths in the sign-off timing of run F23). The model cannot, since the
+master's clock leaves through a pin without an arc. Its cfg\_ inputs
+therefore read up to 76.2 ps pessimistic at SS and 44.2 ps at FF, and its
+cfg\_ outputs optimistic by the figures below.
+
+======= ====================== ======================
+Corner  Setup optimism (ps)    Hold optimism (ps)
+======= ====================== ======================
+SS      15.1 (cfg_rdata[14])   16.6 (cfg_rdata[31])
+FF      7.5 (cfg_rdata[27])    10.8 (cfg_rresp[0])
+======= ====================== ======================
+
+The optimism is the same at both grades and changes from layout to layout.
+It reaches 16.6 ps at SS and 10.8 ps at FF on this layout, more than the
+15 ps and 9 ps that release 1.3's layout needed, so no fixed margin on the
+model covers it. The top must time the cfg\_ ports flat, with the routed
+netlist and the SPEF (section 1.2), and must not sign them off on the
+timing models.
 
 ``make views-compare-g1000`` makes the same comparison at the 1,000 MHz
 grade, with func_g1000.sdc on the block and the grade's models at the top,
-and its report gives the clock periods of both sides. On release 1.5's
-layout both grades gave the req\_, rsp\_ and host\_ figures within 1.9 ps
-and the same eight cfg\_ figures. A top that reads the grade's SS model of
-that layout sees the cfg\_ inputs at -51.8 ps of setup, where the block
-itself keeps +17.6 ps, so at the grade the pessimism of the model shows as
-a violation that the block does not have. On release 2.0 (run F20)
-the req\_, rsp\_ and host\_ figures agree within 3.5 ps at both clocks but
-for host_snp_rsp_ready setup at SS, where the model is 6.7 ps pessimistic,
-because the port's path runs through a chain of four adders whose sum arcs
-the model script times through the carry with one fixed delay each. The
-cfg\_ figures are off by up to 68.1 ps at both clocks, and the top reads
-the cfg\_ inputs at +84.0 ps on the grade's SS model, where the block keeps
-+151.9 ps.
+and its report gives the clock periods of both sides. On release 2.1's
+layout (run F23) each of the 32 differences at the grade equals its figure
+at 937.5 MHz above, and only the setup slacks move with the period. A top
+that reads the grade's SS model sees the cfg\_ inputs at +55.1 ps of setup,
+where the block itself keeps +124.5 ps. On release 1.5's layout the same
+pessimism showed at the grade as a violation that the block did not have
+(-51.8 ps on the model against +17.6 ps in the block). On release 2.0 (run
+F20) the req\_, rsp\_ and host\_ figures agreed within 3.5 ps at both
+clocks but for host_snp_rsp_ready setup at SS, where the model was 6.7 ps
+pessimistic. On release 2.1 that port differs by 1.8 ps.
 
 6. Power
 ========
@@ -680,8 +722,10 @@ Total                  10                            46 mW       49.06 mW
 
 The standard-cell power is taken from the activity of the workload run at
 each level's clocks, with get hits every cycle, and is reported with the
-sign-off run of each level. In run F20 it gives 97.5 mW at
-937.5 MHz and 103.7 mW at the grade, at TT.
+sign-off run of each level, at TT and with the macro power above. In run
+F23 the block takes 98.5 mW at 937.5 MHz and 104.8 mW at the grade, of
+which the standard cells take 52.5 and 55.7 mW (97.5 and 103.7 mW in all
+on release 2.0's layout, run F20).
 
 The analysis feeds each rail where the NIC top's bumps land on the block's
 M9 stripes: one bump on every second M9 stripe of the rail, every 43.2 um
@@ -696,25 +740,30 @@ each rail at the cells is shared between the block and the NIC top's supply
 network up to those feed points. The top's share is 3% less the block's own
 drop. The block's current, and with it its drop, rises with the clock, so
 the share left to the top is smaller at the grade. The block's own drop and
-the share left to the top are listed below for release 2.0, from sign-off's
-ir check of each level in run F20.
+the share left to the top are listed below for release 2.1, from sign-off's
+ir check of each level in run F23.
 
 ====== ======================= ========================= ======================= =========================
 Rail   Block drop, 937.5 MHz   Left to top, 937.5 MHz    Block drop, grade       Left to top, grade
 ====== ======================= ========================= ======================= =========================
-VDD    1.05%                   1.95%                     1.11%                   1.89%
+VDD    1.09%                   1.91%                     1.13%                   1.87%
 VSS    1.52%                   1.48%                     1.62%                   1.38%
 ====== ======================= ========================= ======================= =========================
 
-Release 1.3 (run F14) had 1.05% on VDD and 1.53% on VSS, with the worst
-points at data macro 1 of bank 0 and data macro 3 of bank 1, and left
-1.95% and 1.47% to the top. Release 1.5 (run F18) had 1.06% and 1.52%.
-Scaled by the clock, the plan estimated about 1.63% on VSS at the grade, so
-that a top built to release 1.3's share of 1.47% would see about 3.10% in
-all. A top that replaces release 1.3, 1.4 or 1.5 by release
-2.0 at the grade must therefore hold its own drop within the grade's share
-above, at the same pins, outline and feed points, and confirm it in its own
-analysis.
+The worst point on VSS is at data macro 3 of bank 1 at both clocks. On VDD
+it is at a clock buffer near the south edge (clkbuf_2_1__f__021316_) at
+937.5 MHz and at data macro 1 of bank 0 at the grade. Release 2.0 (run F20)
+had 1.05% on VDD and 1.52% on VSS at 937.5 MHz, and 1.11% and 1.62% at
+the grade, so release 2.1 leaves the top 0.04 points less on VDD at
+937.5 MHz and 0.02 points less at the grade, and the same on VSS. Release
+1.3 (run F14) had 1.05% on VDD and 1.53% on VSS, with the worst points at
+data macro 1 of bank 0 and data macro 3 of bank 1, and left 1.95% and
+1.47% to the top. Release 1.5 (run F18) had 1.06% and 1.52%. Scaled by the
+clock, the plan estimated about 1.63% on VSS at the grade, so that a top
+built to release 1.3's share of 1.47% would see about 3.10% in all. A top
+that replaces an earlier release by release 2.1 must therefore hold its own
+drop within the share above for its grade, at the same pins, outline and
+feed points, and confirm it in its own analysis.
 
 The top's share holds only with the feed points above. A sparser feed raises
 the block's own drop, and the top's share shrinks by as much.
@@ -724,22 +773,23 @@ the block's own drop, and the top's share shrinks by as much.
 
 The block is fully scanned, except its reset synchronizers and the
 divider-hold synchronizer, whose eight flip-flops have an asynchronous
-clear and no scan twin in the kit. Its 19,659 scan cells, 16 spare
+clear and no scan twin in the kit. Its 19,774 scan cells, 16 spare
 flip-flops among them (section 12), are stitched by location
 into 16 chains, from scan_in[i] to scan_out[i] on the north edge. Each chain
-stays within one clock tree, so no chain needs a lockup latch. The chains are
-listed below.
+stays within one clock tree, so no chain needs a lockup latch. The chains of
+release 2.1's final netlist, as the scan shift simulation of run F23 traced
+them, are listed below.
 
 ========== ========= ============
 Chains     Clock     Cells each
 ========== ========= ============
-0 to 11    clk_core  1,355
+0 to 11    clk_core  1,363
 12         clk_core  1,351
-13, 14     clk_host  969, 969
-15         clk_cfg   110
+13, 14     clk_host  977, 976
+15         clk_cfg   114
 ========== ========= ============
 
-The longest chain takes 1,355 shifts, about 13.6 us at 100 MHz. The NIC's
+The longest chain takes 1,363 shifts, about 13.6 us at 100 MHz. The NIC's
 test controller connects the 16 chains, drives scan_mode and scan_en from the
 tester, and supplies clk_scan on the north edge. The chain order is fixed
 only after placement and is read from the routed netlist.
@@ -774,10 +824,13 @@ with that view and a derate of 10% early and late, in place of the 5% of the
 cells. What rests on these views is an estimate:
 
 - setup through the macros at SS, among them the cycle-2 lookup and the
-  cycle-4 data access (in run F14 the worst path from a macro runs from the
-  read data of tag macro 1 to u_req_in.waiting[0] with +114.5 ps, and the
-  worst path of the block, +78.7 ps, passes no macro);
-- hold into the macros' pins at FF, with their 50 ps hold requirement;
+  cycle-4 data access (in the sign-off timing of run F23 the worst path
+  from a macro runs from the read data of tag macro 0 to
+  u_lookup.corrected_count[8] with +114.7 ps, and the worst path of the
+  block, +82.1 ps from host_req_ready, passes no macro);
+- hold into the macros' pins at FF, with their 50 ps hold requirement (the
+  worst hold between registers of clk_core in section 9 ends at a data
+  macro);
 - the macros' share of the power and of the IR drop.
 
 No port path passes through a macro, since every port has a flip-flop or a
@@ -791,37 +844,37 @@ does.
 Flat timing across a hierarchy in ASAP7 can read hold inside a block 4 to
 6 ps worse than the block's own timing. No flat run of the NIC has been made.
 The worst register-to-register hold of each clock at FF is listed below, from
-the finished layout of run F14, read from the final DEF and the SPEF of
-``make views`` with constraints/func.sdc and constraints/shift.sdc, one
-corner per session (``make internal-hold``).
-Port paths are left out. Every one of these paths is a scan link, whose hold
-the timer checks at the scan input in func mode as well.
+release 2.1's finished layout in run F23, read from the final DEF and the
+SPEF of ``make views`` with constraints/func.sdc and constraints/shift.sdc,
+one corner per session (``make internal-hold``). Port paths are left out.
+The clk_core path ends at a write-data pin of a data macro, so its figure
+rests on the macro's typical view and is an estimate (section 8). The other
+paths are scan links, whose hold the timer checks at the scan input in func
+mode as well.
 
 ====== ========= ============ ==================================================
 Mode   Clock     Hold (ps)    Worst path
 ====== ========= ============ ==================================================
-func   clk_core  +15.6        miss-file target register of entry 0 to one of
-                              entry 3
-func   clk_host  +19.5        bit to bit within one word of the inbound FIFO
-func   clk_cfg   +20.2        AXI4-Lite write arm register to the read data
+func   clk_core  +11.4        cycle-6 write-data register of the data path to
+                              the write-data pins of data macro 2 of bank 0
+func   clk_host  +20.1        upper to lower half of the write-back data
                               register
-shift  clk_scan  +18.5        read state of the inbound FIFO to its
-                              acknowledge flag
+func   clk_cfg   +21.1        spare flip-flop of the cfg group to the write
+                              response register
+shift  clk_scan  +20.0        entry 5 to entry 14 of the snoop answer FIFO
 ====== ========= ============ ==================================================
 
-With 6 ps taken by the flat reading, the worst path inside the slice keeps
-+9.6 ps in func and +12.5 ps in shift, so flat timing at the top must still
-read every path inside the slice as met. On the layout of release 2.0 (run
-E25) the func figures are +11.57 ps on clk_core, +19.37 ps on clk_host and
-+18.55 ps on clk_cfg, so the worst path keeps about +5.6 ps after the flat
-reading. Its shift figure is +18.55 ps, and
-``make internal-hold-g1000`` gives +11.57 ps in func
-and +18.55 ps in shift at the grade (run F20). The
-top keeps at least 6 ps of hold
-margin in its own repair, and it repairs no path inside the slice: the
-slice's cells are dont_touch at the top, and a miss read inside it goes back
-to the block as an ECO. On the ports, the top keeps the margins of section
-5.1 over what the model reports.
+``make internal-hold-g1000`` gives the same figures at the grade, since hold
+does not depend on the period. With 6 ps taken by the flat reading, the
+worst path inside the slice keeps +5.4 ps in func and +14.0 ps in shift, so
+flat timing at the top must still read every path inside the slice as met.
+On the layout of release 2.0 (run E25) the func figures were +11.57 ps on
+clk_core, +19.37 ps on clk_host and +18.55 ps on clk_cfg. The top keeps at
+least 6 ps of hold margin in its own repair, and it repairs no path inside
+the slice: the slice's cells are dont_touch at the top, and a miss read
+inside it goes back to the block as an ECO. The cfg\_ ports are timed flat
+at the top (section 5.1). On the other ports the timing models follow the
+block within 3.1 ps at both grades.
 
 10. Simulating the RTL
 ======================
@@ -854,7 +907,8 @@ without a change of floorplan or pin assignment. Its views are written by
 section 1.2, and its skew schedule by the layout checks into the patched
 copy of this document set.
 
-The other sections give the figures of release 1.3 (run F14). Release 1.1
+The other sections give the figures of release 2.1 (run F23) where they
+name no earlier release. Release 1.1
 was compared with release 1.0 (run F5), whose figures this document then
 gave. On the layout of release 1.1 (run F9) the sign-off figures and the
 own checks were those of release 1.0, the worst hold slacks and the
@@ -1064,7 +1118,7 @@ fails when a spare off its tie is not in it.
 ------------------------
 
 Bits 7:0 of the ID register hold the revision (RMC Slice Interface
-Specification, section 6), 0x01 in releases 1.0 to 2.0. They are built from
+Specification, section 6), 0x01 in releases 1.0 to 2.1. They are built from
 tie cells in u_cfg_regs.u_revision, so that a metal-only change can raise the
 revision and software can tell that release from the layout it was made on.
 The cells are listed below.
@@ -1077,7 +1131,7 @@ u_cfg_regs.u_revision.g_bit[i].u_low        TIELOx1  value 0 of bit i
 =========================================== ======== ===========================
 
 There is one pair for each of the eight bits. Bit i of the byte is wired to
-the tie of its pair that the value selects, so in releases 1.5 and 2.0 bit 0
+the tie of its pair that the value selects, so in releases 1.5 to 2.1 bit 0
 reads g_bit[0].u_high and bits 1 to 7 read their u_low, and the tie of the
 other value drives no load. The layout keeps both ties of every pair and
 marks them do-not-touch, and they are placed beside the cfg read logic that
