@@ -1017,6 +1017,16 @@ on the miss-file entries is repaired on the roughly 650 source nets of the
 cycle-1 register, not at the 5,600 entry flip-flops. At about five HB1xp67
 (0.058 um2) a net this costs about 190 um2, 20% of the hold-buffer limit.
 
+The hold repairs after the tree and on the global routes work on estimated
+wires and on a tree that later stages still balance, and they leave many
+chains of hold buffers with hold to spare. Before the ECO stage, a hold
+buffer is therefore taken out where every path through it keeps 16 ps of
+hold without its delay, at SS and FF, in func, in shift, and in func with
+the test pins free (flow/hold_giveback.tcl). The ECO stage then repairs hold
+below 5 ps. On release 2.1's layout the hold buffers take 6.50% of the
+standard-cell area (9,204 buffers, run F23), against 8.63% without the
+giveback (run F22).
+
 The sized offsets are listed below. Release 2.0 sizes them at 1,000 MHz,
 where the schedule of release 1.5, sized at 937.5 MHz, left cycle 1 into the
 tag macros 45 ps more slack than cycle 2 out of them (+119.3 against
@@ -1217,9 +1227,10 @@ of the placed and routed design.
 -----------------------
 
 The netlist first synthesized at 16 miss-file entries held 25,285
-flip-flops, listed below by unit. At the chosen 8 entries the block holds
-19,633, and the miss file about 5,590 of them (8 entries and 32 targets,
-with 4,096 atomic operand bits).
+flip-flops, listed below by unit. At the chosen 8 entries the block of
+release 2.1 holds 19,782 (run F23), and the miss file about 5,590 of them (8
+entries and 32 targets, with 4,096 atomic operand bits). The host link's
+answer FIFO of 32 words adds 96 of them.
 
 ============== ======= ========================================================
 Unit           Flops   Registers
