@@ -145,6 +145,24 @@ F21  commit b70335b, empty build           ECO      +83.6 /             +41.5 / 
                                                                                                                                             3,204 against 3,206);
                                                                                                                                             final DEF equal to
                                                                                                                                             F20's
+E26  commit a505021, first RTL repair of   ECO      +7.6 (grade)        n/a                     n/a             47,496    n/a               not run; not taken
+     release 2.1
+E27  commit 4ce021c, release 2.1's RTL     ECO      +76.9 /             +44.6 / +18.0           0               47,496    68,266            see F22
+                                                    +21.3 (grade)
+F22  E27's layout, --record, both          ECO      +76.9 /             +44.6 / +18.0           0               47,496    68,266            PASS at both levels, 28
+     levels                                         +21.3 (grade)                                                                           passed each; own check
+                                                                                                                                            of hold-buffer area
+                                                                                                                                            failed (8.63%)
+E28  commit 2db41a2, E27 with the hold     ECO      +82.1 /             +44.6 / +11.4           0               47,496    64,898            see F23
+     giveback before the ECO stage                  +21.2 (grade)
+F23  E28's layout, release 2.1, --record,  ECO      +82.1 /             +44.6 / +11.4           0               47,496    64,898            PASS at both levels, 28
+     both levels, 66 min                            +21.2 (grade)                                                                           passed each; every own
+                                                                                                                                            check passed but the
+                                                                                                                                            views comparison
+F24  commit 52fcf9d, empty build           ECO      +82.1 /             +44.6 / +11.4           0               47,496    64,898            PASS at release at both
+     folder, release 2.1, --release, 95             +21.2 (grade)                                                                           levels, 29 passed each,
+     min                                                                                                                                    record 17 of 17; final
+                                                                                                                                            DEF equal to F23's
 ==== ===================================== ======== =================== ======================= =============== ========= ================= =========================
 
 Runs E24 and E25 are the layouts of release 2.0, made by the flow at the
@@ -214,3 +232,9 @@ ef8510d from an empty build folder. The records of the runs are:
   (run F20) and the release run (run F21). ``012_drift_trace.txt`` holds the
   drift trace of the grade's bench, and ``012_signoff_F21.txt`` the check
   lines of F21.
+- ``013_release_2_1.rst``: release 2.1, the repairs of the reset and snoop
+  faults of release 2.0 with their bench cases, the new layout (runs E26 to
+  E28) with the hold buffers taken out before the ECO stage, the recorded
+  sign-off of both levels (runs F22 and F23) and the release run (run F24).
+  ``013_bench_release_2_0.txt`` holds the lines of the new cases on release
+  2.0's RTL, and ``013_signoff_F24.txt`` the check lines of F24.
