@@ -13,11 +13,90 @@ own command, from a clean checkout and an empty build folder. Releases 1.0,
 1.2, 1.3 and 1.5 are layouts under the level name rmc_slice. Release 1.1 is a
 functional ECO on release 1.0's routed database under the level name
 rmc_slice_eco1, and release 1.4 a metal-only change of release 1.3 under the
-level name rmc_slice_eco2. Release 2.0 is a layout signed off under two
-level names, rmc_slice and rmc_slice_g1000. The releases are given newest
-first.
+level name rmc_slice_eco2. Releases 2.0 and 2.1 are layouts signed off
+under two level names, rmc_slice and rmc_slice_g1000. The releases are given
+newest first.
 
-1. Release 2.0
+1. Release 2.1
+==============
+
+Release 2.1 repairs five faults of release 2.0's RTL and is a new layout of
+the repaired RTL in release 2.0's outline, pin positions, flow and skew
+schedule, signed off at both clocks as the levels rmc_slice and
+rmc_slice_g1000. The locked limits, the four-state reset bench and the
+scan-shift bench are unchanged. The revision byte of ID stays 0x01, since
+the release is a new layout and not a metal-only change. Run record 013
+gives the detail.
+
+The changes of release 2.1 are listed below.
+
+- A host reset keeps the lines of the eviction buffer, and the host side
+  sends each once the link is up, again from beat 0 when the reset cut it
+  short. Before, a dirty victim or a snooped line that entered the buffer
+  in the cycles before the core learned of the reset, or that was there
+  already, was dropped with the line's only copy.
+- After a core or host reset the host side takes no snoop until every
+  write-back that the slice held through the outage has been taken on
+  host_wb. Before, a snoop taken after a core reset could be answered
+  hit=0 while an EVICT of its line was still presented.
+- The snoop answer FIFO is 32 words deep, so each of the 31 snoops that
+  may await their answers reaches its answer without the host taking one,
+  and an answer on the pins counts among the 31. Before, the link stopped
+  at 11 snoops with no answer taken, and a fill behind them waited.
+- The core takes the cfg reset only through a clk_core synchronizer
+  (u_cfg_reset_sync), which masks the counter clear and the injection
+  request, and the cfg registers take host_down only through a clk_cfg
+  synchronizer (u_cfg_regs.u_down_sync). STATUS bit 9 and IRQ_STATUS bit 2
+  follow the link state two clk_cfg edges later than before.
+- A write-back beat counts as taken only while host_wb_valid presents it.
+- The ECO stage begins by taking out hold buffers with hold to spare
+  (flow/hold_giveback.tcl).
+- The documents state the repaired behaviour, and nine sentences of the
+  specification, the interface specification and the integration notes
+  that left an outcome open are made exact.
+
+The recorded sign-off run is run F23, ``make -j2 signoff
+SIGNOFF_FLAGS=--record`` on commit 2db41a2, layout run E28 (66 minutes).
+Both levels passed sign-off with 28 checks each, and every own check passed
+at both clocks but the views comparison of the pending list. The release run F24, ``make -j2 signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of commit 52fcf9d with an
+empty build folder (95 minutes), ended in SIGNOFF PASS at release at
+both levels, with 29 checks passed each, record 17 of 17, and a final
+DEF equal to F23's.
+The layout alone is rebuilt by ``make final views``.
+
+The items closed by release 2.1 are listed below, with figures from run F23.
+
+- The bench cases of the five faults fail on release 2.0's RTL and pass on
+  release 2.1's at 937.5 MHz and at the grade (runs/013_bench_release_2_0.txt):
+  a host reset loses no dirty line, no snoop is answered ahead of a held
+  EVICT after a core reset, 31 snoops are taken with no answer taken, and a
+  fill behind 12 to 24 of them is taken.
+- No asynchronously asserted reset of one domain reaches registers of
+  another without a synchronizer, and the crossing configuration lists the
+  two synchronized paths.
+- Sign-off gives +82.1 ps of setup at SS at 937.5 MHz and +21.2 ps at the
+  grade, and +11.4 ps of hold at FF.
+- Hold buffers take 6.50% of the cell area (9,204 buffers), under the limit
+  of 8%, where the layout without the giveback (run F22) took 8.63%.
+
+The items still open in release 2.1 are listed below.
+
+- The views comparison misses on the eight cfg\_ figures at both clocks
+  (inputs up to 76.2 ps pessimistic, outputs up to 16.6 ps optimistic at
+  SS and 10.8 ps at FF), and the cfg\_ ports are timed flat
+  (signoff/pending).
+- At the grade the worst setup is +21.2 ps at SS (rsp_ready), where release
+  2.0 kept +81.1 ps, and the skew schedule was not sized again.
+- Five mutants survive, with no better test yet (run record 013, section
+  5).
+- The host-link protocol model holds neither the eviction buffer through a
+  host reset nor the snoop hold after a core reset, and ``make model`` was
+  not run.
+- The divider hold's OR gate stays in the core reset's region, as in
+  release 2.0.
+
+2. Release 2.0
 ==============
 
 Release 2.0 is a new layout of release 1.5's frozen RTL (06648f9) in the
@@ -121,7 +200,7 @@ change. The items open from earlier releases (typical-only SRAM views, the
 rtl check's random cycles, the surviving mutants held by assertions) remain
 open.
 
-2. Release 1.5
+3. Release 1.5
 ==============
 
 Release 1.5 is a new layout under the level name rmc_slice, in the outline
@@ -187,7 +266,7 @@ The items still open in release 1.5 are listed below.
   shift-mode path from the cfg unit's counter clear.
 - The metal-only change script has not been run on release 1.5's layout.
 
-3. Release 1.4
+4. Release 1.4
 ==============
 
 Release 1.4 is a metal-only change of release 1.3 under the level name
@@ -283,7 +362,7 @@ change does not touch. The items open from earlier releases (typical-only
 SRAM views, the rtl check's random cycles, the surviving mutants held
 by assertions) remain open.
 
-4. Release 1.3
+5. Release 1.3
 ==============
 
 Release 1.3 is commit 74f6d00, a new layout of release 1.2's frozen RTL
@@ -340,7 +419,7 @@ The items open at release are listed below.
 - The worst path carries six hold buffers from the repairs before routing,
   placed while its setup at SS stood above the guard.
 
-5. Release 1.2
+6. Release 1.2
 ==============
 
 Release 1.2 is commit 12c001b, a new layout of corrected RTL in the
@@ -478,7 +557,7 @@ first sign-off of the new layout (run F11), the recorded figures (run F12),
 the timing against release 1.1 and the release run F13. The check lines of
 F11 and F13 are in runs/008_signoff_F11.txt and runs/008_signoff_F13.txt.
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
 Release 1.1 is commit a7b7720. It removed the two known limitations of
@@ -545,7 +624,7 @@ release 1.1" (runs/007_release_1_1.rst), with the netlist difference, the
 frozen figures and goals, the bench cases and runs F6 to F9. The check lines
 of F9 are in runs/007_signoff_F9.txt.
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
 Release 1.0 is commit 9629a8e, the first layout of the slice under the
