@@ -400,11 +400,11 @@ The slice keeps the rules below.
   because write-backs drain without any help from the fill or snoop channel.
 * A snoop that finds its line only in a slot filled for an earlier snoop
   answers hit=0, dirty=0, because the earlier answer has claimed that data.
+  One that finds it in a slot holding an eviction answers hit=1, dirty=1.
 * After a core or host reset no snoop is taken until every write-back that
   the slice held through the outage, in a slot or in the host-side registers,
   has been accepted on host_wb. No answer can thus let the host act on a line
   whose data the slice still holds from before the reset.
-  One that finds it in a slot holding an eviction answers hit=1, dirty=1.
 * A DOWNGRADE that meets a line in S answers hit=1, dirty=0 and leaves the
   line in S.
 * An ID is reused only after the fill of its previous request has arrived.
