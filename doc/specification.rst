@@ -529,7 +529,7 @@ registers
 snoops accepted and not answered    answered hit=0, dirty=0, err=1 by the
                                     host side, without waiting for a write-back
                                     in host-side registers
-snoops accepted just after the pin  may be answered err=1
+snoops accepted just after the pin  answered hit=0, dirty=0, err=1
 asserts
 error counters                      cleared
 registers of the cfg domain         kept, an armed injection applies after
