@@ -631,19 +631,21 @@ core                req_ready and rsp_valid low. host_fill_ready and
                     taken before then is answered err=1. They stay low until
                     both domains are out of reset. Unanswered requests get
                     no response. A read already on host_req stays until
-                    taken, and its fill is dropped. A read or write-back
-                    that the host side takes from the crossing before it
-                    learns of the reset, at most 4.2 ns after the pin falls
-                    (4.1 ns at 1,000 MHz), is still sent. The read is then
-                    handled as a read presented at the fall, and the
-                    write-back completes. Each snoop taken and not answered
-                    is answered hit=0, dirty=0, err=1 at once, also while a
-                    write-back already in host-side registers is still to be
-                    taken. Once the link is up, host_snp_ready stays low
-                    until that write-back has been taken. req_ready rises
-                    after the tag walk of 64 cycles, once STATUS bit 9 has
-                    been low since the reset, and the request taken in that
-                    first cycle is served as usual.
+                    taken, and its fill is dropped. A read, write-back or
+                    snoop answer that the host side takes from the crossing
+                    before it learns of the reset, at most 4.2 ns after the
+                    pin falls (4.1 ns at 1,000 MHz), is still sent. The read
+                    is then handled as a read presented at the fall, the
+                    write-back completes, and the answer is the core's. An
+                    answer already presented at the fall stays until taken.
+                    Each other snoop taken and not answered is answered
+                    hit=0, dirty=0, err=1 at once, also while a write-back
+                    already in host-side registers is still to be taken.
+                    Once the link is up, host_snp_ready stays low until that
+                    write-back has been taken. req_ready rises after the tag
+                    walk of 64 cycles, once STATUS bit 9 has been low since
+                    the reset, and the request taken in that first cycle is
+                    served as usual.
 host                host_req_valid, host_fill_ready, host_wb_valid,
                     host_snp_ready and host_snp_rsp_valid fall with the pin,
                     without a clock edge. host_wb_last falls at the first

@@ -489,7 +489,7 @@ to the end.
 The link is up only when all three FIFOs have finished. Until then the link
 reports host_down to the core, and answers that the core gives are discarded.
 The host-side ready outputs (host_fill_ready, host_snp_ready) and the host-side
-valids stay low, except for the read, the write-back and the err=1 answers that
+valids stay low, except for the read, the write-back and the snoop answers that
 section 7.2 lets finish after a core reset. No port accepts a transfer while
 the logic behind it is in reset. A transfer accepted in the very cycle in which
 a link goes down is dropped with the FIFO contents, and for a snoop this ends
@@ -528,7 +528,7 @@ write-back not yet in host-side     lost, except as below
 registers
 snoops accepted and not answered    answered hit=0, dirty=0, err=1 by the
                                     host side, without waiting for a write-back
-                                    in host-side registers
+                                    in host-side registers, except as below
 snoops accepted just after the pin  answered hit=0, dirty=0, err=1
 asserts
 error counters                      cleared
@@ -538,10 +538,11 @@ IRQ_STATUS bit 2                    set, since host_down is high from the
                                     pin's fall until the link has restarted
 =================================== ===========================================
 
-A read or write-back that the host side takes from the crossing before it
-learns of the reset, at most 4.2 ns after the pin falls (4.1 ns at 1,000 MHz),
-is still sent. The read is then handled as a read presented at the fall, and
-the write-back completes as one in host-side registers.
+A read, write-back or snoop answer that the host side takes from the crossing
+before it learns of the reset, at most 4.2 ns after the pin falls (4.1 ns at
+1,000 MHz), is still sent. The read is then handled as a read presented at the
+fall, the write-back completes as one in host-side registers, and the answer
+is the core's. An answer already presented at the fall stays until taken.
 
 7.3 Host reset alone
 --------------------
