@@ -3367,6 +3367,112 @@
     case_end("core_reset_snoop_behind_evict");
   endtask
 
+  // IDs across a core reset (RMC Slice Specification, sections 4.1 and 7.2).
+  // A host reset first leaves no ID outstanding or stale. One read goes out
+  // and its fill is held through a core reset. Its ID must stay unused until
+  // that fill arrives, while every other ID serves a new miss. Once the fill
+  // has arrived and been dropped, one more miss gets that ID. A second core
+  // reset, with no read outstanding, must leave the whole miss file usable.
+  task automatic id_of_read(logic [LINE_ADDR_BITS-1:0] line, output int id);
+    id = -1;
+    foreach (reads[i]) begin
+      if (reads[i].line == line) begin
+        id = int'(reads[i].id);
+      end
+    end
+    if (id < 0) begin
+      abort_bench($sformatf("no host read of line %h on record", line));
+    end
+  endtask
+
+  task automatic case_core_reset_ids();
+    logic [LINE_ADDR_BITS-1:0] x;
+    logic [LINE_ADDR_BITS-1:0] lines[$];
+    int unsigned               tags[$];
+    int                        x_id;
+    int                        id;
+    int unsigned               base;
+    int                        guard;
+
+    case_begin();
+    calm_host();
+    wait_quiet();
+    host_reset_pulse(RESET_NS);
+    host_reset_settle();
+
+    // one read outstanding at the core reset, its fill held
+    x = fresh_line(10, 0);
+    hold_line[x] = 1;
+    void'(send(OP_GET, flows[0], line_addr(x, 0), '0, '0));
+    wait_read_of(x, 1);
+    id_of_read(x, x_id);
+    core_reset_pulse(RESET_NS);
+    wait_ready();
+
+    // the other MISS_ENTRIES - 1 IDs serve new misses whose fills are held
+    for (int i = 0; i < MISS_ENTRIES; i++) begin
+      lines.push_back(fresh_line(11 + i, i % 2));
+      hold_line[lines[i]] = 1;
+    end
+    for (int i = 0; i < MISS_ENTRIES - 1; i++) begin
+      tags.push_back(send(OP_GET, flows[i % 4], line_addr(lines[i], 0), '0, '0));
+    end
+    for (int i = 0; i < MISS_ENTRIES - 1; i++) begin
+      wait_read_of(lines[i], 1, 2000);
+      id_of_read(lines[i], id);
+      if (id == x_id) begin
+        error($sformatf("ID %0d of a read outstanding at the core reset used again before its fill", x_id));
+      end
+    end
+
+    // with those fills held, only the stale ID can serve one more miss, once its fill is in
+    tags.push_back(send(OP_GET, flows[3], line_addr(lines[MISS_ENTRIES - 1], 0), '0, '0));
+    host_cycles(200);
+    if (reads_of(lines[MISS_ENTRIES - 1]) != 0) begin
+      error("a miss beyond the IDs free after the core reset was sent before the stale fill arrived");
+    end
+    hold_line[x] = 0;
+    wait_read_of(lines[MISS_ENTRIES - 1], 1, 2000);
+    id_of_read(lines[MISS_ENTRIES - 1], id);
+    if (id != x_id) begin
+      error($sformatf("miss after the stale fill sent with ID %0d, expected the stale fill's ID %0d", id, x_id));
+    end
+    foreach (lines[i]) begin
+      hold_line[lines[i]] = 0;
+    end
+    wait_quiet();
+    foreach (tags[i]) begin
+      expect_status(tags[i], STATUS_OKAY, "get after a core reset with a fill held");
+    end
+
+    // a core reset with no read outstanding, after reads that all got their fills, blocks no ID
+    for (int i = 0; i < 2; i++) begin
+      void'(send(OP_GET, flows[i], line_addr(fresh_line(20 + MISS_ENTRIES + i, i), 0), '0, '0));
+    end
+    wait_quiet();
+    core_reset_pulse(RESET_NS);
+    wait_ready();
+    wait_quiet();
+    lines.delete();
+    hold_all_fills = 1;
+    base = reads_seen;
+    for (int i = 0; i < MISS_ENTRIES; i++) begin
+      lines.push_back(fresh_line(20 + i, i % 2));
+      void'(send(OP_GET, flows[i % 4], line_addr(lines[i], 0), '0, '0));
+    end
+    guard = 0;
+    while (reads_seen < base + MISS_ENTRIES) begin
+      @(negedge clk_host);
+      if (++guard > 2000) begin
+        abort_bench($sformatf("%0d host reads after a core reset with no read outstanding, expected %0d",
+                              reads_seen - base, MISS_ENTRIES));
+      end
+    end
+    hold_all_fills = 0;
+    wait_quiet();
+    case_end("core_reset_ids");
+  endtask
+
   // with rst_core_n and rst_cfg_n both asserted the divider stops
   task automatic count_stopped_divider();
     int edges;
@@ -3458,6 +3564,7 @@
     case_core_reset_err_answer_before_writeback();
     case_core_reset_read_behind_writeback();
     case_core_reset_snoop_behind_evict();
+    case_core_reset_ids();
   endtask
 
   // ===========================================================================
