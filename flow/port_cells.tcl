@@ -211,8 +211,9 @@ foreach name $resets {
   dict incr counts reset
 
   # The spaced net can take no repeater, and its delay grows with the
-  # square of its length, so its loads (the synchronizer and the divider
-  # hold gate) are kept in a region of the logic rows nearest the buffer.
+  # square of its length, so its loads (the synchronizer, and on rst_core_n
+  # the divider hold logic that reads it) are kept in a region of the logic
+  # rows nearest the buffer.
   # A reset of RMC_RESET_AT_PIN gets its region in the gap rows below the
   # port cells instead, once they are placed.
   if {$name in $::env(RMC_RESET_AT_PIN)} {
@@ -325,9 +326,13 @@ foreach {name cell inner} $at_pin_resets {
   lappend windows [list $lx $low_y $ux $top]
 
   # The synchronizer and the other loads of the reset net that no earlier
-  # region holds. The divider hold's OR gate reads both spaced reset nets and
-  # is already held in the core reset's region, so the spaced rst_cfg_n net
-  # also runs about 85 um down the gap to it.
+  # region holds. A load that also reads the spaced rst_core_n net is
+  # already held in the core reset's region, and this net runs down the gap
+  # to it. In the present netlist that load is the divider hold's OR gate,
+  # which reads both spaced nets. A cell of the hold logic that reads this
+  # net alone, such as an inverter on the rst_cfg_n side, is held in no
+  # earlier region and joins the window, and the net behind it runs down
+  # the gap instead.
   set members 0
   foreach iterm [$inner getITerms] {
     if {![$iterm isInputSignal] || [[$iterm getInst] getRegion] ne "NULL"} continue
